@@ -123,4 +123,18 @@ package abiuret_pkg;
   localparam logic [1:0] RESPONSE_TIMEOUT = 2'd2;
   localparam logic [1:0] RESPONSE_ADDRESS = 2'd3;
 
+  // saturating counters of the status ports, cleared on read
+  function automatic logic [31:0] status_count(input logic [31:0] value, input logic increment,
+                                               input logic clear);
+    if (clear)                return {31'd0, increment};
+    if (increment && ~&value) return value + 32'd1;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] add_saturating(input logic [31:0] value, input logic [31:0] amount);
+    logic [32:0] sum;
+    sum = {1'b0, value} + {1'b0, amount};
+    return sum[32] ? '1 : sum[31:0];
+  endfunction
+
 endpackage

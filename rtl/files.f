@@ -11,6 +11,7 @@ rtl/control/supervisor.sv
 rtl/lib/async_fifo.sv
 rtl/lib/bus_sync.sv
 rtl/lib/pulse_sync.sv
+rtl/lib/status_port.sv
 rtl/lib/reset_sync.sv
 rtl/lib/sync_bits.sv
 rtl/link/eye_memory.sv

@@ -39,13 +39,6 @@ module burst_writer
   // pointer reaches the SRAM clock before the record it precedes.
   localparam int GAP_CYCLES = 3;
 
-  function automatic logic [31:0] counter_next(input logic [31:0] value, input logic increment,
-                                               input logic clear);
-    if (clear)                   return {31'd0, increment};
-    if (increment && ~&value)    return value + 32'd1;
-    return value;
-  endfunction
-
   // Running counts have no reset. They must survive a reset of either side,
   // because the SRAM side works out the records lost in the crossing from them.
   /* verilator lint_off PROCASSINIT */
@@ -112,41 +105,25 @@ module burst_writer
   // register port
   logic [31:0] dropped_absent;
   logic [31:0] records_written;
-  logic        read_now;
-
-  assign read_now = reg_request && !reg_write;
+  logic [2:0]  read_strobe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      dropped_absent    <= '0;
-      records_written   <= '0;
-      reg_done          <= 1'b0;
-      reg_read_data     <= '0;
-      reg_address_error <= 1'b0;
+      dropped_absent  <= '0;
+      records_written <= '0;
     end else begin
-      dropped_absent  <= counter_next(dropped_absent, absent_drop, read_now && reg_address == 12'h000);
-      records_written <= counter_next(records_written, burst_write_enable,
-                                      read_now && reg_address == 12'h001);
-
-      reg_done <= reg_request;
-      if (reg_request) begin
-        reg_read_data     <= '0;
-        reg_address_error <= 1'b0;
-        if (reg_write) begin
-          reg_address_error <= 1'b1;
-        end else begin
-          case (reg_address)
-            12'h000: reg_read_data <= dropped_absent;
-            12'h001: reg_read_data <= records_written;
-            12'h002: reg_read_data <= {31'd0, absent};
-            default: reg_address_error <= 1'b1;
-          endcase
-        end
-      end
+      dropped_absent  <= status_count(dropped_absent, absent_drop, read_strobe[0]);
+      records_written <= status_count(records_written, burst_write_enable, read_strobe[1]);
     end
   end
 
+  status_port #(.COUNT(3)) port (
+    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .values({{31'd0, absent}, records_written, dropped_absent}),
+    .read_strobe, .reg_done, .reg_read_data, .reg_address_error
+  );
+
   logic unused;
-  assign unused = ^reg_write_data;
+  assign unused = ^{reg_write_data, read_strobe[2]};
 
 endmodule

@@ -47,19 +47,6 @@ module framer
   localparam int          START_CYCLES         = 7;
   localparam int          QUIET_CYCLES         = 3;
 
-  function automatic logic [31:0] counter_next(input logic [31:0] value, input logic increment,
-                                               input logic clear);
-    if (clear)                return {31'd0, increment};
-    if (increment && ~&value) return value + 32'd1;
-    return value;
-  endfunction
-
-  function automatic logic [31:0] add_saturating(input logic [31:0] value, input logic [31:0] amount);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {1'b0, amount};
-    return sum[32] ? '1 : sum[31:0];
-  endfunction
-
   // Delivery and loss accounting, the epoch and a pending epoch start have no
   // reset. After an SRAM domain reset they give the count the reset discarded
   // and the epoch of the last data block that the output FIFO kept.
@@ -690,47 +677,27 @@ module framer
   logic [31:0] fatal_count;
   logic [31:0] data_blocks;
   logic [31:0] status_blocks;
-  logic        register_read;
-
-  assign register_read = reg_request && !reg_write;
+  logic [3:0]  read_strobe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      corrected_count   <= '0;
-      fatal_count       <= '0;
-      data_blocks       <= '0;
-      status_blocks     <= '0;
-      reg_done          <= 1'b0;
-      reg_read_data     <= '0;
-      reg_address_error <= 1'b0;
+      corrected_count <= '0;
+      fatal_count     <= '0;
+      data_blocks     <= '0;
+      status_blocks   <= '0;
     end else begin
-      corrected_count <= counter_next(corrected_count, checked_valid && checked_corrected,
-                                      register_read && reg_address == 12'h000);
-      fatal_count     <= counter_next(fatal_count, checked_valid && checked_fatal,
-                                      register_read && reg_address == 12'h001);
-      data_blocks     <= counter_next(data_blocks, block_finished && !finished_status,
-                                      register_read && reg_address == 12'h002);
-      status_blocks   <= counter_next(status_blocks, block_finished && finished_status,
-                                      register_read && reg_address == 12'h003);
-
-      reg_done <= reg_request;
-      if (reg_request) begin
-        reg_read_data     <= '0;
-        reg_address_error <= 1'b0;
-        if (reg_write) begin
-          reg_address_error <= 1'b1;
-        end else begin
-          case (reg_address)
-            12'h000: reg_read_data <= corrected_count;
-            12'h001: reg_read_data <= fatal_count;
-            12'h002: reg_read_data <= data_blocks;
-            12'h003: reg_read_data <= status_blocks;
-            default: reg_address_error <= 1'b1;
-          endcase
-        end
-      end
+      corrected_count <= status_count(corrected_count, checked_valid && checked_corrected, read_strobe[0]);
+      fatal_count     <= status_count(fatal_count, checked_valid && checked_fatal, read_strobe[1]);
+      data_blocks     <= status_count(data_blocks, block_finished && !finished_status, read_strobe[2]);
+      status_blocks   <= status_count(status_blocks, block_finished && finished_status, read_strobe[3]);
     end
   end
+
+  status_port #(.COUNT(4)) port (
+    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .values({status_blocks, data_blocks, fatal_count, corrected_count}),
+    .read_strobe, .reg_done, .reg_read_data, .reg_address_error
+  );
 
   logic unused;
   assign unused = ^{reg_write_data, sample_lead[19:0]};

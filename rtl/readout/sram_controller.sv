@@ -65,19 +65,6 @@ module sram_controller
   localparam int          SETTLE      = 7;
   localparam int          READ_LATENCY = 6;
 
-  function automatic logic [31:0] counter_next(input logic [31:0] value, input logic increment,
-                                               input logic clear);
-    if (clear)                return {31'd0, increment};
-    if (increment && ~&value) return value + 32'd1;
-    return value;
-  endfunction
-
-  function automatic logic [31:0] add_saturating(input logic [31:0] value, input logic [31:0] amount);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {1'b0, amount};
-    return sum[32] ? '1 : sum[31:0];
-  endfunction
-
   // Buffer positions and loss accounting have no reset. The framer reads
   // them after an SRAM domain reset to report what the reset discarded.
   /* verilator lint_off PROCASSINIT */
@@ -439,51 +426,34 @@ module sram_controller
   logic [31:0] read_words;
   logic [31:0] demand_cycles;
   logic        demand;
-  logic        register_read;
+  logic [5:0]  read_strobe;
 
-  assign register_read = reg_request && !reg_write;
   assign demand = command_write || command_read || turnaround || (decide && (head_now || plan_read));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      dropped_full      <= '0;
-      peak_fill         <= '0;
-      write_words       <= '0;
-      read_words        <= '0;
-      demand_cycles     <= '0;
-      reg_done          <= 1'b0;
-      reg_read_data     <= '0;
-      reg_address_error <= 1'b0;
+      dropped_full  <= '0;
+      peak_fill     <= '0;
+      write_words   <= '0;
+      read_words    <= '0;
+      demand_cycles <= '0;
     end else begin
-      dropped_full  <= counter_next(dropped_full, drop_now, register_read && reg_address == 12'h000);
-      write_words   <= counter_next(write_words, command_write, register_read && reg_address == 12'h003);
-      read_words    <= counter_next(read_words, command_read, register_read && reg_address == 12'h004);
-      demand_cycles <= counter_next(demand_cycles, demand, register_read && reg_address == 12'h005);
-      if (register_read && reg_address == 12'h002) peak_fill <= fill_q;
-      else if (fill_q > peak_fill)                peak_fill <= fill_q;
-
-      reg_done <= reg_request;
-      if (reg_request) begin
-        reg_read_data     <= '0;
-        reg_address_error <= 1'b0;
-        if (reg_write) begin
-          reg_address_error <= 1'b1;
-        end else begin
-          case (reg_address)
-            12'h000: reg_read_data <= dropped_full;
-            12'h001: reg_read_data <= 32'(fill_q);
-            12'h002: reg_read_data <= 32'(peak_fill);
-            12'h003: reg_read_data <= write_words;
-            12'h004: reg_read_data <= read_words;
-            12'h005: reg_read_data <= demand_cycles;
-            default: reg_address_error <= 1'b1;
-          endcase
-        end
-      end
+      dropped_full  <= status_count(dropped_full, drop_now, read_strobe[0]);
+      write_words   <= status_count(write_words, command_write, read_strobe[3]);
+      read_words    <= status_count(read_words, command_read, read_strobe[4]);
+      demand_cycles <= status_count(demand_cycles, demand, read_strobe[5]);
+      if (read_strobe[2])        peak_fill <= fill_q;
+      else if (fill_q > peak_fill) peak_fill <= fill_q;
     end
   end
 
+  status_port #(.COUNT(6)) port (
+    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .values({demand_cycles, read_words, write_words, 32'(peak_fill), 32'(fill_q), dropped_full}),
+    .read_strobe, .reg_done, .reg_read_data, .reg_address_error
+  );
+
   logic unused;
-  assign unused = ^reg_write_data;
+  assign unused = ^{reg_write_data, read_strobe[1]};
 
 endmodule

@@ -1,0 +1,42 @@
+// Read-only status port
+
+module status_port #(
+  parameter int COUNT = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   reg_request,
+  input  logic                   reg_write,
+  input  logic [11:0]            reg_address,
+  input  logic [COUNT-1:0][31:0] values,
+  output logic [COUNT-1:0]       read_strobe,
+
+  output logic                   reg_done,
+  output logic [31:0]            reg_read_data,
+  output logic                   reg_address_error
+);
+
+  // strobe the register being read, so that its owner can clear it
+  always_comb begin
+    for (int index = 0; index < COUNT; index++)
+      read_strobe[index] = reg_request && !reg_write && reg_address == 12'(index);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_done          <= 1'b0;
+      reg_read_data     <= '0;
+      reg_address_error <= 1'b0;
+    end else begin
+      reg_done <= reg_request;
+      if (reg_request) begin
+        reg_read_data     <= '0;
+        reg_address_error <= reg_write || reg_address >= 12'(COUNT);
+        for (int index = 0; index < COUNT; index++)
+          if (read_strobe[index]) reg_read_data <= values[index];
+      end
+    end
+  end
+
+endmodule
