@@ -10,13 +10,20 @@ CORE_FILES := $(shell grep -v '^rtl/top/' rtl/files.f)
 
 help:
 	@echo "make test      lint, unit tests, short top-level testbench, synthesis, pack, planted faults (CI)"
-	@echo "make release   full-size runs: place and route on four seeds, full testbench, coverage"
+	@echo "make release   full-size runs: four seeds, routed checks, bitstreams, full testbench, coverage,"
+	@echo "               netlist smoke test, four-state run, training statistics, Murphi models"
 	@echo "make model     Murphi models of the merge"
 
 CI_CHECKS := lint docs-check interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout tb-short signoff-selftest mutation
 
 test:
-	scripts/run_checks.sh $(CI_CHECKS)
+	scripts/run_checks.sh --lane "synth pack" $(CI_CHECKS)
+
+# Full-size runs for a release, from a clean checkout after scripts/install_tools.sh --full
+RELEASE_CHECKS := tb-full tb-coverage netlist-smoke fourstate training-stats model
+
+release:
+	scripts/run_checks.sh --logs $(BUILD)/release --lane "synth pnr-seeds signoff-seeds" $(RELEASE_CHECKS)
 
 lint:
 	@echo "lint: verilator on the core"

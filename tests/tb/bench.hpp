@@ -41,7 +41,12 @@ struct Clock {
 
 struct BenchSettings {
     uint64_t seed = 1;
+    // take the core's dwell from the build, so a full build runs full-dwell cases
+#ifdef TB_DWELL
+    int dwell = TB_DWELL;
+#else
     int dwell = 64;
+#endif
     double jitter_ps = 30.0;
     double drift_ps_per_ms = 5.0;
     double aperture_ps = 50.0;
