@@ -208,6 +208,8 @@ void Scenario::access(const Statement& statement, bool write)
     int want_status = 0;
     bool check_value = false;
     uint32_t expect = 0, mask = 0xFFFFFFFF;
+    bool check_max = false;
+    uint32_t maximum = 0;
     Time timeout = 100 * FS_PER_US;
     for (; next < statement.words.size(); next += 2) {
         const std::string& key = statement.words[next];
@@ -215,6 +217,7 @@ void Scenario::access(const Statement& statement, bool write)
         if (key == "status") want_status = int(parse_number(value));
         else if (key == "expect") { check_value = true; expect = uint32_t(parse_number(value)); }
         else if (key == "mask") mask = uint32_t(parse_number(value));
+        else if (key == "max") { check_max = true; maximum = uint32_t(parse_number(value)); }
         else if (key == "timeout") timeout = parse_time(value);
         else fail(statement, "unknown option '" + key + "'");
     }
@@ -232,6 +235,11 @@ void Scenario::access(const Statement& statement, bool write)
     if (check_value && (reply.data & mask) != (expect & mask))
         console.miss("register 0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", target, reply.data, expect,
                      mask);
+    if (check_max) {
+        console.progress("register 0x%04x: %u of at most %u", target, reply.data, maximum);
+        if (reply.data > maximum)
+            console.miss("register 0x%04x reads %u, above its limit %u", target, reply.data, maximum);
+    }
 }
 
 void Scenario::execute(const Statement& statement)
