@@ -515,7 +515,12 @@ Type   Name        Payload
 
 The sequence number grows by one with every block of any type. It is 0 in the
 first block after a reset of the bridge domain and continues through a reset
-of the SRAM domain. Register blocks are placed between other blocks and never
+of the SRAM domain. A reset of the bridge domain alone cuts off the block
+being sent and loses the blocks that wait in the output FIFO. The first data
+block after it counts their records, and those of the cut block, in its loss
+count and sets its loss flag, so you can discard the cut block and still
+account for every record. Only a reset of the SRAM and bridge domains
+together, such as a loss of the bridge clock, loses blocks without a count. Register blocks are placed between other blocks and never
 inside one. The header fields and flags are given in the Blocks section, the
 block decisions and status events in the Buffering and readout section, the
 rules by which you check the delivered records in its Checking from outside
@@ -599,6 +604,13 @@ domain is in flight                            after the reset, but the target m
                                                with status 0
 Access in flight when the bridge domain is     No register block is sent. The target can
 reset                                          still perform the access
+Command waiting in the bridge's receive FIFO   Read in the first cycle out of reset and
+when the bridge domain leaves reset            answered once. An access to another domain
+                                               waits until the hub has been out of reset
+                                               for 255 bridge clock cycles
+Block being sent when the bridge domain is     Cut off. Its records and those of the blocks
+reset                                          waiting in the output FIFO are added to the
+                                               loss count of the next data block
 Domain reset written while an earlier one      Ignored, with status 0, until 255 oscillator
 runs                                           cycles after the accepted write
 Domain reset written that selects the bridge   The reset starts 32 oscillator cycles (about

@@ -299,24 +299,28 @@ The bridge drives the 100 MHz (10 ns) bridge clock. Every bridge input is
 captured in an input register and every output is launched from an output
 register, both on ``clk_bridge``. The bridge is assumed to be a USB 3.0 FIFO
 bridge of the FT600 and FT601 class. No timing table of such a part was read,
-so all its figures are assumed.
+so all its figures are assumed. The bridge is also assumed to drive a word
+within its clock to output time after the edge on which it sees ``oe_n``
+low, and to take at least three more words after the edge on which it raises
+``txe_n``.
 
-==============================  ===========  ======
-Bridge figure                   Value        Mark
-==============================  ===========  ======
-Clock to output                 1.0-7.0 ns   (a)
-Input setup                     1.0 ns       (a)
-Input hold                      0.0 ns       (a)
-Clock and data traces           0.3-0.6 ns   (a)
-==============================  ===========  ======
+=====================================  ===========  ======
+Bridge figure                          Value        Mark
+=====================================  ===========  ======
+Clock to output                        1.0-7.0 ns   (a)
+Input setup                            1.0 ns       (a)
+Input hold                             0.0 ns       (a)
+Clock and data traces                  0.3-0.6 ns   (a)
+Words taken after ``txe_n`` rises      3            (a)
+=====================================  ===========  ======
 
 Clocked straight from the global network, the I/O registers see the bridge
 clock edge 0.3 + 2.0 = 2.3 ns to 0.6 + 3.9 = 4.5 ns after the bridge does. A
-data bit then reaches the input register between 1.0 + 0.3 + 0.956 = 2.26 ns
-and 7.0 + 0.6 + 1.055 = 8.66 ns, so the register clock must fall between
+bit that the bridge launches on an edge reaches the input register between
+1.0 + 0.3 + 0.956 = 2.26 ns and 7.0 + 0.6 + 1.055 = 8.66 ns after it. For a
+single-cycle capture the register clock must fall between
 8.66 + 0.378 - 10.0 = -0.97 ns and 2.26 - 0.285 = 1.97 ns. That window is
-2.94 ns wide but starts 3.3 ns too early for the clock tree, which gave an
-input hold margin of -2.53 ns.
+2.94 ns wide and starts 3.3 ns too early for the clock tree.
 
 ``clk_bridge`` therefore comes from the output PLL, which moves the register
 clock 3.0 ns earlier. The PLL takes the bridge clock from the pin through a
@@ -346,34 +350,96 @@ PLL static phase error and jitter               +-0.20 ns         (a)
 
 The I/O registers now see the bridge clock edge between
 2.3 + 0.10 - 3.0 - 0.35 = -0.95 ns and 4.5 + 0.10 - 3.0 + 0.35 = 1.95 ns.
+This spread of 2.90 ns is less than the 2.94 ns window by only 0.04 ns, so no
+phase and no input delay can give a single-cycle capture more than 0.02 ns on
+each side. The receive pipeline is therefore arranged so that no input needs
+a single-cycle capture.
+
+The received words are taken one cycle early. The core holds ``oe_n`` low for
+four cycles and pulses ``rd_n`` in the last of them. The bridge drives the
+word from the edge on which it sees ``oe_n`` low and changes it only after
+the edge on which it sees ``rd_n`` low. The input register takes the word
+on the edge between, two cycles after the word was launched and one cycle
+before it changes. The core takes ``rxf_n`` from the same edge to confirm
+the word.
+
+The flags ``rxf_n`` and ``txe_n`` are sampled on every edge, and the design
+is correct whichever of two adjacent edges sees a change first:
+
+- ``rxf_n`` falls when the host writes, which has no timing relation to the
+  bridge clock, so a late sample only delays the read. It rises only in
+  answer to a read strobe, at least four cycles before the bridge looks at it
+  again.
+- ``txe_n`` falls when the host reads, with the same effect. It rises in
+  answer to the core's writes. An early sample stops the writes one word
+  sooner. A late sample lets three words reach the pins after the edge on
+  which ``txe_n`` rises instead of two, which the assumed bridge takes.
 
 ==========================  ===========================================  ========
 Check                       Derivation                                   Margin
 ==========================  ===========================================  ========
-Input setup                 10.0 - 0.95 - (7.0 + 0.6 + 1.055) - 0.378    0.02 ns
-Input hold                  (1.0 + 0.3 + 0.956) - 1.95 - 0.285           0.02 ns
+Word setup                  20.0 - 0.95 - (7.0 + 0.6 + 1.055) - 0.378    10.02 ns
+Word hold                   10.0 + (1.0 + 0.3 + 0.956) - 1.95 - 0.285    10.02 ns
+Flag setup                  10.0 - 0.95 - (7.0 + 0.6 + 1.055) - 0.378    0.02 ns,
+                                                                         one cycle
+                                                                         late
+                                                                         allowed
+Flag hold                   (1.0 + 0.3 + 0.956) - 1.95 - 0.285           0.02 ns,
+                                                                         one cycle
+                                                                         early
+                                                                         allowed
 Output setup at the bridge  10.0 - (1.95 + 1.109 + 2.433 + 0.6) - 1.0    3.91 ns
 Output hold at the bridge   -0.95 + 1.109 + 1.903 + 0.3 - 0.0            2.36 ns
 ==========================  ===========================================  ========
 
-For comparison, the same checks with the clock tree alone are:
+For comparison, the same checks with the clock tree alone and with the
+single-cycle word capture that the design used before are:
 
-==========================  ===============  ===============
-Check                       Clock tree       Output PLL
-==========================  ===============  ===============
-Input setup                 3.27 ns          0.02 ns
-Input hold                  -2.53 ns         0.02 ns
-Output setup at the bridge  0.36 ns          3.91 ns
-Output hold at the bridge   5.61 ns          2.36 ns
-==========================  ===============  ===============
+==========================  ===============  ===================  ===============
+Check                       Clock tree       Output PLL, word     Output PLL,
+                                             taken with ``rd_n``  word taken
+                                                                  early
+==========================  ===============  ===================  ===============
+Word setup                  13.27 ns         0.02 ns              10.02 ns
+Word hold                   7.47 ns          0.02 ns              10.02 ns
+Flag setup                  3.27 ns          0.02 ns              0.02 ns
+Flag hold                   -2.53 ns         0.02 ns              0.02 ns
+Output setup at the bridge  0.36 ns          3.91 ns              3.91 ns
+Output hold at the bridge   5.61 ns          2.36 ns              2.36 ns
+==========================  ===============  ===================  ===============
 
-Every check is now positive, but the input margins are only 0.02 ns. The
-assumed figures leave 2.90 ns of clock uncertainty for a 2.94 ns window,
-and 3.0 ns is the centre of the shifts that fit. You must replace the bridge
-clock to output time, the insertion delay and the PLL phase error with data
-sheet figures before release, and set the ``CLKOS`` phase again from them in
-0.25 ns steps. The figures above come from the stub-core run described in the
-next paragraph, and the routing on the full design can differ.
+The clock tree column takes the word one cycle early as well. With the
+word taken early, ``CLKOS`` can move from a lag of 0.91 ns to a lead of
+5.36 ns over ``CLKOP`` before an output check fails, and the lead of 3.0 ns
+keeps the flag samples centred.
+
+Every figure enters each check once, so it can be wrong by the margin of the
+checks that it worsens before the budget fails. The flag checks are left out
+of this table, because a flag sample that moves by one cycle is allowed.
+
+==================================  ==========  ======================================
+Assumed figure                      Value       Can be wrong by, limiting check
+==================================  ==========  ======================================
+Bridge clock to output, maximum     7.0 ns      Up to 17.0 ns (word setup)
+Bridge clock to output, minimum     1.0 ns      Any lower value (word hold)
+Bridge input setup                  1.0 ns      Up to 4.91 ns (output setup)
+Bridge input hold                   0.0 ns      Up to 2.36 ns (output hold)
+Clock trace, maximum                0.6 ns      Up to 4.51 ns (output setup)
+Clock trace, minimum                0.3 ns      Any lower value (output hold)
+Data trace, maximum                 0.6 ns      Up to 4.51 ns (output setup)
+Data trace, minimum                 0.3 ns      Any lower value (output hold)
+Global clock insertion, maximum     3.9 ns      Up to 7.81 ns (output setup)
+Global clock insertion, minimum     2.0 ns      Any lower value (output hold)
+Network mismatch with PLL error     +-0.35 ns   Up to +-2.71 ns (output hold)
+Words taken after ``txe_n`` rises   3           Must be at least 3. With 2, a late
+                                                flag sample loses a word
+==================================  ==========  ======================================
+
+The flag samples keep 0.02 ns on each side, so a flag change near an edge
+can still leave its input register metastable. The register's output then
+has most of a cycle to settle before it reaches a flip-flop, but no
+resolution time constant of the ECP5 input register was read, so the failure
+rate is not known.
 
 The routes were read from a stub-core place and route on seed 1
 (``make synth pack pnr`` with a file list that replaces the core by a stub,
@@ -464,10 +530,12 @@ Open points
   replaced before release.
 - The write-then-read SRAM turnaround has a negative margin (-3.60 ns) with
   the assumed figures and needs the design change given above.
-- The bridge input margins are 0.02 ns with the assumed figures. The
-  ``CLKOS`` phase of the output PLL must be set again from data sheet
-  figures, and the PLL reset pulse on a short bridge clock loss has not been
-  checked against the data sheet's minimum reset width.
+- The bridge word inputs and outputs have margins of 2.36 ns or more with
+  the assumed figures. The flag inputs keep 0.02 ns and rely on being
+  allowed a one-cycle slip, which needs the bridge to take three words after
+  raising ``txe_n``, and their metastability rate is not known. The PLL reset
+  pulse on a short bridge clock loss has not been checked against the data
+  sheet's minimum reset width.
 - The start check shows the spread of the start pins, not the edge on which
   each ``ECLKSYNCB`` resumes.
 - The hold and crossing checks depend on register names for the crossing

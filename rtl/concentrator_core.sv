@@ -106,6 +106,14 @@ module concentrator_core
   reset_sync sram_reset       (.clk(clk_sram),       .rst_in(supervisor_sram),       .rst_out(rst_sram));
   reset_sync bridge_reset     (.clk(clk_bridge),     .rst_in(supervisor_bridge),     .rst_out(rst_bridge));
 
+  // Clear the output record counts only when the SRAM and bridge domains are
+  // reset together. The supervisor never starts a single-domain reset while
+  // another runs, so the two registered requests never cross and the AND
+  // cannot glitch high.
+  logic rst_record_count;
+  reset_sync record_count_reset (.clk(clk_bridge), .rst_in(supervisor_sram && supervisor_bridge),
+                                 .rst_out(rst_record_count));
+
   // controlled deserializer start, timed from the reference phase
   logic start_request_command;
 
@@ -440,7 +448,7 @@ module concentrator_core
   logic [1:0]  access_status;
 
   bridge bridge (
-    .clk(clk_bridge), .rst(rst_bridge),
+    .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
     .fifo_block_ready, .fifo_read_data, .fifo_read_enable, .fifo_block_end,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,

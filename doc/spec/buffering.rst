@@ -47,11 +47,11 @@ suspended                  60 M/s
 Capacity                   1,048,576 records against 50 ms x 16 M/s =        1.31
                            800,000
 Catch-up after a 50 ms     Reads get 62.5 - 16 = 46.5 M records/s of the     
-host stall                 SRAM, below the 49.8 M records/s that the
-                           bridge carries in full blocks (100 M words/s x
-                           510 / 1,024). The backlog of 800,000 records
-                           falls at 46.5 - 16 = 30.5 M/s and is gone in
-                           26.2 ms
+host stall                 SRAM, below the 49.6 M records/s that the
+                           bridge carries in full blocks (510 records per
+                           1,029 cycles at 100 MHz). The backlog of 800,000
+                           records falls at 46.5 - 16 = 30.5 M/s and is
+                           gone in 26.2 ms
 =========================  ================================================  ======
 
 The host can therefore stall for 50 ms without loss. The 0.7 efficiency is
@@ -252,7 +252,8 @@ rules:
    between them plus the loss count of the later record's block.
 3. A data block holds records of one epoch, the epoch of its header. The
    epoch start flag is set exactly when the epoch differs from that of the
-   previous data block, or on the first data block after configuration.
+   previous data block delivered whole, or on the first data block after
+   configuration.
 4. After a block with the boundary flag, the next record delivered belongs
    to another epoch.
 5. A data block holds 510 records unless it ends at a mark, was closed by the

@@ -62,13 +62,16 @@ more words, so it must stop writing within three cycles of seeing ``txe_n``
 high at its port. More words are an overrun, which the host model reports as
 an error.
 
-To read, the core drives ``oe_n`` low and stops driving ``data`` in the same
-cycle. From the next cycle on the bridge drives its oldest word. In a cycle in
-which ``oe_n`` and ``rd_n`` are both low and ``rxf_n`` is low, the bridge
-removes the word it is driving, and the core captures that word. The core
-releases ``oe_n`` and waits one cycle before it drives ``data`` again. The
-core reads at most one word every four cycles, which is ample for register
-commands.
+To read, the core drives ``oe_n`` low for four cycles and stops driving
+``data`` in the first of them. From the second cycle on the bridge drives its
+oldest word. The core drives ``rd_n`` low in the fourth cycle, and in a cycle
+in which ``oe_n`` and ``rd_n`` are both low and ``rxf_n`` is low, the bridge
+removes the word it is driving. The core captures the word at the edge that
+ends the third cycle, one edge before the bridge sees ``rd_n`` low, so the
+word is stable for a whole cycle on either side of the capture edge (Timing
+Sign-Off, Bridge). The core releases ``oe_n`` and waits one cycle before it
+drives ``data`` again. It reads at most one word every six cycles, which is
+ample for register commands.
 
 Register commands
 ~~~~~~~~~~~~~~~~~

@@ -91,7 +91,11 @@ Block transmission
 The bridge sends a data or status block only when the output FIFO holds all
 of it. It writes the block word by word, replaces word 1 with the sequence
 number and appends the CRC word, which it computes over the words as they
-are sent. The sequence number is 0 in the first block after a reset of the
+are sent. In a data block it also adds the records lost at the bridge (see
+Resets and the bridge) to the loss count of word 2 and sets the loss flag
+when there are any. It sets the epoch start flag of a data block whose epoch
+differs from that of the last data block it delivered whole, so the flag
+survives the loss of the block that the framer marked. The sequence number is 0 in the first block after a reset of the
 bridge domain and grows by one with every block of any type. A reset of the
 SRAM domain leaves it unchanged.
 
@@ -102,13 +106,23 @@ finished block both wait, the bridge sends them in turn.
 
 The bridge stops writing in the cycle after it sees ``txe_n`` high at its
 port, so at most two words reach the pins after the cycle in which
-``txe_n`` goes high. It spends one idle cycle before each CRC word and one
-between blocks, so a block of ``n`` words takes at least ``n + 2`` cycles.
-The output FIFO takes one more cycle after each block it delivers to load
-the head of the next one, so a data block that follows another data block
-takes at least ``n + 3`` cycles. A read of a command word holds transmission
-for four cycles, between two words of a block if need be, and the bridge
-reads at most one word every five cycles.
+``txe_n`` goes high. It spends one idle cycle before each CRC word and two
+before each block, so a block of ``n`` words takes at least ``n + 3``
+cycles. A read of a command word holds transmission for five cycles, between
+two words of a block if need be, and the bridge reads at most one word every
+six cycles.
+
+The bridge takes block words from a prefetch buffer of four words in
+flip-flops, not from the output FIFO directly. The buffer reads the FIFO
+whenever it has room and the FIFO shows a finished block, and it stops after
+the last word of each block. The buffer's read request is a register that
+depends only on the buffer's own fill count and the FIFO's ready flag, so no
+bridge input reaches the block RAM read in the same cycle. A block starts
+when its first three words are in the buffer. The output FIFO shows the next
+finished block four cycles after the buffer has read a block's last word, and
+the next three words are in the buffer four cycles after that. Back-to-back
+data blocks of ``n`` words therefore take ``n + 6`` cycles each while the
+host does not stall, 1,029 cycles for a block of 510 records.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -116,7 +130,10 @@ Output FIFO
 The output FIFO carries finished blocks from the SRAM clock to the bridge
 clock. It holds 2,048 words of 32 bits in four block RAMs. The framer writes
 each block as its three header words and its payload, without the CRC word,
-and marks the last word with ``block_end``.
+and marks the last word with ``block_end``. The FIFO stores word 1, the
+framer's zero placeholder, as the total of the records in every data block
+that the framer ended before this one (modulo 2^32), counting blocks that
+the FIFO discarded as well.
 
 ====================  =========  ==========================================
 Port                  Direction  Meaning
@@ -151,12 +168,32 @@ block. Register accesses to the SRAM domain are answered with status 1 for
 the length of the reset.
 
 A reset of the bridge domain alone empties the output FIFO on both sides.
-The blocks waiting in it are lost without a count, and the rest of the block
-that the framer is writing is dropped up to its ``block_end``. The block
-being sent stops at once, so the host sees it cut off, and the next block
-carries sequence number 0. Your host software must treat a cut block followed
-by sequence 0 as a restart and must not resend a command that was in flight,
-since the target can still perform it. A command word that the bridge read
+The blocks waiting in it and the words in the prefetch buffer are lost, and
+the rest of the block that the framer is writing is dropped up to its
+``block_end``. The block being sent stops at once, so the host sees it cut
+off, and the next block carries sequence number 0. Your host software must
+treat a cut block followed by sequence 0 as a restart and must not resend a
+command that was in flight, since the target can still perform it.
+
+The records lost in this way are counted. The bridge keeps a total of the
+records in the data blocks whose CRC word has left for the pins, together
+with the losses that their headers reported. At the start of each FIFO block
+it subtracts this total from the block's word 1. The difference is the
+number of records that the framer ended in blocks but the host never
+received whole, and the next data block adds it to its loss count
+(saturating at 65,535) and sets its loss flag. The records lost at a bridge
+reset are the cut block's, the waiting blocks' and those of the block that
+the framer was writing, so they lie immediately before the first record of
+that data block, as every loss count requires. A status block does not carry
+the count, which then goes to the next data block. The difference is 0
+whenever no block was lost. A block that meets a full output FIFO is counted
+in the same way.
+
+Both totals survive a reset of the SRAM or the bridge domain alone and are
+cleared only while both domains are reset together, which is at
+configuration, on a bridge clock loss, or when one domain-reset write
+selects both. The records in the output FIFO at such a joint reset are lost
+without a count. A command word that the bridge read
 before the reset is lost, so you must send no command while the bridge is in
 reset. During the reset ``wr_n``, ``rd_n`` and ``oe_n`` are high.
 
@@ -204,6 +241,8 @@ Read pointer, 12-bit Gray          Bridge to SRAM   Two flops (``sync_bits``)  8
 Output FIFO memory                 SRAM to bridge   Block RAM, read only       None
                                                     inside finished blocks
 Bridge reset to FIFO write side    Bridge to SRAM   ``reset_sync``             None
+Bridge reset level, clears the     Bridge to SRAM   Two flops (``sync_bits``)  None
+record total with the SRAM reset
 SRAM reset to FIFO write side      SRAM reset       Two flops                  None
 Register request                   Bridge to each   Two flops, inverted        None
                                    domain

@@ -30,12 +30,17 @@ SRAM         The records in the SRAM and the block being written are
              blocks in the output FIFO reach the host intact and the sequence
              number continues (Buffering and readout, Registers).
 Bridge       The output FIFO is emptied on both sides, the block being sent
-             is cut off and the next block carries sequence number 0
-             (Registers).
+             is cut off and the next block carries sequence number 0. The
+             records of the lost blocks are added to the loss count of the
+             next data block, because the record totals of the output FIFO
+             and the bridge are kept through the reset (Registers, Resets
+             and the bridge).
 Oscillator   Only at configuration. The supervisor then holds every other
              domain in reset and runs the power-up sequence again.
 ===========  ================================================================
 
 An access to a domain in the first cycle after its reset ends is answered
 normally, because a target accepts a request only after it has seen the
-request line low following its reset (Registers).
+request line low following its reset (Registers). A command that waits in
+the bridge's receive FIFO when the bridge domain leaves reset is read in its
+first cycle out of reset and answered normally.

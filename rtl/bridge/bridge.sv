@@ -5,6 +5,7 @@ module bridge
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        record_count_rst,
 
   // output FIFO read side
   input  logic        fifo_block_ready,
@@ -39,8 +40,9 @@ module bridge
   typedef enum logic [2:0] {
     RX_IDLE,
     RX_RELEASE_BUS,
+    RX_OPEN,
+    RX_SETTLE,
     RX_READ,
-    RX_TURN,
     RX_CAPTURE
   } rx_phase_t;
 
@@ -66,17 +68,21 @@ module bridge
     end else begin
       unique case (rx_phase)
         RX_IDLE:        if (rx_start) rx_phase <= RX_RELEASE_BUS;
-        RX_RELEASE_BUS: rx_phase <= RX_READ;
-        RX_READ:        rx_phase <= RX_TURN;
-        RX_TURN:        rx_phase <= RX_CAPTURE;
+        RX_RELEASE_BUS: rx_phase <= RX_OPEN;
+        RX_OPEN:        rx_phase <= RX_SETTLE;
+        RX_SETTLE:      rx_phase <= RX_READ;
+        RX_READ:        rx_phase <= RX_CAPTURE;
         default:        rx_phase <= RX_IDLE;
       endcase
     end
   end
 
-  // The IO registers delay both directions by one cycle, so the word taken
-  // in RX_READ is at the core port two phases later, together with rxf_n.
-  assign bridge_output_enable_n = !(rx_phase == RX_RELEASE_BUS || rx_phase == RX_READ);
+  // The I/O registers delay both directions by one cycle. The input register
+  // takes the word on the edge before the bridge sees rd_n low, so the word
+  // has been on the bus for a cycle and stays for one more. This keeps both
+  // its setup and its hold a whole cycle away from the edge on which the
+  // bridge changes it. The word is at the core port in RX_CAPTURE.
+  assign bridge_output_enable_n = rx_phase == RX_IDLE || rx_phase == RX_CAPTURE;
   assign bridge_read_n          = rx_phase != RX_READ;
   assign bridge_data_enable     = rx_phase == RX_IDLE;
 
@@ -140,9 +146,97 @@ module bridge
     end
   end
 
+  // prefetch buffer
+  // The buffer sits between the output FIFO and the pins. Its pull is a
+  // register decided from the buffer's own count, so no pin input reaches the
+  // block RAM read in the same cycle. A pull is issued only while the FIFO
+  // shows a finished block and stops after the block's last word, and the
+  // FIFO keeps its ready flag up for the whole block, so every pull is taken.
+  localparam int PREFETCH_DEPTH = 4;
+
+  logic [PREFETCH_DEPTH-1:0][31:0] prefetch_data;
+  logic [PREFETCH_DEPTH-1:0]       prefetch_last;
+  logic [2:0]  prefetch_count;
+  logic        pull;
+  logic        pull_last;
+  logic [1:0]  pull_index;
+  logic [15:0] pull_left;
+  logic        take;
+
+  assign pull_last = pull_index == 2'd2 ? fifo_read_data[15:0] == 16'd0
+                   : pull_index == 2'd3 && pull_left == 16'd1;
+
+  assign fifo_read_enable = pull;
+  assign fifo_block_end   = pull && pull_last;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pull       <= 1'b0;
+      pull_index <= '0;
+      pull_left  <= '0;
+    end else begin
+      pull <= fifo_block_ready && !(pull && pull_last)
+              && 3'(prefetch_count + 3'(pull)) < 3'(PREFETCH_DEPTH);
+
+      // follow the block being pulled
+      if (pull) begin
+        if (pull_last)                pull_index <= '0;
+        else if (pull_index != 2'd3)  pull_index <= pull_index + 2'd1;
+        if (pull_index == 2'd2)       pull_left  <= fifo_read_data[15:0];
+        else if (pull_index == 2'd3)  pull_left  <= pull_left - 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) prefetch_count <= '0;
+    else     prefetch_count <= prefetch_count + 3'(pull) - 3'(take);
+  end
+
+  // shift towards the head and append the pulled word
+  // Both places for the pulled word are decoded from registers, so the late
+  // take signal only selects between them.
+  logic [PREFETCH_DEPTH-1:0] append_after_take;
+  logic [PREFETCH_DEPTH-1:0] append_in_place;
+
+  always_comb begin
+    for (int entry = 0; entry < PREFETCH_DEPTH; entry++) begin
+      append_after_take[entry] = pull && prefetch_count == 3'(entry + 1);
+      append_in_place[entry]   = pull && prefetch_count == 3'(entry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PREFETCH_DEPTH; entry++) begin
+      if (take) begin
+        if (append_after_take[entry] || entry == PREFETCH_DEPTH - 1) begin
+          prefetch_data[entry] <= fifo_read_data;
+          prefetch_last[entry] <= pull_last;
+        end else begin
+          prefetch_data[entry] <= prefetch_data[(entry + 1) % PREFETCH_DEPTH];
+          prefetch_last[entry] <= prefetch_last[(entry + 1) % PREFETCH_DEPTH];
+        end
+      end else if (append_in_place[entry]) begin
+        prefetch_data[entry] <= fifo_read_data;
+        prefetch_last[entry] <= pull_last;
+      end
+    end
+  end
+
+  logic [31:0] head;
+  logic        head_last;
+  logic        head_valid;
+  logic        block_waiting;
+
+  assign head          = prefetch_data[0];
+  assign head_last     = prefetch_last[0];
+  assign head_valid    = prefetch_count != 3'd0;
+  assign block_waiting = prefetch_count >= 3'd3;
+
   // transmit
   typedef enum logic [2:0] {
     TX_IDLE,
+    TX_LOSS,
     TX_FIFO,
     TX_REGISTER,
     TX_CRC_WAIT,
@@ -151,28 +245,65 @@ module bridge
 
   tx_state_t   tx_state;
   logic [1:0]  header_index;
-  logic [15:0] payload_left;
   logic [2:0]  register_index;
   logic [31:0] sequence_number;
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic        last_register_block;
   logic        out_is_crc;
+  logic        block_is_data;
+  logic [11:0] block_epoch;
+  logic [16:0] block_records;
+  logic [15:0] bridge_loss;
+  logic        epoch_changed;
 
   logic response_pending;
   assign response_pending = command_state == COMMAND_RESPOND;
 
   logic advance;
-  assign advance = (tx_state == TX_FIFO || tx_state == TX_REGISTER || tx_state == TX_CRC)
+  assign advance = ((tx_state == TX_FIFO && head_valid) || tx_state == TX_REGISTER || tx_state == TX_CRC)
                    && !bridge_txe_n && !rx_start && (rx_phase == RX_IDLE || rx_phase == RX_CAPTURE);
+  assign take = advance && tx_state == TX_FIFO;
 
   crc32 block_crc (.crc_in(crc), .data(bridge_data_out), .crc_out(crc_next));
+
+  // Count the records of every data block whose CRC word is taken by the I/O
+  // register, with the losses that its header reports. The count samples on
+  // the same edge as the I/O register, so a bridge reset that stops the CRC
+  // word also keeps the block out of the count.
+  logic [31:0] records_delivered;
+  logic [11:0] delivered_epoch;
+  logic        delivered_epoch_known;
+
+  always_ff @(posedge clk or posedge record_count_rst) begin
+    if (record_count_rst) begin
+      records_delivered     <= '0;
+      delivered_epoch       <= '0;
+      delivered_epoch_known <= 1'b0;
+    end else if (!bridge_write_n && out_is_crc) begin
+      records_delivered <= records_delivered + 32'(block_records);
+      if (block_is_data) begin
+        delivered_epoch       <= block_epoch;
+        delivered_epoch_known <= 1'b1;
+      end
+    end
+  end
+
+  // Word 1 of a FIFO block holds the records of every block the framer ended
+  // before it. What was not delivered since is lost, and a data block adds
+  // it to its loss count.
+  logic [31:0] records_missing;
+  assign records_missing = prefetch_data[1] - records_delivered;
 
   // next word of the block
   logic [31:0] register_word;
   logic [31:0] tx_word;
-  logic        fifo_last;
   logic        register_last;
+  logic [16:0] loss_sum;
+  logic [15:0] loss_word;
+
+  assign loss_sum  = 17'(head[31:16]) + 17'(bridge_loss);
+  assign loss_word = loss_sum[16] ? 16'hFFFF : loss_sum[15:0];
 
   always_comb begin
     unique case (register_index)
@@ -186,30 +317,37 @@ module bridge
 
   always_comb begin
     unique case (tx_state)
-      TX_FIFO:     tx_word = header_index == 2'd1 ? sequence_number : fifo_read_data;
+      TX_FIFO: begin
+        unique case (header_index)
+          2'd0:    tx_word = head | (32'(bridge_loss != 16'd0) << FLAG_LOSS)
+                                      | (32'(epoch_changed) << FLAG_EPOCH_START);
+          2'd1:    tx_word = sequence_number;
+          2'd2:    tx_word = {loss_word, head[15:0]};
+          default: tx_word = head;
+        endcase
+      end
       TX_REGISTER: tx_word = register_word;
       default:     tx_word = ~crc;
     endcase
   end
 
-  assign fifo_last = header_index == 2'd2 ? fifo_read_data[15:0] == 16'd0
-                   : header_index == 2'd3 && payload_left == 16'd1;
   assign register_last = register_index == 3'd4;
-
-  assign fifo_read_enable = advance && tx_state == TX_FIFO;
-  assign response_sent    = advance && tx_state == TX_CRC && last_register_block;
-  assign fifo_block_end   = fifo_read_enable && fifo_last;
+  assign response_sent = advance && tx_state == TX_CRC && last_register_block;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tx_state            <= TX_IDLE;
       header_index        <= '0;
-      payload_left        <= '0;
       register_index      <= '0;
       sequence_number     <= '0;
       crc                 <= '1;
       last_register_block <= 1'b0;
       out_is_crc          <= 1'b0;
+      block_is_data       <= 1'b0;
+      block_epoch         <= '0;
+      block_records       <= '0;
+      bridge_loss         <= '0;
+      epoch_changed       <= 1'b0;
       bridge_data_out     <= '0;
       bridge_write_n      <= 1'b1;
     end else begin
@@ -229,21 +367,37 @@ module bridge
           crc            <= '1;
           header_index   <= '0;
           register_index <= '0;
-          if (response_pending && (!fifo_block_ready || !last_register_block)) begin
+          if (response_pending && (!block_waiting || !last_register_block)) begin
             tx_state            <= TX_REGISTER;
             last_register_block <= 1'b1;
-          end else if (fifo_block_ready) begin
-            tx_state            <= TX_FIFO;
+            block_is_data       <= 1'b0;
+            block_records       <= '0;
+          end else if (block_waiting) begin
+            tx_state            <= TX_LOSS;
             last_register_block <= 1'b0;
           end
         end
+
+        // Take the loss and the epoch start once the previous block's CRC
+        // word is in the delivered count. Mark the epoch start against the
+        // last data block delivered, because the block that carried the
+        // framer's mark may have been lost.
+        TX_LOSS: begin
+          block_is_data <= head[31:28] == BLOCK_DATA;
+          block_epoch   <= head[27:16];
+          epoch_changed <= head[31:28] == BLOCK_DATA && delivered_epoch_known && head[27:16] != delivered_epoch;
+          if (head[31:28] != BLOCK_DATA)  bridge_loss <= '0;
+          else if (|records_missing[31:16]) bridge_loss <= 16'hFFFF;
+          else                             bridge_loss <= records_missing[15:0];
+          tx_state <= TX_FIFO;
+        end
+
         TX_FIFO: begin
-          if (advance) begin
-            if (header_index != 2'd3) header_index <= header_index + 1'b1;
+          if (take) begin
+            if (header_index != 2'd3) header_index <= header_index + 2'd1;
             if (header_index == 2'd1) sequence_number <= sequence_number + 1'b1;
-            if (header_index == 2'd2)      payload_left <= fifo_read_data[15:0];
-            else if (header_index == 2'd3) payload_left <= payload_left - 1'b1;
-            if (fifo_last) tx_state <= TX_CRC_WAIT;
+            if (header_index == 2'd2) block_records <= block_is_data ? 17'(head[15:1]) + 17'(bridge_loss) : '0;
+            if (head_last) tx_state <= TX_CRC_WAIT;
           end
         end
         TX_REGISTER: begin

@@ -1,6 +1,8 @@
 // Output block FIFO
 
-module output_fifo #(
+module output_fifo
+  import abiuret_pkg::*;
+#(
   parameter int ADDRESS_BITS = 11
 ) (
   // write side, SRAM clock
@@ -122,8 +124,45 @@ module output_fifo #(
   assign word_fits = used <= pointer_t'(DEPTH - 2);
   assign accept    = in_enable && !restart && !drop_continuation && !overflow && word_fits;
 
+  // Follow the framer's blocks and total the records of every block it ends,
+  // whether or not the block is kept. The total is cleared only when the SRAM
+  // and bridge domains are reset together, so a reset of either one alone
+  // leaves it in step with the bridge's count of delivered records.
+  logic [1:0]  framer_index;
+  logic        framer_data_block;
+  logic [14:0] framer_records;
+  logic [31:0] records_ended;
+  logic [14:0] block_records;
+  logic        bridge_in_reset;
+
+  sync_bits #(.WIDTH(1)) bridge_reset_level (
+    .clk(write_clk), .rst(1'b0), .in(read_rst), .out(bridge_in_reset)
+  );
+
+  assign block_records = framer_index == 2'd2 ? in_data[15:1] : framer_records;
+
   always_ff @(posedge write_clk) begin
-    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= in_data;
+    if (restart) begin
+      framer_index <= '0;
+      if (bridge_in_reset) records_ended <= '0;
+    end else if (in_enable) begin
+      if (framer_index == 2'd0) framer_data_block <= in_data[31:28] == BLOCK_DATA;
+      if (framer_index == 2'd2) framer_records    <= in_data[15:1];
+      if (in_end) begin
+        framer_index <= '0;
+        if (framer_data_block) records_ended <= records_ended + 32'(block_records);
+      end else if (framer_index != 2'd3) begin
+        framer_index <= framer_index + 2'd1;
+      end
+    end
+  end
+
+  // stamp the running total into word 1, which the bridge replaces
+  logic [31:0] stored_data;
+  assign stored_data = framer_index == 2'd1 ? records_ended : in_data;
+
+  always_ff @(posedge write_clk) begin
+    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= stored_data;
   end
 
   // A word that finds the memory full marks its block, which is then

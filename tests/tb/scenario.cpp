@@ -209,6 +209,7 @@ void Scenario::access(const Statement& statement, bool write)
     bool check_value = false;
     uint32_t expect = 0, mask = 0xFFFFFFFF;
     Time timeout = 100 * FS_PER_US;
+    bool answer_optional = false;
     for (; next < statement.words.size(); next += 2) {
         const std::string& key = statement.words[next];
         const std::string& value = word(statement, next + 1);
@@ -216,11 +217,16 @@ void Scenario::access(const Statement& statement, bool write)
         else if (key == "expect") { check_value = true; expect = uint32_t(parse_number(value)); }
         else if (key == "mask") mask = uint32_t(parse_number(value));
         else if (key == "timeout") timeout = parse_time(value);
+        else if (key == "answer" && value == "optional") answer_optional = true;
         else fail(statement, "unknown option '" + key + "'");
     }
     int tag = bench().access(write ? OPERATION_WRITE : OPERATION_READ, uint16_t(target), data);
     RegisterReply reply;
     if (!bench().wait_reply(tag, timeout, reply)) {
+        if (answer_optional) {
+            console.progress("register %s 0x%04x: no register block, allowed", write ? "write" : "read", target);
+            return;
+        }
         console.miss("register %s 0x%04x: no register block within %.0f us", write ? "write" : "read", target,
                      to_us(timeout));
         return;
@@ -350,6 +356,10 @@ void Scenario::execute(const Statement& statement)
         std::string domain = word(statement, 1);
         std::transform(domain.begin(), domain.end(), domain.begin(), ::toupper);
         Statement write{statement.line, {"write", "DOMAIN_RESET", std::to_string(address("RESET_" + domain))}};
+        // The bridge reset can start before the write's register block leaves,
+        // so the scenario goes on at once and places its next access itself.
+        if (domain == "BRIDGE")
+            write.words.insert(write.words.end(), {"answer", "optional", "timeout", "0us"});
         console.progress("reset of the %s domain alone", word(statement, 1).c_str());
         open_reset_windows(domain);
         access(write, true);

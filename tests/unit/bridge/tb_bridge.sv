@@ -39,6 +39,9 @@ module tb_bridge;
   reset_sync bridge_reset  (.clk(clk_bridge),  .rst_in(bridge_reset_request),  .rst_out(rst_bridge));
   reset_sync sram_reset    (.clk(clk_sram),    .rst_in(sram_reset_request),    .rst_out(rst_sram));
   reset_sync command_reset (.clk(clk_command), .rst_in(command_reset_request), .rst_out(rst_command));
+  logic rst_record_count;
+  reset_sync record_count_reset (.clk(clk_bridge), .rst_in(bridge_reset_request && sram_reset_request),
+                                 .rst_out(rst_record_count));
 
   // output FIFO
   logic        write_enable = 0;
@@ -79,7 +82,7 @@ module tb_bridge;
   logic [31:0] access_read_data;
 
   bridge dut (
-    .clk(clk_bridge), .rst(rst_bridge),
+    .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
     .fifo_block_ready, .fifo_read_data, .fifo_read_enable, .fifo_block_end,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
@@ -198,6 +201,7 @@ module tb_bridge;
     logic [31:0] words[$];
     int          reset_after = -1;
     bit          ignore_space = 0;
+    int          records_before = 0;
   endclass
 
   class Command;
@@ -237,6 +241,7 @@ module tb_bridge;
   // framer model on the SRAM clock
   event framer_reset_point;
   int   framer_discarded = -1;
+  int   records_ended = 0;
 
   initial begin
     forever begin
@@ -253,6 +258,7 @@ module tb_bridge;
         @(posedge clk_sram or posedge rst_sram);
       end
       aborted = rst_sram;
+      block.records_before = records_ended;
 
       // write it, with gaps
       written = 0;
@@ -272,6 +278,7 @@ module tb_bridge;
       end
       write_enable <= 1'b0;
       block_end    <= 1'b0;
+      if (!aborted && block.words[0][31:28] == BLOCK_DATA) records_ended += block.words[2][15:0] / 2;
       if (aborted) begin
         framer_discarded = words_at_edge;
         write_enable = 1'b0;
@@ -295,6 +302,11 @@ module tb_bridge;
   bit          sequence_known = 0;
   bit          resync = 0;
   int          blocks_lost_at_reset = 0;
+  int          records_delivered = 0;
+  int          loss_after_reset = -1;
+  logic [11:0] delivered_epoch;
+  bit          delivered_epoch_known = 0;
+  int          loss_added = 0;
   int          host_file;
   bit          host_active = 0;
 
@@ -376,11 +388,23 @@ module tb_bridge;
       skipped = 0;
       same    = 0;
       while (expected_blocks.size() > 0 && !same) begin
-        block = expected_blocks[0];
-        same  = block.words.size() == length + 3;
+        logic [31:0] expected_word;
+        int          missing;
+        int          loss;
+        block   = expected_blocks[0];
+        same    = block.words.size() == length + 3;
+        missing = block.words[0][31:28] == BLOCK_DATA ? block.records_before - records_delivered : 0;
+        loss    = int'(block.words[2][31:16]) + missing;
         for (int i = 0; same && i < length + 3; i++) begin
-          if (i != 1 && block.words[i] != received[i]) same = 0;
+          expected_word = block.words[i];
+          if (i == 0 && missing != 0) expected_word[FLAG_LOSS] = 1'b1;
+          if (i == 0 && block.words[0][31:28] == BLOCK_DATA && delivered_epoch_known
+              && block.words[0][27:16] != delivered_epoch) expected_word[FLAG_EPOCH_START] = 1'b1;
+          if (i == 2) expected_word[31:16] = loss > 65535 ? 16'hFFFF : 16'(loss);
+          if (i != 1 && expected_word != received[i]) same = 0;
         end
+        if (same) loss_added = missing;
+        if (same && resync) loss_after_reset = missing;
         if (!same && resync) begin
           void'(expected_blocks.pop_front());
           skipped++;
@@ -391,6 +415,11 @@ module tb_bridge;
       check(same, $sformatf("block %0d (type %0d, length %0d) matches the framer's block",
                             blocks_received, block_type, length));
       if (same) void'(expected_blocks.pop_front());
+      if (same && block_type == BLOCK_DATA) begin
+        records_delivered += length / 2 + loss_added;
+        delivered_epoch       = received[0][27:16];
+        delivered_epoch_known = 1;
+      end
       if (resync) blocks_lost_at_reset += skipped;
       resync = 0;
     end
@@ -586,12 +615,23 @@ module tb_bridge;
       received.delete();
       sequence_known = 0;
       resync = 1;
+
+      // The command reaches the core port as the reset ends, so the bridge
+      // reads it in its first cycle out of reset.
+      send_command(HOST_READ, 16'h0001, 0, OK, 0);
       bridge_reset_request = 0;
       $fdisplay(host_file, "reset");
+      @(negedge rst_bridge);
+      check(!bridge_rxf_n, "command waiting at the core port as the bridge reset ends");
+      bridge_cycles(1);
+      #1;
+      check(dut.rx_phase != 0, "command read started in the first cycle after the bridge reset");
       bridge_cycles(400);
       command_set(9);
       drain(1000, "bridge reset");
       check(blocks_lost_at_reset == 2, $sformatf("%0d blocks lost in the bridge reset, expected 2", blocks_lost_at_reset));
+      check(loss_after_reset == 800, $sformatf("first data block after the bridge reset reports %0d lost records, expected 800",
+                                               loss_after_reset));
     end
 
     check(received.size() == 0, $sformatf("no words left over, %0d", received.size()));

@@ -366,6 +366,9 @@ module readout_tb;
     end
   endtask
 
+  // the output FIFO stamps the records of every earlier block into word 1
+  logic [31:0] records_ended = '0;
+
   task automatic check_block();
     logic [3:0]  block_type;
     logic [11:0] epoch;
@@ -377,7 +380,9 @@ module readout_tb;
     epoch      = block[0][27:16];
     flags      = block[0][7:0];
     length     = int'(block[2][15:0]);
-    if (block[1] != 32'd0) fail("sequence placeholder is not zero");
+    if (block[1] != records_ended)
+      fail($sformatf("word 1 holds %0d, not the %0d records of the earlier blocks", block[1], records_ended));
+    if (block_type == BLOCK_DATA) records_ended += block[2][15:1];
     if (block[0][15:8] != 8'd0 || flags[7]) fail("reserved header bits set");
 
     started_at = block_start_time.pop_front();
