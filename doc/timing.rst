@@ -229,14 +229,21 @@ SRAM
 ~~~~
 
 The SRAM runs at 125 MHz (8 ns). Address, control and write data leave from
-output registers on ``clk_sram``. The SRAM clock is forwarded inverted by an
-``ODDRX1F`` on the same clock, so its rising edge leaves half a period after
-the data and the global clock delay cancels. Read data is captured by input
-registers on ``clk_sram``. The assumed SRAM is a 2M x 36 pipelined SRAM with
-no turnaround cycles at the 200 MHz speed grade. Its clock to output time of
-3.0 ns is the maximum given for the fastest grade of the CY7C1470BV33 family
-in its data sheet (ds), so the slower grade is covered only if its own value
-is no larger. The other SRAM figures are assumed.
+output registers in the I/O cells on ``clk_sram``, and the data pins are
+released and driven from a tristate register in each I/O cell. The SRAM
+clock is forwarded inverted by an ``ODDRX1F`` on the same clock, so its
+rising edge leaves half a period after the data and the global clock delay
+cancels. Read data is captured by the input register of each I/O cell on
+``clk_sram``. ``make unit-readout`` packs the SRAM I/O cells alone on their
+pins (``tests/unit/sram/io_cells.sh``) and fails unless every one of these
+registers sits in its I/O cell in the packed netlist. You can run the same
+check on the whole design with ``tests/unit/sram/io_cells.py``, given the
+netlist that ``nextpnr-ecp5 --pack-only --write`` produces. The assumed
+SRAM is a 2M x 36 pipelined SRAM with no turnaround cycles at the 200 MHz
+speed grade. Its clock to output time of 3.0 ns is the maximum given for the
+fastest grade of the CY7C1470BV33 family in its data sheet (ds), so the
+slower grade is covered only if its own value is no larger. The other SRAM
+figures are assumed.
 
 ==============================  ===========  ======
 SRAM figure                     Value        Mark
@@ -265,32 +272,65 @@ Read setup at the FPGA      24.0 - (15.41 + 3.0 + 1.0 + 0.940) - 0.378   3.12 ns
                             - 0.15
 Read hold at the FPGA       (23.20 + 1.3 + 0.3 + 0.857) - 24.0 - 0.285   1.22 ns
                             - 0.15
-Read then write             SRAM off by 23.41 + 3.0 = 26.41 ns, FPGA on  0.43 ns
-                            from 24.0 + 0.898 + 1.792 + 0.3 = 26.99 ns,
+Write, deselect, read       FPGA off by 24.0 + 0.898 + 2.050 + 1.0       4.40 ns
+                            = 27.95 ns, SRAM on from 31.20 + 1.3
+                            = 32.50 ns, at the SRAM, less 0.15
+Read, deselect, write       SRAM off by 23.41 + 3.0 = 26.41 ns, FPGA on  8.43 ns
+                            from 32.0 + 0.898 + 1.792 + 0.3 = 34.99 ns,
                             at the SRAM, less 0.15
-Write then read             FPGA off by 24.0 + 0.898 + 2.050 + 1.0       -3.60 ns
-                            = 27.95 ns, SRAM on from 23.20 + 1.3
-                            = 24.50 ns, at the SRAM, less 0.15
 ==========================  ===========================================  ========
 
 The read rows count from the I/O cell edge that launches the read command.
 The SRAM takes it with the clock edge at 7.20 to 7.41 ns, drives the data
 after its next edge (15.20 to 15.41 ns) until after the edge after that
 (23.20 to 23.41 ns), and the input register takes it at 24.0 ns, three cycles
-after the command left. The turnaround rows count from the first command and
-put the second one cycle later, as the External buses section allows. Write
-data leaves two cycles after its command (16.0 ns) and is taken by the SRAM
-clock edge at 23.20 to 23.41 ns.
+after the command left. Write data leaves two cycles after its command
+(16.0 ns) and is taken by the SRAM clock edge at 23.20 to 23.41 ns. The
+turnaround rows count from the first command and put the second one two
+cycles later, with the deselect cycle that the External buses section
+requires between them.
 
-The write-then-read turnaround has a negative margin. The FPGA's tristate
-register releases the bus on the ``clk_sram`` edge that follows the write
-data, and that edge comes 0.6 to 0.8 ns after the SRAM clock edge at which
-the SRAM starts to drive the read data. The drivers then overlap for up to
-3.45 ns. The fix is one deselect cycle between a write and a following read.
-Reads and writes come in bursts, so this costs about one cycle per burst. A
-tristate register on the falling edge would end the overlap but would leave
-the write data floating during its hold time, so it is not recommended. The
-read-then-write margin of 0.43 ns is thin and depends on the assumed tCHZ.
+The deselect is needed in both directions. Without it, a read straight after
+a write finds the FPGA still driving the data pins when the SRAM starts, for
+up to 3.45 ns, because the tristate register releases the bus on the
+``clk_sram`` edge that follows the write data, 0.6 to 0.8 ns after the SRAM
+clock edge at which the SRAM turns on. A write straight after a read would
+have 0.43 ns, and that margin would rest on the assumed tCHZ alone. One
+deselect cycle adds a whole period to both. The controller keeps to one
+direction for a run of records, so this costs two cycles for every pair of
+runs (Rates and sizes in the Buffering and readout section).
+
+The capture edge stays at 24.0 ns. The valid read data window at the input
+registers runs from 20.88 ns (the latest arrival plus setup and skew) to
+25.22 ns (the earliest change less hold and skew), and the falling edge at
+20.0 ns would miss it by 0.88 ns.
+
+The table below gives, for every assumed figure, how far it may differ from
+the value used above before a check fails, taking one figure at a time. When
+several figures are off together, their errors add, and the smallest margin
+(1.22 ns, read hold) bounds the sum. The same 1.22 ns must also cover the
+spread of the I/O buffer delays over process and temperature, which the
+database does not give.
+
+============================  =====================  =====================================
+Assumed figure                First check to fail    Allowed error
+============================  =====================  =====================================
+tDOH, 1.3 ns                  Read hold              1.22 ns shorter (down to 0.08 ns)
+tS, 1.4 ns                    Write setup            1.70 ns longer (up to 3.10 ns)
+tH, 0.4 ns                    Write hold             3.29 ns longer (up to 3.69 ns)
+tCLZ, 1.3 ns                  None                   Any value from 0 ns leaves 3.10 ns
+tCHZ, 3.0 ns                  Read, deselect, write  8.43 ns longer (up to 11.43 ns)
+Clock trace, 0.7 ns at most   Read setup             3.12 ns longer (up to 3.82 ns)
+Clock trace, 0.5 ns at least  None                   At 0 ns, 0.72 ns of read hold is left
+Data traces, 1.0 ns at most   Write setup            1.70 ns longer (up to 2.70 ns)
+Data traces, 0.3 ns at least  None                   At 0 ns, 0.92 ns of read hold is left
+I/O cell skew, 0.15 ns        Read hold              1.22 ns larger (up to 1.37 ns)
+============================  =====================  =====================================
+
+The global clock insertion delay does not enter any of these checks, because
+the forwarded clock and every SRAM register in the I/O cells are clocked by
+``clk_sram``. Only their skew against each other counts, which is the 0.15 ns
+figure.
 
 Bridge
 ~~~~~~
@@ -462,8 +502,6 @@ Open points
 - The board trace delays, the SRAM figures other than tCO, the bridge figures,
   the chip figures and the global clock insertion are assumed and must be
   replaced before release.
-- The write-then-read SRAM turnaround has a negative margin (-3.60 ns) with
-  the assumed figures and needs the design change given above.
 - The bridge input margins are 0.02 ns with the assumed figures. The
   ``CLKOS`` phase of the output PLL must be set again from data sheet
   figures, and the PLL reset pulse on a short bridge clock loss has not been

@@ -29,13 +29,14 @@ Rates and sizes
 ~~~~~~~~~~~~~~~
 
 A record takes two SRAM words, so the controller moves one record every two
-cycles in either direction. A read that follows a write waits one deselect
-cycle more, as the SRAM bus rule in the External buses section requires. The
-controller keeps to one direction for a run of records, so it pays this cycle
-once for each switch from writes to reads. Writes alone carry 62.5 M
-records/s when reads are suspended, against the 60 M/s that the merge sends
-for a whole burst of 1,000 hits on every link (32,000 records in 533 us). The
-figures that size the buffer follow.
+cycles in either direction. A read that follows a write, and a write that
+follows a read, wait one deselect cycle more, as the SRAM bus rule in the
+External buses section requires. The controller keeps to one direction for a
+run of up to 32 records, so it pays this cycle once at each change of
+direction. Writes alone carry 62.5 M records/s when reads are suspended,
+against the 60 M/s that the merge sends for a whole burst of 1,000 hits on
+every link (32,000 records in 533 us). The figures that size the buffer
+follow.
 
 =========================  ================================================  ======
 Figure                     Derivation                                        Margin
@@ -46,12 +47,16 @@ Writes with reads          125 MHz / 2 words = 62.5 M records/s against      1.0
 suspended                  60 M/s
 Capacity                   1,048,576 records against 50 ms x 16 M/s =        1.31
                            800,000
-Catch-up after a 50 ms     Reads get 62.5 - 16 = 46.5 M records/s of the     
-host stall                 SRAM, below the 49.8 M records/s that the
-                           bridge carries in full blocks (100 M words/s x
-                           510 / 1,024). The backlog of 800,000 records
-                           falls at 46.5 - 16 = 30.5 M/s and is gone in
-                           26.2 ms
+Bus use with both          Runs of 32 records each way take 128 cycles and   1.41
+directions busy            two deselects, 128 / 130 = 0.985 of the cycles,
+                           against the planning figure of 0.7
+Catch-up after a 50 ms     With both directions busy the SRAM carries        
+host stall                 62.5 x 0.985 = 61.5 M records/s, so reads get
+                           61.5 - 16 = 45.5 M records/s, below the 49.8 M
+                           records/s that the bridge carries in full blocks
+                           (100 M words/s x 510 / 1,024). The backlog of
+                           800,000 records falls at 45.5 - 16 = 29.5 M/s
+                           and is gone in 27.1 ms
 =========================  ================================================  ======
 
 The host can therefore stall for 50 ms without loss. The 0.7 efficiency is
@@ -59,15 +64,25 @@ the requirements' planning figure. The controller loses only the deselect
 cycles while work is waiting, and it kept the bus busy in 0.980 of those
 cycles in the mixed run below.
 
+A read returns its data eight cycles after its command at the core ports,
+because the SRAM's own pipeline takes two cycles and the registers between
+the core and the pins take six. The record reaches the framer 13 cycles
+(104 ns) after the controller decides its slot. This latency costs no bus
+cycles, because the controller issues the commands of a read run back to back
+without waiting for data, and the framer reserves buffer space for every
+request it makes. The bandwidth figures above therefore hold at any read
+latency, and the 104 ns add nothing that the 100 us block timeout would
+notice.
+
 Reads are suspended while the burst FIFO holds more than 1,024 records (the
 low mark). Below the mark, when both are waiting, the controller takes up to
-16 records in one direction and then switches. The mark is placed as follows:
+32 records in one direction and then switches. The mark is placed as follows:
 
-- A block read of 510 records takes 32 read runs. Each run of 32 cycles can
-  be followed by a write run of 32 cycles and one deselect cycle, so the read
-  takes at most 32 x 65 = 2,080 cycles (16.6 us). At 16 M/s, 266 records
-  arrive in that time, well below the mark, so reads are never suspended in
-  sustained operation.
+- A block read of 510 records takes 16 read runs. Each run of 64 cycles can
+  be followed by a write run of 64 cycles, with a deselect cycle at each
+  change of direction, so the read takes at most 16 x 130 = 2,080 cycles
+  (16.6 us). At 16 M/s, 266 records arrive in that time, well below the
+  mark, so reads are never suspended in sustained operation.
 - The 3,072 records above the mark absorb the merge root's peak of 75 M/s
   over the 62.5 M/s of writes for 246 us. Only after that does the burst FIFO
   fill and hold the merge back, and no record is lost by it.
@@ -134,14 +149,15 @@ The controller uses the bus exactly as the External buses section states. Record
 ``k`` of the circular buffer is stored at words ``2(k mod 2^20)`` and
 ``2(k mod 2^20) + 1`` in the layout of the Error correction section. Each
 record takes a two-cycle slot. The controller decides a slot from flags
-registered in the slot before, puts the first word's command on the core
-ports in the next cycle and the second word's command in the cycle after. A
-read slot that follows a write slot is stretched by one deselect cycle ahead
-of its first command.
-The write data follows two cycles after each command. A stored record is
-offered to the framer only after both of its data words have been driven, so
-no read ever addresses a word whose write data is still in the SRAM
-pipeline.
+registered in the slot before. In the next cycle it decodes the first word's
+command into registers, and the core ports copy them one cycle later, so
+every port that feeds the I/O registers is driven straight from a flip-flop.
+The second word's command follows one cycle after the first. A slot that
+changes the direction of the bus is stretched by one deselect cycle ahead of
+its first command. The write data follows two cycles after each command. A
+stored record is offered to the framer three cycles after its second data
+word has been driven, so no read ever addresses a word whose write data is
+still in the SRAM pipeline.
 ``sram_advance_load`` and ``sram_clock_enable_n`` are held low, and
 ``sram_output_enable_n`` is low except while the SRAM domain is in reset.
 
@@ -336,9 +352,9 @@ Address  Name                Contents
 0x003    Write words         SRAM write commands
 0x004    Read words          SRAM read commands
 0x005    Demand cycles       Cycles with a command issued, a deselect cycle
-                             before a read, or a record or read waiting.
-                             Efficiency is (write words + read words) / demand
-                             cycles
+                             at a change of direction, or a record or read
+                             waiting. Efficiency is (write words + read
+                             words) / demand cycles
 =======  ==================  ==================================================
 
 Framer, SRAM domain:
@@ -382,8 +398,8 @@ The figures below come from the unit testbench (``tests/unit/sram/run.sh``,
 scenario named in the first column) and the out-of-context script
 (``tests/unit/sram/synth.sh``). The testbench connects the units to the
 output FIFO and reads whole blocks from it on a 100 MHz bridge clock. Its
-SRAM model follows the External buses section and fails a run on a read in
-the cycle after a write.
+SRAM model follows the External buses section and fails a run on a read and
+a write in consecutive cycles.
 
 ================================  ================================================
 Run                               Result
@@ -394,17 +410,17 @@ Mixed, 40 M/s in, host draining   40.00 M records/s stored and 21.25 M records/s
 (``rate``)                        read, bus busy in 0.980 of the demand cycles
 Burst, 32,000 records at          533.4 us, merge never held back, no loss
 60 M/s over 16 M/s (``burst``)
-Timeout, 0.15 M/s (``timeout``)   19 of 19 blocks timed out, longest wait 104.0 us
+Timeout, 0.15 M/s (``timeout``)   19 of 19 blocks timed out, longest wait 104.1 us
 Timeout, 28 M/s (``timeout``)     1 of 59 blocks timed out (the last), longest
                                   wait 108.0 us
-SRAM reset alone in word 10 of a  940 records discarded, 114 lost in the crossing,
+SRAM reset alone in word 10 of a  929 records discarded, 121 lost in the crossing,
 block, after 10 M records at      boundary on the expected record, every record
 28 M/s, then SYNC                 accounted for, output word unchanged by the
 (``sram_reset``)                  reset
 ================================  ================================================
 
-The mixed run loses 0.020 of its demand cycles to the deselect cycles before
-reads. The ``rate`` scenario fails below 0.97.
+The mixed run loses 0.020 of its demand cycles to the deselect cycles at the
+changes of direction. The ``rate`` scenario fails below 0.97.
 
 Out of context on the LFE5U-85F, speed grade 7, seed 1, the units use the
 following resources. The burst FIFO and side FIFO instances are not included.
@@ -413,7 +429,7 @@ following resources. The burst FIFO and side FIFO instances are not included.
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      291    0        0       181.6 MHz       100 MHz
-``sram_controller``   970    34       0       172.2 MHz       167 MHz
+``sram_controller``   907    34       0       170.9 MHz       167 MHz
 ``framer``            1,233  55       2       168.5 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 

@@ -4,11 +4,11 @@ External buses
 The SRAM and bridge buses are registered in the I/O cells in both directions.
 On the bridge bus, a value that the core puts on an output in cycle ``c`` is on
 the pin in cycle ``c + 1``, and a pin value in cycle ``c`` reaches the core in
-cycle ``c + 1``. The SRAM bus has one more fabric register in each direction,
-because its pins are spread over both sides of the die, so its outputs reach
-the pins in cycle ``c + 2`` and its inputs reach the core two edges after the
-pin. The rules below are stated at the core ports, which is where the
-testbench connects its SRAM and host models.
+cycle ``c + 1``. The SRAM bus has two more fabric registers in each direction,
+because its pins are spread over the left, bottom and right edges of the die,
+so its outputs reach the pins in cycle ``c + 3`` and its inputs reach the core
+three edges after the pin. The rules below are stated at the core ports, which
+is where the testbench connects its SRAM and host models.
 
 SRAM bus
 ~~~~~~~~
@@ -26,13 +26,14 @@ Command            chip_enable_n       Data at the core ports
 Deselect           1                   None
 Write              0, write_n = 0      ``sram_data_out`` with ``sram_data_enable``
                                        in cycle ``c + 2``
-Read               0, write_n = 1      ``sram_data_in`` in cycle ``c + 6``
+Read               0, write_n = 1      ``sram_data_in`` in cycle ``c + 8``
 =================  ==================  =========================================
 
-A write may follow a read in the next cycle. A read must follow a write by at
-least two cycles, so at least one deselect lies between them. Without it, the
-I/O cells would release the data pins after the SRAM clock edge at which the
-SRAM starts to drive the read data (see the SRAM budget in Timing Sign-Off).
+A read and a write must be at least two cycles apart in either order, so at
+least one deselect lies between them. Without it, the I/O cells would release
+the data pins after the SRAM clock edge at which the SRAM starts to drive the
+read data, and a write after a read would depend on the SRAM's assumed
+turn-off time (see the SRAM budget in Timing Sign-Off).
 The core drives the data pins only in the cycles given by the write latency.
 ``sram_output_enable_n`` is low except while the SRAM domain is in reset. All
 four byte writes are asserted with every write.

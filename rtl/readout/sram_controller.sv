@@ -5,7 +5,7 @@ module sram_controller
 #(
   parameter int LOW_MARK     = 1024,
   parameter int RESUME_SPACE = 4096,
-  parameter int RUN_RECORDS  = 16
+  parameter int RUN_RECORDS  = 32
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -63,7 +63,7 @@ module sram_controller
   localparam logic [20:0] CAPACITY    = 21'h10_0000;
   localparam int          MARK_DEPTH  = 32;
   localparam int          SETTLE      = 7;
-  localparam int          READ_LATENCY = 6;
+  localparam int          READ_LATENCY = 8;
 
   // Buffer positions and loss accounting have no reset. The framer reads
   // them after an SRAM domain reset to report what the reset discarded.
@@ -103,14 +103,15 @@ module sram_controller
     end
   end
 
-  // Slot state. A record takes a two-cycle slot, three for a read after a
-  // write, and every decision in phase 0 uses flags registered in phase 1 of
+  // Slot state. A record takes a two-cycle slot, three when it turns the bus
+  // around, and every decision in phase 0 uses flags registered in phase 1 of
   // the slot before.
   logic        phase;
   logic        slot_write;
   logic        slot_read;
   logic        last_read;
   logic        after_write;
+  logic        after_read;
   logic        turnaround;
   logic [4:0]  run_count;
   logic        run_done;
@@ -230,6 +231,7 @@ module sram_controller
       slot_read        <= 1'b0;
       last_read        <= 1'b0;
       after_write      <= 1'b0;
+      after_read       <= 1'b0;
       turnaround       <= 1'b0;
       run_count        <= '0;
       run_done         <= 1'b0;
@@ -249,15 +251,19 @@ module sram_controller
       initialized <= 1'b1;
       if (!initialized) read_position <= write_position;
 
-      // Stretch a read slot that follows a write slot by one deselect cycle
-      // ahead of its commands. The I/O cells release the data bus only after
-      // the SRAM clock edge at which the SRAM starts to drive the read data.
+      // Stretch a slot that turns the bus around by one deselect cycle ahead
+      // of its commands. Without it the SRAM and the I/O cells drive the data
+      // pins together for up to 3.6 ns after a write, and after a read the
+      // SRAM's turn-off time would decide the margin (Timing Sign-Off).
       if (initialized && !turnaround) phase <= !phase;
-      turnaround <= read_now && after_write;
+      turnaround <= (read_now && after_write) || (write_now && after_read);
 
       if (burst_read_in_reset || side_read_in_reset) restart_seen <= 1'b0;
 
-      read_credit <= read_credit + 11'(read_request) - 11'(read_now);
+      // Step the read credit and the mark count by one from sums formed
+      // ahead, so the slot decision meets a multiplexer, not a carry chain.
+      if (read_request && !read_now)      read_credit <= read_credit + 11'd1;
+      else if (!read_request && read_now) read_credit <= read_credit - 11'd1;
 
       // side entries
       if (side_action) begin
@@ -276,6 +282,7 @@ module sram_controller
         slot_read   <= read_now;
         slot_record <= write_now ? write_position[19:0] : read_position[19:0];
         after_write <= write_now;
+        after_read  <= read_now;
       end
 
       // count records in one direction and switch after a full run
@@ -308,7 +315,8 @@ module sram_controller
       // mark queue
       if (write_now && open_flag) mark_write_index <= mark_write_index + 5'd1;
       if (mark_pop && mark_valid)  mark_read_index  <= mark_read_index + 5'd1;
-      mark_count <= mark_count + 6'(write_now && open_flag) - 6'(mark_pop && mark_valid);
+      if ((write_now && open_flag) && !(mark_pop && mark_valid))      mark_count <= mark_count + 6'd1;
+      else if (!(write_now && open_flag) && (mark_pop && mark_valid)) mark_count <= mark_count - 6'd1;
     end
   end
 
@@ -331,21 +339,33 @@ module sram_controller
     else if (drop_now)               loss_accounted <= loss_accounted + 32'd1;
   end
 
-  // SRAM commands, word 2k in phase 1 and word 2k+1 in the next phase 0,
-  // both from the slot registers so no decision path reaches the pins
+  // Decode the commands into registers, word 2k in phase 1 and word 2k+1 in
+  // the next phase 0. The port registers below copy them without logic, so no
+  // decision path reaches a port that feeds the I/O pipeline.
   logic        command_write;
   logic        command_read;
+  logic        command_enable;
   logic        command_word;
   logic [19:0] command_record;
   logic [35:0] command_data;
   logic [1:0]  enable_stage;
 
-  always_comb begin
-    command_write  = initialized && slot_write;
-    command_read   = initialized && slot_read && !turnaround;
-    command_word   = !phase;
-    command_record = slot_record;
-    command_data   = phase ? {write_code[67:64], write_code[31:0]} : {write_code[71:68], write_code[63:32]};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      command_write  <= 1'b0;
+      command_read   <= 1'b0;
+      command_enable <= 1'b0;
+    end else begin
+      command_write  <= initialized && slot_write && !turnaround;
+      command_read   <= initialized && slot_read && !turnaround;
+      command_enable <= initialized && (slot_write || slot_read) && !turnaround;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_word   <= !phase;
+    command_record <= slot_record;
+    command_data   <= phase ? {write_code[67:64], write_code[31:0]} : {write_code[71:68], write_code[63:32]};
   end
 
   // every access is a load cycle and the clock is always enabled
@@ -364,24 +384,25 @@ module sram_controller
     end else begin
       sram_address         <= {command_record, command_word};
       sram_write_n         <= !command_write;
-      sram_chip_enable_n   <= !(command_write || command_read);
-      sram_byte_write_n    <= command_write ? 4'b0000 : 4'b1111;
+      sram_chip_enable_n   <= !command_enable;
+      sram_byte_write_n    <= {4{!command_write}};
       sram_output_enable_n <= 1'b0;
       enable_stage         <= {enable_stage[0], command_write};
       sram_data_enable     <= enable_stage[1];
     end
   end
 
-  // write data two cycles behind its command
+  // write data two cycles behind its command at the ports
   logic [1:0][35:0] data_stage;
   always_ff @(posedge clk) begin
     data_stage    <= {data_stage[0], command_data};
     sram_data_out <= data_stage[1];
   end
 
-  // Publish a record to the framer two cycles after its last data word, so
-  // a read of it never meets a write still in the SRAM pipeline.
-  logic [6:0] stored_stage;
+  // Publish a record to the framer three cycles after its last data word
+  // reaches the ports, so a read of it never meets a write still in the SRAM
+  // pipeline.
+  logic [4:0]  stored_stage;
   logic [20:0] stored_position;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -389,14 +410,14 @@ module sram_controller
       stored_stage    <= '0;
       stored_position <= '0;
     end else begin
-      stored_stage <= {stored_stage[5:0], write_now};
+      stored_stage <= {stored_stage[3:0], command_write && command_word};
       if (!initialized)         stored_position <= write_position;
-      else if (stored_stage[6]) stored_position <= stored_position + 21'd1;
+      else if (stored_stage[4]) stored_position <= stored_position + 21'd1;
     end
   end
   assign stored_pointer = stored_position;
 
-  // read data six cycles behind its command
+  // read data eight cycles behind its command at the ports
   logic [READ_LATENCY:0] read_stage;
   logic [READ_LATENCY:0] word_stage;
   logic [35:0]           low_word;
@@ -426,9 +447,29 @@ module sram_controller
   logic [31:0] read_words;
   logic [31:0] demand_cycles;
   logic        demand;
+  logic        count_drop;
+  logic        count_write;
+  logic        count_read;
+  logic        count_demand;
   logic [5:0]  read_strobe;
 
-  assign demand = command_write || command_read || turnaround || (decide && (head_now || plan_read));
+  assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
+
+  // Register the counted events next to the counters. The status port sits
+  // by the register bus, away from the command logic.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count_drop   <= 1'b0;
+      count_write  <= 1'b0;
+      count_read   <= 1'b0;
+      count_demand <= 1'b0;
+    end else begin
+      count_drop   <= drop_now;
+      count_write  <= command_write;
+      count_read   <= command_read;
+      count_demand <= demand;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -438,10 +479,10 @@ module sram_controller
       read_words    <= '0;
       demand_cycles <= '0;
     end else begin
-      dropped_full  <= status_count(dropped_full, drop_now, read_strobe[0]);
-      write_words   <= status_count(write_words, command_write, read_strobe[3]);
-      read_words    <= status_count(read_words, command_read, read_strobe[4]);
-      demand_cycles <= status_count(demand_cycles, demand, read_strobe[5]);
+      dropped_full  <= status_count(dropped_full, count_drop, read_strobe[0]);
+      write_words   <= status_count(write_words, count_write, read_strobe[3]);
+      read_words    <= status_count(read_words, count_read, read_strobe[4]);
+      demand_cycles <= status_count(demand_cycles, count_demand, read_strobe[5]);
       if (read_strobe[2])        peak_fill <= fill_q;
       else if (fill_q > peak_fill) peak_fill <= fill_q;
     end

@@ -27,30 +27,61 @@ module sram_io (
   output logic        sram_clock_enable_n
 );
 
-  // Stage every signal once in the fabric
-  // The SRAM pins sit on both lower side banks and the bottom bank, so a path from the
-  // core to an I/O cell can cross the whole die. The fabric stage splits that path.
-  logic [30:0] control_stage;
-  logic [35:0] data_out_stage;
-  logic        data_enable_stage;
+  // sram_data[17:0] sit in bank 6 on the left edge, [35:18] in bank 3 on the right
+  localparam int RIGHT_DATA = 18;
+
+  // Start every register in the deselected state of the controller's reset,
+  // so the SRAM sees no command and the data pins stay released between
+  // configuration and the first reset reaching the pins.
+  localparam logic [29:0] CONTROL_IDLE = {21'd0, 4'b1111, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0};
+
+  // Pass every signal through two fabric registers
+  // The pins span the left, bottom and right edges of the die. With two
+  // registers between the core and each I/O cell, no path has to cross the
+  // bottom of the die within one cycle.
+  logic [29:0] control_transit = CONTROL_IDLE;
+  logic [29:0] control_near    = CONTROL_IDLE;
+  logic [35:0] data_out_transit;
+  logic [35:0] data_out_near;
+  logic [35:0] data_in_near;
   logic [35:0] data_in_io;
 
   always_ff @(posedge clk_sram) begin
-    control_stage     <= {address, byte_write_n, write_n, chip_enable_n, advance_load,
-                          output_enable_n, clock_enable_n};
-    data_out_stage    <= data_out;
-    data_enable_stage <= data_enable;
-    data_in           <= data_in_io;
+    control_transit  <= {address, byte_write_n, write_n, chip_enable_n, advance_load,
+                         output_enable_n, clock_enable_n};
+    control_near     <= control_transit;
+    data_out_transit <= data_out;
+    data_out_near    <= data_out_transit;
+    data_in_near     <= data_in_io;
+    data_in          <= data_in_near;
+  end
+
+  // Copy the data enable per bank
+  // Each bank's copy feeds only the tristate registers of its own edge.
+  // The copies have equal inputs, so keep stops yosys from merging them.
+  logic [1:0] drive_transit = 2'b00;
+  logic [1:0] release_near  = 2'b11;
+
+  for (genvar side = 0; side < 2; side++) begin : enable_copy
+    (* keep *)
+    always_ff @(posedge clk_sram) begin
+      drive_transit[side] <= data_enable;
+      release_near[side]  <= !drive_transit[side];
+    end
   end
 
   // Register controls and address in the I/O cells
   // Each pin gets its own flip-flop, because yosys merges equal bits of one register
   // and a shared flip-flop cannot be placed in an I/O cell.
-  logic [30:0] control_q;
+  logic [29:0] control_q;
 
-  for (genvar bit_index = 0; bit_index < 31; bit_index++) begin : control_pad
+  for (genvar bit_index = 0; bit_index < 30; bit_index++) begin : control_pad
+    logic pin_q = CONTROL_IDLE[bit_index];
+
     (* syn_useioff, keep *)
-    always_ff @(posedge clk_sram) control_q[bit_index] <= control_stage[bit_index];
+    always_ff @(posedge clk_sram) pin_q <= control_near[bit_index];
+
+    assign control_q[bit_index] = pin_q;
   end
 
   assign {sram_address, sram_byte_write_n, sram_write_n, sram_chip_enable_n, sram_advance_load,
@@ -62,17 +93,19 @@ module sram_io (
   ODDRX1F clock_forward (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clock));
 
   // Register the data bus in the I/O cells
-  // Every pad keeps its own tristate register, which holds the inverted enable, so
-  // no LUT or shared flip-flop sits between the register and the pad.
+  // Every pad keeps its own tristate register, loaded from its bank's copy of
+  // the inverted enable, so no LUT or shared flip-flop sits between the
+  // register and the pad.
   for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : data_pad
+    localparam int SIDE = bit_index < RIGHT_DATA ? 0 : 1;
     logic out_q;
     logic tristate_q = 1'b1;
     logic pad_in;
 
     (* syn_useioff, keep *)
     always_ff @(posedge clk_sram) begin
-      out_q                 <= data_out_stage[bit_index];
-      tristate_q            <= ~data_enable_stage;
+      out_q                 <= data_out_near[bit_index];
+      tristate_q            <= release_near[SIDE];
       data_in_io[bit_index] <= pad_in;
     end
 

@@ -244,16 +244,19 @@ bool sram_run(char* detail)
     bool latency_ok = seen[index] == 0x123456789ull && seen[index - 1] != 0x123456789ull;
     bool clean = console.misses() == before;
 
-    // a read of a word never written, and data without a write
-    for (int cycle = 0; cycle < 10; ++cycle) {
+    // a read of a word never written, data without a write, and a write straight after a read
+    for (int cycle = 0; cycle < 14; ++cycle) {
         SramPorts ports = idle;
         if (cycle == 1) { ports.chip_enable_n = false; ports.address = 99; }
         if (cycle == 5) ports.data_enable = true;
+        if (cycle == 8) { ports.chip_enable_n = false; ports.address = 10; }
+        if (cycle == 9) { ports.chip_enable_n = false; ports.write_n = false; ports.byte_write_n = 0; ports.address = 11; }
+        if (cycle == 11) { ports.data_enable = true; ports.data_out = 0x1; }
         edge(ports);
     }
     int flagged = console.misses() - before;
-    std::snprintf(detail, 200, "read latency %s, %d faults flagged of 2", latency_ok ? "right" : "wrong", flagged);
-    return latency_ok && clean && flagged == 2;
+    std::snprintf(detail, 200, "read latency %s, %d faults flagged of 3", latency_ok ? "right" : "wrong", flagged);
+    return latency_ok && clean && flagged == 3;
 }
 
 }  // namespace

@@ -39,6 +39,8 @@ uint64_t Sram::edge(const SramPorts& ports, bool in_reset, Time now)
         console.miss("SRAM: clock enable deasserted");
     if (command.active && !command.write && commands_.back().active && commands_.back().write)
         console.miss("SRAM: read at 0x%06x in the cycle after a write, no deselect between them", command.address);
+    if (command.active && command.write && commands_.back().active && !commands_.back().write)
+        console.miss("SRAM: write at 0x%06x in the cycle after a read, no deselect between them", command.address);
     commands_.push_back(command);
 
     // the command two cycles back owns the data slot of this cycle

@@ -26,7 +26,7 @@ class Sram {
 public:
     static constexpr uint32_t WORDS = 1u << 21;
     static constexpr int WRITE_LATENCY = 2;
-    static constexpr int READ_LATENCY = 6;
+    static constexpr int READ_LATENCY = 8;
 
     Sram();
 

@@ -234,12 +234,13 @@ module readout_tb;
     .reg_address_error(framer_reg_address_error)
   );
 
-  // SRAM model: write data two cycles after the command, read data six after
+  // SRAM model: write data two cycles after the command, read data eight after
   logic [35:0] sram_memory [2097152];
   logic [20:0] write_address_stage [2];
   logic [1:0]  write_stage = '0;
   logic        last_command_write = 1'b0;
-  logic [35:0] read_stage [5];
+  logic        last_command_read = 1'b0;
+  logic [35:0] read_stage [7];
   logic [35:0] flip_mask [logic [20:0]];
   int          pending_writes [logic [20:0]];
 
@@ -263,9 +264,11 @@ module readout_tb;
     if (command_read && pending_writes.exists(sram_address)) fail("SRAM read of a word still being written");
     if (command_write) pending_writes[sram_address] = 1;
 
-    // check the deselect cycle between a write and a read
+    // check the deselect cycle at every change of direction
     if (command_read && last_command_write) fail("SRAM read in the cycle after a write");
+    if (command_write && last_command_read) fail("SRAM write in the cycle after a read");
     last_command_write = command_write;
+    last_command_read  = command_read;
 
     write_stage            <= {write_stage[0], command_write};
     write_address_stage[0] <= sram_address;
@@ -274,8 +277,8 @@ module readout_tb;
     read_stage[0] <= command_read ? sram_memory[sram_address] ^
                                     (flip_mask.exists(sram_address) ? flip_mask[sram_address] : 36'd0)
                                   : 36'hX_XXXX_XXXX;
-    for (int i = 1; i < 5; i++) read_stage[i] <= read_stage[i-1];
-    sram_data_in <= read_stage[4];
+    for (int i = 1; i < 7; i++) read_stage[i] <= read_stage[i-1];
+    sram_data_in <= read_stage[6];
   end
 
   // output FIFO

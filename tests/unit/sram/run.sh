@@ -20,6 +20,12 @@ for unit in burst_writer sram_controller framer; do
   fi
 done
 
+echo "checking the SRAM I/O registers"
+if ! "$root/tests/unit/sram/io_cells.sh"; then
+  echo "FAIL: SRAM I/O registers"
+  exit 1
+fi
+
 echo "building the testbench"
 if ! verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$build/obj" -o readout_tb --top-module readout_tb \
