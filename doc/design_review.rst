@@ -91,8 +91,10 @@ Architecture review
        answers with an error, backed by a timeout. A target accepts again only
        after it has seen the request line low.
      - Bridge unit bench ``tb_register`` (target resets swept across
-       accesses, 1,662 checks). The top-level ``register_resets`` is a listed
-       miss.
+       accesses, 1,662 checks). Top-level scenarios ``register_resets``
+       (reads swept across repeated resets of five domains) and
+       ``reset_each_domain`` (a read in the first cycle after each domain's
+       reset ends).
    * - 8
      - At 60 M records/s the merge needs 4.32 Gb/s of SRAM writes, but 70 %
        efficiency shared with 16 M/s of reads leaves 27.75 M records/s, so the

@@ -605,6 +605,16 @@ Domain reset written that selects the bridge   The reset starts 32 oscillator cy
 domain                                         0.8 us) after the write is performed. The
                                                write's register block is lost if it has not
                                                been sent by then
+Domain reset written that selects the command  The time base restarts and the startup SYNC
+domain while links train                       starts the next epoch. The word clocks keep
+                                               running and every training goes on, with a
+                                               training frame that the reset cut off sent
+                                               again
+Access to a word domain while the controlled   Status 1. An access that the restart cuts
+start stops and restarts its word clock        off is never performed after it, and the
+                                               first access after the domain leaves reset
+                                               waits for the 255-cycle settling time, then
+                                               is performed once
 Eye-scan read of a tap written in the same     Returns the old or the new count
 cycle
 =============================================  ================================================

@@ -6,6 +6,7 @@ TB_MODEL       := model/training/sampler.cpp model/training/training.cpp
 TB_HARNESS     := $(filter-out tests/tb/selftest.cpp,$(wildcard tests/tb/*.cpp))
 TB_HEADERS     := $(wildcard tests/tb/*.hpp) $(wildcard model/training/*.hpp)
 TB_REGISTERS   := tests/cases/tb/registers.map
+TB_CONFIG      := tests/tb/public.vlt
 TB_SHORT_CASES := $(sort $(wildcard tests/cases/tb/short/*.tb))
 TB_FULL_CASES  := $(sort $(wildcard tests/cases/tb/full/*.tb))
 TB_PLANTED     := swap:tests/cases/tb/short/traffic_steady.tb bitflip:tests/cases/tb/short/traffic_steady.tb
@@ -23,18 +24,18 @@ define tb_verilate
 	@mkdir -p $(1)
 	verilator --cc --exe --build -j 0 --top-module concentrator_core -GDWELL=$(2) \
 	  -Wno-fatal --x-assign unique --x-initial unique $(3) \
-	  -CFLAGS "-O2 -std=c++17 -DTB_DWELL=$(2) -I$(CURDIR)/model/training -I$(CURDIR)/tests/tb" \
+	  -CFLAGS "-O2 -std=c++17 -DTB_DWELL=$(2) -DTB_PROBES -I$(CURDIR)/model/training -I$(CURDIR)/tests/tb" \
 	  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-	  --Mdir $(1) -o abiuret_tb $(TB_RTL) $(abspath $(TB_HARNESS) $(TB_MODEL))
+	  --Mdir $(1) -o abiuret_tb $(TB_CONFIG) $(TB_RTL) $(abspath $(TB_HARNESS) $(TB_MODEL))
 endef
 
-$(TB_BUILD)/short/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL)
+$(TB_BUILD)/short/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL) $(TB_CONFIG)
 	$(call tb_verilate,$(TB_BUILD)/short,$(TB_SHORT_DWELL),)
 
-$(TB_BUILD)/full/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL)
+$(TB_BUILD)/full/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL) $(TB_CONFIG)
 	$(call tb_verilate,$(TB_BUILD)/full,$(TB_FULL_DWELL),)
 
-$(TB_BUILD)/coverage/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL)
+$(TB_BUILD)/coverage/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/dev/null) $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL) $(TB_CONFIG)
 	$(call tb_verilate,$(TB_BUILD)/coverage,$(TB_SHORT_DWELL),--coverage-line)
 
 $(TB_BUILD)/selftest: tests/tb/selftest.cpp $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL)

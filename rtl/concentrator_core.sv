@@ -77,7 +77,7 @@ module concentrator_core
   logic supervisor_word_left, supervisor_word_right, supervisor_merge;
   logic supervisor_command, supervisor_sram, supervisor_bridge;
   logic rst_word_left, rst_word_right, rst_merge, rst_command, rst_sram, rst_bridge;
-  logic start_request, start_done;
+  logic start_request, start_done, supervisor_start, rst_start;
   logic reference_present, bridge_present, reference_lost;
 
   logic        supervisor_request, supervisor_write, supervisor_done, supervisor_error;
@@ -88,7 +88,7 @@ module concentrator_core
     .clk(clk_oscillator), .rst(rst_oscillator),
     .reference_toggle, .bridge_toggle(bridge_divider[2]),
     .pll_left_lock, .pll_right_lock, .pll_sram_lock,
-    .start_request, .start_done,
+    .start_request, .start_done, .reset_start(supervisor_start),
     .reset_word_left(supervisor_word_left), .reset_word_right(supervisor_word_right),
     .reset_merge(supervisor_merge), .reset_command(supervisor_command),
     .reset_sram(supervisor_sram), .reset_bridge(supervisor_bridge),
@@ -103,18 +103,20 @@ module concentrator_core
   reset_sync word_right_reset (.clk(clk_word_right), .rst_in(supervisor_word_right), .rst_out(rst_word_right));
   reset_sync merge_reset      (.clk(clk_merge),      .rst_in(supervisor_merge),      .rst_out(rst_merge));
   reset_sync command_reset    (.clk(clk_command),    .rst_in(supervisor_command),    .rst_out(rst_command));
+  reset_sync start_reset      (.clk(clk_command),    .rst_in(supervisor_start),      .rst_out(rst_start));
   reset_sync sram_reset       (.clk(clk_sram),       .rst_in(supervisor_sram),       .rst_out(rst_sram));
   reset_sync bridge_reset     (.clk(clk_bridge),     .rst_in(supervisor_bridge),     .rst_out(rst_bridge));
 
-  // controlled deserializer start, timed from the reference phase
+  // controlled deserializer start, timed from the reference phase, reset
+  // only with the whole acquisition side
   logic start_request_command;
 
   sync_bits #(.WIDTH(1)) start_request_sync (
-    .clk(clk_command), .rst(rst_command), .in(start_request), .out(start_request_command)
+    .clk(clk_command), .rst(rst_start), .in(start_request), .out(start_request_command)
   );
 
   deserializer_start deserializer_start (
-    .clk(clk_command), .rst(rst_command), .start_request(start_request_command),
+    .clk(clk_command), .rst(rst_start), .start_request(start_request_command),
     .eclk_stop, .divider_reset, .deserializer_reset, .start_done
   );
 

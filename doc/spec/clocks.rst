@@ -90,7 +90,10 @@ register in the supervisor (domain 1, address ``0x004``) resets one domain
 alone for 64 oscillator cycles, starting 32 cycles after the write so that the
 write's own answer leaves first. A crossing whose one side is in reset is held
 in reset on both sides: it is empty and not ready on either side until both
-sides are out of reset.
+sides are out of reset. The start sequencer runs on the command clock but has
+a reset of its own, which the supervisor holds only with the whole
+acquisition side, so the controlled start never runs after a command domain
+reset alone.
 
 .. include:: reset_effects.rst
 

@@ -24,6 +24,12 @@ Dual-clock block RAM           Eye-scan memory (word to bridge)
 ``reset_sync``                 Every domain reset
 =============================  ==================================================
 
+A ``bus_sync`` holds both of its sides in reset while either domain is in
+reset, each side through its own ``reset_sync``, and its source reports busy
+meanwhile. A request or acknowledge that one side's reset leaves high, for
+example an acknowledge held by a stopped target clock, therefore never ends a
+transfer of the other side.
+
 The training command opcode crosses from the word clock to the command domain
 without a synchronizer. It is set before the request rises and held until the
 request falls, so it is stable whenever the command unit samples it.

@@ -17,7 +17,8 @@ finished, so every copy sees the command domain's state again within a few
 hundred nanoseconds. A copy is loaded from the second transfer that completes
 after its own domain leaves reset, because the first one may carry a value
 taken long before, or from the first transfer after the command domain leaves
-reset. From then on it runs free.
+reset. From then on it runs free. Both sides of the handshake are held in
+reset while either domain is, and the command side takes no value meanwhile.
 
 ==========  ================================  =================================
 Copy        Step                              Added at the load
@@ -216,8 +217,12 @@ Cycle  Action
 32     ``start_done`` asserted, until the request falls
 =====  ====================================================================
 
-While the command domain is in reset, both resets are asserted and
-``eclk_stop`` is low.
+The start sequencer has a reset of its own. The supervisor holds it together
+with the whole acquisition side (at power-up, while either acquisition PLL is
+unlocked and while the reference is lost), but a command domain reset from the
+domain-reset register does not reach it. While the sequencer is in reset, both
+resets are asserted and ``eclk_stop`` is low. A command domain reset alone
+therefore leaves the dividers, the deserializers and the word clocks running.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -225,14 +230,17 @@ Reset of one domain
 ============  =================================================================
 Domain reset  Effect on the time base and the decoders
 ============  =================================================================
-Command       The time base restarts at 0 and the epoch becomes invalid until
-              the startup SYNC. The epoch number is kept through the reset,
-              so the startup SYNC takes the next number. The word copies
-              reload, every up link goes down without a retrain request,
-              and links come up again in the new epoch. The merge copy
-              reloads and ``epoch_next_valid`` falls until the new epoch
-              arrives. The merge tree then moves to it through its epoch
-              barrier.
+Command       The time base restarts at 0 and the epoch is invalid until the
+              startup SYNC, which starts in the first command cycle after
+              the reset. The epoch number is kept through the reset, so the
+              startup SYNC takes the next number. Every copy reloads from
+              the first transfer after the reset, which carries the first
+              flag, and drops its epoch for that transfer even when the
+              startup SYNC is already in it. Every up link therefore goes
+              down without a retrain request and comes up again in the new
+              epoch, which the copy loads from the next transfer.
+              ``epoch_next_valid`` falls for the same transfer, and the merge
+              tree moves to the new epoch through its epoch barrier.
 Word clock    The copy reloads from the second transfer. Every decoder of the
               side restarts with its link down, and the side's counters
               restart at 0.

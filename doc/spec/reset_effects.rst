@@ -1,11 +1,11 @@
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-You can reset any domain alone through the supervisor's domain-reset
-register. The table gives what each reset does. No port accepts a transfer
-while the logic behind it is in reset: every crossing into or out of the
-domain is held in reset on both sides, and a register access to the domain is
-answered with status 1.
+You can reset any domain but the supervisor's alone through the supervisor's
+domain-reset register. No port accepts a transfer while the logic behind it
+is in reset. Every crossing into or out of the domain, the ``bus_sync``
+handshakes of the time base included, is held in reset on both sides, and a
+register access to the domain is answered with status 1.
 
 ===========  ================================================================
 Domain       Effect of its reset alone
@@ -14,17 +14,22 @@ Word clock   Every receiver of the side restarts and trains its link again,
              with the side's bit period back at 100 taps. Every decoder
              restarts with its link down, and the 16 link FIFOs of the side
              restart empty, so the merge sees those links absent until they
-             come up again in the current epoch.
+             come up again in the current epoch. The word clock keeps
+             running.
 Merge        Every leaf and node is cleared and every leaf is absent. The 32
              link FIFOs and the burst and side FIFOs restart, so their
              contents are lost and records are dropped and counted at the
              burst FIFO while it is in reset. Decoders of up links write a
              link-up entry again when their FIFO leaves reset.
-Command      The time base restarts, every up link goes down, and the
-             startup SYNC starts the next epoch (Timestamp extension, Reset
-             of one domain). The command clock reset also restarts the
-             controlled deserializer start, which stops the word clocks and
-             interrupts every training.
+Command      The time base restarts, every up link goes down without a
+             retrain request, and the startup SYNC starts the next epoch
+             (Timestamp extension, Reset of one domain). The start sequencer
+             is outside this reset, so the word clocks keep running and
+             every training in progress goes on. A training frame that the
+             reset cuts off, or whose done the reset clears, is sent again,
+             because the receiver keeps its request raised until it sees
+             done. The training mask register restarts at 0 and shows a
+             chip again only after its next TRAIN_ON.
 SRAM         The records in the SRAM and the block being written are
              discarded and reported in an SRAM-reset status block. Finished
              blocks in the output FIFO reach the host intact and the sequence
@@ -32,10 +37,41 @@ SRAM         The records in the SRAM and the block being written are
 Bridge       The output FIFO is emptied on both sides, the block being sent
              is cut off and the next block carries sequence number 0
              (Registers).
-Oscillator   Only at configuration. The supervisor then holds every other
-             domain in reset and runs the power-up sequence again.
+Oscillator   Only at configuration, which resets every other domain as
+             well, so the supervisor is never reset alone. It then holds
+             every other domain in reset and runs the power-up sequence.
 ===========  ================================================================
 
 An access to a domain in the first cycle after its reset ends is answered
 normally, because a target accepts a request only after it has seen the
-request line low following its reset (Registers).
+request line low following its reset, and the hub waits until the domain has
+been out of reset for 255 bridge clock cycles (Registers).
+
+Word clock restart
+~~~~~~~~~~~~~~~~~~
+
+The word clocks stop and restart only in the controlled start. It runs at
+power-up, after either acquisition PLL has lost lock and when the reference
+returns, and both word domains are held in reset until ``start_done``. A
+reset of any single domain never restarts a word clock.
+
+The register crossing of a word domain behaves as follows when its clock
+stops and restarts:
+
+* The target side of the crossing is held in reset while the clock is
+  stopped. Its reset is asserted without a clock edge, so the acknowledge
+  falls and the bridge side returns to idle although the target has no clock.
+* An access that arrives while the domain is held is answered with status 1
+  at once. An access in flight when the reference stops is answered with
+  status 1 as soon as the hub sees the reference loss, which is within 32
+  oscillator cycles and the hub's two synchronizer stages, ahead of the
+  256-cycle timeout.
+* An access cut off by the restart is never performed after it, because the
+  target side leaves reset waiting for the request line low.
+* The first access after the domain leaves reset waits, as after any reset,
+  until the hub has seen the domain out of reset for 255 bridge clock cycles,
+  and is then performed once on the restarted clock.
+
+The time base copies of the word domains are held in reset on both sides of
+their handshake for as long as the word domains are, and reload from the
+second transfer after the restart (Timestamp extension, Time base copies).

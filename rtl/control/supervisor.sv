@@ -19,6 +19,7 @@ module supervisor #(
   // controlled deserializer start in the command domain
   output logic        start_request,
   input  logic        start_done,      // asynchronous, from the command domain
+  output logic        reset_start,     // start sequencer, held with the acquisition side only
 
   // domain resets, asynchronous assertion; each domain releases through reset_sync
   output logic        reset_word_left,
@@ -168,6 +169,7 @@ module supervisor #(
       reset_word_right <= 1'b1;
       reset_merge      <= 1'b1;
       reset_command    <= 1'b1;
+      reset_start      <= 1'b1;
       reset_sram       <= 1'b1;
       reset_bridge     <= 1'b1;
     end else begin
@@ -177,6 +179,11 @@ module supervisor #(
       reset_command    <= command_held || (pulse_active && pulse_select[3]);
       reset_sram       <= output_held  || (pulse_active && pulse_select[4]);
       reset_bridge     <= output_held  || (pulse_active && pulse_select[5]);
+
+      // Keep the start sequencer out of a command reset from the register.
+      // Rerunning it would stop the word clocks under running receivers and
+      // shift the word boundary of every trained link.
+      reset_start      <= command_held;
     end
   end
 

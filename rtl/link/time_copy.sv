@@ -95,7 +95,10 @@ module time_copy
     end
   end
 
-  // load the first epoch quietly and raise epoch_event for later ones
+  // Load the first epoch quietly and raise epoch_event for later ones. A
+  // transfer marked first follows a restart of the time base, and the startup
+  // SYNC may already be in it, so the epoch is dropped for one transfer to
+  // take every link down before the new epoch loads.
   logic [47:0] next_start;
   logic [11:0] next_number;
 
@@ -114,7 +117,7 @@ module time_copy
         epoch_start  <= next_start;
         epoch_number <= next_number;
       end else if (received) begin
-        if (!received_valid) begin
+        if (!received_valid || first) begin
           epoch_valid <= 1'b0;
         end else if (!epoch_valid) begin
           epoch_valid  <= 1'b1;

@@ -4,6 +4,9 @@
 
 #include "Vconcentrator_core.h"
 #include "verilated.h"
+#ifdef TB_PROBES
+#include "Vconcentrator_core___024root.h"
+#endif
 
 #include <algorithm>
 #include <climits>
@@ -300,7 +303,130 @@ void Bench::step()
         clocks_[BRIDGE].start(now_ + 10 * FS_PER_NS);
         clocks_[SRAM].start(now_ + 12 * FS_PER_NS);
     }
+
+    if (watch_.active && !watch_.reset_seen)
+        watch_reset();
 }
+
+bool Bench::step_until(const std::function<bool()>& done, Time timeout)
+{
+    Time end = now_ + timeout;
+    while (now_ < end) {
+        if (done())
+            return true;
+        step();
+    }
+    return done();
+}
+
+int Bench::access_held(int operation, uint16_t address, uint32_t data)
+{
+    return host_.access_held(operation, address, data, now_);
+}
+
+#ifdef TB_PROBES
+bool Bench::probes() const { return true; }
+
+bool Bench::bridge_in_reset() const { return top_->rootp->concentrator_core__DOT__rst_bridge; }
+
+namespace {
+
+// the supervisor's reset of a domain, by the register hub's index
+bool supervisor_reset(const Vconcentrator_core& top, int domain)
+{
+    const auto* root = top.rootp;
+    switch (domain) {
+    case 1: return root->concentrator_core__DOT__supervisor_command;
+    case 2: return root->concentrator_core__DOT__supervisor_merge;
+    case 3: return root->concentrator_core__DOT__supervisor_sram;
+    case 4: return root->concentrator_core__DOT__supervisor_word_left;
+    case 5: return root->concentrator_core__DOT__supervisor_word_right;
+    case 6: return root->concentrator_core__DOT__supervisor_bridge;
+    default: return false;
+    }
+}
+
+}  // namespace
+
+// The supervisor holds a register reset for exactly 64 oscillator cycles,
+// and it releases the word domains on the fourth oscillator edge after the
+// controlled start reports done (two synchronizer stages, the sequence state
+// and the reset register). The hub sees the domain status through two bridge
+// clock flip-flops. Either event therefore gives the bridge edge at which the
+// hub first samples the domain out of reset. Hand the held word over the
+// measured latency ahead of that edge.
+void Bench::watch_reset()
+{
+    if (watch_.domain < 0 || watch_.domain > 5)
+        return;
+    int edges = 64;
+    if (watch_.after_start) {
+        bool done = top_->rootp->concentrator_core__DOT__start_done;
+        bool rose = done && !watch_.last_start_done;
+        watch_.last_start_done = done;
+        if (!rose)
+            return;
+        edges = 4;
+    } else if (!supervisor_reset(*top_, watch_.domain)) {
+        return;
+    }
+    watch_.reset_seen = true;
+    Clock oscillator = clocks_[OSCILLATOR];
+    for (int cycle = 1; cycle < edges; ++cycle)
+        oscillator.advance();
+    Time release = oscillator.next;
+    Clock bridge = clocks_[BRIDGE];
+    uint64_t edge = bridge_edges_ + 1;
+    while (bridge.next <= release) {
+        bridge.advance();
+        ++edge;
+    }
+    uint64_t first = edge + 2;
+    watch_.release_edge = first - uint64_t(watch_.latency);
+    console.note("reset watch: domain %d reset seen, release predicted at %.3f us, hub out of reset at bridge "
+                 "edge %llu, held word handed over at edge %llu",
+                 watch_.domain, to_us(release), (unsigned long long)first,
+                 (unsigned long long)watch_.release_edge);
+}
+
+// Values that the hub and the bridge sample at this bridge edge
+void Bench::watch_bridge_edge()
+{
+    const auto* root = top_->rootp;
+    if (!watch_.released && watch_.release_edge != 0 && bridge_edges_ == watch_.release_edge) {
+        host_.release_held();
+        watch_.released = true;
+    }
+    if (watch_.domain == 6) {
+        bool in_reset = root->concentrator_core__DOT__rst_bridge;
+        if (watch_.first_edge != 0 && bridge_edges_ == watch_.first_edge + 1)
+            watch_.read_started = !top_->bridge_output_enable_n;
+        if (watch_.last_in_reset && !in_reset && watch_.first_edge == 0) {
+            watch_.first_edge = bridge_edges_;
+            watch_.command_ready = !top_->bridge_rxf_n;
+        }
+        watch_.last_in_reset = in_reset;
+        if (watch_.first_edge != 0 && root->concentrator_core__DOT__access_valid && watch_.access_edge == 0)
+            watch_.access_edge = bridge_edges_;
+        return;
+    }
+    if (watch_.domain >= 0) {
+        bool in_reset = root->concentrator_core__DOT__register_hub__DOT__in_reset >> watch_.domain & 1;
+        if (watch_.reset_seen && watch_.last_in_reset && !in_reset && watch_.first_edge == 0)
+            watch_.first_edge = bridge_edges_;
+        watch_.last_in_reset = in_reset;
+        if (watch_.released && (root->concentrator_core__DOT__target_request >> watch_.domain & 1))
+            ++watch_.requests;
+    }
+    if (watch_.released && root->concentrator_core__DOT__access_valid && watch_.access_edge == 0)
+        watch_.access_edge = bridge_edges_;
+}
+#else
+bool Bench::probes() const { return false; }
+bool Bench::bridge_in_reset() const { return false; }
+void Bench::watch_reset() {}
+void Bench::watch_bridge_edge() {}
+#endif
 
 void Bench::restart_word_clock(int side, Time at)
 {
@@ -354,8 +480,10 @@ void Bench::command_edge()
 {
     // controlled start: the edge and word clocks stop while either is asserted
     bool stop = top_->eclk_stop || top_->divider_reset;
-    if (stop && !eclk_stop_)
+    if (stop && !eclk_stop_) {
         stop_word_clocks();
+        ++controlled_starts_;
+    }
     if (!stop && eclk_stop_ && reference_on_) {
         restart_word_clock(0, now_);
         restart_word_clock(1, now_);
@@ -457,6 +585,9 @@ void Bench::bridge_edge()
     ports.write_n = top_->bridge_write_n;
     ports.read_n = top_->bridge_read_n;
     ports.output_enable_n = top_->bridge_output_enable_n;
+    ++bridge_edges_;
+    if (watch_.active)
+        watch_bridge_edge();
     bridge_pending_ = host_.edge(ports, now_);
     bridge_due_ = true;
 }

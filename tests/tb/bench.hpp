@@ -96,6 +96,36 @@ public:
     void conclude_training();
     // resets that the scenario requests change the epoch numbering
     void domain_reset(const std::string& domain);
+    // times the controlled start has stopped the word clocks
+    int controlled_starts() const { return controlled_starts_; }
+
+    // Register access timed against a domain reset. The bench reads a few core
+    // signals for this, which only the RTL build exposes.
+    bool probes() const;
+    bool step_until(const std::function<bool()>& done, Time timeout);
+    int access_held(int operation, uint16_t address, uint32_t data);
+    bool host_holding() const { return host_.holding(); }
+    void release_held() { host_.release_held(); }
+    bool host_command_waiting() const { return host_.command_waiting(); }
+    uint64_t bridge_edges() const { return bridge_edges_; }
+    bool bridge_in_reset() const;
+    struct ResetWatch {
+        bool active = false;
+        int domain = -1;           // hub index 0 to 5, 6 for the bridge, -1 to measure the latency
+        bool after_start = false;  // the reset ends after the controlled start, not after a pulse
+        bool last_start_done = true;
+        int latency = 0;           // bridge edges from handing over the held word to the hub taking it
+        bool reset_seen = false;
+        uint64_t release_edge = 0; // edge at which the held word is handed over
+        bool released = false;
+        bool last_in_reset = false;
+        uint64_t first_edge = 0;   // first edge at which the domain is sampled out of reset
+        uint64_t access_edge = 0;  // edge at which the hub samples access_valid
+        int requests = 0;          // requests the hub raised to the domain
+        bool command_ready = false;  // bridge domain: rxf_n low at the first edge
+        bool read_started = false;   // bridge domain: the bridge reads in its first cycle
+    };
+    ResetWatch& watch() { return watch_; }
     std::vector<Block>& status_blocks() { return status_blocks_; }
     int data_blocks() const { return data_blocks_; }
     int shortest_block() const { return shortest_block_; }
@@ -117,6 +147,8 @@ private:
     void reference_lost_block(const Block& received);
     void stop_word_clocks();
     void restart_word_clock(int side, Time at);
+    void watch_reset();
+    void watch_bridge_edge();
 
     BenchSettings settings_;
     std::unique_ptr<VerilatedContext> context_;
@@ -163,6 +195,9 @@ private:
     BridgeInputs bridge_pending_{};
     bool bridge_due_ = false;
     bool eclk_stop_ = false;
+    int controlled_starts_ = 0;
+    uint64_t bridge_edges_ = 0;
+    ResetWatch watch_;
     bool trace_frames_ = false;
 
     uint64_t records_written_ = 0;

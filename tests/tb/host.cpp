@@ -29,6 +29,23 @@ int Host::access(int operation, uint16_t address, uint32_t data, Time now)
     return tag;
 }
 
+int Host::access_held(int operation, uint16_t address, uint32_t data, Time now)
+{
+    int tag = access(operation, address, data, now);
+    held_word_ = to_core_.back();
+    to_core_.pop_back();
+    holding_ = true;
+    return tag;
+}
+
+void Host::release_held()
+{
+    if (!holding_)
+        return;
+    to_core_.push_back(held_word_);
+    holding_ = false;
+}
+
 const RegisterReply* Host::reply(int tag) const
 {
     auto found = answered_.find(tag);

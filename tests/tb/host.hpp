@@ -57,6 +57,11 @@ public:
     void stall(Time from, Time to) { stalls_.push_back({from, to}); }
     bool stalled(Time now) const;
     int access(int operation, uint16_t address, uint32_t data, Time now);
+    // a register command whose second word waits for release_held
+    int access_held(int operation, uint16_t address, uint32_t data, Time now);
+    void release_held();
+    bool holding() const { return holding_; }
+    bool command_waiting() const { return !to_core_.empty(); }
     bool pending(int tag) const { return pending_.count(tag) != 0; }
     const RegisterReply* reply(int tag) const;
     // a bridge reset may cut the block in flight, and the next block carries sequence 0
@@ -80,6 +85,8 @@ private:
     };
     std::vector<Window> stalls_;
     std::deque<uint32_t> to_core_;
+    bool holding_ = false;
+    uint32_t held_word_ = 0;
     std::map<int, RegisterReply> pending_;
     std::map<int, RegisterReply> answered_;
     int next_tag_ = 1;

@@ -424,6 +424,11 @@ void Scenario::execute(const Statement& statement)
             int wanted = int(parse_number(word(statement, 2)));
             if (b.shortest_block() > wanted)
                 console.miss("shortest data block has %d records, expected %d or fewer", b.shortest_block(), wanted);
+        } else if (what == "controlled_starts") {
+            int wanted = int(parse_number(word(statement, 2)));
+            console.progress("controlled starts since power-up: %d", b.controlled_starts());
+            if (b.controlled_starts() != wanted)
+                console.miss("the controlled start ran %d times, expected %d", b.controlled_starts(), wanted);
         } else if (what == "led") {
             uint32_t value = uint32_t(parse_number(word(statement, 2)));
             uint32_t mask = statement.words.size() > 3 ? uint32_t(parse_number(statement.words[3])) : 0xF;
@@ -434,6 +439,10 @@ void Scenario::execute(const Statement& statement)
         }
     } else if (name == "reset_probe") {
         reset_probe(statement);
+    } else if (name == "reset_access") {
+        reset_access(statement);
+    } else if (name == "reference_access") {
+        reference_access(statement);
     } else if (name == "not_run") {
         std::string reason;
         for (size_t i = 1; i < statement.words.size(); ++i)
@@ -550,6 +559,192 @@ void Scenario::reset_probe(const Statement& statement)
         console.miss("reset probe: no read of the %s domain met its reset", domain.c_str());
     if (answers[0] == 0)
         console.miss("reset probe: no read of the %s domain was done", domain.c_str());
+}
+
+// Bridge clock edges from the host's second command word to the register hub
+// sampling the access, measured on a read of the identification register
+void Scenario::measure_access_latency()
+{
+    Bench& b = bench();
+    Bench::ResetWatch& watch = b.watch();
+    int tag = b.access_held(OPERATION_READ, 0x0000, 0);
+    if (!b.step_until([&] { return !b.host_command_waiting(); }, 100 * FS_PER_US))
+        throw ScenarioError{"reset access: the bridge did not take the first command word within 100 us"};
+    b.run(200 * FS_PER_NS);
+    watch = {};
+    watch.domain = -1;
+    watch.release_edge = b.bridge_edges() + 1;
+    watch.active = true;
+    b.step_until([&] { return watch.access_edge != 0; }, 10 * FS_PER_US);
+    watch.active = false;
+    RegisterReply reply;
+    if (watch.access_edge == 0 || !b.wait_reply(tag, 100 * FS_PER_US, reply) || reply.status != 0)
+        throw ScenarioError{"reset access: the latency read of the identification register failed"};
+    access_latency_ = int(watch.access_edge - watch.release_edge);
+    console.progress("reset access: the hub samples a command %d bridge clock cycles after its second word",
+                     access_latency_);
+}
+
+// Reset one domain alone and read one of its registers so that the read
+// reaches the register hub in the first bridge clock cycle in which the hub
+// sees the domain out of reset. For the bridge domain the read waits at the
+// bridge's receive port, so the bridge starts it in its first cycle. A try
+// that misses the cycle (a register block on its way out can delay the
+// bridge) is repeated, up to the given number of attempts.
+void Scenario::reset_access(const Statement& statement)
+{
+    Bench& b = bench();
+    std::string domain = word(statement, 1);
+    std::string upper = domain;
+    std::transform(upper.begin(), upper.end(), upper.begin(), ::toupper);
+    static const std::map<std::string, int> hub_index = {{"COMMAND", 1},   {"MERGE", 2},     {"SRAM", 3},
+                                                         {"WORD_LEFT", 4}, {"WORD_RIGHT", 5}, {"BRIDGE", 6}};
+    auto found = hub_index.find(upper);
+    if (found == hub_index.end())
+        fail(statement, "the " + domain + " domain cannot be reset alone");
+    if (!b.probes())
+        fail(statement, "'reset_access' needs the RTL bench, which reads the reset timing from the core");
+    int index = found->second;
+    bool bridge = index == 6;
+    int target = address(word(statement, 2));
+    bool check_value = false;
+    uint32_t expect = 0, mask = 0xFFFFFFFF;
+    int attempts = 4;
+    for (size_t next = 3; next < statement.words.size(); next += 2) {
+        const std::string& key = statement.words[next];
+        const std::string& value = word(statement, next + 1);
+        if (key == "expect") { check_value = true; expect = uint32_t(parse_number(value)); }
+        else if (key == "mask") mask = uint32_t(parse_number(value));
+        else if (key == "attempts") attempts = int(parse_number(value));
+        else fail(statement, "unknown option '" + key + "'");
+    }
+    if (!bridge && access_latency_ < 0)
+        measure_access_latency();
+
+    console.progress("reset access: %s domain, register 0x%04x read in the first cycle after the reset ends",
+                     domain.c_str(), target);
+    Bench::ResetWatch& watch = b.watch();
+    bool landed = false;
+    for (int attempt = 1; attempt <= attempts && !landed; ++attempt) {
+        open_reset_windows(upper);
+        watch = {};
+        watch.domain = index;
+        watch.latency = access_latency_;
+        int write_tag = b.access(OPERATION_WRITE, uint16_t(address("DOMAIN_RESET")),
+                                 uint32_t(address("RESET_" + upper)));
+        int read_tag;
+        if (bridge) {
+            watch.active = true;
+            if (!b.step_until([&] { return b.bridge_in_reset(); }, 20 * FS_PER_US)) {
+                watch.active = false;
+                console.miss("reset access: the bridge domain reset did not start within 20 us");
+                return;
+            }
+            read_tag = b.access(OPERATION_READ, uint16_t(target), 0);
+        } else {
+            read_tag = b.access_held(OPERATION_READ, uint16_t(target), 0);
+            watch.active = true;
+        }
+        b.step_until([&] { return watch.access_edge != 0; }, 20 * FS_PER_US);
+        if (b.host_holding()) {
+            console.miss("reset access: the %s domain reset was not seen, the read was never handed over",
+                         domain.c_str());
+            b.release_held();
+        }
+        RegisterReply written;
+        if (!bridge && (!b.wait_reply(write_tag, 100 * FS_PER_US, written) || written.status != 0))
+            console.miss("reset access: reset write not answered with status 0");
+
+        landed = judge_timed_read(domain, read_tag, check_value, expect, mask, attempt);
+        if (!landed)
+            b.run(5 * FS_PER_US);
+    }
+    if (!landed)
+        console.miss("reset access: no read reached the %s domain in the first cycle after its reset in %d attempts",
+                     domain.c_str(), attempts);
+}
+
+// Check a read timed by the reset watch once it has been answered; true when
+// it reached the domain in the first cycle after the reset ended
+bool Scenario::judge_timed_read(const std::string& domain, int read_tag, bool check_value, uint32_t expect,
+                                uint32_t mask, int attempt)
+{
+    Bench& b = bench();
+    Bench::ResetWatch& watch = b.watch();
+    RegisterReply reply;
+    bool answered = b.wait_reply(read_tag, 100 * FS_PER_US, reply);
+    watch.active = false;
+    bool landed;
+    if (watch.domain == 6) {
+        landed = watch.first_edge != 0 && watch.command_ready && watch.read_started;
+        console.progress("reset access: attempt %d, read %s at the bridge's first cycle out of reset", attempt,
+                         landed ? "started" : "not started");
+    } else {
+        long long offset = (long long)watch.access_edge - (long long)watch.first_edge;
+        landed = watch.first_edge != 0 && watch.access_edge != 0 && offset == 0;
+        console.progress("reset access: attempt %d, read sampled by the hub %lld bridge clock cycles after the "
+                         "first cycle out of reset, %d request%s to the domain",
+                         attempt, offset, watch.requests, watch.requests == 1 ? "" : "s");
+        if (landed && watch.requests != 1)
+            console.miss("reset access: the read raised %d requests to the %s domain, expected 1", watch.requests,
+                         domain.c_str());
+    }
+    if (!answered) {
+        console.miss("reset access: the read after the %s domain reset was never answered", domain.c_str());
+        return landed;
+    }
+    if (reply.status != 0)
+        console.miss("reset access: the read after the %s domain reset answered with status %d", domain.c_str(),
+                     reply.status);
+    else if (check_value && (reply.data & mask) != (expect & mask))
+        console.miss("reset access: register 0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", reply.address,
+                     reply.data, expect, mask);
+    return landed;
+}
+
+// Bring the reference back and read a word domain register in the first
+// cycle after that domain leaves the reset it was held in through the
+// controlled start, which stops and restarts its word clock
+void Scenario::reference_access(const Statement& statement)
+{
+    Bench& b = bench();
+    if (!b.probes())
+        fail(statement, "'reference_access' needs the RTL bench, which reads the reset timing from the core");
+    int target = address(word(statement, 1));
+    int index = target >> 12 == 5 ? 4 : target >> 12 == 6 ? 5 : -1;
+    if (index < 0)
+        fail(statement, "'reference_access' reads a register of a word clock domain");
+    bool check_value = false;
+    uint32_t expect = 0, mask = 0xFFFFFFFF;
+    for (size_t next = 2; next < statement.words.size(); next += 2) {
+        const std::string& key = statement.words[next];
+        const std::string& value = word(statement, next + 1);
+        if (key == "expect") { check_value = true; expect = uint32_t(parse_number(value)); }
+        else if (key == "mask") mask = uint32_t(parse_number(value));
+        else fail(statement, "unknown option '" + key + "'");
+    }
+    if (access_latency_ < 0)
+        measure_access_latency();
+    std::string domain = index == 4 ? "word_left" : "word_right";
+    console.progress("reference access: register 0x%04x read in the first cycle after the %s domain leaves reset",
+                     target, domain.c_str());
+    Bench::ResetWatch& watch = b.watch();
+    watch = {};
+    watch.domain = index;
+    watch.latency = access_latency_;
+    watch.after_start = true;
+    watch.last_in_reset = true;
+    int read_tag = b.access_held(OPERATION_READ, uint16_t(target), 0);
+    watch.active = true;
+    b.reference(true);
+    b.step_until([&] { return watch.access_edge != 0; }, 2 * FS_PER_MS);
+    if (b.host_holding()) {
+        console.miss("reference access: the controlled start was not seen, the read was never handed over");
+        b.release_held();
+    }
+    if (!judge_timed_read(domain, read_tag, check_value, expect, mask, 1))
+        console.miss("reference access: the read did not reach the %s domain in the first cycle after its reset",
+                     domain.c_str());
 }
 
 // Hits that a reset of one domain may lose

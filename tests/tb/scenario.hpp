@@ -39,6 +39,11 @@ private:
     void measure_merge_wait(int link, Time limit);
     bool read_register(int target, uint32_t& value);
     void reset_probe(const Statement& statement);
+    void reset_access(const Statement& statement);
+    void reference_access(const Statement& statement);
+    bool judge_timed_read(const std::string& domain, int read_tag, bool check_value, uint32_t expect,
+                          uint32_t mask, int attempt);
+    void measure_access_latency();
     void open_reset_windows(const std::string& domain);
     void check_training(const std::vector<int>& wanted);
     void check_eye(const std::vector<int>& wanted);
@@ -53,6 +58,7 @@ private:
     std::vector<Time> fault_start_ = std::vector<Time>(LINKS, -1);
     std::vector<uint64_t> fault_promise_ = std::vector<uint64_t>(LINKS, 0);
     bool drained_ = false;
+    int access_latency_ = -1;
     std::string corruption_;
 };
 

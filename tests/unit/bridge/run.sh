@@ -60,6 +60,7 @@ run_bench() {
 
 run_bench tb_register "$here/tb_register_unit.sv" "$here/tb_register.sv"
 run_bench tb_bridge "$here/tb_register_unit.sv" "$here/tb_bridge.sv"
+run_bench tb_bus_sync rtl/lib/bus_sync.sv "$here/tb_bus_sync.sv"
 
 # check the host's words again with zlib
 echo "bridge tests: zlib check of the blocks the host received"

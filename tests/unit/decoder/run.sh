@@ -62,7 +62,7 @@ run link_counters link_counters_tb run.log
 
 # four phases of the left word clock against the command clock
 build command command_tb \
-  rtl/abiuret_pkg.sv rtl/lib/sync_bits.sv rtl/lib/bus_sync.sv \
+  rtl/abiuret_pkg.sv rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/bus_sync.sv \
   rtl/command/command_unit.sv rtl/command/deserializer_start.sv \
   rtl/link/time_base.sv rtl/link/time_copy.sv tests/unit/decoder/command_tb.sv
 for phase in 0.5 2.5 4.9 9.5; do
