@@ -401,6 +401,9 @@ Address  Name             Access  Reset         Contents
                                                 not absent
 0x3003   Links done       RO      0             Bit ``n`` set while the leaf of link ``n``
                                                 waits for the next epoch
+0x3004   Burst FIFO peak  RC      0             Highest write-side level of the burst FIFO
+                                                since the last read, 0 to 4,096 records. A
+                                                read restarts it from the current level
 0x3800   Dropped absent   RC      0             Records dropped while the SRAM side was absent
 0x3801   Records written  RC      0             Records written into the burst FIFO
 0x3802   Burst status     RO      Live          Bit 0 set while the SRAM side is absent
@@ -477,6 +480,11 @@ Address    Name             Access  Reset         Contents
            errors                                 illegal-word or control error since the
                                                   last read
 0x5810+n   Link epoch       RO      0             Epoch number bits 7:0 of link ``n``
+0x5820+n   Link FIFO peak   RC      0             Highest write-side level of the FIFO of
+                                                  link ``n`` since the last read, 0 to 2,048
+                                                  entries, sampled every 16 cycles (up to
+                                                  six entries low). The next value starts
+                                                  from the levels sampled after the read
 =========  ===============  ======  ============  ============================================
 
 Eye-scan windows

@@ -56,7 +56,12 @@ module concentrator_core
   output logic        bridge_output_enable_n,
 
   // status
-  output logic [3:0]  status_led
+  output logic [3:0]  status_led,
+
+  // Steps the time base for testbenches that need hours of chip time. The
+  // top level ties both to zero, so the image carries none of it.
+  input  logic        test_time_step_valid,  // clk_command
+  input  logic [47:0] test_time_step
 );
 
   // power-on reset of the supervisor, from flip-flop initial values
@@ -140,6 +145,7 @@ module concentrator_core
 
   time_base time_base (
     .clk_command, .rst_command, .sync_start, .sync_silent,
+    .step_valid(test_time_step_valid), .step_units(test_time_step),
     .command_time, .command_epoch_valid, .command_epoch_start, .command_epoch_number,
     .clk_word_left, .rst_word_left,
     .left_time(side_time[0]), .left_tick_microsecond(side_tick_microsecond[0]),
@@ -194,6 +200,7 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0]       link_up, link_ack_pending;
     logic [LINKS_PER_SIDE-1:0][7:0]  link_epoch;
     logic [LINKS_PER_SIDE-1:0][7:0]  count_event;
+    logic [LINKS_PER_SIDE-1:0][11:0] fifo_level;
 
     // split the side's registers between receivers and decoders
     logic [1:0]       unit_request, unit_done, unit_error;
@@ -257,15 +264,35 @@ module concentrator_core
         .read_enable(fifo_read[BASE + index]), .read_data(fifo_data[BASE + index]),
         .read_empty(fifo_empty[BASE + index]), .read_level(), .read_in_reset()
       );
+
+      assign fifo_level[index] = write_level;
     end
+
+    // decoder registers: counters and status, then the FIFO peaks at 0x020
+    logic        peak_select;
+    logic        counters_done, counters_error, peaks_done, peaks_error;
+    logic [31:0] counters_read_data, peaks_read_data;
+
+    assign peak_select = unit_address[11:4] == 8'h02;
 
     link_counters counters (
       .clk(side_clk[side]), .rst(side_rst[side]),
       .count_event, .link_up, .link_ack_pending, .link_epoch,
-      .reg_request(unit_request[1]), .reg_write(unit_write), .reg_address(unit_address),
-      .reg_write_data(unit_write_data), .reg_done(unit_done[1]),
-      .reg_read_data(unit_read_data[1]), .reg_address_error(unit_error[1])
+      .reg_request(unit_request[1] && !peak_select), .reg_write(unit_write), .reg_address(unit_address),
+      .reg_write_data(unit_write_data), .reg_done(counters_done),
+      .reg_read_data(counters_read_data), .reg_address_error(counters_error)
     );
+
+    fifo_peaks #(.COUNT(LINKS_PER_SIDE), .LEVEL_BITS(12)) peaks (
+      .clk(side_clk[side]), .rst(side_rst[side]), .level(fifo_level),
+      .reg_request(unit_request[1] && peak_select), .reg_write(unit_write),
+      .reg_index(unit_address[3:0]), .reg_done(peaks_done),
+      .reg_read_data(peaks_read_data), .reg_address_error(peaks_error)
+    );
+
+    assign unit_done[1]      = counters_done || peaks_done;
+    assign unit_read_data[1] = peaks_done ? peaks_read_data : counters_read_data;
+    assign unit_error[1]     = peaks_done ? peaks_error : counters_error;
   end
 
   // merge tree
@@ -307,9 +334,11 @@ module concentrator_core
     .unit_address_error(merge_unit_error)
   );
 
+  logic [12:0] burst_write_level;
+
   merge_status merge_status (
     .clk(clk_merge), .rst(rst_merge),
-    .tree_epoch, .late_count, .link_present, .link_done,
+    .tree_epoch, .late_count, .link_present, .link_done, .burst_level(burst_write_level),
     .reg_request(merge_unit_request[0]), .reg_write(merge_unit_write),
     .reg_address(merge_unit_address), .reg_done(merge_unit_done[0]),
     .reg_read_data(merge_unit_read_data[0]), .reg_address_error(merge_unit_error[0])
@@ -341,7 +370,7 @@ module concentrator_core
   async_fifo #(.WIDTH(72), .ADDRESS_BITS(12)) burst_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge),
     .write_enable(burst_write_enable), .write_data(burst_write_data),
-    .write_full(burst_write_full), .write_level(), .write_in_reset(burst_write_in_reset),
+    .write_full(burst_write_full), .write_level(burst_write_level), .write_in_reset(burst_write_in_reset),
     .read_clk(clk_sram), .read_rst_in(rst_sram),
     .read_enable(burst_read_enable), .read_data(burst_read_data), .read_empty(burst_read_empty),
     .read_level(burst_read_level), .read_in_reset(burst_read_in_reset)

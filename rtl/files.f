@@ -15,6 +15,7 @@ rtl/lib/status_port.sv
 rtl/lib/reset_sync.sv
 rtl/lib/sync_bits.sv
 rtl/link/eye_memory.sv
+rtl/link/fifo_peaks.sv
 rtl/link/link_counters.sv
 rtl/link/link_decoder.sv
 rtl/link/link_receiver.sv

@@ -255,3 +255,43 @@ it after its retrain. The readout side sees the new epoch through the restart
 of the burst FIFO crossing, whose write side first writes the current epoch
 number. Because the number always changes, the readout starts a new epoch
 there even when no SYNC came between configuration and the loss.
+
+Time base step
+~~~~~~~~~~~~~~
+
+A testbench can step the time base forward, so that a run reaches hours of
+chip time in microseconds. The core has two test inputs on the command clock.
+
+=============================  =========  =========================================
+Port                           Direction  Description
+=============================  =========  =========================================
+``test_time_step_valid``       In         Add ``test_time_step`` to the time base
+                                          in this command cycle
+``test_time_step[47:0]``       In         Step in 1.25 ns units
+=============================  =========  =========================================
+
+The step is added in the cycle in which ``test_time_step_valid`` is high, and
+the transfer that follows it is marked like the first one after a command
+domain reset, so every copy reloads from it. After a step of 2^32 + 2^25
+units the command testbench measures the word copy at -3.9 to +0.4 units and
+the merge copy at -15.5 to +5.9 units (``command_tb``, four phases). The
+epoch start does not move, so local time jumps by the step.
+
+The top level ties both inputs to zero, and synthesis removes what they feed.
+The step is a port and not a register because it is safe only under rules
+that a host cannot keep and the image does not check:
+
+* The merge tree holds no record, because its nodes compare keys of 32 bits.
+* The step is a multiple of 2^32 plus 2^25 units. The nodes then see a step
+  of 2^25 units in bits 31:0, below the 2^29 that the Key width section
+  allows. The decoder writes a time-high entry only when bits 26:24 of an
+  item differ from those last written, and a step of 2 in bits 26:24 makes
+  every item after it differ. Bits 19:0 do not move, so the stall test goes
+  on as before.
+* No hit or marker is extended while the copies reload, and the chips step
+  their own counters at the same reference edge.
+
+The top-level testbench keeps these rules. Its ``step_time`` statement
+refuses to run unless every chip is quiet, holds back every marker from
+0.4 us before the step until 1.5 us after it, and steps each chip's counter
+at the command edge at which it asserts ``test_time_step_valid``.

@@ -229,7 +229,8 @@ In operation the time base advances by about 11 units a cycle. A testbench
 that steps it (``jump`` in a case file) must do so while the tree holds no
 record, and by a multiple of 2^32 plus less than 2^29 units, because the
 nodes see only bits 31:0 of the step. ``floor-long-idle.case`` steps by
-2^47 + 2^20 and the ``fifty_hours`` test by 2^40.
+2^47 + 2^20 and the ``fifty_hours`` test by 2^40. The top-level testbench
+steps the whole core through its test port (see Time base step).
 
 In simulation (``SYNTHESIS`` not defined) two checks stop the run with
 ``$fatal``:

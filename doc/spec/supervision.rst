@@ -96,7 +96,8 @@ In both cases the held marker is counted as compacted. A held marker is
 written once the level falls below 16 and no control entry is waiting. It is
 dropped and counted as compacted when the link goes down or moves to a new
 epoch, and dropped uncounted when the FIFO is reset. The marker that brings a
-link up is always written.
+link up is written unless the link goes down before its link-up entry is
+written (see below).
 
 A hit, marker or time-high entry that finds ``write_full`` high is dropped and
 counted as an overflow. When a time-high entry is dropped, the hit or marker
@@ -105,12 +106,26 @@ combines a low part with the wrong high part. A hit or marker that is still wait
 arrives is dropped and counted in the same way.
 
 Control entries are never dropped. A link-up, epoch or link-down entry that
-finds the FIFO full waits, and the hits and markers behind it wait too. Only
-one control entry waits at a time. A link-up replaces a waiting entry, and any
-other new control entry turns the waiting one into a link down. When a link
-down is written while the link is up again, a link-up entry with the current
-epoch follows it. The merge therefore always ends up with the link's true
-state.
+finds the FIFO full waits, and the hits and markers behind it wait too. A hit
+or marker never passes the control entry ahead of it. Only one control entry
+waits at a time. A link-up replaces a waiting entry, and any other new control
+entry turns the waiting one into a link down. When a link down is written
+while the link is up again, a link-up entry with the current epoch follows
+it. The merge therefore always ends up with the link's true state.
+
+When a link-down replaces a waiting link-up or epoch entry, the hit or marker
+waiting behind that entry is dropped, because it belongs to an up period or
+an epoch that the FIFO never announces. A held marker counts as compacted and
+any other item as an overflow. The FIFO then holds the link-down entry alone,
+and every hit or marker in it follows the link-up or epoch entry of its own
+period. An epoch entry waits when the acknowledge finds the FIFO full, as it
+does while the merge cannot keep up with the links, and a link that fails
+within a few words of its acknowledge then has it replaced. A link-up entry
+waits only when a link comes up into a full FIFO. A down link writes nothing
+and its leaf reads on, so only a leaf that has stopped reading can leave the
+FIFO full until then. The decoder testbench covers the link-up case
+(``link_decoder_tb``) and the top-level testbench the epoch case
+(``entries_at_full_fifos``).
 
 While the FIFO is in reset (``write_in_reset``), every entry is dropped and
 counted as an overflow, and waiting control entries are discarded. When the
@@ -154,7 +169,16 @@ Address    Access  Contents
                    read. Cleared on read
 0x010 ...  R       Epoch number bits 7:0 of link ``n``, at address
 0x01F              ``0x010 + n``
+0x020 ...  R       Highest write-side level of the FIFO of link ``n`` since
+0x02F              the last read, at address ``0x020 + n``. Cleared on read
 =========  ======  =========================================================
+
+One comparator per side visits the 16 write levels in turn, one per cycle,
+and keeps the peaks in a small RAM. A level is therefore sampled every 16
+cycles, in which a decoder writes at most six entries, so a peak can read up
+to six entries below the true one. A read clears the peak it returns, and the
+next value is the highest level sampled after the read. The peaks are
+cleared in the 16 cycles after the word domain's reset.
 
 Writes and other addresses return ``reg_address_error``. The marks at 0x00A
 and 0x00B never lose an event that meets the read. It sets the mark again.

@@ -165,9 +165,18 @@ the receiver does the following:
   counts a mismatch. At ALIGN_MISMATCHES mismatches the link is dead.
 
 The training word differs from each of its 31 rotations in at least 12 bits,
-so exactly one slip matches. Because the strobe is tied to the controlled
-start, the final slip depends only on the delay of the data and is the same at
-every power-up. An aligned link needs at most ``31 x 3 + 8 = 101`` strobes.
+so exactly one slip matches. An aligned link needs at most
+``31 x 3 + 8 = 101`` strobes.
+
+Because the strobe is tied to the controlled start, and the start releases on
+a reference edge, the word boundary that the slip selects is the same at every
+power-up. The slip itself also counts from the release, and a reference cycle
+is 8 bits, so a release ``k`` reference cycles later raises the slip by ``8 k``
+modulo 32 while the chip's word framing stays where it was. The slip less 8
+for each reference cycle of the release, modulo 32, is therefore the same at
+every power-up. The testbench checks this on every link over four power-ups
+with different oscillator phases and PLL lock times, whose releases fall on
+three of the four reference cycles of a word (``word_phase_power_up``).
 
 Failure and retry
 ~~~~~~~~~~~~~~~~~

@@ -10,6 +10,7 @@ module merge_status
   input  logic [31:0]      late_count,
   input  logic [LINKS-1:0] link_present,
   input  logic [LINKS-1:0] link_done,
+  input  logic [12:0]      burst_level,     // burst FIFO write-side level
 
   input  logic             reg_request,
   input  logic             reg_write,
@@ -18,6 +19,18 @@ module merge_status
   output logic [31:0]      reg_read_data,
   output logic             reg_address_error
 );
+
+  // keep the burst FIFO's highest level, restarted by each read
+  logic [12:0] burst_peak;
+  logic        read_peak;
+
+  assign read_peak = reg_request && !reg_write && reg_address == 12'h004;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                           burst_peak <= '0;
+    else if (read_peak)                burst_peak <= burst_level;
+    else if (burst_level > burst_peak) burst_peak <= burst_level;
+  end
 
   // answer reads; every register is read-only
   always_ff @(posedge clk or posedge rst) begin
@@ -35,6 +48,7 @@ module merge_status
           12'h001: reg_read_data <= late_count;
           12'h002: reg_read_data <= link_present;
           12'h003: reg_read_data <= link_done;
+          12'h004: reg_read_data <= {19'd0, burst_peak};
           default: reg_address_error <= 1'b1;
         endcase
         if (reg_write) reg_address_error <= 1'b1;

@@ -226,12 +226,15 @@ module link_decoder
 
   // The cycle after the link goes down writes no control entry, and no marker
   // that was held at the failure. An owed link-up is still written, because it
-  // was due before the failure.
+  // was due before the failure. An item never passes the control entry ahead
+  // of it, even in that cycle.
   logic item_ready;
+  logic item_behind;
 
   always_comb begin
     write_control = control_valid && !item_first && (!down_late || control_owed);
-    item_ready    = item_state == ITEM_WRITE && !(down_late && held_late && !took_late);
+    item_behind   = control_valid && !item_first;
+    item_ready    = item_state == ITEM_WRITE && !(down_late && (item_behind || (held_late && !took_late)));
     write_high    = !write_control && item_ready && (!high_valid || item_time[26:24] != high_value);
     write_item    = !write_control && item_ready && !write_high;
     write_enable  = write_control || write_high || write_item;
@@ -256,6 +259,7 @@ module link_decoder
   logic control_pending;
   logic repeat_up;
   logic new_control;
+  logic entry_replaced;
 
   always_comb begin
     stale       = epoch_event || epoch_settling;
@@ -279,6 +283,9 @@ module link_decoder
     control_pending = control_valid && !control_done;
     repeat_up       = control_done && !control_up && !control_epoch_entry && up;
     new_control     = down_late || take_ack || take_up || repeat_up || (up_follows && control_valid);
+
+    // a link-down that replaces a waiting link-up or epoch entry
+    entry_replaced  = down_late && control_pending && (control_up || control_epoch_entry) && !item_first;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -492,9 +499,16 @@ module link_decoder
       epoch_before <= epoch_link_number;
 
       // A link that comes up again in this cycle keeps its marker first, and its
-      // link-up entry follows the down entry.
+      // link-up entry follows the down entry. The hit or marker behind a link-up
+      // or epoch entry that the down entry replaces is dropped, because it
+      // belongs to an up period or epoch that the FIFO never sees.
       if (down_late && !take_up) begin
-        if (took_late) begin
+        if (entry_replaced) begin
+          item_first <= 1'b0;
+          item_state <= ITEM_EMPTY;
+          if (item_state == ITEM_HELD)      count_event[EVENT_COMPACTED] <= 1'b1;
+          else if (item_state == ITEM_WRITE) count_event[EVENT_OVERFLOW]  <= 1'b1;
+        end else if (took_late) begin
           if (item_state == ITEM_HELD) item_state <= ITEM_WRITE;
           item_first <= !item_leaving;
         end else if (held_late) begin

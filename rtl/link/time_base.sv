@@ -8,6 +8,8 @@ module time_base
   input  logic                   rst_command,
   input  logic                   sync_start,        // start bit of a SYNC frame is on the outputs
   input  logic [LINKS-1:0]       sync_silent,       // chips in training at sync_start
+  input  logic                   step_valid,        // testbench only, tied off in the image
+  input  logic [47:0]            step_units,
   output logic [47:0]            command_time,
   output logic                   command_epoch_valid,
   output logic [47:0]            command_epoch_start,
@@ -61,7 +63,7 @@ module time_base
       command_epoch_valid  <= 1'b0;
       command_epoch_start  <= '0;
     end else begin
-      command_time <= command_time + 48'(UNITS_PER_REF);
+      command_time <= command_time + 48'(UNITS_PER_REF) + (step_valid ? step_units : 48'd0);
       if (sync_start) begin
         command_epoch_start  <= command_time + SYNC_OFFSET;
         command_epoch_valid  <= 1'b1;
@@ -109,8 +111,10 @@ module time_base
 
   // The copy is loaded about three target cycles plus a source cycle after
   // the time base was sampled, which the first step after the load adds back.
+  // A step of the time base reloads every copy from the next transfer.
   time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(52)) left_copy (
-    .source_clk(clk_command), .source_rst(rst_command), .source_payload(payload),
+    .source_clk(clk_command), .source_rst(rst_command), .source_reload(step_valid),
+    .source_payload(payload),
     .clk(clk_word_left), .rst(rst_word_left),
     .copy_time(left_time), .tick_microsecond(left_tick_microsecond),
     .tick_interval(left_tick_interval),
@@ -120,7 +124,8 @@ module time_base
   );
 
   time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(52)) right_copy (
-    .source_clk(clk_command), .source_rst(rst_command), .source_payload(payload),
+    .source_clk(clk_command), .source_rst(rst_command), .source_reload(step_valid),
+    .source_payload(payload),
     .clk(clk_word_right), .rst(rst_word_right),
     .copy_time(right_time), .tick_microsecond(right_tick_microsecond),
     .tick_interval(right_tick_interval),
@@ -130,7 +135,8 @@ module time_base
   );
 
   time_copy #(.STEP(2 * UNITS_PER_REF), .PERIOD(3), .ADJUST(64)) merge_copy (
-    .source_clk(clk_command), .source_rst(rst_command), .source_payload(payload),
+    .source_clk(clk_command), .source_rst(rst_command), .source_reload(step_valid),
+    .source_payload(payload),
     .clk(clk_merge), .rst(rst_merge),
     .copy_time(merge_time), .tick_microsecond(merge_tick_unused),
     .tick_interval(merge_interval_unused),

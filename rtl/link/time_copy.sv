@@ -11,6 +11,7 @@ module time_copy
 ) (
   input  logic                     source_clk,
   input  logic                     source_rst,
+  input  logic                     source_reload,
   input  logic [48+1+48+12+LINKS-1:0] source_payload,
 
   input  logic                     clk,
@@ -27,13 +28,14 @@ module time_copy
 
   localparam int PAYLOAD_BITS = 1 + 48 + 1 + 48 + 12 + LINKS;
 
-  // mark the first transfer after a source reset
+  // mark the first transfer after a source reset or reload
   logic source_first;
   logic source_busy;
 
   always_ff @(posedge source_clk or posedge source_rst) begin
-    if (source_rst)        source_first <= 1'b1;
-    else if (!source_busy) source_first <= 1'b0;
+    if (source_rst)         source_first <= 1'b1;
+    else if (source_reload) source_first <= 1'b1;
+    else if (!source_busy)  source_first <= 1'b0;
   end
 
   logic                    received;

@@ -134,7 +134,8 @@ module abiuret_top
     .bridge_txe_n(bridge_txe_n_q), .bridge_rxf_n(bridge_rxf_n_q),
     .bridge_write_n(bridge_write_n_core), .bridge_read_n(bridge_read_n_core),
     .bridge_output_enable_n(bridge_output_enable_n_core),
-    .status_led(led)
+    .status_led(led),
+    .test_time_step_valid(1'b0), .test_time_step(48'd0)
   );
 
 endmodule

@@ -81,7 +81,8 @@ module fourstate_tb;
     .sram_clock_enable_n,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
-    .status_led
+    .status_led,
+    .test_time_step_valid(1'b0), .test_time_step(48'd0)
   );
 
   // name the checked outputs

@@ -60,7 +60,7 @@ uint8_t ecc_check_bits(uint64_t data)
 }  // namespace
 
 Bench::Bench(const BenchSettings& settings)
-    : settings_(settings), training_(settings.dwell)
+    : settings_(settings), training_(settings.dwell), acquisition_lock_time_(settings.pll_lock_time)
 {
     trace_frames_ = std::getenv("TB_TRACE_FRAMES") != nullptr;
     context_ = std::make_unique<VerilatedContext>();
@@ -156,6 +156,8 @@ Bench::Bench(const BenchSettings& settings)
     top_->bridge_data_in = 0;
     top_->bridge_txe_n = 1;
     top_->bridge_rxf_n = 1;
+    top_->test_time_step_valid = 0;
+    top_->test_time_step = 0;
     for (Clock& clock : clocks_)
         *clock.port = 0;
     top_->eval();
@@ -251,7 +253,7 @@ void Bench::step()
         bridge_edge();
     if (reference_on_)
         top_->reference_toggle = uint8_t((now_ / REFERENCE_PERIOD) & 1);
-    bool acquisition_locked = reference_on_ && now_ >= reference_since_ + settings_.pll_lock_time;
+    bool acquisition_locked = reference_on_ && now_ >= reference_since_ + acquisition_lock_time_;
     top_->pll_left_lock = acquisition_locked;
     top_->pll_right_lock = acquisition_locked;
     top_->pll_sram_lock = bridge_on_ && now_ >= bridge_since_ + settings_.pll_lock_time;
@@ -285,7 +287,7 @@ void Bench::step()
             clocks_[i].advance();
 
     // clocks that come back after their PLL locks
-    if (reference_on_ && !clocks_[COMMAND].running && now_ >= reference_since_ + settings_.pll_lock_time) {
+    if (reference_on_ && !clocks_[COMMAND].running && now_ >= reference_since_ + acquisition_lock_time_) {
         Time grid = (now_ / (2 * REFERENCE_PERIOD) + 1) * 2 * REFERENCE_PERIOD;
         clocks_[COMMAND].start(grid + REFERENCE_PERIOD);
         clocks_[MERGE].start(grid + merge_phase_);
@@ -359,8 +361,23 @@ void Bench::command_edge()
     if (!stop && eclk_stop_ && reference_on_) {
         restart_word_clock(0, now_);
         restart_word_clock(1, now_);
+        start_release_cycle_ = now_ / REFERENCE_PERIOD;
+        console.progress("board: controlled start releases the word clocks in reference cycle %lld",
+                         (long long)start_release_cycle_);
     }
     eclk_stop_ = stop;
+
+    // step the time base and every chip counter at the same edge
+    top_->test_time_step_valid = 0;
+    if (time_step_at_ >= 0 && now_ >= time_step_at_) {
+        top_->test_time_step = time_step_units_;
+        top_->test_time_step_valid = 1;
+        for (auto& chip : chips_)
+            chip->step_counter(now_, time_step_units_);
+        console.progress("time base: steps by 0x%012llx units (%.3f s)", (unsigned long long)time_step_units_,
+                         double(time_step_units_) * 1.25e-9);
+        time_step_at_ = -1;
+    }
 
     uint8_t bits = top_->command_out;
     std::array<FrameDecoder::Frame, BOARDS> frames;
@@ -589,6 +606,26 @@ void Bench::reference(bool on)
         for (int link = 0; link < LINKS; ++link)
             reference_.allow_loss(link, now_, INT64_MAX, "reference return");
     }
+}
+
+// Chips send no marker from the request until 1.5 us after the step, so that
+// no word is extended while the copies of the time base reload.
+void Bench::step_time(uint64_t units)
+{
+    Time at = now_ + 400 * FS_PER_NS;
+    for (auto& chip : chips_)
+        chip->hold_markers(now_, at + 1500 * FS_PER_NS);
+    time_step_at_ = at;
+    time_step_units_ = units & TIME_MASK;
+}
+
+void Bench::power_up_settings(Time oscillator_shift, Time pll_lock_time)
+{
+    Clock& oscillator = clocks_[OSCILLATOR];
+    oscillator.start(oscillator.next + oscillator_shift);
+    acquisition_lock_time_ = pll_lock_time;
+    console.progress("board: oscillator edges shifted by %.2f ns, PLL lock after %.1f us",
+                     double(oscillator_shift) / FS_PER_NS, to_us(pll_lock_time));
 }
 
 void Bench::bridge_clock(bool on)

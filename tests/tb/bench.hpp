@@ -70,6 +70,12 @@ public:
     // board events
     void reference(bool on);
     void bridge_clock(bool on);
+    void step_time(uint64_t units);
+    bool time_step_pending() const { return time_step_at_ >= 0; }
+    // the next power-up: oscillator edge shift and PLL lock time
+    void power_up_settings(Time oscillator_shift, Time pll_lock_time);
+    // reference cycle of the last release of the controlled start, from time 0
+    int64_t start_release_cycle() const { return start_release_cycle_; }
     int access(int operation, uint16_t address, uint32_t data);
     bool wait_reply(int tag, Time timeout, RegisterReply& reply);
 
@@ -147,6 +153,7 @@ private:
     Host host_;
     Reference reference_;
     TrainingCheck training_;
+    Time acquisition_lock_time_;
 
     int epoch_ = 0;
     int epoch_number_ = 0;
@@ -163,6 +170,9 @@ private:
     BridgeInputs bridge_pending_{};
     bool bridge_due_ = false;
     bool eclk_stop_ = false;
+    int64_t start_release_cycle_ = -1;
+    Time time_step_at_ = -1;
+    uint64_t time_step_units_ = 0;
     bool trace_frames_ = false;
 
     uint64_t records_written_ = 0;

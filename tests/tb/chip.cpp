@@ -26,9 +26,10 @@ uint64_t Chip::counter(Time t) const
     return (zero_base_ + uint64_t(since / UNIT)) & TIME_MASK;
 }
 
-void Chip::preset_counter(Time at, uint64_t units)
+// The counter jumps ahead at a time base step and keeps its phase
+void Chip::step_counter(Time at, uint64_t units)
 {
-    presets_.push_back({at, units});
+    steps_.push_back({at, units});
 }
 
 void Chip::train_on(Time at) { modes_.push_back({at, true}); }
@@ -76,8 +77,8 @@ void Chip::advance(Time t)
             best = zeroings_.front().at;
             kind = 0;
         }
-        if (!presets_.empty() && presets_.front().at < best) {
-            best = presets_.front().at;
+        if (!steps_.empty() && steps_.front().at < best) {
+            best = steps_.front().at;
             kind = 1;
         }
         if (!modes_.empty() && modes_.front().at < best) {
@@ -116,9 +117,8 @@ void Chip::advance(Time t)
             break;
         }
         case 1:
-            zero_time_ = presets_.front().at;
-            zero_base_ = presets_.front().units;
-            presets_.pop_front();
+            zero_base_ = (zero_base_ + steps_.front().units) & TIME_MASK;
+            steps_.pop_front();
             break;
         case 2:
             if (modes_.front().training) {
@@ -153,7 +153,14 @@ uint32_t Chip::word(uint64_t index)
     advance(start);
     next_word_ = index + 1;
 
-    // pick the chip's own word
+    // a fault armed by an acknowledge
+    if (fault_at_ >= 0 && start >= fault_at_) {
+        fault_ = fault_pending_;
+        fault_at_ = -1;
+    }
+
+    // pick the chip's own word; markers wait while the bench steps the time base
+    bool held = start >= hold_from_ && start < hold_to_;
     uint32_t word = WORD_IDLE;
     bool is_hit = false;
     bool is_marker = false;
@@ -161,10 +168,12 @@ uint32_t Chip::word(uint64_t index)
     if (training_) {
         word = WORD_TRAIN;
     } else if (marker_due_) {
-        word = 0x40000000u | uint32_t(counter(start) & 0x3FFFFFFF);
-        marker_due_ = false;
-        last_timed_ = start;
-        is_marker = true;
+        if (!held) {
+            word = 0x40000000u | uint32_t(counter(start) & 0x3FFFFFFF);
+            marker_due_ = false;
+            last_timed_ = start;
+            is_marker = true;
+        }
     } else if (!queue_.empty()) {
         Item item = queue_.front();
         queue_.pop_front();
@@ -172,6 +181,11 @@ uint32_t Chip::word(uint64_t index)
             word = WORD_SYNC_ACK;
             if (on_sync_ack && powered_ && fault_ == LineFault::None)
                 on_sync_ack(link_, start, item.epoch);
+            if (ack_fault_ != LineFault::None && powered_) {
+                fault_pending_ = ack_fault_;
+                fault_at_ = start + ack_fault_delay_;
+                ack_fault_ = LineFault::None;
+            }
         } else {
             word = 0x80000000u | uint32_t(item.channel) << 27 | uint32_t(item.energy) << 20 |
                    uint32_t(item.stamp & 0xFFFFF);
@@ -179,7 +193,7 @@ uint32_t Chip::word(uint64_t index)
             is_hit = true;
             last_timed_ = start;
         }
-    } else if (start - last_timed_ >= marker_interval_) {
+    } else if (start - last_timed_ >= marker_interval_ && !held) {
         word = 0x40000000u | uint32_t(counter(start) & 0x3FFFFFFF);
         last_timed_ = start;
     }

@@ -40,10 +40,13 @@ public:
     void set_marker_interval(Time interval) { marker_interval_ = interval; }
     void add_burst(const Burst& burst) { bursts_.push_back(burst); }
     void set_fault(LineFault fault) { fault_ = fault; }
+    void fault_after_next_ack(LineFault fault, Time delay) { ack_fault_ = fault; ack_fault_delay_ = delay; }
     LineFault fault() const { return fault_; }
     void flip_next_hit(Time after, int bit) { flip_after_ = after; flip_bit_ = bit; }
     void set_powered(bool on) { powered_ = on; }
-    void preset_counter(Time at, uint64_t units);
+    void step_counter(Time at, uint64_t units);
+    void hold_markers(Time from, Time to) { hold_from_ = from; hold_to_ = to; }
+    double rate() const { return rate_; }
 
     // commands, at the reference edge where the parity bit was taken
     void train_on(Time at);
@@ -97,11 +100,13 @@ private:
     Time zero_time_ = 0;
     uint64_t zero_base_ = 0;
     std::deque<Zeroing> zeroings_;
-    struct Preset {
+    struct Step {
         Time at;
         uint64_t units;
     };
-    std::deque<Preset> presets_;
+    std::deque<Step> steps_;
+    Time hold_from_ = -1;
+    Time hold_to_ = -1;
     int epoch_ = 0;
 
     // commands take effect from the first word that starts after their time
@@ -116,6 +121,10 @@ private:
     uint32_t last_hit_word_ = 0;
 
     LineFault fault_ = LineFault::None;
+    LineFault ack_fault_ = LineFault::None;
+    Time ack_fault_delay_ = 0;
+    LineFault fault_pending_ = LineFault::None;
+    Time fault_at_ = -1;
     bool powered_ = true;
     Time flip_after_ = -1;
     int flip_bit_ = 19;

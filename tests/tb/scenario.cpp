@@ -313,6 +313,8 @@ void Scenario::execute(const Statement& statement)
         const std::string& what = word(statement, 1);
         if (what == "training")
             check_training(links(word(statement, 2)));
+        else if (what == "word_phase")
+            check_word_phase(links(word(statement, 2)));
         else if (what == "eye")
             check_eye(links(word(statement, 2)));
         else
@@ -343,6 +345,20 @@ void Scenario::execute(const Statement& statement)
             }
         }
         console.progress("links %s: line %s", word(statement, 1).c_str(), what.c_str());
+    } else if (name == "fault_after_ack") {
+        const std::string& what = word(statement, 2);
+        LineFault fault = LineFault::None;
+        if (what == "stuck_high") fault = LineFault::StuckHigh;
+        else if (what == "stuck_low") fault = LineFault::StuckLow;
+        else if (what == "silent") fault = LineFault::Silent;
+        else fail(statement, "unknown fault '" + what + "'");
+        Time delay = parse_time(word(statement, 3));
+        for (int link : links(word(statement, 1))) {
+            b.chip(link).fault_after_next_ack(fault, delay);
+            b.reference_model().allow_loss(link, b.now(), INT64_MAX, what + " after the acknowledge");
+        }
+        console.progress("links %s: line %s %.2f us after the next acknowledge", word(statement, 1).c_str(),
+                         what.c_str(), to_us(delay));
     } else if (name == "flip") {
         for (int link : links(word(statement, 1)))
             b.chip(link).flip_next_hit(b.now(), int(parse_number(word(statement, 2))));
@@ -357,6 +373,29 @@ void Scenario::execute(const Statement& statement)
         b.reference(word(statement, 1) == "on");
     } else if (name == "bridge_clock") {
         b.bridge_clock(word(statement, 1) == "on");
+    } else if (name == "power_cycle") {
+        Time shift = parse_time(word(statement, 1));
+        Time lock = parse_time(word(statement, 2));
+        Time off = statement.words.size() > 3 ? parse_time(statement.words[3]) : 20 * FS_PER_US;
+        b.reference(false);
+        b.run(off);
+        b.power_up_settings(shift, lock);
+        b.reference(true);
+    } else if (name == "step_time") {
+        uint64_t units = 0;
+        try {
+            units = std::stoull(word(statement, 1), nullptr, 0);
+        } catch (...) {
+            fail(statement, "bad step '" + word(statement, 1) + "'");
+        }
+        for (int link = 0; link < LINKS; ++link)
+            if (b.chip(link).rate() > 0.0 || b.chip(link).queued() > 0)
+                fail(statement, "the time base steps only while every chip is quiet, link " +
+                                    std::to_string(link) + " is not");
+        b.step_time(units);
+        b.run(3 * FS_PER_US);
+        if (b.time_step_pending())
+            console.miss("time base step not taken within 3 us");
     } else if (name == "allow_loss") {
         Time before = statement.words.size() > 2 ? parse_time(statement.words[2]) : 0;
         Time length = statement.words.size() > 3 ? parse_time(statement.words[3]) : INT64_MAX;
@@ -424,6 +463,34 @@ void Scenario::execute(const Statement& statement)
             int wanted = int(parse_number(word(statement, 2)));
             if (b.shortest_block() > wanted)
                 console.miss("shortest data block has %d records, expected %d or fewer", b.shortest_block(), wanted);
+        } else if (what == "fifo_peak") {
+            // the peak registers clear on read, so this covers the run since the last one
+            int limit = int(parse_number(word(statement, 3)));
+            int highest = -1, highest_link = -1;
+            std::string levels;
+            for (int link : links(word(statement, 2))) {
+                uint32_t value = 0;
+                int base = address(link < LINKS_PER_SIDE ? "LEFT_FIFO_PEAK" : "RIGHT_FIFO_PEAK");
+                if (!read_register(base + link % LINKS_PER_SIDE, value))
+                    continue;
+                levels += " " + std::to_string(value);
+                if (int(value) > highest) {
+                    highest = int(value);
+                    highest_link = link;
+                }
+            }
+            console.progress("link FIFO peaks:%s", levels.c_str());
+            console.progress("link FIFO peak: %d of 2048 entries on link %d, limit %d", highest, highest_link, limit);
+            if (highest > limit)
+                console.miss("link FIFO %d reached %d entries, limit %d", highest_link, highest, limit);
+        } else if (what == "burst_fifo_peak") {
+            int limit = int(parse_number(word(statement, 2)));
+            uint32_t value = 0;
+            if (read_register(address("BURST_FIFO_PEAK"), value)) {
+                console.progress("burst FIFO peak: %u of 4096 records, limit %d", value, limit);
+                if (int(value) > limit)
+                    console.miss("burst FIFO reached %u records, limit %d", value, limit);
+            }
         } else if (what == "led") {
             uint32_t value = uint32_t(parse_number(word(statement, 2)));
             uint32_t mask = statement.words.size() > 3 ? uint32_t(parse_number(statement.words[3])) : 0xF;
@@ -622,6 +689,54 @@ void Scenario::check_training(const std::vector<int>& wanted)
                          b.training().side_period(side));
     }
     console.progress("training: status registers of %d links compared with the model", checked);
+}
+
+// The slip of every link after each power-up. The chips' word framing does not
+// move, so a release one reference cycle (8 bits) later must raise the slip by
+// 8 modulo 32, and the slip less 8 bits per release cycle must stay the same.
+void Scenario::check_word_phase(const std::vector<int>& wanted)
+{
+    Bench& b = bench();
+    int64_t cycle = b.start_release_cycle();
+    if (cycle < 0) {
+        console.miss("word phase: no controlled start has released the word clocks");
+        return;
+    }
+    int shift = int(cycle % 4) * 8;
+    ++power_ups_checked_;
+    std::string raw, normal;
+    int compared = 0, differ = 0;
+    for (int link : wanted) {
+        if (dead_[link])
+            continue;
+        uint32_t status = 0;
+        if (!read_register(address(link < LINKS_PER_SIDE ? "LEFT_STATUS" : "RIGHT_STATUS") + link % LINKS_PER_SIDE,
+                           status))
+            continue;
+        if ((status & 7) != 4) {
+            console.miss("word phase: link %d is not ready (state %u)", link, status & 7);
+            continue;
+        }
+        int slip = int(status >> 16 & 0x1F);
+        int boundary = (slip - shift + 32) % 32;
+        raw += " " + std::to_string(slip);
+        normal += " " + std::to_string(boundary);
+        if (word_boundary_[size_t(link)] < 0) {
+            word_boundary_[size_t(link)] = boundary;
+        } else {
+            ++compared;
+            if (boundary != word_boundary_[size_t(link)] && differ++ < 8)
+                console.miss("word phase: link %d slip %d after release cycle %lld gives boundary %d, first "
+                             "power-up gave %d",
+                             link, slip, (long long)cycle, boundary, word_boundary_[size_t(link)]);
+        }
+    }
+    console.progress("word phase: power-up %d, release in reference cycle %lld (%lld mod 4), slips:%s",
+                     power_ups_checked_, (long long)cycle, (long long)(cycle % 4), raw.c_str());
+    console.progress("word phase: power-up %d, slips less 8 bits per release cycle:%s", power_ups_checked_,
+                     normal.c_str());
+    if (power_ups_checked_ > 1)
+        console.progress("word phase: %d links compared with the first power-up, %d differ", compared, differ);
 }
 
 // Eye-scan memory against the model's counts of the last sweep

@@ -42,6 +42,7 @@ private:
     void open_reset_windows(const std::string& domain);
     void check_training(const std::vector<int>& wanted);
     void check_eye(const std::vector<int>& wanted);
+    void check_word_phase(const std::vector<int>& wanted);
 
     std::string path_;
     std::string title_;
@@ -53,6 +54,8 @@ private:
     std::vector<Time> fault_start_ = std::vector<Time>(LINKS, -1);
     std::vector<uint64_t> fault_promise_ = std::vector<uint64_t>(LINKS, 0);
     bool drained_ = false;
+    std::vector<int> word_boundary_ = std::vector<int>(LINKS, -1);
+    int power_ups_checked_ = 0;
     std::string corruption_;
 };
 

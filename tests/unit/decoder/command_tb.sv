@@ -41,6 +41,8 @@ module command_tb;
   logic                  reg_address_error;
 
   // time base
+  logic        step_valid = 1'b0;
+  logic [47:0] step_units = '0;
   logic [47:0] command_time;
   logic        command_epoch_valid;
   logic [47:0] command_epoch_start;
@@ -233,6 +235,22 @@ module command_tb;
     check("merge copy within 48 units", merge_min > -48.0 && merge_max < 48.0);
     check("right copy equals left copy within 16 units",
           (right_time > left_time ? right_time - left_time : left_time - right_time) <= 48'd16);
+
+    $display("time base step");
+    @(posedge clk_command);
+    step_units <= 48'h0001_0200_0000;
+    step_valid <= 1'b1;
+    @(posedge clk_command);
+    step_valid <= 1'b0;
+    #2000;
+    left_min = 1e9; left_max = -1e9; merge_min = 1e9; merge_max = -1e9;
+    measure = 1'b1;
+    #3000;
+    measure = 1'b0;
+    $display("  after a step of 2^32 + 2^25 units: left copy %0.1f to %0.1f units, merge copy %0.1f to %0.1f units",
+             left_min, left_max, merge_min, merge_max);
+    check("copies reload after a step", left_min > -16.0 && left_max < 16.0
+          && merge_min > -48.0 && merge_max < 48.0 && merge_time[47:32] == 16'd1);
 
     $display("training frames");
     receiver_command(3, OP_TRAIN_ON);

@@ -519,6 +519,35 @@ module link_decoder_tb;
     check("two control errors, link stays up", counts[5] == 2 && link_up);
     check_drained("stray");
 
+    $display("link-up entry replaced by a link-down");
+    marker_gap();
+    link_ready <= 1'b0;
+    expected.push_back(entry_control(CONTROL_LINK_DOWN, model_epoch));
+    model_up = 1'b0;
+    wait_cycles(20);
+    check_drained("first link-down");
+    clear_counts();
+    suppress = 1'b1;
+    write_full = 1'b1;
+    link_ready <= 1'b1;
+    while (!link_up) @(posedge clk);
+    marker_gap();
+    expected.push_back(entry_control(CONTROL_LINK_DOWN, model_epoch));
+
+    // free the FIFO in the cycle after the failure, when no control entry is written
+    link_ready <= 1'b0;
+    @(posedge clk);
+    #1 write_full = 1'b0;
+    wait_cycles(20);
+    check("link down again", !link_up);
+    check("marker behind the replaced link-up dropped as an overflow", counts[7] == 1 && counts[1] == 0);
+    check_drained("replaced link-up");
+    suppress = 1'b0;
+    link_ready <= 1'b1;
+    wait_cycles(300);
+    check("up again", link_up);
+    check_drained("up after the replaced link-up");
+
     $display("marker compaction");
     receiver_down();
     bring_up();
