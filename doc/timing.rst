@@ -153,7 +153,8 @@ Register acknowledge and answer         Each domain to      Level and handshake 
                                         bridge
 SYNC event and time base                Command to word     ``bus_sync``, level and handshake
                                                             data
-Training command requests               Word to command     ``sync_bits``, level
+Training command requests and opcodes   Word to command     ``sync_bits``, level, and opcode
+                                                            copy, handshake data
 Start request                           Oscillator to       ``sync_bits``, level
                                         command
 Domain resets                           Oscillator to each  ``reset_sync``, reset assertion
@@ -193,6 +194,23 @@ same edge clock edge. That needs the phase of the edge clocks at the
 PLL output phases nor the clock network delay. A stop released within the
 sampling window of an edge can resume one cycle early or late at a given
 power-up.
+
+Word phase counter reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deserializer reset also clears the word phase counter of each side
+(``cycle`` and its retry tick in ``receiver_side``) asynchronously. The
+command and word clocks both come from the reference, and this path must act
+at a fixed point of the start sequence, so it has a budget instead of a
+synchronizer. The sequencer releases the reset while the edge clocks are
+stopped and restarts them eight command cycles (160 ns) later. The release
+must therefore reach every counter register within 160 ns of the command
+clock edge that launches it, less the recovery time. In the third full place
+and route (``runs/pnr-full-third.md``) the worst command-to-word path of each
+seed ends at an ``IDDRX2F`` reset and takes 5.66 to 6.78 ns on the left and
+7.89 to 8.47 ns on the right over seeds 1 to 4, so no counter path is longer.
+No routed check reads the counter paths, and the crossing check has no type
+for them.
 
 Interface budgets
 -----------------

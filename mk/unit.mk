@@ -1,7 +1,8 @@
-# Unit tests of the merge tree and the link decoder
+# Unit tests of the merge tree, the link decoder and the receiver side
 
 UNIT_BUILD    := build/unit
 UNIT_TIMEOUT  := 300
+UNIT_RECEIVER_TIMEOUT := 900
 UNIT_VERILATE := verilator --cc --exe --build -j 0 -Wno-fatal --x-assign unique --x-initial unique \
   -CFLAGS "-O2 -std=c++17" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
@@ -69,5 +70,9 @@ unit-test:
 	else \
 	  record 1 "decoder bench build" $(UNIT_BUILD)/logs/decoder_build.log; \
 	fi; \
+	echo "unit: running the receiver side against the training model"; \
+	log=$(UNIT_BUILD)/logs/receiver_side.log; status=0; \
+	timeout $(UNIT_RECEIVER_TIMEOUT) tests/unit/receiver/run.sh > "$$log" 2>&1 || status=$$?; \
+	record $$status "receiver side, every training against the model" "$$log"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]

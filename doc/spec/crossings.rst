@@ -25,8 +25,15 @@ Dual-clock block RAM           Eye-scan memory (word to bridge)
 =============================  ==================================================
 
 The training command opcode crosses from the word clock to the command domain
-without a synchronizer. It is set before the request rises and held until the
-request falls, so it is stable whenever the command unit samples it.
+as handshake data, without a synchronizer. A receiver sets it in the cycle in
+which its request rises and holds it until done falls. The command unit
+copies every opcode into a register in each command cycle and builds frames
+only from that copy. The request passes three synchronizer stages, so the copy
+that goes with a new request was taken at least two command cycles after the
+opcode settled. A reset of the word domain can change the opcode while the
+command unit still sees the old request. A frame started then carries the old
+or the new opcode with a correct parity, and the receiver requests TRAIN_ON
+again after its reset.
 
 Asynchronous FIFO timing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,13 +57,24 @@ module command_unit
 
   localparam logic [8:0] SYNC_FRAME = make_frame(1'b1, 3'd0, OP_SYNC);
 
-  // The opcodes cross unsynchronized because a receiver holds them stable
-  // while its request is high, and they are used only after the request is seen.
+  // Copy the opcodes every cycle and build frames from the copy only. A
+  // receiver holds its opcode from the rise of its request until done falls,
+  // and the request takes three stages, so the copy read with a new request
+  // was taken at least two cycles after the opcode settled.
   logic [LINKS-1:0] request_seen;
+  logic [2:0]       opcode_taken [LINKS];
 
-  sync_bits #(.WIDTH(LINKS)) request_sync (
+  sync_bits #(.WIDTH(LINKS), .STAGES(3)) request_sync (
     .clk(clk), .rst(rst), .in(command_request), .out(request_seen)
   );
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int n = 0; n < LINKS; n++) opcode_taken[n] <= OP_TRAIN_ON;
+    end else begin
+      for (int n = 0; n < LINKS; n++) opcode_taken[n] <= command_opcode[n];
+    end
+  end
 
   // SYNC and raw command requests
   logic       sync_pending;
@@ -94,11 +105,6 @@ module command_unit
   logic [BOARDS-1:0]      board_train;
   logic [2:0]             board_chip [BOARDS];
   logic [8:0]             board_frame [BOARDS];
-  logic [2:0]             opcode [LINKS];
-
-  always_comb begin
-    for (int n = 0; n < LINKS; n++) opcode[n] = command_opcode[n];
-  end
 
   always_comb begin
     sync_go = sync_pending && sync_age == 15'(SYNC_SPACING - 1);
@@ -130,7 +136,7 @@ module command_unit
 
       if (board_raw[b]) board_frame[b] = make_frame(raw_broadcast, raw_link[2:0], raw_opcode);
       else              board_frame[b] = make_frame(1'b0, board_chip[b],
-                                                    opcode[{2'(b), board_chip[b]}]);
+                                                    opcode_taken[{2'(b), board_chip[b]}]);
     end
   end
 

@@ -87,6 +87,7 @@ module link_receiver
 
   step_t step;
   logic [TIMER_BITS-1:0] timer;
+  logic       timer_done;
   logic [6:0] tap;
   logic [6:0] last_tap;
   logic [7:0] count;
@@ -103,6 +104,11 @@ module link_receiver
 
   logic dwelling;
   logic eye_pending;
+
+  // The opcode crosses to the command domain as handshake data, stable from
+  // the rise of the request until done falls.
+  logic [2:0] held_opcode;
+  assign command_opcode = held_opcode;
 
   sync_bits #(.WIDTH(1)) done_sync (.clk(clk), .rst(rst), .in(command_done), .out(done_seen));
 
@@ -172,22 +178,50 @@ module link_receiver
     end
   end
 
-  assign waiting     = step == WAIT_CHOICE;
-  assign sweep_ready = step == SETTLE_ON && timer == '0;
-
   logic restart;
   assign restart = full_retrain || retrain_command || (retrain_request && step == READY);
+
+  // Compare the counters one cycle ahead of their use. In MOVE and ALIGN they
+  // change only with a move or a judgement, and those come at most every
+  // other cycle.
+  logic at_chosen;
+  logic last_match;
+  logic last_mismatch;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      at_chosen     <= 1'b1;
+      last_match    <= 1'b0;
+      last_mismatch <= 1'b0;
+    end else begin
+      at_chosen     <= tap == chosen_tap;
+      last_match    <= match_count == 3'(ALIGN_MATCHES - 1);
+      last_mismatch <= mismatch_count == 7'(ALIGN_MISMATCHES - 1);
+    end
+  end
+
+  // Register the side flags. The barrier sees sweep_ready one cycle late,
+  // which only delays the common sweep start, while waiting follows the step.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweep_ready <= 1'b0;
+      waiting     <= 1'b0;
+    end else begin
+      sweep_ready <= step == SETTLE_ON && timer_done && !restart;
+      waiting     <= !restart && ((step == SWEEP_TAIL && timer_done) || (step == WAIT_CHOICE && !choice_select));
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       step             <= IDLE;
       timer            <= '0;
+      timer_done       <= 1'b1;
       tap              <= '0;
       last_tap         <= '0;
       count            <= '0;
       dwelling         <= 1'b0;
       command_request  <= 1'b0;
-      command_opcode   <= OP_TRAIN_ON;
+      held_opcode      <= OP_TRAIN_ON;
       delay_load_n     <= 1'b1;
       delay_move       <= 1'b0;
       word_valid       <= 1'b0;
@@ -239,7 +273,7 @@ module link_receiver
           REQUEST_ON: begin
             if (!command_request && !done_seen) begin
               command_request  <= 1'b1;
-              command_opcode   <= OP_TRAIN_ON;
+              held_opcode      <= OP_TRAIN_ON;
               training_started <= 1'b1;
               mismatch_count   <= '0;
               step             <= WAIT_ON;
@@ -248,13 +282,14 @@ module link_receiver
 
           WAIT_ON: begin
             if (command_request && done_seen) begin
-              timer <= TIMER_BITS'(TRAIN_WAIT - 1);
-              step  <= SETTLE_ON;
+              timer      <= TIMER_BITS'(TRAIN_WAIT - 1);
+              timer_done <= TRAIN_WAIT == 1;
+              step       <= SETTLE_ON;
             end
           end
 
           SETTLE_ON: begin
-            if (timer == '0) begin
+            if (timer_done) begin
               if (sweep_release) begin
                 delay_load_n <= 1'b0;
                 sweep_start  <= 1'b1;
@@ -262,26 +297,31 @@ module link_receiver
                 tap          <= '0;
                 dwelling     <= 1'b0;
                 timer        <= TIMER_BITS'(TAP_SETTLE - 1);
+                timer_done   <= 1'b0;
                 step         <= SWEEP;
               end
             end else begin
-              timer <= timer - 1'b1;
+              timer      <= timer - 1'b1;
+              timer_done <= timer == TIMER_BITS'(1);
             end
           end
 
           // settle, then dwell, on every tap
           SWEEP: begin
-            if (timer != '0) begin
-              timer <= timer - 1'b1;
+            if (!timer_done) begin
+              timer      <= timer - 1'b1;
+              timer_done <= timer == TIMER_BITS'(1);
             end else if (!dwelling) begin
-              count    <= '0;
-              dwelling <= 1'b1;
-              timer    <= TIMER_BITS'(DWELL - 1);
+              count      <= '0;
+              dwelling   <= 1'b1;
+              timer      <= TIMER_BITS'(DWELL - 1);
+              timer_done <= DWELL == 1;
             end else begin
               dwelling     <= 1'b0;
               last_tap     <= tap;
               eye_pending  <= 1'b1;
               timer        <= TIMER_BITS'(TAP_SETTLE - 1);
+              timer_done   <= 1'b0;
               if (tap == 7'd127) begin
                 step <= SWEEP_TAIL;
               end else begin
@@ -293,11 +333,12 @@ module link_receiver
 
           // leave time for the last eye write
           SWEEP_TAIL: begin
-            if (timer == '0) begin
+            if (timer_done) begin
               sweep_done <= 1'b1;
               step       <= WAIT_CHOICE;
             end else begin
-              timer <= timer - 1'b1;
+              timer      <= timer - 1'b1;
+              timer_done <= timer == TIMER_BITS'(1);
             end
           end
 
@@ -320,25 +361,27 @@ module link_receiver
           // DIRECTION is taken on the falling edge of MOVE, so pulse every other cycle
           MOVE: begin
             if (delay_load_n && !delay_move) begin
-              if (tap != chosen_tap) begin
+              if (!at_chosen) begin
                 delay_move <= 1'b1;
                 tap        <= tap + 7'd1;
               end else begin
-                timer <= TIMER_BITS'(ALIGN_WAIT - 1);
-                step  <= ALIGN_SETTLE;
+                timer      <= TIMER_BITS'(ALIGN_WAIT - 1);
+                timer_done <= 1'b0;
+                step       <= ALIGN_SETTLE;
               end
             end
           end
 
           ALIGN_SETTLE: begin
-            if (timer == '0) begin
+            if (timer_done) begin
               align_start <= 1'b1;
               armed       <= 1'b0;
               match_count <= '0;
               skip        <= '0;
               step        <= ALIGN;
             end else begin
-              timer <= timer - 1'b1;
+              timer      <= timer - 1'b1;
+              timer_done <= timer == TIMER_BITS'(1);
             end
           end
 
@@ -351,7 +394,7 @@ module link_receiver
                 skip <= skip - 2'd1;
               end else if (training_word) begin
                 match_count <= match_count + 3'd1;
-                if (match_count == 3'(ALIGN_MATCHES - 1)) begin
+                if (last_match) begin
                   align_done <= 1'b1;
                   align_ok   <= 1'b1;
                   step       <= REQUEST_OFF;
@@ -360,7 +403,7 @@ module link_receiver
                 match_count    <= '0;
                 mismatch_count <= mismatch_count + 7'd1;
                 skip           <= 2'(ALIGN_SKIP);
-                if (mismatch_count == 7'(ALIGN_MISMATCHES - 1)) begin
+                if (last_mismatch) begin
                   align_done      <= 1'b1;
                   align_ok        <= 1'b0;
                   training_failed <= 1'b1;
@@ -374,7 +417,7 @@ module link_receiver
           REQUEST_OFF: begin
             if (!command_request && !done_seen) begin
               command_request <= 1'b1;
-              command_opcode  <= OP_TRAIN_OFF;
+              held_opcode     <= OP_TRAIN_OFF;
               step            <= WAIT_OFF;
             end
           end

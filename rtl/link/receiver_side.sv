@@ -72,11 +72,15 @@ module receiver_side
   logic [3:0]           phase;
   logic                 retry_tick;
   always_ff @(posedge clk or posedge phase_reset) begin
-    if (phase_reset) cycle <= '1;
-    else             cycle <= cycle + 1'b1;
+    if (phase_reset) begin
+      cycle      <= '1;
+      retry_tick <= 1'b1;
+    end else begin
+      cycle      <= cycle + 1'b1;
+      retry_tick <= cycle == {{(TICK_BITS - 1){1'b1}}, 1'b0};
+    end
   end
-  assign phase      = cycle[3:0];
-  assign retry_tick = &cycle;
+  assign phase = cycle[3:0];
 
   logic            full_retrain;
   logic [N-1:0]    retrain_command;
@@ -104,13 +108,22 @@ module receiver_side
 
   // Hold the sweeps of the power-up training and of a full retrain until every
   // receiver of the side has waited out its TRAIN_ON, so that they all start
-  // in the same cycle. The TRAIN_ON frames leave one chip at a time.
+  // in the same cycle. The TRAIN_ON frames leave one chip at a time. The
+  // ready flags and their AND are registered to keep the AND off the
+  // receivers' step logic, so the sweeps start two cycles after the last
+  // receiver is ready.
+  logic all_ready;
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)               grouped <= '1;
-    else if (full_retrain) grouped <= '1;
-    else                   grouped <= grouped & ~sweep_start;
+    if (rst) begin
+      grouped   <= '1;
+      all_ready <= 1'b0;
+    end else begin
+      if (full_retrain) grouped <= '1;
+      else              grouped <= grouped & ~sweep_start;
+      all_ready <= &(sweep_ready | ~grouped) && !full_retrain;
+    end
   end
-  assign sweep_release = ~grouped | {N{&(sweep_ready | ~grouped)}};
+  assign sweep_release = ~grouped | {N{all_ready}};
 
   for (genvar link = 0; link < N; link++) begin : receivers
     link_receiver #(
