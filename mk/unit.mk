@@ -59,6 +59,8 @@ unit-test:
 	else \
 	  record 1 "merge bench build" $(UNIT_BUILD)/logs/merge_build.log; \
 	fi; \
+	echo "unit: building and running the burst writer bench"; \
+	run merge_writer tests/unit/merge/writer.sh; \
 	echo "unit: building the decoder bench"; \
 	if $(MAKE) --no-print-directory unit-decoder-bench > $(UNIT_BUILD)/logs/decoder_build.log 2>&1; then \
 	  decoder=$(UNIT_BUILD)/decoder/decoder_bench; \

@@ -195,6 +195,15 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0][7:0]  link_epoch;
     logic [LINKS_PER_SIDE-1:0][7:0]  count_event;
 
+    // Copy the merge domain reset for this side's link FIFOs
+    logic merge_reset_copy;
+
+    (* keep *)
+    always_ff @(posedge clk_merge or posedge rst_merge) begin
+      if (rst_merge) merge_reset_copy <= 1'b1;
+      else           merge_reset_copy <= 1'b0;
+    end
+
     // split the side's registers between receivers and decoders
     logic [1:0]       unit_request, unit_done, unit_error;
     logic             unit_write;
@@ -253,7 +262,7 @@ module concentrator_core
       async_fifo #(.WIDTH(36), .ADDRESS_BITS(11)) fifo (
         .write_clk(side_clk[side]), .write_rst_in(side_rst[side]),
         .write_enable, .write_data, .write_full, .write_level, .write_in_reset,
-        .read_clk(clk_merge), .read_rst_in(rst_merge),
+        .read_clk(clk_merge), .read_rst_in(merge_reset_copy),
         .read_enable(fifo_read[BASE + index]), .read_data(fifo_data[BASE + index]),
         .read_empty(fifo_empty[BASE + index]), .read_level(), .read_in_reset()
       );
@@ -318,14 +327,16 @@ module concentrator_core
   // burst FIFO and the boundary side FIFO into the SRAM domain
   logic        burst_write_enable, burst_write_full, burst_write_in_reset;
   logic [71:0] burst_write_data;
+  logic [12:0] burst_write_level;
   logic        side_write_enable, side_write_full, side_write_in_reset;
   logic [60:0] side_write_data;
+  logic [4:0]  side_write_level;
 
   burst_writer burst_writer (
     .clk(clk_merge), .rst(rst_merge),
     .merge_valid, .merge_ready, .merge_boundary, .merge_record, .merge_epoch,
-    .burst_write_enable, .burst_write_data, .burst_write_full, .burst_write_in_reset,
-    .side_write_enable, .side_write_data, .side_write_full, .side_write_in_reset,
+    .burst_write_enable, .burst_write_data, .burst_write_full, .burst_write_level, .burst_write_in_reset,
+    .side_write_enable, .side_write_data, .side_write_full, .side_write_level, .side_write_in_reset,
     .reg_request(merge_unit_request[1]), .reg_write(merge_unit_write),
     .reg_address(merge_unit_address), .reg_write_data(merge_unit_write_data),
     .reg_done(merge_unit_done[1]), .reg_read_data(merge_unit_read_data[1]),
@@ -341,7 +352,7 @@ module concentrator_core
   async_fifo #(.WIDTH(72), .ADDRESS_BITS(12)) burst_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge),
     .write_enable(burst_write_enable), .write_data(burst_write_data),
-    .write_full(burst_write_full), .write_level(), .write_in_reset(burst_write_in_reset),
+    .write_full(burst_write_full), .write_level(burst_write_level), .write_in_reset(burst_write_in_reset),
     .read_clk(clk_sram), .read_rst_in(rst_sram),
     .read_enable(burst_read_enable), .read_data(burst_read_data), .read_empty(burst_read_empty),
     .read_level(burst_read_level), .read_in_reset(burst_read_in_reset)
@@ -350,7 +361,7 @@ module concentrator_core
   async_fifo #(.WIDTH(61), .ADDRESS_BITS(4)) side_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge),
     .write_enable(side_write_enable), .write_data(side_write_data),
-    .write_full(side_write_full), .write_level(), .write_in_reset(side_write_in_reset),
+    .write_full(side_write_full), .write_level(side_write_level), .write_in_reset(side_write_in_reset),
     .read_clk(clk_sram), .read_rst_in(rst_sram),
     .read_enable(side_read_enable), .read_data(side_read_data), .read_empty(side_read_empty),
     .read_level(), .read_in_reset(side_read_in_reset)

@@ -127,6 +127,60 @@ for seven cycles. This relies on the routed skew of the Gray-coded pointers
 of both FIFOs staying below one SRAM clock period (8 ns), which the
 constraints for the clock crossings must bound.
 
+Burst writer
+~~~~~~~~~~~~
+
+The burst writer takes the items of the merge root into a two-entry buffer.
+Its ``merge_ready`` is a register, high when the buffer will hold fewer than
+two items in the next cycle, so the root's ready never waits on the FIFOs.
+In the cycle after an item reaches the head of the buffer, the writer decides
+from its own registers whether to write the item to the burst FIFO, write a
+side entry, drop it or hold it. Both FIFO write ports are driven from
+registers, and the FIFO levels and in-reset flags are registered before any
+decision uses them, so every path between the writer and the FIFOs starts and
+ends at a register. The writer moves one item in every cycle.
+
+The writer's decisions never use ``write_full``. It writes a record only
+while the burst FIFO level that it registered is at most 4,092 (2^12 - 4),
+and a side entry only while the side FIFO level is at most 12 (2^4 - 4). The
+limits cover every write in flight:
+
+=========  =========================================================
+Cycle      Step
+=========  =========================================================
+``t``      ``write_level`` counts the writes of cycles before ``t``
+``t + 1``  The writer holds a copy of that level
+``t + 2``  The writer holds the result of the limit compare and
+           decides the write
+``t + 3``  The write reaches the FIFO
+=========  =========================================================
+
+The writes of cycles ``t``, ``t + 1`` and ``t + 2`` are missing from the
+level, and reads only lower it. When the write arrives the FIFO therefore
+holds at most the limit plus three entries, 2^n - 1, and accepts it. With the
+reader stopped the burst FIFO fills to exactly 4,096 entries, so three is
+also the smallest count that is safe. In simulation the writer stops the run
+on any write that meets ``write_full`` while the FIFO is out of reset.
+
+The in-reset flags of both FIFOs rise with an SRAM domain reset at any time,
+so the writer takes them through two synchronizer stages, which read as
+absent from the writer's own reset on. Because the flags arrive two cycles
+late, a few records can go to a FIFO that is already in reset. They count as
+written, so the SRAM side counts them as lost in the crossing at the next
+restart entry. The items in the writer's buffer at a merge domain reset are
+lost with the records in the merge tree and are not counted.
+
+The writer testbench (``tests/unit/merge/writer.sh``) connects the writer to
+both FIFOs and reads them like the SRAM controller. It fills the burst FIFO
+with the reader stopped, reads at full rate, resets the SRAM side alone and
+then the merge side alone in mid-traffic, and fills the FIFO again. It
+checks that the FIFO stops at exactly 4,096 entries both times, that no
+record is read before the restart entry that follows a reset, that records
+keep their order, and that every record handed over is read, dropped while
+absent, lost in the crossing or lost in the writer's buffer. The script then
+builds a copy with an in-flight count of two, which must stop on a write into
+the full FIFO.
+
 SRAM bus use
 ~~~~~~~~~~~~
 
@@ -153,8 +207,8 @@ from the burst FIFO and drops them, so the merge and the link FIFOs keep
 running. It goes on dropping until 4,096 records are free again, so one
 overflow loses one contiguous run of records. The burst writer drops records
 instead while the SRAM side is absent, which is while either FIFO's write
-side is in reset. When the SRAM side is present but the burst FIFO is full,
-the burst writer holds the merge back and drops nothing.
+side is in reset. When the SRAM side is present but the burst FIFO is at its
+limit, the burst writer holds the merge back and drops nothing.
 
 Every loss and every epoch boundary becomes a mark at a position in the
 record sequence: the position of the next record that is stored after it.
@@ -321,7 +375,8 @@ Address  Name                Contents
 =======  ==================  ==================================================
 0x000    Dropped absent      Records dropped while the SRAM side was absent
 0x001    Records written     Records written into the burst FIFO
-0x002    Status              Bit 0, SRAM side absent (live)
+0x002    Status              Bit 0, SRAM side absent (live, after the
+                             synchronizer)
 =======  ==================  ==================================================
 
 SRAM controller, SRAM domain:
@@ -394,10 +449,10 @@ Mixed, 40 M/s in, host draining   40.00 M records/s stored and 21.25 M records/s
 (``rate``)                        read, bus busy in 0.980 of the demand cycles
 Burst, 32,000 records at          533.4 us, merge never held back, no loss
 60 M/s over 16 M/s (``burst``)
-Timeout, 0.15 M/s (``timeout``)   19 of 19 blocks timed out, longest wait 104.0 us
+Timeout, 0.15 M/s (``timeout``)   19 of 19 blocks timed out, longest wait 104.1 us
 Timeout, 28 M/s (``timeout``)     1 of 59 blocks timed out (the last), longest
                                   wait 108.0 us
-SRAM reset alone in word 10 of a  940 records discarded, 114 lost in the crossing,
+SRAM reset alone in word 10 of a  940 records discarded, 116 lost in the crossing,
 block, after 10 M records at      boundary on the expected record, every record
 28 M/s, then SYNC                 accounted for, output word unchanged by the
 (``sram_reset``)                  reset
@@ -412,7 +467,7 @@ following resources. The burst FIFO and side FIFO instances are not included.
 ====================  =====  =======  ======  ==============  =========
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
-``burst_writer``      291    0        0       181.6 MHz       100 MHz
+``burst_writer``      316    0        0       178.5 MHz       100 MHz
 ``sram_controller``   970    34       0       172.2 MHz       167 MHz
 ``framer``            1,233  55       2       168.5 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========

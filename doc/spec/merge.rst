@@ -183,9 +183,10 @@ calls every new hit smaller than the stale last key, and the node drops hits.
 With the 32-bit keys of the tree (see Key width) half the range is 2^31 units
 (2.7 s). To avoid this the tree keeps a
 merge time (``time_base`` minus the epoch start) and a floor of merge time
-minus ``FLOOR_LAG`` (2^30 units, 1.34 s). Every leaf and node works from its
-own copy of the floor and its valid flag, registered a cycle after the tree's,
-so the floor it sees is one cycle older and never higher than the tree's.
+minus ``FLOOR_LAG`` (2^30 units, 1.34 s). The floor and its valid flag are
+copied once for each half of the tree and once for the root, and every leaf
+and node registers its own copy from its region's. The floor it sees is
+therefore two cycles older and never higher than the tree's.
 Every cycle, each node raises its last key to ``{floor, 0}`` when it is below
 the floor. A leaf compares each hit and marker with the floor over all 48
 bits, drops a hit below it as late and sets its promise to ``{floor, n}``
@@ -248,17 +249,18 @@ pending (``epoch_next_valid`` high and ``epoch_next_number`` different from
 ``N``). It then runs these steps:
 
 1. Freeze. Leaves stop reading their FIFOs one cycle after the tree
-   freezes. Four cycles after the freeze the start condition is checked
+   freezes. Five cycles after the freeze the start condition is checked
    again on the frozen leaves. If it no longer holds (a link joined just
    before the freeze), the freeze ends and the tree runs on.
 2. Drain. The tree waits until no leaf or node buffer holds a record.
 3. Boundary. The tree offers a boundary item with ``out_epoch`` equal to
    ``N + 1`` and ``out_record`` equal to zero.
 4. Release. When the boundary is taken, the tree's epoch becomes ``N + 1`` and
-   the epoch start is loaded from ``epoch_next_start``. In the next cycle every
-   last key and promise is cleared, and the leaves read again two cycles
-   after that. Leaves whose link epoch now equals the tree's join, and the
-   others stay ahead or behind.
+   the epoch start is loaded from ``epoch_next_start``. The release reaches
+   every unit through its region's copy two cycles later and clears every
+   last key and promise, and the leaves read again in the cycle after that.
+   Leaves whose link epoch now equals the tree's join, and the others stay
+   ahead or behind.
 
 Absent and behind leaves never hold the barrier. A link that is down through
 the SYNC comes up later, ahead if its link-up entry carries the new epoch, and
@@ -326,9 +328,11 @@ Reset
 ~~~~~
 
 A merge domain reset clears every buffer, last key and promise, sets every
-leaf absent and clears ``late_count``. While reset is asserted ``out_valid``
-and ``fifo_read`` are low. The link FIFOs' read sides are in reset with it, so
-their contents are lost. After the reset every leaf stays absent until it
+leaf absent and clears ``late_count``. Each region's copy of the reset is
+asserted with it and released one cycle after it. While reset is asserted
+``out_valid`` and ``fifo_read`` are low. The link FIFOs' read sides are in
+reset with it, through a copy of the reset for each side, so their contents
+are lost. After the reset every leaf stays absent until it
 reads a link-up entry, so a link that was up before the reset rejoins only
 when its decoder writes a link-up entry and a time-high entry as the first
 entries after the FIFO leaves reset.
@@ -343,12 +347,23 @@ select and late compares, then either back down as ``take`` into the child's
 load enables, or through ``push`` into the parent's own last key.
 
 Control that feeds a long path reaches each unit through a register of its
-own. Each leaf registers its own copies of the freeze, bits 7:0 of the tree
-epoch and the floor, each node its own copy of the floor, and the root its own
-rebuild values. The release is not copied, because it only clears flags. The late count is
-summed in groups of eight units before the total. A leaf decodes a control
-entry apart from ``fifo_read`` and selects its next link state with its own
-``ahead`` flag last.
+own. The tree is split into three regions: the half under node 2 (links 0 to
+15), the half under node 3 (links 16 to 31) and the root. The reset, the
+release, the floor and its valid flag are copied once per region, so that no
+control net spans the die, and every unit takes its region's copies. Each
+leaf registers its own copies of the freeze, bits 7:0 of the tree epoch and
+the floor, each node its own copy of the floor, and the root its own rebuild
+values. Synthesis keeps every copy apart (``keep`` attribute). The barrier's
+running, ahead and busy flags are gathered in each half before the tree's
+own, and the late count is summed in groups of eight units of one half before
+the total. A leaf decodes a control entry apart from ``fifo_read`` and
+selects its next link state with its own ``ahead`` flag last.
+
+A leaf's read reaches the barrier's flags three cycles after the read,
+which is why the start condition is checked again five cycles after the
+freeze. Both halves sample the same cycle, so the barrier sees one consistent
+state of the tree. Once frozen, the tree can only empty, so a late busy flag
+only delays the boundary.
 
 Model checking
 ~~~~~~~~~~~~~~

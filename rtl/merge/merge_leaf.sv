@@ -48,11 +48,11 @@ module merge_leaf
   assign present = up;
   assign busy    = count != 2'd0;
 
-  // Copy the freeze, the tree epoch and the floor into the leaf, a cycle
-  // after the tree's own, to keep their fanout off the read path. The copy of
-  // the floor is one cycle older, so it is lower and drops nothing that the
-  // rules keep. The keep attribute stops synthesis from merging the copies of
-  // all leaves.
+  // Copy the freeze, the tree epoch and the region's floor into the leaf, to
+  // keep their fanout off the read path. The copy of the floor is two cycles
+  // older than the tree's, so it is lower and drops nothing that the rules
+  // keep. The keep attribute stops synthesis from merging the copies of all
+  // leaves.
   logic        frozen;
   logic [7:0]  epoch;
   logic        floor_ready;

@@ -54,8 +54,8 @@ module merge_node #(
     return difference[36];
   endfunction
 
-  // Copy the floor into the node, a cycle older than the tree's own, and keep
-  // the copy apart from those of the other nodes
+  // Copy the region's floor into the node, two cycles older than the tree's
+  // own, and keep the copy apart from those of the other nodes
   logic        floor_ready;
   logic [31:0] floor;
 

@@ -48,26 +48,84 @@ module merge_tree
   logic [LINKS-1:0] leaf_running;
   logic [LINKS-1:0] leaf_ahead;
 
-  // Distribute tree control
+  // Tree control
   logic             freeze;
   logic             release_epoch;
   logic             floor_valid;
   logic [47:0]      floor_time;
   logic [47:0]      merge_time;
 
+  // Find the region of a unit: 0 under node 2, 1 under node 3, 2 the root
+  function automatic int region_of(input int unit);
+    int ancestor;
+    ancestor = unit;
+    while (ancestor >= 4) ancestor = ancestor / 2;
+    return ancestor >= 2 ? ancestor - 2 : 2;
+  endfunction
+
+  // Copy the reset, the release and the floor once per region, so that no
+  // control net spans the die. Every unit takes its region's copy, a cycle
+  // after the tree's own. The keep attribute stops synthesis from merging
+  // the copies again.
+  localparam int REGIONS = 3;
+  localparam int ROOT_REGION = 2;
+
+  logic        region_reset       [REGIONS];
+  logic        region_release     [REGIONS];
+  logic        region_floor_valid [REGIONS];
+  logic [47:0] region_floor       [REGIONS];
+
+  for (genvar region = 0; region < REGIONS; region++) begin : g_region
+    logic        reset_copy;
+    logic        release_copy;
+    logic        floor_valid_copy;
+    logic [47:0] floor_copy;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) reset_copy <= 1'b1;
+      else       reset_copy <= 1'b0;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        release_copy     <= 1'b0;
+        floor_valid_copy <= 1'b0;
+      end else begin
+        release_copy     <= release_epoch;
+        floor_valid_copy <= floor_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      floor_copy <= floor_time;
+
+    assign region_reset[region]       = reset_copy;
+    assign region_release[region]     = release_copy;
+    assign region_floor_valid[region] = floor_valid_copy;
+    assign region_floor[region]       = floor_copy;
+  end
+
+  logic tree_reset;
+  assign tree_reset = region_reset[ROOT_REGION];
+
   // Build the leaves
   for (genvar n = 0; n < LINKS; n++) begin : g_leaf
+    localparam int REGION = region_of(LINKS + n);
+
     merge_leaf #(.CHIP(5'(n))) leaf (
       .clk,
-      .reset,
+      .reset          (region_reset[REGION]),
       .fifo_empty     (fifo_empty[n]),
       .fifo_data      (fifo_data[n]),
       .fifo_read      (fifo_read[n]),
       .tree_epoch     (epoch_number[7:0]),
       .freeze,
-      .release_epoch,
-      .floor_valid,
-      .floor_time,
+      .release_epoch  (region_release[REGION]),
+      .floor_valid    (region_floor_valid[REGION]),
+      .floor_time     (region_floor[REGION]),
       .out_valid      (unit_valid[LINKS + n]),
       .out_payload    (unit_payload[LINKS + n]),
       .out_view_valid (unit_view_valid[LINKS + n]),
@@ -88,12 +146,20 @@ module merge_tree
     logic [63:0] record;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    localparam int REGION = region_of(i);
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] floor;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign floor = region_floor[REGION];
+
     merge_node #(.ROOT(i == 1)) node (
       .clk,
-      .reset,
-      .release_epoch,
-      .floor_valid,
-      .floor_time     (floor_time[31:0]),
+      .reset          (region_reset[REGION]),
+      .release_epoch  (region_release[REGION]),
+      .floor_valid    (region_floor_valid[REGION]),
+      .floor_time     (floor[31:0]),
       .merge_time,
       .a_valid        (unit_valid[2 * i]),
       .a_payload      (unit_payload[2 * i]),
@@ -132,22 +198,60 @@ module merge_tree
   assign unit_busy[0]       = 1'b0;
   assign unit_late[0]       = 1'b0;
 
-  // Collect barrier conditions
-  logic any_running;
-  logic any_ahead;
-  logic any_busy;
-  logic epoch_pending;
+  // Collect barrier conditions in each half, then for the tree. Every half
+  // samples the same cycle, so the tree sees one consistent snapshot.
+  logic [1:0] half_running;
+  logic [1:0] half_ahead;
+  logic [1:0] half_busy;
+  logic       root_busy;
+  logic       any_running;
+  logic       any_ahead;
+  logic       any_busy;
+  logic       epoch_pending;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  function automatic logic [UNITS-1:0] region_mask(input int region);
+    logic [UNITS-1:0] mask;
+    mask = '0;
+    for (int unit = 1; unit < UNITS; unit++) mask[unit] = region_of(unit) == region;
+    return mask;
+  endfunction
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    localparam logic [UNITS-1:0] MASK = region_mask(half);
+
+    logic running;
+    logic ahead;
+    logic busy;
+
+    always_ff @(posedge clk or posedge region_reset[half]) begin
+      if (region_reset[half]) begin
+        running <= 1'b1;
+        ahead   <= 1'b0;
+        busy    <= 1'b1;
+      end else begin
+        running <= |leaf_running[LINKS_PER_SIDE * half +: LINKS_PER_SIDE];
+        ahead   <= |leaf_ahead[LINKS_PER_SIDE * half +: LINKS_PER_SIDE];
+        busy    <= |(unit_busy & MASK);
+      end
+    end
+
+    assign half_running[half] = running;
+    assign half_ahead[half]   = ahead;
+    assign half_busy[half]    = busy;
+  end
+
+  always_ff @(posedge clk or posedge tree_reset) begin
+    if (tree_reset) begin
+      root_busy     <= 1'b1;
       any_running   <= 1'b1;
       any_ahead     <= 1'b0;
       any_busy      <= 1'b1;
       epoch_pending <= 1'b0;
     end else begin
-      any_running   <= |leaf_running;
-      any_ahead     <= |leaf_ahead;
-      any_busy      <= |unit_busy;
+      root_busy     <= unit_busy[1];
+      any_running   <= |half_running;
+      any_ahead     <= |half_ahead;
+      any_busy      <= |half_busy || root_busy;
       epoch_pending <= epoch_next_valid && epoch_next_number != epoch_number;
     end
   end
@@ -166,18 +270,18 @@ module merge_tree
   } barrier_state_t;
 
   barrier_state_t state;
-  logic [1:0]     settle;
+  logic [2:0]     settle;
   logic [47:0]    epoch_start;
   logic           boundary_taken;
 
   assign boundary_taken = state == BOUNDARY && out_ready;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge tree_reset) begin
+    if (tree_reset) begin
       state         <= WAIT_EPOCH;
       freeze        <= 1'b1;
       release_epoch <= 1'b0;
-      settle        <= 2'd0;
+      settle        <= 3'd0;
       epoch_number  <= 12'd0;
       epoch_start   <= 48'd0;
       out_boundary  <= 1'b0;
@@ -197,17 +301,17 @@ module merge_tree
         RUN: begin
           if (barrier_ready) begin
             freeze <= 1'b1;
-            settle <= 2'd0;
+            settle <= 3'd0;
             state  <= FREEZE;
           end
         end
 
         // Recheck once reads in flight have reached the flags. The leaves stop
-        // a cycle after the freeze and a read reaches the flags two cycles
-        // later, so checking four cycles after the freeze leaves one spare.
+        // a cycle after the freeze and a read reaches the flags three cycles
+        // later, so checking five cycles after the freeze leaves one spare.
         FREEZE: begin
-          settle <= settle + 2'd1;
-          if (settle == 2'd3) begin
+          settle <= settle + 3'd1;
+          if (settle == 3'd4) begin
             if (barrier_ready) begin
               state <= DRAIN;
             end else begin
@@ -250,8 +354,8 @@ module merge_tree
   end
 
   // Hold the floor invalid while the merge time settles on a new epoch start
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge tree_reset) begin
+    if (tree_reset) begin
       floor_wait  <= 2'd0;
       floor_valid <= 1'b0;
     end else if (state == WAIT_EPOCH || boundary_taken) begin
@@ -272,18 +376,43 @@ module merge_tree
   // Report link status
   assign link_done = leaf_ahead;
 
+  // List the units half by half, 31 each, with unit 0 and the root in the
+  // spare slots, so that every group of eight below lies in one half
+  function automatic int unit_at(input int slot);
+    int half;
+    int index;
+    int count;
+    half  = slot / LINKS;
+    index = slot % LINKS;
+    count = 0;
+    if (index == LINKS - 1) return half;
+    for (int unit = 2; unit < UNITS; unit++) begin
+      if (region_of(unit) == half) begin
+        if (count == index) return unit;
+        count++;
+      end
+    end
+    return 0;
+  endfunction
+
+  logic [UNITS-1:0] late_by_half;
+
+  for (genvar slot = 0; slot < UNITS; slot++) begin : g_late_slot
+    assign late_by_half[slot] = unit_late[unit_at(slot)];
+  end
+
   // Count late drops in groups of eight units, then in total. The group
   // registers keep the sum of flags from across the die off one path.
   logic [7:0][3:0] late_group;
   logic [6:0]      late_sum;
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset) begin
+  always_ff @(posedge clk or posedge tree_reset) begin
+    if (tree_reset) begin
       late_group <= '0;
       late_sum   <= 7'd0;
     end else begin
       for (int g = 0; g < 8; g++)
-        late_group[g] <= 4'($countones(unit_late[8 * g +: 8]));
+        late_group[g] <= 4'($countones(late_by_half[8 * g +: 8]));
       late_sum <= 7'(late_group[0]) + 7'(late_group[1]) + 7'(late_group[2]) + 7'(late_group[3])
                 + 7'(late_group[4]) + 7'(late_group[5]) + 7'(late_group[6]) + 7'(late_group[7]);
     end
@@ -293,8 +422,8 @@ module merge_tree
 
   assign late_total = {1'b0, late_count} + 33'(late_sum);
 
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
+  always_ff @(posedge clk or posedge tree_reset) begin
+    if (tree_reset)
       late_count <= 32'd0;
     else
       late_count <= late_total[32] ? 32'hFFFF_FFFF : late_total[31:0];

@@ -119,9 +119,11 @@ module readout_tb;
     .merge_valid(merge_valid), .merge_ready(merge_ready), .merge_boundary(merge_boundary),
     .merge_record(merge_record), .merge_epoch(merge_epoch),
     .burst_write_enable(burst_write_enable), .burst_write_data(burst_write_data),
-    .burst_write_full(burst_write_full), .burst_write_in_reset(burst_write_in_reset),
+    .burst_write_full(burst_write_full), .burst_write_level(burst_write_level),
+    .burst_write_in_reset(burst_write_in_reset),
     .side_write_enable(side_write_enable), .side_write_data(side_write_data),
-    .side_write_full(side_write_full), .side_write_in_reset(side_write_in_reset),
+    .side_write_full(side_write_full), .side_write_level(side_write_level),
+    .side_write_in_reset(side_write_in_reset),
     .reg_request(merge_reg_request), .reg_write(merge_reg_write), .reg_address(merge_reg_address),
     .reg_write_data(32'd0), .reg_done(merge_reg_done), .reg_read_data(merge_reg_read_data),
     .reg_address_error(merge_reg_address_error)
