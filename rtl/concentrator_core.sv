@@ -366,7 +366,6 @@ module concentrator_core
   // burst FIFO and the boundary side FIFO into the SRAM domain
   logic        burst_write_enable, burst_write_full, burst_write_in_reset;
   logic [71:0] burst_write_data;
-  logic [12:0] burst_write_level;
   logic        side_write_enable, side_write_full, side_write_in_reset;
   logic [60:0] side_write_data;
   logic [4:0]  side_write_level;
