@@ -33,15 +33,19 @@ Target                      Result
                             ``tests/cases/signoff``, where each must fail
 ==========================  ====================================================
 
-nextpnr keeps no routing in its outputs, so the first check of a seed routes
-it again with ``scripts/signoff/export_routing.py`` loaded as a post-route
-script. The export fails unless the configuration of this second run is
-byte-identical to the flow's ``abiuret_seed<n>.config``, so the checks always
-see the routing that the bitstream holds. The rerun costs one more place and
-route per seed.
+nextpnr keeps no routing delays in its outputs, so ``make pnr`` loads
+``scripts/signoff/export_routing.py`` as a post-route script, and the script
+writes ``export_seed<n>.json`` next to the configuration. nextpnr-ecp5 0.11.1
+runs the post-route script and writes the configuration and the report before
+it exits with an error on a missed clock target, so every routed seed has its
+export. The checks refuse an export that is older than the synthesis netlist.
 
-``make signoff-seeds`` applies the rule of ``make pnr-seeds``: the committed
-seed and at least one of the other three must pass every check.
+``make signoff-seeds`` runs the three checks on every seed in
+``SIGNOFF_SEEDS`` (the committed seed and the three others by default),
+whether or not nextpnr met its clock targets on that seed, and prints the
+result of every check of every seed. Its verdict is separate from that of
+``make pnr-seeds`` but follows the same rule: the committed seed and at least
+one of the others must pass every check.
 
 Every check fails when it cannot run. A missing or truncated export, netlist
 or timing database, a cell type or I/O register mode without a timing model, a
@@ -108,24 +112,43 @@ Clock-domain crossings
 
 The crossing check finds every path from a register of one clock root to a
 register of another, and every path from an unclocked source (a PLL lock or a
-pin) to a register. Synchronizer registers are recognized by the
-``async_reg`` attribute, which yosys keeps on the nets of the synthesis
-netlist. Each path is classified by the names of its two registers and must
-stay below its limit:
+pin) to a register. Synthesis often renames a register after the logic next to
+it (the last stage of a ``reset_sync`` takes the name of the reset it drives),
+so the check looks up every name that the synthesis netlist gives the net on
+each register output. Synchronizer registers are recognized by the
+``async_reg`` attribute, which yosys keeps on those nets. Each path is
+classified by these names, by cell type or by the source files of its two
+registers, and must stay below its limit:
 
-==================  ====================================  ==================================
-Type                Recognized by                         Limit on the routed delay
-==================  ====================================  ==================================
-Gray pointer        ``*gray*`` into the stages of a       Shorter of the two clock periods,
-                    ``*pointer_sync`` or ``*count_sync``  and the same for the spread over
-                                                          the bits of one pointer
-Handshake data      ``held*`` or ``answer_*`` registers   One destination period
-FIFO memory read    Distributed RAM into ``*.read_data``  One destination period
-Level               Any other path into a synchronizer    One destination period
-Reset assertion     Any path into the ``LSR`` pin of a    One destination period, none from
-                    synchronizer                          a pin
-PLL lock            A PLL ``LOCK`` into a synchronizer    None
-==================  ====================================  ==================================
+==================  ======================================  ================================
+Type                Recognized by                           Limit on the routed delay
+==================  ======================================  ================================
+Reset assertion     Any path into the ``LSR`` pin of a      One destination period, none
+                    synchronizer                            from a pin
+Gray pointer        ``*gray*`` into a synchronizer named    Shorter of the two clock
+                    ``*pointer_sync.stage`` or              periods, and the same for the
+                    ``*count_sync.stage``                   spread over the bits of one
+                                                            pointer
+Handshake data      A register named ``held*``,             One destination period
+                    ``answer_*`` or ``request_parity``, or
+                    a register of ``link_receiver.sv``
+                    into one of ``command_unit.sv``
+Level               Any other path into a synchronizer      One destination period
+Start reset         The sequencer's ``deserializer_reset``  One destination period
+                    into an ``LSR`` pin
+FIFO memory read    The read output of a distributed RAM    One destination period
+PLL lock            A PLL ``LOCK`` into a synchronizer      None
+==================  ======================================  ================================
+
+The training opcode needs the rule by source file because synthesis merges
+the receiver's ``command_opcode`` register into its state registers and folds
+the opcode into the command unit's logic, so no net of that name is left.
+The receiver changes the opcode only in the cycle in which it raises the
+request, and the command unit reads it only while the synchronized request is
+up and its done is not yet set, at least two command cycles after the change.
+
+The check prints every crossing path with its routed delay and limit, and
+then the path of each type with the least margin.
 
 The Gray pointer limit keeps the spread between the bits of one pointer below
 one period of either clock, so every sampled value is a true count. It also
@@ -134,15 +157,22 @@ period of each other, which the burst writer's ordering rule relies on. The
 handshake fields are sampled two destination cycles after their handshake
 line changes, so one period of routing leaves one full cycle of margin. The
 level limit has no functional reason beyond keeping each synchronizer's
-latency at its stated cycle count.
+latency at its stated cycle count. The deserializer reset also clears the
+receivers' phase registers in the word domains. It is asserted and released
+while every edge clock is stopped, so no word clock edge can meet it, and the
+limit only keeps it well inside its eight-cycle step.
 
 The crossings of the design are these:
 
 ======================================  ==================  =====================================
 Crossing                                Clocks              Method and check type
 ======================================  ==================  =====================================
-Link FIFOs (32)                         Word to merge       ``async_fifo``, Gray pointer
-Burst FIFO and side FIFO                Merge to SRAM       ``async_fifo``, Gray pointer
+Link FIFOs (32)                         Word to merge       ``async_fifo``, Gray pointer and
+                                                            FIFO memory read
+Burst FIFO and side FIFO                Merge to SRAM       ``async_fifo``, Gray pointer and
+                                                            FIFO memory read
+FIFO resets                             Each side to the    ``reset_sync`` on both sides, reset
+                                        other               assertion
 Output FIFO word pointer                Bridge to SRAM      Gray pointer
 Output FIFO finished block count        SRAM to bridge      Gray pointer, steps once a block
 Output FIFO and eye-scan memories       SRAM or word to     Block RAM, no fabric path
@@ -154,6 +184,10 @@ Register acknowledge and answer         Each domain to      Level and handshake 
 SYNC event and time base                Command to word     ``bus_sync``, level and handshake
                                                             data
 Training command requests               Word to command     ``sync_bits``, level
+Training command opcode                 Word to command     Held under the request, handshake
+                                                            data
+Training command done                   Command to word     ``sync_bits``, level
+Deserializer reset of the receivers     Command to word     Start sequencer, start reset
 Start request                           Oscillator to       ``sync_bits``, level
                                         command
 Domain resets                           Oscillator to each  ``reset_sync``, reset assertion
@@ -179,11 +213,33 @@ apart. The requirement on the routing is:
    command clock edge that launches its step, counted from the earliest
    arrival to the latest over all 38 pins.
 
+The sequencer sits in the core, and a route from one register to pins on
+both sides of the die spreads over most of an edge clock cycle. The top level
+therefore copies each start signal in the command domain next to its pins:
+
+==================================  ====================================  ======
+Register                            Drives                                Copies
+==================================  ====================================  ======
+``start_bank[b].eclk_stop_copy``    ``STOP`` of the bank's ``ECLKSYNCB``  4
+``start_side[s].reset_copy``        ``RST`` of the side's ``CLKDIVF``     2
+``start_bank[b].reset_copy``        The link copies of its bank           4
+``link_cell[n].phy.start_reset``    ``RST`` of the link's ``IDDRX2F``     32
+==================================  ====================================  ======
+
+Each copy delays its signal by one command cycle, and the deserializer reset
+passes two copies. Every step is eight cycles long, so the steps keep their
+order and their fixed distance from the reference edge. The copies carry the
+``keep`` attribute, because synthesis would otherwise merge registers with the
+same input. No placement constraint holds them. Each copy is the only driver
+of nets that end at its own bank or side, so the placer puts it there, and on
+routed seeds 1 and 2 of ``runs/signoff-routed-seeds.md`` the 38 start pins
+change within 1.58 ns and 1.46 ns of their command edge.
+
 The start check computes each pin's arrival from the command clock at the
-sequencer register, through its clock-to-output time and the routed data
+copy that drives it, through its clock-to-output time and the routed data
 path, and fails when the spread exceeds 5 ns or when a start pin is driven by
-anything but the sequencer. The sequencer's registers are found by the name
-pattern ``SIGNOFF_SEQUENCER`` in ``mk/signoff.mk``.
+anything but a copy. The copies are recognized by their netlist names, with
+the pattern ``START_COPIES`` in ``scripts/signoff/timing_check.py``.
 
 This shows that the two stops of one side change within one edge clock cycle
 of each other, and that the resets change long before the stops are

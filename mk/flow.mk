@@ -40,14 +40,19 @@ pack: synth
 	    -q -l $(FLOW_DIR)/pack.log
 
 # Place and route one seed, then the bitstream
+# The post-route script writes the routed delays for the sign-off checks. nextpnr runs it
+# and writes its outputs before it exits with an error on a missed clock target.
 pnr: synth
+	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
-	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) \
+	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
+	  --output $(FLOW_DIR)/export_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config --placed-svg $(FLOW_DIR)/placed_seed$(SEED).svg \
+	    --post-route scripts/signoff/export_routing.py \
 	    -q -l $(FLOW_DIR)/pnr_seed$(SEED).log \
 	  || { $(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log > $(FLOW_DIR)/summary_seed$(SEED).txt || true; \
 	       cat $(FLOW_DIR)/summary_seed$(SEED).txt; exit 1; }

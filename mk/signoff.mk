@@ -2,35 +2,31 @@
 
 SIGNOFF_CHECK := python3 scripts/signoff/timing_check.py
 SIGNOFF_SEEDS ?= $(SEED) $(FLOW_OTHER_SEEDS)
-SIGNOFF_SEQUENCER ?= (^|\.)(start|deserializer_start)\.
+SIGNOFF_EXPORT_FILE = $(FLOW_DIR)/export_seed$(SEED).json
+SIGNOFF_DIR = $(FLOW_DIR)/signoff_seed$(SEED)
 
-.PHONY: signoff signoff-hold signoff-crossings signoff-start signoff-seeds signoff-selftest
+.PHONY: signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-seeds signoff-selftest
 
-# Route the seed again with the export script and prove it is the flow's routing
-$(FLOW_DIR)/signoff_seed%/export.json: $(FLOW_DIR)/abiuret_seed%.config scripts/signoff/export_routing.py
-	@mkdir -p $(@D)
-	@echo "signoff: routing seed $* again with the export script"
-	SIGNOFF_EXPORT=$@.partial nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
-	  --placer static --router router2 --seed $* --textcfg $(@D)/abiuret.config \
-	  --post-route scripts/signoff/export_routing.py -q -l $(@D)/pnr.log
-	@cmp -s $(@D)/abiuret.config $(FLOW_DIR)/abiuret_seed$*.config \
-	  || { echo "signoff: FAIL: the export run routed seed $* differently from $(FLOW_DIR)"; exit 1; }
-	@mv $@.partial $@
-	@echo "signoff: export of seed $* matches the flow's configuration"
-
-$(FLOW_DIR)/abiuret_seed%.config:
-	@echo "signoff: FAIL: no routed design for seed $* in $(FLOW_DIR), run make pnr SEED=$*"; exit 1
+# Routed export of one seed, written by the pnr run itself
+signoff-export:
+	@test -f $(SIGNOFF_EXPORT_FILE) \
+	  || { echo "signoff: FAIL: no routed export for seed $(SEED) in $(FLOW_DIR), run make pnr SEED=$(SEED)"; exit 1; }
+	@test $(SIGNOFF_EXPORT_FILE) -nt $(FLOW_DIR)/abiuret.json \
+	  || { echo "signoff: FAIL: the export of seed $(SEED) is older than the netlist, run make pnr SEED=$(SEED)"; exit 1; }
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "signoff: seed $(SEED) export $(SIGNOFF_EXPORT_FILE)"
 
 # Checks on one seed
-signoff-hold: $(FLOW_DIR)/signoff_seed$(SEED)/export.json
-	$(SIGNOFF_CHECK) hold --export $< | tee $(FLOW_DIR)/signoff_seed$(SEED)/hold.txt
+signoff-hold: signoff-export
+	$(SIGNOFF_CHECK) hold --export $(SIGNOFF_EXPORT_FILE) | tee $(SIGNOFF_DIR)/hold.txt
 
-signoff-crossings: $(FLOW_DIR)/signoff_seed$(SEED)/export.json
-	$(SIGNOFF_CHECK) crossings --export $< --lpf $(FLOW_LPF) --netlist $(FLOW_DIR)/abiuret.json \
-	  | tee $(FLOW_DIR)/signoff_seed$(SEED)/crossings.txt
+signoff-crossings: signoff-export
+	$(SIGNOFF_CHECK) crossings --export $(SIGNOFF_EXPORT_FILE) --lpf $(FLOW_LPF) --netlist $(FLOW_DIR)/abiuret.json \
+	  | tee $(SIGNOFF_DIR)/crossings.txt
 
-signoff-start: $(FLOW_DIR)/signoff_seed$(SEED)/export.json
-	$(SIGNOFF_CHECK) start --export $< --sequencer '$(SIGNOFF_SEQUENCER)' | tee $(FLOW_DIR)/signoff_seed$(SEED)/start.txt
+signoff-start: signoff-export
+	$(SIGNOFF_CHECK) start --export $(SIGNOFF_EXPORT_FILE) --netlist $(FLOW_DIR)/abiuret.json \
+	  | tee $(SIGNOFF_DIR)/start.txt
 
 signoff:
 	@status=0; \
@@ -40,19 +36,29 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: seed $(SEED) PASS"; else echo "signoff: seed $(SEED) FAIL"; fi; \
 	exit $$status
 
-# Committed seed and the others, with the same rule as pnr-seeds
+# Every listed seed, whatever nextpnr said about its clock targets
+# The verdict follows pnr-seeds: the committed seed and one other must pass.
 signoff-seeds:
-	@passed=0; committed=1; \
+	@passed=0; committed=0; \
 	for seed in $(SIGNOFF_SEEDS); do \
+	  echo "signoff-seeds: checking seed $$seed"; \
+	  rm -f $(FLOW_DIR)/signoff_seed$$seed/hold.txt $(FLOW_DIR)/signoff_seed$$seed/crossings.txt \
+	    $(FLOW_DIR)/signoff_seed$$seed/start.txt; \
 	  if $(MAKE) --no-print-directory signoff SEED=$$seed > $(FLOW_DIR)/signoff_seed$$seed.txt 2>&1; then \
-	    echo "signoff-seeds: seed $$seed PASS"; [ $$seed = $(SEED) ] || passed=$$((passed + 1)); \
+	    verdict=PASS; \
+	    if [ $$seed = $(SEED) ]; then committed=1; else passed=$$((passed + 1)); fi; \
 	  else \
-	    echo "signoff-seeds: seed $$seed FAIL ($$(grep -h 'FAIL' $(FLOW_DIR)/signoff_seed$$seed.txt | head -n 1))"; \
-	    [ $$seed != $(SEED) ] || committed=0; \
+	    verdict=FAIL; \
 	  fi; \
+	  for check in hold crossings start; do \
+	    line=$$(grep -h "^$$check: \(PASS\|FAIL\)" $(FLOW_DIR)/signoff_seed$$seed/$$check.txt 2>/dev/null | tail -n 1 || true); \
+	    echo "signoff-seeds: seed $$seed $${line:-$$check: FAIL: no result}"; \
+	  done; \
+	  grep -h '^signoff: FAIL' $(FLOW_DIR)/signoff_seed$$seed.txt | sort -u | sed "s/^/signoff-seeds: seed $$seed /" || true; \
+	  echo "signoff-seeds: seed $$seed $$verdict"; \
 	done; \
-	[ $$committed -eq 1 ] || { echo "signoff-seeds: FAIL: committed seed $(SEED) fails sign-off"; exit 1; }; \
-	[ $$passed -ge 1 ] || { echo "signoff-seeds: FAIL: none of seeds $(FLOW_OTHER_SEEDS) passes sign-off"; exit 1; }; \
+	[ $$committed -eq 1 ] || { echo "signoff-seeds: FAIL: committed seed $(SEED) fails or was not checked"; exit 1; }; \
+	[ $$passed -ge 1 ] || { echo "signoff-seeds: FAIL: no seed other than $(SEED) passes sign-off"; exit 1; }; \
 	echo "signoff-seeds: committed seed and $$passed of the other seeds pass sign-off"
 
 # Planted faults the checks must catch

@@ -49,12 +49,15 @@ Step  Action
 5     Report ``start_done``
 ====  ===============================================================
 
-The cycle counts of each step are given by the start sequencer. The word
+The cycle counts of each step are given by the start sequencer. The top
+level copies ``eclk_stop`` and ``divider_reset`` once and
+``deserializer_reset`` twice in the command domain, next to the pins they
+drive, which delays each step by a fixed one or two command cycles. The word
 domains and the merge domain leave reset after ``start_done``. Every divider
 and deserializer therefore leaves reset on the same edge clock cycle, and the
-word phase is the same at every power-up. The routed delays from the start
-sequencer's registers to the four ECLKSYNCB and the two CLKDIVF must fall
-within one edge clock cycle of each other, which the run records check.
+word phase is the same at every power-up. The routed delays from these copies
+to the four ECLKSYNCB, the two CLKDIVF and the 32 IDDRX2F must fall within one
+edge clock cycle of each other, which the run records check.
 
 When the word domains leave reset, every receiver trains its link.
 

@@ -41,15 +41,45 @@ module abiuret_top
   logic reference_toggle;
   logic pll_left_lock, pll_right_lock, pll_sram_lock;
   logic eclk_stop, divider_reset, deserializer_reset;
+  logic [3:0] start_eclk_stop, start_bank_reset;
+  logic [1:0] start_divider_reset;
 
   // Generate the clocks
   clock_unit clock_unit (
     .reference(reference_p), .bridge_clock,
-    .eclk_stop, .divider_reset,
+    .eclk_stop(start_eclk_stop), .divider_reset(start_divider_reset),
     .clk_edge_bank7, .clk_edge_bank6, .clk_edge_bank2, .clk_edge_bank3,
     .clk_word_left, .clk_word_right, .clk_merge, .clk_command, .clk_sram, .clk_bridge,
     .clk_oscillator, .reference_toggle, .pll_left_lock, .pll_right_lock, .pll_sram_lock
   );
+
+  // Copy the start signals next to each bank and side
+  // The sequencer sits in the core, and one route from it to all 38 start pins spreads over
+  // most of an edge clock cycle. Every copy adds one command cycle to its signal, and every
+  // step is eight cycles long, so the order of the steps is kept. keep stops synthesis from
+  // merging the copies.
+  for (genvar bank = 0; bank < 4; bank++) begin : start_bank
+    logic eclk_stop_copy = 1'b0;
+    logic reset_copy = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk_command) begin
+      eclk_stop_copy <= eclk_stop;
+      reset_copy     <= deserializer_reset;
+    end
+
+    assign start_eclk_stop[bank]  = eclk_stop_copy;
+    assign start_bank_reset[bank] = reset_copy;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : start_side
+    logic reset_copy = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk_command) reset_copy <= divider_reset;
+
+    assign start_divider_reset[side] = reset_copy;
+  end
 
   // Place one input cell per link
   // Links 0 to 7 are in bank 7, 8 to 15 in bank 6, 16 to 23 in bank 2 and 24 to 31 in bank 3.
@@ -67,7 +97,7 @@ module abiuret_top
     link_phy phy (
       .pad(link_p[link]), .clk_edge,
       .clk_word(link < LINKS_PER_SIDE ? clk_word_left : clk_word_right),
-      .deserializer_reset,
+      .clk_command, .deserializer_reset(start_bank_reset[BANK_INDEX]),
       .delay_load_n(delay_load_n[link]), .delay_move(delay_move[link]),
       .delay_direction(delay_direction[link]),
       .sample(link_sample[link])

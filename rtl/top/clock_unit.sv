@@ -4,8 +4,8 @@ module clock_unit (
   input  logic reference,
   input  logic bridge_clock,
 
-  input  logic eclk_stop,
-  input  logic divider_reset,
+  input  logic [3:0] eclk_stop,      // banks 7, 6, 2, 3
+  input  logic [1:0] divider_reset,  // left, right
 
   output logic clk_edge_bank7,
   output logic clk_edge_bank6,
@@ -138,17 +138,17 @@ module clock_unit (
   DCCA bridge_buffer (.CLKI(clk_bridge_pll), .CE(1'b1), .CLKO(clk_bridge));
 
   // Gate one edge clock per bank
-  ECLKSYNCB eclk_sync_bank7 (.ECLKI(clk_edge_left),  .STOP(eclk_stop), .ECLKO(clk_edge_bank7));
-  ECLKSYNCB eclk_sync_bank6 (.ECLKI(clk_edge_left),  .STOP(eclk_stop), .ECLKO(clk_edge_bank6));
-  ECLKSYNCB eclk_sync_bank2 (.ECLKI(clk_edge_right), .STOP(eclk_stop), .ECLKO(clk_edge_bank2));
-  ECLKSYNCB eclk_sync_bank3 (.ECLKI(clk_edge_right), .STOP(eclk_stop), .ECLKO(clk_edge_bank3));
+  ECLKSYNCB eclk_sync_bank7 (.ECLKI(clk_edge_left),  .STOP(eclk_stop[0]), .ECLKO(clk_edge_bank7));
+  ECLKSYNCB eclk_sync_bank6 (.ECLKI(clk_edge_left),  .STOP(eclk_stop[1]), .ECLKO(clk_edge_bank6));
+  ECLKSYNCB eclk_sync_bank2 (.ECLKI(clk_edge_right), .STOP(eclk_stop[2]), .ECLKO(clk_edge_bank2));
+  ECLKSYNCB eclk_sync_bank3 (.ECLKI(clk_edge_right), .STOP(eclk_stop[3]), .ECLKO(clk_edge_bank3));
 
   // Divide one edge clock per side into its word clock
   CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_left (
-    .CLKI(clk_edge_bank7), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_word_left)
+    .CLKI(clk_edge_bank7), .RST(divider_reset[0]), .ALIGNWD(1'b0), .CDIVX(clk_word_left)
   );
   CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_right (
-    .CLKI(clk_edge_bank2), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(clk_word_right)
+    .CLKI(clk_edge_bank2), .RST(divider_reset[1]), .ALIGNWD(1'b0), .CDIVX(clk_word_right)
   );
 
   // Run the supervisor oscillator at 310 MHz / 8

@@ -44,6 +44,9 @@ output_path = os.environ.get("SIGNOFF_EXPORT")
 if not output_path:
     fail("SIGNOFF_EXPORT is not set")
 print(f"export: reading the routed design for {output_path}", flush=True)
+# Drop the export of an earlier run before anything can fail
+if os.path.exists(output_path):
+    os.remove(output_path)
 
 # Collect cells, their placement, parameters and port nets
 cells = {}
@@ -152,6 +155,8 @@ for name, net in ctx.nets:
             record["path"] = cumulative
         entry["users"].append(record)
 
-with open(output_path, "w") as handle:
+# Write under a temporary name so that a cut run leaves no export behind
+with open(output_path + ".partial", "w") as handle:
     json.dump({"tool": "nextpnr-ecp5", "cells": cells, "nets": nets}, handle)
+os.replace(output_path + ".partial", output_path)
 print(f"export: {len(cells)} cells, {len(nets)} nets, {checked} routed connections written", flush=True)

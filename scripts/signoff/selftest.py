@@ -21,6 +21,7 @@ DESIGNS = {
     "crossing_unsynchronized": ("crossing_case", ["crossing_case.sv"], "FAULT=2", "crossing_case.lpf"),
     "start_clean": ("start_case", ["start_case.sv"], "LATE_DIVIDER_RESET=0", "start_case.lpf"),
     "start_late_reset": ("start_case", ["start_case.sv"], "LATE_DIVIDER_RESET=1", "start_case.lpf"),
+    "start_bypass": ("start_case", ["start_case.sv"], "BYPASS_STOP_COPY=1", "start_case.lpf"),
 }
 LIBRARY = ["scripts/flow/ecp5_cells.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv", "rtl/lib/bus_sync.sv",
            "rtl/lib/async_fifo.sv", "rtl/command/deserializer_start.sv", "rtl/top/clock_unit.sv",
@@ -36,6 +37,7 @@ RUNS = [
     ("crossing_clean", "hold", 0),
     ("start_clean", "start", 0),
     ("start_late_reset", "start", 1),
+    ("start_bypass", "start", 1),
     ("start_clean", "hold", 0),
     ("start_clean", "crossings", 0),
 ]
@@ -73,6 +75,8 @@ def check(kind, netlist, export, constraints, work, label):
     command = CHECK + [kind, "--export", str(export)]
     if kind == "crossings":
         command += ["--lpf", str(constraints), "--netlist", str(netlist)]
+    if kind == "start":
+        command += ["--netlist", str(netlist)]
     result = run(command, log=work / f"{label}_{kind}.txt")
     last = (result.stdout.strip().splitlines() or ["(no output)"])[-1]
     return result.returncode, last
@@ -111,12 +115,12 @@ def main():
         ("foreign export", CHECK + ["crossings", "--export", str(foreign), "--lpf", str(constraints),
                                     "--netlist", str(netlist)]),
         ("empty design", CHECK + ["hold", "--export", str(empty)]),
-        ("empty design", CHECK + ["start", "--export", str(empty)]),
+        ("empty design", CHECK + ["start", "--export", str(empty), "--netlist", str(netlist)]),
         ("missing database", CHECK + ["hold", "--export", str(export), "--timing-database",
                                       str(work / "absent_cells.json")]),
         ("missing netlist", CHECK + ["crossings", "--export", str(export), "--lpf", str(constraints),
                                      "--netlist", str(work / "absent_netlist.json")]),
-        ("no start pins", CHECK + ["start", "--export", str(export)]),
+        ("no start pins", CHECK + ["start", "--export", str(export), "--netlist", str(netlist)]),
     ]
     for label, command in cases:
         result = run(command)

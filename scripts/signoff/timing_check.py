@@ -138,9 +138,11 @@ class Design:
                 self.route[(user["cell"], user["port"])] = user
         self.clock_cache = {}
         self.synchronizers = set()
+        self.aliases = {}
 
-    def mark_synchronizers(self, netlist_path):
-        # The async_reg attribute stays on the nets of the synthesis netlist only
+    def read_netlist(self, netlist_path):
+        # Synthesis renames registers after the logic around them, so collect every name that
+        # the netlist gives each bit, and the async_reg marks that stay on the nets only
         if not netlist_path.is_file():
             raise CheckError(f"synthesis netlist {netlist_path} not found")
         try:
@@ -152,22 +154,37 @@ class Design:
             raise CheckError(f"{netlist_path} has {len(tops)} top modules")
         netnames = netlist["modules"][tops[0]]["netnames"]
         marked = set()
-        for name, entry in netnames.items():
-            if "async_reg" in entry.get("attributes", {}):
-                marked.update(b for b in entry["bits"] if isinstance(b, int))
-        if not marked:
-            raise CheckError(f"{netlist_path} has no async_reg net")
-        names = set()
+        bit_of = {}
+        names_of_bit = defaultdict(list)
         for name, entry in netnames.items():
             bits = entry["bits"]
+            if "async_reg" in entry.get("attributes", {}):
+                marked.update(b for b in bits if isinstance(b, int))
             for index, bit in enumerate(bits):
-                if bit in marked:
-                    names.add(name if len(bits) == 1 else f"{name}[{index}]")
+                if isinstance(bit, int):
+                    full = name if len(bits) == 1 else f"{name}[{index}]"
+                    bit_of[full] = bit
+                    names_of_bit[bit].append(full)
+        if not marked:
+            raise CheckError(f"{netlist_path} has no async_reg net")
+        self.aliases = {}
+        for net_name in self.nets:
+            bit = bit_of.get(net_name)
+            self.aliases[net_name] = names_of_bit[bit] if bit is not None else [net_name]
         for cell, info in self.cells.items():
-            if info["type"] == "TRELLIS_FF" and info["ports"].get("Q", {}).get("net") in names:
+            bit = bit_of.get(info["ports"].get("Q", {}).get("net"))
+            if info["type"] == "TRELLIS_FF" and bit in marked:
                 self.synchronizers.add(cell)
-        if not self.synchronizers:
-            raise CheckError("no synchronizer register found in the routed design")
+
+    def names(self, cell, port):
+        # Every netlist name of the net on a cell pin, or the cell name when it has none
+        net = self.net_of(cell, port)
+        if net is None:
+            return [cell]
+        return self.aliases.get(net, [net])
+
+    def source_file(self, cell):
+        return self.cells[cell]["attrs"].get("src", "").split(":")[0]
 
     def net_of(self, cell, port):
         return self.cells[cell]["ports"].get(port, {}).get("net")
@@ -411,9 +428,10 @@ def shortest_into(design, target, clocked, limit_nodes=200000):
 
 def unclocked_source(design, node):
     # An output with nothing behind it starts an unclocked path (a PLL lock or a pin)
+    # A distributed RAM write port output without its input carries an unused bit
     port = design.cells[node[0]]["ports"].get(node[1], {})
     return not design.backward.get(node) and port.get("direction") == "PORT_OUT" \
-        and node[0] not in ("$PACKER_GND", "$PACKER_VCC")
+        and node[0] not in ("$PACKER_GND", "$PACKER_VCC") and design.cells[node[0]]["type"] != "TRELLIS_RAMW"
 
 
 def reaching_roots(design, launches, clocked):
@@ -579,30 +597,65 @@ def root_period(design, root, periods):
     raise CheckError(f"clock root {root} (net {net}) has no FREQUENCY constraint")
 
 
-# Crossing types: name, capture pattern, launch pattern, limit in destination periods.
-# A Gray pointer is bounded by the shorter of its two periods instead.
-CROSSING_RULES = [
-    ("gray pointer", r"(pointer|count)_sync\.stage", r"gray", 1.0),
-    ("handshake data", r".", r"(^|\.)(held|held_\w+|answer_\w+)(\[|_TRELLIS|$)", 1.0),
-    ("fifo memory read", r"\.read_data", r"memory", 1.0),
-    ("reset assertion", r"\.stage", r".", 1.0),
-    ("level", r"(stage|_sync)", r".", 1.0),
-]
+# Crossing types and their limits in destination periods. A Gray pointer is bounded by the
+# shorter of its two periods instead.
+CROSSING_LIMITS = {
+    "gray pointer": 1.0,
+    "handshake data": 1.0,
+    "fifo memory read": 1.0,
+    "reset assertion": 1.0,
+    "level": 1.0,
+    "start reset": 1.0,
+}
+
+# Names of the registers and nets that hold handshake fields
+HANDSHAKE_FIELDS = re.compile(r"(^|\.)(held|held_(address|write|write_data)"
+                              r"|answer_(address_error|no_answer|parity|read_data)|request_parity)(\[\d+\])*$")
+GRAY_LAUNCH = re.compile(r"gray")
+GRAY_CAPTURE = re.compile(r"(pointer|count)_sync\.stage")
+START_SEQUENCER = re.compile(r"(^|\.)deserializer_start\.deserializer_reset$")
+
+# Copies of the start signals at the top level, the registers that drive the start pins
+START_COPIES = r"(^|\.)(start_bank\[\d+\]\.eclk_stop_copy|start_side\[\d+\]\.reset_copy|phy\.start_reset)$"
+
+# The training opcode leaves the receiver's registers unsynchronized and is read by the
+# command unit only while the synchronized request is up. Synthesis merges it into the
+# receiver's state registers, so it is recognized by the source files of both ends.
+OPCODE_LAUNCH_FILE = "rtl/link/link_receiver.sv"
+OPCODE_CAPTURE_FILE = "rtl/command/command_unit.sv"
 
 
-def classify(design, launch_cell, capture_cell, capture_port):
+def matches(pattern, names):
+    return any(pattern.search(name) for name in names)
+
+
+def classify(design, launch_node, capture_cell, capture_port):
+    launch_cell, launch_port = launch_node
+    launch_names = design.names(launch_cell, launch_port)
+    capture_names = design.names(capture_cell, "Q")
     synchronizer = capture_cell in design.synchronizers
-    for name, capture_pattern, launch_pattern, limit in CROSSING_RULES:
-        if name in ("gray pointer", "level", "reset assertion") and not synchronizer:
-            continue
-        if name == "reset assertion" and capture_port != "LSR":
-            continue
-        if re.search(capture_pattern, capture_cell) and re.search(launch_pattern, launch_cell):
-            return name, limit
-    return None, None
+    if synchronizer and capture_port == "LSR":
+        return "reset assertion"
+    if synchronizer and matches(GRAY_LAUNCH, launch_names) and matches(GRAY_CAPTURE, capture_names):
+        return "gray pointer"
+    if matches(HANDSHAKE_FIELDS, launch_names):
+        return "handshake data"
+    if synchronizer:
+        return "level"
+    if capture_port == "LSR" and matches(START_SEQUENCER, launch_names):
+        return "start reset"
+    info = design.cells[launch_cell]
+    if info["type"] == "TRELLIS_COMB" and info["params"].get("MODE") == "DPRAM" and launch_port == "F":
+        return "fifo memory read"
+    if design.source_file(launch_cell) == OPCODE_LAUNCH_FILE \
+            and design.source_file(capture_cell) == OPCODE_CAPTURE_FILE:
+        return "handshake data"
+    return None
 
 
 def run_crossings(design, periods):
+    if not design.synchronizers:
+        raise CheckError("no synchronizer register found in the routed design")
     launches, endpoints, clocked = design.registers()
     if not launches or not endpoints:
         raise CheckError("no registers found in the routed design")
@@ -626,6 +679,7 @@ def run_crossings(design, periods):
     failures = 0
     unclassified = 0
     groups = defaultdict(list)
+    summary = {}
     print(f"  {'type':<18}{'max ns':>8}{'limit ns':>10}  path")
     for launch, endpoint, low, high in sorted(crossings, key=lambda c: (c[1]["node"], c[0]["node"])):
         launch_cell = launch["node"][0]
@@ -640,7 +694,8 @@ def run_crossings(design, periods):
                 elif pll_lock:
                     kind = "pll lock"
         else:
-            kind, limit = classify(design, launch_cell, capture_cell, capture_port)
+            kind = classify(design, launch["node"], capture_cell, capture_port)
+            limit = CROSSING_LIMITS.get(kind)
         text = f"{launch_cell}.{launch['node'][1]} -> {capture_cell}.{capture_port}"
         if kind is None:
             print(f"  {'UNCLASSIFIED':<18}{high / 1000:8.3f}{'-':>10}  {text}  FAIL")
@@ -655,9 +710,18 @@ def run_crossings(design, periods):
             failures += 1
         shown = "-" if bound is None else f"{bound / 1000:.3f}"
         print(f"  {kind:<18}{high / 1000:8.3f}{shown:>10}  {text}  {status}")
+        worst = summary.get(kind)
+        margin = None if bound is None else bound - high
+        if worst is None:
+            summary[kind] = [1, high, bound, margin]
+        else:
+            worst[0] += 1
+            if margin is not None and (worst[3] is None or margin < worst[3]):
+                worst[1:] = [high, bound, margin]
         if kind == "gray pointer":
             source = root_period(design, launch["root"], periods)
-            group = re.sub(r"\.stage.*$", "", capture_cell)
+            stage = [n for n in design.names(capture_cell, "Q") if GRAY_CAPTURE.search(n)][0]
+            group = re.sub(r"\.stage.*$", "", stage)
             groups[group].append((low, high, min(source, destination)))
 
     # Bound the skew between the bits of each Gray pointer
@@ -668,6 +732,16 @@ def run_crossings(design, periods):
         if status == "FAIL":
             failures += 1
         print(f"  {'pointer skew':<18}{skew / 1000:8.3f}{limit / 1000:10.3f}  {group} ({len(bits)} bits)  {status}")
+
+    # Show the path of each type with the least margin
+    print(f"  {'type':<18}{'paths':>6}{'max ns':>8}{'limit ns':>10}{'margin ns':>11}")
+    for kind, (count, high, bound, margin) in sorted(summary.items()):
+        if bound is None:
+            print(f"  {kind:<18}{count:>6}{high / 1000:8.3f}{'-':>10}{'-':>11}")
+        else:
+            print(f"  {kind:<18}{count:>6}{high / 1000:8.3f}{bound / 1000:10.3f}{margin / 1000:11.3f}")
+    if unclassified:
+        print(f"  {'unclassified':<18}{unclassified:>6}")
 
     if unclassified or failures:
         print(f"crossings: FAIL: {unclassified} unclassified, {failures} over their limit")
@@ -702,10 +776,11 @@ def run_start(design, edge_period, sequencer_pattern):
         if design.net_of(cell, port) is None:
             raise CheckError(f"{cell}.{port} is not connected")
         sources = longest_into(design, (cell, port), clocked)
-        starts = {node: span for node, span in sources.items() if re.search(sequencer_pattern, node[0])}
+        starts = {node: span for node, span in sources.items()
+                  if any(re.search(sequencer_pattern, name) for name in design.names(*node))}
         if not starts or len(starts) != len(sources):
             names = ", ".join(f"{n[0]}.{n[1]}" for n in sources) or "nothing"
-            raise CheckError(f"{cell}.{port} is driven by {names}, not only by the start sequencer")
+            raise CheckError(f"{cell}.{port} is driven by {names}, not only by the start registers")
         for node, (low, high) in starts.items():
             launch = clocked[node]
             arrival_min = launch["clock"][-1][1] + launch["delay"][0] + low
@@ -714,7 +789,8 @@ def run_start(design, edge_period, sequencer_pattern):
 
     # Every pin, of every group, must change inside one edge clock cycle after its command edge
     failures = 0
-    print(f"  {'signal':<20}{'pins':>5}{'earliest ns':>13}{'latest ns':>11}{'spread ns':>11}{'limit ns':>10}")
+    print(f"  {'signal':<20}{'pins':>5}{'earliest ns':>13}{'latest ns':>11}{'spread ns':>11}{'limit ns':>10}"
+          f"{'margin ns':>11}")
     groups = [(kind, delays[kind]) for kind in ("edge clock stop", "divider reset", "deserializer reset")]
     groups.append(("all start pins", [v for kind, values in groups for v in values]))
     for kind, values in groups:
@@ -725,7 +801,7 @@ def run_start(design, edge_period, sequencer_pattern):
         if status == "FAIL":
             failures += 1
         print(f"  {kind:<20}{len(values):>5}{earliest / 1000:13.3f}{latest / 1000:11.3f}"
-              f"{spread / 1000:11.3f}{edge_period / 1000:10.3f}  {status}")
+              f"{spread / 1000:11.3f}{edge_period / 1000:10.3f}{(edge_period - spread) / 1000:11.3f}  {status}")
     if failures:
         print(f"start: FAIL: the start pins spread over more than one edge clock cycle")
         return 1
@@ -743,8 +819,8 @@ def main():
     parser.add_argument("--netlist", type=Path, help="synthesis netlist with the async_reg nets")
     parser.add_argument("--report-count", type=int, default=10)
     parser.add_argument("--edge-period-ns", type=float, default=5.0)
-    parser.add_argument("--sequencer", default=r"(^|\.)(start|deserializer_start)\.",
-                        help="pattern of the start sequencer's register names")
+    parser.add_argument("--sequencer", default=START_COPIES,
+                        help="pattern of the netlist names of the registers that drive the start pins")
     arguments = parser.parse_args()
 
     try:
@@ -758,9 +834,12 @@ def main():
         elif arguments.check == "crossings":
             if arguments.lpf is None or arguments.netlist is None:
                 raise CheckError("--lpf and --netlist are required for the crossing check")
-            design.mark_synchronizers(arguments.netlist)
+            design.read_netlist(arguments.netlist)
             status = run_crossings(design, read_periods(arguments.lpf))
         else:
+            if arguments.netlist is None:
+                raise CheckError("--netlist is required for the start check")
+            design.read_netlist(arguments.netlist)
             status = run_start(design, arguments.edge_period_ns * 1000, arguments.sequencer)
     except CheckError as error:
         print(f"{arguments.check}: FAIL: {error}")

@@ -5,7 +5,8 @@ module LUT4 #(parameter INIT = 16'h0000) (input A, B, C, D, output Z);
 endmodule
 
 module start_case #(
-  parameter bit LATE_DIVIDER_RESET = 1'b0
+  parameter bit LATE_DIVIDER_RESET = 1'b0,
+  parameter bit BYPASS_STOP_COPY = 1'b0
 ) (
   input  logic       reference_p,
   input  logic       bridge_clock,
@@ -16,11 +17,14 @@ module start_case #(
   logic clk_edge_bank7, clk_edge_bank6, clk_edge_bank2, clk_edge_bank3;
   logic clk_word_left, clk_word_right, clk_merge, clk_command, clk_sram, clk_oscillator;
   logic reference_toggle, pll_left_lock, pll_right_lock, pll_sram_lock;
-  logic eclk_stop, divider_reset, divider_reset_pin, deserializer_reset, start_done;
+  logic eclk_stop, divider_reset, deserializer_reset, start_done;
+  logic [3:0] start_eclk_stop, start_bank_reset;
+  logic [3:0] eclk_stop_pin;
+  logic [1:0] start_divider_reset, divider_reset_pin;
 
   clock_unit clock_unit (
     .reference(reference_p), .bridge_clock,
-    .eclk_stop, .divider_reset(divider_reset_pin),
+    .eclk_stop(eclk_stop_pin), .divider_reset(divider_reset_pin),
     .clk_edge_bank7, .clk_edge_bank6, .clk_edge_bank2, .clk_edge_bank3,
     .clk_word_left, .clk_word_right, .clk_merge, .clk_command, .clk_sram, .clk_oscillator,
     .reference_toggle, .pll_left_lock, .pll_right_lock, .pll_sram_lock
@@ -37,14 +41,41 @@ module start_case #(
     .eclk_stop, .divider_reset, .deserializer_reset, .start_done
   );
 
-  // Delay the divider reset through 24 LUTs for the late reset fault
+  // Copy the start signals per bank and side as the top level does
+  for (genvar bank = 0; bank < 4; bank++) begin : start_bank
+    logic eclk_stop_copy = 1'b0;
+    logic reset_copy = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk_command) begin
+      eclk_stop_copy <= eclk_stop;
+      reset_copy     <= deserializer_reset;
+    end
+
+    assign start_eclk_stop[bank]  = eclk_stop_copy;
+    assign start_bank_reset[bank] = reset_copy;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : start_side
+    logic reset_copy = 1'b1;
+
+    (* keep *)
+    always_ff @(posedge clk_command) reset_copy <= divider_reset;
+
+    assign start_divider_reset[side] = reset_copy;
+  end
+
+  // Delay the left divider reset through 24 LUTs for the late reset fault
   logic [24:0] chain;
-  assign chain[0] = divider_reset;
+  assign chain[0] = start_divider_reset[0];
   for (genvar stage = 0; stage < 24; stage++) begin : delay
     (* keep *)
     LUT4 #(.INIT(16'hAAAA)) buffer (.A(chain[stage]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(chain[stage + 1]));
   end
-  assign divider_reset_pin = LATE_DIVIDER_RESET ? chain[24] : divider_reset;
+  assign divider_reset_pin = {start_divider_reset[1], LATE_DIVIDER_RESET ? chain[24] : start_divider_reset[0]};
+
+  // Stop bank 3 straight from the sequencer for the bypass fault
+  assign eclk_stop_pin = {BYPASS_STOP_COPY ? eclk_stop : start_eclk_stop[3], start_eclk_stop[2:0]};
 
   // Place one input cell in every bank
   logic [3:0][3:0] sample;
@@ -55,7 +86,7 @@ module start_case #(
     link_phy phy (
       .pad(link_p[link]), .clk_edge(clk_edge[link]),
       .clk_word(link < 2 ? clk_word_left : clk_word_right),
-      .deserializer_reset,
+      .clk_command, .deserializer_reset(start_bank_reset[link]),
       .delay_load_n(1'b1), .delay_move(1'b0), .delay_direction(1'b0),
       .sample(sample[link])
     );
