@@ -112,6 +112,12 @@ module concentrator_core
   reset_sync sram_reset       (.clk(clk_sram),       .rst_in(supervisor_sram),       .rst_out(rst_sram));
   reset_sync bridge_reset     (.clk(clk_bridge),     .rst_in(supervisor_bridge),     .rst_out(rst_bridge));
 
+  // Give the burst and side FIFOs a merge reset of their own, synchronized
+  // beside them, so that its assertion reaches the SRAM side of the crossing
+  // within one SRAM cycle wherever the merge tree is placed.
+  logic rst_merge_burst;
+  reset_sync merge_burst_reset (.clk(clk_merge), .rst_in(supervisor_merge), .rst_out(rst_merge_burst));
+
   // Clear the output record counts only when the SRAM and bridge domains are
   // reset together. The supervisor never starts a single-domain reset while
   // another runs, so the two registered requests never cross and the AND
@@ -388,7 +394,7 @@ module concentrator_core
   logic [60:0] side_read_data;
 
   async_fifo #(.WIDTH(72), .ADDRESS_BITS(12)) burst_fifo (
-    .write_clk(clk_merge), .write_rst_in(rst_merge),
+    .write_clk(clk_merge), .write_rst_in(rst_merge_burst),
     .write_enable(burst_write_enable), .write_data(burst_write_data),
     .write_full(burst_write_full), .write_level(burst_write_level), .write_in_reset(burst_write_in_reset),
     .read_clk(clk_sram), .read_rst_in(rst_sram),
@@ -397,7 +403,7 @@ module concentrator_core
   );
 
   async_fifo #(.WIDTH(61), .ADDRESS_BITS(4)) side_fifo (
-    .write_clk(clk_merge), .write_rst_in(rst_merge),
+    .write_clk(clk_merge), .write_rst_in(rst_merge_burst),
     .write_enable(side_write_enable), .write_data(side_write_data),
     .write_full(side_write_full), .write_level(side_write_level), .write_in_reset(side_write_in_reset),
     .read_clk(clk_sram), .read_rst_in(rst_sram),

@@ -26,16 +26,22 @@ module time_copy
   output logic [LINKS-1:0]         epoch_silent     // valid with epoch_event
 );
 
-  localparam int PAYLOAD_BITS = 1 + 48 + 1 + 48 + 12 + LINKS;
+  localparam int PAYLOAD_BITS = 2 + 48 + 1 + 48 + 12 + LINKS;
 
-  // mark the first transfer after a source reset or reload
+  // mark the first transfer after a reset or a time step, and which of them
   logic source_first;
+  logic source_restart;
   logic source_busy;
 
   always_ff @(posedge source_clk or posedge source_rst) begin
-    if (source_rst)         source_first <= 1'b1;
-    else if (source_reload) source_first <= 1'b1;
-    else if (!source_busy)  source_first <= 1'b0;
+    if (source_rst) begin
+      source_first   <= 1'b1;
+      source_restart <= 1'b1;
+    end else begin
+      if (source_reload)     source_first <= 1'b1;
+      else if (!source_busy) source_first <= 1'b0;
+      if (!source_busy)      source_restart <= 1'b0;
+    end
   end
 
   logic                    received;
@@ -43,19 +49,20 @@ module time_copy
 
   bus_sync #(.WIDTH(PAYLOAD_BITS)) transfer (
     .source_clk(source_clk), .source_rst(source_rst),
-    .source_valid(1'b1), .source_data({source_first, source_payload}),
+    .source_valid(1'b1), .source_data({source_restart, source_first, source_payload}),
     .source_busy(source_busy),
     .target_clk(clk), .target_rst(rst),
     .target_valid(received), .target_data(received_payload)
   );
 
+  logic             restart;
   logic             first;
   logic [47:0]      received_time;
   logic             received_valid;
   logic [47:0]      received_start;
   logic [11:0]      received_number;
   logic [LINKS-1:0] received_silent;
-  assign {first, received_time, received_valid, received_start, received_number,
+  assign {restart, first, received_time, received_valid, received_start, received_number,
           received_silent} = received_payload;
 
   // Skip the first transfer after a reset, whose value may have been taken
@@ -98,9 +105,10 @@ module time_copy
   end
 
   // Load the first epoch quietly and raise epoch_event for later ones. A
-  // transfer marked first follows a restart of the time base, and the startup
+  // transfer marked restart follows a reset of the time base, and the startup
   // SYNC may already be in it, so the epoch is dropped for one transfer to
-  // take every link down before the new epoch loads.
+  // take every link down before the new epoch loads. A time step reloads the
+  // copy but keeps the epoch.
   logic [47:0] next_start;
   logic [11:0] next_number;
 
@@ -119,7 +127,7 @@ module time_copy
         epoch_start  <= next_start;
         epoch_number <= next_number;
       end else if (received) begin
-        if (!received_valid || first) begin
+        if (!received_valid || restart) begin
           epoch_valid <= 1'b0;
         end else if (!epoch_valid) begin
           epoch_valid  <= 1'b1;

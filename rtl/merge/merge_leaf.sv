@@ -239,9 +239,10 @@ module merge_leaf
   assign out_idle       = !out_valid && !running;
 
 `ifndef SYNTHESIS
-  // Stop on an entry more than 2^29 units ahead of the merge time
+  // Stop on an entry more than 2^29 units ahead of a valid floor. The floor
+  // register keeps the last epoch's value while it is not valid.
   always @(posedge clk) begin
-    if (!reset && accept && entry_lead >= 48'h6000_0000)
+    if (!reset && floor_ready && accept && entry_lead >= 48'h6000_0000)
       $fatal(1, "merge_leaf %0d: entry time %h too far above floor %h", CHIP, entry_time, floor);
   end
 `endif
