@@ -123,8 +123,8 @@ registers, and must stay below its limit:
 ==================  ======================================  ================================
 Type                Recognized by                           Limit on the routed delay
 ==================  ======================================  ================================
-Reset assertion     Any path into the ``LSR`` pin of a      One destination period, none
-                    synchronizer                            from a pin
+Reset assertion     Any path into the ``LSR`` pin of a      One destination period
+                    synchronizer
 Gray pointer        ``*gray*`` into a synchronizer named    Shorter of the two clock
                     ``*pointer_sync.stage`` or              periods, and the same for the
                     ``*count_sync.stage``                   spread over the bits of one
@@ -137,7 +137,7 @@ Level               Any other path into a synchronizer      One destination peri
 Start reset         The sequencer's ``deserializer_reset``  One destination period
                     into an ``LSR`` pin
 FIFO memory read    The read output of a distributed RAM    One destination period
-PLL lock            A PLL ``LOCK`` into a synchronizer      None
+PLL lock            A PLL ``LOCK`` into a synchronizer      One destination period
 ==================  ======================================  ================================
 
 The training opcode needs the rule by source file because synthesis merges

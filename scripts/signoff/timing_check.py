@@ -606,6 +606,7 @@ CROSSING_LIMITS = {
     "reset assertion": 1.0,
     "level": 1.0,
     "start reset": 1.0,
+    "pll lock": 1.0,
 }
 
 # Names of the registers and nets that hold handshake fields
@@ -693,6 +694,7 @@ def run_crossings(design, periods):
                     kind = "reset assertion"
                 elif pll_lock:
                     kind = "pll lock"
+            limit = CROSSING_LIMITS.get(kind)
         else:
             kind = classify(design, launch["node"], capture_cell, capture_port)
             limit = CROSSING_LIMITS.get(kind)
