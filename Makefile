@@ -31,7 +31,8 @@ lint:
 	@echo "lint: passed"
 
 docs-check:
-	python3 scripts/check_docs.py doc/spec.rst doc/interface.rst doc/design_review.rst doc/pinout.rst doc/timing.rst
+	python3 scripts/check_docs.py doc/spec.rst doc/interface.rst doc/design_review.rst doc/pinout.rst doc/timing.rst \
+	  doc/clock_reset_plan.rst
 
 unit-decoder:
 	tests/unit/decoder/run.sh

@@ -1,0 +1,88 @@
+Clock and reset plan
+====================
+
+The concentrator has two clock families and one free-running oscillator. The
+acquisition side (reference, edge, word, merge and command clocks) is derived
+from the 50 MHz reference that the chips share, so it is frequency-locked to
+them. The output side (SRAM and bridge clocks) is derived from the bridge's
+own 100 MHz clock. The supervisor runs from the on-chip oscillator, so it can
+see either external clock stop. The behaviour of each clock and reset is
+specified in the Clocks and resets section of the specification. This
+document gives you the implementation: which primitive makes each clock, which
+network carries it, and which synchronizer releases each reset.
+
+Clock generation
+----------------
+
+======================  ===========  ==============================================================
+Clock                   Frequency    Primitive and settings (``rtl/top/clock_unit.sv``)
+======================  ===========  ==============================================================
+Reference               50 MHz       LVDS input, the left PLL's ``CLKI``
+Command                 50 MHz       Left ``EHXPLLL``, VCO 600 MHz (``CLKOP`` feedback, divide 12),
+                                     ``CLKOP``, then its own ``DCCA``; the feedback is taken after
+                                     the ``DCCA`` so the command clock keeps the reference's phase
+Edge, left              200 MHz      Left ``EHXPLLL`` ``CLKOS``, divide 3, into the ``ECLKSYNCB``
+                                     of banks 7 and 6
+Merge                   75 MHz       Left ``EHXPLLL`` ``CLKOS2``, divide 8
+Edge, right             200 MHz      Right ``EHXPLLL``, VCO 600 MHz (internal feedback, divide 4),
+                                     ``CLKOP`` divide 3, into the ``ECLKSYNCB`` of banks 2 and 3
+Word, left and right    100 MHz      ``CLKDIVF`` divide 2 on each side's edge clock
+Bridge                  100 MHz      Output ``EHXPLLL``, VCO 500 MHz from the bridge clock pin,
+                                     ``CLKOS`` divide 5 with its phase set 3.0 ns ahead of the pin
+SRAM                    125 MHz      Output ``EHXPLLL`` ``CLKOS2``, divide 4
+Oscillator              38.75 MHz    ``OSCG`` divide 8
+======================  ===========  ==============================================================
+
+The output PLL's ``CLKOP`` is its feedback only and runs through its own
+``DCCA``, so the bridge and SRAM clocks keep a fixed phase to the bridge clock
+pin. The command, merge, word, SRAM, bridge and oscillator clocks are on
+primary clock networks. The edge clocks run on the edge clock networks of their banks, and every
+``IDDRX2F`` of a side takes its word clock from that side's ``CLKDIVF``.
+
+Resets
+------
+
+Every domain has its own reset. The supervisor asserts it asynchronously,
+and a three-stage ``reset_sync`` in the domain releases it on the domain's
+clock. The supervisor's register can reset one domain alone, and a lost clock
+resets the group of domains that depend on it, as the specification
+describes.
+
+======================  ========================  ========================================
+Reset                   Synchronizer              Held by
+======================  ========================  ========================================
+Word, left and right    ``word_left_reset``,      Power-up, reference or PLL loss, the
+                        ``word_right_reset``      controlled start until ``start_done``,
+                                                  the domain-reset register
+Merge                   ``merge_reset``           As the word domains
+Burst FIFO write side   ``merge_burst_reset``     The merge reset, synchronized a second
+                                                  time beside the burst FIFO
+Command                 ``command_reset``         Power-up, reference or PLL loss, the
+                                                  domain-reset register
+Start sequencer         ``start_reset``           The whole acquisition side only, so a
+                                                  command reset alone leaves the word
+                                                  clocks running
+SRAM                    ``sram_reset``            Power-up, bridge clock or output PLL
+                                                  loss, the domain-reset register
+Bridge                  ``bridge_reset``          As the SRAM domain
+Output record totals    ``record_count_reset``    SRAM and bridge reset together
+Supervisor              None                      Configuration only
+======================  ========================  ========================================
+
+Every crossing holds both of its sides in reset while either side's domain is
+in reset. Each ``async_fifo`` and ``bus_sync`` therefore has one
+``reset_sync`` per side, fed by the OR of both domains' resets. The routed
+crossing check bounds every path into a synchronizer's reset pin to one
+destination clock period (Timing Sign-Off, Clock crossings).
+
+Controlled start
+----------------
+
+The start sequencer runs in the command domain and drives ``eclk_stop`` of
+the four ``ECLKSYNCB``, the reset of both ``CLKDIVF`` and the reset of every
+``IDDRX2F``. Its outputs are copied in flip-flops at the top level, one copy
+per bank for the stops, one per side for the dividers and one per link for
+the deserializers, all marked ``keep``. The placer puts each copy at the die
+edge next to its bank. The routed start check requires every start pin to
+change within one edge clock period (5 ns) of its command edge, so every
+divider and deserializer leaves reset in the same edge clock cycle.
