@@ -476,7 +476,7 @@ module concentrator_core
   );
 
   // output FIFO into the bridge domain
-  logic        fifo_block_ready, fifo_read_enable, fifo_block_end;
+  logic        fifo_block_ready, fifo_read_enable, fifo_read_last;
   logic [31:0] fifo_read_data;
 
   output_fifo output_fifo (
@@ -484,8 +484,8 @@ module concentrator_core
     .write_enable(output_write_enable), .write_data(output_write_data),
     .block_end(output_block_end), .write_space(output_write_space), .write_discarded(),
     .read_clk(clk_bridge), .read_rst(rst_bridge),
-    .read_enable(fifo_read_enable), .read_block_end(fifo_block_end),
-    .read_data(fifo_read_data), .read_block_ready(fifo_block_ready)
+    .read_enable(fifo_read_enable), .read_data(fifo_read_data), .read_last(fifo_read_last),
+    .read_block_ready(fifo_block_ready)
   );
 
   // bridge and register hub
@@ -496,7 +496,7 @@ module concentrator_core
 
   bridge bridge (
     .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
-    .fifo_block_ready, .fifo_read_data, .fifo_read_enable, .fifo_block_end,
+    .fifo_block_ready, .fifo_read_data, .fifo_read_last, .fifo_read_enable,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
     .access_valid, .access_write, .access_address, .access_write_data,

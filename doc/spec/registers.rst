@@ -35,7 +35,8 @@ target can perform an access and then enter reset or lose its clock before
 its answer reaches the hub. The answer is then status 1. A reset clears the
 register anyway, but after a clock loss without reset a clear-on-read
 counter may have been cleared. If the answer and the reset or clock loss
-reach the hub in the same cycle, the answer counts and the status is 0.
+reach the hub's input registers in the same cycle, the answer counts and the
+status is 0.
 
 Every unit answers its local register port within 16 cycles of its clock.
 Counters are 32 bits wide, saturate and are cleared on read unless a
@@ -115,9 +116,11 @@ six cycles.
 The bridge takes block words from a prefetch buffer of four words in
 flip-flops, not from the output FIFO directly. The buffer reads the FIFO
 whenever it has room and the FIFO shows a finished block, and it stops after
-the last word of each block. The buffer's read request is a register that
-depends only on the buffer's own fill count and the FIFO's ready flag, so no
-bridge input reaches the block RAM read in the same cycle. A block starts
+the word that the FIFO marks as the last of its block. The buffer's read
+request is a register that depends only on the buffer's own fill count and
+the FIFO's ready flag and mark, so no bridge input reaches the block RAM read
+in the same cycle. The FIFO's fetch and pointers depend on that request and
+on the FIFO's own registers alone. A block starts
 when its first three words are in the buffer. The output FIFO shows the next
 finished block four cycles after the buffer has read a block's last word, and
 the next three words are in the buffer four cycles after that. Back-to-back
@@ -130,7 +133,9 @@ Output FIFO
 The output FIFO carries finished blocks from the SRAM clock to the bridge
 clock. It holds 2,048 words of 32 bits in four block RAMs. The framer writes
 each block as its three header words and its payload, without the CRC word,
-and marks the last word with ``block_end``. The FIFO stores word 1, the
+and marks the last word with ``block_end``. The FIFO keeps this mark with
+the word, in the spare bits of its block RAMs, and its read side ends each
+block on it. The FIFO stores word 1, the
 framer's zero placeholder, as the total of the records in every data block
 that the framer ended before this one (modulo 2^32), counting blocks that
 the FIFO discarded as well.

@@ -69,8 +69,8 @@ stops and restarts:
 * An access that arrives while the domain is held is answered with status 1
   at once. An access in flight when the reference stops is answered with
   status 1 as soon as the hub sees the reference loss, which is within 32
-  oscillator cycles and the hub's two synchronizer stages, ahead of the
-  256-cycle timeout.
+  oscillator cycles, the hub's two synchronizer stages and its two register
+  stages, ahead of the 256-cycle timeout.
 * An access cut off by the restart is never performed after it, because the
   target side leaves reset waiting for the request line low.
 * The first access after the domain leaves reset waits, as after any reset,

@@ -10,8 +10,8 @@ module bridge
   // output FIFO read side
   input  logic        fifo_block_ready,
   input  logic [31:0] fifo_read_data,
+  input  logic        fifo_read_last,
   output logic        fifo_read_enable,
-  output logic        fifo_block_end,
 
   // bridge bus at the core ports
   input  logic [31:0] bridge_data_in,
@@ -148,44 +148,37 @@ module bridge
 
   // prefetch buffer
   // The buffer sits between the output FIFO and the pins. Its pull is a
-  // register decided from the buffer's own count, so no pin input reaches the
-  // block RAM read in the same cycle. A pull is issued only while the FIFO
-  // shows a finished block and stops after the block's last word, and the
-  // FIFO keeps its ready flag up for the whole block, so every pull is taken.
+  // register decided from the buffer's own count and the FIFO's flags, so no
+  // pin input reaches the block RAM read in the same cycle. A pull is issued
+  // only while the FIFO shows a finished block and stops after the word that
+  // the FIFO marks as the block's last, and the FIFO keeps its ready flag up
+  // for the whole block, so every pull is taken.
   localparam int PREFETCH_DEPTH = 4;
 
   logic [PREFETCH_DEPTH-1:0][31:0] prefetch_data;
   logic [PREFETCH_DEPTH-1:0]       prefetch_last;
   logic [2:0]  prefetch_count;
   logic        pull;
-  logic        pull_last;
-  logic [1:0]  pull_index;
-  logic [15:0] pull_left;
+  logic        pull_next;
   logic        take;
 
-  assign pull_last = pull_index == 2'd2 ? fifo_read_data[15:0] == 16'd0
-                   : pull_index == 2'd3 && pull_left == 16'd1;
+  assign pull_next = fifo_block_ready && !(pull && fifo_read_last)
+                     && 3'(prefetch_count + 3'(pull)) < 3'(PREFETCH_DEPTH);
 
-  assign fifo_read_enable = pull;
-  assign fifo_block_end   = pull && pull_last;
-
+  // Keep a copy of the pull for the FIFO alone. The FIFO's read side is
+  // placed at its block RAMs, away from the buffer, and the copy drives only
+  // its fetch and pointer logic. Both registers need the keep attribute, or
+  // yosys merges them.
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      pull       <= 1'b0;
-      pull_index <= '0;
-      pull_left  <= '0;
-    end else begin
-      pull <= fifo_block_ready && !(pull && pull_last)
-              && 3'(prefetch_count + 3'(pull)) < 3'(PREFETCH_DEPTH);
+    if (rst) pull <= 1'b0;
+    else     pull <= pull_next;
+  end
 
-      // follow the block being pulled
-      if (pull) begin
-        if (pull_last)                pull_index <= '0;
-        else if (pull_index != 2'd3)  pull_index <= pull_index + 2'd1;
-        if (pull_index == 2'd2)       pull_left  <= fifo_read_data[15:0];
-        else if (pull_index == 2'd3)  pull_left  <= pull_left - 16'd1;
-      end
-    end
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) fifo_read_enable <= 1'b0;
+    else     fifo_read_enable <= pull_next;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -211,14 +204,14 @@ module bridge
       if (take) begin
         if (append_after_take[entry] || entry == PREFETCH_DEPTH - 1) begin
           prefetch_data[entry] <= fifo_read_data;
-          prefetch_last[entry] <= pull_last;
+          prefetch_last[entry] <= fifo_read_last;
         end else begin
           prefetch_data[entry] <= prefetch_data[(entry + 1) % PREFETCH_DEPTH];
           prefetch_last[entry] <= prefetch_last[(entry + 1) % PREFETCH_DEPTH];
         end
       end else if (append_in_place[entry]) begin
         prefetch_data[entry] <= fifo_read_data;
-        prefetch_last[entry] <= pull_last;
+        prefetch_last[entry] <= fifo_read_last;
       end
     end
   end

@@ -33,7 +33,7 @@ module register_hub
   input  logic [5:0]        target_in_reset,
   input  logic [5:0]        target_clock_lost,
 
-  // eye-scan memories, data one cycle after the address
+  // eye-scan memories, data three cycles after the address
   output logic [10:0]       eye_read_address,
   input  logic [7:0]        eye_left_read_data,
   input  logic [7:0]        eye_right_read_data
@@ -80,8 +80,47 @@ module register_hub
     assign settled[d] = settle_count[d] == '1;
   end
 
+  // Register every answer and status at the hub input. The crossings sit
+  // near their domains across the die, so each long route gets a cycle of its
+  // own. The domain status takes the same stage, so an answer and a reset
+  // that reach the input registers together are seen together.
+  logic [5:0]       answer_ready;
+  logic [5:0]       answer_done;
+  logic [5:0][31:0] answer_read_data;
+  logic [5:0]       answer_address_error;
+  logic [5:0]       answer_no_answer;
+  logic [5:0]       answer_failed;
+  logic [7:0]       eye_left_data;
+  logic [7:0]       eye_right_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      answer_ready         <= '0;
+      answer_done          <= '0;
+      answer_read_data     <= '0;
+      answer_address_error <= '0;
+      answer_no_answer     <= '0;
+      answer_failed        <= '1;
+      eye_left_data        <= '0;
+      eye_right_data       <= '0;
+    end else begin
+      answer_ready         <= target_ready;
+      answer_done          <= target_done;
+      answer_read_data     <= target_read_data;
+      answer_address_error <= target_address_error;
+      answer_no_answer     <= target_no_answer;
+      answer_failed        <= in_reset | clock_lost;
+      eye_left_data        <= eye_left_read_data;
+      eye_right_data       <= eye_right_read_data;
+    end
+  end
+
+  // cycles from the eye address register to the data at the hub input
+  localparam int EYE_LATENCY = 4;
+
   typedef enum logic [2:0] {
     HUB_IDLE,
+    HUB_SELECT,
     HUB_WAIT_READY,
     HUB_WAIT_DONE,
     HUB_EYE_ADDRESS,
@@ -98,7 +137,49 @@ module register_hub
   logic [31:0] reset_errors;
   logic [31:0] timeouts;
 
-  assign target_failed = in_reset[target] || clock_lost[target];
+  // Select the addressed domain's answer into registers of its own, so the
+  // response logic sees one set of flags. The selection is valid from the
+  // cycle after HUB_SELECT.
+  logic        chosen_ready;
+  logic        chosen_settled;
+  logic        chosen_done;
+  logic        chosen_failed;
+  logic        chosen_address_error;
+  logic        chosen_no_answer;
+  logic [31:0] chosen_read_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      chosen_ready         <= 1'b0;
+      chosen_settled       <= 1'b0;
+      chosen_done          <= 1'b0;
+      chosen_failed        <= 1'b1;
+      chosen_address_error <= 1'b0;
+      chosen_no_answer     <= 1'b0;
+      chosen_read_data     <= '0;
+    end else begin
+      chosen_ready         <= 1'b0;
+      chosen_settled       <= 1'b0;
+      chosen_done          <= 1'b0;
+      chosen_failed        <= 1'b0;
+      chosen_address_error <= 1'b0;
+      chosen_no_answer     <= 1'b0;
+      chosen_read_data     <= '0;
+      for (int d = 0; d < 6; d++) begin
+        if (target == 3'(d)) begin
+          chosen_ready         <= answer_ready[d];
+          chosen_settled       <= settled[d];
+          chosen_done          <= answer_done[d];
+          chosen_failed        <= answer_failed[d];
+          chosen_address_error <= answer_address_error[d];
+          chosen_no_answer     <= answer_no_answer[d];
+          chosen_read_data     <= answer_read_data[d];
+        end
+      end
+    end
+  end
+
+  assign target_failed = chosen_failed;
   assign timed_out     = timer == 9'(TIMEOUT - 1);
 
   // local register read
@@ -173,14 +254,14 @@ module register_hub
       end
       HUB_WAIT_DONE: begin
         // an answer in the same cycle as a reset or clock loss still counts
-        if (target_done[target]) begin
+        if (chosen_done) begin
           respond = 1'b1;
-          if (target_no_answer[target]) begin
+          if (chosen_no_answer) begin
             respond_status = RESPONSE_TIMEOUT;
-          end else if (target_address_error[target]) begin
+          end else if (chosen_address_error) begin
             respond_status = RESPONSE_ADDRESS;
           end else begin
-            respond_data = target_write ? 32'd0 : target_read_data[target];
+            respond_data = target_write ? 32'd0 : chosen_read_data;
           end
         end else if (target_failed) begin
           respond        = 1'b1;
@@ -192,7 +273,7 @@ module register_hub
       end
       HUB_EYE_DATA: begin
         respond      = 1'b1;
-        respond_data = {24'd0, domain == DOMAIN_EYE_LEFT ? eye_left_read_data : eye_right_read_data};
+        respond_data = {24'd0, domain == DOMAIN_EYE_LEFT ? eye_left_data : eye_right_data};
       end
       default: ;
     endcase
@@ -232,14 +313,15 @@ module register_hub
             target_write_data <= access_write_data;
             eye_read_address  <= access_address[10:0];
             if (!immediate && eye_window)  hub_state <= HUB_EYE_ADDRESS;
-            else if (!immediate) hub_state <= HUB_WAIT_READY;
+            else if (!immediate) hub_state <= HUB_SELECT;
           end
         end
+        HUB_SELECT: hub_state <= HUB_WAIT_READY;
         HUB_WAIT_READY: begin
-          if (settled[target]) timer <= timer + 1'b1;
+          if (chosen_settled) timer <= timer + 1'b1;
           if (respond) begin
             hub_state <= HUB_IDLE;
-          end else if (target_ready[target] && settled[target]) begin
+          end else if (chosen_ready && chosen_settled) begin
             target_request[target] <= 1'b1;
             hub_state              <= HUB_WAIT_DONE;
           end
@@ -247,11 +329,14 @@ module register_hub
         HUB_WAIT_DONE: begin
           timer <= timer + 1'b1;
           if (respond) begin
-            target_abort[target] <= !target_done[target];
+            target_abort[target] <= !chosen_done;
             hub_state            <= HUB_IDLE;
           end
         end
-        HUB_EYE_ADDRESS: hub_state <= HUB_EYE_DATA;
+        HUB_EYE_ADDRESS: begin
+          timer <= timer + 1'b1;
+          if (timer == 9'(EYE_LATENCY - 1)) hub_state <= HUB_EYE_DATA;
+        end
         default:         hub_state <= HUB_IDLE;
       endcase
     end

@@ -11,7 +11,7 @@ module eye_memory (
   // bridge clock port
   input  logic        read_clk,
   input  logic [10:0] read_address,
-  output logic [7:0]  read_data        // one read_clk cycle after the address
+  output logic [7:0]  read_data        // three read_clk cycles after the address
 );
 
   logic [7:0] memory [2048];
@@ -21,8 +21,16 @@ module eye_memory (
     word_read_data <= memory[word_address];
   end
 
+  // Register the bridge port's address and data in fabric next to the block
+  // RAM. The reader sits across the die, and the block RAM's clock to output
+  // without its output register is about 5 ns.
+  logic [10:0] read_address_held;
+  logic [7:0]  memory_data;
+
   always_ff @(posedge read_clk) begin
-    read_data <= memory[read_address];
+    read_address_held <= read_address;
+    memory_data       <= memory[read_address_held];
+    read_data         <= memory_data;
   end
 
 endmodule

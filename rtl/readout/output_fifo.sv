@@ -18,8 +18,8 @@ module output_fifo
   input  logic                  read_clk,
   input  logic                  read_rst,
   input  logic                  read_enable,
-  input  logic                  read_block_end,
   output logic [31:0]           read_data,
+  output logic                  read_last,
   output logic                  read_block_ready
 );
 
@@ -39,7 +39,8 @@ module output_fifo
     return value;
   endfunction
 
-  logic [31:0] memory [DEPTH];
+  // bit 32 marks the last word of a block, in the spare bits of the block RAMs
+  logic [32:0] memory [DEPTH];
 
   // bridge reset on the SRAM clock empties the whole FIFO
   logic hold;
@@ -162,7 +163,7 @@ module output_fifo
   assign stored_data = framer_index == 2'd1 ? records_ended : in_data;
 
   always_ff @(posedge write_clk) begin
-    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= stored_data;
+    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= {in_end, stored_data};
   end
 
   // A word that finds the memory full marks its block, which is then
@@ -209,7 +210,7 @@ module output_fifo
   // read side
   pointer_t read_pointer_plus;
   logic [ADDRESS_BITS-1:0] fetch_pointer;
-  logic [31:0]             memory_data;
+  logic [32:0]             memory_data;
   pointer_t blocks_read;
   pointer_t blocks_read_gray;
   pointer_t blocks_read_gray_plus;
@@ -227,10 +228,12 @@ module output_fifo
 
   // Keep the head and the word behind it in fabric registers, so no logic
   // follows the block RAM output. The pair is refilled after every block end,
-  // because words fetched past a block may not have been written yet.
+  // because words fetched past a block may not have been written yet. The
+  // block end comes from the head's own mark, so the fetch and the pointers
+  // depend on the reader's registered request alone.
   assign read_block_ready = block_pending && fill == 2'd2;
   assign read_accept      = read_enable && read_block_ready;
-  assign block_consumed   = read_accept && read_block_end;
+  assign block_consumed   = read_accept && read_last;
   assign fetch            = read_accept || fill == 2'd1 ||
                             (fill == 2'd0 && block_pending && !consumed_last);
 
@@ -243,6 +246,7 @@ module output_fifo
       read_pointer_plus     <= pointer_t'(1);
       fetch_pointer         <= '0;
       read_data             <= '0;
+      read_last             <= 1'b0;
       fill                  <= 2'd0;
       read_gray             <= '0;
       consumed_last         <= 1'b0;
@@ -261,7 +265,7 @@ module output_fifo
 
       // fetch and refill
       if (fetch) fetch_pointer <= fetch_pointer + 1'b1;
-      if (read_accept || fill == 2'd1) read_data <= memory_data;
+      if (read_accept || fill == 2'd1) {read_last, read_data} <= memory_data;
       if (block_consumed) begin
         fill          <= 2'd0;
         fetch_pointer <= read_pointer_plus[ADDRESS_BITS-1:0];

@@ -15,6 +15,7 @@ done
 
 common="rtl/abiuret_pkg.sv rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv"
 design="rtl/bridge/crc32.sv rtl/bridge/bridge.sv rtl/control/register_hub.sv rtl/control/register_crossing.sv rtl/readout/output_fifo.sv"
+design+=" rtl/link/eye_memory.sv"
 verilator_flags="--binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY"
 
 passed=0
@@ -22,7 +23,7 @@ failed=0
 rm -f "$out/host_words.txt"
 
 # lint every unit alone
-for top in crc32 output_fifo bridge register_hub register_crossing; do
+for top in crc32 output_fifo bridge register_hub register_crossing eye_memory; do
   echo "bridge tests: lint $top"
   if verilator --lint-only -Wall "$here/package.vlt" $common $design --top-module $top > "$out/lint_$top.log" 2>&1; then
     passed=$((passed + 1))

@@ -50,16 +50,16 @@ module tb_bridge;
   logic [11:0] write_space;
   logic [11:0] write_discarded;
   logic        fifo_read_enable;
-  logic        fifo_block_end;
   logic [31:0] fifo_read_data;
+  logic        fifo_read_last;
   logic        fifo_block_ready;
 
   output_fifo fifo (
     .write_clk(clk_sram), .write_rst(rst_sram),
     .write_enable, .write_data, .block_end, .write_space, .write_discarded,
     .read_clk(clk_bridge), .read_rst(rst_bridge),
-    .read_enable(fifo_read_enable), .read_block_end(fifo_block_end),
-    .read_data(fifo_read_data), .read_block_ready(fifo_block_ready)
+    .read_enable(fifo_read_enable), .read_data(fifo_read_data), .read_last(fifo_read_last),
+    .read_block_ready(fifo_block_ready)
   );
 
   // bridge with the IO registers of the top level
@@ -83,7 +83,7 @@ module tb_bridge;
 
   bridge dut (
     .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
-    .fifo_block_ready, .fifo_read_data, .fifo_read_enable, .fifo_block_end,
+    .fifo_block_ready, .fifo_read_data, .fifo_read_last, .fifo_read_enable,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
     .access_valid, .access_write, .access_address, .access_write_data,
@@ -129,10 +129,15 @@ module tb_bridge;
   logic [7:0]       eye_left [2048];
   logic [7:0]       eye_right [2048];
 
-  always @(posedge clk_bridge) begin
-    eye_left_read_data  <= eye_left[eye_read_address];
-    eye_right_read_data <= eye_right[eye_read_address];
-  end
+  // eye-scan memories, loaded from the expected counts
+  eye_memory eye_left_memory (
+    .word_clk(clk_bridge), .write_enable(1'b0), .word_address('0), .write_data('0), .word_read_data(),
+    .read_clk(clk_bridge), .read_address(eye_read_address), .read_data(eye_left_read_data)
+  );
+  eye_memory eye_right_memory (
+    .word_clk(clk_bridge), .write_enable(1'b0), .word_address('0), .write_data('0), .word_read_data(),
+    .read_clk(clk_bridge), .read_address(eye_read_address), .read_data(eye_right_read_data)
+  );
 
   register_hub hub (
     .clk(clk_bridge), .rst(rst_bridge),
@@ -503,6 +508,8 @@ module tb_bridge;
     for (int i = 0; i < 2048; i++) begin
       eye_left[i]  = 8'(i * 7 + 3);
       eye_right[i] = 8'(i * 13 + 5);
+      eye_left_memory.memory[i]  = eye_left[i];
+      eye_right_memory.memory[i] = eye_right[i];
     end
 
     // reset

@@ -65,10 +65,15 @@ module tb_register;
   logic [7:0]  eye_left [2048];
   logic [7:0]  eye_right [2048];
 
-  always @(posedge clk_bridge) begin
-    eye_left_read_data  <= eye_left[eye_read_address];
-    eye_right_read_data <= eye_right[eye_read_address];
-  end
+  // eye-scan memories, loaded from the expected counts
+  eye_memory eye_left_memory (
+    .word_clk(clk_bridge), .write_enable(1'b0), .word_address('0), .write_data('0), .word_read_data(),
+    .read_clk(clk_bridge), .read_address(eye_read_address), .read_data(eye_left_read_data)
+  );
+  eye_memory eye_right_memory (
+    .word_clk(clk_bridge), .write_enable(1'b0), .word_address('0), .write_data('0), .word_read_data(),
+    .read_clk(clk_bridge), .read_address(eye_read_address), .read_data(eye_right_read_data)
+  );
 
   register_hub hub (
     .clk(clk_bridge), .rst(rst_bridge),
@@ -183,6 +188,8 @@ module tb_register;
     for (int i = 0; i < 2048; i++) begin
       eye_left[i]  = 8'(i * 7 + 3);
       eye_right[i] = 8'(i * 13 + 5);
+      eye_left_memory.memory[i]  = eye_left[i];
+      eye_right_memory.memory[i] = eye_right[i];
     end
 
     // reset

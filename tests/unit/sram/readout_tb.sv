@@ -285,6 +285,7 @@ module readout_tb;
 
   // output FIFO
   logic [31:0] fifo_read_data;
+  logic        fifo_read_last;
   logic        fifo_block_ready;
   logic        host_read_enable = 1'b0;
   logic        host_block_end = 1'b0;
@@ -294,7 +295,7 @@ module readout_tb;
     .write_data(out_write_data), .block_end(out_block_end), .write_space(out_write_space),
     .write_discarded(),
     .read_clk(clk_bridge), .read_rst(rst_bridge), .read_enable(host_read_enable),
-    .read_block_end(host_block_end), .read_data(fifo_read_data), .read_block_ready(fifo_block_ready)
+    .read_data(fifo_read_data), .read_last(fifo_read_last), .read_block_ready(fifo_block_ready)
   );
 
   // track the block that the framer is writing
@@ -333,6 +334,7 @@ module readout_tb;
       logic [31:0] word;
       word = fifo_read_data;
       if (host_index == 2) host_length = int'(word[15:0]);
+      if (fifo_read_last != host_block_end) fail("output FIFO block end mark differs from the block length");
       host_index = host_block_end ? 0 : host_index + 1;
       if (corrupt_output && word_count == 40) word = word ^ 32'h0000_0100;
       host_word(word);
