@@ -35,10 +35,6 @@ REWRITES = [
      "masks[j][data_index] = position[j];",
      "masks[j * 64 + data_index] = position[j];",
      "array index expressions must be constant (two variable indices into a packed 2-D variable)"),
-    ("rtl/control/register_hub.sv",
-     "if (!immediate) hub_state <= eye_window ? HUB_EYE_ADDRESS : HUB_WAIT_READY;",
-     "if (!immediate) begin if (eye_window) hub_state <= HUB_EYE_ADDRESS; else hub_state <= HUB_WAIT_READY; end",
-     "enum assignment from a conditional operator requires an explicit cast"),
 ]
 
 # Take the reset value off eclk_stop, which the bench must then report.
@@ -83,12 +79,10 @@ def apply_rewrites(folder):
     for source, old, new, reason in REWRITES:
         path = folder / source
         if not path.is_file():
-            say(f"rewrite for {source} not applied, the file is not in the core")
-            continue
+            raise SystemExit(f"fourstate: rewrite for {source} names a file that is not in the core\nfourstate: FAIL")
         text = path.read_text()
         if old not in text:
-            say(f"rewrite for {source} no longer matches: {old}")
-            continue
+            raise SystemExit(f"fourstate: rewrite for {source} no longer matches: {old}\nfourstate: FAIL")
         path.write_text(text.replace(old, new, 1))
         say(f"rewrote {source}: {old}  ({reason})")
         count += 1
