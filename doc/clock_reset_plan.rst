@@ -69,6 +69,20 @@ Output record totals    ``record_count_reset``    SRAM and bridge reset together
 Supervisor              None                      Configuration only
 ======================  ========================  ========================================
 
+The SRAM reset reaches its units through five copies of ``rst_sram``, one
+each for the burst and side FIFO read sides, the SRAM controller, the framer,
+the output FIFO write side and the SRAM register path (register split,
+register crossing target and ``reference_lost`` synchronizer). Each copy is a
+flip-flop marked ``keep`` that is set asynchronously by ``rst_sram`` and
+cleared on the next clock edge after it. Every copy therefore asserts with
+``rst_sram`` and all copies are released on the same edge, one cycle after
+``rst_sram``, while each copy drives only the registers of its own unit. The
+crossings and the output FIFO synchronize their copy again and leave reset
+two or three cycles after the controller and the framer. The controller waits
+for the crossings' ``read_in_reset`` to fall, and the framer cannot write its
+first word until five cycles after its release, so neither depends on the
+order.
+
 Every crossing holds both of its sides in reset while either side's domain is
 in reset. Each ``async_fifo`` and ``bus_sync`` therefore has one
 ``reset_sync`` per side, fed by the OR of both domains' resets. The routed

@@ -112,6 +112,22 @@ module concentrator_core
   reset_sync sram_reset       (.clk(clk_sram),       .rst_in(supervisor_sram),       .rst_out(rst_sram));
   reset_sync bridge_reset     (.clk(clk_bridge),     .rst_in(supervisor_bridge),     .rst_out(rst_bridge));
 
+  // Copy the SRAM reset for each unit of the domain. Every copy is set with
+  // the synchronized reset and released one cycle after it, so all SRAM
+  // units leave reset on the same edge.
+  localparam int SRAM_RESET_COPIES = 5;
+  localparam int SRAM_RESET_FIFOS = 0, SRAM_RESET_CONTROLLER = 1, SRAM_RESET_FRAMER = 2,
+                 SRAM_RESET_OUTPUT = 3, SRAM_RESET_REGISTERS = 4;
+  logic [SRAM_RESET_COPIES-1:0] rst_sram_copy;
+
+  for (genvar copy = 0; copy < SRAM_RESET_COPIES; copy++) begin : sram_reset_tree
+    (* keep *)
+    always_ff @(posedge clk_sram or posedge rst_sram) begin
+      if (rst_sram) rst_sram_copy[copy] <= 1'b1;
+      else          rst_sram_copy[copy] <= 1'b0;
+    end
+  end
+
   // Give the burst and side FIFOs a merge reset of their own, synchronized
   // beside them, so that its assertion reaches the SRAM side of the crossing
   // within one SRAM cycle wherever the merge tree is placed.
@@ -397,7 +413,7 @@ module concentrator_core
     .write_clk(clk_merge), .write_rst_in(rst_merge_burst),
     .write_enable(burst_write_enable), .write_data(burst_write_data),
     .write_full(burst_write_full), .write_level(burst_write_level), .write_in_reset(burst_write_in_reset),
-    .read_clk(clk_sram), .read_rst_in(rst_sram),
+    .read_clk(clk_sram), .read_rst_in(rst_sram_copy[SRAM_RESET_FIFOS]),
     .read_enable(burst_read_enable), .read_data(burst_read_data), .read_empty(burst_read_empty),
     .read_level(burst_read_level), .read_in_reset(burst_read_in_reset)
   );
@@ -406,7 +422,7 @@ module concentrator_core
     .write_clk(clk_merge), .write_rst_in(rst_merge_burst),
     .write_enable(side_write_enable), .write_data(side_write_data),
     .write_full(side_write_full), .write_level(side_write_level), .write_in_reset(side_write_in_reset),
-    .read_clk(clk_sram), .read_rst_in(rst_sram),
+    .read_clk(clk_sram), .read_rst_in(rst_sram_copy[SRAM_RESET_FIFOS]),
     .read_enable(side_read_enable), .read_data(side_read_data), .read_empty(side_read_empty),
     .read_level(), .read_in_reset(side_read_in_reset)
   );
@@ -429,7 +445,7 @@ module concentrator_core
   logic [1:0][31:0] sram_unit_read_data;
 
   register_split sram_register_split (
-    .clk(clk_sram), .rst(rst_sram),
+    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_REGISTERS]),
     .reg_request(sram_reg_request), .reg_write(sram_reg_write), .reg_address(sram_reg_address),
     .reg_write_data(sram_reg_write_data), .reg_done(sram_reg_done),
     .reg_read_data(sram_reg_read_data), .reg_address_error(sram_reg_error),
@@ -440,7 +456,7 @@ module concentrator_core
   );
 
   sram_controller sram_controller (
-    .clk(clk_sram), .rst(rst_sram),
+    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_CONTROLLER]),
     .burst_read_data, .burst_read_empty, .burst_read_level, .burst_read_in_reset, .burst_read_enable,
     .side_read_data, .side_read_empty, .side_read_in_reset, .side_read_enable,
     .read_request(framer_read_request), .write_pointer, .stored_pointer, .loss_total,
@@ -456,7 +472,7 @@ module concentrator_core
   logic reference_lost_sram;
 
   sync_bits #(.WIDTH(1)) reference_lost_sync (
-    .clk(clk_sram), .rst(rst_sram), .in(reference_lost), .out(reference_lost_sram)
+    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_REGISTERS]), .in(reference_lost), .out(reference_lost_sram)
   );
 
   logic        output_write_enable, output_block_end;
@@ -464,7 +480,7 @@ module concentrator_core
   logic [11:0] output_write_space;
 
   framer framer (
-    .clk(clk_sram), .rst(rst_sram), .reference_lost(reference_lost_sram),
+    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_FRAMER]), .reference_lost(reference_lost_sram),
     .read_request(framer_read_request), .write_pointer, .stored_pointer, .loss_total,
     .mark_valid, .mark_position, .mark_epoch, .mark_loss, .mark_pop,
     .open_pending, .open_epoch, .record_valid, .record_code,
@@ -480,7 +496,7 @@ module concentrator_core
   logic [31:0] fifo_read_data;
 
   output_fifo output_fifo (
-    .write_clk(clk_sram), .write_rst(rst_sram),
+    .write_clk(clk_sram), .write_rst(rst_sram_copy[SRAM_RESET_OUTPUT]),
     .write_enable(output_write_enable), .write_data(output_write_data),
     .block_end(output_block_end), .write_space(output_write_space), .write_discarded(),
     .read_clk(clk_bridge), .read_rst(rst_bridge),
@@ -523,7 +539,7 @@ module concentrator_core
   // register crossings, index is the domain number less one
   logic [5:0] target_clk, target_rst;
   assign target_clk = {clk_word_right, clk_word_left, clk_sram, clk_merge, clk_command, clk_oscillator};
-  assign target_rst = {rst_word_right, rst_word_left, rst_sram, rst_merge, rst_command, rst_oscillator};
+  assign target_rst = {rst_word_right, rst_word_left, rst_sram_copy[SRAM_RESET_REGISTERS], rst_merge, rst_command, rst_oscillator};
   assign target_in_reset = {supervisor_word_right, supervisor_word_left, supervisor_sram,
                             supervisor_merge, supervisor_command, rst_oscillator};
   assign target_clock_lost = {!reference_present, !reference_present, 1'b0,

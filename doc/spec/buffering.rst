@@ -270,8 +270,10 @@ FIFO only when it is complete. It reads the next block while the previous
 one drains. A block is written as header word 0, a zero placeholder for the
 sequence number, word 2 and the payload, with ``block_end`` on the last
 payload word. The framer starts a block only when ``write_space`` is at
-least the block's length, checked in the third cycle after its last write,
-so ``write_space`` may lag the framer's own writes by up to two cycles.
+least the block's length, checked in the third cycle after its last write.
+The output FIFO counts a word in ``write_space`` from the fifth cycle after
+the framer writes it, so at the check the last two words written may still be
+missing, which the FIFO's margin of four words covers.
 
 The checker corrects a non-zero syndrome with odd overall parity. A zero
 syndrome with odd parity is a flip of check bit 7 and is also counted as

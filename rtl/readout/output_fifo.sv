@@ -104,25 +104,28 @@ module output_fifo
   logic     overflow;
   logic     word_fits;
   logic     accept;
+  logic     rewind;
 
   sync_bits #(.WIDTH(ADDRESS_BITS + 1)) read_pointer_sync (
     .clk(write_clk), .rst(hold), .in(read_gray), .out(read_gray_at_write)
   );
 
-  // Register the fill level. It then lags one accepted word, which the
-  // limit of DEPTH - 2 allows for.
+  // Register the fill level and the room test. The test then lags three
+  // accepted words, which the limit of DEPTH - 4 allows for.
   always_ff @(posedge write_clk or posedge hold) begin
     if (hold) begin
       read_pointer_at_write <= '0;
       used                  <= '0;
+      word_fits             <= 1'b1;
     end else begin
       read_pointer_at_write <= from_gray(read_gray_at_write);
       used                  <= write_pointer - read_pointer_at_write;
+      word_fits             <= used <= pointer_t'(DEPTH - 4);
     end
   end
 
-  assign word_fits = used <= pointer_t'(DEPTH - 2);
-  assign accept    = in_enable && !restart && !drop_continuation && !overflow && word_fits;
+  assign accept = in_enable && !restart && !drop_continuation && !overflow && word_fits;
+  assign rewind = restart || (in_enable && !drop_continuation && (overflow || !word_fits) && in_end);
 
   // Follow the framer's blocks and total the records of every block it ends,
   // whether or not the block is kept. The total is cleared only when the SRAM
@@ -144,53 +147,103 @@ module output_fifo
   always_ff @(posedge write_clk) begin
     if (restart) begin
       framer_index <= '0;
-      if (bridge_in_reset) records_ended <= '0;
     end else if (in_enable) begin
       if (framer_index == 2'd0) framer_data_block <= in_data[31:28] == BLOCK_DATA;
       if (framer_index == 2'd2) framer_records    <= in_data[15:1];
-      if (in_end) begin
-        framer_index <= '0;
-        if (framer_data_block) records_ended <= records_ended + 32'(block_records);
-      end else if (framer_index != 2'd3) begin
-        framer_index <= framer_index + 2'd1;
-      end
+      if (in_end)                       framer_index <= '0;
+      else if (framer_index != 2'd3) framer_index <= framer_index + 2'd1;
     end
+  end
+
+  // Add a block's records to the total a cycle after its end, so the wide
+  // total is enabled from one flip-flop. The next block's word 1 comes two
+  // cycles after the end at the earliest and already sees the new total.
+  logic        records_step;
+  logic        records_clear;
+  logic [14:0] records_added;
+
+  always_ff @(posedge write_clk) begin
+    records_step  <= restart ? bridge_in_reset : in_enable && in_end && framer_data_block;
+    records_clear <= restart;
+    records_added <= block_records;
+    if (records_step) records_ended <= records_clear ? '0 : records_ended + 32'(records_added);
   end
 
   // stamp the running total into word 1, which the bridge replaces
   logic [31:0] stored_data;
   assign stored_data = framer_index == 2'd1 ? records_ended : in_data;
 
-  always_ff @(posedge write_clk) begin
-    if (accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= stored_data;
-  end
-
   // A word that finds the memory full marks its block, which is then
   // dropped whole at its end so the read side never sees a short block.
+  always_ff @(posedge write_clk or posedge hold) begin
+    if (hold)                               overflow <= 1'b0;
+    else if (restart)                       overflow <= 1'b0;
+    else if (in_enable && !drop_continuation &&
+             (overflow || !word_fits))      overflow <= !in_end;
+  end
+
+  // Register every decision before the wide registers that it enables, so
+  // each clock enable comes from a flip-flop. The pointers then move one
+  // cycle after the decision, in the order of the decisions.
+  logic        write_now;
+  logic        step_now;
+  logic        rewind_now;
+  logic        report_now;
+  logic        commit_pointer_now;
+  logic        commit_count_now;
+  logic [31:0] stored_word;
+
+  always_ff @(posedge write_clk or posedge hold) begin
+    if (hold) begin
+      write_now  <= 1'b0;
+      step_now   <= 1'b0;
+      rewind_now <= 1'b0;
+      report_now <= 1'b0;
+    end else begin
+      write_now  <= accept;
+      step_now   <= accept || rewind;
+      rewind_now <= rewind;
+      report_now <= restart && !restart_last;
+    end
+  end
+
+  // Copy the commit for the pointer and for the block count. The copies
+  // have equal inputs, so keep stops synthesis from merging them.
+  (* keep *)
+  always_ff @(posedge write_clk or posedge hold) begin
+    if (hold) commit_pointer_now <= 1'b0;
+    else      commit_pointer_now <= accept && in_end;
+  end
+
+  (* keep *)
+  always_ff @(posedge write_clk or posedge hold) begin
+    if (hold) commit_count_now <= 1'b0;
+    else      commit_count_now <= accept && in_end;
+  end
+
+  always_ff @(posedge write_clk) stored_word <= stored_data;
+
+  // write the memory
+  always_ff @(posedge write_clk) begin
+    if (write_now) memory[write_pointer[ADDRESS_BITS-1:0]] <= stored_word;
+  end
+
+  // move the pointers
   always_ff @(posedge write_clk or posedge hold) begin
     if (hold) begin
       write_pointer     <= '0;
       committed_pointer <= '0;
       block_count       <= '0;
       block_gray        <= '0;
-      overflow          <= 1'b0;
       write_discarded   <= '0;
-    end else if (restart) begin
-      write_pointer <= committed_pointer;
-      overflow      <= 1'b0;
-      if (!restart_last) write_discarded <= write_pointer - committed_pointer;
-    end else if (in_enable && !drop_continuation) begin
-      if (overflow || !word_fits) begin
-        overflow <= !in_end;
-        if (in_end) write_pointer <= committed_pointer;
-      end else begin
-        write_pointer <= write_pointer + 1'b1;
-        if (in_end) begin
-          committed_pointer <= write_pointer + 1'b1;
-          block_count       <= block_count + 1'b1;
-          block_gray        <= to_gray(block_count + 1'b1);
-        end
+    end else begin
+      if (step_now)           write_pointer     <= rewind_now ? committed_pointer : write_pointer + 1'b1;
+      if (commit_pointer_now) committed_pointer <= write_pointer + 1'b1;
+      if (commit_count_now) begin
+        block_count <= block_count + 1'b1;
+        block_gray  <= to_gray(block_count + 1'b1);
       end
+      if (report_now)         write_discarded   <= write_pointer - committed_pointer;
     end
   end
 
@@ -199,10 +252,8 @@ module output_fifo
     if (hold) begin
       write_space <= '0;
     end else begin
-      pointer_t free;
-      free = pointer_t'(DEPTH) - used;
-      if (restart || overflow || free < pointer_t'(SPACE_MARGIN)) write_space <= '0;
-      else                                                       write_space <= free - pointer_t'(SPACE_MARGIN);
+      if (restart || overflow || used > pointer_t'(DEPTH - SPACE_MARGIN)) write_space <= '0;
+      else                                                               write_space <= pointer_t'(DEPTH - SPACE_MARGIN) - used;
     end
   end
 
