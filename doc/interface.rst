@@ -483,8 +483,9 @@ Address    Name             Access  Reset         Contents
 0x5820+n   Link FIFO peak   RC      0             Highest write-side level of the FIFO of
                                                   link ``n`` since the last read, 0 to 2,048
                                                   entries, sampled every 16 cycles (up to
-                                                  six entries low). The next value starts
-                                                  from the levels sampled after the read
+                                                  six entries low). The next value can
+                                                  include levels sampled in the few cycles
+                                                  before the read
 =========  ===============  ======  ============  ============================================
 
 Eye-scan windows

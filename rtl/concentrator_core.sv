@@ -263,6 +263,22 @@ module concentrator_core
       .align_start(), .align_done(), .align_ok(), .chosen_slip()
     );
 
+    // give every group of decoders its own copy of the time base
+    logic [LINKS_PER_SIDE-1:0][47:0] link_time, link_epoch_start;
+    logic [LINKS_PER_SIDE-1:0][11:0] link_epoch_number;
+    logic [LINKS_PER_SIDE-1:0]       link_tick_microsecond, link_tick_interval;
+    logic [LINKS_PER_SIDE-1:0]       link_epoch_valid, link_epoch_event, link_epoch_silent;
+
+    time_fanout #(.GROUP_LINKS(4)) time_fanout (
+      .clk(side_clk[side]), .rst(side_rst[side]),
+      .time_base(side_time[side]), .tick_microsecond(side_tick_microsecond[side]),
+      .tick_interval(side_tick_interval[side]), .epoch_valid(side_epoch_valid[side]),
+      .epoch_start(side_epoch_start[side]), .epoch_number(side_epoch_number[side]),
+      .epoch_event(side_epoch_event[side]), .epoch_silent(side_epoch_silent[side]),
+      .link_time, .link_tick_microsecond, .link_tick_interval, .link_epoch_valid,
+      .link_epoch_start, .link_epoch_number, .link_epoch_event, .link_epoch_silent
+    );
+
     for (genvar index = 0; index < LINKS_PER_SIDE; index++) begin : link
       logic        write_enable, write_full, write_in_reset;
       logic [35:0] write_data;
@@ -272,11 +288,11 @@ module concentrator_core
         .clk(side_clk[side]), .rst(side_rst[side]),
         .word_valid(word_valid[index]), .word(word[index]), .link_ready(link_ready[index]),
         .retrain_request(retrain_request[index]),
-        .time_base(side_time[side]), .tick_microsecond(side_tick_microsecond[side]),
-        .tick_interval(side_tick_interval[side]),
-        .epoch_valid(side_epoch_valid[side]), .epoch_start(side_epoch_start[side]),
-        .epoch_number(side_epoch_number[side]), .epoch_event(side_epoch_event[side]),
-        .epoch_silent(side_epoch_silent[side][index]),
+        .time_base(link_time[index]), .tick_microsecond(link_tick_microsecond[index]),
+        .tick_interval(link_tick_interval[index]),
+        .epoch_valid(link_epoch_valid[index]), .epoch_start(link_epoch_start[index]),
+        .epoch_number(link_epoch_number[index]), .epoch_event(link_epoch_event[index]),
+        .epoch_silent(link_epoch_silent[index]),
         .write_enable, .write_data, .write_level, .write_full, .write_in_reset,
         .link_up(link_up[index]), .link_ack_pending(link_ack_pending[index]),
         .link_epoch(link_epoch[index]), .count_event(count_event[index])

@@ -24,6 +24,7 @@ rtl/link/receiver_side.sv
 rtl/link/sample_point.sv
 rtl/link/time_base.sv
 rtl/link/time_copy.sv
+rtl/link/time_fanout.sv
 rtl/merge/merge_leaf.sv
 rtl/merge/merge_node.sv
 rtl/merge/merge_tree.sv

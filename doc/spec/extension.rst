@@ -23,15 +23,21 @@ reset while either domain is, and the command side takes no value meanwhile.
 ==========  ================================  =================================
 Copy        Step                              Added at the load
 ==========  ================================  =================================
-Word clock  8 units every word clock cycle    52 units
+Word clock  8 units every word clock cycle    60 units
 Merge       32 units every third merge cycle  64 units
 ==========  ================================  =================================
 
-The added amount is the handshake latency, so the copy matches the time base
-at its own clock edges. The command testbench measures the difference at four
-phases of the word clock against the command clock (``tests/unit/decoder``,
-``command_tb``). The word copy differs by -3.9 to +0.4 units and the merge copy
-by -15.3 to +6.2 units. A synchronizer that takes one more cycle to resolve
+Each group of four decoders takes the word copy, its ticks and its epoch
+through registers of its own (``time_fanout``, kept apart in synthesis), so
+that no net of the copy spans the side. The decoders therefore see every
+value one word clock cycle late, and the word copy adds one more step of 8
+units at the load than its handshake latency of 52 units. The merge copy adds
+its handshake latency. Every copy thus matches the time base at its own clock
+edges, the word copy at the decoders' inputs. The command testbench measures
+the difference at four phases of the word clock against the command clock
+(``tests/unit/decoder``, ``command_tb``) and fails on a word copy 6 units or
+more away. At every decoder's input the word copy differs by -3.9 to +0.4
+units, and the merge copy by -15.3 to +6.2 units. A synchronizer that takes one more cycle to resolve
 puts a copy up to one step further behind.
 
 Let ``d`` be the delay from the command output register to the chip's counter

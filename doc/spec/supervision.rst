@@ -176,9 +176,13 @@ Address    Access  Contents
 One comparator per side visits the 16 write levels in turn, one per cycle,
 and keeps the peaks in a small RAM. A level is therefore sampled every 16
 cycles, in which a decoder writes at most six entries, so a peak can read up
-to six entries below the true one. A read clears the peak it returns, and the
-next value is the highest level sampled after the read. The peaks are
-cleared in the 16 cycles after the word domain's reset.
+to six entries below the true one. The level passes two registers on its
+way to the comparator, and a higher level is written into the RAM in the
+cycle after the compare. A read clears the peak it returns and takes the RAM's
+write port for that cycle, so the one update due in that cycle is lost. A
+level sampled in the few cycles before the read that is higher than the
+returned peak lands after the clear and counts toward the next value. The
+peaks are cleared in the 16 cycles after the word domain's reset.
 
 Writes and other addresses return ``reg_address_error``. The marks at 0x00A
 and 0x00B never lose an event that meets the read. It sets the mark again.
@@ -199,7 +203,8 @@ Port                        Direction  Description
 ``link_ready``              In         Receiver trained, aligned and TRAIN_OFF sent
 ``retrain_request``         Out        One-cycle pulse when the decoder takes the
                                        link down for a cause marked in the table
-``time_base[47:0]``         In         Word clock copy of the time base
+``time_base[47:0]``         In         Word clock copy of the time base, from
+                                       the decoder's group register
 ``tick_microsecond``        In         One cycle every 100 cycles
 ``tick_interval``           In         One cycle every 1,000 ticks
 ``epoch_valid``             In         The word domain has an epoch

@@ -82,6 +82,24 @@ module link_counters
     if (last_valid) memory[last_slot] <= last_read ? 32'd0 : value;
   end
 
+  // take the register request into local registers
+  logic        request;
+  logic        request_write;
+  logic [11:0] request_address;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= '0;
+    end else begin
+      request         <= reg_request;
+      request_write   <= reg_write;
+      request_address <= reg_address;
+    end
+  end
+
   // register requests
   logic                 read_waiting;
   logic [KIND_BITS-1:0] read_kind;
@@ -89,8 +107,8 @@ module link_counters
   logic                 status_request;
   logic                 slot_read;
 
-  assign counter_request = reg_request && !reg_write && reg_address < 12'(KINDS);
-  assign status_request  = reg_request && !counter_request;
+  assign counter_request = request && !request_write && request_address < 12'(KINDS);
+  assign status_request  = request && !counter_request;
   assign slot_read       = read_waiting && read_kind == slot;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -124,7 +142,7 @@ module link_counters
       if (slot_read) read_waiting <= 1'b0;
       if (counter_request) begin
         read_waiting <= 1'b1;
-        read_kind    <= reg_address[KIND_BITS-1:0];
+        read_kind    <= request_address[KIND_BITS-1:0];
       end
     end
   end
@@ -145,8 +163,8 @@ module link_counters
 
   logic read_down;
   logic read_error;
-  assign read_down  = status_request && !reg_write && reg_address == ADDRESS_DOWN;
-  assign read_error = status_request && !reg_write && reg_address == ADDRESS_ERROR;
+  assign read_down  = status_request && !request_write && request_address == ADDRESS_DOWN;
+  assign read_error = status_request && !request_write && request_address == ADDRESS_ERROR;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -174,18 +192,18 @@ module link_counters
       if (status_request) begin
         reg_done      <= 1'b1;
         reg_read_data <= '0;
-        if (reg_write) begin
+        if (request_write) begin
           reg_address_error <= 1'b1;
-        end else if (reg_address == ADDRESS_UP) begin
+        end else if (request_address == ADDRESS_UP) begin
           reg_read_data <= 32'(link_up);
-        end else if (reg_address == ADDRESS_ACK_PENDING) begin
+        end else if (request_address == ADDRESS_ACK_PENDING) begin
           reg_read_data <= 32'(link_ack_pending);
         end else if (read_down) begin
           reg_read_data <= 32'(went_down);
         end else if (read_error) begin
           reg_read_data <= 32'(had_error);
-        end else if (reg_address[11:4] == ADDRESS_EPOCH[11:4]) begin
-          reg_read_data <= 32'(epochs[reg_address[3:0]*8 +: 8]);
+        end else if (request_address[11:4] == ADDRESS_EPOCH[11:4]) begin
+          reg_read_data <= 32'(epochs[request_address[3:0]*8 +: 8]);
         end else begin
           reg_address_error <= 1'b1;
         end

@@ -55,6 +55,7 @@ module time_base
   localparam logic [47:0] SYNC_OFFSET = 48'(SYNC_CYCLES * UNITS_PER_REF);
 
   localparam int PAYLOAD_BITS = 1 + 48 + 1 + 48 + 12 + LINKS;
+  localparam int WORD_ADJUST  = 52 + UNITS_PER_WORD_CLK;
 
   // advance the time base and record epochs
   always_ff @(posedge clk_command or posedge rst_command) begin
@@ -112,7 +113,9 @@ module time_base
   // The copy is loaded about three target cycles plus a source cycle after
   // the time base was sampled, which the first step after the load adds back.
   // A step of the time base reloads every copy from the next transfer.
-  time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(52)) left_copy (
+  // The word copies add one more step, because the decoders see them through
+  // the registers of time_fanout one word clock cycle later.
+  time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(WORD_ADJUST)) left_copy (
     .source_clk(clk_command), .source_rst(rst_command), .source_reload(step_valid),
     .source_payload(payload),
     .clk(clk_word_left), .rst(rst_word_left),
@@ -123,7 +126,7 @@ module time_base
     .epoch_silent(left_silent_all)
   );
 
-  time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(52)) right_copy (
+  time_copy #(.STEP(UNITS_PER_WORD_CLK), .PERIOD(1), .ADJUST(WORD_ADJUST)) right_copy (
     .source_clk(clk_command), .source_rst(rst_command), .source_reload(step_valid),
     .source_payload(payload),
     .clk(clk_word_right), .rst(rst_word_right),

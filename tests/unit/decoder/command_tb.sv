@@ -69,6 +69,34 @@ module command_tb;
 
   time_base times (.*);
 
+  // the decoders' view of each word copy, one group register later
+  logic [LINKS_PER_SIDE-1:0][47:0] left_link_time, right_link_time, left_link_start, right_link_start;
+  logic [LINKS_PER_SIDE-1:0][11:0] left_link_number, right_link_number;
+  logic [LINKS_PER_SIDE-1:0]       left_link_valid, right_link_valid, left_link_event, right_link_event;
+  logic [LINKS_PER_SIDE-1:0]       left_link_silent, right_link_silent;
+
+  time_fanout left_fanout (
+    .clk(clk_word_left), .rst(rst_word_left),
+    .time_base(left_time), .tick_microsecond(left_tick_microsecond), .tick_interval(left_tick_interval),
+    .epoch_valid(left_epoch_valid), .epoch_start(left_epoch_start), .epoch_number(left_epoch_number),
+    .epoch_event(left_epoch_event), .epoch_silent(left_epoch_silent),
+    .link_time(left_link_time), .link_tick_microsecond(), .link_tick_interval(),
+    .link_epoch_valid(left_link_valid), .link_epoch_start(left_link_start),
+    .link_epoch_number(left_link_number), .link_epoch_event(left_link_event),
+    .link_epoch_silent(left_link_silent)
+  );
+
+  time_fanout right_fanout (
+    .clk(clk_word_right), .rst(rst_word_right),
+    .time_base(right_time), .tick_microsecond(right_tick_microsecond), .tick_interval(right_tick_interval),
+    .epoch_valid(right_epoch_valid), .epoch_start(right_epoch_start), .epoch_number(right_epoch_number),
+    .epoch_event(right_epoch_event), .epoch_silent(right_epoch_silent),
+    .link_time(right_link_time), .link_tick_microsecond(), .link_tick_interval(),
+    .link_epoch_valid(right_link_valid), .link_epoch_start(right_link_start),
+    .link_epoch_number(right_link_number), .link_epoch_event(right_link_event),
+    .link_epoch_silent(right_link_silent)
+  );
+
   // deserializer start
   logic start_request = 1'b0;
   logic eclk_stop, divider_reset, deserializer_reset, start_done;
@@ -190,8 +218,10 @@ module command_tb;
   bit measure = 1'b0;
   always @(posedge clk_word_left) if (measure) begin
     #0.02;
-    if (offset(left_time) < left_min) left_min = offset(left_time);
-    if (offset(left_time) > left_max) left_max = offset(left_time);
+    for (int l = 0; l < LINKS_PER_SIDE; l++) begin
+      if (offset(left_link_time[l]) < left_min) left_min = offset(left_link_time[l]);
+      if (offset(left_link_time[l]) > left_max) left_max = offset(left_link_time[l]);
+    end
   end
   always @(posedge clk_merge) if (measure) begin
     #0.02;
@@ -203,7 +233,7 @@ module command_tb;
   realtime sync_time;
   realtime left_event_time;
   always @(posedge clk_command) if (sync_start) sync_time = $realtime;
-  always @(posedge clk_word_left) if (left_epoch_event) left_event_time = $realtime;
+  always @(posedge clk_word_left) if (left_link_event[LINKS_PER_SIDE-1]) left_event_time = $realtime;
 
   initial begin
     logic [31:0] value;
@@ -222,8 +252,9 @@ module command_tb;
     check("epoch start is the time base 16 cycles after the parity bit",
           command_epoch_start == time_at[sync_cycle + 24]);
     check("word and merge domains have epoch 0",
-          left_epoch_valid && right_epoch_valid && epoch_next_valid
-          && left_epoch_start == command_epoch_start && epoch_next_start == command_epoch_start);
+          &left_link_valid && &right_link_valid && epoch_next_valid
+          && left_link_start[0] == command_epoch_start && right_link_start[LINKS_PER_SIDE-1] == command_epoch_start
+          && epoch_next_start == command_epoch_start);
 
     $display("time base copies");
     measure = 1'b1;
@@ -231,10 +262,12 @@ module command_tb;
     measure = 1'b0;
     $display("  left copy offset %0.1f to %0.1f units, merge copy %0.1f to %0.1f units",
              left_min, left_max, merge_min, merge_max);
-    check("left copy within 16 units", left_min > -16.0 && left_max < 16.0);
+    // A copy one word clock step behind must fail at every phase.
+    check("left copy at every decoder within 6 units", left_min > -6.0 && left_max < 6.0);
     check("merge copy within 48 units", merge_min > -48.0 && merge_max < 48.0);
     check("right copy equals left copy within 16 units",
-          (right_time > left_time ? right_time - left_time : left_time - right_time) <= 48'd16);
+          (right_link_time[0] > left_link_time[0] ? right_link_time[0] - left_link_time[0]
+                                              : left_link_time[0] - right_link_time[0]) <= 48'd16);
 
     $display("time base step");
     @(posedge clk_command);
@@ -249,7 +282,7 @@ module command_tb;
     measure = 1'b0;
     $display("  after a step of 2^32 + 2^25 units: left copy %0.1f to %0.1f units, merge copy %0.1f to %0.1f units",
              left_min, left_max, merge_min, merge_max);
-    check("copies reload after a step", left_min > -16.0 && left_max < 16.0
+    check("copies reload after a step", left_min > -6.0 && left_max < 6.0
           && merge_min > -48.0 && merge_max < 48.0 && merge_time[47:32] == 16'd1);
 
     $display("training frames");
@@ -297,7 +330,8 @@ module command_tb;
     check("epoch event before the chips zero their counters",
           left_event_time > sync_time && left_event_time - sync_time < 24 * 20);
     check("merge domain has epoch 1", epoch_next_number == 12'd1 && epoch_next_start == command_epoch_start);
-    check("silent bits split by side", left_epoch_silent == 16'h0008 && right_epoch_silent == 16'h01FF);
+    check("silent bits split by side", left_link_silent == 16'h0008 && right_link_silent == 16'h01FF);
+    check("every decoder has epoch 1", left_link_number[0] == 12'd1 && right_link_number[LINKS_PER_SIDE-1] == 12'd1);
 
     $display("raw command");
     register_access(1'b1, 12'h001, {23'd0, 1'b1, 5'd26, OP_TRAIN_OFF}, value);

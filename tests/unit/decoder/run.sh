@@ -1,5 +1,5 @@
 #!/bin/sh
-# Decoder, time base and command unit testbenches
+# Decoder, counter, FIFO peak, time base and command unit testbenches
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/decoder}
@@ -60,11 +60,15 @@ build link_counters link_counters_tb \
   rtl/abiuret_pkg.sv rtl/link/link_counters.sv tests/unit/decoder/link_counters_tb.sv
 run link_counters link_counters_tb run.log
 
+build fifo_peaks fifo_peaks_tb \
+  rtl/link/fifo_peaks.sv tests/unit/decoder/fifo_peaks_tb.sv
+run fifo_peaks fifo_peaks_tb run.log
+
 # four phases of the left word clock against the command clock
 build command command_tb \
   rtl/abiuret_pkg.sv rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/bus_sync.sv \
   rtl/command/command_unit.sv rtl/command/deserializer_start.sv \
-  rtl/link/time_base.sv rtl/link/time_copy.sv tests/unit/decoder/command_tb.sv
+  rtl/link/time_base.sv rtl/link/time_copy.sv rtl/link/time_fanout.sv tests/unit/decoder/command_tb.sv
 for phase in 0.5 2.5 4.9 9.5; do
   run command command_tb run_$phase.log "+left_phase=$phase"
 done
