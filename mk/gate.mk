@@ -60,21 +60,27 @@ $(NETLIST_BUILD)/planted/abiuret_tb: $(NETLIST_BUILD)/planted.v $(NETLIST_MODELS
 
 netlist-build: $(NETLIST_BUILD)/clean/abiuret_tb $(NETLIST_BUILD)/planted/abiuret_tb
 
-# Check the block RAM model on a link FIFO against the FIFO's own netlist
+# Check the block RAM mapping and model on a link FIFO (one bank) and on the
+# burst FIFO (two banks) against each FIFO's own netlist
 NETLIST_FIFO := rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv
+NETLIST_FIFO_SIZES := 36:11 72:12
 
 netlist-model-check:
 	@mkdir -p $(NETLIST_BUILD)/model
-	@echo "netlist-smoke: synthesizing a 2,048 x 36 link FIFO for the block RAM model check"
-	yosys -q -l $(NETLIST_BUILD)/model/synth.log -p "read_slang $(NETLIST_CELLS) $(NETLIST_FIFO) \
-	    --top async_fifo -G WIDTH=36 -G ADDRESS_BITS=11; \
-	  synth_ecp5 -nowidelut -top async_fifo; rename async_fifo fifo_netlist; \
-	  write_verilog -noattr $(NETLIST_BUILD)/model/fifo_netlist.v"
-	iverilog -g2012 -I$(YOSYS_ECP5) -s dp16kd_check -o $(NETLIST_BUILD)/model/check.vvp \
-	  tests/netlist/dp16kd_check.sv $(NETLIST_FIFO) $(NETLIST_BUILD)/model/fifo_netlist.v $(NETLIST_MODELS) \
-	  2> $(NETLIST_BUILD)/model/compile.log
-	vvp -n $(NETLIST_BUILD)/model/check.vvp | tee $(NETLIST_BUILD)/model/check.log | grep -v '$$finish'
-	grep -q "^dp16kd-check: PASS" $(NETLIST_BUILD)/model/check.log
+	@for size in $(NETLIST_FIFO_SIZES); do \
+	  width=$${size%%:*}; bits=$${size##*:}; out=$(NETLIST_BUILD)/model/fifo_$${width}; \
+	  echo "netlist-smoke: synthesizing a $$((1 << bits)) x $$width FIFO for the block RAM model check"; \
+	  yosys -q -l $$out.synth.log -p "read_slang $(NETLIST_CELLS) $(NETLIST_FIFO) \
+	      --top async_fifo -G WIDTH=$$width -G ADDRESS_BITS=$$bits; \
+	    synth_ecp5 -nowidelut -top async_fifo; rename async_fifo fifo_netlist; \
+	    write_verilog -noattr $$out.netlist.v" || exit 1; \
+	  iverilog -g2012 -I$(YOSYS_ECP5) -s dp16kd_check -P dp16kd_check.WIDTH=$$width \
+	    -P dp16kd_check.ADDRESS_BITS=$$bits -o $$out.vvp \
+	    tests/netlist/dp16kd_check.sv $(NETLIST_FIFO) $$out.netlist.v $(NETLIST_MODELS) \
+	    2> $$out.compile.log || { echo "netlist-smoke: FAIL: iverilog, see $$out.compile.log"; exit 1; }; \
+	  vvp -n $$out.vvp | tee $$out.check.log | grep -v '$$finish'; \
+	  grep -q "^dp16kd-check: PASS" $$out.check.log || exit 1; \
+	done
 
 # One testbench scenario on the netlist, then on the planted copy
 netlist-smoke: netlist-model-check netlist-build

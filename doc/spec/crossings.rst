@@ -53,19 +53,22 @@ of the writer or the reader reaches the memory. An accepted write is held in a
 stage register for one write cycle before it enters the memory. The write
 pointer, ``write_level`` and ``write_full`` count the staged entry, so a write
 that you issue while ``write_full`` is low is always stored. The reader sees
-the head entry in a three-entry output stage of flip-flops, which the FIFO
-fills from the memory on its own registered state. ``read_enable`` only pops
-that stage, and you can read one entry in every cycle.
+the head entry in a four-entry output stage of flip-flops, which the FIFO
+fills from the memory on its own registered state. A memory of 2,048 entries
+or more is built from DP16KD blocks read through their output register, so
+an entry reaches the output stage two read cycles after it is fetched.
+``read_enable`` only pops that stage, and you can read one entry in every
+cycle.
 
 =============================  ================================================
 Property                       Value
 =============================  ================================================
 Write to ``read_empty`` low    One write cycle, the pointer synchronizer (two
-                               read cycles) and three read cycles
+                               read cycles) and four read cycles
 Capacity                       ``2^ADDRESS_BITS`` entries in the memory and up
-                               to three in the output stage
+                               to four in the output stage
 ``write_level``                Entries in the memory, never below the true
                                level of the memory
-``read_level``                 Entries in the FIFO one read cycle earlier, so
-                               it can lag one pop behind
+``read_level``                 Entries in the FIFO two read cycles earlier, so
+                               it can lag two pops behind
 =============================  ================================================

@@ -29,6 +29,12 @@ a free entry. A hit or marker below the floor (see Floor rule) sets the
 promise to the floor instead, and such a hit is dropped as late. Below the
 root a record keeps only timestamp bits 31:0 (see Key width).
 
+The leaf takes entries from its link FIFO into a two-entry input stage and
+reads them from there. The stage acts as two more FIFO entries. It takes an
+entry (``fifo_read``) while it has room and the leaf is neither frozen nor
+ahead, so the leaf reads an entry at least one cycle after ``fifo_read`` for
+it.
+
 The link epoch is taken from every link-up and epoch entry. It is compared
 with bits 7:0 of the tree's epoch number, modulo 256, and places the leaf in
 one of four states:
@@ -129,8 +135,10 @@ Ordering rules
 Keys are ordered as stated in the Records section: timestamp modulo 2^48
 over a half range, then chip number. The tree reaches the same order with
 32-bit compares (see Key width). You can check the merge from outside
-with the following rules, where a hit is *read* in the cycle its leaf asserts
-``fifo_read`` for it.
+with the following rules, where a hit is *read* in the cycle its leaf takes it
+from the input stage. From outside that cycle is known only to lie at least
+one cycle after ``fifo_read`` for the hit, which leaves rule 3b a margin of
+the stage's delay.
 
 1. Within one epoch, the key of every record at the output is not smaller
    than the key of the record before it.
@@ -168,11 +176,12 @@ input's view is missing or smaller than the other head. A running leaf reads
 one entry per cycle, so the tree waits on a live link only while that link's
 FIFO is empty.
 
-The leaf reads a link-down entry in the cycle it reaches the head of the FIFO,
-even when its output buffer is full. The root stops waiting on that link at
-most six merge cycles (80 ns) later. With the decoder's 4 us silence timer
-and the FIFO's pointer synchronizer, the merge stops waiting on a dead link
-about 4.2 us after its last word, within the 10 us that the requirements set.
+The leaf reads a link-down entry in the cycle it reaches the head of its input
+stage, even when its output buffer is full. The root stops waiting on that
+link at most seven merge cycles (93 ns) after ``fifo_read`` for the entry.
+With the decoder's 4 us silence timer and the FIFO's pointer synchronizer,
+the merge stops waiting on a dead link about 4.2 us after its last word,
+within the 10 us that the requirements set.
 
 Floor rule
 ~~~~~~~~~~
@@ -315,9 +324,9 @@ An item is transferred in every cycle in which ``out_valid`` and
 ``out_ready`` are both high. Once offered, an item stays on the outputs
 unchanged until it is transferred. ``out_valid`` does not depend on
 ``out_ready``, and ``out_ready`` may stay low for any time. ``fifo_read`` is
-decoded in the same cycle from ``fifo_empty``, ``fifo_data`` and the leaf's
-registers. ``out_valid`` and ``out_record`` are gated from registers, and the
-other outputs are registers.
+decoded in the same cycle from ``fifo_empty`` and the leaf's registers.
+``out_valid`` and ``out_record`` are gated from registers, and the other
+outputs are registers.
 
 The ``epoch_next_*`` inputs come from the command domain's time base through
 its toggle handshake and change together. The tree loads its first epoch from
@@ -342,7 +351,9 @@ Timing
 ~~~~~~
 
 A hit read in cycle ``c`` reaches the output no earlier than cycle ``c + 6``:
-one cycle in the leaf and one in each of the five levels. The paths that
+one cycle in the leaf and one in each of the five levels. The input stage
+adds at least one cycle between ``fifo_read`` and the read, so no path runs
+from the link FIFO's output registers into the leaf's compares. The paths that
 limit the clock run from a child's view register through the parent's 37-bit
 select and late compares, then either back down as ``take`` into the child's
 load enables, or through ``push`` into the parent's own last key.
@@ -357,7 +368,7 @@ the floor, each node its own copy of the floor, and the root its own rebuild
 values. Synthesis keeps every copy apart (``keep`` attribute). The barrier's
 running, ahead and busy flags are gathered in each half before the tree's
 own, and the late count is summed in groups of eight units of one half before
-the total. A leaf decodes a control entry apart from ``fifo_read`` and
+the total. A leaf decodes a control entry apart from its read of a hit and
 selects its next link state with its own ``ahead`` flag last.
 
 A leaf's read reaches the barrier's flags three cycles after the read,

@@ -76,7 +76,7 @@ The merge waits on a link only while its FIFO is empty, so a dead link leaves
 the merge soon after its last word. A link whose words stop is taken down at
 most 5 us after its last hit or marker. The down entry reaches the merge
 domain within a few merge cycles through the FIFO's pointer synchronizer, and
-the merge stops waiting at most six merge cycles (80 ns) after that. The total
+the merge stops waiting at most seven merge cycles (93 ns) after that. The total
 is about 5.2 us, inside the 10 us that the requirements allow. An input stuck
 high or low is caught at its first word.
 
@@ -89,7 +89,7 @@ entries arise. A time-high entry goes ahead of a hit or marker whose bits
 after a link-up or epoch entry.
 
 A marker is written when the FIFO's write level (``write_level``, which can
-only overstate the level of the FIFO memory and leaves out the up to three
+only overstate the level of the FIFO memory and leaves out the up to four
 entries in its output stage) is below 16 entries. Otherwise it is held.
 A later marker replaces a held one, and so does a hit, which is then written.
 In both cases the held marker is counted as compacted. A held marker is

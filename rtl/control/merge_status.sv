@@ -20,11 +20,28 @@ module merge_status
   output logic             reg_address_error
 );
 
+  // register the request next to this unit
+  logic        port_request;
+  logic        port_write;
+  logic [11:0] port_address;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      port_request <= 1'b0;
+      port_write   <= 1'b0;
+      port_address <= '0;
+    end else begin
+      port_request <= reg_request;
+      port_write   <= reg_write;
+      port_address <= reg_address;
+    end
+  end
+
   // keep the burst FIFO's highest level, restarted by each read
   logic [12:0] burst_peak;
   logic        read_peak;
 
-  assign read_peak = reg_request && !reg_write && reg_address == 12'h004;
+  assign read_peak = port_request && !port_write && port_address == 12'h004;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                           burst_peak <= '0;
@@ -39,11 +56,11 @@ module merge_status
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
     end else begin
-      reg_done          <= reg_request;
+      reg_done          <= port_request;
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
-      if (reg_request) begin
-        case (reg_address)
+      if (port_request) begin
+        case (port_address)
           12'h000: reg_read_data <= {20'd0, tree_epoch};
           12'h001: reg_read_data <= late_count;
           12'h002: reg_read_data <= link_present;
@@ -51,7 +68,7 @@ module merge_status
           12'h004: reg_read_data <= {19'd0, burst_peak};
           default: reg_address_error <= 1'b1;
         endcase
-        if (reg_write) reg_address_error <= 1'b1;
+        if (port_write) reg_address_error <= 1'b1;
       end
     end
   end

@@ -44,8 +44,6 @@ module async_fifo #(
   assign write_in_reset = write_rst;
   assign read_in_reset  = read_rst;
 
-  logic [WIDTH-1:0] memory [DEPTH];
-
   logic [ADDRESS_BITS:0] write_pointer, write_gray;
   logic [ADDRESS_BITS:0] read_pointer, read_gray;
   logic [ADDRESS_BITS:0] read_gray_at_write, write_gray_at_read;
@@ -76,9 +74,6 @@ module async_fifo #(
     stage_data    <= write_data;
   end
 
-  always_ff @(posedge write_clk) begin
-    if (stage_valid) memory[stage_address] <= stage_data;
-  end
 
   always_ff @(posedge write_clk or posedge write_rst) begin
     if (write_rst) begin
@@ -100,22 +95,124 @@ module async_fifo #(
     end
   end
 
-  // Fetch from the memory into a three-entry output stage on registered
+  // Fetch from the memory into a four-entry output stage on registered
   // state only, so read_enable never reaches the memory address or the
-  // pointer carry chain. Three entries let a reader take one per cycle.
-  // read_pointer counts fetched entries, so the writer may reuse a slot
-  // as soon as its entry sits in the output stage.
+  // pointer carry chain. A fetch lands two cycles later, through the memory
+  // and its output register, and four entries let a reader take one per
+  // cycle. read_pointer counts fetched entries, so the writer may reuse a
+  // slot as soon as its entry has left the memory.
   logic                  fetch_ready;
-  logic                  fetch_pending;
-  logic [1:0]            held;
+  logic [1:0]            fetch_pending;
+  logic [2:0]            held;
   logic                  fetch;
+  logic                  land;
   logic [ADDRESS_BITS:0] read_pointer_ahead, read_gray_ahead;
   logic [WIDTH-1:0]      read_data_fetched;
+  logic [2:0]            stage_total;
 
-  assign fetch = fetch_ready && ({1'b0, held} + {2'b0, fetch_pending}) < 3'd3;
+  assign land        = fetch_pending[1];
+  assign stage_total = held + 3'(fetch_pending[0]) + 3'(fetch_pending[1]);
+  assign fetch       = fetch_ready && stage_total < 3'd4;
 
-  always_ff @(posedge read_clk) begin
-    read_data_fetched <= memory[read_pointer[ADDRESS_BITS-1:0]];
+  // memory
+  localparam int BANK_BITS = ADDRESS_BITS > 11 ? ADDRESS_BITS - 11 : 1;
+  localparam int BANKS     = 1 << (ADDRESS_BITS - 11 > 0 ? ADDRESS_BITS - 11 : 0);
+  localparam int LANES     = (WIDTH + 8) / 9;
+
+`ifdef SYNTHESIS
+  localparam bit USE_BLOCK_RAM = ADDRESS_BITS >= 11;
+`else
+  localparam bit USE_BLOCK_RAM = 1'b0;
+`endif
+
+  if (USE_BLOCK_RAM) begin : block_ram
+`ifdef SYNTHESIS
+    // Map the memory onto 2,048 x 9 DP16KD blocks by hand, because yosys
+    // leaves the block RAM output register unused and the clock to output
+    // without it (about 5 ns) takes most of a merge cycle.
+    logic [BANKS-1:0][LANES*9-1:0] bank_data;
+    logic [LANES*9-1:0]            write_word;
+    logic [BANK_BITS-1:0]          write_bank, read_bank, fetched_bank;
+    logic [BANK_BITS-1:0]          latched_bank;
+
+    assign write_word = (LANES * 9)'(stage_data);
+    assign write_bank = BANK_BITS'(stage_address >> 11);
+    assign read_bank  = BANK_BITS'(read_pointer[ADDRESS_BITS-1:0] >> 11);
+
+    always_ff @(posedge read_clk) begin
+      latched_bank <= read_bank;
+      fetched_bank <= latched_bank;
+    end
+
+    assign read_data_fetched = WIDTH'(bank_data[BANKS == 1 ? 0 : fetched_bank]);
+
+    for (genvar bank = 0; bank < BANKS; bank++) begin : bank_ram
+      logic       write_bank_enable;
+      logic [10:0] write_index, read_index;
+
+      assign write_bank_enable = stage_valid && (BANKS == 1 || write_bank == BANK_BITS'(bank));
+      assign write_index       = stage_address[10:0];
+      assign read_index        = read_pointer[10:0];
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : lane_ram
+        logic [8:0] write_lane;
+        logic [8:0] read_lane;
+
+        assign write_lane = write_word[9*lane +: 9];
+        assign bank_data[bank][9*lane +: 9] = read_lane;
+
+        DP16KD #(
+          .DATA_WIDTH_A(9), .DATA_WIDTH_B(9),
+          .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+          .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"),
+          .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+          .CLKAMUX("CLKA"), .CLKBMUX("CLKB"),
+          .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"),
+          .GSR("DISABLED")
+        ) memory (
+          // write port, word index on ADA13:3
+          .CLKA(write_clk), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0), .WEA(write_bank_enable),
+          .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+          .ADA13(write_index[10]), .ADA12(write_index[9]), .ADA11(write_index[8]),
+          .ADA10(write_index[7]), .ADA9(write_index[6]), .ADA8(write_index[5]),
+          .ADA7(write_index[4]), .ADA6(write_index[3]), .ADA5(write_index[2]),
+          .ADA4(write_index[1]), .ADA3(write_index[0]), .ADA2(1'b0), .ADA1(1'b0), .ADA0(1'b0),
+          .DIA17(1'b0), .DIA16(1'b0), .DIA15(1'b0), .DIA14(1'b0), .DIA13(1'b0), .DIA12(1'b0),
+          .DIA11(1'b0), .DIA10(1'b0), .DIA9(1'b0),
+          .DIA8(write_lane[8]), .DIA7(write_lane[7]), .DIA6(write_lane[6]), .DIA5(write_lane[5]),
+          .DIA4(write_lane[4]), .DIA3(write_lane[3]), .DIA2(write_lane[2]), .DIA1(write_lane[1]),
+          .DIA0(write_lane[0]),
+          .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+          .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+          .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+
+          // read port through the output register
+          .CLKB(read_clk), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0), .WEB(1'b0),
+          .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+          .ADB13(read_index[10]), .ADB12(read_index[9]), .ADB11(read_index[8]),
+          .ADB10(read_index[7]), .ADB9(read_index[6]), .ADB8(read_index[5]),
+          .ADB7(read_index[4]), .ADB6(read_index[3]), .ADB5(read_index[2]),
+          .ADB4(read_index[1]), .ADB3(read_index[0]), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+          .DOB8(read_lane[8]), .DOB7(read_lane[7]), .DOB6(read_lane[6]), .DOB5(read_lane[5]),
+          .DOB4(read_lane[4]), .DOB3(read_lane[3]), .DOB2(read_lane[2]), .DOB1(read_lane[1]),
+          .DOB0(read_lane[0])
+        );
+      end
+    end
+`endif
+  end else begin : small_ram
+    // model of the memory and its output register
+    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] read_data_latched;
+
+    always_ff @(posedge write_clk) begin
+      if (stage_valid) memory[stage_address] <= stage_data;
+    end
+
+    always_ff @(posedge read_clk) begin
+      read_data_latched <= memory[read_pointer[ADDRESS_BITS-1:0]];
+      read_data_fetched <= read_data_latched;
+    end
   end
 
   // Keep the pointer one ahead and compare both against the write pointer in
@@ -127,8 +224,7 @@ module async_fifo #(
       read_pointer_ahead <= (ADDRESS_BITS + 1)'(1);
       read_gray_ahead    <= (ADDRESS_BITS + 1)'(1);
       fetch_ready        <= 1'b0;
-      fetch_pending      <= 1'b0;
-      read_level         <= '0;
+      fetch_pending      <= 2'b00;
     end else begin
       if (fetch) begin
         read_pointer       <= read_pointer_ahead;
@@ -137,40 +233,57 @@ module async_fifo #(
         read_gray_ahead    <= to_gray(read_pointer_ahead + 1'b1);
       end
       fetch_ready   <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
-      fetch_pending <= fetch;
-      read_level    <= from_gray(write_gray_at_read) - read_pointer
-                       + (ADDRESS_BITS + 1)'(held) + (ADDRESS_BITS + 1)'(fetch_pending);
+      fetch_pending <= {fetch_pending[0], fetch};
     end
   end
 
-  // Shift the output stage on a pop and append the fetched entry
-  logic             pop;
-  logic [1:0]       next_held;
-  logic [WIDTH-1:0] spare [2];
-
-  assign pop       = read_enable && !read_empty;
-  assign next_held = held + 2'(fetch_pending) - 2'(pop);
+  // Find the level in two steps, so that no carry chain follows another.
+  // read_level then reports the FIFO of two read cycles earlier.
+  logic [ADDRESS_BITS:0] write_pointer_at_read;
+  logic [ADDRESS_BITS:0] read_taken;
 
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      held       <= 2'd0;
+      write_pointer_at_read <= '0;
+      read_taken            <= '0;
+      read_level            <= '0;
+    end else begin
+      write_pointer_at_read <= from_gray(write_gray_at_read);
+      read_taken            <= read_pointer - (ADDRESS_BITS + 1)'(stage_total);
+      read_level            <= write_pointer_at_read - read_taken;
+    end
+  end
+
+  // Shift the output stage on a pop and append the landing entry
+  logic             pop;
+  logic [2:0]       next_held;
+  logic [WIDTH-1:0] spare [3];
+
+  assign pop       = read_enable && !read_empty;
+  assign next_held = held + 3'(land) - 3'(pop);
+
+  always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) begin
+      held       <= 3'd0;
       read_empty <= 1'b1;
     end else begin
       held       <= next_held;
-      read_empty <= next_held == 2'd0;
+      read_empty <= next_held == 3'd0;
     end
   end
 
   always_ff @(posedge read_clk) begin
     if (pop) begin
-      read_data <= fetch_pending && held == 2'd1 ? read_data_fetched : spare[0];
-      spare[0]  <= fetch_pending && held == 2'd2 ? read_data_fetched : spare[1];
-      spare[1]  <= read_data_fetched;
-    end else if (fetch_pending) begin
+      read_data <= land && held == 3'd1 ? read_data_fetched : spare[0];
+      spare[0]  <= land && held == 3'd2 ? read_data_fetched : spare[1];
+      spare[1]  <= land && held == 3'd3 ? read_data_fetched : spare[2];
+      spare[2]  <= read_data_fetched;
+    end else if (land) begin
       case (held)
-        2'd0:    read_data <= read_data_fetched;
-        2'd1:    spare[0]  <= read_data_fetched;
-        default: spare[1]  <= read_data_fetched;
+        3'd0:    read_data <= read_data_fetched;
+        3'd1:    spare[0]  <= read_data_fetched;
+        3'd2:    spare[1]  <= read_data_fetched;
+        default: spare[2]  <= read_data_fetched;
       endcase
     end
   end

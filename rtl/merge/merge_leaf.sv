@@ -75,6 +75,45 @@ module merge_leaf
   always_ff @(posedge clk)
     floor <= floor_time;
 
+  // Take entries from the link FIFO into a two-entry input stage, so that no
+  // path runs from the FIFO's output registers, which sit near its block
+  // RAMs, through the leaf's compares. The stage fills on its own registers
+  // and the FIFO's empty flag only. It behaves as two more FIFO entries and
+  // adds one cycle between the FIFO and the leaf.
+  logic        entry_empty;
+  link_entry_t entry_data;
+  logic        entry_read;
+  logic        stage_room;
+  logic [1:0]  stage_count;
+  link_entry_t stage_entry [2];
+  logic [1:0]  stage_next_count;
+
+  assign fifo_read        = !fifo_empty && stage_room && !frozen && !ahead;
+  assign stage_next_count = stage_count + 2'(fifo_read) - 2'(entry_read);
+  assign entry_data       = stage_entry[0];
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      stage_count <= 2'd0;
+      stage_room  <= 1'b0;
+      entry_empty <= 1'b1;
+    end else begin
+      stage_count <= stage_next_count;
+      stage_room  <= stage_next_count != 2'd2;
+      entry_empty <= stage_next_count == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_read) begin
+      stage_entry[0] <= stage_count == 2'd2 ? stage_entry[1] : fifo_data;
+      stage_entry[1] <= fifo_data;
+    end else if (fifo_read) begin
+      if (stage_count == 2'd0) stage_entry[0] <= fifo_data;
+      else                     stage_entry[1] <= fifo_data;
+    end
+  end
+
   // Decode the head entry
   logic        is_hit;
   logic        is_marker;
@@ -83,16 +122,16 @@ module merge_leaf
   logic [2:0]  control_kind;
   logic [47:0] entry_time;
 
-  assign is_hit       = entry_is_hit(fifo_data);
-  assign is_marker    = entry_is_marker(fifo_data);
-  assign is_time_high = entry_is_time_high(fifo_data);
-  assign is_control   = entry_is_control(fifo_data);
-  assign control_kind = fifo_data[32:30];
-  assign entry_time   = {time_high, fifo_data[23:0]};
+  assign is_hit       = entry_is_hit(entry_data);
+  assign is_marker    = entry_is_marker(entry_data);
+  assign is_time_high = entry_is_time_high(entry_data);
+  assign is_control   = entry_is_control(entry_data);
+  assign control_kind = entry_data[32:30];
+  assign entry_time   = {time_high, entry_data[23:0]};
 
   // Read unless frozen, ahead, or holding a hit with a full buffer
-  assign fifo_read = !fifo_empty && !frozen && !ahead
-                     && !(is_hit && running && count == 2'd2);
+  assign entry_read = !entry_empty && !frozen && !ahead
+                      && !(is_hit && running && count == 2'd2);
 
   // Find entries below the floor over the full 48 bits. Only the keys of
   // entries at or above it enter the tree, which keeps its 32-bit compares exact.
@@ -107,10 +146,10 @@ module merge_leaf
 
   assign entry_lead        = entry_time - floor;
   assign entry_below_floor = floor_ready && entry_lead[47];
-  assign timed             = fifo_read && running && (is_hit || is_marker);
+  assign timed             = entry_read && running && (is_hit || is_marker);
   assign accept            = timed && !entry_below_floor;
   assign push              = accept && is_hit;
-  assign drop              = fifo_read && is_hit && (!running || entry_below_floor);
+  assign drop              = entry_read && is_hit && (!running || entry_below_floor);
 
   // Raise a promise to the floor once its bits 47:24 fall behind
   /* verilator lint_off UNUSEDSIGNAL */
@@ -131,7 +170,7 @@ module merge_leaf
       promise_next = promise_time;
   end
 
-  // Decode a control read apart from fifo_read, which a full buffer holds
+  // Decode a control read apart from entry_read, which a full buffer holds
   // back only for hits, to keep the state path short
   logic control_read;
   logic link_down;
@@ -139,7 +178,7 @@ module merge_leaf
   logic up_next;
   logic state_change;
 
-  assign control_read = !fifo_empty && !frozen && !ahead && is_control;
+  assign control_read = !entry_empty && !frozen && !ahead && is_control;
   assign link_down    = control_read && control_kind == CONTROL_LINK_DOWN;
   assign epoch_load   = control_read && (control_kind == CONTROL_LINK_UP
                                          || (control_kind == CONTROL_EPOCH && up));
@@ -158,7 +197,7 @@ module merge_leaf
   logic       entry_newer;
 
   assign stored_distance = link_epoch - epoch;
-  assign entry_distance  = fifo_data[7:0] - epoch;
+  assign entry_distance  = entry_data[7:0] - epoch;
   assign stored_level    = stored_distance == 8'd0;
   assign stored_newer    = stored_distance != 8'd0 && !stored_distance[7];
   assign entry_level     = entry_distance == 8'd0;
@@ -172,7 +211,7 @@ module merge_leaf
   logic open_running;
   logic open_ahead;
 
-  assign open_read    = !fifo_empty && !frozen && is_control;
+  assign open_read    = !entry_empty && !frozen && is_control;
   assign open_load    = open_read && (control_kind == CONTROL_LINK_UP
                                       || (control_kind == CONTROL_EPOCH && up));
   assign open_up      = !(open_read && control_kind == CONTROL_LINK_DOWN)
@@ -195,7 +234,7 @@ module merge_leaf
       running <= ahead ? up && stored_level : open_running;
       ahead   <= ahead ? up && stored_newer : open_ahead;
       if (epoch_load)
-        link_epoch <= fifo_data[7:0];
+        link_epoch <= entry_data[7:0];
       if (release_epoch || state_change)
         promise_valid <= 1'b0;
       else if (timed)
@@ -204,8 +243,8 @@ module merge_leaf
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_read && is_time_high)
-      time_high <= fifo_data[23:0];
+    if (entry_read && is_time_high)
+      time_high <= entry_data[23:0];
     promise_time <= promise_next;
   end
 
@@ -226,9 +265,9 @@ module merge_leaf
 
   always_ff @(posedge clk) begin
     if (head_load)
-      head <= count == 2'd2 ? second : {promise_next[31:0], CHIP, fifo_data[34:24]};
+      head <= count == 2'd2 ? second : {promise_next[31:0], CHIP, entry_data[34:24]};
     if (second_load)
-      second <= {entry_time[31:0], CHIP, fifo_data[34:24]};
+      second <= {entry_time[31:0], CHIP, entry_data[34:24]};
   end
 
   // Show the parent its view

@@ -127,6 +127,8 @@ module merge_node #(
     logic [15:0]      a_high;
     logic [15:0]      b_high;
 
+    // keep apart from the tree's floor, which shares bits 29:0
+    (* keep *)
     always_ff @(posedge clk) begin
       rebuild_low     <= merge_time[31:0];
       rebuild_high[0] <= merge_time[47:32] - 16'd1;

@@ -348,6 +348,9 @@ module merge_tree
   // Derive the merge time and floor
   logic [1:0] floor_wait;
 
+  // Keep the floor apart from the root's copy of the merge time, which
+  // shares its bits 29:0 and would otherwise take over the floor's fanout
+  (* keep *)
   always_ff @(posedge clk) begin
     merge_time <= time_base - epoch_start;
     floor_time <= merge_time - 48'(FLOOR_LAG);

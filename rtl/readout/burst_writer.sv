@@ -216,6 +216,24 @@ module burst_writer
   logic [31:0] dropped_absent;
   logic [31:0] records_written;
   logic [2:0]  read_strobe;
+  logic        port_request;
+  logic        port_write;
+  logic [11:0] port_address;
+
+  // Register the request next to this unit, because the register split and
+  // the crossing sit far from the burst FIFO and the request feeds the
+  // counter clears through the address compare.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      port_request <= 1'b0;
+      port_write   <= 1'b0;
+      port_address <= '0;
+    end else begin
+      port_request <= reg_request;
+      port_write   <= reg_write;
+      port_address <= reg_address;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -228,7 +246,7 @@ module burst_writer
   end
 
   status_port #(.COUNT(3)) port (
-    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .clk, .rst, .reg_request(port_request), .reg_write(port_write), .reg_address(port_address),
     .values({{31'd0, absent}, records_written, dropped_absent}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );

@@ -2,7 +2,10 @@
 
 `timescale 1ns / 1ps
 
-module dp16kd_check;
+module dp16kd_check #(
+  parameter int WIDTH = 36,
+  parameter int ADDRESS_BITS = 11
+);
 
   logic write_clk = 1'b0;
   logic read_clk  = 1'b0;
@@ -17,12 +20,12 @@ module dp16kd_check;
 
   logic        write_enable = 1'b0;
   logic        read_enable  = 1'b0;
-  logic [35:0] write_data   = '0;
+  logic [WIDTH-1:0] write_data = '0;
 
   logic        rtl_full, rtl_empty, net_full, net_empty;
-  logic [35:0] rtl_data, net_data;
+  logic [WIDTH-1:0] rtl_data, net_data;
 
-  async_fifo #(.WIDTH(36), .ADDRESS_BITS(11)) rtl (
+  async_fifo #(.WIDTH(WIDTH), .ADDRESS_BITS(ADDRESS_BITS)) rtl (
     .write_clk, .write_rst_in(write_rst), .write_enable, .write_data,
     .write_full(rtl_full), .write_level(), .write_in_reset(),
     .read_clk, .read_rst_in(read_rst), .read_enable,
@@ -45,7 +48,7 @@ module dp16kd_check;
   always @(posedge write_clk) begin
     phase <= (phase + 1) % 6000;
     write_enable <= !write_rst && !rtl_full && ($urandom % 4 != 0) && phase < 4000;
-    write_data   <= {$urandom, $urandom};
+    write_data   <= WIDTH'({$urandom, $urandom, $urandom});
     if (write_enable && !rtl_full) writes++;
   end
 
@@ -73,7 +76,8 @@ module dp16kd_check;
     #100.0;
     write_rst = 1'b0;
     read_rst  = 1'b0;
-    $display("dp16kd-check: random traffic through a 2,048 x 36 FIFO, RTL against its netlist");
+    $display("dp16kd-check: random traffic through a %0d x %0d FIFO, RTL against its netlist",
+             1 << ADDRESS_BITS, WIDTH);
     #400000.0;
     $display("dp16kd-check: %0d writes, %0d reads, %0d mismatches", writes, reads, mismatches);
     if (mismatches == 0 && reads > 10000) $display("dp16kd-check: PASS");

@@ -239,7 +239,7 @@ Scenario link_leave(uint32_t seed) {
   close_links(builder, start, end + 100, ~(1u << 13));
   builder.scenario.leave_check = true;
   builder.scenario.leave_link = 13;
-  builder.scenario.leave_limit = 6;
+  builder.scenario.leave_limit = 7;
   return builder.scenario;
 }
 
