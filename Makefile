@@ -24,7 +24,7 @@ lint:
 	@echo "lint: passed"
 
 docs-check:
-	python3 scripts/check_docs.py doc/spec.rst doc/interface.rst doc/design_review.rst doc/pinout.rst doc/timing.rst
+	python3 scripts/check_docs.py doc/spec.rst doc/interface.rst doc/design_review.rst doc/pinout.rst doc/timing.rst doc/floorplan.rst
 
 unit-decoder:
 	tests/unit/decoder/run.sh

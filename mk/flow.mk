@@ -42,20 +42,22 @@ pack: synth
 # Place and route one seed, then the bitstream
 pnr: synth
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
-	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) \
+	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/flow/floorplan.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
+	  --output $(FLOW_DIR)/routed_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
+	    --pre-place scripts/flow/floorplan.py --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config --placed-svg $(FLOW_DIR)/placed_seed$(SEED).svg \
 	    -q -l $(FLOW_DIR)/pnr_seed$(SEED).log \
 	  || { $(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log > $(FLOW_DIR)/summary_seed$(SEED).txt || true; \
 	       cat $(FLOW_DIR)/summary_seed$(SEED).txt; exit 1; }
 	status=0; $(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log --report $(FLOW_DIR)/report_seed$(SEED).json \
 	  > $(FLOW_DIR)/summary_seed$(SEED).txt || status=$$?; cat $(FLOW_DIR)/summary_seed$(SEED).txt; exit $$status
-	python3 scripts/flow/placement_svg.py $(FLOW_DIR)/placed_seed$(SEED).svg $(FLOW_DIR)/placed_cells_seed$(SEED).svg
-	rsvg-convert -w 400 -b white $(FLOW_DIR)/placed_cells_seed$(SEED).svg -o $(FLOW_DIR)/placed_full_seed$(SEED).png
-	convert $(FLOW_DIR)/placed_full_seed$(SEED).png -colors 4 -strip PNG8:$(FLOW_DIR)/placed_seed$(SEED).png
+	python3 scripts/flow/placement_svg.py $(FLOW_DIR)/routed_seed$(SEED).json $(FLOW_DIR)/placed_cells_seed$(SEED).svg
+	rsvg-convert -w 508 -b white $(FLOW_DIR)/placed_cells_seed$(SEED).svg -o $(FLOW_DIR)/placed_full_seed$(SEED).png
+	convert $(FLOW_DIR)/placed_full_seed$(SEED).png -colors 8 -strip PNG8:$(FLOW_DIR)/placed_seed$(SEED).png
 	$(FLOW_STAGE) --name bitstream-seed$(SEED) --stamp $(FLOW_DIR)/bit_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret_seed$(SEED).config --output $(FLOW_DIR)/abiuret_seed$(SEED).bit -- \
 	  ecppack --compress $(FLOW_DIR)/abiuret_seed$(SEED).config $(FLOW_DIR)/abiuret_seed$(SEED).bit

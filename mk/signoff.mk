@@ -11,7 +11,7 @@ $(FLOW_DIR)/signoff_seed%/export.json: $(FLOW_DIR)/abiuret_seed%.config scripts/
 	@mkdir -p $(@D)
 	@echo "signoff: routing seed $* again with the export script"
 	SIGNOFF_EXPORT=$@.partial nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
-	  --placer static --router router2 --seed $* --textcfg $(@D)/abiuret.config \
+	  --placer static --router router2 --seed $* --textcfg $(@D)/abiuret.config --pre-place scripts/flow/floorplan.py \
 	  --post-route scripts/signoff/export_routing.py -q -l $(@D)/pnr.log
 	@cmp -s $(@D)/abiuret.config $(FLOW_DIR)/abiuret_seed$*.config \
 	  || { echo "signoff: FAIL: the export run routed seed $* differently from $(FLOW_DIR)"; exit 1; }
