@@ -32,7 +32,7 @@ lint:
 
 docs-check:
 	python3 scripts/check_docs.py doc/spec.rst doc/interface.rst doc/design_review.rst doc/pinout.rst doc/timing.rst \
-	  doc/clock_reset_plan.rst
+	  doc/clock_reset_plan.rst doc/floorplan.rst
 
 unit-decoder:
 	tests/unit/decoder/run.sh
