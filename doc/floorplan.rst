@@ -35,7 +35,7 @@ merge    Merge tree, link FIFO read sides, merge        31-95, 11-85    4,485   
 readout  Burst writer, burst and side FIFOs, framer,    2-124, 86-93    984     3,936   46-80, 70-82    30
          SRAM controller, SRAM pin logic, output FIFO
          write side
-host     Bridge, register hub, bridge pin logic,        46-80, 2-9      280     1,120   46-80, 14-23    15
+host     Bridge, register hub, bridge pin logic,        43-83, 2-9      328     1,312   46-80, 14-23    15
          output FIFO read side
 =======  =============================================  ==============  ======  ======  ==============  =====
 
@@ -49,10 +49,21 @@ constrained to them and the merge region holds no block RAM. Block RAM
 rectangles never overlap each other.
 
 The command unit is placed in the merge region because it serves the
-receivers of both sides and drives command pins at both lower corners. Cells
-that no rule names stay free and can be placed anywhere, including the free
-space of a region. These are the supervisor, the register crossings, the clock
-unit, the start sequencer and the shared part of the time base.
+receivers of both sides and drives command pins at both lower corners. The
+reset synchronizer of the burst FIFO's write side (``core.merge_burst_reset``)
+is placed in the readout region beside that FIFO. Cells that no rule names
+stay free and can be placed anywhere, including the free space of a region.
+These are the supervisor, the register crossings, the clock unit, the start
+sequencer and the shared part of the time base.
+
+The start copies at the top level (``start_bank[n]``, ``start_side[n]`` and
+``link_cell[n].phy.start_reset``) drive the deserializers, edge clock
+synchronizers and clock dividers of one bank or side. Each copy gets its own
+small region, the bounding box of the I/O cells that it drives (through at
+most one more copy) widened by three tiles and clipped to the logic grid.
+The I/O cells carry their sites from the constraint file before placement,
+so the box is known when the script runs. The script stops nextpnr if a copy
+drives no such cell.
 
 Rules
 ~~~~~
@@ -73,7 +84,8 @@ in regions that do not overlap. The script therefore joins cells that are
 linked by a dedicated connection (carry ``FCI``, wide-function ``FXA`` and
 ``FXB``, distributed RAM ``WAD0``, and a flip-flop's ``DI`` from the LUT in its
 slice) and moves every member of such a group to the region of most of its
-named members. On the ``c0a9fe5`` netlist this moves 3,347 cells.
+named members. On the current netlist this moves 3,440 cells of 21,074
+groups.
 
 Sizing
 ------
@@ -82,30 +94,31 @@ A region's fill is the larger of its LUT and flip-flop counts divided by the
 eight of each that a tile holds, over the tiles of its logic rectangle. The
 LUT count includes two LUT positions for every distributed RAM write port,
 which takes slice C of its tile. The counts below are nextpnr's packed cells
-of the synthesized netlist at commit ``c0a9fe5``, as the script prints them.
+of the synthesized netlist at commit ``e251e58`` (the netlist of the fourth
+full place and route), as the script prints them.
 
 =================  ======  ======  ======  ======  =====  ======  =====
 Region             LUT4    FF      Tiles   Tiles   Fill   Block   Sites
                                    needed  given          RAMs
 =================  ======  ======  ======  ======  =====  ======  =====
-left               14,541  10,742  1,818   3,157   57.6%  65      76
-right              14,683  10,776  1,835   3,157   58.1%  65      72
-merge              23,276  19,277  2,910   4,485   64.9%  0       0
-left, merge and    52,500  40,795  6,563   9,143   71.8%
+left               15,001  10,965  1,876   3,157   59.4%  65      76
+right              15,145  11,008  1,894   3,157   60.0%  65      72
+merge              23,473  19,561  2,935   4,485   65.4%  0       0
+left, merge and    53,619  41,534  6,703   9,143   73.3%
 right together
-readout            5,509   3,305   689     984     70.0%  18      30
-host               1,398   837     175     280     62.4%  4       15
-free               815     916
+readout            5,640   3,768   705     984     71.6%  18      30
+host               1,839   1,070   230     328     70.1%  4       15
+free               770     948
 =================  ======  ======  ======  ======  =====  ======  =====
 
-The fill limit is 72 %, for every region and for the band that the link
-sides and the merge region share. The whole design routed at 70.3 % and
-71.6 % of the logic cells when spread evenly over the die, and did not route
-at 87 %. A floorplan with the link sides and the merge region side by side at
-74.5 % to 75.7 % and no overlap did not route either (see the run record
-``runs/pnr-floorplan.md``). The design fills 71.6 % of the die, so no
-region can be much emptier than that without another being fuller. The
-limit therefore keeps every region at or below the density that has routed.
+The fill limit is 76 %, for every region and for the band that the link
+sides and the merge region share. The design fills 73.6 % of the die's logic
+cells and routed there without a floorplan on four seeds, while it did not
+route at 87 %. A floorplan of the older netlist with the link sides and the
+merge region side by side at 74.5 % to 75.7 % and no overlap did not route
+either (see the run record ``runs/pnr-floorplan.md``). No region can be much
+emptier than the die as a whole without another being fuller, so the limit
+sits a little above the whole design's density.
 
 Block RAM counts set the block RAM rectangles:
 
@@ -125,7 +138,7 @@ Checks
 ------
 
 The script stops nextpnr with an error when a region or the shared band is
-fuller than 72 %, when a region holds more block RAMs than its sites, when two
+fuller than 76 %, when a region holds more block RAMs than its sites, when two
 logic rectangles overlap that are not listed as overlapping, when a rule
 matches no cell (a renamed hierarchy), or when the device grid that nextpnr
 loaded differs from the grid above. A failed check ends the
@@ -143,13 +156,37 @@ does not see the cells that nextpnr adds, so its fill is a few percent lower
 than the packed figure.
 
 The script also writes each constrained cell's region into its
-``floorplan_region`` attribute, which nextpnr keeps in the routed netlist
+``floorplan_region`` attribute (``anchor`` for a start copy, whose rectangle
+goes into ``floorplan_box``), which nextpnr keeps in the routed netlist
 (``build/flow/routed_seed<n>.json``). After routing,
-``scripts/flow/placement_svg.py`` reads that netlist, draws every occupied
-tile in the colour of the region that holds most of its cells (free cells in
-grey), outlines the logic rectangles, and fails if any constrained cell lies
-outside its rectangle or if no cell carries the attribute. The flow converts
-the drawing to ``build/flow/placed_seed<n>.png``.
+``scripts/flow/placement_picture.py`` reads that netlist and writes
+``build/flow/placed_seed<n>.png``, four pixels a tile (508 by 384, a few kB).
+Every occupied tile takes the colour of the region that holds most of its
+cells, and the logic rectangles are outlined in black.
+
+=======  ==========
+Region   Colour
+=======  ==========
+left     blue
+right    green
+merge    red
+readout  yellow
+host     purple
+anchor   cyan
+free     grey
+=======  ==========
+
+The picture step fails, and names the first cells, if any constrained cell
+lies outside its rectangle. It also fails if no cell carries the attribute or
+a cell is not placed. The pnr rule makes the picture and the bitstream after
+a run that misses timing too, and it still ends with an error, so
+``make pnr-seeds`` still fails.
+
+You can try a subset of the regions without editing the script. The
+``FLOORPLAN_ONLY`` environment variable lists the regions to constrain,
+separated by commas, and ``.logic`` or ``.bram`` after a name limits it to
+that rectangle (for example ``FLOORPLAN_ONLY=readout,host,left.bram,right.bram``).
+The start copies are constrained in every case.
 
 Placer behaviour
 ----------------
@@ -183,4 +220,18 @@ lay in another region.
 
 The flow keeps the static placer. Because its global placement does not see
 the regions, its legaliser moves many cells a long way, and the annealer then
-has more to repair. The run record gives the cost.
+has more to repair. The run records ``runs/pnr-floorplan.md`` and
+``runs/pnr-floorplan-second.md`` give the cost.
+
+Measured effect
+---------------
+
+On the netlist of commit ``e251e58``, seeds 1 and 2, the floorplan raises the
+merge clock by 4.6 and 6.8 MHz over the same seeds without it, and both seeds
+meet 75 MHz. The word clocks move by less than 3.5 MHz either way. The command
+clock loses about 12 MHz because the command unit spreads over the wide merge
+region, and it still meets 50 MHz. The SRAM clock loses 10.8 MHz on seed 2
+because the output FIFO memory sits in the host block RAM rectangle, far from
+the write side in the readout region. A few LUTs of the receivers' command
+handshake and of the command unit are placed outside their rectangles, so the
+picture step fails on both seeds.

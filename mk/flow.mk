@@ -5,6 +5,7 @@ FLOW_FILELIST    ?= rtl/files.f
 FLOW_LPF         ?= constraints/abiuret.lpf
 SEED             ?= 1
 FLOW_OTHER_SEEDS ?= 2 3 4
+FLOW_FLOORPLAN   ?= scripts/flow/floorplan.py
 
 FLOW_STAGE   := python3 scripts/flow/stage.py
 FLOW_SUMMARY := python3 scripts/flow/pnr_summary.py
@@ -39,33 +40,36 @@ pack: synth
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) --pack-only \
 	    -q -l $(FLOW_DIR)/pack.log
 
-# Place and route one seed, then the bitstream
-# The post-route script writes the routed delays for the sign-off checks. nextpnr runs it
-# and writes its outputs before it exits with an error on a missed clock target.
+# Place and route one seed, then the placement picture and the bitstream
+# nextpnr writes every output before it exits with an error on a missed clock target, so the
+# picture and the bitstream are made after a timing failure too, and the rule still fails.
+# The stage removes its old outputs first, and a crash leaves none to read.
 pnr: synth
+	status=0; \
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
-	  --input scripts/flow/floorplan.py \
+	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
-	  --salt "$(NEXTPNR_VERSION)" -- \
+	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
-	    --pre-place scripts/flow/floorplan.py --write $(FLOW_DIR)/routed_seed$(SEED).json \
-	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config --placed-svg $(FLOW_DIR)/placed_seed$(SEED).svg \
+	    --pre-place $(FLOW_FLOORPLAN) --write $(FLOW_DIR)/routed_seed$(SEED).json \
+	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	    --post-route scripts/signoff/export_routing.py \
 	    -q -l $(FLOW_DIR)/pnr_seed$(SEED).log \
-	  || { $(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log > $(FLOW_DIR)/summary_seed$(SEED).txt || true; \
-	       cat $(FLOW_DIR)/summary_seed$(SEED).txt; exit 1; }
-	status=0; $(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log --report $(FLOW_DIR)/report_seed$(SEED).json \
-	  > $(FLOW_DIR)/summary_seed$(SEED).txt || status=$$?; cat $(FLOW_DIR)/summary_seed$(SEED).txt; exit $$status
-	python3 scripts/flow/placement_svg.py $(FLOW_DIR)/routed_seed$(SEED).json $(FLOW_DIR)/placed_cells_seed$(SEED).svg
-	rsvg-convert -w 508 -b white $(FLOW_DIR)/placed_cells_seed$(SEED).svg -o $(FLOW_DIR)/placed_full_seed$(SEED).png
-	convert $(FLOW_DIR)/placed_full_seed$(SEED).png -colors 8 -strip PNG8:$(FLOW_DIR)/placed_seed$(SEED).png
+	  || status=1; \
+	report=; test -f $(FLOW_DIR)/report_seed$(SEED).json && report="--report $(FLOW_DIR)/report_seed$(SEED).json"; \
+	$(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log $$report > $(FLOW_DIR)/summary_seed$(SEED).txt 2>&1 || status=1; \
+	cat $(FLOW_DIR)/summary_seed$(SEED).txt; \
+	python3 scripts/flow/placement_picture.py $(FLOW_DIR)/routed_seed$(SEED).json $(FLOW_DIR)/placed_seed$(SEED).png \
+	  || { echo "pnr-seed$(SEED): FAIL: placement picture"; status=1; }; \
 	$(FLOW_STAGE) --name bitstream-seed$(SEED) --stamp $(FLOW_DIR)/bit_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret_seed$(SEED).config --output $(FLOW_DIR)/abiuret_seed$(SEED).bit -- \
-	  ecppack --compress $(FLOW_DIR)/abiuret_seed$(SEED).config $(FLOW_DIR)/abiuret_seed$(SEED).bit
+	  ecppack --compress $(FLOW_DIR)/abiuret_seed$(SEED).config $(FLOW_DIR)/abiuret_seed$(SEED).bit \
+	  || { echo "pnr-seed$(SEED): FAIL: bitstream"; status=1; }; \
+	exit $$status
 
 # Committed seed and three others side by side
 pnr-seed-%: synth

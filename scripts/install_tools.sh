@@ -5,7 +5,7 @@ set -euo pipefail
 # CI needs the first set, the full-size targets (make release) the second too
 packages=(make g++ python3 python3-docutils zlib1g-dev)
 if [ "${1:-}" = "--full" ]; then
-  packages+=(rumur librsvg2-bin imagemagick)
+  packages+=(rumur)
 fi
 
 # install the Debian packages that are missing
@@ -22,7 +22,7 @@ fi
 # the FPGA tools come with this kind of machine; fail plainly if one is missing
 tools=(verilator yosys nextpnr-ecp5 iverilog)
 if [ "${1:-}" = "--full" ]; then
-  tools+=(ecppack rumur rsvg-convert convert)
+  tools+=(ecppack rumur)
 fi
 for tool in "${tools[@]}"; do
   if ! command -v "$tool" >/dev/null; then

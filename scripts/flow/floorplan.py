@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -18,8 +19,9 @@ BRAM_COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40,
 CELLS_PER_TILE = 8
 
 # Highest share of a region's slice tiles that its own cells may fill, and of
-# the band that overlapping regions share
-FILL_LIMIT = 0.72
+# the band that overlapping regions share. The whole design fills 73.6 % of
+# the die's LUTs and routes there without a floorplan.
+FILL_LIMIT = 0.76
 
 # Regions as (x0, y0, x1, y1), inclusive, first for logic and then for block
 # RAMs. A block RAM rectangle may overlap another group's logic rectangle,
@@ -29,7 +31,7 @@ REGIONS = {
     "right":   ((84, 2, 124, 85),  (82, 2, 124, 82)),
     "merge":   ((31, 11, 95, 85),  None),
     "readout": ((2, 86, 124, 93),  (46, 70, 80, 82)),
-    "host":    ((46, 2, 80, 9),    (46, 14, 80, 23)),
+    "host":    ((43, 2, 83, 9),    (46, 14, 80, 23)),
 }
 
 # The merge region overlaps each link side by twelve columns, so the placer
@@ -57,6 +59,7 @@ RULES = [
     ("readout", OUTPUT_FIFO),
     ("readout", r"^core\.burst_writer\."),
     ("readout", r"^core\.burst_fifo\."),
+    ("readout", r"^core\.merge_burst_reset\."),
     ("readout", r"^core\.side_fifo\."),
     ("readout", r"^core\.framer\."),
     ("readout", r"^core\.sram_controller\."),
@@ -68,8 +71,17 @@ RULES = [
 ]
 COMPILED = [(group, re.compile(pattern)) for group, pattern in RULES]
 
+# Start copies that drive I/O logic of one bank or side. Each is given a small
+# region around the placed cells that it drives, because every start pin must
+# change within one edge clock cycle of the others.
+ANCHORED = re.compile(r"^(start_bank\[\d\]|start_side\[\d\]|link_cell\[\d+\]\.phy\.start_reset)")
+ANCHOR_MARGIN = 3
+
 # Cell attribute that carries the region into the routed netlist
 REGION_ATTRIBUTE = "floorplan_region"
+BOX_ATTRIBUTE = "floorplan_box"
+ANCHOR_GROUP = "anchor"
+BEL_NAME = re.compile(r"^X(\d+)/Y(\d+)/")
 RULE_HITS = Counter()
 
 
@@ -239,10 +251,75 @@ def cluster_groups(context):
     return groups
 
 
+def located_loads(cell, hops=2):
+    # Find the fixed cells that a start copy drives, through at most one more flip-flop
+    points = []
+    for port_name, port in cell.ports:
+        if str(port_name) != "Q" or port.net is None:
+            continue
+        for user in port.net.users:
+            load = user.cell
+            match = BEL_NAME.match(str(load.attrs["BEL"])) if "BEL" in load.attrs else None
+            if match:
+                points.append((int(match.group(1)), int(match.group(2))))
+            elif hops > 1 and str(load.type) == "TRELLIS_FF":
+                points += located_loads(load, hops - 1)
+    return points
+
+
+def anchor_box(points):
+    # Widen the loads' bounding box and clip it to the slice grid
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    x0 = min(max(min(xs) - ANCHOR_MARGIN, SLICE_COLUMNS[0]), SLICE_COLUMNS[-1] - ANCHOR_MARGIN)
+    x1 = max(min(max(xs) + ANCHOR_MARGIN, SLICE_COLUMNS[-1]), SLICE_COLUMNS[0] + ANCHOR_MARGIN)
+    y0 = min(max(min(ys) - ANCHOR_MARGIN, SLICE_ROWS[0]), SLICE_ROWS[-1] - ANCHOR_MARGIN)
+    y1 = max(min(max(ys) + ANCHOR_MARGIN, SLICE_ROWS[-1]), SLICE_ROWS[0] + ANCHOR_MARGIN)
+    return x0, y0, x1, y1
+
+
+def constrain_anchored(context, groups):
+    # Give every start copy its own region beside the I/O logic that it drives
+    faults = []
+    anchored = 0
+    for name, cell in context.cells:
+        name = str(name)
+        if not ANCHORED.search(name) or cell.bel is not None or str(cell.type) != "TRELLIS_FF":
+            continue
+        points = located_loads(cell)
+        if not points:
+            faults.append(f"start copy {name} drives no placed I/O cell")
+            continue
+        box = anchor_box(points)
+        region = "anchor_" + re.sub(r"\W+", "_", name)
+        context.createRectangularRegion(region, *box)
+        context.constrainCellToRegion(name, region)
+        cell.setAttr(REGION_ATTRIBUTE, ANCHOR_GROUP)
+        cell.setAttr(BOX_ATTRIBUTE, " ".join(str(value) for value in box))
+        groups[name] = None
+        anchored += 1
+    print(f"floorplan: {anchored} start copies placed beside their I/O cells")
+    if not anchored:
+        faults.append("no start copy found")
+    return faults
+
+
 def constrain(context):
     check_grid(context)
-    faults = []
     groups = cluster_groups(context)
+    faults = constrain_anchored(context, groups)
+
+    # Take the constrained regions, or a subset from the environment for a trial
+    active = {(name, part) for name in REGIONS for part in ("logic", "bram")}
+    subset = os.environ.get("FLOORPLAN_ONLY")
+    if subset:
+        active = set()
+        for entry in subset.split(","):
+            name, _, part = entry.strip().partition(".")
+            if name not in REGIONS or part not in ("", "logic", "bram"):
+                raise RuntimeError(f"floorplan: FAIL: unknown entry {entry!r} in FLOORPLAN_ONLY")
+            active |= {(name, part)} if part else {(name, "logic"), (name, "bram")}
+    print(f"floorplan: constraining {', '.join(sorted('.'.join(item) for item in active))}")
 
     # Create one region a rectangle
     for name, (logic, bram) in REGIONS.items():
@@ -268,6 +345,8 @@ def constrain(context):
         else:
             continue
         if group is None or cell.bel is not None:
+            continue
+        if (group, "bram" if kind == "DP16KD" else "logic") not in active:
             continue
         if kind == "DP16KD":
             if REGIONS[group][1] is None:

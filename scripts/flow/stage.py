@@ -51,6 +51,10 @@ def main():
         digest.update(b"\0salt\0" + salt.encode())
     for path in inputs:
         if not path.is_file():
+            # Drop the outputs of an earlier run, which no longer match any input
+            arguments.stamp.unlink(missing_ok=True)
+            for output in arguments.output:
+                output.unlink(missing_ok=True)
             fail(name, f"input {path} not found")
         digest.update(b"\0file\0" + str(path).encode() + b"\0" + path.read_bytes())
     key = digest.hexdigest()
@@ -62,8 +66,11 @@ def main():
         return
 
     # Run the stage and stamp it only on success
+    # Remove the old outputs first, so a later step never reads them after a failed run.
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
+    for path in arguments.output:
+        path.unlink(missing_ok=True)
     print(f"{name}: running {' '.join(command)}", flush=True)
     start = time.monotonic()
     result = subprocess.run(command)

@@ -124,7 +124,6 @@ reported with its cause.
 14. The registered SRAM-side pops keep a guard against a FIFO that enters
     reset in the cycle after the pop was computed; no bench covers that
     cycle.
-15. `rumur` (for `make model`), `librsvg2-bin` and ImageMagick (for the
-    placement picture of `make pnr`) are Debian packages that the full-size
-    targets need; `.ci/run` does not install them because CI does not run
+15. `rumur` (for `make model`) is a Debian package that the full-size
+    targets need; `.ci/run` does not install it because CI does not run
     those targets.

@@ -111,7 +111,8 @@ the readout region, purple the host region and grey the free cells.
   logic rectangles (6 left, 15 merge, 1 readout, 3 right). The picture was
   drawn from a replay of the script's grouping on the routed netlist, because
   these runs predate the `floorplan_region` attribute. The cause is not
-  traced.
+  traced here. The same replay counts 149 and 150 cells outside on the runs
+  of `pnr-floorplan-second.md`, where the attribute counts 7 and 6.
 - The eye-scan memories are read by the register hub on the bridge clock.
   Moving them into the host block RAM rectangle is the next change, and it has
   not been tried.
