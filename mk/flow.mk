@@ -109,14 +109,14 @@ ooc:
 	  --ooc-target $$(python3 -c "print(round($(UNIT_MHZ) * 4 / 3, 2))")
 
 # Every timed unit out of context, each at its own clock
-OOC_UNITS := merge_tree:75 burst_writer:75 receiver_side:100 link_decoder:100 link_counters:100 \
-             fifo_peaks:100 sram_controller:125 framer:125 output_fifo:125 async_fifo:125 \
-             bridge:100 register_hub:100
+OOC_UNITS := merge_tree+75 burst_writer+75 receiver_side+100 link_decoder+100 link_counters+100 \
+             fifo_peaks+100 sram_controller+125 framer+125 output_fifo+125 async_fifo+125 \
+             bridge+100 register_hub+100
 
 .PHONY: ooc-units
 ooc-units: $(addprefix ooc-unit-,$(OOC_UNITS))
 	@failed=0; for unit in $(OOC_UNITS); do \
-	  name=$${unit%%:*}; line=$$(grep -h '^summary:' $(FLOW_DIR)/ooc/$$name.txt | tail -n 1); \
+	  name=$${unit%%+*}; line=$$(grep -h '^summary:' $(FLOW_DIR)/ooc/$$name.txt | tail -n 1); \
 	  echo "ooc-units: $$name: $${line:-no summary}"; \
 	  case "$$line" in "summary: every"*) ;; *) failed=$$((failed + 1)) ;; esac; \
 	done; \
@@ -124,5 +124,5 @@ ooc-units: $(addprefix ooc-unit-,$(OOC_UNITS))
 
 ooc-unit-%:
 	@mkdir -p $(FLOW_DIR)/ooc
-	-@$(MAKE) --no-print-directory ooc UNIT=$(firstword $(subst :, ,$*)) UNIT_MHZ=$(lastword $(subst :, ,$*)) \
-	  > $(FLOW_DIR)/ooc/$(firstword $(subst :, ,$*)).txt 2>&1
+	-@$(MAKE) --no-print-directory ooc UNIT=$(firstword $(subst +, ,$*)) UNIT_MHZ=$(lastword $(subst +, ,$*)) \
+	  > $(FLOW_DIR)/ooc/$(firstword $(subst +, ,$*)).txt 2>&1

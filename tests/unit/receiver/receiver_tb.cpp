@@ -10,10 +10,12 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <memory>
 #include <optional>
 #include <random>
 #include <string>
+#include <deque>
 #include <vector>
 
 using namespace abiuret;
@@ -24,6 +26,7 @@ constexpr int LINKS_PER_SIDE = 16;
 constexpr uint32_t DATA_FLAG = 0x80000000u;
 constexpr int OP_TRAIN_ON_CODE = 2;
 constexpr int OP_TRAIN_OFF_CODE = 3;
+constexpr size_t EYE_READ_LATENCY = 3;   // bridge-port read cycles of eye_memory
 
 #ifndef TB_DWELL
 #define TB_DWELL 64
@@ -94,6 +97,8 @@ struct Bench {
     std::vector<int> eye_queue;
     int eye_link = -1;
     int eye_tap = -1;
+    std::deque<std::pair<int, int>> eye_in_flight =
+        std::deque<std::pair<int, int>>(EYE_READ_LATENCY, std::make_pair(-1, -1));
 
     // register port
     bool reg_busy = false;
@@ -162,17 +167,16 @@ void eye_readback(Bench& bench)
 {
     Vreceiver_side& top = *bench.top;
 
-    // the data of the address set one cycle earlier
-    if (bench.eye_link >= 0) {
-        Link& link = bench.links[bench.eye_link];
-        int tap = bench.eye_tap;
+    // the data of the address set EYE_READ_LATENCY cycles earlier
+    auto [index, tap] = bench.eye_in_flight.front();
+    bench.eye_in_flight.pop_front();
+    if (index >= 0) {
+        Link& link = bench.links[index];
         uint8_t rtl = top.eye_read_data;
         uint8_t model = (link.kind == Kind::Normal || link.kind == Kind::NoTraining) ? link.model_counts[tap] : 0;
         if (rtl != model)
             bench.fail("link %d: eye count at tap %d is %d, model %d", link.index, tap, rtl, model);
         ++bench.checks;
-        if (++bench.eye_tap == TAPS)
-            bench.eye_link = -1;
     }
 
     // start the next link
@@ -181,8 +185,16 @@ void eye_readback(Bench& bench)
         bench.eye_queue.erase(bench.eye_queue.begin());
         bench.eye_tap = 0;
     }
-    if (bench.eye_link >= 0)
+
+    // set the next address
+    if (bench.eye_link >= 0) {
         top.eye_read_address = uint16_t((bench.eye_link << 7) | bench.eye_tap);
+        bench.eye_in_flight.emplace_back(bench.eye_link, bench.eye_tap);
+        if (++bench.eye_tap == TAPS)
+            bench.eye_link = -1;
+    } else {
+        bench.eye_in_flight.emplace_back(-1, -1);
+    }
 }
 
 int rtl_period(Bench& bench) { return bench.top->rootp->receiver_side__DOT__period; }
