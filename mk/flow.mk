@@ -98,19 +98,23 @@ ooc:
 	  --salt "$(YOSYS_VERSION)" -- \
 	  yosys -q -l $(FLOW_DIR)/ooc/$(UNIT)_synth.log -p "read_slang -D SYNTHESIS scripts/flow/ecp5_cells.sv -f $(FLOW_FILELIST) --top $(UNIT); \
 	    synth_ecp5 -nowidelut -top $(UNIT) -json $(FLOW_DIR)/ooc/$(UNIT).json"
+	python3 scripts/flow/ooc_clocks.py --default $(UNIT_MHZ) $(UNIT_CLOCKS) > $(FLOW_DIR)/ooc/$(UNIT)_clocks.py
 	$(FLOW_STAGE) --name ooc-pnr-$(UNIT) --stamp $(FLOW_DIR)/ooc/$(UNIT)_pnr.stamp \
-	  --input $(FLOW_DIR)/ooc/$(UNIT).json --output $(FLOW_DIR)/ooc/$(UNIT)_report.json \
+	  --input $(FLOW_DIR)/ooc/$(UNIT).json --input $(FLOW_DIR)/ooc/$(UNIT)_clocks.py \
+	  --output $(FLOW_DIR)/ooc/$(UNIT)_report.json \
 	  --salt "$(NEXTPNR_VERSION)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/ooc/$(UNIT).json --out-of-context \
 	    --freq $$(python3 -c "print(round($(UNIT_MHZ) * 4 / 3, 2))") --placer static \
+	    --pre-pack $(FLOW_DIR)/ooc/$(UNIT)_clocks.py \
 	    --report $(FLOW_DIR)/ooc/$(UNIT)_report.json -q -l $(FLOW_DIR)/ooc/$(UNIT)_pnr.log \
-	  || { $(FLOW_SUMMARY) --log $(FLOW_DIR)/ooc/$(UNIT)_pnr.log --ooc-target $$(python3 -c "print(round($(UNIT_MHZ) * 4 / 3, 2))"); exit 1; }
+	  || { $(FLOW_SUMMARY) --log $(FLOW_DIR)/ooc/$(UNIT)_pnr.log --ooc-target $(UNIT_MHZ) \
+	       $(addprefix --ooc-clock ,$(UNIT_CLOCKS)); exit 1; }
 	$(FLOW_SUMMARY) --log $(FLOW_DIR)/ooc/$(UNIT)_pnr.log --report $(FLOW_DIR)/ooc/$(UNIT)_report.json \
-	  --ooc-target $$(python3 -c "print(round($(UNIT_MHZ) * 4 / 3, 2))")
+	  --ooc-target $(UNIT_MHZ) $(addprefix --ooc-clock ,$(UNIT_CLOCKS))
 
 # Every timed unit out of context, each at its own clock
 OOC_UNITS := merge_tree+75 burst_writer+75 receiver_side+100 link_decoder+100 link_counters+100 \
-             fifo_peaks+100 sram_controller+125 framer+125 output_fifo+125 async_fifo+125 \
+             fifo_peaks+100 sram_controller+125 framer+125 output_fifo+125+read_clk@100 async_fifo+125 \
              bridge+100 register_hub+100
 
 .PHONY: ooc-units
@@ -124,5 +128,6 @@ ooc-units: $(addprefix ooc-unit-,$(OOC_UNITS))
 
 ooc-unit-%:
 	@mkdir -p $(FLOW_DIR)/ooc
-	-@$(MAKE) --no-print-directory ooc UNIT=$(firstword $(subst +, ,$*)) UNIT_MHZ=$(lastword $(subst +, ,$*)) \
+	-@$(MAKE) --no-print-directory ooc UNIT=$(word 1,$(subst +, ,$*)) UNIT_MHZ=$(word 2,$(subst +, ,$*)) \
+	  UNIT_CLOCKS="$(subst @,=,$(wordlist 3,9,$(subst +, ,$*)))" \
 	  > $(FLOW_DIR)/ooc/$(firstword $(subst +, ,$*)).txt 2>&1

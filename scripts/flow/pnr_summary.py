@@ -113,7 +113,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--report", type=Path)
-    parser.add_argument("--ooc-target", type=float, help="out-of-context run: one target for every clock")
+    parser.add_argument("--ooc-target", type=float,
+                        help="out-of-context run: clock frequency in MHz, timed a third above it")
+    parser.add_argument("--ooc-clock", action="append", default=[],
+                        help="out-of-context run: NAME=MHZ for a clock with its own frequency")
     parser.add_argument("--require-hold", action="store_true", help="fail while hold is unchecked")
     arguments = parser.parse_args()
 
@@ -141,7 +144,10 @@ def main():
     # Compare every clock with its target
     print(f"  {'clock':<24}{'target':>8}{'fmax':>8}  status")
     if arguments.ooc_target is not None:
-        targets = {name: arguments.ooc_target for name in fmax}
+        targets = {name: round(arguments.ooc_target * 4 / 3, 2) for name in fmax}
+        for clock in arguments.ooc_clock:
+            name, _, mhz = clock.partition("=")
+            targets[name] = round(float(mhz) * 4 / 3, 2)
     else:
         targets = CLOCK_TARGETS
     for name, target in targets.items():
