@@ -10,6 +10,9 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] stage;
 
+  // Keep every instance, because instances with the same reset input would
+  // otherwise be merged into one whose output spans the die.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) stage <= '1;
     else        stage <= {stage[STAGES-2:0], 1'b0};

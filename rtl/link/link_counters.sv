@@ -57,6 +57,15 @@ module link_counters
     end
   end
 
+  // Register the sums before they reach the batches, because the events come
+  // from decoders spread over the whole side. Every event is counted a cycle late.
+  logic [KINDS-1:0][SUM_BITS-1:0] side_sum;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) side_sum <= '0;
+    else     side_sum <= sum;
+  end
+
   // Each kind is flushed to memory once every KINDS cycles, so a batch holds
   // at most KINDS x SIDE_LINKS events and never saturates.
   logic [KINDS-1:0][BATCH_BITS-1:0] batch;
@@ -82,34 +91,54 @@ module link_counters
     if (last_valid) memory[last_slot] <= last_read ? 32'd0 : value;
   end
 
-  // take the register request into local registers
-  logic        request;
+  // Take the register request into local registers, decoded, so that the
+  // address compare does not sit in front of the read data multiplexer.
   logic        request_write;
-  logic [11:0] request_address;
+  logic [3:0]  request_index;
+  logic        counter_request;
+  logic        status_request;
+  logic        read_up;
+  logic        read_ack_pending;
+  logic        read_down;
+  logic        read_error;
+  logic        read_epoch;
+  logic        counter_address;
+  logic        status_read;
+
+  assign counter_address = reg_address < 12'(KINDS);
+  assign status_read     = reg_request && !reg_write && !counter_address;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
+      request_write    <= 1'b0;
+      request_index    <= '0;
+      counter_request  <= 1'b0;
+      status_request   <= 1'b0;
+      read_up          <= 1'b0;
+      read_ack_pending <= 1'b0;
+      read_down        <= 1'b0;
+      read_error       <= 1'b0;
+      read_epoch       <= 1'b0;
     end else begin
-      request         <= reg_request;
-      request_write   <= reg_write;
-      request_address <= reg_address;
+      request_write    <= reg_write;
+      request_index    <= reg_address[3:0];
+      counter_request  <= reg_request && !reg_write && counter_address;
+      status_request   <= reg_request && (reg_write || !counter_address);
+      read_up          <= status_read && reg_address == ADDRESS_UP;
+      read_ack_pending <= status_read && reg_address == ADDRESS_ACK_PENDING;
+      read_down        <= status_read && reg_address == ADDRESS_DOWN;
+      read_error       <= status_read && reg_address == ADDRESS_ERROR;
+      read_epoch       <= status_read && reg_address[11:4] == ADDRESS_EPOCH[11:4];
     end
   end
 
   // register requests
   logic                 read_waiting;
   logic [KIND_BITS-1:0] read_kind;
-  logic                 counter_request;
-  logic                 status_request;
   logic                 slot_read;
 
-  assign counter_request = request && !request_write && request_address < 12'(KINDS);
-  assign status_request  = request && !counter_request;
-  assign slot_read       = read_waiting && read_kind == slot;
+  assign slot_read = read_waiting && read_kind == slot;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -125,8 +154,8 @@ module link_counters
       read_kind    <= '0;
     end else begin
       for (int k = 0; k < KINDS; k++) begin
-        if (slot == KIND_BITS'(k)) batch[k] <= BATCH_BITS'(sum[k]);
-        else                       batch[k] <= batch[k] + BATCH_BITS'(sum[k]);
+        if (slot == KIND_BITS'(k)) batch[k] <= BATCH_BITS'(side_sum[k]);
+        else                       batch[k] <= batch[k] + BATCH_BITS'(side_sum[k]);
       end
 
       // The first pass after reset treats the memory as zero, so counts from
@@ -142,7 +171,7 @@ module link_counters
       if (slot_read) read_waiting <= 1'b0;
       if (counter_request) begin
         read_waiting <= 1'b1;
-        read_kind    <= request_address[KIND_BITS-1:0];
+        read_kind    <= request_index[KIND_BITS-1:0];
       end
     end
   end
@@ -160,11 +189,6 @@ module link_counters
                      || events[l*KINDS + EVENT_CONTROL];
     end
   end
-
-  logic read_down;
-  logic read_error;
-  assign read_down  = status_request && !request_write && request_address == ADDRESS_DOWN;
-  assign read_error = status_request && !request_write && request_address == ADDRESS_ERROR;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -194,16 +218,16 @@ module link_counters
         reg_read_data <= '0;
         if (request_write) begin
           reg_address_error <= 1'b1;
-        end else if (request_address == ADDRESS_UP) begin
+        end else if (read_up) begin
           reg_read_data <= 32'(link_up);
-        end else if (request_address == ADDRESS_ACK_PENDING) begin
+        end else if (read_ack_pending) begin
           reg_read_data <= 32'(link_ack_pending);
         end else if (read_down) begin
           reg_read_data <= 32'(went_down);
         end else if (read_error) begin
           reg_read_data <= 32'(had_error);
-        end else if (request_address[11:4] == ADDRESS_EPOCH[11:4]) begin
-          reg_read_data <= 32'(epochs[request_address[3:0]*8 +: 8]);
+        end else if (read_epoch) begin
+          reg_read_data <= 32'(epochs[request_index*8 +: 8]);
         end else begin
           reg_address_error <= 1'b1;
         end
