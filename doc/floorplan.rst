@@ -6,7 +6,9 @@ that it uses. The two link sides sit against their own banks, the merge tree
 fills the middle of the die between them, the SRAM side runs along the bottom
 edge, and the bridge with the register hub sits under the top banks. The
 regions are given to nextpnr by ``scripts/flow/floorplan.py``, which the flow
-loads as a ``--pre-place`` script.
+loads as a ``--pre-place`` script, and ``scripts/flow/floorplan_repair.py``
+returns the few cells that the placer leaves outside their regions before
+routing starts.
 
 Coordinates are nextpnr's tile grid of the LFE5U-85F. Column 0 is the left
 edge and column 126 the right edge. Row 0 is the top edge (banks 0 and 1) and
@@ -30,31 +32,32 @@ left     Receivers, decoders, counters and link FIFO    2-42, 2-85      3,157   
          write sides of links 0 to 15, left time copy
 right    The same for links 16 to 31, right time copy   84-124, 2-85    3,157   12,628  82-124, 2-82    72
 merge    Merge tree, link FIFO read sides, merge        31-95, 11-85    4,485   17,940  none            0
-         status and register split, merge time copy,
-         command unit
-readout  Burst writer, burst and side FIFOs, framer,    2-124, 86-93    984     3,936   46-80, 70-82    30
+         status and register split, merge time copy
+readout  Burst writer, burst and side FIFOs, framer,    2-124, 86-93    984     3,936   46-80, 46-82    45
          SRAM controller, SRAM pin logic, output FIFO
-         write side
-host     Bridge, register hub, bridge pin logic,        43-83, 2-9      328     1,312   46-80, 14-23    15
-         output FIFO read side
+         write side and memory
+host     Bridge, register hub, bridge pin logic         43-83, 2-9      328     1,312   none            0
 =======  =============================================  ==============  ======  ======  ==============  =====
 
 The merge region overlaps each link side by twelve columns (31 to 42 and 84
 to 95). The link FIFOs cross these boundaries, and the overlap lets the placer
 even out the density of the three regions instead of packing each one to its
 own edge. The three together cover 9,143 tiles. No other logic rectangles
-overlap. The block RAM rectangles of the readout and host regions lie inside
-the merge rectangle, which is allowed because only DP16KD cells are
-constrained to them and the merge region holds no block RAM. Block RAM
-rectangles never overlap each other.
+overlap. The block RAM rectangle of the readout region lies inside the merge
+rectangle, which is allowed because only DP16KD cells are constrained to it
+and the merge region holds no block RAM. Block RAM rectangles never overlap
+each other.
 
-The command unit is placed in the merge region because it serves the
-receivers of both sides and drives command pins at both lower corners. The
-reset synchronizer of the burst FIFO's write side (``core.merge_burst_reset``)
-is placed in the readout region beside that FIFO. Cells that no rule names
-stay free and can be placed anywhere, including the free space of a region.
-These are the supervisor, the register crossings, the clock unit, the start
-sequencer and the shared part of the time base.
+The command unit stays free. It serves the receivers of both sides, and its
+four command pairs are split between bank 6 on the left and bank 3 on the
+right, so no small rectangle lies near all of its loads. In the merge region
+its registers were spread over up to 39 columns and its clock lost about
+12 MHz. The reset synchronizer of the burst FIFO's write side
+(``core.merge_burst_reset``) is placed in the readout region beside that
+FIFO. Cells that no rule names stay free and can be placed anywhere,
+including the free space of a region. These are the command unit, the output
+FIFO read side, the supervisor, the register crossings, the clock unit, the
+start sequencer and the shared part of the time base.
 
 The start copies at the top level (``start_bank[n]``, ``start_side[n]`` and
 ``link_cell[n].phy.start_reset``) drive the deserializers, edge clock
@@ -74,7 +77,20 @@ runs on the merge clock and feeds a merge leaf. Registers named
 ``read_*``, ``fetch*``, ``next_held``, ``spare``, ``pop``, ``held`` and the
 write pointer synchronizer of ``core.link_side[n].link[m].fifo`` go to the
 merge region, and the rest of the FIFO, with its memory, goes to the link side.
-The output FIFO is split the same way between the readout and host regions.
+
+The output FIFO is written on the SRAM clock at the bottom edge and read on
+the bridge clock under the top banks, about 80 rows away. Its write side
+drives the memory from registers alone, so the memory goes with the write
+side into the readout block RAM rectangle. The read side is not registered at
+the memory. The fetch enable that drives the block RAM clock enable is
+decoded from the bridge's read request, and the block RAM output feeds the
+fabric head register without an output register. Its registers (``fetch*``,
+``fill``, ``read_*``, ``block_pending``, ``consumed_last``,
+``block_consumed`` and the block count synchronizer) therefore stay free, so
+the placer can put them between the memory and the bridge, and the readout
+block RAM rectangle reaches up to row 46, halfway down the die, so that the
+memory can move towards them. The placer did not keep the free read side
+together, and the bridge clock lost 31 MHz (see `Measured effect`_).
 
 nextpnr keeps some cells together as clusters, for example the two halves of
 every carry cell and the carry chain that they belong to, including the
@@ -94,41 +110,41 @@ A region's fill is the larger of its LUT and flip-flop counts divided by the
 eight of each that a tile holds, over the tiles of its logic rectangle. The
 LUT count includes two LUT positions for every distributed RAM write port,
 which takes slice C of its tile. The counts below are nextpnr's packed cells
-of the synthesized netlist at commit ``e251e58`` (the netlist of the fourth
+of the synthesized netlist at commit ``58bde17`` (the netlist of the seventh
 full place and route), as the script prints them.
 
 =================  ======  ======  ======  ======  =====  ======  =====
 Region             LUT4    FF      Tiles   Tiles   Fill   Block   Sites
                                    needed  given          RAMs
 =================  ======  ======  ======  ======  =====  ======  =====
-left               15,001  10,965  1,876   3,157   59.4%  65      76
-right              15,145  11,008  1,894   3,157   60.0%  65      72
-merge              23,473  19,561  2,935   4,485   65.4%  0       0
-left, merge and    53,619  41,534  6,703   9,143   73.3%
+left               15,043  11,505  1,881   3,157   59.6%  65      76
+right              15,309  11,668  1,914   3,157   60.6%  65      72
+merge              25,618  22,922  3,203   4,485   71.4%  0       0
+left, merge and    55,970  46,095  6,997   9,143   76.5%
 right together
-readout            5,640   3,768   705     984     71.6%  18      30
-host               1,839   1,070   230     328     70.1%  4       15
-free               770     948
+readout            5,713   4,024   715     984     72.6%  22      45
+host               1,639   998     205     328     62.5%  0       0
+free               1,450   1,550
 =================  ======  ======  ======  ======  =====  ======  =====
 
-The fill limit is 76 %, for every region and for the band that the link
-sides and the merge region share. The design fills 73.6 % of the die's logic
-cells and routed there without a floorplan on four seeds, while it did not
-route at 87 %. A floorplan of the older netlist with the link sides and the
-merge region side by side at 74.5 % to 75.7 % and no overlap did not route
-either (see the run record ``runs/pnr-floorplan.md``). No region can be much
-emptier than the die as a whole without another being fuller, so the limit
-sits a little above the whole design's density.
+The fill limit is 78 %, for every region and for the band that the link
+sides and the merge region share. The packed design fills 77.0 % of the die's
+LUTs (64,442 of 83,640). The band covers 87 % of the logic tiles, so its fill
+cannot be much lower than the die's, and the limit sits just above it. An
+older netlist did not route at 87 %, and a floorplan of it with the link sides
+and the merge region side by side at 74.5 % to 75.7 % and no overlap did not
+route either (see the run record ``runs/pnr-floorplan.md``).
 
 Block RAM counts set the block RAM rectangles:
 
 * Each link side holds 16 link FIFOs of four DP16KD and one eye-scan memory,
   so 65 sites. The rectangle reaches column 44 in the left half and column 82
   in the right half to find them in four rows.
-* The readout region holds the burst FIFO (16) and the two framer buffers, so
-  18 sites in rows 70 and 82 at the middle of the die, above the SRAM pins.
-* The host region holds the output FIFO (4) in row 22, the first block RAM
-  row below the bridge pins.
+* The readout region holds the burst FIFO (16), the two framer buffers and
+  the output FIFO (4), so 22 sites. Its rectangle covers columns 46 to 80 of
+  rows 46, 70 and 82, above the SRAM pins, and row 46 is there for the
+  output FIFO memory.
+* The host region holds no block RAM.
 
 The merge region reaches down to row 85 so that the root of the tree, which
 meets the burst writer, can sit at its bottom edge next to the readout region.
@@ -138,7 +154,7 @@ Checks
 ------
 
 The script stops nextpnr with an error when a region or the shared band is
-fuller than 76 %, when a region holds more block RAMs than its sites, when two
+fuller than 78 %, when a region holds more block RAMs than its sites, when two
 logic rectangles overlap that are not listed as overlapping, when a rule
 matches no cell (a renamed hierarchy), or when the device grid that nextpnr
 loaded differs from the grid above. A failed check ends the
@@ -177,8 +193,12 @@ free     grey
 =======  ==========
 
 The picture step fails, and names the first cells, if any constrained cell
-lies outside its rectangle. It also fails if no cell carries the attribute or
-a cell is not placed. The pnr rule makes the picture and the bitstream after
+lies outside its rectangle. It also fails if no cell carries the attribute, a
+cell is not placed or a block RAM belongs to a region without a block RAM
+rectangle. ``make floorplan-selftest`` runs the picture step on four small
+placed netlists in ``tests/cases/floorplan`` (one correct, one with a cell
+outside its region, one with an unplaced cell and one with no region
+attribute) and fails unless each gives its expected verdict. The pnr rule makes the picture and the bitstream after
 a run that misses timing too, and it still ends with an error, so
 ``make pnr-seeds`` still fails.
 
@@ -192,7 +212,8 @@ Placer behaviour
 ----------------
 
 nextpnr-ecp5 0.11.1 honours region constraints in all three placers, but at
-different stages:
+different stages, and the static placer does not hold every cell to its
+region:
 
 =========  =================================  ================================
 Placer     Global placement                   Legalisation and refinement
@@ -223,15 +244,34 @@ the regions, its legaliser moves many cells a long way, and the annealer then
 has more to repair. The run records ``runs/pnr-floorplan.md`` and
 ``runs/pnr-floorplan-second.md`` give the cost.
 
+On the full design the static placer left six or seven LUTs outside their
+regions, one to three tiles over the edge of a neighbouring region. They were
+LUTs of the receivers' command handshake and of the command unit, the same
+cells on both seeds. On seed 1 none of them was tied to a slice neighbour by
+a dedicated connection, and none shared a net with the other cells of its
+slice, so the cluster grouping was not the cause. The stage of the placer
+that moves them was not found. ``scripts/flow/floorplan_repair.py`` runs as
+the ``--pre-route`` script and moves every constrained cell that lies outside
+its rectangle to the nearest free bel of its type inside, keeping the slice
+legal. It does not move a cell that is tied to its slice by a carry, a
+wide-function mux, a distributed RAM port or a flip-flop ``DI`` from its LUT,
+and it reports such a cell as a failure, which the picture step then also
+fails.
+
 Measured effect
 ---------------
 
-On the netlist of commit ``e251e58``, seeds 1 and 2, the floorplan raises the
-merge clock by 4.6 and 6.8 MHz over the same seeds without it, and both seeds
-meet 75 MHz. The word clocks move by less than 3.5 MHz either way. The command
-clock loses about 12 MHz because the command unit spreads over the wide merge
-region, and it still meets 50 MHz. The SRAM clock loses 10.8 MHz on seed 2
-because the output FIFO memory sits in the host block RAM rectangle, far from
-the write side in the readout region. A few LUTs of the receivers' command
-handshake and of the command unit are placed outside their rectangles, so the
-picture step fails on both seeds.
+On the netlist of commit ``e251e58``, seeds 1 and 2, the floorplan with the
+command unit in the merge region and the output FIFO memory in row 22 raised
+the merge clock by 4.6 and 6.8 MHz over the same seeds without it. The
+command clock lost about 12 MHz and the SRAM clock up to 10.8 MHz.
+
+On the netlist of commit ``58bde17``, seed 2, the floorplan above raises the
+merge clock from 75.3 to 78.5 MHz, and every other clock is slower than
+without a floorplan. The bridge clock falls from 98.8 to 67.4 MHz, because
+the free read side of the output FIFO is spread from the bottom edge to the
+top and one bridge cycle crosses the die three times. The command clock falls
+from 63.8 to 53.1 MHz and still meets 50 MHz. The read side of the output
+FIFO therefore needs a region of its own near the bridge, and the free read
+side is not a working layout. The run record ``runs/pnr-floorplan-third.md``
+gives the paths.

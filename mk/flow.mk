@@ -49,13 +49,14 @@ pnr: synth
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
-	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py \
+	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py --input scripts/flow/floorplan_repair.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
-	    --pre-place $(FLOW_FLOORPLAN) --write $(FLOW_DIR)/routed_seed$(SEED).json \
+	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \
+	    --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	    --post-route scripts/signoff/export_routing.py \
 	    -q -l $(FLOW_DIR)/pnr_seed$(SEED).log \
@@ -88,6 +89,11 @@ pnr-seeds: synth
 	  || { echo "pnr-seeds: FAIL: committed seed $(SEED) does not meet timing"; exit 1; }; \
 	[ $$passed -ge 1 ] || { echo "pnr-seeds: FAIL: none of seeds $(FLOW_OTHER_SEEDS) meets timing"; exit 1; }; \
 	echo "pnr-seeds: committed seed and $$passed of the other seeds meet every timed clock"
+
+# Placement picture against placed netlists with known verdicts
+.PHONY: floorplan-selftest
+floorplan-selftest:
+	python3 scripts/flow/floorplan_selftest.py $(FLOW_DIR)/floorplan_selftest
 
 # Out-of-context timing of one unit, a third above its own clock
 ooc:

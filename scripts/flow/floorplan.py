@@ -19,28 +19,34 @@ BRAM_COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40,
 CELLS_PER_TILE = 8
 
 # Highest share of a region's slice tiles that its own cells may fill, and of
-# the band that overlapping regions share. The whole design fills 73.6 % of
-# the die's LUTs and routes there without a floorplan.
-FILL_LIMIT = 0.76
+# the band that overlapping regions share. The band covers most of the die,
+# so the limit sits just above the whole design's fill of 77.0 % of the die's
+# LUTs after packing.
+FILL_LIMIT = 0.78
 
 # Regions as (x0, y0, x1, y1), inclusive, first for logic and then for block
 # RAMs. A block RAM rectangle may overlap another group's logic rectangle,
 # because only DP16KD cells are constrained to it and no logic group holds one.
+# The readout block RAMs reach up to row 46 so that the output FIFO memory can
+# sit halfway between its write side and its reader.
 REGIONS = {
     "left":    ((2, 2, 42, 85),    (2, 2, 44, 82)),
     "right":   ((84, 2, 124, 85),  (82, 2, 124, 82)),
     "merge":   ((31, 11, 95, 85),  None),
-    "readout": ((2, 86, 124, 93),  (46, 70, 80, 82)),
-    "host":    ((43, 2, 83, 9),    (46, 14, 80, 23)),
+    "readout": ((2, 86, 124, 93),  (46, 46, 80, 82)),
+    "host":    ((43, 2, 83, 9),    None),
 }
 
 # The merge region overlaps each link side by twelve columns, so the placer
 # can balance the three across the boundaries that the link FIFOs cross
 OVERLAPS = {("left", "merge"), ("merge", "right")}
 
-# Hierarchy rules, first match wins. Cells that match none stay free. The
-# link and output FIFOs are split by side, so their read-side registers
-# follow the reader.
+# Hierarchy rules, first match wins. Cells that match none, or a rule
+# without a region, stay free. The link FIFOs are split by side, so their
+# read-side registers follow the reader. The output FIFO's read side is left
+# free, because its clock enable and head register are not registered at the
+# memory and its reader sits at the far edge. The command unit is left free
+# because its loads and pins are on both sides.
 LINK_FIFO = r"^core\.link_side\[\d\]\.link\[\d+\]\.fifo\."
 OUTPUT_FIFO = r"^core\.output_fifo\."
 RULES = [
@@ -53,9 +59,9 @@ RULES = [
     ("merge", r"^core\.merge_register_split\."),
     ("merge", r"^core\.merge_status\."),
     ("merge", r"^core\.time_base\.merge_copy\."),
-    ("merge", r"^core\.command_unit\."),
-    ("host", OUTPUT_FIFO + r"(fetch|memory|block_pending|consumed_last|fill|read_accept|block_consumed|"
-             r"read_gray|read_pointer_plus|block_count_sync)"),
+    (None, r"^core\.command_unit\."),
+    (None, OUTPUT_FIFO + r"(fetch|block_pending|consumed_last|fill|read_accept|block_consumed|"
+           r"read_gray|read_pointer_plus|block_count_sync)"),
     ("readout", OUTPUT_FIFO),
     ("readout", r"^core\.burst_writer\."),
     ("readout", r"^core\.burst_fifo\."),

@@ -62,6 +62,8 @@ def region_box(name, cell, group):
     if group not in floorplan.REGIONS:
         fail(f"unknown region {group!r} on {name}")
     logic, bram = floorplan.REGIONS[group]
+    if cell["type"] == "DP16KD" and bram is None:
+        fail(f"block RAM {name} in region {group}, which has no block RAM rectangle")
     return bram if cell["type"] == "DP16KD" else logic
 
 
