@@ -6,6 +6,10 @@ FLOW_LPF         ?= constraints/abiuret.lpf
 SEED             ?= 1
 FLOW_OTHER_SEEDS ?= 2 3 4
 FLOW_FLOORPLAN   ?= scripts/flow/floorplan.py
+# The floorplan's regions only tag the cells (tag), or also bind them (constrain). Three
+# measured floorplans cost the word, SRAM and bridge clocks more than they gave the merge
+# clock (doc/floorplan.rst), so the committed flow places freely and only tags.
+FLOORPLAN_MODE   ?= tag
 
 FLOW_STAGE   := python3 scripts/flow/stage.py
 FLOW_SUMMARY := python3 scripts/flow/pnr_summary.py
@@ -46,13 +50,13 @@ pack: synth
 # The stage removes its old outputs first, and a crash leaves none to read.
 pnr: synth
 	status=0; \
-	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json \
+	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json FLOORPLAN_MODE=$(FLOORPLAN_MODE) \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
 	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py --input scripts/flow/floorplan_repair.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
-	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY)" -- \
+	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE)" -- \
 	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \

@@ -86,6 +86,11 @@ ANCHOR_MARGIN = 3
 # Cell attribute that carries the region into the routed netlist
 REGION_ATTRIBUTE = "floorplan_region"
 BOX_ATTRIBUTE = "floorplan_box"
+TAG_ATTRIBUTE = "floorplan_tag_only"
+
+# With FLOORPLAN_MODE=tag every cell gets its region's name but no constraint,
+# so the placement picture shows where each unit lands when the placer is free.
+TAG_ONLY = os.environ.get("FLOORPLAN_MODE", "constrain") == "tag"
 ANCHOR_GROUP = "anchor"
 BEL_NAME = re.compile(r"^X(\d+)/Y(\d+)/")
 RULE_HITS = Counter()
@@ -299,12 +304,15 @@ def constrain_anchored(context, groups):
         box = anchor_box(points)
         region = "anchor_" + re.sub(r"\W+", "_", name)
         context.createRectangularRegion(region, *box)
-        context.constrainCellToRegion(name, region)
+        if TAG_ONLY:
+            cell.setAttr(TAG_ATTRIBUTE, "1")
+        else:
+            context.constrainCellToRegion(name, region)
         cell.setAttr(REGION_ATTRIBUTE, ANCHOR_GROUP)
         cell.setAttr(BOX_ATTRIBUTE, " ".join(str(value) for value in box))
         groups[name] = None
         anchored += 1
-    print(f"floorplan: {anchored} start copies placed beside their I/O cells")
+    print(f"floorplan: {anchored} start copies {'tagged' if TAG_ONLY else 'placed'} beside their I/O cells")
     if not anchored:
         faults.append("no start copy found")
     return faults
@@ -325,7 +333,8 @@ def constrain(context):
             if name not in REGIONS or part not in ("", "logic", "bram"):
                 raise RuntimeError(f"floorplan: FAIL: unknown entry {entry!r} in FLOORPLAN_ONLY")
             active |= {(name, part)} if part else {(name, "logic"), (name, "bram")}
-    print(f"floorplan: constraining {', '.join(sorted('.'.join(item) for item in active))}")
+    verb = "tagging, without constraints," if TAG_ONLY else "constraining"
+    print(f"floorplan: {verb} {', '.join(sorted('.'.join(item) for item in active))}")
 
     # Create one region a rectangle
     for name, (logic, bram) in REGIONS.items():
@@ -354,18 +363,26 @@ def constrain(context):
             continue
         if (group, "bram" if kind == "DP16KD" else "logic") not in active:
             continue
-        if kind == "DP16KD":
-            if REGIONS[group][1] is None:
-                faults.append(f"block RAM {name} in {group}, which has no block RAM region")
-                continue
+        if kind == "DP16KD" and REGIONS[group][1] is None:
+            faults.append(f"block RAM {name} in {group}, which has no block RAM region")
+            continue
+        if TAG_ONLY:
+            cell.setAttr(TAG_ATTRIBUTE, "1")
+        elif kind == "DP16KD":
             context.constrainCellToRegion(name, group + "_bram")
         else:
             context.constrainCellToRegion(name, group)
         cell.setAttr(REGION_ATTRIBUTE, group)
         constrained += 1
-    print(f"floorplan: {constrained} cells constrained")
+    print(f"floorplan: {constrained} cells {'tagged' if TAG_ONLY else 'constrained'}")
 
-    faults += fill_table(counts) + check_overlaps(counts) + check_rules()
+    # A free placement is not bound by the region fills, so they are only reported
+    sizing = fill_table(counts) + check_overlaps(counts)
+    if TAG_ONLY:
+        for fault in sizing:
+            print(f"floorplan: region {fault}, not binding without constraints")
+        sizing = []
+    faults += sizing + check_rules()
     if faults:
         for fault in faults:
             print(f"floorplan: FAIL: {fault}")

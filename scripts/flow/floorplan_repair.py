@@ -83,6 +83,8 @@ def repair(context):
         kind = str(cell.type)
         if kind not in KINDS or floorplan.REGION_ATTRIBUTE not in cell.attrs or cell.bel is None:
             continue
+        if floorplan.TAG_ATTRIBUTE in cell.attrs:
+            continue
         group = str(cell.attrs[floorplan.REGION_ATTRIBUTE])
         box = region_box(cell, group, kind)
         if not inside(context.getBelLocation(cell.bel), box):

@@ -90,6 +90,7 @@ def main():
     # Count each tile's placed cells by region and check every constrained cell
     tiles = defaultdict(Counter)
     outside = defaultdict(list)
+    unconstrained_outside = Counter()
     tagged = placed = 0
     for name, cell in top[0]["cells"].items():
         if cell["type"] not in KINDS:
@@ -110,7 +111,10 @@ def main():
         tagged += 1
         x0, y0, x1, y1 = region_box(name, cell, group)
         if not (x0 <= x <= x1 and y0 <= y <= y1):
-            outside[group].append(f"{name} at X{x}/Y{y}")
+            if floorplan.TAG_ATTRIBUTE in attributes:
+                unconstrained_outside[group] += 1
+            else:
+                outside[group].append(f"{name} at X{x}/Y{y}")
     if not tagged:
         fail(f"no placed cell in {source} carries the {floorplan.REGION_ATTRIBUTE} attribute")
 
@@ -137,6 +141,10 @@ def main():
     write_png(target, pixels, stride, HEIGHT * SCALE)
     print(f"placement: {placed} cells in {len(tiles)} tiles, {tagged} constrained, "
           f"drawn in {target} ({target.stat().st_size} bytes)")
+
+    # Count the cells of an unconstrained run that lie outside their unit's region
+    for group, count in sorted(unconstrained_outside.items()):
+        print(f"placement: {count} unconstrained cells of region {group} lie outside it")
 
     # Name a few cells of every region that left its rectangle
     if outside:
