@@ -59,6 +59,33 @@ module register_crossing #(
 
   assign bridge_ready = side_state == SIDE_IDLE;
 
+  // Register the hub's request and buses in every crossing, in the same
+  // cycle, so that each long route from the hub ends at a register. The hub
+  // drives the same buses into every crossing, so every copy needs the keep
+  // attribute, or yosys merges them into one.
+  logic        entry_request;
+  logic        entry_abort;
+  logic        entry_write;
+  logic [11:0] entry_address;
+  logic [31:0] entry_write_data;
+
+  (* keep *)
+  always_ff @(posedge bridge_clk or posedge bridge_rst) begin
+    if (bridge_rst) begin
+      entry_request    <= 1'b0;
+      entry_abort      <= 1'b0;
+      entry_write      <= 1'b0;
+      entry_address    <= '0;
+      entry_write_data <= '0;
+    end else begin
+      entry_request    <= bridge_request;
+      entry_abort      <= bridge_abort;
+      entry_write      <= bridge_write;
+      entry_address    <= bridge_address;
+      entry_write_data <= bridge_write_data;
+    end
+  end
+
   // An acknowledge whose parity differs belongs to an access that was
   // aborted. Finish its handshake, then raise the request again.
   always_ff @(posedge bridge_clk or posedge bridge_rst) begin
@@ -77,17 +104,17 @@ module register_crossing #(
       bridge_done <= 1'b0;
       unique case (side_state)
         SIDE_IDLE: begin
-          if (bridge_request) begin
-            held_write      <= bridge_write;
-            held_address    <= bridge_address;
-            held_write_data <= bridge_write_data;
+          if (entry_request) begin
+            held_write      <= entry_write;
+            held_address    <= entry_address;
+            held_write_data <= entry_write_data;
             request_parity  <= !request_parity;
             request         <= 1'b1;
             side_state      <= SIDE_REQUEST;
           end
         end
         SIDE_REQUEST: begin
-          if (bridge_abort) begin
+          if (entry_abort) begin
             request    <= 1'b0;
             side_state <= SIDE_RELEASE;
           end else if (acknowledge_seen) begin
@@ -107,7 +134,7 @@ module register_crossing #(
           if (!acknowledge_seen) side_state <= SIDE_IDLE;
         end
         default: begin
-          if (bridge_abort) begin
+          if (entry_abort) begin
             side_state <= SIDE_RELEASE;
           end else if (!acknowledge_seen) begin
             request    <= 1'b1;

@@ -76,8 +76,12 @@ module register_hub
     end
   end
 
+  // Clear the settled flag with the synchronized reset itself, a cycle ahead
+  // of the count. Every crossing registers the request once more before its
+  // request line, and the earlier flag keeps a reset that the hub has missed
+  // in force at the target until that line is high.
   for (genvar d = 0; d < 6; d++) begin : settle
-    assign settled[d] = settle_count[d] == '1;
+    assign settled[d] = settle_count[d] == '1 && !in_reset[d];
   end
 
   // Register every answer and status at the hub input. The crossings sit
@@ -182,38 +186,80 @@ module register_hub
   assign target_failed = chosen_failed;
   assign timed_out     = timer == 9'(TIMEOUT - 1);
 
+  // Register the access at the hub input, with its address decoded. The
+  // bridge holds the access until its answer, so the registers need no
+  // enable, and the target buses are taken from them.
+  logic        request_valid;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_write_data;
+  logic        request_immediate;
+  logic        request_eye;
+  logic        request_local;
+  logic [4:0]  request_register;
+
+  logic [3:0]  access_domain;
+  logic        access_eye;
+  logic        access_local;
+  logic [4:0]  access_register;
+
+  assign access_domain = access_address[15:12];
+  assign access_eye    = access_domain == DOMAIN_EYE_LEFT || access_domain == DOMAIN_EYE_RIGHT;
+
+  // decode the local registers
+  always_comb begin
+    access_register = '0;
+    unique case (access_address[11:0])
+      REGISTER_IDENTIFICATION: access_register[0] = 1'b1;
+      REGISTER_SCRATCH:        access_register[1] = 1'b1;
+      REGISTER_DOMAIN_STATUS:  access_register[2] = 1'b1;
+      REGISTER_RESET_ERRORS:   access_register[3] = 1'b1;
+      REGISTER_TIMEOUTS:       access_register[4] = 1'b1;
+      default: ;
+    endcase
+    access_local = access_domain == DOMAIN_BRIDGE && access_register != '0
+                   && (!access_write || access_register[1]);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request_valid      <= 1'b0;
+      request_write      <= 1'b0;
+      request_address    <= '0;
+      request_write_data <= '0;
+      request_immediate  <= 1'b0;
+      request_eye        <= 1'b0;
+      request_local      <= 1'b0;
+      request_register   <= '0;
+    end else begin
+      request_valid      <= access_valid;
+      request_write      <= access_write;
+      request_address    <= access_address;
+      request_write_data <= access_write_data;
+      request_immediate  <= access_domain == DOMAIN_BRIDGE
+                            || (access_domain > DOMAIN_WORD_RIGHT && !access_eye)
+                            || (access_eye && (access_write || access_address[11]));
+      request_eye        <= access_eye;
+      request_local      <= access_local;
+      request_register   <= access_register;
+    end
+  end
+
+  assign target_write      = request_write;
+  assign target_address    = request_address[11:0];
+  assign target_write_data = request_write_data;
+
   // local register read
   logic [31:0] local_read_data;
-  logic        local_known;
-  logic        local_writable;
 
   always_comb begin
     local_read_data = '0;
-    local_known     = 1'b1;
-    local_writable  = 1'b0;
-    unique case (access_address[11:0])
-      REGISTER_IDENTIFICATION: local_read_data = IDENTIFICATION;
-      REGISTER_SCRATCH: begin
-        local_read_data = scratch;
-        local_writable  = 1'b1;
-      end
-      REGISTER_DOMAIN_STATUS:  local_read_data = {17'd0, clock_lost, 2'd0, in_reset, 1'b0};
-      REGISTER_RESET_ERRORS:   local_read_data = reset_errors;
-      REGISTER_TIMEOUTS:       local_read_data = timeouts;
-      default:                 local_known     = 1'b0;
-    endcase
+    if (request_register[0]) local_read_data |= IDENTIFICATION;
+    if (request_register[1]) local_read_data |= scratch;
+    if (request_register[2]) local_read_data |= {17'd0, clock_lost, 2'd0, in_reset, 1'b0};
+    if (request_register[3]) local_read_data |= reset_errors;
+    if (request_register[4]) local_read_data |= timeouts;
   end
-
-  // answers that need no other domain
-  logic [3:0] access_domain;
-  logic       eye_window;
-  logic       immediate;
-
-  assign access_domain = access_address[15:12];
-  assign eye_window    = access_domain == DOMAIN_EYE_LEFT || access_domain == DOMAIN_EYE_RIGHT;
-  assign immediate     = access_domain == DOMAIN_BRIDGE
-                         || (access_domain > DOMAIN_WORD_RIGHT && !eye_window)
-                         || (eye_window && (access_write || access_address[11]));
 
   // response and error events
   logic        respond;
@@ -230,16 +276,13 @@ module register_hub
     clear_timeouts     = 1'b0;
     unique case (hub_state)
       HUB_IDLE: begin
-        if (access_valid && immediate) begin
+        if (request_valid && request_immediate) begin
           respond        = 1'b1;
-          respond_status = RESPONSE_ADDRESS;
-          if (access_domain == DOMAIN_BRIDGE && local_known && (!access_write || local_writable)) begin
-            respond_status = RESPONSE_OK;
-            if (!access_write) begin
-              respond_data       = local_read_data;
-              clear_reset_errors = access_address[11:0] == REGISTER_RESET_ERRORS;
-              clear_timeouts     = access_address[11:0] == REGISTER_TIMEOUTS;
-            end
+          respond_status = request_local ? RESPONSE_OK : RESPONSE_ADDRESS;
+          if (request_local && !request_write) begin
+            respond_data       = local_read_data;
+            clear_reset_errors = request_register[3];
+            clear_timeouts     = request_register[4];
           end
         end
       end
@@ -261,7 +304,7 @@ module register_hub
           end else if (chosen_address_error) begin
             respond_status = RESPONSE_ADDRESS;
           end else begin
-            respond_data = target_write ? 32'd0 : chosen_read_data;
+            respond_data = request_write ? 32'd0 : chosen_read_data;
           end
         end else if (target_failed) begin
           respond        = 1'b1;
@@ -279,22 +322,25 @@ module register_hub
     endcase
   end
 
+  // Decide the request and the abort from the hub's own registers alone.
+  // Their registers are placed towards the crossings, and a term of the
+  // address decode would add a long route to every one of them.
+  logic give_up;
+  assign give_up = target_failed || timed_out;
+
   // access sequence
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hub_state         <= HUB_IDLE;
-      domain            <= '0;
-      target            <= '0;
-      timer             <= '0;
-      target_request    <= '0;
-      target_abort      <= '0;
-      target_write      <= 1'b0;
-      target_address    <= '0;
-      target_write_data <= '0;
-      eye_read_address  <= '0;
-      access_done       <= 1'b0;
-      access_status     <= RESPONSE_OK;
-      access_read_data  <= '0;
+      hub_state        <= HUB_IDLE;
+      domain           <= '0;
+      target           <= '0;
+      timer            <= '0;
+      target_request   <= '0;
+      target_abort     <= '0;
+      eye_read_address <= '0;
+      access_done      <= 1'b0;
+      access_status    <= RESPONSE_OK;
+      access_read_data <= '0;
     end else begin
       target_request   <= '0;
       target_abort     <= '0;
@@ -304,22 +350,19 @@ module register_hub
 
       unique case (hub_state)
         HUB_IDLE: begin
-          if (access_valid) begin
-            domain            <= access_domain;
-            target            <= 3'(access_domain - 4'd1);
-            timer             <= '0;
-            target_write      <= access_write;
-            target_address    <= access_address[11:0];
-            target_write_data <= access_write_data;
-            eye_read_address  <= access_address[10:0];
-            if (!immediate && eye_window)  hub_state <= HUB_EYE_ADDRESS;
-            else if (!immediate) hub_state <= HUB_SELECT;
+          if (request_valid) begin
+            domain           <= request_address[15:12];
+            target           <= 3'(request_address[15:12] - 4'd1);
+            timer            <= '0;
+            eye_read_address <= request_address[10:0];
+            if (!request_immediate && request_eye) hub_state <= HUB_EYE_ADDRESS;
+            else if (!request_immediate)           hub_state <= HUB_SELECT;
           end
         end
         HUB_SELECT: hub_state <= HUB_WAIT_READY;
         HUB_WAIT_READY: begin
           if (chosen_settled) timer <= timer + 1'b1;
-          if (respond) begin
+          if (give_up) begin
             hub_state <= HUB_IDLE;
           end else if (chosen_ready && chosen_settled) begin
             target_request[target] <= 1'b1;
@@ -328,8 +371,10 @@ module register_hub
         end
         HUB_WAIT_DONE: begin
           timer <= timer + 1'b1;
-          if (respond) begin
-            target_abort[target] <= !chosen_done;
+          if (chosen_done) begin
+            hub_state <= HUB_IDLE;
+          end else if (give_up) begin
+            target_abort[target] <= 1'b1;
             hub_state            <= HUB_IDLE;
           end
         end
@@ -354,9 +399,8 @@ module register_hub
       count_reset_error <= 1'b0;
       count_timeout     <= 1'b0;
     end else begin
-      if (hub_state == HUB_IDLE && access_valid && access_write
-          && access_domain == DOMAIN_BRIDGE && access_address[11:0] == REGISTER_SCRATCH) begin
-        scratch <= access_write_data;
+      if (hub_state == HUB_IDLE && request_valid && request_local && request_write) begin
+        scratch <= request_write_data;
       end
 
       // count errors one cycle late, well before the next access can arrive

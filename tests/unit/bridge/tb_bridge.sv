@@ -149,6 +149,32 @@ module tb_bridge;
     .eye_read_address, .eye_left_read_data, .eye_right_read_data
   );
 
+  // Check that an access holds from its valid to its answer. The hub and the
+  // crossings copy the access buses every cycle without an enable, and the
+  // crossing takes them together with its request.
+  logic        access_open = 1'b0;
+  logic        open_write;
+  logic [15:0] open_address;
+  logic [31:0] open_write_data;
+
+  always @(posedge clk_bridge) begin
+    if (rst_bridge) begin
+      access_open <= 1'b0;
+    end else if (access_valid) begin
+      access_open     <= 1'b1;
+      open_write      <= access_write;
+      open_address    <= access_address;
+      open_write_data <= access_write_data;
+    end else if (access_open) begin
+      if (access_write != open_write || access_address != open_address || access_write_data != open_write_data)
+        check(0, "access changed before its answer");
+      if (|target_request)
+        check(target_write == open_write && target_address == open_address[11:0]
+              && target_write_data == open_write_data, "target buses at the request");
+      if (access_done) access_open <= 1'b0;
+    end
+  end
+
   logic [1:0]       reg_request;
   logic [1:0]       reg_write;
   logic [1:0][11:0] reg_address;
