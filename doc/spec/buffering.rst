@@ -429,7 +429,11 @@ Address  Name                Contents
 Controller to framer
 ~~~~~~~~~~~~~~~~~~~~
 
-Both units run on the SRAM clock and are connected by name.
+Both units run on the SRAM clock and are connected by name. Every signal in
+the table leaves its unit from a flip-flop, because the two units are placed
+apart. The controller registers ``read_request`` and ``mark_pop`` again where
+they arrive, so the next head mark appears on the controller's outputs three
+cycles after the framer raises ``mark_pop``.
 
 ==========================================  =========  =====================================
 Signal                                      Direction  Meaning
@@ -480,15 +484,19 @@ block, after 10 M records at      boundary on the expected record, every record
 The mixed run loses 0.020 of its demand cycles to the deselect cycles at the
 changes of direction. The ``rate`` scenario fails below 0.97.
 
-Out of context on the LFE5U-85F, speed grade 7, seed 1, the units use the
-following resources. The burst FIFO and side FIFO instances are not included.
+Out of context on the LFE5U-85F, speed grade 7, the units use the following
+resources. The burst FIFO and side FIFO instances are not included. The
+``burst_writer`` row is from seed 1 of an earlier tree, before its status
+port registered the access. The other two rows are from
+``make ooc UNIT=sram_controller UNIT_MHZ=125`` and
+``make ooc UNIT=framer UNIT_MHZ=125``.
 
 ====================  =====  =======  ======  ==============  =========
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   907    34       0       170.9 MHz       167 MHz
-``framer``            1,233  55       2       168.5 MHz       167 MHz
+``sram_controller``   909    34       0       170.7 MHz       167 MHz
+``framer``            1,215  55       2       175.4 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
@@ -500,8 +508,9 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 0.9 %, and its worst path lies in the ECC
-checker. Note that nextpnr takes a fabric setup time of 0 ns (see the Delay
+The framer meets its target by 5.2 % and the controller by 2.4 %. In both
+the worst path runs from the status port's registered address to its read
+data. Note that nextpnr takes a fabric setup time of 0 ns (see the Delay
 model in Timing Sign-Off). If the database's fabric setup and hold values are
-exchanged, as that section suspects, up to 0.27 ns is missing from this path
-and the framer misses the target.
+exchanged, as that section suspects, up to 0.27 ns is missing from these
+paths, and the controller then misses the target.

@@ -17,10 +17,32 @@ module status_port #(
   output logic                   reg_address_error
 );
 
+  // Register the access beside the port. One crossing serves several units,
+  // so every port keeps its own copy, and the keep stops synthesis from
+  // merging the copies of different ports back into one far-reaching register.
+  logic        request;
+  logic        write;
+  logic [11:0] address;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request <= 1'b0;
+      write   <= 1'b0;
+      address <= '0;
+    end else begin
+      request <= reg_request;
+      if (reg_request) begin
+        write   <= reg_write;
+        address <= reg_address;
+      end
+    end
+  end
+
   // strobe the register being read, so that its owner can clear it
   always_comb begin
     for (int index = 0; index < COUNT; index++)
-      read_strobe[index] = reg_request && !reg_write && reg_address == 12'(index);
+      read_strobe[index] = request && !write && address == 12'(index);
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -29,10 +51,10 @@ module status_port #(
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
     end else begin
-      reg_done <= reg_request;
-      if (reg_request) begin
+      reg_done <= request;
+      if (request) begin
         reg_read_data     <= '0;
-        reg_address_error <= reg_write || reg_address >= 12'(COUNT);
+        reg_address_error <= write || address >= 12'(COUNT);
         for (int index = 0; index < COUNT; index++)
           if (read_strobe[index]) reg_read_data <= values[index];
       end

@@ -43,7 +43,7 @@ module framer
   localparam logic [31:0] EVENT_REFERENCE_LOST = 32'd1;
   localparam logic [31:0] EVENT_SRAM_RESET     = 32'd2;
   localparam int          BUFFER_RECORDS       = 512;
-  localparam int          COOLDOWN             = 3;
+  localparam int          COOLDOWN             = 5;
   localparam int          START_CYCLES         = 7;
   localparam int          QUIET_CYCLES         = 3;
 
@@ -65,7 +65,9 @@ module framer
   logic [20:0] frame_position;
 
   // Snapshot the controller's view in one cycle and derive from it in the
-  // next. A decision waits out COOLDOWN cycles so both stages see its effect.
+  // next. A decision waits out COOLDOWN cycles so that both stages see its
+  // effect, including a mark pop, which the controller registers on its way
+  // in and its new head mark on its way out.
   logic [20:0] snap_waiting;
   logic [20:0] snap_mark_ahead;
   logic        snap_mark_valid;
@@ -137,15 +139,26 @@ module framer
   logic [4:0]  sample_write_index;
   logic [4:0]  sample_head;
   logic [4:0]  sample_age;
+  logic [20:0] head_sample;
+  logic        head_fresh;
+  logic        head_move;
   logic [20:0] sample_lead;
   logic        head_step;
   logic        timed_out;
 
   assign sample_age  = sample_write_index - sample_head;
-  assign sample_lead = frame_position - sample_memory[sample_head];
+  assign sample_lead = frame_position - head_sample;
+  assign head_move   = head_step || (sample_timer == 9'(SAMPLE_CYCLES - 1) && sample_age == 5'd31);
 
   always_ff @(posedge clk) begin
     if (sample_timer == 9'(SAMPLE_CYCLES - 1)) sample_memory[sample_write_index] <= stored_pointer;
+  end
+
+  // Read the head sample through a register to keep the memory read out of
+  // the subtract. The copy is stale for one cycle after the head moves or
+  // its entry is written, and no step is taken on it then.
+  always_ff @(posedge clk) begin
+    head_sample <= sample_memory[sample_head];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -154,15 +167,17 @@ module framer
       sample_write_index <= '0;
       sample_head        <= '0;
       head_step          <= 1'b0;
+      head_fresh         <= 1'b0;
       timed_out          <= 1'b0;
     end else begin
       sample_timer <= (sample_timer == 9'(SAMPLE_CYCLES - 1)) ? 9'd0 : sample_timer + 9'd1;
       if (sample_timer == 9'(SAMPLE_CYCLES - 1)) sample_write_index <= sample_write_index + 5'd1;
 
-      // step past samples that count no waiting record, one every other cycle
-      head_step <= !head_step && sample_age != 5'd0 && !sample_lead[20];
-      if (head_step || (sample_timer == 9'(SAMPLE_CYCLES - 1) && sample_age == 5'd31))
-        sample_head <= sample_head + 5'd1;
+      // step past samples that count no waiting record, one every third cycle
+      head_fresh <= !head_move &&
+                    !(sample_timer == 9'(SAMPLE_CYCLES - 1) && sample_write_index == sample_head);
+      head_step  <= head_fresh && !head_move && sample_age != 5'd0 && !sample_lead[20];
+      if (head_move) sample_head <= sample_head + 5'd1;
 
       timed_out <= snap_waiting != '0 && sample_age > 5'(AGE_SAMPLES);
     end
@@ -219,7 +234,17 @@ module framer
     .out_corrected(checked_corrected), .out_fatal(checked_fatal)
   );
 
-  assign read_request = filling && to_request != '0 && reserved < 10'(BUFFER_RECORDS);
+  // Register the read request, since the controller sits apart from the
+  // framer. The counts step on the registered request, so the next request
+  // must allow for the one already on its way. With BUFFER_RECORDS at 512,
+  // the top bit of the reserved count and a compare to 511 give the limit
+  // without a carry chain.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) read_request <= 1'b0;
+    else     read_request <= filling && to_request != '0 && !(read_request && to_request == 9'd1) &&
+                             !reserved[9] && !(read_request && reserved[8:0] == 9'(BUFFER_RECORDS - 1));
+  end
+
   assign decide       = started && !filling && cooldown == '0 && desc_count != 2'd2;
 
   logic fill_done;

@@ -171,9 +171,11 @@ module sram_controller
   logic [4:0]  mark_read_index;
   logic [5:0]  mark_count;
 
+  logic        mark_waiting;
+  logic [64:0] head_mark;
+
   assign mark_full     = mark_count == 6'(MARK_DEPTH);
-  assign mark_valid    = mark_count != 6'd0;
-  assign {mark_position, mark_epoch, mark_loss} = mark_memory[mark_read_index];
+  assign mark_waiting  = mark_count != 6'd0;
   assign open_pending  = open_flag;
   assign open_epoch    = current_epoch;
 
@@ -219,6 +221,21 @@ module sram_controller
   assign burst_read_enable = burst_pop;
   assign side_read_enable  = side_pop;
 
+  // Register the framer's read request and mark pop where they arrive, since
+  // the framer sits apart from the controller.
+  logic framer_request;
+  logic framer_pop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      framer_request <= 1'b0;
+      framer_pop     <= 1'b0;
+    end else begin
+      framer_request <= read_request;
+      framer_pop     <= mark_pop;
+    end
+  end
+
   // records written or dropped before a restart that never arrived
   logic [23:0] restart_loss;
   always_ff @(posedge clk) restart_loss <= (side_records - records_seen) + (side_absent - absent_seen);
@@ -262,8 +279,8 @@ module sram_controller
 
       // Step the read credit and the mark count by one from sums formed
       // ahead, so the slot decision meets a multiplexer, not a carry chain.
-      if (read_request && !read_now)      read_credit <= read_credit + 11'd1;
-      else if (!read_request && read_now) read_credit <= read_credit - 11'd1;
+      if (framer_request && !read_now)      read_credit <= read_credit + 11'd1;
+      else if (!framer_request && read_now) read_credit <= read_credit - 11'd1;
 
       // side entries
       if (side_action) begin
@@ -314,15 +331,25 @@ module sram_controller
 
       // mark queue
       if (write_now && open_flag) mark_write_index <= mark_write_index + 5'd1;
-      if (mark_pop && mark_valid)  mark_read_index  <= mark_read_index + 5'd1;
-      if ((write_now && open_flag) && !(mark_pop && mark_valid))      mark_count <= mark_count + 6'd1;
-      else if (!(write_now && open_flag) && (mark_pop && mark_valid)) mark_count <= mark_count - 6'd1;
+      if (framer_pop && mark_waiting) mark_read_index <= mark_read_index + 5'd1;
+      if ((write_now && open_flag) && !(framer_pop && mark_waiting))      mark_count <= mark_count + 6'd1;
+      else if (!(write_now && open_flag) && (framer_pop && mark_waiting)) mark_count <= mark_count - 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_now && open_flag) mark_memory[mark_write_index] <= {write_position, current_epoch, open_loss};
   end
+
+  // Hand the head mark to the framer from registers. The framer's cooldown
+  // covers the cycle this adds after a pop.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mark_valid <= 1'b0;
+    else     mark_valid <= mark_waiting;
+  end
+
+  always_ff @(posedge clk) head_mark <= mark_memory[mark_read_index];
+  assign {mark_position, mark_epoch, mark_loss} = head_mark;
 
   // positions and running counts
   always_ff @(posedge clk) begin
