@@ -10,6 +10,17 @@ loads as a ``--pre-place`` script, and ``scripts/flow/floorplan_repair.py``
 returns the few cells that the placer leaves outside their regions before
 routing starts.
 
+The committed flow runs the script with ``FLOORPLAN_MODE=tag``. Every cell is
+then named with its region, but no cell is bound to it, and the placement
+picture shows where each unit lands when the placer is free. Three
+floorplans were measured, each on the netlist of the full run before it
+(``runs/pnr-floorplan.md``, ``runs/pnr-floorplan-second.md`` and
+``runs/pnr-floorplan-third.md``). Each lifted the merge clock by 3 to 17 MHz
+against the same seed without regions, and each cost the word, SRAM, bridge
+or command clock between 1 and 31 MHz, so the regions are not bound. You can
+bind them with ``make pnr FLOORPLAN_MODE=constrain``, and the region sizes
+below are checked in that mode only.
+
 Coordinates are nextpnr's tile grid of the LFE5U-85F. Column 0 is the left
 edge and column 126 the right edge. Row 0 is the top edge (banks 0 and 1) and
 row 95 the bottom edge (banks 4 and 8). Logic tiles fill columns 2 to 124 and
@@ -193,7 +204,9 @@ free     grey
 =======  ==========
 
 The picture step fails, and names the first cells, if any constrained cell
-lies outside its rectangle. It also fails if no cell carries the attribute, a
+lies outside its rectangle. In tag mode it prints, for each region, how many of
+its cells the free placement put outside the rectangle, and does not fail on
+them. It also fails if no cell carries the attribute, a
 cell is not placed or a block RAM belongs to a region without a block RAM
 rectangle. ``make floorplan-selftest`` runs the picture step on four small
 placed netlists in ``tests/cases/floorplan`` (one correct, one with a cell
