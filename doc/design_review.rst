@@ -50,8 +50,8 @@ Architecture review
        link error that leaves the state unchanged.
      - Top-level scenario ``retrain_busy``, and the decoder unit tests for a
        1.4 ms retrain and single flipped timestamp bits. The top-level
-       ``dead_link_returns`` (outage over 1.34 s) needs a time-base preset
-       register and is a listed miss.
+       ``dead_link_returns`` steps the time base by 5.41 s through the test
+       port while the link is down.
    * - 4
      - A stuck-high input gives ``0xFFFFFFFF``, a valid hit with one
        timestamp, so the silence timer never fires and the other 31 links
@@ -165,8 +165,8 @@ Second review
        key and promises to at least that time minus 2^30 units (1.34 s), which
        no live record is older than.
      - Merge unit test ``fifty_hours`` and case ``floor-long-idle`` (preset
-       merge time). The top-level ``quiet_pair`` needs a time-base preset
-       register and is a listed miss.
+       merge time). The top-level ``quiet_pair`` steps the time base twice by
+       25 hours through the test port.
    * - 14
      - SYNC arrives 20 us into a burst of 1,000 hits on every chip, with 750
        old-epoch hits still queued behind an acknowledge that went first. The
