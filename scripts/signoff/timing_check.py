@@ -176,6 +176,25 @@ class Design:
             if info["type"] == "TRELLIS_FF" and bit in marked:
                 self.synchronizers.add(cell)
 
+        # nextpnr may name a kept register's output after a net that synthesis never wrote,
+        # so also take every flip-flop of the netlist whose output bit is marked, by cell name
+        flops = {cell: info.get("connections", {}) for cell, info in netlist["modules"][tops[0]]["cells"].items()
+                 if info.get("type") == "TRELLIS_FF"}
+        stage_reset = {}
+        for cell, pins in flops.items():
+            q = pins.get("Q", [])
+            if q and q[0] in marked:
+                stage_reset[q[0]] = pins.get("LSR")
+                if cell in self.cells:
+                    self.synchronizers.add(cell)
+
+        # Synthesis may also copy a kept synchronizer stage: a flip-flop that takes a marked
+        # stage's output and shares that stage's reset is one more stage of the same chain
+        for cell, pins in flops.items():
+            di = pins.get("DI", [])
+            if di and di[0] in stage_reset and pins.get("LSR") == stage_reset[di[0]] and cell in self.cells:
+                self.synchronizers.add(cell)
+
     def names(self, cell, port):
         # Every netlist name of the net on a cell pin, or the cell name when it has none
         net = self.net_of(cell, port)
