@@ -2,8 +2,8 @@
 
 // The DP16KD in the yosys cell library has ports and parameters but no
 // behaviour. This model covers the two forms that synth_ecp5 and the framer
-// use (2,048 x 9 and 512 x 36, port A writes, port B reads) and stops the
-// simulation on any other form rather than guess.
+// use (2,048 x 9 and 512 x 36, port A writes, port B reads, each port with its
+// clock enable) and stops the simulation on any other form rather than guess.
 module DP16KD (
   input DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -79,11 +79,13 @@ module DP16KD (
   // write through port A
   reg [35:0] latch_a;
   always @(posedge CLKA) begin
-    if (WEB || RSTA || RSTB || {CSA2, CSA1, CSA0} != 3'd0 || {CSB2, CSB1, CSB0} != 3'd0 || !CEA || !CEB) begin
-      $display("DP16KD model: port B write, reset, chip select or clock enable is used");
+    if (WEB || RSTA || RSTB || {CSA2, CSA1, CSA0} != 3'd0 || {CSB2, CSB1, CSB0} != 3'd0) begin
+      $display("DP16KD model: port B write, reset or chip select is used");
       $fatal;
     end
-    if (WIDE) begin
+    if (!CEA) begin
+      // a disabled port neither reads nor writes
+    end else if (WIDE) begin
       if (WEA) begin
         if (ADA0) lane[{address_a[13:5], 2'd0}] <= data_a[8:0];
         if (ADA1) lane[{address_a[13:5], 2'd1}] <= data_a[17:9];
@@ -99,11 +101,13 @@ module DP16KD (
   // read through port B, which sees the data from before a write in the same instant
   reg [35:0] latch_b, output_b;
   always @(posedge CLKB) begin
-    if (WIDE)
-      latch_b <= {lane[{address_b[13:5], 2'd3}], lane[{address_b[13:5], 2'd2}],
-                  lane[{address_b[13:5], 2'd1}], lane[{address_b[13:5], 2'd0}]};
-    else
-      latch_b <= {27'd0, lane[address_b[13:3]]};
+    if (CEB) begin
+      if (WIDE)
+        latch_b <= {lane[{address_b[13:5], 2'd3}], lane[{address_b[13:5], 2'd2}],
+                    lane[{address_b[13:5], 2'd1}], lane[{address_b[13:5], 2'd0}]};
+      else
+        latch_b <= {27'd0, lane[address_b[13:3]]};
+    end
     if (OCEB) output_b <= latch_b;
   end
 
