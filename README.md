@@ -184,3 +184,8 @@ reported with its cause. The list is empty at this release.
     read after each 10 ms show no growth.
 22. The later change (per-chip channel mask and energy threshold, at most a
     tenth more decoder logic, closed again on the same pins) is not started.
+23. `duplicates` shows the registered register-request block of
+    `status_port` repeated in `merge_status`, `burst_writer` and
+    `fifo_peaks`, and the top level's start copies repeated in the signoff
+    test case. They are left as they are so that the release design stays the
+    one that was run.
