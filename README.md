@@ -79,7 +79,7 @@ inputs, so `build/` may be a link to a cache folder.
 | Every port has its pin and I/O standard on the frozen plan | Met | `make pinout-check`, `make interface-check` |
 | 90 % line coverage over the short set | Met | 95.6 %, 2,450 of 2,562 lines (`runs/release-1.0.md`) |
 | No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output, planted fault caught (`runs/release-1.0.md`) |
-| Smoke test on the synthesized netlist | NETLIST | `make netlist-smoke` (`runs/release-1.0.md`) |
+| Smoke test on the synthesized netlist | Met after a bench fix | `traffic_steady` passes on the release design's netlist and a planted fault is caught; the release run itself stopped on the bench's block RAM model, which was fixed first (`runs/release-1.0.md`) |
 | Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-1.0.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
@@ -112,8 +112,9 @@ reported with its cause. The list is empty at this release.
    reset level reaches the output FIFO's SRAM-side synchronizer in 8.015 ns
    against 8 ns. Seeds 1 and 2 have no routed design to check.
 4. **The netlist smoke test failed in the release run** because the bench's
-   block RAM model refused a clock enable; it was run again on the release
-   design's netlist after the model fix (`runs/release-1.0.md`).
+   block RAM model refused a clock enable. After the model fix it passes on
+   the release design's netlist, but that rerun is not part of the one
+   `make release` run (`runs/release-1.0.md`).
 5. **The design is larger than the plan in carry logic.** nextpnr counts
    43,607 logic LUTs against the plan's 43,740, plus about 17,500 LUT
    positions in carry chains, 20,667 logic cells in all more than the

@@ -128,7 +128,18 @@ The output FIFO's read port now uses the block RAM's clock enable, which the
 bench's DP16KD model refused. The model was given both ports' clock enables
 (commit `c03667f`), `make netlist-model-check` passed on both FIFO sizes, and
 the smoke test was run again on the same synthesized netlist of the release
-design: NETLIST_RERUN
+design:
+
+```
+netlist-smoke:   [    805.400 us] records: 4587 hits sent, 4072 records received, 0 required missing, 515 allowed losses, 0 unexpected, 0 duplicates, 0 order errors, 0 losses reported in headers
+netlist-smoke:   RESULT: PASS (0 misses)
+netlist-smoke: planted fault caught, 3356 records missing against 0 in the clean run
+netlist-smoke: PASS
+```
+
+`traffic_steady` passes on the netlist with no miss and every training equal
+to the model, and the netlist with `bridge_data_out[0]` stuck at zero fails
+with 3,356 records missing.
 
 ## What follows
 
