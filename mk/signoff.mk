@@ -5,7 +5,7 @@ SIGNOFF_SEEDS ?= $(SEED) $(FLOW_OTHER_SEEDS)
 SIGNOFF_EXPORT_FILE = $(FLOW_DIR)/export_seed$(SEED).json
 SIGNOFF_DIR = $(FLOW_DIR)/signoff_seed$(SEED)
 
-.PHONY: signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-seeds signoff-selftest
+.PHONY: setup-report signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-seeds signoff-selftest
 
 # Routed export of one seed, written by the pnr run itself
 signoff-export:
@@ -27,6 +27,14 @@ signoff-crossings: signoff-export
 signoff-start: signoff-export
 	$(SIGNOFF_CHECK) start --export $(SIGNOFF_EXPORT_FILE) --netlist $(FLOW_DIR)/abiuret.json \
 	  | tee $(SIGNOFF_DIR)/start.txt
+
+# Every setup endpoint below the margin, grouped by launching and capturing unit
+SETUP_MARGIN_NS ?= 1.0
+setup-report: signoff-export
+	python3 scripts/signoff/setup_report.py --export $(SIGNOFF_EXPORT_FILE) --lpf $(FLOW_LPF) \
+	  --margin-ns $(SETUP_MARGIN_NS) --paths 2 > $(SIGNOFF_DIR)/setup.txt \
+	  || { grep -h "^setup: FAIL" $(SIGNOFF_DIR)/setup.txt; awk '/unit pairs$$/ {on = 1} /^--/ {on = 0} on && shown++ < 40' $(SIGNOFF_DIR)/setup.txt; exit 1; }
+	@grep -h "^setup: PASS" $(SIGNOFF_DIR)/setup.txt
 
 signoff:
 	@status=0; \
