@@ -44,6 +44,7 @@ target and ends with a `N passed, M failed` line.
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side |
 | `make signoff-seeds` | Hold, clock-crossing and controlled-start checks on every routed seed |
+| `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
 | `make ooc UNIT=name UNIT_MHZ=f`, `make ooc-units` | One unit, or every timed unit, out of context a third above its clock |
 | `make model` | Murphi models of the merge (needs `rumur`) |
 | `make training-stats` | Sample-point statistics over 1,024 trainings at three tap steps |
