@@ -48,6 +48,9 @@ pack: synth
 # nextpnr writes every output before it exits with an error on a missed clock target, so the
 # picture and the bitstream are made after a timing failure too, and the rule still fails.
 # The stage removes its old outputs first, and a crash leaves none to read.
+# router2 has no iteration limit and can grow its overuse for hours on a congested
+# placement, so the run is stopped after PNR_TIME_LIMIT and fails (exit code 124).
+PNR_TIME_LIMIT ?= 55m
 pnr: synth
 	status=0; \
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json FLOORPLAN_MODE=$(FLOORPLAN_MODE) \
@@ -57,7 +60,7 @@ pnr: synth
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE)" -- \
-	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
 	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \
 	    --write $(FLOW_DIR)/routed_seed$(SEED).json \
