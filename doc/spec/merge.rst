@@ -25,7 +25,7 @@ timestamp ``{time high, bits 23:0}``, chip number ``n`` and the entry's channel
 and energy. Its key is also the new promise. A marker only sets the promise to
 ``{timestamp, n}`` and takes no output slot. The leaf reads at most one entry
 per cycle, and reads a hit for a running link only when its output buffer has
-a free entry. A hit or marker below the floor (see Floor rule) sets the
+a free entry. A hit or marker older than the floor (see Floor rule) sets the
 promise to the floor instead, and such a hit is dropped as late. Below the
 root a record keeps only timestamp bits 31:0 (see Key width).
 
@@ -55,7 +55,7 @@ A link epoch is newer when ``(link epoch - tree epoch) mod 256`` lies in 1 to
 Entry       Running                                        Absent or behind
 ==========  =============================================  ====================
 Hit         Record into the buffer, promise set, or        Dropped as late
-            dropped as late below the floor
+            dropped as late if older than the floor
 Marker      Promise set                                    Ignored
 Time high   Stored                                         Stored
 Link down   Leaf absent, promise cleared                   Leaf absent
@@ -96,7 +96,7 @@ The head record is ``{view, payload}``. Each unit keeps it in one register
 whose key field is the view, so the parent reads a record without a
 multiplexer.
 
-In each cycle a node looks at its two inputs and its own last key. Input A's
+In each cycle a node looks at its two inputs. Input A's
 head record can go when A is ``valid`` and B is ``idle``, or B's view is valid
 and not smaller than A's view. The same rule holds for B. Keys of different
 chips are never equal, so when both inputs hold records exactly one can go. A
@@ -105,10 +105,17 @@ at the start of the cycle. That fill level is a register, so a node's ready
 never depends on its parent in the same cycle. With one record buffered and
 the parent taking one each cycle, a node still moves one record per cycle.
 
-A record whose key is smaller than the node's last key is dropped and counted
-as late. Otherwise it enters the output buffer and its key becomes the last
-key. An equal key (two hits of one chip in the same 1.25 ns unit) is
-forwarded.
+Only the root drops late records. It keeps the key of the last record it
+sent, its *last key*. A record whose key is smaller than the last key is
+dropped and counted as late. Otherwise it enters the root's output buffer and
+its key becomes the last key. An equal key (two hits of one chip in the same
+1.25 ns unit) is forwarded. The nodes below the root forward every record they
+take, so a late record reaches the root behind every record that its own
+subtree sent before it. The root's last key is then at least the key of each
+of those records, which is why the root drops every record that a node below
+would have dropped against its own last key. A late record that a lower node
+forwards never delays or drops a record that the ordering rules require,
+because it can only be smaller than the views that it passes.
 
 The node's view for the next cycle is its head record's key if a record will
 be buffered, otherwise the smaller of its inputs' views. It is invalid when an
@@ -119,9 +126,10 @@ view is never larger than the current one, so it can only make a node wait
 longer. A leaf's ``idle`` and ``view_valid`` follow its state registers
 directly.
 
-Compare-and-select is one registered stage. The select compare
-(``view B < view A``) and the two late compares (each input's view against
-the last key) run in parallel from registers. Whenever a record goes, its key
+Compare-and-select is one registered stage. A node below the root makes one
+compare, the select compare (``view B < view A``), from registers. In the root
+the two late compares (each input's view against the last key) run in parallel
+with it. Whenever a record goes, its key
 is the smaller of the two views, so one select signal loads both the record
 and the next view. The head register is loaded when the parent takes or the
 buffer is empty, from the second entry if two records were buffered, else from
@@ -186,22 +194,29 @@ within the 10 us that the requirements set.
 Floor rule
 ~~~~~~~~~~
 
-A last key changes only when a record is sent. If the chips below one node
-send only markers for more than half the key range, the half-range compare
-calls every new hit smaller than the stale last key, and the node drops hits.
+The root's last key changes only when a record is sent. If every chip sends
+only markers for more than half the key range, the half-range compare calls
+every new hit smaller than the stale last key, and the root drops hits.
 With the 32-bit keys of the tree (see Key width) half the range is 2^31 units
 (2.7 s). To avoid this the tree keeps a
 merge time (``time_base`` minus the epoch start) and a floor of merge time
 minus ``FLOOR_LAG`` (2^30 units, 1.34 s). The floor and its valid flag are
 copied once for each half of the tree and once for the root, and every leaf
-and node registers its own copy from its region's. The floor it sees is
+and the root register their own copy from the region's. The floor they see is
 therefore two cycles older and never higher than the tree's.
-Every cycle, each node raises its last key to ``{floor, 0}`` when it is below
-the floor. A leaf compares each hit and marker with the floor over all 48
-bits, drops a hit below it as late and sets its promise to ``{floor, n}``
-instead. It raises a stale promise to ``{floor, n}`` once bits 47:24 of the
-promise fall behind those of the floor, so a promise is never more than 2^24
-units (21 ms) below the floor. Node views
+Every cycle, the root raises its last key to ``{floor, 0}`` when it is below
+the floor. A leaf compares bits 47:24 of each hit and marker (its time high)
+with those of the floor. It drops a hit whose bits 47:24 are behind the
+floor's as late and sets its promise to ``{floor, n}`` instead. Such an
+entry is *older than the floor*. A hit or marker that shares bits 47:24 with
+the floor enters the tree even when it lies below the floor, so an entry can
+enter up to 2^24 units below the floor and never further. A hit that enters
+below the floor is dropped as late in the root, whose last key is never below
+the root's copy of the floor for more than a cycle while the floor is valid.
+The leaf raises a stale promise to ``{floor, n}`` once bits 47:24 of the
+promise fall behind those of the floor. That compare is registered, so the
+raise comes a cycle after the promise falls behind, and a promise is never
+more than 2^24 units (21 ms) below the floor. Node views
 are recomputed every cycle from the leaves, so they follow the floor a few
 cycles behind.
 
@@ -220,9 +235,10 @@ less than 2^31 units apart, because the chip number can move the result
 across the top bit only at a difference of exactly 2^31.
 
 The floor keeps every key in the tree inside that span. Only hits and markers
-at or above the floor enter the tree, and the decoder's window places no
-timestamp more than ``WINDOW_FORWARD`` (1.28 us) ahead of the time base. Last
-keys and promises are raised behind the floor as stated above. Every key
+at most 2^24 units below the floor enter the tree, and the
+decoder's window places no timestamp more than ``WINDOW_FORWARD`` (1.28 us)
+ahead of the time base. The root's last key and the promises are raised
+behind the floor as stated above. Every key
 therefore lies between the floor less 2^24 units and the merge time plus the
 window, a span of less than 2^30 + 2^25 units, as long as no record waits in
 the tree for more than 1.3 s. A record waits only for a live link's view,
@@ -247,8 +263,8 @@ In simulation (``SYNTHESIS`` not defined) two checks stop the run with
 
 * a leaf that accepts a hit or marker 2^30 + 2^29 units or more above its
   floor, which is 2^29 units or more ahead of the merge time;
-* a node whose two valid views, or a valid input view and its valid last key,
-  differ by 2^30 + 2^29 or more in their 32 timestamp bits.
+* a node whose two valid views differ by 2^30 + 2^29 or more in their 32
+  timestamp bits, or a root whose valid input view and valid last key do.
 
 Epoch barrier
 ~~~~~~~~~~~~~
@@ -355,8 +371,9 @@ one cycle in the leaf and one in each of the five levels. The input stage
 adds at least one cycle between ``fifo_read`` and the read, so no path runs
 from the link FIFO's output registers into the leaf's compares. The paths that
 limit the clock run from a child's view register through the parent's 37-bit
-select and late compares, then either back down as ``take`` into the child's
-load enables, or through ``push`` into the parent's own last key.
+select compare, then either back down as ``take`` into the child's load
+enables, or into the parent's head register. In the root they also run
+through the late compares into its last key.
 
 Control that feeds a long path reaches each unit through a register of its
 own. The tree is split into three regions: the half under node 2 (links 0 to
@@ -364,7 +381,7 @@ own. The tree is split into three regions: the half under node 2 (links 0 to
 release, the floor and its valid flag are copied once per region, so that no
 control net spans the die, and every unit takes its region's copies. Each
 leaf registers its own copies of the freeze, bits 7:0 of the tree epoch and
-the floor, each node its own copy of the floor, and the root its own rebuild
+the floor, and the root its own copy of the floor and its own rebuild
 values. Synthesis keeps every copy apart (``keep`` attribute). The barrier's
 running, ahead and busy flags are gathered in each half before the tree's
 own, and the late count is summed in groups of eight units of one half before
@@ -395,12 +412,12 @@ Model                   Scope
 ``merge_protocol``      Atomic steps. Hits, markers, ties, one out-of-order
                         hit, one link down and one link up, one SYNC with a
                         separate acknowledge per chip, the four leaf states,
-                        late drop and the epoch barrier
+                        late drop in the root and the epoch barrier
 ``merge_pipeline``      One rule per clock cycle. Two-entry buffers, the
                         registered fill level, registered views and idle
-                        flags, ``take``, last keys, late drop, link down and
-                        up, random ``out_ready``. FIFO writes interleave with
-                        the clock
+                        flags, ``take``, the root's last key and late drop,
+                        link down and up, random ``out_ready``. FIFO writes
+                        interleave with the clock
 ======================  ======================================================
 
 To keep each run under five minutes the models leave out the following:
@@ -425,6 +442,10 @@ These rules were settled while writing the models:
   tree's over a half range. This gives the ahead and behind states.
 * A behind leaf keeps reading and drops its hits, so an old link-up entry
   after the release cannot block the tree.
+* Only the root drops late records. The nodes below it forward every record,
+  so they need no last key and no floor. The models first dropped in every
+  node and were changed to this rule along with the RTL, and both pass with
+  it.
 * The drop compare is strictly smaller-than, so hits of one chip with equal
   timestamps are both sent.
 * Rule 3b is stated against hits read before the join cycle.

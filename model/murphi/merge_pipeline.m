@@ -231,7 +231,8 @@ endruleset;
 -- nodes 0 and 1 feed the root, whose buffer drives the output. Every leaf is
 -- two levels deep, as every leaf of the real tree is five.
 
--- Node m selects between units a and b, all inputs from registers
+-- Node m selects between units a and b, all inputs from registers. Only the
+-- root, node NODES - 1, keeps a last key and drops late records.
 procedure decide(m: 0..NODES - 1; a: unit_id_t; b: unit_id_t; self: unit_id_t;
                  var take: array [unit_id_t] of boolean;
                  var push: array [unit_id_t] of boolean;
@@ -254,7 +255,7 @@ begin
       r := unit[b].entry[0];
       take[b] := true;
     endif;
-    if node[m].last_valid & r.key < node[m].last then
+    if m = NODES - 1 & node[m].last_valid & r.key < node[m].last then
       assert r.excusable "record dropped that the rules do not allow";
       late := true;
     else
@@ -422,12 +423,10 @@ ruleset ready: boolean do
     node_view(0, 1, next_unit[NODE0]);
     node_view(2, ABSENT, next_unit[NODE1]);
     node_view(NODE0, NODE1, next_unit[ROOT]);
-    for m: 0..NODES - 1 do
-      if push[NODE0 + m] then
-        node[m].last_valid := true;
-        node[m].last := pushed[NODE0 + m].key;
-      endif;
-    endfor;
+    if push[ROOT] then
+      node[NODES - 1].last_valid := true;
+      node[NODES - 1].last := pushed[ROOT].key;
+    endif;
 
     -- Count drops
     for m: 0..NODES - 1 do

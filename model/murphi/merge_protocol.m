@@ -448,7 +448,8 @@ endruleset;
 -- Forward in the nodes
 
 -- Links 0 and 1 meet in node 0, which meets link 2 in the root. Each step is
--- atomic, so a unit always sees its inputs' current state.
+-- atomic, so a unit always sees its inputs' current state. Only the root drops
+-- late records, and node 0 forwards every record it takes.
 
 rule "node 0 forwards"
   !node0.full & (can_go(0, 1) | can_go(1, 0))
@@ -459,15 +460,8 @@ begin
   if can_go(0, 1) then u := 0; else u := 1; endif;
   r := unit_head(u);
   take(u);
-  if node0.last_valid & r.key < node0.last then
-    assert r.excusable "record dropped that the rules do not allow";
-    in_flight := in_flight - 1;
-  else
-    node0.full := true;
-    node0.head := r;
-    node0.last_valid := true;
-    node0.last := r.key;
-  endif;
+  node0.full := true;
+  node0.head := r;
 end;
 
 rule "root forwards"
@@ -503,8 +497,6 @@ rule "epoch barrier"
 ==>
 begin
   tree_epoch := (tree_epoch + 1) % EPOCHS;
-  node0.last_valid := false;
-  undefine node0.last;
   root.last_valid := false;
   undefine root.last;
   out_valid := false;

@@ -133,10 +133,12 @@ module merge_leaf
   assign entry_read = !entry_empty && !frozen && !ahead
                       && !(is_hit && running && count == 2'd2);
 
-  // Find entries below the floor over the full 48 bits. Only the keys of
-  // entries at or above it enter the tree, which keeps its 32-bit compares exact.
+  // Find entries below the floor on bits 47:24 alone. The time high and the
+  // floor are both registers, so the compare is short. An entry up to 2^24
+  // units below the floor can pass, which is the same margin that a promise
+  // keeps below it.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] entry_lead;
+  logic [23:0] entry_lead;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        entry_below_floor;
   logic        timed;
@@ -144,27 +146,43 @@ module merge_leaf
   logic        push;
   logic        drop;
 
-  assign entry_lead        = entry_time - floor;
-  assign entry_below_floor = floor_ready && entry_lead[47];
+  assign entry_lead        = time_high - floor[47:24];
+  assign entry_below_floor = floor_ready && entry_lead[23];
   assign timed             = entry_read && running && (is_hit || is_marker);
   assign accept            = timed && !entry_below_floor;
   assign push              = accept && is_hit;
   assign drop              = entry_read && is_hit && (!running || entry_below_floor);
 
-  // Raise a promise to the floor once its bits 47:24 fall behind
+  // Raise a promise to the floor once its bits 47:24 fall behind. The compare
+  // is registered, so the raise waits a cycle, and it is skipped in a cycle
+  // after the promise has moved because the flag still refers to the old one.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [23:0] promise_lead;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        promise_behind;
+  logic        promise_moved;
   logic        promise_below_floor;
+  logic        promise_load;
   logic [47:0] promise_next;
 
   assign promise_lead        = promise_time[47:24] - floor[47:24];
-  assign promise_below_floor = floor_ready && promise_lead[23];
+  assign promise_below_floor = floor_ready && promise_behind && !promise_moved;
+  assign promise_load        = timed || promise_below_floor;
+
+  always_ff @(posedge clk or posedge reset) begin
+    if (reset) begin
+      promise_behind <= 1'b0;
+      promise_moved  <= 1'b0;
+    end else begin
+      promise_behind <= floor_ready && promise_lead[23];
+      promise_moved  <= promise_load;
+    end
+  end
 
   always_comb begin
     if (accept)
       promise_next = entry_time;
-    else if (timed || promise_below_floor)
+    else if (promise_load)
       promise_next = floor;
     else
       promise_next = promise_time;
@@ -280,8 +298,13 @@ module merge_leaf
 `ifndef SYNTHESIS
   // Stop on an entry more than 2^29 units ahead of a valid floor. The floor
   // register keeps the last epoch's value while it is not valid.
+  logic [47:0] entry_distance_checked;
+
+  assign entry_distance_checked = entry_time - floor;
+
   always @(posedge clk) begin
-    if (!reset && floor_ready && accept && entry_lead >= 48'h6000_0000)
+    if (!reset && floor_ready && accept && entry_distance_checked >= 48'h6000_0000
+        && !entry_distance_checked[47])
       $fatal(1, "merge_leaf %0d: entry time %h too far above floor %h", CHIP, entry_time, floor);
   end
 `endif

@@ -54,60 +54,34 @@ module merge_node #(
     return difference[36];
   endfunction
 
-  // Copy the region's floor into the node, two cycles older than the tree's
-  // own, and keep the copy apart from those of the other nodes
-  logic        floor_ready;
-  logic [31:0] floor;
-
-  (* keep *)
-  always_ff @(posedge clk or posedge reset) begin
-    if (reset)
-      floor_ready <= 1'b0;
-    else
-      floor_ready <= floor_valid;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk)
-    floor <= floor_time;
-
   logic [1:0]       count;
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] second;
-  logic             last_valid;
-  logic [36:0]      last_key;
   logic             view_valid;
   logic             idle;
 
-  // Compare in parallel from registers. A record's key is its unit's view.
+  // Compare the two views from registers. A record's key is its unit's view.
   logic b_before_a;
-  logic a_late;
-  logic b_late;
 
   assign b_before_a = key_less(b_view, a_view);
-  assign a_late     = last_valid && key_less(a_view, last_key);
-  assign b_late     = last_valid && key_less(b_view, last_key);
 
   // Decide for both outcomes of the select compare, then pick with it
   logic [1:0] a_go;
   logic [1:0] b_go;
   logic [1:0] push_if;
   logic       room;
-  logic       drop;
   logic       push;
 
   assign room = count != 2'd2;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
-    assign a_go[outcome]    = a_valid && (b_idle || (b_view_valid && outcome == 0));
-    assign b_go[outcome]    = b_valid && (a_idle || (a_view_valid && outcome == 1));
-    assign push_if[outcome] = room && (a_go[outcome] ? !a_late : b_go[outcome] && !b_late);
+    assign a_go[outcome] = a_valid && (b_idle || (b_view_valid && outcome == 0));
+    assign b_go[outcome] = b_valid && (a_idle || (a_view_valid && outcome == 1));
   end
 
   assign a_take = b_before_a ? room && a_go[1] : room && a_go[0];
   assign b_take = b_before_a ? room && !a_go[1] && b_go[1] : room && !a_go[0] && b_go[0];
   assign push   = b_before_a ? push_if[1] : push_if[0];
-  assign drop   = (a_take || b_take) && !push;
 
   // Pick the smaller view, which is also the key of the record that goes
   logic        pick_b;
@@ -186,43 +160,108 @@ module merge_node #(
   assign inputs_view_valid = !inputs_idle && (a_idle || a_view_valid) && (b_idle || b_view_valid);
   assign filled_next       = out_take ? count == 2'd2 || push : count != 2'd0 || push;
 
-  // Raise a stale last key to the floor
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] last_lead;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        last_below_floor;
-
-  assign last_lead        = last_key[36:5] - floor;
-  assign last_below_floor = floor_ready && (!last_valid || last_lead[31]);
-
   always_ff @(posedge clk or posedge reset) begin
     if (reset) begin
       count      <= 2'd0;
-      last_valid <= 1'b0;
       view_valid <= 1'b0;
       idle       <= 1'b1;
-      late       <= 1'b0;
     end else if (release_epoch) begin
       count      <= count - 2'(out_take) + 2'(push);
-      last_valid <= 1'b0;
       view_valid <= 1'b0;
       idle       <= 1'b1;
-      late       <= 1'b0;
     end else begin
       count      <= count - 2'(out_take) + 2'(push);
       view_valid <= filled_next || inputs_view_valid;
       idle       <= !filled_next && inputs_idle;
-      late       <= drop;
-      if (push || last_below_floor)
-        last_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      last_key <= chosen[47:11];
-    else if (last_below_floor)
-      last_key <= {floor, 5'd0};
+  // Drop late records in the root only. Below it every record goes up, so
+  // the nodes need no last key and no floor. The root's last key is the
+  // largest key sent, so a record that a lower node would have dropped is
+  // dropped there instead, and every other record still passes.
+  if (ROOT) begin : g_late
+    logic        floor_ready;
+    logic [31:0] floor;
+    logic        last_valid;
+    logic [36:0] last_key;
+    logic        a_late;
+    logic        b_late;
+    logic        drop;
+
+    // Copy the root region's floor, two cycles older than the tree's own
+    (* keep *)
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset)
+        floor_ready <= 1'b0;
+      else
+        floor_ready <= floor_valid;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      floor <= floor_time;
+
+    // Check both views against the last key beside the select compare
+    assign a_late = last_valid && key_less(a_view, last_key);
+    assign b_late = last_valid && key_less(b_view, last_key);
+
+    for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
+      assign push_if[outcome] = room && (a_go[outcome] ? !a_late : b_go[outcome] && !b_late);
+    end
+
+    assign drop = (a_take || b_take) && !push;
+
+    // Raise a stale last key to the floor
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] last_lead;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        last_below_floor;
+
+    assign last_lead        = last_key[36:5] - floor;
+    assign last_below_floor = floor_ready && (!last_valid || last_lead[31]);
+
+    always_ff @(posedge clk or posedge reset) begin
+      if (reset) begin
+        last_valid <= 1'b0;
+        late       <= 1'b0;
+      end else if (release_epoch) begin
+        last_valid <= 1'b0;
+        late       <= 1'b0;
+      end else begin
+        late <= drop;
+        if (push || last_below_floor)
+          last_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push)
+        last_key <= chosen[47:11];
+      else if (last_below_floor)
+        last_key <= {floor, 5'd0};
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset && floor_ready) begin
+        if (last_valid && a_valid && !near(a_view, last_key))
+          $fatal(1, "merge_node: key %h too far from last key %h", a_view, last_key);
+        if (last_valid && b_valid && !near(b_view, last_key))
+          $fatal(1, "merge_node: key %h too far from last key %h", b_view, last_key);
+      end
+    end
+`endif
+  end else begin : g_forward
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        unused_floor_valid;
+    logic [31:0] unused_floor;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_floor_valid = floor_valid;
+    assign unused_floor       = floor_time;
+    assign push_if            = {room && (a_go[1] || b_go[1]), room && (a_go[0] || b_go[0])};
+    assign late               = 1'b0;
   end
 
   // Show the parent the head
@@ -244,15 +283,18 @@ module merge_node #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic views_checked;
+
+  always @(posedge clk or posedge reset) begin
+    if (reset)
+      views_checked <= 1'b0;
+    else
+      views_checked <= floor_valid;
+  end
+
   always @(posedge clk) begin
-    if (!reset && floor_ready) begin
-      if (a_view_valid && b_view_valid && !near(a_view, b_view))
-        $fatal(1, "merge_node: views %h and %h too far apart", a_view, b_view);
-      if (last_valid && a_valid && !near(a_view, last_key))
-        $fatal(1, "merge_node: key %h too far from last key %h", a_view, last_key);
-      if (last_valid && b_valid && !near(b_view, last_key))
-        $fatal(1, "merge_node: key %h too far from last key %h", b_view, last_key);
-    end
+    if (!reset && views_checked && a_view_valid && b_view_valid && !near(a_view, b_view))
+      $fatal(1, "merge_node: views %h and %h too far apart", a_view, b_view);
   end
 `endif
 
