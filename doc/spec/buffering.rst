@@ -138,7 +138,7 @@ synchronizers, so an entry and the record written just after it could reach
 the SRAM clock in the wrong order. To avoid this, the burst writer writes no
 record for three merge cycles (40 ns) after a side entry, and the controller
 takes nothing from either FIFO until both read sides have been out of reset
-for seven cycles. This relies on the routed skew of the Gray-coded pointers
+for eight cycles. This relies on the routed skew of the Gray-coded pointers
 of both FIFOs staying below one SRAM clock period (8 ns), which the
 constraints for the clock crossings must bound.
 
@@ -199,19 +199,29 @@ the full FIFO.
 SRAM bus use
 ~~~~~~~~~~~~
 
-The controller uses the bus exactly as the External buses section states. Record
-``k`` of the circular buffer is stored at words ``2(k mod 2^20)`` and
+The controller uses the bus exactly as the External buses section states.
+Record ``k`` of the circular buffer is stored at words ``2(k mod 2^20)`` and
 ``2(k mod 2^20) + 1`` in the layout of the Error correction section. Each
-record takes a two-cycle slot. The controller decides a slot from flags
-registered in the slot before. In the next cycle it decodes the first word's
-command into registers, and the core ports copy them one cycle later, so
-every port that feeds the I/O registers is driven straight from a flip-flop.
-The second word's command follows one cycle after the first. A slot that
-changes the direction of the bus is stretched by one deselect cycle ahead of
-its first command. The write data follows two cycles after each command. A
-stored record is offered to the framer three cycles after its second data
-word has been driven, so no read ever addresses a word whose write data is
-still in the SRAM pipeline.
+record takes a two-cycle slot. The controller decides a slot in the cycle
+before it and registers the decision, so the slot's own logic starts at
+flip-flops. The decision uses the controller's registers and the live empty
+flags of both FIFOs, and nothing else from the FIFOs. The in-reset flags, the
+burst FIFO level and the side entry are registered first. The controller
+judges a side entry from its registered copy two cycles after the entry
+reaches the head of the side FIFO, or four cycles after a pop, and takes no
+record from the burst FIFO while a side entry waits to be judged, so a record
+never passes the entry at its index. Either FIFO can enter reset between a
+decision and its slot. The slot then still takes the entry, which the FIFO's
+output register keeps through the reset, with the same effect as a reset one
+cycle later. In the slot's second cycle the controller decodes the first
+word's command into registers, and the core ports copy them one cycle later,
+so every port that feeds the I/O registers is driven straight from a
+flip-flop. The second word's command follows one cycle after the first. A
+slot that changes the direction of the bus is stretched by one deselect cycle
+ahead of its first command. The write data follows two cycles after each
+command. A stored record is offered to the framer three cycles after its
+second data word has been driven, so no read ever addresses a word whose
+write data is still in the SRAM pipeline.
 ``sram_advance_load`` and ``sram_clock_enable_n`` are held low, and
 ``sram_output_enable_n`` is low except while the SRAM domain is in reset.
 
@@ -472,10 +482,13 @@ Mixed, 40 M/s in, host draining   40.00 M records/s stored and 21.25 M records/s
 (``rate``)                        read, bus busy in 0.980 of the demand cycles
 Burst, 32,000 records at          533.4 us, merge never held back, no loss
 60 M/s over 16 M/s (``burst``)
+Epoch boundaries behind a full    Every boundary on its record, with 3,994 to
+burst FIFO, 75 M/s offered        4,092 entries queued ahead of the side entry
+(``backlog``)
 Timeout, 0.15 M/s (``timeout``)   19 of 19 blocks timed out, longest wait 104.1 us
 Timeout, 28 M/s (``timeout``)     1 of 59 blocks timed out (the last), longest
                                   wait 108.0 us
-SRAM reset alone in word 10 of a  929 records discarded, 121 lost in the crossing,
+SRAM reset alone in word 10 of a  930 records discarded, 122 lost in the crossing,
 block, after 10 M records at      boundary on the expected record, every record
 28 M/s, then SYNC                 accounted for, output word unchanged by the
 (``sram_reset``)                  reset
@@ -495,8 +508,8 @@ port registered the access. The other two rows are from
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   909    34       0       170.7 MHz       167 MHz
-``framer``            1,215  55       2       175.4 MHz       167 MHz
+``sram_controller``   712    34       0       205.4 MHz       167 MHz
+``framer``            1,206  55       2       174.4 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
@@ -508,9 +521,12 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 5.2 % and the controller by 2.4 %. In both
-the worst path runs from the status port's registered address to its read
-data. Note that nextpnr takes a fabric setup time of 0 ns (see the Delay
-model in Timing Sign-Off). If the database's fabric setup and hold values are
-exchanged, as that section suspects, up to 0.27 ns is missing from these
-paths, and the controller then misses the target.
+The framer meets its target by 4.6 % and the controller by 23.2 %. The
+controller's worst path runs through a status counter's saturation test to
+the counter's clock enable, and the framer's from the head sample of the
+block timeout to the reset of the discard count. Note that nextpnr takes a
+fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
+database's fabric setup and hold values are exchanged, as that section
+suspects, up to 0.27 ns is missing from paths that end at a data or clock
+enable input. The controller keeps 1.13 ns of slack. The framer's worst path
+ends at a reset input, whose setup time is in the figure.

@@ -39,11 +39,28 @@ module status_port #(
     end
   end
 
-  // strobe the register being read, so that its owner can clear it
-  always_comb begin
-    for (int index = 0; index < COUNT; index++)
-      read_strobe[index] = request && !write && address == 12'(index);
+  // Decode the access into registers before the read multiplexer, so the
+  // strobes that clear the counters and select the value start at flip-flops.
+  // The answer then comes a cycle later.
+  logic             answer;
+  logic             answer_error;
+  logic [COUNT-1:0] strobe;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      answer       <= 1'b0;
+      answer_error <= 1'b0;
+      strobe       <= '0;
+    end else begin
+      answer       <= request;
+      answer_error <= write || address >= 12'(COUNT);
+      for (int index = 0; index < COUNT; index++)
+        strobe[index] <= request && !write && address == 12'(index);
+    end
   end
+
+  // strobe the register being read, so that its owner can clear it
+  assign read_strobe = strobe;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -51,12 +68,14 @@ module status_port #(
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
     end else begin
-      reg_done <= request;
-      if (request) begin
-        reg_read_data     <= '0;
-        reg_address_error <= write || address >= 12'(COUNT);
+      reg_done <= answer;
+      if (answer) begin
+        logic [31:0] selected;
+        selected = '0;
         for (int index = 0; index < COUNT; index++)
-          if (read_strobe[index]) reg_read_data <= values[index];
+          if (strobe[index]) selected = selected | values[index];
+        reg_read_data     <= selected;
+        reg_address_error <= answer_error;
       end
     end
   end

@@ -62,23 +62,49 @@ module ecc_checker (
     syndrome_data <= in_code[63:0];
   end
 
-  // correct and classify
+  // Decode the syndrome into two one-hot halves first, so each data bit's
+  // flip needs one LUT in the cycle after. This stage adds a cycle to the
+  // checker.
+  logic        decoded_valid;
+  logic [15:0] syndrome_high;
+  logic [7:0]  syndrome_low;
+  logic        decoded_odd;
+  logic        decoded_corrected;
+  logic        decoded_fatal;
+  logic [63:0] decoded_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) decoded_valid <= 1'b0;
+    else     decoded_valid <= syndrome_valid;
+  end
+
   // A zero syndrome with odd parity is a flip of check bit 7, and a syndrome
   // above 71 with odd parity can only come from three or more flips.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) syndrome_high[i] <= syndrome[6:3] == 4'(i);
+    for (int i = 0; i < 8; i++)  syndrome_low[i]  <= syndrome[2:0] == 3'(i);
+    decoded_odd       <= parity_odd;
+    decoded_corrected <= parity_odd && syndrome <= 7'd71;
+    decoded_fatal     <= parity_odd ? syndrome > 7'd71 : syndrome != 7'd0;
+    decoded_data      <= syndrome_data;
+  end
+
+  // correct
   logic [63:0] flip;
   always_comb begin
-    for (int i = 0; i < 64; i++) flip[i] = parity_odd && syndrome == POSITIONS[i];
+    for (int i = 0; i < 64; i++)
+      flip[i] = decoded_odd && syndrome_high[POSITIONS[i][6:3]] && syndrome_low[POSITIONS[i][2:0]];
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) out_valid <= 1'b0;
-    else     out_valid <= syndrome_valid;
+    else     out_valid <= decoded_valid;
   end
 
   always_ff @(posedge clk) begin
-    out_data      <= syndrome_data ^ flip;
-    out_corrected <= parity_odd && syndrome <= 7'd71;
-    out_fatal     <= parity_odd ? syndrome > 7'd71 : syndrome != 7'd0;
+    out_data      <= decoded_data ^ flip;
+    out_corrected <= decoded_corrected;
+    out_fatal     <= decoded_fatal;
   end
 
 endmodule

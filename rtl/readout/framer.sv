@@ -61,6 +61,15 @@ module framer
   logic        delivered_any       = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  // Register the reference loss flag beside the block choice, since its
+  // synchronizer sits by the supervisor's crossing.
+  logic reference_down;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) reference_down <= 1'b0;
+    else     reference_down <= reference_lost;
+  end
+
   logic        started;
   logic [20:0] frame_position;
 
@@ -227,8 +236,17 @@ module framer
   logic        checked_corrected;
   logic        checked_fatal;
 
+  // Copy the reset for the checker and the register port
+  logic rst_check;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_check <= 1'b1;
+    else     rst_check <= 1'b0;
+  end
+
   ecc_checker ecc (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst_check),
     .in_valid(record_valid), .in_code(record_code),
     .out_valid(checked_valid), .out_data(checked_data),
     .out_corrected(checked_corrected), .out_fatal(checked_fatal)
@@ -284,7 +302,7 @@ module framer
       choose_reset_status = 1'b1;
     end else if (mark_here) begin
       choose_mark = 1'b1;
-    end else if (reference_lost && reference_reported) begin
+    end else if (reference_down && reference_reported) begin
       choose_block = 1'b0;
     end else if (full_block) begin
       choose_block = 1'b1;
@@ -295,15 +313,15 @@ module framer
     end else if (any_available && open_cut) begin
       choose_block = 1'b1;
       choose_flags[FLAG_BOUNDARY] = 1'b1;
-    end else if (any_available && (timed_out || reference_lost)) begin
+    end else if (any_available && (timed_out || reference_down)) begin
       choose_block = 1'b1;
       choose_flags[FLAG_TIMEOUT] = timed_out;
-    end else if (reference_lost && nothing_waiting && !mark_cut) begin
+    end else if (reference_down && nothing_waiting && !mark_cut) begin
       choose_reference_status = 1'b1;
     end
     choose_flags[FLAG_EPOCH_START] = epoch_start_pending;
     choose_flags[FLAG_LOSS]        = loss_pending;
-    choose_flags[FLAG_REF_LOST]    = reference_lost;
+    choose_flags[FLAG_REF_LOST]    = reference_down;
   end
 
   // Act one cycle after the choice, so the choice has a cycle of its own.
@@ -352,7 +370,7 @@ module framer
       mark_pop    <= apply_mark;
       status_push <= reset_status || reference_status;
       if (!started) frame_position <= write_pointer;
-      if (!reference_lost) reference_reported <= 1'b0;
+      if (!reference_down) reference_reported <= 1'b0;
 
       if (acting)              cooldown <= 3'(COOLDOWN);
       else if (cooldown != '0) cooldown <= cooldown - 3'd1;
@@ -472,7 +490,7 @@ module framer
       desc_status[desc_write_index]  <= status_push;
       desc_records[desc_write_index] <= status_push ? 9'd0 : fill_records;
       desc_word0[desc_write_index]   <= status_push
-                                        ? {BLOCK_STATUS, epoch, 8'd0, 5'd0, reference_lost, 2'd0}
+                                        ? {BLOCK_STATUS, epoch, 8'd0, 5'd0, reference_down, 2'd0}
                                         : fill_word0 | (32'(fill_fatal || checked_fatal) << FLAG_ECC_FATAL)
                                                      | (32'(fill_corrected || checked_corrected) << FLAG_ECC_FIXED);
       desc_word2[desc_write_index]   <= status_push ? 32'd2 : fill_word2;
@@ -682,20 +700,28 @@ module framer
     end
   end
 
-  // Keep the output word out of reset. The output FIFO samples it without
-  // reset, so an asynchronous reset near a clock edge must never change it.
-  always_ff @(posedge clk) begin
+  // Select the descriptor word apart from the buffer word, so the block
+  // RAM's output meets two LUTs before the register.
+  logic        take_buffer;
+  logic [31:0] buffer_word;
+  logic [31:0] descriptor_word;
+
+  assign take_buffer = drain_state == DRAIN_PAYLOAD && !head_status;
+  assign buffer_word = high_word ? buffer_read_data[63:32] : buffer_read_data[31:0];
+
+  always_comb begin
     case (drain_state)
-      DRAIN_TYPE:     write_data <= desc_word0[desc_read_index];
-      DRAIN_SEQUENCE: write_data <= '0;
-      DRAIN_LENGTH:   write_data <= desc_word2[desc_read_index];
-      DRAIN_PAYLOAD: begin
-        if (head_status) write_data <= high_word ? desc_event[desc_read_index] : desc_value[desc_read_index];
-        else             write_data <= high_word ? buffer_read_data[63:32] : buffer_read_data[31:0];
-      end
-      default: ;
+      DRAIN_TYPE:     descriptor_word = desc_word0[desc_read_index];
+      DRAIN_SEQUENCE: descriptor_word = '0;
+      DRAIN_LENGTH:   descriptor_word = desc_word2[desc_read_index];
+      DRAIN_PAYLOAD:  descriptor_word = high_word ? desc_event[desc_read_index] : desc_value[desc_read_index];
+      default:        descriptor_word = write_data;
     endcase
   end
+
+  // Keep the output word out of reset. The output FIFO samples it without
+  // reset, so an asynchronous reset near a clock edge must never change it.
+  always_ff @(posedge clk) write_data <= take_buffer ? buffer_word : descriptor_word;
 
   // register port
   logic [31:0] corrected_count;
@@ -704,8 +730,8 @@ module framer
   logic [31:0] status_blocks;
   logic [3:0]  read_strobe;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_check) begin
+    if (rst_check) begin
       corrected_count <= '0;
       fatal_count     <= '0;
       data_blocks     <= '0;
@@ -719,7 +745,7 @@ module framer
   end
 
   status_port #(.COUNT(4)) port (
-    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .clk, .rst(rst_check), .reg_request, .reg_write, .reg_address,
     .values({status_blocks, data_blocks, fatal_count, corrected_count}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );

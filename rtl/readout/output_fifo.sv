@@ -32,10 +32,14 @@ module output_fifo
     return value ^ (value >> 1);
   endfunction
 
-  function automatic pointer_t from_gray(input pointer_t gray);
+  // Decode each half of a Gray pointer on its own. The lower half then needs
+  // only the parity of the upper half, one register later.
+  localparam int SPLIT = (ADDRESS_BITS + 1) / 2;
+
+  function automatic pointer_t from_gray_halves(input pointer_t gray);
     pointer_t value;
     value[ADDRESS_BITS] = gray[ADDRESS_BITS];
-    for (int i = ADDRESS_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--) value[i] = (i == SPLIT - 1) ? gray[i] : value[i+1] ^ gray[i];
     return value;
   endfunction
 
@@ -112,14 +116,20 @@ module output_fifo
   );
 
   // Register the fill level and the room test. The test then lags three
-  // accepted words, which the limit of DEPTH - 4 allows for.
+  // accepted words, which the limit of DEPTH - 4 allows for. The read
+  // pointer is decoded over two cycles, and a late read pointer only
+  // makes the test stricter.
+  pointer_t read_pointer_halves;
+
   always_ff @(posedge write_clk or posedge hold) begin
     if (hold) begin
+      read_pointer_halves   <= '0;
       read_pointer_at_write <= '0;
       used                  <= '0;
       word_fits             <= 1'b1;
     end else begin
-      read_pointer_at_write <= from_gray(read_gray_at_write);
+      read_pointer_halves   <= from_gray_halves(read_gray_at_write);
+      read_pointer_at_write <= read_pointer_halves ^ pointer_t'({SPLIT{read_pointer_halves[SPLIT]}});
       used                  <= write_pointer - read_pointer_at_write;
       word_fits             <= used <= pointer_t'(DEPTH - 4);
     end

@@ -77,12 +77,38 @@ module sram_controller
   assign write_pointer = write_position;
   assign loss_total    = loss_accounted;
 
+  // Register the FIFO flags, the burst level and the side entry where they
+  // arrive. Both FIFOs sit apart from the controller, and no slot decision
+  // may wait on their routes. The two empty flags are the only FIFO outputs
+  // that reach a decision directly, each into its last LUT.
+  logic        crossing_reset;
+  logic        side_present;
+  logic [12:0] burst_level;
+  logic        level_high;
+  logic [60:0] side_entry;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crossing_reset <= 1'b1;
+      side_present   <= 1'b0;
+      burst_level    <= '0;
+      level_high     <= 1'b0;
+    end else begin
+      crossing_reset <= burst_read_in_reset || side_read_in_reset;
+      side_present   <= !side_read_empty;
+      burst_level    <= burst_read_level;
+      level_high     <= burst_level > 13'(LOW_MARK);
+    end
+  end
+
+  always_ff @(posedge clk) side_entry <= side_read_data;
+
   // side entry fields
   logic        side_restart;
   logic [11:0] side_epoch;
   logic [23:0] side_records;
   logic [23:0] side_absent;
-  assign {side_restart, side_epoch, side_records, side_absent} = side_read_data;
+  assign {side_restart, side_epoch, side_records, side_absent} = side_entry;
 
   // crossing readiness
   logic       initialized;
@@ -94,7 +120,7 @@ module sram_controller
     if (rst) begin
       settle         <= '0;
       crossing_ready <= 1'b0;
-    end else if (burst_read_in_reset || side_read_in_reset) begin
+    end else if (crossing_reset) begin
       settle         <= '0;
       crossing_ready <= 1'b0;
     end else begin
@@ -104,8 +130,8 @@ module sram_controller
   end
 
   // Slot state. A record takes a two-cycle slot, three when it turns the bus
-  // around, and every decision in phase 0 uses flags registered in phase 1 of
-  // the slot before.
+  // around. Every decision is formed in the cycle before its slot and lands
+  // in registers, so the slot's own logic starts at flip-flops.
   logic        phase;
   logic        slot_write;
   logic        slot_read;
@@ -117,51 +143,18 @@ module sram_controller
   logic        run_done;
   logic [20:0] read_position;
   logic [10:0] read_credit;
+  logic        credit_zero;
   logic [71:0] write_code;
   logic [19:0] slot_record;
 
-  logic        plan_drop;
-  logic        plan_write_first;
   logic        plan_read;
-  logic        buffer_full;
   logic        resume;
   logic        drop_mode;
   logic        open_flag;
-  logic        mark_full;
   logic [20:0] fill;
-
   logic [20:0] fill_q;
 
-  assign fill = write_position - read_position;
-
   always_ff @(posedge clk) fill_q <= fill;
-
-  logic side_ready_next;
-  logic plan_head_next;
-  logic plan_drop_next;
-  logic plan_write_first_next;
-
-  assign side_ready_next       = crossing_ready && !side_read_empty &&
-                                 (side_restart || (restart_seen && side_records == records_seen));
-  assign plan_head_next        = crossing_ready && restart_seen && !burst_read_empty;
-  assign plan_drop_next        = drop_mode || fill[20] || (open_flag && mark_full);
-  assign plan_write_first_next = read_credit == '0 || burst_read_level > 13'(LOW_MARK) || (last_read == run_done);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      plan_drop        <= 1'b0;
-      plan_write_first <= 1'b0;
-      plan_read        <= 1'b0;
-      buffer_full      <= 1'b0;
-      resume           <= 1'b0;
-    end else begin
-      plan_drop        <= plan_drop_next;
-      plan_write_first <= plan_write_first_next;
-      plan_read        <= read_credit != '0;
-      buffer_full      <= fill[20];
-      resume           <= fill_q <= CAPACITY - 21'(RESUME_SPACE);
-    end
-  end
 
   // open mark and mark queue
   logic [31:0] open_loss;
@@ -171,55 +164,184 @@ module sram_controller
   logic [4:0]  mark_read_index;
   logic [5:0]  mark_count;
 
+  logic        mark_full;
   logic        mark_waiting;
   logic [64:0] head_mark;
 
-  assign mark_full     = mark_count == 6'(MARK_DEPTH);
+  assign mark_full     = mark_count[5];
   assign mark_waiting  = mark_count != 6'd0;
   assign open_pending  = open_flag;
   assign open_epoch    = current_epoch;
 
-  // slot decision
+  // Track how long the side entry copy has been steady. The copy, the count
+  // before it and both compares each add a register stage, so an entry is
+  // judged two cycles after it appears and four cycles after a pop.
+  logic [1:0]  side_age;
+  logic        side_taken;
+  logic        side_steady;
+  logic [23:0] side_before;
+  logic        match_now;
+  logic        match_ahead;
+  logic        seen_step;
+  logic        side_match;
+
+  assign side_steady = side_age[1];
+
+  // Compare the entry with the record count and with the count one higher,
+  // and pick by whether the count stepped at the last edge. The count moves
+  // only at the end of a decision cycle, so one step is the most it can be
+  // ahead of the compares.
+  always_ff @(posedge clk) begin
+    side_before <= side_records - 24'd1;
+    match_now   <= side_records == records_seen;
+    match_ahead <= side_before == records_seen;
+  end
+
+  assign side_match = seen_step ? match_ahead : match_now;
+
+  // Find the records a restart entry reports lost in two steps. Records are
+  // taken only after a restart entry, so both counts are steady while a
+  // restart entry waits to be judged.
+  logic [23:0] records_gap;
+  logic [23:0] absent_gap;
+  logic [23:0] restart_loss;
+
+  always_ff @(posedge clk) begin
+    records_gap  <= side_records - records_seen;
+    absent_gap   <= side_absent - absent_seen;
+    restart_loss <= records_gap + absent_gap;
+  end
+
+  // next slot
+  logic decide_next;
+  logic side_ready;
+  logic plan_drop_next;
+  logic plan_write_first_next;
+  logic head_next;
+  logic side_next;
+  logic drop_next;
+  logic write_next;
+  logic read_next;
+
+  assign decide_next           = !((initialized && !turnaround) ? !phase : phase);
+  assign side_ready            = crossing_ready && side_steady && (side_restart || (restart_seen && side_match));
+  assign plan_drop_next        = drop_mode || fill[20] || (open_flag && mark_full);
+  assign plan_write_first_next = credit_zero || level_high || (last_read == run_done);
+
+  // Form every decision from local terms first and meet the two far empty
+  // flags in the last LUT. The keep on the local terms stops abc from
+  // folding the far flags deeper into the cone. A side entry that is not
+  // judged yet holds back the records, because it may sit at the next
+  // record's index.
+  (* keep *) logic head_local;
+  (* keep *) logic drop_local;
+  (* keep *) logic write_local;
+  (* keep *) logic read_local;
+  logic fifo_go;
+
+  assign head_local  = decide_next && crossing_ready && restart_seen && !side_ready;
+  assign drop_local  = head_local && plan_drop_next;
+  assign write_local = head_local && !plan_drop_next && plan_write_first_next;
+  assign read_local  = decide_next && !credit_zero;
+
+  assign fifo_go    = !burst_read_empty && (side_read_empty || side_steady);
+  assign side_next  = decide_next && side_ready;
+  assign head_next  = head_local && fifo_go;
+  assign drop_next  = drop_local && fifo_go;
+  assign write_next = write_local && fifo_go;
+  assign read_next  = read_local && !(write_local && fifo_go);
+
+  // Register the decision, and copy it per consumer group to keep every
+  // copy's fan-out local. Either FIFO may enter reset between the decision
+  // and its slot, and the slot then still takes the entry. The FIFO output
+  // register keeps that entry through its reset and ignores the pop, so this
+  // is the same as a reset arriving a cycle later.
   logic side_action;
   logic head_now;
   logic drop_now;
   logic write_now;
   logic read_now;
-  logic decide;
-
-  // Register both pops a cycle ahead of the decision, so each FIFO read
-  // enable comes straight from a flip-flop. A FIFO pops only in a decision
-  // cycle, so a head seen one cycle earlier is still there unless its FIFO
-  // entered reset, and a FIFO in reset ignores the pop.
-  logic decide_next;
-  logic side_pop;
-  logic head_pop;
+  logic take_now;
+  logic restart_now;
+  logic loss_add;
+  logic mark_store;
+  logic mark_close;
+  logic [1:0] write_take;
+  logic [31:0] loss_addend;
   logic burst_pop;
+  logic side_pop;
 
-  assign decide_next = !((initialized && !turnaround) ? !phase : phase);
-
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      side_pop  <= 1'b0;
-      head_pop  <= 1'b0;
-      burst_pop <= 1'b0;
+      side_action <= 1'b0;
+      head_now    <= 1'b0;
+      drop_now    <= 1'b0;
+      write_now   <= 1'b0;
+      read_now    <= 1'b0;
+      take_now    <= 1'b0;
+      restart_now <= 1'b0;
+      loss_add    <= 1'b0;
+      mark_close  <= 1'b0;
+      burst_pop   <= 1'b0;
+      side_pop    <= 1'b0;
+      plan_read   <= 1'b0;
     end else begin
-      side_pop  <= decide_next && side_ready_next;
-      head_pop  <= decide_next && plan_head_next && !side_ready_next;
-      burst_pop <= decide_next && plan_head_next && !side_ready_next &&
-                   (plan_drop_next || plan_write_first_next);
+      side_action <= side_next;
+      head_now    <= head_next;
+      drop_now    <= drop_next;
+      write_now   <= write_next;
+      read_now    <= read_next;
+      take_now    <= drop_next || write_next;
+      restart_now <= side_next && side_restart;
+      loss_add    <= (side_next && side_restart) || drop_next;
+      mark_close  <= write_next && open_flag;
+      burst_pop   <= drop_next || write_next;
+      side_pop    <= side_next;
+      plan_read   <= !credit_zero;
     end
   end
 
-  assign decide      = initialized && !phase;
-  assign side_action = side_pop && !side_read_in_reset;
-  assign head_now    = head_pop && !burst_read_in_reset;
-  assign drop_now    = head_now && plan_drop;
-  assign write_now   = head_now && !plan_drop && plan_write_first;
-  assign read_now    = decide && plan_read && !write_now;
+  // Copy the mark write for the mark memory and the record write for each
+  // half of the record register. yosys merges equal bits of one register,
+  // so every copy is a register of its own.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mark_store <= 1'b0;
+    else     mark_store <= write_next && open_flag;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : write_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) write_take[half] <= 1'b0;
+      else     write_take[half] <= write_next;
+    end
+  end
+
+  // Add the restart loss while a judged restart entry waits, and one record
+  // otherwise. Records are taken only after the restart entry, so a drop
+  // always finds the one.
+  always_ff @(posedge clk) loss_addend <= (side_steady && side_restart) ? 32'(restart_loss) : 32'd1;
+
+  logic decide;
+  assign decide = initialized && !phase;
 
   assign burst_read_enable = burst_pop;
   assign side_read_enable  = side_pop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      side_age   <= '0;
+      side_taken <= 1'b0;
+      seen_step  <= 1'b0;
+    end else begin
+      side_taken <= side_action;
+      seen_step  <= take_now;
+      if (side_action || side_taken || !side_present) side_age <= '0;
+      else if (!side_steady)                          side_age <= side_age + 2'd1;
+    end
+  end
 
   // Register the framer's read request and mark pop where they arrive, since
   // the framer sits apart from the controller.
@@ -236,10 +358,6 @@ module sram_controller
     end
   end
 
-  // records written or dropped before a restart that never arrived
-  logic [23:0] restart_loss;
-  always_ff @(posedge clk) restart_loss <= (side_records - records_seen) + (side_absent - absent_seen);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       initialized      <= 1'b0;
@@ -253,16 +371,17 @@ module sram_controller
       run_count        <= '0;
       run_done         <= 1'b0;
       read_position    <= '0;
+      fill             <= '0;
       read_credit      <= '0;
+      credit_zero      <= 1'b1;
       write_code       <= '0;
       slot_record      <= '0;
       restart_seen     <= 1'b0;
       drop_mode        <= 1'b0;
+      resume           <= 1'b0;
       open_flag        <= 1'b0;
       open_loss        <= '0;
       current_epoch    <= '0;
-      mark_write_index <= '0;
-      mark_read_index  <= '0;
       mark_count       <= '0;
     end else begin
       initialized <= 1'b1;
@@ -275,26 +394,33 @@ module sram_controller
       if (initialized && !turnaround) phase <= !phase;
       turnaround <= (read_now && after_write) || (write_now && after_read);
 
-      if (burst_read_in_reset || side_read_in_reset) restart_seen <= 1'b0;
+      if (crossing_reset) restart_seen <= 1'b0;
 
-      // Step the read credit and the mark count by one from sums formed
-      // ahead, so the slot decision meets a multiplexer, not a carry chain.
-      if (framer_request && !read_now)      read_credit <= read_credit + 11'd1;
-      else if (!framer_request && read_now) read_credit <= read_credit - 11'd1;
+      // Count the fill instead of subtracting the positions, so the full
+      // flag is a register bit when the next slot is decided.
+      if (write_now && !read_now)      fill <= fill + 21'd1;
+      else if (!write_now && read_now) fill <= fill - 21'd1;
+      resume <= fill_q <= CAPACITY - 21'(RESUME_SPACE);
+
+      // read credit and its zero flag
+      if (framer_request && !read_now) begin
+        read_credit <= read_credit + 11'd1;
+        credit_zero <= 1'b0;
+      end else if (!framer_request && read_now) begin
+        read_credit <= read_credit - 11'd1;
+        credit_zero <= read_credit == 11'd1;
+      end
 
       // side entries
       if (side_action) begin
         current_epoch <= side_epoch;
         open_flag     <= 1'b1;
-        if (side_restart) begin
-          open_loss    <= add_saturating(open_loss, 32'(restart_loss));
-          restart_seen <= 1'b1;
-        end
+        if (side_restart) restart_seen <= 1'b1;
       end
 
       // records
       if (decide) begin
-        drop_mode   <= (drop_mode && !resume) || (head_now && buffer_full);
+        drop_mode   <= (drop_mode && !resume) || (head_now && fill[20]);
         slot_write  <= write_now;
         slot_read   <= read_now;
         slot_record <= write_now ? write_position[19:0] : read_position[19:0];
@@ -314,31 +440,38 @@ module sram_controller
         end
       end
 
-      if (drop_now) begin
-        open_flag <= 1'b1;
-        open_loss <= add_saturating(open_loss, 32'd1);
+      if (drop_now) open_flag <= 1'b1;
+
+      if (mark_close) begin
+        open_flag <= 1'b0;
+        open_loss <= '0;
+      end else if (loss_add) begin
+        open_loss <= add_saturating(open_loss, loss_addend);
       end
 
-      if (write_now) begin
-        write_code <= burst_read_data;
-        if (open_flag) begin
-          open_flag <= 1'b0;
-          open_loss <= '0;
-        end
-      end
+      if (write_take[0]) write_code[35:0]  <= burst_read_data[35:0];
+      if (write_take[1]) write_code[71:36] <= burst_read_data[71:36];
 
       if (read_now) read_position <= read_position + 21'd1;
 
       // mark queue
-      if (write_now && open_flag) mark_write_index <= mark_write_index + 5'd1;
-      if (framer_pop && mark_waiting) mark_read_index <= mark_read_index + 5'd1;
-      if ((write_now && open_flag) && !(framer_pop && mark_waiting))      mark_count <= mark_count + 6'd1;
-      else if (!(write_now && open_flag) && (framer_pop && mark_waiting)) mark_count <= mark_count - 6'd1;
+      if (mark_close && !(framer_pop && mark_waiting))      mark_count <= mark_count + 6'd1;
+      else if (!mark_close && (framer_pop && mark_waiting)) mark_count <= mark_count - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mark_write_index <= '0;
+      mark_read_index  <= '0;
+    end else begin
+      if (mark_store)                 mark_write_index <= mark_write_index + 5'd1;
+      if (framer_pop && mark_waiting) mark_read_index  <= mark_read_index + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_now && open_flag) mark_memory[mark_write_index] <= {write_position, current_epoch, open_loss};
+    if (mark_store) mark_memory[mark_write_index] <= {write_position, current_epoch, open_loss};
   end
 
   // Hand the head mark to the framer from registers. The framer's cooldown
@@ -355,15 +488,14 @@ module sram_controller
   always_ff @(posedge clk) begin
     if (write_now) write_position <= write_position + 21'd1;
 
-    if (side_action && side_restart) begin
+    if (restart_now) begin
       records_seen <= side_records;
       absent_seen  <= side_absent;
-    end else if (write_now || drop_now) begin
+    end else if (take_now) begin
       records_seen <= records_seen + 24'd1;
     end
 
-    if (side_action && side_restart) loss_accounted <= loss_accounted + 32'(restart_loss);
-    else if (drop_now)               loss_accounted <= loss_accounted + 32'd1;
+    if (loss_add) loss_accounted <= loss_accounted + loss_addend;
   end
 
   // Decode the commands into registers, word 2k in phase 1 and word 2k+1 in
@@ -482,10 +614,21 @@ module sram_controller
 
   assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
 
+  // Copy the reset for the counters and the register port, which sit apart
+  // from the slot logic. The copy releases a cycle later, before any
+  // register access can arrive.
+  logic rst_status;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_status <= 1'b1;
+    else     rst_status <= 1'b0;
+  end
+
   // Register the counted events next to the counters. The status port sits
   // by the register bus, away from the command logic.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status) begin
       count_drop   <= 1'b0;
       count_write  <= 1'b0;
       count_read   <= 1'b0;
@@ -498,8 +641,8 @@ module sram_controller
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status) begin
       dropped_full  <= '0;
       peak_fill     <= '0;
       write_words   <= '0;
@@ -516,7 +659,7 @@ module sram_controller
   end
 
   status_port #(.COUNT(6)) port (
-    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .clk, .rst(rst_status), .reg_request, .reg_write, .reg_address,
     .values({demand_cycles, read_words, write_words, 32'(peak_fill), 32'(fill_q), dropped_full}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );

@@ -150,6 +150,11 @@ module readout_tb;
     .read_in_reset(burst_read_in_reset)
   );
 
+  // report the backlog behind each boundary
+  always @(posedge clk_merge)
+    if (merge_valid && merge_ready && merge_boundary)
+      $display("  boundary to epoch %0d with %0d entries in the burst FIFO", merge_epoch, burst_write_level);
+
   async_fifo #(.WIDTH(61), .ADDRESS_BITS(4)) side_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge), .write_enable(side_write_enable),
     .write_data(side_write_data), .write_full(side_write_full), .write_level(side_write_level),
@@ -588,6 +593,18 @@ module readout_tb;
         if (!register_error) fail("write to a read-only framer register accepted");
         read_register(0, 12'h003, 1'b0, register_data, register_error);
         if (!register_error) fail("unknown writer address accepted");
+      end
+
+      "backlog": begin
+        $display("60000 records at 75 M/s with epoch boundaries behind a burst FIFO backlog");
+        add_boundary(20000, 12'd1);
+        add_boundary(20001, 12'd2);
+        add_boundary(40000, 12'd3);
+        run_source(60000, 1.0);
+        wait_source();
+        wait_drained(400000);
+        if (boundary_blocks < 3) fail($sformatf("%0d boundary blocks, expected 3", boundary_blocks));
+        expect_register(1, 12'h000, 0, "dropped full");
       end
 
       "timeout": begin
