@@ -53,22 +53,27 @@ of the writer or the reader reaches the memory. An accepted write is held in a
 stage register for one write cycle before it enters the memory. The write
 pointer, ``write_level`` and ``write_full`` count the staged entry, so a write
 that you issue while ``write_full`` is low is always stored. The reader sees
-the head entry in a four-entry output stage of flip-flops, which the FIFO
-fills from the memory on its own registered state. A memory of 2,048 entries
-or more is built from DP16KD blocks read through their output register, so
-an entry reaches the output stage two read cycles after it is fetched.
-``read_enable`` only pops that stage, and you can read one entry in every
-cycle.
+the head entry in a two-entry output stage of flip-flops. A memory of 2,048
+entries or more is built from DP16KD blocks read through their output
+register, and a memory of 4,096 entries or more adds a register that selects
+the bank. This read pipeline moves only in a cycle that starts with at most
+one entry in the output stage, and it keeps its entries while it stands
+still. The decision is a register, so ``read_enable`` only pops the output
+stage and never reaches the memory or the read pointer, and you can read one
+entry in every cycle.
 
 =============================  ================================================
 Property                       Value
 =============================  ================================================
 Write to ``read_empty`` low    One write cycle, the pointer synchronizer (two
-                               read cycles) and four read cycles
+                               read cycles) and four read cycles, or five
+                               with the bank select register
 Capacity                       ``2^ADDRESS_BITS`` entries in the memory and up
-                               to four in the output stage
+                               to four in the read pipeline and output stage,
+                               or five with the bank select register
 ``write_level``                Entries in the memory, never below the true
-                               level of the memory
+                               level of the memory. It sees a read one write
+                               cycle after the pointer synchronizer does
 ``read_level``                 Entries in the FIFO two read cycles earlier, so
                                it can lag two pops behind
 =============================  ================================================

@@ -90,7 +90,7 @@ after a link-up or epoch entry.
 
 A marker is written when the FIFO's write level (``write_level``, which can
 only overstate the level of the FIFO memory and leaves out the up to four
-entries in its output stage) is below 16 entries. Otherwise it is held.
+entries in its read pipeline and output stage) is below 16 entries. Otherwise it is held.
 A later marker replaces a held one, and so does a hit, which is then written.
 In both cases the held marker is counted as compacted. A held marker is
 written once the level falls below 16 and no control entry is waiting. It is

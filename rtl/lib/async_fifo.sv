@@ -29,10 +29,11 @@ module async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Reduce each bit on its own, because a chain through the bits maps to one
+  // LUT level per bit
   function automatic logic [ADDRESS_BITS:0] from_gray(input logic [ADDRESS_BITS:0] gray);
     logic [ADDRESS_BITS:0] value;
-    value[ADDRESS_BITS] = gray[ADDRESS_BITS];
-    for (int i = ADDRESS_BITS - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDRESS_BITS; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 
@@ -41,8 +42,13 @@ module async_fifo #(
   logic read_rst;
   reset_sync write_reset (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_rst));
   reset_sync read_reset  (.clk(read_clk),  .rst_in(write_rst_in || read_rst_in), .rst_out(read_rst));
-  assign write_in_reset = write_rst;
-  assign read_in_reset  = read_rst;
+
+  // Give the in-reset outputs synchronizers of their own, so the consumer's
+  // copy is not the net that resets this FIFO's registers. Both release on
+  // the same edge in simulation, and a cycle apart at most in hardware, which
+  // the full and empty flags cover.
+  reset_sync write_reset_flag (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_in_reset));
+  reset_sync read_reset_flag  (.clk(read_clk),  .rst_in(write_rst_in || read_rst_in), .rst_out(read_in_reset));
 
   logic [ADDRESS_BITS:0] write_pointer, write_gray;
   logic [ADDRESS_BITS:0] read_pointer, read_gray;
@@ -57,9 +63,7 @@ module async_fifo #(
 
   // write side
   logic write_accept;
-  logic [ADDRESS_BITS:0] read_pointer_at_write;
   assign write_accept = write_enable && !write_full;
-  assign read_pointer_at_write = from_gray(read_gray_at_write);
 
   // Stage every accepted write for one cycle, so the memory's write port is
   // driven from registers and not from the writer's logic across the die.
@@ -74,45 +78,53 @@ module async_fifo #(
     stage_data    <= write_data;
   end
 
+  // Convert the read pointer a cycle before the level uses it. The level
+  // then counts reads one cycle later, which only holds the writer back.
+  logic [ADDRESS_BITS:0] read_pointer_at_write;
 
   always_ff @(posedge write_clk or posedge write_rst) begin
     if (write_rst) begin
-      stage_valid   <= 1'b0;
-      write_pointer <= '0;
-      write_gray    <= '0;
-      write_full    <= 1'b1;
-      write_level   <= '0;
+      stage_valid           <= 1'b0;
+      write_pointer         <= '0;
+      write_gray            <= '0;
+      read_pointer_at_write <= '0;
+      write_full            <= 1'b1;
+      write_level           <= '0;
     end else begin
       logic [ADDRESS_BITS:0] next_pointer;
       logic [ADDRESS_BITS:0] next_level;
       next_pointer = write_pointer + {{ADDRESS_BITS{1'b0}}, write_accept};
       next_level   = next_pointer - read_pointer_at_write;
-      stage_valid   <= write_accept;
-      write_pointer <= next_pointer;
-      write_gray    <= to_gray(write_pointer);
-      write_level   <= next_level;
-      write_full    <= next_level[ADDRESS_BITS];
+      stage_valid           <= write_accept;
+      write_pointer         <= next_pointer;
+      write_gray            <= to_gray(write_pointer);
+      read_pointer_at_write <= from_gray(read_gray_at_write);
+      write_level           <= next_level;
+      write_full            <= next_level[ADDRESS_BITS];
     end
   end
 
-  // Fetch from the memory into a four-entry output stage on registered
-  // state only, so read_enable never reaches the memory address or the
-  // pointer carry chain. A fetch lands two cycles later, through the memory
-  // and its output register, and four entries let a reader take one per
-  // cycle. read_pointer counts fetched entries, so the writer may reuse a
-  // slot as soon as its entry has left the memory.
+  // The read pipeline (memory read, output register and, for two banks, the
+  // bank select) moves only when the output stage had room at the end of the
+  // last cycle. advance is a register, so read_enable never reaches the
+  // memory or the pointers, and a stalled pipeline keeps its entries, so two
+  // output entries are enough for one read per cycle.
+  localparam bit BANKED = ADDRESS_BITS > 11;
+  localparam int GROUPS = (WIDTH + 17) / 18;
+
+  logic                  advance;
   logic                  fetch_ready;
-  logic [1:0]            fetch_pending;
-  logic [2:0]            held;
   logic                  fetch;
+  logic                  fetched_valid, latched_valid, selected_valid;
   logic                  land;
   logic [ADDRESS_BITS:0] read_pointer_ahead, read_gray_ahead;
   logic [WIDTH-1:0]      read_data_fetched;
+  logic [1:0]            held, next_held;
   logic [2:0]            stage_total;
 
-  assign land        = fetch_pending[1];
-  assign stage_total = held + 3'(fetch_pending[0]) + 3'(fetch_pending[1]);
-  assign fetch       = fetch_ready && stage_total < 3'd4;
+  assign fetch       = advance && fetch_ready;
+  assign land        = advance && (BANKED ? selected_valid : fetched_valid);
+  assign stage_total = 3'(held) + 3'(latched_valid) + 3'(fetched_valid) + 3'(BANKED && selected_valid);
 
   // memory
   localparam int BANK_BITS = ADDRESS_BITS > 11 ? ADDRESS_BITS - 11 : 1;
@@ -124,6 +136,10 @@ module async_fifo #(
 `else
   localparam bit USE_BLOCK_RAM = 1'b0;
 `endif
+
+  // Copy advance for the memory enables and the bank select, marked keep so
+  // that synthesis does not merge the copies
+  (* keep *) logic advance_memory;
 
   if (USE_BLOCK_RAM) begin : block_ram
 `ifdef SYNTHESIS
@@ -140,11 +156,36 @@ module async_fifo #(
     assign read_bank  = BANK_BITS'(read_pointer[ADDRESS_BITS-1:0] >> 11);
 
     always_ff @(posedge read_clk) begin
-      latched_bank <= read_bank;
-      fetched_bank <= latched_bank;
+      if (advance) begin
+        latched_bank <= read_bank;
+        fetched_bank <= latched_bank;
+      end
     end
 
-    assign read_data_fetched = WIDTH'(bank_data[BANKS == 1 ? 0 : fetched_bank]);
+    // Select the bank into a register of its own, because the block RAM's
+    // clock to output leaves no room for a second LUT level at 125 MHz
+    if (BANKED) begin : bank_select
+      logic [WIDTH-1:0] selected;
+      (* keep *) logic [GROUPS-1:0] advance_data;
+
+      always_ff @(posedge read_clk or posedge read_rst) begin
+        if (read_rst) advance_data <= '1;
+        else          advance_data <= {GROUPS{next_held != 2'd2}};
+      end
+
+      for (genvar group = 0; group < GROUPS; group++) begin : select_group
+        localparam int LOW  = 18 * group;
+        localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
+
+        always_ff @(posedge read_clk) begin
+          if (advance_data[group]) selected[LOW +: BITS] <= bank_data[fetched_bank][LOW +: BITS];
+        end
+      end
+
+      assign read_data_fetched = selected;
+    end else begin : single_bank
+      assign read_data_fetched = WIDTH'(bank_data[0]);
+    end
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : bank_ram
       logic       write_bank_enable;
@@ -186,8 +227,8 @@ module async_fifo #(
           .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
           .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
 
-          // read port through the output register
-          .CLKB(read_clk), .CEB(1'b1), .OCEB(1'b1), .RSTB(1'b0), .WEB(1'b0),
+          // read port through the output register, both stalled with the pipeline
+          .CLKB(read_clk), .CEB(advance_memory), .OCEB(advance_memory), .RSTB(1'b0), .WEB(1'b0),
           .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
           .ADB13(read_index[10]), .ADB12(read_index[9]), .ADB11(read_index[8]),
           .ADB10(read_index[7]), .ADB9(read_index[6]), .ADB8(read_index[5]),
@@ -201,17 +242,43 @@ module async_fifo #(
     end
 `endif
   end else begin : small_ram
-    // model of the memory and its output register
+    // model of the memory, its output register and the bank select register
     logic [WIDTH-1:0] memory [DEPTH];
     logic [WIDTH-1:0] read_data_latched;
+    logic [WIDTH-1:0] read_data_registered;
 
     always_ff @(posedge write_clk) begin
       if (stage_valid) memory[stage_address] <= stage_data;
     end
 
     always_ff @(posedge read_clk) begin
-      read_data_latched <= memory[read_pointer[ADDRESS_BITS-1:0]];
-      read_data_fetched <= read_data_latched;
+      if (advance_memory) begin
+        read_data_latched    <= memory[read_pointer[ADDRESS_BITS-1:0]];
+        read_data_registered <= read_data_latched;
+      end
+    end
+
+    if (BANKED) begin : bank_select
+      logic [WIDTH-1:0] selected;
+      (* keep *) logic [GROUPS-1:0] advance_data;
+
+      always_ff @(posedge read_clk or posedge read_rst) begin
+        if (read_rst) advance_data <= '1;
+        else          advance_data <= {GROUPS{next_held != 2'd2}};
+      end
+
+      for (genvar group = 0; group < GROUPS; group++) begin : select_group
+        localparam int LOW  = 18 * group;
+        localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
+
+        always_ff @(posedge read_clk) begin
+          if (advance_data[group]) selected[LOW +: BITS] <= read_data_registered[LOW +: BITS];
+        end
+      end
+
+      assign read_data_fetched = selected;
+    end else begin : single_bank
+      assign read_data_fetched = read_data_registered;
     end
   end
 
@@ -224,7 +291,9 @@ module async_fifo #(
       read_pointer_ahead <= (ADDRESS_BITS + 1)'(1);
       read_gray_ahead    <= (ADDRESS_BITS + 1)'(1);
       fetch_ready        <= 1'b0;
-      fetch_pending      <= 2'b00;
+      latched_valid      <= 1'b0;
+      fetched_valid      <= 1'b0;
+      selected_valid     <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer       <= read_pointer_ahead;
@@ -232,8 +301,12 @@ module async_fifo #(
         read_pointer_ahead <= read_pointer_ahead + 1'b1;
         read_gray_ahead    <= to_gray(read_pointer_ahead + 1'b1);
       end
-      fetch_ready   <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
-      fetch_pending <= {fetch_pending[0], fetch};
+      fetch_ready <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
+      if (advance) begin
+        latched_valid  <= fetch_ready;
+        fetched_valid  <= latched_valid;
+        selected_valid <= BANKED && fetched_valid;
+      end
     end
   end
 
@@ -254,37 +327,51 @@ module async_fifo #(
     end
   end
 
-  // Shift the output stage on a pop and append the landing entry
-  logic             pop;
-  logic [2:0]       next_held;
-  logic [WIDTH-1:0] spare [3];
+  // Output stage of read_data and one spare. Each group of 18 bits has its
+  // own copies of the control registers, and read_enable only reaches the
+  // clock enables.
+  logic       pop;
+  logic       stage_empty;
 
-  assign pop       = read_enable && !read_empty;
-  assign next_held = held + 3'(land) - 3'(pop);
+  (* keep *) logic [GROUPS-1:0] stage_room;
+  (* keep *) logic [GROUPS-1:0] group_empty;
+
+  assign pop       = read_enable && !stage_empty;
+  assign next_held = held + 2'(land) - 2'(pop);
 
   always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      held       <= 3'd0;
-      read_empty <= 1'b1;
+      held           <= 2'd0;
+      read_empty     <= 1'b1;
+      stage_empty    <= 1'b1;
+      group_empty    <= '1;
+      advance        <= 1'b1;
+      advance_memory <= 1'b1;
+      stage_room     <= '1;
     end else begin
-      held       <= next_held;
-      read_empty <= next_held == 3'd0;
+      held           <= next_held;
+      read_empty     <= next_held == 2'd0;
+      stage_empty    <= next_held == 2'd0;
+      group_empty    <= {GROUPS{next_held == 2'd0}};
+      advance        <= next_held != 2'd2;
+      advance_memory <= next_held != 2'd2;
+      stage_room     <= {GROUPS{next_held != 2'd2}};
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (pop) begin
-      read_data <= land && held == 3'd1 ? read_data_fetched : spare[0];
-      spare[0]  <= land && held == 3'd2 ? read_data_fetched : spare[1];
-      spare[1]  <= land && held == 3'd3 ? read_data_fetched : spare[2];
-      spare[2]  <= read_data_fetched;
-    end else if (land) begin
-      case (held)
-        3'd0:    read_data <= read_data_fetched;
-        3'd1:    spare[0]  <= read_data_fetched;
-        3'd2:    spare[1]  <= read_data_fetched;
-        default: spare[2]  <= read_data_fetched;
-      endcase
+  // Load read_data from the pipeline while at most read_data holds an entry,
+  // and from the spare otherwise
+  logic [WIDTH-1:0] spare;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : output_group
+    localparam int LOW  = 18 * group;
+    localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
+
+    always_ff @(posedge read_clk) begin
+      if (read_enable || group_empty[group])
+        read_data[LOW +: BITS] <= stage_room[group] ? read_data_fetched[LOW +: BITS] : spare[LOW +: BITS];
+      if (read_enable || stage_room[group])
+        spare[LOW +: BITS] <= read_data_fetched[LOW +: BITS];
     end
   end
 
