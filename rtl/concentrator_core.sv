@@ -250,7 +250,7 @@ module concentrator_core
     logic [31:0]      unit_write_data;
     logic [1:0][31:0] unit_read_data;
 
-    register_split register_split (
+    register_split #(.REGISTER_REQUEST(1'b1)) register_split (
       .clk(side_clk[side]), .rst(side_rst[side]),
       .reg_request(side_reg_request[side]), .reg_write(side_reg_write[side]),
       .reg_address(side_reg_address[side]), .reg_write_data(side_reg_write_data[side]),
@@ -300,9 +300,19 @@ module concentrator_core
       logic [35:0] write_data;
       logic [11:0] write_level;
 
+      // Register link_ready at the decoder, because the receiver sits apart
+      // and the flag feeds the decoder's up and down decisions. The decoder
+      // sees a change one cycle later, three cycles ahead of any word.
+      logic decoder_link_ready;
+
+      always_ff @(posedge side_clk[side] or posedge side_rst[side]) begin
+        if (side_rst[side]) decoder_link_ready <= 1'b0;
+        else                decoder_link_ready <= link_ready[index];
+      end
+
       link_decoder decoder (
         .clk(side_clk[side]), .rst(side_rst[side]),
-        .word_valid(word_valid[index]), .word(word[index]), .link_ready(link_ready[index]),
+        .word_valid(word_valid[index]), .word(word[index]), .link_ready(decoder_link_ready),
         .retrain_request(retrain_request[index]),
         .time_base(link_time[index]), .tick_microsecond(link_tick_microsecond[index]),
         .tick_interval(link_tick_interval[index]),

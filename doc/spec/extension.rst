@@ -27,10 +27,11 @@ Word clock  8 units every word clock cycle    60 units
 Merge       32 units every third merge cycle  64 units
 ==========  ================================  =================================
 
-Each group of four decoders takes the word copy, its ticks and its epoch
-through registers of its own (``time_fanout``, kept apart in synthesis), so
-that no net of the copy spans the side. The decoders therefore see every
-value one word clock cycle late, and the word copy adds one more step of 8
+Each group of four decoders takes the word copy, the epoch start and the
+epoch number through registers of its own, and each decoder takes the ticks
+and the epoch flags through its own (``time_fanout``, kept apart in
+synthesis), so that no net of the copy spans the side. The decoders
+therefore see every value one word clock cycle late, and the word copy adds one more step of 8
 units at the load than its handshake latency of 52 units. The merge copy adds
 its handshake latency. Every copy thus matches the time base at its own clock
 edges, the word copy at the decoders' inputs. The command testbench measures

@@ -1,6 +1,8 @@
 // Register port split between two units
 
-module register_split (
+module register_split #(
+  parameter bit REGISTER_REQUEST = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -21,12 +23,40 @@ module register_split (
   input  logic [1:0]        unit_address_error
 );
 
+  // Register the request where the units sit when it comes from far away,
+  // which adds one cycle to every access.
+  logic        request;
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_write_data;
+
+  if (REGISTER_REQUEST) begin : registered
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        request            <= 1'b0;
+        request_write      <= 1'b0;
+        request_address    <= '0;
+        request_write_data <= '0;
+      end else begin
+        request            <= reg_request;
+        request_write      <= reg_write;
+        request_address    <= reg_address;
+        request_write_data <= reg_write_data;
+      end
+    end
+  end else begin : direct
+    assign request            = reg_request;
+    assign request_write      = reg_write;
+    assign request_address    = reg_address;
+    assign request_write_data = reg_write_data;
+  end
+
   // address bit 11 picks the unit, which sees the rest of the address
-  assign unit_request[0] = reg_request && !reg_address[11];
-  assign unit_request[1] = reg_request &&  reg_address[11];
-  assign unit_write      = reg_write;
-  assign unit_address    = {1'b0, reg_address[10:0]};
-  assign unit_write_data = reg_write_data;
+  assign unit_request[0] = request && !request_address[11];
+  assign unit_request[1] = request &&  request_address[11];
+  assign unit_write      = request_write;
+  assign unit_address    = {1'b0, request_address[10:0]};
+  assign unit_write_data = request_write_data;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -89,7 +89,9 @@ module fifo_peaks #(
     end
   end
 
-  // take the register request into local registers
+  // Take the register request into local registers. The index is loaded only
+  // with a request, so that synthesis cannot merge it with the counters' copy
+  // of the same address bits, which serves the other half of the side.
   logic                  request;
   logic                  request_write;
   logic [INDEX_BITS-1:0] request_index;
@@ -103,7 +105,7 @@ module fifo_peaks #(
     end else begin
       request       <= reg_request;
       request_write <= reg_write;
-      request_index <= reg_index;
+      if (reg_request) request_index <= reg_index;
     end
   end
 

@@ -47,23 +47,38 @@ module link_counters
   assign events = count_event;
   assign epochs = link_epoch;
 
-  // add up each kind over the links of the side
-  logic [KINDS-1:0][SUM_BITS-1:0] sum;
+  // Add up each kind over every group of four links and register the group
+  // sums, because the events come from decoders spread over the whole side.
+  // Every event is counted a cycle late.
+  localparam int GROUPS     = SIDE_LINKS / 4;
+  localparam int GROUP_BITS = 3;
 
-  always_comb begin
-    for (int k = 0; k < KINDS; k++) begin
-      sum[k] = '0;
-      for (int l = 0; l < SIDE_LINKS; l++) sum[k] = sum[k] + SUM_BITS'(events[l*KINDS + k]);
+  logic [GROUPS-1:0][KINDS-1:0][GROUP_BITS-1:0] group_sum;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : groups
+    logic [KINDS-1:0][GROUP_BITS-1:0] count;
+
+    always_comb begin
+      for (int k = 0; k < KINDS; k++) begin
+        count[k] = '0;
+        for (int m = 0; m < 4; m++) count[k] = count[k] + GROUP_BITS'(events[(group * 4 + m) * KINDS + k]);
+      end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) group_sum[group] <= '0;
+      else     group_sum[group] <= count;
     end
   end
 
-  // Register the sums before they reach the batches, because the events come
-  // from decoders spread over the whole side. Every event is counted a cycle late.
+  // add the group sums
   logic [KINDS-1:0][SUM_BITS-1:0] side_sum;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) side_sum <= '0;
-    else     side_sum <= sum;
+  always_comb begin
+    for (int k = 0; k < KINDS; k++) begin
+      side_sum[k] = '0;
+      for (int g = 0; g < GROUPS; g++) side_sum[k] = side_sum[k] + SUM_BITS'(group_sum[g][k]);
+    end
   end
 
   // Each kind is flushed to memory once every KINDS cycles, so a batch holds
@@ -77,17 +92,18 @@ module link_counters
   logic [31:0] memory_data;
   logic        last_valid;
   logic [KIND_BITS-1:0] last_slot;
-  logic        last_fresh;
   logic        last_read;
   logic [BATCH_BITS-1:0] last_batch;
   logic [32:0] total;
   logic [31:0] value;
 
-  assign total = {1'b0, last_fresh ? 32'd0 : memory_data} + 33'(last_batch);
+  assign total = {1'b0, memory_data} + 33'(last_batch);
   assign value = total[32] ? 32'hFFFF_FFFF : total[31:0];
 
+  // Zero the first pass after reset at the memory read, to keep the mux off
+  // the adder.
   always_ff @(posedge clk) begin
-    memory_data <= memory[slot];
+    memory_data <= fresh ? 32'd0 : memory[slot];
     if (last_valid) memory[last_slot] <= last_read ? 32'd0 : value;
   end
 
@@ -147,7 +163,6 @@ module link_counters
       fresh        <= 1'b1;
       last_valid   <= 1'b0;
       last_slot    <= '0;
-      last_fresh   <= 1'b0;
       last_read    <= 1'b0;
       last_batch   <= '0;
       read_waiting <= 1'b0;
@@ -164,7 +179,6 @@ module link_counters
       if (slot == '1) fresh <= 1'b0;
       last_valid <= 1'b1;
       last_slot  <= slot;
-      last_fresh <= fresh;
       last_read  <= slot_read;
       last_batch <= batch[slot];
 

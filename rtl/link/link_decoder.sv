@@ -3,7 +3,7 @@
 module link_decoder
   import abiuret_pkg::*;
 #(
-  parameter int MARKER_LEVEL  = 16,  // markers are written below this FIFO level
+  parameter int MARKER_LEVEL  = 16,  // markers are written below this FIFO level, a power of two
   parameter int SILENCE_TICKS = 5,
   parameter int STALL_TICKS   = 9,
   parameter int ERROR_LIMIT   = 8
@@ -32,7 +32,9 @@ module link_decoder
   // link FIFO write side
   output logic        write_enable,
   output logic [35:0] write_data,
-  input  logic [11:0] write_level,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] write_level,        // bits below the marker level are not used
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        write_full,
   input  logic        write_in_reset,
 
@@ -57,19 +59,17 @@ module link_decoder
   localparam logic [1:0] ITEM_HELD  = 2'd2;
 
   // capture the word
-  logic        valid0, valid1, valid2;
+  logic        valid0, valid1;
   logic [31:0] word0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
-      valid2 <= 1'b0;
       word0  <= '0;
     end else begin
       valid0 <= word_valid;
       valid1 <= valid0;
-      valid2 <= valid1;
       if (word_valid) word0 <= word;
     end
   end
@@ -143,42 +143,78 @@ module link_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   assign lead = last_time - word0[19:0];
 
-  // classify the word
+  // Compare each half of the word a cycle ahead of the classification. The
+  // word and the last word both hold for at least eight cycles, so the
+  // classification in the next cycle sees the compares of its own word.
   logic        last_valid;
   logic [31:0] last_word;
-  logic        timed, stuck, identical;
-  logic        hit2, marker2, ahead2, behind2, item2, ack2, train2, illegal2, stuck2, identical2;
-  logic        advance2;
-
-  assign timed     = word0[31:30] != 2'b00;
-  assign stuck     = word0 == '0 || word0 == '1;
-  assign identical = last_valid && word0 == last_word;
+  logic [1:0]  half_zero, half_ones, half_idle, half_train, half_ack, half_same;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hit2       <= 1'b0;
-      marker2    <= 1'b0;
-      ahead2     <= 1'b0;
-      behind2    <= 1'b0;
-      item2      <= 1'b0;
-      ack2       <= 1'b0;
-      train2     <= 1'b0;
-      illegal2   <= 1'b0;
-      stuck2     <= 1'b0;
-      identical2 <= 1'b0;
-      advance2   <= 1'b0;
+      half_zero  <= '0;
+      half_ones  <= '0;
+      half_idle  <= '0;
+      half_train <= '0;
+      half_ack   <= '0;
+      half_same  <= '0;
     end else begin
-      hit2       <= hit0;
-      marker2    <= word0[31:30] == 2'b01;
-      ahead2     <= word_ahead;
-      behind2    <= behind_valid;
-      item2      <= timed && !stuck;
-      ack2       <= word0 == WORD_SYNC_ACK;
-      train2     <= word0 == WORD_TRAIN;
-      illegal2   <= !timed && !stuck && word0 != WORD_IDLE && word0 != WORD_SYNC_ACK && word0 != WORD_TRAIN;
-      stuck2     <= stuck;
-      identical2 <= timed && identical;
-      advance2   <= lead[19] || !last_time_valid;
+      for (int h = 0; h < 2; h++) begin
+        half_zero[h]  <= word0[h*16 +: 16] == 16'h0000;
+        half_ones[h]  <= word0[h*16 +: 16] == 16'hFFFF;
+        half_idle[h]  <= word0[h*16 +: 16] == WORD_IDLE[h*16 +: 16];
+        half_train[h] <= word0[h*16 +: 16] == WORD_TRAIN[h*16 +: 16];
+        half_ack[h]   <= word0[h*16 +: 16] == WORD_SYNC_ACK[h*16 +: 16];
+        half_same[h]  <= word0[h*16 +: 16] == last_word[h*16 +: 16];
+      end
+    end
+  end
+
+  // Classify the word and fold the decisions that depend on the word alone
+  // into one flag each, so that the link state logic sees few inputs. The
+  // deciding flags carry valid1, so they hold only in the word's third cycle.
+  logic timed, stuck, identical, idle, train, ack, illegal, marker, accept, clean;
+  logic hit2, advance2, ack2, illegal2, stuck2;
+  logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
+
+  always_comb begin
+    timed     = word0[31:30] != 2'b00;
+    marker    = word0[31:30] == 2'b01;
+    stuck     = &half_zero || &half_ones;
+    identical = last_valid && &half_same;
+    idle      = &half_idle;
+    train     = &half_train;
+    ack       = &half_ack;
+    illegal   = !timed && !stuck && !idle && !ack && !train;
+    accept    = word_ahead || behind_valid;
+    clean     = timed && !stuck && !identical;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      hit2         <= 1'b0;
+      advance2     <= 1'b0;
+      ack2         <= 1'b0;
+      illegal2     <= 1'b0;
+      stuck2       <= 1'b0;
+      item_taken2  <= 1'b0;
+      window_miss2 <= 1'b0;
+      error2       <= 1'b0;
+      break2       <= 1'b0;
+      marker_in2   <= 1'b0;
+      marker_out2  <= 1'b0;
+    end else begin
+      hit2         <= hit0;
+      advance2     <= lead[19] || !last_time_valid;
+      ack2         <= valid1 && ack;
+      illegal2     <= illegal;
+      stuck2       <= valid1 && stuck;
+      item_taken2  <= valid1 && clean && accept;
+      window_miss2 <= valid1 && clean && !accept;
+      error2       <= valid1 && ((clean && !accept) || train || illegal);
+      break2       <= valid1 && (stuck || (timed && identical));
+      marker_in2   <= valid1 && marker && accept;
+      marker_out2  <= valid1 && marker && !accept;
     end
   end
 
@@ -201,6 +237,11 @@ module link_decoder
   logic       silence_over, stall_over, errors_last;
   logic       advanced;
   logic       local_current;
+
+  // Test the level on its high bits, which needs no carry chain because the
+  // marker level is a power of two.
+  logic level_low;
+  assign level_low = write_level[11:$clog2(MARKER_LEVEL)] == '0;
 
   // FIFO write queue
   logic        control_valid;
@@ -248,7 +289,6 @@ module link_decoder
 
   // decide on the word and the link state
   logic stale;
-  logic accept2;
   logic take_up;
   logic take_item;
   logic take_ack;
@@ -263,14 +303,13 @@ module link_decoder
 
   always_comb begin
     stale       = epoch_event || epoch_settling;
-    accept2     = ahead2 || behind2;
-    take_up     = valid2 && !up && !stale && marker2 && accept2 && link_ready && epoch_valid;
-    take_item   = valid2 && up && item2 && !identical2 && accept2;
-    take_ack    = valid2 && up && ack2 && ack_pending;
-    early_ack   = valid2 && !up && !stale && ack2 && ack_pending && link_ready;
-    word_error  = valid2 && up && ((item2 && !identical2 && !accept2) || train2 || illegal2 || (ack2 && !ack_pending));
+    take_up     = marker_in2 && !up && !stale && link_ready && epoch_valid;
+    take_item   = item_taken2 && up;
+    take_ack    = ack2 && up && ack_pending;
+    early_ack   = ack2 && !up && !stale && ack_pending && link_ready;
+    word_error  = up && (error2 || (ack2 && !ack_pending));
 
-    down_retrain = up && ((valid2 && (stuck2 || identical2))
+    down_retrain = up && (break2
                           || (word_error && errors_last)
                           || (!take_item && silence_over)
                           || (stall_over && !advanced)
@@ -391,7 +430,7 @@ module link_decoder
         else if (item_hit) count_event[EVENT_HIT]      <= 1'b1;
         else               count_event[EVENT_MARKER]   <= 1'b1;
       end
-      if (item_state == ITEM_HELD && !control_valid && write_level < 12'(MARKER_LEVEL)) begin
+      if (item_state == ITEM_HELD && !control_valid && level_low) begin
         item_state <= ITEM_WRITE;
       end
 
@@ -401,7 +440,7 @@ module link_decoder
         item_hit     <= hit2;
         item_time    <= {difference[48:31], hit2 ? difference[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
-        item_state   <= (hit2 || take_up || write_level < 12'(MARKER_LEVEL)) ? ITEM_WRITE : ITEM_HELD;
+        item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         item_first   <= 1'b0;
         if (item_state == ITEM_HELD) count_event[EVENT_COMPACTED] <= 1'b1;
         if (item_state == ITEM_WRITE && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
@@ -459,12 +498,12 @@ module link_decoder
           errors      <= errors + 1'b1;
           errors_last <= errors == 3'(ERROR_LIMIT - 2);
         end
-        if (item2)                         count_event[EVENT_WINDOW]  <= 1'b1;
+        if (window_miss2)                  count_event[EVENT_WINDOW]  <= 1'b1;
         else if (illegal2)                 count_event[EVENT_ILLEGAL] <= 1'b1;
         else                               count_event[EVENT_CONTROL] <= 1'b1;
       end
-      if (valid2 && up && stuck2) count_event[EVENT_ILLEGAL] <= 1'b1;
-      if (valid2 && !up && !stale && marker2 && !accept2 && link_ready && epoch_valid) begin
+      if (up && stuck2) count_event[EVENT_ILLEGAL] <= 1'b1;
+      if (marker_out2 && !up && !stale && link_ready && epoch_valid) begin
         count_event[EVENT_WINDOW] <= 1'b1;
       end
 
@@ -568,5 +607,14 @@ module link_decoder
   assign link_up          = up;
   assign link_ack_pending = ack_pending;
   assign link_epoch       = epoch_link_number;
+
+`ifndef SYNTHESIS
+  // Stop on a word that arrives while the one before is still classified,
+  // because the compares and the extension read word0 over three cycles
+  always @(posedge clk) begin
+    if (!rst && word_valid && (valid0 || valid1))
+      $fatal(1, "link_decoder: word_valid within two cycles of the previous word");
+  end
+`endif
 
 endmodule

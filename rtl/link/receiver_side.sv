@@ -112,25 +112,60 @@ module receiver_side
   // ready flags and their AND are registered to keep the AND off the
   // receivers' step logic, so the sweeps start two cycles after the last
   // receiver is ready.
-  logic all_ready;
+  logic all_ready_next;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      grouped   <= '1;
-      all_ready <= 1'b0;
+      grouped <= '1;
     end else begin
       if (full_retrain) grouped <= '1;
       else              grouped <= grouped & ~sweep_start;
-      all_ready <= &(sweep_ready | ~grouped) && !full_retrain;
     end
   end
-  assign sweep_release = ~grouped | {N{all_ready}};
+  assign all_ready_next = &(sweep_ready | ~grouped) && !full_retrain;
+
+  // Give every group of four receivers its own phase counter, full retrain
+  // flag and ready flag, kept apart in synthesis, because one register would
+  // drive the capture and step logic of the whole side. Each copy takes
+  // exactly the value of the side register.
+  logic [N-1:0][3:0] link_phase;
+  logic [N-1:0]      link_full_retrain;
+  logic              full_retrain_next;
+
+  for (genvar group = 0; group < N / 4; group++) begin : group_copies
+    logic [3:0] group_phase;
+    logic       group_full_retrain;
+    logic       group_all_ready;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge phase_reset) begin
+      if (phase_reset) group_phase <= '1;
+      else             group_phase <= group_phase + 1'b1;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        group_full_retrain <= 1'b0;
+        group_all_ready    <= 1'b0;
+      end else begin
+        group_full_retrain <= full_retrain_next;
+        group_all_ready    <= all_ready_next;
+      end
+    end
+
+    for (genvar member = 0; member < 4; member++) begin : members
+      assign link_phase[group * 4 + member]        = group_phase;
+      assign link_full_retrain[group * 4 + member] = group_full_retrain;
+      assign sweep_release[group * 4 + member]     = ~grouped[group * 4 + member] | group_all_ready;
+    end
+  end
 
   for (genvar link = 0; link < N; link++) begin : receivers
     link_receiver #(
       .LINK(link), .DWELL(DWELL), .TRAIN_WAIT(TRAIN_WAIT), .RETRY_TICKS(RETRY_TICKS),
       .DELAY_INCREASE(DELAY_INCREASE)
     ) receiver (
-      .clk, .rst, .phase, .retry_tick,
+      .clk, .rst, .phase(link_phase[link]), .retry_tick,
       .link_sample(link_sample[link]),
       .delay_load_n(delay_load_n[link]),
       .delay_move(delay_move[link]),
@@ -146,7 +181,7 @@ module receiver_side
       .eye_tap(eye_tap[link]),
       .eye_count(eye_count[link]),
       .retrain_command(retrain_command[link]),
-      .full_retrain,
+      .full_retrain(link_full_retrain[link]),
       .sweep_release(sweep_release[link]),
       .sweep_ready(sweep_ready[link]),
       .waiting(waiting[link]),
@@ -258,6 +293,10 @@ module receiver_side
   assign address_status  = reg_address[11:4] == 8'h01;
   assign address_counter = reg_address[11:5] == 7'h01;
   assign address_link    = reg_address[3:0];
+
+  // the side's full retrain flag, taken by every group copy
+  assign full_retrain_next = full_retrain_request
+                             || (reg_request && reg_write && address_control && reg_write_data[0]);
 
   logic [31:0] status_word;
   always_comb begin

@@ -15,7 +15,9 @@ module time_fanout
   input  logic                             tick_interval,
   input  logic                             epoch_valid,
   input  logic [47:0]                      epoch_start,
-  input  logic [11:0]                      epoch_number,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]                      epoch_number,   // bits 7:0 are used
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                             epoch_event,
   input  logic [SIDE_LINKS-1:0]            epoch_silent,
 
@@ -32,35 +34,26 @@ module time_fanout
 
   localparam int GROUPS = (SIDE_LINKS + GROUP_LINKS - 1) / GROUP_LINKS;
 
-  // Register the side copy once for every group of decoders, so that no net
-  // of the copy spans the side. Synthesis must keep the groups apart.
+  // Register the wide values of the side copy once for every group of
+  // decoders, so that no net of the copy spans the side, and the one-bit
+  // controls once for every decoder, so that synthesis cannot share a
+  // decoder's logic on them with its neighbours. Synthesis must keep every
+  // copy apart.
   for (genvar group = 0; group < GROUPS; group++) begin : groups
     logic [47:0] group_time;
-    logic        group_tick_microsecond;
-    logic        group_tick_interval;
-    logic        group_epoch_valid;
     logic [47:0] group_epoch_start;
-    logic [11:0] group_epoch_number;
-    logic        group_epoch_event;
+    logic [7:0]  group_epoch_number;
 
     (* keep *)
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        group_time             <= '0;
-        group_tick_microsecond <= 1'b0;
-        group_tick_interval    <= 1'b0;
-        group_epoch_valid      <= 1'b0;
-        group_epoch_start      <= '0;
-        group_epoch_number     <= '0;
-        group_epoch_event      <= 1'b0;
+        group_time         <= '0;
+        group_epoch_start  <= '0;
+        group_epoch_number <= '0;
       end else begin
-        group_time             <= time_base;
-        group_tick_microsecond <= tick_microsecond;
-        group_tick_interval    <= tick_interval;
-        group_epoch_valid      <= epoch_valid;
-        group_epoch_start      <= epoch_start;
-        group_epoch_number     <= epoch_number;
-        group_epoch_event      <= epoch_event;
+        group_time         <= time_base;
+        group_epoch_start  <= epoch_start;
+        group_epoch_number <= epoch_number[7:0];
       end
     end
 
@@ -68,18 +61,26 @@ module time_fanout
       localparam int LINK = group * GROUP_LINKS + member;
 
       if (LINK < SIDE_LINKS) begin : present
+        (* keep *)
         always_ff @(posedge clk or posedge rst) begin
-          if (rst) link_epoch_silent[LINK] <= 1'b0;
-          else     link_epoch_silent[LINK] <= epoch_silent[LINK];
+          if (rst) begin
+            link_tick_microsecond[LINK] <= 1'b0;
+            link_tick_interval[LINK]    <= 1'b0;
+            link_epoch_valid[LINK]      <= 1'b0;
+            link_epoch_event[LINK]      <= 1'b0;
+            link_epoch_silent[LINK]     <= 1'b0;
+          end else begin
+            link_tick_microsecond[LINK] <= tick_microsecond;
+            link_tick_interval[LINK]    <= tick_interval;
+            link_epoch_valid[LINK]      <= epoch_valid;
+            link_epoch_event[LINK]      <= epoch_event;
+            link_epoch_silent[LINK]     <= epoch_silent[LINK];
+          end
         end
 
-        assign link_time[LINK]             = group_time;
-        assign link_tick_microsecond[LINK] = group_tick_microsecond;
-        assign link_tick_interval[LINK]    = group_tick_interval;
-        assign link_epoch_valid[LINK]      = group_epoch_valid;
-        assign link_epoch_start[LINK]      = group_epoch_start;
-        assign link_epoch_number[LINK]     = group_epoch_number;
-        assign link_epoch_event[LINK]      = group_epoch_event;
+        assign link_time[LINK]         = group_time;
+        assign link_epoch_start[LINK]  = group_epoch_start;
+        assign link_epoch_number[LINK] = {4'd0, group_epoch_number};
       end
     end
   end
