@@ -48,19 +48,22 @@ again after its reset.
 Asynchronous FIFO timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both ports of ``async_fifo`` are registered on the memory side, so no logic
-of the writer or the reader reaches the memory. An accepted write is held in a
+Both ports of ``async_fifo`` are registered on the memory side, so no logic of
+the writer or the reader reaches the memory. An accepted write is held in a
 stage register for one write cycle before it enters the memory. The write
 pointer, ``write_level`` and ``write_full`` count the staged entry, so a write
-that you issue while ``write_full`` is low is always stored. The reader sees
-the head entry in a two-entry output stage of flip-flops. A memory of 2,048
-entries or more is built from DP16KD blocks read through their output
-register, and a memory of 4,096 entries or more adds a register that selects
-the bank. This read pipeline moves only in a cycle that starts with at most
-one entry in the output stage, and it keeps its entries while it stands
-still. The decision is a register, so ``read_enable`` only pops the output
-stage and never reaches the memory or the read pointer, and you can read one
-entry in every cycle.
+that you issue while ``write_full`` is low is always stored. The level with a
+write and the level without one are both computed from registers in every
+cycle, and ``write_enable`` only selects between them and enables the pointer
+registers. It never reaches a carry chain, so you can drive it late in the
+cycle. The reader sees the head entry in a two-entry output stage of
+flip-flops. A memory of 2,048 entries or more is built from DP16KD blocks read
+through their output register, and a memory of 4,096 entries or more adds a
+register that selects the bank. This read pipeline moves only in a cycle that
+starts with at most one entry in the output stage, and it keeps its entries
+while it stands still. The decision is a register, so ``read_enable`` only
+pops the output stage and never reaches the memory or the read pointer, and
+you can read one entry in every cycle.
 
 =============================  ================================================
 Property                       Value

@@ -82,25 +82,54 @@ module async_fifo #(
   // then counts reads one cycle later, which only holds the writer back.
   logic [ADDRESS_BITS:0] read_pointer_at_write;
 
+  // Find the level with and without a write from registers alone, so that a
+  // late write_enable only selects between them. write_pointer_next is always
+  // write_pointer + 1.
+  logic [ADDRESS_BITS:0] write_pointer_next;
+  logic [ADDRESS_BITS:0] level_held, level_written;
+
+  assign level_held    = write_pointer - read_pointer_at_write;
+  assign level_written = write_pointer_next - read_pointer_at_write;
+
+  // Select with a copy of write_full, and keep both registers so that yosys
+  // does not merge them. With one register, abc9 reuses write_accept and puts
+  // a second LUT level behind write_enable.
+  logic level_full;
+  logic level_accept;
+  logic full_next;
+
+  assign level_accept = write_enable && !level_full;
+  assign full_next    = level_accept ? level_written[ADDRESS_BITS] : level_held[ADDRESS_BITS];
+
+  (* keep *)
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) write_full <= 1'b1;
+    else           write_full <= full_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge write_clk or posedge write_rst) begin
+    if (write_rst) level_full <= 1'b1;
+    else           level_full <= full_next;
+  end
+
   always_ff @(posedge write_clk or posedge write_rst) begin
     if (write_rst) begin
       stage_valid           <= 1'b0;
       write_pointer         <= '0;
+      write_pointer_next    <= (ADDRESS_BITS + 1)'(1);
       write_gray            <= '0;
       read_pointer_at_write <= '0;
-      write_full            <= 1'b1;
       write_level           <= '0;
     end else begin
-      logic [ADDRESS_BITS:0] next_pointer;
-      logic [ADDRESS_BITS:0] next_level;
-      next_pointer = write_pointer + {{ADDRESS_BITS{1'b0}}, write_accept};
-      next_level   = next_pointer - read_pointer_at_write;
-      stage_valid           <= write_accept;
-      write_pointer         <= next_pointer;
+      stage_valid <= write_accept;
+      if (write_accept) begin
+        write_pointer      <= write_pointer_next;
+        write_pointer_next <= write_pointer_next + 1'b1;
+      end
       write_gray            <= to_gray(write_pointer);
       read_pointer_at_write <= from_gray(read_gray_at_write);
-      write_level           <= next_level;
-      write_full            <= next_level[ADDRESS_BITS];
+      write_level           <= level_accept ? level_written : level_held;
     end
   end
 
@@ -137,9 +166,7 @@ module async_fifo #(
   localparam bit USE_BLOCK_RAM = 1'b0;
 `endif
 
-  // Copy advance for the memory enables and the bank select, marked keep so
-  // that synthesis does not merge the copies
-  (* keep *) logic advance_memory;
+  logic advance_memory;
 
   if (USE_BLOCK_RAM) begin : block_ram
 `ifdef SYNTHESIS
@@ -166,16 +193,17 @@ module async_fifo #(
     // clock to output leaves no room for a second LUT level at 125 MHz
     if (BANKED) begin : bank_select
       logic [WIDTH-1:0] selected;
-      (* keep *) logic [GROUPS-1:0] advance_data;
-
-      always_ff @(posedge read_clk or posedge read_rst) begin
-        if (read_rst) advance_data <= '1;
-        else          advance_data <= {GROUPS{next_held != 2'd2}};
-      end
+      logic [GROUPS-1:0] advance_data;
 
       for (genvar group = 0; group < GROUPS; group++) begin : select_group
         localparam int LOW  = 18 * group;
         localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
+
+        (* keep *)
+        always_ff @(posedge read_clk or posedge read_rst) begin
+          if (read_rst) advance_data[group] <= 1'b1;
+          else          advance_data[group] <= next_held != 2'd2;
+        end
 
         always_ff @(posedge read_clk) begin
           if (advance_data[group]) selected[LOW +: BITS] <= bank_data[fetched_bank][LOW +: BITS];
@@ -260,16 +288,17 @@ module async_fifo #(
 
     if (BANKED) begin : bank_select
       logic [WIDTH-1:0] selected;
-      (* keep *) logic [GROUPS-1:0] advance_data;
-
-      always_ff @(posedge read_clk or posedge read_rst) begin
-        if (read_rst) advance_data <= '1;
-        else          advance_data <= {GROUPS{next_held != 2'd2}};
-      end
+      logic [GROUPS-1:0] advance_data;
 
       for (genvar group = 0; group < GROUPS; group++) begin : select_group
         localparam int LOW  = 18 * group;
         localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
+
+        (* keep *)
+        always_ff @(posedge read_clk or posedge read_rst) begin
+          if (read_rst) advance_data[group] <= 1'b1;
+          else          advance_data[group] <= next_held != 2'd2;
+        end
 
         always_ff @(posedge read_clk) begin
           if (advance_data[group]) selected[LOW +: BITS] <= read_data_registered[LOW +: BITS];
@@ -330,32 +359,47 @@ module async_fifo #(
   // Output stage of read_data and one spare. Each group of 18 bits has its
   // own copies of the control registers, and read_enable only reaches the
   // clock enables.
-  logic       pop;
-  logic       stage_empty;
-
-  (* keep *) logic [GROUPS-1:0] stage_room;
-  (* keep *) logic [GROUPS-1:0] group_empty;
+  logic              pop;
+  logic              stage_empty;
+  logic [GROUPS-1:0] stage_room;
+  logic [GROUPS-1:0] group_empty;
 
   assign pop       = read_enable && !stage_empty;
   assign next_held = held + 2'(land) - 2'(pop);
 
   always_ff @(posedge read_clk or posedge read_rst) begin
+    if (read_rst) held <= 2'd0;
+    else          held <= next_held;
+  end
+
+  // Keep every copy of the control registers, the first one too, because
+  // yosys merges a register without keep into an equal one. A keep on the
+  // net alone does not stop this.
+  (* keep *)
+  always_ff @(posedge read_clk or posedge read_rst) begin
     if (read_rst) begin
-      held           <= 2'd0;
       read_empty     <= 1'b1;
       stage_empty    <= 1'b1;
-      group_empty    <= '1;
       advance        <= 1'b1;
       advance_memory <= 1'b1;
-      stage_room     <= '1;
     end else begin
-      held           <= next_held;
       read_empty     <= next_held == 2'd0;
       stage_empty    <= next_held == 2'd0;
-      group_empty    <= {GROUPS{next_held == 2'd0}};
       advance        <= next_held != 2'd2;
       advance_memory <= next_held != 2'd2;
-      stage_room     <= {GROUPS{next_held != 2'd2}};
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : control_copy
+    (* keep *)
+    always_ff @(posedge read_clk or posedge read_rst) begin
+      if (read_rst) begin
+        group_empty[group] <= 1'b1;
+        stage_room[group]  <= 1'b1;
+      end else begin
+        group_empty[group] <= next_held == 2'd0;
+        stage_room[group]  <= next_held != 2'd2;
+      end
     end
   end
 
