@@ -215,3 +215,73 @@ Second review
        first marker after TRAIN_OFF is in the new epoch, which the decoder
        takes from the recorded SYNC.
      - Top-level scenario ``sync_during_sweep``.
+
+Late drop in the root
+---------------------
+
+These rows cover the change in which only the root keeps a last key and the
+leaf compares bits 47:24 of each entry with the floor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Link 0 alone sends 1,000 hits of one timestamp, 100 units above the
+       floor when the first is read, while the root sends one record a cycle.
+       The floor passes the timestamp after about ten reads. Every later hit
+       still shares bits 47:24 with the floor, so it enters the tree, and it
+       is not smaller than the root's last key, which is raised to the floor
+       only in a cycle without a push. All 1,000 are sent, 964 of them more
+       than 256 units and up to 10,556 units below the floor of their read,
+       where the Floor rule says that they are dropped in the root. The tree
+       before the change sends 15 and drops 985. Output order holds and rule
+       3c only permits the drop. No record is 1.34 s old in operation,
+       because the decoder's window reaches 163.84 us back, so only a stepped
+       time base can show it.
+     - Minor
+     - Not applied yet. Either state in the Floor rule that the raise waits
+       for a cycle without a push, so that a record which entered below the
+       floor is sent when it is not smaller than the last key, or raise the
+       last key in a push cycle whose key is below the floor, at the cost of
+       one more 32-bit compare in the root.
+     - Merge unit test ``floor_run`` seed 19, a listed miss. Seed 20 stalls
+       the output across the run, so the root raises its key, and passes
+       with 2 sent and 998 counted late.
+   * - 20
+     - A hit that is late against its own chip's previous hit climbs to the
+       root and is counted there. The Ports section still says that
+       ``late_count`` counts drops in leaves and nodes, the Node section says
+       that only the root drops late records, and row 13 still raises a last
+       key in every node. In the RTL the nodes below the root never drop, and
+       the leaves still drop the hits of absent and behind links and hits
+       older than the floor. The count keeps its meaning, because each of
+       these records is dropped once, in the leaf or the root, and counted
+       four cycles later.
+     - Minor
+     - Not applied yet. Name the leaves and the root as the units that drop
+       in the Ports and Node sections.
+     - Case ``unit_own_late`` and the generated merge unit tests, which
+       compare ``late_count`` exactly. The planted ``late`` run shows that
+       the comparison fails on a wrong count.
+   * - 21
+     - Link 0 sends hits at 1,000 and then 900 while link 2 is down. Hit
+       1,000 passes the level 2 node of links 0 to 3. Link 2 then joins and
+       shows a first marker at 800, so hit 900 waits in that node until
+       link 2's view reaches 900, and the root then drops it. The Node
+       section gives as its reason that a forwarded late record can only be
+       smaller than the views it passes, which this case contradicts. The
+       conclusion holds for another reason. A record behind hit 900 in that
+       node either has a key of at least 900, so it waits for the same view,
+       or has a smaller key and is dropped in the root as well, because hit
+       1,000 left before it.
+     - Minor
+     - Not applied yet. Give that reason in the Node section instead.
+     - Order and count only, in the generated merge unit tests with 1 % of
+       hits out of order and links that join. No test measures how long a
+       late record waits.

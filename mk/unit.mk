@@ -13,7 +13,7 @@ UNIT_MERGE_CASES    = $(sort $(filter-out %.md %.rst tests/cases/merge/README%,$
 UNIT_MERGE_TESTS   := random_ties:1 random_ties:2 random_backpressure:3 random_backpressure:4 random_wrap:5 \
   quiet_links:6 quiet_links:7 link_down_queued:8 link_down_queued:9 link_leave:10 sync_barrier:11 \
   sync_barrier:12 link_up_epoch_change:13 link_up_epoch_change:14 behind_link:15 fifty_hours:16 throughput:17 \
-  merge_reset:18
+  merge_reset:18 floor_run:19 floor_run:20
 
 UNIT_DECODER_RTL     = rtl/abiuret_pkg.sv rtl/link/link_decoder.sv
 UNIT_DECODER_SOURCES := $(addprefix tests/unit/decoder/,decoder_bench.cpp decoder_model.cpp)
@@ -35,10 +35,18 @@ unit-decoder-bench: $(UNIT_BUILD)/decoder/decoder_bench
 
 # Each run is one line in the tally. A planted run spoils the expectations and
 # must fail, so that a bench which cannot see a difference is caught.
+# A run listed in tests/known_misses.txt as unit/NAME must fail, and is
+# reported with its cause; once it passes it fails the tally until removed.
 unit-test:
 	@mkdir -p $(UNIT_BUILD)/logs
-	@passed=0; failed=0; \
-	record() { if [ "$$1" = 0 ]; then passed=$$((passed + 1)); echo "unit: PASS $$2"; \
+	@test -f tests/known_misses.txt || { echo "unit: tests/known_misses.txt is missing"; echo "0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; listed=0; \
+	reason() { awk -v name="unit/$$1" '$$1 == name { sub(/^[^ \t]+[ \t]+/, ""); print; exit }' tests/known_misses.txt; }; \
+	record() { cause=$$(reason "$$2"); \
+	  if [ -n "$$cause" ]; then \
+	    if [ "$$1" = 0 ]; then failed=$$((failed + 1)); echo "unit: PASS? $$2 passes now; remove it from the list of misses"; \
+	    else listed=$$((listed + 1)); echo "unit: MISS $$2 (log $$3), listed: $$cause"; fi; \
+	  elif [ "$$1" = 0 ]; then passed=$$((passed + 1)); echo "unit: PASS $$2"; \
 	  else failed=$$((failed + 1)); echo "unit: FAIL $$2 (log $$3)"; tail -n 4 "$$3" | sed 's/^/  /'; fi; }; \
 	run() { name=$$1; shift; log=$(UNIT_BUILD)/logs/$$name.log; status=0; \
 	  timeout $(UNIT_TIMEOUT) "$$@" > "$$log" 2>&1 || status=$$?; record $$status "$$name" "$$log"; }; \
@@ -76,5 +84,6 @@ unit-test:
 	log=$(UNIT_BUILD)/logs/receiver_side.log; status=0; \
 	timeout $(UNIT_RECEIVER_TIMEOUT) tests/unit/receiver/run.sh > "$$log" 2>&1 || status=$$?; \
 	record $$status "receiver side, every training against the model" "$$log"; \
+	if [ $$listed != 0 ]; then echo "$$listed listed misses ran and failed as listed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]

@@ -61,8 +61,17 @@ class Bench {
       step();
       if (errors_ >= 10) break;
       bool complete = received_ >= scenario_.expected.size() && cycle_ >= last_write_;
-      if (complete && quiet_until == 0) quiet_until = cycle_ + END_QUIET_CYCLES;
-      if (quiet_until && cycle_ >= quiet_until) break;
+      if (scenario_.floor_check) {
+        bool drained = true;
+        for (const auto &fifo : fifos_) drained &= fifo.empty();
+        if (!drained) drained_at_ = 0;
+        else if (drained_at_ == 0) drained_at_ = cycle_;
+        if (drained_at_ && cycle_ >= drained_at_ + END_QUIET_CYCLES && cycle_ >= last_transfer_ + END_QUIET_CYCLES)
+          break;
+      } else {
+        if (complete && quiet_until == 0) quiet_until = cycle_ + END_QUIET_CYCLES;
+        if (quiet_until && cycle_ >= quiet_until) break;
+      }
       if (cycle_ >= scenario_.max_cycles) {
         fail("time-out at cycle %" PRIu64 " with %zu of %zu items received", cycle_, received_,
              scenario_.expected.size());
@@ -183,6 +192,10 @@ class Bench {
       }
       uint64_t entry = fifos_[link].front().entry;
       fifos_[link].pop_front();
+      if (scenario_.floor_check && (entry >> 35)) {
+        reads_[link].push_back({cycle_, (entry >> 24) & 0x7FF});
+        ++hits_read_;
+      }
       if (link == scenario_.leave_link && (entry >> 33) == 0 && ((entry >> 30) & 7) == CONTROL_DOWN) {
         leave_read_ = cycle_;
         leave_seen_ = true;
@@ -209,6 +222,11 @@ class Bench {
     if (!valid || !ready) return;
     if (offered.boundary && offered.record != 0) fail("boundary item with a non-zero record");
     transfers_.push_back(cycle_);
+    last_transfer_ = cycle_;
+    if (scenario_.floor_check && !offered.boundary) {
+      check_floor(offered.record);
+      return;
+    }
 
     // match items before a reset against the sorted stream of that time
     if (scenario_.reset_cycle && cycle_ < scenario_.reset_cycle) {
@@ -237,8 +255,42 @@ class Bench {
     ++received_;
   }
 
+  // find the read cycle of a sent record and compare it with the floor of that cycle
+  void check_floor(uint64_t record) {
+    if (sent_ && key_less(record_key(record), record_key(last_sent_)))
+      fail("record %016" PRIx64 " after %016" PRIx64 " is out of order", record, last_sent_);
+    last_sent_ = record;
+    ++sent_;
+    ++received_;
+
+    auto &reads = reads_[(record >> 11) & 31];
+    while (!reads.empty() && reads.front().second != (record & 0x7FF)) reads.pop_front();
+    if (reads.empty()) {
+      fail("record %016" PRIx64 " was never read", record);
+      return;
+    }
+    uint64_t read_cycle = reads.front().first;
+    reads.pop_front();
+    uint64_t floor = scenario_.time_at(read_cycle) - scenario_.epochs.front().start - FLOOR_LAG;
+    uint64_t below = (floor - (record >> 16)) & TIME_MASK;
+    if (below >> 47 || below <= scenario_.floor_margin) return;
+    ++below_floor_;
+    if (below > worst_below_) worst_below_ = below;
+  }
+
   void finish() {
     uint64_t late = top_->late_count;
+    if (scenario_.floor_check) {
+      std::printf("merge: %s: %zu hits read, %zu records sent, late_count %" PRIu64
+                  ", %zu sent more than %" PRIu64 " units below the floor of their read, worst %" PRIu64 "\n",
+                  scenario_.name.c_str(), hits_read_, sent_, late, below_floor_, scenario_.floor_margin,
+                  worst_below_);
+      if (sent_ + late != hits_read_)
+        fail("%zu sent and %" PRIu64 " counted late of %zu hits read", sent_, late, hits_read_);
+      if (below_floor_)
+        fail("%zu records entered below the floor and were sent, up to %" PRIu64 " units below it",
+             below_floor_, worst_below_);
+    }
     if (scenario_.late_given && late != scenario_.late)
       fail("late_count %" PRIu64 ", expected %" PRIu64, late, scenario_.late);
 
@@ -308,6 +360,14 @@ class Bench {
   bool waiting_at_leave_ = false;
   uint64_t leave_read_ = 0;
   uint64_t leave_latency_ = 0;
+  uint64_t last_transfer_ = 0;
+  uint64_t drained_at_ = 0;
+  std::deque<std::pair<uint64_t, uint64_t>> reads_[LINKS];
+  size_t hits_read_ = 0;
+  size_t sent_ = 0;
+  uint64_t last_sent_ = 0;
+  size_t below_floor_ = 0;
+  uint64_t worst_below_ = 0;
 };
 
 // spoil the expectations so that a working bench must fail

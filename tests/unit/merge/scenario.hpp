@@ -102,6 +102,11 @@ struct Scenario {
   int leave_link = -1;
   uint64_t leave_limit = 0;
 
+  // check the floor rule instead of a list of items, so that no record is sent
+  // more than floor_margin units below the floor of its read cycle
+  bool floor_check = false;
+  uint64_t floor_margin = 0;
+
   // give the unwrapped time base
   uint64_t time_at(uint64_t cycle) const {
     uint64_t value = time_base + 32 * (cycle / 3);

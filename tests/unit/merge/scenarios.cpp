@@ -388,6 +388,30 @@ Scenario throughput(uint32_t seed) {
   return builder.scenario;
 }
 
+// send a run of equal hits that the floor overtakes while the root sends one a cycle
+Scenario floor_run(uint32_t seed) {
+  Builder builder("floor_run", seed, FLOOR_LAG + (uint64_t(1) << 20));
+  builder.gaps(false);
+  builder.epoch(0, 4, 0);
+  builder.up(0, 0, 4);
+
+  // start 100 units above the floor, which passes the run after about ten reads
+  const uint64_t first = 300;
+  const uint64_t time = builder.scenario.time_at(first) - FLOOR_LAG + 100;
+  builder.stamp(0, 0, time, 0);
+  for (unsigned index = 0; index < 1000; ++index)
+    builder.put(0, first, entry_hit(index >> 7, index & 127, time));
+  builder.marker(0, first, time + 20000);
+
+  // with an even seed, hold the output until the floor is far past the run
+  if (seed % 2 == 0) builder.scenario.stalls.push_back({first - 10, first + 1100});
+
+  builder.scenario.floor_check = true;
+  builder.scenario.floor_margin = 256;
+  builder.scenario.max_cycles = 20000;
+  return builder.scenario;
+}
+
 uint64_t parse_number(const std::string &text, const std::string &where) {
   size_t used = 0;
   uint64_t value = 0;
@@ -452,7 +476,7 @@ Scenario merge_reset(uint32_t seed) {
 std::vector<std::string> generated_tests() {
   return {"random_ties", "random_backpressure", "random_wrap", "quiet_links", "link_down_queued",
           "link_leave", "sync_barrier", "link_up_epoch_change", "behind_link", "fifty_hours", "throughput",
-          "merge_reset"};
+          "merge_reset", "floor_run"};
 }
 
 Scenario generate(const std::string &test, uint32_t seed) {
@@ -481,11 +505,14 @@ Scenario generate(const std::string &test, uint32_t seed) {
     scenario = throughput(seed);
   else if (test == "merge_reset")
     scenario = merge_reset(seed);
+  else if (test == "floor_run")
+    scenario = floor_run(seed);
   else
     throw ScenarioError("unknown test '" + test + "'");
 
   std::stable_sort(scenario.writes.begin(), scenario.writes.end(),
                    [](const Write &a, const Write &b) { return a.link < b.link; });
+  if (scenario.floor_check) return scenario;
   if (scenario.reset_cycle) {
     Scenario after = scenario;
     after.writes.clear();
