@@ -161,9 +161,9 @@ Second review
        range (48.9 hours) every new hit compares as smaller and is dropped
        until about hour 98.
      - Serious
-     - The merge domain keeps the epoch time, and every node raises its last
-       key and promises to at least that time minus 2^30 units (1.34 s), which
-       no live record is older than.
+     - The merge domain keeps the epoch time, and the root raises its last
+       key and every leaf its promise to at least that time minus 2^30 units
+       (1.34 s), which no live record is older than.
      - Merge unit test ``fifty_hours`` and case ``floor-long-idle`` (preset
        merge time). The top-level ``quiet_pair`` steps the time base twice by
        25 hours through the test port.
@@ -245,14 +245,17 @@ leaf compares bits 47:24 of each entry with the floor.
        because the decoder's window reaches 163.84 us back, so only a stepped
        time base can show it.
      - Minor
-     - Not applied yet. Either state in the Floor rule that the raise waits
-       for a cycle without a push, so that a record which entered below the
-       floor is sent when it is not smaller than the last key, or raise the
-       last key in a push cycle whose key is below the floor, at the cost of
-       one more 32-bit compare in the root.
-     - Merge unit test ``floor_run`` seed 19, a listed miss. Seed 20 stalls
-       the output across the run, so the root raises its key, and passes
-       with 2 sent and 998 counted late.
+     - The root takes no record in the cycle after a push whose key lies
+       below its floor, so the raise of its last key comes before the next
+       push and every record below the floor is dropped. The hold is decided
+       from the root's own last key and floor registers and adds no compare
+       to the paths from its inputs.
+     - Merge unit test ``floor_run`` seed 19, now 10 sent and 990 counted
+       late with none more than 256 units below the floor of its read. Seed
+       20 stalls the output across the run and sends 2 with 998 counted
+       late. ``make ooc UNIT=merge_tree UNIT_MHZ=75`` gives 126.6 MHz
+       against 126.8 MHz before. The full die has not been routed with this
+       change.
    * - 20
      - A hit that is late against its own chip's previous hit climbs to the
        root and is counted there. The Ports section still says that
@@ -264,8 +267,9 @@ leaf compares bits 47:24 of each entry with the floor.
        these records is dropped once, in the leaf or the root, and counted
        four cycles later.
      - Minor
-     - Not applied yet. Name the leaves and the root as the units that drop
-       in the Ports and Node sections.
+     - The Ports and Node sections name the leaves and the root as the units
+       that drop, and row 13 names the root's last key and the leaves'
+       promises.
      - Case ``unit_own_late`` and the generated merge unit tests, which
        compare ``late_count`` exactly. The planted ``late`` run shows that
        the comparison fails on a wrong count.
@@ -281,7 +285,7 @@ leaf compares bits 47:24 of each entry with the floor.
        or has a smaller key and is dropped in the root as well, because hit
        1,000 left before it.
      - Minor
-     - Not applied yet. Give that reason in the Node section instead.
+     - The Node section gives this reason, with this case as its example.
      - Order and count only, in the generated merge unit tests with 1 % of
        hits out of order and links that join. No test measures how long a
        late record waits.

@@ -105,17 +105,27 @@ at the start of the cycle. That fill level is a register, so a node's ready
 never depends on its parent in the same cycle. With one record buffered and
 the parent taking one each cycle, a node still moves one record per cycle.
 
-Only the root drops late records. It keeps the key of the last record it
-sent, its *last key*. A record whose key is smaller than the last key is
-dropped and counted as late. Otherwise it enters the root's output buffer and
-its key becomes the last key. An equal key (two hits of one chip in the same
-1.25 ns unit) is forwarded. The nodes below the root forward every record they
-take, so a late record reaches the root behind every record that its own
-subtree sent before it. The root's last key is then at least the key of each
-of those records, which is why the root drops every record that a node below
-would have dropped against its own last key. A late record that a lower node
-forwards never delays or drops a record that the ordering rules require,
-because it can only be smaller than the views that it passes.
+Of the nodes only the root drops late records. It keeps the key of the last
+record it sent, its *last key*. A record whose key is smaller than the last
+key is dropped and counted as late. Otherwise it enters the root's output
+buffer and its key becomes the last key. An equal key (two hits of one chip in
+the same 1.25 ns unit) is forwarded. The nodes below the root forward every
+record they take, so a late record reaches the root behind every record that
+its own subtree sent before it. The root's last key is then at least the key
+of each of those records, which is why the root drops every record that a node
+below would have dropped against its own last key. The leaves drop only the
+hits that they read while absent or behind and the hits older than the floor
+(see Floor rule).
+
+A late record that a lower node forwards can wait there for the other input's
+view. For example, link 0 sends hits at 1,000 and then 900 while link 2 is
+down, and hit 1,000 passes the level 2 node of links 0 to 3. Link 2 then joins
+with a first marker at 800, so hit 900 waits in that node until link 2's view
+reaches 900, and the root then drops it. The wait never costs a record that
+the ordering rules require. A record behind hit 900 on the same input either
+has a key of at least 900, so it waits for the same view anyway, or has a
+smaller key and is dropped in the root as well, because hit 1,000 left before
+it.
 
 The node's view for the next cycle is its head record's key if a record will
 be buffered, otherwise the smaller of its inputs' views. It is invalid when an
@@ -204,15 +214,20 @@ minus ``FLOOR_LAG`` (2^30 units, 1.34 s). The floor and its valid flag are
 copied once for each half of the tree and once for the root, and every leaf
 and the root register their own copy from the region's. The floor they see is
 therefore two cycles older and never higher than the tree's.
-Every cycle, the root raises its last key to ``{floor, 0}`` when it is below
-the floor. A leaf compares bits 47:24 of each hit and marker (its time high)
-with those of the floor. It drops a hit whose bits 47:24 are behind the
-floor's as late and sets its promise to ``{floor, n}`` instead. Such an
-entry is *older than the floor*. A hit or marker that shares bits 47:24 with
-the floor enters the tree even when it lies below the floor, so an entry can
-enter up to 2^24 units below the floor and never further. A hit that enters
-below the floor is dropped as late in the root, whose last key is never below
-the root's copy of the floor for more than a cycle while the floor is valid.
+In every cycle without a push, the root raises its last key to ``{floor, 0}``
+when it is below the floor. A push loads the record's key, which can itself
+lie below the floor. In the cycle after such a push the root takes no record,
+so that the raise comes first. Every record that the root sends therefore has
+a key not below the root's floor of the cycle before. A leaf compares bits
+47:24 of each hit and marker (its time high) with those of the floor. It drops
+a hit whose bits 47:24 are behind the floor's as late and sets its promise to
+``{floor, n}`` instead. Such an entry is *older than the floor*. A hit or
+marker that shares bits 47:24 with the floor enters the tree even when it lies
+below the floor, so an entry can enter up to 2^24 units below the floor and
+never further. A hit that enters below the floor is dropped as late in the
+root, because the root's floor of the cycle before it arrives has passed the
+leaf's floor of its read. Records are never near the floor in operation, so
+the root's hold costs no throughput there.
 The leaf raises a stale promise to ``{floor, n}`` once bits 47:24 of the
 promise fall behind those of the floor. That compare is registered, so the
 raise comes a cycle after the promise falls behind, and a promise is never
@@ -347,8 +362,8 @@ outputs are registers.
 The ``epoch_next_*`` inputs come from the command domain's time base through
 its toggle handshake and change together. The tree loads its first epoch from
 them when ``epoch_next_valid`` is first high after reset, and no leaf reads
-its FIFO before then. ``late_count`` counts drops in leaves and nodes together
-and reaches its new value four cycles after a drop.
+its FIFO before then. ``late_count`` counts the drops of the leaves and the
+root together and reaches its new value four cycles after a drop.
 
 Reset
 ~~~~~
@@ -373,7 +388,9 @@ from the link FIFO's output registers into the leaf's compares. The paths that
 limit the clock run from a child's view register through the parent's 37-bit
 select compare, then either back down as ``take`` into the child's load
 enables, or into the parent's head register. In the root they also run
-through the late compares into its last key.
+through the late compares into its last key. The root's hold after a push
+below the floor comes from its own last key and floor registers, so it adds
+no compare to the paths from its inputs.
 
 Control that feeds a long path reaches each unit through a register of its
 own. The tree is split into three regions: the half under node 2 (links 0 to

@@ -69,10 +69,11 @@ module merge_node #(
   logic [1:0] a_go;
   logic [1:0] b_go;
   logic [1:0] push_if;
+  logic       floor_hold;
   logic       room;
   logic       push;
 
-  assign room = count != 2'd2;
+  assign room = count != 2'd2 && !floor_hold;
 
   for (genvar outcome = 0; outcome < 2; outcome++) begin : g_outcome
     assign a_go[outcome] = a_valid && (b_idle || (b_view_valid && outcome == 0));
@@ -217,19 +218,29 @@ module merge_node #(
     logic [31:0] last_lead;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        last_below_floor;
+    logic        pushed;
 
     assign last_lead        = last_key[36:5] - floor;
     assign last_below_floor = floor_ready && (!last_valid || last_lead[31]);
 
+    // Take nothing for a cycle when the key just pushed lies below the floor,
+    // so that the raise comes before the next push and every record below the
+    // floor meets a last key at the floor. After a cycle without a push the
+    // last key is at least the floor of that cycle, so no hold is needed.
+    assign floor_hold = last_below_floor && pushed;
+
     always_ff @(posedge clk or posedge reset) begin
       if (reset) begin
         last_valid <= 1'b0;
+        pushed     <= 1'b0;
         late       <= 1'b0;
       end else if (release_epoch) begin
         last_valid <= 1'b0;
+        pushed     <= 1'b0;
         late       <= 1'b0;
       end else begin
-        late <= drop;
+        late   <= drop;
+        pushed <= push;
         if (push || last_below_floor)
           last_valid <= 1'b1;
       end
@@ -261,6 +272,7 @@ module merge_node #(
     assign unused_floor_valid = floor_valid;
     assign unused_floor       = floor_time;
     assign push_if            = {room && (a_go[1] || b_go[1]), room && (a_go[0] || b_go[0])};
+    assign floor_hold         = 1'b0;
     assign late               = 1'b0;
   end
 
