@@ -83,6 +83,30 @@ for the crossings' ``read_in_reset`` to fall, and the framer cannot write its
 first word until five cycles after its release, so neither depends on the
 order.
 
+Each word reset reaches its side through a tree of the same kind, built from
+``rst_word_left`` or ``rst_word_right``:
+
+=======================================  =================================================  ======
+Register                                 Drives                                             Copies
+=======================================  =================================================  ======
+``link_side[s].word_rst[0]`` to ``[3]``  Four decoders each and the write sides of their    4
+                                         link FIFOs
+``link_side[s].word_rst[4]`` to ``[8]``  Register split, counters, FIFO peaks, time base    5
+                                         fan-out and the side's time copy, one each
+``receivers.group_rst[0]`` to ``[3]``    Four receivers each                                4
+``receivers.side_rst``                   Eye scan, sample point choice, period calibration  1
+                                         and the receiver registers
+=======================================  =================================================  ======
+
+That makes 14 copies per side and 28 in all. Every copy is set with the
+synchronized reset and released one cycle after it, so the whole side leaves
+reset on one edge, and each copy drives only the registers of its own group.
+Two groups of registers take the synchronized reset itself. The register
+crossing's target side waits for the request line after its reset, so its
+first request reaches the split several cycles after the split's release. The
+receivers' request registers take it so that a request in the first cycle
+after the reset is not lost.
+
 Every crossing holds both of its sides in reset while either side's domain is
 in reset. Each ``async_fifo`` and ``bus_sync`` therefore has one
 ``reset_sync`` per side, fed by the OR of both domains' resets. The routed

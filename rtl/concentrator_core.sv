@@ -175,16 +175,19 @@ module concentrator_core
   logic [47:0]                     epoch_next_start;
   logic [11:0]                     epoch_next_number;
 
+  // time copy resets, one leaf of each side's word reset tree
+  logic [1:0] time_copy_rst;
+
   time_base time_base (
     .clk_command, .rst_command, .sync_start, .sync_silent,
     .step_valid(test_time_step_valid), .step_units(test_time_step),
     .command_time, .command_epoch_valid, .command_epoch_start, .command_epoch_number,
-    .clk_word_left, .rst_word_left,
+    .clk_word_left, .rst_word_left(time_copy_rst[0]),
     .left_time(side_time[0]), .left_tick_microsecond(side_tick_microsecond[0]),
     .left_tick_interval(side_tick_interval[0]), .left_epoch_valid(side_epoch_valid[0]),
     .left_epoch_start(side_epoch_start[0]), .left_epoch_number(side_epoch_number[0]),
     .left_epoch_event(side_epoch_event[0]), .left_epoch_silent(side_epoch_silent[0]),
-    .clk_word_right, .rst_word_right,
+    .clk_word_right, .rst_word_right(time_copy_rst[1]),
     .right_time(side_time[1]), .right_tick_microsecond(side_tick_microsecond[1]),
     .right_tick_interval(side_tick_interval[1]), .right_epoch_valid(side_epoch_valid[1]),
     .right_epoch_start(side_epoch_start[1]), .right_epoch_number(side_epoch_number[1]),
@@ -234,6 +237,29 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0][7:0]  count_event;
     logic [LINKS_PER_SIDE-1:0][11:0] fifo_level;
 
+    // Copy the side's word reset once per group of four links and once for
+    // each shared unit. Every copy is set with the synchronized reset and
+    // released one cycle after it, so all of them leave reset on the same
+    // edge. The receivers build the same tree inside their side.
+    localparam int RESET_GROUPS   = LINKS_PER_SIDE / 4;
+    localparam int RESET_SPLIT    = RESET_GROUPS;
+    localparam int RESET_COUNTERS = RESET_GROUPS + 1;
+    localparam int RESET_PEAKS    = RESET_GROUPS + 2;
+    localparam int RESET_FANOUT   = RESET_GROUPS + 3;
+    localparam int RESET_TIME     = RESET_GROUPS + 4;
+    localparam int RESET_COPIES   = RESET_GROUPS + 5;
+    logic [RESET_COPIES-1:0] word_rst;
+
+    for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : word_reset_tree
+      (* keep *)
+      always_ff @(posedge side_clk[side] or posedge side_rst[side]) begin
+        if (side_rst[side]) word_rst[copy] <= 1'b1;
+        else                word_rst[copy] <= 1'b0;
+      end
+    end
+
+    assign time_copy_rst[side] = word_rst[RESET_TIME];
+
     // Copy the merge domain reset for this side's link FIFOs
     logic merge_reset_copy;
 
@@ -251,7 +277,7 @@ module concentrator_core
     logic [1:0][31:0] unit_read_data;
 
     register_split #(.REGISTER_REQUEST(1'b1)) register_split (
-      .clk(side_clk[side]), .rst(side_rst[side]),
+      .clk(side_clk[side]), .rst(word_rst[RESET_SPLIT]),
       .reg_request(side_reg_request[side]), .reg_write(side_reg_write[side]),
       .reg_address(side_reg_address[side]), .reg_write_data(side_reg_write_data[side]),
       .reg_done(side_reg_done[side]), .reg_read_data(side_reg_read_data[side]),
@@ -286,7 +312,7 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0]       link_epoch_valid, link_epoch_event, link_epoch_silent;
 
     time_fanout #(.GROUP_LINKS(4)) time_fanout (
-      .clk(side_clk[side]), .rst(side_rst[side]),
+      .clk(side_clk[side]), .rst(word_rst[RESET_FANOUT]),
       .time_base(side_time[side]), .tick_microsecond(side_tick_microsecond[side]),
       .tick_interval(side_tick_interval[side]), .epoch_valid(side_epoch_valid[side]),
       .epoch_start(side_epoch_start[side]), .epoch_number(side_epoch_number[side]),
@@ -304,14 +330,17 @@ module concentrator_core
       // and the flag feeds the decoder's up and down decisions. The decoder
       // sees a change one cycle later, three cycles ahead of any word.
       logic decoder_link_ready;
+      logic link_rst;
 
-      always_ff @(posedge side_clk[side] or posedge side_rst[side]) begin
-        if (side_rst[side]) decoder_link_ready <= 1'b0;
-        else                decoder_link_ready <= link_ready[index];
+      assign link_rst = word_rst[index / 4];
+
+      always_ff @(posedge side_clk[side] or posedge link_rst) begin
+        if (link_rst) decoder_link_ready <= 1'b0;
+        else          decoder_link_ready <= link_ready[index];
       end
 
       link_decoder decoder (
-        .clk(side_clk[side]), .rst(side_rst[side]),
+        .clk(side_clk[side]), .rst(link_rst),
         .word_valid(word_valid[index]), .word(word[index]), .link_ready(decoder_link_ready),
         .retrain_request(retrain_request[index]),
         .time_base(link_time[index]), .tick_microsecond(link_tick_microsecond[index]),
@@ -325,7 +354,7 @@ module concentrator_core
       );
 
       async_fifo #(.WIDTH(36), .ADDRESS_BITS(11)) fifo (
-        .write_clk(side_clk[side]), .write_rst_in(side_rst[side]),
+        .write_clk(side_clk[side]), .write_rst_in(link_rst),
         .write_enable, .write_data, .write_full, .write_level, .write_in_reset,
         .read_clk(clk_merge), .read_rst_in(merge_reset_copy),
         .read_enable(fifo_read[BASE + index]), .read_data(fifo_data[BASE + index]),
@@ -343,7 +372,7 @@ module concentrator_core
     assign peak_select = unit_address[11:4] == 8'h02;
 
     link_counters counters (
-      .clk(side_clk[side]), .rst(side_rst[side]),
+      .clk(side_clk[side]), .rst(word_rst[RESET_COUNTERS]),
       .count_event, .link_up, .link_ack_pending, .link_epoch,
       .reg_request(unit_request[1] && !peak_select), .reg_write(unit_write), .reg_address(unit_address),
       .reg_write_data(unit_write_data), .reg_done(counters_done),
@@ -351,7 +380,7 @@ module concentrator_core
     );
 
     fifo_peaks #(.COUNT(LINKS_PER_SIDE), .LEVEL_BITS(12)) peaks (
-      .clk(side_clk[side]), .rst(side_rst[side]), .level(fifo_level),
+      .clk(side_clk[side]), .rst(word_rst[RESET_PEAKS]), .level(fifo_level),
       .reg_request(unit_request[1] && peak_select), .reg_write(unit_write),
       .reg_index(unit_address[3:0]), .reg_done(peaks_done),
       .reg_read_data(peaks_read_data), .reg_address_error(peaks_error)

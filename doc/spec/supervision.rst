@@ -155,8 +155,9 @@ Address  Counter
 
 A read returns every event up to the cycle of the request and possibly some
 from the few cycles after it. Every event that it does not return, including
-one that meets the read in the same cycle, lands in the next value. A read is
-answered within ten cycles.
+one that meets the read in the same cycle, lands in the next value. A read
+waits up to eight cycles for its counter's turn at the counter memory and is
+answered within 11 cycles at the unit's port.
 
 =========  ======  =========================================================
 Address    Access  Contents

@@ -43,9 +43,19 @@ module link_counters
   localparam logic [11:0] ADDRESS_EPOCH       = 12'h010;
 
   logic [SIDE_LINKS*KINDS-1:0] events;
-  logic [SIDE_LINKS*8-1:0]     epochs;
   assign events = count_event;
-  assign epochs = link_epoch;
+
+  // Register the decoder status where it is read, because the decoders are
+  // spread over the side. A read sees it one cycle late.
+  logic [SIDE_LINKS-1:0]      up_copy;
+  logic [SIDE_LINKS-1:0]      ack_pending_copy;
+  logic [SIDE_LINKS-1:0][7:0] epoch_copy;
+
+  always_ff @(posedge clk) begin
+    up_copy          <= link_up;
+    ack_pending_copy <= link_ack_pending;
+    epoch_copy       <= link_epoch;
+  end
 
   // Add up each kind over every group of four links and register the group
   // sums, because the events come from decoders spread over the whole side.
@@ -110,7 +120,7 @@ module link_counters
   // Take the register request into local registers, decoded, so that the
   // address compare does not sit in front of the read data multiplexer.
   logic        request_write;
-  logic [3:0]  request_index;
+  logic [KIND_BITS-1:0] request_index;
   logic        counter_request;
   logic        status_request;
   logic        read_up;
@@ -138,7 +148,7 @@ module link_counters
       read_epoch       <= 1'b0;
     end else begin
       request_write    <= reg_write;
-      request_index    <= reg_address[3:0];
+      request_index    <= reg_address[KIND_BITS-1:0];
       counter_request  <= reg_request && !reg_write && counter_address;
       status_request   <= reg_request && (reg_write || !counter_address);
       read_up          <= status_read && reg_address == ADDRESS_UP;
@@ -148,6 +158,33 @@ module link_counters
       read_epoch       <= status_read && reg_address[11:4] == ADDRESS_EPOCH[11:4];
     end
   end
+
+  // Select the epoch in two steps, one link of each group of four into a
+  // group register, then the group. Each group keeps its own copy of the
+  // link bits of the address.
+  logic [7:0] group_epoch [GROUPS];
+  logic [7:0] epoch_selected;
+  logic [1:0] epoch_group;
+  logic       epoch_waiting;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : epoch_groups
+    logic [1:0] member;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)              member <= '0;
+      else if (reg_request) member <= reg_address[1:0];
+    end
+
+    always_ff @(posedge clk) group_epoch[group] <= epoch_copy[group * 4 + member];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)              epoch_group <= '0;
+    else if (reg_request) epoch_group <= reg_address[3:2];
+  end
+
+  assign epoch_selected = group_epoch[epoch_group];
 
   // register requests
   logic                 read_waiting;
@@ -185,7 +222,7 @@ module link_counters
       if (slot_read) read_waiting <= 1'b0;
       if (counter_request) begin
         read_waiting <= 1'b1;
-        read_kind    <= request_index[KIND_BITS-1:0];
+        read_kind    <= request_index;
       end
     end
   end
@@ -214,18 +251,24 @@ module link_counters
     end
   end
 
-  // answer counters one cycle after their slot, status at once
+  // answer counters one cycle after their slot, epochs a cycle late, status at once
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_done          <= 1'b0;
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
+      epoch_waiting     <= 1'b0;
     end else begin
       reg_done          <= 1'b0;
       reg_address_error <= 1'b0;
+      epoch_waiting     <= 1'b0;
       if (last_read) begin
         reg_done      <= 1'b1;
         reg_read_data <= value;
+      end
+      if (epoch_waiting) begin
+        reg_done      <= 1'b1;
+        reg_read_data <= 32'(epoch_selected);
       end
       if (status_request) begin
         reg_done      <= 1'b1;
@@ -233,15 +276,16 @@ module link_counters
         if (request_write) begin
           reg_address_error <= 1'b1;
         end else if (read_up) begin
-          reg_read_data <= 32'(link_up);
+          reg_read_data <= 32'(up_copy);
         end else if (read_ack_pending) begin
-          reg_read_data <= 32'(link_ack_pending);
+          reg_read_data <= 32'(ack_pending_copy);
         end else if (read_down) begin
           reg_read_data <= 32'(went_down);
         end else if (read_error) begin
           reg_read_data <= 32'(had_error);
         end else if (read_epoch) begin
-          reg_read_data <= 32'(epochs[request_index*8 +: 8]);
+          reg_done      <= 1'b0;
+          epoch_waiting <= 1'b1;
         end else begin
           reg_address_error <= 1'b1;
         end

@@ -62,6 +62,27 @@ module receiver_side
 );
 
   localparam int N = LINKS_PER_SIDE;
+  localparam int GROUPS = N / 4;
+
+  // Copy the side reset once per receiver group and once for the shared
+  // logic. Every copy is set with the synchronized reset and released one
+  // cycle after it, so the whole side leaves reset on the same edge.
+  logic [GROUPS-1:0] group_rst;
+  logic              side_rst;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : reset_tree
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) group_rst[group] <= 1'b1;
+      else     group_rst[group] <= 1'b0;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) side_rst <= 1'b1;
+    else     side_rst <= 1'b0;
+  end
 
   // Count word clock cycles from the controlled deserializer start. The
   // counter runs through a reset of the word domain alone, so the word
@@ -113,8 +134,8 @@ module receiver_side
   // receivers' step logic, so the sweeps start two cycles after the last
   // receiver is ready.
   logic all_ready_next;
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge side_rst) begin
+    if (side_rst) begin
       grouped <= '1;
     end else begin
       if (full_retrain) grouped <= '1;
@@ -143,8 +164,8 @@ module receiver_side
     end
 
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+    always_ff @(posedge clk or posedge group_rst[group]) begin
+      if (group_rst[group]) begin
         group_full_retrain <= 1'b0;
         group_all_ready    <= 1'b0;
       end else begin
@@ -165,7 +186,7 @@ module receiver_side
       .LINK(link), .DWELL(DWELL), .TRAIN_WAIT(TRAIN_WAIT), .RETRY_TICKS(RETRY_TICKS),
       .DELAY_INCREASE(DELAY_INCREASE)
     ) receiver (
-      .clk, .rst, .phase(link_phase[link]), .retry_tick,
+      .clk, .rst(group_rst[link / 4]), .phase(link_phase[link]), .retry_tick,
       .link_sample(link_sample[link]),
       .delay_load_n(delay_load_n[link]),
       .delay_move(delay_move[link]),
@@ -209,8 +230,8 @@ module receiver_side
   logic [10:0] memory_read_address;
   logic [7:0]  memory_read_data;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge side_rst) begin
+    if (side_rst) begin
       memory_write         <= 1'b0;
       memory_write_address <= '0;
       memory_write_data    <= '0;
@@ -234,7 +255,7 @@ module receiver_side
 
   // read each finished sweep back and choose its tap
   sample_point #(.LINK_COUNT(N)) choice (
-    .clk, .rst, .full_retrain, .waiting, .period, .calibration_busy,
+    .clk, .rst(side_rst), .full_retrain, .waiting, .period, .calibration_busy,
     .memory_busy(memory_write),
     .read_address(memory_read_address),
     .read_data(memory_read_data),
@@ -243,7 +264,7 @@ module receiver_side
   );
 
   period_calibration calibration (
-    .clk, .rst,
+    .clk, .rst(side_rst),
     .start(full_retrain),
     .report_strobe, .report_valid, .report_distance, .reports_complete,
     .period_write, .period_write_data,
@@ -266,6 +287,7 @@ module receiver_side
   logic                operation_write;
   logic                operation_read;
   logic [4:0]          operation_index;
+  logic                operation_valid;
   logic                read_waiting;
   logic [4:0]          read_index;
   logic [31:0]         counter_value;
@@ -274,42 +296,85 @@ module receiver_side
   assign events        = {training_failed, training_started};
 
   always_ff @(posedge clk) begin
-    if (operation) counter_value <= counter_valid[operation_index] ? counter_memory[operation_index] : '0;
+    if (operation) counter_value <= operation_valid ? counter_memory[operation_index] : '0;
     if (operation_finish) counter_next <= counter_value + {31'd0, ~&counter_value};
     if (operation_write && !operation_read) counter_memory[operation_index] <= counter_next;
   end
 
-  // register decode
-  logic       address_control;
-  logic       address_period;
-  logic       address_retrain;
-  logic       address_status;
-  logic       address_counter;
-  logic [3:0] address_link;
+  // Take the request into local registers, decoded, because the address
+  // comes from the split far away and would fan out over the whole side.
+  // Every access is answered one cycle later than at the port. These
+  // registers take the port's reset, not a tree copy, so that a request in
+  // the first cycle after the reset is still taken.
+  logic         request;
+  logic         request_write;
+  logic         request_control;
+  logic         request_period;
+  logic         request_retrain;
+  logic         request_status;
+  logic         request_counter;
+  logic [4:0]   request_index;
+  logic [N-1:0] request_data;
 
-  assign address_control = reg_address == 12'h000;
-  assign address_period  = reg_address == 12'h001;
-  assign address_retrain = reg_address == 12'h002;
-  assign address_status  = reg_address[11:4] == 8'h01;
-  assign address_counter = reg_address[11:5] == 7'h01;
-  assign address_link    = reg_address[3:0];
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_control <= 1'b0;
+      request_period  <= 1'b0;
+      request_retrain <= 1'b0;
+      request_status  <= 1'b0;
+      request_counter <= 1'b0;
+      request_index   <= '0;
+      request_data    <= '0;
+    end else begin
+      request         <= reg_request;
+      request_write   <= reg_write;
+      request_control <= reg_address == 12'h000;
+      request_period  <= reg_address == 12'h001;
+      request_retrain <= reg_address == 12'h002;
+      request_status  <= reg_address[11:4] == 8'h01;
+      request_counter <= reg_address[11:5] == 7'h01;
+      request_index   <= reg_address[4:0];
+      request_data    <= reg_write_data[N-1:0];
+    end
+  end
 
   // the side's full retrain flag, taken by every group copy
   assign full_retrain_next = full_retrain_request
-                             || (reg_request && reg_write && address_control && reg_write_data[0]);
+                             || (request && request_write && request_control && request_data[0]);
 
-  logic [31:0] status_word;
-  always_comb begin
-    status_word        = '0;
-    status_word[2:0]   = link_state[address_link];
-    status_word[5:4]   = chosen_rule[address_link];
-    status_word[14:8]  = chosen_tap[address_link];
-    status_word[20:16] = chosen_slip[address_link];
+  // Read the status in two steps, first one link of each group of four into
+  // a group register, then the group. Each group has its own copy of the
+  // link bits of the address.
+  logic [16:0] group_status [GROUPS];
+  logic [16:0] status_selected;
+  logic [1:0]  status_group;
+  logic        status_waiting;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : status_groups
+    logic [1:0] member;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reg_request) member <= reg_address[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      group_status[group] <= {chosen_slip[group * 4 + member], chosen_tap[group * 4 + member],
+                              chosen_rule[group * 4 + member], link_state[group * 4 + member]};
+    end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk) begin
+    if (reg_request) status_group <= reg_address[3:2];
+  end
+
+  assign status_selected = group_status[status_group];
+
+  always_ff @(posedge clk or posedge side_rst) begin
     logic [COUNTERS-1:0] taken;
-    if (rst) begin
+    if (side_rst) begin
       full_retrain      <= 1'b0;
       retrain_command   <= '0;
       period_write      <= 1'b0;
@@ -325,8 +390,10 @@ module receiver_side
       operation_write   <= 1'b0;
       operation_read    <= 1'b0;
       operation_index   <= '0;
+      operation_valid   <= 1'b0;
       read_waiting      <= 1'b0;
       read_index        <= '0;
+      status_waiting    <= 1'b0;
     end else begin
       full_retrain      <= full_retrain_request;
       retrain_command   <= '0;
@@ -339,6 +406,7 @@ module receiver_side
       operation_finish <= operation;
       operation_write  <= operation_finish;
       if (!operation && !operation_finish && !operation_write) begin
+        operation_valid <= counter_valid[read_waiting ? read_index : scan];
         if (read_waiting) begin
           operation       <= 1'b1;
           operation_read  <= 1'b1;
@@ -369,29 +437,36 @@ module receiver_side
 
       pending <= (pending & ~taken) | events;
 
+      // answer a status read from its group register
+      status_waiting <= 1'b0;
+      if (status_waiting) begin
+        reg_read_data <= {11'd0, status_selected[16:12], 1'b0, status_selected[11:5], 2'd0,
+                          status_selected[4:3], 1'b0, status_selected[2:0]};
+        reg_done      <= 1'b1;
+      end
+
       // serve the register request
-      if (reg_request) begin
+      if (request) begin
         reg_read_data <= '0;
-        if (address_control) begin
-          if (reg_write) full_retrain <= full_retrain_request || reg_write_data[0];
+        if (request_control) begin
+          if (request_write) full_retrain <= full_retrain_request || request_data[0];
           reg_read_data[0] <= calibration_busy;
           reg_done         <= 1'b1;
-        end else if (address_period) begin
-          if (reg_write) begin
+        end else if (request_period) begin
+          if (request_write) begin
             period_write      <= 1'b1;
-            period_write_data <= reg_write_data[6:0];
+            period_write_data <= request_data[6:0];
           end
           reg_read_data[6:0] <= period;
           reg_done           <= 1'b1;
-        end else if (address_retrain) begin
-          if (reg_write) retrain_command <= reg_write_data[N-1:0];
+        end else if (request_retrain) begin
+          if (request_write) retrain_command <= request_data;
           reg_done <= 1'b1;
-        end else if (address_status && !reg_write) begin
-          reg_read_data <= status_word;
-          reg_done      <= 1'b1;
-        end else if (address_counter && !reg_write) begin
+        end else if (request_status && !request_write) begin
+          status_waiting <= 1'b1;
+        end else if (request_counter && !request_write) begin
           read_waiting <= 1'b1;
-          read_index   <= {reg_address[4], address_link};
+          read_index   <= request_index;
         end else begin
           reg_address_error <= 1'b1;
           reg_done          <= 1'b1;
@@ -399,5 +474,14 @@ module receiver_side
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Stop when a counter's valid bit changes between the start of its
+  // operation and the read, because the bit is taken at the start
+  always @(posedge clk) begin
+    if (!side_rst && operation && operation_valid != counter_valid[operation_index])
+      $fatal(1, "receiver_side: counter valid bit changed before its operation");
+  end
+`endif
 
 endmodule

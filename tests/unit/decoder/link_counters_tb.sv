@@ -97,7 +97,7 @@ module link_counters_tb;
             sent[k] == returned[k]);
     end
     $display("  longest answer %0d cycles", worst);
-    check("every read answered within 16 cycles", worst <= 16);
+    check("every read answered within 11 cycles", worst <= 11);
     access(1'b0, 12'd3, value, error, latency);
     check("a second read returns zero", value == 0);
 
