@@ -76,12 +76,16 @@ register crossing target and ``reference_lost`` synchronizer). Each copy is a
 flip-flop marked ``keep`` that is set asynchronously by ``rst_sram`` and
 cleared on the next clock edge after it. Every copy therefore asserts with
 ``rst_sram`` and all copies are released on the same edge, one cycle after
-``rst_sram``, while each copy drives only the registers of its own unit. The
-crossings and the output FIFO synchronize their copy again and leave reset
-two or three cycles after the controller and the framer. The controller waits
-for the crossings' ``read_in_reset`` to fall, and the framer cannot write its
-first word until five cycles after its release, so neither depends on the
-order.
+``rst_sram``, while each copy drives only the registers of its own unit.
+The controller copies its reset once more per register group, so it leaves
+reset one cycle after the framer. The framer requests no record until seven
+cycles after its release, so the order does not matter. The crossings and the
+output FIFO synchronize their copy again and leave reset two or three cycles
+after the framer. Each ``async_fifo`` copies the last stage of its read-side
+synchronizer once per register group, and every copy is released on the
+same edge. The controller waits for the crossings' ``read_in_reset`` to
+fall, and the framer cannot write its first word until five cycles after its
+release, so neither depends on the order.
 
 Every crossing holds both of its sides in reset while either side's domain is
 in reset. Each ``async_fifo`` and ``bus_sync`` therefore has one

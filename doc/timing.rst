@@ -60,7 +60,11 @@ Routing delays are the sum of the minimum or maximum pip delays along each
 routed connection, as nextpnr reports them through ``getPipDelay``. For every
 connection outside the dedicated clock networks the export checks that its
 maximum sum equals nextpnr's own route delay. Cell delays, clock-to-output
-times and hold times come from the timing database (db).
+times and hold times come from the timing database (db). A block RAM output
+takes the clock-to-output entry of its ``REGMODE_A`` and ``REGMODE_B``
+setting, as nextpnr does, so a read through the output register starts at
+0.78 to 0.86 ns and a read without it at 4.80 to 5.05 ns. A setting without an
+entry in the database ends the check with ``FAIL``.
 
 nextpnr gives every route on the global and edge clock networks zero delay.
 The global router binds the spine and branch wires without pips, so only the
@@ -171,8 +175,9 @@ Link FIFOs (32)                         Word to merge       ``async_fifo``, Gray
                                                             FIFO memory read
 Burst FIFO and side FIFO                Merge to SRAM       ``async_fifo``, Gray pointer and
                                                             FIFO memory read
-FIFO resets                             Each side to the    ``reset_sync`` on both sides, reset
-                                        other               assertion
+FIFO resets                             Each side to the    ``reset_sync`` on both sides, with
+                                        other               a copy of the last read-side stage
+                                                            per register group, reset assertion
 Output FIFO word pointer                Bridge to SRAM      Gray pointer
 Output FIFO finished block count        SRAM to bridge      Gray pointer, steps once a block
 Output FIFO and eye-scan memories       SRAM or word to     Block RAM, no fabric path

@@ -205,7 +205,9 @@ Record ``k`` of the circular buffer is stored at words ``2(k mod 2^20)`` and
 record takes a two-cycle slot. The controller decides a slot in the cycle
 before it and registers the decision, so the slot's own logic starts at
 flip-flops. The decision uses the controller's registers and the live empty
-flags of both FIFOs, and nothing else from the FIFOs. The in-reset flags, the
+flags of both FIFOs, and nothing else from the FIFOs. It takes three LUT
+levels, with the side FIFO's empty flag entering at the second and the burst
+FIFO's at the third. The in-reset flags, the
 burst FIFO level and the side entry are registered first. The controller
 judges a side entry from its registered copy two cycles after the entry
 reaches the head of the side FIFO, or four cycles after a pop, and takes no
@@ -279,8 +281,12 @@ block into its 512-record buffer first and writes the block to the output
 FIFO only when it is complete. It reads the next block while the previous
 one drains. A block is written as header word 0, a zero placeholder for the
 sequence number, word 2 and the payload, with ``block_end`` on the last
-payload word. The framer starts a block only when ``write_space`` is at
-least the block's length, checked in the third cycle after its last write.
+payload word. A finished block's header is counted in the two-entry header
+queue in the cycle in which its last record leaves the checker and is
+written into the queue one cycle later. The framer therefore takes a new
+head header only after the queue has held it for three cycles. The framer
+starts a block only when ``write_space`` is at least the block's length,
+checked in the third cycle after its last write.
 The output FIFO counts a word in ``write_space`` from the fifth cycle after
 the framer writes it, so at the check the last two words written may still be
 missing, which the FIFO's margin of four words covers.

@@ -65,6 +65,13 @@ while it stands still. The decision is a register, so ``read_enable`` only
 pops the output stage and never reaches the memory or the read pointer, and
 you can read one entry in every cycle.
 
+Each side of ``async_fifo`` leaves reset on the third edge of its own clock
+after both reset inputs are low. The last stage of the read-side synchronizer
+is copied once for the pointer synchronizer, the fetch pointers, the level,
+the output stage and each 18-bit group of the output, and every copy takes
+the same second stage, so all read-side registers leave reset on the same
+edge.
+
 =============================  ================================================
 Property                       Value
 =============================  ================================================
@@ -77,6 +84,6 @@ Capacity                       ``2^ADDRESS_BITS`` entries in the memory and up
 ``write_level``                Entries in the memory, never below the true
                                level of the memory. It sees a read one write
                                cycle after the pointer synchronizer does
-``read_level``                 Entries in the FIFO two read cycles earlier, so
-                               it can lag two pops behind
+``read_level``                 Entries in the FIFO three read cycles earlier,
+                               so it can lag three pops behind
 =============================  ================================================

@@ -39,9 +39,37 @@ module async_fifo #(
 
   // hold both sides in reset while either is, so the pointers restart together
   logic write_rst;
-  logic read_rst;
   reset_sync write_reset (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_rst));
-  reset_sync read_reset  (.clk(read_clk),  .rst_in(write_rst_in || read_rst_in), .rst_out(read_rst));
+
+  // Give the read side one last synchronizer stage per group of registers,
+  // because one net to every read-side reset pin routed longer than a
+  // 125 MHz cycle. Every copy takes the same second stage, so all of them
+  // release on the same edge, three edges after the reset input falls.
+  localparam int GROUPS      = (WIDTH + 17) / 18;
+  localparam int RESET_SYNC  = 0;
+  localparam int RESET_LEVEL = 1;
+  localparam int RESET_FETCH = 2;
+  localparam int RESET_STAGE = 3;
+  localparam int RESET_GROUP = 4;
+  localparam int READ_RESETS = RESET_GROUP + GROUPS;
+
+  logic                   read_reset_input;
+  logic                   read_rst_early;
+  logic [READ_RESETS-1:0] read_rst;
+
+  assign read_reset_input = write_rst_in || read_rst_in;
+
+  reset_sync #(.STAGES(2)) read_reset (.clk(read_clk), .rst_in(read_reset_input), .rst_out(read_rst_early));
+
+  // Set every copy from the second stage, which asserts at once with the
+  // reset input, so the input's own net stays short.
+  for (genvar copy = 0; copy < READ_RESETS; copy++) begin : read_reset_copy
+    (* keep *)
+    always_ff @(posedge read_clk or posedge read_rst_early) begin
+      if (read_rst_early) read_rst[copy] <= 1'b1;
+      else                read_rst[copy] <= 1'b0;
+    end
+  end
 
   // Give the in-reset outputs synchronizers of their own, so the consumer's
   // copy is not the net that resets this FIFO's registers. Both release on
@@ -58,7 +86,7 @@ module async_fifo #(
     .clk(write_clk), .rst(write_rst), .in(read_gray), .out(read_gray_at_write)
   );
   sync_bits #(.WIDTH(ADDRESS_BITS + 1)) write_pointer_sync (
-    .clk(read_clk), .rst(read_rst), .in(write_gray), .out(write_gray_at_read)
+    .clk(read_clk), .rst(read_rst[RESET_SYNC]), .in(write_gray), .out(write_gray_at_read)
   );
 
   // write side
@@ -139,7 +167,6 @@ module async_fifo #(
   // memory or the pointers, and a stalled pipeline keeps its entries, so two
   // output entries are enough for one read per cycle.
   localparam bit BANKED = ADDRESS_BITS > 11;
-  localparam int GROUPS = (WIDTH + 17) / 18;
 
   logic                  advance;
   logic                  fetch_ready;
@@ -200,8 +227,8 @@ module async_fifo #(
         localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
 
         (* keep *)
-        always_ff @(posedge read_clk or posedge read_rst) begin
-          if (read_rst) advance_data[group] <= 1'b1;
+        always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
+          if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
           else          advance_data[group] <= next_held != 2'd2;
         end
 
@@ -295,8 +322,8 @@ module async_fifo #(
         localparam int BITS = WIDTH - LOW < 18 ? WIDTH - LOW : 18;
 
         (* keep *)
-        always_ff @(posedge read_clk or posedge read_rst) begin
-          if (read_rst) advance_data[group] <= 1'b1;
+        always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
+          if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
           else          advance_data[group] <= next_held != 2'd2;
         end
 
@@ -313,8 +340,8 @@ module async_fifo #(
 
   // Keep the pointer one ahead and compare both against the write pointer in
   // parallel, so fetch only selects and never drives the carry chain
-  always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) begin
+  always_ff @(posedge read_clk or posedge read_rst[RESET_FETCH]) begin
+    if (read_rst[RESET_FETCH]) begin
       read_pointer       <= '0;
       read_gray          <= '0;
       read_pointer_ahead <= (ADDRESS_BITS + 1)'(1);
@@ -339,20 +366,47 @@ module async_fifo #(
     end
   end
 
-  // Find the level in two steps, so that no carry chain follows another.
-  // read_level then reports the FIFO of two read cycles earlier.
+  // Find the level in three steps, so that no carry chain follows another
+  // and the Gray conversion after the synchronizer takes one LUT per step.
+  // The first step keeps the parity of each bit and the bits above it within
+  // its group of four, and the second adds the parities of the higher groups.
+  // read_level then reports the FIFO of three read cycles earlier.
+  function automatic logic [ADDRESS_BITS:0] group_parities(input logic [ADDRESS_BITS:0] gray);
+    logic [ADDRESS_BITS:0] parity;
+    for (int i = 0; i <= ADDRESS_BITS; i++) begin
+      parity[i] = 1'b0;
+      for (int j = i; j <= ADDRESS_BITS && j < (i / 4) * 4 + 4; j++) parity[i] ^= gray[j];
+    end
+    return parity;
+  endfunction
+
+  function automatic logic [ADDRESS_BITS:0] from_group_parities(input logic [ADDRESS_BITS:0] parity);
+    logic [ADDRESS_BITS:0] value;
+    for (int i = 0; i <= ADDRESS_BITS; i++) begin
+      value[i] = parity[i];
+      for (int j = (i / 4) * 4 + 4; j <= ADDRESS_BITS; j += 4) value[i] ^= parity[j];
+    end
+    return value;
+  endfunction
+
+  logic [ADDRESS_BITS:0] write_parity_at_read;
   logic [ADDRESS_BITS:0] write_pointer_at_read;
   logic [ADDRESS_BITS:0] read_taken;
+  logic [ADDRESS_BITS:0] read_taken_late;
 
-  always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) begin
+  always_ff @(posedge read_clk or posedge read_rst[RESET_LEVEL]) begin
+    if (read_rst[RESET_LEVEL]) begin
+      write_parity_at_read  <= '0;
       write_pointer_at_read <= '0;
       read_taken            <= '0;
+      read_taken_late       <= '0;
       read_level            <= '0;
     end else begin
-      write_pointer_at_read <= from_gray(write_gray_at_read);
+      write_parity_at_read  <= group_parities(write_gray_at_read);
+      write_pointer_at_read <= from_group_parities(write_parity_at_read);
       read_taken            <= read_pointer - (ADDRESS_BITS + 1)'(stage_total);
-      read_level            <= write_pointer_at_read - read_taken;
+      read_taken_late       <= read_taken;
+      read_level            <= write_pointer_at_read - read_taken_late;
     end
   end
 
@@ -367,8 +421,8 @@ module async_fifo #(
   assign pop       = read_enable && !stage_empty;
   assign next_held = held + 2'(land) - 2'(pop);
 
-  always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) held <= 2'd0;
+  always_ff @(posedge read_clk or posedge read_rst[RESET_STAGE]) begin
+    if (read_rst[RESET_STAGE]) held <= 2'd0;
     else          held <= next_held;
   end
 
@@ -376,8 +430,8 @@ module async_fifo #(
   // yosys merges a register without keep into an equal one. A keep on the
   // net alone does not stop this.
   (* keep *)
-  always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) begin
+  always_ff @(posedge read_clk or posedge read_rst[RESET_STAGE]) begin
+    if (read_rst[RESET_STAGE]) begin
       read_empty     <= 1'b1;
       stage_empty    <= 1'b1;
       advance        <= 1'b1;
@@ -392,8 +446,8 @@ module async_fifo #(
 
   for (genvar group = 0; group < GROUPS; group++) begin : control_copy
     (* keep *)
-    always_ff @(posedge read_clk or posedge read_rst) begin
-      if (read_rst) begin
+    always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
+      if (read_rst[RESET_GROUP + group]) begin
         group_empty[group] <= 1'b1;
         stage_room[group]  <= 1'b1;
       end else begin

@@ -1,14 +1,16 @@
 // SECDED (72,64) checker
 
-module ecc_checker (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_valid,
-  input  logic [71:0] in_code,        // {check bits 7:0, data 63:0}
-  output logic        out_valid,
-  output logic [63:0] out_data,
-  output logic        out_corrected,
-  output logic        out_fatal
+module ecc_checker #(
+  parameter int VALID_COPIES = 1
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    in_valid,
+  input  logic [71:0]             in_code,        // {check bits 7:0, data 63:0}
+  output logic [VALID_COPIES-1:0] out_valid,      // equal copies, one per consumer group
+  output logic [63:0]             out_data,
+  output logic                    out_corrected,
+  output logic                    out_fatal
 );
 
   // flat masks, bit 64 j + i for check bit j and data bit i, in a form Icarus also takes
@@ -96,9 +98,14 @@ module ecc_checker (
       flip[i] = decoded_odd && syndrome_high[POSITIONS[i][6:3]] && syndrome_low[POSITIONS[i][2:0]];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= decoded_valid;
+  // Give every consumer group its own copy of out_valid. Each copy needs a
+  // block of its own, since yosys merges equal registers of one block.
+  for (genvar copy = 0; copy < VALID_COPIES; copy++) begin : valid_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) out_valid[copy] <= 1'b0;
+      else     out_valid[copy] <= decoded_valid;
+    end
   end
 
   always_ff @(posedge clk) begin

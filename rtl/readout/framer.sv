@@ -109,23 +109,39 @@ module framer
   logic [11:0] mark_epoch_q;
   logic [31:0] mark_loss_q;
 
+  // Register both sides of every choice apart from the cut compare and
+  // select after the register, so the compare's carry chain ends at a
+  // flip-flop.
+  logic [20:0] ahead_q;
+  logic [20:0] waiting_q;
+  logic        ahead_full;
+  logic        waiting_full;
+  logic        ahead_maximum;
+  logic        ahead_any;
+  logic        waiting_any;
+
   always_ff @(posedge clk) begin
-    logic cut;
-    cut = snap_mark_valid && snap_mark_ahead <= snap_waiting;
     mark_here       <= snap_mark_valid && snap_mark_ahead == '0;
-    mark_cut        <= cut;
-    cut_at_maximum  <= cut && snap_mark_ahead == 21'(BLOCK_MAX_RECORDS);
-    available       <= cut ? snap_mark_ahead : snap_waiting;
-    full_block      <= cut ? snap_mark_ahead >= 21'(BLOCK_MAX_RECORDS)
-                           : snap_waiting >= 21'(BLOCK_MAX_RECORDS);
+    mark_cut        <= snap_mark_valid && snap_mark_ahead <= snap_waiting;
+    ahead_q         <= snap_mark_ahead;
+    waiting_q       <= snap_waiting;
+    ahead_full      <= snap_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
+    waiting_full    <= snap_waiting >= 21'(BLOCK_MAX_RECORDS);
+    ahead_maximum   <= snap_mark_ahead == 21'(BLOCK_MAX_RECORDS);
+    ahead_any       <= snap_mark_ahead != '0;
+    waiting_any     <= snap_waiting != '0;
     mark_change     <= !epoch_valid || snap_mark_epoch != epoch;
     open_cut        <= snap_open && snap_settled && !snap_mark_valid &&
                        (!epoch_valid || snap_open_epoch != epoch);
     nothing_waiting <= snap_waiting == '0 && snap_settled;
-    any_available   <= cut ? snap_mark_ahead != '0 : snap_waiting != '0;
     mark_epoch_q    <= snap_mark_epoch;
     mark_loss_q     <= snap_mark_loss;
   end
+
+  assign cut_at_maximum = mark_cut && ahead_maximum;
+  assign available      = mark_cut ? ahead_q : waiting_q;
+  assign full_block     = mark_cut ? ahead_full : waiting_full;
+  assign any_available  = mark_cut ? ahead_any : waiting_any;
 
   // size of the next block and the frame position after it
   logic [8:0]  next_records;
@@ -230,8 +246,14 @@ module framer
   logic [31:0] status_event;
   logic [31:0] status_value;
 
-  // checked records
-  logic        checked_valid;
+  // Checked records. The checker gives out_valid as one copy per consumer
+  // group (buffer write, block fill, status counts), so each copy's loads
+  // stay together.
+  localparam int VALID_BUFFER = 0;
+  localparam int VALID_FILL   = 1;
+  localparam int VALID_STATUS = 2;
+
+  logic [2:0]  checked_valid;
   logic [63:0] checked_data;
   logic        checked_corrected;
   logic        checked_fatal;
@@ -245,7 +267,7 @@ module framer
     else     rst_check <= 1'b0;
   end
 
-  ecc_checker ecc (
+  ecc_checker #(.VALID_COPIES(3)) ecc (
     .clk(clk), .rst(rst_check),
     .in_valid(record_valid), .in_code(record_code),
     .out_valid(checked_valid), .out_data(checked_data),
@@ -266,7 +288,8 @@ module framer
   assign decide       = started && !filling && cooldown == '0 && desc_count != 2'd2;
 
   logic fill_done;
-  assign fill_done = filling && checked_valid && to_receive == 9'd1;
+  logic receive_last;
+  assign fill_done = filling && checked_valid[VALID_FILL] && receive_last;
 
   // loss flags, settled within the cooldown
   logic loss_pending;
@@ -357,6 +380,7 @@ module framer
       fill_loss          <= '0;
       fill_corrected     <= 1'b0;
       fill_fatal         <= 1'b0;
+      receive_last       <= 1'b0;
       cooldown           <= 3'(START_CYCLES);
       sram_reset_pending <= 1'b1;
       reference_reported <= 1'b0;
@@ -394,6 +418,7 @@ module framer
         fill_records   <= next_records;
         to_request     <= next_records;
         to_receive     <= next_records;
+        receive_last   <= next_records == 9'd1;
         fill_word0     <= {BLOCK_DATA, epoch, 8'd0, block_flags};
         fill_word2     <= {loss_large ? 16'hFFFF : pending_loss[15:0],
                            6'd0, next_records, 1'b0};
@@ -406,8 +431,9 @@ module framer
 
       if (read_request) to_request <= to_request - 9'd1;
 
-      if (filling && checked_valid) begin
+      if (filling && checked_valid[VALID_FILL]) begin
         to_receive     <= to_receive - 9'd1;
+        receive_last   <= to_receive == 9'd2;
         fill_corrected <= fill_corrected || checked_corrected;
         fill_fatal     <= fill_fatal || checked_fatal;
       end
@@ -482,22 +508,53 @@ module framer
     end
   end
 
-  // descriptor queue
+  // Descriptor queue. The count and the write index step on desc_push, and
+  // the entry is written one cycle later from registers, through a registered
+  // write enable per slice of 16 bits. The fill registers hold the block's
+  // final values in that cycle, and the drain waits three cycles on a new
+  // head, so it never reads an entry before it is written.
+  localparam int DESC_BITS   = 1 + 9 + 5 * 32;
+  localparam int DESC_SLICES = (DESC_BITS + 15) / 16;
+
+  logic                 push_status;
+  logic                 push_reference;
+  logic [DESC_BITS-1:0] desc_input;
+  logic [DESC_BITS-1:0] desc_entry [2];
+
   assign desc_push = status_push || fill_done;
 
   always_ff @(posedge clk) begin
-    if (desc_push) begin
-      desc_status[desc_write_index]  <= status_push;
-      desc_records[desc_write_index] <= status_push ? 9'd0 : fill_records;
-      desc_word0[desc_write_index]   <= status_push
-                                        ? {BLOCK_STATUS, epoch, 8'd0, 5'd0, reference_down, 2'd0}
-                                        : fill_word0 | (32'(fill_fatal || checked_fatal) << FLAG_ECC_FATAL)
-                                                     | (32'(fill_corrected || checked_corrected) << FLAG_ECC_FIXED);
-      desc_word2[desc_write_index]   <= status_push ? 32'd2 : fill_word2;
-      desc_event[desc_write_index]   <= status_event;
-      desc_value[desc_write_index]   <= status_value;
-      desc_loss[desc_write_index]    <= status_push ? 32'd0 : fill_loss;
+    push_status    <= status_push;
+    push_reference <= reference_down;
+  end
+
+  assign desc_input = push_status
+    ? {1'b1, 9'd0, BLOCK_STATUS, epoch, 8'd0, 5'd0, push_reference, 2'd0, 32'd2,
+       status_event, status_value, 32'd0}
+    : {1'b0, fill_records,
+       fill_word0 | (32'(fill_fatal) << FLAG_ECC_FATAL) | (32'(fill_corrected) << FLAG_ECC_FIXED),
+       fill_word2, status_event, status_value, fill_loss};
+
+  for (genvar entry = 0; entry < 2; entry++) begin : desc_slot
+    for (genvar slice = 0; slice < DESC_SLICES; slice++) begin : desc_slice
+      localparam int LOW  = 16 * slice;
+      localparam int BITS = DESC_BITS - LOW < 16 ? DESC_BITS - LOW : 16;
+
+      logic write_slice;
+
+      (* keep *)
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) write_slice <= 1'b0;
+        else     write_slice <= desc_push && desc_write_index == 1'(entry);
+      end
+
+      always_ff @(posedge clk) begin
+        if (write_slice) desc_entry[entry][LOW +: BITS] <= desc_input[LOW +: BITS];
+      end
     end
+
+    assign {desc_status[entry], desc_records[entry], desc_word0[entry], desc_word2[entry],
+            desc_event[entry], desc_value[entry], desc_loss[entry]} = desc_entry[entry];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -550,8 +607,8 @@ module framer
       .ADA13(buffer_write_index[8]), .ADA12(buffer_write_index[7]), .ADA11(buffer_write_index[6]),
       .ADA10(buffer_write_index[5]), .ADA9(buffer_write_index[4]), .ADA8(buffer_write_index[3]),
       .ADA7(buffer_write_index[2]), .ADA6(buffer_write_index[1]), .ADA5(buffer_write_index[0]),
-      .ADA4(1'b0), .ADA3(checked_valid), .ADA2(checked_valid), .ADA1(checked_valid),
-      .ADA0(checked_valid),
+      .ADA4(1'b0), .ADA3(checked_valid[VALID_BUFFER]), .ADA2(checked_valid[VALID_BUFFER]),
+      .ADA1(checked_valid[VALID_BUFFER]), .ADA0(checked_valid[VALID_BUFFER]),
       .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]), .DIA14(write_word[14]),
       .DIA13(write_word[13]), .DIA12(write_word[12]), .DIA11(write_word[11]), .DIA10(write_word[10]),
       .DIA9(write_word[9]), .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
@@ -588,7 +645,7 @@ module framer
   logic [63:0] buffer_read_raw;
 
   always_ff @(posedge clk) begin
-    if (checked_valid) buffer_memory[buffer_write_index] <= checked_data;
+    if (checked_valid[VALID_BUFFER]) buffer_memory[buffer_write_index] <= checked_data;
     buffer_read_raw  <= buffer_memory[buffer_read_next];
     buffer_read_data <= buffer_read_raw;
   end
@@ -600,7 +657,7 @@ module framer
       buffer_read_index  <= '0;
       reserved           <= '0;
     end else begin
-      if (checked_valid) buffer_write_index <= buffer_write_index + 9'd1;
+      if (checked_valid[VALID_BUFFER]) buffer_write_index <= buffer_write_index + 9'd1;
       buffer_read_index <= buffer_read_next;
       reserved <= reserved + 10'(read_request) - 10'(advance);
     end
@@ -619,7 +676,7 @@ module framer
   logic         head_status;
 
   logic        space_ok;
-  logic [1:0]  head_stable;
+  logic [2:0]  head_stable;
 
   assign head_status = desc_status[desc_read_index];
 
@@ -631,7 +688,7 @@ module framer
     end else begin
       needed      <= head_status ? 12'd5 : 12'd3 + {2'd0, desc_records[desc_read_index], 1'b0};
       space_ok    <= write_space >= needed;
-      head_stable <= {head_stable[0], desc_count != '0 && !block_end};
+      head_stable <= {head_stable[1:0], desc_count != '0 && !block_end};
     end
   end
 
@@ -729,6 +786,19 @@ module framer
   logic [31:0] data_blocks;
   logic [31:0] status_blocks;
   logic [3:0]  read_strobe;
+  logic        count_corrected;
+  logic        count_fatal;
+
+  // register the checker's events beside the counters
+  always_ff @(posedge clk or posedge rst_check) begin
+    if (rst_check) begin
+      count_corrected <= 1'b0;
+      count_fatal     <= 1'b0;
+    end else begin
+      count_corrected <= checked_valid[VALID_STATUS] && checked_corrected;
+      count_fatal     <= checked_valid[VALID_STATUS] && checked_fatal;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst_check) begin
     if (rst_check) begin
@@ -737,8 +807,8 @@ module framer
       data_blocks     <= '0;
       status_blocks   <= '0;
     end else begin
-      corrected_count <= status_count(corrected_count, checked_valid && checked_corrected, read_strobe[0]);
-      fatal_count     <= status_count(fatal_count, checked_valid && checked_fatal, read_strobe[1]);
+      corrected_count <= status_count(corrected_count, count_corrected, read_strobe[0]);
+      fatal_count     <= status_count(fatal_count, count_fatal, read_strobe[1]);
       data_blocks     <= status_count(data_blocks, block_finished && !finished_status, read_strobe[2]);
       status_blocks   <= status_count(status_blocks, block_finished && finished_status, read_strobe[3]);
     end

@@ -65,6 +65,60 @@ module sram_controller
   localparam int          SETTLE      = 7;
   localparam int          READ_LATENCY = 8;
 
+  // Copy the reset once per register group, since one net to every reset
+  // pin of the controller routed longer than a cycle. Every copy releases on
+  // the first edge after rst, so the controller leaves reset as one unit,
+  // a cycle after rst is released.
+  logic rst_input;
+  logic rst_decide;
+  logic rst_slot;
+  logic rst_mark;
+  logic rst_port;
+  logic rst_stage;
+  logic rst_status;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_input <= 1'b1;
+    else     rst_input <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_decide <= 1'b1;
+    else     rst_decide <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_slot <= 1'b1;
+    else     rst_slot <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_mark <= 1'b1;
+    else     rst_mark <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_port <= 1'b1;
+    else     rst_port <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_stage <= 1'b1;
+    else     rst_stage <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_status <= 1'b1;
+    else     rst_status <= 1'b0;
+  end
+
   // Buffer positions and loss accounting have no reset. The framer reads
   // them after an SRAM domain reset to report what the reset discarded.
   /* verilator lint_off PROCASSINIT */
@@ -87,8 +141,8 @@ module sram_controller
   logic        level_high;
   logic [60:0] side_entry;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_input) begin
+    if (rst_input) begin
       crossing_reset <= 1'b1;
       side_present   <= 1'b0;
       burst_level    <= '0;
@@ -116,8 +170,8 @@ module sram_controller
   logic       crossing_ready;
   logic       restart_seen;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_input) begin
+    if (rst_input) begin
       settle         <= '0;
       crossing_ready <= 1'b0;
     end else if (crossing_reset) begin
@@ -183,7 +237,6 @@ module sram_controller
   logic        match_now;
   logic        match_ahead;
   logic        seen_step;
-  logic        side_match;
 
   assign side_steady = side_age[1];
 
@@ -196,8 +249,6 @@ module sram_controller
     match_now   <= side_records == records_seen;
     match_ahead <= side_before == records_seen;
   end
-
-  assign side_match = seen_step ? match_ahead : match_now;
 
   // Find the records a restart entry reports lost in two steps. Records are
   // taken only after a restart entry, so both counts are steady while a
@@ -212,50 +263,7 @@ module sram_controller
     restart_loss <= records_gap + absent_gap;
   end
 
-  // next slot
-  logic decide_next;
-  logic side_ready;
-  logic plan_drop_next;
-  logic plan_write_first_next;
-  logic head_next;
-  logic side_next;
-  logic drop_next;
-  logic write_next;
-  logic read_next;
-
-  assign decide_next           = !((initialized && !turnaround) ? !phase : phase);
-  assign side_ready            = crossing_ready && side_steady && (side_restart || (restart_seen && side_match));
-  assign plan_drop_next        = drop_mode || fill[20] || (open_flag && mark_full);
-  assign plan_write_first_next = credit_zero || level_high || (last_read == run_done);
-
-  // Form every decision from local terms first and meet the two far empty
-  // flags in the last LUT. The keep on the local terms stops abc from
-  // folding the far flags deeper into the cone. A side entry that is not
-  // judged yet holds back the records, because it may sit at the next
-  // record's index.
-  (* keep *) logic head_local;
-  (* keep *) logic drop_local;
-  (* keep *) logic write_local;
-  (* keep *) logic read_local;
-  logic fifo_go;
-
-  assign head_local  = decide_next && crossing_ready && restart_seen && !side_ready;
-  assign drop_local  = head_local && plan_drop_next;
-  assign write_local = head_local && !plan_drop_next && plan_write_first_next;
-  assign read_local  = decide_next && !credit_zero;
-
-  assign fifo_go    = !burst_read_empty && (side_read_empty || side_steady);
-  assign side_next  = decide_next && side_ready;
-  assign head_next  = head_local && fifo_go;
-  assign drop_next  = drop_local && fifo_go;
-  assign write_next = write_local && fifo_go;
-  assign read_next  = read_local && !(write_local && fifo_go);
-
-  // Register the decision, and copy it per consumer group to keep every
-  // copy's fan-out local. Either FIFO may enter reset between the decision
-  // and its slot, and the slot then still takes the entry. The FIFO output
-  // register keeps that entry through its reset and ignores the pop, so this
-  // is the same as a reset arriving a cycle later.
+  // decision registers
   logic side_action;
   logic head_now;
   logic drop_now;
@@ -271,9 +279,70 @@ module sram_controller
   logic burst_pop;
   logic side_pop;
 
+  // Flag the decision cycle from registers. This is the value that
+  // !((initialized && !turnaround) ? !phase : phase) takes in the next cycle.
+  logic decide_next;
+  logic phase_after;
+  logic turnaround_after;
+
+  assign turnaround_after = (read_now && after_write) || (write_now && after_read);
+  assign phase_after      = (initialized && !turnaround) ? !phase : phase;
+
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) decide_next <= 1'b1;
+    else     decide_next <= turnaround_after ? !phase_after : phase_after;
+  end
+
+  // Form the next slot in three LUT levels from registers. The first level
+  // takes local registers only, the side FIFO's empty flag enters at the
+  // second and the burst FIFO's at the third, and the keep on every term
+  // holds abc to this split. A side entry that is not judged yet holds back
+  // the records, because it may sit at the next record's index.
+  (* keep *) logic side_match;
+  (* keep *) logic side_clear;
+  (* keep *) logic head_armed;
+  (* keep *) logic side_armed;
+  (* keep *) logic plan_keep;
+  (* keep *) logic plan_write_first;
+  (* keep *) logic read_armed;
+  (* keep *) logic write_armed;
+  (* keep *) logic drop_armed;
+  (* keep *) logic take_armed;
+  (* keep *) logic side_go;
+
+  logic head_next;
+  logic side_next;
+  logic drop_next;
+  logic write_next;
+  logic read_next;
+
+  assign side_match       = seen_step ? match_ahead : match_now;
+  assign side_clear       = !side_restart && !(seen_step ? match_ahead : match_now);
+  assign head_armed       = decide_next && crossing_ready && restart_seen;
+  assign side_armed       = decide_next && crossing_ready && side_steady;
+  assign plan_keep        = !(drop_mode || fill[20] || (open_flag && mark_full));
+  assign plan_write_first = credit_zero || level_high || (last_read == run_done);
+  assign read_armed       = decide_next && !credit_zero;
+
+  assign write_armed = head_armed && plan_keep && plan_write_first;
+  assign drop_armed  = head_armed && !plan_keep;
+  assign take_armed  = !plan_keep || plan_write_first;
+  assign side_go     = side_steady ? side_clear : side_read_empty;
+
+  assign head_next  = head_armed && side_go && !burst_read_empty;
+  assign write_next = write_armed && side_go && !burst_read_empty;
+  assign drop_next  = drop_armed && side_go && !burst_read_empty;
+  assign read_next  = read_armed && !(write_armed && side_go && !burst_read_empty);
+  assign side_next  = side_armed && (side_restart || (restart_seen && side_match));
+
+  // Register the decision, and copy it per consumer group to keep every
+  // copy's fan-out local. Either FIFO may enter reset between the decision
+  // and its slot, and the slot then still takes the entry. The FIFO output
+  // register keeps that entry through its reset and ignores the pop, so this
+  // is the same as a reset arriving a cycle later.
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) begin
       side_action <= 1'b0;
       head_now    <= 1'b0;
       drop_now    <= 1'b0;
@@ -292,11 +361,11 @@ module sram_controller
       drop_now    <= drop_next;
       write_now   <= write_next;
       read_now    <= read_next;
-      take_now    <= drop_next || write_next;
-      restart_now <= side_next && side_restart;
-      loss_add    <= (side_next && side_restart) || drop_next;
+      take_now    <= head_armed && take_armed && side_go && !burst_read_empty;
+      restart_now <= side_armed && side_restart;
+      loss_add    <= (side_armed && side_restart) || drop_next;
       mark_close  <= write_next && open_flag;
-      burst_pop   <= drop_next || write_next;
+      burst_pop   <= head_armed && take_armed && side_go && !burst_read_empty;
       side_pop    <= side_next;
       plan_read   <= !credit_zero;
     end
@@ -306,15 +375,15 @@ module sram_controller
   // half of the record register. yosys merges equal bits of one register,
   // so every copy is a register of its own.
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) mark_store <= 1'b0;
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) mark_store <= 1'b0;
     else     mark_store <= write_next && open_flag;
   end
 
   for (genvar half = 0; half < 2; half++) begin : write_copy
     (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) write_take[half] <= 1'b0;
+    always_ff @(posedge clk or posedge rst_decide) begin
+      if (rst_decide) write_take[half] <= 1'b0;
       else     write_take[half] <= write_next;
     end
   end
@@ -330,8 +399,8 @@ module sram_controller
   assign burst_read_enable = burst_pop;
   assign side_read_enable  = side_pop;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_input) begin
+    if (rst_input) begin
       side_age   <= '0;
       side_taken <= 1'b0;
       seen_step  <= 1'b0;
@@ -348,8 +417,8 @@ module sram_controller
   logic framer_request;
   logic framer_pop;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_input) begin
+    if (rst_input) begin
       framer_request <= 1'b0;
       framer_pop     <= 1'b0;
     end else begin
@@ -358,8 +427,8 @@ module sram_controller
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_slot) begin
+    if (rst_slot) begin
       initialized      <= 1'b0;
       phase            <= 1'b0;
       slot_write       <= 1'b0;
@@ -460,8 +529,8 @@ module sram_controller
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_mark) begin
+    if (rst_mark) begin
       mark_write_index <= '0;
       mark_read_index  <= '0;
     end else begin
@@ -476,8 +545,8 @@ module sram_controller
 
   // Hand the head mark to the framer from registers. The framer's cooldown
   // covers the cycle this adds after a pop.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) mark_valid <= 1'b0;
+  always_ff @(posedge clk or posedge rst_mark) begin
+    if (rst_mark) mark_valid <= 1'b0;
     else     mark_valid <= mark_waiting;
   end
 
@@ -509,8 +578,8 @@ module sram_controller
   logic [35:0] command_data;
   logic [1:0]  enable_stage;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_port) begin
+    if (rst_port) begin
       command_write  <= 1'b0;
       command_read   <= 1'b0;
       command_enable <= 1'b0;
@@ -531,8 +600,8 @@ module sram_controller
   assign sram_advance_load   = 1'b0;
   assign sram_clock_enable_n = 1'b0;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_port) begin
+    if (rst_port) begin
       sram_address         <= '0;
       sram_write_n         <= 1'b1;
       sram_chip_enable_n   <= 1'b1;
@@ -564,8 +633,8 @@ module sram_controller
   logic [4:0]  stored_stage;
   logic [20:0] stored_position;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_stage) begin
+    if (rst_stage) begin
       stored_stage    <= '0;
       stored_position <= '0;
     end else begin
@@ -581,8 +650,8 @@ module sram_controller
   logic [READ_LATENCY:0] word_stage;
   logic [35:0]           low_word;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_stage) begin
+    if (rst_stage) begin
       read_stage   <= '0;
       word_stage   <= '0;
       record_valid <= 1'b0;
@@ -613,17 +682,6 @@ module sram_controller
   logic [5:0]  read_strobe;
 
   assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
-
-  // Copy the reset for the counters and the register port, which sit apart
-  // from the slot logic. The copy releases a cycle later, before any
-  // register access can arrive.
-  logic rst_status;
-
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) rst_status <= 1'b1;
-    else     rst_status <= 1'b0;
-  end
 
   // Register the counted events next to the counters. The status port sits
   // by the register bus, away from the command logic.

@@ -73,10 +73,12 @@ class DelayModel:
             if name.startswith("DP16KD"):
                 for pin, value in self.holds(self.entries(name)).items():
                     self.ram_hold[pin] = max(value, self.ram_hold.get(pin, 0))
-                for side in "AB":
-                    span = self.span(self.entries(name), lambda e: e["from_pin"] == "CLK" + side)
-                    old = self.ram_output.get(side, (span[0], span[1]))
-                    self.ram_output[side] = (min(old[0], span[0]), max(old[1], span[1]))
+            # Clock to output by output register setting, as nextpnr takes it
+            modes = re.fullmatch(r"DP16KD:REGMODE_A=(\w+),REGMODE_B=(\w+)", name)
+            if modes:
+                self.ram_output[modes.groups()] = {
+                    side: self.span(self.entries(name), lambda e, side=side: e["from_pin"] == "CLK" + side)
+                    for side in "AB"}
 
     def entries(self, name):
         if name not in self.cells:
@@ -239,9 +241,12 @@ class Design:
                     holds[port] = model.slice_hold[family]
             return [("WCK", "rise", {"F": model.dpram_write}, holds)]
         if kind == "DP16KD":
+            modes = (info["params"].get("REGMODE_A", "NOREG"), info["params"].get("REGMODE_B", "NOREG"))
+            if modes not in model.ram_output:
+                raise CheckError(f"no clock to output for {cell} with REGMODE_A/B {modes}")
             result = []
             for side in "AB":
-                outputs = {p: model.ram_output[side] for p in self.connected(cell, "PORT_OUT")
+                outputs = {p: model.ram_output[modes][side] for p in self.connected(cell, "PORT_OUT")
                            if p.startswith("DO" + side)}
                 holds = {}
                 for port in self.connected(cell, "PORT_IN"):
