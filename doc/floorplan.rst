@@ -288,3 +288,13 @@ from 63.8 to 53.1 MHz and still meets 50 MHz. The read side of the output
 FIFO therefore needs a region of its own near the bridge, and the free read
 side is not a working layout. The run record ``runs/pnr-floorplan-third.md``
 gives the paths.
+
+A fourth trial bound only a compact readout region (logic in columns 43 to
+83 and rows 66 to 93, block RAMs in columns 42 to 82 and rows 46 to 82,
+60.6 % full) on the netlist of commit ``750a50a``, seeds 2 and 4, where the
+SRAM clock had reached 91.8 and 86.7 MHz without regions. The SRAM data
+pins sit on both side edges (18 on bank 6 and 18 on bank 3, rows 56 to 92),
+so the box was centred between them. The static placer's strict legaliser
+had not finished after 23 minutes on either seed, against about a minute
+without the region, and both runs were stopped. The readout units therefore
+stay free as well.
