@@ -296,5 +296,4 @@ SRAM clock had reached 91.8 and 86.7 MHz without regions. The SRAM data
 pins sit on both side edges (18 on bank 6 and 18 on bank 3, rows 56 to 92),
 so the box was centred between them. The static placer's strict legaliser
 had not finished after 23 minutes on either seed, and both runs were
-stopped. The readout units therefore
-stay free as well.
+stopped. The readout units therefore stay free as well.
