@@ -64,7 +64,10 @@ times and hold times come from the timing database (db). A block RAM output
 takes the clock-to-output entry of its ``REGMODE_A`` and ``REGMODE_B``
 setting, as nextpnr does, so a read through the output register starts at
 0.78 to 0.86 ns and a read without it at 4.80 to 5.05 ns. A setting without an
-entry in the database ends the check with ``FAIL``.
+entry in the database ends the check with ``FAIL``. The self-test routes one
+block RAM (``tests/cases/signoff/ram_case.sv``), passes its hold check, and
+then sets ``REGMODE_A`` of that RAM in a copy of the export to a mode that the
+database does not hold, which the check must refuse.
 
 nextpnr gives every route on the global and edge clock networks zero delay.
 The global router binds the spine and branch wires without pips, so only the

@@ -22,6 +22,7 @@ DESIGNS = {
     "start_clean": ("start_case", ["start_case.sv"], "LATE_DIVIDER_RESET=0", "start_case.lpf"),
     "start_late_reset": ("start_case", ["start_case.sv"], "LATE_DIVIDER_RESET=1", "start_case.lpf"),
     "start_bypass": ("start_case", ["start_case.sv"], "BYPASS_STOP_COPY=1", "start_case.lpf"),
+    "ram_clean": ("ram_case", ["ram_case.sv"], "", "ram_case.lpf"),
 }
 LIBRARY = ["scripts/flow/ecp5_cells.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv", "rtl/lib/bus_sync.sv",
            "rtl/lib/async_fifo.sv", "rtl/command/deserializer_start.sv", "rtl/top/clock_unit.sv",
@@ -40,6 +41,7 @@ RUNS = [
     ("start_bypass", "start", 1),
     ("start_clean", "hold", 0),
     ("start_clean", "crossings", 0),
+    ("ram_clean", "hold", 0),
 ]
 
 
@@ -56,9 +58,10 @@ def build(name, work):
     netlist = work / f"{name}.json"
     export = work / f"{name}_export.json"
     files = " ".join(LIBRARY + [str(CASES / s) for s in sources])
+    overrides = f" -G {parameter}" if parameter else ""
     print(f"selftest: building {name}", flush=True)
     result = run(["yosys", "-q", "-l", str(work / f"{name}_synth.log"), "-p",
-                  f"read_slang {files} --top {top} -G {parameter}; "
+                  f"read_slang {files} --top {top}{overrides}; "
                   f"synth_ecp5 -nowidelut -top {top} -json {netlist}"])
     if result.returncode != 0:
         raise SystemExit(f"selftest: FAIL: synthesis of {name}: {result.stderr.strip()[-400:]}")
@@ -107,6 +110,14 @@ def main():
     broken.write_text(export.read_text()[: len(export.read_text()) // 2])
     foreign = work / "foreign_export.json"
     foreign.write_text(json.dumps({"tool": "other", "cells": {}, "nets": {}}))
+    # A block RAM output register mode that the timing database does not hold
+    ram_export = json.loads(built["ram_clean"][1].read_text())
+    rams = [cell for cell in ram_export["cells"].values() if cell["type"] == "DP16KD"]
+    if not rams:
+        raise SystemExit("selftest: FAIL: the block RAM test design has no DP16KD")
+    rams[0]["params"]["REGMODE_A"] = "LATCHED"
+    unknown_mode = work / "unknown_mode_export.json"
+    unknown_mode.write_text(json.dumps(ram_export))
     empty = work / "empty_export.json"
     empty.write_text(json.dumps({"tool": "nextpnr-ecp5", "cells": {}, "nets": {}}))
     cases = [
@@ -121,6 +132,7 @@ def main():
         ("missing netlist", CHECK + ["crossings", "--export", str(export), "--lpf", str(constraints),
                                      "--netlist", str(work / "absent_netlist.json")]),
         ("no start pins", CHECK + ["start", "--export", str(export), "--netlist", str(netlist)]),
+        ("unknown RAM mode", CHECK + ["hold", "--export", str(unknown_mode)]),
     ]
     for label, command in cases:
         result = run(command)
