@@ -14,16 +14,16 @@ help:
 	@echo "               netlist smoke test, four-state run, training statistics, Murphi models"
 	@echo "make model     Murphi models of the merge"
 
-CI_CHECKS := lint docs-check interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout tb-short signoff-selftest floorplan-selftest mutation
+CI_CHECKS := lint docs-check interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout tb-short signoff-selftest floorplan-selftest kept-copies-selftest mutation
 
 test:
-	scripts/run_checks.sh --lane "synth pack" $(CI_CHECKS)
+	scripts/run_checks.sh --lane "synth pack kept-copies" $(CI_CHECKS)
 
 # Full-size runs for a release, from a clean checkout after scripts/install_tools.sh --full
 RELEASE_CHECKS := tb-full tb-coverage netlist-smoke fourstate training-stats model
 
 release:
-	scripts/run_checks.sh --logs $(BUILD)/release --lane "synth pnr-seeds signoff-seeds" $(RELEASE_CHECKS)
+	scripts/run_checks.sh --logs $(BUILD)/release --lane "synth kept-copies pnr-seeds signoff-seeds" $(RELEASE_CHECKS)
 
 lint:
 	@echo "lint: verilator on the core"

@@ -36,6 +36,30 @@ synth:
 	    tee -q -o $(FLOW_DIR)/synth_stat.txt stat"
 	@sed -n '/ cells$$/,/^$$/p' $(FLOW_DIR)/synth_stat.txt | sed 's/^/synth: /'
 
+# Kept register copies, counted in the elaborated design and after synthesis
+.PHONY: kept-copies kept-copies-selftest
+kept-copies: synth
+	$(FLOW_STAGE) --name elaborate --stamp $(FLOW_DIR)/elaborated.stamp \
+	  --file-list $(FLOW_FILELIST) --input scripts/flow/ecp5_cells.sv --output $(FLOW_DIR)/elaborated.json \
+	  --salt "$(YOSYS_VERSION)" -- \
+	  yosys -q -l $(FLOW_DIR)/elaborate.log -p "read_slang -D SYNTHESIS scripts/flow/ecp5_cells.sv -f $(FLOW_FILELIST) --top abiuret_top; \
+	    proc; flatten; opt_clean; write_json $(FLOW_DIR)/elaborated.json"
+	python3 scripts/flow/kept_copies.py --before $(FLOW_DIR)/elaborated.json --after $(FLOW_DIR)/abiuret.json
+
+# The same check on a design whose copies without keep must be lost
+KEPT_CASE := tests/cases/kept/kept_case.sv
+kept-copies-selftest:
+	@mkdir -p $(FLOW_DIR)/kept_selftest
+	yosys -q -p "read_slang $(KEPT_CASE) --top kept_case; proc; flatten; opt_clean; \
+	  write_json $(FLOW_DIR)/kept_selftest/before.json; design -reset; \
+	  read_slang $(KEPT_CASE) --top kept_case; synth_ecp5 -nowidelut -top kept_case -json $(FLOW_DIR)/kept_selftest/after.json"
+	python3 scripts/flow/kept_copies.py --top kept_case --before $(FLOW_DIR)/kept_selftest/before.json \
+	  --after $(FLOW_DIR)/kept_selftest/after.json --group kept 'kept'
+	@if python3 scripts/flow/kept_copies.py --top kept_case --before $(FLOW_DIR)/kept_selftest/before.json \
+	    --after $(FLOW_DIR)/kept_selftest/after.json --group plain 'plain'; then \
+	  echo "kept-copies-selftest: FAIL: copies without keep were not reported"; exit 1; fi
+	@echo "kept-copies-selftest: PASS: kept copies pass and copies without keep are reported lost"
+
 # Packing only
 pack: synth
 	$(FLOW_STAGE) --name pack --stamp $(FLOW_DIR)/pack.stamp \

@@ -42,6 +42,7 @@ target and ends with a `N passed, M failed` line.
 | `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check and floorplan self-tests, planted faults, synthesis and packing |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
+| `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
 | `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side |
 | `make signoff-seeds` | Hold, clock-crossing and controlled-start checks on every routed seed |
 | `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
@@ -180,8 +181,9 @@ reported with its cause. The list is empty at this release.
     synthesis; simulation uses a model of the same registers. The registered
     SRAM-side pops keep a guard against a FIFO that enters reset in the cycle
     after the pop was computed, and no bench covers that cycle.
-20. No committed test checks that kept register copies survive synthesis;
-    yosys merges a copy unless every copy carries `keep` on its `always_ff`.
+20. `make kept-copies` checks only the copy groups that
+    `scripts/flow/kept_copies.py` lists. A new copy group that is left out
+    of the list is not checked.
 21. The sustained-rate case runs 21 ms, not indefinitely; the buffer levels
     read after each 10 ms show no growth.
 22. The later change (per-chip channel mask and energy threshold, at most a
