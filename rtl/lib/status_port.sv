@@ -1,7 +1,8 @@
 // Read-only status port
 
 module status_port #(
-  parameter int COUNT = 4
+  parameter int COUNT = 4,
+  parameter bit LATE_STROBES = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -59,8 +60,41 @@ module status_port #(
     end
   end
 
-  // strobe the register being read, so that its owner can clear it
-  assign read_strobe = strobe;
+  // Strobe the register being read, so that its owner can clear it. With
+  // LATE_STROBES the strobes pass one more register, kept once per counter so
+  // that each copy can sit by its own counter, and the value is taken and the
+  // answer given a cycle later, on the edge where the counter clears.
+  logic             answer_taken;
+  logic             error_taken;
+  logic [COUNT-1:0] select;
+
+  if (LATE_STROBES) begin : late
+    for (genvar index = 0; index < COUNT; index++) begin : strobe_copy
+      (* keep *)
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) read_strobe[index] <= 1'b0;
+        else     read_strobe[index] <= strobe[index];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        answer_taken <= 1'b0;
+        error_taken  <= 1'b0;
+        select       <= '0;
+      end else begin
+        answer_taken <= answer;
+        error_taken  <= answer_error;
+        select       <= strobe;
+      end
+    end
+  end else begin : direct
+    assign read_strobe  = strobe;
+    assign answer_taken = answer;
+    assign error_taken  = answer_error;
+    assign select       = strobe;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -68,14 +102,14 @@ module status_port #(
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;
     end else begin
-      reg_done <= answer;
-      if (answer) begin
+      reg_done <= answer_taken;
+      if (answer_taken) begin
         logic [31:0] selected;
         selected = '0;
         for (int index = 0; index < COUNT; index++)
-          if (strobe[index]) selected = selected | values[index];
+          if (select[index]) selected = selected | values[index];
         reg_read_data     <= selected;
-        reg_address_error <= answer_error;
+        reg_address_error <= error_taken;
       end
     end
   end

@@ -61,13 +61,20 @@ module framer
   logic        delivered_any       = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  // Register the reference loss flag beside the block choice, since its
-  // synchronizer sits by the supervisor's crossing.
+  // Pass the reference loss flag through two registers on its way to the
+  // block choice. Its synchronizer sits by the supervisor's crossing, and one
+  // register alone left a route of most of a cycle on either side.
+  logic reference_seen;
   logic reference_down;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) reference_down <= 1'b0;
-    else     reference_down <= reference_lost;
+    if (rst) begin
+      reference_seen <= 1'b0;
+      reference_down <= 1'b0;
+    end else begin
+      reference_seen <= reference_lost;
+      reference_down <= reference_seen;
+    end
   end
 
   logic        started;
@@ -467,10 +474,14 @@ module framer
   // words of a status block and the cycles before its first word.
   logic [31:0] head_value;
   logic [31:0] discarded_after_status;
+  logic [32:0] discard_left;
+
+  // clamp at zero on the borrow of one subtract
+  assign discard_left = {1'b0, discarded} - {1'b0, head_value};
 
   always_ff @(posedge clk) begin
     head_value             <= desc_value[desc_read_index];
-    discarded_after_status <= (discarded > head_value) ? discarded - head_value : '0;
+    discarded_after_status <= discard_left[32] ? '0 : discard_left[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -814,7 +825,7 @@ module framer
     end
   end
 
-  status_port #(.COUNT(4)) port (
+  status_port #(.COUNT(4), .LATE_STROBES(1'b1)) port (
     .clk, .rst(rst_check), .reg_request, .reg_write, .reg_address,
     .values({status_blocks, data_blocks, fatal_count, corrected_count}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error

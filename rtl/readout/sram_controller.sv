@@ -207,6 +207,7 @@ module sram_controller
   logic        open_flag;
   logic [20:0] fill;
   logic [20:0] fill_q;
+  logic        full;
 
   always_ff @(posedge clk) fill_q <= fill;
 
@@ -320,7 +321,7 @@ module sram_controller
   assign side_clear       = !side_restart && !(seen_step ? match_ahead : match_now);
   assign head_armed       = decide_next && crossing_ready && restart_seen;
   assign side_armed       = decide_next && crossing_ready && side_steady;
-  assign plan_keep        = !(drop_mode || fill[20] || (open_flag && mark_full));
+  assign plan_keep        = !(drop_mode || full || (open_flag && mark_full));
   assign plan_write_first = credit_zero || level_high || (last_read == run_done);
   assign read_armed       = decide_next && !credit_zero;
 
@@ -441,6 +442,7 @@ module sram_controller
       run_done         <= 1'b0;
       read_position    <= '0;
       fill             <= '0;
+      full             <= 1'b0;
       read_credit      <= '0;
       credit_zero      <= 1'b1;
       write_code       <= '0;
@@ -465,10 +467,17 @@ module sram_controller
 
       if (crossing_reset) restart_seen <= 1'b0;
 
-      // Count the fill instead of subtracting the positions, so the full
-      // flag is a register bit when the next slot is decided.
-      if (write_now && !read_now)      fill <= fill + 21'd1;
-      else if (!write_now && read_now) fill <= fill - 21'd1;
+      // Count the fill instead of subtracting the positions, and keep the
+      // full flag in a register of its own beside the slot decision. The top
+      // bit of the count sits at the end of its carry chain, and its route
+      // to the decision took most of a cycle.
+      if (write_now && !read_now) begin
+        fill <= fill + 21'd1;
+        full <= fill == CAPACITY - 21'd1;
+      end else if (!write_now && read_now) begin
+        fill <= fill - 21'd1;
+        full <= 1'b0;
+      end
       resume <= fill_q <= CAPACITY - 21'(RESUME_SPACE);
 
       // read credit and its zero flag
@@ -489,7 +498,7 @@ module sram_controller
 
       // records
       if (decide) begin
-        drop_mode   <= (drop_mode && !resume) || (head_now && fill[20]);
+        drop_mode   <= (drop_mode && !resume) || (head_now && full);
         slot_write  <= write_now;
         slot_read   <= read_now;
         slot_record <= write_now ? write_position[19:0] : read_position[19:0];
@@ -716,7 +725,7 @@ module sram_controller
     end
   end
 
-  status_port #(.COUNT(6)) port (
+  status_port #(.COUNT(6), .LATE_STROBES(1'b1)) port (
     .clk, .rst(rst_status), .reg_request, .reg_write, .reg_address,
     .values({demand_cycles, read_words, write_words, 32'(peak_fill), 32'(fill_q), dropped_full}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error

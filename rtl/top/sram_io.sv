@@ -27,9 +27,6 @@ module sram_io (
   output logic        sram_clock_enable_n
 );
 
-  // sram_data[17:0] sit in bank 6 on the left edge, [35:18] in bank 3 on the right
-  localparam int RIGHT_DATA = 18;
-
   // Start every register in the deselected state of the controller's reset,
   // so the SRAM sees no command and the data pins stay released between
   // configuration and the first reset reaching the pins.
@@ -56,17 +53,24 @@ module sram_io (
     data_in          <= data_in_near;
   end
 
-  // Copy the data enable per bank
-  // Each bank's copy feeds only the tristate registers of its own edge.
-  // The copies have equal inputs, so keep stops yosys from merging them.
-  logic [1:0] drive_transit = 2'b00;
-  logic [1:0] release_near  = 2'b11;
+  // Copy the data enable per group of six pads
+  // Each bank's 18 data pins span about 36 rows of its edge, and one copy per
+  // bank left its route to the farthest tristate register short of a cycle.
+  // The groups follow the ball rows, so each copy's pads lie together. The
+  // copies have equal inputs, so keep stops yosys from merging them.
+  localparam int ENABLE_GROUPS = 6;
+  localparam int PAD_GROUP [36] = '{
+    0, 0, 0, 0, 1, 1, 1, 2, 2, 0, 0, 1, 1, 2, 2, 2, 1, 2,
+    3, 3, 4, 4, 5, 5, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 5, 5};
 
-  for (genvar side = 0; side < 2; side++) begin : enable_copy
+  logic [ENABLE_GROUPS-1:0] drive_transit = '0;
+  logic [ENABLE_GROUPS-1:0] release_near  = '1;
+
+  for (genvar group = 0; group < ENABLE_GROUPS; group++) begin : enable_copy
     (* keep *)
     always_ff @(posedge clk_sram) begin
-      drive_transit[side] <= data_enable;
-      release_near[side]  <= !drive_transit[side];
+      drive_transit[group] <= data_enable;
+      release_near[group]  <= !drive_transit[group];
     end
   end
 
@@ -93,11 +97,10 @@ module sram_io (
   ODDRX1F clock_forward (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_clock));
 
   // Register the data bus in the I/O cells
-  // Every pad keeps its own tristate register, loaded from its bank's copy of
+  // Every pad keeps its own tristate register, loaded from its group's copy of
   // the inverted enable, so no LUT or shared flip-flop sits between the
   // register and the pad.
   for (genvar bit_index = 0; bit_index < 36; bit_index++) begin : data_pad
-    localparam int SIDE = bit_index < RIGHT_DATA ? 0 : 1;
     logic out_q;
     logic tristate_q = 1'b1;
     logic pad_in;
@@ -105,7 +108,7 @@ module sram_io (
     (* syn_useioff, keep *)
     always_ff @(posedge clk_sram) begin
       out_q                 <= data_out_near[bit_index];
-      tristate_q            <= release_near[SIDE];
+      tristate_q            <= release_near[PAD_GROUP[bit_index]];
       data_in_io[bit_index] <= pad_in;
     end
 
