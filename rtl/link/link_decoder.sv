@@ -100,28 +100,36 @@ module link_decoder
   assign word_span  = {{18{ahead}}, hit0 ? {10{ahead}} : word0[29:20], word0[19:0]};
   assign difference = {1'b0, local_time, 1'b0} - {1'b0, word_span, 1'b1};
 
-  logic [29:10] distance;
-  logic         borrow;
+  // Test the window on the first pass, the distance less one being below 2^17
+  // or 2^k - 2^10 or more. Each half of the distance (bits 19:10 and 29:20)
+  // is reduced before the register, so the classification combines four flags.
+  logic low_ones, high_ones, low_zero, high_zero;
+  logic borrow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      distance <= '0;
-      borrow   <= 1'b0;
+      low_ones  <= 1'b0;
+      high_ones <= 1'b0;
+      low_zero  <= 1'b0;
+      high_zero <= 1'b0;
+      borrow    <= 1'b0;
     end else if (valid0) begin
-      distance <= difference[30:11];
-      borrow   <= difference[49];
+      low_ones  <= &difference[20:11];
+      high_ones <= &difference[30:21];
+      low_zero  <= difference[20:18] == '0;
+      high_zero <= difference[30:21] == '0;
+      borrow    <= difference[49];
     end
   end
 
-  // test the window, the distance less one being below 2^17 or 2^k - 2^10 or more
   logic word_ahead;
   logic word_behind;
   logic young;
   logic behind_valid;
 
   always_comb begin
-    word_ahead  = hit0 ? &distance[19:10] : &distance[29:10];
-    word_behind = hit0 ? distance[19:17] == '0 : distance[29:17] == '0;
+    word_ahead  = low_ones && (hit0 || high_ones);
+    word_behind = low_zero && (hit0 || high_zero);
 
     // A word behind local time that borrows through bit 47 lies before the epoch
     // start, which can happen in the first 2^17 units of the link's epoch.
@@ -222,6 +230,8 @@ module link_decoder
   logic       up;
   logic       down;
   logic       down_late;
+  logic       down_late_write;
+  logic       down_late_control;
   logic       took_late;
   logic       held_late;
   logic [7:0] epoch_before;
@@ -250,6 +260,8 @@ module link_decoder
   logic [7:0]  control_epoch;
   logic        item_first;
   logic [1:0]  item_state;
+  logic        item_write;
+  logic        item_held;
   logic        item_hit;
   logic [47:0] item_time;
   logic [10:0] item_payload;
@@ -258,6 +270,11 @@ module link_decoder
   logic [1:0]  high_age;
   logic        age_bit;
   logic        fifo_was_reset;
+
+  // Test each item state on its own bit, because the encoding is one-hot and
+  // never holds 2'b11.
+  assign item_write = item_state[0];
+  assign item_held  = item_state[1];
 
   // pick the next entry
   logic write_control;
@@ -271,20 +288,26 @@ module link_decoder
   // of it, even in that cycle.
   logic item_ready;
   logic item_behind;
+  logic high_differs;
 
   always_comb begin
-    write_control = control_valid && !item_first && (!down_late || control_owed);
+    write_control = control_valid && !item_first && (!down_late_write || control_owed);
     item_behind   = control_valid && !item_first;
-    item_ready    = item_state == ITEM_WRITE && !(down_late && (item_behind || (held_late && !took_late)));
-    write_high    = !write_control && item_ready && (!high_valid || item_time[26:24] != high_value);
+    item_ready    = item_write && !(down_late_write && (item_behind || held_late));
+    high_differs  = !high_valid || item_time[26:24] != high_value;
+    write_high    = !write_control && item_ready && high_differs;
     write_item    = !write_control && item_ready && !write_high;
     write_enable  = write_control || write_high || write_item;
     item_leaving  = write_item || (write_high && write_full);
+  end
 
-    if (write_control)   write_data = entry_control({1'b0, control_epoch_entry, control_up}, control_epoch);
-    else if (write_high) write_data = entry_time_high(item_time[47:24]);
-    else if (item_hit)   write_data = {1'b1, item_payload, item_time[23:0]};
-    else                 write_data = entry_marker(item_time[23:0]);
+  // Select the entry without item_ready, because write_data is only read
+  // with write_enable and the shorter select keeps it off the FIFO's path.
+  always_comb begin
+    if (write_control)     write_data = entry_control({1'b0, control_epoch_entry, control_up}, control_epoch);
+    else if (high_differs) write_data = entry_time_high(item_time[47:24]);
+    else if (item_hit)     write_data = {1'b1, item_payload, item_time[23:0]};
+    else                   write_data = entry_marker(item_time[23:0]);
   end
 
   // decide on the word and the link state
@@ -321,7 +344,7 @@ module link_decoder
     control_done    = write_control && !write_full;
     control_pending = control_valid && !control_done;
     repeat_up       = control_done && !control_up && !control_epoch_entry && up;
-    new_control     = down_late || take_ack || take_up || repeat_up || (up_follows && control_valid);
+    new_control     = down_late_control || take_ack || take_up || repeat_up || (up_follows && control_valid);
 
     // a link-down that replaces a waiting link-up or epoch entry
     entry_replaced  = down_late && control_pending && (control_up || control_epoch_entry) && !item_first;
@@ -358,7 +381,6 @@ module link_decoder
       high_age          <= '0;
       age_bit           <= 1'b0;
       fifo_was_reset    <= 1'b1;
-      down_late         <= 1'b0;
       took_late         <= 1'b0;
       held_late         <= 1'b0;
       epoch_before      <= '0;
@@ -430,7 +452,7 @@ module link_decoder
         else if (item_hit) count_event[EVENT_HIT]      <= 1'b1;
         else               count_event[EVENT_MARKER]   <= 1'b1;
       end
-      if (item_state == ITEM_HELD && !control_valid && level_low) begin
+      if (item_held && !control_valid && level_low) begin
         item_state <= ITEM_WRITE;
       end
 
@@ -442,8 +464,8 @@ module link_decoder
         item_payload <= word0[30:20];
         item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         item_first   <= 1'b0;
-        if (item_state == ITEM_HELD) count_event[EVENT_COMPACTED] <= 1'b1;
-        if (item_state == ITEM_WRITE && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
+        if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
+        if (item_write && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
       end
 
       // Restart the silence timer at every hit or marker. Hold it and the error
@@ -482,8 +504,8 @@ module link_decoder
         epoch_link_number <= epoch_number[7:0];
         young             <= 1'b1;
         local_current     <= 1'b0;
-        item_first        <= item_state == ITEM_WRITE && !item_leaving;
-        if (item_state == ITEM_HELD) begin
+        item_first        <= item_write && !item_leaving;
+        if (item_held) begin
           item_state <= ITEM_EMPTY;
           count_event[EVENT_COMPACTED] <= 1'b1;
         end
@@ -507,8 +529,10 @@ module link_decoder
         count_event[EVENT_WINDOW] <= 1'b1;
       end
 
-      // wait for the acknowledge of a SYNC unless the chip was training
-      if (epoch_event && !down) begin
+      // Wait for the acknowledge of a SYNC unless the chip was training. Down
+      // is not tested here, because the down branch below overrides this one
+      // and the test would put the down decision ahead of ack_pending.
+      if (epoch_event) begin
         if (up) begin
           ack_pending <= 1'b1;
         end else if (ack_pending) begin
@@ -529,12 +553,10 @@ module link_decoder
         count_event[EVENT_DOWN] <= 1'b1;
       end
 
-      // Queue the down entry a cycle later, behind every word taken up to the
-      // failure, so that the wide queue registers do not wait for the decision.
-      down_late    <= down && !write_in_reset;
-      up_follows   <= down_late && take_up;
+      // remember the state at the failure for the down entry
+      up_follows   <= down_late_control && take_up;
       took_late    <= take_item;
-      held_late    <= item_state == ITEM_HELD;
+      held_late    <= item_held && !take_item;
       epoch_before <= epoch_link_number;
 
       // A link that comes up again in this cycle keeps its marker first, and its
@@ -545,17 +567,17 @@ module link_decoder
         if (entry_replaced) begin
           item_first <= 1'b0;
           item_state <= ITEM_EMPTY;
-          if (item_state == ITEM_HELD)      count_event[EVENT_COMPACTED] <= 1'b1;
-          else if (item_state == ITEM_WRITE) count_event[EVENT_OVERFLOW]  <= 1'b1;
+          if (item_held)       count_event[EVENT_COMPACTED] <= 1'b1;
+          else if (item_write) count_event[EVENT_OVERFLOW]  <= 1'b1;
         end else if (took_late) begin
-          if (item_state == ITEM_HELD) item_state <= ITEM_WRITE;
+          if (item_held) item_state <= ITEM_WRITE;
           item_first <= !item_leaving;
         end else if (held_late) begin
           item_state <= ITEM_EMPTY;
           item_first <= 1'b0;
           count_event[EVENT_COMPACTED] <= 1'b1;
         end else begin
-          item_first <= item_state == ITEM_WRITE && !item_leaving;
+          item_first <= item_write && !item_leaving;
         end
       end
 
@@ -572,10 +594,10 @@ module link_decoder
         control_owed        <= 1'b0;
       end else if (new_control) begin
         control_valid       <= 1'b1;
-        control_up          <= !down_late && !take_ack;
-        control_epoch_entry <= !down_late && take_ack && !control_pending;
-        control_epoch       <= down_late ? epoch_before : take_ack ? epoch_number[7:0] : epoch_link_number;
-        control_owed        <= !down_late && up_follows;
+        control_up          <= !down_late_control && !take_ack;
+        control_epoch_entry <= !down_late_control && take_ack && !control_pending;
+        control_epoch       <= down_late_control ? epoch_before : take_ack ? epoch_number[7:0] : epoch_link_number;
+        control_owed        <= !down_late_control && up_follows;
       end else if (control_done) begin
         control_valid <= 1'b0;
         control_owed  <= 1'b0;
@@ -586,8 +608,25 @@ module link_decoder
       if (write_in_reset) begin
         item_first <= 1'b0;
         high_valid <= 1'b0;
-        if (item_state == ITEM_HELD) item_state <= ITEM_EMPTY;
+        if (item_held) item_state <= ITEM_EMPTY;
       end
+    end
+  end
+
+  // Queue the down entry a cycle later, behind every word taken up to the
+  // failure, so that the wide queue registers do not wait for the decision.
+  // The queue, the write select and the control entry each get their own
+  // copy, and keep stops yosys from merging the equal registers.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      down_late         <= 1'b0;
+      down_late_write   <= 1'b0;
+      down_late_control <= 1'b0;
+    end else begin
+      down_late         <= down && !write_in_reset;
+      down_late_write   <= down && !write_in_reset;
+      down_late_control <= down && !write_in_reset;
     end
   end
 
