@@ -153,11 +153,11 @@ Address  Counter
 0x007    FIFO overflows (hits and markers dropped)
 =======  ===================================================================
 
-A read returns every event up to the cycle of the request and possibly some
-from the few cycles after it. Every event that it does not return, including
-one that meets the read in the same cycle, lands in the next value. A read
-waits up to eight cycles for its counter's turn at the counter memory and is
-answered within 11 cycles at the unit's port.
+The counters add up the events of the 16 links in two registered steps, so a
+read returns every event up to the cycle before the request and possibly some
+from the few cycles after it. Every event that it does not return lands in
+the next value. A read waits up to eight cycles for its counter's turn at the
+counter memory and is answered within 11 cycles at the unit's port.
 
 =========  ======  =========================================================
 Address    Access  Contents

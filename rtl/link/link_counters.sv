@@ -59,7 +59,6 @@ module link_counters
 
   // Add up each kind over every group of four links and register the group
   // sums, because the events come from decoders spread over the whole side.
-  // Every event is counted a cycle late.
   localparam int GROUPS     = SIDE_LINKS / 4;
   localparam int GROUP_BITS = 3;
 
@@ -81,14 +80,21 @@ module link_counters
     end
   end
 
-  // add the group sums
+  // Add the group sums into a register of their own, so that the batch adder
+  // starts from a register. Every event is counted two cycles late.
+  logic [KINDS-1:0][SUM_BITS-1:0] side_total;
   logic [KINDS-1:0][SUM_BITS-1:0] side_sum;
 
   always_comb begin
     for (int k = 0; k < KINDS; k++) begin
-      side_sum[k] = '0;
-      for (int g = 0; g < GROUPS; g++) side_sum[k] = side_sum[k] + SUM_BITS'(group_sum[g][k]);
+      side_total[k] = '0;
+      for (int g = 0; g < GROUPS; g++) side_total[k] = side_total[k] + SUM_BITS'(group_sum[g][k]);
     end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) side_sum <= '0;
+    else     side_sum <= side_total;
   end
 
   // Each kind is flushed to memory once every KINDS cycles, so a batch holds

@@ -175,7 +175,7 @@ reported with its cause. The list is empty at this release.
     pulse and the start timing of the RTL, and a change shows as a miss.
 18. The link FIFO peak scanner samples each level every few cycles and a read
     drops the update due in its cycle, so a peak can read up to about six
-    entries low. The side's counters count events one cycle late.
+    entries low. The side's counters count events two cycles late.
 19. The framer's block buffer is a DP16KD with its output register only in
     synthesis; simulation uses a model of the same registers. The registered
     SRAM-side pops keep a guard against a FIFO that enters reset in the cycle
