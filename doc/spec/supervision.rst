@@ -57,9 +57,15 @@ hit or marker word
 Stuck word                             At once                     Yes
 SYNC event finding the link silent or  At once                     Yes
 still waiting for an acknowledge
-``link_ready`` low                     At once                     No
-No valid epoch in the word domain      At once                     No
+``link_ready`` low                     One cycle later             No
+No valid epoch in the word domain      One cycle later             No
 =====================================  ==========================  ===========
+
+The decoder takes ``link_ready`` and ``epoch_valid`` through registers of its
+own, so it acts on a change of either one cycle after it appears at the port.
+This holds for the link-up, acknowledge and SYNC decisions too. A hit or
+marker whose decision falls in that cycle is still taken, and the link-down
+entry follows it.
 
 The errors are window errors, illegal words and control errors. The identical
 test compares whole received words, in or out of the window. The time advances

@@ -241,12 +241,41 @@ module link_decoder
   logic [7:0] epoch_link_number;
   logic [2:0] epoch_recent;
   logic       epoch_settling;
+  logic       settling_next;
   logic [2:0] silence;
   logic [3:0] stall;
   logic [2:0] errors;
   logic       silence_over, stall_over, errors_last;
   logic       advanced;
   logic       local_current;
+
+  // Take link_ready and epoch_valid through local registers, so that the
+  // decoder sees both one cycle late, and fold them with the settling count
+  // into the flags of the up and down decisions. The flags differ in
+  // function, so synthesis keeps each of them.
+  logic ready_seen;
+  logic valid_seen;
+  logic ready_valid;
+  logic ready_settled;
+  logic may_rise;
+
+  assign settling_next = epoch_event || !valid_seen || (epoch_settling && epoch_recent != 3'd1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ready_seen    <= 1'b0;
+      valid_seen    <= 1'b0;
+      ready_valid   <= 1'b0;
+      ready_settled <= 1'b0;
+      may_rise      <= 1'b0;
+    end else begin
+      ready_seen    <= link_ready;
+      valid_seen    <= epoch_valid;
+      ready_valid   <= link_ready && epoch_valid;
+      ready_settled <= link_ready && !settling_next;
+      may_rise      <= link_ready && epoch_valid && !settling_next;
+    end
+  end
 
   // Test the level on its high bits, which needs no carry chain because the
   // marker level is a power of two.
@@ -311,7 +340,6 @@ module link_decoder
   end
 
   // decide on the word and the link state
-  logic stale;
   logic take_up;
   logic take_item;
   logic take_ack;
@@ -325,11 +353,10 @@ module link_decoder
   logic entry_replaced;
 
   always_comb begin
-    stale       = epoch_event || epoch_settling;
-    take_up     = marker_in2 && !up && !stale && link_ready && epoch_valid;
+    take_up     = marker_in2 && !up && !epoch_event && may_rise;
     take_item   = item_taken2 && up;
     take_ack    = ack2 && up && ack_pending;
-    early_ack   = ack2 && !up && !stale && ack_pending && link_ready;
+    early_ack   = ack2 && !up && !epoch_event && ack_pending && ready_settled;
     word_error  = up && (error2 || (ack2 && !ack_pending));
 
     down_retrain = up && (break2
@@ -337,7 +364,7 @@ module link_decoder
                           || (!take_item && silence_over)
                           || (stall_over && !advanced)
                           || (epoch_event && (epoch_silent || ack_pending)));
-    down         = down_retrain || (up && (!link_ready || !epoch_valid));
+    down         = down_retrain || (up && !ready_valid);
 
     // A link-up follows a written link-down entry when the link is up again, and
     // an up link announces itself once the FIFO leaves reset.
@@ -395,7 +422,7 @@ module link_decoder
       count_event     <= '0;
 
       // follow the newest epoch while down and not waiting for an acknowledge
-      if (epoch_event || !epoch_valid) begin
+      if (epoch_event || !valid_seen) begin
         epoch_recent   <= 3'd4;
         epoch_settling <= 1'b1;
       end else if (epoch_settling) begin
@@ -406,7 +433,7 @@ module link_decoder
       // Clear young only from a local time of the link's own epoch, because the
       // register still shows the previous epoch for a few cycles after a load.
       if (!valid0 && !valid1) local_current <= 1'b1;
-      if (!up && !ack_pending && epoch_valid) begin
+      if (!up && !ack_pending && valid_seen) begin
         epoch_link        <= epoch_start;
         epoch_link_number <= epoch_number[7:0];
         young             <= 1'b1;
@@ -525,7 +552,7 @@ module link_decoder
         else                               count_event[EVENT_CONTROL] <= 1'b1;
       end
       if (up && stuck2) count_event[EVENT_ILLEGAL] <= 1'b1;
-      if (marker_out2 && !up && !stale && link_ready && epoch_valid) begin
+      if (marker_out2 && !up && !epoch_event && may_rise) begin
         count_event[EVENT_WINDOW] <= 1'b1;
       end
 
@@ -538,12 +565,12 @@ module link_decoder
         end else if (ack_pending) begin
           ack_pending     <= 1'b0;
           retrain_request <= 1'b1;
-        end else if (link_ready && !epoch_silent) begin
+        end else if (ready_seen && !epoch_silent) begin
           ack_pending <= 1'b1;
         end
       end
-      if (!up && !link_ready) ack_pending <= 1'b0;
-      if (!epoch_valid)       ack_pending <= 1'b0;
+      if (!up && !ready_seen) ack_pending <= 1'b0;
+      if (!valid_seen)        ack_pending <= 1'b0;
 
       // take the link down
       if (down) begin

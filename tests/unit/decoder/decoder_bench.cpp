@@ -266,6 +266,8 @@ class Bench {
   uint64_t next_start_ = 0;
   unsigned next_number_ = 0;
   bool link_ready_ = false;
+  bool last_link_ready_ = false;
+  bool last_epoch_valid_ = false;
   unsigned level_ = 0;
   bool full_ = false;
   bool in_reset_ = false;
@@ -381,9 +383,17 @@ bool Bench::run() {
     if (options_.verbose && top_->count_event)
       std::printf("  cycle %" PRIu64 ": design events %02x\n", cycle_, unsigned(top_->count_event));
 
+    // The decoder takes link_ready and epoch_valid through registers, so the
+    // model sees both one cycle late.
+    Inputs seen = in;
+    seen.link_ready = last_link_ready_;
+    seen.epoch_valid = last_epoch_valid_;
+    last_link_ready_ = in.link_ready;
+    last_epoch_valid_ = in.epoch_valid;
+
     // compare status with the model
     auto before = model_.counts;
-    model_.step(cycle_, in);
+    model_.step(cycle_, seen);
     if (options_.verbose) {
       for (int event = 0; event < EVENTS; ++event)
         if (model_.counts[event] != before[event])

@@ -534,9 +534,10 @@ module link_decoder_tb;
     marker_gap();
     expected.push_back(entry_control(CONTROL_LINK_DOWN, model_epoch));
 
-    // free the FIFO in the cycle after the failure, when no control entry is written
+    // Free the FIFO in the cycle after the failure, when no control entry is
+    // written. The decoder sees link_ready one cycle late.
     link_ready <= 1'b0;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #1 write_full = 1'b0;
     wait_cycles(20);
     check("link down again", !link_up);
