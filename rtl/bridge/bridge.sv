@@ -57,24 +57,31 @@ module bridge
 
   command_state_t command_state;
 
+  // The flag inputs come straight from their I/O registers, so they meet
+  // only flags that were decoded a cycle ahead from the next states.
+  logic receive_ready;
+  logic advance_ready;
+  logic take_ready;
+
   logic rx_start;
-  logic want_word;
-  assign want_word = command_state == COMMAND_WORD0 || command_state == COMMAND_WORD1;
-  assign rx_start  = rx_phase == RX_IDLE && want_word && !bridge_rxf_n;
+  assign rx_start = receive_ready && !bridge_rxf_n;
+
+  rx_phase_t rx_phase_next;
+
+  always_comb begin
+    unique case (rx_phase)
+      RX_IDLE:        rx_phase_next = rx_start ? RX_RELEASE_BUS : RX_IDLE;
+      RX_RELEASE_BUS: rx_phase_next = RX_OPEN;
+      RX_OPEN:        rx_phase_next = RX_SETTLE;
+      RX_SETTLE:      rx_phase_next = RX_READ;
+      RX_READ:        rx_phase_next = RX_CAPTURE;
+      default:        rx_phase_next = RX_IDLE;
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rx_phase <= RX_IDLE;
-    end else begin
-      unique case (rx_phase)
-        RX_IDLE:        if (rx_start) rx_phase <= RX_RELEASE_BUS;
-        RX_RELEASE_BUS: rx_phase <= RX_OPEN;
-        RX_OPEN:        rx_phase <= RX_SETTLE;
-        RX_SETTLE:      rx_phase <= RX_READ;
-        RX_READ:        rx_phase <= RX_CAPTURE;
-        default:        rx_phase <= RX_IDLE;
-      endcase
-    end
+    if (rst) rx_phase <= RX_IDLE;
+    else     rx_phase <= rx_phase_next;
   end
 
   // The I/O registers delay both directions by one cycle. The input register
@@ -98,6 +105,19 @@ module bridge
   logic [3:0] operation;
   assign operation = command_word0[31:28];
 
+  command_state_t command_state_next;
+
+  always_comb begin
+    command_state_next = command_state;
+    unique case (command_state)
+      COMMAND_WORD0:  if (word_captured) command_state_next = COMMAND_WORD1;
+      COMMAND_WORD1:  if (word_captured) command_state_next = operation == HOST_READ || operation == HOST_WRITE
+                                                              ? COMMAND_ACCESS : COMMAND_RESPOND;
+      COMMAND_ACCESS: if (access_done) command_state_next = COMMAND_RESPOND;
+      default:        if (response_sent) command_state_next = COMMAND_WORD0;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       command_state      <= COMMAND_WORD0;
@@ -114,7 +134,6 @@ module bridge
         COMMAND_WORD0: begin
           if (word_captured) begin
             command_word0 <= bridge_data_in;
-            command_state <= COMMAND_WORD1;
           end
         end
         COMMAND_WORD1: begin
@@ -123,12 +142,10 @@ module bridge
             access_address    <= command_word0[15:0];
             access_write_data <= bridge_data_in;
             if (operation == HOST_READ || operation == HOST_WRITE) begin
-              access_valid  <= 1'b1;
-              command_state <= COMMAND_ACCESS;
+              access_valid <= 1'b1;
             end else begin
               response_status    <= RESPONSE_ADDRESS;
               response_read_data <= '0;
-              command_state      <= COMMAND_RESPOND;
             end
           end
         end
@@ -136,13 +153,11 @@ module bridge
           if (access_done) begin
             response_status    <= access_status;
             response_read_data <= access_status == RESPONSE_OK ? access_read_data : '0;
-            command_state      <= COMMAND_RESPOND;
           end
         end
-        default: begin
-          if (response_sent) command_state <= COMMAND_WORD0;
-        end
+        default: ;
       endcase
+      command_state <= command_state_next;
     end
   end
 
@@ -181,9 +196,12 @@ module bridge
     else     fifo_read_enable <= pull_next;
   end
 
+  logic [2:0] prefetch_count_next;
+  assign prefetch_count_next = prefetch_count + 3'(pull) - 3'(take);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) prefetch_count <= '0;
-    else     prefetch_count <= prefetch_count + 3'(pull) - 3'(take);
+    else     prefetch_count <= prefetch_count_next;
   end
 
   // shift towards the head and append the pulled word
@@ -254,9 +272,8 @@ module bridge
   assign response_pending = command_state == COMMAND_RESPOND;
 
   logic advance;
-  assign advance = ((tx_state == TX_FIFO && head_valid) || tx_state == TX_REGISTER || tx_state == TX_CRC)
-                   && !bridge_txe_n && !rx_start && (rx_phase == RX_IDLE || rx_phase == RX_CAPTURE);
-  assign take = advance && tx_state == TX_FIFO;
+  assign advance = advance_ready && !bridge_txe_n && !rx_start;
+  assign take    = take_ready && !bridge_txe_n && !rx_start;
 
   crc32 block_crc (.crc_in(crc), .data(bridge_data_out), .crc_out(crc_next));
 
@@ -327,6 +344,26 @@ module bridge
   assign register_last = register_index == 3'd4;
   assign response_sent = advance && tx_state == TX_CRC && last_register_block;
 
+  tx_state_t tx_state_next;
+
+  always_comb begin
+    tx_state_next = tx_state;
+    unique case (tx_state)
+      TX_IDLE: begin
+        if (response_pending && (!block_waiting || !last_register_block)) tx_state_next = TX_REGISTER;
+        else if (block_waiting)                                          tx_state_next = TX_LOSS;
+      end
+      TX_LOSS:     tx_state_next = TX_FIFO;
+      TX_FIFO:     if (take && head_last) tx_state_next = TX_CRC_WAIT;
+      TX_REGISTER: if (advance && register_last) tx_state_next = TX_CRC_WAIT;
+
+      // Wait one cycle so that the last word has left the port and is in
+      // the CRC register. This keeps the XOR tree out of the output path.
+      TX_CRC_WAIT: tx_state_next = TX_CRC;
+      default:     if (advance) tx_state_next = TX_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       tx_state            <= TX_IDLE;
@@ -361,12 +398,10 @@ module bridge
           header_index   <= '0;
           register_index <= '0;
           if (response_pending && (!block_waiting || !last_register_block)) begin
-            tx_state            <= TX_REGISTER;
             last_register_block <= 1'b1;
             block_is_data       <= 1'b0;
             block_records       <= '0;
           end else if (block_waiting) begin
-            tx_state            <= TX_LOSS;
             last_register_block <= 1'b0;
           end
         end
@@ -382,7 +417,6 @@ module bridge
           if (head[31:28] != BLOCK_DATA)  bridge_loss <= '0;
           else if (|records_missing[31:16]) bridge_loss <= 16'hFFFF;
           else                             bridge_loss <= records_missing[15:0];
-          tx_state <= TX_FIFO;
         end
 
         TX_FIFO: begin
@@ -390,26 +424,54 @@ module bridge
             if (header_index != 2'd3) header_index <= header_index + 2'd1;
             if (header_index == 2'd1) sequence_number <= sequence_number + 1'b1;
             if (header_index == 2'd2) block_records <= block_is_data ? 17'(head[15:1]) + 17'(bridge_loss) : '0;
-            if (head_last) tx_state <= TX_CRC_WAIT;
           end
         end
         TX_REGISTER: begin
           if (advance) begin
             register_index <= register_index + 1'b1;
             if (register_index == 3'd1) sequence_number <= sequence_number + 1'b1;
-            if (register_last) tx_state <= TX_CRC_WAIT;
           end
         end
 
-        // Wait one cycle so that the last word has left the port and is in
-        // the CRC register. This keeps the XOR tree out of the output path.
-        TX_CRC_WAIT: tx_state <= TX_CRC;
-
-        default: begin
-          if (advance) tx_state <= TX_IDLE;
-        end
+        default: ;
       endcase
+      tx_state <= tx_state_next;
     end
   end
+
+  // Decode the flag-independent part of the advance from the next states
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      receive_ready <= 1'b1;
+      advance_ready <= 1'b0;
+      take_ready    <= 1'b0;
+    end else begin
+      logic receive_quiet;
+      logic fifo_word;
+      receive_quiet = rx_phase_next == RX_IDLE || rx_phase_next == RX_CAPTURE;
+      fifo_word     = tx_state_next == TX_FIFO && prefetch_count_next != 3'd0;
+      receive_ready <= rx_phase_next == RX_IDLE
+                       && (command_state_next == COMMAND_WORD0 || command_state_next == COMMAND_WORD1);
+      advance_ready <= receive_quiet && (fifo_word || tx_state_next == TX_REGISTER || tx_state_next == TX_CRC);
+      take_ready    <= receive_quiet && fifo_word;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Check the early flags against the states they stand for, once a reset has set both
+  logic check_armed;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end else if (check_armed) begin
+      if (receive_ready != (rx_phase == RX_IDLE && (command_state == COMMAND_WORD0 || command_state == COMMAND_WORD1))
+          || advance_ready != ((rx_phase == RX_IDLE || rx_phase == RX_CAPTURE)
+                               && ((tx_state == TX_FIFO && head_valid) || tx_state == TX_REGISTER || tx_state == TX_CRC))
+          || take_ready != ((rx_phase == RX_IDLE || rx_phase == RX_CAPTURE) && tx_state == TX_FIFO && head_valid))
+        $fatal(1, "bridge: early advance flags differ from the state");
+    end
+  end
+`endif
 
 endmodule
