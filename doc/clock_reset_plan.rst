@@ -77,9 +77,10 @@ flip-flop marked ``keep`` that is set asynchronously by ``rst_sram`` and
 cleared on the next clock edge after it. Every copy therefore asserts with
 ``rst_sram`` and all copies are released on the same edge, one cycle after
 ``rst_sram``, while each copy drives only the registers of its own unit.
-The controller copies its reset once more per register group, so it leaves
-reset one cycle after the framer. The framer requests no record until seven
-cycles after its release, so the order does not matter. The crossings and the
+The controller and the framer copy their resets once more per register
+group, so both leave reset on the same edge, one cycle after the other units
+of the domain. The framer requests no record until seven cycles after its
+release. The crossings and the
 output FIFO synchronize their copy again and leave reset two or three cycles
 after the framer. Each ``async_fifo`` copies the last stage of its read-side
 synchronizer once per register group, and every copy is released on the

@@ -554,7 +554,11 @@ Register block and finished block both         Sent in turn, each block whole
 waiting
 Clear-on-read counter of the bridge, merge     The read returns the count up to the cycle
 or SRAM domain read while it counts            before the read. An event in the read's own
-                                               cycle starts the next value
+                                               cycle starts the next value. In the SRAM
+                                               domain an event reaches its counter two
+                                               cycles after it happens, and the read is
+                                               taken one cycle after the request reaches
+                                               the unit's port
 Clear-on-read counter of a word domain read    A counter at ``0x5800`` to ``0x5807`` returns
 while it counts                                every event up to the cycle of the request and
                                                possibly some from the next eight cycles. A

@@ -131,6 +131,19 @@ package abiuret_pkg;
     return value;
   endfunction
 
+  // Saturate on a flag bit above the count instead of comparing all 32 bits
+  // in the increment. The flag sets on the step past the largest count, and
+  // the reported value is all ones from then on.
+  function automatic logic [32:0] flagged_count(input logic [32:0] count, input logic increment,
+                                                input logic clear);
+    if (clear) return {32'd0, increment};
+    return count + 33'(increment && !count[32]);
+  endfunction
+
+  function automatic logic [31:0] flagged_value(input logic [32:0] count);
+    return count[32] ? '1 : count[31:0];
+  endfunction
+
   function automatic logic [31:0] add_saturating(input logic [31:0] value, input logic [31:0] amount);
     logic [32:0] sum;
     sum = {1'b0, value} + {1'b0, amount};

@@ -283,8 +283,10 @@ one drains. A block is written as header word 0, a zero placeholder for the
 sequence number, word 2 and the payload, with ``block_end`` on the last
 payload word. A finished block's header is counted in the two-entry header
 queue in the cycle in which its last record leaves the checker and is
-written into the queue one cycle later. The framer therefore takes a new
-head header only after the queue has held it for three cycles. The framer
+written into the queue one cycle later. The head header is copied into
+registers, from which the framer writes the header words, and the framer
+therefore takes a new head header only after the queue has held it for four
+cycles. The framer
 starts a block only when ``write_space`` is at least the block's length,
 checked in the third cycle after its last write.
 The output FIFO counts a word in ``write_space`` from the fifth cycle after
@@ -514,8 +516,8 @@ port registered the access. The other two rows are from
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   712    34       0       205.4 MHz       167 MHz
-``framer``            1,206  55       2       174.4 MHz       167 MHz
+``sram_controller``   736    38       0       192.0 MHz       167 MHz
+``framer``            1,306  12       2       184.2 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
@@ -527,12 +529,13 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 4.6 % and the controller by 23.2 %. The
-controller's worst path runs through a status counter's saturation test to
-the counter's clock enable, and the framer's from the head sample of the
-block timeout to the reset of the discard count. Note that nextpnr takes a
+The framer meets its target by 10.5 % and the controller by 15.2 %. The
+controller's worst path runs from the registered fill level through the
+peak compare to the peak register's clock enable, and the framer's through
+the upper half of the discard subtract to the reset of the clamped discard
+count. Note that nextpnr takes a
 fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
 database's fabric setup and hold values are exchanged, as that section
 suspects, up to 0.27 ns is missing from paths that end at a data or clock
-enable input. The controller keeps 1.13 ns of slack. The framer's worst path
+enable input. The controller keeps 0.79 ns of slack. The framer's worst path
 ends at a reset input, whose setup time is in the figure.

@@ -176,6 +176,12 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_pointer_ahead, read_gray_ahead;
   logic [WIDTH-1:0]      read_data_fetched;
   logic [1:0]            held, next_held;
+  logic [1:0]            held_kept, held_popped;
+  (* keep *) logic       empty_kept;
+  (* keep *) logic       empty_popped;
+  (* keep *) logic       room_kept;
+  (* keep *) logic       room_popped;
+  logic                  empty_next, room_next;
   logic [2:0]            stage_total;
 
   assign fetch       = advance && fetch_ready;
@@ -229,7 +235,7 @@ module async_fifo #(
         (* keep *)
         always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
           if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
-          else          advance_data[group] <= next_held != 2'd2;
+          else          advance_data[group] <= room_next;
         end
 
         always_ff @(posedge read_clk) begin
@@ -324,7 +330,7 @@ module async_fifo #(
         (* keep *)
         always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
           if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
-          else          advance_data[group] <= next_held != 2'd2;
+          else          advance_data[group] <= room_next;
         end
 
         always_ff @(posedge read_clk) begin
@@ -413,13 +419,24 @@ module async_fifo #(
   // Output stage of read_data and one spare. Each group of 18 bits has its
   // own copies of the control registers, and read_enable only reaches the
   // clock enables.
-  logic              pop;
   logic              stage_empty;
   logic [GROUPS-1:0] stage_room;
   logic [GROUPS-1:0] group_empty;
 
-  assign pop       = read_enable && !stage_empty;
-  assign next_held = held + 2'(land) - 2'(pop);
+  assign next_held = read_enable ? held_popped : held_kept;
+
+  // Find the held count and its flags for both outcomes of read_enable from
+  // registers, so that read_enable, which comes from the reader's decision
+  // across the die, only selects in front of each control register. The
+  // keep holds abc to this split.
+  assign held_kept    = held + 2'(land);
+  assign held_popped  = held + 2'(land) - 2'(!stage_empty);
+  assign empty_kept   = held_kept == 2'd0;
+  assign empty_popped = held_popped == 2'd0;
+  assign room_kept    = held_kept != 2'd2;
+  assign room_popped  = held_popped != 2'd2;
+  assign empty_next   = read_enable ? empty_popped : empty_kept;
+  assign room_next    = read_enable ? room_popped : room_kept;
 
   always_ff @(posedge read_clk or posedge read_rst[RESET_STAGE]) begin
     if (read_rst[RESET_STAGE]) held <= 2'd0;
@@ -437,10 +454,10 @@ module async_fifo #(
       advance        <= 1'b1;
       advance_memory <= 1'b1;
     end else begin
-      read_empty     <= next_held == 2'd0;
-      stage_empty    <= next_held == 2'd0;
-      advance        <= next_held != 2'd2;
-      advance_memory <= next_held != 2'd2;
+      read_empty     <= empty_next;
+      stage_empty    <= empty_next;
+      advance        <= room_next;
+      advance_memory <= room_next;
     end
   end
 
@@ -451,8 +468,8 @@ module async_fifo #(
         group_empty[group] <= 1'b1;
         stage_room[group]  <= 1'b1;
       end else begin
-        group_empty[group] <= next_held == 2'd0;
-        stage_room[group]  <= next_held != 2'd2;
+        group_empty[group] <= empty_next;
+        stage_room[group]  <= room_next;
       end
     end
   end

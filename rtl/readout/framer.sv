@@ -43,9 +43,32 @@ module framer
   localparam logic [31:0] EVENT_REFERENCE_LOST = 32'd1;
   localparam logic [31:0] EVENT_SRAM_RESET     = 32'd2;
   localparam int          BUFFER_RECORDS       = 512;
-  localparam int          COOLDOWN             = 5;
+  localparam int          COOLDOWN             = 6;
   localparam int          START_CYCLES         = 7;
   localparam int          QUIET_CYCLES         = 3;
+
+  // Copy the reset once per register group, since one net to every reset
+  // pin of the framer routed longer than a cycle across the bottom of the
+  // die. Every copy releases on the first edge after rst, so the framer
+  // leaves reset as one unit, a cycle after rst is released.
+  localparam int RESET_CHECK  = 0;
+  localparam int RESET_CHOICE = 1;
+  localparam int RESET_SAMPLE = 2;
+  localparam int RESET_FILL   = 3;
+  localparam int RESET_QUEUE  = 4;
+  localparam int RESET_BUFFER = 5;
+  localparam int RESET_DRAIN  = 6;
+  localparam int RESETS       = 7;
+
+  logic [RESETS-1:0] rst_copy;
+
+  for (genvar copy = 0; copy < RESETS; copy++) begin : reset_copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) rst_copy[copy] <= 1'b1;
+      else     rst_copy[copy] <= 1'b0;
+    end
+  end
 
   // Delivery and loss accounting, the epoch and a pending epoch start have no
   // reset. After an SRAM domain reset they give the count the reset discarded
@@ -67,8 +90,8 @@ module framer
   logic reference_seen;
   logic reference_down;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_CHOICE]) begin
+    if (rst_copy[RESET_CHOICE]) begin
       reference_seen <= 1'b0;
       reference_down <= 1'b0;
     end else begin
@@ -80,10 +103,11 @@ module framer
   logic        started;
   logic [20:0] frame_position;
 
-  // Snapshot the controller's view in one cycle and derive from it in the
-  // next. A decision waits out COOLDOWN cycles so that both stages see its
-  // effect, including a mark pop, which the controller registers on its way
-  // in and its new head mark on its way out.
+  // Snapshot the controller's view in one cycle, compare the epochs in the
+  // next and derive the choices in the third. A decision waits out COOLDOWN
+  // cycles so that every stage sees its effect, including a mark pop, which
+  // the controller registers on its way in and its new head mark on its way
+  // out.
   logic [20:0] snap_waiting;
   logic [20:0] snap_mark_ahead;
   logic        snap_mark_valid;
@@ -102,6 +126,32 @@ module framer
     snap_settled    <= stored_pointer == write_pointer;
     snap_open       <= open_pending;
     snap_open_epoch <= open_epoch;
+  end
+
+  // Compare the epochs in a stage of their own, with every other snapshot
+  // field copied alongside, so the choices below see one snapshot. The
+  // epoch sits with the fold logic, and its compare did not fit in the cycle
+  // of the choices.
+  logic [20:0] view_waiting;
+  logic [20:0] view_mark_ahead;
+  logic        view_mark_valid;
+  logic [11:0] view_mark_epoch;
+  logic [31:0] view_mark_loss;
+  logic        view_settled;
+  logic        view_open;
+  logic        view_mark_new;
+  logic        view_open_new;
+
+  always_ff @(posedge clk) begin
+    view_waiting    <= snap_waiting;
+    view_mark_ahead <= snap_mark_ahead;
+    view_mark_valid <= snap_mark_valid;
+    view_mark_epoch <= snap_mark_epoch;
+    view_mark_loss  <= snap_mark_loss;
+    view_settled    <= snap_settled;
+    view_open       <= snap_open;
+    view_mark_new   <= !epoch_valid || snap_mark_epoch != epoch;
+    view_open_new   <= !epoch_valid || snap_open_epoch != epoch;
   end
 
   logic        mark_here;
@@ -128,21 +178,20 @@ module framer
   logic        waiting_any;
 
   always_ff @(posedge clk) begin
-    mark_here       <= snap_mark_valid && snap_mark_ahead == '0;
-    mark_cut        <= snap_mark_valid && snap_mark_ahead <= snap_waiting;
-    ahead_q         <= snap_mark_ahead;
-    waiting_q       <= snap_waiting;
-    ahead_full      <= snap_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
-    waiting_full    <= snap_waiting >= 21'(BLOCK_MAX_RECORDS);
-    ahead_maximum   <= snap_mark_ahead == 21'(BLOCK_MAX_RECORDS);
-    ahead_any       <= snap_mark_ahead != '0;
-    waiting_any     <= snap_waiting != '0;
-    mark_change     <= !epoch_valid || snap_mark_epoch != epoch;
-    open_cut        <= snap_open && snap_settled && !snap_mark_valid &&
-                       (!epoch_valid || snap_open_epoch != epoch);
-    nothing_waiting <= snap_waiting == '0 && snap_settled;
-    mark_epoch_q    <= snap_mark_epoch;
-    mark_loss_q     <= snap_mark_loss;
+    mark_here       <= view_mark_valid && view_mark_ahead == '0;
+    mark_cut        <= view_mark_valid && view_mark_ahead <= view_waiting;
+    ahead_q         <= view_mark_ahead;
+    waiting_q       <= view_waiting;
+    ahead_full      <= view_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
+    waiting_full    <= view_waiting >= 21'(BLOCK_MAX_RECORDS);
+    ahead_maximum   <= view_mark_ahead == 21'(BLOCK_MAX_RECORDS);
+    ahead_any       <= view_mark_ahead != '0;
+    waiting_any     <= view_waiting != '0;
+    mark_change     <= view_mark_new;
+    open_cut        <= view_open && view_settled && !view_mark_valid && view_open_new;
+    nothing_waiting <= view_waiting == '0 && view_settled;
+    mark_epoch_q    <= view_mark_epoch;
+    mark_loss_q     <= view_mark_loss;
   end
 
   assign cut_at_maximum = mark_cut && ahead_maximum;
@@ -193,8 +242,8 @@ module framer
     head_sample <= sample_memory[sample_head];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_SAMPLE]) begin
+    if (rst_copy[RESET_SAMPLE]) begin
       sample_timer       <= '0;
       sample_write_index <= '0;
       sample_head        <= '0;
@@ -265,14 +314,8 @@ module framer
   logic        checked_corrected;
   logic        checked_fatal;
 
-  // Copy the reset for the checker and the register port
   logic rst_check;
-
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) rst_check <= 1'b1;
-    else     rst_check <= 1'b0;
-  end
+  assign rst_check = rst_copy[RESET_CHECK];
 
   ecc_checker #(.VALID_COPIES(3)) ecc (
     .clk(clk), .rst(rst_check),
@@ -286,13 +329,11 @@ module framer
   // must allow for the one already on its way. With BUFFER_RECORDS at 512,
   // the top bit of the reserved count and a compare to 511 give the limit
   // without a carry chain.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) read_request <= 1'b0;
+  always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
+    if (rst_copy[RESET_FILL]) read_request <= 1'b0;
     else     read_request <= filling && to_request != '0 && !(read_request && to_request == 9'd1) &&
                              !reserved[9] && !(read_request && reserved[8:0] == 9'(BUFFER_RECORDS - 1));
   end
-
-  assign decide       = started && !filling && cooldown == '0 && desc_count != 2'd2;
 
   logic fill_done;
   logic receive_last;
@@ -357,8 +398,20 @@ module framer
   // Act one cycle after the choice, so the choice has a cycle of its own.
   assign acting = apply_mark || make_block || reset_status || reference_status;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // Find in the cycle before whether the framer may decide, which is
+  // started && !filling && cooldown == 0 && desc_count != 2 in the next
+  // cycle. Only the acting flags then meet the choice unregistered.
+  logic [1:0] desc_count_next;
+
+  assign desc_count_next = desc_count + 2'(desc_push) - 2'(desc_pop);
+
+  always_ff @(posedge clk or posedge rst_copy[RESET_CHOICE]) begin
+    if (rst_copy[RESET_CHOICE]) decide <= 1'b0;
+    else     decide <= !acting && cooldown <= 3'd1 && (!filling || fill_done) && desc_count_next != 2'd2;
+  end
+
+  always_ff @(posedge clk or posedge rst_copy[RESET_CHOICE]) begin
+    if (rst_copy[RESET_CHOICE]) begin
       apply_mark       <= 1'b0;
       make_block       <= 1'b0;
       reset_status     <= 1'b0;
@@ -374,8 +427,8 @@ module framer
   end
 
   // fill blocks
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
+    if (rst_copy[RESET_FILL]) begin
       started            <= 1'b0;
       frame_position     <= '0;
       filling            <= 1'b0;
@@ -449,59 +502,96 @@ module framer
     end
   end
 
+  // copy the head descriptor
+  logic        head_status;
+  logic        head_reset;
+  logic [8:0]  head_records;
+  logic [31:0] head_word0;
+  logic [31:0] head_word2;
+  logic [31:0] head_event;
+  logic [31:0] head_value;
+  logic [31:0] head_loss;
+
+  always_ff @(posedge clk) begin
+    head_status  <= desc_status[desc_read_index];
+    head_records <= desc_records[desc_read_index];
+    head_word0   <= desc_word0[desc_read_index];
+    head_word2   <= desc_word2[desc_read_index];
+    head_event   <= desc_event[desc_read_index];
+    head_value   <= desc_value[desc_read_index];
+    head_loss    <= desc_loss[desc_read_index];
+    head_reset   <= head_status && head_event == EVENT_SRAM_RESET;
+  end
+
   // Account a finished block on the edge where the output FIFO takes its
   // block_end, so an SRAM reset never counts it as both sent and discarded.
   logic        block_finished;
   logic        finished_status;
+  logic        finished_reset;
   logic [8:0]  finished_records;
-  logic [31:0] finished_event;
   logic [31:0] finished_loss;
   logic [11:0] finished_epoch;
 
-  // fold the unreported records into the discard count after a reset
-  logic [2:0]  fold_step;
+  // Fold the unreported records into the discard count after a reset. The
+  // positions and loss counts stay put through an SRAM domain reset and for
+  // at least eight cycles after it, so the sums take one registered step
+  // each and have settled when fold_step[5] takes them.
+  logic [5:0]  fold_step;
+  logic [20:0] write_seen;
+  logic [31:0] loss_seen;
   logic [31:0] unreported_records;
   logic [31:0] unreported_loss;
+  logic [32:0] unreported_sum;
   logic [31:0] unreported;
+  logic [32:0] discard_sum;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) fold_step <= '0;
-    else     fold_step <= {fold_step[1:0], !started};
+  always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
+    if (rst_copy[RESET_FILL]) fold_step <= '0;
+    else     fold_step <= {fold_step[4:0], !started};
   end
 
-  // Take the head status block's count off the discard count two cycles
-  // ahead. The head descriptor and the discard count stay fixed for the five
+  // Take the head status block's count off the discard count three cycles
+  // ahead, one half of the subtract a cycle, and clamp at zero on the final
+  // borrow. The head descriptor and the discard count stay fixed for the five
   // words of a status block and the cycles before its first word.
-  logic [31:0] head_value;
+  logic [15:0] discard_low;
+  logic        discard_borrow;
+  logic [15:0] discarded_high;
+  logic [15:0] head_high;
+  logic [16:0] discard_high;
   logic [31:0] discarded_after_status;
-  logic [32:0] discard_left;
 
-  // clamp at zero on the borrow of one subtract
-  assign discard_left = {1'b0, discarded} - {1'b0, head_value};
+  assign discard_high = {1'b0, discarded_high} - {1'b0, head_high} - 17'(discard_borrow);
 
   always_ff @(posedge clk) begin
-    head_value             <= desc_value[desc_read_index];
-    discarded_after_status <= discard_left[32] ? '0 : discard_left[31:0];
+    {discard_borrow, discard_low} <= {1'b0, discarded[15:0]} - {1'b0, head_value[15:0]};
+    discarded_high                <= discarded[31:16];
+    head_high                     <= head_value[31:16];
+    discarded_after_status        <= discard_high[16] ? '0 : {discard_high[15:0], discard_low};
   end
 
   always_ff @(posedge clk) begin
-    unreported_records <= 32'(write_pointer - delivered_position);
-    unreported_loss    <= loss_total - loss_reported;
-    unreported         <= add_saturating(unreported_records, unreported_loss);
+    write_seen         <= write_pointer;
+    loss_seen          <= loss_total;
+    unreported_records <= 32'(write_seen - delivered_position);
+    unreported_loss    <= loss_seen - loss_reported;
+    unreported_sum     <= {1'b0, unreported_records} + {1'b0, unreported_loss};
+    unreported         <= unreported_sum[32] ? '1 : unreported_sum[31:0];
+    discard_sum        <= {1'b0, discarded} + {1'b0, unreported};
   end
 
   always_ff @(posedge clk) begin
-    if (fold_step[2]) begin
-      discarded          <= add_saturating(discarded, unreported);
+    if (fold_step[5]) begin
+      discarded          <= discard_sum[32] ? '1 : discard_sum[31:0];
       delivered_position <= write_pointer;
       loss_reported      <= loss_total;
-    end else if (block_end && finished_status && finished_event == EVENT_SRAM_RESET) begin
+    end else if (block_end && finished_reset) begin
       discarded <= discarded_after_status;
     end
 
     // Restore the epoch start flag after a reset. A block that took the flag
     // may have been discarded, so compare with the last block that was kept.
-    if (fold_step[2]) begin
+    if (fold_step[5]) begin
       epoch_start_pending <= !delivered_any || delivered_epoch != epoch;
     end else if (apply_mark) begin
       epoch       <= mark_epoch_q;
@@ -522,8 +612,9 @@ module framer
   // Descriptor queue. The count and the write index step on desc_push, and
   // the entry is written one cycle later from registers, through a registered
   // write enable per slice of 16 bits. The fill registers hold the block's
-  // final values in that cycle, and the drain waits three cycles on a new
-  // head, so it never reads an entry before it is written.
+  // final values in that cycle. The head entry is copied into registers, and
+  // the drain waits four cycles on a new head, so it never reads an entry or
+  // its copy before they are written.
   localparam int DESC_BITS   = 1 + 9 + 5 * 32;
   localparam int DESC_SLICES = (DESC_BITS + 15) / 16;
 
@@ -554,8 +645,8 @@ module framer
       logic write_slice;
 
       (* keep *)
-      always_ff @(posedge clk or posedge rst) begin
-        if (rst) write_slice <= 1'b0;
+      always_ff @(posedge clk or posedge rst_copy[RESET_QUEUE]) begin
+        if (rst_copy[RESET_QUEUE]) write_slice <= 1'b0;
         else     write_slice <= desc_push && desc_write_index == 1'(entry);
       end
 
@@ -568,8 +659,8 @@ module framer
             desc_event[entry], desc_value[entry], desc_loss[entry]} = desc_entry[entry];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_QUEUE]) begin
+    if (rst_copy[RESET_QUEUE]) begin
       desc_write_index <= 1'b0;
       desc_read_index  <= 1'b0;
       desc_count       <= '0;
@@ -662,8 +753,8 @@ module framer
   end
 `endif
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_BUFFER]) begin
+    if (rst_copy[RESET_BUFFER]) begin
       buffer_write_index <= '0;
       buffer_read_index  <= '0;
       reserved           <= '0;
@@ -684,29 +775,26 @@ module framer
   logic [10:0]  words_left;
   logic         high_word;
   logic [11:0]  needed;
-  logic         head_status;
 
   logic        space_ok;
-  logic [2:0]  head_stable;
+  logic [3:0]  head_stable;
 
-  assign head_status = desc_status[desc_read_index];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_DRAIN]) begin
+    if (rst_copy[RESET_DRAIN]) begin
       needed      <= '0;
       space_ok    <= 1'b0;
       head_stable <= '0;
     end else begin
-      needed      <= head_status ? 12'd5 : 12'd3 + {2'd0, desc_records[desc_read_index], 1'b0};
+      needed      <= head_status ? 12'd5 : 12'd3 + {2'd0, head_records, 1'b0};
       space_ok    <= write_space >= needed;
-      head_stable <= {head_stable[1:0], desc_count != '0 && !block_end};
+      head_stable <= {head_stable[2:0], desc_count != '0 && !block_end};
     end
   end
 
   assign desc_pop    = block_end;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_copy[RESET_DRAIN]) begin
+    if (rst_copy[RESET_DRAIN]) begin
       drain_state      <= DRAIN_IDLE;
       quiet            <= '0;
       words_left       <= '0;
@@ -716,8 +804,8 @@ module framer
       block_end        <= 1'b0;
       block_finished   <= 1'b0;
       finished_status  <= 1'b0;
+      finished_reset   <= 1'b0;
       finished_records <= '0;
-      finished_event   <= '0;
       finished_loss    <= '0;
       finished_epoch   <= '0;
     end else begin
@@ -756,10 +844,10 @@ module framer
           if (words_left == 11'd1) begin
             block_end        <= 1'b1;
             finished_status  <= head_status;
-            finished_records <= desc_records[desc_read_index];
-            finished_event   <= desc_event[desc_read_index];
-            finished_loss    <= desc_loss[desc_read_index];
-            finished_epoch   <= desc_word0[desc_read_index][27:16];
+            finished_reset   <= head_reset;
+            finished_records <= head_records;
+            finished_loss    <= head_loss;
+            finished_epoch   <= head_word0[27:16];
             drain_state      <= DRAIN_IDLE;
           end
         end
@@ -779,10 +867,10 @@ module framer
 
   always_comb begin
     case (drain_state)
-      DRAIN_TYPE:     descriptor_word = desc_word0[desc_read_index];
+      DRAIN_TYPE:     descriptor_word = head_word0;
       DRAIN_SEQUENCE: descriptor_word = '0;
-      DRAIN_LENGTH:   descriptor_word = desc_word2[desc_read_index];
-      DRAIN_PAYLOAD:  descriptor_word = high_word ? desc_event[desc_read_index] : desc_value[desc_read_index];
+      DRAIN_LENGTH:   descriptor_word = head_word2;
+      DRAIN_PAYLOAD:  descriptor_word = high_word ? head_event : head_value;
       default:        descriptor_word = write_data;
     endcase
   end
@@ -792,22 +880,25 @@ module framer
   always_ff @(posedge clk) write_data <= take_buffer ? buffer_word : descriptor_word;
 
   // register port
-  logic [31:0] corrected_count;
-  logic [31:0] fatal_count;
-  logic [31:0] data_blocks;
-  logic [31:0] status_blocks;
+  logic [32:0] corrected_count;
+  logic [32:0] fatal_count;
+  logic [32:0] data_blocks;
+  logic [32:0] status_blocks;
   logic [3:0]  read_strobe;
-  logic        count_corrected;
-  logic        count_fatal;
+  logic [3:0]  count_source;
+  logic [3:0]  count_transit;
 
-  // register the checker's events beside the counters
+  // Pass the counted events through two registers. The counters sit by the
+  // register port, and the checker and the drain can lie across the die.
   always_ff @(posedge clk or posedge rst_check) begin
     if (rst_check) begin
-      count_corrected <= 1'b0;
-      count_fatal     <= 1'b0;
+      count_source  <= '0;
+      count_transit <= '0;
     end else begin
-      count_corrected <= checked_valid[VALID_STATUS] && checked_corrected;
-      count_fatal     <= checked_valid[VALID_STATUS] && checked_fatal;
+      count_source  <= {block_finished && finished_status, block_finished && !finished_status,
+                        checked_valid[VALID_STATUS] && checked_fatal,
+                        checked_valid[VALID_STATUS] && checked_corrected};
+      count_transit <= count_source;
     end
   end
 
@@ -818,16 +909,17 @@ module framer
       data_blocks     <= '0;
       status_blocks   <= '0;
     end else begin
-      corrected_count <= status_count(corrected_count, count_corrected, read_strobe[0]);
-      fatal_count     <= status_count(fatal_count, count_fatal, read_strobe[1]);
-      data_blocks     <= status_count(data_blocks, block_finished && !finished_status, read_strobe[2]);
-      status_blocks   <= status_count(status_blocks, block_finished && finished_status, read_strobe[3]);
+      corrected_count <= flagged_count(corrected_count, count_transit[0], read_strobe[0]);
+      fatal_count     <= flagged_count(fatal_count, count_transit[1], read_strobe[1]);
+      data_blocks     <= flagged_count(data_blocks, count_transit[2], read_strobe[2]);
+      status_blocks   <= flagged_count(status_blocks, count_transit[3], read_strobe[3]);
     end
   end
 
   status_port #(.COUNT(4), .LATE_STROBES(1'b1)) port (
     .clk, .rst(rst_check), .reg_request, .reg_write, .reg_address,
-    .values({status_blocks, data_blocks, fatal_count, corrected_count}),
+    .values({flagged_value(status_blocks), flagged_value(data_blocks),
+             flagged_value(fatal_count), flagged_value(corrected_count)}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );
 

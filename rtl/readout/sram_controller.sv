@@ -72,6 +72,7 @@ module sram_controller
   logic rst_input;
   logic rst_decide;
   logic rst_slot;
+  logic rst_record;
   logic rst_mark;
   logic rst_port;
   logic rst_stage;
@@ -93,6 +94,12 @@ module sram_controller
   always_ff @(posedge clk or posedge rst) begin
     if (rst) rst_slot <= 1'b1;
     else     rst_slot <= 1'b0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rst_record <= 1'b1;
+    else     rst_record <= 1'b0;
   end
 
   (* keep *)
@@ -214,9 +221,7 @@ module sram_controller
   // open mark and mark queue
   logic [31:0] open_loss;
   logic [11:0] current_epoch;
-  logic [64:0] mark_memory [MARK_DEPTH];
   logic [4:0]  mark_write_index;
-  logic [4:0]  mark_read_index;
   logic [5:0]  mark_count;
 
   logic        mark_full;
@@ -440,23 +445,17 @@ module sram_controller
       turnaround       <= 1'b0;
       run_count        <= '0;
       run_done         <= 1'b0;
-      read_position    <= '0;
       fill             <= '0;
       full             <= 1'b0;
       read_credit      <= '0;
       credit_zero      <= 1'b1;
-      write_code       <= '0;
-      slot_record      <= '0;
       restart_seen     <= 1'b0;
       drop_mode        <= 1'b0;
       resume           <= 1'b0;
       open_flag        <= 1'b0;
-      open_loss        <= '0;
-      current_epoch    <= '0;
       mark_count       <= '0;
     end else begin
       initialized <= 1'b1;
-      if (!initialized) read_position <= write_position;
 
       // Stretch a slot that turns the bus around by one deselect cycle ahead
       // of its commands. Without it the SRAM and the I/O cells drive the data
@@ -491,8 +490,7 @@ module sram_controller
 
       // side entries
       if (side_action) begin
-        current_epoch <= side_epoch;
-        open_flag     <= 1'b1;
+        open_flag <= 1'b1;
         if (side_restart) restart_seen <= 1'b1;
       end
 
@@ -501,7 +499,6 @@ module sram_controller
         drop_mode   <= (drop_mode && !resume) || (head_now && full);
         slot_write  <= write_now;
         slot_read   <= read_now;
-        slot_record <= write_now ? write_position[19:0] : read_position[19:0];
         after_write <= write_now;
         after_read  <= read_now;
       end
@@ -520,17 +517,7 @@ module sram_controller
 
       if (drop_now) open_flag <= 1'b1;
 
-      if (mark_close) begin
-        open_flag <= 1'b0;
-        open_loss <= '0;
-      end else if (loss_add) begin
-        open_loss <= add_saturating(open_loss, loss_addend);
-      end
-
-      if (write_take[0]) write_code[35:0]  <= burst_read_data[35:0];
-      if (write_take[1]) write_code[71:36] <= burst_read_data[71:36];
-
-      if (read_now) read_position <= read_position + 21'd1;
+      if (mark_close) open_flag <= 1'b0;
 
       // mark queue
       if (mark_close && !(framer_pop && mark_waiting))      mark_count <= mark_count + 6'd1;
@@ -538,28 +525,74 @@ module sram_controller
     end
   end
 
-  always_ff @(posedge clk or posedge rst_mark) begin
-    if (rst_mark) begin
-      mark_write_index <= '0;
-      mark_read_index  <= '0;
+  // Give the record data, positions and the open mark's fields a reset copy
+  // of their own, apart from the slot control.
+  always_ff @(posedge clk or posedge rst_record) begin
+    if (rst_record) begin
+      read_position <= '0;
+      write_code    <= '0;
+      slot_record   <= '0;
+      open_loss     <= '0;
+      current_epoch <= '0;
     end else begin
-      if (mark_store)                 mark_write_index <= mark_write_index + 5'd1;
-      if (framer_pop && mark_waiting) mark_read_index  <= mark_read_index + 5'd1;
+      if (!initialized) read_position <= write_position;
+      if (read_now)     read_position <= read_position + 21'd1;
+
+      if (decide) slot_record <= write_now ? write_position[19:0] : read_position[19:0];
+
+      if (write_take[0]) write_code[35:0]  <= burst_read_data[35:0];
+      if (write_take[1]) write_code[71:36] <= burst_read_data[71:36];
+
+      if (side_action) current_epoch <= side_epoch;
+
+      if (mark_close)    open_loss <= '0;
+      else if (loss_add) open_loss <= add_saturating(open_loss, loss_addend);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mark_store) mark_memory[mark_write_index] <= {write_position, current_epoch, open_loss};
+  always_ff @(posedge clk or posedge rst_mark) begin
+    if (rst_mark) mark_write_index <= '0;
+    else if (mark_store) mark_write_index <= mark_write_index + 5'd1;
   end
 
-  // Hand the head mark to the framer from registers. The framer's cooldown
-  // covers the cycle this adds after a pop.
+  // Split the mark memory into slices of 17 bits, each read through a read
+  // index of its own, because one index drove every distributed RAM cell of
+  // the memory and routed longer than a cycle. The copies step together and
+  // carry keep, since yosys merges equal registers.
+  localparam int MARK_BITS   = 65;
+  localparam int MARK_SLICES = 4;
+
+  logic [MARK_BITS-1:0] mark_entry;
+  assign mark_entry = {write_position, current_epoch, open_loss};
+
+  for (genvar slice = 0; slice < MARK_SLICES; slice++) begin : mark_slice
+    localparam int LOW  = 17 * slice;
+    localparam int BITS = MARK_BITS - LOW < 17 ? MARK_BITS - LOW : 17;
+
+    logic [BITS-1:0] memory [MARK_DEPTH];
+    logic [4:0]      read_index;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst_mark) begin
+      if (rst_mark) read_index <= '0;
+      else if (framer_pop && mark_waiting) read_index <= read_index + 5'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (mark_store) memory[mark_write_index] <= mark_entry[LOW +: BITS];
+    end
+
+    // hand the head mark to the framer from registers
+    always_ff @(posedge clk) head_mark[LOW +: BITS] <= memory[read_index];
+  end
+
+  // The framer's cooldown covers the cycle that the registered head mark
+  // adds after a pop.
   always_ff @(posedge clk or posedge rst_mark) begin
     if (rst_mark) mark_valid <= 1'b0;
     else     mark_valid <= mark_waiting;
   end
 
-  always_ff @(posedge clk) head_mark <= mark_memory[mark_read_index];
   assign {mark_position, mark_epoch, mark_loss} = head_mark;
 
   // positions and running counts
@@ -678,33 +711,28 @@ module sram_controller
   end
 
   // register port
-  logic [31:0] dropped_full;
+  logic [32:0] dropped_full;
   logic [20:0] peak_fill;
-  logic [31:0] write_words;
-  logic [31:0] read_words;
-  logic [31:0] demand_cycles;
+  logic [32:0] write_words;
+  logic [32:0] read_words;
+  logic [32:0] demand_cycles;
   logic        demand;
-  logic        count_drop;
-  logic        count_write;
-  logic        count_read;
-  logic        count_demand;
+  logic [3:0]  count_source;
+  logic [3:0]  count_event;
   logic [5:0]  read_strobe;
 
   assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
 
-  // Register the counted events next to the counters. The status port sits
-  // by the register bus, away from the command logic.
+  // Pass the counted events through two registers on their way to the
+  // counters. The status port sits by the register bus, away from the command
+  // logic.
   always_ff @(posedge clk or posedge rst_status) begin
     if (rst_status) begin
-      count_drop   <= 1'b0;
-      count_write  <= 1'b0;
-      count_read   <= 1'b0;
-      count_demand <= 1'b0;
+      count_source <= '0;
+      count_event  <= '0;
     end else begin
-      count_drop   <= drop_now;
-      count_write  <= command_write;
-      count_read   <= command_read;
-      count_demand <= demand;
+      count_source <= {demand, command_read, command_write, drop_now};
+      count_event  <= count_source;
     end
   end
 
@@ -716,10 +744,10 @@ module sram_controller
       read_words    <= '0;
       demand_cycles <= '0;
     end else begin
-      dropped_full  <= status_count(dropped_full, count_drop, read_strobe[0]);
-      write_words   <= status_count(write_words, count_write, read_strobe[3]);
-      read_words    <= status_count(read_words, count_read, read_strobe[4]);
-      demand_cycles <= status_count(demand_cycles, count_demand, read_strobe[5]);
+      dropped_full  <= flagged_count(dropped_full, count_event[0], read_strobe[0]);
+      write_words   <= flagged_count(write_words, count_event[1], read_strobe[3]);
+      read_words    <= flagged_count(read_words, count_event[2], read_strobe[4]);
+      demand_cycles <= flagged_count(demand_cycles, count_event[3], read_strobe[5]);
       if (read_strobe[2])        peak_fill <= fill_q;
       else if (fill_q > peak_fill) peak_fill <= fill_q;
     end
@@ -727,7 +755,8 @@ module sram_controller
 
   status_port #(.COUNT(6), .LATE_STROBES(1'b1)) port (
     .clk, .rst(rst_status), .reg_request, .reg_write, .reg_address,
-    .values({demand_cycles, read_words, write_words, 32'(peak_fill), 32'(fill_q), dropped_full}),
+    .values({flagged_value(demand_cycles), flagged_value(read_words), flagged_value(write_words),
+             32'(peak_fill), 32'(fill_q), flagged_value(dropped_full)}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );
 
