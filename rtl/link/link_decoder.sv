@@ -62,6 +62,7 @@ module link_decoder
   logic        valid0, valid1;
   logic [31:0] word0;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       valid0 <= 1'b0;
@@ -92,12 +93,14 @@ module link_decoder
   // with ones). The second pass fills with zeros when the word lies ahead of
   // local time, which adds one at the fill boundary and gives the upper bits.
   logic        ahead;
+  logic [19:0] span_low;
+  logic [9:0]  span_middle;
   logic [47:0] word_span;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [49:0] difference;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign word_span  = {{18{ahead}}, hit0 ? {10{ahead}} : word0[29:20], word0[19:0]};
+  assign word_span  = {{18{ahead}}, span_middle, span_low};
   assign difference = {1'b0, local_time, 1'b0} - {1'b0, word_span, 1'b1};
 
   // Test the window on the first pass, the distance less one being below 2^17
@@ -142,6 +145,24 @@ module link_decoder
     else if (valid1)     ahead <= word_ahead;
   end
 
+  // Give the extension chain registers of its own for bits 29:0 of the span,
+  // placed next to the chain, because word0 also feeds every word compare
+  // and its routes to the chain took up to 6 ns. Bits 29:20 always equal
+  // hit0 ? {10{ahead}} : word0[29:20], so no multiplexer sits in front of
+  // the chain either. Bits 19:0 copy word0 exactly, so both always blocks
+  // carry keep, because yosys merges equal flip-flops otherwise.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             span_low <= '0;
+    else if (word_valid) span_low <= word[19:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                 span_middle <= '0;
+    else if (word_valid)     span_middle <= word[31] ? 10'd0 : word[29:20];
+    else if (valid1 && hit0) span_middle <= {10{word_ahead}};
+  end
+
   // compare with the latest time over 20 bits, which covers every offset between
   // two advancing words of an up link
   logic [19:0] last_time;
@@ -184,6 +205,7 @@ module link_decoder
   logic timed, stuck, identical, idle, train, ack, illegal, marker, accept, clean;
   logic hit2, advance2, ack2, illegal2, stuck2;
   logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
+  logic item_taken_copy, marker_in_copy;
 
   always_comb begin
     timed     = word0[31:30] != 2'b00;
@@ -198,6 +220,10 @@ module link_decoder
     clean     = timed && !stuck && !identical;
   end
 
+  // Keep a copy of the two taking flags for the item registers' clock enables
+  // (see take_copy below), with keep on this block, because yosys merges
+  // equal flip-flops otherwise.
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       hit2         <= 1'b0;
@@ -211,6 +237,8 @@ module link_decoder
       break2       <= 1'b0;
       marker_in2   <= 1'b0;
       marker_out2  <= 1'b0;
+      item_taken_copy <= 1'b0;
+      marker_in_copy  <= 1'b0;
     end else begin
       hit2         <= hit0;
       advance2     <= lead[19] || !last_time_valid;
@@ -223,6 +251,8 @@ module link_decoder
       break2       <= valid1 && (stuck || (timed && identical));
       marker_in2   <= valid1 && marker && accept;
       marker_out2  <= valid1 && marker && !accept;
+      item_taken_copy <= valid1 && clean && accept;
+      marker_in_copy  <= valid1 && marker && accept;
     end
   end
 
@@ -258,9 +288,11 @@ module link_decoder
   logic ready_valid;
   logic ready_settled;
   logic may_rise;
+  logic may_rise_copy;
 
   assign settling_next = epoch_event || !valid_seen || (epoch_settling && epoch_recent != 3'd1);
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ready_seen    <= 1'b0;
@@ -268,12 +300,14 @@ module link_decoder
       ready_valid   <= 1'b0;
       ready_settled <= 1'b0;
       may_rise      <= 1'b0;
+      may_rise_copy <= 1'b0;
     end else begin
       ready_seen    <= link_ready;
       valid_seen    <= epoch_valid;
       ready_valid   <= link_ready && epoch_valid;
       ready_settled <= link_ready && !settling_next;
       may_rise      <= link_ready && epoch_valid && !settling_next;
+      may_rise_copy <= link_ready && epoch_valid && !settling_next;
     end
   end
 
@@ -330,10 +364,12 @@ module link_decoder
     item_leaving  = write_item || (write_high && write_full);
   end
 
-  // Select the entry without item_ready, because write_data is only read
-  // with write_enable and the shorter select keeps it off the FIFO's path.
+  // Select the entry on item_behind and high_differs alone, because
+  // write_data is only read with write_enable, and a waiting control entry
+  // that may not be written blocks the item too. The short select keeps
+  // write_control and item_ready off the FIFO's data path.
   always_comb begin
-    if (write_control)     write_data = entry_control({1'b0, control_epoch_entry, control_up}, control_epoch);
+    if (item_behind)       write_data = entry_control({1'b0, control_epoch_entry, control_up}, control_epoch);
     else if (high_differs) write_data = entry_time_high(item_time[47:24]);
     else if (item_hit)     write_data = {1'b1, item_payload, item_time[23:0]};
     else                   write_data = entry_marker(item_time[23:0]);
@@ -377,9 +413,30 @@ module link_decoder
     entry_replaced  = down_late && control_pending && (control_up || control_epoch_entry) && !item_first;
   end
 
+  // Decide the take a second time from copies of its flags and of the link
+  // state, for the clock enables of the item registers and the last time, so
+  // that the decision net of the link state drives few loads. The copies
+  // share this block with up and carry keep, because yosys merges equal
+  // flip-flops otherwise.
+  logic up_copy;
+  logic take_copy;
+
+  (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      up                <= 1'b0;
+      up      <= 1'b0;
+      up_copy <= 1'b0;
+    end else begin
+      up      <= !down && (up || take_up);
+      up_copy <= !down && (up || take_up);
+    end
+  end
+
+  assign take_copy = (marker_in_copy && !up_copy && !epoch_event && may_rise_copy)
+                     || (item_taken_copy && up_copy);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
       ack_pending       <= 1'b0;
       epoch_link        <= '0;
       epoch_link_number <= '0;
@@ -485,10 +542,12 @@ module link_decoder
 
       // Take hits and markers. A marker keeps its own bits 29:20, because the chain
       // gives only its bits 47:30.
-      if (take_up || take_item) begin
+      if (take_copy) begin
         item_hit     <= hit2;
         item_time    <= {difference[48:31], hit2 ? difference[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
+      end
+      if (take_up || take_item) begin
         item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         item_first   <= 1'b0;
         if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
@@ -509,17 +568,12 @@ module link_decoder
 
       // restart the stall timer a cycle after the time moved on
       advanced <= take_item && advance2 || take_up;
-      if (take_item && advance2 || take_up) begin
-        last_time       <= word0[19:0];
-        last_time_valid <= 1'b1;
-      end
+      if (take_copy && (advance2 || !up_copy)) last_time <= word0[19:0];
+      if (take_item && advance2 || take_up) last_time_valid <= 1'b1;
       if (advanced) begin
         stall      <= '0;
         stall_over <= 1'b0;
       end
-
-      // bring the link up
-      if (take_up) up <= 1'b1;
 
       // switch epoch at the acknowledge
       if (take_ack) begin
@@ -574,7 +628,6 @@ module link_decoder
 
       // take the link down
       if (down) begin
-        up              <= 1'b0;
         ack_pending     <= 1'b0;
         retrain_request <= down_retrain;
         count_event[EVENT_DOWN] <= 1'b1;
@@ -680,6 +733,18 @@ module link_decoder
   always @(posedge clk) begin
     if (!rst && word_valid && (valid0 || valid1))
       $fatal(1, "link_decoder: word_valid within two cycles of the previous word");
+  end
+
+  // stop when the copied take decision leaves the one it copies
+  always @(posedge clk) begin
+    if (!rst && take_copy != (take_up || take_item))
+      $fatal(1, "link_decoder: the copied take decision differs");
+  end
+
+  // stop when the span registers leave the word and the pass they stand for
+  always @(posedge clk) begin
+    if (!rst && {span_middle, span_low} != {hit0 ? {10{ahead}} : word0[29:20], word0[19:0]})
+      $fatal(1, "link_decoder: the span registers differ from the word's span");
   end
 `endif
 
