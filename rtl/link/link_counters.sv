@@ -110,16 +110,27 @@ module link_counters
   logic [KIND_BITS-1:0] last_slot;
   logic        last_read;
   logic [BATCH_BITS-1:0] last_batch;
-  logic [32:0] total;
+  logic [31:0] total;
   logic [31:0] value;
 
-  assign total = {1'b0, memory_data} + 33'(last_batch);
-  assign value = total[32] ? 32'hFFFF_FFFF : total[31:0];
+  // Find the saturation from the low bits and a flag taken with the memory
+  // read, because the carry out of the whole sum drove 63 loads at the end
+  // of a 32-bit chain. The sum overflows exactly when the bits above the
+  // batch width are all ones and the low part carries.
+  logic                near_full;
+  logic [BATCH_BITS:0] low_sum;
+  logic                saturate;
+
+  assign total    = memory_data + 32'(last_batch);
+  assign low_sum  = {1'b0, memory_data[BATCH_BITS-1:0]} + {1'b0, last_batch};
+  assign saturate = near_full && low_sum[BATCH_BITS];
+  assign value    = saturate ? 32'hFFFF_FFFF : total;
 
   // Zero the first pass after reset at the memory read, to keep the mux off
   // the adder.
   always_ff @(posedge clk) begin
     memory_data <= fresh ? 32'd0 : memory[slot];
+    near_full   <= !fresh && &memory[slot][31:BATCH_BITS];
     if (last_valid) memory[last_slot] <= last_read ? 32'd0 : value;
   end
 
@@ -298,5 +309,16 @@ module link_counters
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // stop when the saturation flag differs from the carry of the whole sum
+  logic carry;
+  assign carry = ({1'b0, memory_data} + 33'(last_batch)) >> 32 != 33'd0;
+
+  always @(posedge clk) begin
+    if (!rst && saturate != carry)
+      $fatal(1, "link_counters: saturation differs from the carry of the sum");
+  end
+`endif
 
 endmodule

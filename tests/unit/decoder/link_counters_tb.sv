@@ -130,6 +130,20 @@ module link_counters_tb;
     access(1'b0, 12'h0F0, value, error, latency);
     check("unknown address flagged", error);
 
+    $display("saturation");
+    dut.memory[2] = 32'hFFFF_FFF0;
+    repeat (2) begin
+      @(posedge clk);
+      count_event <= '1;
+    end
+    @(posedge clk);
+    count_event <= '0;
+    repeat (20) @(posedge clk);
+    access(1'b0, 12'd2, value, error, latency);
+    check("a counter saturates at all ones", value == 32'hFFFF_FFFF);
+    access(1'b0, 12'd2, value, error, latency);
+    check("and reads zero after the read", value == 0);
+
     if (failures == 0) $display("PASS link_counters_tb");
     else               $display("FAIL link_counters_tb: %0d failures", failures);
     $finish;
