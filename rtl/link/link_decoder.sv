@@ -281,10 +281,13 @@ module link_decoder
 
   // Take link_ready and epoch_valid through local registers, so that the
   // decoder sees both one cycle late, and fold them with the settling count
-  // into the flags of the up and down decisions. The flags differ in
-  // function, so synthesis keeps each of them.
+  // into the flags of the up and down decisions. valid_follow copies
+  // valid_seen for the clock enables of the link's epoch, and the copy of
+  // may_rise is explained at take_copy. The block carries keep, because
+  // yosys merges equal flip-flops otherwise.
   logic ready_seen;
   logic valid_seen;
+  logic valid_follow;
   logic ready_valid;
   logic ready_settled;
   logic may_rise;
@@ -297,6 +300,7 @@ module link_decoder
     if (rst) begin
       ready_seen    <= 1'b0;
       valid_seen    <= 1'b0;
+      valid_follow  <= 1'b0;
       ready_valid   <= 1'b0;
       ready_settled <= 1'b0;
       may_rise      <= 1'b0;
@@ -304,6 +308,7 @@ module link_decoder
     end else begin
       ready_seen    <= link_ready;
       valid_seen    <= epoch_valid;
+      valid_follow  <= epoch_valid;
       ready_valid   <= link_ready && epoch_valid;
       ready_settled <= link_ready && !settling_next;
       may_rise      <= link_ready && epoch_valid && !settling_next;
@@ -435,6 +440,24 @@ module link_decoder
   assign take_copy = (marker_in_copy && !up_copy && !epoch_event && may_rise_copy)
                      || (item_taken_copy && up_copy);
 
+  // Find the order of the item and the waiting control entry in one
+  // expression, with the item leaving and the FIFO reset applied last, so
+  // that its decisions stay side by side rather than in a chain of
+  // overrides. A down entry in the cycle after the failure decides first,
+  // then an acknowledge, then a take, and otherwise the flag holds.
+  logic first_kept;
+
+  always_comb begin
+    if (down_late && !take_up) first_kept = !entry_replaced && (took_late || (!held_late && item_write));
+    else if (take_ack)         first_kept = item_write;
+    else                       first_kept = item_first && !take_up && !take_item;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) item_first <= 1'b0;
+    else     item_first <= !write_in_reset && !item_leaving && first_kept;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ack_pending       <= 1'b0;
@@ -455,7 +478,6 @@ module link_decoder
       advanced          <= 1'b0;
       retrain_request   <= 1'b0;
       count_event       <= '0;
-      item_first        <= 1'b0;
       item_state        <= ITEM_EMPTY;
       item_hit          <= 1'b0;
       item_time         <= '0;
@@ -490,7 +512,7 @@ module link_decoder
       // Clear young only from a local time of the link's own epoch, because the
       // register still shows the previous epoch for a few cycles after a load.
       if (!valid0 && !valid1) local_current <= 1'b1;
-      if (!up && !ack_pending && valid_seen) begin
+      if (!up && !ack_pending && valid_follow) begin
         epoch_link        <= epoch_start;
         epoch_link_number <= epoch_number[7:0];
         young             <= 1'b1;
@@ -531,7 +553,6 @@ module link_decoder
       end
       if (item_leaving) begin
         item_state <= ITEM_EMPTY;
-        item_first <= 1'b0;
         if (write_full)    count_event[EVENT_OVERFLOW] <= 1'b1;
         else if (item_hit) count_event[EVENT_HIT]      <= 1'b1;
         else               count_event[EVENT_MARKER]   <= 1'b1;
@@ -549,7 +570,6 @@ module link_decoder
       end
       if (take_up || take_item) begin
         item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
-        item_first   <= 1'b0;
         if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
         if (item_write && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
       end
@@ -585,7 +605,6 @@ module link_decoder
         epoch_link_number <= epoch_number[7:0];
         young             <= 1'b1;
         local_current     <= 1'b0;
-        item_first        <= item_write && !item_leaving;
         if (item_held) begin
           item_state <= ITEM_EMPTY;
           count_event[EVENT_COMPACTED] <= 1'b1;
@@ -645,19 +664,14 @@ module link_decoder
       // belongs to an up period or epoch that the FIFO never sees.
       if (down_late && !take_up) begin
         if (entry_replaced) begin
-          item_first <= 1'b0;
           item_state <= ITEM_EMPTY;
           if (item_held)       count_event[EVENT_COMPACTED] <= 1'b1;
           else if (item_write) count_event[EVENT_OVERFLOW]  <= 1'b1;
         end else if (took_late) begin
           if (item_held) item_state <= ITEM_WRITE;
-          item_first <= !item_leaving;
         end else if (held_late) begin
           item_state <= ITEM_EMPTY;
-          item_first <= 1'b0;
           count_event[EVENT_COMPACTED] <= 1'b1;
-        end else begin
-          item_first <= item_write && !item_leaving;
         end
       end
 
@@ -686,7 +700,6 @@ module link_decoder
       // restart the queue after a FIFO reset
       fifo_was_reset <= write_in_reset;
       if (write_in_reset) begin
-        item_first <= 1'b0;
         high_valid <= 1'b0;
         if (item_held) item_state <= ITEM_EMPTY;
       end
