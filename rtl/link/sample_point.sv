@@ -38,7 +38,7 @@ module sample_point
   localparam logic [1:0] RULE_TRUNCATED = 2'd2;
   localparam logic [1:0] RULE_LONGEST   = 2'd3;
 
-  typedef enum logic [2:0] {SCAN, PASS, FINISH, WEIGH, RESULT} step_t;
+  typedef enum logic [2:0] {SCAN, PASS, FINISH, WEIGH, CHOOSE, RESULT} step_t;
 
   step_t                 step;
   logic [LINK_COUNT-1:0] report_pending;
@@ -119,6 +119,16 @@ module sample_point
   assign truncated = region_count != 2'd0 && !first_cut && first_end != 7'd127;
   assign low_ok    = !twice_low[8] && low_tap < first_start;
   assign high_ok   = !twice_high[8] && high_tap > first_end;
+
+  // Hold the choice a cycle before it is sent, because choice_tap drives
+  // every receiver of the side and the rules take several LUT levels.
+  logic [1:0] rule_held;
+  logic [6:0] rule_tap_held;
+
+  always_ff @(posedge clk) begin
+    rule_held     <= rule;
+    rule_tap_held <= rule_tap;
+  end
 
   always_comb begin
     if (longest_length == 8'd0) begin
@@ -276,7 +286,8 @@ module sample_point
           end
 
           FINISH: step <= WEIGH;
-          WEIGH:  step <= RESULT;
+          WEIGH:  step <= CHOOSE;
+          CHOOSE: step <= RESULT;
 
           RESULT: begin
             if (reporting) begin
@@ -287,8 +298,8 @@ module sample_point
               report_pending[choice_link] <= 1'b0;
             end else begin
               choice_select <= LINK_COUNT'(1) << choice_link;
-              choice_rule   <= rule;
-              choice_tap    <= rule_tap;
+              choice_rule   <= rule_held;
+              choice_tap    <= rule_tap_held;
             end
             step <= SCAN;
           end
