@@ -10,11 +10,38 @@ checked out of context.
 ## Command
 
 ```
-make -j2 ooc-units
+make -j4 ooc-units
 ```
 
-Run on a clean clone of commit `541668a`, whose RTL is that of release 1.0
-(`718a459`).
+## Run on commit `1ba6351`
+
+Run on a clean clone of commit `1ba6351`. Every unit meets its target, `receiver_side` too since its sample-point
+choice is registered a cycle before it is sent.
+
+```
+ooc-units: receiver_side: summary: every timed clock meets its target; closure NOT shown, unchecked: hold
+```
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) | Release 1.0 (MHz) |
+|---|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 126.6 | 106.2 |
+| `burst_writer` | merge | 100.0 | 187.2 | 170.5 |
+| `receiver_side` | word | 133.3 | 142.1 | 133.0 (miss) |
+| `receiver_side` | eye-scan read | 133.3 | 171.3 | 169.1 |
+| `link_decoder` | word | 133.3 | 199.6 | 167.9 |
+| `link_counters` | word | 133.3 | 190.8 | 160.3 |
+| `fifo_peaks` | word | 133.3 | 187.7 | 207.2 |
+| `sram_controller` | SRAM | 166.7 | 192.0 | 170.7 |
+| `framer` | SRAM | 166.7 | 184.2 | 175.3 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 272.0 / 164.5 | 271.4 / 164.4 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 282.6 write, 232.2 read | 166.9 write, 188.3 read |
+| `bridge` | bridge | 133.3 | 163.8 | 151.7 |
+| `register_hub` | bridge | 133.3 | 145.9 | 145.9 |
+
+## Run on commit `541668a`
+
+Run with `make -j2 ooc-units` on a clean clone of commit `541668a`, whose
+RTL is that of release 1.0 (`718a459`).
 
 ```
 ooc-units: receiver_side: summary: FAIL: clk
