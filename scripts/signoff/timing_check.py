@@ -828,6 +828,10 @@ def run_start(design, edge_period, sequencer_pattern):
             failures += 1
         print(f"  {kind:<20}{len(values):>5}{earliest / 1000:13.3f}{latest / 1000:11.3f}"
               f"{spread / 1000:11.3f}{edge_period / 1000:10.3f}{(edge_period - spread) / 1000:11.3f}  {status}")
+    # Name the earliest and the latest pin of the whole set
+    values = groups[-1][1]
+    print(f"  earliest: {min(values, key=lambda v: v[0])[2]}")
+    print(f"  latest:   {max(values, key=lambda v: v[1])[2]}")
     if failures:
         print(f"start: FAIL: the start pins spread over more than one edge clock cycle")
         return 1
