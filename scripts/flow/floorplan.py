@@ -304,15 +304,12 @@ def constrain_anchored(context, groups):
         box = anchor_box(points)
         region = "anchor_" + re.sub(r"\W+", "_", name)
         context.createRectangularRegion(region, *box)
-        if TAG_ONLY:
-            cell.setAttr(TAG_ATTRIBUTE, "1")
-        else:
-            context.constrainCellToRegion(name, region)
+        context.constrainCellToRegion(name, region)
         cell.setAttr(REGION_ATTRIBUTE, ANCHOR_GROUP)
         cell.setAttr(BOX_ATTRIBUTE, " ".join(str(value) for value in box))
         groups[name] = None
         anchored += 1
-    print(f"floorplan: {anchored} start copies {'tagged' if TAG_ONLY else 'placed'} beside their I/O cells")
+    print(f"floorplan: {anchored} start copies placed beside their I/O cells")
     if not anchored:
         faults.append("no start copy found")
     return faults
