@@ -235,19 +235,40 @@ module burst_writer
     end
   end
 
+  // Register the counted events and the absent flag beside the write
+  // decision, so that the counters and the port, which sit towards the
+  // register bus, start from flip-flops. A read returns the events up to the
+  // cycle before its strobe, and a later event counts towards the next read.
+  logic count_absent_drop;
+  logic count_burst_write;
+  logic absent_status;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      count_absent_drop <= 1'b0;
+      count_burst_write <= 1'b0;
+      absent_status     <= 1'b1;
+    end else begin
+      count_absent_drop <= absent_drop;
+      count_burst_write <= burst_write;
+      absent_status     <= absent;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       dropped_absent  <= '0;
       records_written <= '0;
     end else begin
-      dropped_absent  <= status_count(dropped_absent, absent_drop, read_strobe[0]);
-      records_written <= status_count(records_written, burst_write, read_strobe[1]);
+      dropped_absent  <= status_count(dropped_absent, count_absent_drop, read_strobe[0]);
+      records_written <= status_count(records_written, count_burst_write, read_strobe[1]);
     end
   end
 
   status_port #(.COUNT(3)) port (
     .clk, .rst, .reg_request(port_request), .reg_write(port_write), .reg_address(port_address),
-    .values({{31'd0, absent}, records_written, dropped_absent}),
+    .values({{31'd0, absent_status}, records_written, dropped_absent}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );
 
