@@ -558,7 +558,9 @@ or SRAM domain read while it counts            before the read. An event in the 
                                                domain an event reaches its counter two
                                                cycles after it happens, and the read is
                                                taken one cycle after the request reaches
-                                               the unit's port
+                                               the unit's port. The burst writer's counters
+                                               take each event one merge cycle after it
+                                               happens
 Clear-on-read counter of a word domain read    A counter at ``0x5800`` to ``0x5807`` returns
 while it counts                                every event up to the cycle of the request and
                                                possibly some from the next eight cycles. A
