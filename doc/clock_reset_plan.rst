@@ -79,8 +79,10 @@ cleared on the next clock edge after it. Every copy therefore asserts with
 ``rst_sram``, while each copy drives only the registers of its own unit.
 The controller and the framer copy their resets once more per register
 group, so both leave reset on the same edge, one cycle after the other units
-of the domain. The framer requests no record until seven cycles after its
-release. The crossings and the
+of the domain. Their status counters and register ports take their copy from
+the register side's copy instead, because they are placed by the register
+bus, and release on the same edge. The framer requests no record until seven
+cycles after its release. The crossings and the
 output FIFO synchronize their copy again and leave reset two or three cycles
 after the framer. Each ``async_fifo`` copies the last stage of its read-side
 synchronizer once per register group, and every copy is released on the

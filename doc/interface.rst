@@ -112,7 +112,7 @@ SRAM
 in the middle of each cycle. ``sram_advance_load`` and
 ``sram_clock_enable_n`` are held low, and every write asserts all four byte
 writes. ``sram_output_enable_n`` is high only while the SRAM domain is in
-reset.
+reset, from the cycle after the reset reaches the controller.
 
 ====================  =========  ====  ====  ========  ===============
 Port                  Direction  Pin   Bank  Standard  Clock

@@ -483,7 +483,7 @@ module concentrator_core
   );
 
   // SRAM controller and framer
-  logic        framer_read_request, mark_valid, mark_pop, open_pending, record_valid;
+  logic        framer_read_request, mark_valid, mark_pop, open_pending, record_valid, settled;
   logic [20:0] write_pointer, stored_pointer, mark_position;
   logic [31:0] loss_total, mark_loss;
   logic [11:0] mark_epoch, open_epoch;
@@ -512,9 +512,10 @@ module concentrator_core
 
   sram_controller sram_controller (
     .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_CONTROLLER]),
+    .rst_registers(rst_sram_copy[SRAM_RESET_REGISTERS]),
     .burst_read_data, .burst_read_empty, .burst_read_level, .burst_read_in_reset, .burst_read_enable,
     .side_read_data, .side_read_empty, .side_read_in_reset, .side_read_enable,
-    .read_request(framer_read_request), .write_pointer, .stored_pointer, .loss_total,
+    .read_request(framer_read_request), .write_pointer, .stored_pointer, .settled, .loss_total,
     .mark_valid, .mark_position, .mark_epoch, .mark_loss, .mark_pop,
     .open_pending, .open_epoch, .record_valid, .record_code,
     .sram_address, .sram_data_out, .sram_data_enable, .sram_data_in, .sram_byte_write_n,
@@ -535,8 +536,9 @@ module concentrator_core
   logic [11:0] output_write_space;
 
   framer framer (
-    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_FRAMER]), .reference_lost(reference_lost_sram),
-    .read_request(framer_read_request), .write_pointer, .stored_pointer, .loss_total,
+    .clk(clk_sram), .rst(rst_sram_copy[SRAM_RESET_FRAMER]),
+    .rst_registers(rst_sram_copy[SRAM_RESET_REGISTERS]), .reference_lost(reference_lost_sram),
+    .read_request(framer_read_request), .write_pointer, .stored_pointer, .settled, .loss_total,
     .mark_valid, .mark_position, .mark_epoch, .mark_loss, .mark_pop,
     .open_pending, .open_epoch, .record_valid, .record_code,
     .write_enable(output_write_enable), .write_data(output_write_data),

@@ -355,7 +355,9 @@ Resets
 Every unit holds its transfer outputs inactive while its own domain is in
 reset. ``merge_ready``, ``read_request``, ``mark_pop``, ``write_enable`` and
 ``block_end`` are low, the SRAM is deselected with ``sram_output_enable_n``
-high, and no register port answers. No port of these units therefore
+high, and no register port answers. The controller's SRAM port registers
+follow its reset one cycle late, so a command that has reached them
+completes, a write with its data. No port of these units therefore
 accepts a transfer while the logic behind it is in reset.
 
 The framer takes the epoch start flag from a pending flag that it clears when
@@ -461,6 +463,9 @@ Signal                                      Direction  Meaning
 ``write_pointer[20:0]``                     To framer  Records taken for storing (kept
                                                        through reset)
 ``stored_pointer[20:0]``                    To framer  Records readable
+``settled``                                 To framer  Every record taken for storing is
+                                                       readable, in the same cycle as the
+                                                       two pointers
 ``loss_total[31:0]``                        To framer  Records lost on the SRAM side (kept
                                                        through reset)
 ``mark_valid``, ``mark_position[20:0]``,    To framer  Head of the mark queue
@@ -516,8 +521,8 @@ port registered the access. The other two rows are from
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   736    38       0       192.0 MHz       167 MHz
-``framer``            1,306  12       2       184.2 MHz       167 MHz
+``sram_controller``   773    38       0       175.0 MHz       167 MHz
+``framer``            1,285  12       2       176.5 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
@@ -529,13 +534,12 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 10.5 % and the controller by 15.2 %. The
-controller's worst path runs from the registered fill level through the
-peak compare to the peak register's clock enable, and the framer's through
-the upper half of the discard subtract to the reset of the clamped discard
-count. Note that nextpnr takes a
+The framer meets its target by 5.9 % and the controller by 5.0 %. The
+controller's worst path runs from a side entry's registered count compare
+through the slot decision to the read decision register, and the framer's
+from the sample head index through the age compare to the register that
+flags the head's move at the end of a sample period. Note that nextpnr takes a
 fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
 database's fabric setup and hold values are exchanged, as that section
 suspects, up to 0.27 ns is missing from paths that end at a data or clock
-enable input. The controller keeps 0.79 ns of slack. The framer's worst path
-ends at a reset input, whose setup time is in the figure.
+enable input. The controller keeps 0.29 ns of slack and the framer 0.33 ns.

@@ -7,12 +7,14 @@ module framer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_registers,
   input  logic        reference_lost,
 
   // controller
   output logic        read_request,
   input  logic [20:0] write_pointer,
   input  logic [20:0] stored_pointer,
+  input  logic        settled,
   input  logic [31:0] loss_total,
   input  logic        mark_valid,
   input  logic [20:0] mark_position,
@@ -123,7 +125,7 @@ module framer
     snap_mark_valid <= mark_valid;
     snap_mark_epoch <= mark_epoch;
     snap_mark_loss  <= mark_loss;
-    snap_settled    <= stored_pointer == write_pointer;
+    snap_settled    <= settled;
     snap_open       <= open_pending;
     snap_open_epoch <= open_epoch;
   end
@@ -217,6 +219,8 @@ module framer
 
   logic [20:0] sample_memory [32];
   logic [8:0]  sample_timer;
+  logic        sample_wrap;
+  logic        wrap_move;
   logic [4:0]  sample_write_index;
   logic [4:0]  sample_head;
   logic [4:0]  sample_age;
@@ -229,10 +233,10 @@ module framer
 
   assign sample_age  = sample_write_index - sample_head;
   assign sample_lead = frame_position - head_sample;
-  assign head_move   = head_step || (sample_timer == 9'(SAMPLE_CYCLES - 1) && sample_age == 5'd31);
+  assign head_move   = head_step || wrap_move;
 
   always_ff @(posedge clk) begin
-    if (sample_timer == 9'(SAMPLE_CYCLES - 1)) sample_memory[sample_write_index] <= stored_pointer;
+    if (sample_wrap) sample_memory[sample_write_index] <= stored_pointer;
   end
 
   // Read the head sample through a register to keep the memory read out of
@@ -245,18 +249,28 @@ module framer
   always_ff @(posedge clk or posedge rst_copy[RESET_SAMPLE]) begin
     if (rst_copy[RESET_SAMPLE]) begin
       sample_timer       <= '0;
+      sample_wrap        <= 1'b0;
+      wrap_move          <= 1'b0;
       sample_write_index <= '0;
       sample_head        <= '0;
       head_step          <= 1'b0;
       head_fresh         <= 1'b0;
       timed_out          <= 1'b0;
     end else begin
-      sample_timer <= (sample_timer == 9'(SAMPLE_CYCLES - 1)) ? 9'd0 : sample_timer + 9'd1;
-      if (sample_timer == 9'(SAMPLE_CYCLES - 1)) sample_write_index <= sample_write_index + 5'd1;
+      sample_timer <= sample_wrap ? 9'd0 : sample_timer + 9'd1;
+      if (sample_wrap) sample_write_index <= sample_write_index + 5'd1;
+
+      // Flag the last cycle of a sample period, and whether the head must
+      // move in it, from the cycle before. No sample is written in that
+      // cycle, so the age then is the present one less a head step. The
+      // head's move decides the memory read, and from registers it reaches
+      // every read register in time.
+      sample_wrap <= sample_timer == 9'(SAMPLE_CYCLES - 2);
+      wrap_move   <= sample_timer == 9'(SAMPLE_CYCLES - 2) &&
+                     sample_write_index - sample_head - 5'(head_step) == 5'd31;
 
       // step past samples that count no waiting record, one every third cycle
-      head_fresh <= !head_move &&
-                    !(sample_timer == 9'(SAMPLE_CYCLES - 1) && sample_write_index == sample_head);
+      head_fresh <= !head_move && !(sample_wrap && sample_write_index == sample_head);
       head_step  <= head_fresh && !head_move && sample_age != 5'd0 && !sample_lead[20];
       if (head_move) sample_head <= sample_head + 5'd1;
 
@@ -317,9 +331,32 @@ module framer
   logic rst_check;
   assign rst_check = rst_copy[RESET_CHECK];
 
+  // Copy the status counters' and the register port's reset from the
+  // register side's reset copy, which releases on the same edge as rst. They
+  // are placed by the register bus, away from the rest of the framer.
+  logic rst_status;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_registers) begin
+    if (rst_registers) rst_status <= 1'b1;
+    else               rst_status <= 1'b0;
+  end
+
+  // Register the records where they arrive, since the controller's read
+  // stage sits by the SRAM data pins and the checker starts with a wide XOR.
+  logic        arrived_valid;
+  logic [71:0] arrived_code;
+
+  always_ff @(posedge clk or posedge rst_check) begin
+    if (rst_check) arrived_valid <= 1'b0;
+    else           arrived_valid <= record_valid;
+  end
+
+  always_ff @(posedge clk) arrived_code <= record_code;
+
   ecc_checker #(.VALID_COPIES(3)) ecc (
     .clk(clk), .rst(rst_check),
-    .in_valid(record_valid), .in_code(record_code),
+    .in_valid(arrived_valid), .in_code(arrived_code),
     .out_valid(checked_valid), .out_data(checked_data),
     .out_corrected(checked_corrected), .out_fatal(checked_fatal)
   );
@@ -339,13 +376,18 @@ module framer
   logic receive_last;
   assign fill_done = filling && checked_valid[VALID_FILL] && receive_last;
 
-  // loss flags, settled within the cooldown
-  logic loss_pending;
-  logic loss_large;
+  // Loss flags, settled within the cooldown, and the pending loss with the
+  // head mark's loss added. The sum is registered in the cycle of the choice,
+  // and the pending loss only changes when the framer acts, so the sum is
+  // current when the chosen mark is applied.
+  logic        loss_pending;
+  logic        loss_large;
+  logic [32:0] pending_sum;
 
   always_ff @(posedge clk) begin
     loss_pending <= pending_loss != '0;
     loss_large   <= pending_loss > 32'hFFFF;
+    pending_sum  <= {1'b0, pending_loss} + {1'b0, mark_loss_q};
   end
 
   // choose the next action
@@ -471,7 +513,7 @@ module framer
         status_value       <= '0;
       end
 
-      if (apply_mark) pending_loss <= add_saturating(pending_loss, mark_loss_q);
+      if (apply_mark) pending_loss <= pending_sum[32] ? '1 : pending_sum[31:0];
 
       if (make_block) begin
         filling        <= 1'b1;
@@ -535,8 +577,9 @@ module framer
   // Fold the unreported records into the discard count after a reset. The
   // positions and loss counts stay put through an SRAM domain reset and for
   // at least eight cycles after it, so the sums take one registered step
-  // each and have settled when fold_step[5] takes them.
-  logic [5:0]  fold_step;
+  // each and have settled when the fold takes them, six cycles after the
+  // release.
+  logic [4:0]  fold_step;
   logic [20:0] write_seen;
   logic [31:0] loss_seen;
   logic [31:0] unreported_records;
@@ -547,7 +590,25 @@ module framer
 
   always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
     if (rst_copy[RESET_FILL]) fold_step <= '0;
-    else     fold_step <= {fold_step[4:0], !started};
+    else     fold_step <= {fold_step[3:0], !started};
+  end
+
+  // Copy the last fold step once for the discard count and once for the
+  // positions and the epoch flag, which enable registers apart from the
+  // fill logic.
+  logic fold_discard;
+  logic fold_position;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
+    if (rst_copy[RESET_FILL]) fold_discard <= 1'b0;
+    else                      fold_discard <= fold_step[4];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_copy[RESET_FILL]) begin
+    if (rst_copy[RESET_FILL]) fold_position <= 1'b0;
+    else                      fold_position <= fold_step[4];
   end
 
   // Take the head status block's count off the discard count three cycles
@@ -581,17 +642,20 @@ module framer
   end
 
   always_ff @(posedge clk) begin
-    if (fold_step[5]) begin
-      discarded          <= discard_sum[32] ? '1 : discard_sum[31:0];
-      delivered_position <= write_pointer;
-      loss_reported      <= loss_total;
+    if (fold_discard) begin
+      discarded <= discard_sum[32] ? '1 : discard_sum[31:0];
     end else if (block_end && finished_reset) begin
       discarded <= discarded_after_status;
     end
 
+    if (fold_position) begin
+      delivered_position <= write_pointer;
+      loss_reported      <= loss_total;
+    end
+
     // Restore the epoch start flag after a reset. A block that took the flag
     // may have been discarded, so compare with the last block that was kept.
-    if (fold_step[5]) begin
+    if (fold_position) begin
       epoch_start_pending <= !delivered_any || delivered_epoch != epoch;
     end else if (apply_mark) begin
       epoch       <= mark_epoch_q;
@@ -891,19 +955,19 @@ module framer
   // Pass the counted events through two registers. The counters sit by the
   // register port, and the checker and the drain can lie across the die.
   always_ff @(posedge clk or posedge rst_check) begin
-    if (rst_check) begin
-      count_source  <= '0;
-      count_transit <= '0;
-    end else begin
-      count_source  <= {block_finished && finished_status, block_finished && !finished_status,
-                        checked_valid[VALID_STATUS] && checked_fatal,
-                        checked_valid[VALID_STATUS] && checked_corrected};
-      count_transit <= count_source;
-    end
+    if (rst_check) count_source <= '0;
+    else           count_source <= {block_finished && finished_status, block_finished && !finished_status,
+                                    checked_valid[VALID_STATUS] && checked_fatal,
+                                    checked_valid[VALID_STATUS] && checked_corrected};
   end
 
-  always_ff @(posedge clk or posedge rst_check) begin
-    if (rst_check) begin
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status) count_transit <= '0;
+    else            count_transit <= count_source;
+  end
+
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status) begin
       corrected_count <= '0;
       fatal_count     <= '0;
       data_blocks     <= '0;
@@ -917,7 +981,7 @@ module framer
   end
 
   status_port #(.COUNT(4), .LATE_STROBES(1'b1)) port (
-    .clk, .rst(rst_check), .reg_request, .reg_write, .reg_address,
+    .clk, .rst(rst_status), .reg_request, .reg_write, .reg_address,
     .values({flagged_value(status_blocks), flagged_value(data_blocks),
              flagged_value(fatal_count), flagged_value(corrected_count)}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error

@@ -9,6 +9,7 @@ module sram_controller
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_registers,
 
   // burst FIFO read side
   input  logic [71:0] burst_read_data,
@@ -27,6 +28,7 @@ module sram_controller
   input  logic        read_request,
   output logic [20:0] write_pointer,
   output logic [20:0] stored_pointer,
+  output logic        settled,
   output logic [31:0] loss_total,
   output logic        mark_valid,
   output logic [20:0] mark_position,
@@ -120,10 +122,14 @@ module sram_controller
     else     rst_stage <= 1'b0;
   end
 
+  // Copy the status group's reset from the register side's reset copy,
+  // which releases on the same edge as rst. The counters and the status
+  // port are placed by the register bus, across the die from the slot
+  // logic, and a copy of rst reached them late.
   (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) rst_status <= 1'b1;
-    else     rst_status <= 1'b0;
+  always_ff @(posedge clk or posedge rst_registers) begin
+    if (rst_registers) rst_status <= 1'b1;
+    else               rst_status <= 1'b0;
   end
 
   // Buffer positions and loss accounting have no reset. The framer reads
@@ -216,7 +222,12 @@ module sram_controller
   logic [20:0] fill_q;
   logic        full;
 
-  always_ff @(posedge clk) fill_q <= fill;
+  logic        fill_top;
+
+  always_ff @(posedge clk) begin
+    fill_q   <= fill;
+    fill_top <= fill == CAPACITY - 21'd1;
+  end
 
   // open mark and mark queue
   logic [31:0] open_loss;
@@ -290,6 +301,7 @@ module sram_controller
   logic decide_next;
   logic phase_after;
   logic turnaround_after;
+  logic level_near;
 
   assign turnaround_after = (read_now && after_write) || (write_now && after_read);
   assign phase_after      = (initialized && !turnaround) ? !phase : phase;
@@ -297,6 +309,14 @@ module sram_controller
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) decide_next <= 1'b1;
     else     decide_next <= turnaround_after ? !phase_after : phase_after;
+  end
+
+  // Copy the level flag beside the decision. It only steers the choice
+  // between runs, so the cycle this adds does not matter, and its first
+  // register sits by the burst FIFO.
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) level_near <= 1'b0;
+    else            level_near <= level_high;
   end
 
   // Form the next slot in three LUT levels from registers. The first level
@@ -327,7 +347,7 @@ module sram_controller
   assign head_armed       = decide_next && crossing_ready && restart_seen;
   assign side_armed       = decide_next && crossing_ready && side_steady;
   assign plan_keep        = !(drop_mode || full || (open_flag && mark_full));
-  assign plan_write_first = credit_zero || level_high || (last_read == run_done);
+  assign plan_write_first = credit_zero || level_near || (last_read == run_done);
   assign read_armed       = decide_next && !credit_zero;
 
   assign write_armed = head_armed && plan_keep && plan_write_first;
@@ -386,6 +406,37 @@ module sram_controller
     else     mark_store <= write_next && open_flag;
   end
 
+  // Copy the write and read decisions for the fill count and the positions,
+  // which lie apart from the slot logic.
+  logic fill_write;
+  logic fill_read;
+  logic position_write;
+  logic position_read;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) fill_write <= 1'b0;
+    else            fill_write <= write_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) fill_read <= 1'b0;
+    else            fill_read <= read_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) position_write <= 1'b0;
+    else            position_write <= write_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) position_read <= 1'b0;
+    else            position_read <= read_next;
+  end
+
   for (genvar half = 0; half < 2; half++) begin : write_copy
     (* keep *)
     always_ff @(posedge clk or posedge rst_decide) begin
@@ -398,6 +449,14 @@ module sram_controller
   // otherwise. Records are taken only after the restart entry, so a drop
   // always finds the one.
   always_ff @(posedge clk) loss_addend <= (side_steady && side_restart) ? 32'(restart_loss) : 32'd1;
+
+  // Add the same amount to the open mark's loss a cycle ahead. The open loss
+  // changes only in the cycle after a decision, so the sum registered in the
+  // decision cycle is current when loss_add takes it.
+  logic [32:0] open_sum;
+
+  always_ff @(posedge clk)
+    open_sum <= {1'b0, open_loss} + 33'((side_steady && side_restart) ? 32'(restart_loss) : 32'd1);
 
   logic decide;
   assign decide = initialized && !phase;
@@ -469,14 +528,14 @@ module sram_controller
       // Count the fill instead of subtracting the positions, and keep the
       // full flag in a register of its own beside the slot decision. The top
       // bit of the count sits at the end of its carry chain, and its route
-      // to the decision took most of a cycle.
-      if (write_now && !read_now) begin
-        fill <= fill + 21'd1;
-        full <= fill == CAPACITY - 21'd1;
-      end else if (!write_now && read_now) begin
-        fill <= fill - 21'd1;
-        full <= 1'b0;
-      end
+      // to the decision took most of a cycle. The count steps at most once a
+      // slot, so its registered compare is current when the next slot's
+      // write or read arrives.
+      if (fill_write && !fill_read)      fill <= fill + 21'd1;
+      else if (!fill_write && fill_read) fill <= fill - 21'd1;
+
+      if (write_now && !read_now)      full <= fill_top;
+      else if (!write_now && read_now) full <= 1'b0;
       resume <= fill_q <= CAPACITY - 21'(RESUME_SPACE);
 
       // read credit and its zero flag
@@ -535,8 +594,8 @@ module sram_controller
       open_loss     <= '0;
       current_epoch <= '0;
     end else begin
-      if (!initialized) read_position <= write_position;
-      if (read_now)     read_position <= read_position + 21'd1;
+      if (!initialized)  read_position <= write_position;
+      if (position_read) read_position <= read_position + 21'd1;
 
       if (decide) slot_record <= write_now ? write_position[19:0] : read_position[19:0];
 
@@ -546,7 +605,7 @@ module sram_controller
       if (side_action) current_epoch <= side_epoch;
 
       if (mark_close)    open_loss <= '0;
-      else if (loss_add) open_loss <= add_saturating(open_loss, loss_addend);
+      else if (loss_add) open_loss <= open_sum[32] ? '1 : open_sum[31:0];
     end
   end
 
@@ -597,7 +656,7 @@ module sram_controller
 
   // positions and running counts
   always_ff @(posedge clk) begin
-    if (write_now) write_position <= write_position + 21'd1;
+    if (position_write) write_position <= write_position + 21'd1;
 
     if (restart_now) begin
       records_seen <= side_records;
@@ -615,20 +674,22 @@ module sram_controller
   logic        command_write;
   logic        command_read;
   logic        command_enable;
+  logic        command_output_enable_n;
   logic        command_word;
   logic [19:0] command_record;
   logic [35:0] command_data;
-  logic [1:0]  enable_stage;
 
   always_ff @(posedge clk or posedge rst_port) begin
     if (rst_port) begin
-      command_write  <= 1'b0;
-      command_read   <= 1'b0;
-      command_enable <= 1'b0;
+      command_write           <= 1'b0;
+      command_read            <= 1'b0;
+      command_enable          <= 1'b0;
+      command_output_enable_n <= 1'b1;
     end else begin
-      command_write  <= initialized && slot_write && !turnaround;
-      command_read   <= initialized && slot_read && !turnaround;
-      command_enable <= initialized && (slot_write || slot_read) && !turnaround;
+      command_write           <= initialized && slot_write && !turnaround;
+      command_read            <= initialized && slot_read && !turnaround;
+      command_enable          <= initialized && (slot_write || slot_read) && !turnaround;
+      command_output_enable_n <= 1'b0;
     end
   end
 
@@ -642,25 +703,36 @@ module sram_controller
   assign sram_advance_load   = 1'b0;
   assign sram_clock_enable_n = 1'b0;
 
-  always_ff @(posedge clk or posedge rst_port) begin
-    if (rst_port) begin
-      sram_address         <= '0;
-      sram_write_n         <= 1'b1;
-      sram_chip_enable_n   <= 1'b1;
-      sram_byte_write_n    <= '1;
-      sram_output_enable_n <= 1'b1;
-      enable_stage         <= '0;
-      sram_data_enable     <= 1'b0;
-    end else begin
-      sram_address         <= {command_record, command_word};
-      sram_write_n         <= !command_write;
-      sram_chip_enable_n   <= !command_enable;
-      sram_byte_write_n    <= {4{!command_write}};
-      sram_output_enable_n <= 1'b0;
-      enable_stage         <= {enable_stage[0], command_write};
-      sram_data_enable     <= enable_stage[1];
-    end
+  // Keep the port registers out of reset and start them deselected. They
+  // copy the command registers, which are reset, so a reset reaches the
+  // pins one cycle later and a command already in them completes with its
+  // write data. Their reset net spanned the die.
+  /* verilator lint_off PROCASSINIT */
+  logic [20:0] port_address         = '0;
+  logic        port_write_n         = 1'b1;
+  logic        port_chip_enable_n   = 1'b1;
+  logic [3:0]  port_byte_write_n    = '1;
+  logic        port_output_enable_n = 1'b1;
+  logic [1:0]  enable_stage         = '0;
+  logic        port_data_enable     = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    port_address         <= {command_record, command_word};
+    port_write_n         <= !command_write;
+    port_chip_enable_n   <= !command_enable;
+    port_byte_write_n    <= {4{!command_write}};
+    port_output_enable_n <= command_output_enable_n;
+    enable_stage         <= {enable_stage[0], command_write};
+    port_data_enable     <= enable_stage[1];
   end
+
+  assign sram_address         = port_address;
+  assign sram_write_n         = port_write_n;
+  assign sram_chip_enable_n   = port_chip_enable_n;
+  assign sram_byte_write_n    = port_byte_write_n;
+  assign sram_output_enable_n = port_output_enable_n;
+  assign sram_data_enable     = port_data_enable;
 
   // write data two cycles behind its command at the ports
   logic [1:0][35:0] data_stage;
@@ -686,6 +758,28 @@ module sram_controller
     end
   end
   assign stored_pointer = stored_position;
+
+  // Flag when every written record is stored, so the framer has no compare
+  // of the two positions across the die. A small count of the records
+  // written and not yet stored gives the flag for the next cycle without a
+  // wide compare. A record is stored about ten cycles after its write
+  // decision and writes are two cycles apart, so the count stays far below
+  // its wrap at 16.
+  logic [3:0] unstored;
+  logic [3:0] unstored_next;
+
+  assign unstored_next = !initialized ? 4'(position_write)
+                                      : unstored + 4'(position_write) - 4'(stored_stage[4]);
+
+  always_ff @(posedge clk or posedge rst_stage) begin
+    if (rst_stage) begin
+      unstored <= '0;
+      settled  <= 1'b0;
+    end else begin
+      unstored <= unstored_next;
+      settled  <= unstored_next == '0;
+    end
+  end
 
   // read data eight cycles behind its command at the ports
   logic [READ_LATENCY:0] read_stage;
@@ -723,18 +817,22 @@ module sram_controller
 
   assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
 
-  // Pass the counted events through two registers on their way to the
-  // counters. The status port sits by the register bus, away from the command
-  // logic.
-  always_ff @(posedge clk or posedge rst_status) begin
-    if (rst_status) begin
-      count_source <= '0;
-      count_event  <= '0;
-    end else begin
-      count_source <= {demand, command_read, command_write, drop_now};
-      count_event  <= count_source;
-    end
+  // Pass the counted events and the fill level through two registers on
+  // their way to the counters. The status port sits by the register bus,
+  // away from the command logic.
+  logic [20:0] fill_seen;
+
+  always_ff @(posedge clk or posedge rst_decide) begin
+    if (rst_decide) count_source <= '0;
+    else            count_source <= {demand, command_read, command_write, drop_now};
   end
+
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status) count_event <= '0;
+    else            count_event <= count_source;
+  end
+
+  always_ff @(posedge clk) fill_seen <= fill_q;
 
   always_ff @(posedge clk or posedge rst_status) begin
     if (rst_status) begin
@@ -748,15 +846,15 @@ module sram_controller
       write_words   <= flagged_count(write_words, count_event[1], read_strobe[3]);
       read_words    <= flagged_count(read_words, count_event[2], read_strobe[4]);
       demand_cycles <= flagged_count(demand_cycles, count_event[3], read_strobe[5]);
-      if (read_strobe[2])        peak_fill <= fill_q;
-      else if (fill_q > peak_fill) peak_fill <= fill_q;
+      if (read_strobe[2])           peak_fill <= fill_seen;
+      else if (fill_seen > peak_fill) peak_fill <= fill_seen;
     end
   end
 
   status_port #(.COUNT(6), .LATE_STROBES(1'b1)) port (
     .clk, .rst(rst_status), .reg_request, .reg_write, .reg_address,
     .values({flagged_value(demand_cycles), flagged_value(read_words), flagged_value(write_words),
-             32'(peak_fill), 32'(fill_q), flagged_value(dropped_full)}),
+             32'(peak_fill), 32'(fill_seen), flagged_value(dropped_full)}),
     .read_strobe, .reg_done, .reg_read_data, .reg_address_error
   );
 

@@ -168,6 +168,7 @@ module readout_tb;
   logic        read_request;
   logic [20:0] write_pointer;
   logic [20:0] stored_pointer;
+  logic        settled;
   logic [31:0] loss_total;
   logic        mark_valid;
   logic [20:0] mark_position;
@@ -202,13 +203,14 @@ module readout_tb;
   logic        framer_reg_address_error;
 
   sram_controller controller (
-    .clk(clk_sram), .rst(rst_sram),
+    .clk(clk_sram), .rst(rst_sram), .rst_registers(rst_sram),
     .burst_read_data(burst_read_data), .burst_read_empty(burst_read_empty),
     .burst_read_level(burst_read_level), .burst_read_in_reset(burst_read_in_reset),
     .burst_read_enable(burst_read_enable),
     .side_read_data(side_read_data), .side_read_empty(side_read_empty),
     .side_read_in_reset(side_read_in_reset), .side_read_enable(side_read_enable),
     .read_request(read_request), .write_pointer(write_pointer), .stored_pointer(stored_pointer),
+    .settled(settled),
     .loss_total(loss_total), .mark_valid(mark_valid), .mark_position(mark_position),
     .mark_epoch(mark_epoch), .mark_loss(mark_loss), .mark_pop(mark_pop),
     .open_pending(open_pending), .open_epoch(open_epoch),
@@ -228,8 +230,9 @@ module readout_tb;
   logic [11:0] out_write_space;
 
   framer #(.TIMEOUT_CYCLES(12500)) framer_unit (
-    .clk(clk_sram), .rst(rst_sram), .reference_lost(reference_lost),
+    .clk(clk_sram), .rst(rst_sram), .rst_registers(rst_sram), .reference_lost(reference_lost),
     .read_request(read_request), .write_pointer(write_pointer), .stored_pointer(stored_pointer),
+    .settled(settled),
     .loss_total(loss_total), .mark_valid(mark_valid), .mark_position(mark_position),
     .mark_epoch(mark_epoch), .mark_loss(mark_loss), .mark_pop(mark_pop),
     .open_pending(open_pending), .open_epoch(open_epoch),
