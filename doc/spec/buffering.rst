@@ -521,8 +521,8 @@ port registered the access. The other two rows are from
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   773    38       0       175.0 MHz       167 MHz
-``framer``            1,285  12       2       176.5 MHz       167 MHz
+``sram_controller``   794    38       0       190.0 MHz       167 MHz
+``framer``            1,286  12       2       191.8 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
@@ -534,12 +534,11 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 5.9 % and the controller by 5.0 %. The
-controller's worst path runs from a side entry's registered count compare
-through the slot decision to the read decision register, and the framer's
-from the sample head index through the age compare to the register that
-flags the head's move at the end of a sample period. Note that nextpnr takes a
+The framer meets its target by 15.1 % and the controller by 14.0 %. The
+controller's worst path runs from a side entry's steady flag through the
+loss amount into the open mark's registered loss sum, and the framer's from
+a read strobe copy through a status counter's increment. Note that nextpnr takes a
 fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
 database's fabric setup and hold values are exchanged, as that section
 suspects, up to 0.27 ns is missing from paths that end at a data or clock
-enable input. The controller keeps 0.29 ns of slack and the framer 0.33 ns.
+enable input. The controller keeps 0.74 ns of slack and the framer 0.79 ns.

@@ -461,15 +461,23 @@ module async_fifo #(
     end
   end
 
+  // Select each group's flags in a LUT of its own, so the select sits by
+  // the group's registers and the flags for both outcomes take the route.
   for (genvar group = 0; group < GROUPS; group++) begin : control_copy
+    (* keep *) logic group_empty_next;
+    (* keep *) logic group_room_next;
+
+    assign group_empty_next = read_enable ? empty_popped : empty_kept;
+    assign group_room_next  = read_enable ? room_popped : room_kept;
+
     (* keep *)
     always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
       if (read_rst[RESET_GROUP + group]) begin
         group_empty[group] <= 1'b1;
         stage_room[group]  <= 1'b1;
       end else begin
-        group_empty[group] <= empty_next;
-        stage_room[group]  <= room_next;
+        group_empty[group] <= group_empty_next;
+        stage_room[group]  <= group_room_next;
       end
     end
   end

@@ -47,6 +47,37 @@ module ecc_checker #(
   assign MASKS     = parity_masks();
   assign POSITIONS = data_positions();
 
+  // Reduce every parity over groups of eight code bits first and over the
+  // nine group results in the next cycle, two LUT levels each. The records
+  // arrive from the SRAM side across the die, and one 72-bit reduction
+  // after that route did not fit in a cycle. This stage adds a cycle to the
+  // checker.
+  logic             partial_valid;
+  logic [6:0][8:0]  syndrome_part;
+  logic [8:0]       parity_part;
+  logic [63:0]      partial_data;
+  logic [6:0][71:0] CODE_MASKS;
+
+  for (genvar j = 0; j < 7; j++) begin : code_mask
+    assign CODE_MASKS[j] = {8'(1 << j), MASKS[j]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) partial_valid <= 1'b0;
+    else     partial_valid <= in_valid;
+  end
+
+  for (genvar group = 0; group < 9; group++) begin : code_group
+    for (genvar j = 0; j < 7; j++) begin : syndrome_bit
+      always_ff @(posedge clk)
+        syndrome_part[j][group] <= ^(in_code[8 * group +: 8] & CODE_MASKS[j][8 * group +: 8]);
+    end
+
+    always_ff @(posedge clk) parity_part[group] <= ^in_code[8 * group +: 8];
+  end
+
+  always_ff @(posedge clk) partial_data <= in_code[63:0];
+
   // syndrome and overall parity
   logic        syndrome_valid;
   logic [6:0]  syndrome;
@@ -55,13 +86,13 @@ module ecc_checker #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) syndrome_valid <= 1'b0;
-    else     syndrome_valid <= in_valid;
+    else     syndrome_valid <= partial_valid;
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 7; j++) syndrome[j] <= ^(in_code[63:0] & MASKS[j]) ^ in_code[64 + j];
-    parity_odd    <= ^in_code;
-    syndrome_data <= in_code[63:0];
+    for (int j = 0; j < 7; j++) syndrome[j] <= ^syndrome_part[j];
+    parity_odd    <= ^parity_part;
+    syndrome_data <= partial_data;
   end
 
   // Decode the syndrome into two one-hot halves first, so each data bit's

@@ -143,17 +143,30 @@ module framer
   logic        view_open;
   logic        view_mark_new;
   logic        view_open_new;
+  logic        view_ahead_none;
+  logic        view_ahead_within;
+  logic        view_ahead_full;
+  logic        view_waiting_full;
+  logic        view_ahead_maximum;
+  logic        view_waiting_none;
 
+  // Form the wide compares here too, so the choices below only combine flags.
   always_ff @(posedge clk) begin
-    view_waiting    <= snap_waiting;
-    view_mark_ahead <= snap_mark_ahead;
-    view_mark_valid <= snap_mark_valid;
-    view_mark_epoch <= snap_mark_epoch;
-    view_mark_loss  <= snap_mark_loss;
-    view_settled    <= snap_settled;
-    view_open       <= snap_open;
-    view_mark_new   <= !epoch_valid || snap_mark_epoch != epoch;
-    view_open_new   <= !epoch_valid || snap_open_epoch != epoch;
+    view_waiting       <= snap_waiting;
+    view_mark_ahead    <= snap_mark_ahead;
+    view_mark_valid    <= snap_mark_valid;
+    view_mark_epoch    <= snap_mark_epoch;
+    view_mark_loss     <= snap_mark_loss;
+    view_settled       <= snap_settled;
+    view_open          <= snap_open;
+    view_mark_new      <= !epoch_valid || snap_mark_epoch != epoch;
+    view_open_new      <= !epoch_valid || snap_open_epoch != epoch;
+    view_ahead_none    <= snap_mark_ahead == '0;
+    view_ahead_within  <= snap_mark_ahead <= snap_waiting;
+    view_ahead_full    <= snap_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
+    view_waiting_full  <= snap_waiting >= 21'(BLOCK_MAX_RECORDS);
+    view_ahead_maximum <= snap_mark_ahead == 21'(BLOCK_MAX_RECORDS);
+    view_waiting_none  <= snap_waiting == '0;
   end
 
   logic        mark_here;
@@ -168,9 +181,7 @@ module framer
   logic [11:0] mark_epoch_q;
   logic [31:0] mark_loss_q;
 
-  // Register both sides of every choice apart from the cut compare and
-  // select after the register, so the compare's carry chain ends at a
-  // flip-flop.
+  // Register both sides of every choice and select after the register.
   logic [20:0] ahead_q;
   logic [20:0] waiting_q;
   logic        ahead_full;
@@ -180,18 +191,18 @@ module framer
   logic        waiting_any;
 
   always_ff @(posedge clk) begin
-    mark_here       <= view_mark_valid && view_mark_ahead == '0;
-    mark_cut        <= view_mark_valid && view_mark_ahead <= view_waiting;
+    mark_here       <= view_mark_valid && view_ahead_none;
+    mark_cut        <= view_mark_valid && view_ahead_within;
     ahead_q         <= view_mark_ahead;
     waiting_q       <= view_waiting;
-    ahead_full      <= view_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
-    waiting_full    <= view_waiting >= 21'(BLOCK_MAX_RECORDS);
-    ahead_maximum   <= view_mark_ahead == 21'(BLOCK_MAX_RECORDS);
-    ahead_any       <= view_mark_ahead != '0;
-    waiting_any     <= view_waiting != '0;
+    ahead_full      <= view_ahead_full;
+    waiting_full    <= view_waiting_full;
+    ahead_maximum   <= view_ahead_maximum;
+    ahead_any       <= !view_ahead_none;
+    waiting_any     <= !view_waiting_none;
     mark_change     <= view_mark_new;
     open_cut        <= view_open && view_settled && !view_mark_valid && view_open_new;
-    nothing_waiting <= view_waiting == '0 && view_settled;
+    nothing_waiting <= view_waiting_none && view_settled;
     mark_epoch_q    <= view_mark_epoch;
     mark_loss_q     <= view_mark_loss;
   end
@@ -231,7 +242,6 @@ module framer
   logic        head_step;
   logic        timed_out;
 
-  assign sample_age  = sample_write_index - sample_head;
   assign sample_lead = frame_position - head_sample;
   assign head_move   = head_step || wrap_move;
 
@@ -253,12 +263,17 @@ module framer
       wrap_move          <= 1'b0;
       sample_write_index <= '0;
       sample_head        <= '0;
+      sample_age         <= '0;
       head_step          <= 1'b0;
       head_fresh         <= 1'b0;
       timed_out          <= 1'b0;
     end else begin
       sample_timer <= sample_wrap ? 9'd0 : sample_timer + 9'd1;
       if (sample_wrap) sample_write_index <= sample_write_index + 5'd1;
+
+      // Count the samples between the head and the write index in a
+      // register of their own, so no decision waits on a subtract.
+      sample_age <= sample_age + 5'(sample_wrap) - 5'(head_move);
 
       // Flag the last cycle of a sample period, and whether the head must
       // move in it, from the cycle before. No sample is written in that
@@ -267,10 +282,10 @@ module framer
       // every read register in time.
       sample_wrap <= sample_timer == 9'(SAMPLE_CYCLES - 2);
       wrap_move   <= sample_timer == 9'(SAMPLE_CYCLES - 2) &&
-                     sample_write_index - sample_head - 5'(head_step) == 5'd31;
+                     (head_step ? sample_age == 5'd0 : sample_age == 5'd31);
 
       // step past samples that count no waiting record, one every third cycle
-      head_fresh <= !head_move && !(sample_wrap && sample_write_index == sample_head);
+      head_fresh <= !head_move && !(sample_wrap && sample_age == 5'd0);
       head_step  <= head_fresh && !head_move && sample_age != 5'd0 && !sample_lead[20];
       if (head_move) sample_head <= sample_head + 5'd1;
 
@@ -611,15 +626,18 @@ module framer
     else                      fold_position <= fold_step[4];
   end
 
-  // Take the head status block's count off the discard count three cycles
+  // Take the head status block's count off the discard count four cycles
   // ahead, one half of the subtract a cycle, and clamp at zero on the final
-  // borrow. The head descriptor and the discard count stay fixed for the five
+  // borrow in a cycle of its own. The head descriptor and the discard count stay fixed for the five
   // words of a status block and the cycles before its first word.
   logic [15:0] discard_low;
   logic        discard_borrow;
   logic [15:0] discarded_high;
   logic [15:0] head_high;
   logic [16:0] discard_high;
+  logic [15:0] discard_low_next;
+  logic [15:0] discard_high_next;
+  logic        discard_clamp;
   logic [31:0] discarded_after_status;
 
   assign discard_high = {1'b0, discarded_high} - {1'b0, head_high} - 17'(discard_borrow);
@@ -628,7 +646,9 @@ module framer
     {discard_borrow, discard_low} <= {1'b0, discarded[15:0]} - {1'b0, head_value[15:0]};
     discarded_high                <= discarded[31:16];
     head_high                     <= head_value[31:16];
-    discarded_after_status        <= discard_high[16] ? '0 : {discard_high[15:0], discard_low};
+    {discard_clamp, discard_high_next} <= discard_high;
+    discard_low_next              <= discard_low;
+    discarded_after_status        <= discard_clamp ? '0 : {discard_high_next, discard_low_next};
   end
 
   always_ff @(posedge clk) begin

@@ -202,6 +202,7 @@ module output_fifo
   logic        report_now;
   logic        commit_pointer_now;
   logic        commit_count_now;
+  logic        commit_count_late;
   logic [32:0] stored_word;
 
   always_ff @(posedge write_clk or posedge hold) begin
@@ -232,6 +233,14 @@ module output_fifo
     else      commit_count_now <= accept && in_end;
   end
 
+  // Step the block count a cycle after the committed pointer. The count
+  // sits by its crossing to the bridge side, away from the accept logic,
+  // and a late count only makes the reader wait a cycle longer.
+  always_ff @(posedge write_clk or posedge hold) begin
+    if (hold) commit_count_late <= 1'b0;
+    else      commit_count_late <= commit_count_now;
+  end
+
   always_ff @(posedge write_clk) stored_word <= {in_end, stored_data};
 
   // write the memory
@@ -250,7 +259,7 @@ module output_fifo
     end else begin
       if (step_now)           write_pointer     <= rewind_now ? committed_pointer : write_pointer + 1'b1;
       if (commit_pointer_now) committed_pointer <= write_pointer + 1'b1;
-      if (commit_count_now) begin
+      if (commit_count_late) begin
         block_count <= block_count + 1'b1;
         block_gray  <= to_gray(block_count + 1'b1);
       end

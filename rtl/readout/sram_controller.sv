@@ -811,28 +811,33 @@ module sram_controller
   logic [32:0] read_words;
   logic [32:0] demand_cycles;
   logic        demand;
-  logic [3:0]  count_source;
-  logic [3:0]  count_event;
+  logic [5:0]  count_source;
+  logic [5:0]  count_event;
   logic [5:0]  read_strobe;
 
   assign demand = (initialized && (slot_write || slot_read)) || (decide && (head_now || plan_read));
 
-  // Pass the counted events and the fill level through two registers on
-  // their way to the counters. The status port sits by the register bus,
-  // away from the command logic.
+  // Pass the counted events through two registers on their way to the
+  // counters. The status port sits by the register bus, away from the
+  // command logic, so it follows the fill level with a count of its own,
+  // two cycles behind the slot logic's count.
   logic [20:0] fill_seen;
 
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) count_source <= '0;
-    else            count_source <= {demand, command_read, command_write, drop_now};
+    else            count_source <= {read_now, write_now, demand, command_read, command_write, drop_now};
   end
 
   always_ff @(posedge clk or posedge rst_status) begin
-    if (rst_status) count_event <= '0;
-    else            count_event <= count_source;
+    if (rst_status) begin
+      count_event <= '0;
+      fill_seen   <= '0;
+    end else begin
+      count_event <= count_source;
+      if (count_event[4] && !count_event[5])      fill_seen <= fill_seen + 21'd1;
+      else if (!count_event[4] && count_event[5]) fill_seen <= fill_seen - 21'd1;
+    end
   end
-
-  always_ff @(posedge clk) fill_seen <= fill_q;
 
   always_ff @(posedge clk or posedge rst_status) begin
     if (rst_status) begin
