@@ -112,18 +112,38 @@ module time_copy
   logic [47:0] next_start;
   logic [11:0] next_number;
 
+  // Raise the event into two equal registers, the output and a copy for this
+  // block's own registers, because the output also drives a register at
+  // every decoder of the side and was placed away from the registers it
+  // enables here. Both carry keep, because yosys merges equal flip-flops
+  // otherwise.
+  logic raise_event;
+  logic event_held;
+
+  assign raise_event = !event_held && received && received_valid && !restart && epoch_valid
+                       && received_number != epoch_number;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      epoch_event <= 1'b0;
+      event_held  <= 1'b0;
+    end else begin
+      epoch_event <= raise_event;
+      event_held  <= raise_event;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       epoch_valid  <= 1'b0;
       epoch_start  <= '0;
       epoch_number <= '0;
-      epoch_event  <= 1'b0;
       epoch_silent <= '0;
       next_start   <= '0;
       next_number  <= '0;
     end else begin
-      epoch_event <= 1'b0;
-      if (epoch_event) begin
+      if (event_held) begin
         epoch_start  <= next_start;
         epoch_number <= next_number;
       end else if (received) begin
@@ -134,7 +154,6 @@ module time_copy
           epoch_start  <= received_start;
           epoch_number <= received_number;
         end else if (received_number != epoch_number) begin
-          epoch_event  <= 1'b1;
           epoch_silent <= received_silent;
           next_start   <= received_start;
           next_number  <= received_number;
