@@ -85,6 +85,9 @@ module link_receiver
     MOVE, ALIGN_SETTLE, ALIGN, REQUEST_OFF, WAIT_OFF, READY, DEAD
   } step_t;
 
+  // Encode the step one-hot in synthesis, because the decode of the binary
+  // step put six to eight LUT levels in front of the timer and tap enables.
+  (* fsm_encoding = "one-hot" *)
   step_t step;
   logic [TIMER_BITS-1:0] timer;
   logic       timer_done;
@@ -184,16 +187,21 @@ module link_receiver
   // Compare the counters one cycle ahead of their use. In MOVE and ALIGN they
   // change only with a move or a judgement, and those come at most every
   // other cycle.
+  // The sweep reads tap_top only at the end of a dwell, long after its last
+  // tap step.
   logic at_chosen;
+  logic tap_top;
   logic last_match;
   logic last_mismatch;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       at_chosen     <= 1'b1;
+      tap_top       <= 1'b0;
       last_match    <= 1'b0;
       last_mismatch <= 1'b0;
     end else begin
       at_chosen     <= tap == chosen_tap;
+      tap_top       <= tap == 7'd127;
       last_match    <= match_count == 3'(ALIGN_MATCHES - 1);
       last_mismatch <= mismatch_count == 7'(ALIGN_MISMATCHES - 1);
     end
@@ -322,7 +330,7 @@ module link_receiver
               eye_pending  <= 1'b1;
               timer        <= TIMER_BITS'(TAP_SETTLE - 1);
               timer_done   <= 1'b0;
-              if (tap == 7'd127) begin
+              if (tap_top) begin
                 step <= SWEEP_TAIL;
               end else begin
                 tap        <= tap + 7'd1;
@@ -443,5 +451,13 @@ module link_receiver
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // stop when the sweep reads tap_top before it follows the tap
+  always @(posedge clk) begin
+    if (!rst && step == SWEEP && timer_done && dwelling && tap_top != (tap == 7'd127))
+      $fatal(1, "link_receiver: tap_top read before it follows the tap");
+  end
+`endif
 
 endmodule
