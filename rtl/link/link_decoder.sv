@@ -105,25 +105,32 @@ module link_decoder
 
   // Test the window on the first pass, the distance less one being below 2^17
   // or 2^k - 2^10 or more. Each half of the distance (bits 19:10 and 29:20)
-  // is reduced before the register, so the classification combines four flags.
-  logic low_ones, high_ones, low_zero, high_zero;
-  logic borrow;
+  // is reduced in groups of up to four bits, one LUT behind the chain, and
+  // the classification combines the group flags. A whole reduction behind
+  // the chain was placed up to 4.4 ns from it.
+  logic [2:0] low_ones_part, high_ones_part, high_zero_part;
+  logic       low_ones, high_ones, low_zero, high_zero;
+  logic       borrow;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      low_ones  <= 1'b0;
-      high_ones <= 1'b0;
-      low_zero  <= 1'b0;
-      high_zero <= 1'b0;
-      borrow    <= 1'b0;
+      low_ones_part  <= '0;
+      high_ones_part <= '0;
+      low_zero       <= 1'b0;
+      high_zero_part <= '0;
+      borrow         <= 1'b0;
     end else if (valid0) begin
-      low_ones  <= &difference[20:11];
-      high_ones <= &difference[30:21];
-      low_zero  <= difference[20:18] == '0;
-      high_zero <= difference[30:21] == '0;
-      borrow    <= difference[49];
+      low_ones_part  <= {&difference[20:19], &difference[18:15], &difference[14:11]};
+      high_ones_part <= {&difference[30:29], &difference[28:25], &difference[24:21]};
+      low_zero       <= difference[20:18] == '0;
+      high_zero_part <= {difference[30:29] == '0, difference[28:25] == '0, difference[24:21] == '0};
+      borrow         <= difference[49];
     end
   end
+
+  assign low_ones  = &low_ones_part;
+  assign high_ones = &high_ones_part;
+  assign high_zero = &high_zero_part;
 
   logic word_ahead;
   logic word_behind;
