@@ -70,7 +70,8 @@ module bridge
 
   always_comb begin
     unique case (rx_phase)
-      RX_IDLE:        rx_phase_next = rx_start ? RX_RELEASE_BUS : RX_IDLE;
+      RX_IDLE:        if (rx_start) rx_phase_next = RX_RELEASE_BUS;
+                      else          rx_phase_next = RX_IDLE;
       RX_RELEASE_BUS: rx_phase_next = RX_OPEN;
       RX_OPEN:        rx_phase_next = RX_SETTLE;
       RX_SETTLE:      rx_phase_next = RX_READ;
@@ -111,8 +112,12 @@ module bridge
     command_state_next = command_state;
     unique case (command_state)
       COMMAND_WORD0:  if (word_captured) command_state_next = COMMAND_WORD1;
-      COMMAND_WORD1:  if (word_captured) command_state_next = operation == HOST_READ || operation == HOST_WRITE
-                                                              ? COMMAND_ACCESS : COMMAND_RESPOND;
+      COMMAND_WORD1: begin
+        if (word_captured && (operation == HOST_READ || operation == HOST_WRITE))
+          command_state_next = COMMAND_ACCESS;
+        else if (word_captured)
+          command_state_next = COMMAND_RESPOND;
+      end
       COMMAND_ACCESS: if (access_done) command_state_next = COMMAND_RESPOND;
       default:        if (response_sent) command_state_next = COMMAND_WORD0;
     endcase
