@@ -82,13 +82,19 @@ module link_counters
 
   // Add the group sums into a register of their own, so that the batch adder
   // starts from a register. Every event is counted two cycles late.
-  logic [KINDS-1:0][SUM_BITS-1:0] side_total;
-  logic [KINDS-1:0][SUM_BITS-1:0] side_sum;
+  // Icarus takes no two variable indices into a packed array, so the sums
+  // are read from a flat copy.
+  logic [KINDS-1:0][SUM_BITS-1:0]             side_total;
+  logic [KINDS-1:0][SUM_BITS-1:0]             side_sum;
+  logic [GROUPS * KINDS * GROUP_BITS - 1:0]   group_flat;
+
+  assign group_flat = group_sum;
 
   always_comb begin
     for (int k = 0; k < KINDS; k++) begin
       side_total[k] = '0;
-      for (int g = 0; g < GROUPS; g++) side_total[k] = side_total[k] + SUM_BITS'(group_sum[g][k]);
+      for (int g = 0; g < GROUPS; g++)
+        side_total[k] = side_total[k] + SUM_BITS'(group_flat[(g * KINDS + k) * GROUP_BITS +: GROUP_BITS]);
     end
   end
 

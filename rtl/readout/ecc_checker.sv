@@ -125,8 +125,11 @@ module ecc_checker #(
   // correct
   logic [63:0] flip;
   always_comb begin
-    for (int i = 0; i < 64; i++)
-      flip[i] = decoded_odd && syndrome_high[POSITIONS[i][6:3]] && syndrome_low[POSITIONS[i][2:0]];
+    for (int i = 0; i < 64; i++) begin
+      logic [6:0] position;
+      position = POSITIONS[i];
+      flip[i]  = decoded_odd && syndrome_high[position[6:3]] && syndrome_low[position[2:0]];
+    end
   end
 
   // Give every consumer group its own copy of out_valid. Each copy needs a

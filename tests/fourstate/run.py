@@ -11,31 +11,11 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 BENCH = ROOT / "tests/fourstate/fourstate_tb.sv"
 
-# Icarus 13 stops on these legal constructs. Each entry rewrites one line of a
-# copy into an equivalent form, so that the run can still look for unknown
-# outputs. A run on rewritten sources never counts as a pass.
-REWRITES = [
-    ("rtl/readout/ecc_encoder.sv",
-     "localparam logic [6:0][63:0] MASKS = parity_masks();",
-     "logic [6:0][63:0] MASKS;\n  assign MASKS = parity_masks();",
-     "packed array parameters are not supported"),
-    ("rtl/readout/ecc_encoder.sv",
-     "masks[j][data_index] = position[j];",
-     "masks[j * 64 + data_index] = position[j];",
-     "array index expressions must be constant (two variable indices into a packed 2-D variable)"),
-    ("rtl/readout/ecc_checker.sv",
-     "localparam logic [6:0][63:0] MASKS     = parity_masks();",
-     "logic [6:0][63:0] MASKS;\n  assign MASKS = parity_masks();",
-     "packed array parameters are not supported"),
-    ("rtl/readout/ecc_checker.sv",
-     "localparam logic [63:0][6:0] POSITIONS = data_positions();",
-     "logic [63:0][6:0] POSITIONS;\n  assign POSITIONS = data_positions();",
-     "packed array parameters are not supported"),
-    ("rtl/readout/ecc_checker.sv",
-     "masks[j][data_index] = position[j];",
-     "masks[j * 64 + data_index] = position[j];",
-     "array index expressions must be constant (two variable indices into a packed 2-D variable)"),
-]
+# Icarus 13 stops on some legal constructs. An entry (source, line, new line,
+# reason) rewrites one line of a copy into an equivalent form, so that the run
+# can still look for unknown outputs. A run on rewritten sources never counts
+# as a pass. The core compiles as it is, so the list is empty.
+REWRITES = []
 
 # Take the reset value off eclk_stop, which the bench must then report.
 PLANT = ("rtl/command/deserializer_start.sv",
