@@ -11,8 +11,7 @@ returns the few cells that the placer leaves outside their regions before
 routing starts.
 
 The committed flow runs the script with ``FLOORPLAN_MODE=tag``. Every cell is
-then named with its region, but no cell other than the start copies is kept
-in it, and the placement
+then named with its region, but no cell is bound to it, and the placement
 picture shows where each unit lands when the placer is free. Three
 floorplans were measured, each on the netlist of the full run before it
 (``runs/pnr-floorplan.md``, ``runs/pnr-floorplan-second.md`` and
@@ -78,13 +77,17 @@ small region, the bounding box of the I/O cells that it drives (through at
 most one more copy) widened by three tiles and clipped to the logic grid.
 The I/O cells carry their sites from the constraint file before placement,
 so the box is known when the script runs. The script stops nextpnr if a copy
-drives no such cell. The copies are kept in their boxes in both modes. With
-only a tag, seed 1 of the tenth full run placed the copy of link 28 at column
-81, 40 columns from its box, and the start spread grew to 3.712 ns of the
-5 ns limit (``runs/pnr-full-tenth.md``). Binding the 38 copies in tag mode
-kept the static placer's strict legaliser busy for more than 12 minutes on
-three seeds of four, so in tag mode the placer places them freely and the
-repair step moves each one into its box before routing.
+drives no such cell. In tag mode the copies carry only a tag, like every
+other cell, and the start check measures the spread that the free placement
+gives. On seed 1 of the tenth full run the copy of link 28 was placed at
+column 81, 40 columns from its box, and the start spread grew to 3.712 ns of
+the 5 ns limit (``runs/pnr-full-tenth.md``). Two ways of keeping the copies
+in their boxes in tag mode were tried on the eleventh full run
+(``runs/pnr-full-eleventh.md``). Bound, they kept the static placer's strict
+legaliser busy for more than 12 minutes on three seeds of four. Moved by the
+repair step before routing, five to seven copies a seed found no free
+flip-flop in their boxes whose slice takes the command clock, because the
+word-side logic fills those tiles.
 
 Rules
 ~~~~~
@@ -226,7 +229,7 @@ You can try a subset of the regions without editing the script. The
 ``FLOORPLAN_ONLY`` environment variable lists the regions to constrain,
 separated by commas, and ``.logic`` or ``.bram`` after a name limits it to
 that rectangle (for example ``FLOORPLAN_ONLY=readout,host,left.bram,right.bram``).
-The start copies are constrained in every case.
+The start copies are constrained in every case in this mode.
 
 Placer behaviour
 ----------------

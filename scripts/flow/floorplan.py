@@ -304,18 +304,15 @@ def constrain_anchored(context, groups):
         box = anchor_box(points)
         region = "anchor_" + re.sub(r"\W+", "_", name)
         context.createRectangularRegion(region, *box)
-        # In tag mode the copy carries no placer constraint, because the static
-        # placer's strict legaliser then runs for many minutes, and the repair
-        # step moves it into its box before routing. It gets no tag either, so
-        # the repair step and the picture treat it as bound.
-        if not TAG_ONLY:
+        if TAG_ONLY:
+            cell.setAttr(TAG_ATTRIBUTE, "1")
+        else:
             context.constrainCellToRegion(name, region)
         cell.setAttr(REGION_ATTRIBUTE, ANCHOR_GROUP)
         cell.setAttr(BOX_ATTRIBUTE, " ".join(str(value) for value in box))
         groups[name] = None
         anchored += 1
-    where = "moved into their boxes before routing" if TAG_ONLY else "placed in their boxes"
-    print(f"floorplan: {anchored} start copies {where}")
+    print(f"floorplan: {anchored} start copies {'tagged' if TAG_ONLY else 'placed'} beside their I/O cells")
     if not anchored:
         faults.append("no start copy found")
     return faults
