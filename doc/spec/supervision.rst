@@ -235,4 +235,6 @@ Port                        Direction  Description
 ==========================  =========  ===========================================
 
 ``write_enable`` is combinational from registers. An entry is written in a
-cycle in which ``write_enable`` is high and ``write_full`` is low.
+cycle in which ``write_enable`` is high and ``write_full`` is low. The status
+outputs ``link_up``, ``link_ack_pending`` and ``link_epoch`` come from
+registers of their own and follow the link state one cycle late.

@@ -46,7 +46,8 @@ module link_counters
   assign events = count_event;
 
   // Register the decoder status where it is read, because the decoders are
-  // spread over the side. A read sees it one cycle late.
+  // spread over the side. The decoders register it too, so a read sees the
+  // link state two cycles late.
   logic [SIDE_LINKS-1:0]      up_copy;
   logic [SIDE_LINKS-1:0]      ack_pending_copy;
   logic [SIDE_LINKS-1:0][7:0] epoch_copy;

@@ -743,9 +743,20 @@ module link_decoder
     end
   end
 
-  assign link_up          = up;
-  assign link_ack_pending = ack_pending;
-  assign link_epoch       = epoch_link_number;
+  // Drive the status outputs from registers of their own, one cycle after the
+  // state, because the counters that read them sit apart and their loads
+  // pulled up and ack_pending away from the decisions.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      link_up          <= 1'b0;
+      link_ack_pending <= 1'b0;
+      link_epoch       <= '0;
+    end else begin
+      link_up          <= up;
+      link_ack_pending <= ack_pending;
+      link_epoch       <= epoch_link_number;
+    end
+  end
 
 `ifndef SYNTHESIS
   // Stop on a word that arrives while the one before is still classified,
