@@ -8,7 +8,7 @@ side, then `make setup-report SEED=n` and a wider report of the same export
 starting point is a full run of the four seeds of commit `bbbd197`. The seed
 4 run of `53a8a00` was stopped before routing and is missing. On `5552fba`
 seeds 2 and 3 were routed too, and `make signoff SEED=n` was run on seeds 1
-and 4.
+and 4 of `5552fba` and `c858f61`.
 
 ## Cause
 
@@ -58,6 +58,7 @@ in the setup report with the worst slack:
 | tree before `906ad71` | 116.6 | 121.6 | 281, -0.736 ns | 132, -0.380 ns |
 | `906ad71` | 117.3 | 107.0 | 67, -0.688 ns | 70, -1.504 ns |
 | `5552fba` | 130.6 | 127.0 | 8, +0.182 ns | 20, -0.150 ns |
+| `c858f61` | 127.6 | 126.1 | 18, +0.005 ns | 24, -0.091 ns |
 
 Seeds 2 and 3 of `5552fba` reach 124.9 and 136.7 MHz, with 33 and 16 SRAM
 endpoints below 0.6 ns and a worst slack of -0.166 and -0.385 ns.
@@ -72,6 +73,14 @@ a gate shared with the burst FIFO, and on seed 2 the checker's valid through
 the descriptor push into the queue's write enables at -0.166 ns. The burst
 FIFO's read count keeps +0.182 ns on seed 1. Hold, crossings and the
 controlled start pass on seeds 1 and 4.
+
+`c858f61` takes the open mark's loss from a registered sum a cycle late,
+gives the side FIFO its own reset synchronizer and copy, and registers the
+burst FIFO's read count inputs. On its seed 1 no SRAM endpoint has negative
+slack in the setup report. On seed 4 the peak fill compare is left, 13
+endpoints at -0.091 ns from the status side's fill count through a 21-bit
+compare to the peak register's clock enable. Hold, crossings and the
+controlled start pass on both seeds.
 
 ```
 -0.150 ns  core.sram_controller -> core.sram_controller
@@ -90,6 +99,7 @@ The other clocks on the same runs:
 | tree before `906ad71`, seeds 1, 4 | 103.3, 94.0 | 97.2, 102.2 | 83.8, 79.0 | 113.3, 92.9 | 62.1, 62.9 |
 | `906ad71` seeds 1, 4 | 94.3, 96.0 | 94.5, 96.6 | 81.2, 86.2 | 89.6, 109.3 | 58.8, 69.1 |
 | `5552fba` seeds 1 to 4 | 85.1, 107.5, 104.5, 92.1 | 97.7, 100.5, 94.6, 74.6 | 71.8, 80.4, 75.4, 72.5 | 93.7, 118.9, 108.9, 116.1 | 62.6, 64.3, 61.8, 62.2 |
+| `c858f61` seeds 1, 4 | 97.5, 96.6 | 98.0, 93.3 | 80.9, 76.9 | 84.6, 107.7 | 68.2, 70.4 |
 
 ## What failed or was not checked
 
@@ -100,10 +110,14 @@ edge beside the SRAM side, with 10 to 12 ns of routing. The word clocks fall
 to 85.1 and 74.6 MHz on one seed each, in the decoders. Seed 2 meets every
 clock but the SRAM clock. The merge clock fell to 70.3 MHz on one seed of
 `53a8a00` too, so the spread of the seeds alone may explain it, but no run
-here separates the two.
+here separates the two. On `c858f61` the merge clock meets 75 MHz on both
+seeds and the word clocks miss 100 MHz on both (93.3 to 98.0 MHz).
 
-The bridge clock fell below 100 MHz on three of the eight runs (89.6 to
+The bridge clock fell below 100 MHz on four of the twelve runs (84.6 to
 93.7 MHz). Its worst path is the output FIFO's fetch enable from the
 bridge's request to the block RAM clock enable, the free read side that the
 floorplan section describes, and the block RAM sat 40 rows below the bridge
 on those seeds.
+
+Seeds 2 and 3 of `c858f61` were not routed. `tb-full`, coverage, the netlist
+smoke test and the four-state run were not run on any of these commits.
