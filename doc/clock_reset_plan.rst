@@ -57,8 +57,6 @@ Word, left and right    ``word_left_reset``,      Power-up, reference or PLL los
 Merge                   ``merge_reset``           As the word domains
 Burst FIFO write side   ``merge_burst_reset``     The merge reset, synchronized a second
                                                   time beside the burst FIFO
-Side FIFO write side    ``merge_side_reset``      The merge reset, synchronized a second
-                                                  time beside the side FIFO
 Command                 ``command_reset``         Power-up, reference or PLL loss, the
                                                   domain-reset register
 Start sequencer         ``start_reset``           The whole acquisition side only, so a
@@ -71,11 +69,10 @@ Output record totals    ``record_count_reset``    SRAM and bridge reset together
 Supervisor              None                      Configuration only
 ======================  ========================  ========================================
 
-The SRAM reset reaches its units through six copies of ``rst_sram``, one
-each for the burst FIFO read side, the side FIFO read side, the SRAM
-controller, the framer, the output FIFO write side and the SRAM register
-path (register split, register crossing target and ``reference_lost``
-synchronizer). Each copy is a
+The SRAM reset reaches its units through five copies of ``rst_sram``, one
+each for the burst and side FIFO read sides, the SRAM controller, the framer,
+the output FIFO write side and the SRAM register path (register split,
+register crossing target and ``reference_lost`` synchronizer). Each copy is a
 flip-flop marked ``keep`` that is set asynchronously by ``rst_sram`` and
 cleared on the next clock edge after it. Every copy therefore asserts with
 ``rst_sram`` and all copies are released on the same edge, one cycle after

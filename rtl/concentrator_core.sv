@@ -115,9 +115,9 @@ module concentrator_core
   // Copy the SRAM reset for each unit of the domain. Every copy is set with
   // the synchronized reset and released one cycle after it, so all SRAM
   // units leave reset on the same edge.
-  localparam int SRAM_RESET_COPIES = 6;
+  localparam int SRAM_RESET_COPIES = 5;
   localparam int SRAM_RESET_FIFOS = 0, SRAM_RESET_CONTROLLER = 1, SRAM_RESET_FRAMER = 2,
-                 SRAM_RESET_OUTPUT = 3, SRAM_RESET_REGISTERS = 4, SRAM_RESET_SIDE = 5;
+                 SRAM_RESET_OUTPUT = 3, SRAM_RESET_REGISTERS = 4;
   logic [SRAM_RESET_COPIES-1:0] rst_sram_copy;
 
   for (genvar copy = 0; copy < SRAM_RESET_COPIES; copy++) begin : sram_reset_tree
@@ -130,13 +130,9 @@ module concentrator_core
 
   // Give the burst and side FIFOs a merge reset of their own, synchronized
   // beside them, so that its assertion reaches the SRAM side of the crossing
-  // within one SRAM cycle wherever the merge tree is placed. Each FIFO has its
-  // own synchronizer and SRAM copy, because with shared ones synthesis merged
-  // their reset inputs into one gate whose net reached both FIFOs late.
+  // within one SRAM cycle wherever the merge tree is placed.
   logic rst_merge_burst;
-  logic rst_merge_side;
   reset_sync merge_burst_reset (.clk(clk_merge), .rst_in(supervisor_merge), .rst_out(rst_merge_burst));
-  reset_sync merge_side_reset  (.clk(clk_merge), .rst_in(supervisor_merge), .rst_out(rst_merge_side));
 
   // Clear the output record counts only when the SRAM and bridge domains are
   // reset together. The supervisor never starts a single-domain reset while
@@ -478,10 +474,10 @@ module concentrator_core
   );
 
   async_fifo #(.WIDTH(61), .ADDRESS_BITS(4)) side_fifo (
-    .write_clk(clk_merge), .write_rst_in(rst_merge_side),
+    .write_clk(clk_merge), .write_rst_in(rst_merge_burst),
     .write_enable(side_write_enable), .write_data(side_write_data),
     .write_full(side_write_full), .write_level(side_write_level), .write_in_reset(side_write_in_reset),
-    .read_clk(clk_sram), .read_rst_in(rst_sram_copy[SRAM_RESET_SIDE]),
+    .read_clk(clk_sram), .read_rst_in(rst_sram_copy[SRAM_RESET_FIFOS]),
     .read_enable(side_read_enable), .read_data(side_read_data), .read_empty(side_read_empty),
     .read_level(), .read_in_reset(side_read_in_reset)
   );

@@ -521,7 +521,7 @@ port registered the access. The other two rows are from
 Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
 ====================  =====  =======  ======  ==============  =========
 ``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   777    38       0       189.6 MHz       167 MHz
+``sram_controller``   794    38       0       190.0 MHz       167 MHz
 ``framer``            1,286  12       2       191.8 MHz       167 MHz
 ====================  =====  =======  ======  ==============  =========
 
@@ -534,11 +534,11 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 15.1 % and the controller by 13.7 %. The
-controller's worst path runs from the status side's fill count through the
-peak compare to the peak register's clock enable, and the framer's from
+The framer meets its target by 15.1 % and the controller by 14.0 %. The
+controller's worst path runs from a side entry's steady flag through the
+loss amount into the open mark's registered loss sum, and the framer's from
 a read strobe copy through a status counter's increment. Note that nextpnr takes a
 fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
 database's fabric setup and hold values are exchanged, as that section
 suspects, up to 0.27 ns is missing from paths that end at a data or clock
-enable input. The controller keeps 0.73 ns of slack and the framer 0.79 ns.
+enable input. The controller keeps 0.74 ns of slack and the framer 0.79 ns.

@@ -121,7 +121,7 @@ module register_crossing #(
             request <= 1'b0;
             if (answer_parity == request_parity) begin
               bridge_done          <= 1'b1;
-              bridge_read_data     <= answer_no_answer ? '0 : answer_read_data;
+              bridge_read_data     <= answer_read_data;
               bridge_address_error <= answer_address_error;
               bridge_no_answer     <= answer_no_answer;
               side_state           <= SIDE_RELEASE;
@@ -218,6 +218,7 @@ module register_crossing #(
       answer_address_error <= reg_address_error;
       answer_no_answer     <= 1'b0;
     end else if (target_state == TARGET_BUSY && answer_timer == 5'(ANSWER_LIMIT)) begin
+      answer_read_data     <= '0;
       answer_address_error <= 1'b0;
       answer_no_answer     <= 1'b1;
     end

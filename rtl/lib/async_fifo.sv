@@ -376,9 +376,7 @@ module async_fifo #(
   // and the Gray conversion after the synchronizer takes one LUT per step.
   // The first step keeps the parity of each bit and the bits above it within
   // its group of four, and the second adds the parities of the higher groups.
-  // The read count is taken from registered copies of the pointer and the
-  // output-stage total, so the subtract starts at flip-flops. read_level
-  // then reports the FIFO of three read cycles earlier.
+  // read_level then reports the FIFO of three read cycles earlier.
   function automatic logic [ADDRESS_BITS:0] group_parities(input logic [ADDRESS_BITS:0] gray);
     logic [ADDRESS_BITS:0] parity;
     for (int i = 0; i <= ADDRESS_BITS; i++) begin
@@ -400,24 +398,21 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] write_parity_at_read;
   logic [ADDRESS_BITS:0] write_pointer_at_read;
   logic [ADDRESS_BITS:0] read_taken;
-  logic [ADDRESS_BITS:0] read_pointer_seen;
-  logic [2:0]            stage_seen;
+  logic [ADDRESS_BITS:0] read_taken_late;
 
   always_ff @(posedge read_clk or posedge read_rst[RESET_LEVEL]) begin
     if (read_rst[RESET_LEVEL]) begin
       write_parity_at_read  <= '0;
       write_pointer_at_read <= '0;
       read_taken            <= '0;
-      read_pointer_seen     <= '0;
-      stage_seen            <= '0;
+      read_taken_late       <= '0;
       read_level            <= '0;
     end else begin
       write_parity_at_read  <= group_parities(write_gray_at_read);
       write_pointer_at_read <= from_group_parities(write_parity_at_read);
-      read_pointer_seen     <= read_pointer;
-      stage_seen            <= stage_total;
-      read_taken            <= read_pointer_seen - (ADDRESS_BITS + 1)'(stage_seen);
-      read_level            <= write_pointer_at_read - read_taken;
+      read_taken            <= read_pointer - (ADDRESS_BITS + 1)'(stage_total);
+      read_taken_late       <= read_taken;
+      read_level            <= write_pointer_at_read - read_taken_late;
     end
   end
 

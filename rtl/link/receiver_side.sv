@@ -230,37 +230,15 @@ module receiver_side
   logic [10:0] memory_read_address;
   logic [7:0]  memory_read_data;
 
-  // Select the slot's link within each group of four first, on the group's
-  // own phase copy, and the group a cycle later, so that no side-wide
-  // multiplexer follows the phase counter. The write lands one cycle later.
-  logic [N/4-1:0][6:0] group_tap;
-  logic [N/4-1:0][7:0] group_count;
-  logic                write_stage;
-  logic [3:0]          phase_stage;
-
-  for (genvar group = 0; group < N / 4; group++) begin : eye_select
-    logic [1:0] member;
-    assign member = link_phase[group * 4][1:0];
-
-    always_ff @(posedge clk) begin
-      group_tap[group]   <= eye_tap[group * 4 + member];
-      group_count[group] <= eye_count[group * 4 + member];
-    end
-  end
-
   always_ff @(posedge clk or posedge side_rst) begin
     if (side_rst) begin
-      write_stage          <= 1'b0;
-      phase_stage          <= '0;
       memory_write         <= 1'b0;
       memory_write_address <= '0;
       memory_write_data    <= '0;
     end else begin
-      write_stage          <= |eye_write;
-      phase_stage          <= phase;
-      memory_write         <= write_stage;
-      memory_write_address <= {phase_stage, group_tap[phase_stage[3:2]]};
-      memory_write_data    <= group_count[phase_stage[3:2]];
+      memory_write         <= |eye_write;
+      memory_write_address <= {phase, eye_tap[phase]};
+      memory_write_data    <= eye_count[phase];
     end
   end
 

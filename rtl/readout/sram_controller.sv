@@ -450,19 +450,13 @@ module sram_controller
   // always finds the one.
   always_ff @(posedge clk) loss_addend <= (side_steady && side_restart) ? 32'(restart_loss) : 32'd1;
 
-  // Add the same amount to the open mark's loss in a registered sum, and take
-  // the sum a cycle after loss_add. Decisions are at least two cycles apart,
-  // so the open loss has not changed since the sum was formed, and the next
-  // mark write, a slot later, already sees the new loss.
+  // Add the same amount to the open mark's loss a cycle ahead. The open loss
+  // changes only in the cycle after a decision, so the sum registered in the
+  // decision cycle is current when loss_add takes it.
   logic [32:0] open_sum;
-  logic        loss_add_late;
 
-  always_ff @(posedge clk) open_sum <= {1'b0, open_loss} + {1'b0, loss_addend};
-
-  always_ff @(posedge clk or posedge rst_decide) begin
-    if (rst_decide) loss_add_late <= 1'b0;
-    else            loss_add_late <= loss_add;
-  end
+  always_ff @(posedge clk)
+    open_sum <= {1'b0, open_loss} + 33'((side_steady && side_restart) ? 32'(restart_loss) : 32'd1);
 
   logic decide;
   assign decide = initialized && !phase;
@@ -611,7 +605,7 @@ module sram_controller
       if (side_action) current_epoch <= side_epoch;
 
       if (mark_close)    open_loss <= '0;
-      else if (loss_add_late) open_loss <= open_sum[32] ? '1 : open_sum[31:0];
+      else if (loss_add) open_loss <= open_sum[32] ? '1 : open_sum[31:0];
     end
   end
 
