@@ -13,6 +13,27 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `bbe205c`
+
+Run with `make -j6 ooc-units` on a clean clone of commit `bbe205c`, the
+current design. Every unit meets its target.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 126.6 |
+| `burst_writer` | merge | 100.0 | 185.0 |
+| `receiver_side` | word | 133.3 | 149.9 |
+| `receiver_side` | eye-scan read | 133.3 | 167.5 |
+| `link_decoder` | word | 133.3 | 200.2 |
+| `link_counters` | word | 133.3 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 187.7 |
+| `sram_controller` | SRAM | 166.7 | 190.0 |
+| `framer` | SRAM | 166.7 | 197.8 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 262.4 / 164.7 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 260.7 write, 223.7 read |
+| `bridge` | bridge | 133.3 | 156.0 |
+| `register_hub` | bridge | 133.3 | 145.9 |
+
 ## Run on commit `1ba6351`
 
 Run on a clean clone of commit `1ba6351`. Every unit meets its target, `receiver_side` too since its sample-point
