@@ -8,15 +8,20 @@ a 2M x 36 synchronous SRAM and sends it to a readout PC in CRC-checked blocks
 over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 (`read_slang`) and nextpnr-ecp5.
 
-## Release 1.0
+## Release 1.0 and the current design
 
-Release 1.0 is the design at commit `718a459`. Every figure below comes from
-one run of `make release` on a clean clone of that commit
-(`runs/release-1.0.md`), unless its row names another record. Later commits
-change only documents, records and the netlist bench's block RAM model.
-Timing is not closed: the word and SRAM clocks miss their targets on both
-routed seeds and the merge clock on one, two seeds of four do not route, and
-the known issues give the best figure and the cause of each.
+Release 1.0 is the design at commit `718a459`, and `runs/release-1.0.md`
+records its `make release` run. Since the release, the RTL and the flow have
+changed to close timing (`runs/pnr-full-sixth.md` to
+`runs/pnr-full-fourteenth.md`). The status table below gives the figures of the
+current design, commit `bbe205c`, from the runs that each row names: the
+full place and route of `runs/pnr-full-fourteenth.md`, and `make test` with
+the full-length checks of `make release`, run one by one on clean clones
+(`runs/release-checks-bbe205c.md`). Later commits change only documents
+and records. Timing is not closed: the
+committed seed meets every clock, hold too, but none of seeds 2 to 4 does,
+so `make pnr-seeds` fails. The known issues give the figures and the
+causes.
 
 ## Documents
 
@@ -39,7 +44,7 @@ target and ends with a `N passed, M failed` line.
 
 | Target | What it does |
 |---|---|
-| `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check and floorplan self-tests, planted faults, synthesis and packing |
+| `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check, floorplan and kept-copy self-tests, planted faults, synthesis, packing and the kept-copy check |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
@@ -59,66 +64,72 @@ inputs, so `build/` may be a link to a cache folder.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,149 of 1,149 in `runs/tb-short.md` and 480 of 480 in `runs/tb-full.md` |
-| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-1.0.md`) |
-| Full retrain of 32 links within 5 ms | Met in simulation | 1.286 to 1.290 ms over ten full retrains at full dwell (`training_retrains` in `runs/tb-full.md`) |
-| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.830 and 2.502 ns of their command edge against 5 ns on the two routed seeds (`runs/release-1.0.md`) |
+| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` and 480 of 480 in `tb-full` (`runs/release-checks-bbe205c.md`) |
+| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-bbe205c.md`) |
+| Full retrain of 32 links within 5 ms | Met in simulation | 1.288 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-bbe205c.md`) |
+| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.077 to 2.745 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-fourteenth.md`) |
 | 48-bit extension, epoch switch at the SYNC acknowledge | Met in simulation | Decoder unit benches; `dead_link_returns` (5.41 s step) and `quiet_pair` (two 25 h steps) at top level |
 | Output never decreases, ties by chip, quiet markers advance the others | Met in simulation | Merge unit bench, Murphi models (`runs/model-checking.md`), every top-level scenario |
-| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing (`runs/tb-full.md`); `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`runs/tb-short.md`) |
-| 16 M hits/s sustained without loss | Met in a 20 ms run | `sustained_rate`: 338,244 hits in 21 ms, link FIFO peaks 2 to 3 of 2,048, burst FIFO 16 to 22 of 4,096, SRAM 517 to 518 records in each 10 ms (`runs/tb-full.md`) |
-| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 800,280 of 1,048,576 records, every record delivered (`runs/tb-full.md`) |
-| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.63 us after a stuck input in `stuck_inputs` (`runs/tb-short.md`) |
-| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/tb-full.md`) |
+| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing; `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`runs/release-checks-bbe205c.md`) |
+| 16 M hits/s sustained without loss | Met in a 21 ms run | `sustained_rate`: 338,244 hits in 21 ms, link FIFO peaks 2 to 4 of 2,048, burst FIFO 25 to 32 of 4,096, SRAM 517 records in each 10 ms (`runs/release-checks-bbe205c.md`) |
+| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 799,988 of 1,048,576 records, every record delivered (`runs/release-checks-bbe205c.md`) |
+| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.54 us after a stuck input in `stuck_inputs` (`runs/release-checks-bbe205c.md`) |
+| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/release-checks-bbe205c.md`) |
 | SYNC on all four outputs in one reference cycle | Met in simulation | `tests/unit/decoder/command_tb.sv` |
 | Record order, count and block CRCs checked against the reference model on every run | Met | Every top-level scenario; a planted swap and a planted bit flip are caught |
 | Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | Met in simulation | `reset_each_domain`, `command_reset_training`, `word_clock_restart`, `bridge_reset`, `register_resets` in `tb-short` |
 | Buffer high-water marks as registers cleared on read | Met | Link FIFO, burst FIFO and SRAM peak registers (`doc/interface.rst`), read in `burst_latest`, `sustained_rate` and `host_stall` |
-| Whole design synthesizes, packs, routes and packs into a bitstream | Met on two seeds of four | Seeds 3 and 4 route and pack into bitstreams; seeds 1 (the committed seed) and 2 do not route at 77 % of the logic cells (`runs/release-1.0.md`) |
-| Every clock meets its target, hold too, on the committed seed and one of three others | Not met | Seeds 3 and 4: word 83.3 to 86.5 MHz against 100, SRAM 77.5 and 77.6 against 125, merge 81.4 and 74.1 against 75, bridge 117.5 and 116.4 against 100, command 65.4 and 67.0 against 50; hold passes with 0.383 and 0.154 ns (`runs/release-1.0.md`) |
-| Hold, clock crossings and controlled start on the routed seeds | Met on seed 4 only | Seed 4 passes; on seed 3 one crossing is 0.015 ns over its limit; seeds 1 and 2 have no routed design; no crossing is unclassified (`runs/release-1.0.md`) |
-| Each unit about a third faster than its clock out of context | Met for 11 of 12 units | `receiver_side` reaches 133.0 MHz against 133.3 (`runs/ooc-units.md`) |
+| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes in 68 to 89 router2 iterations at 68.4 % of the logic cells (57,249 `TRELLIS_COMB`, 54,418 flip-flops) and packs into a bitstream (`runs/pnr-full-fourteenth.md`) |
+| Every clock meets its target, hold too, on the committed seed and one of three others | Not met | Seed 1 meets every clock: word 104.0 and 105.2 MHz against 100, merge 85.4 against 75, SRAM 132.7 against 125, bridge 115.5 against 100, command 63.4 against 50, and its setup report has no negative slack. Seed 2 misses the right word clock (98.6), seed 3 the SRAM clock (121.2), seed 4 both (91.7, 119.7) (`runs/pnr-full-fourteenth.md`) |
+| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.077 to 2.745 ns of each other against 5 ns (`runs/pnr-full-fourteenth.md`) |
+| Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 149.9 (`runs/ooc-units.md`, commit `bbe205c`) |
 | Every port has its pin and I/O standard on the frozen plan | Met | `make pinout-check`, `make interface-check` |
-| 90 % line coverage over the short set | Met | 95.6 %, 2,450 of 2,562 lines (`runs/release-1.0.md`) |
-| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output, planted fault caught (`runs/release-1.0.md`) |
-| Smoke test on the synthesized netlist | Met after a bench fix | `traffic_steady` passes on the release design's netlist and a planted fault is caught; the release run itself stopped on the bench's block RAM model, which was fixed first (`runs/release-1.0.md`) |
-| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-1.0.md`, `runs/model-checking.md`) |
+| 90 % line coverage over the short set | Met | 96.3 %, 2,951 of 3,064 lines (`runs/release-checks-bbe205c.md`) |
+| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-bbe205c.md`) |
+| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-bbe205c.md`) |
+| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-bbe205c.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
 
 ## Known issues
 
 Every test named in `tests/known_misses.txt` runs in every CI pass and is
-reported with its cause. The list is empty at this release.
+reported with its cause. The list is empty.
 
-1. **Timing is not closed.** On the release run's routed seeds 3 and 4 the
-   word clocks reach 83.3 to 86.5 MHz (target 100) and the SRAM clock 77.5
-   and 77.6 MHz (target 125); the merge clock meets 75 MHz on seed 3 only
-   (81.4 and 74.1). The bridge clock meets its target (117.5 and 116.4). Three
-   full runs and three floorplans since the third run each cut the paths the
-   run before named (`runs/pnr-full-fourth.md`, `runs/pnr-full-fifth.md`,
-   `runs/release-1.0.md`, `runs/pnr-floorplan*.md`). The best routed
-   figures of any run are word left 86.0, word right 86.5, SRAM 96.6 (fourth
-   run, seed 4) and merge 81.4 MHz. More than 75 % of every worst path is
-   routing. The word clocks are limited by logic that spans a side (the
-   counters' request into the peak scanner, a link FIFO's level into another
-   decoder), the SRAM clock by the burst and side FIFOs' in-reset flags and
-   the register paths between framer, controller and burst FIFO across the
-   bottom of the die, and the merge clock by node-to-node paths of the tree.
-2. **Two seeds of four do not route.** The design fills 77 % of the logic
-   cells (64,407 `TRELLIS_COMB`, 53,271 flip-flops), above the static
-   placer's density target of 70 %. Seeds 1 (the committed seed) and 2 of
-   the release run, and seeds 1 and 3 of the fifth run, diverged in router2
-   and were stopped by hand (`runs/release-1.0.md`).
-3. **The routed checks pass on seed 4 only.** On seed 3 the bridge-domain
-   reset level reaches the output FIFO's SRAM-side synchronizer in 8.015 ns
-   against 8 ns. Seeds 1 and 2 have no routed design to check.
-4. **The netlist smoke test failed in the release run** because the bench's
-   block RAM model refused a clock enable. After the model fix it passes on
-   the release design's netlist, but that rerun is not part of the one
-   `make release` run (`runs/release-1.0.md`).
-5. **The design is larger than the plan in carry logic.** nextpnr counts
-   43,607 logic LUTs against the plan's 43,740, plus about 17,500 LUT
+1. **Timing is not closed.** On commit `bbe205c` the committed seed meets
+   every clock, but no second seed does: seed 2 misses the right word clock
+   at 98.6 MHz, seed 3 the SRAM clock at 121.2 MHz, and seed 4 both at 91.7
+   and 119.7 MHz (`runs/pnr-full-fourteenth.md`). The worst paths of the
+   missing seeds are the decoder's extension chain and its link-up
+   decision on the word side, and the controller's decision and the
+   register crossing's answer clear on the SRAM side. Two later RTL steps
+   aimed at those paths lost seed 1 without closing a second seed and were
+   taken back (`runs/pnr-full-twelfth.md`, `runs/pnr-full-thirteenth.md`).
+   Since the release, eight full runs each cut the paths the run before
+   named, and the best figures of any seed are word left 111.8, word right
+   112.2, SRAM 142.8, merge 90.7 and bridge 130.1 MHz.
+2. **The seed spread is larger than the gains.** The same commit gives word
+   clocks that differ by up to 20 MHz and SRAM clocks that differ by up to
+   32 MHz between seeds (`runs/pnr-full-ninth.md` to
+   `runs/pnr-full-twelfth.md`). Several worst routes of the later runs take
+   3 to 6 ns between neighbouring tiles at the congested bottom edge, where
+   the merge root, the burst writer and the SRAM side meet, or inside a dense
+   decoder. Seed 1 of `2e9439d` (and of `bbe205c`, the same RTL) and seed 4
+   of `f95b38a` met every clock; no commit has yet met every clock on two
+   seeds.
+3. **The setup report is stricter than nextpnr.** It takes the fabric
+   flip-flops' setup time from the timing database, which nextpnr takes as
+   0 ps, so it lists merge-tree and crossing endpoints at up to -0.8 ns on
+   seeds where nextpnr meets the clock (`doc/timing.rst`). The pass rule of
+   `make pnr-seeds` is nextpnr's.
+4. **Keeping the start copies in their boxes fails in tag mode.** Bound, they
+   kept the static placer's strict legaliser busy for more than 12 minutes;
+   moved by the repair step, five to seven copies a seed found no legal
+   flip-flop in their box (`runs/pnr-full-eleventh.md`). The copies are placed
+   freely, and the start check passes on every seed of the later runs with
+   1.3 ns or more of margin.
+5. **The design is larger than the plan in carry logic.** In the release
+   design nextpnr counts 43,607 logic LUTs against the plan's 43,740, plus about 17,500 LUT
    positions in carry chains, 20,667 logic cells in all more than the
    plan. Counted in the fifth run's netlist, the 32 decoders and link FIFOs
    take about 22,700 logic cells against 11,840, and the merge tree about
@@ -129,10 +140,10 @@ reported with its cause. The list is empty at this release.
    cell's region for the placement picture (`doc/floorplan.rst`). With
    binding, the static placer leaves a few cells outside their regions, a
    repair step moves them back, and the cause is not found.
-7. **`receiver_side` misses its out-of-context margin** by 0.3 MHz (133.0
-   against 133.3). Its worst path is the sweep's delay-move state logic,
-   left as is because the training must stay bit-exact with the model.
-   `make ooc` cannot time `time_fanout`, which holds only registers.
+7. `make ooc` cannot time `time_fanout`, which holds only registers. The
+   out-of-context figures move by a few MHz between runs of the same RTL
+   (`receiver_side` gave 142 and 147 MHz), so a small gain there is not
+   measured.
 8. **Interface budgets rest on assumed figures.** The SRAM, bridge, chip and
    clock network figures in `doc/timing.rst` are assumed, not taken from
    data sheets of the parts on the board. The bridge flag inputs (`rxf_n`,
@@ -164,7 +175,11 @@ reported with its cause. The list is empty at this release.
 14. After a command-domain reset the training mask register (0x2002) reads 0
     while chips still train, so the startup SYNC's silent mask can miss them;
     no test showed a miss. A training frame cut by a command reset is sent
-    again by the handshake, but no test shows that a frame was cut.
+    again by the handshake, but no passing test shows that a frame was cut.
+    With the receiver's restart registered one cycle later, a trial change
+    that was not kept, `command_reset_training` failed with a command frame
+    of bad parity, so a command reset can cut a TRAIN_ON frame and only the
+    timing of that case hides it.
 15. The decoders accept half-swapped words as hits until errors take the
     link down. A word clock restarts only with its word domain in reset,
     which avoids the case, but the detection is unchanged.
@@ -190,6 +205,24 @@ reported with its cause. The list is empty at this release.
     tenth more decoder logic, closed again on the same pins) is not started.
 23. `duplicates` shows the registered register-request block of
     `status_port` repeated in `merge_status`, `burst_writer` and
-    `fifo_peaks`, and the top level's start copies repeated in the signoff
-    test case. They are left as they are so that the release design stays the
-    one that was run.
+    `fifo_peaks`, the top level's start copies repeated in the signoff test
+    case, the controller's eight reset copies written out block by block
+    where the framer uses a generate loop, and the FIFO's per-group advance
+    register written twice in `async_fifo`. Each kept copy needs an
+    `always_ff` of its own, which accounts for most of the other pairs.
+24. Several SRAM-side pipelines rest on rules that no bench asserts: the
+    write and read positions stay put for at least 8 cycles after an SRAM
+    reset (the fold sums), the framer's pending loss changes only when it
+    acts, the controller's decisions are at least two cycles apart (the open
+    mark's loss, the full flag), the fill count steps at most once a slot,
+    and fewer than 16 records are written but not yet stored (the `settled`
+    count).
+25. The decoder bench passes whether or not its model delays `link_ready` by
+    a cycle, so no test covers that edge. The receiver's one-hot step
+    encoding exists only in synthesis (`fsm_encoding`), so simulation never
+    runs it.
+26. The bridge clock has missed 100 MHz on some seeds (84.6 to 93.7 MHz in
+    the single-seed runs of `runs/pnr-sram-clock.md`) on the output FIFO's
+    fetch enable into its block RAM, which the free placement puts up to 40
+    rows from the bridge. The read side of the output FIFO has no region of
+    its own.
