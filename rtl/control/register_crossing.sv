@@ -156,6 +156,7 @@ module register_crossing #(
   target_state_t target_state;
   logic          request_low;
   logic [4:0]    answer_timer;
+  logic          answer_late;
 
   // Synchronize the inverted request so that the reset value reads as a
   // request still high. After a reset the target then waits for a real low
@@ -169,6 +170,7 @@ module register_crossing #(
       target_state   <= TARGET_WAIT_LOW;
       acknowledge    <= 1'b0;
       answer_timer   <= '0;
+      answer_late    <= 1'b0;
       reg_request    <= 1'b0;
       reg_write      <= 1'b0;
       reg_address    <= '0;
@@ -186,12 +188,14 @@ module register_crossing #(
             reg_address    <= held_address;
             reg_write_data <= held_write_data;
             answer_timer   <= '0;
+            answer_late    <= 1'b0;
             target_state   <= TARGET_BUSY;
           end
         end
         TARGET_BUSY: begin
           answer_timer <= answer_timer + 1'b1;
-          if (reg_done || answer_timer == 5'(ANSWER_LIMIT)) begin
+          answer_late  <= answer_timer == 5'(ANSWER_LIMIT - 1);
+          if (reg_done || answer_late) begin
             acknowledge  <= 1'b1;
             target_state <= TARGET_ANSWER;
           end
@@ -217,11 +221,19 @@ module register_crossing #(
       answer_read_data     <= reg_read_data;
       answer_address_error <= reg_address_error;
       answer_no_answer     <= 1'b0;
-    end else if (target_state == TARGET_BUSY && answer_timer == 5'(ANSWER_LIMIT)) begin
+    end else if (target_state == TARGET_BUSY && answer_late) begin
       answer_read_data     <= '0;
       answer_address_error <= 1'b0;
       answer_no_answer     <= 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // Stop if the registered time-out flag ever differs from the timer compare
+  always @(posedge target_clk) begin
+    if (answer_late != (answer_timer == 5'(ANSWER_LIMIT)))
+      $fatal(1, "register_crossing: time-out flag %0b at timer %0d", answer_late, answer_timer);
+  end
+`endif
 
 endmodule
