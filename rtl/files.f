@@ -10,6 +10,7 @@ rtl/control/register_split.sv
 rtl/control/supervisor.sv
 rtl/lib/async_fifo.sv
 rtl/lib/bus_sync.sv
+rtl/lib/logic_cut.sv
 rtl/lib/pulse_sync.sv
 rtl/lib/status_port.sv
 rtl/lib/reset_sync.sv

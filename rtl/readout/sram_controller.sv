@@ -321,45 +321,125 @@ module sram_controller
 
   // Form the next slot in three LUT levels from registers. The first level
   // takes local registers only, the side FIFO's empty flag enters at the
-  // second and the burst FIFO's at the third, and the keep on every term
-  // holds abc to this split. A side entry that is not judged yet holds back
-  // the records, because it may sit at the next record's index.
-  (* keep *) logic side_match;
-  (* keep *) logic side_clear;
+  // second and the burst FIFO's at the third. A side entry that is not judged
+  // yet holds back the records, because it may sit at the next record's index.
   (* keep *) logic head_armed;
   (* keep *) logic side_armed;
   (* keep *) logic plan_keep;
   (* keep *) logic plan_write_first;
   (* keep *) logic read_armed;
-  (* keep *) logic write_armed;
   (* keep *) logic drop_armed;
   (* keep *) logic take_armed;
-  (* keep *) logic side_go;
+  (* keep *) logic restart_armed;
 
-  logic head_next;
+  logic side_match;
+  logic side_go;
+  logic write_armed;
   logic side_next;
-  logic drop_next;
-  logic write_next;
-  logic read_next;
 
-  assign side_match       = seen_step ? match_ahead : match_now;
-  assign side_clear       = !side_restart && !(seen_step ? match_ahead : match_now);
   assign head_armed       = decide_next && crossing_ready && restart_seen;
   assign side_armed       = decide_next && crossing_ready && side_steady;
   assign plan_keep        = !(drop_mode || full || (open_flag && mark_full));
   assign plan_write_first = credit_zero || level_near || (last_read == run_done);
   assign read_armed       = decide_next && !credit_zero;
+  assign drop_armed       = head_armed && !plan_keep;
+  assign take_armed       = !plan_keep || plan_write_first;
+  assign restart_armed    = side_armed && side_restart;
+  assign side_next        = side_armed && (side_restart || (restart_seen && side_match));
 
-  assign write_armed = head_armed && plan_keep && plan_write_first;
-  assign drop_armed  = head_armed && !plan_keep;
-  assign take_armed  = !plan_keep || plan_write_first;
-  assign side_go     = side_steady ? side_clear : side_read_empty;
+  // Build the match, the side go and every registered decision from LUTs of
+  // their own. abc folded the kept terms of this logic into a chain of up to
+  // six LUTs (side_match, side_clear, side_go, head_next, write_next,
+  // read_next), which missed the SRAM clock. The latest input goes on A.
+  typedef enum int {
+    CUT_MATCH,
+    CUT_GO,
+    CUT_AND3,
+    CUT_TAKE,
+    CUT_TAKE_IF,
+    CUT_READ,
+    CUT_LOSS
+  } cut_t;
 
-  assign head_next  = head_armed && side_go && !burst_read_empty;
-  assign write_next = write_armed && side_go && !burst_read_empty;
-  assign drop_next  = drop_armed && side_go && !burst_read_empty;
-  assign read_next  = read_armed && !(write_armed && side_go && !burst_read_empty);
-  assign side_next  = side_armed && (side_restart || (restart_seen && side_match));
+  function automatic logic [15:0] cut_table(cut_t kind);
+    logic [15:0] table_bits;
+    for (int index = 0; index < 16; index++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(index);
+      unique case (kind)
+        CUT_MATCH:   table_bits[index] = b ? c : d;
+        CUT_GO:      table_bits[index] = b ? (!a && !c) : d;
+        CUT_AND3:    table_bits[index] = a && b && c;
+        CUT_TAKE:    table_bits[index] = a && b && !c;
+        CUT_TAKE_IF: table_bits[index] = a && b && !c && d;
+        CUT_READ:    table_bits[index] = d && !(a && b && !c);
+        default:     table_bits[index] = d || (a && b && !c);
+      endcase
+    end
+    return table_bits;
+  endfunction
+
+  // match: A unused, B seen_step, C match_ahead, D match_now
+  logic_cut #(.INIT(cut_table(CUT_MATCH))) match_cut (
+    .in({match_now, match_ahead, seen_step, 1'b0}), .out(side_match)
+  );
+
+  // side go: A side_match, B side_steady, C side_restart, D side_read_empty
+  logic_cut #(.INIT(cut_table(CUT_GO))) go_cut (
+    .in({side_read_empty, side_restart, side_steady, side_match}), .out(side_go)
+  );
+
+  logic_cut #(.INIT(cut_table(CUT_AND3))) write_armed_cut (
+    .in({1'b0, plan_write_first, plan_keep, head_armed}), .out(write_armed)
+  );
+
+  // decision terms: A side_go, B the armed flag, C burst_read_empty, D the extra term
+  localparam int WRITE_COPIES = 5;
+  localparam int READ_COPIES  = 3;
+
+  logic                    head_next;
+  logic                    drop_next;
+  logic                    loss_next;
+  logic [1:0]              mark_next;
+  logic [1:0]              pop_next;
+  logic [WRITE_COPIES-1:0] write_next;
+  logic [READ_COPIES-1:0]  read_next;
+
+  logic_cut #(.INIT(cut_table(CUT_TAKE))) head_cut (
+    .in({1'b0, burst_read_empty, head_armed, side_go}), .out(head_next)
+  );
+
+  logic_cut #(.INIT(cut_table(CUT_TAKE))) drop_cut (
+    .in({1'b0, burst_read_empty, drop_armed, side_go}), .out(drop_next)
+  );
+
+  logic_cut #(.INIT(cut_table(CUT_LOSS))) loss_cut (
+    .in({restart_armed, burst_read_empty, drop_armed, side_go}), .out(loss_next)
+  );
+
+  for (genvar copy = 0; copy < 2; copy++) begin : mark_term
+    logic_cut #(.INIT(cut_table(CUT_TAKE_IF))) cut (
+      .in({open_flag, burst_read_empty, write_armed, side_go}), .out(mark_next[copy])
+    );
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : pop_term
+    logic_cut #(.INIT(cut_table(CUT_TAKE_IF))) cut (
+      .in({take_armed, burst_read_empty, head_armed, side_go}), .out(pop_next[copy])
+    );
+  end
+
+  for (genvar copy = 0; copy < WRITE_COPIES; copy++) begin : write_term
+    logic_cut #(.INIT(cut_table(CUT_TAKE))) cut (
+      .in({1'b0, burst_read_empty, write_armed, side_go}), .out(write_next[copy])
+    );
+  end
+
+  for (genvar copy = 0; copy < READ_COPIES; copy++) begin : read_term
+    logic_cut #(.INIT(cut_table(CUT_READ))) cut (
+      .in({read_armed, burst_read_empty, write_armed, side_go}), .out(read_next[copy])
+    );
+  end
 
   // Register the decision, and copy it per consumer group to keep every
   // copy's fan-out local. Either FIFO may enter reset between the decision
@@ -385,13 +465,13 @@ module sram_controller
       side_action <= side_next;
       head_now    <= head_next;
       drop_now    <= drop_next;
-      write_now   <= write_next;
-      read_now    <= read_next;
-      take_now    <= head_armed && take_armed && side_go && !burst_read_empty;
-      restart_now <= side_armed && side_restart;
-      loss_add    <= (side_armed && side_restart) || drop_next;
-      mark_close  <= write_next && open_flag;
-      burst_pop   <= head_armed && take_armed && side_go && !burst_read_empty;
+      write_now   <= write_next[0];
+      read_now    <= read_next[0];
+      take_now    <= pop_next[0];
+      restart_now <= restart_armed;
+      loss_add    <= loss_next;
+      mark_close  <= mark_next[0];
+      burst_pop   <= pop_next[1];
       side_pop    <= side_next;
       plan_read   <= !credit_zero;
     end
@@ -403,7 +483,7 @@ module sram_controller
   (* keep *)
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) mark_store <= 1'b0;
-    else     mark_store <= write_next && open_flag;
+    else     mark_store <= mark_next[1];
   end
 
   // Copy the write and read decisions for the fill count and the positions,
@@ -416,32 +496,32 @@ module sram_controller
   (* keep *)
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) fill_write <= 1'b0;
-    else            fill_write <= write_next;
+    else            fill_write <= write_next[1];
   end
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) fill_read <= 1'b0;
-    else            fill_read <= read_next;
+    else            fill_read <= read_next[1];
   end
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) position_write <= 1'b0;
-    else            position_write <= write_next;
+    else            position_write <= write_next[2];
   end
 
   (* keep *)
   always_ff @(posedge clk or posedge rst_decide) begin
     if (rst_decide) position_read <= 1'b0;
-    else            position_read <= read_next;
+    else            position_read <= read_next[2];
   end
 
   for (genvar half = 0; half < 2; half++) begin : write_copy
     (* keep *)
     always_ff @(posedge clk or posedge rst_decide) begin
       if (rst_decide) write_take[half] <= 1'b0;
-      else     write_take[half] <= write_next;
+      else     write_take[half] <= write_next[3 + half];
     end
   end
 
@@ -451,12 +531,24 @@ module sram_controller
   always_ff @(posedge clk) loss_addend <= (side_steady && side_restart) ? 32'(restart_loss) : 32'd1;
 
   // Add the same amount to the open mark's loss a cycle ahead. The open loss
-  // changes only in the cycle after a decision, so the sum registered in the
-  // decision cycle is current when loss_add takes it.
-  logic [32:0] open_sum;
+  // changes only in the cycle after a decision, so the sums registered in the
+  // decision cycle are current when loss_add takes one. Both saturated sums
+  // are formed and the choice is registered beside them, because the choice
+  // in front of the adder fanned out to every bit and cost 0.7 ns.
+  logic [32:0] restart_sum;
+  logic [32:0] single_sum;
+  logic [31:0] open_restart;
+  logic [31:0] open_single;
+  logic        open_takes_restart;
 
-  always_ff @(posedge clk)
-    open_sum <= {1'b0, open_loss} + 33'((side_steady && side_restart) ? 32'(restart_loss) : 32'd1);
+  assign restart_sum = {1'b0, open_loss} + 33'(restart_loss);
+  assign single_sum  = {1'b0, open_loss} + 33'd1;
+
+  always_ff @(posedge clk) begin
+    open_restart       <= restart_sum[32] ? '1 : restart_sum[31:0];
+    open_single        <= single_sum[32] ? '1 : single_sum[31:0];
+    open_takes_restart <= side_steady && side_restart;
+  end
 
   logic decide;
   assign decide = initialized && !phase;
@@ -605,7 +697,7 @@ module sram_controller
       if (side_action) current_epoch <= side_epoch;
 
       if (mark_close)    open_loss <= '0;
-      else if (loss_add) open_loss <= open_sum[32] ? '1 : open_sum[31:0];
+      else if (loss_add) open_loss <= open_takes_restart ? open_restart : open_single;
     end
   end
 

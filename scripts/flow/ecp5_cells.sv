@@ -86,3 +86,7 @@ module DP16KD #(
          DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 endmodule
+
+(* blackbox *)
+module LUT4 #(parameter [15:0] INIT = 16'h0000) (input A, B, C, D, output Z);
+endmodule

@@ -13,7 +13,7 @@ echo "linting the readout units"
 for unit in burst_writer sram_controller framer; do
   if ! verilator --lint-only -Wall "$root/tests/unit/sram/lint.vlt" \
       "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/status_port.sv" \
-      "$root/rtl/readout/ecc_encoder.sv" "$root/rtl/readout/ecc_checker.sv" \
+      "$root/rtl/lib/logic_cut.sv" "$root/rtl/readout/ecc_encoder.sv" "$root/rtl/readout/ecc_checker.sv" \
       "$root/rtl/readout/$unit.sv" --top-module $unit >/dev/null; then
     echo "FAIL: lint of $unit"
     exit 1
@@ -30,7 +30,7 @@ echo "building the testbench"
 if ! verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$build/obj" -o readout_tb --top-module readout_tb \
     "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/reset_sync.sv" "$root/rtl/lib/status_port.sv" \
-    "$root/rtl/lib/async_fifo.sv" "$root/rtl/readout/ecc_encoder.sv" "$root/rtl/readout/ecc_checker.sv" \
+    "$root/rtl/lib/async_fifo.sv" "$root/rtl/lib/logic_cut.sv" "$root/rtl/readout/ecc_encoder.sv" "$root/rtl/readout/ecc_checker.sv" \
     "$root/rtl/readout/burst_writer.sv" "$root/rtl/readout/sram_controller.sv" \
     "$root/rtl/readout/framer.sv" "$root/rtl/readout/output_fifo.sv" "$root/tests/unit/sram/readout_tb.sv" >"$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
