@@ -62,7 +62,7 @@ netlist-build: $(NETLIST_BUILD)/clean/abiuret_tb $(NETLIST_BUILD)/planted/abiure
 
 # Check the block RAM mapping and model on a link FIFO (one bank) and on the
 # burst FIFO (two banks) against each FIFO's own netlist
-NETLIST_FIFO := rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv
+NETLIST_FIFO := rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv rtl/lib/logic_cut.sv
 NETLIST_FIFO_SIZES := 36:11 72:12
 
 netlist-model-check:

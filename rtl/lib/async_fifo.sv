@@ -345,7 +345,30 @@ module async_fifo #(
   end
 
   // Keep the pointer one ahead and compare both against the write pointer in
-  // parallel, so fetch only selects and never drives the carry chain
+  // parallel, so fetch only selects and never drives the carry chain. The
+  // select is a LUT of its own, because abc otherwise puts advance at the
+  // head of the compare tree, five LUTs before fetch_ready.
+  function automatic logic [15:0] select_table();
+    logic [15:0] table_bits;
+    for (int index = 0; index < 16; index++) begin
+      logic [3:0] bits;
+      bits = 4'(index);
+      table_bits[index] = (bits[0] && bits[1]) ? bits[2] : bits[3];
+    end
+    return table_bits;
+  endfunction
+
+  logic ahead_differs;
+  logic current_differs;
+  logic fetch_ready_next;
+
+  assign ahead_differs   = read_gray_ahead != write_gray_at_read;
+  assign current_differs = read_gray != write_gray_at_read;
+
+  logic_cut #(.INIT(select_table())) fetch_ready_cut (
+    .in({current_differs, ahead_differs, fetch_ready, advance}), .out(fetch_ready_next)
+  );
+
   always_ff @(posedge read_clk or posedge read_rst[RESET_FETCH]) begin
     if (read_rst[RESET_FETCH]) begin
       read_pointer       <= '0;
@@ -363,7 +386,7 @@ module async_fifo #(
         read_pointer_ahead <= read_pointer_ahead + 1'b1;
         read_gray_ahead    <= to_gray(read_pointer_ahead + 1'b1);
       end
-      fetch_ready <= fetch ? read_gray_ahead != write_gray_at_read : read_gray != write_gray_at_read;
+      fetch_ready <= fetch_ready_next;
       if (advance) begin
         latched_valid  <= fetch_ready;
         fetched_valid  <= latched_valid;

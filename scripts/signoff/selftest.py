@@ -25,7 +25,7 @@ DESIGNS = {
     "ram_clean": ("ram_case", ["ram_case.sv"], "", "ram_case.lpf"),
 }
 LIBRARY = ["scripts/flow/ecp5_cells.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv", "rtl/lib/bus_sync.sv",
-           "rtl/lib/async_fifo.sv", "rtl/command/deserializer_start.sv", "rtl/top/clock_unit.sv",
+           "rtl/lib/async_fifo.sv", "rtl/lib/logic_cut.sv", "rtl/command/deserializer_start.sv", "rtl/top/clock_unit.sv",
            "rtl/top/link_phy.sv"]
 
 # Check runs: design, check, expected exit status

@@ -1,9 +1,5 @@
 // Crossing test design with two clocks
 
-(* blackbox *)
-module LUT4 #(parameter INIT = 16'h0000) (input A, B, C, D, output Z);
-endmodule
-
 module crossing_case #(
   parameter int FAULT = 0   // 1 slow Gray bit, 2 unsynchronized register
 ) (

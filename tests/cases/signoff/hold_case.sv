@@ -1,9 +1,5 @@
 // Hold test design with a late capture clock
 
-(* blackbox *)
-module LUT4 #(parameter INIT = 16'h0000) (input A, B, C, D, output Z);
-endmodule
-
 module hold_case #(
   parameter bit LATE_CLOCK = 1'b1
 ) (

@@ -1,9 +1,5 @@
 // Controlled start test design on the frozen clock pins
 
-(* blackbox *)
-module LUT4 #(parameter INIT = 16'h0000) (input A, B, C, D, output Z);
-endmodule
-
 module start_case #(
   parameter bit LATE_DIVIDER_RESET = 1'b0,
   parameter bit BYPASS_STOP_COPY = 1'b0

@@ -13,7 +13,7 @@ build() {
   verilator --binary --timing --timescale 1ns/1ps -O2 -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$build/$1" -o writer_tb --top-module writer_tb \
     "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/reset_sync.sv" \
-    "$root/rtl/lib/status_port.sv" "$root/rtl/lib/async_fifo.sv" "$root/rtl/readout/ecc_encoder.sv" \
+    "$root/rtl/lib/status_port.sv" "$root/rtl/lib/async_fifo.sv" "$root/rtl/lib/logic_cut.sv" "$root/rtl/readout/ecc_encoder.sv" \
     "$2" "$root/tests/unit/merge/writer_tb.sv" >"$build/$1.build.log" 2>&1
 }
 

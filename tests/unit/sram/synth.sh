@@ -22,7 +22,7 @@ for entry in burst_writer:clk:100 sram_controller:clk:167 framer:clk:167; do
   yosys -q -l "$build/$unit.synth.log" -p "
     read_slang $root/scripts/flow/ecp5_cells.sv \
       $root/rtl/abiuret_pkg.sv $root/rtl/lib/sync_bits.sv $root/rtl/lib/reset_sync.sv $root/rtl/lib/status_port.sv \
-      $root/rtl/lib/async_fifo.sv $root/rtl/readout/ecc_encoder.sv $root/rtl/readout/ecc_checker.sv \
+      $root/rtl/lib/async_fifo.sv $root/rtl/lib/logic_cut.sv $root/rtl/readout/ecc_encoder.sv $root/rtl/readout/ecc_checker.sv \
       $root/rtl/readout/$unit.sv --top $unit
     synth_ecp5 -nowidelut -top $unit -json $build/$unit.json
     tee -o $build/$unit.stat.txt stat
