@@ -34,7 +34,7 @@ high and the word domain has a valid epoch, and that lies in the window of the
 link's epoch (see Timestamp extension). The decoder then writes three
 entries: a link-up entry with the link's epoch number bits 7:0, a time-high
 entry, and the marker. A marker that is outside the window is counted as a
-window error and the link stays down. A down link ignores markers in the five
+window error and the link stays down. A down link ignores markers in the seven
 cycles that follow a SYNC event, while its local time settles.
 
 Link down

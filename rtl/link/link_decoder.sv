@@ -59,7 +59,8 @@ module link_decoder
   localparam logic [1:0] ITEM_HELD  = 2'd2;
 
   // capture the word
-  logic        valid0, valid1;
+  logic        valid0, valid1, valid2, valid3;
+  logic        word_busy;
   logic [31:0] word0;
 
   (* keep *)
@@ -67,25 +68,31 @@ module link_decoder
     if (rst) begin
       valid0 <= 1'b0;
       valid1 <= 1'b0;
+      valid2 <= 1'b0;
+      valid3 <= 1'b0;
       word0  <= '0;
     end else begin
       valid0 <= word_valid;
       valid1 <= valid0;
+      valid2 <= valid1;
+      valid3 <= valid2;
       if (word_valid) word0 <= word;
     end
   end
 
+  assign word_busy = valid0 || valid1 || valid2 || valid3;
+
   logic hit0;
   assign hit0 = word0[31];
 
-  // Hold the local time while the word is in its first two stages, so that both
-  // passes through the extension chain see the same value.
+  // Hold the local time while the word is in its first four stages, so that
+  // both passes through the extension chain see the same value.
   logic [47:0] epoch_link;
   logic [47:0] local_time;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                    local_time <= '0;
-    else if (!valid0 && !valid1) local_time <= time_base - epoch_link;
+    if (rst)             local_time <= '0;
+    else if (!word_busy) local_time <= time_base - epoch_link;
   end
 
   // Subtract the word from local time. The first pass gives the distance back
@@ -103,11 +110,22 @@ module link_decoder
   assign word_span  = {{18{ahead}}, span_middle, span_low};
   assign difference = {1'b0, local_time, 1'b0} - {1'b0, word_span, 1'b1};
 
+  // End the chain in flip-flops that take its sum outputs directly, with no
+  // enable, so that the packer places them in the chain's own slices. Routes
+  // from the chain to the window flags and the item time took up to 4.8 ns.
+  // The first pass shows here in the word's second to fourth cycles, the
+  // second pass from the fifth.
+  logic [49:11] difference_late;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) difference_late <= '0;
+    else     difference_late <= difference[49:11];
+  end
+
   // Test the window on the first pass, the distance less one being below 2^17
   // or 2^k - 2^10 or more. Each half of the distance (bits 19:10 and 29:20)
-  // is reduced in groups of up to four bits, one LUT behind the chain, and
-  // the classification combines the group flags. A whole reduction behind
-  // the chain was placed up to 4.4 ns from it.
+  // is reduced in groups of up to four bits, and the window decision combines
+  // the group flags a cycle later.
   logic [2:0] low_ones_part, high_ones_part, high_zero_part;
   logic       low_ones, high_ones, low_zero, high_zero;
   logic       borrow;
@@ -119,12 +137,12 @@ module link_decoder
       low_zero       <= 1'b0;
       high_zero_part <= '0;
       borrow         <= 1'b0;
-    end else if (valid0) begin
-      low_ones_part  <= {&difference[20:19], &difference[18:15], &difference[14:11]};
-      high_ones_part <= {&difference[30:29], &difference[28:25], &difference[24:21]};
-      low_zero       <= difference[20:18] == '0;
-      high_zero_part <= {difference[30:29] == '0, difference[28:25] == '0, difference[24:21] == '0};
-      borrow         <= difference[49];
+    end else if (valid1) begin
+      low_ones_part  <= {&difference_late[20:19], &difference_late[18:15], &difference_late[14:11]};
+      high_ones_part <= {&difference_late[30:29], &difference_late[28:25], &difference_late[24:21]};
+      low_zero       <= difference_late[20:18] == '0;
+      high_zero_part <= {difference_late[30:29] == '0, difference_late[28:25] == '0, difference_late[24:21] == '0};
+      borrow         <= difference_late[49];
     end
   end
 
@@ -136,6 +154,7 @@ module link_decoder
   logic word_behind;
   logic young;
   logic behind_valid;
+  logic accept;
 
   always_comb begin
     word_ahead  = low_ones && (hit0 || high_ones);
@@ -149,7 +168,13 @@ module link_decoder
   always_ff @(posedge clk or posedge rst) begin
     if (rst)             ahead <= 1'b0;
     else if (word_valid) ahead <= 1'b0;
-    else if (valid1)     ahead <= word_ahead;
+    else if (valid2)     ahead <= word_ahead;
+  end
+
+  // register the window result
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)         accept <= 1'b0;
+    else if (valid2) accept <= word_ahead || behind_valid;
   end
 
   // Give the extension chain registers of its own for bits 29:0 of the span,
@@ -167,7 +192,7 @@ module link_decoder
   always_ff @(posedge clk or posedge rst) begin
     if (rst)                 span_middle <= '0;
     else if (word_valid)     span_middle <= word[31] ? 10'd0 : word[29:20];
-    else if (valid1 && hit0) span_middle <= {10{word_ahead}};
+    else if (valid2 && hit0) span_middle <= {10{word_ahead}};
   end
 
   // compare with the latest time over 20 bits, which covers every offset between
@@ -181,7 +206,7 @@ module link_decoder
 
   // Compare each half of the word a cycle ahead of the classification. The
   // word and the last word both hold for at least eight cycles, so the
-  // classification in the next cycle sees the compares of its own word.
+  // classification in the next cycles sees the compares of its own word.
   logic        last_valid;
   logic [31:0] last_word;
   logic [1:0]  half_zero, half_ones, half_idle, half_train, half_ack, half_same;
@@ -206,10 +231,12 @@ module link_decoder
     end
   end
 
-  // Classify the word and fold the decisions that depend on the word alone
-  // into one flag each, so that the link state logic sees few inputs. The
-  // deciding flags carry valid1, so they hold only in the word's third cycle.
-  logic timed, stuck, identical, idle, train, ack, illegal, marker, accept, clean;
+  // Classify the word on the word alone in its second cycle and keep the
+  // classes in registers, so that the deciding flags combine them with the
+  // window result through one LUT. The deciding flags carry valid3, so they
+  // hold only in the word's fifth cycle.
+  logic timed, stuck, identical, idle, train, ack, illegal, marker, clean;
+  logic marker_class, ack_class, illegal_class, stuck_class, clean_class, fault_class, break_class;
   logic hit2, advance2, ack2, illegal2, stuck2;
   logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
   logic item_taken_copy, marker_in_copy;
@@ -223,8 +250,27 @@ module link_decoder
     train     = &half_train;
     ack       = &half_ack;
     illegal   = !timed && !stuck && !idle && !ack && !train;
-    accept    = word_ahead || behind_valid;
     clean     = timed && !stuck && !identical;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      marker_class  <= 1'b0;
+      ack_class     <= 1'b0;
+      illegal_class <= 1'b0;
+      stuck_class   <= 1'b0;
+      clean_class   <= 1'b0;
+      fault_class   <= 1'b0;
+      break_class   <= 1'b0;
+    end else if (valid1) begin
+      marker_class  <= marker;
+      ack_class     <= ack;
+      illegal_class <= illegal;
+      stuck_class   <= stuck;
+      clean_class   <= clean;
+      fault_class   <= train || illegal;
+      break_class   <= stuck || (timed && identical);
+    end
   end
 
   // Keep a copy of the two taking flags for the item registers' clock enables
@@ -249,17 +295,17 @@ module link_decoder
     end else begin
       hit2         <= hit0;
       advance2     <= lead[19] || !last_time_valid;
-      ack2         <= valid1 && ack;
-      illegal2     <= illegal;
-      stuck2       <= valid1 && stuck;
-      item_taken2  <= valid1 && clean && accept;
-      window_miss2 <= valid1 && clean && !accept;
-      error2       <= valid1 && ((clean && !accept) || train || illegal);
-      break2       <= valid1 && (stuck || (timed && identical));
-      marker_in2   <= valid1 && marker && accept;
-      marker_out2  <= valid1 && marker && !accept;
-      item_taken_copy <= valid1 && clean && accept;
-      marker_in_copy  <= valid1 && marker && accept;
+      ack2         <= valid3 && ack_class;
+      illegal2     <= illegal_class;
+      stuck2       <= valid3 && stuck_class;
+      item_taken2  <= valid3 && clean_class && accept;
+      window_miss2 <= valid3 && clean_class && !accept;
+      error2       <= valid3 && ((clean_class && !accept) || fault_class);
+      break2       <= valid3 && break_class;
+      marker_in2   <= valid3 && marker_class && accept;
+      marker_out2  <= valid3 && marker_class && !accept;
+      item_taken_copy <= valid3 && clean_class && accept;
+      marker_in_copy  <= valid3 && marker_class && accept;
     end
   end
 
@@ -507,9 +553,12 @@ module link_decoder
       retrain_request <= 1'b0;
       count_event     <= '0;
 
-      // follow the newest epoch while down and not waiting for an acknowledge
+      // Follow the newest epoch while down and not waiting for an acknowledge.
+      // The settling count covers the five cycles from a word's local time to
+      // its decision, so that no marker decided in it was placed in the
+      // previous epoch.
       if (epoch_event || !valid_seen) begin
-        epoch_recent   <= 3'd4;
+        epoch_recent   <= 3'd6;
         epoch_settling <= 1'b1;
       end else if (epoch_settling) begin
         epoch_recent   <= epoch_recent - 1'b1;
@@ -518,7 +567,7 @@ module link_decoder
 
       // Clear young only from a local time of the link's own epoch, because the
       // register still shows the previous epoch for a few cycles after a load.
-      if (!valid0 && !valid1) local_current <= 1'b1;
+      if (!word_busy) local_current <= 1'b1;
       if (!up && !ack_pending && valid_follow) begin
         epoch_link        <= epoch_start;
         epoch_link_number <= epoch_number[7:0];
@@ -572,7 +621,7 @@ module link_decoder
       // gives only its bits 47:30.
       if (take_copy) begin
         item_hit     <= hit2;
-        item_time    <= {difference[48:31], hit2 ? difference[30:21] : word0[29:20], word0[19:0]};
+        item_time    <= {difference_late[48:31], hit2 ? difference_late[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
       end
       if (take_up || take_item) begin
@@ -760,10 +809,10 @@ module link_decoder
 
 `ifndef SYNTHESIS
   // Stop on a word that arrives while the one before is still classified,
-  // because the compares and the extension read word0 over three cycles
+  // because the compares and the extension read word0 over five cycles
   always @(posedge clk) begin
-    if (!rst && word_valid && (valid0 || valid1))
-      $fatal(1, "link_decoder: word_valid within two cycles of the previous word");
+    if (!rst && word_valid && word_busy)
+      $fatal(1, "link_decoder: word_valid within four cycles of the previous word");
   end
 
   // stop when the copied take decision leaves the one it copies

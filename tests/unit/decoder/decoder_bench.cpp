@@ -118,7 +118,7 @@ struct Chip {
 };
 
 struct Options {
-  int delay = 3;
+  int delay = 5;
   std::string plant;
   uint32_t seed = 1;
   bool verbose = false;
@@ -509,7 +509,7 @@ void classify(Bench &bench) {
 void window(Bench &bench) {
   start_link(bench, 1.0);
   bench.set_length(30000);
-  const uint64_t delay = 3 * 8;
+  const uint64_t delay = 5 * 8;
   auto local = [&bench, delay](uint64_t time_base) { return (time_base + delay - bench.epoch_start()) & TIME_MASK; };
   auto hit_at = [local](int64_t offset) {
     return [local, offset](uint64_t time_base) {
@@ -625,6 +625,20 @@ void sync_after_training(Bench &bench) {
   bench.set_length(20000);
   bench.retrain(5000);
   bench.sync(6005, false, true);
+}
+
+// Send a marker of the new epoch in the cycle of a silent SYNC to a trained link
+// that is down. Its decision falls while the local time still shows the old
+// epoch, so it must be ignored rather than counted as a window error.
+void sync_settle(Bench &bench) {
+  start_link(bench, 0.0);
+  bench.set_length(12000);
+  bench.mode(231, Chip::QUIET);
+  bench.sync(4000, true, false);
+  bench.inject_computed(4000, [](uint64_t time_base) {
+    return 0x40000000u | uint32_t((time_base + EVENT_TO_START + COMMAND_DELAY - 64) & 0x3FFFFFFF);
+  });
+  bench.mode(4400, Chip::NORMAL);
 }
 
 // send two SYNCs to a trained link that has sent no marker yet
@@ -771,10 +785,10 @@ void fifo_drops(Bench &bench) {
   start_link(bench, 4.0);
   bench.set_length(30000);
   bench.set_time(EPOCH0_START + 0x0000000003FFFFFF - 8 * 6000);
-  bench.at(5006, [&bench] { bench.set_full(true); });
-  bench.at(7006, [&bench] { bench.set_full(false); });
-  bench.at(12006, [&bench] { bench.set_in_reset(true); });
-  bench.at(13006, [&bench] { bench.set_in_reset(false); });
+  bench.at(5008, [&bench] { bench.set_full(true); });
+  bench.at(7008, [&bench] { bench.set_full(false); });
+  bench.at(12008, [&bench] { bench.set_in_reset(true); });
+  bench.at(13008, [&bench] { bench.set_in_reset(false); });
 }
 
 // Check the overflow counter in its own test, so that a count mismatch leaves the entry checks visible.
@@ -799,6 +813,7 @@ const std::map<std::string, std::function<void(Bench &)>> &scenarios() {
       {"sync_after_training", sync_after_training},
       {"ack_unexpected", ack_unexpected},
       {"sync_down_waiting", sync_down_waiting},
+      {"sync_settle", sync_settle},
       {"sync_held_marker", sync_held_marker},
       {"sync_no_ack", sync_no_ack},
       {"down_silence", down_silence},

@@ -20,7 +20,7 @@ constexpr unsigned MARKER_LEVEL = 16;
 constexpr int SILENCE_TICKS = 5;
 constexpr int STALL_TICKS = 9;
 constexpr int ERROR_LIMIT = 8;
-constexpr int SYNC_SETTLE = 5;
+constexpr int SYNC_SETTLE = 7;
 
 // counter events, in counter address order
 enum Event { HITS, MARKERS, COMPACTED, WINDOW, ILLEGAL, CONTROL, DOWNS, OVERFLOWS, EVENTS };
