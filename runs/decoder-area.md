@@ -47,3 +47,53 @@ The new RTL was also run in lockstep with the previous RTL in Verilator, from a 
 - A waiting link-up entry that a link-down replaces leaves the marker behind it queued. That marker is written before the down entry, without a link-up ahead of it. The previous RTL behaves the same way, and the specification (Link supervision, FIFO writes) does not say what should happen.
 - `rtl/link/link_counters.sv` was not changed. It uses 627 LUT4, 77 CCU2C, 8 TRELLIS_DPR16X4 and 184 flip-flops per side. Most of it is the per-kind sum over 16 links (about 26 positions per kind) and the 16-way epoch read multiplexer (about 120 LUT4).
 - Hold timing is not checked by `make ooc`. The full-dwell testbench was not run.
+
+## Registered extension chain and classification
+
+In the fourteenth full run, seeds 2 and 4 missed the right word clock inside the decoder. On seed 2 the path ran from the end of the 50-bit `difference` chain through a 4.8 ns route and one LUT into the window group flags, `borrow` or `item_time` (-0.556 ns). On seed 4 it ran from `hit0` through four LUT levels and a 4.9 ns route into the deciding flags such as `item_taken2` and `error2` (-1.067 ns).
+
+The chain now ends in `difference_late`, 39 flip-flops that take the sum outputs directly with no enable. In the routed out-of-context netlist of seed 2, every one of the 87 flip-flops fed by a chain sum (these and `local_time`) sits in the slice of its own chain cell. The window group flags, `borrow` and the item time are taken from `difference_late`. The word-only classes (marker, acknowledge, illegal, stuck, clean, fault and break) are registered in the word's second cycle, and the window result (`accept`) in its third. The deciding flags then combine them through two LUT levels, where main needed five. The local time and the span registers hold for four cycles so that the second pass can run a cycle later.
+
+Every decision on a word is now taken two cycles later, in the fifth cycle after `word_valid` instead of the third. Its entries, events and status changes move by the same two cycles. T is still the time base in the cycle of `word_valid`. Because a marker is decided two cycles later, the settling count after a SYNC event is raised from 4 to 6, so a down link now ignores markers decided in the seven cycles from the event. Every marker whose local time was taken with the previous epoch is still ignored. A marker that arrives up to five cycles before the event is now ignored too, where main ignored it from three cycles before. The new `sync_settle` case of the decoder bench fails with the old count. Inputs that are not words (`link_ready`, `epoch_valid`, the SYNC event, the ticks and the FIFO signals) act in the same cycle as before.
+
+| Figure | main (cd4054a) | After |
+|---|---|---|
+| LUT4 | 327 | 326 |
+| CCU2C | 59 | 59 |
+| LUT positions (LUT4 + 2 x CCU2C) | 445 | 444 |
+| TRELLIS_FF | 397 | 446 (+12 %) |
+| LUT4 levels into the deciding flags | 5 | 2 |
+| `make ooc UNIT=link_decoder UNIT_MHZ=133`, default seed | 200.2 MHz | 205.6 MHz |
+| Seed 1 | 193.91 MHz | 207.56 MHz |
+| Seed 2 | 194.21 MHz | 205.13 MHz |
+| Seed 3 | 218.10 MHz | 211.06 MHz |
+| Seed 4 | 220.41 MHz | 212.13 MHz |
+
+Every seed meets the 177.33 MHz target. The figures come from yosys 0.69 and nextpnr 0.11.1, with the seeds passed to nextpnr as `make ooc` calls it. The critical path of the worst seed (seed 2, 4.88 ns) runs from a deciding flag through four LUTs into the clock enable of a write-queue register:
+
+```
+clk-to-q  0.46  0.46 Source marker_TRELLIS_FF_DI_Q_LUT4_B_Z_TRELLIS_FF_DI.Q
+   logic  0.21  1.44 ...
+   logic  0.21  4.21 Source write_full_LUT4_C_1_Z_LUT4_Z_A_LUT4_A_D_LUT4_D.F
+ routing  0.66  4.88 Net ... -> write_data_LUT4_Z_9_D_TRELLIS_FF_Q.CE
+1.29 ns logic, 3.58 ns routing
+```
+
+| Check | Result |
+|---|---|
+| `tests/unit/decoder/run.sh`, Verilator and Icarus four-state | PASS |
+| `make unit-test` | 63 passed, 0 failed, planted runs failed as required |
+| `make tb-short` | 28 passed, 0 failed (main: 28 passed) |
+| `make lint` | passed |
+| `tests/unit/decoder/lockstep/run.sh` | 52 runs agree (40 of 2 million cycles, 12 of 30 million), 440 million cycles in all |
+| `tests/unit/decoder/lockstep/run.sh --plant borrow --runs 10 --long-runs 2` | the planted fault failed 13 of 13 runs |
+| `tests/unit/decoder/lockstep/run.sh --plant age --runs 10` | not caught, 22 of 22 runs agree |
+
+The lockstep script compares the decoder with the one of cd4054a in Verilator. Both take the same random inputs: hits and markers around local time, words just ahead of and behind the window edges and far outside it, control, stuck and repeated words, FIFO full, level and reset, `link_ready` and `epoch_valid` drops, SYNC events with epoch starts on 2^24 boundaries, and local times near 2^24 boundaries. The inputs that meet a decision change only while no word is in either pipeline, because the versions decide two cycles apart. The script compares the written entries in order, the event totals and retrain requests at every quiet point and at the end, and each change of `link_up`, `link_ack_pending` and `link_epoch`, which must follow the reference within 0 to 2 cycles.
+
+Some things were not checked or remain open:
+
+- The decision stage itself still has up to five LUT levels, as on main. Examples are the paths from the deciding flags through `take_item` and `down` into `up` and `ack_pending`, and through `write_full` into the write queue. Only the classification in front of it was cut. A full-device run with the new decoder has not been made.
+- The lockstep inputs keep words away from ticks, input changes and the first 64 cycles of a new epoch. The settling window after a SYNC is therefore covered only by the decoder bench.
+- The rule that forgets the last time high needs an up period of more than 2^25 units (4.2 million cycles) with a long FIFO-full period. The runs from seed 1000 on keep the link up for about 300,000 cycles on average, and a copy without the rule (`--plant age`) was not caught. The pipeline change does not touch that rule.
+- The class registers are still four LUT levels from the half compares, and `span_middle` is four levels from the group flags. Neither path ends in a decision.
