@@ -62,7 +62,7 @@ Every decision on a word is now taken two cycles later, in the fifth cycle after
 | CCU2C | 59 | 59 |
 | LUT positions (LUT4 + 2 x CCU2C) | 445 | 444 |
 | TRELLIS_FF | 397 | 446 (+12 %) |
-| LUT4 levels into the deciding flags | 5 | 2 |
+| LUT4 levels into the deciding flags, in the yosys netlist | 5 | 2 |
 | `make ooc UNIT=link_decoder UNIT_MHZ=133`, default seed | 200.2 MHz | 205.6 MHz |
 | Seed 1 | 193.91 MHz | 207.56 MHz |
 | Seed 2 | 194.21 MHz | 205.13 MHz |
@@ -85,15 +85,24 @@ clk-to-q  0.46  0.46 Source marker_TRELLIS_FF_DI_Q_LUT4_B_Z_TRELLIS_FF_DI.Q
 | `make unit-test` | 63 passed, 0 failed, planted runs failed as required |
 | `make tb-short` | 28 passed, 0 failed (main: 28 passed) |
 | `make lint` | passed |
+| `make kept-copies` | PASS, every listed copy kept |
+| `make docs-check` | 7 passed, 0 failed |
 | `tests/unit/decoder/lockstep/run.sh` | 52 runs agree (40 of 2 million cycles, 12 of 30 million), 440 million cycles in all |
 | `tests/unit/decoder/lockstep/run.sh --plant borrow --runs 10 --long-runs 2` | the planted fault failed 13 of 13 runs |
 | `tests/unit/decoder/lockstep/run.sh --plant age --runs 10` | not caught, 22 of 22 runs agree |
+
+Full-device runs (`make pnr`) were repeated on seeds 2 and 4 only, the two seeds whose misses lay in the decoder. Neither seed meets every clock. The setup report (`make setup-report`) shows no path inside the decoder below zero slack on seed 2, where the worst decoder-to-decoder path of the right word clock has 0.941 ns of slack. The new misses are elsewhere, and two of them start in the decoder's output registers.
+
+| Seed | Word left | Word right | Other misses | Worst path of the failing word clock |
+|---|---|---|---|---|
+| 2 | 102.6 MHz | 95.3 MHz | SRAM 110.7 MHz | A decoder output register through six LUTs of `receivers[8]` into its tap enable (-0.653 ns) |
+| 4 | 96.1 MHz | 102.6 MHz | merge 69.9 MHz, bridge 99.6 MHz | `time_base.left_copy` event into the copy enable (-0.565 ns), then `item_time` through the time-high compare into the link FIFO's stage register (-0.155 ns) |
 
 The lockstep script compares the decoder with the one of cd4054a in Verilator. Both take the same random inputs: hits and markers around local time, words just ahead of and behind the window edges and far outside it, control, stuck and repeated words, FIFO full, level and reset, `link_ready` and `epoch_valid` drops, SYNC events with epoch starts on 2^24 boundaries, and local times near 2^24 boundaries. The inputs that meet a decision change only while no word is in either pipeline, because the versions decide two cycles apart. The script compares the written entries in order, the event totals and retrain requests at every quiet point and at the end, and each change of `link_up`, `link_ack_pending` and `link_epoch`, which must follow the reference within 0 to 2 cycles.
 
 Some things were not checked or remain open:
 
-- The decision stage itself still has up to five LUT levels, as on main. Examples are the paths from the deciding flags through `take_item` and `down` into `up` and `ack_pending`, and through `write_full` into the write queue. Only the classification in front of it was cut. A full-device run with the new decoder has not been made.
+- The decision stage itself still has up to five LUT levels, as on main. Examples are the paths from the deciding flags through `take_item` and `down` into `up` and `ack_pending`, and through `write_full` into the write queue. Only the classification in front of it was cut.
 - The lockstep inputs keep words away from ticks, input changes and the first 64 cycles of a new epoch. The settling window after a SYNC is therefore covered only by the decoder bench.
 - The rule that forgets the last time high needs an up period of more than 2^25 units (4.2 million cycles) with a long FIFO-full period. The runs from seed 1000 on keep the link up for about 300,000 cycles on average, and a copy without the rule (`--plant age`) was not caught. The pipeline change does not touch that rule.
 - The class registers are still four LUT levels from the half compares, and `span_middle` is four levels from the group flags. Neither path ends in a decision.
