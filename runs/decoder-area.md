@@ -91,7 +91,7 @@ clk-to-q  0.46  0.46 Source marker_TRELLIS_FF_DI_Q_LUT4_B_Z_TRELLIS_FF_DI.Q
 | `tests/unit/decoder/lockstep/run.sh --plant borrow --runs 10 --long-runs 2` | the planted fault failed 13 of 13 runs |
 | `tests/unit/decoder/lockstep/run.sh --plant age --runs 10` | not caught, 22 of 22 runs agree |
 
-Full-device runs (`make pnr`) were repeated on seeds 2 and 4 only, the two seeds whose misses lay in the decoder. Neither seed meets every clock. The setup report (`make setup-report`) shows no path inside the decoder below zero slack on seed 2, where the worst decoder-to-decoder path of the right word clock has 0.941 ns of slack. The new misses are elsewhere, and two of them start in the decoder's output registers.
+Full-device runs (`make pnr`) were repeated on seeds 2 and 4 only, the two seeds whose misses lay in the decoder. Neither seed meets every clock. On seed 2 the setup report (`make setup-report`) shows no failing path within the link units (decoder and link FIFO). Their worst paths have 0.473 ns of slack on the left word clock and 0.941 ns on the right. The new misses are elsewhere, and two of them start in the decoder's output registers.
 
 | Seed | Word left | Word right | Other misses | Worst path of the failing word clock |
 |---|---|---|---|---|
