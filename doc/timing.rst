@@ -263,18 +263,19 @@ Word phase counter reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The deserializer reset also clears the word phase counter of each side
-(``cycle`` and its retry tick in ``receiver_side``) asynchronously. The
-command and word clocks both come from the reference, and this path must act
-at a fixed point of the start sequence, so it has a budget instead of a
-synchronizer. The sequencer releases the reset while the edge clocks are
-stopped and restarts them eight command cycles (160 ns) later. The release
-must therefore reach every counter register within 160 ns of the command
-clock edge that launches it, less the recovery time. In the third full place
-and route (``runs/pnr-full-third.md``) the worst command-to-word path of each
-seed ends at an ``IDDRX2F`` reset and takes 5.66 to 6.78 ns on the left and
-7.89 to 8.47 ns on the right over seeds 1 to 4, so no counter path is longer.
-No routed check reads the counter paths, and the crossing check has no type
-for them.
+(``cycle``, its retry tick and the group copies in ``receiver_side``)
+asynchronously. The command and word clocks both come from the reference, and
+this path must act at a fixed point of the start sequence, so it has a budget
+instead of a synchronizer. The sequencer releases the reset while the edge
+clocks are stopped and restarts them eight command cycles (160 ns) later. The
+release must therefore reach every counter register within 160 ns of the
+command clock edge that launches it, less the recovery time.
+
+Each side takes the reset from a copy of its own (``link_side[s].phase_reset``,
+one command cycle after the sequencer, like the bank copies). The crossing
+check classifies these paths as start reset and bounds them by one word clock
+period (10 ns), far inside the budget. With one copy for both sides the
+longest of them reached 10.27 ns on one seed of ``runs/pnr-full-fifteenth.md``.
 
 Interface budgets
 -----------------

@@ -286,8 +286,18 @@ module concentrator_core
       .unit_done, .unit_read_data, .unit_address_error(unit_error)
     );
 
+    // Copy the deserializer reset beside each side. The route from the
+    // sequencer to both sides came within 0.27 ns of a word clock period, and
+    // the extra command cycle is far inside the eight-cycle start step.
+    /* verilator lint_off PROCASSINIT */
+    logic phase_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *)
+    always_ff @(posedge clk_command) phase_reset <= deserializer_reset;
+
     receiver_side #(.DWELL(DWELL)) receivers (
-      .clk(side_clk[side]), .rst(side_rst[side]), .phase_reset(deserializer_reset),
+      .clk(side_clk[side]), .rst(side_rst[side]), .phase_reset,
       .link_sample(link_sample[BASE +: LINKS_PER_SIDE]),
       .delay_load_n(delay_load_n[BASE +: LINKS_PER_SIDE]),
       .delay_move(delay_move[BASE +: LINKS_PER_SIDE]),

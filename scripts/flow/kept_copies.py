@@ -27,6 +27,7 @@ GROUPS = [
     ("FIFO full flags", r"core\..*fifo\.(write_full|level_full)"),
     ("output FIFO commit", r"core\.output_fifo\.commit_(pointer|count)_now"),
     ("bridge pull copies", r"core\.bridge\.(pull|fifo_read_enable)"),
+    ("side phase reset copies", r"core\.link_side\[\d+\]\.phase_reset"),
 ]
 
 REGISTERS = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$dffsr"}

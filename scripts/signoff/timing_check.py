@@ -638,7 +638,7 @@ HANDSHAKE_FIELDS = re.compile(r"(^|\.)(held|held_(address|write|write_data)"
                               r"|answer_(address_error|no_answer|parity|read_data)|request_parity)(\[\d+\])*$")
 GRAY_LAUNCH = re.compile(r"gray")
 GRAY_CAPTURE = re.compile(r"(pointer|count)_sync\.stage")
-START_SEQUENCER = re.compile(r"(^|\.)deserializer_start\.deserializer_reset$")
+START_SEQUENCER = re.compile(r"(^|\.)(deserializer_start\.deserializer_reset|link_side\[\d+\]\.phase_reset)$")
 
 # Copies of the start signals at the top level, the registers that drive the start pins
 START_COPIES = r"(^|\.)(start_bank\[\d+\]\.eclk_stop_copy|start_side\[\d+\]\.reset_copy|phy\.start_reset)$"
