@@ -181,8 +181,18 @@ module link_receiver
     end
   end
 
+  // Take the decoder's retrain request through a register of its own, because
+  // the route from the decoder to the restart logic missed the word clock.
+  // The link is down already, so the cycle this adds does not matter.
+  logic retrain_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) retrain_seen <= 1'b0;
+    else     retrain_seen <= retrain_request;
+  end
+
   logic restart;
-  assign restart = full_retrain || retrain_command || (retrain_request && step == READY);
+  assign restart = full_retrain || retrain_command || (retrain_seen && step == READY);
 
   // Compare the counters one cycle ahead of their use. In MOVE and ALIGN they
   // change only with a move or a judgement, and those come at most every
