@@ -104,6 +104,8 @@ module receiver_side
   assign phase = cycle[3:0];
 
   logic            full_retrain;
+  logic            choice_full_retrain;
+  logic            calibration_full_retrain;
   logic [N-1:0]    retrain_command;
   logic [6:0]      period;
   logic            calibration_busy;
@@ -255,7 +257,7 @@ module receiver_side
 
   // read each finished sweep back and choose its tap
   sample_point #(.LINK_COUNT(N)) choice (
-    .clk, .rst(side_rst), .full_retrain, .waiting, .period, .calibration_busy,
+    .clk, .rst(side_rst), .full_retrain(choice_full_retrain), .waiting, .period, .calibration_busy,
     .memory_busy(memory_write),
     .read_address(memory_read_address),
     .read_data(memory_read_data),
@@ -265,7 +267,7 @@ module receiver_side
 
   period_calibration calibration (
     .clk, .rst(side_rst),
-    .start(full_retrain),
+    .start(calibration_full_retrain),
     .report_strobe, .report_valid, .report_distance, .reports_complete,
     .period_write, .period_write_data,
     .period,
@@ -344,6 +346,22 @@ module receiver_side
   assign full_retrain_next = full_retrain_request
                              || (request && request_write && request_control && request_data[0]);
 
+  // Give the sample point choice and the calibration their own copies of the
+  // flag, because the choice is placed next to the eye memory, away from the
+  // side logic. Each copy takes exactly the value of full_retrain.
+  (* keep *)
+  always_ff @(posedge clk or posedge side_rst) begin
+    if (side_rst) begin
+      full_retrain             <= 1'b0;
+      choice_full_retrain      <= 1'b0;
+      calibration_full_retrain <= 1'b0;
+    end else begin
+      full_retrain             <= full_retrain_next;
+      choice_full_retrain      <= full_retrain_next;
+      calibration_full_retrain <= full_retrain_next;
+    end
+  end
+
   // Read the status in two steps, first one link of each group of four into
   // a group register, then the group. Each group has its own copy of the
   // link bits of the address.
@@ -375,7 +393,6 @@ module receiver_side
   always_ff @(posedge clk or posedge side_rst) begin
     logic [COUNTERS-1:0] taken;
     if (side_rst) begin
-      full_retrain      <= 1'b0;
       retrain_command   <= '0;
       period_write      <= 1'b0;
       period_write_data <= '0;
@@ -395,7 +412,6 @@ module receiver_side
       read_index        <= '0;
       status_waiting    <= 1'b0;
     end else begin
-      full_retrain      <= full_retrain_request;
       retrain_command   <= '0;
       period_write      <= 1'b0;
       reg_done          <= 1'b0;
@@ -449,7 +465,6 @@ module receiver_side
       if (request) begin
         reg_read_data <= '0;
         if (request_control) begin
-          if (request_write) full_retrain <= full_retrain_request || request_data[0];
           reg_read_data[0] <= calibration_busy;
           reg_done         <= 1'b1;
         end else if (request_period) begin

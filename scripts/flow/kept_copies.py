@@ -28,6 +28,7 @@ GROUPS = [
     ("output FIFO commit", r"core\.output_fifo\.commit_(pointer|count)_now"),
     ("bridge pull copies", r"core\.bridge\.(pull|fifo_read_enable)"),
     ("side phase reset copies", r"core\.link_side\[\d+\]\.phase_reset"),
+    ("side full retrain copies", r"core\.link_side\[\d+\]\.receivers\.(choice_|calibration_)?full_retrain"),
 ]
 
 REGISTERS = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$dffsr"}
