@@ -225,8 +225,41 @@ module receiver_side
     );
   end
 
-  // eye-memory writes, one link slot per cycle
+  // Gather the eye-memory writes in two stages, first the link of the phase
+  // within each group of four into a group register, then the group. Both
+  // stages sample the counts in the slot cycle itself, and the write reaches
+  // the memory one cycle later than with a single 16-way select.
+  logic [GROUPS-1:0]      group_eye_write;
+  logic [GROUPS-1:0][6:0] group_eye_tap;
+  logic [GROUPS-1:0][7:0] group_eye_count;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : eye_groups
+    logic [1:0] member;
+    logic       write;
+    logic [6:0] tap;
+    logic [7:0] count;
+    assign member = link_phase[group * 4][1:0];
+
+    always_ff @(posedge clk or posedge group_rst[group]) begin
+      if (group_rst[group]) begin
+        write <= 1'b0;
+        tap   <= '0;
+        count <= '0;
+      end else begin
+        write <= |eye_write[group * 4 +: 4];
+        tap   <= eye_tap[group * 4 + member];
+        count <= eye_count[group * 4 + member];
+      end
+    end
+
+    assign group_eye_write[group] = write;
+    assign group_eye_tap[group]   = tap;
+    assign group_eye_count[group] = count;
+  end
+
+  // write the slot of the previous cycle
   logic        memory_write;
+  logic [3:0]  memory_slot;
   logic [10:0] memory_write_address;
   logic [7:0]  memory_write_data;
   logic [10:0] memory_read_address;
@@ -234,13 +267,15 @@ module receiver_side
 
   always_ff @(posedge clk or posedge side_rst) begin
     if (side_rst) begin
+      memory_slot          <= '0;
       memory_write         <= 1'b0;
       memory_write_address <= '0;
       memory_write_data    <= '0;
     end else begin
-      memory_write         <= |eye_write;
-      memory_write_address <= {phase, eye_tap[phase]};
-      memory_write_data    <= eye_count[phase];
+      memory_slot          <= phase;
+      memory_write         <= |group_eye_write;
+      memory_write_address <= {memory_slot, group_eye_tap[memory_slot[3:2]]};
+      memory_write_data    <= group_eye_count[memory_slot[3:2]];
     end
   end
 
