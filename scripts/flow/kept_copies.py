@@ -29,6 +29,7 @@ GROUPS = [
     ("bridge pull copies", r"core\.bridge\.(pull|fifo_read_enable)"),
     ("side phase reset copies", r"core\.link_side\[\d+\]\.phase_reset"),
     ("side full retrain copies", r"core\.link_side\[\d+\]\.receivers\.(choice_|calibration_)?full_retrain"),
+    ("receiver delay pulse copies", r"core\.link_side\[\d+\]\.receivers\.receivers\[\d+\]\.receiver\.pulse_gap"),
 ]
 
 REGISTERS = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$dffsr"}
