@@ -351,7 +351,6 @@ module link_decoder
   // valid_seen for the clock enables of the link's epoch, and the copy of
   // may_rise is explained at take_copy. The block carries keep, because
   // yosys merges equal flip-flops otherwise.
-  logic ready_seen;
   logic valid_seen;
   logic valid_follow;
   logic ready_valid;
@@ -364,7 +363,6 @@ module link_decoder
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ready_seen    <= 1'b0;
       valid_seen    <= 1'b0;
       valid_follow  <= 1'b0;
       ready_valid   <= 1'b0;
@@ -372,7 +370,6 @@ module link_decoder
       may_rise      <= 1'b0;
       may_rise_copy <= 1'b0;
     end else begin
-      ready_seen    <= link_ready;
       valid_seen    <= epoch_valid;
       valid_follow  <= epoch_valid;
       ready_valid   <= link_ready && epoch_valid;
@@ -423,16 +420,43 @@ module link_decoder
   logic item_ready;
   logic item_behind;
   logic high_differs;
+  logic control_done;
+  logic take_copy;
 
   always_comb begin
     write_control = control_valid && !item_first && (!down_late_write || control_owed);
     item_behind   = control_valid && !item_first;
     item_ready    = item_write && !(down_late_write && (item_behind || held_late));
-    high_differs  = !high_valid || item_time[26:24] != high_value;
     write_high    = !write_control && item_ready && high_differs;
     write_item    = !write_control && item_ready && !write_high;
     write_enable  = write_control || write_high || write_item;
     item_leaving  = write_item || (write_high && write_full);
+  end
+
+  // Keep high_differs in a register of its own, found from the next time
+  // high and item time, because its compare sat in front of the entry
+  // select and the write decisions.
+  logic [2:0] time_candidate;
+  logic       high_written;
+  logic       age_forget;
+  logic       high_forget;
+  logic       differs_next;
+
+  always_comb begin
+    time_candidate = hit2 ? difference_late[27:25] : word0[26:24];
+    high_written   = write_high && !write_full;
+    age_forget     = age_bit != local_time[24] && high_age == 2'd2;
+    high_forget    = control_done || age_forget;
+
+    if (write_in_reset || (high_forget && !high_written)) differs_next = 1'b1;
+    else if (high_written)                                differs_next = take_copy && time_candidate != item_time[26:24];
+    else if (take_copy)                                   differs_next = !high_valid || time_candidate != high_value;
+    else                                                  differs_next = high_differs;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) high_differs <= 1'b1;
+    else     high_differs <= differs_next;
   end
 
   // Select the entry on item_behind and high_differs alone, because
@@ -457,7 +481,6 @@ module link_decoder
   (* keep *) logic event_fault;
   logic up_next;
   logic ack_next;
-  logic control_done;
   logic control_pending;
   logic repeat_up;
   logic new_control;
@@ -503,7 +526,6 @@ module link_decoder
   // share this block with up and carry keep, because yosys merges equal
   // flip-flops otherwise.
   logic up_copy;
-  logic take_copy;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
@@ -626,9 +648,9 @@ module link_decoder
       age_bit <= local_time[24];
       if (age_bit != local_time[24]) begin
         high_age <= high_age + 1'b1;
-        if (high_age == 2'd2) high_valid <= 1'b0;
+        if (age_forget) high_valid <= 1'b0;
       end
-      if (write_high && !write_full) begin
+      if (high_written) begin
         high_valid <= 1'b1;
         high_value <= item_time[26:24];
         high_age   <= '0;
@@ -834,6 +856,12 @@ module link_decoder
   always @(posedge clk) begin
     if (!rst && (error_limit2 != (error2 && errors_last) || ack_limit2 != (ack2 && errors_last)))
       $fatal(1, "link_decoder: an early limit flag differs from errors_last");
+  end
+
+  // stop when the registered high compare leaves the one it stands for
+  always @(posedge clk) begin
+    if (!rst && high_differs != (!high_valid || item_time[26:24] != high_value))
+      $fatal(1, "link_decoder: the registered time-high compare differs");
   end
 
   // stop when the span registers leave the word and the pass they stand for
