@@ -329,15 +329,6 @@ module link_decoder
   logic       down_late_write;
   logic       down_late_control;
   logic       took_late;
-  logic       take_up_queue;
-  logic       take_item_queue;
-  logic       take_ack_queue;
-  logic       take_load;
-  logic       up_queue;
-  logic       down_queue;
-  logic       down_queue_write;
-  logic       down_queue_control;
-  logic [7:0] epoch_before_queue;
   logic       held_late;
   logic [7:0] epoch_before;
   logic       up_follows;
@@ -433,9 +424,9 @@ module link_decoder
   logic take_copy;
 
   always_comb begin
-    write_control = control_valid && !item_first && (!down_queue_write || control_owed);
+    write_control = control_valid && !item_first && (!down_late_write || control_owed);
     item_behind   = control_valid && !item_first;
-    item_ready    = item_write && !(down_queue_write && (item_behind || held_late));
+    item_ready    = item_write && !(down_late_write && (item_behind || held_late));
     write_high    = !write_control && item_ready && high_differs;
     write_item    = !write_control && item_ready && !write_high;
     write_enable  = write_control || write_high || write_item;
@@ -458,8 +449,8 @@ module link_decoder
     high_forget    = control_done || age_forget;
 
     if (write_in_reset || (high_forget && !high_written)) differs_next = 1'b1;
-    else if (high_written)                                differs_next = take_load && time_candidate != item_time[26:24];
-    else if (take_load)                                   differs_next = !high_valid || time_candidate != high_value;
+    else if (high_written)                                differs_next = take_copy && time_candidate != item_time[26:24];
+    else if (take_copy)                                   differs_next = !high_valid || time_candidate != high_value;
     else                                                  differs_next = high_differs;
   end
 
@@ -522,11 +513,11 @@ module link_decoder
     // an up link announces itself once the FIFO leaves reset.
     control_done    = write_control && !write_full;
     control_pending = control_valid && !control_done;
-    repeat_up       = control_done && !control_up && !control_epoch_entry && up_queue;
-    new_control     = down_queue_control || take_ack_queue || take_up_queue || repeat_up || (up_follows && control_valid);
+    repeat_up       = control_done && !control_up && !control_epoch_entry && up;
+    new_control     = down_late_control || take_ack || take_up || repeat_up || (up_follows && control_valid);
 
     // a link-down that replaces a waiting link-up or epoch entry
-    entry_replaced  = down_queue && control_pending && (control_up || control_epoch_entry) && !item_first;
+    entry_replaced  = down_late && control_pending && (control_up || control_epoch_entry) && !item_first;
   end
 
   // Decide the take a second time from copies of its flags and of the link
@@ -558,9 +549,9 @@ module link_decoder
   logic first_kept;
 
   always_comb begin
-    if (down_queue && !take_up_queue) first_kept = !entry_replaced && (took_late || (!held_late && item_write));
-    else if (take_ack_queue)   first_kept = item_write;
-    else                       first_kept = item_first && !take_up_queue && !take_item_queue;
+    if (down_late && !take_up) first_kept = !entry_replaced && (took_late || (!held_late && item_write));
+    else if (take_ack)         first_kept = item_write;
+    else                       first_kept = item_first && !take_up && !take_item;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -676,13 +667,13 @@ module link_decoder
 
       // Take hits and markers. A marker keeps its own bits 29:20, because the chain
       // gives only its bits 47:30.
-      if (take_load) begin
+      if (take_copy) begin
         item_hit     <= hit2;
         item_time    <= {difference_late[48:31], hit2 ? difference_late[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
       end
-      if (take_up_queue || take_item_queue) begin
-        item_state   <= (hit2 || take_up_queue || level_low) ? ITEM_WRITE : ITEM_HELD;
+      if (take_up || take_item) begin
+        item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
         if (item_write && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
       end
@@ -718,10 +709,10 @@ module link_decoder
         epoch_link_number <= epoch_number[7:0];
         young             <= 1'b1;
         local_current     <= 1'b0;
-      end
-      if (take_ack_queue && item_held) begin
-        item_state <= ITEM_EMPTY;
-        count_event[EVENT_COMPACTED] <= 1'b1;
+        if (item_held) begin
+          item_state <= ITEM_EMPTY;
+          count_event[EVENT_COMPACTED] <= 1'b1;
+        end
       end
 
       // count errors
@@ -749,16 +740,16 @@ module link_decoder
       end
 
       // remember the state at the failure for the down entry
-      up_follows   <= down_queue_control && take_up_queue;
-      took_late    <= take_item_queue;
-      held_late    <= item_held && !take_item_queue;
+      up_follows   <= down_late_control && take_up;
+      took_late    <= take_item;
+      held_late    <= item_held && !take_item;
       epoch_before <= epoch_link_number;
 
       // A link that comes up again in this cycle keeps its marker first, and its
       // link-up entry follows the down entry. The hit or marker behind a link-up
       // or epoch entry that the down entry replaces is dropped, because it
       // belongs to an up period or epoch that the FIFO never sees.
-      if (down_queue && !take_up_queue) begin
+      if (down_late && !take_up) begin
         if (entry_replaced) begin
           item_state <= ITEM_EMPTY;
           if (item_held)       count_event[EVENT_COMPACTED] <= 1'b1;
@@ -776,7 +767,7 @@ module link_decoder
       if (write_in_reset) begin
         control_valid <= 1'b0;
         control_owed  <= 1'b0;
-      end else if (fifo_was_reset && up_queue) begin
+      end else if (fifo_was_reset && up) begin
         control_valid       <= 1'b1;
         control_up          <= 1'b1;
         control_epoch_entry <= 1'b0;
@@ -784,10 +775,10 @@ module link_decoder
         control_owed        <= 1'b0;
       end else if (new_control) begin
         control_valid       <= 1'b1;
-        control_up          <= !down_queue_control && !take_ack_queue;
-        control_epoch_entry <= !down_queue_control && take_ack_queue && !control_pending;
-        control_epoch       <= down_queue_control ? epoch_before_queue : take_ack_queue ? epoch_link_number : epoch_before;
-        control_owed        <= !down_queue_control && up_follows;
+        control_up          <= !down_late_control && !take_ack;
+        control_epoch_entry <= !down_late_control && take_ack && !control_pending;
+        control_epoch       <= down_late_control ? epoch_before : take_ack ? epoch_number[7:0] : epoch_link_number;
+        control_owed        <= !down_late_control && up_follows;
       end else if (control_done) begin
         control_valid <= 1'b0;
         control_owed  <= 1'b0;
@@ -816,36 +807,6 @@ module link_decoder
       down_late         <= down && !write_in_reset;
       down_late_write   <= down && !write_in_reset;
       down_late_control <= down && !write_in_reset;
-    end
-  end
-
-  // Hand every decision to the write queue a cycle later, so that the queue
-  // and the FIFO inputs start from registers. The item registers then load
-  // in the cycle after the decision, which still shows the taken word because
-  // words are at least eight cycles apart. Keep stops yosys from merging
-  // take_load with the take flags.
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      take_up_queue      <= 1'b0;
-      take_item_queue    <= 1'b0;
-      take_ack_queue     <= 1'b0;
-      take_load          <= 1'b0;
-      up_queue           <= 1'b0;
-      down_queue         <= 1'b0;
-      down_queue_write   <= 1'b0;
-      down_queue_control <= 1'b0;
-      epoch_before_queue <= '0;
-    end else begin
-      take_up_queue      <= take_up;
-      take_item_queue    <= take_item;
-      take_ack_queue     <= take_ack;
-      take_load          <= take_copy;
-      up_queue           <= up;
-      down_queue         <= down_late;
-      down_queue_write   <= down_late_write;
-      down_queue_control <= down_late_control;
-      epoch_before_queue <= epoch_before;
     end
   end
 
@@ -883,20 +844,6 @@ module link_decoder
   always @(posedge clk) begin
     if (!rst && word_valid && word_busy)
       $fatal(1, "link_decoder: word_valid within four cycles of the previous word");
-  end
-
-  // Stop on a word in the decision cycle of the one before, and when the
-  // sources of the item registers change between the decision and the load
-  logic        valid4;
-  logic [59:0] load_source;
-
-  always @(posedge clk) begin
-    valid4      <= valid3;
-    load_source <= {hit2, word0[30:0], difference_late[48:21]};
-    if (!rst && word_valid && valid4)
-      $fatal(1, "link_decoder: word_valid in the decision cycle of the previous word");
-    if (!rst && take_load && load_source != {hit2, word0[30:0], difference_late[48:21]})
-      $fatal(1, "link_decoder: the item sources changed before the delayed load");
   end
 
   // stop when the copied take decision leaves the one it copies

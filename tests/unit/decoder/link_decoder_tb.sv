@@ -534,11 +534,10 @@ module link_decoder_tb;
     marker_gap();
     expected.push_back(entry_control(CONTROL_LINK_DOWN, model_epoch));
 
-    // Free the FIFO in the cycle after the write queue sees the failure, when
-    // no control entry is written. The decoder sees link_ready one cycle late,
-    // and its queue sees a decision one cycle after that.
+    // Free the FIFO in the cycle after the failure, when no control entry is
+    // written. The decoder sees link_ready one cycle late.
     link_ready <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (2) @(posedge clk);
     #1 write_full = 1'b0;
     wait_cycles(20);
     check("link down again", !link_up);

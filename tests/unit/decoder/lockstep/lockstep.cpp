@@ -73,10 +73,6 @@ int main(int argc, char **argv) {
       epoch = next_start;
       number = next_number;
     }
-    // The write queue acts on a decision a cycle later than the reference,
-    // so the FIFO state changes only some cycles away from a tick or another
-    // input change, which is where a quiet link goes down.
-    bool fifo_calm = int64_t(cycle) - last_change_cycle >= 8 && cycle % tick_every >= 8;
     if (quiet && !tick) {
       bool changed = true;
       if (!epoch_valid && chance(0.01)) epoch_valid = true;
@@ -92,17 +88,14 @@ int main(int argc, char **argv) {
         // versions clear young from a wrapped local time in different cycles.
         quiet_until = std::max(time_base, next_start) + 512;
         next_number = (number + 1) & 0xFFF;
-      } else if (fifo_calm && chance(0.0005 * (endless ? 0.0004 : steady ? 0.1 : 1.0))) full = !full;
-      else if (fifo_calm && chance(0.002)) level = chance(0.5) ? range(0, 15) : range(16, 4095);
-      else if (fifo_calm && !in_reset && chance(0.00005 * rare)) in_reset = true;
-      else if (fifo_calm && in_reset && chance(0.05)) in_reset = false;
+      } else if (chance(0.0005 * (endless ? 0.0004 : steady ? 0.1 : 1.0))) full = !full;
+      else if (chance(0.002)) level = chance(0.5) ? range(0, 15) : range(16, 4095);
+      else if (!in_reset && chance(0.00005 * rare)) in_reset = true;
+      else if (in_reset && chance(0.05)) in_reset = false;
       else changed = false;
       if (changed) last_change_cycle = cycle;
     }
-    if (full && chance(endless ? 0.0000005 : 0.00005) && quiet && fifo_calm && !tick) {
-      full = false;
-      last_change_cycle = cycle;
-    }
+    if (full && chance(endless ? 0.0000005 : 0.00005) && quiet) full = false;
 
     // words at least eight cycles apart, none just ahead of a tick or change
     bool word_valid = false;
