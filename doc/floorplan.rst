@@ -229,7 +229,8 @@ You can try a subset of the regions without editing the script. The
 ``FLOORPLAN_ONLY`` environment variable lists the regions to constrain,
 separated by commas, and ``.logic`` or ``.bram`` after a name limits it to
 that rectangle (for example ``FLOORPLAN_ONLY=readout,host,left.bram,right.bram``).
-The start copies are constrained in every case in this mode.
+A subset binds the start copies only when it names them with the entry
+``start``; otherwise they are tagged as in tag mode.
 
 Placer behaviour
 ----------------

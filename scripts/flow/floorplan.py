@@ -289,7 +289,7 @@ def anchor_box(points):
     return x0, y0, x1, y1
 
 
-def constrain_anchored(context, groups):
+def constrain_anchored(context, groups, bind):
     # Give every start copy its own region beside the I/O logic that it drives
     faults = []
     anchored = 0
@@ -304,15 +304,15 @@ def constrain_anchored(context, groups):
         box = anchor_box(points)
         region = "anchor_" + re.sub(r"\W+", "_", name)
         context.createRectangularRegion(region, *box)
-        if TAG_ONLY:
-            cell.setAttr(TAG_ATTRIBUTE, "1")
-        else:
+        if bind:
             context.constrainCellToRegion(name, region)
+        else:
+            cell.setAttr(TAG_ATTRIBUTE, "1")
         cell.setAttr(REGION_ATTRIBUTE, ANCHOR_GROUP)
         cell.setAttr(BOX_ATTRIBUTE, " ".join(str(value) for value in box))
         groups[name] = None
         anchored += 1
-    print(f"floorplan: {anchored} start copies {'tagged' if TAG_ONLY else 'placed'} beside their I/O cells")
+    print(f"floorplan: {anchored} start copies {'placed' if bind else 'tagged'} beside their I/O cells")
     if not anchored:
         faults.append("no start copy found")
     return faults
@@ -321,18 +321,24 @@ def constrain_anchored(context, groups):
 def constrain(context):
     check_grid(context)
     groups = cluster_groups(context)
-    faults = constrain_anchored(context, groups)
 
-    # Take the constrained regions, or a subset from the environment for a trial
+    # Take the constrained regions, or a subset from the environment for a trial.
+    # A subset binds the start copies only when it names them (start).
     active = {(name, part) for name in REGIONS for part in ("logic", "bram")}
+    bind_start = not TAG_ONLY
     subset = os.environ.get("FLOORPLAN_ONLY")
     if subset:
         active = set()
+        bind_start = False
         for entry in subset.split(","):
             name, _, part = entry.strip().partition(".")
+            if name == "start" and not part:
+                bind_start = not TAG_ONLY
+                continue
             if name not in REGIONS or part not in ("", "logic", "bram"):
                 raise RuntimeError(f"floorplan: FAIL: unknown entry {entry!r} in FLOORPLAN_ONLY")
             active |= {(name, part)} if part else {(name, "logic"), (name, "bram")}
+    faults = constrain_anchored(context, groups, bind_start)
     verb = "tagging, without constraints," if TAG_ONLY else "constraining"
     print(f"floorplan: {verb} {', '.join(sorted('.'.join(item) for item in active))}")
 
