@@ -203,14 +203,18 @@ Step                                                   Cycles     Time
 =====================================================  =========  ==========
 TRAIN_ON frame, switch-over at the chip (TRAIN_WAIT)   256        2.6 us
 Sweep, 128 x (16 + 1,024)                              133,120    1,331.2 us
-Calibration and choice, at most                        256        2.6 us
+Period reports and choices, 32 passes, at most         4,900      49 us
 Tap load, moves and settle, at most                    512        5.1 us
 Alignment, 101 strobes of 8 cycles                     808        8.1 us
 TRAIN_OFF frame and the chip's first marker            150        1.5 us
-Total                                                  135,102    1,351 us
+Total                                                  139,746    1,397 us
 =====================================================  =========  ==========
 
-This leaves a margin of 3.7 against 5 ms. The TRAIN_ON frame takes 180 ns,
+This leaves a margin of 3.5 against 5 ms. Each side has one sample-point
+unit, which takes the links of a full retrain one after another, first for
+their period reports and then for their choices. A pass waits up to 16 cycles
+for its link in the scan, reads the 128 taps in 128 cycles and needs about
+eight more to finish, so 32 passes take at most about 4,900 cycles. The TRAIN_ON frame takes 180 ns,
 the chip starts the training word at its next word boundary within 80 ns, and
 the link latency is assumed below 100 ns, so TRAIN_WAIT holds about five times
 what it must cover. A link that goes dead in the alignment stops after 190
