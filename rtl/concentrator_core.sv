@@ -363,7 +363,7 @@ module concentrator_core
         .link_epoch(link_epoch[index]), .count_event(count_event[index])
       );
 
-      async_fifo #(.WIDTH(36), .ADDRESS_BITS(11), .INPUT_STAGE(1'b1)) fifo (
+      async_fifo #(.WIDTH(36), .ADDRESS_BITS(11)) fifo (
         .write_clk(side_clk[side]), .write_rst_in(link_rst),
         .write_enable, .write_data, .write_full, .write_level, .write_in_reset,
         .read_clk(clk_merge), .read_rst_in(merge_reset_copy),

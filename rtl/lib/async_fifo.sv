@@ -2,8 +2,7 @@
 
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int ADDRESS_BITS = 11,
-  parameter bit INPUT_STAGE = 1'b0
+  parameter int ADDRESS_BITS = 11
 ) (
   // write side
   input  logic                  write_clk,
@@ -102,44 +101,9 @@ module async_fifo #(
   logic [ADDRESS_BITS-1:0] stage_address;
   logic [WIDTH-1:0]        stage_data;
 
-  // Register the write once more where the writer lies far from the memory
-  // (INPUT_STAGE). Routes from a link decoder to the stage beside a block RAM
-  // on the other side of the die took up to 9 ns. The Gray pointer then
-  // follows the memory write one cycle later too.
-  logic                    input_valid;
-  logic [ADDRESS_BITS-1:0] input_address;
-  logic [WIDTH-1:0]        input_data;
-  logic [ADDRESS_BITS:0]   gray_source;
-
-  if (INPUT_STAGE) begin : input_stage
-    logic [ADDRESS_BITS:0] pointer_late;
-
-    always_ff @(posedge write_clk) begin
-      input_address <= write_pointer[ADDRESS_BITS-1:0];
-      input_data    <= write_data;
-    end
-
-    always_ff @(posedge write_clk or posedge write_rst) begin
-      if (write_rst) begin
-        input_valid  <= 1'b0;
-        pointer_late <= '0;
-      end else begin
-        input_valid  <= write_accept;
-        pointer_late <= write_pointer;
-      end
-    end
-
-    assign gray_source = pointer_late;
-  end else begin : direct_input
-    assign input_valid   = write_accept;
-    assign input_address = write_pointer[ADDRESS_BITS-1:0];
-    assign input_data    = write_data;
-    assign gray_source   = write_pointer;
-  end
-
   always_ff @(posedge write_clk) begin
-    stage_address <= input_address;
-    stage_data    <= input_data;
+    stage_address <= write_pointer[ADDRESS_BITS-1:0];
+    stage_data    <= write_data;
   end
 
   // Convert the read pointer a cycle before the level uses it. The level
@@ -186,12 +150,12 @@ module async_fifo #(
       read_pointer_at_write <= '0;
       write_level           <= '0;
     end else begin
-      stage_valid <= input_valid;
+      stage_valid <= write_accept;
       if (write_accept) begin
         write_pointer      <= write_pointer_next;
         write_pointer_next <= write_pointer_next + 1'b1;
       end
-      write_gray            <= to_gray(gray_source);
+      write_gray            <= to_gray(write_pointer);
       read_pointer_at_write <= from_gray(read_gray_at_write);
       write_level           <= level_accept ? level_written : level_held;
     end
