@@ -13,10 +13,38 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `07ed95f`
+
+Run with `make -j6 ooc-units` on a clean clone of commit `07ed95f`, the
+current design (RTL of `95423e9`). Every unit meets its target.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) | On `bbe205c` |
+|---|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 126.6 | 126.6 |
+| `burst_writer` | merge | 100.0 | 185.0 | 185.0 |
+| `receiver_side` | word | 133.3 | 147.9 | 149.9 |
+| `receiver_side` | eye-scan read | 133.3 | 168.2 | 167.5 |
+| `link_decoder` | word | 133.3 | 205.6 | 200.2 |
+| `link_counters` | word | 133.3 | 185.9 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 187.7 | 187.7 |
+| `sram_controller` | SRAM | 166.7 | 176.3 | 190.0 |
+| `framer` | SRAM | 166.7 | 197.8 | 197.8 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 262.4 / 164.7 | 262.4 / 164.7 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 259.4 write, 248.3 read | 260.7 write, 223.7 read |
+| `bridge` | bridge | 133.3 | 156.0 | 156.0 |
+| `register_hub` | bridge | 133.3 | 145.9 | 145.9 |
+
+The SRAM controller is 13.7 MHz slower alone than on `bbe205c`, while on the
+full device its clock rose from 119.7 to 132.7 MHz on the worst seed to 126.1
+to 139.0 MHz on every seed (`runs/pnr-full-eighteenth.md`). Its worst path out
+of context is now the source count (`fill_seen` into `count_source`), not the
+decision. The message of commit `51cc7ee` compares its 176.3 MHz with the
+170.7 MHz of the release run, not with this table's 190.0 MHz.
+
 ## Run on commit `bbe205c`
 
-Run with `make -j6 ooc-units` on a clean clone of commit `bbe205c`, the
-current design. Every unit meets its target.
+Run with `make -j6 ooc-units` on a clean clone of commit `bbe205c`. Every
+unit meets its target.
 
 | Unit | Clock | Target (MHz) | Achieved (MHz) |
 |---|---|---|---|
