@@ -13,12 +13,13 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 Release 1.0 is the design at commit `718a459`, and `runs/release-1.0.md`
 records its `make release` run. Since the release, the RTL and the flow have
 changed to close timing (`runs/pnr-full-sixth.md` to
-`runs/pnr-full-fourteenth.md`). The status table below gives the figures of the
-current design, commit `bbe205c`, from the runs that each row names: the
-full place and route of `runs/pnr-full-fourteenth.md`, and `make test` with
-the full-length checks of `make release`, run one by one on clean clones
-(`runs/release-checks-bbe205c.md`). Later commits change only documents
-and records. Timing is not closed: the
+`runs/pnr-full-twenty-third.md`). The status table below gives the figures of
+the current design, commit `07ed95f`, whose RTL is that of `95423e9`, from
+the runs that each row names: the full place and route of
+`runs/pnr-full-twenty-third.md`, the full-length checks of `make release`
+on `95423e9`, run side by side on clean clones
+(`runs/release-checks-95423e9.md`), and `make test` on the landed commit.
+Later commits change only documents and records. Timing is not closed: the
 committed seed meets every clock, hold too, but none of seeds 2 to 4 does,
 so `make pnr-seeds` fails. The known issues give the figures and the
 causes.
@@ -64,30 +65,30 @@ inputs, so `build/` may be a link to a cache folder.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` and 480 of 480 in `tb-full` (`runs/release-checks-bbe205c.md`) |
-| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-bbe205c.md`) |
-| Full retrain of 32 links within 5 ms | Met in simulation | 1.288 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-bbe205c.md`) |
-| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.077 to 2.745 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-fourteenth.md`) |
+| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` and 480 of 480 in `tb-full` (`runs/release-checks-95423e9.md`) |
+| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-95423e9.md`) |
+| Full retrain of 32 links within 5 ms | Met in simulation | 1.288 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-95423e9.md`) |
+| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.247 to 2.838 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-twenty-third.md`) |
 | 48-bit extension, epoch switch at the SYNC acknowledge | Met in simulation | Decoder unit benches; `dead_link_returns` (5.41 s step) and `quiet_pair` (two 25 h steps) at top level |
 | Output never decreases, ties by chip, quiet markers advance the others | Met in simulation | Merge unit bench, Murphi models (`runs/model-checking.md`), every top-level scenario |
-| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing; `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`runs/release-checks-bbe205c.md`) |
-| 16 M hits/s sustained without loss | Met in a 21 ms run | `sustained_rate`: 338,244 hits in 21 ms, link FIFO peaks 2 to 4 of 2,048, burst FIFO 25 to 32 of 4,096, SRAM 517 records in each 10 ms (`runs/release-checks-bbe205c.md`) |
-| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 799,988 of 1,048,576 records, every record delivered (`runs/release-checks-bbe205c.md`) |
-| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.54 us after a stuck input in `stuck_inputs` (`runs/release-checks-bbe205c.md`) |
-| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/release-checks-bbe205c.md`) |
+| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing; `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`runs/release-checks-95423e9.md`) |
+| 16 M hits/s sustained without loss | Met in a 21 ms run | `sustained_rate`: 338,244 hits in 21 ms, link FIFO peaks 1 to 2 of 2,048, burst FIFO 32 of 4,096, SRAM 517 records in each 10 ms (`runs/release-checks-95423e9.md`) |
+| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 799,988 of 1,048,576 records, every record delivered (`runs/release-checks-95423e9.md`) |
+| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.54 us after a stuck input in `stuck_inputs` (`runs/release-checks-95423e9.md`) |
+| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/release-checks-95423e9.md`) |
 | SYNC on all four outputs in one reference cycle | Met in simulation | `tests/unit/decoder/command_tb.sv` |
 | Record order, count and block CRCs checked against the reference model on every run | Met | Every top-level scenario; a planted swap and a planted bit flip are caught |
 | Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | Met in simulation | `reset_each_domain`, `command_reset_training`, `word_clock_restart`, `bridge_reset`, `register_resets` in `tb-short` |
 | Buffer high-water marks as registers cleared on read | Met | Link FIFO, burst FIFO and SRAM peak registers (`doc/interface.rst`), read in `burst_latest`, `sustained_rate` and `host_stall` |
-| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes in 68 to 89 router2 iterations at 68.4 % of the logic cells (57,249 `TRELLIS_COMB`, 54,418 flip-flops) and packs into a bitstream (`runs/pnr-full-fourteenth.md`) |
-| Every clock meets its target, hold too, on the committed seed and one of three others | Not met | Seed 1 meets every clock: word 104.0 and 105.2 MHz against 100, merge 85.4 against 75, SRAM 132.7 against 125, bridge 115.5 against 100, command 63.4 against 50, and its setup report has no negative slack. Seed 2 misses the right word clock (98.6), seed 3 the SRAM clock (121.2), seed 4 both (91.7, 119.7) (`runs/pnr-full-fourteenth.md`) |
-| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.077 to 2.745 ns of each other against 5 ns (`runs/pnr-full-fourteenth.md`) |
-| Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 149.9 (`runs/ooc-units.md`, commit `bbe205c`) |
+| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes in 79 to 91 router2 iterations at 68.3 % of the logic cells (57,159 `TRELLIS_COMB`, 56,058 flip-flops) and packs into a bitstream (`runs/pnr-full-twenty-third.md`) |
+| Every clock meets its target, hold too, on the committed seed and one of three others | Not met | Seed 1 meets every clock: word 103.3 and 108.0 MHz against 100, merge 81.3 against 75, SRAM 139.0 against 125, bridge 123.2 against 100, command 63.7 against 50. Seeds 2 to 4 miss the right word clock (96.8, 89.5, 96.4), seeds 3 and 4 the merge clock (72.0, 74.3) and seed 4 the bridge clock (88.9); the SRAM clock meets on all four (126.1 to 139.0) (`runs/pnr-full-twenty-third.md`) |
+| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.247 to 2.838 ns of each other against 5 ns (`runs/pnr-full-twenty-third.md`) |
+| Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 147.9 (`runs/ooc-units.md`, commit `07ed95f`) |
 | Every port has its pin and I/O standard on the frozen plan | Met | `make pinout-check`, `make interface-check` |
-| 90 % line coverage over the short set | Met | 96.3 %, 2,951 of 3,064 lines (`runs/release-checks-bbe205c.md`) |
-| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-bbe205c.md`) |
-| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-bbe205c.md`) |
-| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-bbe205c.md`, `runs/model-checking.md`) |
+| 90 % line coverage over the short set | Met | 95.6 %, 2,983 of 3,119 lines (`runs/release-checks-95423e9.md`) |
+| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-95423e9.md`) |
+| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-95423e9.md`) |
+| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-95423e9.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
 
@@ -96,27 +97,30 @@ inputs, so `build/` may be a link to a cache folder.
 Every test named in `tests/known_misses.txt` runs in every CI pass and is
 reported with its cause. The list is empty.
 
-1. **Timing is not closed.** On commit `bbe205c` the committed seed meets
-   every clock, but no second seed does: seed 2 misses the right word clock
-   at 98.6 MHz, seed 3 the SRAM clock at 121.2 MHz, and seed 4 both at 91.7
-   and 119.7 MHz (`runs/pnr-full-fourteenth.md`). The worst paths of the
-   missing seeds are the decoder's extension chain and its link-up
-   decision on the word side, and the controller's decision and the
-   register crossing's answer clear on the SRAM side. Two later RTL steps
-   aimed at those paths lost seed 1 without closing a second seed and were
-   taken back (`runs/pnr-full-twelfth.md`, `runs/pnr-full-thirteenth.md`).
-   Since the release, eight full runs each cut the paths the run before
-   named, and the best figures of any seed are word left 111.8, word right
-   112.2, SRAM 142.8, merge 90.7 and bridge 130.1 MHz.
+1. **Timing is not closed.** On commit `07ed95f` (RTL of `95423e9`) the
+   committed seed meets every clock, but no second seed does: seeds 2 to 4
+   miss the right word clock at 96.8, 89.5 and 96.4 MHz, seeds 3 and 4 the
+   merge clock at 72.0 and 74.3 MHz, and seed 4 the bridge clock at 88.9 MHz
+   (`runs/pnr-full-twenty-third.md`). The SRAM clock now meets on every seed
+   (126.1 to 139.0 MHz). The worst word paths are the decoder's entry into
+   its link FIFO's stage register and the receiver side's shared counters and
+   choice logic, each a single route of 4 to 9 ns across a link side; the
+   worst merge paths are single routes of 4 to 5 ns in the leaves and nodes
+   at the bottom edge. Later trials on the same paths are recorded and were
+   taken back: the side-wide route cuts (`506da28`), the decoder's flattened
+   decision stage (`8ccef0d`, which met every clock on seeds 2 and 4 but not
+   on seed 1), the link FIFOs' input register (`36ad79c`) and binding the
+   link FIFOs' block RAMs to their sides (`runs/pnr-full-nineteenth.md` to
+   `runs/pnr-full-twenty-second.md`). Since the release, the best figures of
+   any seed are word left 112.1, word right 112.2, SRAM 144.4, merge 90.7 and
+   bridge 130.1 MHz.
 2. **The seed spread is larger than the gains.** The same commit gives word
-   clocks that differ by up to 20 MHz and SRAM clocks that differ by up to
-   32 MHz between seeds (`runs/pnr-full-ninth.md` to
-   `runs/pnr-full-twelfth.md`). Several worst routes of the later runs take
-   3 to 6 ns between neighbouring tiles at the congested bottom edge, where
-   the merge root, the burst writer and the SRAM side meet, or inside a dense
-   decoder. Seed 1 of `2e9439d` (and of `bbe205c`, the same RTL) and seed 4
-   of `f95b38a` met every clock; no commit has yet met every clock on two
-   seeds.
+   clocks that differ by up to 35 MHz and SRAM clocks that differ by up to
+   32 MHz between seeds, and a change to one unit moves the worst path of
+   every clock to another unit. Seed 1 of `2e9439d` (and of `bbe205c`), seed 4
+   of `f95b38a`, seed 1 of `95423e9` and seeds 2 and 4 of `8ccef0d` met every
+   clock; no commit has met every clock on the committed seed and a second
+   one.
 3. **The setup report is stricter than nextpnr.** It takes the fabric
    flip-flops' setup time from the timing database, which nextpnr takes as
    0 ps, so it lists merge-tree and crossing endpoints at up to -0.8 ns on
@@ -209,7 +213,8 @@ reported with its cause. The list is empty.
     case, the controller's eight reset copies written out block by block
     where the framer uses a generate loop, and the FIFO's per-group advance
     register written twice in `async_fifo`. Each kept copy needs an
-    `always_ff` of its own, which accounts for most of the other pairs.
+    `always_ff` of its own, which accounts for most of the other pairs. The changes since `bbe205c` add only pairs
+    of the same shape (port lists and reset blocks).
 24. Several SRAM-side pipelines rest on rules that no bench asserts: the
     write and read positions stay put for at least 8 cycles after an SRAM
     reset (the fold sums), the framer's pending loss changes only when it
@@ -226,3 +231,24 @@ reported with its cause. The list is empty.
     fetch enable into its block RAM, which the free placement puts up to 40
     rows from the bridge. The read side of the output FIFO has no region of
     its own.
+27. **The static placer puts the link FIFOs' block RAMs where sites are
+    free.** A FIFO's block RAM, and with it the stage register of its write
+    port, can land at the far corner of the die from its decoder (column 8,
+    row 93 for a decoder at column 102, row 7 in `runs/pnr-full-nineteenth.md`),
+    and yosys maps a zero condition of the decoder's entry onto the stage
+    flip-flops' LSR inputs. Binding the block RAMs to their sides cost the
+    SRAM clock 15 to 40 MHz on every seed (`runs/pnr-full-twenty-first.md`),
+    and an input register per link FIFO lost seed 1 (`runs/pnr-full-twenty-second.md`).
+28. The heap placer stops in legalisation on every seed (`Unable to find
+    legal placement` on a bridge LUT after 10,001 attempts,
+    `runs/pnr-full-sixteenth.md`), so only the static placer is measured.
+    `PNR_PLACER` selects the placer.
+29. Alone, the SRAM controller reaches 176.3 MHz against 166.7, 13.7 MHz less
+    than on `bbe205c`, because its decisions are now LUT4 cells of their own
+    (`logic_cut`) that abc may not merge; on the full device its clock rose on
+    every seed (`runs/ooc-units.md`).
+30. A link reset copy serves four links, and on two seeds of a trial its
+    route into a link FIFO's reset synchronizer came 0.07 ns over the
+    crossing check's one-period limit (`runs/pnr-full-nineteenth.md`). It
+    passes on every seed of the landed design.
+
