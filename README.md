@@ -213,8 +213,9 @@ reported with its cause. The list is empty.
     case, the controller's eight reset copies written out block by block
     where the framer uses a generate loop, and the FIFO's per-group advance
     register written twice in `async_fifo`. Each kept copy needs an
-    `always_ff` of its own, which accounts for most of the other pairs. The changes since `bbe205c` add only pairs
-    of the same shape (port lists and reset blocks).
+    `always_ff` of its own, which accounts for most of the other pairs.
+    The changes since `bbe205c` add only pairs of the same shape (port
+    lists and reset blocks).
 24. Several SRAM-side pipelines rest on rules that no bench asserts: the
     write and read positions stay put for at least 8 cycles after an SRAM
     reset (the fold sums), the framer's pending loss changes only when it
