@@ -115,7 +115,7 @@ reported with its cause. The list is empty.
    any seed are word left 112.1, word right 112.2, SRAM 144.4, merge 90.7 and
    bridge 130.1 MHz.
 2. **The seed spread is larger than the gains.** The same commit gives word
-   clocks that differ by up to 35 MHz and SRAM clocks that differ by up to
+   clocks that differ by up to 31 MHz and SRAM clocks that differ by up to
    32 MHz between seeds, and a change to one unit moves the worst path of
    every clock to another unit. Seed 1 of `2e9439d` (and of `bbe205c`), seed 4
    of `f95b38a`, seed 1 of `95423e9` and seeds 2 and 4 of `8ccef0d` met every
