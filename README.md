@@ -58,6 +58,11 @@ target and ends with a `N passed, M failed` line.
 | `make tb-full`, `make tb-coverage` | Full-length testbench runs and line coverage |
 | `make fourstate`, `make netlist-smoke` | Four-state Icarus run of the core, and the top-level bench on the synthesized netlist |
 
+`tests/unit/decoder/lockstep/run.sh` runs the link decoder beside the decoder
+of an earlier commit (`--reference`, by default `cd4054a`) on random input
+and compares what both write and show. It needs the repository's history and
+is not part of `make test`; `runs/decoder-area.md` records its runs.
+
 `build/` holds every generated file. Stages are cached by the content of their
 inputs, so `build/` may be a link to a cache folder.
 
