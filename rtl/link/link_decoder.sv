@@ -239,6 +239,7 @@ module link_decoder
   logic marker_class, ack_class, illegal_class, stuck_class, clean_class, fault_class, break_class;
   logic hit2, advance2, ack2, illegal2, stuck2;
   logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
+  logic error_limit2, ack_limit2;
   logic item_taken_copy, marker_in_copy;
 
   always_comb begin
@@ -273,6 +274,15 @@ module link_decoder
     end
   end
 
+  // Fold the error limit into the deciding flags a cycle early. No decision
+  // falls in the cycle before one, so errors_last can only be cleared there,
+  // by tick_interval or a down link.
+  logic errors_last;
+  logic up;
+  logic error_limit_next;
+
+  assign error_limit_next = errors_last && up && !tick_interval;
+
   // Keep a copy of the two taking flags for the item registers' clock enables
   // (see take_copy below), with keep on this block, because yosys merges
   // equal flip-flops otherwise.
@@ -290,6 +300,8 @@ module link_decoder
       break2       <= 1'b0;
       marker_in2   <= 1'b0;
       marker_out2  <= 1'b0;
+      error_limit2 <= 1'b0;
+      ack_limit2   <= 1'b0;
       item_taken_copy <= 1'b0;
       marker_in_copy  <= 1'b0;
     end else begin
@@ -304,13 +316,14 @@ module link_decoder
       break2       <= valid3 && break_class;
       marker_in2   <= valid3 && marker_class && accept;
       marker_out2  <= valid3 && marker_class && !accept;
+      error_limit2 <= valid3 && ((clean_class && !accept) || fault_class) && error_limit_next;
+      ack_limit2   <= valid3 && ack_class && error_limit_next;
       item_taken_copy <= valid3 && clean_class && accept;
       marker_in_copy  <= valid3 && marker_class && accept;
     end
   end
 
   // link state
-  logic       up;
   logic       down;
   logic       down_late;
   logic       down_late_write;
@@ -328,7 +341,7 @@ module link_decoder
   logic [2:0] silence;
   logic [3:0] stall;
   logic [2:0] errors;
-  logic       silence_over, stall_over, errors_last;
+  logic       silence_over, stall_over;
   logic       advanced;
   logic       local_current;
 
@@ -338,7 +351,6 @@ module link_decoder
   // valid_seen for the clock enables of the link's epoch, and the copy of
   // may_rise is explained at take_copy. The block carries keep, because
   // yosys merges equal flip-flops otherwise.
-  logic ready_seen;
   logic valid_seen;
   logic valid_follow;
   logic ready_valid;
@@ -351,7 +363,6 @@ module link_decoder
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ready_seen    <= 1'b0;
       valid_seen    <= 1'b0;
       valid_follow  <= 1'b0;
       ready_valid   <= 1'b0;
@@ -359,7 +370,6 @@ module link_decoder
       may_rise      <= 1'b0;
       may_rise_copy <= 1'b0;
     end else begin
-      ready_seen    <= link_ready;
       valid_seen    <= epoch_valid;
       valid_follow  <= epoch_valid;
       ready_valid   <= link_ready && epoch_valid;
@@ -410,16 +420,43 @@ module link_decoder
   logic item_ready;
   logic item_behind;
   logic high_differs;
+  logic control_done;
+  logic take_copy;
 
   always_comb begin
     write_control = control_valid && !item_first && (!down_late_write || control_owed);
     item_behind   = control_valid && !item_first;
     item_ready    = item_write && !(down_late_write && (item_behind || held_late));
-    high_differs  = !high_valid || item_time[26:24] != high_value;
     write_high    = !write_control && item_ready && high_differs;
     write_item    = !write_control && item_ready && !write_high;
     write_enable  = write_control || write_high || write_item;
     item_leaving  = write_item || (write_high && write_full);
+  end
+
+  // Keep high_differs in a register of its own, found from the next time
+  // high and item time, because its compare sat in front of the entry
+  // select and the write decisions.
+  logic [2:0] time_candidate;
+  logic       high_written;
+  logic       age_forget;
+  logic       high_forget;
+  logic       differs_next;
+
+  always_comb begin
+    time_candidate = hit2 ? difference_late[27:25] : word0[26:24];
+    high_written   = write_high && !write_full;
+    age_forget     = age_bit != local_time[24] && high_age == 2'd2;
+    high_forget    = control_done || age_forget;
+
+    if (write_in_reset || (high_forget && !high_written)) differs_next = 1'b1;
+    else if (high_written)                                differs_next = take_copy && time_candidate != item_time[26:24];
+    else if (take_copy)                                   differs_next = !high_valid || time_candidate != high_value;
+    else                                                  differs_next = high_differs;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) high_differs <= 1'b1;
+    else     high_differs <= differs_next;
   end
 
   // Select the entry on item_behind and high_differs alone, because
@@ -434,13 +471,16 @@ module link_decoder
   end
 
   // decide on the word and the link state
-  logic take_up;
+  (* keep *) logic take_up;
   logic take_item;
   logic take_ack;
-  logic early_ack;
   logic word_error;
   logic down_retrain;
-  logic control_done;
+  (* keep *) logic word_fault;
+  (* keep *) logic quiet_fault;
+  (* keep *) logic event_fault;
+  logic up_next;
+  logic ack_next;
   logic control_pending;
   logic repeat_up;
   logic new_control;
@@ -450,15 +490,24 @@ module link_decoder
     take_up     = marker_in2 && !up && !epoch_event && may_rise;
     take_item   = item_taken2 && up;
     take_ack    = ack2 && up && ack_pending;
-    early_ack   = ack2 && !up && !epoch_event && ack_pending && ready_settled;
     word_error  = up && (error2 || (ack2 && !ack_pending));
 
-    down_retrain = up && (break2
-                          || (word_error && errors_last)
-                          || (!take_item && silence_over)
-                          || (stall_over && !advanced)
-                          || (epoch_event && (epoch_silent || ack_pending)));
-    down         = down_retrain || (up && !ready_valid);
+    // group the reasons to go down
+    word_fault   = break2 || error_limit2 || (ack_limit2 && !ack_pending);
+    quiet_fault  = (!item_taken2 && silence_over) || (stall_over && !advanced);
+    event_fault  = (epoch_event && (epoch_silent || ack_pending)) || !ready_valid;
+    down_retrain = up && (word_fault || quiet_fault || (epoch_event && (epoch_silent || ack_pending)));
+    down         = up && (word_fault || quiet_fault || event_fault);
+
+    // Write the next link state flat on the groups, split by up, because the
+    // chain through take_item, down and the overrides took five LUT levels.
+    up_next = (up && !(word_fault || quiet_fault || event_fault)) || take_up;
+    if (up)
+      ack_next = !(word_fault || quiet_fault || event_fault) && valid_seen && (epoch_event || (ack_pending && !ack2));
+    else if (epoch_event)
+      ack_next = ready_valid && !ack_pending && !epoch_silent;
+    else
+      ack_next = ready_valid && ack_pending && !(ack2 && ready_settled);
 
     // A link-up follows a written link-down entry when the link is up again, and
     // an up link announces itself once the FIFO leaves reset.
@@ -477,7 +526,6 @@ module link_decoder
   // share this block with up and carry keep, because yosys merges equal
   // flip-flops otherwise.
   logic up_copy;
-  logic take_copy;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
@@ -485,8 +533,8 @@ module link_decoder
       up      <= 1'b0;
       up_copy <= 1'b0;
     end else begin
-      up      <= !down && (up || take_up);
-      up_copy <= !down && (up || take_up);
+      up      <= up_next;
+      up_copy <= up_next;
     end
   end
 
@@ -600,9 +648,9 @@ module link_decoder
       age_bit <= local_time[24];
       if (age_bit != local_time[24]) begin
         high_age <= high_age + 1'b1;
-        if (high_age == 2'd2) high_valid <= 1'b0;
+        if (age_forget) high_valid <= 1'b0;
       end
-      if (write_high && !write_full) begin
+      if (high_written) begin
         high_valid <= 1'b1;
         high_value <= item_time[26:24];
         high_age   <= '0;
@@ -652,8 +700,8 @@ module link_decoder
       end
 
       // switch epoch at the acknowledge
+      ack_pending <= ack_next;
       if (take_ack) begin
-        ack_pending       <= 1'b0;
         stall             <= '0;
         stall_over        <= 1'b0;
         last_time_valid   <= 1'b0;
@@ -666,9 +714,6 @@ module link_decoder
           count_event[EVENT_COMPACTED] <= 1'b1;
         end
       end
-
-      // move a waiting link on at an acknowledge ahead of its first marker
-      if (early_ack) ack_pending <= 1'b0;
 
       // count errors
       if (word_error) begin
@@ -685,25 +730,11 @@ module link_decoder
         count_event[EVENT_WINDOW] <= 1'b1;
       end
 
-      // Wait for the acknowledge of a SYNC unless the chip was training. Down
-      // is not tested here, because the down branch below overrides this one
-      // and the test would put the down decision ahead of ack_pending.
-      if (epoch_event) begin
-        if (up) begin
-          ack_pending <= 1'b1;
-        end else if (ack_pending) begin
-          ack_pending     <= 1'b0;
-          retrain_request <= 1'b1;
-        end else if (ready_seen && !epoch_silent) begin
-          ack_pending <= 1'b1;
-        end
-      end
-      if (!up && !ready_seen) ack_pending <= 1'b0;
-      if (!valid_seen)        ack_pending <= 1'b0;
+      // Request a retrain at a SYNC while the last acknowledge is still owed
+      if (epoch_event && !up && ack_pending) retrain_request <= 1'b1;
 
       // take the link down
       if (down) begin
-        ack_pending     <= 1'b0;
         retrain_request <= down_retrain;
         count_event[EVENT_DOWN] <= 1'b1;
       end
@@ -819,6 +850,18 @@ module link_decoder
   always @(posedge clk) begin
     if (!rst && take_copy != (take_up || take_item))
       $fatal(1, "link_decoder: the copied take decision differs");
+  end
+
+  // stop when a limit flag folded in a cycle early leaves the limit it stands for
+  always @(posedge clk) begin
+    if (!rst && (error_limit2 != (error2 && errors_last) || ack_limit2 != (ack2 && errors_last)))
+      $fatal(1, "link_decoder: an early limit flag differs from errors_last");
+  end
+
+  // stop when the registered high compare leaves the one it stands for
+  always @(posedge clk) begin
+    if (!rst && high_differs != (!high_valid || item_time[26:24] != high_value))
+      $fatal(1, "link_decoder: the registered time-high compare differs");
   end
 
   // stop when the span registers leave the word and the pass they stand for

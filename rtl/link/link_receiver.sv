@@ -229,6 +229,34 @@ module link_receiver
     end
   end
 
+  // Form the delay pulses ahead of their registers. The output registers are
+  // placed at the I/O cells, so MOVE spaces its pulses with a kept copy of
+  // the idle state of both outputs instead of the outputs themselves.
+  logic load_start;
+  logic move_start;
+  logic pulse_gap;
+
+  assign load_start = !restart && ((step == SETTLE_ON && timer_done && sweep_release)
+                                   || (step == WAIT_CHOICE && choice_select && choice_rule != RULE_DEAD));
+  assign move_start = !restart && ((step == SWEEP && timer_done && dwelling && !tap_top)
+                                   || (step == MOVE && pulse_gap && !at_chosen));
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pulse_gap <= 1'b1;
+    else     pulse_gap <= !load_start && !move_start;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      delay_load_n <= 1'b1;
+      delay_move   <= 1'b0;
+    end else begin
+      delay_load_n <= !load_start;
+      delay_move   <= move_start;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       step             <= IDLE;
@@ -240,8 +268,6 @@ module link_receiver
       dwelling         <= 1'b0;
       command_request  <= 1'b0;
       held_opcode      <= OP_TRAIN_ON;
-      delay_load_n     <= 1'b1;
-      delay_move       <= 1'b0;
       word_valid       <= 1'b0;
       link_ready       <= 1'b0;
       mismatch_count   <= '0;
@@ -260,8 +286,6 @@ module link_receiver
       align_done       <= 1'b0;
       align_ok         <= 1'b0;
     end else begin
-      delay_load_n     <= 1'b1;
-      delay_move       <= 1'b0;
       word_valid       <= 1'b0;
       training_started <= 1'b0;
       training_failed  <= 1'b0;
@@ -309,7 +333,6 @@ module link_receiver
           SETTLE_ON: begin
             if (timer_done) begin
               if (sweep_release) begin
-                delay_load_n <= 1'b0;
                 sweep_start  <= 1'b1;
                 eye_pending  <= 1'b0;
                 tap          <= '0;
@@ -344,7 +367,6 @@ module link_receiver
                 step <= SWEEP_TAIL;
               end else begin
                 tap        <= tap + 7'd1;
-                delay_move <= 1'b1;
               end
             end
           end
@@ -370,7 +392,6 @@ module link_receiver
               tap             <= '0;
               step            <= DEAD;
             end else begin
-              delay_load_n <= 1'b0;
               tap          <= '0;
               step         <= MOVE;
             end
@@ -378,9 +399,8 @@ module link_receiver
 
           // DIRECTION is taken on the falling edge of MOVE, so pulse every other cycle
           MOVE: begin
-            if (delay_load_n && !delay_move) begin
+            if (pulse_gap) begin
               if (!at_chosen) begin
-                delay_move <= 1'b1;
                 tap        <= tap + 7'd1;
               end else begin
                 timer      <= TIMER_BITS'(ALIGN_WAIT - 1);
@@ -467,6 +487,12 @@ module link_receiver
   always @(posedge clk) begin
     if (!rst && step == SWEEP && timer_done && dwelling && tap_top != (tap == 7'd127))
       $fatal(1, "link_receiver: tap_top read before it follows the tap");
+  end
+
+  // stop when the pulse copy differs from the output registers
+  always @(posedge clk) begin
+    if (!rst && pulse_gap != (delay_load_n && !delay_move))
+      $fatal(1, "link_receiver: pulse_gap differs from the delay outputs");
   end
 `endif
 

@@ -104,6 +104,8 @@ module receiver_side
   assign phase = cycle[3:0];
 
   logic            full_retrain;
+  logic            choice_full_retrain;
+  logic            calibration_full_retrain;
   logic [N-1:0]    retrain_command;
   logic [6:0]      period;
   logic            calibration_busy;
@@ -223,8 +225,41 @@ module receiver_side
     );
   end
 
-  // eye-memory writes, one link slot per cycle
+  // Gather the eye-memory writes in two stages, first the link of the phase
+  // within each group of four into a group register, then the group. Both
+  // stages sample the counts in the slot cycle itself, and the write reaches
+  // the memory one cycle later than with a single 16-way select.
+  logic [GROUPS-1:0]      group_eye_write;
+  logic [GROUPS-1:0][6:0] group_eye_tap;
+  logic [GROUPS-1:0][7:0] group_eye_count;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : eye_groups
+    logic [1:0] member;
+    logic       write;
+    logic [6:0] tap;
+    logic [7:0] count;
+    assign member = link_phase[group * 4][1:0];
+
+    always_ff @(posedge clk or posedge group_rst[group]) begin
+      if (group_rst[group]) begin
+        write <= 1'b0;
+        tap   <= '0;
+        count <= '0;
+      end else begin
+        write <= |eye_write[group * 4 +: 4];
+        tap   <= eye_tap[group * 4 + member];
+        count <= eye_count[group * 4 + member];
+      end
+    end
+
+    assign group_eye_write[group] = write;
+    assign group_eye_tap[group]   = tap;
+    assign group_eye_count[group] = count;
+  end
+
+  // write the slot of the previous cycle
   logic        memory_write;
+  logic [3:0]  memory_slot;
   logic [10:0] memory_write_address;
   logic [7:0]  memory_write_data;
   logic [10:0] memory_read_address;
@@ -232,13 +267,15 @@ module receiver_side
 
   always_ff @(posedge clk or posedge side_rst) begin
     if (side_rst) begin
+      memory_slot          <= '0;
       memory_write         <= 1'b0;
       memory_write_address <= '0;
       memory_write_data    <= '0;
     end else begin
-      memory_write         <= |eye_write;
-      memory_write_address <= {phase, eye_tap[phase]};
-      memory_write_data    <= eye_count[phase];
+      memory_slot          <= phase;
+      memory_write         <= |group_eye_write;
+      memory_write_address <= {memory_slot, group_eye_tap[memory_slot[3:2]]};
+      memory_write_data    <= group_eye_count[memory_slot[3:2]];
     end
   end
 
@@ -255,7 +292,7 @@ module receiver_side
 
   // read each finished sweep back and choose its tap
   sample_point #(.LINK_COUNT(N)) choice (
-    .clk, .rst(side_rst), .full_retrain, .waiting, .period, .calibration_busy,
+    .clk, .rst(side_rst), .full_retrain(choice_full_retrain), .waiting, .period, .calibration_busy,
     .memory_busy(memory_write),
     .read_address(memory_read_address),
     .read_data(memory_read_data),
@@ -265,7 +302,7 @@ module receiver_side
 
   period_calibration calibration (
     .clk, .rst(side_rst),
-    .start(full_retrain),
+    .start(calibration_full_retrain),
     .report_strobe, .report_valid, .report_distance, .reports_complete,
     .period_write, .period_write_data,
     .period,
@@ -344,6 +381,22 @@ module receiver_side
   assign full_retrain_next = full_retrain_request
                              || (request && request_write && request_control && request_data[0]);
 
+  // Give the sample point choice and the calibration their own copies of the
+  // flag, because the choice is placed next to the eye memory, away from the
+  // side logic. Each copy takes exactly the value of full_retrain.
+  (* keep *)
+  always_ff @(posedge clk or posedge side_rst) begin
+    if (side_rst) begin
+      full_retrain             <= 1'b0;
+      choice_full_retrain      <= 1'b0;
+      calibration_full_retrain <= 1'b0;
+    end else begin
+      full_retrain             <= full_retrain_next;
+      choice_full_retrain      <= full_retrain_next;
+      calibration_full_retrain <= full_retrain_next;
+    end
+  end
+
   // Read the status in two steps, first one link of each group of four into
   // a group register, then the group. Each group has its own copy of the
   // link bits of the address.
@@ -375,7 +428,6 @@ module receiver_side
   always_ff @(posedge clk or posedge side_rst) begin
     logic [COUNTERS-1:0] taken;
     if (side_rst) begin
-      full_retrain      <= 1'b0;
       retrain_command   <= '0;
       period_write      <= 1'b0;
       period_write_data <= '0;
@@ -395,7 +447,6 @@ module receiver_side
       read_index        <= '0;
       status_waiting    <= 1'b0;
     end else begin
-      full_retrain      <= full_retrain_request;
       retrain_command   <= '0;
       period_write      <= 1'b0;
       reg_done          <= 1'b0;
@@ -449,7 +500,6 @@ module receiver_side
       if (request) begin
         reg_read_data <= '0;
         if (request_control) begin
-          if (request_write) full_retrain <= full_retrain_request || request_data[0];
           reg_read_data[0] <= calibration_busy;
           reg_done         <= 1'b1;
         end else if (request_period) begin

@@ -51,9 +51,12 @@ module sample_point
   logic [7:0]            read_tap;        // 128 once every read is issued
   logic                  fetch_valid;
   logic [6:0]            fetch_tap;
+  logic                  count_valid;
+  logic [6:0]            count_tap;
+  logic [7:0]            count;
   logic                  data_valid;
   logic [6:0]            data_tap;
-  logic [7:0]            data_count;
+  logic                  zero;
   logic                  read_enable;
 
   // run analysis
@@ -148,9 +151,7 @@ module sample_point
     end
   end
 
-  logic zero;
   logic finish;
-  assign zero   = data_count == 8'd0;
   assign finish = step == FINISH;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -165,9 +166,12 @@ module sample_point
       read_tap        <= '0;
       fetch_valid     <= 1'b0;
       fetch_tap       <= '0;
+      count_valid     <= 1'b0;
+      count_tap       <= '0;
+      count           <= '0;
       data_valid      <= 1'b0;
       data_tap        <= '0;
-      data_count      <= '0;
+      zero            <= 1'b0;
       in_zero         <= 1'b0;
       zero_start      <= '0;
       run_length      <= '0;
@@ -201,12 +205,17 @@ module sample_point
       candidate_report <= report_pending[scan];
       candidate_link   <= scan;
 
-      // register the block RAM output before it is used
+      // Register the block RAM output next to the memory and test it for
+      // zero in a second stage, because the run logic is placed far from
+      // the block RAM.
       fetch_valid <= read_enable;
       fetch_tap   <= read_tap[6:0];
-      data_valid  <= fetch_valid;
-      data_tap    <= fetch_tap;
-      data_count  <= read_data;
+      count_valid <= fetch_valid;
+      count_tap   <= fetch_tap;
+      count       <= read_data;
+      data_valid  <= count_valid;
+      data_tap    <= count_tap;
+      zero        <= count == 8'd0;
 
       // Follow the runs of clean taps in tap order. One more step after tap
       // 127 records the run and closes the region that reach it.
@@ -282,7 +291,7 @@ module sample_point
           // read the counts of every tap in order
           PASS: begin
             if (read_enable) read_tap <= read_tap + 8'd1;
-            if (read_tap[7] && !fetch_valid && !data_valid) step <= FINISH;
+            if (read_tap[7] && !fetch_valid && !count_valid && !data_valid) step <= FINISH;
           end
 
           FINISH: step <= WEIGH;

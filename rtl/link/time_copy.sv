@@ -104,11 +104,6 @@ module time_copy
     end
   end
 
-  // Load the first epoch quietly and raise epoch_event for later ones. A
-  // transfer marked restart follows a reset of the time base, and the startup
-  // SYNC may already be in it, so the epoch is dropped for one transfer to
-  // take every link down before the new epoch loads. A time step reloads the
-  // copy but keeps the epoch.
   logic [47:0] next_start;
   logic [11:0] next_number;
 
@@ -117,11 +112,21 @@ module time_copy
   // every decoder of the side and was placed away from the registers it
   // enables here. Both carry keep, because yosys merges equal flip-flops
   // otherwise.
-  logic raise_event;
-  logic event_held;
+  logic        raise_event;
+  logic        event_held;
+  logic [11:0] compare_number;
 
   assign raise_event = !event_held && received && received_valid && !restart && epoch_valid
-                       && received_number != epoch_number;
+                       && received_number != compare_number;
+
+  // Compare against a copy of the epoch number kept next to the event logic,
+  // because the output drives the group registers of every decoder.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                                                        compare_number <= '0;
+    else if (event_held)                                            compare_number <= next_number;
+    else if (received && received_valid && !restart && !epoch_valid) compare_number <= received_number;
+  end
 
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
@@ -134,14 +139,37 @@ module time_copy
     end
   end
 
+  // Take the next epoch from every transfer. It is used only in the cycle
+  // after a transfer that raised the event, so the wide load needs no
+  // compare in front of its enable.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      next_start  <= '0;
+      next_number <= '0;
+    end else if (received) begin
+      next_start  <= received_start;
+      next_number <= received_number;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      epoch_silent <= '0;
+    end else if (raise_event) begin
+      epoch_silent <= received_silent;
+    end
+  end
+
+  // Load the first epoch quietly and raise epoch_event for later ones. A
+  // transfer marked restart follows a reset of the time base, and the startup
+  // SYNC may already be in it, so the epoch is dropped for one transfer to
+  // take every link down before the new epoch loads. A time step reloads the
+  // copy but keeps the epoch.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       epoch_valid  <= 1'b0;
       epoch_start  <= '0;
       epoch_number <= '0;
-      epoch_silent <= '0;
-      next_start   <= '0;
-      next_number  <= '0;
     end else begin
       if (event_held) begin
         epoch_start  <= next_start;
@@ -153,14 +181,18 @@ module time_copy
           epoch_valid  <= 1'b1;
           epoch_start  <= received_start;
           epoch_number <= received_number;
-        end else if (received_number != epoch_number) begin
-          epoch_silent <= received_silent;
-          next_start   <= received_start;
-          next_number  <= received_number;
         end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // stop when the compare copy leaves the epoch number
+  always @(posedge clk) begin
+    if (!rst && compare_number != epoch_number)
+      $fatal(1, "time_copy: compare_number differs from epoch_number");
+  end
+`endif
 
   // count microsecond ticks and error intervals from the local reset
   localparam int TICK_BITS     = $clog2(TICK_CYCLES);

@@ -28,6 +28,9 @@ GROUPS = [
     ("output FIFO commit", r"core\.output_fifo\.commit_(pointer|count)_now"),
     ("bridge pull copies", r"core\.bridge\.(pull|fifo_read_enable)"),
     ("side phase reset copies", r"core\.link_side\[\d+\]\.phase_reset"),
+    ("side full retrain copies", r"core\.link_side\[\d+\]\.receivers\.(choice_|calibration_)?full_retrain"),
+    ("receiver delay pulse copies", r"core\.link_side\[\d+\]\.receivers\.receivers\[\d+\]\.receiver\.pulse_gap"),
+    ("time copy epoch compares", r"core\.time_base\.(left|right|merge)_copy\.compare_number"),
 ]
 
 REGISTERS = {"$dff", "$adff", "$aldff", "$dffe", "$adffe", "$aldffe", "$sdff", "$sdffe", "$dffsr"}

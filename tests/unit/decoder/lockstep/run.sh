@@ -43,7 +43,7 @@ design=rtl/link/link_decoder.sv
 if [ -n "$plant" ]; then
   case $plant in
     borrow) pattern='s/!(borrow \&\& young)/!(!borrow \&\& young)/' ;;
-    age) pattern='/if (high_age == 2.d2) high_valid <= 1.b0;/d' ;;
+    age) pattern='/if (age_forget) high_valid <= 1.b0;/d' ;;
     *) echo "FAIL: unknown fault $plant"; exit 1 ;;
   esac
   sed "$pattern" $design > "$build/planted.sv"
