@@ -73,30 +73,38 @@ pack: synth
 # picture and the bitstream are made after a timing failure too, and the rule still fails.
 # The stage removes its old outputs first, and a crash leaves none to read.
 # router2 has no iteration limit and can grow its overuse for hours on a congested
-# placement, so the run is stopped after PNR_TIME_LIMIT and fails (exit code 124).
+# placement, so each run is stopped after PNR_TIME_LIMIT and fails (exit code 124).
+# Timing-driven rip-up (--tmg-ripup) routes again every arc with negative slack after the
+# congestion is resolved. Most worst paths are 80 to 90 % routing, and on the same placements
+# it met every clock on seeds that had missed by up to 3 % (runs/pnr-full-twenty-fourth.md).
+# When it cannot meet a clock, router2 gives up at iteration 1000 and leaves no routed design;
+# scripts/flow/route_seed.sh then places and routes the seed again without it, so that every
+# seed is still reported and checked.
 PNR_TIME_LIMIT ?= 55m
 PNR_PLACER     ?= static
-# Extra router options, given to nextpnr and to the stage's salt
-PNR_ROUTER_OPTIONS ?=
+PNR_ROUTER_OPTIONS ?= --tmg-ripup
 pnr: synth
 	status=0; \
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json FLOORPLAN_MODE=$(FLOORPLAN_MODE) \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
 	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
 	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py --input scripts/flow/floorplan_repair.py \
+	  --input scripts/flow/route_seed.sh \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE) placer $(PNR_PLACER) router $(PNR_ROUTER_OPTIONS)" -- \
-	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
-	    --placer $(PNR_PLACER) --router router2 $(PNR_ROUTER_OPTIONS) --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
+	  scripts/flow/route_seed.sh $(PNR_TIME_LIMIT) $(FLOW_DIR)/pnr_seed$(SEED).log "$(PNR_ROUTER_OPTIONS)" -- \
+	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
+	    --placer $(PNR_PLACER) --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \
 	    --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	    --post-route scripts/signoff/export_routing.py \
-	    -q -l $(FLOW_DIR)/pnr_seed$(SEED).log \
+	    -q \
 	  || status=1; \
 	report=; test -f $(FLOW_DIR)/report_seed$(SEED).json && report="--report $(FLOW_DIR)/report_seed$(SEED).json"; \
-	$(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log $$report > $(FLOW_DIR)/summary_seed$(SEED).txt 2>&1 || status=1; \
+	$(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log $$report --router-options "$(PNR_ROUTER_OPTIONS)" \
+	  --ripup-log $(FLOW_DIR)/pnr_seed$(SEED)_ripup.log > $(FLOW_DIR)/summary_seed$(SEED).txt 2>&1 || status=1; \
 	cat $(FLOW_DIR)/summary_seed$(SEED).txt; \
 	python3 scripts/flow/placement_picture.py $(FLOW_DIR)/routed_seed$(SEED).json $(FLOW_DIR)/placed_seed$(SEED).png \
 	  || { echo "pnr-seed$(SEED): FAIL: placement picture"; status=1; }; \
@@ -123,6 +131,11 @@ pnr-seeds: synth
 	  || { echo "pnr-seeds: FAIL: committed seed $(SEED) does not meet timing"; exit 1; }; \
 	[ $$passed -ge 1 ] || { echo "pnr-seeds: FAIL: none of seeds $(FLOW_OTHER_SEEDS) meets timing"; exit 1; }; \
 	echo "pnr-seeds: committed seed and $$passed of the other seeds meet every timed clock"
+
+# The seed wrapper against a stand-in for nextpnr
+.PHONY: route-seed-selftest
+route-seed-selftest:
+	bash scripts/flow/route_seed_selftest.sh $(FLOW_DIR)/route_seed_selftest
 
 # Placement picture against placed netlists with known verdicts
 .PHONY: floorplan-selftest

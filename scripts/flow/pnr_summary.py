@@ -118,10 +118,23 @@ def main():
     parser.add_argument("--ooc-clock", action="append", default=[],
                         help="out-of-context run: NAME=MHZ for a clock with its own frequency")
     parser.add_argument("--require-hold", action="store_true", help="fail while hold is unchecked")
+    parser.add_argument("--router-options", help="the extra router options of the run")
+    parser.add_argument("--ripup-log", type=Path,
+                        help="log of a first run whose rip-up gave up; present only after a second run")
     arguments = parser.parse_args()
 
     if not arguments.log.is_file():
         print(f"summary: FAIL: log {arguments.log} not found", file=sys.stderr)
+        sys.exit(1)
+    # A rip-up log beside the log is that of a first run that gave up
+    gave_up = arguments.ripup_log is not None and arguments.ripup_log.is_file()
+    first_text = arguments.ripup_log.read_text() if gave_up else ""
+    reasons = {"ERROR: giving up": "gave up at router2 iteration 1000",
+               "route_seed: stopped after": "ran out of time",
+               "route_seed: rip-up stalled": "stalled with failing arcs on a legal routing"}
+    found = [reason for marker, reason in reasons.items() if marker in first_text]
+    if gave_up and not found:
+        print(f"summary: FAIL: {arguments.ripup_log} is not the log of a run that gave up", file=sys.stderr)
         sys.exit(1)
     try:
         utilisation, fmax, hold = parse_log(arguments.log.read_text())
@@ -136,6 +149,11 @@ def main():
 
     # Print utilisation
     print(f"summary of {arguments.log}")
+    if arguments.router_options is not None:
+        print(f"  router options: {arguments.router_options or 'none'}")
+    if gave_up:
+        print(f"  routing: the run with '{arguments.router_options}' {found[0]} ({arguments.ripup_log});")
+        print("  the figures below are from a second run of the same seed without those options")
     print(f"  {'resource':<24}{'used':>8}{'of':>8}{'%':>6}")
     for resource, label in RESOURCES.items():
         used, available = utilisation[resource]
