@@ -103,7 +103,7 @@ pnr: synth
 	    -q \
 	  || status=1; \
 	report=; test -f $(FLOW_DIR)/report_seed$(SEED).json && report="--report $(FLOW_DIR)/report_seed$(SEED).json"; \
-	$(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log $$report --router-options "$(PNR_ROUTER_OPTIONS)" \
+	$(FLOW_SUMMARY) --log $(FLOW_DIR)/pnr_seed$(SEED).log $$report --router-options="$(PNR_ROUTER_OPTIONS)" \
 	  --ripup-log $(FLOW_DIR)/pnr_seed$(SEED)_ripup.log > $(FLOW_DIR)/summary_seed$(SEED).txt 2>&1 || status=1; \
 	cat $(FLOW_DIR)/summary_seed$(SEED).txt; \
 	python3 scripts/flow/placement_picture.py $(FLOW_DIR)/routed_seed$(SEED).json $(FLOW_DIR)/placed_seed$(SEED).png \

@@ -46,9 +46,15 @@ fi
 
 # the summary refuses a rip-up log that does not show the router giving up
 echo "Info: nothing" > "$work/e_ripup.log"
-if python3 scripts/flow/pnr_summary.py --log "$work/a.log" --ripup-log "$work/e_ripup.log" > "$work/e.out" 2>&1; then
+# (with the router options given as the flow gives them)
+if python3 scripts/flow/pnr_summary.py --log "$work/a.log" --router-options="--tmg-ripup" \
+    --ripup-log "$work/e_ripup.log" > "$work/e.out" 2>&1; then
   fail "the summary took a rip-up log without 'giving up'"
 fi
+grep -q "is not the log of a run that gave up" "$work/e.out" || fail "the summary did not refuse the rip-up log: $(head -n 1 "$work/e.out")"
+grep -q -- '--router-options="$(PNR_ROUTER_OPTIONS)"' mk/flow.mk \
+  || fail "mk/flow.mk does not give the router options to the summary as one argument"
+
 
 if [ $failures -ne 0 ]; then
   echo "route-seed-selftest: FAIL: $failures of 7 cases"
