@@ -13,6 +13,32 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `d884325`
+
+Run with `make -j6 ooc-units` on a clean clone of commit `d884325`, whose
+link-side RTL is that of `8ccef0d` (193 s). Every unit meets its target. Only
+the link-side RTL differs from that of the run on `07ed95f` below, and every
+other unit gives the same figures.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) | On `07ed95f` |
+|---|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 126.6 | 126.6 |
+| `burst_writer` | merge | 100.0 | 185.0 | 185.0 |
+| `receiver_side` | word | 133.3 | 148.0 | 147.9 |
+| `receiver_side` | eye-scan read | 133.3 | 166.8 | 168.2 |
+| `link_decoder` | word | 133.3 | 213.6 | 205.6 |
+| `link_counters` | word | 133.3 | 185.9 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 187.7 | 187.7 |
+| `sram_controller` | SRAM | 166.7 | 176.3 | 176.3 |
+| `framer` | SRAM | 166.7 | 197.8 | 197.8 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 262.4 / 164.7 | 262.4 / 164.7 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 259.4 write, 248.3 read | 259.4 write, 248.3 read |
+| `bridge` | bridge | 133.3 | 156.0 | 156.0 |
+| `register_hub` | bridge | 133.3 | 145.9 | 145.9 |
+
+The receiver side's worst word path is a receiver's sweep-start logic
+(`receivers[13]`), and the decoder's is its `take_item` and `down` decision.
+
 ## Run on commit `07ed95f`
 
 Run with `make -j6 ooc-units` on a clean clone of commit `07ed95f`, the
