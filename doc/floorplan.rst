@@ -282,6 +282,27 @@ wide-function mux, a distributed RAM port or a flip-flop ``DI`` from its LUT,
 and it reports such a cell as a failure, which the picture step then also
 fails.
 
+Routing
+-------
+
+The flow routes with router2 and its timing-driven rip-up (``--tmg-ripup``,
+``PNR_ROUTER_OPTIONS`` in ``mk/flow.mk``). Without it, router2 routes again
+only the nets on overused wires, so an arc that took a detour while the
+routing was congested keeps it once the congestion is gone. With it, every
+net with an arc of negative slack is routed again on every iteration. The
+option changes only the routing: on the same placements it met every clock
+on seeds that had missed one by up to 3 % (``runs/pnr-full-twenty-fourth.md``).
+
+When a clock cannot be met on a placement, router2 goes on ripping up the
+same failing arcs on a legal routing, and nextpnr 0.11.1 gives up with an
+error at iteration 1000, leaving no routed design. ``scripts/flow/route_seed.sh``
+therefore stops a run after 40 iterations without overuse and with failing
+arcs, or when it gives up or reaches the time limit, and places and routes
+that seed again from the start without the option. The summary of such a
+seed names the first run's log (``pnr_seedN_ripup.log``) and says that its
+figures come from the second run. ``make route-seed-selftest`` checks the
+wrapper against a stand-in for nextpnr.
+
 Measured effect
 ---------------
 

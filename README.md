@@ -13,16 +13,17 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 Release 1.0 is the design at commit `718a459`, and `runs/release-1.0.md`
 records its `make release` run. Since the release, the RTL and the flow have
 changed to close timing (`runs/pnr-full-sixth.md` to
-`runs/pnr-full-twenty-third.md`). The status table below gives the figures of
-the current design, commit `07ed95f`, whose RTL is that of `95423e9`, from
-the runs that each row names: the full place and route of
-`runs/pnr-full-twenty-third.md`, the full-length checks of `make release`
-on `95423e9`, run side by side on clean clones
-(`runs/release-checks-95423e9.md`), and `make test` on the landed commit.
-Later commits change only documents and records. Timing is not closed: the
-committed seed meets every clock, hold too, but none of seeds 2 to 4 does,
-so `make pnr-seeds` fails. The known issues give the figures and the
-causes.
+`runs/pnr-full-twenty-fifth.md`). The status table below gives the figures of
+the current design, commit `750b6a3`, from the runs that each row names: the
+full place and route of `runs/pnr-full-twenty-fifth.md` on that commit, the
+full-length checks of `make release` on `c64db13`, whose RTL and tests are
+those of `750b6a3`, run side by side on clean clones
+(`runs/release-checks-c64db13.md`), the units out of context on `d884325`
+(`runs/ooc-units.md`, same RTL), and `make test` on `750b6a3`. Its link-side
+RTL is that of `8ccef0d`, and its flow routes with timing-driven rip-up.
+Later commits change only documents and records. Timing closes: the
+committed seed and seeds 2 and 4 meet every clock, so `make pnr-seeds`
+passes, and `make signoff-seeds` passes on all four seeds.
 
 ## Documents
 
@@ -45,11 +46,11 @@ target and ends with a `N passed, M failed` line.
 
 | Target | What it does |
 |---|---|
-| `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check, floorplan and kept-copy self-tests, planted faults, synthesis, packing and the kept-copy check |
+| `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
-| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side |
+| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
 | `make signoff-seeds` | Hold, clock-crossing and controlled-start checks on every routed seed |
 | `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
 | `make ooc UNIT=name UNIT_MHZ=f`, `make ooc-units` | One unit, or every timed unit, out of context a third above its clock |
@@ -70,30 +71,30 @@ inputs, so `build/` may be a link to a cache folder.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` and 480 of 480 in `tb-full` (`runs/release-checks-95423e9.md`) |
-| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-95423e9.md`) |
-| Full retrain of 32 links within 5 ms | Met in simulation | 1.288 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-95423e9.md`) |
-| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.247 to 2.838 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-twenty-third.md`) |
+| Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` (`make test` on `750b6a3`) and 480 of 480 in `tb-full` (`runs/release-checks-c64db13.md`) |
+| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-c64db13.md`) |
+| Full retrain of 32 links within 5 ms | Met in simulation | 1.287 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-c64db13.md`) |
+| Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.140 to 1.463 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-twenty-fifth.md`) |
 | 48-bit extension, epoch switch at the SYNC acknowledge | Met in simulation | Decoder unit benches; `dead_link_returns` (5.41 s step) and `quiet_pair` (two 25 h steps) at top level |
 | Output never decreases, ties by chip, quiet markers advance the others | Met in simulation | Merge unit bench, Murphi models (`runs/model-checking.md`), every top-level scenario |
-| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing; `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`runs/release-checks-95423e9.md`) |
-| 16 M hits/s sustained without loss | Met in a 21 ms run | `sustained_rate`: 338,244 hits in 21 ms, link FIFO peaks 1 to 2 of 2,048, burst FIFO 32 of 4,096, SRAM 517 records in each 10 ms (`runs/release-checks-95423e9.md`) |
-| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 799,988 of 1,048,576 records, every record delivered (`runs/release-checks-95423e9.md`) |
-| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.54 us after a stuck input in `stuck_inputs` (`runs/release-checks-95423e9.md`) |
-| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/release-checks-95423e9.md`) |
+| 1,000-hit burst on every link without loss, 60 M/s at the merge output | Met in simulation | `burst_rate` at full dwell: 62.5 M records/s over 400 us, no required record missing (`runs/release-checks-c64db13.md`); `burst_all`, `burst_latest` in `tb-short`, link FIFO peak 1,105 of 2,048 entries on the latest link (`make test` on `750b6a3`) |
+| 16 M hits/s sustained without loss | Met in a 21 ms run | `sustained_rate`: 338,489 hits in 21 ms, link FIFO peak 2 of 2,048, burst FIFO 31 of 4,096, SRAM 517 and 518 records after each 10 ms (`runs/release-checks-c64db13.md`) |
+| 50 ms host stall at 16 M hits/s without loss | Met in simulation | `host_stall`: SRAM peak 799,931 of 1,048,576 records, every record delivered (`runs/release-checks-c64db13.md`) |
+| A dead link leaves the merge within 10 us | Met in simulation | Longest merge stall 0.63 us after a stuck input in `stuck_inputs` (`make test` on `750b6a3`) |
+| Reference loss holds the output with a flag, links retrain on return | Met in simulation | `reference_loss`, `word_clock_restart`, `bridge_clock_loss` in `tb-short`; `reference_loss_full` with a 40 ms backlog (`runs/release-checks-c64db13.md`) |
 | SYNC on all four outputs in one reference cycle | Met in simulation | `tests/unit/decoder/command_tb.sv` |
 | Record order, count and block CRCs checked against the reference model on every run | Met | Every top-level scenario; a planted swap and a planted bit flip are caught |
 | Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | Met in simulation | `reset_each_domain`, `command_reset_training`, `word_clock_restart`, `bridge_reset`, `register_resets` in `tb-short` |
 | Buffer high-water marks as registers cleared on read | Met | Link FIFO, burst FIFO and SRAM peak registers (`doc/interface.rst`), read in `burst_latest`, `sustained_rate` and `host_stall` |
-| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes in 79 to 91 router2 iterations at 68.3 % of the logic cells (57,159 `TRELLIS_COMB`, 56,058 flip-flops) and packs into a bitstream (`runs/pnr-full-twenty-third.md`) |
-| Every clock meets its target, hold too, on the committed seed and one of three others | Not met | Seed 1 meets every clock: word 103.3 and 108.0 MHz against 100, merge 81.3 against 75, SRAM 139.0 against 125, bridge 123.2 against 100, command 63.7 against 50. Seeds 2 to 4 miss the right word clock (96.8, 89.5, 96.4), seeds 3 and 4 the merge clock (72.0, 74.3) and seed 4 the bridge clock (88.9); the SRAM clock meets on all four (126.1 to 139.0) (`runs/pnr-full-twenty-third.md`) |
-| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.247 to 2.838 ns of each other against 5 ns (`runs/pnr-full-twenty-third.md`) |
-| Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 147.9 (`runs/ooc-units.md`, commit `07ed95f`) |
+| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes at 68.6 % of the logic cells (57,410 `TRELLIS_COMB`, 56,340 flip-flops) and packs into a bitstream; seeds 1, 2 and 4 in 57 to 72 router2 iterations with rip-up, seed 3 in 118 without it after its rip-up stalled (`runs/pnr-full-twenty-fifth.md`) |
+| Every clock meets its target, hold too, on the committed seed and one of three others | Met on seeds 1, 2 and 4 | Seed 1: word 101.9 and 105.3 MHz against 100, merge 81.5 against 75, SRAM 134.4 against 125, bridge 117.2 against 100, command 68.6 against 50. Seeds 2 and 4 meet every clock too (lowest: word right 100.6, merge 81.2, SRAM 131.4, bridge 114.3). Seed 3 misses the right word (90.4), merge (73.1) and SRAM (117.5) clocks. Hold is shown by the routed check in the next row, because nextpnr 0.11.1 missed a planted hold violation (`runs/pnr-full-twenty-fifth.md`, commit `750b6a3`) |
+| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.140 to 1.463 ns of each other against 5 ns (`runs/pnr-full-twenty-fifth.md`) |
+| Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 148.0 (`runs/ooc-units.md`, commit `d884325`) |
 | Every port has its pin and I/O standard on the frozen plan | Met | `make pinout-check`, `make interface-check` |
-| 90 % line coverage over the short set | Met | 95.6 %, 2,983 of 3,119 lines (`runs/release-checks-95423e9.md`) |
-| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-95423e9.md`) |
-| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-95423e9.md`) |
-| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-95423e9.md`, `runs/model-checking.md`) |
+| 90 % line coverage over the short set | Met | 95.7 %, 3,038 of 3,175 lines (`runs/release-checks-c64db13.md`) |
+| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-c64db13.md`) |
+| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-c64db13.md`) |
+| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-c64db13.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
 
@@ -102,35 +103,34 @@ inputs, so `build/` may be a link to a cache folder.
 Every test named in `tests/known_misses.txt` runs in every CI pass and is
 reported with its cause. The list is empty.
 
-1. **Timing is not closed.** On commit `07ed95f` (RTL of `95423e9`) the
-   committed seed meets every clock, but no second seed does: seeds 2 to 4
-   miss the right word clock at 96.8, 89.5 and 96.4 MHz, seeds 3 and 4 the
-   merge clock at 72.0 and 74.3 MHz, and seed 4 the bridge clock at 88.9 MHz
-   (`runs/pnr-full-twenty-third.md`). The SRAM clock now meets on every seed
-   (126.1 to 139.0 MHz). The worst word paths are the decoder's entry into
-   its link FIFO's stage register and the receiver side's shared counters and
-   choice logic, each a single route of 4 to 9 ns across a link side; the
-   worst merge paths are single routes of 4 to 5 ns in the leaves and nodes
-   at the bottom edge. Later trials on the same paths are recorded and were
-   taken back: the side-wide route cuts (`506da28`), the decoder's flattened
-   decision stage (`8ccef0d`, which met every clock on seeds 2 and 4 but not
-   on seed 1), the link FIFOs' input register (`36ad79c`) and binding the
-   link FIFOs' block RAMs to their sides (`runs/pnr-full-nineteenth.md` to
-   `runs/pnr-full-twenty-second.md`). Since the release, the best figures of
-   any seed are word left 112.1, word right 112.2, SRAM 144.4, merge 90.7 and
-   bridge 130.1 MHz.
+1. **Timing closes on three seeds of four, by the router.** On commit
+   `750b6a3` seeds 1, 2 and 4 meet every clock; seed 3 misses the right
+   word clock at 90.4 MHz, the merge clock at 73.1 MHz and the SRAM clock at
+   117.5 MHz (`runs/pnr-full-twenty-fifth.md`). The margins are small: the
+   lowest of a passing seed are 100.6 MHz on the right word clock (seed 4),
+   101.9 MHz on the left word clock (seed 1) and 81.2 MHz on the merge clock
+   (seed 2). Seed 1 meets every clock only with timing-driven rip-up in the
+   router: on the same placement without it the left word clock reaches
+   96.9 MHz (`runs/pnr-full-twentieth.md`). The worst word paths are still
+   the decoder's entry into its link FIFO's stage register and the receiver
+   side's shared logic, single routes of 4 to 9 ns across a link side, and
+   the worst merge paths single routes of 4 to 5 ns in the leaves and nodes.
+   A change to any unit can move these figures by more than their margins.
 2. **The seed spread is larger than the gains.** The same commit gives word
    clocks that differ by up to 31 MHz and SRAM clocks that differ by up to
    32 MHz between seeds, and a change to one unit moves the worst path of
-   every clock to another unit. Seed 1 of `2e9439d` (and of `bbe205c`), seed 4
-   of `f95b38a`, seed 1 of `95423e9` and seeds 2 and 4 of `8ccef0d` met every
-   clock; no commit has met every clock on the committed seed and a second
-   one.
+   every clock to another unit. Several trials recorded in `runs/` met every
+   clock on one seed and not on another; with rip-up, the RTL of `bbe205c`
+   met every clock on seeds 1 and 2 but failed the crossing check on seeds 3
+   and 4, and that of `07ed95f` lost seed 4 on the left word clock at
+   99.3 MHz (`runs/pnr-full-twenty-fourth.md`).
 3. **The setup report is stricter than nextpnr.** It takes the fabric
    flip-flops' setup time from the timing database, which nextpnr takes as
    0 ps, so it lists merge-tree and crossing endpoints at up to -0.8 ns on
    seeds where nextpnr meets the clock (`doc/timing.rst`). The pass rule of
-   `make pnr-seeds` is nextpnr's.
+   `make pnr-seeds` is nextpnr's. On `750b6a3` it finds one endpoint below
+   zero on each of seeds 1 and 4 and 35 on seed 3, none on seed 2
+   (`runs/pnr-full-twenty-fifth.md`).
 4. **Keeping the start copies in their boxes fails in tag mode.** Bound, they
    kept the static placer's strict legaliser busy for more than 12 minutes;
    moved by the repair step, five to seven copies a seed found no legal
@@ -220,7 +220,7 @@ reported with its cause. The list is empty.
     register written twice in `async_fifo`. Each kept copy needs an
     `always_ff` of its own, which accounts for most of the other pairs.
     The changes since `bbe205c` add only pairs of the same shape (port
-    lists and reset blocks).
+    lists, reset blocks and registered flag groups).
 24. Several SRAM-side pipelines rest on rules that no bench asserts: the
     write and read positions stay put for at least 8 cycles after an SRAM
     reset (the fold sums), the framer's pending loss changes only when it
@@ -257,4 +257,18 @@ reported with its cause. The list is empty.
     route into a link FIFO's reset synchronizer came 0.07 ns over the
     crossing check's one-period limit (`runs/pnr-full-nineteenth.md`). It
     passes on every seed of the landed design.
+31. **Rip-up stops by a rule of the flow's, and a stalled seed costs a second
+    run.** nextpnr 0.11.1's rip-up goes on until no arc fails or gives up at
+    iteration 1000, so `scripts/flow/route_seed.sh` stops it after 40
+    iterations without overuse and with failing arcs, a limit drawn from the
+    twelve runs of `runs/pnr-full-twenty-fourth.md` (every run that ended did
+    so on its first legal iteration), and places and routes that seed again
+    without rip-up. That seed's figures are those of a run without rip-up,
+    and `make pnr-seeds` takes about 20 minutes longer for it. Rip-up also
+    ended on seeds that missed a clock (seeds 3 and 4 of `d8477cd`) with no
+    arc counted as failing, so it does not rip up every failing path.
+32. The design's RTL passed the full-length checks on `c64db13` and the
+    lockstep harness against `95423e9` on `8ccef0d`
+    (`runs/pnr-full-twentieth.md`); the harness was not run again on the
+    landed commit, whose decoder is the same file.
 
