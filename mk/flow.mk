@@ -75,6 +75,9 @@ pack: synth
 # router2 has no iteration limit and can grow its overuse for hours on a congested
 # placement, so the run is stopped after PNR_TIME_LIMIT and fails (exit code 124).
 PNR_TIME_LIMIT ?= 55m
+PNR_PLACER     ?= static
+# Extra router options, given to nextpnr and to the stage's salt
+PNR_ROUTER_OPTIONS ?=
 pnr: synth
 	status=0; \
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json FLOORPLAN_MODE=$(FLOORPLAN_MODE) \
@@ -83,9 +86,9 @@ pnr: synth
 	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py --input scripts/flow/floorplan_repair.py \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
-	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE)" -- \
+	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE) placer $(PNR_PLACER) router $(PNR_ROUTER_OPTIONS)" -- \
 	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
-	    --placer static --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
+	    --placer $(PNR_PLACER) --router router2 $(PNR_ROUTER_OPTIONS) --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \
 	    --write $(FLOW_DIR)/routed_seed$(SEED).json \
 	    --textcfg $(FLOW_DIR)/abiuret_seed$(SEED).config \
