@@ -10,7 +10,7 @@ only the routing differs:
 
 * `0ffacdd`: the RTL of `07ed95f` (the twenty-third run, the landed state).
 * `eb1acc4`: the RTL of `8ccef0d` (the twentieth run).
-* `d8477cd`: the RTL of `bbe205c` (the eighteenth run's predecessor).
+* `d8477cd`: the RTL of `bbe205c` (the fourteenth run).
 
 `--tmg-ripup` makes router2 route again, on every iteration, each net with an
 arc of negative slack, and not only the nets on overused wires. The runs
