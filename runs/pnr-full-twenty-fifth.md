@@ -11,7 +11,11 @@ flow routes with `--tmg-ripup` through `scripts/flow/route_seed.sh`
 gave the same frequencies on every seed.
 
 `make test` (`.ci/run` with an empty HOME) passed 18 of 18 checks in 645 s
-on a clean clone of `750b6a3`. In its `tb-short`, 1,213 of 1,213 trainings
+on a clean clone of `750b6a3`. Its new check, `route-seed-selftest`, was
+seen to fail on three planted faults before it was committed: a wrapper that
+never runs a seed again (3 of its cases failed), a patience of 1,000
+iterations (the stall case failed) and the summary given the router options
+as two words. In its `tb-short`, 1,213 of 1,213 trainings
 equal the model, the longest merge stall after a stuck input is 0.63 us and
 the link FIFO peak of the latest link in `burst_latest` is 1,105 of 2,048
 entries.
