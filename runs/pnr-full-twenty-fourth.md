@@ -47,7 +47,7 @@ On every seed that finished, router2 ended on the first iteration without
 overused wires, in 57 to 102 iterations and 184 to 284 s. Seeds 2 and 3 of
 `0ffacdd` and seed 3 of `eb1acc4` did not finish: after a legal routing
 (iterations 82, 79 and 125) they went on ripping up the same 4, 5 and 12
-failing arcs without reducing them, and were stopped by hand at iterations
+failing arcs without reducing them, and were stopped outside the flow at iterations
 555, 530 and 461. nextpnr 0.11.1 gives up with an error at iteration 1000 and
 then leaves no routed design, so the flow cannot take the option as it is.
 
