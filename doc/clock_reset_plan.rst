@@ -125,9 +125,14 @@ Controlled start
 
 The start sequencer runs in the command domain and drives ``eclk_stop`` of
 the four ``ECLKSYNCB``, the reset of both ``CLKDIVF`` and the reset of every
-``IDDRX2F``. Its outputs are copied in flip-flops at the top level, one copy
-per bank for the stops, one per side for the dividers and one per link for
-the deserializers, all marked ``keep``. The placer puts each copy at the die
-edge next to its bank. The routed start check requires every start pin to
-change within one edge clock period (5 ns) of its command edge, so every
-divider and deserializer leaves reset in the same edge clock cycle.
+``IDDRX2F``. Its outputs are copied in flip-flops at the top level, all
+marked ``keep``: one copy per bank for the stops, one per side for the
+dividers, and for the deserializers one per bank followed by one per link.
+The word phase counters of each side take the deserializer reset from a copy
+of their own in the core (``link_side[s].phase_reset``). No placement
+constraint holds the copies. The routed start check requires every start pin
+to change within one edge clock period (5 ns) of its command edge, so every
+divider and deserializer leaves reset in the same edge clock cycle. In the
+twenty-fifth full place and route (``runs/pnr-full-twenty-fifth.md``, commit
+``750b6a3``) the 38 start pins change within 1.140 to 1.463 ns of each other
+on the four seeds.

@@ -59,8 +59,9 @@ Architecture review
      - Serious
      - All-zeros and all-ones words are illegal, and identical consecutive
        words or time that does not advance for 8 us take the link down.
-     - Top-level scenario ``stuck_inputs`` (merge wait measured at 0.33 us
-       and 0.28 us against 10 us) and the decoder unit tests
+     - Top-level scenario ``stuck_inputs`` (longest merge stall 0.63 us
+       against 10 us in ``make test`` on commit ``750b6a3``,
+       ``runs/pnr-full-twenty-fifth.md``) and the decoder unit tests
        ``down_stuck_zero``, ``down_stuck_one`` and the identical-word cases.
    * - 5
      - The output FIFO's write pointer jumps by a whole block in Gray code, so
@@ -70,7 +71,9 @@ Architecture review
        finished blocks that steps by one.
      - Top-level scenario ``block_lengths``, the bridge unit bench (every
        length from 1 to 510 records), and the routed clock-crossing check
-       ``make signoff-crossings`` (run on the stub core only).
+       ``make signoff-crossings``, which passes on all four seeds of the
+       twenty-fifth full run with every Gray pointer within its limit
+       (``runs/pnr-full-twenty-fifth.md``, commit ``750b6a3``).
    * - 6
      - A reset of the SRAM domain while the bridge sends a block cuts the
        block, restarts the sequence number and loses the buffered records
@@ -91,7 +94,7 @@ Architecture review
        answers with an error, backed by a timeout. A target accepts again only
        after it has seen the request line low.
      - Bridge unit bench ``tb_register`` (target resets swept across
-       accesses, 1,662 checks). Top-level scenarios ``register_resets``
+       accesses). Top-level scenarios ``register_resets``
        (reads swept across repeated resets of five domains) and
        ``reset_each_domain`` (a read in the first cycle after each domain's
        reset ends).
@@ -102,9 +105,12 @@ Architecture review
      - Serious
      - Writes first. Reads are suspended above a low mark of the burst FIFO,
        so back-to-back writes give 62.5 M records/s.
-     - SRAM unit bench scenarios ``burst`` (32,000 records at 60 M/s in 533.4
-       us, no stall) and ``rate``, and the top-level ``burst_all``. The full-
-       length ``tb-full`` burst run has not been run.
+     - SRAM unit bench scenarios ``burst`` (32,000 records at 60 M/s, which
+       fails above 540 us or on any merge stall) and ``rate``, and the
+       top-level ``burst_all``. The full-length ``burst_rate`` case of
+       ``tb-full`` writes 62.5 M records/s into the SRAM over 400 us with no
+       required record missing (``runs/release-checks-c64db13.md``, commit
+       ``c64db13``, whose RTL is that of ``750b6a3``).
    * - 9
      - Chip 31's burst is the latest in time, so its FIFO holds 1,000 hits
        plus a marker every microsecond plus sustained hits, about 2,150
@@ -112,8 +118,9 @@ Architecture review
      - Serious
      - Marker compaction in the decoder together with write priority. The
        case then needs about 1,260 entries.
-     - Top-level scenario ``burst_latest`` (no required loss). The peak link
-       FIFO level is not measured, because no register exposes it.
+     - Top-level scenario ``burst_latest`` (no required loss). The link FIFO
+       peak register of the latest link reads 1,105 of 2,048 entries in
+       ``make test`` on commit ``750b6a3`` (``runs/pnr-full-twenty-fifth.md``).
    * - 10
      - A 40 ms host stall leaves 640,000 records in the SRAM, then the
        reference drops out for 1 ms. With the SRAM clock taken from the
@@ -131,8 +138,9 @@ Architecture review
      - Leaving the merge is defined as the merge no longer waiting on the
        link, which it does only while the link's FIFO is empty, so within the
        4 us silence timer plus the crossing.
-     - Top-level scenario ``link_killed`` (longest wait 0.12 us) and merge
-       unit test ``link_down_queued``.
+     - Top-level scenario ``link_killed``, which fails if the merge waits on a
+       killed link for more than 10 us, and merge unit test
+       ``link_down_queued``.
    * - 12
      - Eye-scan counts are written by the word clocks into a memory in the
        oscillator domain with no crossing, so writes are missed or torn.
@@ -195,8 +203,12 @@ Second review
      - The supervisor only requests the start. The sequencer runs in the
        command domain, which has the reference's phase, and releases STOP and
        the resets at fixed reference edges.
-     - The routed start-skew check ``make signoff-start``, run on the stub
-       core only. No test shows the word phase across power-ups.
+     - The routed start-skew check ``make signoff-start``. On the four seeds
+       of the twenty-fifth full run the 38 start pins change within 1.140 to
+       1.463 ns of each other against 5 ns (``runs/pnr-full-twenty-fifth.md``,
+       commit ``750b6a3``). The top-level ``word_phase_power_up`` checks over
+       four power-ups that every link's slip, less 8 bits per reference cycle
+       of the start release, stays the same.
    * - 17
      - After a reset of one side, the root's record index and the framer's
        count differ, so the next epoch boundary lands up to 10 M records off.
@@ -253,9 +265,12 @@ leaf compares bits 47:24 of each entry with the floor.
      - Merge unit test ``floor_run`` seed 19, now 10 sent and 990 counted
        late with none more than 256 units below the floor of its read. Seed
        20 stalls the output across the run and sends 2 with 998 counted
-       late. ``make ooc UNIT=merge_tree UNIT_MHZ=75`` gives 126.6 MHz
-       against 126.8 MHz before. The full die has not been routed with this
-       change.
+       late. When the change was made, ``make ooc UNIT=merge_tree
+       UNIT_MHZ=75`` gave 126.6 MHz against 126.8 MHz before. On the release
+       RTL it gives 126.6 MHz (``runs/ooc-units.md``, commit ``d884325``), and
+       the full die meets the merge clock on seeds 1, 2 and 4 at 81.5, 81.2
+       and 83.7 MHz and misses it on seed 3 at 73.1 MHz
+       (``runs/pnr-full-twenty-fifth.md``, commit ``750b6a3``).
    * - 20
      - A hit that is late against its own chip's previous hit climbs to the
        root and is counted there. The Ports section still says that

@@ -1,25 +1,26 @@
 Floorplan
 =========
 
-The floorplan keeps each part of the data path beside the pins and block RAMs
-that it uses. The two link sides sit against their own banks, the merge tree
-fills the middle of the die between them, the SRAM side runs along the bottom
-edge, and the bridge with the register hub sits under the top banks. The
-regions are given to nextpnr by ``scripts/flow/floorplan.py``, which the flow
-loads as a ``--pre-place`` script, and ``scripts/flow/floorplan_repair.py``
-returns the few cells that the placer leaves outside their regions before
-routing starts.
+The floorplan gives each part of the data path a region beside the pins and
+block RAMs that it uses. The two link sides sit against their own banks, the
+merge tree fills the middle of the die between them, the SRAM side runs along
+the bottom edge, and the bridge with the register hub sits under the top
+banks. The regions are given to nextpnr by ``scripts/flow/floorplan.py``,
+which the flow loads as a ``--pre-place`` script. When the regions are bound,
+``scripts/flow/floorplan_repair.py`` returns the few cells that the placer
+leaves outside them before routing starts.
 
 The committed flow runs the script with ``FLOORPLAN_MODE=tag``. Every cell is
-then named with its region, but no cell is bound to it, and the placement
-picture shows where each unit lands when the placer is free. Three
-floorplans were measured, each on the netlist of the full run before it
-(``runs/pnr-floorplan.md``, ``runs/pnr-floorplan-second.md`` and
-``runs/pnr-floorplan-third.md``). Each lifted the merge clock by 3 to 17 MHz
-against the same seed without regions, and each cost the word, SRAM, bridge
-or command clock between 1 and 31 MHz, so the regions are not bound. You can
-bind them with ``make pnr FLOORPLAN_MODE=constrain``, and the region sizes
-below are checked in that mode only.
+then named with its region, but no cell is bound to it, the repair step has
+nothing to move, and the placement picture shows where each unit lands when
+the placer is free. Three floorplans were measured, each on the netlist of the
+full run before it (``runs/pnr-floorplan.md`` on commit ``c0a9fe5``,
+``runs/pnr-floorplan-second.md`` on ``e251e58`` and
+``runs/pnr-floorplan-third.md`` on ``58bde17``). Each lifted the merge clock
+by 3 to 17 MHz against the same seed without regions, and each cost the word,
+SRAM, bridge or command clock between 1 and 31 MHz, so the regions are not
+bound. You can bind them with ``make pnr FLOORPLAN_MODE=constrain``, and the
+region sizes below are checked in that mode only.
 
 Coordinates are nextpnr's tile grid of the LFE5U-85F. Column 0 is the left
 edge and column 126 the right edge. Row 0 is the top edge (banks 0 and 1) and
@@ -62,27 +63,30 @@ each other.
 The command unit stays free. It serves the receivers of both sides, and its
 four command pairs are split between bank 6 on the left and bank 3 on the
 right, so no small rectangle lies near all of its loads. In the merge region
-its registers were spread over up to 39 columns and its clock lost about
-12 MHz. The reset synchronizer of the burst FIFO's write side
-(``core.merge_burst_reset``) is placed in the readout region beside that
-FIFO. Cells that no rule names stay free and can be placed anywhere,
-including the free space of a region. These are the command unit, the output
-FIFO read side, the supervisor, the register crossings, the clock unit, the
-start sequencer and the shared part of the time base.
+of the second floorplan its registers were spread over up to 39 columns and
+its clock lost about 12 MHz (``runs/pnr-floorplan-second.md``). The reset
+synchronizer of the burst FIFO's write side (``core.merge_burst_reset``)
+belongs to the readout region beside that FIFO. Cells that no rule names stay
+free and can be placed anywhere, including the free space of a region. These
+are the command unit, the output FIFO read side, the supervisor, the register
+crossings, the clock unit, the start sequencer and the shared part of the time
+base.
 
 The start copies at the top level (``start_bank[n]``, ``start_side[n]`` and
 ``link_cell[n].phy.start_reset``) drive the deserializers, edge clock
 synchronizers and clock dividers of one bank or side. Each copy gets its own
 small region, the bounding box of the I/O cells that it drives (through at
-most one more copy) widened by three tiles and clipped to the logic grid.
-The I/O cells carry their sites from the constraint file before placement,
-so the box is known when the script runs. The script stops nextpnr if a copy
-drives no such cell. In tag mode the copies carry only a tag, like every
-other cell, and the start check measures the spread that the free placement
-gives. On seed 1 of the tenth full run the copy of link 28 was placed at
-column 81, 40 columns from its box, and the start spread grew to 3.712 ns of
-the 5 ns limit (``runs/pnr-full-tenth.md``). Two ways of keeping the copies
-in their boxes in tag mode were tried on the eleventh full run
+most one more copy) widened by three tiles and clipped to the logic grid. The
+I/O cells carry their sites from the constraint file before placement, so the
+box is known when the script runs. The script stops nextpnr if a copy drives
+no such cell. In tag mode the copies carry only a tag, like every other cell,
+and the start check measures the spread that the free placement gives. On seed
+1 of the tenth full run the copy of link 28 was placed at column 81, 40
+columns from its box, and the start spread grew to 3.712 ns of the 5 ns limit
+(``runs/pnr-full-tenth.md``, commit ``1ba6351``). In the twenty-fifth full run
+the spread is 1.140 to 1.463 ns on the four seeds
+(``runs/pnr-full-twenty-fifth.md``, commit ``750b6a3``). Two ways of keeping
+the copies in their boxes in tag mode were tried on the eleventh full run
 (``runs/pnr-full-eleventh.md``). Bound, they kept the static placer's strict
 legaliser busy for more than 12 minutes on three seeds of four. Moved by the
 repair step before routing, five to seven copies a seed found no free
@@ -116,13 +120,13 @@ together, and the bridge clock lost 31 MHz (see `Measured effect`_).
 nextpnr keeps some cells together as clusters, for example the two halves of
 every carry cell and the carry chain that they belong to, including the
 carry-in cell that nextpnr adds at the start of a chain and names
-``$nextpnr_CCU2C_*``. The placers cannot legalise a cluster whose cells lie
-in regions that do not overlap. The script therefore joins cells that are
-linked by a dedicated connection (carry ``FCI``, wide-function ``FXA`` and
-``FXB``, distributed RAM ``WAD0``, and a flip-flop's ``DI`` from the LUT in its
-slice) and moves every member of such a group to the region of most of its
-named members. On the current netlist this moves 3,440 cells of 21,074
-groups.
+``$nextpnr_CCU2C_*``. The placers cannot legalise a cluster whose cells lie in
+regions that do not overlap. The script therefore joins cells that are linked
+by a dedicated connection (carry ``FCI``, wide-function ``FXA`` and ``FXB``,
+distributed RAM ``WAD0``, and a flip-flop's ``DI`` from the LUT in its slice)
+and moves every member of such a group to the region of most of its named
+members. On the netlist of commit ``e251e58`` this moved 3,440 cells of 21,074
+groups (``runs/pnr-floorplan-second.md``).
 
 Sizing
 ------
@@ -131,8 +135,10 @@ A region's fill is the larger of its LUT and flip-flop counts divided by the
 eight of each that a tile holds, over the tiles of its logic rectangle. The
 LUT count includes two LUT positions for every distributed RAM write port,
 which takes slice C of its tile. The counts below are nextpnr's packed cells
-of the synthesized netlist at commit ``58bde17`` (the netlist of the seventh
-full place and route), as the script prints them.
+of the synthesized netlist at commit ``58bde17`` (the netlist of the fifth
+full place and route, ``runs/pnr-full-fifth.md``, and of
+``runs/pnr-floorplan-third.md``), as the script prints them. They were not
+taken again on the release netlist.
 
 =================  ======  ======  ======  ======  =====  ======  =====
 Region             LUT4    FF      Tiles   Tiles   Fill   Block   Sites
@@ -149,12 +155,15 @@ free               1,450   1,550
 =================  ======  ======  ======  ======  =====  ======  =====
 
 The fill limit is 78 %, for every region and for the band that the link
-sides and the merge region share. The packed design fills 77.0 % of the die's
-LUTs (64,442 of 83,640). The band covers 87 % of the logic tiles, so its fill
-cannot be much lower than the die's, and the limit sits just above it. An
-older netlist did not route at 87 %, and a floorplan of it with the link sides
-and the merge region side by side at 74.5 % to 75.7 % and no overlap did not
-route either (see the run record ``runs/pnr-floorplan.md``).
+sides and the merge region share. It was set just above the fill of the
+netlist of ``58bde17``, which packed into 77.0 % of the die's LUTs (64,442 of
+83,640, ``runs/pnr-full-fifth.md``). The band covers 87 % of the logic tiles,
+so its fill cannot be much lower than the die's. The release netlist packs
+into 68.6 % (57,410 of 83,640, ``runs/pnr-full-twenty-fifth.md``, commit
+``750b6a3``). An older netlist did not route at 87 %, and a floorplan of it
+with the link sides and the merge region side by side at 74.5 % to 75.7 % and
+no overlap did not route either (``runs/pnr-floorplan.md``, commit
+``c0a9fe5``).
 
 Block RAM counts set the block RAM rectangles:
 
@@ -174,12 +183,13 @@ It starts at row 11, below the host region.
 Checks
 ------
 
-The script stops nextpnr with an error when a region or the shared band is
-fuller than 78 %, when a region holds more block RAMs than its sites, when two
-logic rectangles overlap that are not listed as overlapping, when a rule
-matches no cell (a renamed hierarchy), or when the device grid that nextpnr
-loaded differs from the grid above. A failed check ends the
-place and route run.
+The script stops nextpnr with an error when a rule matches no cell (a renamed
+hierarchy), when a start copy drives no placed I/O cell, or when the device
+grid that nextpnr loaded differs from the grid above. With the regions bound
+it also stops when a region or the shared band is fuller than 78 %, when a
+region holds more block RAMs than its sites, or when two logic rectangles
+overlap that are not listed as overlapping. In tag mode it only prints these
+three. A failed check ends the place and route run.
 
 You can estimate the table before place and route from the synthesized
 netlist:
@@ -268,19 +278,19 @@ the regions, its legaliser moves many cells a long way, and the annealer then
 has more to repair. The run records ``runs/pnr-floorplan.md`` and
 ``runs/pnr-floorplan-second.md`` give the cost.
 
-On the full design the static placer left six or seven LUTs outside their
-regions, one to three tiles over the edge of a neighbouring region. They were
-LUTs of the receivers' command handshake and of the command unit, the same
-cells on both seeds. On seed 1 none of them was tied to a slice neighbour by
-a dedicated connection, and none shared a net with the other cells of its
-slice, so the cluster grouping was not the cause. The stage of the placer
-that moves them was not found. ``scripts/flow/floorplan_repair.py`` runs as
-the ``--pre-route`` script and moves every constrained cell that lies outside
-its rectangle to the nearest free bel of its type inside, keeping the slice
-legal. It does not move a cell that is tied to its slice by a carry, a
-wide-function mux, a distributed RAM port or a flip-flop ``DI`` from its LUT,
-and it reports such a cell as a failure, which the picture step then also
-fails.
+With the second floorplan bound (``runs/pnr-floorplan-second.md``), the static
+placer left six or seven LUTs outside their regions, one to three tiles over
+the edge of a neighbouring region. They were LUTs of the receivers' command
+handshake and of the command unit, the same cells on both seeds. On seed 1
+none of them was tied to a slice neighbour by a dedicated connection, and none
+shared a net with the other cells of its slice, so the cluster grouping was
+not the cause. The stage of the placer that moves them was not found.
+``scripts/flow/floorplan_repair.py`` runs as the ``--pre-route`` script and
+moves every constrained cell that lies outside its rectangle to the nearest
+free bel of its type inside, keeping the slice legal. It does not move a cell
+that is tied to its slice by a carry, a wide-function mux, a distributed RAM
+port or a flip-flop ``DI`` from its LUT, and it reports such a cell as a
+failure, which the picture step then also fails.
 
 Routing
 -------
@@ -303,13 +313,20 @@ seed names the first run's log (``pnr_seedN_ripup.log``) and says that its
 figures come from the second run. ``make route-seed-selftest`` checks the
 wrapper against a stand-in for nextpnr.
 
+In the twenty-fifth full run (``runs/pnr-full-twenty-fifth.md``, commit
+``750b6a3``) seeds 1, 2 and 4 routed with rip-up in 57 to 72 iterations and
+meet every clock. The rip-up of seed 3 kept 12 failing arcs on a legal
+routing, the wrapper stopped it at iteration 164, and the seed routed again
+without rip-up in 118 iterations and misses three clocks.
+
 Measured effect
 ---------------
 
 On the netlist of commit ``e251e58``, seeds 1 and 2, the floorplan with the
 command unit in the merge region and the output FIFO memory in row 22 raised
-the merge clock by 4.6 and 6.8 MHz over the same seeds without it. The
-command clock lost about 12 MHz and the SRAM clock up to 10.8 MHz.
+the merge clock by 4.6 and 6.8 MHz over the same seeds without it
+(``runs/pnr-floorplan-second.md``). The command clock lost about 12 MHz and
+the SRAM clock up to 10.8 MHz.
 
 On the netlist of commit ``58bde17``, seed 2, the floorplan above raises the
 merge clock from 75.3 to 78.5 MHz, and every other clock is slower than
@@ -321,11 +338,12 @@ FIFO therefore needs a region of its own near the bridge, and the free read
 side is not a working layout. The run record ``runs/pnr-floorplan-third.md``
 gives the paths.
 
-A fourth trial bound only a compact readout region (logic in columns 43 to
-83 and rows 66 to 93, block RAMs in columns 42 to 82 and rows 46 to 82,
-60.6 % full) on the netlist of commit ``750a50a``, seeds 2 and 4, where the
-SRAM clock had reached 91.8 and 86.7 MHz without regions. The SRAM data
-pins sit on both side edges (18 on bank 6 and 18 on bank 3, rows 56 to 92),
-so the box was centred between them. The static placer's strict legaliser
-had not finished after 23 minutes on either seed, and both runs were
+A fourth trial bound only a compact readout region (logic in columns 43 to 83
+and rows 66 to 93, block RAMs in columns 42 to 82 and rows 46 to 82, 60.6 %
+full) on the netlist of commit ``750a50a``, seeds 2 and 4, where the SRAM
+clock had reached 91.8 and 86.7 MHz without regions
+(``runs/pnr-full-sixth.md``). This trial has no run record of its own. The
+SRAM data pins sit on both side edges (18 on bank 6 and 18 on bank 3, rows 56
+to 92), so the box was centred between them. The static placer's strict
+legaliser had not finished after 23 minutes on either seed, and both runs were
 stopped. The readout units therefore stay free as well.

@@ -15,7 +15,7 @@ Mark       Source
            is also what nextpnr uses
 (ds)       A public data sheet or technical note, named in the text
 (a)        Assumed. No document was read for it, and it must be replaced by a
-           measured or data-sheet figure before release
+           measured or data-sheet figure
 =========  ==================================================================
 
 Running the checks
@@ -142,7 +142,9 @@ Handshake data      A register named ``held*``,             One destination peri
                     into one of ``command_unit.sv``
 Level               Any other path into a synchronizer      One destination period
 Start reset         The sequencer's ``deserializer_reset``  One destination period
-                    into an ``LSR`` pin
+                    or a side's copy of it
+                    (``link_side[s].phase_reset``) into
+                    an ``LSR`` pin
 FIFO memory read    The read output of a distributed RAM    One destination period
 PLL lock            A PLL ``LOCK`` into a synchronizer      One destination period
 ==================  ======================================  ================================
@@ -174,9 +176,11 @@ The crossings of the design are these:
 ======================================  ==================  =====================================
 Crossing                                Clocks              Method and check type
 ======================================  ==================  =====================================
-Link FIFOs (32)                         Word to merge       ``async_fifo``, Gray pointer and
-                                                            FIFO memory read
-Burst FIFO and side FIFO                Merge to SRAM       ``async_fifo``, Gray pointer and
+Link FIFOs (32)                         Word to merge       ``async_fifo``, Gray pointer. The
+                                                            memory is block RAM, no fabric path
+Burst FIFO                              Merge to SRAM       ``async_fifo``, Gray pointer. The
+                                                            memory is block RAM, no fabric path
+Side FIFO                               Merge to SRAM       ``async_fifo``, Gray pointer and
                                                             FIFO memory read
 FIFO resets                             Each side to the    ``reset_sync`` on both sides, with
                                         other               a copy of the last read-side stage
@@ -190,7 +194,7 @@ Register request and fields             Bridge to each      Level and handshake 
 Register acknowledge and answer         Each domain to      Level and handshake data
                                         bridge
 SYNC event and time base                Command to word     ``bus_sync``, level and handshake
-                                                            data
+                                        and merge           data
 Training command requests               Word to command     ``sync_bits``, level
 Training command opcode                 Word to command     Copied every command cycle and used
                                                             under the synchronized request,
@@ -202,9 +206,15 @@ Start request                           Oscillator to       ``sync_bits``, level
 Domain resets                           Oscillator to each  ``reset_sync``, reset assertion
                                         domain
 Clock and lock status                   Each to oscillator  ``sync_bits``, level and PLL lock
+Domain status                           Oscillator to       ``sync_bits``, level
+                                        bridge
+Reference loss flag                     Oscillator to SRAM  ``sync_bits``, level
+Bridge reset at the output FIFO         Bridge to SRAM      ``sync_bits`` and ``reset_sync``,
+                                                            level and reset assertion
 ======================================  ==================  =====================================
 
-The block RAM crossings have no fabric path to check. Their safety rests on
+The block RAM crossings (the link FIFOs, the burst FIFO, the output FIFO and
+the eye-scan memories) have no fabric path to check. Their safety rests on
 the protocol: a word is read only after the count or pointer that covers it
 has crossed.
 
@@ -240,9 +250,11 @@ passes two copies. Every step is eight cycles long, so the steps keep their
 order and their fixed distance from the reference edge. The copies carry the
 ``keep`` attribute, because synthesis would otherwise merge registers with the
 same input. No placement constraint holds them. Each copy is the only driver
-of nets that end at its own bank or side, so the placer puts it there, and on
-routed seeds 1 and 2 of ``runs/signoff-routed-seeds.md`` the 38 start pins
-change within 1.58 ns and 1.46 ns of their command edge.
+of nets that end at its own bank or side, which draws the placer towards its
+pins, but nothing keeps it there (see the start copies in the Floorplan). In
+the twenty-fifth full place and route (``runs/pnr-full-twenty-fifth.md``,
+commit ``750b6a3``) the 38 start pins change within 1.463, 1.140, 1.248 and
+1.373 ns of each other on seeds 1 to 4.
 
 The start check computes each pin's arrival from the command clock at the
 copy that drives it, through its clock-to-output time and the routed data
@@ -275,7 +287,10 @@ Each side takes the reset from a copy of its own (``link_side[s].phase_reset``,
 one command cycle after the sequencer, like the bank copies). The crossing
 check classifies these paths as start reset and bounds them by one word clock
 period (10 ns), far inside the budget. With one copy for both sides the
-longest of them reached 10.27 ns on one seed of ``runs/pnr-full-fifteenth.md``.
+longest of them reached 10.27 ns on seed 2 of the fifteenth full place and
+route (``runs/pnr-full-fifteenth.md``, commit ``51cc7ee``). With a copy per
+side no crossing is over its limit on any seed of
+``runs/pnr-full-twenty-fifth.md`` (commit ``750b6a3``).
 
 Interface budgets
 -----------------
@@ -650,7 +665,8 @@ Open points
 
 - The board trace delays, the SRAM figures other than tCO, the bridge figures,
   the chip figures and the global clock insertion are assumed and must be
-  replaced before release.
+  replaced by measured or data-sheet figures. Release 1.0 still uses them,
+  and the README lists them among its known issues.
 - The bridge word inputs and outputs have margins of 2.36 ns or more with
   the assumed figures. The flag inputs keep 0.02 ns and rely on being
   allowed a one-cycle slip, which needs the bridge to take three words after

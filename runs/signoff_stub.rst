@@ -71,7 +71,7 @@ Start check, default    unchecked         FAIL       FAIL       FAIL       FAIL
 
 The start check fails on the stub because the stub drives the start pins from
 its own counter and not from the start sequencer. The spread row comes from
-running the check by hand with ``--sequencer '^core\.'``. Of the 38 start
+running the check outside make with ``--sequencer '^core\.'``. Of the 38 start
 pins, the 32 deserializer resets spread the most (up to 4.012 ns on seed 1),
 which is close to the 5 ns limit.
 

@@ -512,18 +512,18 @@ changes of direction. The ``rate`` scenario fails below 0.97.
 
 Out of context on the LFE5U-85F, speed grade 7, the units use the following
 resources. The burst FIFO and side FIFO instances are not included. The
-``burst_writer`` row is from seed 1 of an earlier tree, before its status
-port registered the access. The other two rows are from
+rows are from ``make ooc UNIT=burst_writer UNIT_MHZ=75``,
 ``make ooc UNIT=sram_controller UNIT_MHZ=125`` and
-``make ooc UNIT=framer UNIT_MHZ=125``.
+``make ooc UNIT=framer UNIT_MHZ=125`` on the release 1.0 RTL, with the same
+figures as the run on ``d884325`` in ``runs/ooc-units.md``.
 
-====================  =====  =======  ======  ==============  =========
-Unit                  LUT4   DPR16X4  DP16KD  Fmax            Target
-====================  =====  =======  ======  ==============  =========
-``burst_writer``      316    0        0       178.5 MHz       100 MHz
-``sram_controller``   794    38       0       190.0 MHz       167 MHz
-``framer``            1,286  12       2       191.8 MHz       167 MHz
-====================  =====  =======  ======  ==============  =========
+====================  =====  =====  =======  ======  ==============  =========
+Unit                  LUT4   CCU2C  DPR16X4  DP16KD  Fmax            Target
+====================  =====  =====  =======  ======  ==============  =========
+``burst_writer``      321    67     0        0       185.0 MHz       100 MHz
+``sram_controller``   783    312    38       0       176.3 MHz       167 MHz
+``framer``            1,289  332    12       2       197.8 MHz       167 MHz
+====================  =====  =====  =======  ======  ==============  =========
 
 The framer's block buffer is two ``DP16KD`` in the 36-bit mode with the
 output register enabled (``REGMODE`` set to ``OUTREG``), instantiated when
@@ -534,11 +534,12 @@ routing. With the output register it is 0.84 ns. Simulation uses a model
 of the two registers, because the installed yosys cell library has no
 behavioural ``DP16KD``.
 
-The framer meets its target by 15.1 % and the controller by 14.0 %. The
-controller's worst path runs from a side entry's steady flag through the
-loss amount into the open mark's registered loss sum, and the framer's from
-a read strobe copy through a status counter's increment. Note that nextpnr takes a
-fabric setup time of 0 ns (see the Delay model in Timing Sign-Off). If the
-database's fabric setup and hold values are exchanged, as that section
-suspects, up to 0.27 ns is missing from paths that end at a data or clock
-enable input. The controller keeps 0.74 ns of slack and the framer 0.79 ns.
+The framer meets its target by 18.7 % and the controller by 5.8 %. The
+controller's worst path runs from a fill flag through a carry chain into a
+count register (1.50 ns of logic and 4.17 ns of routing), and the framer's
+from a read strobe copy through a status counter's increment. Note that
+nextpnr takes a fabric setup time of 0 ns (see the Delay model in Timing
+Sign-Off). If the database's fabric setup and hold values are exchanged, as
+that section suspects, up to 0.27 ns is missing from paths that end at a
+data or clock enable input. The controller keeps 0.33 ns of slack and the
+framer 0.94 ns.

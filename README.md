@@ -8,22 +8,27 @@ a 2M x 36 synchronous SRAM and sends it to a readout PC in CRC-checked blocks
 over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 (`read_slang`) and nextpnr-ecp5.
 
-## Release 1.0 and the current design
+## Release 1.0
 
-Release 1.0 is the design at commit `718a459`, and `runs/release-1.0.md`
-records its `make release` run. Since the release, the RTL and the flow have
-changed to close timing (`runs/pnr-full-sixth.md` to
-`runs/pnr-full-twenty-fifth.md`). The status table below gives the figures of
-the current design, commit `750b6a3`, from the runs that each row names: the
-full place and route of `runs/pnr-full-twenty-fifth.md` on that commit, the
-full-length checks of `make release` on `c64db13`, whose RTL and tests are
-those of `750b6a3`, run side by side on clean clones
-(`runs/release-checks-c64db13.md`), the units out of context on `d884325`
-(`runs/ooc-units.md`, same RTL), and `make test` on `750b6a3`. Its link-side
-RTL is that of `8ccef0d`, and its flow routes with timing-driven rip-up.
-Later commits change only documents and records. Timing closes: the
-committed seed and seeds 2 and 4 meet every clock, so `make pnr-seeds`
-passes, and `make signoff-seeds` passes on all four seeds.
+Release 1.0 is the design whose RTL, constraints and flow are those of
+commit `750b6a3`, with the documents brought up to date on top of it.
+`runs/release-1.0.md` names the release commit and records its `make
+release` run from a clean checkout. Timing closes: the committed seed and
+seeds 2 and 4 meet every clock, so `make pnr-seeds` passes, and `make
+signoff-seeds` passes on all four seeds.
+
+An earlier commit, `718a459`, was a release candidate that failed three of
+its release targets (`pnr-seeds`, `signoff-seeds` and the netlist smoke
+test). `runs/release-1.0-candidate.md` records that run and the cause of
+each failure.
+
+The status table gives the figures of the runs that each row names: the
+full place and route of `runs/pnr-full-twenty-fifth.md` on `750b6a3`, the
+full-length checks on `c64db13`, whose RTL and tests are those of
+`750b6a3` (`runs/release-checks-c64db13.md`), the units out of context on
+`d884325` (`runs/ooc-units.md`, same RTL), and `make test` on `750b6a3`.
+The link-side RTL is that of `8ccef0d`, and the flow routes with
+timing-driven rip-up.
 
 ## Documents
 

@@ -16,7 +16,7 @@ The merge tree now drops late records in the root only, compares entries with th
 | Full die seed 3, merge clock | 81.4 MHz | 84.8 MHz |
 | Full die seed 4, merge clock | 74.1 MHz | 87.4 MHz |
 
-The figures for `merge_tree` alone come from yosys 0.69 (`synth_ecp5 -nowidelut -top merge_tree`, read as in `make ooc`). The before column is the release 1.0 RTL, and its full-die figures are those of the release run (`runs/release-1.0.md`). The after column for the full die is `make pnr SEED=3` and `make pnr SEED=4` on this RTL with nextpnr 0.11.1. In that netlist the cells under `core.merge_tree` take 14,084 LUT positions: 9,414 in the 32 leaves, 4,075 in the 30 nodes below the root, 314 in the root and 281 in the tree's control.
+The figures for `merge_tree` alone come from yosys 0.69 (`synth_ecp5 -nowidelut -top merge_tree`, read as in `make ooc`). The before column is the RTL of the release candidate `718a459`, and its full-die figures are those of its release run (`runs/release-1.0-candidate.md`). The after column for the full die is `make pnr SEED=3` and `make pnr SEED=4` on this RTL with nextpnr 0.11.1. In that netlist the cells under `core.merge_tree` take 14,084 LUT positions: 9,414 in the 32 leaves, 4,075 in the 30 nodes below the root, 314 in the root and 281 in the tree's control.
 
 The setup report (`setup_report.py --depth 4 --margin-ns 2.0`) finds no merge-clock endpoint below 1 ns of slack on either seed. The worst on seed 3 are these:
 

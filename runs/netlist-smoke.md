@@ -96,10 +96,10 @@ The smoke test passes on the synthesized netlist of that commit. Later
 commits changed the FIFOs, the decoder and the SRAM controller, and the test
 has not been run on them.
 
-## Release 1.0
+## Release candidate `718a459`
 
-On the release design (`718a459`), after the block RAM model learned the
+On the release candidate `718a459`, after the block RAM model learned the
 ports' clock enables (`c03667f`), `traffic_steady` passes on the netlist with
 no miss, 4,072 records received of 4,587 hits sent (515 in allowed loss
 windows), and the planted netlist fails with 3,356 records missing. The run
-is recorded in `release-1.0.md`.
+is recorded in `release-1.0-candidate.md`.

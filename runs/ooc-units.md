@@ -97,7 +97,7 @@ choice is registered a cycle before it is sent.
 ooc-units: receiver_side: summary: every timed clock meets its target; closure NOT shown, unchecked: hold
 ```
 
-| Unit | Clock | Target (MHz) | Achieved (MHz) | Release 1.0 (MHz) |
+| Unit | Clock | Target (MHz) | Achieved (MHz) | Candidate `718a459` (MHz) |
 |---|---|---|---|---|
 | `merge_tree` | merge | 100.0 | 126.6 | 106.2 |
 | `burst_writer` | merge | 100.0 | 187.2 | 170.5 |
@@ -116,7 +116,7 @@ ooc-units: receiver_side: summary: every timed clock meets its target; closure N
 ## Run on commit `541668a`
 
 Run with `make -j2 ooc-units` on a clean clone of commit `541668a`, whose
-RTL is that of release 1.0 (`718a459`).
+RTL is that of the release candidate `718a459`.
 
 ```
 ooc-units: receiver_side: summary: FAIL: clk

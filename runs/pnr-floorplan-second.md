@@ -6,7 +6,7 @@ The synthesized netlist of the fourth full place and route
 (`pnr-full-fourth.md`, commit `e251e58`, not synthesized again) through
 nextpnr-ecp5 0.11.1 with the pnr rule's options (`--placer static --router
 router2`) and `scripts/flow/floorplan.py` loaded with `--pre-place`, on seeds
-1 and 2 side by side. The runs were started by hand with the rule's nextpnr
+1 and 2 side by side. The runs were started outside make with the rule's nextpnr
 command, without `--post-route`, so no routed export was written and the
 routed checks (hold, crossings, start skew) were not run. Seeds 3 and 4 were
 not run, and no second variant was run. The bitstreams were packed with

@@ -5,7 +5,7 @@
 The synthesized netlist of commit `c0a9fe5` (the netlist of `pnr-full-third.md`,
 not synthesized again) through nextpnr-ecp5 0.11.1 with the pnr rule's options
 (`--placer static --router router2`) and `scripts/flow/floorplan.py` loaded
-with `--pre-place`. The runs were started by hand with the rule's nextpnr
+with `--pre-place`. The runs were started outside make with the rule's nextpnr
 command, because the make rule would have synthesized the netlist again.
 At most two runs were in progress at a time.
 

@@ -4,10 +4,10 @@
 
 `make synth` and `make pnr-seeds`, then `make setup-report SEED=n` for every
 seed and `make signoff-seeds`, on a clean clone of commit `750a50a`. The flow
-is that of release 1.0 (`--placer static --router router2`, regions tagged
+is that of the release candidate `718a459` (`--placer static --router router2`, regions tagged
 and not bound).
 
-The release run's reports were read with the new setup report
+The reports of the candidate's release run (`runs/release-1.0-candidate.md`) were read with the new setup report
 (`scripts/signoff/setup_report.py`) first. It times every register input and
 showed 1,550 failing endpoints in 38 unit pairs on seed 3, where nextpnr
 names one path a clock. Four units were reworked against those groups before

@@ -8,7 +8,7 @@ and compares the configuration with the flow's. The re-route produced a
 configuration identical to the flow's (`cmp` found no difference), but
 nextpnr then exited with an error because five clocks miss their targets, so
 the make rule stopped before it renamed the export. The three checks were
-then run by hand on that export with the same commands the make targets use:
+then run outside make on that export with the same commands the make targets use:
 
 ```
 python3 scripts/signoff/timing_check.py hold --export .../export.json.partial

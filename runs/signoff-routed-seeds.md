@@ -78,7 +78,7 @@ with no placement constraint.
 
 The second run's seed 1 left 385 unclassified paths, because synthesis had
 renamed reset synchronizer stages and merged the receivers' training opcode
-into their state registers. The new classification was also run by hand on
+into their state registers. The new classification was also run outside make on
 that run's export and netlist, and left none:
 
 ```

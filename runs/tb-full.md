@@ -1,4 +1,4 @@
-# Full-length testbench on the release design
+# Full-length testbench on the release candidate
 
 ## Command
 

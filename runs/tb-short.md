@@ -1,4 +1,4 @@
-# Short top-level testbench on the release design
+# Short top-level testbench on the release candidate
 
 ## Command
 

@@ -1,4 +1,17 @@
-# Release 1.0 run
+# Release candidate `718a459`
+
+Commit `718a459` was put forward as release 1.0 and did not pass the
+release bars, so it stays a failed release candidate. Three targets of
+its `make release` run failed:
+
+| Target | Cause |
+|---|---|
+| `pnr-seeds` | No seed met every clock. At 77 % of the logic cells the word clocks reached 83 to 87 MHz against 100 and the SRAM clock 77.5 MHz against 125, and seeds 1 and 2 did not route, because router2's overuse shrank and then grew again |
+| `signoff-seeds` | Seeds 1 and 2 had no routed design to check, and on seed 3 the bridge reset level reached the output FIFO's SRAM-side synchronizer 0.015 ns over its one-period limit |
+| `netlist-smoke` | The bench's DP16KD model refused the clock enable that the output FIFO's read port uses, so the test stopped before its first cycle. With the model corrected (`c03667f`) the test passed on the same netlist |
+
+Timing closed later on other RTL (`runs/pnr-full-twenty-fifth.md`), and
+release 1.0 is the commit that the README names.
 
 ## What was run
 
@@ -46,7 +59,7 @@ of which 43,607 are logic LUTs and the rest carry and distributed RAM, and
 Seeds 3 and 4 routed in 87 router2 iterations or fewer and packed into
 bitstreams of 1,701,820 and 1,697,769 bytes, which are not kept. Seeds 1
 and 2 did not route: router2's overuse shrank to 3,873 and 744 wires and then
-grew again, and the runs were stopped by hand at iterations 80 and 134 with
+grew again, and the runs were stopped outside the flow at iterations 80 and 134 with
 6,941 and 6,704 overused wires. The same netlist behaved the same way in an
 earlier run.
 
@@ -80,7 +93,7 @@ The bridge clock now meets its target with 16 % margin. The SRAM clock fell
 from 87 to 91 MHz to 77.5 MHz: the FIFOs' in-reset flags, which every
 SRAM-side unit reads, now route across the bottom half of the die.
 
-![placement of seed 3, coloured by floorplan region](img/release-1.0-seed3.png)
+![placement of seed 3, coloured by floorplan region](img/release-1.0-candidate-seed3.png)
 
 The picture colours each tile by the region that its cells are tagged with
 (blue left link side, green right, red merge, yellow readout, purple host).
@@ -143,6 +156,6 @@ with 3,356 records missing.
 
 ## What follows
 
-Timing is not closed, and two seeds of four do not route at 77 % of the
-logic cells. The README's known issues give each clock's best figure and
-cause.
+Timing was not closed, and two seeds of four did not route at 77 % of the
+logic cells. The sixth to twenty-fifth full runs record the work that
+closed it.
