@@ -486,7 +486,16 @@ Address    Name             Access  Reset         Contents
                                                   six entries low). The next value can
                                                   include levels sampled in the few cycles
                                                   before the read
+0x5830+n   Hits filtered    RC      0             Hits of link ``n`` dropped by its filter
+0x5840+n   Link filter      RW      0             Bits 15:0 channel mask, bit ``c`` set drops
+                                                  channel ``c``. Bits 22:16 energy threshold,
+                                                  a hit with a lower energy is dropped
 =========  ===============  ======  ============  ============================================
+
+The filter registers and their timing are specified in the specification's
+Channel filter section. A write of a link filter register takes effect in
+the word domain before its register block is sent, and a read returns the
+settings that the decoder uses.
 
 Eye-scan windows
 ~~~~~~~~~~~~~~~~

@@ -145,6 +145,8 @@ The control kinds are link down (000), link up (001) and epoch (010).
 
 .. include:: spec/supervision.rst
 
+.. include:: spec/filter.rst
+
 .. include:: spec/merge.rst
 
 Error correction

@@ -193,6 +193,9 @@ Register request and fields             Bridge to each      Level and handshake 
                                         domain
 Register acknowledge and answer         Each domain to      Level and handshake data
                                         bridge
+Link filter settings                    Bridge to word      Part of the register request fields,
+                                                            handshake data. The settings
+                                                            registers are in the word domain
 SYNC event and time base                Command to word     ``bus_sync``, level and handshake
                                         and merge           data
 Training command requests               Word to command     ``sync_bits``, level
@@ -212,6 +215,12 @@ Reference loss flag                     Oscillator to SRAM  ``sync_bits``, level
 Bridge reset at the output FIFO         Bridge to SRAM      ``sync_bits`` and ``reset_sync``,
                                                             level and reset assertion
 ======================================  ==================  =====================================
+
+The filter settings have no crossing of their own. A write reaches the word
+domain as one 32-bit field of a register request, which the register
+crossing samples two word cycles after its request line, and the decoder
+unit loads mask and threshold from it into word-domain registers in one
+cycle. The routed check therefore sees the settings only as request fields.
 
 The block RAM crossings (the link FIFOs, the burst FIFO, the output FIFO and
 the eye-scan memories) have no fabric path to check. Their safety rests on

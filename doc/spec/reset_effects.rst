@@ -14,7 +14,9 @@ Word clock   Every receiver of the side restarts and trains its link again,
              with the side's bit period back at 100 taps. Every decoder
              restarts with its link down, and the 16 link FIFOs of the side
              restart empty, so the merge sees those links absent until they
-             come up again in the current epoch. The word clock keeps
+             come up again in the current epoch. Every filter setting of
+             the side returns to 0, so every hit passes, and the
+             filtered-hit counters restart at 0. The word clock keeps
              running.
 Merge        Every leaf and node is cleared and every leaf is absent. The 32
              link FIFOs and the burst and side FIFOs restart, so their

@@ -178,6 +178,10 @@ Address    Access  Contents
 0x01F              ``0x010 + n``
 0x020 ...  R       Highest write-side level of the FIFO of link ``n`` since
 0x02F              the last read, at address ``0x020 + n``. Cleared on read
+0x030 ...  R       Hits of link ``n`` dropped by its filter, at address
+0x03F              ``0x030 + n``. Cleared on read (Channel filter)
+0x040 ...  R/W     Filter settings of link ``n``, at address ``0x040 + n``
+0x04F              (Channel filter)
 =========  ======  =========================================================
 
 One comparator per side visits the 16 write levels in turn, one per cycle,
@@ -191,7 +195,8 @@ level sampled in the few cycles before the read that is higher than the
 returned peak lands after the clear and counts toward the next value. The
 peaks are cleared in the 16 cycles after the word domain's reset.
 
-Writes and other addresses return ``reg_address_error``. The marks at 0x00A
+Writes to addresses other than ``0x040`` to ``0x04F``, and every other
+address, return ``reg_address_error``. The marks at 0x00A
 and 0x00B never lose an event that meets the read. It sets the mark again.
 
 Ports
@@ -227,6 +232,10 @@ Port                        Direction  Description
 ``write_level[11:0]``       In         FIFO write-side level
 ``write_full``              In         FIFO full, also high during its reset
 ``write_in_reset``          In         FIFO write side in reset
+``channel_mask[15:0]``      In         The link's channel mask (Channel filter)
+``energy_threshold[6:0]``   In         The link's energy threshold
+``filter_event``            Out        One-cycle pulse for every hit taken and
+                                       dropped by the filter
 ``link_up``                 Out        The link is up
 ``link_ack_pending``        Out        The link waits for an acknowledge
 ``link_epoch[7:0]``         Out        The link's epoch number bits 7:0
