@@ -304,3 +304,102 @@ leaf compares bits 47:24 of each entry with the floor.
      - Order and count only, in the generated merge unit tests with 1 % of
        hits out of order and links that join. No test measures how long a
        late record waits.
+
+Channel filter review
+---------------------
+
+These rows cover the per-link channel mask and energy threshold. The change
+was reviewed in the specification before any RTL was written, and the text
+of the Channel filter section already carries each fix. The review also
+worked through the energy boundaries, a link with every channel masked
+during a burst on every link, equal times of dropped and kept hits, dropped
+hits at a FIFO level of 16 or more, the first item after a link-up, an
+acknowledge or a FIFO reset, and the merge floor, and found no fault there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A host reads the filtered-hit counter of a link that drops a hit every
+       eight cycles. The first text let a count reach the counter up to 20
+       cycles after its hit, where the Registers section says a read returns
+       every event up to the cycle before it, so a drop five cycles before
+       the read could appear in either value.
+     - Medium
+     - Each link keeps its latest drops in a pending count, and a read adds
+       that count to the stored value. A read returns every hit dropped
+       before the request reaches the unit.
+     - Unit bench ``link_filters_tb`` (reads at every offset from a drop)
+       and the filter scenarios of ``tb-short``, which compare every counter
+       with the reference model.
+   * - 2
+     - A filter write while hits of the link are in the decoder, and a
+       counter read while the link drops hits, are not in the interface's
+       table of meeting requests, so by its rule their order would be free.
+     - Medium
+     - Both cases are rows of that table.
+     - ``filter_change_mid_traffic`` in ``tb-short``.
+   * - 3
+     - A read that waits for the adder's visit of its link, as the other
+       counters wait for their slot, takes up to 19 cycles and breaks the
+       16-cycle answer rule of the Registers section.
+     - Low
+     - The read does not wait for the visit. It is answered within eight
+       cycles, and two bits of pending count per link hold every drop
+       between visits.
+     - ``link_filters_tb``, which fails on an answer after eight cycles, and
+       an assertion on the pending count.
+   * - 4
+     - A hit with its mask bit set still "becomes one record" by the Records
+       section and writes "one entry for each hit" by the FIFO entries
+       section.
+     - Low
+     - Both sections say each hit that passes its link's filter.
+     - Every filter scenario, whose reference model expects no record of a
+       dropped hit.
+   * - 5
+     - After a word-domain reset the first text set "every register of the
+       side" to 0, but the bit period reads 100 and the side control 1.
+     - Low
+     - The text names the filter registers only.
+     - ``filter_word_reset`` in ``tb-short``.
+   * - 6
+     - After a reference loss and return every filter register reads 0, and
+       a masked channel reaches the host until the host writes again, with
+       no mark in the stream of where that stops.
+     - Low
+     - The section tells you to write the settings once the domain status
+       shows the domain out of reset. Every link then trains for about
+       1.4 ms and takes no hit before it is up. No shadow copy is kept
+       outside the word domain, because it would double the settings
+       storage.
+     - ``filter_word_reset`` in ``tb-short``, which rewrites the settings
+       after the domain status clears and expects no masked hit.
+   * - 7
+     - A masked hit outside the window on a down link could count as a
+       window error by one sentence and be ignored by another.
+     - Low
+     - A down link ignores every hit, and only an up link applies the
+       window to a hit.
+     - Decoder unit bench, filter cases.
+   * - 8
+     - The first text did not say in which cycle the decoder samples its
+       settings, so a hit in the write's cycle could be judged either way.
+     - Low
+     - The decoder samples its ports in the cycle after ``word_valid``, and
+       the filter register loads a write in the second cycle after the
+       request reaches the unit.
+     - Decoder unit bench, filter cases, and ``link_filters_tb``.
+   * - 9
+     - The first text did not place the filter decision, so it could land in
+       the deciding cycle of the decoder.
+     - Low
+     - The filter is decided in a registered stage of its own in the word's
+       second cycle.
+     - ``make ooc UNIT=link_decoder UNIT_MHZ=100`` and the full runs.

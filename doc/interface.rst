@@ -577,6 +577,16 @@ while it counts                                every event up to the cycle of th
                                                about a hundred cycles, so a read can miss
                                                the latest ones. Every event that a read
                                                does not return lands in the next value
+Filtered-hit counter at ``0x5830+n`` read      The read returns every hit of the link
+while the link drops hits                      dropped before the request reaches the decoder
+                                               unit. A hit dropped in that cycle or later is
+                                               in the next value
+Link filter at ``0x5840+n`` written while      Each hit is judged wholly by the old or the
+hits of the link are in the decoder            new settings. Every hit that the receiver
+                                               delivers after the register block of the
+                                               write arrives is judged by the new settings,
+                                               every hit delivered before the command was
+                                               sent by the old ones (Channel filter)
 Link flags at ``0x580A`` or ``0x580B`` read    The event sets its bit again after the read
 in the cycle of an event
 Loss flag cleared in the oscillator cycle of   The write clears the flag and the new loss

@@ -106,7 +106,7 @@ then ``T - E``, where ``T`` is the time base.
 Records
 -------
 
-Each hit becomes one 64-bit record:
+Each hit that passes its link's filter becomes one 64-bit record:
 
 =======  ==========================
 Bits     Field
@@ -124,9 +124,9 @@ when the timestamps are equal.
 Link FIFO entries
 -----------------
 
-The decoder writes one 36-bit entry for each hit, for each marker it does not
-compact away, and for each change of link state. Hits and markers carry only
-timestamp bits 23:0. A time-high entry carrying bits 47:24 is written ahead of
+The decoder writes one 36-bit entry for each hit that passes its link's
+filter (Channel filter), for each marker it does not compact away, and for
+each change of link state. Hits and markers carry only timestamp bits 23:0. A time-high entry carrying bits 47:24 is written ahead of
 any hit or marker whose upper bits differ from the last ones written, and
 after every link-up and epoch entry.
 

@@ -25,8 +25,8 @@ passes. A threshold of 0 passes every energy, and the largest threshold, 127,
 passes only hits of energy 127. Markers and control words are never
 filtered.
 
-The register is at ``0x040 + n`` of the side's decoder unit (``0x5840 + n``
-on the left, ``0x6840 + n`` on the right) for link ``n`` of the side. Bits
+The register of link ``n`` of a side is at ``0x040 + n`` of the side's
+decoder unit (``0x5840 + n`` on the left, ``0x6840 + n`` on the right). Bits
 31:23 read as 0 and ignore writes. Both fields are written together by one
 register write, so the decoder never judges a hit by the mask of one setting
 and the threshold of another.
@@ -37,52 +37,71 @@ Dropped hits
 A chip sends a marker only when it has had no hit for 1 us, so a link whose
 hits are all dropped would otherwise look silent to the supervision and hold
 back the merge. The decoder therefore treats every hit that the filter drops
-exactly as a marker with the hit's extended time:
+exactly as a marker with the hit's extended time, once it has taken the hit:
 
-* The hit is classified and extended as a hit. It must lie in the window
-  for a hit (k = 20), and a hit outside it is a window error whatever the
-  filter says. The identical-word test compares the received words as
+* While the link is up, a hit is classified and extended as a hit, whatever
+  the filter says. It must lie in the window for a hit (k = 20). A hit
+  outside the window is a window error, and a stuck or identical word is
+  handled as before. While the link is down, every hit is ignored, as
   before.
-* A dropped hit that the decoder takes restarts the silence limit, and it
-  counts as an advance when it is later than every earlier hit or marker. It
-  never brings a down link up, because a down link ignores every word but a
-  marker.
+* A hit that the decoder takes (the link is up, and the hit is neither
+  stuck nor identical to the previous word and lies in the window) and that
+  the filter drops restarts the silence limit. It counts as an advance when
+  it is later than every earlier hit or marker.
 * The decoder writes, holds or compacts it by the marker rules (FIFO writes),
   as a marker entry with bits 23:0 of its time, and counts it in the marker
   counters there. The merge therefore takes it as the link's promise that no
   later hit is earlier.
 
-A dropped hit is counted in the link's filtered-hits counter when the decoder
-takes it, that is, when the link is up and the hit lies in the window and is
-not identical to the previous word. A hit that the decoder ignores or counts
-as an error is not counted there.
+Every hit that the decoder takes and drops is counted in the link's
+filtered-hit counter. A hit that it ignores or counts as an error is not.
+
+The decoder decides the filter from the word's channel and energy fields in
+a registered stage of its own, in the word's second cycle, and the decision
+about the hit takes that result from a register.
 
 When settings apply
 ~~~~~~~~~~~~~~~~~~~
 
-The decoder judges a hit by the settings that its link's register holds in
-the cycle after the hit's ``word_valid``. The register takes a write in the
-cycle in which the decoder unit performs it, before its answer leaves the
-unit. Every hit that the receiver delivers after the register block of the
-write has reached you is therefore judged by the new settings, and every hit
-delivered before the write was sent by the old ones. A hit in between is
-judged wholly by one of the two.
+The decoder judges a hit by the values at its ``channel_mask`` and
+``energy_threshold`` ports in the cycle after the hit's ``word_valid``. The
+ports come straight from the link's filter register, which loads a write in
+the second cycle after the request reaches the decoder unit, one cycle
+before the unit answers. Seen from the host, every hit that the receiver
+delivers after the register block of the write has arrived is judged by the
+new settings, and every hit delivered before the write command was sent by
+the old ones. A hit in between is judged wholly by one of the two.
 
 A reset of the word domain, alone or as part of the controlled start at
-power-up, after a PLL has lost lock or when the reference returns, sets every
-register of the side to 0, so every hit passes until you write the settings
-again. A status block with the reference-lost flag tells you that this has
-happened. Nothing else changes the settings. A retrain of one link or of the
-side, a link going down or up, a SYNC and a reset of any other domain leave
-them as they are.
+power-up, after a PLL has lost lock or when the reference returns, sets
+every filter register of the side to 0, so every hit passes until you write
+the settings again. Nothing else changes the settings. A retrain of one link
+or of the side, a link going down or up, a SYNC and a reset of any other
+domain leave them as they are.
+
+After a word-domain reset, write the settings again as soon as the domain
+status register (``0x0002``) shows the domain out of reset. A write that
+arrives earlier is answered with status 1 and changes nothing. Every link of
+the domain then trains for about 1.4 ms (Link training, Retrain time) and
+takes no hit before it is up, so settings written within that time apply to
+every hit. A status block with the reference-lost flag tells you that a
+controlled start is coming.
 
 Filtered-hit counters
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each link has a 32-bit counter of the hits that its filter dropped, at
 ``0x030 + n`` of the side's decoder unit. It saturates and is cleared when it
-is read, like the other counters, and a hit dropped in the cycle of the
-clearing read is counted in the next value. The counters of a side are kept
-in a small RAM that one adder updates, so a count can reach the counter up
-to 20 cycles after its hit is dropped. A read is answered within 16 cycles.
-A reset of the word domain clears the counters.
+is read, like the other counters. A hit is dropped in the cycle in which the
+decoder's ``filter_event`` is high. A read returns every hit of its link
+dropped before the cycle in which the request reaches the decoder unit, and
+a hit dropped in that cycle or later is counted in the next value. A read is
+answered within eight cycles. A reset of the word domain clears the
+counters.
+
+The counters of a side are kept in a small RAM that one adder updates, and
+each link keeps its latest drops in a pending count of its own. The adder
+visits the links in turn and adds each pending count to its counter, and a
+read adds its link's pending count to the stored value. A link drops at most
+one hit every eight cycles, so two bits of pending count hold every drop
+between two visits of the adder.

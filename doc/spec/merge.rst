@@ -197,8 +197,9 @@ FIFO is empty.
 The leaf reads a link-down entry in the cycle it reaches the head of its input
 stage, even when its output buffer is full. The root stops waiting on that
 link at most seven merge cycles (93 ns) after ``fifo_read`` for the entry.
-With the decoder's 4 us silence timer and the FIFO's pointer synchronizer,
-the merge stops waiting on a dead link about 4.2 us after its last word,
+With the decoder's silence limit of 4 to 5 us (Link supervision) and the
+FIFO's pointer synchronizer, the merge stops waiting on a dead link about
+5.2 us after its last word,
 within the 10 us that the requirements set.
 
 Floor rule
@@ -257,7 +258,7 @@ behind the floor as stated above. Every key
 therefore lies between the floor less 2^24 units and the merge time plus the
 window, a span of less than 2^30 + 2^25 units, as long as no record waits in
 the tree for more than 1.3 s. A record waits only for a live link's view,
-which the decoder's silence timer ends within 4 us, or for ``out_ready``, so
+which the decoder's silence limit ends within 5 us, or for ``out_ready``, so
 ``out_ready`` must never stay low for 1.3 s.
 
 The root rebuilds timestamp bits 47:32 as it takes a record. Of the three
