@@ -722,8 +722,10 @@ void Bench::reference(bool on)
         restarts_.push_back(now_);
 
         // the merge domain reset loses what the link FIFOs and the tree hold, as a merge reset does
-        for (int link = 0; link < LINKS; ++link)
+        for (int link = 0; link < LINKS; ++link) {
             reference_.allow_loss(link, now_ - 200 * FS_PER_US, now_ + 2 * WORD_PERIOD, "reference loss");
+            reference_.filter_reset(link, now_);
+        }
         clocks_[COMMAND].running = false;
         clocks_[MERGE].running = false;
         *clocks_[COMMAND].port = 0;

@@ -9,6 +9,10 @@ namespace tb {
 Chip::Chip(int link, uint64_t seed, Time word_phase)
     : link_(link), random_(seed), word_phase_(word_phase)
 {
+    for (int channel = 0; channel < 16; ++channel)
+        channels_.push_back(uint8_t(channel));
+    for (int energy = 0; energy < 128; ++energy)
+        energies_.push_back(uint8_t(energy));
 }
 
 uint64_t Chip::first_word_after(Time t) const
@@ -48,22 +52,22 @@ void Chip::enqueue_hit(Time at)
     item.ack = false;
     item.stamp = counter(at);
     item.epoch = epoch_;
-    item.channel = uint8_t(random_.below(16));
-    item.energy = uint8_t(random_.below(128));
+    item.channel = channels_[size_t(random_.below(int(channels_.size())))];
+    item.energy = energies_[size_t(random_.below(int(energies_.size())))];
     item.stamped = at;
 
     // keep away from the all-ones word and from two equal hit words in a row
-    if (item.channel == 15 && item.energy == 127)
+    auto hit_word = [&] {
+        return 0x80000000u | uint32_t(item.channel) << 27 | uint32_t(item.energy) << 20 |
+               uint32_t(item.stamp & 0xFFFFF);
+    };
+    if (hit_word() == 0xFFFFFFFFu)
         item.energy = 126;
-    uint32_t word = 0x80000000u | uint32_t(item.channel) << 27 | uint32_t(item.energy) << 20 |
-                    uint32_t(item.stamp & 0xFFFFF);
-    if (word == last_hit_word_) {
-        item.energy ^= 1;
-        if (item.channel == 15 && item.energy == 127)
-            item.energy = 125;
-    }
-    last_hit_word_ = 0x80000000u | uint32_t(item.channel) << 27 | uint32_t(item.energy) << 20 |
-                     uint32_t(item.stamp & 0xFFFFF);
+    if (hit_word() == last_hit_word_)
+        item.energy = item.energy == 127 ? 126 : uint8_t(item.energy ^ 1);
+    if (hit_word() == 0xFFFFFFFFu)
+        item.energy = 125;
+    last_hit_word_ = hit_word();
     queue_.push_back(item);
 }
 

@@ -46,6 +46,9 @@ public:
     void set_powered(bool on) { powered_ = on; }
     void step_counter(Time at, uint64_t units);
     void hold_markers(Time from, Time to) { hold_from_ = from; hold_to_ = to; }
+    // values that new hits draw their channel and energy from, uniformly
+    void set_channels(const std::vector<uint8_t>& values) { channels_ = values; }
+    void set_energies(const std::vector<uint8_t>& values) { energies_ = values; }
     double rate() const { return rate_; }
 
     // commands, at the reference edge where the parity bit was taken
@@ -93,6 +96,8 @@ private:
     Time marker_interval_ = 920 * FS_PER_NS;
     Time next_poisson_ = -1;
     std::vector<Burst> bursts_;
+    std::vector<uint8_t> channels_;
+    std::vector<uint8_t> energies_;
     std::deque<Item> queue_;
     Time generated_to_ = 0;
 

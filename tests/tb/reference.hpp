@@ -4,6 +4,7 @@
 
 #include "chip.hpp"
 
+#include <array>
 #include <functional>
 #include <string>
 #include <map>
@@ -33,6 +34,23 @@ bool key_before(uint64_t time_a, int chip_a, uint64_t time_b, int chip_b);
 // reason of the window that every link has until its first TRAIN_ON
 inline const std::string UNTRAINED_REASON = "before the first training";
 
+// Link filter register: bits 15:0 channel mask, bits 22:16 energy threshold
+constexpr uint32_t FILTER_BITS = 0x7FFFFF;
+
+// The receiver delivers a hit word to its decoder, and the decoder drops it,
+// within this time of the word's start on the line
+constexpr Time FILTER_DELIVERY = FS_PER_US;
+
+enum class Judged : uint8_t { Unknown, Kept, Dropped, Either };
+
+struct FilterChange {
+    Time sent;     // command queued at the host, or reset requested
+    Time arrived;  // register block at the host, INT64_MAX while a reset waits for the link's TRAIN_ON
+    uint32_t value;
+    bool applied;  // false when the write may only have been performed before a reset
+    bool reset;
+};
+
 struct LossWindow {
     int link;
     Time from;
@@ -50,10 +68,15 @@ struct ReferenceSummary {
     uint64_t duplicates = 0;
     uint64_t order_errors = 0;
     uint64_t reported_loss = 0;
+    uint64_t filtered = 0;            // dropped by their link's filter
+    uint64_t filter_either = 0;       // judged while the settings changed, so kept or dropped
+    uint64_t either_missing = 0;      // of those, not received
+    uint64_t filtered_delivered = 0;  // dropped by the filter, yet received
 };
 
 class Reference {
 public:
+    Reference() { filter_written_.fill(-1); }
     void hit(const Emitted& emitted);
     void allow_loss(int link, Time from, Time to, const std::string& reason);
     void close_windows(int link, Time at);
@@ -71,6 +94,19 @@ public:
     uint64_t expected_records(Time sent_before) const;
 
     const std::vector<Emitted>& hits() const { return hits_; }
+
+    // channel filter
+    bool filter_drops(uint32_t setting, int channel, int energy) const;
+    void filter_write(int link, Time sent, Time arrived, uint32_t value, bool applied);
+    // a word domain reset or controlled start: settings and counter back to 0
+    void filter_reset(int link, Time at);
+    uint32_t filter_setting(int link) const { return filter_now_[size_t(link)]; }
+    Time filter_written(int link) const { return filter_written_[size_t(link)]; }
+    Judged judged(size_t index) const;
+    // add one counter read and check the running total; false on a miss
+    bool filtered_read(int link, uint32_t value, Time sent, Time answered);
+    // hits since the last reset outside the loss windows not judged by the settings now in force
+    uint64_t filter_not_in_force(int link) const;
     // drops that the merge's ordering rules allow, judged by the bench
     std::function<bool(const Emitted&)> late_allowed;
     void set_corruption(const std::string& kind) { corruption_ = kind; }
@@ -96,10 +132,20 @@ private:
     };
     bool optional(const Emitted& emitted) const;
     bool untrained(const Emitted& emitted) const;
+    bool decoder_may_skip(const Emitted& emitted) const;
+    void possible_settings(const Emitted& emitted, std::vector<uint32_t>& settings) const;
+    void filter_changed() { std::fill(judged_.begin(), judged_.end(), Judged::Unknown); }
     void check_record(uint64_t value, int epoch, Time when);
 
     std::vector<Emitted> hits_;
     std::vector<int> seen_;
+    std::array<std::vector<size_t>, LINKS> by_link_;
+    std::array<std::vector<FilterChange>, LINKS> filter_changes_;
+    std::array<uint32_t, LINKS> filter_now_{};
+    std::array<Time, LINKS> filter_written_{};
+    std::array<Time, LINKS> counter_start_{};
+    std::array<uint64_t, LINKS> counter_total_{};
+    mutable std::vector<Judged> judged_;
     std::unordered_map<Key, std::vector<size_t>, KeyHash> index_;
     std::vector<LossWindow> windows_;
     ReferenceSummary summary_;

@@ -268,6 +268,8 @@ void Scenario::execute(const Statement& statement)
             if (what == "rate") b.chip(link).set_rate(parse_number(word(statement, 3)));
             else if (what == "quiet") b.chip(link).set_rate(0.0);
             else if (what == "marker") b.chip(link).set_marker_interval(parse_time(word(statement, 3)));
+            else if (what == "channel") b.chip(link).set_channels(values(word(statement, 3), 16));
+            else if (what == "energy") b.chip(link).set_energies(values(word(statement, 3), 128));
             else fail(statement, "unknown chip setting '" + what + "'");
         }
     } else if (name == "wait") {
@@ -296,11 +298,15 @@ void Scenario::execute(const Statement& statement)
             if (!b.run_until([&] { return b.reference_model().complete(cutoff); }, timeout))
                 console.miss("records sent before %.1f us still missing after %.0f us", to_us(cutoff),
                              to_us(timeout));
+        } else if (what == "out_of_reset") {
+            wait_out_of_reset(statement);
         } else {
             fail(statement, "unknown wait '" + what + "'");
         }
     } else if (name == "write" || name == "read") {
         access(statement, name == "write");
+    } else if (name == "filter") {
+        write_filters(statement);
     } else if (name == "sync") {
         Statement write{statement.line, {"write", "SYNC", "1"}};
         access(write, true);
@@ -331,6 +337,10 @@ void Scenario::execute(const Statement& statement)
             check_word_phase(links(word(statement, 2)));
         else if (what == "eye")
             check_eye(links(word(statement, 2)));
+        else if (what == "filter")
+            check_filters(links(word(statement, 2)));
+        else if (what == "filtered")
+            check_filtered(links(word(statement, 2)));
         else
             fail(statement, "unknown check '" + what + "'");
     } else if (name == "burst") {
@@ -440,6 +450,15 @@ void Scenario::execute(const Statement& statement)
             int link = links(word(statement, 2))[0];
             Time limit = parse_time(word(statement, 3));
             measure_merge_wait(link, limit);
+        } else if (what == "filter_in_force") {
+            for (int link : links(word(statement, 2))) {
+                uint64_t count = b.reference_model().filter_not_in_force(link);
+                console.progress("filter: link %d, %llu hits since the last reset not judged by setting 0x%06x",
+                                 link, (unsigned long long)count, b.reference_model().filter_setting(link));
+                if (count > 0)
+                    console.miss("filter: %llu hits of link %d after it came up were not judged by setting 0x%06x",
+                                 (unsigned long long)count, link, b.reference_model().filter_setting(link));
+            }
         } else if (what == "status_block") {
             uint32_t code = uint32_t(parse_number(word(statement, 2)));
             bool seen = false;
@@ -450,12 +469,14 @@ void Scenario::execute(const Statement& statement)
         } else if (what == "losses_reported") {
             // hits sent before a link's first training never reached the core, so no block reports them
             ReferenceSummary summary = b.reference_model().finish(b.now() - 150 * FS_PER_US, false);
+            // a missing hit judged while its filter changed may have been dropped or lost
             uint64_t lost = summary.optional_missing - summary.untrained_missing;
-            console.progress("losses: %llu records lost after the first training (%llu more sent before it), "
-                             "%llu reported in blocks",
+            uint64_t either = summary.either_missing;
+            console.progress("losses: %llu records lost after the first training (%llu more sent before it, %llu "
+                             "judged while a filter changed), %llu reported in blocks",
                              (unsigned long long)lost, (unsigned long long)summary.untrained_missing,
-                             (unsigned long long)summary.reported_loss);
-            if (lost != summary.reported_loss)
+                             (unsigned long long)either, (unsigned long long)summary.reported_loss);
+            if (summary.reported_loss < lost || summary.reported_loss > lost + either)
                 console.miss("%llu records lost but %llu reported", (unsigned long long)lost,
                              (unsigned long long)summary.reported_loss);
         } else if (what == "peak_rate") {
@@ -541,10 +562,12 @@ void Scenario::execute(const Statement& statement)
 void Scenario::measure_merge_wait(int link, Time limit)
 {
     Bench& b = bench();
-    if (fault_start_[link] < 0) {
-        console.miss("merge wait: link %d has no fault to measure from", link);
+    Time from = std::max(fault_start_[link], b.reference_model().filter_written(link));
+    if (from < 0) {
+        console.miss("merge wait: link %d has no fault or filter write to measure from", link);
         return;
     }
+    const char* cause = from == fault_start_[link] ? "fault" : "filter write";
 
     // when each record of the other links reached the SRAM
     std::unordered_map<uint64_t, Time> written;
@@ -582,18 +605,17 @@ void Scenario::measure_merge_wait(int link, Time limit)
         return std::make_pair(worst, queued.size());
     };
 
-    Time from = fault_start_[link];
     auto [worst, counted] = longest_stall(from, b.now());
     auto [baseline, before] = longest_stall(from - 40 * FS_PER_US, from);
     if (counted == 0) {
-        console.miss("merge wait: no hits of other links queued after the fault on link %d", link);
+        console.miss("merge wait: no hits of other links queued after the %s on link %d", cause, link);
         return;
     }
-    console.progress("merge wait: link %d fault, longest stall of the merge with %zu hits of other links queued "
-                     "%.2f us (%.2f us in the 40 us before the fault), limit %.1f us",
-                     link, counted, to_us(worst), to_us(baseline), to_us(limit));
+    console.progress("merge wait: link %d %s, longest stall of the merge with %zu hits of other links queued "
+                     "%.2f us (%.2f us in the 40 us before it), limit %.1f us",
+                     link, cause, counted, to_us(worst), to_us(baseline), to_us(limit));
     if (worst >= limit)
-        console.miss("merge wait %.2f us after the fault on link %d, limit %.1f us", to_us(worst), link,
+        console.miss("merge wait %.2f us after the %s on link %d, limit %.1f us", to_us(worst), cause, link,
                      to_us(limit));
     (void)before;
 }
@@ -842,8 +864,10 @@ void Scenario::open_reset_windows(const std::string& domain)
     b.domain_reset(domain);
     for (int link = 0; link < LINKS; ++link) {
         int side = link / LINKS_PER_SIDE;
-        if ((domain == "WORD_LEFT" && side == 0) || (domain == "WORD_RIGHT" && side == 1))
+        if ((domain == "WORD_LEFT" && side == 0) || (domain == "WORD_RIGHT" && side == 1)) {
             b.reference_model().allow_loss(link, now - 30 * FS_PER_US, INT64_MAX, "word domain reset");
+            b.reference_model().filter_reset(link, now);
+        }
         else if (domain == "MERGE")
             b.reference_model().allow_loss(link, now - 200 * FS_PER_US, now + 20 * FS_PER_US, "merge reset");
         else if (domain == "COMMAND")
@@ -976,6 +1000,169 @@ void Scenario::check_eye(const std::vector<int>& wanted)
     }
 }
 
+// Channel or energy values: uniform, a number, a range (0-3) or a list (1,5,9)
+std::vector<uint8_t> Scenario::values(const std::string& text, int limit) const
+{
+    std::vector<uint8_t> result;
+    if (text == "uniform") {
+        for (int value = 0; value < limit; ++value)
+            result.push_back(uint8_t(value));
+        return result;
+    }
+    std::stringstream stream(text);
+    std::string part;
+    while (std::getline(stream, part, ',')) {
+        size_t dash = part.find('-');
+        int low = 0, high = 0;
+        try {
+            low = std::stoi(part.substr(0, dash));
+            high = dash == std::string::npos ? low : std::stoi(part.substr(dash + 1));
+        } catch (...) {
+            throw ScenarioError{"bad value list '" + text + "'"};
+        }
+        if (low < 0 || high >= limit || low > high)
+            throw ScenarioError{"bad value list '" + text + "', values run from 0 to " + std::to_string(limit - 1)};
+        for (int value = low; value <= high; ++value)
+            result.push_back(uint8_t(value));
+    }
+    return result;
+}
+
+int Scenario::filter_address(int link, const char* left, const char* right) const
+{
+    return address(link < LINKS_PER_SIDE ? left : right) + link % LINKS_PER_SIDE;
+}
+
+// One register write per link. A write answered with status 0 is in force
+// from its register block on, and one answered with status 1 or 2 may have
+// been performed before the reset that cut it off.
+void Scenario::write_filters(const Statement& statement)
+{
+    Bench& b = bench();
+    uint32_t value = 0;
+    size_t next = 3;
+    if (word(statement, 2) == "raw") {
+        value = uint32_t(parse_number(word(statement, 3)));
+        next = 4;
+    } else {
+        uint32_t mask = uint32_t(parse_number(word(statement, 2)));
+        uint32_t threshold = uint32_t(parse_number(word(statement, 3)));
+        if (mask > 0xFFFF || threshold > 127)
+            fail(statement, "a filter takes a 16-bit mask and a threshold of 0 to 127");
+        value = mask | threshold << 16;
+        next = 4;
+    }
+    int want_status = 0;
+    for (; next < statement.words.size(); next += 2) {
+        if (statement.words[next] != "status")
+            fail(statement, "unknown option '" + statement.words[next] + "'");
+        want_status = int(parse_number(word(statement, next + 1)));
+    }
+    std::vector<int> wanted = links(word(statement, 1));
+    console.progress("filter: links %s set to 0x%08x (mask 0x%04x, threshold %u)", word(statement, 1).c_str(),
+                     value, value & 0xFFFF, value >> 16 & 0x7F);
+    for (int link : wanted) {
+        int target = filter_address(link, "LEFT_FILTER", "RIGHT_FILTER");
+        Time sent = b.now();
+        int tag = b.access(OPERATION_WRITE, uint16_t(target), value);
+        RegisterReply reply;
+        if (!b.wait_reply(tag, 100 * FS_PER_US, reply)) {
+            console.miss("filter: write of link %d (0x%04x) not answered within 100 us", link, target);
+            b.reference_model().filter_write(link, sent, b.now(), value, false);
+            continue;
+        }
+        if (reply.status != want_status)
+            console.miss("filter: write of link %d (0x%04x) answered with status %d, expected %d", link, target,
+                         reply.status, want_status);
+        // The reference keeps to the specification after a wrong answer, so a
+        // write refused with status 3 still leaves the hits judged by its settings.
+        if (reply.status == 0 || (reply.status == 3 && want_status == 0))
+            b.reference_model().filter_write(link, sent, reply.answered, value, true);
+        else if (reply.status != 3)
+            b.reference_model().filter_write(link, sent, reply.answered, value, false);
+    }
+}
+
+// Read back every filter register against the settings the reference holds
+void Scenario::check_filters(const std::vector<int>& wanted)
+{
+    Bench& b = bench();
+    int differ = 0, read = 0;
+    for (int link : wanted) {
+        uint32_t value = 0;
+        if (!read_register(filter_address(link, "LEFT_FILTER", "RIGHT_FILTER"), value))
+            continue;
+        ++read;
+        uint32_t expect = b.reference_model().filter_setting(link);
+        if (value != expect && differ++ < 8)
+            console.miss("filter: link %d register reads 0x%08x, expected 0x%08x", link, value, expect);
+    }
+    console.progress("filter: settings of %d of %zu links read back, %d differ", read, wanted.size(), differ);
+}
+
+// Read every filtered-hit counter and check its running total
+void Scenario::check_filtered(const std::vector<int>& wanted)
+{
+    Bench& b = bench();
+    int wrong = 0;
+    for (int link : wanted) {
+        int target = filter_address(link, "LEFT_FILTERED", "RIGHT_FILTERED");
+        Time sent = b.now();
+        int tag = b.access(OPERATION_READ, uint16_t(target), 0);
+        RegisterReply reply;
+        if (!b.wait_reply(tag, 100 * FS_PER_US, reply)) {
+            console.miss("filter: counter read of link %d (0x%04x) not answered within 100 us", link, target);
+            ++wrong;
+            continue;
+        }
+        if (reply.status != 0) {
+            console.miss("filter: counter read of link %d (0x%04x) answered with status %d", link, target,
+                         reply.status);
+            ++wrong;
+            continue;
+        }
+        wrong += !b.reference_model().filtered_read(link, reply.data, sent, reply.answered);
+    }
+    console.progress("filter: counters of %zu links read, %d wrong", wanted.size(), wrong);
+}
+
+// Poll the domain status until it shows the domain out of reset
+void Scenario::wait_out_of_reset(const Statement& statement)
+{
+    Bench& b = bench();
+    std::string domain = word(statement, 3);
+    std::string upper = domain;
+    std::transform(upper.begin(), upper.end(), upper.begin(), ::toupper);
+    static const std::map<std::string, int> bits = {{"COMMAND", 2},   {"MERGE", 3},      {"SRAM", 4},
+                                                    {"WORD_LEFT", 5}, {"WORD_RIGHT", 6}};
+    auto found = bits.find(upper);
+    if (found == bits.end())
+        fail(statement, "'wait out_of_reset' takes a domain that the domain status shows");
+    Time timeout = parse_time(word(statement, 2));
+    Time start = b.now();
+    int polls = 0;
+
+    // the reset starts 32 oscillator cycles after its write, so see it begin first
+    bool seen = false;
+    while (b.now() - start < timeout) {
+        uint32_t status = 0;
+        ++polls;
+        if (!read_register(address("DOMAIN_STATUS"), status))
+            return;
+        bool in_reset = status >> found->second & 1;
+        if (in_reset && !seen)
+            console.progress("domain status: %s in reset after %.2f us", domain.c_str(), to_us(b.now() - start));
+        seen |= in_reset;
+        if (seen && !in_reset) {
+            console.progress("domain status: %s out of reset after %.2f us, %d reads", domain.c_str(),
+                             to_us(b.now() - start), polls);
+            return;
+        }
+    }
+    console.miss("domain status: %s %s within %.0f us", domain.c_str(),
+                 seen ? "did not leave reset" : "never showed a reset", to_us(timeout));
+}
+
 void Scenario::finish()
 {
     Bench& b = bench();
@@ -990,6 +1177,9 @@ void Scenario::finish()
                      (unsigned long long)summary.required_missing, (unsigned long long)summary.optional_missing,
                      (unsigned long long)summary.unexpected, (unsigned long long)summary.duplicates,
                      (unsigned long long)summary.order_errors, (unsigned long long)summary.reported_loss);
+    console.progress("filters: %llu hits dropped, %llu judged while their filter changed, %llu dropped hits delivered",
+                     (unsigned long long)summary.filtered, (unsigned long long)summary.filter_either,
+                     (unsigned long long)summary.filtered_delivered);
     console.progress("blocks: %llu received, %d data blocks, shortest %d records, %llu records written to the SRAM",
                      (unsigned long long)b.host().blocks(), b.data_blocks(), b.shortest_block(),
                      (unsigned long long)b.records_written());

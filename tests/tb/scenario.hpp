@@ -37,6 +37,12 @@ private:
     void access(const Statement& statement, bool write);
     void finish();
     void measure_merge_wait(int link, Time limit);
+    std::vector<uint8_t> values(const std::string& text, int limit) const;
+    int filter_address(int link, const char* left, const char* right) const;
+    void write_filters(const Statement& statement);
+    void check_filters(const std::vector<int>& wanted);
+    void check_filtered(const std::vector<int>& wanted);
+    void wait_out_of_reset(const Statement& statement);
     bool read_register(int target, uint32_t& value);
     void reset_probe(const Statement& statement);
     void reset_access(const Statement& statement);

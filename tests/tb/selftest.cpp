@@ -215,6 +215,101 @@ int checker_run(const std::string& corruption, const std::string& stream_fault)
     return console.misses() - before;
 }
 
+// Hits of four filtered links, one of whose settings change mid-stream, as
+// ideal blocks and final counter reads. The drops are decided here by the
+// rule itself, not by the reference model.
+int filter_run(const std::string& reference_fault, const std::string& stream_fault)
+{
+    int before = console.misses();
+    Reference reference;
+    reference.set_corruption(reference_fault);
+    reference.epoch_started(1, 0);
+    const int links[4] = {0, 9, 18, 27};
+    const uint32_t first[4] = {0x000000F0, 20u << 16, 0x0000FFFF, 0};
+    const uint32_t second[4] = {0x000000F0, 0x00000003 | 21u << 16, 0x0000FFFF, 0};
+    const Time change_sent = 300 * FS_PER_US;
+    const Time change_arrived = 302 * FS_PER_US;
+    for (int i = 0; i < 4; ++i)
+        reference.filter_write(links[i], 0, FS_PER_US / 2, first[i], true);
+    reference.filter_write(9, change_sent, change_arrived, second[1], true);
+
+    // the old settings judge hits in flight during the change
+    auto drops = [](uint32_t setting, int channel, int energy) {
+        return (setting >> channel & 1) != 0 || energy < int(setting >> 16 & 0x7F);
+    };
+    std::vector<Emitted> kept;
+    uint64_t dropped[4] = {0, 0, 0, 0};
+    Random random(9);
+    for (int i = 0; i < 800; ++i) {
+        int which = random.below(4);
+        Emitted emitted;
+        emitted.link = links[which];
+        emitted.epoch = 1;
+        emitted.stamp = uint64_t(i) * 40;
+        emitted.channel = uint8_t(random.below(16));
+        emitted.energy = uint8_t(which == 1 ? 19 + random.below(3) : random.below(128));
+        emitted.sent = FS_PER_US + Time(i) * FS_PER_US;
+        emitted.word = 0x80000000u | uint32_t(emitted.channel) << 27 | uint32_t(emitted.energy) << 20 |
+                       uint32_t(emitted.stamp & 0xFFFFF);
+        reference.hit(emitted);
+        uint32_t setting = emitted.sent >= change_arrived ? second[which] : first[which];
+        if (drops(setting, emitted.channel, emitted.energy))
+            ++dropped[which];
+        else
+            kept.push_back(emitted);
+    }
+
+    // a planted leak delivers the first dropped hit of link 18
+    if (stream_fault == "leak") {
+        Emitted leak;
+        leak.link = 18;
+        leak.epoch = 1;
+        for (const Emitted& emitted : reference.hits())
+            if (emitted.link == 18) {
+                leak = emitted;
+                break;
+            }
+        kept.push_back(leak);
+        std::stable_sort(kept.begin(), kept.end(),
+                         [](const Emitted& a, const Emitted& b) { return key_before(a.stamp, a.link, b.stamp, b.link); });
+    }
+
+    HostFeed feed;
+    feed.idle(20);
+    feed.host.on_block = [&](const Block& block) {
+        for (size_t i = 0; i + 1 < block.payload.size(); i += 2)
+            reference.record(uint64_t(block.payload[i]) << 32 | block.payload[i + 1], block.epoch, block.received);
+    };
+    uint32_t sequence = 0;
+    for (size_t i = 0; i < kept.size();) {
+        std::vector<uint32_t> payload;
+        while (i < kept.size() && payload.size() < 2 * 510) {
+            Record record{kept[i].stamp, kept[i].link, kept[i].channel, kept[i].energy};
+            payload.push_back(uint32_t(record.encode() >> 32));
+            payload.push_back(uint32_t(record.encode()));
+            ++i;
+        }
+        feed.send(make_block(1, 0, 0, sequence++, 0, payload));
+    }
+
+    // one read in mid-stream and one when every link is quiet
+    Time end = 900 * FS_PER_US;
+    for (int i = 0; i < 4; ++i) {
+        uint64_t early = 0;
+        for (const Emitted& emitted : reference.hits()) {
+            uint32_t setting = emitted.sent >= change_arrived ? second[i] : first[i];
+            if (emitted.link == links[i] && emitted.sent < 100 * FS_PER_US &&
+                drops(setting, emitted.channel, emitted.energy))
+                ++early;
+        }
+        uint64_t late = dropped[i] - early + (stream_fault == "count" && i == 2 ? 1 : 0);
+        reference.filtered_read(links[i], uint32_t(early), 100 * FS_PER_US, 100 * FS_PER_US);
+        reference.filtered_read(links[i], uint32_t(late), end, end + FS_PER_US);
+    }
+    reference.finish(INT64_MAX, true);
+    return console.misses() - before;
+}
+
 bool sram_run(char* detail)
 {
     int before = console.misses();
@@ -289,6 +384,14 @@ int main()
         result(name, checker_run(fault, "") > 0);
     }
     result("checker catches a flipped bit on the bridge", checker_run("", "bitflip") > 0);
+
+    // channel filter in the reference and in the stream
+    std::printf("-- filter runs: misses printed below are expected on the planted faults\n");
+    result("filter checks pass an ideal stream", filter_run("", "") == 0);
+    result("filter checks catch a dropped hit delivered", filter_run("", "leak") > 0);
+    result("filter checks catch a counter one high", filter_run("", "count") > 0);
+    result("filter checks catch a reference that drops at the threshold", filter_run("filter_boundary", "") > 0);
+    result("filter checks catch a reference counter one off", filter_run("filter_count", "") > 0);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
