@@ -58,10 +58,13 @@ Merge                   ``merge_reset``           As the word domains
 Burst FIFO write side   ``merge_burst_reset``     The merge reset, synchronized a second
                                                   time beside the burst FIFO
 Command                 ``command_reset``         Power-up, reference or PLL loss, the
-                                                  domain-reset register
-Start sequencer         ``start_reset``           The whole acquisition side only, so a
-                                                  command reset alone leaves the word
-                                                  clocks running
+                                                  domain-reset register. The command
+                                                  unit enters reset two cycles after it
+Start sequencer         ``start_reset``           The whole acquisition side only. It
+                                                  also resets the command outputs and
+                                                  the training mask, so a command reset
+                                                  alone leaves the word clocks running
+                                                  and lets a started frame finish
 SRAM                    ``sram_reset``            Power-up, bridge clock or output PLL
                                                   loss, the domain-reset register
 Bridge                  ``bridge_reset``          As the SRAM domain

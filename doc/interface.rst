@@ -381,7 +381,9 @@ Address  Name             Access  Reset         Contents
                                                 write meanwhile is ignored. Bits 8:0 read the
                                                 last accepted command
 0x2002   Training mask    RO      0             Bit ``n`` set while chip ``n`` has been sent
-                                                TRAIN_ON and no TRAIN_OFF since
+                                                TRAIN_ON and no TRAIN_OFF since. Kept
+                                                through a reset of the command domain
+                                                alone
 0x2003   Epoch            RO      0             Bit 31 epoch valid, bits 11:0 epoch number
 0x2004   Epoch start low  RO      0             Epoch start bits 31:0, in 1.25 ns units
 0x2005   Epoch start      RO      0             Epoch start bits 47:32

@@ -204,7 +204,7 @@ module concentrator_core
   logic [31:0] command_reg_write_data, command_reg_read_data;
 
   command_unit command_unit (
-    .clk(clk_command), .rst(rst_command),
+    .clk(clk_command), .rst(rst_command), .rst_start,
     .command_request, .command_opcode, .command_done, .command_out,
     .sync_start, .sync_silent,
     .epoch_valid(command_epoch_valid), .epoch_start(command_epoch_start), .epoch_number(command_epoch_number),

@@ -25,11 +25,17 @@ Command      The time base restarts, every up link goes down without a
              retrain request, and the startup SYNC starts the next epoch
              (Timestamp extension, Reset of one domain). The start sequencer
              is outside this reset, so the word clocks keep running and
-             every training in progress goes on. A training frame that the
-             reset cuts off, or whose done the reset clears, is sent again,
-             because the receiver keeps its request raised until it sees
-             done. The training mask register restarts at 0 and shows a
-             chip again only after its next TRAIN_ON.
+             every training in progress goes on. The command outputs and
+             the training mask are reset only with the start sequencer. A
+             frame that has started is always sent whole and followed by
+             the idle gap, and the mask keeps every chip in training, which
+             the startup SYNC then marks silent. The command unit enters
+             its reset two command cycles after the domain reset asserts
+             and leaves it with the domain reset. No frame starts while the
+             unit is in reset, but one can start in those two cycles. A
+             training frame whose done the reset clears is sent again after
+             the startup SYNC, because the receiver keeps its request raised
+             until it sees done.
 SRAM         The records in the SRAM and the block being written are
              discarded and reported in an SRAM-reset status block. Finished
              blocks in the output FIFO reach the host intact and the sequence

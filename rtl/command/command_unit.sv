@@ -5,6 +5,7 @@ module command_unit
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   rst_start,
 
   // training requests from the receivers, four-phase
   input  logic [LINKS-1:0]       command_request,
@@ -57,6 +58,22 @@ module command_unit
 
   localparam logic [8:0] SYNC_FRAME = make_frame(1'b1, 3'd0, OP_SYNC);
 
+  // Take the unit's own reset two cycles after the domain reset asserts, and
+  // release it with the domain reset. The serializers and the training mask
+  // are reset only with the start sequencer, so a frame under way is always
+  // finished, and every input they take from the rest of the unit changes
+  // only on a clock edge.
+  logic running;
+  logic rst_unit;
+
+  sync_bits #(.WIDTH(1)) reset_seen (
+    .clk(clk), .rst(rst_start), .in(!rst), .out(running)
+  );
+
+  // The AND cannot glitch, because the domain reset always lasts longer than
+  // the two stages of reset_seen.
+  assign rst_unit = rst && !running;
+
   // Copy the opcodes every cycle and build frames from the copy only. A
   // receiver holds its opcode from the rise of its request until done falls,
   // and the request takes three stages, so the copy read with a new request
@@ -65,11 +82,11 @@ module command_unit
   logic [2:0]       opcode_taken [LINKS];
 
   sync_bits #(.WIDTH(LINKS), .STAGES(3)) request_sync (
-    .clk(clk), .rst(rst), .in(command_request), .out(request_seen)
+    .clk(clk), .rst(rst_unit), .in(command_request), .out(request_seen)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_unit) begin
+    if (rst_unit) begin
       for (int n = 0; n < LINKS; n++) opcode_taken[n] <= OP_TRAIN_ON;
     end else begin
       for (int n = 0; n < LINKS; n++) opcode_taken[n] <= command_opcode[n];
@@ -107,11 +124,11 @@ module command_unit
   logic [8:0]             board_frame [BOARDS];
 
   always_comb begin
-    sync_go = sync_pending && sync_age == 15'(SYNC_SPACING - 1);
+    sync_go = running && sync_pending && sync_age == 15'(SYNC_SPACING - 1);
     for (int b = 0; b < BOARDS; b++) begin
       if (phase[b] < 6'(SYNC_DONE)) sync_go = 1'b0;
     end
-    frames_allowed = sync_hold == '0 && !(sync_pending && sync_age == 15'(SYNC_SPACING - 1));
+    frames_allowed = running && sync_hold == '0 && !(sync_pending && sync_age == 15'(SYNC_SPACING - 1));
 
     for (int b = 0; b < BOARDS; b++) begin
       logic [7:0] eligible;
@@ -140,31 +157,18 @@ module command_unit
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // serializers, SYNC quiet time and training mask
+  always_ff @(posedge clk or posedge rst_start) begin
+    if (rst_start) begin
       for (int b = 0; b < BOARDS; b++) begin
-        phase[b]   <= 6'(PHASE_IDLE);
-        shift[b]   <= '0;
-        owner[b]   <= '0;
-        pointer[b] <= '0;
+        phase[b] <= 6'(PHASE_IDLE);
+        shift[b] <= '0;
       end
-      owner_valid  <= '0;
-      command_out  <= '0;
-      command_done <= '0;
-      training     <= '0;
-      sync_hold    <= '0;
-      sync_age     <= 15'(SYNC_SPACING - 1);
-      sync_start   <= 1'b0;
-      sync_silent  <= '0;
-      sync_pending <= 1'b1;
-      raw_pending  <= 1'b0;
+      command_out <= '0;
+      sync_hold   <= '0;
+      training    <= '0;
     end else begin
-      sync_start <= 1'b0;
       if (sync_hold != '0) sync_hold <= sync_hold - 1'b1;
-      if (sync_age != 15'(SYNC_SPACING - 1)) sync_age <= sync_age + 1'b1;
-
-      // drop done once the receiver has dropped its request
-      command_done <= command_done & request_seen;
 
       for (int b = 0; b < BOARDS; b++) begin
         // shift out the frame, then count idle cycles
@@ -176,22 +180,11 @@ module command_unit
         end
         if (phase[b] != 6'(PHASE_IDLE)) phase[b] <= phase[b] + 1'b1;
 
-        // raise done after the parity bit
-        if (phase[b] == 6'(FRAME_LAST) && owner_valid[b]) begin
-          command_done[{2'(b), owner[b]}] <= 1'b1;
-          owner_valid[b] <= 1'b0;
-        end
-
         // start a raw or training frame
         if (board_raw[b] || board_train[b]) begin
           command_out[b] <= 1'b1;
           shift[b]       <= board_frame[b][7:0];
           phase[b]       <= '0;
-        end
-        if (board_train[b]) begin
-          owner[b]       <= board_chip[b];
-          owner_valid[b] <= 1'b1;
-          pointer[b]     <= board_chip[b] + 3'd1;
         end
 
         // track which chips are in training
@@ -205,8 +198,6 @@ module command_unit
         end
       end
 
-      if (|board_raw) raw_pending <= 1'b0;
-
       // start the SYNC on all four outputs in one cycle
       if (sync_go) begin
         for (int b = 0; b < BOARDS; b++) begin
@@ -214,11 +205,53 @@ module command_unit
           shift[b]       <= SYNC_FRAME[7:0];
           phase[b]       <= '0;
         end
+        sync_hold <= 5'(SYNC_ZERO + COMMAND_GAP_BITS);
+      end
+    end
+  end
+
+  // frame owners, done and SYNC requests
+  always_ff @(posedge clk or posedge rst_unit) begin
+    if (rst_unit) begin
+      for (int b = 0; b < BOARDS; b++) begin
+        owner[b]   <= '0;
+        pointer[b] <= '0;
+      end
+      owner_valid  <= '0;
+      command_done <= '0;
+      sync_age     <= 15'(SYNC_SPACING - 1);
+      sync_start   <= 1'b0;
+      sync_silent  <= '0;
+      sync_pending <= 1'b1;
+      raw_pending  <= 1'b0;
+    end else begin
+      sync_start <= 1'b0;
+      if (sync_age != 15'(SYNC_SPACING - 1)) sync_age <= sync_age + 1'b1;
+
+      // drop done once the receiver has dropped its request
+      command_done <= command_done & request_seen;
+
+      for (int b = 0; b < BOARDS; b++) begin
+        // raise done after the parity bit
+        if (phase[b] == 6'(FRAME_LAST) && owner_valid[b]) begin
+          command_done[{2'(b), owner[b]}] <= 1'b1;
+          owner_valid[b] <= 1'b0;
+        end
+
+        if (board_train[b]) begin
+          owner[b]       <= board_chip[b];
+          owner_valid[b] <= 1'b1;
+          pointer[b]     <= board_chip[b] + 3'd1;
+        end
+      end
+
+      if (|board_raw) raw_pending <= 1'b0;
+
+      if (sync_go) begin
         sync_start   <= 1'b1;
         sync_silent  <= training;
         sync_pending <= 1'b0;
         sync_age     <= '0;
-        sync_hold    <= 5'(SYNC_ZERO + COMMAND_GAP_BITS);
       end
 
       if (register_sync) sync_pending <= 1'b1;
@@ -226,8 +259,8 @@ module command_unit
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_unit) begin
+    if (rst_unit) begin
       raw_opcode    <= '0;
       raw_link      <= '0;
       raw_broadcast <= 1'b0;
@@ -239,8 +272,8 @@ module command_unit
   end
 
   // answer register accesses in the next cycle
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge rst_unit) begin
+    if (rst_unit) begin
       reg_done          <= 1'b0;
       reg_read_data     <= '0;
       reg_address_error <= 1'b0;

@@ -21,6 +21,7 @@ module command_tb;
   initial begin #2.1; forever #(20.0/3.0) clk_merge = ~clk_merge; end
 
   logic rst_command = 1'b1;
+  logic rst_start = 1'b1;
   logic rst_word_left = 1'b1;
   logic rst_word_right = 1'b1;
   logic rst_merge = 1'b1;
@@ -58,7 +59,7 @@ module command_tb;
   logic [11:0] epoch_next_number;
 
   command_unit commands (
-    .clk(clk_command), .rst(rst_command),
+    .clk(clk_command), .rst(rst_command), .rst_start,
     .command_request, .command_opcode, .command_done, .command_out,
     .sync_start, .sync_silent,
     .epoch_valid(command_epoch_valid), .epoch_start(command_epoch_start),
@@ -101,7 +102,7 @@ module command_tb;
   logic start_request = 1'b0;
   logic eclk_stop, divider_reset, deserializer_reset, start_done;
   deserializer_start starter (
-    .clk(clk_command), .rst(rst_command), .start_request,
+    .clk(clk_command), .rst(rst_start), .start_request,
     .eclk_stop, .divider_reset, .deserializer_reset, .start_done
   );
 
@@ -127,6 +128,15 @@ module command_tb;
   int     sync_frames = 0;
   int     frame_errors = 0;
   logic [8:0] last_frame [BOARDS];
+  bit         sweeping = 1'b0;
+  logic [8:0] allowed [BOARDS][$];
+
+  function automatic logic [8:0] frame_of(input logic broadcast, input logic [2:0] chip,
+                                          input logic [2:0] opcode);
+    return {1'b1, broadcast, chip, opcode, ^{broadcast, chip, opcode}};
+  endfunction
+
+  localparam logic [8:0] SYNC_FRAME = {1'b1, 1'b1, 3'd0, OP_SYNC, ^{1'b1, 3'd0, OP_SYNC}};
   logic [47:0] time_at [longint];
 
   always @(posedge clk_command) begin
@@ -139,7 +149,7 @@ module command_tb;
             $display("FAIL board %0d: frame after %0d idle cycles", b, command_cycle - frame_end[b] - 1);
             frame_errors++;
           end
-          if (b == 0 && sync_cycle >= 0 && command_cycle - sync_cycle > 0
+          if (sync_cycle >= 0 && command_cycle - sync_cycle > 0
               && command_cycle - sync_cycle < 29) begin
             $display("FAIL board %0d: frame %0d cycles after the SYNC start", b, command_cycle - sync_cycle);
             frame_errors++;
@@ -159,6 +169,12 @@ module command_tb;
           last_frame[b] = frame[b];
           if (^frame[b][7:0] != 1'b0) begin
             $display("FAIL board %0d: parity of frame %b", b, frame[b]);
+            frame_errors++;
+          end else if (!(frame[b][3:1] inside {OP_TRAIN_ON, OP_TRAIN_OFF}) && frame[b] != SYNC_FRAME) begin
+            $display("FAIL board %0d: frame %b is cut or unknown", b, frame[b]);
+            frame_errors++;
+          end else if (sweeping && !(frame[b] inside {allowed[b]})) begin
+            $display("FAIL board %0d: frame %b was never started", b, frame[b]);
             frame_errors++;
           end
           if (frame[b][3:1] == OP_SYNC) begin
@@ -198,6 +214,36 @@ module command_tb;
     reg_request <= 1'b0;
     while (!reg_done) @(posedge clk_command);
     read_data = reg_read_data;
+  endtask
+
+  // Reset the command domain alone from the middle of command cycle `cycle`
+  // for `length` cycles, release it on an edge and read the training mask in
+  // the first cycle after the release.
+  task automatic command_reset_at(input longint cycle, input int length, output longint released,
+                                  output logic answered, output logic [31:0] mask);
+    while (command_cycle < cycle) begin
+      @(posedge clk_command);
+      #1;
+    end
+    if (command_cycle != cycle) begin
+      $display("FAIL reset meant for cycle %0d came in cycle %0d", cycle, command_cycle);
+      failures++;
+    end
+    #4 rst_command = 1'b1;
+
+    // release just after an edge, as reset_sync does, and request at once
+    repeat (length) @(posedge clk_command);
+    #1;
+    rst_command = 1'b0;
+    reg_request = 1'b1;
+    reg_write   = 1'b0;
+    reg_address = 12'h002;
+    released    = command_cycle;
+    @(posedge clk_command);
+    #1;
+    reg_request = 1'b0;
+    answered    = reg_done && !reg_address_error;
+    mask        = reg_read_data;
   endtask
 
   // offset of each copy against the time base at its own clock edge
@@ -243,6 +289,7 @@ module command_tb;
 
     $display("reset release and startup SYNC");
     #100 rst_command = 1'b0;
+    rst_start = 1'b0;
     #40  rst_word_left = 1'b0;
     rst_word_right = 1'b0;
     rst_merge = 1'b0;
@@ -364,6 +411,115 @@ module command_tb;
       check("at least 32 quiet cycles before the SYNC", quiet_before_sync >= 32);
       #2000;
       check("no frame within 28 cycles after the SYNC start", frame_errors == 0);
+    end
+
+    $display("command reset across a TRAIN_ON frame");
+    wait (command_request == '0 && command_done == '0);
+    #2000;
+    begin
+      localparam int LINK = 11;
+      localparam int LENGTH = 60;
+      localparam logic [31:0] IN_TRAINING = 32'h00FF_0028;
+      logic [8:0]  train_on, train_off;
+      logic [31:0] base, mask;
+      logic        answered;
+      longint      requested, delay, released;
+      int          previous, started_count, errors_before;
+      bit          served;
+
+      train_on  = frame_of(1'b0, 3'(LINK % 8), OP_TRAIN_ON);
+      train_off = frame_of(1'b0, 3'(LINK % 8), OP_TRAIN_OFF);
+      for (int b = 0; b < BOARDS; b++) allowed[b] = '{SYNC_FRAME};
+      allowed[LINK / 8] = '{SYNC_FRAME, train_on, train_off};
+      sweeping = 1'b1;
+      errors_before = failures + frame_errors;
+      register_access(1'b0, 12'h002, '0, base);
+      check("chips 3, 5 and 16 to 23 in training before the sweep", base == IN_TRAINING);
+
+      // time the frame from the request without a reset
+      previous = frames[LINK / 8];
+      @(posedge clk_command);
+      fork receiver_command(LINK, OP_TRAIN_ON); join_none
+      wait (command_request[LINK]);
+      requested = command_cycle;
+      wait (frames[LINK / 8] > previous);
+      delay = frame_start[LINK / 8] - requested;
+      $display("  TRAIN_ON starts %0d cycles after the request", delay);
+      wait (command_request[LINK] == 1'b0 && command_done[LINK] == 1'b0);
+      receiver_command(LINK, OP_TRAIN_OFF);
+
+      // sweep the reset from four cycles before the start bit to the end of the gap
+      started_count = 0;
+      for (int k = -4; k <= COMMAND_FRAME_BITS + 3; k++) begin
+        #1000;
+        previous = frames[LINK / 8];
+        served = 1'b0;
+        @(posedge clk_command);
+        fork begin receiver_command(LINK, OP_TRAIN_ON); served = 1'b1; end join_none
+        wait (command_request[LINK]);
+        requested = command_cycle;
+        command_reset_at(requested + delay + longint'(k), LENGTH, released, answered, mask);
+        if (k >= 0 && (frames[LINK / 8] == previous || frame_start[LINK / 8] != requested + delay)) begin
+          $display("  FAIL reset in bit %0d: no frame started in cycle %0d", k, requested + delay);
+          failures++;
+        end
+        if (frames[LINK / 8] > previous) started_count++;
+        if (!answered || mask != (frames[LINK / 8] > previous ? base | 32'(1) << LINK : base)) begin
+          $display("  FAIL reset in bit %0d: training mask %h after the reset, %0d frames sent",
+                   k, mask, frames[LINK / 8] - previous);
+          failures++;
+        end
+        wait (served);
+        register_access(1'b0, 12'h002, '0, mask);
+        if (mask != (base | 32'(1) << LINK)) begin
+          $display("  FAIL reset in bit %0d: training mask %h after the handshake", k, mask);
+          failures++;
+        end
+        receiver_command(LINK, OP_TRAIN_OFF);
+      end
+      $display("  %0d resets, the frame had started before %0d of them", COMMAND_FRAME_BITS + 8, started_count);
+      check("every TRAIN_ON whole and the mask kept through each reset",
+            failures + frame_errors == errors_before);
+
+      $display("command reset across a SYNC frame");
+      errors_before = failures + frame_errors;
+      register_access(1'b0, 12'h002, '0, base);
+
+      // time the startup SYNC from the release without a second reset
+      previous = sync_frames;
+      command_reset_at(command_cycle + 2, LENGTH, released, answered, mask);
+      wait (sync_frames > previous);
+      delay = sync_cycle - released;
+      $display("  startup SYNC starts %0d cycles after the release", delay);
+      command_reset_at(command_cycle + 2, LENGTH, released, answered, mask);
+
+      // Sweep from two cycles before the start bit, because the SYNC leaves
+      // three cycles after the release and the sweep cannot start earlier.
+      started_count = 0;
+      for (int k = -2; k <= COMMAND_FRAME_BITS + 3; k++) begin
+        longint predicted;
+        predicted = released + delay;
+        previous = sync_frames;
+        command_reset_at(predicted + longint'(k), LENGTH, released, answered, mask);
+        if (k >= 0 && (sync_frames == previous || sync_cycle != predicted)) begin
+          $display("  FAIL reset in bit %0d: no SYNC started in cycle %0d", k, predicted);
+          failures++;
+        end
+        if (sync_frames > previous) started_count++;
+        if (!answered || mask != base) begin
+          $display("  FAIL reset in bit %0d: training mask %h after the reset, %h before", k, mask, base);
+          failures++;
+        end
+      end
+      $display("  %0d resets, the SYNC had started before %0d of them", COMMAND_FRAME_BITS + 6, started_count);
+      previous = sync_frames;
+      wait (sync_frames > previous);
+      #1000;
+      sweeping = 1'b0;
+      check("every SYNC whole on all four outputs and the mask kept through each reset",
+            failures + frame_errors == errors_before);
+      check("mask and startup SYNC after the resets keep chips 3, 5 and 16 to 23",
+            base == IN_TRAINING && sync_silent == IN_TRAINING);
     end
 
     $display("deserializer start");
