@@ -1010,4 +1010,48 @@ module framer
   logic unused;
   assign unused = ^{reg_write_data, sample_lead[19:0]};
 
+`ifndef SYNTHESIS
+  // Simulation checks of the fold, loss and discard pipelines
+  logic        fold_window;
+  logic [31:0] pending_before;
+  logic        acted_before;
+  logic [63:0] status_inputs;
+  logic [63:0] status_before;
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0]  status_steady = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign fold_window   = fold_step != '0 || fold_position;
+  assign status_inputs = {discarded, head_value};
+
+  always @(posedge clk) begin
+    pending_before <= pending_loss;
+    acted_before   <= apply_mark || make_block;
+    status_before  <= status_inputs;
+    if (status_inputs != status_before) status_steady <= '0;
+    else if (status_steady != 2'd3)     status_steady <= status_steady + 2'd1;
+  end
+
+  // Stop when a fold input moves in the fold. write_seen and loss_seen are a
+  // cycle behind their ports, so comparing them in every cycle from the
+  // first fold step to the fold covers the seven cycles that the sums span.
+  always @(posedge clk) begin
+    if (fold_window && (write_pointer != write_seen || loss_total != loss_seen || block_end))
+      $fatal(1, "framer: write_pointer, loss_total or block_end moved within eight cycles of an SRAM reset, the fold sums need them steady");
+  end
+
+  // stop on a pending loss change outside an action
+  always @(posedge clk) begin
+    if (started && pending_loss != pending_before && !acted_before)
+      $fatal(1, "framer: pending_loss changed without apply_mark or make_block, pending_sum and the loss flags need it steady");
+  end
+
+  // Stop when the discard subtract ends on moved inputs. The result at a
+  // status block end comes from the values of four cycles before.
+  always @(posedge clk) begin
+    if (block_end && finished_reset && (status_inputs != status_before || status_steady < 2'd2))
+      $fatal(1, "framer: discarded or head_value moved within three cycles of an SRAM reset status block end, discarded_after_status needs them steady");
+  end
+`endif
+
 endmodule

@@ -958,4 +958,51 @@ module sram_controller
   logic unused;
   assign unused = ^{reg_write_data, read_strobe[1]};
 
+`ifndef SYNTHESIS
+  // Simulation checks of the slot pipeline
+  logic        decision;
+  logic        decided_before;
+  logic        fill_stepped_before;
+  logic [20:0] unstored_records;
+  logic [23:0] restart_expected;
+
+  assign decision = side_action || head_now || drop_now || write_now || read_now || take_now ||
+                    restart_now || loss_add || mark_close;
+  assign unstored_records = write_position - stored_position;
+  assign restart_expected = (side_records - records_seen) + (side_absent - absent_seen);
+
+  always @(posedge clk) begin
+    decided_before      <= decision;
+    fill_stepped_before <= fill_write != fill_read;
+  end
+
+  // stop on decisions one cycle apart
+  always @(posedge clk) begin
+    if (initialized && decision && decided_before)
+      $fatal(1, "sram_controller: decisions one cycle apart, open_loss and full need two cycles between decisions");
+  end
+
+  // stop on fill steps one cycle apart
+  always @(posedge clk) begin
+    if (initialized && fill_write != fill_read && fill_stepped_before)
+      $fatal(1, "sram_controller: fill stepped in consecutive cycles, fill_top needs at most one step a slot");
+  end
+
+  // stop before the unstored count wraps
+  always @(posedge clk) begin
+    if (initialized && unstored_records > 21'd15)
+      $fatal(1, "sram_controller: %0d records written and not stored, settled needs fewer than 16", unstored_records);
+  end
+
+  // Stop when a side entry is judged on a registered value that differs from
+  // the live counts. side_match allows for one records_seen step since its
+  // compare and restart_loss for none, so both must equal the live compare.
+  always @(posedge clk) begin
+    if (side_armed && !side_restart && side_match != (side_records == records_seen))
+      $fatal(1, "sram_controller: side_match differs from records_seen at a judgment, the count may step once since the compare");
+    if (restart_armed && restart_loss != restart_expected)
+      $fatal(1, "sram_controller: restart_loss differs from the counts at a judgment, they must hold for two cycles before it");
+  end
+`endif
+
 endmodule

@@ -560,6 +560,93 @@ module readout_tb;
     boundary_epoch.push_back(epoch);
   endtask
 
+  // Plant one break of an SRAM side simulation check. Each forces the
+  // controller or the framer past the rule that its check guards, and
+  // run.sh requires the run to stop with that check's message.
+  string plant = "";
+  bit    plant_applied = 1'b0;
+
+  task automatic report_plant();
+    plant_applied = 1'b1;
+    $display("planted %s at %0t", plant, $time);
+  endtask
+
+  initial begin
+    logic [23:0] count;
+    logic [31:0] value;
+    if ($value$plusargs("plant=%s", plant)) begin
+      case (plant)
+        // step the write position during the fold after configuration
+        "fold": begin
+          do @(negedge clk_sram); while (!framer_unit.fold_step[1]);
+          force controller.position_write = 1'b1;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.position_write;
+        end
+
+        // change the pending loss while a block fills
+        "pending_loss": begin
+          do @(negedge clk_sram); while (!(framer_unit.filling && framer_unit.cooldown == 3'd0));
+          value = framer_unit.pending_loss + 32'd1;
+          force framer_unit.pending_loss = value;
+          report_plant();
+          @(posedge clk_sram) #1 release framer_unit.pending_loss;
+        end
+
+        // add a loss in the cycle after a write decision
+        "decision_spacing": begin
+          do @(negedge clk_sram); while (!controller.write_now);
+          @(negedge clk_sram) force controller.loss_add = 1'b1;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.loss_add;
+        end
+
+        // step the fill count in the cycle after a write
+        "fill_step": begin
+          do @(negedge clk_sram); while (!controller.fill_write);
+          @(negedge clk_sram) force controller.fill_write = 1'b1;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.fill_write;
+        end
+
+        // hold back the stored position while records are written
+        "unstored": begin
+          do @(negedge clk_sram); while (!controller.fill_write);
+          force controller.stored_stage = '0;
+          report_plant();
+          repeat (400) @(posedge clk_sram);
+          release controller.stored_stage;
+        end
+
+        // drop the step flag of the side match
+        "side_match": begin
+          force controller.seen_step = 1'b0;
+          report_plant();
+        end
+
+        // step the record count as a restart entry is judged
+        "restart_loss": begin
+          do @(negedge clk_sram); while (!controller.restart_armed);
+          count = controller.records_seen + 24'd1;
+          force controller.records_seen = count;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.records_seen;
+        end
+
+        // change the discard count in the last word of an SRAM reset block
+        "status_discard": begin
+          do @(negedge clk_sram); while (!(framer_unit.head_reset && framer_unit.words_left == 11'd1));
+          value = framer_unit.discarded + 32'd1;
+          force framer_unit.discarded = value;
+          report_plant();
+          @(posedge clk_sram) #1 release framer_unit.discarded;
+        end
+
+        default: fail($sformatf("unknown plant %s", plant));
+      endcase
+    end
+  end
+
   // scenarios
   string scenario;
   real   start_time;
@@ -799,6 +886,16 @@ module readout_tb;
         expect_register(2, 12'h000, 3, "corrected count");
         expect_register(2, 12'h001, 1, "uncorrectable count");
         if (corrected_blocks < 1 || fatal_blocks != 1) fail("ECC flags missing from the block headers");
+      end
+
+      "planted": begin
+        $display("streaming 20000 records at 75 M/s with a boundary, planting %s", plant);
+        add_boundary(6000, 12'd1);
+        run_source(20000, 1.0);
+        wait_source();
+        wait_drained(400000);
+        if (!plant_applied) fail($sformatf("plant %s was never applied", plant));
+        else                fail($sformatf("plant %s ran to the end without a stop", plant));
       end
 
       default: fail("unknown scenario");

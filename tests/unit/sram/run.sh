@@ -52,4 +52,37 @@ for scenario in $scenarios; do
     status=1
   fi
 done
+
+# Plant a break of each simulation check. A run passes only when it stops
+# with the message of the check that its plant breaks.
+echo "running the planted breaks"
+missed=0
+while read -r plant rule; do
+  log="$build/planted_$plant.log"
+  timeout 600 "$build/obj/readout_tb" +scenario=planted +plant=$plant >"$log" 2>&1
+  code=$?
+  stop=$(grep -m 1 "%Fatal" "$log")
+  if [ $code -ne 0 ] && [ $code -ne 124 ] && printf '%s\n' "$stop" | grep -qF "$rule"; then
+    echo "  $plant: $stop"
+  else
+    tail -3 "$log" | sed 's/^/  /'
+    echo "FAIL planted $plant: the run did not stop on \"$rule\" (exit $code)"
+    missed=$((missed + 1))
+  fi
+done <<EOF
+fold             framer: write_pointer, loss_total or block_end moved
+pending_loss     framer: pending_loss changed without apply_mark or make_block
+decision_spacing sram_controller: decisions one cycle apart
+fill_step        sram_controller: fill stepped in consecutive cycles
+unstored         records written and not stored, settled needs fewer than 16
+side_match       sram_controller: side_match differs from records_seen
+restart_loss     sram_controller: restart_loss differs from the counts
+status_discard   framer: discarded or head_value moved
+EOF
+if [ $missed -eq 0 ]; then
+  echo "PASS planted runs failed as required"
+else
+  echo "FAIL $missed planted runs not stopped by their checks"
+  status=1
+fi
 exit $status
