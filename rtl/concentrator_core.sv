@@ -134,10 +134,10 @@ module concentrator_core
   logic rst_merge_burst;
   reset_sync merge_burst_reset (.clk(clk_merge), .rst_in(supervisor_merge), .rst_out(rst_merge_burst));
 
-  // Clear the output record counts only when the SRAM and bridge domains are
-  // reset together. The supervisor never starts a single-domain reset while
-  // another runs, so the two registered requests never cross and the AND
-  // cannot glitch high.
+  // Clear the bridge's last delivered epoch only when the SRAM and bridge
+  // domains are reset together. The supervisor never starts a single-domain
+  // reset while another runs, so the two registered requests never cross and
+  // the AND cannot glitch high.
   logic rst_record_count;
   reset_sync record_count_reset (.clk(clk_bridge), .rst_in(supervisor_sram && supervisor_bridge),
                                  .rst_out(rst_record_count));

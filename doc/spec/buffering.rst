@@ -106,10 +106,12 @@ Side FIFO    61          16     ``side_write_*`` of the burst writer,
 ===========  ==========  =====  ===========================================
 
 The burst FIFO word is ``{check bits 7:0, record 63:0}``. The burst writer
-counts every record it writes into a running 24-bit record count and every
-record it drops while the SRAM side is absent into a running 24-bit drop
-count. Both counts wrap and are never reset. A side FIFO entry has this
-layout:
+counts every record it writes into a running 24-bit record count. It also
+counts every record that it takes from the merge, and its running 24-bit drop
+count is that count less the records written and the records still in its
+input buffer. The drop count therefore covers the records dropped while the
+SRAM side is absent and those that a merge reset clears from the buffer. The
+counts wrap and are never reset. A side FIFO entry has this layout:
 
 =======  ============================================================
 Bits     Contents
@@ -381,8 +383,8 @@ SRAM domain alone   The crossing restarts, and the burst writer drops and counts
                     block. The first data block afterwards carries the records
                     lost in the crossing. Record positions, the epoch and the
                     loss accounting are kept through the reset.
-Merge domain alone  The crossing restarts and the records in the burst FIFO are
-                    lost. The controller and framer keep running, and every
+Merge domain alone  The crossing restarts and the records in the burst FIFO and
+                    in the burst writer's input buffer are lost. The controller and framer keep running, and every
                     record already taken from the burst FIFO is delivered. The
                     records lost are counted at the restart point, and a new
                     epoch starts there if the epoch number changed, as it does

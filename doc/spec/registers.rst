@@ -194,13 +194,16 @@ the count, which then goes to the next data block. The difference is 0
 whenever no block was lost. A block that meets a full output FIFO is counted
 in the same way.
 
-Both totals survive a reset of the SRAM or the bridge domain alone and are
-cleared only while both domains are reset together, which is at
-configuration, on a bridge clock loss, or when one domain-reset write
-selects both. The records in the output FIFO at such a joint reset are lost
-without a count. A command word that the bridge read
-before the reset is lost, so you must send no command while the bridge is in
-reset. During the reset ``wr_n``, ``rd_n`` and ``oe_n`` are high.
+Both totals have no reset and start at 0 at configuration, so they survive
+every reset of the SRAM and bridge domains, alone or together. The two
+domains are reset together on a bridge clock loss and when one domain-reset
+write selects both. The records of the blocks lost in the output FIFO are
+then counted in the same way, and those of the block that the framer was
+writing are reported in its SRAM-reset status block. The joint reset clears
+only the bridge's epoch of the last data block that it delivered whole. A
+command word that the bridge read before the reset is lost, so you must send
+no command while the bridge is in reset. During the reset ``wr_n``, ``rd_n``
+and ``oe_n`` are high.
 
 A target domain accepts a request only after it has seen the request line low
 following its own reset. The hub raises a request only when the target domain
@@ -246,8 +249,6 @@ Read pointer, 12-bit Gray          Bridge to SRAM   Two flops (``sync_bits``)  8
 Output FIFO memory                 SRAM to bridge   Block RAM, read only       None
                                                     inside finished blocks
 Bridge reset to FIFO write side    Bridge to SRAM   ``reset_sync``             None
-Bridge reset level, clears the     Bridge to SRAM   Two flops (``sync_bits``)  None
-record total with the SRAM reset
 SRAM reset to FIFO write side      SRAM reset       Two flops                  None
 Register request                   Bridge to each   Two flops, inverted        None
                                    domain

@@ -18,8 +18,10 @@ Word clock   Every receiver of the side restarts and trains its link again,
              running.
 Merge        Every leaf and node is cleared and every leaf is absent. The 32
              link FIFOs and the burst and side FIFOs restart, so their
-             contents are lost and records are dropped and counted at the
-             burst FIFO while it is in reset. Decoders of up links write a
+             contents are lost, and records are dropped at the burst FIFO
+             while it is in reset. The records lost in the burst FIFO and in
+             the burst writer's input buffer and those dropped are counted in
+             the next data block's loss count. Decoders of up links write a
              link-up entry again when their FIFO leaves reset.
 Command      The time base restarts, every up link goes down without a
              retrain request, and the startup SYNC starts the next epoch
@@ -33,13 +35,16 @@ Command      The time base restarts, every up link goes down without a
 SRAM         The records in the SRAM and the block being written are
              discarded and reported in an SRAM-reset status block. Finished
              blocks in the output FIFO reach the host intact and the sequence
-             number continues (Buffering and readout, Registers).
+             number continues (Buffering and readout, Registers). When the
+             bridge domain is reset with it, the finished blocks are lost and
+             counted as in the Bridge row.
 Bridge       The output FIFO is emptied on both sides, the block being sent
              is cut off and the next block carries sequence number 0. The
              records of the lost blocks are added to the loss count of the
              next data block, because the record totals of the output FIFO
-             and the bridge are kept through the reset (Registers, Resets
-             and the bridge).
+             and the bridge have no reset (Registers, Resets and the bridge).
+             This holds as well when the SRAM domain is reset together with
+             the bridge domain.
 Oscillator   Only at configuration, which resets every other domain as
              well, so the supervisor is never reset alone. It then holds
              every other domain in reset and runs the power-up sequence.

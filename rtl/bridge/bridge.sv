@@ -285,22 +285,26 @@ module bridge
   // Count the records of every data block whose CRC word is taken by the I/O
   // register, with the losses that its header reports. The count samples on
   // the same edge as the I/O register, so a bridge reset that stops the CRC
-  // word also keeps the block out of the count.
-  logic [31:0] records_delivered;
+  // word also keeps the block out of the count. Like the output FIFO's total
+  // of ended records, the count has no reset, so the blocks that a joint SRAM
+  // and bridge reset loses are counted too.
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] records_delivered = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [11:0] delivered_epoch;
   logic        delivered_epoch_known;
 
+  always_ff @(posedge clk) begin
+    if (!bridge_write_n && out_is_crc) records_delivered <= records_delivered + 32'(block_records);
+  end
+
   always_ff @(posedge clk or posedge record_count_rst) begin
     if (record_count_rst) begin
-      records_delivered     <= '0;
       delivered_epoch       <= '0;
       delivered_epoch_known <= 1'b0;
-    end else if (!bridge_write_n && out_is_crc) begin
-      records_delivered <= records_delivered + 32'(block_records);
-      if (block_is_data) begin
-        delivered_epoch       <= block_epoch;
-        delivered_epoch_known <= 1'b1;
-      end
+    end else if (!bridge_write_n && out_is_crc && block_is_data) begin
+      delivered_epoch       <= block_epoch;
+      delivered_epoch_known <= 1'b1;
     end
   end
 

@@ -64,7 +64,7 @@ module burst_writer
   // because the SRAM side works out the records lost in the crossing from them.
   /* verilator lint_off PROCASSINIT */
   logic [23:0] record_count = '0;
-  logic [23:0] absent_count = '0;
+  logic [23:0] taken_count  = '0;
   /* verilator lint_on PROCASSINIT */
 
   // Synchronize the in-reset flags, which rise with the SRAM domain reset at
@@ -138,6 +138,15 @@ module burst_writer
   assign head_epoch    = head[75:64];
   assign head_record   = head[63:0];
 
+  // Count as dropped every record taken and neither written nor held. A
+  // merge reset empties the buffer without a clock edge, and its records
+  // then drop out of the held count.
+  logic [1:0]  buffered;
+  logic [23:0] drop_count;
+
+  assign buffered   = 2'(head_valid && !head_boundary) + 2'(held == 2'd2 && !second[76]);
+  assign drop_count = taken_count - record_count - 24'(buffered);
+
   // Decide on the head item from registers only
   logic       restart_pending;
   logic [1:0] gap;
@@ -188,7 +197,7 @@ module burst_writer
 
   always_ff @(posedge clk) begin
     burst_write_data <= {check, head_record};
-    side_write_data  <= side_restart ? {1'b1, head_epoch, record_count, absent_count}
+    side_write_data  <= side_restart ? {1'b1, head_epoch, record_count, drop_count}
                                      : {1'b0, head_epoch, record_count, 24'd0};
   end
 
@@ -208,8 +217,8 @@ module burst_writer
 
   // running counts
   always_ff @(posedge clk) begin
-    if (burst_write) record_count <= record_count + 24'd1;
-    if (absent_drop) absent_count <= absent_count + 24'd1;
+    if (burst_write)               record_count <= record_count + 24'd1;
+    if (accept && !merge_boundary) taken_count  <= taken_count + 24'd1;
   end
 
   // register port

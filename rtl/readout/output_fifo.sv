@@ -139,19 +139,17 @@ module output_fifo
   assign rewind = restart || (in_enable && !drop_continuation && (overflow || !word_fits) && in_end);
 
   // Follow the framer's blocks and total the records of every block it ends,
-  // whether or not the block is kept. The total is cleared only when the SRAM
-  // and bridge domains are reset together, so a reset of either one alone
-  // leaves it in step with the bridge's count of delivered records.
+  // whether or not the block is kept. The total has no reset, like the
+  // bridge's count of delivered records, so the two stay in step through
+  // every SRAM and bridge reset, alone or together.
   logic [1:0]  framer_index;
   logic        framer_data_block;
   logic [14:0] framer_records;
-  logic [31:0] records_ended;
   logic [14:0] block_records;
-  logic        bridge_in_reset;
 
-  sync_bits #(.WIDTH(1)) bridge_reset_level (
-    .clk(write_clk), .rst(1'b0), .in(read_rst), .out(bridge_in_reset)
-  );
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] records_ended = '0;
+  /* verilator lint_on PROCASSINIT */
 
   assign block_records = framer_index == 2'd2 ? in_data[15:1] : framer_records;
 
@@ -170,14 +168,12 @@ module output_fifo
   // total is enabled from one flip-flop. The next block's word 1 comes two
   // cycles after the end at the earliest and already sees the new total.
   logic        records_step;
-  logic        records_clear;
   logic [14:0] records_added;
 
   always_ff @(posedge write_clk) begin
-    records_step  <= restart ? bridge_in_reset : in_enable && in_end && framer_data_block;
-    records_clear <= restart;
+    records_step  <= !restart && in_enable && in_end && framer_data_block;
     records_added <= block_records;
-    if (records_step) records_ended <= records_clear ? '0 : records_ended + 32'(records_added);
+    if (records_step) records_ended <= records_ended + 32'(records_added);
   end
 
   // stamp the running total into word 1, which the bridge replaces

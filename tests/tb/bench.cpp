@@ -244,6 +244,8 @@ void Bench::step()
     top_->eval();
 
     // models see the outputs of the cycle that ends at this edge
+    if (rising[MERGE])
+        watch_merge_edge(true);
     if (rising[WORD_LEFT])
         word_edge(0);
     if (rising[WORD_RIGHT])
@@ -265,6 +267,8 @@ void Bench::step()
         if (rising[i])
             *clocks_[i].port = 1;
     top_->eval();
+    if (rising[MERGE])
+        watch_merge_edge(false);
 
     // inputs for the cycle that starts here
     for (int side = 0; side < 2; ++side) {
@@ -423,11 +427,49 @@ void Bench::watch_bridge_edge()
     if (watch_.released && root->concentrator_core__DOT__access_valid && watch_.access_edge == 0)
         watch_.access_edge = bridge_edges_;
 }
+
+// Count every record that the merge hands to the burst writer before the
+// edge, and keep the writer's buffer fill after it, which a merge reset
+// clears without an edge
+void Bench::watch_merge_edge(bool before_edge)
+{
+    const auto* root = top_->rootp;
+    if (!before_edge) {
+        writer_held_ = root->concentrator_core__DOT__burst_writer__DOT__held;
+        return;
+    }
+    if (root->concentrator_core__DOT__merge_valid && root->concentrator_core__DOT__merge_ready &&
+        !root->concentrator_core__DOT__merge_boundary)
+        ++records_handed_;
+    bool in_reset = root->concentrator_core__DOT__burst_writer__DOT__local_reset;
+    if (in_reset && !writer_in_reset_) {
+        writer_buffer_at_reset_ = writer_held_;
+        console.progress("burst writer: merge reset with %d items in the input buffer", writer_held_);
+    }
+    writer_in_reset_ = in_reset;
+}
+
+// Keep the finished blocks waiting in the output FIFO, which a bridge reset empties at once
+void Bench::watch_output_fifo()
+{
+    const auto* root = top_->rootp;
+    bool in_reset = root->concentrator_core__DOT__rst_bridge;
+    if (in_reset && !output_in_reset_) {
+        output_blocks_at_reset_ = output_blocks_;
+        console.progress("output FIFO: bridge reset with %d finished blocks waiting", output_blocks_);
+    }
+    output_in_reset_ = in_reset;
+    int finished = root->concentrator_core__DOT__output_fifo__DOT__block_count;
+    int read = root->concentrator_core__DOT__output_fifo__DOT__blocks_read;
+    output_blocks_ = in_reset ? 0 : (finished - read) & 0xFFF;
+}
 #else
 bool Bench::probes() const { return false; }
 bool Bench::bridge_in_reset() const { return false; }
 void Bench::watch_reset() {}
 void Bench::watch_bridge_edge() {}
+void Bench::watch_merge_edge(bool) {}
+void Bench::watch_output_fifo() {}
 #endif
 
 void Bench::restart_word_clock(int side, Time at)
@@ -603,6 +645,7 @@ void Bench::bridge_edge()
     ports.read_n = top_->bridge_read_n;
     ports.output_enable_n = top_->bridge_output_enable_n;
     ++bridge_edges_;
+    watch_output_fifo();
     if (watch_.active)
         watch_bridge_edge();
     bridge_pending_ = host_.edge(ports, now_);

@@ -138,6 +138,11 @@ public:
     };
     ResetWatch& watch() { return watch_; }
     std::vector<Block>& status_blocks() { return status_blocks_; }
+    // records handed to the burst writer, and what the last resets found buffered, from the core probes
+    uint64_t records_handed() const { return records_handed_; }
+    uint64_t records_received() const { return records_received_; }
+    int writer_buffer_at_reset() const { return writer_buffer_at_reset_; }
+    int output_blocks_at_reset() const { return output_blocks_at_reset_; }
     int data_blocks() const { return data_blocks_; }
     int shortest_block() const { return shortest_block_; }
     std::array<int, 511>& block_lengths() { return block_lengths_; }
@@ -160,6 +165,8 @@ private:
     void restart_word_clock(int side, Time at);
     void watch_reset();
     void watch_bridge_edge();
+    void watch_merge_edge(bool before_edge);
+    void watch_output_fifo();
 
     BenchSettings settings_;
     std::unique_ptr<VerilatedContext> context_;
@@ -217,6 +224,13 @@ private:
 
     uint64_t records_written_ = 0;
     uint64_t records_received_ = 0;
+    uint64_t records_handed_ = 0;
+    bool writer_in_reset_ = true;
+    int writer_held_ = 0;
+    int writer_buffer_at_reset_ = -1;
+    bool output_in_reset_ = true;
+    int output_blocks_ = 0;
+    int output_blocks_at_reset_ = -1;
     uint64_t discarded_reported_ = 0;
     uint64_t written_at_loss_ = 0;
     bool reference_reported_ = false;

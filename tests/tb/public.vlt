@@ -7,3 +7,12 @@ public_flat_rd -module "concentrator_core" -var "start_done"
 public_flat_rd -module "concentrator_core" -var "access_valid"
 public_flat_rd -module "concentrator_core" -var "target_request"
 public_flat_rd -module "register_hub" -var "in_reset"
+
+// Signals the testbench reads to count the records that resets lose
+public_flat_rd -module "concentrator_core" -var "merge_valid"
+public_flat_rd -module "concentrator_core" -var "merge_ready"
+public_flat_rd -module "concentrator_core" -var "merge_boundary"
+public_flat_rd -module "burst_writer" -var "held"
+public_flat_rd -module "burst_writer" -var "local_reset"
+public_flat_rd -module "output_fifo" -var "block_count"
+public_flat_rd -module "output_fifo" -var "blocks_read"

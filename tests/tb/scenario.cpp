@@ -377,15 +377,27 @@ void Scenario::execute(const Statement& statement)
         for (int link : links(word(statement, 1)))
             b.chip(link).flip_next_hit(b.now(), int(parse_number(word(statement, 2))));
     } else if (name == "reset") {
-        std::string domain = word(statement, 1);
-        std::transform(domain.begin(), domain.end(), domain.begin(), ::toupper);
-        Statement write{statement.line, {"write", "DOMAIN_RESET", std::to_string(address("RESET_" + domain))}};
+        // one write selects every domain named
+        int selected = 0;
+        bool bridge = false;
+        std::string names;
+        for (size_t index = 1; index < std::max<size_t>(statement.words.size(), 2); ++index) {
+            std::string domain = word(statement, index);
+            std::transform(domain.begin(), domain.end(), domain.begin(), ::toupper);
+            selected |= address("RESET_" + domain);
+            bridge |= domain == "BRIDGE";
+            names += (names.empty() ? "" : " and ") + word(statement, index);
+            open_reset_windows(domain);
+        }
+        Statement write{statement.line, {"write", "DOMAIN_RESET", std::to_string(selected)}};
         // The bridge reset can start before the write's register block leaves,
         // so the scenario goes on at once and places its next access itself.
-        if (domain == "BRIDGE")
+        if (bridge)
             write.words.insert(write.words.end(), {"answer", "optional", "timeout", "0us"});
-        console.progress("reset of the %s domain alone", word(statement, 1).c_str());
-        open_reset_windows(domain);
+        if (statement.words.size() > 2)
+            console.progress("reset of the %s domains together", names.c_str());
+        else
+            console.progress("reset of the %s domain alone", names.c_str());
         access(write, true);
     } else if (name == "reference") {
         b.reference(word(statement, 1) == "on");
@@ -458,6 +470,41 @@ void Scenario::execute(const Statement& statement)
             if (lost != summary.reported_loss)
                 console.miss("%llu records lost but %llu reported", (unsigned long long)lost,
                              (unsigned long long)summary.reported_loss);
+        } else if (what == "records_accounted") {
+            if (!b.probes())
+                fail(statement, "'expect records_accounted' needs the RTL bench, which counts the records handed "
+                                "to the burst writer");
+            uint64_t least = statement.words.size() > 2 ? uint64_t(parse_number(statement.words[2])) : 0;
+            auto accounted = [&] { return b.records_received() + b.reference_model().summary().reported_loss; };
+            b.run_until([&] { return accounted() >= b.records_handed(); }, FS_PER_MS);
+            b.run(200 * FS_PER_US);
+            uint64_t handed = b.records_handed();
+            uint64_t received = b.records_received();
+            uint64_t reported = b.reference_model().summary().reported_loss;
+            uint64_t lost = handed > received ? handed - received : 0;
+            console.progress("accounting: %llu records handed to the burst writer, %llu delivered, %llu never "
+                             "arrived (%llu since the last check), %llu reported lost",
+                             (unsigned long long)handed, (unsigned long long)received, (unsigned long long)lost,
+                             (unsigned long long)(lost - lost_at_check_), (unsigned long long)reported);
+            if (received + reported != handed)
+                console.miss("%llu records handed to the burst writer never arrived, but the blocks report %llu lost",
+                             (unsigned long long)lost, (unsigned long long)reported);
+            if (lost - lost_at_check_ < least)
+                console.miss("%llu records lost since the last check, the case needs at least %llu",
+                             (unsigned long long)(lost - lost_at_check_), (unsigned long long)least);
+            lost_at_check_ = lost;
+        } else if (what == "writer_buffer" || what == "output_blocks") {
+            if (!b.probes())
+                fail(statement, "'expect " + what + "' needs the RTL bench, which reads the buffers from the core");
+            int least = int(parse_number(word(statement, 2)));
+            bool writer = what == "writer_buffer";
+            int found = writer ? b.writer_buffer_at_reset() : b.output_blocks_at_reset();
+            if (found < 0)
+                console.miss("no %s reset seen", writer ? "merge" : "bridge");
+            else if (found < least)
+                console.miss("%d %s at the last %s reset, the case needs at least %d", found,
+                             writer ? "items in the burst writer's buffer" : "finished blocks in the output FIFO",
+                             writer ? "merge" : "bridge", least);
         } else if (what == "peak_rate") {
             double wanted = parse_number(word(statement, 2));
             Time window = parse_time(word(statement, 3));

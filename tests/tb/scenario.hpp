@@ -62,6 +62,7 @@ private:
     int access_latency_ = -1;
     std::vector<int> word_boundary_ = std::vector<int>(LINKS, -1);
     int power_ups_checked_ = 0;
+    uint64_t lost_at_check_ = 0;
     std::string corruption_;
 };
 

@@ -100,6 +100,23 @@ module writer_tb;
   assign side_read_enable  = reader_on && settled >= 7 && !side_read_empty;
   assign burst_read_enable = reader_on && settled >= 7 && side_read_empty && !burst_read_empty;
 
+  // Expect every restart entry to carry the records dropped while the SRAM
+  // side was absent and those that a merge reset cleared from the writer's
+  // buffer. The expected count is taken when the writer decides the entry,
+  // and an entry still in the side FIFO at a reset is lost with it.
+  logic [23:0] drops_expected = '0;
+  logic [23:0] entry_drops [$];
+  longint      absent_drops = 0;
+
+  always @(posedge clk_merge) begin
+    if (side_write_in_reset) entry_drops.delete();
+    if (writer.side_write && writer.side_restart) entry_drops.push_back(drops_expected);
+    if (writer.absent_drop) begin
+      drops_expected = drops_expected + 24'd1;
+      absent_drops++;
+    end
+  end
+
   always @(posedge clk_sram) begin
     if (burst_read_in_reset || side_read_in_reset) begin
       settled      <= 0;
@@ -110,6 +127,15 @@ module writer_tb;
 
     if (side_read_enable) begin
       if (!side_read_data[60]) fail("side entry is not a restart entry");
+      if (entry_drops.size() == 0) begin
+        fail("restart entry that the writer did not decide");
+      end else begin
+        logic [23:0] wanted;
+        wanted = entry_drops.pop_front();
+        $display("restart entry %0d: drop count %0d, expected %0d", restarts + 1, side_read_data[23:0], wanted);
+        if (side_read_data[23:0] != wanted)
+          fail($sformatf("restart entry carries drop count %0d, expected %0d", side_read_data[23:0], wanted));
+      end
       lost_total    += longint'(24'(side_read_data[47:24] - taken));
       dropped_total += longint'(24'(side_read_data[23:0] - absent_seen));
       taken         = side_read_data[47:24];
@@ -150,6 +176,18 @@ module writer_tb;
 
   longint buffer_lost = 0;
 
+  // Reset the merge side with exactly this many records in the writer's buffer
+  task automatic reset_merge_holding(input int records);
+    @(negedge clk_merge iff writer.held == 2'(records));
+    $display("resetting the merge side with %0d records in the writer's buffer", records);
+    buffer_lost += records;
+    drops_expected = drops_expected + 24'(records);
+    rst_merge = 1'b1;
+    repeat (30) @(posedge clk_merge);
+    @(negedge clk_merge);
+    rst_merge = 1'b0;
+  endtask
+
   initial begin
     $display("scenario writer");
     repeat (20) @(posedge clk_merge);
@@ -174,12 +212,14 @@ module writer_tb;
     repeat (10000) @(posedge clk_merge);
 
     $display("resetting the merge side alone in mid-traffic");
-    @(negedge clk_merge);
-    buffer_lost += longint'(writer.held);
-    rst_merge = 1'b1;
-    repeat (30) @(posedge clk_merge);
-    @(negedge clk_merge);
-    rst_merge = 1'b0;
+    reset_merge_holding(1);
+    repeat (10000) @(posedge clk_merge);
+
+    $display("filling the burst FIFO, which holds two records in the writer's buffer");
+    reader_on = 1'b0;
+    wait_stalled();
+    reset_merge_holding(2);
+    reader_on = 1'b1;
     repeat (10000) @(posedge clk_merge);
 
     $display("filling the burst FIFO again after the resets");
@@ -192,11 +232,13 @@ module writer_tb;
     source_on = 1'b0;
     repeat (20000) @(posedge clk_merge);
 
-    $display("handed over %0d, read %0d, lost in the crossing %0d, dropped absent %0d, lost in the writer %0d, %0d restarts",
-             handed, read_total, lost_total, dropped_total, buffer_lost, restarts);
-    if (handed != read_total + lost_total + dropped_total + buffer_lost)
+    $display("handed over %0d, read %0d, lost in the crossing %0d, dropped %0d (%0d while absent, %0d in the writer's buffer), %0d restarts",
+             handed, read_total, lost_total, dropped_total, absent_drops, buffer_lost, restarts);
+    if (handed != read_total + lost_total + dropped_total)
       fail("records handed over are not all accounted for");
-    if (restarts != 3) fail($sformatf("%0d restart entries, expected 3", restarts));
+    if (dropped_total != absent_drops + buffer_lost)
+      fail($sformatf("restart entries count %0d dropped, expected %0d", dropped_total, absent_drops + buffer_lost));
+    if (restarts != 4) fail($sformatf("%0d restart entries, expected 4", restarts));
     if (read_total < 40000) fail("too few records read");
 
     if (errors == 0) $display("PASS writer");

@@ -310,9 +310,10 @@ module readout_tb;
   int framer_words = 0;
 
   always @(posedge clk_sram) begin
+    if (rst_bridge) block_start_time.delete();
     if (rst_sram && framer_words != 0) begin
       framer_words = 0;
-      void'(block_start_time.pop_back());
+      if (block_start_time.size() != 0) void'(block_start_time.pop_back());
     end
     if (out_write_enable) begin
       if (framer_words == 0) block_start_time.push_back($realtime);
@@ -337,8 +338,13 @@ module readout_tb;
     host_block_end   <= host_on && fifo_block_ready && last;
   end
 
+  // a bridge reset cuts the block that the host is reading
   always @(posedge clk_bridge) begin
-    if (host_read_enable && fifo_block_ready) begin
+    if (rst_bridge) begin
+      host_index  = 0;
+      host_length = 0;
+      block.delete();
+    end else if (host_read_enable && fifo_block_ready) begin
       logic [31:0] word;
       word = fifo_read_data;
       if (host_index == 2) host_length = int'(word[15:0]);
@@ -381,8 +387,15 @@ module readout_tb;
     end
   endtask
 
-  // the output FIFO stamps the records of every earlier block into word 1
+  // The output FIFO stamps the records of every data block that the framer
+  // ended before this one into word 1. Records that the host has not received
+  // from those blocks were lost in the output FIFO, which happens only at a
+  // bridge reset, and the next data block counts them as the bridge would.
   logic [31:0] records_ended = '0;
+  bit          output_restarted = 1'b0;
+  longint      output_lost_total = 0;
+
+  always @(posedge clk_bridge) if (rst_bridge) output_restarted = 1'b1;
 
   task automatic check_block();
     logic [3:0]  block_type;
@@ -391,13 +404,26 @@ module readout_tb;
     int          length;
     int          records;
     realtime     started_at;
+    logic [31:0] missing;
     block_type = block[0][31:28];
     epoch      = block[0][27:16];
     flags      = block[0][7:0];
     length     = int'(block[2][15:0]);
-    if (block[1] != records_ended)
+    missing    = block[1] - records_ended;
+    if (missing != 0 && !output_restarted)
       fail($sformatf("word 1 holds %0d, not the %0d records of the earlier blocks", block[1], records_ended));
-    if (block_type == BLOCK_DATA) records_ended += block[2][15:1];
+    if (missing > 32'd2048)
+      fail($sformatf("word 1 holds %0d after a bridge reset, below the %0d records of the earlier blocks",
+                     block[1], records_ended));
+    if (block_type == BLOCK_DATA) begin
+      if (missing != 0) begin
+        $display("lost in the output FIFO: %0d records", missing);
+        output_lost_total += longint'(missing);
+        expected          += longint'(missing);
+      end
+      output_restarted = 1'b0;
+      records_ended    = block[1] + block[2][15:1];
+    end
     if (block[0][15:8] != 8'd0 || flags[7]) fail("reserved header bits set");
 
     started_at = block_start_time.pop_front();
@@ -758,6 +784,33 @@ module readout_tb;
         if (discard_events != 2) fail($sformatf("%0d SRAM reset status blocks, expected 2", discard_events));
         if (boundary_blocks != 1) fail($sformatf("%0d boundary blocks, expected 1", boundary_blocks));
         $display("discarded %0d, lost at the crossing %0d", discarded_total, lost_total);
+      end
+
+      "joint_reset": begin
+        int waiting;
+        $display("host stalled until the output FIFO holds finished blocks, then the SRAM and bridge domains reset together");
+        run_source(200000, 28.0 / 75.0);
+        repeat (20000) @(posedge clk_sram);
+        host_on = 1'b0;
+        while (12'(out_fifo.block_count - out_fifo.blocks_read) == 12'd0) @(posedge clk_sram);
+        repeat (2000) @(posedge clk_sram);
+        waiting = int'(12'(out_fifo.block_count - out_fifo.blocks_read));
+        $display("resetting the SRAM and bridge domains with %0d finished blocks waiting and %0d words of a block read",
+                 waiting, host_index);
+        #1;
+        rst_sram   <= 1'b1;
+        rst_bridge <= 1'b1;
+        repeat (500) @(posedge clk_sram);
+        @(posedge clk_sram)   rst_sram   <= 1'b0;
+        @(posedge clk_bridge) rst_bridge <= 1'b0;
+        host_on = 1'b1;
+        wait_source();
+        wait_drained(20000000);
+        if (waiting == 0 || output_lost_total < longint'(waiting))
+          fail("no records counted for the blocks lost in the output FIFO");
+        if (discard_events != 2) fail($sformatf("%0d SRAM reset status blocks, expected 2", discard_events));
+        $display("discarded %0d, lost at the crossing %0d, lost in the output FIFO %0d",
+                 discarded_total, lost_total, output_lost_total);
       end
 
       "merge_reset": begin

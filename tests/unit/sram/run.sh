@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/sram}
-scenarios=${*:-basic backlog timeout rate burst ecc merge_reset full sram_reset}
+scenarios=${*:-basic backlog timeout rate burst ecc merge_reset full sram_reset joint_reset}
 mkdir -p "$build"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
@@ -43,7 +43,7 @@ for scenario in $scenarios; do
   echo "running $scenario"
   log="$build/$scenario.log"
   timeout 1800 "$build/obj/readout_tb" +scenario=$scenario ${TB_ARGS:-} >"$log" 2>&1
-  grep -E "^(scenario|  |RESULT|ERROR|sent|dropped|discarded|peak|resetting|SYNC|streaming|waiting|write-only|mixed|host|reference|single|10 M|32000)" "$log" | sed 's/^/  /'
+  grep -E "^(scenario|  |RESULT|ERROR|sent|dropped|discarded|lost|peak|resetting|SYNC|streaming|waiting|write-only|mixed|host|reference|single|10 M|32000)" "$log" | sed 's/^/  /'
   if grep -q "^PASS $scenario\$" "$log"; then
     echo "PASS $scenario"
   else
