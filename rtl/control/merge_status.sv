@@ -25,17 +25,10 @@ module merge_status
   logic        port_write;
   logic [11:0] port_address;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      port_request <= 1'b0;
-      port_write   <= 1'b0;
-      port_address <= '0;
-    end else begin
-      port_request <= reg_request;
-      port_write   <= reg_write;
-      port_address <= reg_address;
-    end
-  end
+  status_request #(.HOLD_WRITE(1'b0), .HOLD_ADDRESS(1'b0), .KEEP(1'b0)) access (
+    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .request(port_request), .write(port_write), .address(port_address)
+  );
 
   // keep the burst FIFO's highest level, restarted by each read
   logic [12:0] burst_peak;

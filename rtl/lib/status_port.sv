@@ -25,20 +25,9 @@ module status_port #(
   logic        write;
   logic [11:0] address;
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      request <= 1'b0;
-      write   <= 1'b0;
-      address <= '0;
-    end else begin
-      request <= reg_request;
-      if (reg_request) begin
-        write   <= reg_write;
-        address <= reg_address;
-      end
-    end
-  end
+  status_request access (
+    .clk, .rst, .reg_request, .reg_write, .reg_address, .request, .write, .address
+  );
 
   // Decode the access into registers before the read multiplexer, so the
   // strobes that clear the counters and select the value start at flip-flops.
@@ -115,3 +104,45 @@ module status_port #(
   end
 
 endmodule
+
+// Registered register request
+
+/* verilator lint_off DECLFILENAME */
+module status_request #(
+  parameter int ADDRESS_BITS = 12,
+  parameter bit HOLD_WRITE   = 1'b1,
+  parameter bit HOLD_ADDRESS = 1'b1,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit KEEP         = 1'b1   // read only by synthesis, in the keep attribute
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  logic                    reg_request,
+  input  logic                    reg_write,
+  input  logic [ADDRESS_BITS-1:0] reg_address,
+
+  output logic                    request,
+  output logic                    write,
+  output logic [ADDRESS_BITS-1:0] address
+);
+
+  // A held field is loaded only with a request, so that synthesis cannot
+  // merge it with a copy that follows the bus in every cycle. KEEP = 0 leaves
+  // the registers free to merge with equal copies elsewhere.
+  (* keep = KEEP *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request <= 1'b0;
+      write   <= 1'b0;
+      address <= '0;
+    end else begin
+      request <= reg_request;
+      if (reg_request || !HOLD_WRITE)   write   <= reg_write;
+      if (reg_request || !HOLD_ADDRESS) address <= reg_address;
+    end
+  end
+
+endmodule
+/* verilator lint_on DECLFILENAME */

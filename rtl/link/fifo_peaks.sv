@@ -96,18 +96,10 @@ module fifo_peaks #(
   logic                  request_write;
   logic [INDEX_BITS-1:0] request_index;
 
-  (* keep *)
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      request       <= 1'b0;
-      request_write <= 1'b0;
-      request_index <= '0;
-    end else begin
-      request       <= reg_request;
-      request_write <= reg_write;
-      if (reg_request) request_index <= reg_index;
-    end
-  end
+  status_request #(.ADDRESS_BITS(INDEX_BITS), .HOLD_WRITE(1'b0)) access (
+    .clk, .rst, .reg_request, .reg_write, .reg_address(reg_index),
+    .request, .write(request_write), .address(request_index)
+  );
 
   // A read clears the peak it returns and takes the write port for that
   // cycle, so the update written in that cycle is dropped. A sample compared

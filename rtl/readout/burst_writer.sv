@@ -223,17 +223,10 @@ module burst_writer
   // Register the request next to this unit, because the register split and
   // the crossing sit far from the burst FIFO and the request feeds the
   // counter clears through the address compare.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      port_request <= 1'b0;
-      port_write   <= 1'b0;
-      port_address <= '0;
-    end else begin
-      port_request <= reg_request;
-      port_write   <= reg_write;
-      port_address <= reg_address;
-    end
-  end
+  status_request #(.HOLD_WRITE(1'b0), .HOLD_ADDRESS(1'b0), .KEEP(1'b0)) access (
+    .clk, .rst, .reg_request, .reg_write, .reg_address,
+    .request(port_request), .write(port_write), .address(port_address)
+  );
 
   // Register the counted events and the absent flag beside the write
   // decision, so that the counters and the port, which sit towards the

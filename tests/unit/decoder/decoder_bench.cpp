@@ -119,6 +119,7 @@ struct Chip {
 
 struct Options {
   int delay = 5;
+  int ready_delay = 1;
   std::string plant;
   uint32_t seed = 1;
   bool verbose = false;
@@ -147,6 +148,7 @@ class Bench {
   void set_full(bool full) { full_ = full; }
   void set_in_reset(bool in_reset) { in_reset_ = in_reset; }
   void set_epoch_valid(bool valid) { epoch_valid_ = valid; }
+  void set_link_ready(bool ready) { link_ready_ = ready; }
   void set_retrain_cycles(uint64_t cycles) { retrain_cycles_ = cycles; }
   void set_tick_guard(bool guard) { tick_guard_ = guard; }
   void set_length(uint64_t cycles) { length_ = cycles; }
@@ -266,8 +268,7 @@ class Bench {
   uint64_t next_start_ = 0;
   unsigned next_number_ = 0;
   bool link_ready_ = false;
-  bool last_link_ready_ = false;
-  bool last_epoch_valid_ = false;
+  std::deque<std::pair<bool, bool>> port_history_;
   unsigned level_ = 0;
   bool full_ = false;
   bool in_reset_ = false;
@@ -384,12 +385,16 @@ bool Bench::run() {
       std::printf("  cycle %" PRIu64 ": design events %02x\n", cycle_, unsigned(top_->count_event));
 
     // The decoder takes link_ready and epoch_valid through registers, so the
-    // model sees both one cycle late.
+    // model sees both one cycle late. The planted runs move that by a cycle.
+    port_history_.push_back({in.link_ready, in.epoch_valid});
     Inputs seen = in;
-    seen.link_ready = last_link_ready_;
-    seen.epoch_valid = last_epoch_valid_;
-    last_link_ready_ = in.link_ready;
-    last_epoch_valid_ = in.epoch_valid;
+    seen.link_ready = false;
+    seen.epoch_valid = false;
+    if (port_history_.size() > size_t(options_.ready_delay)) {
+      seen.link_ready = port_history_.front().first;
+      seen.epoch_valid = port_history_.front().second;
+      port_history_.pop_front();
+    }
 
     // compare status with the model
     auto before = model_.counts;
@@ -780,6 +785,50 @@ void down_epoch_invalid(Bench &bench) {
   bench.at(6003, [&bench] { bench.set_epoch_valid(true); });
 }
 
+// Sweep a port change across the eight cycles around the decision of a word.
+// Hits go out in four slots from a slot cycle, the second is decided 13
+// cycles after the first slot, and each pass moves the change one cycle on.
+// A decoder that acts on the change a cycle early or late takes a different
+// hit last.
+constexpr uint64_t SWEEP_START = 2000;
+constexpr uint64_t SWEEP_PASS = 1000;
+constexpr uint64_t SECOND_DECISION = 8 + 5;
+
+void fall_sweep(Bench &bench, std::function<void(Bench &, bool)> set_port) {
+  start_link(bench, 0.0);
+  bench.set_length(SWEEP_START + 8 * SWEEP_PASS + 1000);
+  for (uint64_t offset = 0; offset < 8; ++offset) {
+    uint64_t base = SWEEP_START + SWEEP_PASS * offset;
+    bench.burst(base, 4, 32);
+    bench.at(base + SECOND_DECISION + offset - 4, [&bench, set_port] { set_port(bench, false); });
+    bench.at(base + 500, [&bench, set_port] { set_port(bench, true); });
+  }
+}
+
+// Send markers in four slots while the port is low and raise it in one of
+// the eight cycles around the second decision, so that the link comes up on
+// the second or the third marker.
+void rise_sweep(Bench &bench, std::function<void(Bench &, bool)> set_port) {
+  start_link(bench, 0.0);
+  bench.set_length(SWEEP_START + 8 * SWEEP_PASS + 1000);
+  for (uint64_t offset = 0; offset < 8; ++offset) {
+    uint64_t base = SWEEP_START + SWEEP_PASS * offset;
+    bench.at(base, [&bench, set_port] { set_port(bench, false); });
+    uint64_t first = base + 400;
+    for (uint64_t slot = 0; slot < 4; ++slot)
+      bench.inject_computed(first + 8 * slot, [&bench](uint64_t time_base) { return bench.chip().marker(time_base); });
+    bench.at(first + SECOND_DECISION + offset - 4, [&bench, set_port] { set_port(bench, true); });
+  }
+}
+
+void set_ready(Bench &bench, bool value) { bench.set_link_ready(value); }
+void set_valid(Bench &bench, bool value) { bench.set_epoch_valid(value); }
+
+void ready_fall(Bench &bench) { fall_sweep(bench, set_ready); }
+void ready_rise(Bench &bench) { rise_sweep(bench, set_ready); }
+void epoch_fall(Bench &bench) { fall_sweep(bench, set_valid); }
+void epoch_rise(Bench &bench) { rise_sweep(bench, set_valid); }
+
 // fill and reset the FIFO under traffic
 void fifo_drops(Bench &bench) {
   start_link(bench, 4.0);
@@ -828,6 +877,10 @@ const std::map<std::string, std::function<void(Bench &)>> &scenarios() {
       {"down_stuck_one", down_stuck_one},
       {"down_ready", down_ready},
       {"down_epoch_invalid", down_epoch_invalid},
+      {"ready_fall", ready_fall},
+      {"ready_rise", ready_rise},
+      {"epoch_fall", epoch_fall},
+      {"epoch_rise", epoch_rise},
       {"fifo_full", fifo_full},
       {"fifo_overflow_count", fifo_overflow_count},
   };
@@ -859,7 +912,7 @@ bool model_selftest() {
 }
 
 int usage() {
-  std::printf("usage: decoder_bench --test NAME [--seed N] [--delay CYCLES] [--plant entry] [--verbose] | --list\n");
+  std::printf("usage: decoder_bench --test NAME [--seed N] [--delay CYCLES] [--ready-delay CYCLES] [--plant entry] [--verbose] | --list\n");
   return 2;
 }
 
@@ -885,6 +938,8 @@ int main(int argc, char **argv) {
       options.seed = std::strtoul(argv[++index], nullptr, 0);
     else if (argument == "--delay")
       options.delay = std::atoi(argv[++index]);
+    else if (argument == "--ready-delay")
+      options.ready_delay = std::atoi(argv[++index]);
     else if (argument == "--plant")
       options.plant = argv[++index];
     else

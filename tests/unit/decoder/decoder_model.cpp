@@ -2,6 +2,7 @@
 
 #include "decoder_model.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace decoder_test {
@@ -36,18 +37,15 @@ void DecoderModel::step(uint64_t cycle, const Inputs &inputs) {
     if (silence_ticks_ >= SILENCE_TICKS || stall_ticks_ >= STALL_TICKS) take_down(cycle, true);
   }
 
-  // drop the link without epoch or ready
-  if (!inputs.epoch_valid && up_) take_down(cycle, false);
-  if (!inputs.link_ready) {
-    if (up_) take_down(cycle, false);
-    waiting_ = false;
-  }
-
   // follow the newest epoch while down and not waiting
   if (!up_ && !waiting_ && inputs.epoch_valid) {
     start_ = inputs.epoch_start & TIME_MASK;
     number_ = inputs.epoch_number & 0xFFF;
   }
+
+  // A down link ignores markers for six cycles after it last saw no valid
+  // epoch, because its local time settles on the new epoch as after a SYNC.
+  if (!inputs.epoch_valid) settle_until_ = std::max(settle_until_, cycle + VALID_SETTLE);
 
   // act on a SYNC event
   if (inputs.epoch_event) {
@@ -73,6 +71,14 @@ void DecoderModel::step(uint64_t cycle, const Inputs &inputs) {
     uint32_t word = pipeline_.front().word;
     pipeline_.erase(pipeline_.begin());
     classify(cycle, word, inputs);
+  }
+
+  // Drop the link without epoch or ready after the word, because a hit or
+  // marker decided in the cycle that sees the change is still taken.
+  if (!inputs.epoch_valid && up_) take_down(cycle, false);
+  if (!inputs.link_ready) {
+    if (up_) take_down(cycle, false);
+    waiting_ = false;
   }
 
   // restart after a FIFO reset

@@ -21,6 +21,7 @@ constexpr int SILENCE_TICKS = 5;
 constexpr int STALL_TICKS = 9;
 constexpr int ERROR_LIMIT = 8;
 constexpr int SYNC_SETTLE = 7;
+constexpr int VALID_SETTLE = 6;
 
 // counter events, in counter address order
 enum Event { HITS, MARKERS, COMPACTED, WINDOW, ILLEGAL, CONTROL, DOWNS, OVERFLOWS, EVENTS };
