@@ -34,8 +34,10 @@ high and the word domain has a valid epoch, and that lies in the window of the
 link's epoch (see Timestamp extension). The decoder then writes three
 entries: a link-up entry with the link's epoch number bits 7:0, a time-high
 entry, and the marker. A marker that is outside the window is counted as a
-window error and the link stays down. A down link ignores markers in the seven
-cycles that follow a SYNC event, while its local time settles.
+window error and the link stays down. While its local time settles, a down
+link ignores markers decided in the seven cycles from a SYNC event (the
+event's cycle and the six after it), and in the seven cycles from the first
+cycle in which ``epoch_valid`` is high at its port.
 
 Link down
 ~~~~~~~~~
