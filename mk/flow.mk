@@ -166,7 +166,7 @@ ooc:
 	  --ooc-target $(UNIT_MHZ) $(addprefix --ooc-clock ,$(UNIT_CLOCKS))
 
 # Every timed unit out of context, each at its own clock
-OOC_UNITS := merge_tree+75 burst_writer+75 receiver_side+100 link_decoder+100 link_counters+100 \
+OOC_UNITS := merge_tree+75 burst_writer+75 receiver_side+100 link_decoder+100 link_filters+100 link_counters+100 \
              fifo_peaks+100 sram_controller+125 framer+125 output_fifo+125+read_clk@100 async_fifo+125 \
              bridge+100 register_hub+100
 

@@ -236,6 +236,9 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0][7:0]  link_epoch;
     logic [LINKS_PER_SIDE-1:0][7:0]  count_event;
     logic [LINKS_PER_SIDE-1:0][11:0] fifo_level;
+    logic [LINKS_PER_SIDE-1:0][15:0] channel_mask;
+    logic [LINKS_PER_SIDE-1:0][6:0]  energy_threshold;
+    logic [LINKS_PER_SIDE-1:0]       filter_event;
 
     // Copy the side's word reset once per group of four links and once for
     // each shared unit. Every copy is set with the synchronized reset and
@@ -247,7 +250,8 @@ module concentrator_core
     localparam int RESET_PEAKS    = RESET_GROUPS + 2;
     localparam int RESET_FANOUT   = RESET_GROUPS + 3;
     localparam int RESET_TIME     = RESET_GROUPS + 4;
-    localparam int RESET_COPIES   = RESET_GROUPS + 5;
+    localparam int RESET_FILTERS  = RESET_GROUPS + 5;
+    localparam int RESET_COPIES   = RESET_GROUPS + 6;
     logic [RESET_COPIES-1:0] word_rst;
 
     for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : word_reset_tree
@@ -359,6 +363,8 @@ module concentrator_core
         .epoch_number(link_epoch_number[index]), .epoch_event(link_epoch_event[index]),
         .epoch_silent(link_epoch_silent[index]),
         .write_enable, .write_data, .write_level, .write_full, .write_in_reset,
+        .channel_mask(channel_mask[index]), .energy_threshold(energy_threshold[index]),
+        .filter_event(filter_event[index]),
         .link_up(link_up[index]), .link_ack_pending(link_ack_pending[index]),
         .link_epoch(link_epoch[index]), .count_event(count_event[index])
       );
@@ -374,17 +380,19 @@ module concentrator_core
       assign fifo_level[index] = write_level;
     end
 
-    // decoder registers: counters and status, then the FIFO peaks at 0x020
-    logic        peak_select;
-    logic        counters_done, counters_error, peaks_done, peaks_error;
-    logic [31:0] counters_read_data, peaks_read_data;
+    // decoder registers: counters and status, the FIFO peaks at 0x020, then
+    // the filter counters at 0x030 and the filter settings at 0x040
+    logic        peak_select, filter_select;
+    logic        counters_done, counters_error, peaks_done, peaks_error, filters_done, filters_error;
+    logic [31:0] counters_read_data, peaks_read_data, filters_read_data;
 
-    assign peak_select = unit_address[11:4] == 8'h02;
+    assign peak_select   = unit_address[11:4] == 8'h02;
+    assign filter_select = unit_address[11:4] == 8'h03 || unit_address[11:4] == 8'h04;
 
     link_counters counters (
       .clk(side_clk[side]), .rst(word_rst[RESET_COUNTERS]),
       .count_event, .link_up, .link_ack_pending, .link_epoch,
-      .reg_request(unit_request[1] && !peak_select), .reg_write(unit_write), .reg_address(unit_address),
+      .reg_request(unit_request[1] && !peak_select && !filter_select), .reg_write(unit_write), .reg_address(unit_address),
       .reg_write_data(unit_write_data), .reg_done(counters_done),
       .reg_read_data(counters_read_data), .reg_address_error(counters_error)
     );
@@ -396,9 +404,17 @@ module concentrator_core
       .reg_read_data(peaks_read_data), .reg_address_error(peaks_error)
     );
 
-    assign unit_done[1]      = counters_done || peaks_done;
-    assign unit_read_data[1] = peaks_done ? peaks_read_data : counters_read_data;
-    assign unit_error[1]     = peaks_done ? peaks_error : counters_error;
+    link_filters filters (
+      .clk(side_clk[side]), .rst(word_rst[RESET_FILTERS]),
+      .filter_event, .channel_mask, .energy_threshold,
+      .reg_request(unit_request[1] && filter_select), .reg_write(unit_write),
+      .reg_index({unit_address[6], unit_address[3:0]}), .reg_write_data(unit_write_data),
+      .reg_done(filters_done), .reg_read_data(filters_read_data), .reg_address_error(filters_error)
+    );
+
+    assign unit_done[1]      = counters_done || peaks_done || filters_done;
+    assign unit_read_data[1] = peaks_done ? peaks_read_data : filters_done ? filters_read_data : counters_read_data;
+    assign unit_error[1]     = peaks_done ? peaks_error : filters_done ? filters_error : counters_error;
   end
 
   // merge tree

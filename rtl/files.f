@@ -19,6 +19,7 @@ rtl/link/eye_memory.sv
 rtl/link/fifo_peaks.sv
 rtl/link/link_counters.sv
 rtl/link/link_decoder.sv
+rtl/link/link_filters.sv
 rtl/link/link_receiver.sv
 rtl/link/period_calibration.sv
 rtl/link/receiver_side.sv

@@ -38,6 +38,11 @@ module link_decoder
   input  logic        write_full,
   input  logic        write_in_reset,
 
+  // channel filter
+  input  logic [15:0] channel_mask,
+  input  logic [6:0]  energy_threshold,
+  output logic        filter_event,
+
   // status and counter events
   output logic        link_up,
   output logic        link_ack_pending,
@@ -237,7 +242,7 @@ module link_decoder
   // hold only in the word's fifth cycle.
   logic timed, stuck, identical, idle, train, ack, illegal, marker, clean;
   logic marker_class, ack_class, illegal_class, stuck_class, clean_class, fault_class, break_class;
-  logic hit2, advance2, ack2, illegal2, stuck2;
+  logic hit2, kept_hit2, advance2, ack2, illegal2, stuck2;
   logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
   logic error_limit2, ack_limit2;
   logic item_taken_copy, marker_in_copy;
@@ -274,6 +279,16 @@ module link_decoder
     end
   end
 
+  // Judge a hit by the filter in the word's second cycle, from the settings
+  // at the ports in that cycle. The deciding flags only see the result
+  // through kept_hit2 below.
+  logic filter_drop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)         filter_drop <= 1'b0;
+    else if (valid0) filter_drop <= channel_mask[word0[30:27]] || word0[26:20] < energy_threshold;
+  end
+
   // Fold the error limit into the deciding flags a cycle early. No decision
   // falls in the cycle before one, so errors_last can only be cleared there,
   // by tick_interval or a down link.
@@ -290,6 +305,7 @@ module link_decoder
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       hit2         <= 1'b0;
+      kept_hit2    <= 1'b0;
       advance2     <= 1'b0;
       ack2         <= 1'b0;
       illegal2     <= 1'b0;
@@ -306,6 +322,7 @@ module link_decoder
       marker_in_copy  <= 1'b0;
     end else begin
       hit2         <= hit0;
+      kept_hit2    <= hit0 && !filter_drop;
       advance2     <= lead[19] || !last_time_valid;
       ack2         <= valid3 && ack_class;
       illegal2     <= illegal_class;
@@ -579,6 +596,7 @@ module link_decoder
       advanced          <= 1'b0;
       retrain_request   <= 1'b0;
       count_event       <= '0;
+      filter_event      <= 1'b0;
       item_state        <= ITEM_EMPTY;
       item_hit          <= 1'b0;
       item_time         <= '0;
@@ -666,17 +684,21 @@ module link_decoder
       end
 
       // Take hits and markers. A marker keeps its own bits 29:20, because the chain
-      // gives only its bits 47:30.
+      // gives only its bits 47:30. A hit that the filter drops goes on as a
+      // marker with its extended time, so that the merge can still advance.
       if (take_copy) begin
-        item_hit     <= hit2;
+        item_hit     <= kept_hit2;
         item_time    <= {difference_late[48:31], hit2 ? difference_late[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
       end
       if (take_up || take_item) begin
-        item_state   <= (hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
+        item_state   <= (kept_hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
         if (item_write && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
       end
+
+      // count a hit taken and dropped
+      filter_event <= item_taken_copy && up_copy && hit2 && !kept_hit2;
 
       // Restart the silence timer at every hit or marker. Hold it and the error
       // count at zero while the link is down, which equals clearing them at the
@@ -862,6 +884,12 @@ module link_decoder
   always @(posedge clk) begin
     if (!rst && high_differs != (!high_valid || item_time[26:24] != high_value))
       $fatal(1, "link_decoder: the registered time-high compare differs");
+  end
+
+  // stop when the kept-hit flag leaves the hit and filter flags it stands for
+  always @(posedge clk) begin
+    if (!rst && item_taken_copy && kept_hit2 != (hit2 && !filter_drop))
+      $fatal(1, "link_decoder: the kept-hit flag differs from the filter decision");
   end
 
   // stop when the span registers leave the word and the pass they stand for

@@ -151,6 +151,11 @@ class Bench {
   void set_tick_guard(bool guard) { tick_guard_ = guard; }
   void set_length(uint64_t cycles) { length_ = cycles; }
   void skip_count(Event event) { skipped_[event] = true; }
+  void set_filter(unsigned mask, unsigned threshold) {
+    channel_mask_ = mask & 0xFFFF;
+    energy_threshold_ = threshold & 127;
+  }
+  unsigned energy_threshold() const { return energy_threshold_; }
   Chip &chip() { return chip_; }
 
   // end training as TRAIN_OFF does
@@ -235,6 +240,7 @@ class Bench {
   void check_entries();
   void check_retrains();
   void check_counts();
+  void check_filtered();
 
   template <typename... Args>
   void fail(const char *format, Args... args) {
@@ -273,6 +279,9 @@ class Bench {
   bool in_reset_ = false;
   uint64_t retrain_cycles_ = 2000;
   bool tick_guard_ = false;
+  unsigned channel_mask_ = 0;
+  unsigned energy_threshold_ = 0;
+  uint64_t filtered_ = 0;
 
   std::vector<Written> written_;
   std::vector<uint64_t> retrains_;
@@ -295,6 +304,8 @@ Inputs Bench::inputs(uint64_t cycle) {
   in.write_level = level_;
   in.write_full = full_ || in_reset_;
   in.write_in_reset = in_reset_;
+  in.channel_mask = channel_mask_;
+  in.energy_threshold = energy_threshold_;
 
   // show the new epoch after the event
   if (event_now_) {
@@ -371,6 +382,8 @@ bool Bench::run() {
     top_->write_level = in.write_level;
     top_->write_full = in.write_full;
     top_->write_in_reset = in.write_in_reset;
+    top_->channel_mask = in.channel_mask;
+    top_->energy_threshold = in.energy_threshold;
     top_->eval();
 
     // sample outputs before the edge
@@ -380,6 +393,7 @@ bool Bench::run() {
       if (link_ready_) start_retrain();
     }
     for (int event = 0; event < EVENTS; ++event) counts_[event] += (top_->count_event >> event) & 1;
+    filtered_ += top_->filter_event;
     if (options_.verbose && top_->count_event)
       std::printf("  cycle %" PRIu64 ": design events %02x\n", cycle_, unsigned(top_->count_event));
 
@@ -429,6 +443,7 @@ bool Bench::run() {
   check_entries();
   check_retrains();
   check_counts();
+  check_filtered();
 #if VM_COVERAGE
   context_->coveragep()->write(("coverage_" + name_ + ".dat").c_str());
 #endif
@@ -480,6 +495,12 @@ void Bench::check_counts() {
   for (int event = 0; event < EVENTS; ++event)
     if (!skipped_[event] && counts_[event] != model_.counts[event])
       fail("%s counted %" PRIu64 ", expected %" PRIu64, names[event], counts_[event], model_.counts[event]);
+}
+
+void Bench::check_filtered() {
+  if (filtered_ != model_.filtered)
+    fail("filtered hits counted %" PRIu64 ", expected %" PRIu64, filtered_, model_.filtered);
+  if (model_.filtered) std::printf("decoder: %s: %" PRIu64 " hits filtered\n", name_.c_str(), filtered_);
 }
 
 // test scenarios
@@ -799,6 +820,84 @@ void fifo_full(Bench &bench) {
 
 void fifo_overflow_count(Bench &bench) { fifo_drops(bench); }
 
+// channel filter scenarios
+
+// a hit of one channel and energy, stamped now
+uint32_t filter_hit(Bench &bench, uint64_t time_base, unsigned channel, unsigned energy) {
+  return 0x80000000u | ((channel & 15) << 27) | ((energy & 127) << 20) | (bench.chip().chip_time(time_base) & 0xFFFFF);
+}
+
+// Change the settings at random between words and in the cycles next to
+// them, and send hits at threshold - 1, threshold and threshold + 1.
+void filter_random(Bench &bench) {
+  start_link(bench, 3.0);
+  bench.set_length(120000);
+  std::mt19937 random(7);
+  const unsigned thresholds[] = {0, 127, 1, 126, 64};
+  uint64_t cycle = 300;
+  while (cycle < 110000) {
+    unsigned mask = 0;
+    switch (random() % 4) {
+      case 0: mask = 0; break;
+      case 1: mask = 0xFFFF; break;
+      default: mask = random() & random() & 0xFFFF; break;
+    }
+    unsigned threshold = random() % 3 ? thresholds[random() % 5] : random() % 128;
+    bench.at(cycle, [&bench, mask, threshold] { bench.set_filter(mask, threshold); });
+    cycle += 1 + random() % 23;
+  }
+  for (uint64_t slot = 1000; slot < 110000; slot += 40 + random() % 60) {
+    int step = int(random() % 3) - 1;
+    unsigned channel = random() % 16;
+    bench.inject_computed(slot, [&bench, step, channel](uint64_t time_base) {
+      int energy = int(bench.energy_threshold()) + step;
+      energy = energy < 0 ? 0 : energy > 127 ? 127 : energy;
+      return filter_hit(bench, time_base, channel, unsigned(energy));
+    });
+  }
+
+  // hold markers and dropped hits at a high FIFO level
+  for (uint64_t level_cycle = 20006; level_cycle < 100000; level_cycle += 20000) {
+    bench.at(level_cycle, [&bench] { bench.set_level(40); });
+    bench.at(level_cycle + 3000, [&bench] { bench.set_level(2); });
+  }
+  bench.sync(60005, false, true);
+}
+
+// mask every channel through a burst, so that only dropped hits and markers arrive
+void filter_all_masked(Bench &bench) {
+  start_link(bench, 0.5);
+  bench.set_length(60000);
+  bench.at(2000, [&bench] { bench.set_filter(0xFFFF, 0); });
+  bench.burst(3000, 1000, 1000);
+  bench.at(9006, [&bench] { bench.set_level(100); });
+  bench.at(12006, [&bench] { bench.set_level(0); });
+  bench.at(20000, [&bench] { bench.set_filter(0, 127); });
+  bench.burst(21000, 500, 2000);
+  bench.at(30000, [&bench] { bench.set_filter(0, 0); });
+  bench.burst(31000, 300, 2000);
+}
+
+// Send masked hits to a down link, outside the window, and twice in a row.
+// None of them is counted as filtered.
+void filter_edges(Bench &bench) {
+  bench.set_filter(0x00FF, 100);
+  bench.set_epoch(EPOCH0_START, 0);
+  bench.chip().zero = EPOCH0_START + COMMAND_DELAY;
+  bench.set_rate(1.0);
+  bench.set_length(30000);
+  bench.inject_computed(100, [&bench](uint64_t time_base) { return filter_hit(bench, time_base, 3, 5); });
+  bench.inject_computed(150, [&bench](uint64_t time_base) { return filter_hit(bench, time_base, 12, 120); });
+  bench.train_off(200);
+  bench.inject_computed(3000, [&bench](uint64_t time_base) {
+    return filter_hit(bench, time_base, 2, 1) ^ 0x40000;
+  });
+  bench.inject_computed(4000, [&bench](uint64_t time_base) { return filter_hit(bench, time_base, 9, 99); });
+  bench.retrain(6000);
+  bench.inject_computed(6100, [&bench](uint64_t time_base) { return filter_hit(bench, time_base, 1, 0); });
+  send_twice(bench, 12000, [&bench](uint64_t time_base) { return filter_hit(bench, time_base, 4, 10); });
+}
+
 const std::map<std::string, std::function<void(Bench &)>> &scenarios() {
   static const std::map<std::string, std::function<void(Bench &)>> table = {
       {"classify", classify},
@@ -830,6 +929,9 @@ const std::map<std::string, std::function<void(Bench &)>> &scenarios() {
       {"down_epoch_invalid", down_epoch_invalid},
       {"fifo_full", fifo_full},
       {"fifo_overflow_count", fifo_overflow_count},
+      {"filter_random", filter_random},
+      {"filter_all_masked", filter_all_masked},
+      {"filter_edges", filter_edges},
   };
   return table;
 }

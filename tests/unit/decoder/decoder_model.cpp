@@ -67,10 +67,18 @@ void DecoderModel::step(uint64_t cycle, const Inputs &inputs) {
     }
   }
 
+  // judge each word by the filter settings of the cycle after its word_valid
+  for (auto &pending : pipeline_) {
+    if (pending.judged) continue;
+    pending.judged = true;
+    pending.dropped = filter_drops(pending.word, inputs.channel_mask, inputs.energy_threshold);
+  }
+
   // classify words after a fixed delay
   if (inputs.word_valid) pipeline_.push_back({cycle + decision_delay_, inputs.word});
   while (!pipeline_.empty() && pipeline_.front().cycle <= cycle) {
     uint32_t word = pipeline_.front().word;
+    filter_drop_ = pipeline_.front().dropped;
     pipeline_.erase(pipeline_.begin());
     classify(cycle, word, inputs);
   }
@@ -163,6 +171,11 @@ void DecoderModel::classify(uint64_t cycle, uint32_t word, const Inputs &inputs)
     if (held_) {
       held_ = false;
       count(COMPACTED);
+    }
+    // a dropped hit goes on as a marker with its extended time
+    if (hit && filter_drop_) {
+      ++filtered;
+      hit = false;
     }
     if (hit)
       write_timed(cycle, entry_hit(word, extended), extended);

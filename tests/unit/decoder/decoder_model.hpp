@@ -37,6 +37,13 @@ constexpr unsigned CONTROL_DOWN = 0, CONTROL_UP = 1, CONTROL_EPOCH = 2;
 std::string describe_entry(uint64_t entry);
 bool extend_word(uint32_t word, uint64_t local, uint64_t &extended);
 
+// channel filter: bit c of the mask drops channel c, and an energy below the threshold drops the hit
+inline bool filter_drops(uint32_t word, unsigned channel_mask, unsigned energy_threshold) {
+  unsigned channel = (word >> 27) & 15;
+  unsigned energy = (word >> 20) & 127;
+  return ((channel_mask >> channel) & 1) || energy < energy_threshold;
+}
+
 class ModelError : public std::runtime_error {
  public:
   using std::runtime_error::runtime_error;
@@ -58,6 +65,8 @@ struct Inputs {
   unsigned write_level = 0;
   bool write_full = false;
   bool write_in_reset = false;
+  unsigned channel_mask = 0;
+  unsigned energy_threshold = 0;
 };
 
 struct Written {
@@ -75,6 +84,7 @@ class DecoderModel {
   std::vector<uint64_t> retrains;
   std::vector<std::pair<uint64_t, bool>> up_changes;
   std::array<uint64_t, EVENTS> counts{};
+  uint64_t filtered = 0;
   bool up() const { return up_; }
   bool waiting() const { return waiting_; }
   unsigned link_epoch() const { return number_ & 0xFF; }
@@ -83,6 +93,8 @@ class DecoderModel {
   struct Pending {
     uint64_t cycle;
     uint32_t word;
+    bool judged = false;
+    bool dropped = false;
   };
 
   void classify(uint64_t cycle, uint32_t word, const Inputs &inputs);
@@ -115,6 +127,7 @@ class DecoderModel {
   int stall_ticks_ = 0;
   int errors_ = 0;
 
+  bool filter_drop_ = false;
   bool held_ = false;
   uint64_t held_time_ = 0;
   bool high_valid_ = false;

@@ -29,6 +29,9 @@ module link_decoder_tb;
   logic [11:0] write_level = '0;
   logic        write_full = 1'b0;
   logic        write_in_reset = 1'b0;
+  logic [15:0] channel_mask = '0;
+  logic [6:0]  energy_threshold = '0;
+  logic        filter_event;
   logic        link_up;
   logic        link_ack_pending;
   logic [7:0]  link_epoch;
@@ -49,8 +52,8 @@ module link_decoder_tb;
   int unknowns = 0;
   always @(posedge clk) begin
     if (!rst && ($isunknown(write_enable) || $isunknown(retrain_request) || $isunknown(link_up)
-                 || $isunknown(link_ack_pending) || $isunknown(count_event))) begin
-      if (unknowns == 0) $display("FAIL cycle %0d: unknown control output %b %b %b %b %b", cycle, write_enable, retrain_request, link_up, link_ack_pending, count_event);
+                 || $isunknown(link_ack_pending) || $isunknown(count_event) || $isunknown(filter_event))) begin
+      if (unknowns == 0) $display("FAIL cycle %0d: unknown control output %b %b %b %b %b %b", cycle, write_enable, retrain_request, link_up, link_ack_pending, count_event, filter_event);
       unknowns++;
     end
   end
@@ -58,7 +61,9 @@ module link_decoder_tb;
   // counters
   int counts [8];
   int retrains = 0;
+  int filtered = 0;
   always @(posedge clk) begin
+    if (filter_event) filtered++;
     for (int k = 0; k < 8; k++) if (count_event[k]) counts[k]++;
     if (retrain_request) retrains++;
   end
@@ -567,6 +572,7 @@ module link_decoder_tb;
     expected.delete();
 
     $display("%0d entries checked", entries);
+    check("no hit filtered with the settings at reset", filtered == 0);
     failures += unknowns;
     if (failures == 0) $display("PASS link_decoder_tb");
     else               $display("FAIL link_decoder_tb: %0d failures", failures);

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Decoder, counter, FIFO peak, time base and command unit testbenches
+# Decoder, counter, filter, FIFO peak, time base and command unit testbenches
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/decoder}
@@ -59,6 +59,10 @@ fi
 build link_counters link_counters_tb \
   rtl/abiuret_pkg.sv rtl/link/link_counters.sv tests/unit/decoder/link_counters_tb.sv
 run link_counters link_counters_tb run.log
+
+build link_filters link_filters_tb \
+  rtl/abiuret_pkg.sv rtl/link/link_filters.sv tests/unit/decoder/link_filters_tb.sv
+run link_filters link_filters_tb run.log
 
 build fifo_peaks fifo_peaks_tb \
   rtl/link/fifo_peaks.sv tests/unit/decoder/fifo_peaks_tb.sv

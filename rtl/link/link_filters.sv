@@ -1,0 +1,270 @@
+// Link filters of one side
+
+module link_filters
+  import abiuret_pkg::*;
+#(
+  parameter int SIDE_LINKS = LINKS_PER_SIDE
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  // decoders
+  input  logic [SIDE_LINKS-1:0]       filter_event,
+  output logic [SIDE_LINKS-1:0][15:0] channel_mask,
+  output logic [SIDE_LINKS-1:0][6:0]  energy_threshold,
+
+  // local registers, index bit 4 set for the settings at 0x040
+  input  logic                        reg_request,
+  input  logic                        reg_write,
+  input  logic [4:0]                  reg_index,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]                 reg_write_data,   // bits 22:0 are used
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                        reg_done,
+  output logic [31:0]                 reg_read_data,
+  output logic                        reg_address_error
+);
+
+  localparam int LINK_BITS    = $clog2(SIDE_LINKS);
+  localparam int SETTING_BITS = 23;
+
+  // Take the register request into local registers. The link and data are
+  // loaded only with a request, so that synthesis cannot merge them with the
+  // copies of the other units of the side.
+  logic                    request;
+  logic                    request_write;
+  logic                    request_setting;
+  logic [LINK_BITS-1:0]    request_link;
+  logic [SETTING_BITS-1:0] request_data;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      request         <= 1'b0;
+      request_write   <= 1'b0;
+      request_setting <= 1'b0;
+      request_link    <= '0;
+      request_data    <= '0;
+    end else begin
+      request <= reg_request;
+      if (reg_request) begin
+        request_write   <= reg_write;
+        request_setting <= reg_index[4];
+        request_link    <= reg_index[LINK_BITS-1:0];
+        request_data    <= reg_write_data[SETTING_BITS-1:0];
+      end
+    end
+  end
+
+  // decode the access
+  logic                  setting_write;
+  logic [SIDE_LINKS-1:0] setting_load;
+  logic                  setting_read;
+  logic                  answer;
+  logic                  answer_error;
+  logic [SIDE_LINKS-1:0] written;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      setting_write <= 1'b0;
+      setting_load  <= '0;
+      setting_read  <= 1'b0;
+      answer        <= 1'b0;
+      answer_error  <= 1'b0;
+    end else begin
+      setting_write <= request && request_write && request_setting;
+      for (int link = 0; link < SIDE_LINKS; link++)
+        setting_load[link] <= request && request_write && request_setting && request_link == LINK_BITS'(link);
+      setting_read  <= request && !request_write && request_setting && written[request_link];
+      answer        <= request;
+      answer_error  <= request && request_write && !request_setting;
+    end
+  end
+
+  // Load the settings that drive the decoders, and a copy in a small RAM for
+  // the read-back. The RAM is not reset, so a link reads 0 until its first
+  // write since reset.
+  logic [SETTING_BITS-1:0] setting_copy [SIDE_LINKS];
+  logic [SETTING_BITS-1:0] copy_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      channel_mask     <= '0;
+      energy_threshold <= '0;
+      written          <= '0;
+    end else begin
+      for (int link = 0; link < SIDE_LINKS; link++) begin
+        if (setting_load[link]) begin
+          channel_mask[link]     <= request_data[15:0];
+          energy_threshold[link] <= request_data[22:16];
+          written[link]          <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setting_write) setting_copy[request_link] <= request_data;
+  end
+
+  assign copy_data = setting_copy[request_link];
+
+  // register the drops where they arrive
+  logic [SIDE_LINKS-1:0] drop;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) drop <= '0;
+    else     drop <= filter_event;
+  end
+
+  // Choose the next visit of the adder. A request takes the visit in the
+  // cycle after it arrives, and only a counter read visits a link then. The
+  // scan waits one cycle per request, so a link is visited every 16 cycles
+  // plus one per request, and two bits of pending count hold its drops.
+  logic [LINK_BITS-1:0]  scan;
+  logic                  counter_read;
+  logic                  visit_next;
+  logic [LINK_BITS-1:0]  link_next;
+  logic [SIDE_LINKS-1:0] visit_select;
+  logic [LINK_BITS-1:0]  visit_link;
+  logic                  visit_valid;
+  logic                  visit_read;
+
+  assign counter_read = reg_request && !reg_write && !reg_index[4];
+  assign visit_next   = !reg_request || counter_read;
+  assign link_next    = reg_request ? reg_index[LINK_BITS-1:0] : scan;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      scan         <= '0;
+      visit_select <= '0;
+      visit_link   <= '0;
+      visit_valid  <= 1'b0;
+      visit_read   <= 1'b0;
+    end else begin
+      if (!reg_request) scan <= scan + 1'b1;
+      for (int link = 0; link < SIDE_LINKS; link++)
+        visit_select[link] <= visit_next && link_next == LINK_BITS'(link);
+      visit_link  <= link_next;
+      visit_valid <= visit_next;
+      visit_read  <= counter_read;
+    end
+  end
+
+  // Count the latest drops of each link until its visit. A drop in the
+  // visit's own cycle stays pending for the next one.
+  logic [SIDE_LINKS-1:0][1:0] pending;
+  logic [1:0]                 pending_selected;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) pending <= '0;
+    else
+      for (int link = 0; link < SIDE_LINKS; link++)
+        pending[link] <= (visit_select[link] ? 2'd0 : pending[link]) + 2'(drop[link]);
+  end
+
+  always_comb begin
+    pending_selected = '0;
+    for (int link = 0; link < SIDE_LINKS; link++)
+      pending_selected |= visit_select[link] ? pending[link] : 2'd0;
+  end
+
+  // Keep each counter in a small RAM with a sticky saturation bit and a
+  // stored bit. A counter counts as 0 while its stored bit is clear, so a
+  // read writes nothing of its own. The RAM is not reset, so every link
+  // counts as 0 until the first scan after reset has passed it.
+  logic [33:0]          counter [SIDE_LINKS];
+  logic [33:0]          entry;
+  logic [32:0]          base;
+  logic [2:0]           amount;
+  logic [LINK_BITS-1:0] update_link;
+  logic                 update_valid;
+  logic                 update_read;
+  logic                 update_zero;
+  logic                 fresh;
+  logic                 same_link;
+  logic                 base_zero;
+
+  assign entry = counter[visit_link];
+
+  // Forward the update of the visit before when both visit one link, because
+  // its RAM write lands a cycle after this read. The amount then carries its
+  // drops, and a base that it took as 0 or cleared by a read stays 0.
+  assign same_link = visit_valid && update_valid && visit_link == update_link;
+  assign base_zero = (fresh && (!visit_read || visit_link >= scan)) || !entry[33]
+                     || (same_link && (update_zero || update_read));
+
+  // Clear the base with the flip-flops' own synchronous reset, which is why
+  // it has no reset of its own. A base of 0 is forced in every cycle of the
+  // reset and in the first cycle after it.
+  always_ff @(posedge clk) begin
+    base <= base_zero ? 33'd0 : entry[32:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      amount       <= '0;
+      update_link  <= '0;
+      update_valid <= 1'b0;
+      update_read  <= 1'b0;
+      update_zero  <= 1'b0;
+      fresh        <= 1'b1;
+    end else begin
+      amount       <= 3'(pending_selected) + (same_link && !update_read ? amount : 3'd0);
+      update_link  <= visit_link;
+      update_valid <= visit_valid;
+      update_read  <= visit_read;
+      update_zero  <= base_zero;
+      if (visit_valid && !visit_read && visit_link == LINK_BITS'(SIDE_LINKS - 1)) fresh <= 1'b0;
+    end
+  end
+
+  // add the drops
+  logic [32:0] sum;
+  logic        saturated;
+
+  assign sum       = {1'b0, base[31:0]} + 33'(amount);
+  assign saturated = base[32] || sum[32];
+
+  always_ff @(posedge clk) begin
+    if (update_valid) counter[update_link] <= {!update_read, saturated, sum[31:0]};
+  end
+
+  // Answer two cycles after the request is taken. A request other than a
+  // counter read visits no link, so the sum is 0 then.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_done          <= 1'b0;
+      reg_address_error <= 1'b0;
+    end else begin
+      reg_done          <= answer;
+      reg_address_error <= answer_error;
+    end
+  end
+
+  // Saturate the answer with the flip-flops' own synchronous set, which is
+  // why the read data has no reset. It is only read with reg_done.
+  always_ff @(posedge clk) begin
+    if (answer) reg_read_data <= saturated ? 32'hFFFF_FFFF : (setting_read ? 32'(copy_data) : 32'd0) | sum[31:0];
+  end
+
+`ifndef SYNTHESIS
+  // stop when a pending count would pass 3 drops
+  always @(posedge clk) begin
+    for (int link = 0; link < SIDE_LINKS; link++)
+      if (!rst && !visit_select[link] && pending[link] == 2'd3 && drop[link])
+        $fatal(1, "link_filters: pending count of link %0d overflows", link);
+  end
+
+  // stop on a request before the one ahead of it is answered
+  logic [1:0] open_cycles;
+  always @(posedge clk) begin
+    if (rst) open_cycles <= '0;
+    else if (reg_request && open_cycles != 0)
+      $fatal(1, "link_filters: request before the previous one is answered");
+    else if (reg_request) open_cycles <= 2'd2;
+    else if (open_cycles != 0) open_cycles <= open_cycles - 1'b1;
+  end
+`endif
+
+endmodule
