@@ -192,6 +192,10 @@ Bridge
 The bridge drives ``bridge_clock``. The core drives ``bridge_byte_enable``
 with ``1111`` whenever it drives ``bridge_data`` and ignores the received
 byte enables. ``bridge_siwu_n`` and ``bridge_reset_n`` are held high.
+``bridge_txe_n`` and ``bridge_rxf_n`` are taken on the falling edge of the
+bridge clock in their I/O cells and on the next rising edge by a fabric
+register beside the pin, so a change reaches the core one or two cycles after
+the pin.
 
 ======================  =========  ===  ====  ========  ===============
 Port                    Direction  Pin  Bank  Standard  Clock

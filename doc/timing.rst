@@ -418,14 +418,16 @@ figure.
 Bridge
 ~~~~~~
 
-The bridge drives the 100 MHz (10 ns) bridge clock. Every bridge input is
-captured in an input register and every output is launched from an output
-register, both on ``clk_bridge``. The bridge is assumed to be a USB 3.0 FIFO
-bridge of the FT600 and FT601 class. No timing table of such a part was read,
-so all its figures are assumed. The bridge is also assumed to drive a word
-within its clock to output time after the edge on which it sees ``oe_n``
-low, and to take at least three more words after the edge on which it raises
-``txe_n``.
+The bridge drives the 100 MHz (10 ns) bridge clock. Every bridge word input
+is captured in an input register and every output is launched from an output
+register, both on the rising edge of ``clk_bridge``. The flags ``txe_n`` and
+``rxf_n`` are captured on the falling edge in their I/O cells and taken again
+on the rising edge by a fabric register beside each pin. The bridge is
+assumed to be a USB 3.0 FIFO bridge of the FT600 and FT601 class. No timing
+table of such a part was read, so all its figures are assumed. The bridge is
+also assumed to drive a word within its clock to output time after the edge
+on which it sees ``oe_n`` low, and to take at least three more words after
+the cycle in which it raises ``txe_n``.
 
 =====================================  ===========  ======
 Bridge figure                          Value        Mark
@@ -469,6 +471,7 @@ Output PLL figure                               Value             Mark
 (0.30 against 0.20 ns of routing)
 Mismatch of the two global networks             +-0.15 ns         (a)
 PLL static phase error and jitter               +-0.20 ns         (a)
+``clk_bridge`` high time                        4.5-5.5 ns        (a)
 ==============================================  ================  ======
 
 The I/O registers now see the bridge clock edge between
@@ -483,68 +486,141 @@ four cycles and pulses ``rd_n`` in the last of them. The bridge drives the
 word from the edge on which it sees ``oe_n`` low and changes it only after
 the edge on which it sees ``rd_n`` low. The input register takes the word
 on the edge between, two cycles after the word was launched and one cycle
-before it changes. The core takes ``rxf_n`` from the same edge to confirm
-the word.
+before it changes. The core confirms the word with ``rxf_n`` in the same
+cycle.
 
-The flags ``rxf_n`` and ``txe_n`` are sampled on every edge, and the design
-is correct whichever of two adjacent edges sees a change first:
+A flag can change at any time in the period at its register, so no edge can
+take it with margin. Each flag therefore goes through a synchronizer, and
+the design is correct whichever of two edges one period apart takes a
+change. The falling edge reaches the I/O registers one high time after the
+rising edge, between -0.95 + 4.5 = 3.55 ns and 1.95 + 5.5 = 7.45 ns. A change
+that the bridge launches at 0 ns is taken by the falling edge in the same
+period or by the one after it, never by an edge one period earlier or two
+periods later. The fabric register takes it on the next rising edge, so a
+change on the pins in cycle ``c`` reaches the core in cycle ``c + 1`` or
+``c + 2``. The bridge logic allows either:
 
 - ``rxf_n`` falls when the host writes, which has no timing relation to the
-  bridge clock, so a late sample only delays the read. It rises only in
-  answer to a read strobe, at least four cycles before the bridge looks at it
-  again.
+  bridge clock, so a late change only delays the read. It rises in answer to
+  the read strobe, and the core can see it two cycles after the ``rd_n``
+  cycle. The core therefore waits two cycles after each capture before it
+  looks at ``rxf_n`` again, so it never starts a read on a sample taken
+  before the bridge removed the last word. Without the wait, a word that
+  arrives in the ``rd_n`` cycle of such a read is removed by the bridge and
+  never captured. The confirmation in the capture cycle shows the pins one
+  or two cycles before the ``rd_n`` cycle, while the word is still there.
 - ``txe_n`` falls when the host reads, with the same effect. It rises in
-  answer to the core's writes. An early sample stops the writes one word
-  sooner. A late sample lets three words reach the pins after the edge on
-  which ``txe_n`` rises instead of two, which the assumed bridge takes.
+  answer to the core's writes. After the cycle in which ``txe_n`` rises, two
+  words reach the pins when the first falling edge takes the rise and three
+  when the next one does, which the assumed bridge takes.
+
+The bridge testbench (``make unit-bridge``) delays every flag change by 0.25
+to 9.75 ns in steps of 0.5 ns and then by a random delay, and settles a
+change that lands in the input register's setup and hold window at random.
+It checks both word limits, that every word the bridge gives up is captured
+in the same cycle, and that reads are at least eight cycles apart.
 
 ==========================  ===========================================  ========
 Check                       Derivation                                   Margin
 ==========================  ===========================================  ========
 Word setup                  20.0 - 0.95 - (7.0 + 0.6 + 1.055) - 0.378    10.02 ns
 Word hold                   10.0 + (1.0 + 0.3 + 0.956) - 1.95 - 0.285    10.02 ns
-Flag setup                  10.0 - 0.95 - (7.0 + 0.6 + 1.055) - 0.378    0.02 ns,
-                                                                         one cycle
-                                                                         late
-                                                                         allowed
-Flag hold                   (1.0 + 0.3 + 0.956) - 1.95 - 0.285           0.02 ns,
-                                                                         one cycle
-                                                                         early
-                                                                         allowed
+Flag setup                  10.0 + 3.55 - (7.0 + 0.6 + 1.055) - 0.378    4.52 ns
+Flag hold                   (1.0 + 0.3 + 0.956) - 0.285 - (7.45 - 10.0)  4.52 ns
 Output setup at the bridge  10.0 - (1.95 + 1.109 + 2.433 + 0.6) - 1.0    3.91 ns
 Output hold at the bridge   -0.95 + 1.109 + 1.903 + 0.3 - 0.0            2.36 ns
 ==========================  ===========================================  ========
 
-For comparison, the same checks with the clock tree alone and with the
-single-cycle word capture that the design used before are:
+The flag rows count from the two falling edges that may take a change, so a
+flag check that fails means that a change can be taken two periods late or
+one period early. For comparison, the same checks with the clock tree alone,
+with the single-cycle word capture that the design used before, and with the
+flags taken on the rising edge are:
 
-==========================  ===============  ===================  ===============
-Check                       Clock tree       Output PLL, word     Output PLL,
-                                             taken with ``rd_n``  word taken
-                                                                  early
-==========================  ===============  ===================  ===============
-Word setup                  13.27 ns         0.02 ns              10.02 ns
-Word hold                   7.47 ns          0.02 ns              10.02 ns
-Flag setup                  3.27 ns          0.02 ns              0.02 ns
-Flag hold                   -2.53 ns         0.02 ns              0.02 ns
-Output setup at the bridge  0.36 ns          3.91 ns              3.91 ns
-Output hold at the bridge   5.61 ns          2.36 ns              2.36 ns
-==========================  ===============  ===================  ===============
+==========================  ==========  ==========  ==========  ==========
+Check                       Clock tree  PLL, word   PLL, word   PLL, flags
+                                        with rd_n   early       on falling
+                                                                edge
+==========================  ==========  ==========  ==========  ==========
+Word setup                  13.27 ns    0.02 ns     10.02 ns    10.02 ns
+Word hold                   7.47 ns     0.02 ns     10.02 ns    10.02 ns
+Flag setup                  3.27 ns     0.02 ns     0.02 ns     4.52 ns
+Flag hold                   -2.53 ns    0.02 ns     0.02 ns     4.52 ns
+Output setup at the bridge  0.36 ns     3.91 ns     3.91 ns     3.91 ns
+Output hold at the bridge   5.61 ns     2.36 ns     2.36 ns     2.36 ns
+==========================  ==========  ==========  ==========  ==========
 
-The clock tree column takes the word one cycle early as well. With the
-word taken early, ``CLKOS`` can move from a lag of 0.91 ns to a lead of
-5.36 ns over ``CLKOP`` before an output check fails, and the lead of 3.0 ns
-keeps the flag samples centred.
+The first three columns count the flags against one rising edge, and the
+clock tree column takes the word one cycle early as well. With the word
+taken early, ``CLKOS`` can move from a lag of 0.91 ns to a lead of 5.36 ns
+over ``CLKOP`` before an output check fails, and the flag checks allow
+4.52 ns either way.
+
+Flag synchronizers
+^^^^^^^^^^^^^^^^^^
+
+The falling-edge register can go metastable, and it has the low half of the
+period to settle before the fabric register takes it. Its clock to output
+time, its route and the fabric register's setup come out of that time:
+
+=================================================  ==========  ==================
+Resolution time figure                             Value       Mark
+=================================================  ==========  ==================
+Low time of ``clk_bridge``, at least               4.5 ns      (a)
+PLL jitter over half a period                      0.20 ns     (a)
+I/O register clock to ``INFF`` (``IREG``)          0.419 ns    (db)
+Route to the fabric register, limit                1.40 ns     checked, see below
+Fabric register setup (listed hold of ``M``)       0.269 ns    (db)
+Skew between the I/O cell and the fabric register  0.15 ns     (a)
+Resolution time                                    2.06 ns
+=================================================  ==========  ==================
+
+The failure rate of one synchronizer stage is the rate of changes that land
+in the register's window, each of which fails with a probability that falls
+exponentially with the resolution time:
+
+MTBF = exp(2.06 ns / tau) / (window x clock x changes)
+
+==========================================  ============  ======
+MTBF figure                                 Value         Mark
+==========================================  ============  ======
+Resolution time constant, tau               50 ps         (a)
+Window (``IREG`` setup 0.378 plus hold      0.663 ns      (a)
+0.285 ns from the db)
+Clock                                       100 MHz
+Flag changes, both flags                    125 M/s
+==========================================  ============  ======
+
+No document gives tau or the window for the ECP5, so the window is taken as
+the register's setup plus hold. ``txe_n`` changes at most once a cycle
+(100 M/s), and ``rxf_n`` at most twice for each word read, one read every
+eight cycles (25 M/s). The changes land in the window 0.663 ns x 100 MHz x
+125 M/s = 8.3 million times a second, and the MTBF is
+exp(41.2) / 8.3e6 s = 9.8e10 s, about 3,100 years. This budget counts an
+MTBF below 1,000 years as a failure, which leaves 0.057 ns of the resolution
+time and a factor of 3.1 on the rate of changes.
+
+nextpnr-ecp5 0.11.1 gives every I/O register a rising-edge clock and a fixed
+clock to output time of 0.5 ns, and its report of the bridge I/O cells lists
+no falling-edge path. It therefore gives the path from the falling-edge
+register a whole period and would place the fabric register anywhere. Each
+fabric register is therefore fixed at a BEL beside its pin (``X74/Y2`` for
+C14, ``X76/Y2`` for B13). ``make unit-bridge`` packs, places and routes the
+bridge I/O cells alone on their pins (``tests/unit/bridge/io_cells.sh``). It
+fails unless each flag's input register takes the falling edge and drives
+only its fabric register, that register is fixed within two tiles of the
+pin, and the route between them is at most 1.40 ns. On seed 1 the routes
+were 1.342 ns for ``txe_n`` and 1.317 ns for ``rxf_n``. In the whole design
+no tool checks this route.
 
 Every figure enters each check once, so it can be wrong by the margin of the
-checks that it worsens before the budget fails. The flag checks are left out
-of this table, because a flag sample that moves by one cycle is allowed.
+checks that it worsens before the budget fails:
 
 ==================================  ==========  ======================================
 Assumed figure                      Value       Can be wrong by, limiting check
 ==================================  ==========  ======================================
-Bridge clock to output, maximum     7.0 ns      Up to 17.0 ns (word setup)
-Bridge clock to output, minimum     1.0 ns      Any lower value (word hold)
+Bridge clock to output, maximum     7.0 ns      Up to 11.51 ns (flag setup)
+Bridge clock to output, minimum     1.0 ns      Any lower value (word and flag hold)
 Bridge input setup                  1.0 ns      Up to 4.91 ns (output setup)
 Bridge input hold                   0.0 ns      Up to 2.36 ns (output hold)
 Clock trace, maximum                0.6 ns      Up to 4.51 ns (output setup)
@@ -554,15 +630,20 @@ Data trace, minimum                 0.3 ns      Any lower value (output hold)
 Global clock insertion, maximum     3.9 ns      Up to 7.81 ns (output setup)
 Global clock insertion, minimum     2.0 ns      Any lower value (output hold)
 Network mismatch with PLL error     +-0.35 ns   Up to +-2.71 ns (output hold)
-Words taken after ``txe_n`` rises   3           Must be at least 3. With 2, a late
-                                                flag sample loses a word
+PLL jitter over half a period       0.20 ns     Up to 0.25 ns (MTBF)
+``clk_bridge`` high time, maximum   5.5 ns      Up to 5.55 ns (MTBF)
+``clk_bridge`` high time, minimum   4.5 ns      Any lower value (flag setup)
+I/O cell skew                       0.15 ns     Up to 0.20 ns (MTBF)
+Resolution time constant, tau       50 ps       Up to 51.4 ps (MTBF)
+Metastability window                0.663 ns    Up to 2.06 ns (MTBF)
+Words taken after ``txe_n`` rises   3           Must be at least 3. With 2, a flag
+                                                taken one period late loses a word
 ==================================  ==========  ======================================
 
-The flag samples keep 0.02 ns on each side, so a flag change near an edge
-can still leave its input register metastable. The register's output then
-has most of a cycle to settle before it reaches a flip-flop, but no
-resolution time constant of the ECP5 input register was read, so the failure
-rate is not known.
+The MTBF is the weakest part of the budget. It changes by a factor of e for
+every 2.06 ns / 41.2 = 0.05 ns of resolution time, and tau enters it as the
+divisor, so the bound of 1,000 years holds only while tau stays within 3 %
+of the assumed value.
 
 The routes were read from a stub-core place and route on seed 1
 (``make synth pack pnr`` with a file list that replaces the core by a stub,
@@ -652,9 +733,11 @@ Open points
   the chip figures and the global clock insertion are assumed and must be
   replaced before release.
 - The bridge word inputs and outputs have margins of 2.36 ns or more with
-  the assumed figures. The flag inputs keep 0.02 ns and rely on being
-  allowed a one-cycle slip, which needs the bridge to take three words after
-  raising ``txe_n``, and their metastability rate is not known. The PLL reset
+  the assumed figures, and the flag inputs 4.52 ns against the two falling
+  edges that may take them. The flag synchronizers' MTBF of about 3,100
+  years rests on an assumed resolution time constant and keeps its bound of
+  1,000 years only up to 51.4 ps. Their route to the fabric registers is
+  checked on the I/O cells alone, not in the whole design. The PLL reset
   pulse on a short bridge clock loss has not been checked against the data
   sheet's minimum reset width.
 - The start check shows the spread of the start pins, not the edge on which

@@ -8,7 +8,8 @@ cycle ``c + 1``. The SRAM bus has two more fabric registers in each direction,
 because its pins are spread over the left, bottom and right edges of the die,
 so its outputs reach the pins in cycle ``c + 3`` and its inputs reach the core
 three edges after the pin. The rules below are stated at the core ports, which
-is where the testbench connects its SRAM and host models.
+is where the testbench connects its SRAM and host models. The bridge flags can
+take one cycle more (Bridge bus).
 
 SRAM bus
 ~~~~~~~~
@@ -48,7 +49,7 @@ direction carries register commands from the host.
 ==============  =========  ==================================================
 Signal          Direction  Meaning
 ==============  =========  ==================================================
-``txe_n``       In         Low when the bridge can take at least four words
+``txe_n``       In         Low while the bridge can take at least four words
 ``wr_n``        Out        Low in a cycle that writes a word to the bridge
 ``rxf_n``       In         Low when the bridge holds a word from the host
 ``oe_n``        Out        Low while the bridge may drive the data bus
@@ -57,11 +58,16 @@ Signal          Direction  Meaning
 ``be``          Out        Byte enables, always ``1111`` on writes
 ==============  =========  ==================================================
 
+The flags ``txe_n`` and ``rxf_n`` are synchronized, so a change on the pin in
+cycle ``c`` reaches the core in cycle ``c + 1`` or ``c + 2``, and the core
+must work with either (Timing Sign-Off, Bridge).
+
 At the pins, the bridge takes the word on ``data`` at every edge where
-``wr_n`` is low. After ``txe_n`` goes high the core may write at most three
-more words, so it must stop writing within three cycles of seeing ``txe_n``
-high at its port. More words are an overrun, which the host model reports as
-an error.
+``wr_n`` is low. The bridge raises ``txe_n`` while it can still take the word
+of that cycle and three more. After the cycle in which ``txe_n`` goes high
+the core writes at most two more words if the change reaches it in cycle
+``c + 1`` and at most three if it reaches it in cycle ``c + 2``. More words
+are an overrun, which the host model reports as an error.
 
 To read, the core drives ``oe_n`` low for four cycles and stops driving
 ``data`` in the first of them. From the second cycle on the bridge drives its
@@ -71,8 +77,10 @@ removes the word it is driving. The core captures the word at the edge that
 ends the third cycle, one edge before the bridge sees ``rd_n`` low, so the
 word is stable for a whole cycle on either side of the capture edge (Timing
 Sign-Off, Bridge). The core releases ``oe_n`` and waits one cycle before it
-drives ``data`` again. It reads at most one word every six cycles, which is
-ample for register commands.
+drives ``data`` again. After each capture it waits two more cycles before it
+looks at ``rxf_n`` again, because until then ``rxf_n`` at its port can still
+show the word just read. It reads at most one word every eight cycles, which
+is ample for register commands.
 
 Register commands
 ~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ module bridge
 
   command_state_t command_state;
 
-  // The flag inputs come straight from their I/O registers, so they meet
+  // The flag inputs come straight from their synchronizers, so they meet
   // only flags that were decoded a cycle ahead from the next states.
   logic receive_ready;
   logic advance_ready;
@@ -444,6 +444,18 @@ module bridge
     end
   end
 
+  // Hold off the next read for two cycles after a capture
+  // rxf_n reaches the core port one or two cycles after the pins, so in the
+  // two cycles after RX_CAPTURE it can still show the word just taken. A read
+  // started on it would find rxf_n high at its capture, and a word that
+  // arrives in its rd_n cycle would be removed by the bridge and dropped.
+  logic [1:0] recent_capture;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) recent_capture <= '0;
+    else     recent_capture <= {recent_capture[0], rx_phase == RX_CAPTURE};
+  end
+
   // Decode the flag-independent part of the advance from the next states
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -455,7 +467,7 @@ module bridge
       logic fifo_word;
       receive_quiet = rx_phase_next == RX_IDLE || rx_phase_next == RX_CAPTURE;
       fifo_word     = tx_state_next == TX_FIFO && prefetch_count_next != 3'd0;
-      receive_ready <= rx_phase_next == RX_IDLE
+      receive_ready <= rx_phase_next == RX_IDLE && rx_phase != RX_CAPTURE && !recent_capture[0]
                        && (command_state_next == COMMAND_WORD0 || command_state_next == COMMAND_WORD1);
       advance_ready <= receive_quiet && (fifo_word || tx_state_next == TX_REGISTER || tx_state_next == TX_CRC);
       take_ready    <= receive_quiet && fifo_word;
@@ -470,7 +482,8 @@ module bridge
     if (rst) begin
       check_armed <= 1'b1;
     end else if (check_armed) begin
-      if (receive_ready != (rx_phase == RX_IDLE && (command_state == COMMAND_WORD0 || command_state == COMMAND_WORD1))
+      if (receive_ready != (rx_phase == RX_IDLE && recent_capture == 2'b00
+                            && (command_state == COMMAND_WORD0 || command_state == COMMAND_WORD1))
           || advance_ready != ((rx_phase == RX_IDLE || rx_phase == RX_CAPTURE)
                                && ((tx_state == TX_FIFO && head_valid) || tx_state == TX_REGISTER || tx_state == TX_CRC))
           || take_ready != ((rx_phase == RX_IDLE || rx_phase == RX_CAPTURE) && tx_state == TX_FIFO && head_valid))

@@ -26,7 +26,7 @@ module bridge_io (
   output logic        bridge_reset_n
 );
 
-  // Register strobes and status in the I/O cells
+  // Register strobes in the I/O cells
   // The strobes start high so the bridge sees no access in the first cycles after configuration.
   logic write_n_q = 1'b1;
   logic read_n_q = 1'b1;
@@ -37,9 +37,29 @@ module bridge_io (
     write_n_q         <= write_n;
     read_n_q          <= read_n;
     output_enable_n_q <= output_enable_n;
-    txe_n             <= bridge_txe_n;
-    rxf_n             <= bridge_rxf_n;
   end
+
+  // Synchronize the flags
+  // A flag can change anywhere in the clock period at its I/O cell, so the falling-edge register
+  // there can go metastable. The fabric register takes it half a period later, and a change
+  // reaches the core at most one cycle late, which the bridge logic allows.
+  logic txe_n_fall;
+  logic rxf_n_fall;
+
+  (* syn_useioff, keep *)
+  always_ff @(negedge clk_bridge) begin
+    txe_n_fall <= bridge_txe_n;
+    rxf_n_fall <= bridge_rxf_n;
+  end
+
+  // Place each fabric register beside its pin (C14 and B13). nextpnr times every I/O register
+  // on the rising edge, so it gives this half-period path a whole period and would place the
+  // register anywhere.
+  (* BEL = "X74/Y2/SLICEA.FF0" *)
+  always_ff @(posedge clk_bridge) txe_n <= txe_n_fall;
+
+  (* BEL = "X76/Y2/SLICEA.FF0" *)
+  always_ff @(posedge clk_bridge) rxf_n <= rxf_n_fall;
 
   assign bridge_write_n         = write_n_q;
   assign bridge_read_n          = read_n_q;

@@ -60,8 +60,16 @@ run_bench() {
 }
 
 run_bench tb_register "$here/tb_register_unit.sv" "$here/tb_register.sv"
-run_bench tb_bridge "$here/tb_register_unit.sv" "$here/tb_bridge.sv"
+run_bench tb_bridge rtl/top/bridge_io.sv "$here/io_buffer.sv" "$here/tb_register_unit.sv" "$here/tb_bridge.sv"
 run_bench tb_bus_sync rtl/lib/bus_sync.sv "$here/tb_bus_sync.sv"
+
+# check where the bridge I/O registers are packed and placed
+echo "bridge tests: I/O cells"
+if "$here/io_cells.sh"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 # check the host's words again with zlib
 echo "bridge tests: zlib check of the blocks the host received"

@@ -90,26 +90,98 @@ module tb_bridge;
     .access_done, .access_status, .access_read_data
   );
 
+  // bridge I/O cells of the top level
+  wire  [31:0] pin_data;
+  wire  [3:0]  pin_byte_enable;
+  logic        pin_write_n;
+  logic        pin_read_n;
+  logic        pin_output_enable_n;
+  logic        pin_data_enable;
   logic [31:0] pin_data_out;
-  logic        pin_data_enable = 1;
-  logic        pin_write_n = 1;
-  logic        pin_read_n = 1;
-  logic        pin_output_enable_n = 1;
-  logic [3:0]  pin_byte_enable;
   logic        pin_txe_n = 1;
   logic        pin_rxf_n = 1;
+  logic        io_txe_n = 1;
+  logic        io_rxf_n = 1;
   logic [31:0] pin_data_from_host = '0;
+  logic        host_drives = 0;
 
-  always @(posedge clk_bridge) begin
-    pin_data_out        <= bridge_data_out;
-    pin_data_enable     <= bridge_data_enable;
-    pin_write_n         <= bridge_write_n;
-    pin_read_n          <= bridge_read_n;
-    pin_output_enable_n <= bridge_output_enable_n;
-    pin_byte_enable     <= bridge_byte_enable_out;
-    bridge_txe_n        <= pin_txe_n;
-    bridge_rxf_n        <= pin_rxf_n;
-    bridge_data_in      <= pin_data_from_host;
+  bridge_io pins (
+    .clk_bridge,
+    .data_in(bridge_data_in), .data_out(bridge_data_out), .data_enable(bridge_data_enable),
+    .byte_enable_out(bridge_byte_enable_out), .txe_n(bridge_txe_n), .rxf_n(bridge_rxf_n),
+    .write_n(bridge_write_n), .read_n(bridge_read_n), .output_enable_n(bridge_output_enable_n),
+    .bridge_data(pin_data), .bridge_byte_enable(pin_byte_enable),
+    .bridge_txe_n(io_txe_n), .bridge_rxf_n(io_rxf_n),
+    .bridge_write_n(pin_write_n), .bridge_read_n(pin_read_n),
+    .bridge_output_enable_n(pin_output_enable_n), .bridge_siwu_n(), .bridge_reset_n()
+  );
+
+  assign pin_data        = host_drives ? pin_data_from_host : 'z;
+  assign pin_data_enable = !pins.data_pad[0].tristate_q;
+  assign pin_data_out    = pin_data;
+
+  // Delay each flag change from the host's edge to the I/O cell. A change
+  // that lands in the input register's setup and hold window (0.378 and
+  // 0.285 ns) around a falling edge settles either way at random, as a
+  // metastable register does. flag_delay below 0 draws a new delay in
+  // [0, 10) ns for every change.
+  localparam realtime IO_SETUP = 0.378;
+  localparam realtime IO_HOLD  = 0.285;
+
+  realtime     flag_delay = 1.0;
+  int          flag_changes[2][2];
+  int          flag_settled[2];
+  bit          txe_rise_late = 0;
+  int unsigned model_state = 32'h0BAD_F1A6;
+
+  function automatic int unsigned model_random();
+    model_state = model_state * 32'd1664525 + 32'd1013904223;
+    return model_state >> 8;
+  endfunction
+
+  function automatic realtime draw_delay();
+    return flag_delay < 0 ? real'(model_random() % 1000) / 100.0 : flag_delay;
+  endfunction
+
+  // Tell whether a change launched now is taken by the falling edge one
+  // period later than the first, and move it out of the window
+  function automatic bit settle(inout realtime delay, input int flag);
+    realtime to_edge;
+    to_edge = 5.0 - delay;
+    if (to_edge < IO_SETUP && to_edge > -IO_HOLD) begin
+      flag_settled[flag]++;
+      delay = model_random() % 2 == 0 ? 5.0 - IO_SETUP - 0.01 : 5.0 + IO_HOLD + 0.01;
+    end
+    return delay > 5.0;
+  endfunction
+
+  task automatic deliver(input int flag, input logic value, input realtime delay);
+    #(delay);
+    if (flag == 0) io_txe_n = value;
+    else           io_rxf_n = value;
+  endtask
+
+  always @(pin_txe_n) begin
+    realtime delay;
+    bit      late;
+    delay = draw_delay();
+    late  = settle(delay, 0);
+    flag_changes[0][late]++;
+    if (pin_txe_n) txe_rise_late = late;
+    fork
+      deliver(0, pin_txe_n, delay);
+    join_none
+  end
+
+  always @(pin_rxf_n) begin
+    realtime delay;
+    bit      late;
+    delay = draw_delay();
+    late  = settle(delay, 1);
+    flag_changes[1][late]++;
+    fork
+      deliver(1, pin_rxf_n, delay);
+    join_none
   end
 
   // register hub with two real domains, command (2) and SRAM (4)
@@ -325,6 +397,8 @@ module tb_bridge;
   int          stall_left = 0;
   int          writes_while_high = 0;
   int          txe_high_cycles = 0;
+  bit          overrun_reported = 0;
+  int          words_after_rise[2][4];
   logic [31:0] received[$];
   int          blocks_received = 0;
   int          register_blocks = 0;
@@ -355,14 +429,23 @@ module tb_bridge;
       if (next_random() % 16 == 0) stall_left <= 1 + next_random() % 24;
     end
 
-    // at most two words after the cycle in which txe_n went high
+    // Count the words after the cycle in which txe_n went high. The limit
+    // is two when the I/O cell took the rise on the first falling edge and
+    // three when it took it one period later.
     if (pin_txe_n) begin
       if (!pin_write_n && txe_high_cycles > 0) writes_while_high++;
-      if (writes_while_high == 3) check(0, "more than two words written after txe_n went high");
+      if (writes_while_high == (txe_rise_late ? 4 : 3) && !overrun_reported) begin
+        string taken;
+        taken = txe_rise_late ? "one period late" : "on the first falling edge";
+        check(0, $sformatf("%0d words written after txe_n went high, taken %s", writes_while_high, taken));
+        overrun_reported = 1;
+      end
       txe_high_cycles++;
     end else begin
+      if (txe_high_cycles > 0) words_after_rise[txe_rise_late][writes_while_high > 3 ? 3 : writes_while_high]++;
       writes_while_high = 0;
       txe_high_cycles   = 0;
+      overrun_reported  = 0;
     end
 
     if (!pin_write_n && host_active) begin
@@ -460,14 +543,38 @@ module tb_bridge;
   endtask
 
   // host: receive direction
-  logic oe_low_last = 0;
-  int   cycles_since_take = 100;
+  // The host writes the words of a command one at a time, up to 15 cycles
+  // apart, so a word can reach the bridge in any cycle of a read.
+  logic [31:0] host_pending[$];
+  int          pending_gap = 0;
+  logic        oe_low_last = 0;
+  int          cycles_since_take = 100;
+  int          words_given = 0;
 
   always @(posedge clk_bridge) begin
+    if (pending_gap > 0) begin
+      pending_gap--;
+    end else if (host_pending.size() > 0) begin
+      host_rx.push_back(host_pending.pop_front());
+      pending_gap = model_random() % 16;
+    end
+  end
+
+  always @(posedge clk_bridge) begin
+    bit give;
     cycles_since_take++;
-    if (!pin_output_enable_n && !pin_read_n && !pin_rxf_n) begin
-      check(cycles_since_take >= 4, "core reads faster than one word every four cycles");
+    give = !pin_output_enable_n && !pin_read_n && !pin_rxf_n;
+
+    // every word that the bridge gives up is captured by the core in the same cycle
+    if (give != dut.word_captured)
+      check(0, give ? "bridge gave up a word that the core did not capture"
+                    : "core captured a word that the bridge did not give up");
+    if (give) begin
+      check(cycles_since_take >= 8, "core reads faster than one word every eight cycles");
+      check(bridge_data_in == host_rx[0], $sformatf("core captured %08x, the bridge gave up %08x",
+                                                    bridge_data_in, host_rx[0]));
       cycles_since_take = 0;
+      words_given++;
       void'(host_rx.pop_front());
     end
     if (pin_data_enable && (!pin_output_enable_n || oe_low_last)) check(0, "bus driven by both sides");
@@ -475,6 +582,7 @@ module tb_bridge;
     oe_low_last = !pin_output_enable_n;
 
     // bridge drives its oldest word from the cycle after oe_n low
+    host_drives        <= !pin_output_enable_n;
     pin_rxf_n          <= host_rx.size() == 0;
     pin_data_from_host <= !pin_output_enable_n && host_rx.size() > 0 ? host_rx[0] : 32'hBAD0_BAD0;
   end
@@ -488,8 +596,8 @@ module tb_bridge;
     command.allowed_status = allowed_status;
     command.data           = expected_data;
     expected_responses.push_back(command);
-    host_rx.push_back(command.word0);
-    host_rx.push_back(command.word1);
+    host_pending.push_back(command.word0);
+    host_pending.push_back(command.word1);
   endtask
 
   localparam logic [3:0] OK = 4'b0001;
@@ -519,7 +627,8 @@ module tb_bridge;
 
   task automatic drain(input int limit_us, input string phase);
     int waited = 0;
-    while ((planned.size() > 0 || expected_blocks.size() > 0 || expected_responses.size() > 0 || host_rx.size() > 0)
+    while ((planned.size() > 0 || expected_blocks.size() > 0 || expected_responses.size() > 0 || host_rx.size() > 0
+            || host_pending.size() > 0)
            && waited < limit_us * 100) begin
       @(posedge clk_bridge);
       waited++;
@@ -558,12 +667,32 @@ module tb_bridge;
     end
     planned.push_back(make_block(BLOCK_DATA, 2 * 510));
     planned.push_back(make_block(BLOCK_STATUS, 0));
+    // Step both flags through the period at the I/O cells in 0.5 ns steps,
+    // then give every change its own delay
     for (int round = 0; round < 40; round++) begin
+      flag_delay = round < 20 ? 0.25 + 0.5 * round : -1.0;
+      if (round < 20) $display("tb_bridge: flags reach the I/O cells %.2f ns after the bridge's edge", flag_delay);
+      else if (round == 20) $display("tb_bridge: flags reach the I/O cells 0 to 10 ns after the bridge's edge");
       command_set(round);
       bridge_cycles(500 + next_random() % 5000);
     end
     drain(20000, "sweep");
     $display("tb_bridge: %0d blocks received, %0d register blocks", blocks_received, register_blocks);
+
+    // Send commands one by one, so that rxf_n rises after every read and the
+    // next word can arrive in any cycle of the read that follows
+    $display("tb_bridge: single commands, every word written alone");
+    for (int command = 0; command < 400; command++) begin
+      int waited = 0;
+      flag_delay = command < 200 ? 0.25 + 0.5 * (command % 20) : -1.0;
+      send_command(HOST_READ, 16'h0000, 0, OK, 32'hAB1E_0001);
+      while (expected_responses.size() > 0 && waited < 20000) begin
+        @(posedge clk_bridge);
+        waited++;
+      end
+      bridge_cycles(next_random() % 24);
+    end
+    drain(1000, "single commands");
 
     // output FIFO full, framer waits for space
     $display("tb_bridge: host held off, framer waits for space");
@@ -652,6 +781,7 @@ module tb_bridge;
       // The command reaches the core port as the reset ends, so the bridge
       // reads it in its first cycle out of reset.
       send_command(HOST_READ, 16'h0001, 0, OK, 0);
+      while (host_pending.size() > 0) host_rx.push_back(host_pending.pop_front());
       bridge_reset_request = 0;
       $fdisplay(host_file, "reset");
       @(negedge rst_bridge);
@@ -668,6 +798,23 @@ module tb_bridge;
     end
 
     check(received.size() == 0, $sformatf("no words left over, %0d", received.size()));
+
+    // both capture edges seen, and the slip seen with writes in flight
+    $display("tb_bridge: flag changes taken on the first falling edge and one period late:");
+    $display("tb_bridge:   txe_n %0d and %0d, %0d inside the register's window", flag_changes[0][0],
+             flag_changes[0][1], flag_settled[0]);
+    $display("tb_bridge:   rxf_n %0d and %0d, %0d inside the register's window", flag_changes[1][0],
+             flag_changes[1][1], flag_settled[1]);
+    $display("tb_bridge: txe_n rises followed by 0, 1, 2, 3 words: on the first edge %0d %0d %0d %0d, late %0d %0d %0d %0d",
+             words_after_rise[0][0], words_after_rise[0][1], words_after_rise[0][2], words_after_rise[0][3],
+             words_after_rise[1][0], words_after_rise[1][1], words_after_rise[1][2], words_after_rise[1][3]);
+    for (int flag = 0; flag < 2; flag++) begin
+      check(flag_changes[flag][0] > 0 && flag_changes[flag][1] > 0 && flag_settled[flag] > 0,
+            $sformatf("%s taken on both falling edges and settled inside the window", flag == 0 ? "txe_n" : "rxf_n"));
+    end
+    check(words_after_rise[0][2] > 0 && words_after_rise[1][3] > 0,
+          "two words after a rise taken on the first edge and three after a late one");
+    check(words_given > 0, $sformatf("%0d words given up by the bridge", words_given));
     $display("tb_bridge: %0d blocks received, %0d register blocks, %0d status blocks",
              blocks_received, register_blocks, status_blocks);
     $fclose(host_file);
