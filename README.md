@@ -10,11 +10,11 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 
 ## Release 1.0
 
-Release 1.0 is the design whose RTL, constraints and flow are those of
-commit `750b6a3`, with the documents brought up to date on top of it.
-`runs/release-1.0.md` names the release commit and records its `make
-release` run from a clean checkout. Timing closes: the committed seed and
-seeds 2 and 4 meet every clock, so `make pnr-seeds` passes, and `make
+Release 1.0 is commit `7e57833`. Its RTL, constraints and flow are those of
+commit `750b6a3`, and it brings the documents up to date on that design.
+`runs/release-1.0.md` records its `make release` run from a clean checkout,
+which passed every target in 46 minutes. Timing closes: the committed seed
+and seeds 2 and 4 meet every clock, so `make pnr-seeds` passes, and `make
 signoff-seeds` passes on all four seeds.
 
 An earlier commit, `718a459`, was a release candidate that failed three of
@@ -22,13 +22,13 @@ its release targets (`pnr-seeds`, `signoff-seeds` and the netlist smoke
 test). `runs/release-1.0-candidate.md` records that run and the cause of
 each failure.
 
-The status table gives the figures of the runs that each row names: the
-full place and route of `runs/pnr-full-twenty-fifth.md` on `750b6a3`, the
-full-length checks on `c64db13`, whose RTL and tests are those of
-`750b6a3` (`runs/release-checks-c64db13.md`), the units out of context on
-`d884325` (`runs/ooc-units.md`, same RTL), and `make test` on `750b6a3`.
-The link-side RTL is that of `8ccef0d`, and the flow routes with
-timing-driven rip-up.
+The status table gives the figures of release 1.0 from the runs that each
+row names: the `make release` run of `runs/release-1.0.md` on `7e57833`, the
+full place and route of `runs/pnr-full-twenty-fifth.md` on `750b6a3` (the
+same netlist, with identical figures), the units out of context on
+`d884325` (`runs/ooc-units.md`, same RTL), and `make test` on `750b6a3`. The
+link-side RTL is that of `8ccef0d`, and the flow routes with timing-driven
+rip-up.
 
 ## Documents
 
@@ -77,7 +77,7 @@ inputs, so `build/` may be a link to a cache folder.
 | Requirement | State | Evidence |
 |---|---|---|
 | Every pair trained by a tap sweep, sample point at the centre of the longest error-free run, word boundary from the pattern | Met in simulation | Receiver unit bench, `tb-short` and `tb-full`: every RTL training equals the bit-exact model in counts, period, tap and slip, 1,213 of 1,213 in `tb-short` (`make test` on `750b6a3`) and 480 of 480 in `tb-full` (`runs/release-checks-c64db13.md`) |
-| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-checks-c64db13.md`) |
+| At least 95 % of sample points within two taps of the eye centre, misses printed | Met in the model | 1,024 of 1,024 at 25 ps a tap, 1,007 of 1,024 (98.3 %) at 22 ps with the misses printed, 1,024 of 1,024 at 28 ps (`runs/release-1.0.md`) |
 | Full retrain of 32 links within 5 ms | Met in simulation | 1.287 to 1.291 ms for each of the nine retrains after the first training at full dwell (`training_retrains`, `runs/release-checks-c64db13.md`) |
 | Same word phase at every power-up | Met in simulation and in the routed start check | `word_phase_power_up` (four power-ups, each link's slip equal after the release cycle is taken out) in `tb-short`; the 38 start pins change within 1.140 to 1.463 ns of each other, against 5 ns, on the four routed seeds (`runs/pnr-full-twenty-fifth.md`) |
 | 48-bit extension, epoch switch at the SYNC acknowledge | Met in simulation | Decoder unit benches; `dead_link_returns` (5.41 s step) and `quiet_pair` (two 25 h steps) at top level |
@@ -91,15 +91,15 @@ inputs, so `build/` may be a link to a cache folder.
 | Record order, count and block CRCs checked against the reference model on every run | Met | Every top-level scenario; a planted swap and a planted bit flip are caught |
 | Each domain's reset alone, in mid-traffic, with an access in the first cycle after it | Met in simulation | `reset_each_domain`, `command_reset_training`, `word_clock_restart`, `bridge_reset`, `register_resets` in `tb-short` |
 | Buffer high-water marks as registers cleared on read | Met | Link FIFO, burst FIFO and SRAM peak registers (`doc/interface.rst`), read in `burst_latest`, `sustained_rate` and `host_stall` |
-| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes at 68.6 % of the logic cells (57,410 `TRELLIS_COMB`, 56,340 flip-flops) and packs into a bitstream; seeds 1, 2 and 4 in 57 to 72 router2 iterations with rip-up, seed 3 in 118 without it after its rip-up stalled (`runs/pnr-full-twenty-fifth.md`) |
-| Every clock meets its target, hold too, on the committed seed and one of three others | Met on seeds 1, 2 and 4 | Seed 1: word 101.9 and 105.3 MHz against 100, merge 81.5 against 75, SRAM 134.4 against 125, bridge 117.2 against 100, command 68.6 against 50. Seeds 2 and 4 meet every clock too (lowest: word right 100.6, merge 81.2, SRAM 131.4, bridge 114.3). Seed 3 misses the right word (90.4), merge (73.1) and SRAM (117.5) clocks. Hold is shown by the routed check in the next row, because nextpnr 0.11.1 missed a planted hold violation (`runs/pnr-full-twenty-fifth.md`, commit `750b6a3`) |
-| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.140 to 1.463 ns of each other against 5 ns (`runs/pnr-full-twenty-fifth.md`) |
+| Whole design synthesizes, packs, routes and packs into a bitstream | Met on four seeds of four | Every seed routes at 68.6 % of the logic cells (57,410 `TRELLIS_COMB`, 56,340 flip-flops) and packs into a bitstream; seeds 1, 2 and 4 in 57 to 72 router2 iterations with rip-up, seed 3 in 118 without it after its rip-up stalled (`runs/release-1.0.md`) |
+| Every clock meets its target, hold too, on the committed seed and one of three others | Met on seeds 1, 2 and 4 | Seed 1: word 101.9 and 105.3 MHz against 100, merge 81.5 against 75, SRAM 134.4 against 125, bridge 117.2 against 100, command 68.6 against 50. Seeds 2 and 4 meet every clock too (lowest: word right 100.6, merge 81.2, SRAM 131.4, bridge 114.3). Seed 3 misses the right word (90.4), merge (73.1) and SRAM (117.5) clocks. Hold is shown by the routed check in the next row, because nextpnr 0.11.1 missed a planted hold violation (`runs/release-1.0.md`, commit `7e57833`) |
+| Hold, clock crossings and controlled start on the routed seeds | Met on four seeds of four | Hold passes with 0.383 ns, no crossing is over its limit or unclassified, and the 38 start pins change within 1.140 to 1.463 ns of each other against 5 ns (`runs/release-1.0.md`) |
 | Each unit about a third faster than its clock out of context | Met for 12 of 12 units | The closest is `register_hub` at 145.9 MHz against 133.3, and `receiver_side` reaches 148.0 (`runs/ooc-units.md`, commit `d884325`) |
 | Every port has its pin and I/O standard on the frozen plan | Met | `make pinout-check`, `make interface-check` |
-| 90 % line coverage over the short set | Met | 95.7 %, 3,038 of 3,175 lines (`runs/release-checks-c64db13.md`) |
-| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-checks-c64db13.md`) |
-| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-checks-c64db13.md`) |
-| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-checks-c64db13.md`, `runs/model-checking.md`) |
+| 90 % line coverage over the short set | Met | 95.7 %, 3,038 of 3,175 lines (`runs/release-1.0.md`) |
+| No unknown control output after reset (four-state Icarus run) | Met | No unknown on any control output of the unmodified core, planted fault caught (`runs/release-1.0.md`) |
+| Smoke test on the synthesized netlist | Met | `traffic_steady` passes on the netlist of the current design and a planted stuck data bit is caught (`runs/release-1.0.md`) |
+| Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-1.0.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
 
