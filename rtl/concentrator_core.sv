@@ -412,9 +412,11 @@ module concentrator_core
       .reg_done(filters_done), .reg_read_data(filters_read_data), .reg_address_error(filters_error)
     );
 
+    // The peaks and the filters give 0 outside their answers, so one level
+    // of logic selects the data as the split did with two units.
     assign unit_done[1]      = counters_done || peaks_done || filters_done;
-    assign unit_read_data[1] = peaks_done ? peaks_read_data : filters_done ? filters_read_data : counters_read_data;
-    assign unit_error[1]     = peaks_done ? peaks_error : filters_done ? filters_error : counters_error;
+    assign unit_read_data[1] = counters_done ? counters_read_data : peaks_read_data | filters_read_data;
+    assign unit_error[1]     = counters_done ? counters_error : peaks_error || filters_error;
   end
 
   // merge tree

@@ -191,7 +191,7 @@ module link_filters
   // its RAM write lands a cycle after this read. The amount then carries its
   // drops, and a base that it took as 0 or cleared by a read stays 0.
   assign same_link = visit_valid && update_valid && visit_link == update_link;
-  assign base_zero = (fresh && (!visit_read || visit_link >= scan)) || !entry[33]
+  assign base_zero = !visit_valid || (fresh && (!visit_read || visit_link >= scan)) || !entry[33]
                      || (same_link && (update_zero || update_read));
 
   // Clear the base with the flip-flops' own synchronous reset, which is why
@@ -231,7 +231,7 @@ module link_filters
   end
 
   // Answer two cycles after the request is taken. A request other than a
-  // counter read visits no link, so the sum is 0 then.
+  // counter read visits no link, so its base and the sum are 0.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_done          <= 1'b0;
@@ -243,9 +243,14 @@ module link_filters
   end
 
   // Saturate the answer with the flip-flops' own synchronous set, which is
-  // why the read data has no reset. It is only read with reg_done.
+  // why the read data has no reset. The data is 0 outside an answer, so the
+  // side can OR it with the FIFO peaks' data.
+  logic answer_saturated;
+  assign answer_saturated = answer && saturated;
+
   always_ff @(posedge clk) begin
-    if (answer) reg_read_data <= saturated ? 32'hFFFF_FFFF : (setting_read ? 32'(copy_data) : 32'd0) | sum[31:0];
+    if (answer_saturated) reg_read_data <= 32'hFFFF_FFFF;
+    else                  reg_read_data <= answer ? (setting_read ? 32'(copy_data) : 32'd0) | sum[31:0] : 32'd0;
   end
 
 `ifndef SYNTHESIS

@@ -297,6 +297,27 @@ module link_filters_tb;
     read_counter(4, "read after saturation");
     check("a saturated counter reads 0 after its read", failures == bad);
 
+    $display("read-back under drops on every link");
+    drive = 1'b1;
+    density = 60;
+    bad = 0;
+    for (int round = 0; round < 64; round++) begin
+      int which;
+      which = $urandom % LINKS;
+      access(1'b0, {1'b1, 4'(which)}, '0, value, error, request_cycle);
+      if (error || value != settings[which]) begin
+        $display("  FAIL link %0d reads back %h under drops, expected %h", which, value, settings[which]);
+        bad++;
+      end
+      idle($urandom % 5);
+    end
+    failures += bad;
+    check("every settings read under drops returns the settings alone", bad == 0);
+    drive = 1'b0;
+    filter_event = '0;
+    idle(40);
+    for (int link = 0; link < LINKS; link++) read_counter(link, "clear after the read-back round");
+
     $display("reset");
     drive = 1'b1;
     density = 30;
