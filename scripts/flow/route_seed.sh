@@ -10,7 +10,7 @@
 # reach the time limit first. In either case the seed is placed and routed
 # again, from the start and with the same seed, without the router options, so
 # that its figures are still reported and its routed design can be checked.
-# The run is also stopped when its rip-up stalls (below). The first run's log
+# The run is also stopped when its rip-up stalls or diverges (below). The first run's log
 # is kept beside the second's with the suffix _ripup.log, and the exit status
 # is that of the run whose outputs remain.
 set -u
@@ -38,6 +38,20 @@ stalled() {
   [ "${count:-0}" -ge "$patience" ]
 }
 
+# On the filter netlist of runs/pnr-full-twenty-sixth.md the rip-up also
+# diverged: on one seed the overused wires grew from 2,829 to over 10,000,
+# and on another they hovered between 1 and 8 for 600 iterations. Such a run
+# is stopped once the fewest overused wires seen has not fallen for
+# OVERUSE_PATIENCE iterations.
+overuse_patience=${ROUTE_SEED_OVERUSE_PATIENCE:-80}
+diverged() {
+  grep -o "iter=[0-9]* wires=[0-9]* overused=[0-9]*" "$log" 2>/dev/null \
+    | tr '=' ' ' | awk -v patience="$overuse_patience" '
+        NR == 1 || $6 < fewest { fewest = $6; at = $2 }
+        { last = $2 }
+        END { exit !(NR > 0 && last - at >= patience) }'
+}
+
 status=0
 rm -f "$log"
 # shellcheck disable=SC2086  # the router options are separate words
@@ -50,11 +64,19 @@ while kill -0 $run 2>/dev/null; do
     stopped=1
     break
   fi
+  if [ -n "$options" ] && diverged; then
+    kill -TERM $run 2>/dev/null
+    stopped=2
+    break
+  fi
   sleep 2
 done
 wait $run || status=$?
 if [ $stopped = 1 ]; then
   echo "route_seed: rip-up stalled, $patience iterations without overuse and with failing arcs" >> "$log"
+  status=1
+elif [ $stopped = 2 ]; then
+  echo "route_seed: rip-up stalled, the fewest overused wires did not fall in $overuse_patience iterations" >> "$log"
   status=1
 elif [ $status -eq 124 ] && [ -n "$options" ]; then
   echo "route_seed: stopped after $limit" >> "$log"

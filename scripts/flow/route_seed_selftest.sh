@@ -33,6 +33,12 @@ STAND_IN_MODE=stall $route 1m "$work/g.log" --tmg-ripup -- $stand_in -q > "$work
 grep -q "rip-up stalled" "$work/g_ripup.log" 2>/dev/null || fail "the stalled run's log was not kept"
 grep -q "rip-up 0" "$work/g.log" || fail "the second run after a stall had the router options"
 
+# a run whose overuse grows is stopped and run again without the options
+STAND_IN_MODE=diverge $route 1m "$work/h.log" --tmg-ripup -- $stand_in -q > "$work/h.out" 2>&1 \
+  || fail "the second run after a divergence returned $?"
+grep -q "fewest overused wires did not fall" "$work/h_ripup.log" 2>/dev/null || fail "the diverging run's log was not kept"
+grep -q "rip-up 0" "$work/h.log" || fail "the second run after a divergence had the router options"
+
 # a timing failure without giving up is not run again, and fails
 if STAND_IN_MODE=fail $route 1m "$work/c.log" --tmg-ripup -- $stand_in -q > "$work/c.out" 2>&1; then
   fail "a failing run passed"
@@ -57,7 +63,7 @@ grep -q -- '--router-options="$(PNR_ROUTER_OPTIONS)"' mk/flow.mk \
 
 
 if [ $failures -ne 0 ]; then
-  echo "route-seed-selftest: FAIL: $failures of 7 cases"
+  echo "route-seed-selftest: FAIL: $failures of 8 cases"
   exit 1
 fi
-echo "route-seed-selftest: PASS: 7 cases (pass, give up, time limit, stall, timing failure, usage, summary)"
+echo "route-seed-selftest: PASS: 8 cases (pass, give up, time limit, stall, divergence, timing failure, usage, summary)"

@@ -3,7 +3,9 @@
 # where -l names it, gives up like router2 when --tmg-ripup is given and
 # STAND_IN_MODE is "give-up", runs for 30 s with it when STAND_IN_MODE is
 # "slow", writes 60 stalled rip-up iterations and waits when STAND_IN_MODE is
-# "stall", and fails on timing otherwise when STAND_IN_MODE is "fail".
+# "stall", writes 100 iterations of growing overuse and waits when
+# STAND_IN_MODE is "diverge", and fails on timing otherwise when STAND_IN_MODE
+# is "fail".
 log=
 ripup=0
 while [ $# -gt 0 ]; do
@@ -22,6 +24,13 @@ fi
 if [ "$ripup" = 1 ] && [ "${STAND_IN_MODE:-}" = stall ]; then
   for iter in $(seq 1 60); do
     echo "Info:     iter=$iter wires=10 overused=0 overuse=0 tmgfail=3 archfail=NA" >> "$log"
+  done
+  sleep 60
+  exit 0
+fi
+if [ "$ripup" = 1 ] && [ "${STAND_IN_MODE:-}" = diverge ]; then
+  for iter in $(seq 1 100); do
+    echo "Info:     iter=$iter wires=10 overused=$((3000 + iter * 10)) overuse=1 tmgfail=3 archfail=NA" >> "$log"
   done
   sleep 60
   exit 0

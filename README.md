@@ -51,8 +51,9 @@ target and ends with a `N passed, M failed` line.
 
 | Target | What it does |
 |---|---|
-| `make test` | Lint, document checks, pin plan check, unit benches, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
+| `make test` | Lint, document checks, decoder growth, pin plan check, unit benches, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
+| `make decoder-growth` | The decoder and the per-side filter units against release 1.0's decoder, at most a tenth more LUT positions and flip-flops (`scripts/flow/decoder_growth.py`) |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
 | `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
@@ -72,7 +73,7 @@ is not part of `make test`; `runs/decoder-area.md` records its runs.
 `build/` holds every generated file. Stages are cached by the content of their
 inputs, so `build/` may be a link to a cache folder.
 
-## Status
+## Status of release 1.0
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -160,11 +161,18 @@ reported with its cause. The list is empty.
    measured.
 8. **Interface budgets rest on assumed figures.** The SRAM, bridge, chip and
    clock network figures in `doc/timing.rst` are assumed, not taken from
-   data sheets of the parts on the board. The bridge flag inputs (`rxf_n`,
-   `txe_n`) keep 0.02 ns of setup and hold and rely on a one-cycle slip being
-   allowed and on the bridge taking three words after raising `txe_n`; their
-   metastability rate is not known. The smallest SRAM margin is the read
-   hold at 1.22 ns.
+   data sheets of the parts on the board. Since release 1.0 the bridge flags
+   (`rxf_n`, `txe_n`) are taken on the falling edge in their I/O cells and
+   again by a fabric register placed beside each pin, with 4.52 ns of setup
+   and hold against the assumed figures. The synchronizer's MTBF of about
+   3,100 years rests on an assumed resolution constant of 50 ps and keeps
+   the timing document's 1,000-year bound only up to 51.4 ps. nextpnr times
+   every I/O register on the rising edge, so the half-period path from the
+   I/O register to the fabric register is bounded by the routed I/O-cell
+   check of `make unit-bridge` (1.34 ns against 1.40 ns on the I/O cells
+   alone), not by nextpnr, and that check has not been run on the full
+   design. In release 1.0 the flags kept 0.02 ns. The smallest SRAM margin
+   is the read hold at 1.22 ns.
 9. The 32-bit keys of the merge tree rely on two operating rules of the merge
    section: no record waits in the tree for more than 1.3 s, and the time
    base steps only while the tree is empty. If every link is silent for more
@@ -181,19 +189,22 @@ reported with its cause. The list is empty.
     the start release, because the chips' word framing is not tied to the
     reference. `word_phase_power_up` checks that the slip less 8 bits per
     release cycle is the same on every link at every power-up.
-13. A merge-domain reset alone can lose up to two records uncounted (those in
-    the burst writer's input buffer). A reset of the SRAM and bridge domains
-    together (a bridge clock loss, or one domain-reset write that selects
-    both) loses the output FIFO's blocks without a count. Loss counts
-    saturate at 65,535.
-14. After a command-domain reset the training mask register (0x2002) reads 0
-    while chips still train, so the startup SYNC's silent mask can miss them;
-    no test showed a miss. A training frame cut by a command reset is sent
-    again by the handshake, but no passing test shows that a frame was cut.
-    With the receiver's restart registered one cycle later, a trial change
-    that was not kept, `command_reset_training` failed with a command frame
-    of bad parity, so a command reset can cut a TRAIN_ON frame and only the
-    timing of that case hides it.
+13. Loss counts saturate at 65,535. Since release 1.0 every record lost to a
+    merge reset or to a joint SRAM and bridge reset is counted
+    (`merge_reset_losses`, `joint_reset_losses`), but the records that a
+    lost data block itself reported as lost in its header, and an SRAM-reset
+    status block lost in the output FIFO at a bridge reset, are not counted
+    again, and no test covers that case. A joint reset still clears the
+    bridge's last delivered epoch, so if an epoch's first block is lost
+    there, the next block may lack its epoch start flag; no run showed it.
+14. Since release 1.0 a command-domain reset never cuts a frame, and the
+    training mask keeps its value through it (`command_tb` sweeps the reset
+    across every bit of a TRAIN_ON and a SYNC frame). The start reset, at
+    power-up, reference loss or a PLL's loss of lock, still clears the
+    command outputs at once; if only one acquisition PLL loses lock, the
+    command clock keeps running and a frame can be cut. A cut frame that
+    keeps a good parity and a known opcode (a TRAIN_OFF cut after bit 6
+    reads as a TRAIN_ON) cannot be seen by the top-level chip model.
 15. The decoders accept half-swapped words as hits until errors take the
     link down. A word clock restarts only with its word domain in reset,
     which avoids the case, but the detection is unchanged.
@@ -215,28 +226,37 @@ reported with its cause. The list is empty.
     of the list is not checked.
 21. The sustained-rate case runs 21 ms, not indefinitely; the buffer levels
     read after each 10 ms show no growth.
-22. The later change (per-chip channel mask and energy threshold, at most a
-    tenth more decoder logic, closed again on the same pins) is not started.
-23. `duplicates` shows the registered register-request block of
-    `status_port` repeated in `merge_status`, `burst_writer` and
-    `fifo_peaks`, the top level's start copies repeated in the signoff test
-    case, the controller's eight reset copies written out block by block
-    where the framer uses a generate loop, and the FIFO's per-group advance
-    register written twice in `async_fifo`. Each kept copy needs an
-    `always_ff` of its own, which accounts for most of the other pairs.
-    The changes since `bbe205c` add only pairs of the same shape (port
-    lists, reset blocks and registered flag groups).
-24. Several SRAM-side pipelines rest on rules that no bench asserts: the
-    write and read positions stay put for at least 8 cycles after an SRAM
-    reset (the fold sums), the framer's pending loss changes only when it
-    acts, the controller's decisions are at least two cycles apart (the open
-    mark's loss, the full flag), the fill count steps at most once a slot,
-    and fewer than 16 records are written but not yet stored (the `settled`
-    count).
-25. The decoder bench passes whether or not its model delays `link_ready` by
-    a cycle, so no test covers that edge. The receiver's one-hot step
-    encoding exists only in synthesis (`fsm_encoding`), so simulation never
-    runs it.
+22. **The channel filter is not closed on the device.** The change is
+    specified, reviewed, built and tested in simulation, but the full design
+    with it has not met every clock (see Since release 1.0). The filter adds
+    1,444 LUT positions and 1,326 flip-flops to the whole design, 9.9 % and
+    9.2 % of the 32 release decoders, so the margin to the limit of a tenth
+    is 9 LUT positions (`runs/decoder-area.md`). After a word-domain reset
+    every filter register reads 0 and the host must write the settings
+    again; no copy is kept outside the word domain.
+23. `duplicates` shows the top level's start copies repeated in the signoff
+    test case, the controller's eight reset copies written out block by
+    block where the framer uses a generate loop, and the FIFO's per-group
+    advance register written twice in `async_fifo`. Each kept copy needs an
+    `always_ff` of its own, which accounts for most of the other pairs. The
+    routed I/O-cell check of the bridge (`tests/unit/bridge/io_cells.py`)
+    repeats most of that of the SRAM, and the new unit benches repeat the
+    clock and check tasks of the others. Since release 1.0 `merge_status`,
+    `burst_writer` and `fifo_peaks` take their registered request from
+    `status_request`, proved equal to the blocks they replace by yosys
+    equivalence.
+24. Since release 1.0 the SRAM-side pipeline rules are simulation
+    assertions in the framer and the SRAM controller, each shown failing on
+    a planted break in `make unit-readout`. Each assertion has one planted
+    break, so the `loss_total` and `block_end` parts of the first rule have
+    not been seen to fail.
+25. The receiver's one-hot step encoding exists only in synthesis
+    (`fsm_encoding`), so simulation never runs it. Since release 1.0 the
+    decoder bench fails when its model or the decoder acts on `link_ready`
+    or `epoch_valid` a cycle early or late (planted runs in
+    `make unit-decoder`). The bench model still ignores a marker decided
+    in the seventh cycle after a SYNC event, which the decoder takes; no
+    case places a marker there.
 26. The bridge clock has missed 100 MHz on some seeds (84.6 to 93.7 MHz in
     the single-seed runs of `runs/pnr-sram-clock.md`) on the output FIFO's
     fetch enable into its block RAM, which the free placement puts up to 40
@@ -272,8 +292,15 @@ reported with its cause. The list is empty.
     and `make pnr-seeds` takes about 20 minutes longer for it. Rip-up also
     ended on seeds that missed a clock (seeds 3 and 4 of `d8477cd`) with no
     arc counted as failing, so it does not rip up every failing path.
-32. The design's RTL passed the full-length checks on `c64db13` and the
+32. Release 1.0's RTL passed the full-length checks on `c64db13` and the
     lockstep harness against `95423e9` on `8ccef0d`
-    (`runs/pnr-full-twentieth.md`); the harness was not run again on the
-    landed commit, whose decoder is the same file.
-
+    (`runs/pnr-full-twentieth.md`). The decoder with the filter has new
+    ports, and `tests/unit/decoder/lockstep/run.sh` has not been run on it.
+33. The top-level filter checks bound the receiver and decoder latency by
+    1 us when they decide which settings judged a hit sent before a write,
+    a figure that the specification does not state. A filter write answered
+    with status 1 during a reset, and the saturation of a filtered-hit
+    counter at top level, are not tested (the unit bench tests saturation).
+34. The bridge reads at most one command word every eight cycles, where
+    release 1.0 read one every six, because it waits two cycles after each
+    read before it looks at `rxf_n` again.

@@ -106,3 +106,54 @@ Some things were not checked or remain open:
 - The lockstep inputs keep words away from ticks, input changes and the first 64 cycles of a new epoch. The settling window after a SYNC is therefore covered only by the decoder bench.
 - The rule that forgets the last time high needs an up period of more than 2^25 units (4.2 million cycles) with a long FIFO-full period. The runs from seed 1000 on keep the link up for about 300,000 cycles on average, and a copy without the rule (`--plant age`) was not caught. The pipeline change does not touch that rule.
 - The class registers are still four LUT levels from the half compares, and `span_middle` is four levels from the group flags. Neither path ends in a decision.
+
+## Channel filter
+
+The channel filter adds a registered filter stage to each decoder and one
+`link_filters` unit per side, which holds the 16 filter registers, their
+read-back copy in distributed RAM and the 16 filtered-hit counters. The
+decoder figures come from the same yosys command as above
+(`synth_ecp5 -nowidelut -top link_decoder`), run by `make decoder-growth`
+on release 1.0 (`7e57833`, figures in `tests/cases/area/release-1.0.txt`)
+and on the filter RTL (`f14e490`). A DPR16X4 is counted as six LUT
+positions, the four LUTs that hold its bits and the two of the slice that
+drives its write port.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | LUT positions | Flip-flops |
+|---|---|---|---|---|---|
+| `link_decoder`, release 1.0 | 336 | 59 | 0 | 454 | 448 |
+| `link_decoder`, filter | 356 | 62 | 0 | 480 (+5.7 %) | 451 (+0.7 %) |
+| `link_filters`, one side | 172 | 17 | 15 | 296 | 586 |
+| 32 decoders, release 1.0 | | | | 14,528 | 14,336 |
+| 32 decoders and two `link_filters` | | | | 15,952 (+9.8 %) | 15,604 (+8.8 %) |
+
+```
+growth: decoder LUT positions: 454 -> 480 (+5.7%, limit 10%) PASS
+growth: decoder flip-flops: 448 -> 451 (+0.7%, limit 10%) PASS
+growth: 32 decoders and 2 x side units, LUT positions: 14528 -> 15952 (+9.8%, limit 10%) PASS
+growth: 32 decoders and 2 x side units, flip-flops: 14336 -> 15604 (+8.8%, limit 10%) PASS
+```
+
+The unit figures leave out the logic that the change adds in
+`concentrator_core`: a copy of the word reset per side and the address
+select of the new unit. The whole design was therefore synthesized with
+`make synth` before and after the change, on `4fa4919` and on `f14e490`
+with the bridge flag change taken out, so that only the filter differs:
+
+| Whole design | LUT4 | CCU2C | DPR16X4 | LUT positions | Flip-flops |
+|---|---|---|---|---|---|
+| Before the filter | 40,869 | 6,449 | 126 | 54,523 | 56,584 |
+| With the filter | 41,873 | 6,579 | 156 | 55,967 | 57,910 |
+| Added | 1,004 | 130 | 30 | 1,444 (9.9 %) | 1,326 (9.2 %) |
+
+The percentages are of the 32 release decoders. 368 of each side's 586
+flip-flops are the filter registers themselves. The margin to the limit is
+small: 9 LUT positions in the whole-design count, and abc moves the decoder
+by up to 20 LUT4 on small edits. A first version selected the side's
+register data in two levels and took 48 LUT4 more, which the OR of the units'
+data removed.
+
+The filter is decided from `word0` and the ports in the word's second cycle
+into `filter_drop`, and the decision takes it through `kept_hit2`, a register
+beside `hit2`. The deciding flags gain no input, and the window, extension
+and take logic are unchanged.
