@@ -184,3 +184,25 @@ ooc-unit-%:
 	-@$(MAKE) --no-print-directory ooc UNIT=$(word 1,$(subst +, ,$*)) UNIT_MHZ=$(word 2,$(subst +, ,$*)) \
 	  UNIT_CLOCKS="$(subst @,=,$(wordlist 3,9,$(subst +, ,$*)))" \
 	  > $(FLOW_DIR)/ooc/$(firstword $(subst +, ,$*)).txt 2>&1
+
+# Decoder growth against release 1.0, with the per-side filter units counted
+# against the 32 decoders
+.PHONY: decoder-growth
+decoder-growth:
+	@mkdir -p $(FLOW_DIR)/area
+	@for unit in link_decoder link_filters; do \
+	  echo "decoder-growth: synthesizing $$unit"; \
+	  yosys -q -p "read_slang -D SYNTHESIS scripts/flow/ecp5_cells.sv -f $(FLOW_FILELIST) --top $$unit; \
+	    synth_ecp5 -nowidelut -top $$unit; tee -q -o $(FLOW_DIR)/area/$$unit.txt stat" > $(FLOW_DIR)/area/$$unit.log 2>&1 \
+	    || { echo "decoder-growth: FAIL: yosys stopped on $$unit"; exit 1; }; \
+	done
+	python3 scripts/flow/decoder_growth.py --baseline tests/cases/area/release-1.0.txt \
+	  --decoder $(FLOW_DIR)/area/link_decoder.txt --side $(FLOW_DIR)/area/link_filters.txt
+	@echo "decoder-growth: self-test on a decoder 12 % larger"
+	@if python3 scripts/flow/decoder_growth.py --baseline tests/cases/area/release-1.0.txt \
+	  --decoder tests/cases/area/over_budget.txt > $(FLOW_DIR)/area/selftest.txt 2>&1; then \
+	  echo "decoder-growth: FAIL: the self-test passed a decoder over the limit"; exit 1; fi
+	@grep -q "over the limit" $(FLOW_DIR)/area/selftest.txt \
+	  || { echo "decoder-growth: FAIL: the self-test failed for another reason"; cat $(FLOW_DIR)/area/selftest.txt; exit 1; }
+	@grep -h "FAIL" $(FLOW_DIR)/area/selftest.txt | head -2
+	@echo "decoder-growth: PASS"
