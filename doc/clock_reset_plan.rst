@@ -68,7 +68,8 @@ Start sequencer         ``start_reset``           The whole acquisition side onl
 SRAM                    ``sram_reset``            Power-up, bridge clock or output PLL
                                                   loss, the domain-reset register
 Bridge                  ``bridge_reset``          As the SRAM domain
-Output record totals    ``record_count_reset``    SRAM and bridge reset together
+Delivered epoch         ``record_count_reset``    SRAM and bridge reset together. The
+                                                  output record totals have no reset
 Supervisor              None                      Configuration only
 ======================  ========================  ========================================
 

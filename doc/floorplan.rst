@@ -308,7 +308,11 @@ same failing arcs on a legal routing, and nextpnr 0.11.1 gives up with an
 error at iteration 1000, leaving no routed design. ``scripts/flow/route_seed.sh``
 therefore stops a run after 40 iterations without overuse and with failing
 arcs, or when it gives up or reaches the time limit, and places and routes
-that seed again from the start without the option. The summary of such a
+that seed again from the start without the option. It also stops a run
+whose fewest overused wires has not fallen for 80 iterations, because on the
+netlist with the channel filter the rip-up let the overuse grow past 10,000
+wires on one seed and crawl from 409 to 0 over 600 iterations on another
+(``runs/pnr-full-twenty-sixth.md``). The summary of such a
 seed names the first run's log (``pnr_seedN_ripup.log``) and says that its
 figures come from the second run. ``make route-seed-selftest`` checks the
 wrapper against a stand-in for nextpnr.

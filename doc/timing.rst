@@ -212,8 +212,7 @@ Clock and lock status                   Each to oscillator  ``sync_bits``, level
 Domain status                           Oscillator to       ``sync_bits``, level
                                         bridge
 Reference loss flag                     Oscillator to SRAM  ``sync_bits``, level
-Bridge reset at the output FIFO         Bridge to SRAM      ``sync_bits`` and ``reset_sync``,
-                                                            level and reset assertion
+Bridge reset at the output FIFO         Bridge to SRAM      ``reset_sync``, reset assertion
 ======================================  ==================  =====================================
 
 The filter settings have no crossing of their own. A write reaches the word

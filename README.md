@@ -30,6 +30,27 @@ same netlist, with identical figures), the units out of context on
 link-side RTL is that of `8ccef0d`, and the flow routes with timing-driven
 rip-up.
 
+## Since release 1.0
+
+The current design adds the later change of the requirements, a channel mask
+and an energy threshold for each link (specification, Channel filter), and
+fixes six defects that release 1.0 left open:
+
+- a command-domain reset no longer cuts a frame on a command output, and the
+  training mask keeps its value through it;
+- the bridge flags `rxf_n` and `txe_n` are taken on the falling edge in their
+  I/O cells and again in the fabric, with 4.52 ns of setup and hold margin;
+- the records lost to a merge reset, or to a joint SRAM and bridge reset, are
+  counted in the loss counts;
+- the SRAM-side pipeline rules are simulation assertions;
+- the decoder bench fails when the `link_ready` edge moves by a cycle;
+- `merge_status`, `burst_writer` and `fifo_peaks` share one registered
+  request block.
+
+Release 1.1 has not been made, because the current design does not meet
+timing. `runs/pnr-full-twenty-sixth.md` to `runs/pnr-full-twenty-eighth.md`
+record its full runs, and the second status table below gives its state.
+
 ## Documents
 
 | Document | Contents |
@@ -103,6 +124,26 @@ inputs, so `build/` may be a link to a cache folder.
 | Merge protocol and pipeline model-checked | Met | Both models pass in `make model` (`runs/release-1.0.md`, `runs/model-checking.md`) |
 | Planted faults caught by CI | Met | 3 of 3 rows of `tests/mutation/table.tsv` caught in every `make test`; a surviving row fails the run |
 | Later change: per-chip channel mask and energy threshold | Not started | |
+
+## Status of the current design
+
+The rows below give the requirements that the current design changes, from
+the runs that each row names. The RTL of every row is that of `c8da7d5`,
+whose later commits change only documents, records and flow scripts. Every
+other requirement is as in release 1.0, and `make test`, `tb-full` and the
+coverage run below pass with the six defect fixes in.
+
+| Requirement | State | Evidence |
+|---|---|---|
+| Per-chip channel mask and energy threshold over the register bus, reset passes every hit, exact drop rule | Met in simulation | Decoder bench `filter_random`, `filter_all_masked`, `filter_edges`, bench `link_filters_tb`, and `filter_thresholds`, `filter_change_mid_traffic`, `filter_word_reset` in `tb-short` (`make test` on `c8da7d5`, 19 of 19) |
+| A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us, link up throughout, no link-down event |
+| Filtered hits counted per link, saturating, cleared on read | Met in simulation | `link_filters_tb` (reads at every offset from a drop, saturation, reset) and the counter checks of every filter scenario |
+| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`: 220,022 hits, every link filtered, no miss; `tb-full` passes 6 of 6 on `c8da7d5` |
+| Decoder growth at most a tenth | Met | Decoder 454 to 480 LUT positions (+5.7 %), 448 to 451 flip-flops (+0.7 %); 32 decoders and both filter units +9.8 % and +8.8 %; whole design +1,444 LUT positions (9.9 %) and +1,326 flip-flops (9.2 %) (`make decoder-growth`, `runs/decoder-area.md`) |
+| Filter off the decoder's critical path, each unit a third above its clock | Met out of context | `link_decoder` 204.1 MHz, `link_filters` 174.0 MHz, `bridge` 166.6 MHz, `burst_writer` 184.9 MHz against 133.3 and 100 MHz (`make ooc` on `f14e490`) |
+| 90 % line coverage over the short set | Met | 96.2 %, 3,194 of 3,319 lines (`make tb-coverage` on `c8da7d5`) |
+| Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
+| Every clock meets its target on the committed seed and one of three others | Not met | RUNS_SUMMARY |
 
 ## Known issues
 
