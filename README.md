@@ -143,16 +143,27 @@ coverage run below pass with the six defect fixes in.
 | Filter off the decoder's critical path, each unit a third above its clock | Met out of context | `link_decoder` 204.1 MHz, `link_filters` 174.0 MHz, `bridge` 166.6 MHz, `burst_writer` 184.9 MHz against 133.3 and 100 MHz (`make ooc` on `f14e490`) |
 | 90 % line coverage over the short set | Met | 96.2 %, 3,194 of 3,319 lines (`make tb-coverage` on `c8da7d5`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
-| Every clock meets its target on the committed seed and one of three others | Not met | RUNS_SUMMARY |
+| Every clock meets its target on the committed seed and one of three others | Not met | Best: seed 1 of `runs/pnr-full-twenty-sixth.md` (`0bdaeeb`) meets every clock but SRAM (123.4 MHz) and bridge (99.6 MHz). On `c8da7d5` seed 1 did not finish strict legalisation within 55 minutes, and the only routed seed misses five clocks (`runs/pnr-full-twenty-seventh.md`, `runs/pnr-full-twenty-eighth.md`) |
+| Hold, crossings and controlled start on the routed seeds | Met on the seeds that routed | Seeds 1 and 2 of the twenty-sixth run: hold 0.383 ns, 2,319 crossings within their limits, start check passes |
+| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke` and `make fourstate` on `c8da7d5`: no miss on the netlist and the planted stuck bit caught, no unknown control output |
 
 ## Known issues
 
 Every test named in `tests/known_misses.txt` runs in every CI pass and is
 reported with its cause. The list is empty.
 
-1. **Timing closes on three seeds of four, by the router.** On commit
-   `750b6a3` seeds 1, 2 and 4 meet every clock; seed 3 misses the right
-   word clock at 90.4 MHz, the merge clock at 73.1 MHz and the SRAM clock at
+1. **Timing is not closed on the current design.** With the channel filter
+   the packed design is 70.7 to 70.8 % full, against 68.6 % in release 1.0.
+   In three full runs no seed met every clock: the best, seed 1 of
+   `runs/pnr-full-twenty-sixth.md`, missed the SRAM clock at 123.4 MHz and
+   the bridge clock at 99.6 MHz. On the netlist of `c8da7d5` the static
+   placer did not finish the strict legalisation of seed 1 within 55
+   minutes, the rip-up converged on no seed that reached routing, and the
+   one seed routed without rip-up misses five clocks
+   (`runs/pnr-full-twenty-eighth.md`). The cause of the slow legalisation
+   was not found. Release 1.0 closes on three seeds of four, by the router:
+   on commit `750b6a3` (and `7e57833`) seeds 1, 2 and 4 meet every clock;
+   seed 3 misses the right word clock at 90.4 MHz, the merge clock at 73.1 MHz and the SRAM clock at
    117.5 MHz (`runs/pnr-full-twenty-fifth.md`). The margins are small: the
    lowest of a passing seed are 100.6 MHz on the right word clock (seed 4),
    101.9 MHz on the left word clock (seed 1) and 81.2 MHz on the merge clock
