@@ -106,12 +106,13 @@ blocks, never inside one. Word 0 of a register block is ``0x30000000``
 finished block both wait, the bridge sends them in turn.
 
 The bridge stops writing in the cycle after it sees ``txe_n`` high at its
-port, so at most two words reach the pins after the cycle in which
-``txe_n`` goes high. It spends one idle cycle before each CRC word and two
-before each block, so a block of ``n`` words takes at least ``n + 3``
-cycles. A read of a command word holds transmission for five cycles, between
-two words of a block if need be, and the bridge reads at most one word every
-six cycles.
+port. The flag reaches the core one or two cycles after it changes at the
+pin (External buses), so two or three words reach the pins after the
+cycle in which ``txe_n`` goes high. It spends one idle cycle before each CRC
+word and two before each block, so a block of ``n`` words takes at least
+``n + 3`` cycles. A read of a command word holds transmission for five
+cycles, between two words of a block if need be, and the bridge reads at
+most one word every eight cycles.
 
 The bridge takes block words from a prefetch buffer of four words in
 flip-flops, not from the output FIFO directly. The buffer reads the FIFO
