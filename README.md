@@ -355,4 +355,7 @@ reported with its cause. The list is empty.
     counter at top level, are not tested (the unit bench tests saturation).
 34. The bridge reads at most one command word every eight cycles, where
     release 1.0 read one every six, because it waits two cycles after each
-    read before it looks at `rxf_n` again.
+    read before it looks at `rxf_n` again. The top-level host model allows
+    three words after `txe_n` rises, counting the cycle of the rise, one
+    fewer than a late capture may send, because the top-level bench never
+    delays a flag into the later capture; the bridge unit bench covers it.
