@@ -144,7 +144,7 @@ coverage run below pass with the six defect fixes in.
 | 90 % line coverage over the short set | Met | 96.2 %, 3,194 of 3,319 lines (`make tb-coverage` on `c8da7d5`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
 | Every clock meets its target on the committed seed and one of three others | Not met | Best: seed 1 of `runs/pnr-full-twenty-sixth.md` (`0bdaeeb`) meets every clock but SRAM (123.4 MHz) and bridge (99.6 MHz). On `c8da7d5` seed 1 did not finish strict legalisation within 55 minutes, and the only routed seed misses five clocks (`runs/pnr-full-twenty-seventh.md`, `runs/pnr-full-twenty-eighth.md`) |
-| Hold, crossings and controlled start on the routed seeds | Met on the seeds that routed | Seeds 1 and 2 of the twenty-sixth run: hold 0.383 ns, 2,319 crossings within their limits, start check passes |
+| Hold, crossings and controlled start on the routed seeds | Met on two routed seeds of three | Seeds 1 and 2 of the twenty-sixth run: hold 0.383 ns, 2,319 crossings within their limits, start check passes. Seed 4 of the twenty-eighth run passes hold and start, but the bridge reset reaches the output FIFO's reset synchronizer in 9.314 ns against 8 ns |
 | Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke` and `make fourstate` on `c8da7d5`: no miss on the netlist and the planted stuck bit caught, no unknown control output |
 
 ## Known issues

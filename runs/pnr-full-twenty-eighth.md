@@ -22,9 +22,18 @@ that reached routing in the two runs before. The run started at 16:34 UTC.
 
 Seed 4 routed in 95 iterations at 70.8 % of the logic cells (59,200) and
 misses five clocks. Seeds 2 and 3 did not converge without rip-up either:
-their overused wires grew to 3,707 at iteration 51 and 10,114 at iteration
-54. Seed 1 was still in strict legalisation after 55 minutes, as on the
-twenty-seventh run.
+their overused wires grew to 6,197 and 15,228 by iteration 58, when the
+55-minute limit stopped them. Seed 1 was still in strict legalisation at the
+limit, as on the twenty-seventh run.
+
+On seed 4, hold passes with 0.383 ns and the start check passes, but three
+crossings are over their limit: the bridge reset reaches the output FIFO's
+SRAM-side reset synchronizer in 9.314 ns against one SRAM period.
+
+```
+  reset assertion      9.314     8.000  core.bridge.rst_TRELLIS_FF_Q.Q -> core.output_fifo.hold_TRELLIS_FF_Q.LSR  FAIL
+crossings: FAIL: 0 unclassified, 3 over their limit
+```
 
 The setup report of seed 4 spreads the misses over the whole design:
 
