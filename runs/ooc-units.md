@@ -13,6 +13,37 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `ea66d5a`
+
+Run with `make -j6 ooc-units` on a clean clone of commit `ea66d5a`, the
+design with the channel filter and the six defect fixes since release 1.0
+(2 minutes 38 seconds). Every unit meets its target, and `link_filters` is
+new in the list.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) | On `d884325` |
+|---|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 126.6 | 126.6 |
+| `burst_writer` | merge | 100.0 | 184.9 | 185.0 |
+| `receiver_side` | word | 133.3 | 148.0 | 148.0 |
+| `receiver_side` | eye-scan read | 133.3 | 166.8 | 166.8 |
+| `link_decoder` | word | 133.3 | 204.1 | 213.6 |
+| `link_filters` | word | 133.3 | 174.0 | - |
+| `link_counters` | word | 133.3 | 185.9 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 207.6 | 187.7 |
+| `sram_controller` | SRAM | 166.7 | 202.6 | 176.3 |
+| `framer` | SRAM | 166.7 | 189.2 | 197.8 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 251.7 / 167.1 | 262.4 / 164.7 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 259.4 write, 248.3 read | 259.4 write, 248.3 read |
+| `bridge` | bridge | 133.3 | 166.6 | 156.0 |
+| `register_hub` | bridge | 133.3 | 145.9 | 145.9 |
+
+The decoder loses 9.5 MHz to the filter stage and keeps 53 % over its target.
+The SRAM controller's logic did not change (only simulation checks were
+added), and its 26 MHz gain is a different mapping of the same RTL, which
+shows how far these figures move between runs. The command unit is not in
+the list; `make ooc UNIT=command_unit UNIT_MHZ=50` gave 80.2 MHz against
+66.7 MHz after its reset change, and 81.4 MHz before it.
+
 ## Run on commit `d884325`
 
 Run with `make -j6 ooc-units` on a clean clone of commit `d884325`, whose
