@@ -45,5 +45,11 @@ The committed seed did not finish its placement within the limit on this
 netlist, as seed 3 did not on the twenty-sixth run's. The legalisation of
 every seed that finished moved the cells by 200,000 to 235,000 wire-length
 units, against 173,000 on release 1.0. Which cells make it slow was not
-found. One candidate is the 30 distributed RAMs that the filter units add,
-each of which needs a whole logic block in RAM mode, but no run tested it.
+found. The 30 distributed RAMs that the filter units add were one
+candidate, because each needs a whole logic block in RAM mode. A copy of
+`c8da7d5` with `(* ram_style = "logic" *)` on the two memories of
+`link_filters` synthesized to 126 DPR16X4, as many as release 1.0, and
+43,537 LUT4. Its placement of seed 1 alone (`--no-route`, floorplan tags as
+in the flow) was still in the strict legalisation of 76,041 cells when a
+45-minute limit stopped it, so the added RAMs are not the cause on their own,
+and the fuller die remains the likelier one.
