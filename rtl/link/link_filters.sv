@@ -35,6 +35,7 @@ module link_filters
   logic                    request_write;
   logic                    request_setting;
   logic [LINK_BITS-1:0]    request_link;
+  logic [LINK_BITS-1:0]    copy_link;
   logic [SETTING_BITS-1:0] request_data;
 
   (* keep *)
@@ -44,6 +45,7 @@ module link_filters
       request_write   <= 1'b0;
       request_setting <= 1'b0;
       request_link    <= '0;
+      copy_link       <= '0;
       request_data    <= '0;
     end else begin
       request <= reg_request;
@@ -51,6 +53,7 @@ module link_filters
         request_write   <= reg_write;
         request_setting <= reg_index[4];
         request_link    <= reg_index[LINK_BITS-1:0];
+        copy_link       <= reg_index[LINK_BITS-1:0];
         request_data    <= reg_write_data[SETTING_BITS-1:0];
       end
     end
@@ -103,11 +106,13 @@ module link_filters
     end
   end
 
+  // Address the RAM from a link copy of its own, because the decode's load
+  // enables gave the link register a fanout of 50 and a long route.
   always_ff @(posedge clk) begin
-    if (setting_write) setting_copy[request_link] <= request_data;
+    if (setting_write) setting_copy[copy_link] <= request_data;
   end
 
-  assign copy_data = setting_copy[request_link];
+  assign copy_data = setting_copy[copy_link];
 
   // register the drops where they arrive
   logic [SIDE_LINKS-1:0] drop;
