@@ -94,6 +94,13 @@ same edge. The controller waits for the crossings' ``read_in_reset`` to
 fall, and the framer cannot write its first word until five cycles after its
 release, so neither depends on the order.
 
+The bridge reset reaches its units through nine copies of ``rst_bridge``
+built the same way: one each for the output FIFO read side, the bridge and
+the register hub, and one for each of the six register crossings. All bridge
+units therefore leave reset on the same edge, one cycle after ``rst_bridge``.
+The record count reset of the bridge is not copied, so it is released one
+cycle before the bridge, while the bridge is still held in reset.
+
 Each word reset reaches its side through a tree of the same kind, built from
 ``rst_word_left`` or ``rst_word_right``:
 

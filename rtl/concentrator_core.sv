@@ -128,6 +128,22 @@ module concentrator_core
     end
   end
 
+  // Copy the bridge reset for each unit of the domain in the same way. One
+  // net to all 1,549 reset pins of the domain took up to 9.3 ns of the
+  // 10 ns bridge cycle on a full die.
+  localparam int BRIDGE_RESET_COPIES = 9;
+  localparam int BRIDGE_RESET_OUTPUT = 0, BRIDGE_RESET_BRIDGE = 1, BRIDGE_RESET_HUB = 2,
+                 BRIDGE_RESET_CROSSING = 3;
+  logic [BRIDGE_RESET_COPIES-1:0] rst_bridge_copy;
+
+  for (genvar copy = 0; copy < BRIDGE_RESET_COPIES; copy++) begin : bridge_reset_tree
+    (* keep *)
+    always_ff @(posedge clk_bridge or posedge rst_bridge) begin
+      if (rst_bridge) rst_bridge_copy[copy] <= 1'b1;
+      else            rst_bridge_copy[copy] <= 1'b0;
+    end
+  end
+
   // Give the burst and side FIFOs a merge reset of their own, synchronized
   // beside them, so that its assertion reaches the SRAM side of the crossing
   // within one SRAM cycle wherever the merge tree is placed.
@@ -584,7 +600,7 @@ module concentrator_core
     .write_clk(clk_sram), .write_rst(rst_sram_copy[SRAM_RESET_OUTPUT]),
     .write_enable(output_write_enable), .write_data(output_write_data),
     .block_end(output_block_end), .write_space(output_write_space), .write_discarded(),
-    .read_clk(clk_bridge), .read_rst(rst_bridge),
+    .read_clk(clk_bridge), .read_rst(rst_bridge_copy[BRIDGE_RESET_OUTPUT]),
     .read_enable(fifo_read_enable), .read_data(fifo_read_data), .read_last(fifo_read_last),
     .read_block_ready(fifo_block_ready)
   );
@@ -596,7 +612,7 @@ module concentrator_core
   logic [1:0]  access_status;
 
   bridge bridge (
-    .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
+    .clk(clk_bridge), .rst(rst_bridge_copy[BRIDGE_RESET_BRIDGE]), .record_count_rst(rst_record_count),
     .fifo_block_ready, .fifo_read_data, .fifo_read_last, .fifo_read_enable,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
@@ -612,7 +628,7 @@ module concentrator_core
   logic [5:0][31:0] target_read_data;
 
   register_hub register_hub (
-    .clk(clk_bridge), .rst(rst_bridge),
+    .clk(clk_bridge), .rst(rst_bridge_copy[BRIDGE_RESET_HUB]),
     .access_valid, .access_write, .access_address, .access_write_data,
     .access_done, .access_status, .access_read_data,
     .target_request, .target_abort, .target_write, .target_address, .target_write_data,
@@ -636,7 +652,7 @@ module concentrator_core
 
   for (genvar target = 0; target < 6; target++) begin : crossing
     register_crossing register_crossing (
-      .bridge_clk(clk_bridge), .bridge_rst(rst_bridge),
+      .bridge_clk(clk_bridge), .bridge_rst(rst_bridge_copy[BRIDGE_RESET_CROSSING + target]),
       .bridge_request(target_request[target]), .bridge_abort(target_abort[target]),
       .bridge_write(target_write), .bridge_address(target_address),
       .bridge_write_data(target_write_data),

@@ -10,6 +10,7 @@ from collections import Counter
 # Copy groups: a pattern for the copies' register names in the elaborated design
 GROUPS = [
     ("SRAM-side reset copies", r"core\.rst_sram_copy"),
+    ("bridge-side reset copies", r"core\.rst_bridge_copy"),
     ("word side reset trees", r"core\.link_side\[\d+\]\.word_rst"),
     ("receiver group resets", r"core\.link_side\[\d+\]\.receivers\.group_rst"),
     ("merge region resets", r"core\.merge_tree\.g_region\[\d+\]\.reset_copy"),
@@ -19,6 +20,7 @@ GROUPS = [
     ("controller decision copies", r"core\.sram_controller\.(fill|position)_(write|read)"),
     ("framer reset copies", r"core\.framer\.rst_copy"),
     ("framer fold copies", r"core\.framer\.fold_(discard|position)"),
+    ("filter read-back link copies", r"core\.link_side\[\d+\]\.filters\.copy_link"),
     ("decoder span copies", r"core\.link_side\[\d+\]\.link\[\d+\]\.decoder\.span_low"),
     ("burst writer counted events", r"core\.burst_writer\.(count_absent_drop|count_burst_write|absent_status)"),
     ("controller write take", r"core\.sram_controller\.write_take"),

@@ -333,7 +333,7 @@ int Bench::access_held(int operation, uint16_t address, uint32_t data)
 #ifdef TB_PROBES
 bool Bench::probes() const { return true; }
 
-bool Bench::bridge_in_reset() const { return top_->rootp->concentrator_core__DOT__rst_bridge; }
+bool Bench::bridge_in_reset() const { return top_->rootp->concentrator_core__DOT__rst_bridge_copy >> 1 & 1; }
 
 namespace {
 
@@ -404,7 +404,7 @@ void Bench::watch_bridge_edge()
         watch_.released = true;
     }
     if (watch_.domain == 6) {
-        bool in_reset = root->concentrator_core__DOT__rst_bridge;
+        bool in_reset = root->concentrator_core__DOT__rst_bridge_copy >> 1 & 1;
         if (watch_.first_edge != 0 && bridge_edges_ == watch_.first_edge + 1)
             watch_.read_started = !top_->bridge_output_enable_n;
         if (watch_.last_in_reset && !in_reset && watch_.first_edge == 0) {
@@ -453,7 +453,7 @@ void Bench::watch_merge_edge(bool before_edge)
 void Bench::watch_output_fifo()
 {
     const auto* root = top_->rootp;
-    bool in_reset = root->concentrator_core__DOT__rst_bridge;
+    bool in_reset = root->concentrator_core__DOT__rst_bridge_copy & 1;
     if (in_reset && !output_in_reset_) {
         output_blocks_at_reset_ = output_blocks_;
         console.progress("output FIFO: bridge reset with %d finished blocks waiting", output_blocks_);
