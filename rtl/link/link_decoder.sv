@@ -241,9 +241,9 @@ module link_decoder
   // window result through one LUT. The deciding flags carry valid3, so they
   // hold only in the word's fifth cycle.
   logic timed, stuck, identical, idle, train, ack, illegal, marker, clean;
-  logic marker_class, ack_class, illegal_class, stuck_class, clean_class, fault_class, break_class;
-  logic hit2, kept_hit2, advance2, ack2, illegal2, stuck2;
-  logic item_taken2, window_miss2, error2, break2, marker_in2, marker_out2;
+  logic illegal_class, stuck_class, clean_class, fault_class, break_class;
+  logic advance2, ack2, stuck2;
+  logic item_taken2, error2, break2, marker_in2, marker_out2;
   logic error_limit2, ack_limit2;
   logic item_taken_copy, marker_in_copy;
 
@@ -261,16 +261,12 @@ module link_decoder
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      marker_class  <= 1'b0;
-      ack_class     <= 1'b0;
       illegal_class <= 1'b0;
       stuck_class   <= 1'b0;
       clean_class   <= 1'b0;
       fault_class   <= 1'b0;
       break_class   <= 1'b0;
     end else if (valid1) begin
-      marker_class  <= marker;
-      ack_class     <= ack;
       illegal_class <= illegal;
       stuck_class   <= stuck;
       clean_class   <= clean;
@@ -281,12 +277,12 @@ module link_decoder
 
   // Judge a hit by the filter in the word's second cycle, from the settings
   // at the ports in that cycle. The deciding flags only see the result
-  // through kept_hit2 below.
-  logic filter_drop;
+  // through kept_hit, which holds until the next word.
+  logic kept_hit;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)         filter_drop <= 1'b0;
-    else if (valid0) filter_drop <= channel_mask[word0[30:27]] || word0[26:20] < energy_threshold;
+    if (rst)         kept_hit <= 1'b0;
+    else if (valid0) kept_hit <= hit0 && !(channel_mask[word0[30:27]] || word0[26:20] < energy_threshold);
   end
 
   // Fold the error limit into the deciding flags a cycle early. No decision
@@ -304,14 +300,10 @@ module link_decoder
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      hit2         <= 1'b0;
-      kept_hit2    <= 1'b0;
       advance2     <= 1'b0;
       ack2         <= 1'b0;
-      illegal2     <= 1'b0;
       stuck2       <= 1'b0;
       item_taken2  <= 1'b0;
-      window_miss2 <= 1'b0;
       error2       <= 1'b0;
       break2       <= 1'b0;
       marker_in2   <= 1'b0;
@@ -321,22 +313,18 @@ module link_decoder
       item_taken_copy <= 1'b0;
       marker_in_copy  <= 1'b0;
     end else begin
-      hit2         <= hit0;
-      kept_hit2    <= hit0 && !filter_drop;
       advance2     <= lead[19] || !last_time_valid;
-      ack2         <= valid3 && ack_class;
-      illegal2     <= illegal_class;
+      ack2         <= valid3 && ack;
       stuck2       <= valid3 && stuck_class;
       item_taken2  <= valid3 && clean_class && accept;
-      window_miss2 <= valid3 && clean_class && !accept;
       error2       <= valid3 && ((clean_class && !accept) || fault_class);
       break2       <= valid3 && break_class;
-      marker_in2   <= valid3 && marker_class && accept;
-      marker_out2  <= valid3 && marker_class && !accept;
+      marker_in2   <= valid3 && marker && accept;
+      marker_out2  <= valid3 && marker && !accept;
       error_limit2 <= valid3 && ((clean_class && !accept) || fault_class) && error_limit_next;
-      ack_limit2   <= valid3 && ack_class && error_limit_next;
+      ack_limit2   <= valid3 && ack && error_limit_next;
       item_taken_copy <= valid3 && clean_class && accept;
-      marker_in_copy  <= valid3 && marker_class && accept;
+      marker_in_copy  <= valid3 && marker && accept;
     end
   end
 
@@ -460,7 +448,7 @@ module link_decoder
   logic       differs_next;
 
   always_comb begin
-    time_candidate = hit2 ? difference_late[27:25] : word0[26:24];
+    time_candidate = hit0 ? difference_late[27:25] : word0[26:24];
     high_written   = write_high && !write_full;
     age_forget     = age_bit != local_time[24] && high_age == 2'd2;
     high_forget    = control_done || age_forget;
@@ -687,18 +675,18 @@ module link_decoder
       // gives only its bits 47:30. A hit that the filter drops goes on as a
       // marker with its extended time, so that the merge can still advance.
       if (take_copy) begin
-        item_hit     <= kept_hit2;
-        item_time    <= {difference_late[48:31], hit2 ? difference_late[30:21] : word0[29:20], word0[19:0]};
+        item_hit     <= kept_hit;
+        item_time    <= {difference_late[48:31], hit0 ? difference_late[30:21] : word0[29:20], word0[19:0]};
         item_payload <= word0[30:20];
       end
       if (take_up || take_item) begin
-        item_state   <= (kept_hit2 || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
+        item_state   <= (kept_hit || take_up || level_low) ? ITEM_WRITE : ITEM_HELD;
         if (item_held) count_event[EVENT_COMPACTED] <= 1'b1;
         if (item_write && !item_leaving) count_event[EVENT_OVERFLOW] <= 1'b1;
       end
 
       // count a hit taken and dropped
-      filter_event <= item_taken_copy && up_copy && hit2 && !kept_hit2;
+      filter_event <= item_taken_copy && up_copy && hit0 && !kept_hit;
 
       // Restart the silence timer at every hit or marker. Hold it and the error
       // count at zero while the link is down, which equals clearing them at the
@@ -743,8 +731,8 @@ module link_decoder
           errors      <= errors + 1'b1;
           errors_last <= errors == 3'(ERROR_LIMIT - 2);
         end
-        if (window_miss2)                  count_event[EVENT_WINDOW]  <= 1'b1;
-        else if (illegal2)                 count_event[EVENT_ILLEGAL] <= 1'b1;
+        if (clean_class)                   count_event[EVENT_WINDOW]  <= 1'b1;
+        else if (illegal_class)            count_event[EVENT_ILLEGAL] <= 1'b1;
         else                               count_event[EVENT_CONTROL] <= 1'b1;
       end
       if (up && stuck2) count_event[EVENT_ILLEGAL] <= 1'b1;
@@ -886,9 +874,12 @@ module link_decoder
       $fatal(1, "link_decoder: the registered time-high compare differs");
   end
 
-  // stop when the kept-hit flag leaves the hit and filter flags it stands for
+  // stop when the kept-hit flag leaves the hit and the filter decision it stands for
+  logic filter_check;
+
   always @(posedge clk) begin
-    if (!rst && item_taken_copy && kept_hit2 != (hit2 && !filter_drop))
+    if (valid0) filter_check <= channel_mask[word0[30:27]] || word0[26:20] < energy_threshold;
+    if (!rst && item_taken_copy && kept_hit != (hit0 && !filter_check))
       $fatal(1, "link_decoder: the kept-hit flag differs from the filter decision");
   end
 
