@@ -209,30 +209,30 @@ module link_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   assign lead = last_time - word0[19:0];
 
-  // Compare each half of the word a cycle ahead of the classification. The
-  // word and the last word both hold for at least eight cycles, so the
+  // Compare the word a cycle ahead of the classification, the constants
+  // whole and the last word in halves, which take the same three LUT levels.
+  // The word and the last word both hold for at least eight cycles, so the
   // classification in the next cycles sees the compares of its own word.
   logic        last_valid;
   logic [31:0] last_word;
-  logic [1:0]  half_zero, half_ones, half_idle, half_train, half_ack, half_same;
+  logic        word_zero, word_ones, word_idle, word_train, word_ack;
+  logic [1:0]  half_same;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      half_zero  <= '0;
-      half_ones  <= '0;
-      half_idle  <= '0;
-      half_train <= '0;
-      half_ack   <= '0;
+      word_zero  <= 1'b0;
+      word_ones  <= 1'b0;
+      word_idle  <= 1'b0;
+      word_train <= 1'b0;
+      word_ack   <= 1'b0;
       half_same  <= '0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        half_zero[h]  <= word0[h*16 +: 16] == 16'h0000;
-        half_ones[h]  <= word0[h*16 +: 16] == 16'hFFFF;
-        half_idle[h]  <= word0[h*16 +: 16] == WORD_IDLE[h*16 +: 16];
-        half_train[h] <= word0[h*16 +: 16] == WORD_TRAIN[h*16 +: 16];
-        half_ack[h]   <= word0[h*16 +: 16] == WORD_SYNC_ACK[h*16 +: 16];
-        half_same[h]  <= word0[h*16 +: 16] == last_word[h*16 +: 16];
-      end
+      word_zero  <= word0 == 32'h0000_0000;
+      word_ones  <= word0 == 32'hFFFF_FFFF;
+      word_idle  <= word0 == WORD_IDLE;
+      word_train <= word0 == WORD_TRAIN;
+      word_ack   <= word0 == WORD_SYNC_ACK;
+      for (int h = 0; h < 2; h++) half_same[h] <= word0[h*16 +: 16] == last_word[h*16 +: 16];
     end
   end
 
@@ -250,11 +250,11 @@ module link_decoder
   always_comb begin
     timed     = word0[31:30] != 2'b00;
     marker    = word0[31:30] == 2'b01;
-    stuck     = &half_zero || &half_ones;
+    stuck     = word_zero || word_ones;
     identical = last_valid && &half_same;
-    idle      = &half_idle;
-    train     = &half_train;
-    ack       = &half_ack;
+    idle      = word_idle;
+    train     = word_train;
+    ack       = word_ack;
     illegal   = !timed && !stuck && !idle && !ack && !train;
     clean     = timed && !stuck && !identical;
   end
