@@ -241,7 +241,7 @@ module link_decoder
   // window result through one LUT. The deciding flags carry valid3, so they
   // hold only in the word's fifth cycle.
   logic timed, stuck, identical, idle, train, ack, illegal, marker, clean;
-  logic illegal_class, stuck_class, clean_class, fault_class, break_class;
+  logic illegal_class, clean_class, fault_class, break_class;
   logic advance2, ack2, stuck2;
   logic item_taken2, error2, break2, marker_in2, marker_out2;
   logic error_limit2, ack_limit2;
@@ -262,13 +262,11 @@ module link_decoder
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       illegal_class <= 1'b0;
-      stuck_class   <= 1'b0;
       clean_class   <= 1'b0;
       fault_class   <= 1'b0;
       break_class   <= 1'b0;
     end else if (valid1) begin
       illegal_class <= illegal;
-      stuck_class   <= stuck;
       clean_class   <= clean;
       fault_class   <= train || illegal;
       break_class   <= stuck || (timed && identical);
@@ -315,7 +313,7 @@ module link_decoder
     end else begin
       advance2     <= lead[19] || !last_time_valid;
       ack2         <= valid3 && ack;
-      stuck2       <= valid3 && stuck_class;
+      stuck2       <= valid3 && stuck;
       item_taken2  <= valid3 && clean_class && accept;
       error2       <= valid3 && ((clean_class && !accept) || fault_class);
       break2       <= valid3 && break_class;
