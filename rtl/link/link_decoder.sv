@@ -240,7 +240,7 @@ module link_decoder
   // classes in registers, so that the deciding flags combine them with the
   // window result through one LUT. The deciding flags carry valid3, so they
   // hold only in the word's fifth cycle.
-  logic timed, stuck, identical, idle, train, ack, illegal, marker, clean;
+  logic timed, stuck, identical, idle, train, ack, fault, illegal, marker, clean;
   logic illegal_class, clean_class, fault_class, break_class;
   logic advance2, ack2, stuck2;
   logic item_taken2, error2, break2, marker_in2, marker_out2;
@@ -255,8 +255,14 @@ module link_decoder
     idle      = word_idle;
     train     = word_train;
     ack       = word_ack;
-    illegal   = !timed && !stuck && !idle && !ack && !train;
-    clean     = timed && !stuck && !identical;
+
+    // Leave out the compares that the others rule out. The control codes and
+    // zero have bits 31:30 clear and differ from each other, so a training
+    // word needs no test of its own to be a fault, and a timed word is never
+    // zero.
+    fault     = !timed && !word_zero && !idle && !ack;
+    illegal   = fault && !train;
+    clean     = timed && !word_ones && !identical;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -268,7 +274,7 @@ module link_decoder
     end else if (valid1) begin
       illegal_class <= illegal;
       clean_class   <= clean;
-      fault_class   <= train || illegal;
+      fault_class   <= fault;
       break_class   <= stuck || (timed && identical);
     end
   end
