@@ -209,10 +209,10 @@ module link_decoder
   /* verilator lint_on UNUSEDSIGNAL */
   assign lead = last_time - word0[19:0];
 
-  // Compare the word a cycle ahead of the classification, the constants
-  // whole and the last word in halves, which take the same three LUT levels.
-  // The word and the last word both hold for at least eight cycles, so the
-  // classification in the next cycles sees the compares of its own word.
+  // Compare the word a cycle ahead of the classification, with the constants
+  // whole and with the last word in halves. The word and the last word both
+  // hold for at least eight cycles, so the classification in the next cycles
+  // sees the compares of its own word.
   logic        last_valid;
   logic [31:0] last_word;
   logic        word_zero, word_ones, word_idle, word_train, word_ack;

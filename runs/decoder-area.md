@@ -157,3 +157,99 @@ The filter is decided from `word0` and the ports in the word's second cycle
 into `filter_drop`, and the decision takes it through `kept_hit2`, a register
 beside `hit2`. The deciding flags gain no input, and the window, extension
 and take logic are unchanged.
+
+## Flag and compare trim
+
+Several registers of the classification stage only copied values that
+already hold until the decision, because `word0` and the class registers
+keep their word until the next one, which comes at least eight cycles
+later. They were removed, and the decision reads the registers that they
+copied:
+
+| Removed | Read instead |
+|---|---|
+| `illegal2` | `illegal_class` |
+| `window_miss2` | `clean_class`, because a word error on a clean word is always a window miss |
+| `marker_class`, `ack_class`, `stuck_class` | `word0[31:30]` and the word compares |
+| `hit2` | `hit0` (`word0[31]`) |
+| `filter_drop` and `kept_hit2` | `kept_hit`, the hit and the filter decision in one register at the word's second cycle |
+
+The five constant compares (zero, all ones, idle, training word and
+acknowledge) now register one flag each for the whole word instead of one
+per half. abc maps them in three or four LUT levels from `word0`, where the
+half compares took two or three. Other paths from `word0` already took four
+levels (13 register inputs before, 16 after) and one takes five, before and
+after. The class logic leaves out the compares that the others rule
+out. The control codes and zero have bits 31:30 clear and differ from each
+other, so the fault class needs no training compare and the clean class no
+zero compare. The timing copies with keep, the span registers, the window
+group flags and the deciding flags are unchanged, and the decoder is still
+cycle-exact at its ports.
+
+The figures come from yosys 0.69 (`synth_ecp5 -nowidelut -top
+link_decoder`) and from `make ooc UNIT=link_decoder UNIT_MHZ=100`, which
+times the unit at 133.33 MHz. The seeds were passed to nextpnr 0.11.1 on
+the same netlist and command line.
+
+| Figure | Before (`fde04c0`) | After |
+|---|---|---|
+| LUT4 | 356 | 336 |
+| CCU2C | 62 | 62 |
+| TRELLIS_DPR16X4 | 0 | 0 |
+| LUT positions (LUT4 + 2 x CCU2C) | 480 | 460 (-4.2 %) |
+| TRELLIS_FF | 451 | 439 (-2.7 %) |
+| nextpnr logic cells | 498 | 478 |
+| Fmax, default seed | 204.08 MHz | 211.06 MHz |
+| Fmax, seed 1 | 191.61 MHz | 198.89 MHz |
+| Fmax, seed 2 | 202.27 MHz | 215.70 MHz |
+| Fmax, seed 3 | 202.68 MHz | 211.69 MHz |
+| Fmax, seed 4 | 196.97 MHz | 204.50 MHz |
+
+Over 32 decoders this is 640 LUT positions and 384 flip-flops. The deepest
+paths still have five LUT levels, and they now end in 19 register inputs
+instead of 25. The worst paths on every seed run, as before, from the
+deciding flags through the take and down decisions into `high_differs` or
+the write queue's clock enables. The intermediate states varied between
+173.61 and 219.83 MHz on these seeds with the same logic depth, so single
+seeds say little about small edits.
+
+```
+growth: decoder LUT positions: 454 -> 460 (+1.3%, limit 10%) PASS
+growth: decoder flip-flops: 448 -> 439 (-2.0%, limit 10%) PASS
+growth: 32 decoders and 2 x side units, LUT positions: 14528 -> 15334 (+5.5%, limit 10%) PASS
+growth: 32 decoders and 2 x side units, flip-flops: 14336 -> 15220 (+6.2%, limit 10%) PASS
+```
+
+| Check | Result |
+|---|---|
+| `tests/unit/decoder/run.sh`, Verilator and Icarus four-state | PASS |
+| `make unit-test` | 70 passed, 0 failed, planted runs failed as required |
+| `make decoder-growth` | PASS |
+| `make lint` | passed |
+| `tests/unit/decoder/lockstep/run.sh --reference fde04c0` | 52 runs agree |
+| `make tb-short` (`TB_JOBS=3`) | 34 passed, 0 failed, planted faults caught |
+
+The lockstep script accepts a status change up to two cycles late and
+leaves the filter ports unconnected, so a copy of it outside the
+repository was also run. It drives random channel masks and energy
+thresholds, lets the inputs change in any cycle, and compares every output
+of the two versions in every cycle. Against `fde04c0` it agreed on 24 runs
+of 2 million cycles and 2 of 20 million. It failed on two planted faults
+(an energy compare of less or equal, and a training word that is not an
+error).
+
+Some ideas were not carried out:
+
+- Keeping the half compares and making only the other changes gives 345
+  LUT4, 62 CCU2C and 444 flip-flops (469 LUT positions), with the compares
+  at two or three LUT levels. It is the fallback if the whole-word compares
+  show up in a full-device run.
+- The ten window group flags could become four, one per group of ten
+  difference bits, for six flip-flops. That puts a second LUT level behind
+  `difference_late`, whose routes once missed timing in full-device runs.
+- The fault and illegal classes could be found from the word compares in
+  the deciding stage, for two flip-flops, at the cost of a LUT level in the
+  paths to `error2` and `error_limit2`.
+
+Full-device place and route was not run, and hold timing is not checked by
+`make ooc`.
