@@ -205,7 +205,17 @@ the same netlist and command line.
 | Fmax, seed 3 | 202.68 MHz | 211.69 MHz |
 | Fmax, seed 4 | 196.97 MHz | 204.50 MHz |
 
-Over 32 decoders this is 640 LUT positions and 384 flip-flops. The deepest
+Over 32 decoders this is 640 LUT positions and 384 flip-flops. In the
+whole design (`make synth`, and the same yosys command on a checkout of
+`fde04c0`) the flip-flops fall by exactly that, but the LUT positions only
+by 210, because abc maps the decoders in place differently:
+
+| Whole design | LUT4 | CCU2C | DPR16X4 | LUT positions | Flip-flops |
+|---|---|---|---|---|---|
+| `fde04c0` | 41,968 | 6,579 | 156 | 56,062 | 57,913 |
+| After | 41,758 | 6,579 | 156 | 55,852 | 57,529 |
+
+The deepest
 paths still have five LUT levels, and they now end in 19 register inputs
 instead of 25. The worst paths on every seed run, as before, from the
 deciding flags through the take and down decisions into `high_differs` or
@@ -228,6 +238,7 @@ growth: 32 decoders and 2 x side units, flip-flops: 14336 -> 15220 (+6.2%, limit
 | `make lint` | passed |
 | `tests/unit/decoder/lockstep/run.sh --reference fde04c0` | 52 runs agree |
 | `make tb-short` (`TB_JOBS=3`) | 34 passed, 0 failed, planted faults caught |
+| `make kept-copies` | PASS, every listed copy kept |
 
 The lockstep script accepts a status change up to two cycles late and
 leaves the filter ports unconnected, so a copy of it outside the
