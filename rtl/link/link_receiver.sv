@@ -71,6 +71,10 @@ module link_receiver
   localparam int TIMER_LIMIT = (WAIT_LIMIT > DWELL) ? WAIT_LIMIT : DWELL;
   localparam int TIMER_BITS  = $clog2(TIMER_LIMIT);
 
+  // The mismatch count wraps to zero on the step into DEAD, where the slip
+  // reads the same as at ALIGN_MISMATCHES.
+  localparam int MISMATCH_BITS = $clog2(ALIGN_MISMATCHES);
+
   localparam logic [1:0] RULE_DEAD = 2'd0;
 
   localparam logic [2:0] STATE_IDLE     = 3'd0;
@@ -99,7 +103,7 @@ module link_receiver
   // gearbox
   logic [3:0]  previous_sample;
   logic [31:0] history;
-  logic [6:0]  mismatch_count;
+  logic [MISMATCH_BITS-1:0] mismatch_count;
   logic [2:0]  match_count;
   logic [1:0]  skip;
   logic        armed;
@@ -213,7 +217,7 @@ module link_receiver
       at_chosen     <= tap == chosen_tap;
       tap_top       <= tap == 7'd127;
       last_match    <= match_count == 3'(ALIGN_MATCHES - 1);
-      last_mismatch <= mismatch_count == 7'(ALIGN_MISMATCHES - 1);
+      last_mismatch <= mismatch_count == MISMATCH_BITS'(ALIGN_MISMATCHES - 1);
     end
   end
 
@@ -439,7 +443,7 @@ module link_receiver
                 end
               end else begin
                 match_count    <= '0;
-                mismatch_count <= mismatch_count + 7'd1;
+                mismatch_count <= mismatch_count + 1'b1;
                 skip           <= 2'(ALIGN_SKIP);
                 if (last_mismatch) begin
                   align_done      <= 1'b1;
