@@ -61,7 +61,7 @@ module sample_point
 
   // run analysis
   logic       in_zero;
-  logic [6:0] zero_start;
+  logic       zero_at_start;   // the run starts at tap 0
   logic [7:0] run_length;
   logic [6:0] run_center;
   logic       region_open;
@@ -97,7 +97,7 @@ module sample_point
   // Choose the sample point. When rule 3 applies the first error region is
   // the only one, with a run 0 to sA - 1 below it and a run eA + 1 to 127
   // above it.
-  logic [7:0] twice_center;
+  logic       upper_longer;
   logic [8:0] twice_low;
   logic [8:0] twice_high;
   logic [6:0] low_tap;
@@ -112,7 +112,7 @@ module sample_point
   always_ff @(posedge clk) begin
     distance     <= {1'b0, second_cut ? start_distance : end_distance} +
                     {1'b0, first_cut ? end_distance : start_distance};
-    twice_center <= {1'b0, first_start} + {1'b0, first_end};
+    upper_longer <= {1'b0, first_start} + {1'b0, first_end} < 8'd127;
     twice_low    <= {1'b0, first_start} + {1'b0, first_end} - {2'b0, period};
     twice_high   <= {1'b0, first_start} + {1'b0, first_end} + {2'b0, period};
   end
@@ -144,7 +144,7 @@ module sample_point
       // Take the upper candidate only when its run is strictly longer, which
       // for runs 0 to sA - 1 and eA + 1 to 127 means sA + eA < 127.
       rule     = RULE_TRUNCATED;
-      rule_tap = (high_ok && (!low_ok || twice_center < 8'd127)) ? high_tap : low_tap;
+      rule_tap = (high_ok && (!low_ok || upper_longer)) ? high_tap : low_tap;
     end else begin
       rule     = RULE_LONGEST;
       rule_tap = longest_center;
@@ -173,7 +173,7 @@ module sample_point
       data_tap        <= '0;
       zero            <= 1'b0;
       in_zero         <= 1'b0;
-      zero_start      <= '0;
+      zero_at_start   <= 1'b0;
       run_length      <= '0;
       run_center      <= '0;
       region_open     <= 1'b0;
@@ -221,7 +221,7 @@ module sample_point
       // 127 records the run and closes the region that reach it.
       if (data_valid && zero) begin
         if (!in_zero) begin
-          zero_start <= data_tap;
+          zero_at_start <= data_tap == 7'd0;
           run_center <= data_tap;
         end else if (!run_length[0]) begin
           run_center <= run_center + 7'd1;
@@ -233,8 +233,8 @@ module sample_point
         run_length <= '0;
 
         // record a run that ends here unless it is a short gap
-        if (in_zero && (zero_start == 7'd0 || run_length >= 8'(RUN_MIN) || finish)) begin
-          if (zero_start != 7'd0 && !finish && run_length > interior_length) begin
+        if (in_zero && (zero_at_start || run_length >= 8'(RUN_MIN) || finish)) begin
+          if (!zero_at_start && !finish && run_length > interior_length) begin
             interior_center <= run_center;
             interior_length <= run_length;
           end
