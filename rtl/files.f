@@ -11,6 +11,7 @@ rtl/control/supervisor.sv
 rtl/lib/async_fifo.sv
 rtl/lib/bus_sync.sv
 rtl/lib/logic_cut.sv
+rtl/lib/select4.sv
 rtl/lib/pulse_sync.sv
 rtl/lib/status_port.sv
 rtl/lib/reset_sync.sv

@@ -125,8 +125,14 @@ module link_receiver
 
   // Shift the samples by the low two slip bits. The high three bits move the
   // capture cycle instead, which saves a 32-bit barrel shifter.
-  logic [3:0] realigned;
-  assign realigned = 4'({previous_sample, link_sample} >> slip[1:0]);
+  logic [3:0]      realigned;
+  logic [3:0][3:0] shifted;
+
+  for (genvar amount = 0; amount < 4; amount++) begin : shifts
+    assign shifted[amount] = 4'({previous_sample, link_sample} >> amount);
+  end
+
+  select4 #(.WIDTH(4)) shift_select (.select(slip[1:0]), .in(shifted), .out(realigned));
 
   // count new bits that differ from 32 bits earlier
   logic [3:0] difference;

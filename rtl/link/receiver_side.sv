@@ -234,11 +234,19 @@ module receiver_side
   logic [GROUPS-1:0][7:0] group_eye_count;
 
   for (genvar group = 0; group < GROUPS; group++) begin : eye_groups
-    logic [1:0] member;
-    logic       write;
-    logic [6:0] tap;
-    logic [7:0] count;
-    assign member = link_phase[group * 4][1:0];
+    logic [3:0][14:0] slot;
+    logic [14:0]      selected;
+    logic             write;
+    logic [6:0]       tap;
+    logic [7:0]       count;
+
+    for (genvar member = 0; member < 4; member++) begin : members
+      assign slot[member] = {eye_tap[group * 4 + member], eye_count[group * 4 + member]};
+    end
+
+    select4 #(.WIDTH(15)) member_select (
+      .select(link_phase[group * 4][1:0]), .in(slot), .out(selected)
+    );
 
     always_ff @(posedge clk or posedge group_rst[group]) begin
       if (group_rst[group]) begin
@@ -247,8 +255,7 @@ module receiver_side
         count <= '0;
       end else begin
         write <= |eye_write[group * 4 +: 4];
-        tap   <= eye_tap[group * 4 + member];
-        count <= eye_count[group * 4 + member];
+        {tap, count} <= selected;
       end
     end
 
@@ -264,6 +271,14 @@ module receiver_side
   logic [7:0]  memory_write_data;
   logic [10:0] memory_read_address;
   logic [7:0]  memory_read_data;
+  logic [3:0][14:0] group_slot;
+  logic [14:0] group_selected;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : group_slots
+    assign group_slot[group] = {group_eye_tap[group], group_eye_count[group]};
+  end
+
+  select4 #(.WIDTH(15)) group_select (.select(memory_slot[3:2]), .in(group_slot), .out(group_selected));
 
   always_ff @(posedge clk or posedge side_rst) begin
     if (side_rst) begin
@@ -274,8 +289,8 @@ module receiver_side
     end else begin
       memory_slot          <= phase;
       memory_write         <= |group_eye_write;
-      memory_write_address <= {memory_slot, group_eye_tap[memory_slot[3:2]]};
-      memory_write_data    <= group_eye_count[memory_slot[3:2]];
+      memory_write_address <= {memory_slot, group_selected[14:8]};
+      memory_write_data    <= group_selected[7:0];
     end
   end
 
@@ -400,22 +415,30 @@ module receiver_side
   // Read the status in two steps, first one link of each group of four into
   // a group register, then the group. Each group has its own copy of the
   // link bits of the address.
-  logic [16:0] group_status [GROUPS];
+  logic [GROUPS-1:0][16:0] group_status;
   logic [16:0] status_selected;
   logic [1:0]  status_group;
   logic        status_waiting;
 
   for (genvar group = 0; group < GROUPS; group++) begin : status_groups
-    logic [1:0] member;
+    logic [1:0]       member;
+    logic [3:0][16:0] status;
+    logic [16:0]      selected;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (reg_request) member <= reg_address[1:0];
     end
 
+    for (genvar index = 0; index < 4; index++) begin : members
+      localparam int LINK = group * 4 + index;
+      assign status[index] = {chosen_slip[LINK], chosen_tap[LINK], chosen_rule[LINK], link_state[LINK]};
+    end
+
+    select4 #(.WIDTH(17)) member_select (.select(member), .in(status), .out(selected));
+
     always_ff @(posedge clk) begin
-      group_status[group] <= {chosen_slip[group * 4 + member], chosen_tap[group * 4 + member],
-                              chosen_rule[group * 4 + member], link_state[group * 4 + member]};
+      group_status[group] <= selected;
     end
   end
 
@@ -423,7 +446,7 @@ module receiver_side
     if (reg_request) status_group <= reg_address[3:2];
   end
 
-  assign status_selected = group_status[status_group];
+  select4 #(.WIDTH(17)) status_select (.select(status_group), .in(group_status), .out(status_selected));
 
   always_ff @(posedge clk or posedge side_rst) begin
     logic [COUNTERS-1:0] taken;

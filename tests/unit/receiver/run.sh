@@ -23,7 +23,7 @@ verilator --cc --exe --build -j 4 -Wall -Wno-fatal --public-flat-rw \
   -GDWELL="$dwell" -GRETRY_TICKS="$retry_ticks" -GTICK_BITS=14 \
   -CFLAGS "-O2 -std=c++17 -I$root/model/training -DTB_DWELL=$dwell -DTB_RETRY_TICKS=$retry_ticks -DTB_TICK_BITS=14" \
   --Mdir "$out/obj" -o receiver_tb --top-module receiver_side \
-  "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" \
+  "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/select4.sv" \
   "$root/rtl/link/eye_memory.sv" "$root/rtl/link/period_calibration.sv" "$root/rtl/link/sample_point.sv" \
   "$root/rtl/link/link_receiver.sv" "$root/rtl/link/receiver_side.sv" \
   "$root/tests/unit/receiver/receiver_tb.cpp" \
@@ -61,7 +61,8 @@ fi
 # no unknown control output after reset, in a four-state simulator
 echo "receiver-unit: four-state run"
 if iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb "$root/tests/unit/receiver/fourstate_tb.sv" \
-     "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/link/eye_memory.sv" \
+     "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/select4.sv" \
+     "$root/rtl/link/eye_memory.sv" \
      "$root/rtl/link/period_calibration.sv" "$root/rtl/link/sample_point.sv" \
      "$root/rtl/link/link_receiver.sv" "$root/rtl/link/receiver_side.sv" > "$out/fourstate.log" 2>&1 &&
    vvp -n "$out/fourstate.vvp" >> "$out/fourstate.log" 2>&1 &&
