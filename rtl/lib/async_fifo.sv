@@ -37,9 +37,26 @@ module async_fifo #(
     return value;
   endfunction
 
-  // hold both sides in reset while either is, so the pointers restart together
+  // Hold both sides in reset while either is, so the pointers restart
+  // together. The write side's registers and write_in_reset take copies of
+  // the second synchronizer stage, so the consumer's copy is not the net
+  // that resets this FIFO's registers, and both release three edges after
+  // the reset input falls.
+  logic write_rst_early;
   logic write_rst;
-  reset_sync write_reset (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_rst));
+
+  reset_sync #(.STAGES(2)) write_reset (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_rst_early));
+
+  (* keep *)
+  always_ff @(posedge write_clk or posedge write_rst_early) begin
+    if (write_rst_early) begin
+      write_rst      <= 1'b1;
+      write_in_reset <= 1'b1;
+    end else begin
+      write_rst      <= 1'b0;
+      write_in_reset <= 1'b0;
+    end
+  end
 
   // Give the read side one last synchronizer stage per group of registers,
   // because one net to every read-side reset pin routed longer than a
@@ -71,12 +88,12 @@ module async_fifo #(
     end
   end
 
-  // Give the in-reset outputs synchronizers of their own, so the consumer's
-  // copy is not the net that resets this FIFO's registers. Both release on
-  // the same edge in simulation, and a cycle apart at most in hardware, which
-  // the full and empty flags cover.
-  reset_sync write_reset_flag (.clk(write_clk), .rst_in(write_rst_in || read_rst_in), .rst_out(write_in_reset));
-  reset_sync read_reset_flag  (.clk(read_clk),  .rst_in(write_rst_in || read_rst_in), .rst_out(read_in_reset));
+  // give read_in_reset a copy of its own as well
+  (* keep *)
+  always_ff @(posedge read_clk or posedge read_rst_early) begin
+    if (read_rst_early) read_in_reset <= 1'b1;
+    else                read_in_reset <= 1'b0;
+  end
 
   logic [ADDRESS_BITS:0] write_gray;
   logic [ADDRESS_BITS:0] read_gray;

@@ -23,7 +23,7 @@ GROUPS = [
     ("burst writer counted events", r"core\.burst_writer\.(count_absent_drop|count_burst_write|absent_status)"),
     ("controller write take", r"core\.sram_controller\.write_take"),
     ("SRAM pin enable copies", r"sram_io\.(drive_transit|release_near)"),
-    ("FIFO read reset copies", r"core\..*fifo\.read_rst"),
+    ("FIFO reset copies", r"core\..*fifo\.(read_rst|write_rst|write_in_reset|read_in_reset)"),
     ("FIFO full flags", r"core\..*fifo\.(write_full|level_full)"),
     ("output FIFO commit", r"core\.output_fifo\.commit_(pointer|count)_now"),
     ("bridge pull copies", r"core\.bridge\.(pull|fifo_read_enable)"),
