@@ -183,8 +183,8 @@ Burst FIFO                              Merge to SRAM       ``async_fifo``, Gray
 Side FIFO                               Merge to SRAM       ``async_fifo``, Gray pointer and
                                                             FIFO memory read
 FIFO resets                             Each side to the    ``reset_sync`` on both sides, with
-                                        other               a copy of the last read-side stage
-                                                            per register group, reset assertion
+                                        other               a copy of the last stage per
+                                                            register group, reset assertion
 Output FIFO word pointer                Bridge to SRAM      Gray pointer
 Output FIFO finished block count        SRAM to bridge      Gray pointer, steps once a block
 Output FIFO and eye-scan memories       SRAM or word to     Block RAM, no fabric path

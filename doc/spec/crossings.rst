@@ -64,11 +64,12 @@ pops the output stage and never reaches the memory or the read pointer, and
 you can read one entry in every cycle.
 
 Each side of ``async_fifo`` leaves reset on the third edge of its own clock
-after both reset inputs are low. The last stage of the read-side synchronizer
-is copied once for the pointer synchronizer, the fetch pointers, the level,
-the output stage and each 18-bit group of the output, and every copy takes
-the same second stage, so all read-side registers leave reset on the same
-edge.
+after both reset inputs are low. Each side synchronizes the reset in two
+stages and copies the second stage into several last stages, so all
+registers of one side leave reset on the same edge. The write side has one
+copy for its registers and one for ``write_in_reset``. The read side has one
+for the pointer synchronizer, the fetch pointers, the level, the output stage,
+each 18-bit group of the output and ``read_in_reset``.
 
 =============================  ================================================
 Property                       Value
