@@ -212,9 +212,11 @@ With the 32-bit keys of the tree (see Key width) half the range is 2^31 units
 (2.7 s). To avoid this the tree keeps a
 merge time (``time_base`` minus the epoch start) and a floor of merge time
 minus ``FLOOR_LAG`` (2^30 units, 1.34 s). The floor and its valid flag are
-copied once for each half of the tree and once for the root, and every leaf
-and the root register their own copy from the region's. The floor they see is
-therefore two cycles older and never higher than the tree's.
+copied once for each half of the tree and once for the root. Each pair of
+leaves that meets in a level 1 node registers one copy of the floor from the
+region's, each leaf its own copy of the valid flag, and the root its own copy
+of both. The floor they see is therefore two cycles older and never higher
+than the tree's.
 In every cycle without a push, the root raises its last key to ``{floor, 0}``
 when it is below the floor. A push loads the record's key, which can itself
 lie below the floor. In the cycle after such a push the root takes no record,
@@ -399,12 +401,13 @@ own. The tree is split into three regions: the half under node 2 (links 0 to
 release, the floor and its valid flag are copied once per region, so that no
 control net spans the die, and every unit takes its region's copies. Each
 leaf registers its own copies of the freeze, bits 7:0 of the tree epoch and
-the floor, and the root its own copy of the floor and its own rebuild
-values. Synthesis keeps every copy apart (``keep`` attribute). The barrier's
-running, ahead and busy flags are gathered in each half before the tree's
-own, and the late count is summed in groups of eight units of one half before
-the total. A leaf decodes a control entry apart from its read of a hit and
-selects its next link state with its own ``ahead`` flag last.
+the floor's valid flag, each pair of leaves under a level 1 node shares one
+copy of the floor, and the root registers its own copy of the floor and its
+own rebuild values. Synthesis keeps every copy apart (``keep`` attribute).
+The barrier's running, ahead and busy flags are gathered in each half before
+the tree's own, and the late count is summed in groups of eight units of one
+half before the total. A leaf decodes a control entry apart from its read of a
+hit and selects its next link state with its own ``ahead`` flag last.
 
 A leaf's read reaches the barrier's flags three cycles after the read,
 which is why the start condition is checked again five cycles after the

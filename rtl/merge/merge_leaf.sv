@@ -18,7 +18,7 @@ module merge_leaf
   input  logic        freeze,
   input  logic        release_epoch,
   input  logic        floor_valid,
-  input  logic [47:0] floor_time,
+  input  logic [47:0] floor,
 
   // toward the parent node
   output logic        out_valid,
@@ -48,15 +48,13 @@ module merge_leaf
   assign present = up;
   assign busy    = count != 2'd0;
 
-  // Copy the freeze, the tree epoch and the region's floor into the leaf, to
-  // keep their fanout off the read path. The copy of the floor is two cycles
-  // older than the tree's, so it is lower and drops nothing that the rules
-  // keep. The keep attribute stops synthesis from merging the copies of all
-  // leaves.
+  // Copy the freeze, the tree epoch and the floor's valid flag into the leaf,
+  // to keep their fanout off the read path. The floor itself comes from the
+  // pair's copy. The keep attribute stops synthesis from merging the copies
+  // of all leaves.
   logic        frozen;
   logic [7:0]  epoch;
   logic        floor_ready;
-  logic [47:0] floor;
 
   (* keep *)
   always_ff @(posedge clk or posedge reset) begin
@@ -70,10 +68,6 @@ module merge_leaf
       floor_ready <= floor_valid;
     end
   end
-
-  (* keep *)
-  always_ff @(posedge clk)
-    floor <= floor_time;
 
   // Take entries from the link FIFO into a two-entry input stage, so that no
   // path runs from the FIFO's output registers, which sit near its block

@@ -111,6 +111,25 @@ module merge_tree
   logic tree_reset;
   assign tree_reset = region_reset[ROOT_REGION];
 
+  // Copy the region's floor once for each pair of leaves that meet in a level
+  // 1 node, to keep its fanout off the read path. The pair's floor is two
+  // cycles older than the tree's, so it is lower and drops nothing that the
+  // rules keep. The keep attribute stops synthesis from merging the copies of
+  // all pairs.
+  localparam int PAIRS = LINKS / 2;
+
+  logic [47:0] pair_floor [PAIRS];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic [47:0] floor_copy;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      floor_copy <= region_floor[region_of(LINKS + 2 * pair)];
+
+    assign pair_floor[pair] = floor_copy;
+  end
+
   // Build the leaves
   for (genvar n = 0; n < LINKS; n++) begin : g_leaf
     localparam int REGION = region_of(LINKS + n);
@@ -125,7 +144,7 @@ module merge_tree
       .freeze,
       .release_epoch  (region_release[REGION]),
       .floor_valid    (region_floor_valid[REGION]),
-      .floor_time     (region_floor[REGION]),
+      .floor          (pair_floor[n / 2]),
       .out_valid      (unit_valid[LINKS + n]),
       .out_payload    (unit_payload[LINKS + n]),
       .out_view_valid (unit_view_valid[LINKS + n]),
