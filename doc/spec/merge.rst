@@ -247,10 +247,14 @@ Key width
 
 Below the root a record carries timestamp bits 31:0, the chip number, the
 channel and the energy (48 bits), and a key is ``{timestamp[31:0], chip}``
-(37 bits). A node compares two keys with one 37-bit subtraction and takes its
-top bit. This gives the order of the 48-bit compare for any two timestamps
+(37 bits). The root's late compares take the top bit of one 37-bit
+subtraction. This gives the order of the 48-bit compare for any two timestamps
 less than 2^31 units apart, because the chip number can move the result
-across the top bit only at a difference of exactly 2^31.
+across the top bit only at a difference of exactly 2^31. The select compare
+subtracts timestamp bits 31:0 alone. Every chip under input B of a node is
+numbered above every chip under input A, so the chip field of ``view B -
+view A`` never borrows, and the top bit of the 32-bit difference equals that
+of the 37-bit one.
 
 The floor keeps every key in the tree inside that span. Only hits and markers
 at most 2^24 units below the floor enter the tree, and the
@@ -388,7 +392,7 @@ A hit read in cycle ``c`` reaches the output no earlier than cycle ``c + 6``:
 one cycle in the leaf and one in each of the five levels. The input stage
 adds at least one cycle between ``fifo_read`` and the read, so no path runs
 from the link FIFO's output registers into the leaf's compares. The paths that
-limit the clock run from a child's view register through the parent's 37-bit
+limit the clock run from a child's view register through the parent's 32-bit
 select compare, then either back down as ``take`` into the child's load
 enables, or into the parent's head register. In the root they also run
 through the late compares into its last key. The root's hold after a push

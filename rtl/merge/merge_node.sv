@@ -61,9 +61,15 @@ module merge_node #(
   logic             idle;
 
   // Compare the two views from registers. A record's key is its unit's view.
-  logic b_before_a;
+  // Every chip under input B is numbered above every chip under input A, so
+  // the chip field of the difference never borrows and the timestamps decide.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] view_difference;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        b_before_a;
 
-  assign b_before_a = key_less(b_view, a_view);
+  assign view_difference = b_view[36:5] - a_view[36:5];
+  assign b_before_a      = view_difference[31];
 
   // Decide for both outcomes of the select compare, then pick with it
   logic [1:0] a_go;
