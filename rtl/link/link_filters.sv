@@ -65,6 +65,8 @@ module link_filters
   logic                  setting_read;
   logic                  answer;
   logic                  answer_error;
+  logic                  answer_late;
+  logic                  answer_error_late;
   logic [SIDE_LINKS-1:0] written;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -74,13 +76,17 @@ module link_filters
       setting_read  <= 1'b0;
       answer        <= 1'b0;
       answer_error  <= 1'b0;
+      answer_late       <= 1'b0;
+      answer_error_late <= 1'b0;
     end else begin
       setting_write <= request && request_write && request_setting;
       for (int link = 0; link < SIDE_LINKS; link++)
         setting_load[link] <= request && request_write && request_setting && request_link == LINK_BITS'(link);
-      setting_read  <= request && !request_write && request_setting && written[request_link];
+      setting_read  <= answer && !request_write && request_setting && written[request_link];
       answer        <= request;
       answer_error  <= request && request_write && !request_setting;
+      answer_late       <= answer;
+      answer_error_late <= answer_error;
     end
   end
 
@@ -122,10 +128,12 @@ module link_filters
     else     drop <= filter_event;
   end
 
-  // Choose the next visit of the adder. A request takes the visit in the
-  // cycle after it arrives, and only a counter read visits a link then. The
-  // scan waits one cycle per request, so a link is visited every 16 cycles
-  // plus one per request, and two bits of pending count hold its drops.
+  // Choose the next visit of the adder. A request takes the visit from its
+  // registered copy, one cycle after it arrives, because the side's request
+  // decode reached the visit registers through seven LUTs and long routes.
+  // Only a counter read visits a link then. The scan waits one cycle per
+  // request, so a link is visited every 16 cycles plus one per request, and
+  // two bits of pending count hold its drops.
   logic [LINK_BITS-1:0]  scan;
   logic                  counter_read;
   logic                  visit_next;
@@ -135,9 +143,9 @@ module link_filters
   logic                  visit_valid;
   logic                  visit_read;
 
-  assign counter_read = reg_request && !reg_write && !reg_index[4];
-  assign visit_next   = !reg_request || counter_read;
-  assign link_next    = reg_request ? reg_index[LINK_BITS-1:0] : scan;
+  assign counter_read = request && !request_write && !request_setting;
+  assign visit_next   = !request || counter_read;
+  assign link_next    = request ? request_link : scan;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -147,7 +155,7 @@ module link_filters
       visit_valid  <= 1'b0;
       visit_read   <= 1'b0;
     end else begin
-      if (!reg_request) scan <= scan + 1'b1;
+      if (!request) scan <= scan + 1'b1;
       for (int link = 0; link < SIDE_LINKS; link++)
         visit_select[link] <= visit_next && link_next == LINK_BITS'(link);
       visit_link  <= link_next;
@@ -235,15 +243,15 @@ module link_filters
     if (update_valid) counter[update_link] <= {!update_read, saturated, sum[31:0]};
   end
 
-  // Answer two cycles after the request is taken. A request other than a
+  // Answer three cycles after the request is taken. A request other than a
   // counter read visits no link, so its base and the sum are 0.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       reg_done          <= 1'b0;
       reg_address_error <= 1'b0;
     end else begin
-      reg_done          <= answer;
-      reg_address_error <= answer_error;
+      reg_done          <= answer_late;
+      reg_address_error <= answer_error_late;
     end
   end
 
@@ -251,11 +259,11 @@ module link_filters
   // why the read data has no reset. The data is 0 outside an answer, so the
   // side can OR it with the FIFO peaks' data.
   logic answer_saturated;
-  assign answer_saturated = answer && saturated;
+  assign answer_saturated = answer_late && saturated;
 
   always_ff @(posedge clk) begin
     if (answer_saturated) reg_read_data <= 32'hFFFF_FFFF;
-    else                  reg_read_data <= answer ? (setting_read ? 32'(copy_data) : 32'd0) | sum[31:0] : 32'd0;
+    else                  reg_read_data <= answer_late ? (setting_read ? 32'(copy_data) : 32'd0) | sum[31:0] : 32'd0;
   end
 
 `ifndef SYNTHESIS
@@ -272,7 +280,7 @@ module link_filters
     if (rst) open_cycles <= '0;
     else if (reg_request && open_cycles != 0)
       $fatal(1, "link_filters: request before the previous one is answered");
-    else if (reg_request) open_cycles <= 2'd2;
+    else if (reg_request) open_cycles <= 2'd3;
     else if (open_cycles != 0) open_cycles <= open_cycles - 1'b1;
   end
 `endif
