@@ -120,12 +120,20 @@ module link_filters
 
   assign copy_data = setting_copy[copy_link];
 
-  // register the drops where they arrive
+  // Register the drops where they arrive and once more, so that a read,
+  // whose visit follows the registered request, still counts exactly the
+  // drops before its request
+  logic [SIDE_LINKS-1:0] drop_early;
   logic [SIDE_LINKS-1:0] drop;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) drop <= '0;
-    else     drop <= filter_event;
+    if (rst) begin
+      drop_early <= '0;
+      drop       <= '0;
+    end else begin
+      drop_early <= filter_event;
+      drop       <= drop_early;
+    end
   end
 
   // Choose the next visit of the adder. A request takes the visit from its

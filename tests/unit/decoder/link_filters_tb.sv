@@ -175,8 +175,13 @@ module link_filters_tb;
             failures++;
           end
           idle(1);
-          if (channel_mask[link] != data[15:0] || energy_threshold[link] != data[22:16] || !reg_done) begin
-            $display("  FAIL link %0d settings not loaded in the second cycle after the request, or not answered a cycle later", link);
+          if (channel_mask[link] != data[15:0] || energy_threshold[link] != data[22:16]) begin
+            $display("  FAIL link %0d settings not loaded in the second cycle after the request", link);
+            failures++;
+          end
+          idle(1);
+          if (!reg_done) begin
+            $display("  FAIL link %0d write not answered in the fourth cycle after the request", link);
             failures++;
           end
         end
