@@ -95,8 +95,8 @@ module async_fifo #(
     else                read_in_reset <= 1'b0;
   end
 
-  logic [ADDRESS_BITS:0] write_gray;
-  logic [ADDRESS_BITS:0] read_gray;
+  logic [ADDRESS_BITS:0] write_pointer, write_gray;
+  logic [ADDRESS_BITS:0] read_pointer, read_gray;
   logic [ADDRESS_BITS:0] read_gray_at_write, write_gray_at_read;
 
   sync_bits #(.WIDTH(ADDRESS_BITS + 1)) read_pointer_sync (
@@ -115,21 +115,13 @@ module async_fifo #(
   // The pointer, level and full flag count the staged entry, and the Gray
   // pointer follows the memory write, so write_full stays exact.
   logic                    stage_valid;
-  logic                    stage_address_high;
+  logic [ADDRESS_BITS-1:0] stage_address;
   logic [WIDTH-1:0]        stage_data;
-  logic [ADDRESS_BITS-1:0] write_address;
-  logic [ADDRESS_BITS:0]   write_pointer;
 
   always_ff @(posedge write_clk) begin
-    stage_address_high <= write_pointer[ADDRESS_BITS-1];
-    stage_data         <= write_data;
+    stage_address <= write_pointer[ADDRESS_BITS-1:0];
+    stage_data    <= write_data;
   end
-
-  // Address the memory with the binary top bit of the pointer and the Gray
-  // bits below it, which is still one address per entry. write_gray then
-  // serves as the staged address, because it is loaded from write_pointer
-  // in the same cycle.
-  assign write_address = {stage_address_high, write_gray[ADDRESS_BITS-2:0]};
 
   // Convert the read pointer a cycle before the level uses it. The level
   // then counts reads one cycle later, which only holds the writer back.
@@ -198,8 +190,6 @@ module async_fifo #(
   logic                  fetch;
   logic                  fetched_valid, latched_valid, selected_valid;
   logic                  land;
-  logic                  read_pointer_high;
-  logic [ADDRESS_BITS-1:0] read_address;
   logic [ADDRESS_BITS:0] read_pointer_ahead, read_gray_ahead;
   logic [WIDTH-1:0]      read_data_fetched;
   logic [1:0]            held, next_held;
@@ -214,9 +204,6 @@ module async_fifo #(
   assign fetch       = advance && fetch_ready;
   assign land        = advance && (BANKED ? selected_valid : fetched_valid);
   assign stage_total = 3'(held) + 3'(latched_valid) + 3'(fetched_valid) + 3'(BANKED && selected_valid);
-
-  // address the memory as the write side does, from read_gray and the binary top bit
-  assign read_address = {read_pointer_high, read_gray[ADDRESS_BITS-2:0]};
 
   // memory
   localparam int BANK_BITS = ADDRESS_BITS > 11 ? ADDRESS_BITS - 11 : 1;
@@ -242,8 +229,8 @@ module async_fifo #(
     logic [BANK_BITS-1:0]          latched_bank;
 
     assign write_word = (LANES * 9)'(stage_data);
-    assign write_bank = BANK_BITS'(write_address >> 11);
-    assign read_bank  = BANK_BITS'(read_address >> 11);
+    assign write_bank = BANK_BITS'(stage_address >> 11);
+    assign read_bank  = BANK_BITS'(read_pointer[ADDRESS_BITS-1:0] >> 11);
 
     always_ff @(posedge read_clk) begin
       if (advance) begin
@@ -283,8 +270,8 @@ module async_fifo #(
       logic [10:0] write_index, read_index;
 
       assign write_bank_enable = stage_valid && (BANKS == 1 || write_bank == BANK_BITS'(bank));
-      assign write_index       = write_address[10:0];
-      assign read_index        = read_address[10:0];
+      assign write_index       = stage_address[10:0];
+      assign read_index        = read_pointer[10:0];
 
       for (genvar lane = 0; lane < LANES; lane++) begin : lane_ram
         logic [8:0] write_lane;
@@ -339,12 +326,12 @@ module async_fifo #(
     logic [WIDTH-1:0] read_data_registered;
 
     always_ff @(posedge write_clk) begin
-      if (stage_valid) memory[write_address] <= stage_data;
+      if (stage_valid) memory[stage_address] <= stage_data;
     end
 
     always_ff @(posedge read_clk) begin
       if (advance_memory) begin
-        read_data_latched    <= memory[read_address];
+        read_data_latched    <= memory[read_pointer[ADDRESS_BITS-1:0]];
         read_data_registered <= read_data_latched;
       end
     end
@@ -401,7 +388,7 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or posedge read_rst[RESET_FETCH]) begin
     if (read_rst[RESET_FETCH]) begin
-      read_pointer_high  <= 1'b0;
+      read_pointer       <= '0;
       read_gray          <= '0;
       read_pointer_ahead <= (ADDRESS_BITS + 1)'(1);
       read_gray_ahead    <= (ADDRESS_BITS + 1)'(1);
@@ -411,7 +398,7 @@ module async_fifo #(
       selected_valid     <= 1'b0;
     end else begin
       if (fetch) begin
-        read_pointer_high  <= read_pointer_ahead[ADDRESS_BITS-1];
+        read_pointer       <= read_pointer_ahead;
         read_gray          <= read_gray_ahead;
         read_pointer_ahead <= read_pointer_ahead + 1'b1;
         read_gray_ahead    <= to_gray(read_pointer_ahead + 1'b1);
@@ -453,7 +440,6 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] read_taken;
   logic [ADDRESS_BITS:0] read_taken_late;
 
-  // read_pointer_ahead + ~n equals the read pointer minus n
   always_ff @(posedge read_clk or posedge read_rst[RESET_LEVEL]) begin
     if (read_rst[RESET_LEVEL]) begin
       write_parity_at_read  <= '0;
@@ -464,7 +450,7 @@ module async_fifo #(
     end else begin
       write_parity_at_read  <= group_parities(write_gray_at_read);
       write_pointer_at_read <= from_group_parities(write_parity_at_read);
-      read_taken            <= read_pointer_ahead + ~(ADDRESS_BITS + 1)'(stage_total);
+      read_taken            <= read_pointer - (ADDRESS_BITS + 1)'(stage_total);
       read_taken_late       <= read_taken;
       read_level            <= write_pointer_at_read - read_taken_late;
     end
