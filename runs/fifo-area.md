@@ -85,3 +85,16 @@ is 1.3 MHz higher, and every seed keeps at least 46 % over the target.
 
 The full design was not placed and routed, so the routed crossing check did
 not run on the link FIFOs themselves.
+
+## Gray addressing taken back
+
+The memory address from the Gray pointers was taken back after the
+twenty-ninth full run (`runs/pnr-full-twenty-ninth.md`). There the burst
+FIFO's read Gray register, which now drove the addresses of its 16 block
+RAMs as well as the empty compare, was placed among the block RAMs, and the
+worst SRAM-clock path of seed 2 ran from it through the compare with 6.6 ns
+of routing. The memories are addressed from the binary pointers again, and
+the shared reset synchronizers stay. Of the savings above, the ten
+flip-flops on each side of every FIFO return, so the link FIFOs keep 2 of
+their 22 saved flip-flops each and the burst and side FIFOs their reset
+savings.
