@@ -97,7 +97,6 @@ module register_crossing #(
       held_address         <= '0;
       held_write_data      <= '0;
       bridge_done          <= 1'b0;
-      bridge_read_data     <= '0;
       bridge_address_error <= 1'b0;
       bridge_no_answer     <= 1'b0;
     end else begin
@@ -121,7 +120,6 @@ module register_crossing #(
             request <= 1'b0;
             if (answer_parity == request_parity) begin
               bridge_done          <= 1'b1;
-              bridge_read_data     <= answer_read_data;
               bridge_address_error <= answer_address_error;
               bridge_no_answer     <= answer_no_answer;
               side_state           <= SIDE_RELEASE;
@@ -208,6 +206,15 @@ module register_crossing #(
         end
       endcase
     end
+  end
+
+  // Take the answer's data in every cycle in which the acknowledge is seen,
+  // because the data is then stable and the hub reads it only with
+  // bridge_done. Deciding the load in the state machine put two LUT levels
+  // and a long route into the clock enables of all 32 registers.
+  always_ff @(posedge bridge_clk or posedge bridge_rst) begin
+    if (bridge_rst)            bridge_read_data <= '0;
+    else if (acknowledge_seen) bridge_read_data <= answer_read_data;
   end
 
   // Keep the answer out of the reset. The bridge side can still see the
