@@ -47,8 +47,22 @@ fixes six defects that release 1.0 left open:
 - `merge_status`, `burst_writer` and `fifo_peaks` share one registered
   request block.
 
+With the filter the design packed into 70.8 % of the logic cells, and at
+that density no full run placed and routed every seed. Five units were then
+made smaller without changing their behaviour at their ports: the link
+decoder (`runs/decoder-area.md`, "Flag and compare trim"), the receiver side
+(four-way selects of two LUTs per bit, `rtl/lib/select4.sv`), the
+asynchronous FIFO's reset synchronizers (`runs/fifo-area.md`) and the merge
+tree (one floor copy for two leaves, `doc/spec/merge.rst`). The design now
+has 41,349 LUT4, 6,547 CCU2C, 156 TRELLIS_DPR16X4 and 56,680 flip-flops,
+and packs into 58,517 logic cells (70.0 %). Three timing fixes followed the
+reports of the twenty-ninth run: each bridge-domain unit has its own copy
+of the bridge reset, the filter counters take their visit from the
+registered request, and the register crossings load their read data
+whenever the acknowledge is seen.
+
 Release 1.1 has not been made, because the current design does not meet
-timing. `runs/pnr-full-twenty-sixth.md` to `runs/pnr-full-twenty-eighth.md`
+timing. `runs/pnr-full-twenty-sixth.md` to `runs/pnr-full-thirty-first.md`
 record its full runs, and the second status table below gives its state.
 
 ## Documents
@@ -128,24 +142,26 @@ inputs, so `build/` may be a link to a cache folder.
 ## Status of the current design
 
 The rows below give the requirements that the current design changes, from
-the runs that each row names. The RTL of every row is that of `c8da7d5`,
-whose later commits change only documents, records and flow scripts. Every
-other requirement is as in release 1.0, and `make test`, `tb-full` and the
-coverage run below pass with the six defect fixes in.
+the runs that each row names. The RTL is that of `5a46feb`; `6c310fd`
+differs from it only in the register crossings' read-data load. Every other
+requirement is as in release 1.0.
 
 | Requirement | State | Evidence |
 |---|---|---|
-| Per-chip channel mask and energy threshold over the register bus, reset passes every hit, exact drop rule | Met in simulation | Decoder bench `filter_random`, `filter_all_masked`, `filter_edges`, bench `link_filters_tb`, and `filter_thresholds`, `filter_change_mid_traffic`, `filter_word_reset` in `tb-short` (`make test` on `c8da7d5`, 19 of 19) |
-| A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us, link up throughout, no link-down event |
+| Per-chip channel mask and energy threshold over the register bus, reset passes every hit, exact drop rule | Met in simulation | Decoder bench `filter_random`, `filter_all_masked`, `filter_edges`, bench `link_filters_tb`, and `filter_thresholds`, `filter_change_mid_traffic`, `filter_word_reset` in `tb-short` (`make test`, see below) |
+| A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us (`tb-short` on `5a46feb`), link up throughout, no link-down event |
 | Filtered hits counted per link, saturating, cleared on read | Met in simulation | `link_filters_tb` (reads at every offset from a drop, saturation, reset) and the counter checks of every filter scenario |
-| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`: 220,022 hits, every link filtered, no miss; `tb-full` passes 6 of 6 on `c8da7d5` |
-| Decoder growth at most a tenth | Met | Decoder 454 to 480 LUT positions (+5.7 %), 448 to 451 flip-flops (+0.7 %); 32 decoders and both filter units +9.8 % and +8.8 %; whole design +1,444 LUT positions (9.9 %) and +1,326 flip-flops (9.2 %) (`make decoder-growth`, `runs/decoder-area.md`) |
-| Filter off the decoder's critical path, each unit a third above its clock | Met out of context for 13 of 13 units | `link_decoder` 204.1 MHz and `link_filters` 174.0 MHz against 133.3; the closest is `register_hub` at 145.9 against 133.3 (`make ooc-units` on `ea66d5a`, `runs/ooc-units.md`) |
-| 90 % line coverage over the short set | Met | 96.2 %, 3,194 of 3,319 lines (`make tb-coverage` on `c8da7d5`) |
+| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 on `6c310fd` |
+| Decoder growth at most a tenth | Met | Decoder 454 to 460 LUT positions (+1.3 %), 448 to 439 flip-flops (-2.0 %); 32 decoders and both filter units +5.5 % and +6.5 % (`make decoder-growth` on `6c310fd`). The whole design has 903 LUT positions and 95 flip-flops more than release 1.0 |
+| Filter off the decoder's critical path, each unit a third above its clock | Met out of context for 13 of 13 units | `link_decoder` 211.1 MHz and `link_filters` 177.1 MHz against 133.3; the closest is `register_hub` at 145.9 against 133.3 (`make ooc-units` on `528808d`, `link_filters` and `async_fifo` again on `6c310fd`) |
+| 90 % line coverage over the short set | Met | 96.2 %, 3,198 of 3,323 lines (`make tb-coverage` on `6c310fd`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
-| Every clock meets its target on the committed seed and one of three others | Not met | Best: seed 1 of `runs/pnr-full-twenty-sixth.md` (`0bdaeeb`) meets every clock but SRAM (123.4 MHz) and bridge (99.6 MHz). On `c8da7d5` seed 1 did not finish strict legalisation within 55 minutes, and the only routed seed misses five clocks (`runs/pnr-full-twenty-seventh.md`, `runs/pnr-full-twenty-eighth.md`) |
-| Hold, crossings and controlled start on the routed seeds | Met on two routed seeds of three | Seeds 1 and 2 of the twenty-sixth run: hold 0.383 ns, 2,319 crossings within their limits, start check passes. Seed 4 of the twenty-eighth run passes hold and start, but the bridge reset reaches the output FIFO's reset synchronizer in 9.314 ns against 8 ns |
-| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke` and `make fourstate` on `c8da7d5`: no miss on the netlist and the planted stuck bit caught, no unknown control output |
+| Every clock meets its target on the committed seed and one of three others | Not met | On `5a46feb` seeds 2 and 3 routed and miss three and five clocks (seed 2: left word 94.0, SRAM 101.3, bridge 78.5 MHz); seed 1 did not finish strict legalisation in 20 minutes and seed 4's routing diverged (`runs/pnr-full-thirty-first.md`). The best seed of the three runs since the area cuts, seed 4 of `runs/pnr-full-twenty-ninth.md`, misses the word clocks at 99.0 and 85.0 MHz and the SRAM clock at 115.7 MHz |
+| Hold, crossings and controlled start on the routed seeds | Met on one routed seed of two | Seeds 2 and 3 of `5a46feb`: hold 0.383 ns and the start check pass on both, and 1,985 crossings are within their limits on seed 2. On seed 3 one crossing path, a crossing's answer parity into the enable of `bridge_no_answer`, takes 10.656 ns against 10 ns (`runs/pnr-full-thirty-first.md`) |
+| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke` on `6c310fd`: no miss on the netlist, which maps the receiver side's four-way selects to the kept LUTs, and the planted stuck bit caught with 3,397 records missing. `make fourstate` on `6c310fd`: no unknown control output, planted fault caught |
+
+`make test` passes 19 of 19 checks on a clean clone of `528808d` with an
+empty HOME (877 s).
 
 ## Known issues
 
@@ -153,26 +169,33 @@ Every test named in `tests/known_misses.txt` runs in every CI pass and is
 reported with its cause. The list is empty.
 
 1. **Timing is not closed on the current design.** With the channel filter
-   the packed design is 70.7 to 70.8 % full, against 68.6 % in release 1.0.
-   In three full runs no seed met every clock: the best, seed 1 of
-   `runs/pnr-full-twenty-sixth.md`, missed the SRAM clock at 123.4 MHz and
-   the bridge clock at 99.6 MHz. On the netlist of `c8da7d5` the static
-   placer did not finish the strict legalisation of seed 1 within 55
-   minutes, the rip-up converged on no seed that reached routing, and the
-   one seed routed without rip-up misses five clocks
-   (`runs/pnr-full-twenty-eighth.md`). The cause of the slow legalisation
-   was not found. Release 1.0 closes on three seeds of four, by the router:
-   on commit `750b6a3` (and `7e57833`) seeds 1, 2 and 4 meet every clock;
-   seed 3 misses the right word clock at 90.4 MHz, the merge clock at 73.1 MHz and the SRAM clock at
-   117.5 MHz (`runs/pnr-full-twenty-fifth.md`). The margins are small: the
-   lowest of a passing seed are 100.6 MHz on the right word clock (seed 4),
-   101.9 MHz on the left word clock (seed 1) and 81.2 MHz on the merge clock
-   (seed 2). Seed 1 meets every clock only with timing-driven rip-up in the
-   router: on the same placement without it the left word clock reaches
-   96.9 MHz (`runs/pnr-full-twentieth.md`). The worst word paths are still
-   the decoder's entry into its link FIFO's stage register and the receiver
-   side's shared logic, single routes of 4 to 9 ns across a link side, and
-   the worst merge paths single routes of 4 to 5 ns in the leaves and nodes.
+   the packed design was 70.7 to 70.8 % full, against 68.6 % in release
+   1.0, and in three full runs no seed met every clock
+   (`runs/pnr-full-twenty-sixth.md` to `runs/pnr-full-twenty-eighth.md`).
+   The best of those, seed 1 of the twenty-sixth run, missed the SRAM clock
+   at 123.4 MHz and the bridge clock at 99.6 MHz. The area cuts brought the
+   design to 69.9 to 70.0 %, and since then every seed that finished its
+   placement has also routed, where before the rip-up diverged. Three
+   further runs put in the fixes that each report named (the filter visit
+   from the registered request, the FIFO memories addressed from the binary
+   pointers again, the crossings' read data loaded with the acknowledge),
+   and each fix removed its path, but no seed met every clock
+   (`runs/pnr-full-twenty-ninth.md` to `runs/pnr-full-thirty-first.md`).
+   Their best seed, seed 4 of the twenty-ninth run, misses the word clocks
+   at 99.0 and 85.0 MHz and the SRAM clock at 115.7 MHz. The remaining
+   worst paths are single routes of 8 to 11 ns inside one unit: the
+   crossings' answer flags on the bridge side and answer registers on the
+   target side, enabled from the state machines, a receiver into its
+   decoder, a decoder into its link FIFO's stage register, the burst FIFO's
+   read control copies and reset copies. On some seeds of every run the
+   static placer's strict legalisation does not finish in 15 to 55 minutes,
+   and the cause was not found. Release 1.0 closes on three seeds of four,
+   by the router: on commit `750b6a3` (and `7e57833`) seeds 1, 2 and 4 meet
+   every clock; seed 3 misses the right word clock at 90.4 MHz, the merge
+   clock at 73.1 MHz and the SRAM clock at 117.5 MHz
+   (`runs/pnr-full-twenty-fifth.md`). Its margins are small: the lowest of
+   a passing seed are 100.6 MHz on the right word clock (seed 4), 101.9 MHz
+   on the left word clock (seed 1) and 81.2 MHz on the merge clock (seed 2).
    A change to any unit can move these figures by more than their margins.
 2. **The seed spread is larger than the gains.** The same commit gives word
    clocks that differ by up to 31 MHz and SRAM clocks that differ by up to
@@ -280,17 +303,20 @@ reported with its cause. The list is empty.
     read after each 10 ms show no growth.
 22. **The channel filter is not closed on the device.** The change is
     specified, reviewed, built and tested in simulation, but the full design
-    with it has not met every clock (see Since release 1.0). The filter adds
-    1,444 LUT positions and 1,326 flip-flops to the whole design, 9.9 % and
-    9.2 % of the 32 release decoders, so the margin to the limit of a tenth
-    is 9 LUT positions (`runs/decoder-area.md`). After a word-domain reset
+    with it has not met every clock (see Since release 1.0). The filter
+    added 1,444 LUT positions and 1,326 flip-flops to the whole design, 9.9 %
+    and 9.2 % of the 32 release decoders. After the decoder trim the 32
+    decoders and both filter units are 5.5 % and 6.5 % above release 1.0's
+    decoders (`make decoder-growth`). After a word-domain reset
     every filter register reads 0 and the host must write the settings
     again; no copy is kept outside the word domain.
 23. `duplicates` shows the top level's start copies repeated in the signoff
     test case, the controller's eight reset copies written out block by
     block where the framer uses a generate loop, and the FIFO's per-group
     advance register written twice in `async_fifo`. Each kept copy needs an
-    `always_ff` of its own, which accounts for most of the other pairs. The
+    `always_ff` of its own, which accounts for most of the other pairs,
+    including the bridge reset copies, written as the SRAM reset copies
+    are, and the FIFO's write-side reset copies. The
     routed I/O-cell check of the bridge (`tests/unit/bridge/io_cells.py`)
     repeats most of that of the SRAM, and the new unit benches repeat the
     clock and check tasks of the others. Since release 1.0 `merge_status`,
@@ -324,8 +350,13 @@ reported with its cause. The list is empty.
     and an input register per link FIFO lost seed 1 (`runs/pnr-full-twenty-second.md`).
 28. The heap placer stops in legalisation on every seed (`Unable to find
     legal placement` on a bridge LUT after 10,001 attempts,
-    `runs/pnr-full-sixteenth.md`), so only the static placer is measured.
-    `PNR_PLACER` selects the placer.
+    `runs/pnr-full-sixteenth.md`), and on the filter netlist it had not
+    finished its first legalisation on any seed after 35 minutes
+    (`runs/pnr-full-twenty-ninth.md`), so only the static placer is
+    measured. `PNR_PLACER` selects the placer. The static placer's strict
+    legalisation itself takes more than 30 minutes on some seeds of every
+    netlist since the filter (seeds 1 and 3 of the thirtieth run), and the
+    cause is not known.
 29. Alone, the SRAM controller reaches 176.3 MHz against 166.7, 13.7 MHz less
     than on `bbe205c`, because its decisions are now LUT4 cells of their own
     (`logic_cut`) that abc may not merge; on the full device its clock rose on
@@ -346,8 +377,14 @@ reported with its cause. The list is empty.
     arc counted as failing, so it does not rip up every failing path.
 32. Release 1.0's RTL passed the full-length checks on `c64db13` and the
     lockstep harness against `95423e9` on `8ccef0d`
-    (`runs/pnr-full-twentieth.md`). The decoder with the filter has new
-    ports, and `tests/unit/decoder/lockstep/run.sh` has not been run on it.
+    (`runs/pnr-full-twentieth.md`). The decoder trim was run against
+    `fde04c0` with `tests/unit/decoder/lockstep/run.sh --reference fde04c0`
+    (52 runs agree, `runs/decoder-area.md`), but that harness leaves the
+    filter ports open and allows status changes two cycles late. A stricter
+    every-cycle comparison with random masks and thresholds, and the
+    every-cycle comparison of the merge tree with its previous RTL, were run
+    from harnesses kept outside the repository and cannot be repeated from
+    it.
 33. The top-level filter checks bound the receiver and decoder latency by
     1 us when they decide which settings judged a hit sent before a write,
     a figure that the specification does not state. A filter write answered
@@ -359,3 +396,21 @@ reported with its cause. The list is empty.
     three words after `txe_n` rises, counting the cycle of the rise, one
     fewer than a late capture may send, because the top-level bench never
     delays a flag into the later capture; the bridge unit bench covers it.
+35. The receiver side's four-way selects are two kept LUT4 cells a bit
+    (`rtl/lib/select4.sv`) in synthesis and a plain select in simulation,
+    because thousands of LUT instances made the Verilator build of a side
+    take most of an hour. Their truth tables were checked against the select
+    in a bench kept outside the repository, and only the netlist smoke test
+    runs the mapped cells.
+36. The filter counters take their visit from the registered request, so a
+    filter register is answered three cycles after the request is taken,
+    one cycle later than before, and every drop passes two registers before
+    it is counted. The register crossings load their read data in every
+    cycle in which the acknowledge is seen, so the data changes outside
+    `bridge_done` after an aborted access; the hub reads it only with
+    `bridge_done`. Neither change has been through the routed hold and
+    crossing checks.
+37. Out of context the merge tree reaches 113.1 to 125.1 MHz on five seeds
+    against 100 MHz after the floor copy is shared by two leaves, 1 to 3 MHz
+    below the earlier netlist on average, and the shared copy drives both
+    leaves' compares.
