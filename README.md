@@ -48,18 +48,20 @@ fixes six defects that release 1.0 left open:
   request block.
 
 With the filter the design packed into 70.8 % of the logic cells, and at
-that density no full run placed and routed every seed. Five units were then
+that density no full run placed and routed every seed. Four units were then
 made smaller without changing their behaviour at their ports: the link
 decoder (`runs/decoder-area.md`, "Flag and compare trim"), the receiver side
 (four-way selects of two LUTs per bit, `rtl/lib/select4.sv`), the
 asynchronous FIFO's reset synchronizers (`runs/fifo-area.md`) and the merge
 tree (one floor copy for two leaves, `doc/spec/merge.rst`). The design now
 has 41,349 LUT4, 6,547 CCU2C, 156 TRELLIS_DPR16X4 and 56,680 flip-flops,
-and packs into 58,517 logic cells (70.0 %). Three timing fixes followed the
-reports of the twenty-ninth run: each bridge-domain unit has its own copy
-of the bridge reset, the filter counters take their visit from the
-registered request, and the register crossings load their read data
-whenever the acknowledge is seen.
+and packs into 58,517 logic cells (70.0 %). Timing fixes followed the
+reports of each run: each bridge-domain unit has its own copy of the bridge
+reset and the filter read-back RAM a link register of its own (twenty-eighth
+run), the filter counters take their visit from the registered request and
+the FIFO memories are addressed from the binary pointers again
+(twenty-ninth), and the register crossings load their read data whenever
+the acknowledge is seen (thirtieth).
 
 Release 1.1 has not been made, because the current design does not meet
 timing. `runs/pnr-full-twenty-sixth.md` to `runs/pnr-full-thirty-first.md`
