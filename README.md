@@ -154,7 +154,7 @@ requirement is as in release 1.0.
 | A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us (`tb-short` on `5a46feb`), link up throughout, no link-down event |
 | Filtered hits counted per link, saturating, cleared on read | Met in simulation | `link_filters_tb` (reads at every offset from a drop, saturation, reset) and the counter checks of every filter scenario |
 | Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 on `6c310fd` |
-| Decoder growth at most a tenth | Met | Decoder 454 to 460 LUT positions (+1.3 %), 448 to 439 flip-flops (-2.0 %); 32 decoders and both filter units +5.5 % and +6.5 % (`make decoder-growth` on `6c310fd`). The whole design has 903 LUT positions and 95 flip-flops more than release 1.0 |
+| Decoder growth at most a tenth | Met | Decoder 454 to 460 LUT positions (+1.3 %), 448 to 439 flip-flops (-2.0 %); 32 decoders and both filter units +5.5 % and +6.5 % (`make decoder-growth` on `6c310fd`). On `5a46feb` the whole design has 967 LUT positions and 95 flip-flops more than release 1.0 (`make synth`) |
 | Filter off the decoder's critical path, each unit a third above its clock | Met out of context for 13 of 13 units | `link_decoder` 211.1 MHz and `link_filters` 177.1 MHz against 133.3; the closest is `register_hub` at 145.9 against 133.3 (`make ooc-units` on `528808d`, `link_filters` and `async_fifo` again on `6c310fd`) |
 | 90 % line coverage over the short set | Met | 96.2 %, 3,198 of 3,323 lines (`make tb-coverage` on `6c310fd`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
