@@ -162,8 +162,8 @@ requirement is as in release 1.0.
 | Hold, crossings and controlled start on the routed seeds | Met on one routed seed of two | Seeds 2 and 3 of `5a46feb`: hold 0.383 ns and the start check pass on both, and 1,985 crossings are within their limits on seed 2. On seed 3 one crossing path, a crossing's answer parity into the enable of `bridge_no_answer`, takes 10.656 ns against 10 ns (`runs/pnr-full-thirty-first.md`) |
 | Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke` on `6c310fd`: no miss on the netlist, which maps the receiver side's four-way selects to the kept LUTs, and the planted stuck bit caught with 3,397 records missing. `make fourstate` on `6c310fd`: no unknown control output, planted fault caught |
 
-`make test` passes 19 of 19 checks on a clean clone of `528808d` with an
-empty HOME (877 s).
+`make test` passes 19 of 19 checks on clean clones with an empty HOME, of
+`528808d` (877 s) and of `32c7bd1` (742 s), whose RTL is that of `5a46feb`.
 
 ## Known issues
 
