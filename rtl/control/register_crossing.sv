@@ -97,8 +97,6 @@ module register_crossing #(
       held_address         <= '0;
       held_write_data      <= '0;
       bridge_done          <= 1'b0;
-      bridge_address_error <= 1'b0;
-      bridge_no_answer     <= 1'b0;
     end else begin
       bridge_done <= 1'b0;
       unique case (side_state)
@@ -119,10 +117,8 @@ module register_crossing #(
           end else if (acknowledge_seen) begin
             request <= 1'b0;
             if (answer_parity == request_parity) begin
-              bridge_done          <= 1'b1;
-              bridge_address_error <= answer_address_error;
-              bridge_no_answer     <= answer_no_answer;
-              side_state           <= SIDE_RELEASE;
+              bridge_done <= 1'b1;
+              side_state  <= SIDE_RELEASE;
             end else begin
               side_state <= SIDE_RETRY;
             end
@@ -155,6 +151,8 @@ module register_crossing #(
   logic          request_low;
   logic [4:0]    answer_timer;
   logic          answer_late;
+  logic          answer_load;
+  logic          answer_given;
 
   // Synchronize the inverted request so that the reset value reads as a
   // request still high. After a reset the target then waits for a real low
@@ -169,12 +167,15 @@ module register_crossing #(
       acknowledge    <= 1'b0;
       answer_timer   <= '0;
       answer_late    <= 1'b0;
+      answer_load    <= 1'b0;
+      answer_given   <= 1'b0;
       reg_request    <= 1'b0;
       reg_write      <= 1'b0;
       reg_address    <= '0;
       reg_write_data <= '0;
     end else begin
       reg_request <= 1'b0;
+      answer_load <= 1'b0;
       unique case (target_state)
         TARGET_WAIT_LOW: begin
           if (request_low) target_state <= TARGET_IDLE;
@@ -193,9 +194,12 @@ module register_crossing #(
         TARGET_BUSY: begin
           answer_timer <= answer_timer + 1'b1;
           answer_late  <= answer_timer == 5'(ANSWER_LIMIT - 1);
-          if (reg_done || answer_late) begin
+          if (answer_load) begin
             acknowledge  <= 1'b1;
             target_state <= TARGET_ANSWER;
+          end else if (reg_done || answer_late) begin
+            answer_load  <= 1'b1;
+            answer_given <= reg_done;
           end
         end
         default: begin
@@ -208,30 +212,46 @@ module register_crossing #(
     end
   end
 
-  // Take the answer's data in every cycle in which the acknowledge is seen,
-  // because the data is then stable and the hub reads it only with
-  // bridge_done. Deciding the load in the state machine put two LUT levels
-  // and a long route into the clock enables of all 32 registers.
+  // Take the answer's data and flags in every cycle in which the acknowledge
+  // is seen, because the answer is then stable and the hub reads it only
+  // with bridge_done. Deciding the load in the state machine put two LUT
+  // levels and a long route into the clock enables of the registers.
   always_ff @(posedge bridge_clk or posedge bridge_rst) begin
-    if (bridge_rst)            bridge_read_data <= '0;
-    else if (acknowledge_seen) bridge_read_data <= answer_read_data;
+    if (bridge_rst) begin
+      bridge_read_data     <= '0;
+      bridge_address_error <= 1'b0;
+      bridge_no_answer     <= 1'b0;
+    end else if (acknowledge_seen) begin
+      bridge_read_data     <= answer_read_data;
+      bridge_address_error <= answer_address_error;
+      bridge_no_answer     <= answer_no_answer;
+    end
   end
 
   // Keep the answer out of the reset. The bridge side can still see the
   // acknowledge high for two cycles after a target reset clears it, and it
   // must then read the answer that was given.
+  //
+  // The answer is staged: the port's data and error flag are taken in every
+  // cycle, and answer_load, a register set in the cycle of reg_done or the
+  // time-out, moves the staged answer in one cycle later, in the same edge
+  // that raises the acknowledge. The answer registers' clock enable is then a
+  // register and not the state decode, whose route to 34 enables was longer
+  // than an SRAM cycle. On a time-out the data is left as it was staged; the
+  // hub answers a time-out with zero data and reads the data only without it.
+  logic [31:0] answer_stage;
+  logic        answer_stage_error;
+
   always_ff @(posedge target_clk) begin
+    answer_stage       <= reg_read_data;
+    answer_stage_error <= reg_address_error;
     if (target_state == TARGET_IDLE && !request_low) begin
       answer_parity <= request_parity;
     end
-    if (target_state == TARGET_BUSY && reg_done) begin
-      answer_read_data     <= reg_read_data;
-      answer_address_error <= reg_address_error;
-      answer_no_answer     <= 1'b0;
-    end else if (target_state == TARGET_BUSY && answer_late) begin
-      answer_read_data     <= '0;
-      answer_address_error <= 1'b0;
-      answer_no_answer     <= 1'b1;
+    if (answer_load) begin
+      answer_read_data     <= answer_stage;
+      answer_address_error <= answer_given && answer_stage_error;
+      answer_no_answer     <= !answer_given;
     end
   end
 

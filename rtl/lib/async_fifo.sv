@@ -2,7 +2,11 @@
 
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int ADDRESS_BITS = 11
+  parameter int ADDRESS_BITS = 11,
+  // Set the read side's reset copies from a level of middle copies, for a
+  // FIFO whose read-side registers are spread too far for one net from the
+  // synchronizer. The read side then leaves reset one edge later.
+  parameter bit READ_RESET_TREE = 1'b0
 ) (
   // write side
   input  logic                  write_clk,
@@ -79,20 +83,46 @@ module async_fifo #(
   reset_sync #(.STAGES(2)) read_reset (.clk(read_clk), .rst_in(read_reset_input), .rst_out(read_rst_early));
 
   // Set every copy from the second stage, which asserts at once with the
-  // reset input, so the input's own net stays short.
+  // reset input, so the input's own net stays short. With the tree, the
+  // second stage sets one middle copy per three last copies, and the middle
+  // copies set the last ones; each level asserts at once and releases one
+  // edge after the level before it, so all last copies still release on the
+  // same edge.
+  localparam int MIDDLES = READ_RESET_TREE ? (READ_RESETS + 3) / 3 : 1;
+
+  logic [READ_RESETS:0] copy_set;
+
+  if (READ_RESET_TREE) begin : read_reset_tree
+    logic [MIDDLES-1:0] read_rst_middle;
+
+    for (genvar middle = 0; middle < MIDDLES; middle++) begin : middle_copy
+      (* keep *)
+      always_ff @(posedge read_clk or posedge read_rst_early) begin
+        if (read_rst_early) read_rst_middle[middle] <= 1'b1;
+        else                read_rst_middle[middle] <= 1'b0;
+      end
+    end
+
+    for (genvar copy = 0; copy <= READ_RESETS; copy++) begin : middle_select
+      assign copy_set[copy] = read_rst_middle[copy / 3];
+    end
+  end else begin : read_reset_flat
+    assign copy_set = {(READ_RESETS + 1){read_rst_early}};
+  end
+
   for (genvar copy = 0; copy < READ_RESETS; copy++) begin : read_reset_copy
     (* keep *)
-    always_ff @(posedge read_clk or posedge read_rst_early) begin
-      if (read_rst_early) read_rst[copy] <= 1'b1;
+    always_ff @(posedge read_clk or posedge copy_set[copy]) begin
+      if (copy_set[copy]) read_rst[copy] <= 1'b1;
       else                read_rst[copy] <= 1'b0;
     end
   end
 
   // give read_in_reset a copy of its own as well
   (* keep *)
-  always_ff @(posedge read_clk or posedge read_rst_early) begin
-    if (read_rst_early) read_in_reset <= 1'b1;
-    else                read_in_reset <= 1'b0;
+  always_ff @(posedge read_clk or posedge copy_set[READ_RESETS]) begin
+    if (copy_set[READ_RESETS]) read_in_reset <= 1'b1;
+    else                       read_in_reset <= 1'b0;
   end
 
   logic [ADDRESS_BITS:0] write_pointer, write_gray;
@@ -218,6 +248,12 @@ module async_fifo #(
 
   logic advance_memory;
 
+  // each group's own select of room_next, made in control_copy below and
+  // used by the bank select registers
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [GROUPS-1:0] group_room;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   if (USE_BLOCK_RAM) begin : block_ram
 `ifdef SYNTHESIS
     // Map the memory onto 2,048 x 9 DP16KD blocks by hand, because yosys
@@ -252,7 +288,7 @@ module async_fifo #(
         (* keep *)
         always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
           if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
-          else          advance_data[group] <= room_next;
+          else          advance_data[group] <= group_room[group];
         end
 
         always_ff @(posedge read_clk) begin
@@ -347,7 +383,7 @@ module async_fifo #(
         (* keep *)
         always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin
           if (read_rst[RESET_GROUP + group]) advance_data[group] <= 1'b1;
-          else          advance_data[group] <= room_next;
+          else          advance_data[group] <= group_room[group];
         end
 
         always_ff @(posedge read_clk) begin
@@ -507,8 +543,9 @@ module async_fifo #(
     (* keep *) logic group_empty_next;
     (* keep *) logic group_room_next;
 
-    assign group_empty_next = read_enable ? empty_popped : empty_kept;
-    assign group_room_next  = read_enable ? room_popped : room_kept;
+    assign group_empty_next  = read_enable ? empty_popped : empty_kept;
+    assign group_room_next   = read_enable ? room_popped : room_kept;
+    assign group_room[group] = group_room_next;
 
     (* keep *)
     always_ff @(posedge read_clk or posedge read_rst[RESET_GROUP + group]) begin

@@ -29,8 +29,11 @@ module link_filters
   localparam int SETTING_BITS = 23;
 
   // Take the register request into local registers. The link and data are
-  // loaded only with a request, so that synthesis cannot merge them with the
-  // copies of the other units of the side.
+  // loaded in every cycle without an open access, or with its answer, and
+  // held from the request to its answer, so that synthesis cannot merge them with the copies of the
+  // other units of the side. Their enable is then the register open, and not
+  // the side's request decode, which reached them through three LUTs.
+  logic                    open;
   logic                    request;
   logic                    request_write;
   logic                    request_setting;
@@ -41,6 +44,7 @@ module link_filters
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      open            <= 1'b0;
       request         <= 1'b0;
       request_write   <= 1'b0;
       request_setting <= 1'b0;
@@ -49,7 +53,9 @@ module link_filters
       request_data    <= '0;
     end else begin
       request <= reg_request;
-      if (reg_request) begin
+      if (reg_request)   open <= 1'b1;
+      else if (reg_done) open <= 1'b0;
+      if (!open || reg_done) begin
         request_write   <= reg_write;
         request_setting <= reg_index[4];
         request_link    <= reg_index[LINK_BITS-1:0];
@@ -280,6 +286,15 @@ module link_filters
     for (int link = 0; link < SIDE_LINKS; link++)
       if (!rst && !visit_select[link] && pending[link] == 2'd3 && drop[link])
         $fatal(1, "link_filters: pending count of link %0d overflows", link);
+  end
+
+  // Stop when the request fields move while an access is open; the held
+  // copies stand for the request until its answer
+  logic [37:0] open_fields;
+  always @(posedge clk) begin
+    if (reg_request) open_fields <= {reg_write, reg_index, reg_write_data};
+    else if (!rst && open && !reg_done && open_fields != {reg_write, reg_index, reg_write_data})
+      $fatal(1, "link_filters: request fields changed before the answer");
   end
 
   // stop on a request before the one ahead of it is answered

@@ -108,8 +108,16 @@ module sample_point
   logic [1:0] rule;
   logic [6:0] rule_tap;
 
+  // Register the length tests too. The lengths are final after FINISH, and
+  // the rules are read in CHOOSE, two cycles later; the test of the longest
+  // length drove the reset of rule_held through a long route.
+  logic longest_none;
+  logic interior_any;
+
   // register the sums a cycle ahead of the result, for timing
   always_ff @(posedge clk) begin
+    longest_none <= longest_length == 8'd0;
+    interior_any <= interior_length != 8'd0;
     distance     <= {1'b0, second_cut ? start_distance : end_distance} +
                     {1'b0, first_cut ? end_distance : start_distance};
     upper_longer <= {1'b0, first_start} + {1'b0, first_end} < 8'd127;
@@ -134,10 +142,10 @@ module sample_point
   end
 
   always_comb begin
-    if (longest_length == 8'd0) begin
+    if (longest_none) begin
       rule     = RULE_DEAD;
       rule_tap = '0;
-    end else if (interior_length != 8'd0) begin
+    end else if (interior_any) begin
       rule     = RULE_FULL_EYE;
       rule_tap = interior_center;
     end else if (truncated && (low_ok || high_ok)) begin
@@ -153,6 +161,17 @@ module sample_point
 
   logic finish;
   assign finish = step == FINISH;
+
+`ifndef SYNTHESIS
+  // Stop when a registered length test differs from its length in CHOOSE,
+  // the cycle whose rules rule_held takes
+  always @(posedge clk) begin
+    if (!rst && step == CHOOSE
+        && (longest_none != (longest_length == 8'd0) || interior_any != (interior_length != 8'd0)))
+      $fatal(1, "sample_point: length tests %0b %0b stale for lengths %0d %0d in CHOOSE",
+             longest_none, interior_any, longest_length, interior_length);
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

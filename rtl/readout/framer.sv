@@ -119,6 +119,18 @@ module framer
   logic        snap_open;
   logic [11:0] snap_open_epoch;
 
+  // The within compare takes copies of its own, so that the two differences
+  // can sit at its carry chain; the shared ones fan out to five other
+  // stages, and their route to the chain took half the cycle.
+  logic [20:0] within_waiting;
+  logic [20:0] within_mark_ahead;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    within_waiting    <= stored_pointer - frame_position;
+    within_mark_ahead <= mark_position - frame_position;
+  end
+
   always_ff @(posedge clk) begin
     snap_waiting    <= stored_pointer - frame_position;
     snap_mark_ahead <= mark_position - frame_position;
@@ -162,7 +174,7 @@ module framer
     view_mark_new      <= !epoch_valid || snap_mark_epoch != epoch;
     view_open_new      <= !epoch_valid || snap_open_epoch != epoch;
     view_ahead_none    <= snap_mark_ahead == '0;
-    view_ahead_within  <= snap_mark_ahead <= snap_waiting;
+    view_ahead_within  <= within_mark_ahead <= within_waiting;
     view_ahead_full    <= snap_mark_ahead >= 21'(BLOCK_MAX_RECORDS);
     view_waiting_full  <= snap_waiting >= 21'(BLOCK_MAX_RECORDS);
     view_ahead_maximum <= snap_mark_ahead == 21'(BLOCK_MAX_RECORDS);
@@ -857,6 +869,7 @@ module framer
   drain_state_t drain_state;
   logic [1:0]   quiet;
   logic [10:0]  words_left;
+  logic         words_last;
   logic         high_word;
   logic [11:0]  needed;
 
@@ -882,6 +895,7 @@ module framer
       drain_state      <= DRAIN_IDLE;
       quiet            <= '0;
       words_left       <= '0;
+      words_last       <= 1'b0;
       high_word        <= 1'b1;
       advance          <= 1'b0;
       write_enable     <= 1'b0;
@@ -916,6 +930,7 @@ module framer
         DRAIN_LENGTH: begin
           write_enable <= 1'b1;
           words_left   <= needed[10:0] - 11'd3;
+          words_last   <= needed[10:0] == 11'd4;
           high_word    <= 1'b1;
           advance      <= !head_status;
           drain_state  <= DRAIN_PAYLOAD;
@@ -924,8 +939,9 @@ module framer
           write_enable <= 1'b1;
           high_word  <= !high_word;
           words_left <= words_left - 11'd1;
-          advance    <= !head_status && !high_word && words_left != 11'd1;
-          if (words_left == 11'd1) begin
+          words_last <= words_left == 11'd2;
+          advance    <= !head_status && !high_word && !words_last;
+          if (words_last) begin
             block_end        <= 1'b1;
             finished_status  <= head_status;
             finished_reset   <= head_reset;
@@ -1038,6 +1054,14 @@ module framer
   always @(posedge clk) begin
     if (fold_window && (write_pointer != write_seen || loss_total != loss_seen || block_end))
       $fatal(1, "framer: write_pointer, loss_total or block_end moved within eight cycles of an SRAM reset, the fold sums need them steady");
+  end
+
+  // Stop when the registered last-word flag differs from the count it
+  // stands for. The block end and the finished fields are decided from the
+  // flag, because the 11-bit compare put four LUT levels before their enables.
+  always @(posedge clk) begin
+    if (words_last != (words_left == 11'd1))
+      $fatal(1, "framer: words_last %0b with %0d words left", words_last, words_left);
   end
 
   // stop on a pending loss change outside an action
