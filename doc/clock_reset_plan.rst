@@ -86,9 +86,11 @@ group, so both leave reset on the same edge, one cycle after the other units
 of the domain. Their status counters and register ports take their copy from
 the register side's copy instead, because they are placed by the register
 bus, and release on the same edge. The framer requests no record until seven
-cycles after its release. The crossings and the
-output FIFO synchronize their copy again and leave reset two or three cycles
-after the framer. Each ``async_fifo`` copies the last stage of its read-side
+cycles after its release. The output FIFO
+synchronizes its copy again and leaves reset two or three cycles after the
+framer. The burst and side FIFOs synchronize it too, copy it through a
+middle level on their read sides and leave reset three cycles after the
+framer. Each ``async_fifo`` copies the last stage of its read-side
 synchronizer once per register group, and every copy is released on the
 same edge. The controller waits for the crossings' ``read_in_reset`` to
 fall, and the framer cannot write its first word until five cycles after its
@@ -109,14 +111,15 @@ Register                                 Drives                                 
 =======================================  =================================================  ======
 ``link_side[s].word_rst[0]`` to ``[3]``  Four decoders each and the write sides of their    4
                                          link FIFOs
-``link_side[s].word_rst[4]`` to ``[8]``  Register split, counters, FIFO peaks, time base    5
-                                         fan-out and the side's time copy, one each
+``link_side[s].word_rst[4]`` to ``[9]``  Register split, counters, FIFO peaks, time base    6
+                                         fan-out, the side's time copy and the filter
+                                         unit, one each
 ``receivers.group_rst[0]`` to ``[3]``    Four receivers each                                4
 ``receivers.side_rst``                   Eye scan, sample point choice, period calibration  1
                                          and the receiver registers
 =======================================  =================================================  ======
 
-That makes 14 copies per side and 28 in all. Every copy is set with the
+That makes 15 copies per side and 30 in all. Every copy is set with the
 synchronized reset and released one cycle after it, so the whole side leaves
 reset on one edge, and each copy drives only the registers of its own group.
 Two groups of registers take the synchronized reset itself. The register

@@ -69,7 +69,12 @@ stages and copies the second stage into several last stages, so all
 registers of one side leave reset on the same edge. The write side has one
 copy for its registers and one for ``write_in_reset``. The read side has one
 for the pointer synchronizer, the fetch pointers, the level, the output stage,
-each 18-bit group of the output and ``read_in_reset``.
+each 18-bit group of the output and ``read_in_reset``. With
+``READ_RESET_TREE`` set, as in the burst and side FIFOs, whose read-side
+registers lie too far apart for one net from the synchronizer, the second
+stage sets one middle copy per three last copies and the middle copies set
+the last ones. That read side leaves reset on the fourth edge, still all on
+one edge, and ``read_in_reset`` falls on that edge.
 
 =============================  ================================================
 Property                       Value

@@ -40,9 +40,7 @@ status is 0.
 
 Every unit answers its local register port within 16 cycles of its clock.
 A register crossing holds ``reg_write``, ``reg_address`` and ``reg_write_data``
-from its request until the next request, so a unit can take them in any cycle
-up to its answer. The filter units of the word sides rely on this, and their
-simulation stops if the fields move before the answer.
+from its request until the next request or a reset of its domain.
 Counters are 32 bits wide, saturate and are cleared on read unless a
 register table says otherwise. A count that falls in the cycle of the
 clearing read is not lost and appears in the next value. Reserved bits read

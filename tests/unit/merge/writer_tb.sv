@@ -66,7 +66,7 @@ module writer_tb;
   logic        side_read_enable, side_read_empty, side_read_in_reset;
   logic [60:0] side_read_data;
 
-  async_fifo #(.WIDTH(72), .ADDRESS_BITS(12)) burst_fifo (
+  async_fifo #(.WIDTH(72), .ADDRESS_BITS(12), .READ_RESET_TREE(1'b1)) burst_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge), .write_enable(burst_write_enable),
     .write_data(burst_write_data), .write_full(burst_write_full), .write_level(burst_write_level),
     .write_in_reset(burst_write_in_reset),
@@ -75,7 +75,7 @@ module writer_tb;
     .read_in_reset(burst_read_in_reset)
   );
 
-  async_fifo #(.WIDTH(61), .ADDRESS_BITS(4)) side_fifo (
+  async_fifo #(.WIDTH(61), .ADDRESS_BITS(4), .READ_RESET_TREE(1'b1)) side_fifo (
     .write_clk(clk_merge), .write_rst_in(rst_merge), .write_enable(side_write_enable),
     .write_data(side_write_data), .write_full(side_write_full), .write_level(side_write_level),
     .write_in_reset(side_write_in_reset),
