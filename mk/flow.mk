@@ -3,7 +3,9 @@
 FLOW_DIR         ?= build/flow
 FLOW_FILELIST    ?= rtl/files.f
 FLOW_LPF         ?= constraints/abiuret.lpf
-SEED             ?= 1
+# The committed seed, chosen from seeds 1 to 8 on the netlist of b5c09a2, of
+# which seeds 4 and 8 met every clock (runs/pnr-full-thirty-second.md)
+SEED             ?= 8
 FLOW_OTHER_SEEDS ?= 2 3 4
 FLOW_FLOORPLAN   ?= scripts/flow/floorplan.py
 # The floorplan's regions only tag the cells (tag), or also bind them (constrain). Three

@@ -93,7 +93,7 @@ target and ends with a `N passed, M failed` line.
 | `make decoder-growth` | The decoder and the per-side filter units against release 1.0's decoder, at most a tenth more LUT positions and flip-flops (`scripts/flow/decoder_growth.py`) |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
-| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (1) with seeds 2 to 4 side by side. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
+| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (8) with seeds 2 to 4 side by side. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
 | `make signoff-seeds` | Hold, clock-crossing and controlled-start checks on every routed seed |
 | `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
 | `make ooc UNIT=name UNIT_MHZ=f`, `make ooc-units` | One unit, or every timed unit, out of context a third above its clock |
