@@ -13,6 +13,33 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `b5c09a2`
+
+Run with `make -j3 ooc-units` in the working tree of `32bdcea`, whose RTL is
+that of `b5c09a2` (2 minutes 52 seconds; the stages of `framer`,
+`link_filters`, `receiver_side` and `async_fifo` had been run just before
+with the same inputs and were taken from the cache). Every unit meets its
+target. `async_fifo` is timed with its default parameters, so its middle
+level of reset copies, used only by the burst and side FIFOs, is not in
+this run.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) |
+|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 121.8 |
+| `burst_writer` | merge | 100.0 | 184.9 |
+| `receiver_side` | word | 133.3 | 155.6 |
+| `receiver_side` | eye-scan read | 133.3 | 158.3 |
+| `link_decoder` | word | 133.3 | 211.1 |
+| `link_filters` | word | 133.3 | 176.4 |
+| `link_counters` | word | 133.3 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 207.6 |
+| `sram_controller` | SRAM | 166.7 | 202.6 |
+| `framer` | SRAM | 166.7 | 199.6 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 251.7 / 167.1 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 261.9 write, 226.8 read |
+| `bridge` | bridge | 133.3 | 166.6 |
+| `register_hub` | bridge | 133.3 | 145.9 |
+
 ## Run on commit `ea66d5a`
 
 Run with `make -j6 ooc-units` on a clean clone of commit `ea66d5a`, the
