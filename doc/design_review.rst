@@ -403,3 +403,41 @@ acknowledge or a FIFO reset, and the merge floor, and found no fault there.
      - The filter is decided in a registered stage of its own in the word's
        second cycle.
      - ``make ooc UNIT=link_decoder UNIT_MHZ=100`` and the full runs.
+
+Timing changes of release 1.1
+-----------------------------
+
+These rows cover the changes of ``b5c09a2``: the staged answers of the
+register crossings, the middle level of read-side reset copies in the burst
+and side FIFOs, and the registered flags of the framer, the sample point
+and the filter units. The review worked cycle by cycle through a target
+reset at every cycle around ``reg_done``, a time-out followed by a late
+``reg_done``, a bridge reset at every point of an access, back-to-back
+accesses, a read-side FIFO reset while the SRAM controller runs, and a word
+reset in mid-access of a filter write, and found no fault in the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The registers section said that a crossing holds its request fields
+       until the next request, but a target reset in mid-access clears
+       ``reg_address`` without a new request.
+     - Low
+     - The section names the reset as the other end of the hold.
+     - No logic depends on it: the filter unit takes the fields at the
+       request and is reset on the same edge.
+   * - 2
+     - The clock and reset plan gave the burst and side FIFOs two release
+       times after the framer.
+     - Low
+     - The plan gives three cycles after the framer for both.
+     - The release edges of the flat and the tree FIFO (third and fourth
+       read edge), traced in a bench kept outside the repository.
+       ``make unit-readout`` builds both FIFOs with the tree.

@@ -90,6 +90,7 @@ module link_filters_tb;
   // Send one access and wait for its answer. The request is high in cycle
   // request_cycle, and an answer later than eight cycles is a failure.
   int worst = 0;
+  bit plant_fields = $test$plusargs("plant_fields");
   task automatic access(input bit write, input logic [4:0] index, input logic [31:0] data,
                         output logic [31:0] read_data, output bit error, output longint request_cycle);
     int latency;
@@ -100,6 +101,9 @@ module link_filters_tb;
     @(negedge clk);
     request_cycle = last_request;
     reg_request = 1'b0;
+
+    // move the write data inside the access, which the filter unit must stop on
+    if (plant_fields) reg_write_data = ~reg_write_data;
     latency = 1;
     while (!reg_done && latency <= 8) begin
       @(negedge clk);

@@ -64,6 +64,17 @@ build link_filters link_filters_tb \
   rtl/abiuret_pkg.sv rtl/link/link_filters.sv tests/unit/decoder/link_filters_tb.sv
 run link_filters link_filters_tb run.log
 
+# the held request fields must stop the run when they move inside an access
+echo "== link_filters: planted field change"
+"$build/link_filters/sim" +plant_fields >"$build/link_filters/planted.log" 2>&1
+if grep -q "link_filters: request fields changed before the answer" "$build/link_filters/planted.log"; then
+  echo "  planted field change stopped the run as it must"
+else
+  tail -3 "$build/link_filters/planted.log"
+  echo "FAIL: link_filters ran on with request fields that moved inside an access"
+  exit 1
+fi
+
 build fifo_peaks fifo_peaks_tb \
   rtl/lib/status_port.sv rtl/link/fifo_peaks.sv tests/unit/decoder/fifo_peaks_tb.sv
 run fifo_peaks fifo_peaks_tb run.log

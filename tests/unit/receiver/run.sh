@@ -58,6 +58,33 @@ else
   echo "receiver-unit: negative case failed as expected ($(grep -c FAIL "$out/negative.log") failures)"
 fi
 
+# a stale length test in the sample point must stop the run
+echo "receiver-unit: planted stale length test"
+mkdir -p "$out/planted"
+sed 's/longest_none <= longest_length == 8.d0;/longest_none <= 1'"'"'b0;/' "$root/rtl/link/sample_point.sv" > "$out/planted/sample_point.sv"
+if cmp -s "$root/rtl/link/sample_point.sv" "$out/planted/sample_point.sv"; then
+  status=1
+  echo "receiver-unit: the planted length test did not apply to sample_point.sv"
+elif ! verilator --cc --exe --build -j 4 -Wall -Wno-fatal --public-flat-rw \
+    -GDWELL="$dwell" -GRETRY_TICKS="$retry_ticks" -GTICK_BITS=14 \
+    -CFLAGS "-O2 -std=c++17 -I$root/model/training -DTB_DWELL=$dwell -DTB_RETRY_TICKS=$retry_ticks -DTB_TICK_BITS=14" \
+    --Mdir "$out/planted/obj" -o receiver_tb --top-module receiver_side \
+    "$root/rtl/abiuret_pkg.sv" "$root/rtl/lib/sync_bits.sv" "$root/rtl/lib/select4.sv" \
+    "$root/rtl/link/eye_memory.sv" "$root/rtl/link/period_calibration.sv" "$out/planted/sample_point.sv" \
+    "$root/rtl/link/link_receiver.sv" "$root/rtl/link/receiver_side.sv" \
+    "$root/tests/unit/receiver/receiver_tb.cpp" \
+    "$root/model/training/sampler.cpp" "$root/model/training/training.cpp" \
+    > "$out/planted/build.log" 2>&1; then
+  status=1
+  echo "receiver-unit: the planted copy did not build, see $out/planted/build.log"
+elif "$out/planted/obj/receiver_tb" --seed 1 --latency 2 > "$out/planted/run.log" 2>&1 \
+     || ! grep -q "sample_point: length tests" "$out/planted/run.log"; then
+  status=1
+  echo "receiver-unit: the planted length test was not caught, see $out/planted/run.log"
+else
+  echo "receiver-unit: planted length test caught: $(grep -m 1 -o 'sample_point: length tests.*' "$out/planted/run.log")"
+fi
+
 # no unknown control output after reset, in a four-state simulator
 echo "receiver-unit: four-state run"
 if iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb "$root/tests/unit/receiver/fourstate_tb.sv" \

@@ -668,6 +668,14 @@ module readout_tb;
           @(posedge clk_sram) #1 release framer_unit.discarded;
         end
 
+        // raise the last-word flag of the drain two words early
+        "words_last": begin
+          do @(negedge clk_sram); while (framer_unit.words_left != 11'd3);
+          force framer_unit.words_last = 1'b1;
+          report_plant();
+          @(posedge clk_sram) #1 release framer_unit.words_last;
+        end
+
         default: fail($sformatf("unknown plant %s", plant));
       endcase
     end

@@ -78,6 +78,7 @@ unstored         records written and not stored, settled needs fewer than 16
 side_match       sram_controller: side_match differs from records_seen
 restart_loss     sram_controller: restart_loss differs from the counts
 status_discard   framer: discarded or head_value moved
+words_last       framer: words_last
 EOF
 if [ $missed -eq 0 ]; then
   echo "PASS planted runs failed as required"
