@@ -12,13 +12,15 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 
 Release 1.1 is the design whose RTL is that of commit `b5c09a2`, with seed 8
 made the committed seed in `32bdcea` and the documents brought up to date on
-top of it. `runs/release-1.1.md` names the release commit and records its
-`make release` run from a clean checkout. It adds the per-chip channel mask
-and energy threshold of the later change, fixes six defects of release 1.0
-and keeps release 1.0's pins, I/O standards and clock inputs. Timing closes:
-the committed seed 8 and seed 4 meet every clock, so `make pnr-seeds`
-passes, and `make signoff-seeds` passes on every routed seed
-(`runs/pnr-full-thirty-second.md`). The margins are small, and seeds 1 to 3
+top of it. `runs/release-1.1.md` records the `make release` run from a
+clean checkout of `32bdcea`, which passed every target in 51 minutes; the
+release commit adds only documents and the planted runs of unit tests,
+which `make release` does not read. Release 1.1 adds the per-chip channel
+mask and energy threshold of the later change, fixes six defects of release
+1.0 and keeps release 1.0's pins, I/O standards and clock inputs. Timing
+closes: the committed seed 8 and seed 4 meet every clock, so `make
+pnr-seeds` passes, and `make signoff-seeds` passes on all four seeds
+(`runs/release-1.1.md`, `runs/pnr-full-thirty-second.md`). The margins are small, and seeds 1 to 3
 miss (known issue 1).
 
 ## Release 1.0
@@ -172,16 +174,17 @@ release, and `32bdcea` its flow. Every other requirement is as in release
 | Per-chip channel mask and energy threshold over the register bus, reset passes every hit, exact drop rule | Met in simulation | Decoder bench `filter_random`, `filter_all_masked`, `filter_edges`, bench `link_filters_tb`, and `filter_thresholds`, `filter_change_mid_traffic`, `filter_word_reset` in `tb-short` (`make test`, see below) |
 | A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us (`tb-short` on `b5c09a2`), link up throughout, no link-down event |
 | Filtered hits counted per link, saturating, cleared on read | Met in simulation | `link_filters_tb` (reads at every offset from a drop, saturation, reset) and the counter checks of every filter scenario |
-| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 (`runs/release-1.1.md`) |
+| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 (`make release` on `32bdcea`, `runs/release-1.1.md`) |
 | Decoder growth at most a tenth | Met | Decoder 454 to 460 LUT positions (+1.3 %), 448 to 439 flip-flops (-2.0 %); 32 decoders and both filter units +5.6 % and +6.5 % (`make decoder-growth` on `32bdcea`). The whole design has 915 LUT positions and 318 flip-flops more than release 1.0 (`make synth` on `b5c09a2`) |
 | Filter off the decoder's critical path, each unit a third above its clock | Met out of context for 13 of 13 units | `link_decoder` 211.1 MHz and `link_filters` 176.4 MHz against 133.3; the closest is `register_hub` at 145.9 against 133.3 (`runs/ooc-units.md`, RTL of `b5c09a2`) |
-| 90 % line coverage over the short set | Met | COVERAGE_TEXT (`runs/release-1.1.md`) |
+| 90 % line coverage over the short set | Met | 96.4 %, 3,231 of 3,353 lines (`make release` on `32bdcea`, `runs/release-1.1.md`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
 | Every clock meets its target, hold too, on the committed seed and one of three others | Met on seeds 8 and 4 | Seed 8: word 103.0 and 101.4 MHz against 100, merge 84.2 against 75, SRAM 125.1 against 125, bridge 105.6 against 100, command 62.4 against 50. Seed 4: word 107.5 and 106.2, merge 86.0, SRAM 126.2, bridge 110.1. Seed 2 misses the left word (99.5) and SRAM (123.4) clocks, seed 3 four clocks. Hold is shown by the routed check in the next row (`runs/pnr-full-thirty-second.md`, `runs/release-1.1.md`) |
 | Hold, crossings and controlled start on the routed seeds | Met on six routed seeds of six | Seeds 1 to 5 and 8 of `b5c09a2`: hold passes with 0.154 ns or more, all 1,973 crossing paths are within their limits, and the start check passes (`runs/pnr-full-thirty-second.md`) |
-| Smoke test on the synthesized netlist, four-state run | Met | SMOKE_TEXT (`runs/release-1.1.md`) |
+| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke`: no miss on the netlist, which maps the receiver side's four-way selects to the kept LUTs, and the planted stuck bit caught with 3,397 records missing. `make fourstate`: no unknown control output, planted fault caught at 30 ns (`make release` on `32bdcea`, `runs/release-1.1.md`) |
 
-MAKE_TEST_TEXT
+`make test` passes 19 of 19 checks on a clean clone of `695efbe` with an
+empty HOME (875 s), whose RTL, flow and tests are those of the release.
 
 ## Known issues
 
