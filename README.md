@@ -10,12 +10,11 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 
 ## Release 1.1
 
-Release 1.1 is the design whose RTL is that of commit `b5c09a2`, with seed 8
-made the committed seed in `32bdcea` and the documents brought up to date on
-top of it. `runs/release-1.1.md` records the `make release` run from a
-clean checkout of `32bdcea`, which passed every target in 51 minutes; the
-release commit adds only documents and the planted runs of unit tests,
-which `make release` does not read. Release 1.1 adds the per-chip channel
+Release 1.1 is commit `ced3200`. Its RTL is that of commit `b5c09a2`, its
+flow that of `32bdcea`, which commits seed 8, and it brings the documents up
+to date on that design. `runs/release-1.1.md` records its `make release`
+run from a clean checkout, which passed every target in 48 minutes, and an
+identical run on `32bdcea`. Release 1.1 adds the per-chip channel
 mask and energy threshold of the later change, fixes six defects of release
 1.0 and keeps release 1.0's pins, I/O standards and clock inputs. Timing
 closes: the committed seed 8 and seed 4 meet every clock, so `make
@@ -165,8 +164,9 @@ inputs, so `build/` may be a link to a cache folder.
 ## Status of release 1.1
 
 The rows below give the requirements that release 1.1 changes, from the
-runs that each row names. `b5c09a2` and `32bdcea` have the RTL of the
-release, and `32bdcea` its flow. Every other requirement is as in release
+runs that each row names. `b5c09a2`, `32bdcea` and the release commit
+`ced3200` have the same RTL, and the last two the same flow. Every other
+requirement is as in release
 1.0.
 
 | Requirement | State | Evidence |
@@ -174,17 +174,18 @@ release, and `32bdcea` its flow. Every other requirement is as in release
 | Per-chip channel mask and energy threshold over the register bus, reset passes every hit, exact drop rule | Met in simulation | Decoder bench `filter_random`, `filter_all_masked`, `filter_edges`, bench `link_filters_tb`, and `filter_thresholds`, `filter_change_mid_traffic`, `filter_word_reset` in `tb-short` (`make test`, see below) |
 | A fully masked link neither stalls the merge nor goes down | Met in simulation | `filter_masked_link`: link 3 masked through a 1,000-hit burst on every link, longest merge stall 0.96 us against 10 us (`tb-short` on `b5c09a2`), link up throughout, no link-down event |
 | Filtered hits counted per link, saturating, cleared on read | Met in simulation | `link_filters_tb` (reads at every offset from a drop, saturation, reset) and the counter checks of every filter scenario |
-| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 (`make release` on `32bdcea`, `runs/release-1.1.md`) |
+| Filtering at full dwell on every link | Met in simulation | `filter_full` in `tb-full`; `tb-full` passes 6 of 6 (`make release` on `ced3200`, `runs/release-1.1.md`) |
 | Decoder growth at most a tenth | Met | Decoder 454 to 460 LUT positions (+1.3 %), 448 to 439 flip-flops (-2.0 %); 32 decoders and both filter units +5.6 % and +6.5 % (`make decoder-growth` on `32bdcea`). The whole design has 915 LUT positions and 318 flip-flops more than release 1.0 (`make synth` on `b5c09a2`) |
 | Filter off the decoder's critical path, each unit a third above its clock | Met out of context for 13 of 13 units | `link_decoder` 211.1 MHz and `link_filters` 176.4 MHz against 133.3; the closest is `register_hub` at 145.9 against 133.3 (`runs/ooc-units.md`, RTL of `b5c09a2`) |
-| 90 % line coverage over the short set | Met | 96.4 %, 3,231 of 3,353 lines (`make release` on `32bdcea`, `runs/release-1.1.md`) |
+| 90 % line coverage over the short set | Met | 96.4 %, 3,231 of 3,353 lines (`make release` on `ced3200`, `runs/release-1.1.md`) |
 | Pins, I/O standards and clock inputs unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.0's, `make pinout-check` |
 | Every clock meets its target, hold too, on the committed seed and one of three others | Met on seeds 8 and 4 | Seed 8: word 103.0 and 101.4 MHz against 100, merge 84.2 against 75, SRAM 125.1 against 125, bridge 105.6 against 100, command 62.4 against 50. Seed 4: word 107.5 and 106.2, merge 86.0, SRAM 126.2, bridge 110.1. Seed 2 misses the left word (99.5) and SRAM (123.4) clocks, seed 3 four clocks. Hold is shown by the routed check in the next row (`runs/pnr-full-thirty-second.md`, `runs/release-1.1.md`) |
 | Hold, crossings and controlled start on the routed seeds | Met on six routed seeds of six | Seeds 1 to 5 and 8 of `b5c09a2`: hold passes with 0.154 ns or more, all 1,973 crossing paths are within their limits, and the start check passes (`runs/pnr-full-thirty-second.md`) |
-| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke`: no miss on the netlist, which maps the receiver side's four-way selects to the kept LUTs, and the planted stuck bit caught with 3,397 records missing. `make fourstate`: no unknown control output, planted fault caught at 30 ns (`make release` on `32bdcea`, `runs/release-1.1.md`) |
+| Smoke test on the synthesized netlist, four-state run | Met | `make netlist-smoke`: no miss on the netlist, which maps the receiver side's four-way selects to the kept LUTs, and the planted stuck bit caught with 3,397 records missing. `make fourstate`: no unknown control output, planted fault caught at 30 ns (`make release` on `ced3200`, `runs/release-1.1.md`) |
 
-`make test` passes 19 of 19 checks on a clean clone of `695efbe` with an
-empty HOME (875 s), whose RTL, flow and tests are those of the release.
+`make test` passes 19 of 19 checks with an empty HOME on clean clones of
+the release commit `ced3200` (824 s) and of `695efbe` (875 s), which has
+the same RTL, flow and tests.
 
 ## Known issues
 
@@ -381,7 +382,11 @@ reported with its cause. The list is empty.
 30. A link reset copy serves four links, and on two seeds of a trial its
     route into a link FIFO's reset synchronizer came 0.07 ns over the
     crossing check's one-period limit (`runs/pnr-full-nineteenth.md`). It
-    passes on every seed of the landed design.
+    passes on every seed of the release. Each copy resets about 1,800
+    registers, and on seed 3 of the thirty-first run one of its routes into
+    a decoder register took 9.4 ns. A copy per decoder was not taken into
+    release 1.1, because any change to the netlist draws new placements for
+    every seed.
 31. **Rip-up stops by a rule of the flow's, and a stalled seed costs a second
     run.** nextpnr 0.11.1's rip-up goes on until no arc fails or gives up at
     iteration 1000, so `scripts/flow/route_seed.sh` stops it after 40

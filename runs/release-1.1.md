@@ -4,7 +4,7 @@ Release 1.1 has the RTL of `b5c09a2` and the flow of `32bdcea`, which
 commits seed 8. The release commit adds the documents and the planted runs
 of the new simulation checks on top of `32bdcea`; it changes no RTL,
 constraint or flow file, and no file that `make release` reads apart from
-the documents. The release commit is the commit that adds this record.
+the documents. The release commit is `ced3200`, the commit that added this record.
 
 ## What was run
 
@@ -82,9 +82,35 @@ No crossing path is over its limit or unclassified on any seed.
 - `model`: the merge protocol model passes with 44,354,882 states and the
   pipeline model with 18,772,185.
 
+## Run on the release commit
+
+`make release TB_JOBS=8` ran again on a clean clone of `ced3200`, the
+release commit, in the same way. It started at 01:57 UTC and ended at
+02:45, 48 minutes of wall time, with every target passing
+(`10 passed, 0 failed`). Every figure above came out the same: seeds 8 and
+4 meet every clock with the frequencies of the table, seeds 2 and 3 miss
+the same clocks, hold, crossings and start pass on all four seeds with the
+same slacks and spreads, `tb-full` passes 6 of 6, coverage is 3,231 of
+3,353 lines (96.4 %), the netlist smoke test passes and its planted stuck
+bit leaves 3,397 records missing, the four-state run, the training
+statistics and both Murphi models pass.
+
+| Target | Time (s) |
+|---|---|
+| `synth` | 268 |
+| `kept-copies` | 11 |
+| `pnr-seeds` | 2,453 |
+| `signoff-seeds` | 175 |
+| `tb-full` | 881 |
+| `tb-coverage` | 155 |
+| `netlist-smoke` | 1,384 |
+| `fourstate` | 176 |
+| `training-stats` | 35 |
+| `model` | 115 |
+
 ## Not run here
 
 `make test` and `make ooc-units` are not part of `make release`. `make test`
-passes 19 of 19 on a clean clone of `695efbe` (875 s), whose RTL, flow and
-tests are those of the release commit, and `runs/ooc-units.md` gives the
+passes 19 of 19 on clean clones of `695efbe` (875 s) and of the release
+commit `ced3200` (824 s), and `runs/ooc-units.md` gives the
 units out of context on the RTL of `b5c09a2`.
