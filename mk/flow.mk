@@ -83,20 +83,29 @@ pack: synth
 # scripts/flow/route_seed.sh then places and routes the seed again without it, so that every
 # seed is still reported and checked.
 PNR_TIME_LIMIT ?= 55m
+# nextpnr takes the fabric flip-flops' setup time as 0 ps, where the timing
+# database gives up to 0.27 ns and the setup report adds it, so nextpnr treats
+# every path within that figure of its period as met and stops improving it.
+# nextpnr therefore times every clock 0.3 ns shorter than its target. The
+# targets themselves, the setup report and every routed check keep the
+# periods of $(FLOW_LPF).
+PNR_SETUP_MARGIN_NS ?= 0.3
+PNR_LPF = $(FLOW_DIR)/abiuret_pnr_seed$(SEED).lpf
 PNR_PLACER     ?= static
 PNR_ROUTER_OPTIONS ?= --tmg-ripup
 pnr: synth
+	python3 scripts/flow/pnr_constraints.py --lpf $(FLOW_LPF) --margin-ns $(PNR_SETUP_MARGIN_NS) --output $(PNR_LPF)
 	status=0; \
 	SIGNOFF_EXPORT=$(FLOW_DIR)/export_seed$(SEED).json FLOORPLAN_MODE=$(FLOORPLAN_MODE) \
 	$(FLOW_STAGE) --name pnr-seed$(SEED) --stamp $(FLOW_DIR)/pnr_seed$(SEED).stamp \
-	  --input $(FLOW_DIR)/abiuret.json --input $(FLOW_LPF) --input scripts/signoff/export_routing.py \
+	  --input $(FLOW_DIR)/abiuret.json --input $(PNR_LPF) --input scripts/signoff/export_routing.py \
 	  --input $(FLOW_FLOORPLAN) --input scripts/flow/floorplan.py --input scripts/flow/floorplan_repair.py \
 	  --input scripts/flow/route_seed.sh \
 	  --output $(FLOW_DIR)/report_seed$(SEED).json --output $(FLOW_DIR)/abiuret_seed$(SEED).config \
 	  --output $(FLOW_DIR)/export_seed$(SEED).json --output $(FLOW_DIR)/routed_seed$(SEED).json \
 	  --salt "$(NEXTPNR_VERSION)" --salt "floorplan subset $(FLOORPLAN_ONLY) mode $(FLOORPLAN_MODE) placer $(PNR_PLACER) router $(PNR_ROUTER_OPTIONS)" -- \
 	  scripts/flow/route_seed.sh $(PNR_TIME_LIMIT) $(FLOW_DIR)/pnr_seed$(SEED).log "$(PNR_ROUTER_OPTIONS)" -- \
-	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(FLOW_LPF) \
+	  nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_DIR)/abiuret.json --lpf $(PNR_LPF) \
 	    --placer $(PNR_PLACER) --router router2 --seed $(SEED) --report $(FLOW_DIR)/report_seed$(SEED).json \
 	    --pre-place $(FLOW_FLOORPLAN) --pre-route scripts/flow/floorplan_repair.py \
 	    --write $(FLOW_DIR)/routed_seed$(SEED).json \
@@ -121,18 +130,16 @@ pnr-seed-%: synth
 	@status=0; $(MAKE) --no-print-directory pnr SEED=$* > $(FLOW_DIR)/make_seed$*.txt 2>&1 || status=$$?; \
 	  echo "pnr-seeds: seed $* finished with status $$status"; exit $$status
 
+# A seed passes when nextpnr meets every clock and the setup report, with the
+# database's setup time, finds no endpoint below 0 ns
+setup-seed-%:
+	@$(MAKE) --no-print-directory setup-report SEED=$* > $(FLOW_DIR)/make_setup_seed$*.txt 2>&1 || true
+
 pnr-seeds: synth
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
-	@passed=0; for seed in $(FLOW_OTHER_SEEDS); do \
-	  grep -q '^summary: every' $(FLOW_DIR)/summary_seed$$seed.txt 2>/dev/null && passed=$$((passed + 1)); \
-	done; \
-	for seed in $(SEED) $(FLOW_OTHER_SEEDS); do \
-	  echo "pnr-seeds: seed $$seed: $$(tail -n 1 $(FLOW_DIR)/summary_seed$$seed.txt 2>/dev/null || echo 'no summary')"; \
-	done; \
-	grep -q '^summary: every' $(FLOW_DIR)/summary_seed$(SEED).txt 2>/dev/null \
-	  || { echo "pnr-seeds: FAIL: committed seed $(SEED) does not meet timing"; exit 1; }; \
-	[ $$passed -ge 1 ] || { echo "pnr-seeds: FAIL: none of seeds $(FLOW_OTHER_SEEDS) meets timing"; exit 1; }; \
-	echo "pnr-seeds: committed seed and $$passed of the other seeds meet every timed clock"
+	@rm -f $(addprefix $(FLOW_DIR)/signoff_seed,$(addsuffix /setup.txt,$(SEED) $(FLOW_OTHER_SEEDS)))
+	-@$(MAKE) --no-print-directory -k -j4 $(addprefix setup-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
+	python3 scripts/flow/seed_verdict.py --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS)
 
 # The seed wrapper against a stand-in for nextpnr
 .PHONY: route-seed-selftest

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# Verdict of a multi-seed run
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SETUP_LINE = re.compile(r"^setup: (PASS): no endpoint with negative slack$|^setup: (FAIL): (\d+) endpoints with negative slack$")
+
+
+def seed_result(flow_dir, seed):
+    # nextpnr's figures against the targets, from the summary
+    summary = flow_dir / f"summary_seed{seed}.txt"
+    lines = summary.read_text().splitlines() if summary.is_file() else []
+    last = lines[-1] if lines else "no summary"
+    clocks = last.startswith("summary: every")
+
+    # endpoints below 0 ns with the database's setup time, from the setup report
+    report = flow_dir / f"signoff_seed{seed}" / "setup.txt"
+    negative = None
+    setup = "no setup report"
+    if report.is_file():
+        verdicts = [SETUP_LINE.match(line) for line in report.read_text().splitlines() if line.startswith("setup: PASS") or line.startswith("setup: FAIL")]
+        if len(verdicts) == 1 and verdicts[0]:
+            negative = 0 if verdicts[0].group(1) else int(verdicts[0].group(3))
+            setup = f"{negative} endpoints below 0 ns"
+        else:
+            setup = "setup report without one verdict line"
+    return clocks, negative, last, setup
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow-dir", required=True, type=Path)
+    parser.add_argument("--seed", required=True, help="the committed seed")
+    parser.add_argument("--others", required=True, nargs="+")
+    arguments = parser.parse_args()
+
+    # Report every seed
+    passed = {}
+    for seed in [arguments.seed] + arguments.others:
+        clocks, negative, last, setup = seed_result(arguments.flow_dir, seed)
+        passed[seed] = clocks and negative == 0
+        print(f"pnr-seeds: seed {seed}: {last}")
+        print(f"pnr-seeds: seed {seed}: setup report: {setup}")
+        print(f"pnr-seeds: seed {seed}: {'PASS' if passed[seed] else 'FAIL'}")
+
+    # Both rules on the committed seed and on one other
+    others = sum(passed[seed] for seed in arguments.others)
+    if not passed[arguments.seed]:
+        print(f"pnr-seeds: FAIL: committed seed {arguments.seed} misses a clock or has a setup endpoint below 0 ns")
+        sys.exit(1)
+    if others == 0:
+        print(f"pnr-seeds: FAIL: none of seeds {' '.join(arguments.others)} meets every clock with no setup endpoint below 0 ns")
+        sys.exit(1)
+    print(f"pnr-seeds: committed seed and {others} of the other seeds meet every timed clock, "
+          f"with no setup endpoint below 0 ns")
+
+
+if __name__ == "__main__":
+    main()
