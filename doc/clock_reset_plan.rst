@@ -54,6 +54,10 @@ Reset                   Synchronizer              Held by
 Word, left and right    ``word_left_reset``,      Power-up, reference or PLL loss, the
                         ``word_right_reset``      controlled start until ``start_done``,
                                                   the domain-reset register
+Filter settings, left   ``settings_reset`` of     Configuration and the domain-reset
+and right               ``link_side[0]`` and      register's bit of the side only. Not
+                        ``link_side[1]``          the reference or PLL loss nor the
+                                                  controlled start
 Merge                   ``merge_reset``           As the word domains
 Burst FIFO write side   ``merge_burst_reset``     The merge reset, synchronized a second
                                                   time beside the burst FIFO
@@ -127,6 +131,18 @@ crossing's target side waits for the request line after its reset, so its
 first request reaches the split several cycles after the split's release. The
 receivers' request registers take it so that a request in the first cycle
 after the reset is not lost.
+
+The link filter registers of a side (channel masks, energy thresholds and
+their written flags) take a reset of their own and no copy of the word reset.
+The supervisor asserts it with the power-on reset and with the word domain's
+bit of a domain-reset write, in the same oscillator cycle as the word reset,
+and a ``reset_sync`` beside the filter unit releases it on the word clock. It
+is never asserted without the word reset. After a domain-reset write both
+synchronizers release within one word cycle of each other, long before the
+hub's 255-cycle wait lets a request through, and at power-up the settings
+reset ends first while the word domain is still held. The load enables of the filter registers are on the
+word reset, so no write loads while the domain is in reset, and while the
+controlled start stops the word clock the registers hold their values.
 
 Every crossing holds both of its sides in reset while either side's domain is
 in reset. Each ``async_fifo`` and ``bus_sync`` therefore has one

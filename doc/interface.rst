@@ -321,7 +321,8 @@ W1C     Read, and a write of 1 to a bit clears that bit
 
 Every counter is 32 bits wide and saturates. A reset of a domain returns its
 registers to the values in the Reset column, in which *live* marks a value
-that follows the design and is not stored. Each domain's registers run on the
+that follows the design and is not stored. The link filter registers of the
+word domains are the exception (Word domains). Each domain's registers run on the
 clock of the domain table.
 
 Bridge domain
@@ -365,9 +366,11 @@ Address  Name             Access  Reset         Contents
 0x1004   Domain reset     RW      0             A write resets the domains selected by bits 5:0
                                                 (0 word left, 1 word right, 2 merge, 3 command,
                                                 4 SRAM, 5 bridge) for 64 oscillator cycles,
-                                                starting 32 cycles after the write. A write
-                                                within 255 cycles of the last accepted one is
-                                                ignored. Reads return the last accepted value
+                                                starting 32 cycles after the write. Bits 0 and
+                                                1 also clear the link filter settings of their
+                                                side. A write within 255 cycles of the last
+                                                accepted one is ignored. Reads return the last
+                                                accepted value
 =======  ===============  ======  ============  ==============================================
 
 Command unit
@@ -493,7 +496,7 @@ Address    Name             Access  Reset         Contents
                                                   include levels sampled in the few cycles
                                                   before the read
 0x5830+n   Hits filtered    RC      0             Hits of link ``n`` dropped by its filter
-0x5840+n   Link filter      RW      0             Bits 15:0 channel mask, bit ``c`` set drops
+0x5840+n   Link filter      RW      0, see below  Bits 15:0 channel mask, bit ``c`` set drops
                                                   channel ``c``. Bits 22:16 energy threshold,
                                                   a hit with a lower energy is dropped
 =========  ===============  ======  ============  ============================================
@@ -502,6 +505,14 @@ The filter registers and their timing are specified in the specification's
 Channel filter section. A write of a link filter register takes effect in
 the word domain before its register block is sent, and a read returns the
 settings that the decoder uses.
+
+A link filter register is set to 0 only at configuration and by a write of
+the domain-reset register (``0x1004``) that selects its word domain. It keeps
+its value through every other reset of the domain, which the design starts
+by itself: the controlled start after a reference loss and return or after a
+PLL loss of lock. A read after the return therefore gives the settings that
+judge the hits. The filtered-hit counters at ``0x5830+n`` restart at 0 with
+every reset of the domain, like the other counters.
 
 Eye-scan windows
 ~~~~~~~~~~~~~~~~
@@ -667,6 +678,10 @@ start stops and restarts its word clock        off is never performed after it, 
                                                first access after the domain leaves reset
                                                waits for the 255-cycle settling time, then
                                                is performed once
+Link filter written when a reference loss or   Status 1. The write may have loaded before
+a PLL loss of lock cuts the access off         the reset, and the register keeps what it
+                                               holds through the controlled start. Read it
+                                               after the return or write it again
 Eye-scan read of a tap written in the same     Returns the old or the new count
 cycle
 =============================================  ================================================

@@ -206,8 +206,8 @@ Training command done                   Command to word     ``sync_bits``, level
 Deserializer reset of the receivers     Command to word     Start sequencer, start reset
 Start request                           Oscillator to       ``sync_bits``, level
                                         command
-Domain resets                           Oscillator to each  ``reset_sync``, reset assertion
-                                        domain
+Domain resets and filter settings       Oscillator to each  ``reset_sync``, reset assertion
+resets                                  domain
 Clock and lock status                   Each to oscillator  ``sync_bits``, level and PLL lock
 Domain status                           Oscillator to       ``sync_bits``, level
                                         bridge

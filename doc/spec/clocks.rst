@@ -70,7 +70,8 @@ reference-lost flag. The burst FIFO crossing then restarts. Records that were
 accepted before the loss are still delivered from the SRAM, then a
 reference-loss status block is sent and the output holds. When the reference
 returns the power-up sequence above is repeated, the controlled start runs
-again, every link retrains and a new epoch starts.
+again, every link retrains and a new epoch starts. The link filter settings
+are kept (Channel filter, Resets).
 
 Bridge clock loss
 ~~~~~~~~~~~~~~~~~

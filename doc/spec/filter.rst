@@ -4,8 +4,8 @@ Channel filter
 Each link has a channel mask and an energy threshold, which you set in one
 register of its word domain. The link decoder drops every hit that the
 filter rejects, so the hit never reaches the merge, and counts it for its
-link. After reset every hit passes, and the decoder behaves as it does
-without a filter.
+link. After configuration every hit passes, and the decoder behaves as it
+does without a filter.
 
 Settings
 ~~~~~~~~
@@ -72,20 +72,75 @@ delivers after the register block of the write has arrived is judged by the
 new settings, and every hit delivered before the write command was sent by
 the old ones. A hit in between is judged wholly by one of the two.
 
-A reset of the word domain, alone or as part of the controlled start at
-power-up, after a PLL has lost lock or when the reference returns, sets
-every filter register of the side to 0, so every hit passes until you write
-the settings again. Nothing else changes the settings. A retrain of one link
-or of the side, a link going down or up, a SYNC and a reset of any other
-domain leave them as they are.
+Decision latency
+~~~~~~~~~~~~~~~~
 
-After a word-domain reset, write the settings again as soon as the domain
-status register (``0x0002``) shows the domain out of reset. A write that
-arrives earlier is answered with status 1 and changes nothing. Every link of
-the domain then trains for about 1.4 ms (Link training, Retrain time) and
-takes no hit before it is up, so settings written within that time apply to
-every hit. A status block with the reference-lost flag tells you that a
-controlled start is coming.
+The latency from the line to the filter decision is fixed by the link's
+slip. Let ``n`` be the word clock cycle in which ``link_sample`` of the link
+holds the word's last bit, and ``k`` the link's slip divided by four (bits
+4:2 of the chosen slip, link status register bits 20:18). The word then
+passes these steps:
+
+==========================================================  ===============
+Step                                                        Cycle
+==========================================================  ===============
+Last bit of the word at ``link_sample``                     ``n``
+Receiver captures the word                                  ``n + 1``
+``word_valid`` at the decoder                               ``n + 2 + k``
+Settings at the decoder's ports judge the hit               ``n + 3 + k``
+``filter_event`` for a dropped hit                          ``n + 8 + k``
+==========================================================  ===============
+
+The receiver hands each captured word to the decoder at its next word
+strobe, 1 to 8 cycles later by the slip. The decoder takes its filter
+decision at the end of cycle ``n + 3 + k``, so 4 to 11 word clock cycles
+(40 to 110 ns) after cycle ``n`` begins.
+
+You can bound the latency from the line in the testbench, whose sampling
+model takes sample ``j`` of cycle ``n`` at ``n x 10 ns + j x 2.5 ns``
+behind the tap delay (Link training, Sampling model). The last bit of a
+word lies 77.5 to 80 ns after the word starts on the line, and the tap
+delay adds at most 127 taps, 3.6 ns at 28 ps a tap. Its cycle begins at
+most 7.5 ns before its sample, so the decision is taken between
+77.5 - 7.5 + 40 = 110 ns and 80 + 3.6 + 110 = 193.6 ns after the word
+starts on the line, plus the jitter of its last edge. A hit whose word
+starts on the line 200 ns or more before a write's command is sent is
+therefore judged by the old settings. On the device, the path from the pin
+to ``link_sample`` through the ``DELAYF`` and the ``IDDRX2F`` is part of the
+link latency that Link training assumes, and the testbench does not model
+the ``IDDRX2F``'s own delay.
+
+Resets
+~~~~~~
+
+The settings are cleared only at configuration and by a write of the
+supervisor's domain-reset register (``0x1004``) that selects the word domain
+(bit 0 for the left side, bit 1 for the right side). Every reset that the
+design starts by itself keeps them. This includes the controlled start after
+a reference loss and return, after either acquisition PLL has lost lock, and
+the hold of the word domains until ``start_done``. A retrain of one link or
+of the side, a link going down or up, a SYNC and a reset of any other domain
+leave them as they are too.
+
+The filter registers of a side have a reset of their own that follows only
+these two causes, and they are off the word domain's reset. While a
+controlled start stops the word clock they hold their values. Once the
+domain is out of reset, a read of a link filter register returns the
+settings, and every hit that the decoders take after their links come up
+again is judged by them.
+
+After a domain-reset write that selects the word domain, write the settings
+again as soon as the domain status register (``0x0002``) shows the domain out
+of reset. A write that arrives earlier is answered with status 1 and changes
+nothing. Every link of the domain then trains for about 1.4 ms (Link
+training, Retrain time) and takes no hit before it is up, so settings written
+within that time apply to every hit.
+
+A write that a reset cuts off is answered with status 1, and the unit may
+have loaded it before the reset. A domain-reset write clears the register
+anyway, but a reset that the design starts keeps whatever the register
+holds. If a filter write is answered with status 1 around a reference loss
+or a PLL loss of lock, read the register after the return or write it again.
 
 Filtered-hit counters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -96,8 +151,10 @@ is read, like the other counters. A hit is dropped in the cycle in which the
 decoder's ``filter_event`` is high. A read returns every hit of its link
 dropped before the cycle in which the request reaches the decoder unit, and
 a hit dropped in that cycle or later is counted in the next value. A read is
-answered within eight cycles. A reset of the word domain clears the
-counters.
+answered within eight cycles. Every reset of the word domain clears the
+counters, the resets that the design starts by itself included, so after a
+reference loss or a PLL loss of lock each counter restarts at 0 while the
+settings are kept.
 
 The counters of a side are kept in a small RAM that one adder updates, and
 each link keeps its latest drops in a pending count of its own. The adder

@@ -32,9 +32,11 @@ Status   Given when
 
 An access with status 1, 2 or 3 changes no register, with one exception. A
 target can perform an access and then enter reset or lose its clock before
-its answer reaches the hub. The answer is then status 1. A reset clears the
-register anyway, but after a clock loss without reset a clear-on-read
-counter may have been cleared. If the answer and the reset or clock loss
+its answer reaches the hub. The answer is then status 1. A reset clears
+most registers anyway, but after a clock loss without reset a clear-on-read
+counter may have been cleared, and a link filter register keeps a write that
+it loaded before a reset that the design starts by itself (Channel filter,
+Resets). If the answer and the reset or clock loss
 reach the hub's input registers in the same cycle, the answer counts and the
 status is 0.
 

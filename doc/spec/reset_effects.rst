@@ -16,8 +16,9 @@ Word clock   Every receiver of the side restarts and trains its link again,
              restart empty, so the merge sees those links absent until they
              come up again in the current epoch. Every filter setting of
              the side returns to 0, so every hit passes, and the
-             filtered-hit counters restart at 0. The word clock keeps
-             running.
+             filtered-hit counters restart at 0. This reset and
+             configuration are the only ones that clear the settings
+             (Channel filter, Resets). The word clock keeps running.
 Merge        Every leaf and node is cleared and every leaf is absent. The 32
              link FIFOs and the burst and side FIFOs restart, so their
              contents are lost, and records are dropped at the burst FIFO
@@ -93,3 +94,9 @@ stops and restarts:
 The time base copies of the word domains are held in reset on both sides of
 their handshake for as long as the word domains are, and reload from the
 second transfer after the restart (Timestamp extension, Time base copies).
+
+The link filter settings of both sides are kept through the restart. Their
+registers stop with the word clock and are not on the word domain's reset,
+so a read after the return gives the settings written before the loss. The
+filtered-hit counters restart at 0 with the rest of the domain (Channel
+filter, Resets).
