@@ -81,6 +81,7 @@ module concentrator_core
   // supervisor and domain resets
   logic supervisor_word_left, supervisor_word_right, supervisor_merge;
   logic supervisor_command, supervisor_sram, supervisor_bridge;
+  logic [1:0] supervisor_settings;
   logic rst_word_left, rst_word_right, rst_merge, rst_command, rst_sram, rst_bridge;
   logic start_request, start_done, supervisor_start, rst_start;
   logic reference_present, bridge_present, reference_lost;
@@ -97,6 +98,7 @@ module concentrator_core
     .reset_word_left(supervisor_word_left), .reset_word_right(supervisor_word_right),
     .reset_merge(supervisor_merge), .reset_command(supervisor_command),
     .reset_sram(supervisor_sram), .reset_bridge(supervisor_bridge),
+    .reset_settings_left(supervisor_settings[0]), .reset_settings_right(supervisor_settings[1]),
     .reference_present, .bridge_present, .reference_lost_flag(reference_lost),
     .reg_request(supervisor_request), .reg_write(supervisor_write),
     .reg_address(supervisor_address), .reg_write_data(supervisor_write_data),
@@ -420,8 +422,14 @@ module concentrator_core
       .reg_read_data(peaks_read_data), .reg_address_error(peaks_error)
     );
 
+    // Give the filter settings a reset of their own that the supervisor
+    // asserts only at configuration and for a host reset of this side
+    logic settings_rst;
+
+    reset_sync settings_reset (.clk(side_clk[side]), .rst_in(supervisor_settings[side]), .rst_out(settings_rst));
+
     link_filters filters (
-      .clk(side_clk[side]), .rst(word_rst[RESET_FILTERS]),
+      .clk(side_clk[side]), .rst(word_rst[RESET_FILTERS]), .settings_rst,
       .filter_event, .channel_mask, .energy_threshold,
       .reg_request(unit_request[1] && filter_select), .reg_write(unit_write),
       .reg_index({unit_address[6], unit_address[3:0]}), .reg_write_data(unit_write_data),

@@ -29,6 +29,10 @@ module supervisor #(
   output logic        reset_sram,
   output logic        reset_bridge,
 
+  // filter settings of each word side, cleared only at configuration and by the register
+  output logic        reset_settings_left,
+  output logic        reset_settings_right,
+
   // status for the register hub and the framer
   output logic        reference_present,
   output logic        bridge_present,
@@ -172,6 +176,8 @@ module supervisor #(
       reset_start      <= 1'b1;
       reset_sram       <= 1'b1;
       reset_bridge     <= 1'b1;
+      reset_settings_left  <= 1'b1;
+      reset_settings_right <= 1'b1;
     end else begin
       reset_word_left  <= links_held   || (pulse_active && pulse_select[0]);
       reset_word_right <= links_held   || (pulse_active && pulse_select[1]);
@@ -184,6 +190,11 @@ module supervisor #(
       // Rerunning it would stop the word clocks under running receivers and
       // shift the word boundary of every trained link.
       reset_start      <= command_held;
+
+      // Clear the filter settings only for a host reset of their side, so
+      // that they survive the controlled start
+      reset_settings_left  <= pulse_active && pulse_select[0];
+      reset_settings_right <= pulse_active && pulse_select[1];
     end
   end
 

@@ -7,6 +7,7 @@ module link_filters
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        settings_rst,     // configuration and host reset of the side only
 
   // decoders
   input  logic [SIDE_LINKS-1:0]       filter_event,
@@ -98,12 +99,14 @@ module link_filters
 
   // Load the settings that drive the decoders, and a copy in a small RAM for
   // the read-back. The RAM is not reset, so a link reads 0 until its first
-  // write since reset.
+  // write since the settings reset. The settings registers keep their values
+  // through the word reset, which only stops their load enables, so the
+  // settings outlast the controlled start.
   logic [SETTING_BITS-1:0] setting_copy [SIDE_LINKS];
   logic [SETTING_BITS-1:0] copy_data;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge settings_rst) begin
+    if (settings_rst) begin
       channel_mask     <= '0;
       energy_threshold <= '0;
       written          <= '0;

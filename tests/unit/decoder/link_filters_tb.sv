@@ -9,6 +9,7 @@ module link_filters_tb;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic settings_rst = 1'b1;
   always #5 clk = ~clk;
 
   logic [LINKS-1:0]       filter_event = '0;
@@ -136,11 +137,33 @@ module link_filters_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
+  // Reset the unit as the design's own resets do, leaving the settings
+  // reset low, and fail when a setting moves in the meantime
+  int moved = 0;
   task automatic reset_unit(input int cycles);
+    logic [LINKS-1:0][15:0] mask_before;
+    logic [LINKS-1:0][6:0]  threshold_before;
+    idle(1);
+    mask_before = channel_mask;
+    threshold_before = energy_threshold;
+    rst = 1'b1;
+    repeat (cycles) begin
+      idle(1);
+      if (channel_mask != mask_before || energy_threshold != threshold_before) moved++;
+    end
+    rst = 1'b0;
+    idle(1);
+    if (channel_mask != mask_before || energy_threshold != threshold_before) moved++;
+  endtask
+
+  // reset the unit and its settings together, as a host reset of the side does
+  task automatic host_reset(input int cycles);
     idle(1);
     rst = 1'b1;
+    settings_rst = 1'b1;
     idle(cycles);
     rst = 1'b0;
+    settings_rst = 1'b0;
   endtask
 
   initial begin
@@ -156,6 +179,7 @@ module link_filters_tb;
     end
     idle(4);
     rst = 1'b0;
+    settings_rst = 1'b0;
     idle(1);
 
     $display("settings written and read back");
@@ -328,6 +352,8 @@ module link_filters_tb;
     for (int link = 0; link < LINKS; link++) read_counter(link, "clear after the read-back round");
 
     $display("reset");
+    access(1'b1, 5'h1F, 32'h0033_0F0F, value, error, request_cycle);
+    settings[15] = 32'h0033_0F0F;
     drive = 1'b1;
     density = 30;
     idle(100);
@@ -337,11 +363,32 @@ module link_filters_tb;
     reset_unit(3);
     bad = 0;
     for (int link = 0; link < LINKS; link++)
-      if (channel_mask[link] != 0 || energy_threshold[link] != 0) bad++;
-    check("reset clears every setting", bad == 0);
+      if ({energy_threshold[link], channel_mask[link]} != settings[link][22:0]) bad++;
+    check("a word reset keeps every setting, in every cycle of the reset and after it", bad == 0 && moved == 0);
     access(1'b0, 5'd0, '0, value, error, request_cycle);
     void'(expected_count(0, request_cycle));
-    check("a counter read in the first cycle after reset reads 0", value == 0 && !error);
+    check("a counter read in the first cycle after a word reset reads 0", value == 0 && !error);
+    for (int link = 0; link < LINKS; link++) begin
+      access(1'b0, 5'(link), '0, value, error, request_cycle);
+      void'(expected_count(link, request_cycle));
+      if (value != 0) bad++;
+      access(1'b0, {1'b1, 4'(link)}, '0, value, error, request_cycle);
+      if (value != settings[link]) bad++;
+    end
+    check("a word reset clears every count and keeps every read-back", bad == 0);
+
+    reset_unit(2);
+    access(1'b0, 5'h1F, '0, value, error, request_cycle);
+    check("a settings read in the first cycle after a word reset returns the setting",
+          value == settings[15] && !error);
+
+    host_reset(3);
+    bad = 0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (channel_mask[link] != 0 || energy_threshold[link] != 0) bad++;
+      settings[link] = '0;
+    end
+    check("a host reset clears every setting", bad == 0);
     for (int link = 0; link < LINKS; link++) begin
       access(1'b0, 5'(link), '0, value, error, request_cycle);
       void'(expected_count(link, request_cycle));
@@ -349,17 +396,21 @@ module link_filters_tb;
       access(1'b0, {1'b1, 4'(link)}, '0, value, error, request_cycle);
       if (value != 0) bad++;
     end
-    check("reset clears every count and every read-back", bad == 0);
+    check("a host reset clears every count and every read-back", bad == 0);
 
-    reset_unit(2);
+    host_reset(2);
     access(1'b0, 5'h1F, '0, value, error, request_cycle);
-    check("a settings read in the first cycle after reset reads 0", value == 0 && !error);
-    reset_unit(2);
+    check("a settings read in the first cycle after a host reset reads 0", value == 0 && !error);
+    host_reset(2);
     access(1'b1, 5'h1A, 32'h0055_1234, value, error, request_cycle);
-    check("a settings write in the first cycle after reset loads", channel_mask[10] == 16'h1234
+    check("a settings write in the first cycle after a host reset loads", channel_mask[10] == 16'h1234
           && energy_threshold[10] == 7'h55 && !error);
     access(1'b0, 5'h1A, '0, value, error, request_cycle);
     check("and reads back", value == 32'h0055_1234);
+    reset_unit(2);
+    access(1'b0, 5'h1A, '0, value, error, request_cycle);
+    check("and reads back in the first cycle after a word reset", value == 32'h0055_1234
+          && channel_mask[10] == 16'h1234 && energy_threshold[10] == 7'h55 && moved == 0);
     reset_unit(2);
     fork
       begin

@@ -75,6 +75,28 @@ else
   exit 1
 fi
 
+# settings that take the word reset, as before, must fail the reset checks
+echo "== link_filters: planted settings on the word reset"
+mkdir -p "$build/planted"
+if ! perl -pe 'BEGIN { $count = 0 }
+    $count += s/posedge clk or posedge settings_rst\)/posedge clk or posedge rst)/;
+    $count += s/if \(settings_rst\) begin/if (rst) begin/;
+    END { exit($count == 2 ? 0 : 1) }' rtl/link/link_filters.sv >"$build/planted/link_filters.sv"; then
+  echo "FAIL: the settings plant did not apply to rtl/link/link_filters.sv"
+  exit 1
+fi
+build link_filters_planted link_filters_tb \
+  rtl/abiuret_pkg.sv "$build/planted/link_filters.sv" tests/unit/decoder/link_filters_tb.sv
+"$build/link_filters_planted/sim" >"$build/link_filters_planted/run.log" 2>&1
+if grep -q "FAIL a word reset keeps every setting" "$build/link_filters_planted/run.log" \
+   && grep -q "^FAIL link_filters_tb" "$build/link_filters_planted/run.log"; then
+  echo "  planted settings on the word reset failed the reset checks as they must"
+else
+  tail -3 "$build/link_filters_planted/run.log"
+  echo "FAIL: link_filters_tb passed settings that a word reset clears"
+  exit 1
+fi
+
 build fifo_peaks fifo_peaks_tb \
   rtl/lib/status_port.sv rtl/link/fifo_peaks.sv tests/unit/decoder/fifo_peaks_tb.sv
 run fifo_peaks fifo_peaks_tb run.log
