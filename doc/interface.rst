@@ -679,9 +679,10 @@ start stops and restarts its word clock        off is never performed after it, 
                                                waits for the 255-cycle settling time, then
                                                is performed once
 Link filter written when a reference loss or   Status 1. The write may have loaded before
-a PLL loss of lock cuts the access off         the reset, and the register keeps what it
-                                               holds through the controlled start. Read it
-                                               after the return or write it again
+a PLL loss of lock cuts the access off         the reset, wholly or in part, and the
+                                               register keeps what it holds through the
+                                               controlled start. Write it again after the
+                                               return
 Eye-scan read of a tap written in the same     Returns the old or the new count
 cycle
 =============================================  ================================================

@@ -139,8 +139,11 @@ within that time apply to every hit.
 A write that a reset cuts off is answered with status 1, and the unit may
 have loaded it before the reset. A domain-reset write clears the register
 anyway, but a reset that the design starts keeps whatever the register
-holds. If a filter write is answered with status 1 around a reference loss
-or a PLL loss of lock, read the register after the return or write it again.
+holds. If the reset asserts in the cycle in which the write loads, some bits
+can take the new value and others keep the old one, and the read-back copy
+can differ from the decoder's settings. If a filter write is answered with
+status 1 around a reference loss or a PLL loss of lock, write it again once
+the domain is out of reset.
 
 Filtered-hit counters
 ~~~~~~~~~~~~~~~~~~~~~
