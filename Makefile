@@ -14,7 +14,7 @@ help:
 	@echo "               netlist smoke test, four-state run, training statistics, Murphi models"
 	@echo "make model     Murphi models of the merge"
 
-CI_CHECKS := lint docs-check decoder-growth interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout tb-short signoff-selftest floorplan-selftest kept-copies-selftest route-seed-selftest mutation
+CI_CHECKS := lint docs-check decoder-growth interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout select-check tb-short signoff-selftest floorplan-selftest kept-copies-selftest route-seed-selftest mutation
 
 test:
 	scripts/run_checks.sh --lane "synth pack kept-copies" $(CI_CHECKS)
@@ -43,9 +43,12 @@ unit-bridge:
 unit-readout:
 	tests/unit/sram/run.sh
 
+select-check:
+	tests/unit/select4/run.sh
+
 mutation:
 	python3 scripts/mutation/mutate.py run --work $(BUILD)/mutation
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help lint test release docs-check unit-decoder unit-bridge unit-readout mutation
+.PHONY: help lint test release docs-check unit-decoder unit-bridge unit-readout select-check mutation
