@@ -5,7 +5,8 @@ SIGNOFF_SEEDS ?= $(SEED) $(FLOW_OTHER_SEEDS)
 SIGNOFF_EXPORT_FILE = $(FLOW_DIR)/export_seed$(SEED).json
 SIGNOFF_DIR = $(FLOW_DIR)/signoff_seed$(SEED)
 
-.PHONY: setup-report signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-seeds signoff-selftest
+.PHONY: setup-report signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-flags signoff-seeds \
+  signoff-selftest
 
 # Routed export of one seed, written by the pnr run itself
 signoff-export:
@@ -28,6 +29,11 @@ signoff-start: signoff-export
 	$(SIGNOFF_CHECK) start --export $(SIGNOFF_EXPORT_FILE) --netlist $(FLOW_DIR)/abiuret.json \
 	  | tee $(SIGNOFF_DIR)/start.txt
 
+# Half-period path of each bridge flag, which nextpnr times as a whole period
+signoff-flags: signoff-export
+	python3 tests/unit/bridge/io_cells.py --label flags --export $(SIGNOFF_EXPORT_FILE) --lpf $(FLOW_LPF) \
+	  | tee $(SIGNOFF_DIR)/flags.txt
+
 # Every setup endpoint below the margin, grouped by launching and capturing unit
 SETUP_MARGIN_NS ?= 1.0
 setup-report: signoff-export
@@ -38,7 +44,7 @@ setup-report: signoff-export
 
 signoff:
 	@status=0; \
-	for check in hold crossings start; do \
+	for check in hold crossings start flags; do \
 	  $(MAKE) --no-print-directory signoff-$$check SEED=$(SEED) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: seed $(SEED) PASS"; else echo "signoff: seed $(SEED) FAIL"; fi; \
@@ -51,14 +57,14 @@ signoff-seeds:
 	for seed in $(SIGNOFF_SEEDS); do \
 	  echo "signoff-seeds: checking seed $$seed"; \
 	  rm -f $(FLOW_DIR)/signoff_seed$$seed/hold.txt $(FLOW_DIR)/signoff_seed$$seed/crossings.txt \
-	    $(FLOW_DIR)/signoff_seed$$seed/start.txt; \
+	    $(FLOW_DIR)/signoff_seed$$seed/start.txt $(FLOW_DIR)/signoff_seed$$seed/flags.txt; \
 	  if $(MAKE) --no-print-directory signoff SEED=$$seed > $(FLOW_DIR)/signoff_seed$$seed.txt 2>&1; then \
 	    verdict=PASS; \
 	    if [ $$seed = $(SEED) ]; then committed=1; else passed=$$((passed + 1)); fi; \
 	  else \
 	    verdict=FAIL; \
 	  fi; \
-	  for check in hold crossings start; do \
+	  for check in hold crossings start flags; do \
 	    line=$$(grep -h "^$$check: \(PASS\|FAIL\)" $(FLOW_DIR)/signoff_seed$$seed/$$check.txt 2>/dev/null | tail -n 1 || true); \
 	    echo "signoff-seeds: seed $$seed $${line:-$$check: FAIL: no result}"; \
 	  done; \

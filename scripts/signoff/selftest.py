@@ -11,6 +11,7 @@ from pathlib import Path
 DEVICE = ["--85k", "--package", "CABGA554", "--speed", "7"]
 CASES = Path("tests/cases/signoff")
 CHECK = ["python3", "scripts/signoff/timing_check.py"]
+FLAGS = ["python3", "tests/unit/bridge/io_cells.py", "--label", "flags"]
 
 # Test designs: name, top, sources, parameter, constraints
 DESIGNS = {
@@ -140,6 +141,55 @@ def main():
         verdict = "ok" if result.returncode != 0 else "WRONG"
         failures += verdict != "ok"
         print(f"selftest: {label:<18} should fail: {last}  [{verdict}]", flush=True)
+
+    # The bridge flag check on the I/O cells alone, routed by the unit test's own flow
+    print("selftest: building the bridge I/O cells", flush=True)
+    bridge = work / "bridge"
+    result = run(["tests/unit/bridge/io_cells.sh"], log=work / "bridge_io_cells.txt",
+                 env=dict(os.environ, BRIDGE_BUILD=str(bridge)))
+    cells = bridge / "io_cells"
+    if result.returncode != 0 or not (cells / "export.json").is_file():
+        raise SystemExit(f"selftest: FAIL: bridge I/O cells: {result.stdout.strip()[-400:]}")
+    flag_export = json.loads((cells / "export.json").read_text())
+    flag_lpf = cells / "bridge.lpf"
+
+    # Lengthen the rxf_n route so that nextpnr's arrival passes the limit
+    long_route = json.loads(json.dumps(flag_export))
+    flag_net = long_route["cells"]["bridge_rxf_n$tr_io$IOL"]["ports"]["INFF"]["net"]
+    long_route["nets"][flag_net]["users"][0]["max"] = 1000
+    (work / "flag_long_export.json").write_text(json.dumps(long_route))
+
+    # Drop the routed load of the rxf_n register, and cut the net at the fabric register
+    unrouted = json.loads(json.dumps(flag_export))
+    unrouted["nets"][flag_net]["users"] = []
+    (work / "flag_unrouted_export.json").write_text(json.dumps(unrouted))
+    cut = json.loads(json.dumps(flag_export))
+    cut["cells"]["bridge_io.rxf_n_TRELLIS_FF_Q"]["ports"]["M"]["net"] = None
+    (work / "flag_cut_export.json").write_text(json.dumps(cut))
+
+    text = (cells / "export.json").read_text()
+    (work / "flag_broken_export.json").write_text(text[: len(text) // 2])
+    lpf = flag_lpf.read_text().replace('LOCATE COMP "bridge_rxf_n" SITE "B13";', 'LOCATE COMP "bridge_rxf_n" SITE B13;')
+    if lpf == flag_lpf.read_text():
+        raise SystemExit("selftest: FAIL: the rxf_n pin line was not found to break")
+    (work / "flag_broken.lpf").write_text(lpf)
+
+    flag_cases = [
+        ("clean flag export", 0, ["--export", str(cells / "export.json"), "--lpf", str(flag_lpf)]),
+        ("long flag route", 1, ["--export", str(work / "flag_long_export.json"), "--lpf", str(flag_lpf)]),
+        ("unrouted flag", 1, ["--export", str(work / "flag_unrouted_export.json"), "--lpf", str(flag_lpf)]),
+        ("cut flag path", 1, ["--export", str(work / "flag_cut_export.json"), "--lpf", str(flag_lpf)]),
+        ("missing export", 1, ["--export", str(work / "absent.json"), "--lpf", str(flag_lpf)]),
+        ("cut export", 1, ["--export", str(work / "flag_broken_export.json"), "--lpf", str(flag_lpf)]),
+        ("unparsed pin line", 1, ["--export", str(cells / "export.json"), "--lpf", str(work / "flag_broken.lpf")]),
+    ]
+    for label, expected, arguments in flag_cases:
+        result = run(FLAGS + arguments)
+        last = (result.stdout.strip().splitlines() or [result.stderr.strip()[-200:]])[-1]
+        verdict = "ok" if (result.returncode == 0) == (expected == 0) else "WRONG"
+        failures += verdict != "ok"
+        wanted = "pass" if expected == 0 else "fail"
+        print(f"selftest: flags      on {label:<24} should {wanted}: {last}  [{verdict}]", flush=True)
 
     if failures:
         print(f"selftest: FAIL: {failures} checks gave the wrong verdict")

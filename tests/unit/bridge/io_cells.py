@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Bridge I/O register check on a packed netlist
+# Bridge I/O register check on a packed or routed design
 
 import argparse
 import json
@@ -10,15 +10,25 @@ CLOCK_PIN = "bridge_clock"
 CONSTANT_PINS = {"bridge_siwu_n", "bridge_reset_n"}
 FLAG_PINS = {"bridge_txe_n", "bridge_rxf_n"}
 
-# Longest route from a flag's I/O register to its fabric register, and the
+# Latest arrival at a flag's fabric register as nextpnr counts it, and the
 # farthest tile that register may be placed at, in rows or columns
-FLAG_ROUTE_LIMIT_NS = 1.40
+FLAG_ARRIVAL_LIMIT_NS = 1.40
 FLAG_TILE_DISTANCE = 2
 TILE = re.compile(r"^X(\d+)/Y(\d+)/")
 
+# nextpnr-ecp5 gives every I/O register this clock to output time and counts
+# it in its arrival at the fabric register, which is the figure held to the
+# limit. The routed export carries the route alone, so the time is added back.
+NEXTPNR_IO_CLOCK_TO_OUTPUT_NS = 0.500
+
+# Placement strength of a BEL fixed by a constraint, as the export gives it
+STRENGTH_USER = 6
+
+label = "io-cells"
+
 
 def fail(message):
-    print(f"io-cells: FAIL {message}")
+    print(f"{label}: FAIL {message}")
     sys.exit(1)
 
 
@@ -43,29 +53,80 @@ def read_pins(lpf_path):
     return pins
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="JSON written by nextpnr-ecp5 --pack-only --write")
-    parser.add_argument("--lpf", required=True)
-    parser.add_argument("--report", help="report JSON of nextpnr-ecp5 after routing the same design")
-    args = parser.parse_args()
-
-    pins = read_pins(args.lpf)
-    print(f"io-cells: {len(pins)} bridge pins in {args.lpf}")
-
+def read_netlist(path):
     try:
-        with open(args.netlist) as netlist_file:
+        with open(path) as netlist_file:
             netlist = json.load(netlist_file)
     except (OSError, ValueError) as error:
-        fail(f"cannot read {args.netlist}: {error}")
+        fail(f"cannot read {path}: {error}")
     modules = list(netlist.get("modules", {}).values())
     if len(modules) != 1:
-        fail(f"expected one module in {args.netlist}, found {len(modules)}")
-    cells = modules[0]["cells"]
+        fail(f"expected one module in {path}, found {len(modules)}")
     net_names = {}
     for name, net in modules[0]["netnames"].items():
         for bit in net["bits"]:
             net_names.setdefault(bit, name)
+    return modules[0]["cells"], net_names
+
+
+def read_export(path):
+    # Put a routed export of scripts/signoff/export_routing.py into the form of
+    # a packed netlist, with net names for bits, and keep its routes by driver
+    try:
+        with open(path) as export_file:
+            export = json.load(export_file)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+    if not isinstance(export, dict) or export.get("tool") != "nextpnr-ecp5" \
+            or not isinstance(export.get("cells"), dict) or not isinstance(export.get("nets"), dict):
+        fail(f"{path} is not a routed design export")
+    cells = {}
+    try:
+        for name, cell in export["cells"].items():
+            attributes = dict(cell["attrs"])
+            # Only I/O cells and cells fixed by a constraint carry a BEL in a packed netlist
+            fixed = int(str(attributes.get("BEL_STRENGTH", "0")), 2) == STRENGTH_USER
+            if fixed or cell["type"] in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+                attributes["BEL"] = cell["bel"]
+            cells[name] = {
+                "type": cell["type"],
+                "attributes": attributes,
+                "parameters": cell["params"],
+                "connections": {port: [pin["net"]] for port, pin in cell["ports"].items() if pin["net"]},
+                "port_directions": {port: "input" if pin["direction"] == "PORT_IN" else "output"
+                                    for port, pin in cell["ports"].items()},
+            }
+        routes = {}
+        for name, net in export["nets"].items():
+            if net["driver"] is not None:
+                routes[tuple(net["driver"])] = net["users"]
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"{path} is not a routed design export ({error!r})")
+    return cells, {name: name for name in export["nets"]}, routes
+
+
+def main():
+    global label
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", help="JSON written by nextpnr-ecp5 --pack-only --write")
+    parser.add_argument("--export", help="routed design from scripts/signoff/export_routing.py")
+    parser.add_argument("--lpf", required=True)
+    parser.add_argument("--report", help="report JSON of nextpnr-ecp5 after routing the same design")
+    parser.add_argument("--label", default=label, help="prefix of every result line")
+    args = parser.parse_args()
+    label = args.label
+    if not args.netlist and not args.export:
+        fail("give --netlist or --export")
+
+    pins = read_pins(args.lpf)
+    print(f"{label}: {len(pins)} bridge pins in {args.lpf}")
+
+    routes = None
+    if args.export:
+        cells, net_names, routes = read_export(args.export)
+        print(f"{label}: {len(cells)} cells, {len(routes)} routed nets in {args.export}")
+    if args.netlist:
+        cells, net_names = read_netlist(args.netlist)
 
     # index the pads and the I/O logic by location, and every cell input by net
     pads = {}
@@ -91,6 +152,7 @@ def main():
 
     clocks = set()
     flags = {}
+    fabric = {}
     counts = {"output": 0, "bidirectional": 0, "flag": 0, "constant": 0}
     for port, site in sorted(pins.items()):
         if site not in pads:
@@ -146,7 +208,8 @@ def main():
                 fail(f"{port}: fabric register {user_name} is fixed {distance} tiles from its pad, "
                      f"limit {FLAG_TILE_DISTANCE}")
             flags[logic_name] = port
-            print(f"io-cells: {port} falling edge in {logic_name}, rising edge in {user_name} "
+            fabric[port] = (user_name, user_port)
+            print(f"{label}: {port} falling edge in {logic_name}, rising edge in {user_name} "
                   f"at {user['attributes']['BEL']}")
             counts["flag"] += 1
             continue
@@ -175,29 +238,58 @@ def main():
     if len(clocks) != 1:
         fail(f"bridge I/O registers use {len(clocks)} clock nets: {', '.join(sorted(clocks))}")
     summary = ", ".join(f"{count} {kind}" for kind, count in counts.items())
-    print(f"io-cells: every bridge pin registered in its I/O cell on {clocks.pop()} ({summary})")
+    print(f"{label}: every bridge pin registered in its I/O cell on {clocks.pop()} ({summary})")
 
-    # route from each flag's I/O register to its fabric register
+    # arrival at each flag's fabric register, from nextpnr's report or the export
+    reported = {}
     if args.report:
         try:
             with open(args.report) as report_file:
                 report = json.load(report_file)
         except (OSError, ValueError) as error:
             fail(f"cannot read {args.report}: {error}")
-        routes = {}
         for net in report.get("detailed_net_timings", []):
             if net.get("driver") in flags and net.get("port") == "INFF":
-                routes[flags[net["driver"]]] = [endpoint["delay"][-1] for endpoint in net["endpoints"]]
-        for port in sorted(FLAG_PINS):
-            delays = routes.get(port)
+                reported[flags[net["driver"]]] = [endpoint["delay"][-1] for endpoint in net["endpoints"]]
+    exported = {}
+    if routes is not None:
+        for logic_name, port in flags.items():
+            users = routes.get((logic_name, "INFF"), [])
+            if len(users) != 1 or not users[0].get("routed") \
+                    or (users[0]["cell"], users[0]["port"]) != fabric[port]:
+                fail(f"{port}: no single routed load of its I/O register in {args.export}")
+            exported[port] = users[0]["max"] / 1000
+
+    arrivals = {}
+    for port in sorted(FLAG_PINS):
+        if not args.report and routes is None:
+            break
+        if args.report:
+            delays = reported.get(port)
             if not delays or len(delays) != 1:
                 fail(f"{port}: no single routed load of its I/O register in {args.report}")
-            status = "ok" if delays[0] <= FLAG_ROUTE_LIMIT_NS else "FAIL"
-            print(f"io-cells: {port} route to its fabric register {delays[0]:.3f} ns, "
-                  f"limit {FLAG_ROUTE_LIMIT_NS:.2f} ns, {status}")
-            if status != "ok":
-                fail(f"{port}: route to its fabric register longer than {FLAG_ROUTE_LIMIT_NS:.2f} ns")
-    print("io-cells: PASS")
+            arrival = delays[0]
+        if routes is not None:
+            route = exported[port]
+            if not args.report:
+                arrival = route + NEXTPNR_IO_CLOCK_TO_OUTPUT_NS
+            elif abs(arrival - route - NEXTPNR_IO_CLOCK_TO_OUTPUT_NS) > 0.001:
+                fail(f"{port}: nextpnr's arrival {arrival:.3f} ns is not the exported route {route:.3f} ns "
+                     f"plus {NEXTPNR_IO_CLOCK_TO_OUTPUT_NS:.3f} ns")
+            parts = f" (route {route:.3f} ns)"
+        else:
+            parts = ""
+        status = "ok" if arrival <= FLAG_ARRIVAL_LIMIT_NS else "FAIL"
+        print(f"{label}: {port} arrival at its fabric register {arrival:.3f} ns{parts}, "
+              f"limit {FLAG_ARRIVAL_LIMIT_NS:.2f} ns, margin {FLAG_ARRIVAL_LIMIT_NS - arrival:.3f} ns, {status}")
+        arrivals[port] = arrival
+
+    # Give both figures on the closing line, which the sign-off summary shows
+    figures = ", ".join(f"{port} {arrival:.3f} ns" for port, arrival in sorted(arrivals.items()))
+    over = [port for port, arrival in arrivals.items() if arrival > FLAG_ARRIVAL_LIMIT_NS]
+    if over:
+        fail(f"{figures}, limit {FLAG_ARRIVAL_LIMIT_NS:.2f} ns, {' and '.join(sorted(over))} over the limit")
+    print(f"{label}: PASS" + (f": {figures}, limit {FLAG_ARRIVAL_LIMIT_NS:.2f} ns" if arrivals else ""))
 
 
 if __name__ == "__main__":

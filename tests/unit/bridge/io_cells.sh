@@ -39,15 +39,20 @@ if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$build/io_top.json"
 fi
 
 # Each flag's fabric register sits at a fixed BEL, so its route is the same
-# in the whole design unless the router has to go round other nets
+# in the whole design unless the router has to go round other nets. make
+# signoff-flags checks the routes of the whole design.
 echo "io-cells: placing and routing on the bridge pins"
-rm -f "$build/report.json"
-if ! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$build/io_top.json" --lpf "$build/bridge.lpf" \
-    --seed 1 --report "$build/report.json" --detailed-timing-report -q -l "$build/route.log" >/dev/null 2>&1; then
+rm -f "$build/report.json" "$build/export.json"
+if ! SIGNOFF_EXPORT="$build/export.json" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$build/io_top.json" --lpf "$build/bridge.lpf" --seed 1 --report "$build/report.json" \
+    --detailed-timing-report --post-route "$root/scripts/signoff/export_routing.py" \
+    -q -l "$build/route.log" >/dev/null 2>&1; then
   grep -i error "$build/route.log" | head -5
   echo "io-cells: FAIL nextpnr routing"
   exit 1
 fi
 
+# Give the routed export too, so that nextpnr's arrival is compared with the
+# exported route that the whole-design check reads
 python3 "$root/tests/unit/bridge/io_cells.py" --netlist "$build/packed.json" --lpf "$build/bridge.lpf" \
-  --report "$build/report.json"
+  --report "$build/report.json" --export "$build/export.json"
