@@ -2,11 +2,11 @@ Timing Sign-Off
 ===============
 
 nextpnr-ecp5 times every register-to-register path inside each fabric clock
-and reports the result per clock. Three more checks run on the routed design
-and cover what nextpnr leaves out: hold, the clock-domain crossings and the
-controlled deserializer start. The interfaces to the SRAM, the bridge, the
-links and the front-end commands are not timed by any tool here, so each has a
-budget below. Every figure in a budget is marked with its source:
+and reports the result per clock. Four more checks run on the routed design
+and cover what nextpnr leaves out: hold, the clock-domain crossings, the
+controlled deserializer start and the half-period paths of the bridge flags.
+The interfaces to the SRAM, the bridge, the links and the front-end commands
+are not timed by any tool here, so each has a budget below. Every figure in a budget is marked with its source:
 
 =========  ==================================================================
 Mark       Source
@@ -27,7 +27,7 @@ place and route with ``make pnr`` or ``make pnr-seeds``, then run:
 ==========================  ====================================================
 Target                      Result
 ==========================  ====================================================
-``make signoff SEED=n``     Hold, crossings and start check of seed ``n``
+``make signoff SEED=n``     Hold, crossings, start and flag check of seed ``n``
 ``make signoff-seeds``      The same for the committed seed and the three others
 ``make signoff-selftest``   The checks on planted faults in
                             ``tests/cases/signoff``, where each must fail
@@ -40,7 +40,7 @@ runs the post-route script and writes the configuration and the report before
 it exits with an error on a missed clock target, so every routed seed has its
 export. The checks refuse an export that is older than the synthesis netlist.
 
-``make signoff-seeds`` runs the three checks on every seed in
+``make signoff-seeds`` runs the four checks on every seed in
 ``SIGNOFF_SEEDS`` (the committed seed and the three others by default),
 whether or not nextpnr met its clock targets on that seed, and prints the
 result of every check of every seed. Its verdict is separate from that of
@@ -628,13 +628,53 @@ clock to output time of 0.5 ns, and its report of the bridge I/O cells lists
 no falling-edge path. It therefore gives the path from the falling-edge
 register a whole period and would place the fabric register anywhere. Each
 fabric register is therefore fixed at a BEL beside its pin (``X74/Y2`` for
-C14, ``X76/Y2`` for B13). ``make unit-bridge`` packs, places and routes the
-bridge I/O cells alone on their pins (``tests/unit/bridge/io_cells.sh``). It
-fails unless each flag's input register takes the falling edge and drives
-only its fabric register, that register is fixed within two tiles of the
-pin, and the route between them is at most 1.40 ns. On seed 1 the routes
-were 1.342 ns for ``txe_n`` and 1.317 ns for ``rxf_n``. In the whole design
-no tool checks this route.
+C14, ``X76/Y2`` for B13), and the flag check bounds the path on the routed
+design. For each flag it requires:
+
+- the input register in the I/O cell, on the falling edge, with exactly one
+  load, the data input of a fabric register on the rising edge of the same
+  clock;
+- that register fixed by its constraint within two tiles of the pin;
+- nextpnr's arrival at that register, its 0.5 ns clock to output plus the
+  routed delay, of at most 1.40 ns.
+
+The arrival counts nextpnr's 0.5 ns where the resolution time above counts
+the database's 0.419 ns on its own line, so the rule holds the route itself
+to 0.90 ns, and the route line of 1.40 ns keeps 0.5 ns in hand. The check
+also requires every other bridge pin to be registered in its I/O cell.
+
+The check is ``tests/unit/bridge/io_cells.py``, and two targets run it:
+
+- ``make unit-bridge`` places and routes the bridge I/O cells alone on their
+  pins (``tests/unit/bridge/io_cells.sh``). There it also requires nextpnr's
+  reported arrival to equal the exported route plus 0.5 ns, which ties the
+  added clock to output time to the tool.
+- ``make signoff-flags SEED=n`` reads the routed export of seed ``n``, and
+  ``make signoff`` and ``make signoff-seeds`` include it. The result line
+  gives the arrival of both flags.
+
+It fails on a missing or unreadable export, a bridge pin line of the
+constraints that it cannot parse, a flag path that is missing or not routed,
+and an arrival over 1.40 ns. ``make signoff-selftest`` shows each of these on
+copies of the I/O cells' export, one with the ``rxf_n`` route lengthened to
+1.0 ns.
+
+The routed seeds of ``b5c09a2`` give these arrivals, with the route in
+parentheses (``make signoff-seeds SIGNOFF_SEEDS="8 1 2 3 4"`` with the check
+of ``de692ce``, and ``make unit-bridge`` for the I/O cells alone):
+
+======================  ===================  ===================  ======
+Routed design           ``rxf_n``            ``txe_n``            Result
+======================  ===================  ===================  ======
+I/O cells alone         1.317 (0.817) ns     1.342 (0.842) ns     Pass
+Seeds 1, 3, 4 and 8     1.317 (0.817) ns     1.342 (0.842) ns     Pass
+Seed 2                  1.567 (1.067) ns     1.342 (0.842) ns     Fail
+======================  ===================  ===================  ======
+
+On seed 2 the router took the ``rxf_n`` route round a wire that another net
+held, through two more pips. The route of 1.067 ns still leaves about 2.4 ns
+of resolution time against the 2.06 ns above, but the arrival is over the
+check's limit.
 
 Every figure enters each check once, so it can be wrong by the margin of the
 checks that it worsens before the budget fails:
@@ -760,8 +800,9 @@ Open points
   the assumed figures, and the flag inputs 4.52 ns against the two falling
   edges that may take them. The flag synchronizers' MTBF of about 3,100
   years rests on an assumed resolution time constant and keeps its bound of
-  1,000 years only up to 51.4 ps. Their route to the fabric registers is
-  checked on the I/O cells alone, not in the whole design. The PLL reset
+  1,000 years only up to 51.4 ps. The flag check holds their arrival at
+  the fabric registers to 1.40 ns on every routed seed, and seed 2 of
+  ``b5c09a2`` fails it on ``rxf_n`` at 1.567 ns. The PLL reset
   pulse on a short bridge clock loss has not been checked against the data
   sheet's minimum reset width.
 - The start check shows the spread of the start pins, not the edge on which
