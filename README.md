@@ -402,11 +402,18 @@ reported with its cause. The list is empty.
     (`runs/pnr-full-twentieth.md`). The decoder trim was run against
     `fde04c0` with `tests/unit/decoder/lockstep/run.sh --reference fde04c0`
     (52 runs agree, `runs/decoder-area.md`), but that harness leaves the
-    filter ports open and allows status changes two cycles late. A stricter
-    every-cycle comparison with random masks and thresholds, and the
-    every-cycle comparison of the merge tree with its previous RTL, were run
-    from harnesses kept outside the repository and cannot be repeated from
-    it.
+    filter ports open and allows status changes two cycles late. The
+    stricter comparisons are now in the repository and compare every output
+    in every cycle. `tests/unit/decoder/every_cycle/run.sh` drives random
+    channel masks and energy thresholds into the decoder and that of
+    `fde04c0` (26 runs, 88 million cycles), and
+    `tests/unit/merge/every_cycle/run.sh` runs the merge tree beside that of
+    `fde04c0`, the parent of the shared floor copy, on the merge bench's
+    scenario generators (260 runs). Both agree on the RTL of `b5c09a2` and
+    fail on planted faults (`runs/comparison-harnesses.md`). They need the
+    repository's history and are not part of `make test`. The decoder
+    comparison keeps words eight cycles apart, and a merge floor one cycle
+    younger was caught only by `fifty_hours` and one other run.
 33. The top-level filter checks bound the receiver and decoder latency by
     1 us when they decide which settings judged a hit sent before a write,
     a figure that the specification does not state. A filter write answered
@@ -421,9 +428,13 @@ reported with its cause. The list is empty.
 35. The receiver side's four-way selects are two kept LUT4 cells a bit
     (`rtl/lib/select4.sv`) in synthesis and a plain select in simulation,
     because thousands of LUT instances made the Verilator build of a side
-    take most of an hour. Their truth tables were checked against the select
-    in a bench kept outside the repository, and only the netlist smoke test
-    runs the mapped cells.
+    take most of an hour. `make select-check`, part of `make test`, maps the
+    select at widths 1, 3 and 17, requires two LUT4 a bit, and compares the
+    mapped cells under yosys's LUT4 model with the plain select over the
+    whole truth table at widths 1 and 3 and on 50,000 random vectors at
+    width 17. It fails on a planted wrong INIT
+    (`runs/comparison-harnesses.md`). In the whole design only the netlist
+    smoke test runs the mapped cells.
 36. The filter counters take their visit from the registered request, so a
     filter register is answered three cycles after the request is taken,
     one cycle later than before, and every drop passes two registers before
