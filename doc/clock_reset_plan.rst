@@ -60,11 +60,15 @@ Burst FIFO write side   ``merge_burst_reset``     The merge reset, synchronized 
 Command                 ``command_reset``         Power-up, reference or PLL loss, the
                                                   domain-reset register. The command
                                                   unit enters reset two cycles after it
-Start sequencer         ``start_reset``           The whole acquisition side only. It
-                                                  also resets the command outputs and
-                                                  the training mask, so a command reset
-                                                  alone leaves the word clocks running
-                                                  and lets a started frame finish
+Start sequencer         ``start_reset``           The whole acquisition side only, so a
+                                                  command reset alone leaves the word
+                                                  clocks running. The command unit
+                                                  enters reset two cycles after it too
+Command outputs         ``command_output_reset``  Power-up, and from a reference loss
+                                                  until the command domain is released.
+                                                  The only reset of the serializers, the
+                                                  output registers in the core and the
+                                                  I/O cells, and the training mask
 SRAM                    ``sram_reset``            Power-up, bridge clock or output PLL
                                                   loss, the domain-reset register
 Bridge                  ``bridge_reset``          As the SRAM domain
@@ -72,6 +76,23 @@ Delivered epoch         ``record_count_reset``    SRAM and bridge reset together
                                                   output record totals have no reset
 Supervisor              None                      Configuration only
 ======================  ========================  ========================================
+
+The command unit takes all three command-domain resets. The command output
+reset clears the serializers, their SYNC hold counter, the output registers
+and the training mask directly, and the I/O registers of ``command_p`` at
+the top level through the core's ``command_out_reset``. The rest of the unit
+(request synchronizers, opcode copies, frame owners, done flags, SYNC and raw
+requests, register port) takes an internal reset, ``rst_unit``. The OR of the
+command and start resets passes a two-stage ``sync_bits`` (``reset_seen``)
+that only the command output reset clears, and ``rst_unit`` is that OR while
+the synchronizer's output (``running``) is low. ``running`` falls on the
+second edge after either reset asserts, and from then on no frame starts and
+``rst_unit`` is asserted, so no input of a serializer changes between clock
+edges. ``rst_unit`` falls with the later release, and ``running`` rises two
+edges after it. The command domain reset lasts at least 64 oscillator cycles
+and the start reset longer, far more than the two stages, so the AND cannot
+glitch. On a reference loss the command output reset clears ``reset_seen``
+at once, so the unit is in reset even when the command clock has stopped.
 
 The SRAM reset reaches its units through five copies of ``rst_sram``, one
 each for the burst and side FIFO read sides, the SRAM controller, the framer,

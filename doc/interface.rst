@@ -96,6 +96,14 @@ Output ``b`` drives front-end board ``b``. The four outputs leave flip-flops
 in their I/O cells on the same command clock edge. The line is low when idle,
 and the frames are given in the Command frames section.
 
+The I/O flip-flops take the core's ``command_out`` one command clock edge
+later. They are cleared asynchronously by the core's ``command_out_reset``,
+which is the command output reset after its synchronizer, and by nothing
+else. That reset asserts only at configuration and on a reference loss, so a
+frame that has started reaches the pin whole through a command domain reset,
+a loss of lock and the controlled start. What the line does on a reference
+loss is given in the Command outputs through resets subsection.
+
 ============  =========  ===  ====  ========  =======
 Port          Direction  Pin  Bank  Standard  Clock
 ============  =========  ===  ====  ========  =======
@@ -386,8 +394,9 @@ Address  Name             Access  Reset         Contents
                                                 last accepted command
 0x2002   Training mask    RO      0             Bit ``n`` set while chip ``n`` has been sent
                                                 TRAIN_ON and no TRAIN_OFF since. Kept
-                                                through a reset of the command domain
-                                                alone
+                                                through a command domain reset, a loss
+                                                of lock and the controlled start. Cleared
+                                                at configuration and by a reference loss
 0x2003   Epoch            RO      0             Bit 31 epoch valid, bits 11:0 epoch number
 0x2004   Epoch start low  RO      0             Epoch start bits 31:0, in 1.25 ns units
 0x2005   Epoch start      RO      0             Epoch start bits 47:32
@@ -660,8 +669,19 @@ domain                                         0.8 us) after the write is perfor
 Domain reset written that selects the command  The time base restarts and the startup SYNC
 domain while links train                       starts the next epoch. The word clocks keep
                                                running and every training goes on, with a
-                                               training frame that the reset cut off sent
-                                               again
+                                               training frame whose done the reset cleared
+                                               sent again
+Loss of lock of an acquisition PLL while a     The frame is finished and followed by the
+frame is on a command output                   idle gap, and the training mask is kept.
+                                               New frames stop as for a command domain
+                                               reset, and the first frame after the
+                                               release is the startup SYNC (Command outputs
+                                               through resets)
+Reference loss while a frame is on a command   The frame is cut where the chips' clock
+output                                         stops, the line goes low with the command
+                                               output reset and the training mask is
+                                               cleared. The first frame after the return
+                                               is the startup SYNC
 Access to a word domain while the controlled   Status 1. An access that the restart cuts
 start stops and restarts its word clock        off is never performed after it, and the
                                                first access after the domain leaves reset

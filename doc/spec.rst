@@ -85,6 +85,103 @@ A SYNC is always a broadcast. It waits until all four command outputs are idle
 and then starts on all four in the same command clock cycle, so the chips of
 all boards zero their counters in the same reference cycle.
 
+Command outputs through resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As long as the reference is present, every frame is sent whole. A frame that
+has started goes out to its parity bit and is followed by at least four idle
+cycles, whatever reset asserts meanwhile. Three resets of the supervisor act
+on the command unit, each synchronized into the command domain by its own
+``reset_sync``:
+
+============================  ========================================  ==========================================
+Reset                         Asserted                                  Effect on the command outputs
+============================  ========================================  ==========================================
+Command output                At configuration, and from a reference    Clears the serializers, the output
+(``reset_command_output``)    loss until the command domain is          registers, the I/O registers of
+                              released                                  ``command_p`` and the training mask at once
+Start sequencer               From configuration, a reference loss or   Stops new frames. The frame under way and
+(``reset_start``)             a loss of lock of either acquisition PLL  the training mask are kept
+                              until the reference and both locks have
+                              been present for 1,024 oscillator cycles
+Command domain                As the start sequencer, and for 64        Stops new frames. The frame under way and
+(``reset_command``)           oscillator cycles from the domain-reset   the training mask are kept
+                              register
+============================  ========================================  ==========================================
+
+The command unit enters its reset on the second command clock edge after
+the command domain reset or the start reset asserts at the unit. A frame can
+still start on the first or the second edge, and none starts from the third
+edge on. The unit leaves its reset with the later of the two releases, and
+no frame starts before the third command clock edge after it. The first
+frame after the release is the startup SYNC (Timestamp extension, Command
+unit). Neither reset clears a serializer, an output register or the training
+mask, and neither does the controlled start, which runs in the start
+sequencer and does not touch the command outputs.
+
+Loss of lock
+^^^^^^^^^^^^
+
+When either acquisition PLL loses lock while the reference is present, the
+supervisor asserts the command domain and start resets on the fourth or
+fifth oscillator edge after the lock falls, but not the command output reset.
+The chips keep their clock, which is the reference. The frame under way is
+finished and followed by the idle gap, and no other frame starts until the
+command domain is released again, 1,024 oscillator cycles (26 us) after both
+locks are back. The right PLL does not drive the command clock. The left PLL
+does, and while it is unlocked its output is not held in phase with the
+reference, so the rest of a frame under way is sent without the sampling
+margin of the timing document (Command outputs).
+
+The training mask is kept through a loss of lock. The chips run on the
+reference and receive every frame whole, so each chip stays in the state that
+its last frame left it in, and the mask still describes it. The startup SYNC
+after the release takes its silent mask from it, as after a command domain
+reset alone, and every receiver then trains its link again, starting with
+TRAIN_ON. A mask cleared at the loss would show chips that are still in
+training as out of it until their next TRAIN_ON.
+
+Reference loss
+^^^^^^^^^^^^^^
+
+The command clock comes from the left PLL, which is locked to the reference,
+and the chips run on the same reference, so a reference loss takes away the
+chips' clock as well. The supervisor sees the loss after 32 oscillator cycles
+without a reference edge. It asserts the command output reset on the 36th to
+38th oscillator edge after the last reference edge (0.90 to 0.98 us at
+38.75 MHz), and the command domain and start resets one oscillator cycle
+later. On each command output:
+
+* A chip samples the line on the reference, so it has sampled at most the
+  bits launched before the last reference edge. A frame under way is cut
+  there. What a chip does with a frame that it had partly received when its
+  clock stopped is not specified.
+* Until the command output reset asserts, the line carries whatever the
+  command clock launches. If the command clock stops with the reference, the
+  line keeps the last bit launched. If the left PLL keeps its output running
+  without a reference, the command unit goes on sending until the reset.
+  None of these bits meets a chip clock edge.
+* The command output reset clears the I/O registers without a clock edge, so
+  every line goes low at that moment and stays low until the first frame
+  after the return.
+* When the reference returns, the line is already low. The command domain is
+  released after the reference has been present and both acquisition PLLs
+  locked for 1,024 oscillator cycles, and the first frame is the startup
+  SYNC, whole and on all four outputs in the same cycle. The line has then
+  been low for far longer than the idle gap.
+
+The training mask is cleared with the outputs, because the chips' state after
+their own clock loss is not specified. After the return it records only the
+frames sent since, and every receiver trains its link again, starting with
+TRAIN_ON.
+
+A reference gap shorter than the 32 oscillator cycles of the loss detection
+is not a reference loss. If it unlocks a PLL, it is a loss of lock as above.
+A gap that is seen as a loss but ends before the 38th oscillator edge can
+end before the command output reset asserts. The chips then clock the level
+that the line kept for up to six oscillator cycles (0.16 us) before it goes
+low.
+
 Time base and epochs
 --------------------
 

@@ -66,7 +66,9 @@ Reference loss and return
 
 When the reference stops, or either acquisition PLL loses lock, the
 supervisor holds the command, word and merge domains in reset and raises the
-reference-lost flag. The burst FIFO crossing then restarts. Records that were
+reference-lost flag. A reference loss also clears the command outputs and
+the training mask, and a loss of lock does not (Command outputs through
+resets). The burst FIFO crossing then restarts. Records that were
 accepted before the loss are still delivered from the SRAM, then a
 reference-loss status block is sent and the output holds. When the reference
 returns the power-up sequence above is repeated, the controlled start runs
@@ -98,7 +100,10 @@ in reset on both sides: it is empty and not ready on either side until both
 sides are out of reset. The start sequencer runs on the command clock but has
 a reset of its own, which the supervisor holds only with the whole
 acquisition side, so the controlled start never runs after a command domain
-reset alone.
+reset alone. The command outputs and the training mask have a third reset of
+the command domain, the command output reset, which the supervisor asserts
+only at configuration and from a reference loss until the command domain is
+released.
 
 .. include:: reset_effects.rst
 

@@ -30,16 +30,15 @@ Command      The time base restarts, every up link goes down without a
              (Timestamp extension, Reset of one domain). The start sequencer
              is outside this reset, so the word clocks keep running and
              every training in progress goes on. The command outputs and
-             the training mask are reset only with the start sequencer. A
-             frame that has started is always sent whole and followed by
-             the idle gap, and the mask keeps every chip in training, which
-             the startup SYNC then marks silent. The command unit enters
-             its reset two command cycles after the domain reset asserts
-             and leaves it with the domain reset. No frame starts while the
-             unit is in reset, but one can start in those two cycles. A
-             training frame whose done the reset clears is sent again after
-             the startup SYNC, because the receiver keeps its request raised
-             until it sees done.
+             the training mask are outside it too, since only the command
+             output reset clears them (Command outputs through resets). A
+             frame that has started is sent whole and followed by the idle
+             gap, and the mask keeps every chip in training, which the
+             startup SYNC then marks silent. The command unit stops new
+             frames two command cycles after the domain reset asserts, as
+             that section gives. A training frame whose done the reset
+             clears is sent again after the startup SYNC, because the
+             receiver keeps its request raised until it sees done.
 SRAM         The records in the SRAM and the block being written are
              discarded and reported in an SRAM-reset status block. Finished
              blocks in the output FIFO reach the host intact and the sequence
