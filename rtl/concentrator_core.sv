@@ -31,6 +31,7 @@ module concentrator_core
 
   // command outputs, clk_command
   output logic [BOARDS-1:0] command_out,
+  output logic        command_out_reset, // clears the I/O registers of the command outputs
 
   // SRAM, clk_sram, registered in the I/O cells by the top level
   output logic [20:0] sram_address,
@@ -83,6 +84,7 @@ module concentrator_core
   logic supervisor_command, supervisor_sram, supervisor_bridge;
   logic rst_word_left, rst_word_right, rst_merge, rst_command, rst_sram, rst_bridge;
   logic start_request, start_done, supervisor_start, rst_start;
+  logic supervisor_command_output, rst_command_output;
   logic reference_present, bridge_present, reference_lost;
 
   logic        supervisor_request, supervisor_write, supervisor_done, supervisor_error;
@@ -94,6 +96,7 @@ module concentrator_core
     .reference_toggle, .bridge_toggle(bridge_divider[2]),
     .pll_left_lock, .pll_right_lock, .pll_sram_lock,
     .start_request, .start_done, .reset_start(supervisor_start),
+    .reset_command_output(supervisor_command_output),
     .reset_word_left(supervisor_word_left), .reset_word_right(supervisor_word_right),
     .reset_merge(supervisor_merge), .reset_command(supervisor_command),
     .reset_sram(supervisor_sram), .reset_bridge(supervisor_bridge),
@@ -109,6 +112,8 @@ module concentrator_core
   reset_sync merge_reset      (.clk(clk_merge),      .rst_in(supervisor_merge),      .rst_out(rst_merge));
   reset_sync command_reset    (.clk(clk_command),    .rst_in(supervisor_command),    .rst_out(rst_command));
   reset_sync start_reset      (.clk(clk_command),    .rst_in(supervisor_start),      .rst_out(rst_start));
+  reset_sync command_output_reset (.clk(clk_command), .rst_in(supervisor_command_output),
+                                   .rst_out(rst_command_output));
   reset_sync sram_reset       (.clk(clk_sram),       .rst_in(supervisor_sram),       .rst_out(rst_sram));
   reset_sync bridge_reset     (.clk(clk_bridge),     .rst_in(supervisor_bridge),     .rst_out(rst_bridge));
 
@@ -220,7 +225,7 @@ module concentrator_core
   logic [31:0] command_reg_write_data, command_reg_read_data;
 
   command_unit command_unit (
-    .clk(clk_command), .rst(rst_command), .rst_start,
+    .clk(clk_command), .rst(rst_command), .rst_start, .rst_output(rst_command_output),
     .command_request, .command_opcode, .command_done, .command_out,
     .sync_start, .sync_silent,
     .epoch_valid(command_epoch_valid), .epoch_start(command_epoch_start), .epoch_number(command_epoch_number),
@@ -228,6 +233,8 @@ module concentrator_core
     .reg_write_data(command_reg_write_data), .reg_done(command_reg_done),
     .reg_read_data(command_reg_read_data), .reg_address_error(command_reg_error)
   );
+
+  assign command_out_reset = rst_command_output;
 
   // links, one side at a time
   logic [1:0] side_clk, side_rst;

@@ -6,6 +6,7 @@ module command_unit
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_start,
+  input  logic                   rst_output,
 
   // training requests from the receivers, four-phase
   input  logic [LINKS-1:0]       command_request,
@@ -58,21 +59,24 @@ module command_unit
 
   localparam logic [8:0] SYNC_FRAME = make_frame(1'b1, 3'd0, OP_SYNC);
 
-  // Take the unit's own reset two cycles after the domain reset asserts, and
-  // release it with the domain reset. The serializers and the training mask
-  // are reset only with the start sequencer, so a frame under way is always
-  // finished, and every input they take from the rest of the unit changes
-  // only on a clock edge.
+  // Take the unit's own reset two cycles after the domain or start reset
+  // asserts, and release it with the later of them. Only the output reset
+  // clears the serializers and the training mask, so a frame under way is
+  // always finished, and every input they take from the rest of the unit
+  // changes only on a clock edge.
+  logic rst_held;
   logic running;
   logic rst_unit;
 
+  assign rst_held = rst || rst_start;
+
   sync_bits #(.WIDTH(1)) reset_seen (
-    .clk(clk), .rst(rst_start), .in(!rst), .out(running)
+    .clk(clk), .rst(rst_output), .in(!rst_held), .out(running)
   );
 
-  // The AND cannot glitch, because the domain reset always lasts longer than
-  // the two stages of reset_seen.
-  assign rst_unit = rst && !running;
+  // The AND cannot glitch, because both resets always last longer than the
+  // two stages of reset_seen.
+  assign rst_unit = rst_held && !running;
 
   // Copy the opcodes every cycle and build frames from the copy only. A
   // receiver holds its opcode from the rise of its request until done falls,
@@ -158,8 +162,8 @@ module command_unit
   end
 
   // serializers, SYNC quiet time and training mask
-  always_ff @(posedge clk or posedge rst_start) begin
-    if (rst_start) begin
+  always_ff @(posedge clk or posedge rst_output) begin
+    if (rst_output) begin
       for (int b = 0; b < BOARDS; b++) begin
         phase[b] <= 6'(PHASE_IDLE);
         shift[b] <= '0;

@@ -20,6 +20,7 @@ module supervisor #(
   output logic        start_request,
   input  logic        start_done,      // asynchronous, from the command domain
   output logic        reset_start,     // start sequencer, held with the acquisition side only
+  output logic        reset_command_output, // command outputs and training mask
 
   // domain resets, asynchronous assertion; each domain releases through reset_sync
   output logic        reset_word_left,
@@ -170,6 +171,7 @@ module supervisor #(
       reset_merge      <= 1'b1;
       reset_command    <= 1'b1;
       reset_start      <= 1'b1;
+      reset_command_output <= 1'b1;
       reset_sram       <= 1'b1;
       reset_bridge     <= 1'b1;
     end else begin
@@ -184,6 +186,12 @@ module supervisor #(
       // Rerunning it would stop the word clocks under running receivers and
       // shift the word boundary of every trained link.
       reset_start      <= command_held;
+
+      // Clear the command outputs and the training mask only from a reference
+      // loss until the command domain is released. The chips run on the
+      // reference, so a frame cut then meets no chip clock edge, while a frame
+      // cut at a loss of lock would reach them.
+      reset_command_output <= !reference_present || (reset_command_output && command_held);
     end
   end
 

@@ -105,11 +105,18 @@ module abiuret_top
   end
 
   // Register the command outputs in the I/O cells
-  // All four leave on the same command clock edge with matched clock-to-out.
+  // All four leave on the same command clock edge with matched clock-to-out. The clear
+  // asserts only at configuration and on a reference loss, and acts without a clock edge,
+  // because the command clock may have stopped with the reference and would otherwise
+  // leave a high bit on the line until it returns.
   logic [BOARDS-1:0] command_out;
+  logic              command_out_reset;
 
   (* syn_useioff, keep *)
-  always_ff @(posedge clk_command) command_p <= command_out;
+  always_ff @(posedge clk_command or posedge command_out_reset) begin
+    if (command_out_reset) command_p <= '0;
+    else                   command_p <= command_out;
+  end
 
   // Connect the SRAM pins
   logic [20:0] sram_address_core;
@@ -154,7 +161,7 @@ module abiuret_top
     .reference_toggle, .pll_left_lock, .pll_right_lock, .pll_sram_lock,
     .eclk_stop, .divider_reset, .deserializer_reset,
     .link_sample, .delay_load_n, .delay_move, .delay_direction,
-    .command_out,
+    .command_out, .command_out_reset,
     .sram_address(sram_address_core), .sram_data_out, .sram_data_enable, .sram_data_in,
     .sram_byte_write_n(sram_byte_write_n_core), .sram_write_n(sram_write_n_core),
     .sram_chip_enable_n(sram_chip_enable_n_core), .sram_advance_load(sram_advance_load_core),

@@ -58,6 +58,7 @@ module fourstate_tb;
   logic              eclk_stop, divider_reset, deserializer_reset;
   logic [LINKS-1:0]  delay_load_n, delay_move, delay_direction;
   logic [BOARDS-1:0] command_out;
+  logic              command_out_reset;
   logic [20:0]       sram_address;
   logic [35:0]       sram_data_out;
   logic              sram_data_enable;
@@ -75,7 +76,7 @@ module fourstate_tb;
     .clk_oscillator, .reference_toggle, .pll_left_lock, .pll_right_lock, .pll_sram_lock,
     .eclk_stop, .divider_reset, .deserializer_reset,
     .link_sample, .delay_load_n, .delay_move, .delay_direction,
-    .command_out,
+    .command_out, .command_out_reset,
     .sram_address, .sram_data_out, .sram_data_enable, .sram_data_in, .sram_byte_write_n,
     .sram_write_n, .sram_chip_enable_n, .sram_advance_load, .sram_output_enable_n,
     .sram_clock_enable_n,
@@ -86,7 +87,7 @@ module fourstate_tb;
   );
 
   // name the checked outputs
-  localparam int SIGNALS = 27;
+  localparam int SIGNALS = 28;
 
   string   names [SIGNALS];
   string   domains [SIGNALS];
@@ -125,6 +126,7 @@ module fourstate_tb;
     names[24] = "status_led[2]";          domains[24] = "merge";
     names[25] = "status_led[1]";          domains[25] = "oscillator";
     names[26] = "status_led[0]";          domains[26] = "oscillator";
+    names[27] = "command_out_reset";      domains[27] = "command";
     for (int index = 0; index < SIGNALS; index++) begin
       first_unknown[index] = -1.0;
       unknown_edges[index] = 0;
@@ -178,6 +180,7 @@ module fourstate_tb;
       note(0, $isunknown(eclk_stop));
       note(1, $isunknown(divider_reset));
       note(2, $isunknown(deserializer_reset));
+      note(27, $isunknown(command_out_reset));
     end
   end
 

@@ -22,6 +22,7 @@ module command_tb;
 
   logic rst_command = 1'b1;
   logic rst_start = 1'b1;
+  logic rst_output = 1'b1;
   logic rst_word_left = 1'b1;
   logic rst_word_right = 1'b1;
   logic rst_merge = 1'b1;
@@ -59,7 +60,7 @@ module command_tb;
   logic [11:0] epoch_next_number;
 
   command_unit commands (
-    .clk(clk_command), .rst(rst_command), .rst_start,
+    .clk(clk_command), .rst(rst_command), .rst_start, .rst_output,
     .command_request, .command_opcode, .command_done, .command_out,
     .sync_start, .sync_silent,
     .epoch_valid(command_epoch_valid), .epoch_start(command_epoch_start),
@@ -290,6 +291,7 @@ module command_tb;
     $display("reset release and startup SYNC");
     #100 rst_command = 1'b0;
     rst_start = 1'b0;
+    rst_output = 1'b0;
     #40  rst_word_left = 1'b0;
     rst_word_right = 1'b0;
     rst_merge = 1'b0;
