@@ -126,9 +126,9 @@ When either acquisition PLL loses lock while the reference is present, the
 supervisor asserts the command domain and start resets on the fourth or
 fifth oscillator edge after the lock falls, but not the command output reset.
 The chips keep their clock, which is the reference. The frame under way is
-finished and followed by the idle gap, and no other frame starts until the
-command domain is released again, 1,024 oscillator cycles (26 us) after both
-locks are back. The right PLL does not drive the command clock. The left PLL
+finished and followed by the idle gap. New frames stop as given above, and
+the next one after them is the startup SYNC when the command domain is
+released again, 1,024 oscillator cycles (26 us) after both locks are back. The right PLL does not drive the command clock. The left PLL
 does, and while it is unlocked its output is not held in phase with the
 reference, so the rest of a frame under way is sent without the sampling
 margin of the timing document (Command outputs).
