@@ -106,20 +106,20 @@ cycle before the bridge, while the bridge is still held in reset.
 Each word reset reaches its side through a tree of the same kind, built from
 ``rst_word_left`` or ``rst_word_right``:
 
-==========================================  =================================================  ======
-Register                                    Drives                                             Copies
-==========================================  =================================================  ======
-``link_side[s].word_rst[0]`` to ``[15]``    One decoder each and the write side of its link    16
-                                            FIFO
-``link_side[s].word_rst[16]`` to ``[21]``   Register split, counters, FIFO peaks, time base    6
-                                            fan-out, the side's time copy and the filter
-                                            unit, one each
-``receivers.group_rst[0]`` to ``[3]``       Four receivers each                                4
-``receivers.side_rst``                      Eye scan, sample point choice, period calibration  1
-                                            and the receiver registers
-==========================================  =================================================  ======
+=======================================  =================================================  ======
+Register                                 Drives                                             Copies
+=======================================  =================================================  ======
+``link_side[s].word_rst[0]`` to ``[3]``  Four decoders each and the write sides of their    4
+                                         link FIFOs
+``link_side[s].word_rst[4]`` to ``[9]``  Register split, counters, FIFO peaks, time base    6
+                                         fan-out, the side's time copy and the filter
+                                         unit, one each
+``receivers.group_rst[0]`` to ``[3]``    Four receivers each                                4
+``receivers.side_rst``                   Eye scan, sample point choice, period calibration  1
+                                         and the receiver registers
+=======================================  =================================================  ======
 
-That makes 27 copies per side and 54 in all. Every copy is set with the
+That makes 15 copies per side and 30 in all. Every copy is set with the
 synchronized reset and released one cycle after it, so the whole side leaves
 reset on one edge, and each copy drives only the registers of its own group.
 Two groups of registers take the synchronized reset itself. The register

@@ -256,12 +256,11 @@ module concentrator_core
     logic [LINKS_PER_SIDE-1:0][6:0]  energy_threshold;
     logic [LINKS_PER_SIDE-1:0]       filter_event;
 
-    // Copy the side's word reset once per link and once for each shared
-    // unit. Every copy is set with the synchronized reset and released one
-    // cycle after it, so all of them leave reset on the same edge. A copy per
-    // four links drove about 1,800 registers and took a 9.4 ns route into one
-    // decoder. The receivers build the same tree inside their side.
-    localparam int RESET_GROUPS   = LINKS_PER_SIDE;
+    // Copy the side's word reset once per group of four links and once for
+    // each shared unit. Every copy is set with the synchronized reset and
+    // released one cycle after it, so all of them leave reset on the same
+    // edge. The receivers build the same tree inside their side.
+    localparam int RESET_GROUPS   = LINKS_PER_SIDE / 4;
     localparam int RESET_SPLIT    = RESET_GROUPS;
     localparam int RESET_COUNTERS = RESET_GROUPS + 1;
     localparam int RESET_PEAKS    = RESET_GROUPS + 2;
@@ -363,7 +362,7 @@ module concentrator_core
       logic decoder_link_ready;
       logic link_rst;
 
-      assign link_rst = word_rst[index];
+      assign link_rst = word_rst[index / 4];
 
       always_ff @(posedge side_clk[side] or posedge link_rst) begin
         if (link_rst) decoder_link_ready <= 1'b0;
