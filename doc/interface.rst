@@ -278,8 +278,11 @@ Register commands section describes. Address bits 15:12 select the domain and
 bits 11:0 the register in it. Every command is answered by one register block
 whose status is 0 when the access was done, 1 when the target domain was in
 reset or without its clock, 2 on a timeout and 3 for an unknown operation, an
-address that holds no register or a write to a read-only register. An access
-with a non-zero status returns read data 0.
+address that holds no register or a write to a read-only register. Status 2
+is also given at once while an earlier access to the same domain that timed
+out still waits for its answer. An access with a non-zero status returns read
+data 0. The Registers section of the specification lists what each release
+adds.
 
 In a domain that holds two units, address bit 11 selects the second unit, so
 the first answers at ``0x000`` to ``0x7FF`` and the second at ``0x800`` to
@@ -340,6 +343,9 @@ Address  Name             Access  Reset         Contents
                                                 three bridge clock cycles late
 0x0003   Reset errors     RC      0             Accesses answered with status 1
 0x0004   Timeouts         RC      0             Accesses answered with status 2
+0x0005   Release          RO      0x00010002    Release 1.2, bits 31:16 the major and bits
+                                                15:0 the minor release number. Releases 1.0
+                                                and 1.1 answer an access to it with status 3
 =======  ===============  ======  ============  ==============================================
 
 Supervisor
@@ -643,7 +649,19 @@ domain is in flight                            after the reset, but the target m
                                                the hub in the cycle of the reset counts,
                                                with status 0
 Access in flight when the bridge domain is     No register block is sent. The target can
-reset                                          still perform the access
+reset                                          still perform the access. Its crossing waits
+                                               for the answer and discards it, and until
+                                               then an access to that domain is answered
+                                               with status 2 at once
+Access to a domain while an earlier access to  Status 2 and read data 0 within 8 bridge
+it that was answered with status 2 after its   clock cycles. The access never reaches the
+timeout still waits for its answer             domain. The late answer is discarded when
+                                               it comes, at most 40 target clock cycles
+                                               and 10 bridge clock cycles after the target
+                                               clock runs again, or the wait ends with a
+                                               reset of the domain. The next access is
+                                               then performed normally. A domain in reset
+                                               or without its clock gives status 1 instead
 Command waiting in the bridge's receive FIFO   Read in the first cycle out of reset and
 when the bridge domain leaves reset            answered once. An access to another domain
                                                waits until the hub has been out of reset

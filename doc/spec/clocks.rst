@@ -93,9 +93,10 @@ Every domain has its own reset, asserted asynchronously by the supervisor and
 released synchronously by a three-stage synchronizer in the domain. A
 register in the supervisor (domain 1, address ``0x004``) resets one domain
 alone for 64 oscillator cycles, starting 32 cycles after the write so that the
-write's own answer leaves first. A crossing whose one side is in reset is held
-in reset on both sides: it is empty and not ready on either side until both
-sides are out of reset. The start sequencer runs on the command clock but has
+write's own answer leaves first. A FIFO or ``bus_sync`` crossing whose one
+side is in reset is held in reset on both sides: it is empty and not ready on
+either side until both sides are out of reset. A register crossing instead
+finishes the handshake of an open access (Clock-domain crossings). The start sequencer runs on the command clock but has
 a reset of its own, which the supervisor holds only with the whole
 acquisition side, so the controlled start never runs after a command domain
 reset alone.

@@ -21,9 +21,11 @@ Dual-clock block RAM           Eye-scan memory (word to bridge)
 ``sync_bits``                  Clock evidence and PLL locks (to oscillator),
                                start request and start done, reference loss
                                flag (to SRAM), domain status (to bridge)
-``reset_sync``                 Every domain reset, and the joint SRAM and
+``reset_sync``                 Every domain reset, the joint SRAM and
                                bridge reset that clears the bridge's last
-                               delivered epoch
+                               delivered epoch, and each register crossing's
+                               view of its target domain's reset on the
+                               bridge clock
 =============================  ==================================================
 
 A ``bus_sync`` holds both of its sides in reset while either domain is in
@@ -31,6 +33,15 @@ reset, each side through its own ``reset_sync``, and its source reports busy
 meanwhile. A request or acknowledge that one side's reset leaves high, for
 example an acknowledge held by a stopped target clock, therefore never ends a
 transfer of the other side.
+
+A register crossing works the other way round, because it must never end an
+access before the target's answer. Its bridge side keeps the request line,
+the request fields and the acknowledge synchronizer through a reset of the
+bridge domain, and it lowers the request line only on the acknowledge or on
+a reset of its target side, which it sees through a ``reset_sync`` of its
+own that asserts without a clock edge. Every request therefore ends either
+with its own answer or with the reset of the unit that would give it
+(Registers, Register crossings).
 
 The training command opcode crosses from the word clock to the command domain
 as handshake data, without a synchronizer. A receiver sets it in the cycle in

@@ -25,18 +25,21 @@ Status   Given when
          access started, or entered reset or lost its clock before it
          answered
 2        The target did not answer within 256 bridge clock cycles, or its
-         unit did not answer within 32 cycles of the target clock
+         unit did not answer within 32 cycles of the target clock. Also
+         given at once while an earlier access to the same domain waits
+         for its late answer (Register crossings)
 3        Unknown operation, unknown domain (7, 10 to 15), an address that
          holds no register, or a write to a read-only register
 =======  ================================================================
 
-An access with status 1, 2 or 3 changes no register, with one exception. A
+An access with status 1, 2 or 3 changes no register, with two exceptions. A
 target can perform an access and then enter reset or lose its clock before
 its answer reaches the hub. The answer is then status 1. A reset clears the
 register anyway, but after a clock loss without reset a clear-on-read
 counter may have been cleared. If the answer and the reset or clock loss
 reach the hub's input registers in the same cycle, the answer counts and the
-status is 0.
+status is 0. An access that was answered with status 2 after a time-out has
+reached its target, which can still perform it when its clock runs again.
 
 Every unit answers its local register port within 16 cycles of its clock.
 A register crossing holds ``reg_write``, ``reg_address`` and ``reg_write_data``
@@ -45,6 +48,41 @@ Counters are 32 bits wide, saturate and are cleared on read unless a
 register table says otherwise. A count that falls in the cycle of the
 clearing read is not lost and appears in the next value. Reserved bits read
 as 0 and ignore writes.
+
+Register crossings
+~~~~~~~~~~~~~~~~~~
+
+Each target domain has one register crossing, and a crossing carries one
+access at a time. Its bridge side raises the request line for an access and
+lowers it only when the target's answer has come back or the target side of
+the crossing has been reset. The target side is reset with its domain,
+including the reset that a clock loss brings, and the bridge side sees that
+reset through a synchronizer that is set without a clock edge. An answer
+therefore belongs to the one access whose request is up, and it can never be
+taken for a later access, whatever the target clock does.
+
+When the hub gives up on an access with status 1 or 2, the crossing keeps
+the access open. It waits for the answer and discards it, and until then
+every access to that domain is answered with status 2 within 8 bridge clock
+cycles of reaching the hub and never reaches the domain. Status 1 takes precedence while the
+domain is in reset or has lost its clock. The crossing is free again when
+one of these happens:
+
+* The late answer has come back. This takes at most 40 target clock cycles
+  and 10 bridge clock cycles once the target clock runs.
+* The target domain has been reset.
+
+A reset of the bridge domain leaves an open access open as well, because the
+bridge side's request line, its request fields and its acknowledge
+synchronizer have no reset. Its answer is discarded in the same way. A
+domain whose clock stops without a clock-loss flag while an access is open
+stays busy until its clock runs again, or until you reset the domain through
+the supervisor's domain-reset register (``0x1004``).
+
+The target side accepts a request only after it has seen the request line
+low following its own reset, and it tells the bridge side through a
+synchronized flag when it has. The bridge side raises a request only while
+that flag is set, so no request waits at a target side that cannot take it.
 
 Domains
 ~~~~~~~
@@ -82,11 +120,40 @@ Address  Name                  Access  Contents
                                        Bit ``8 + d``: domain ``d`` has lost its clock
 0x0003   Reset errors          R, C    Accesses answered with status 1
 0x0004   Timeouts              R, C    Accesses answered with status 2
+0x0005   Release               R       ``0x00010002`` in release 1.2, bits 31:16 the
+                                       major and bits 15:0 the minor release number
 =======  ====================  ======  ================================================
 
 R is read, W is write and C is cleared on read. The domain status shows the
 supervisor's reset and clock-loss signals two to three bridge clock cycles
 late.
+
+Releases
+~~~~~~~~
+
+The identification register reads ``0xAB1E0001`` in every release. Releases
+1.0 and 1.1 hold no register at ``0x0005`` and answer an access to it with
+status 3, so a read of the release register tells release 1.2 from the
+earlier ones. A read of ``0x5840`` then tells release 1.0, which answers it
+with status 3, from release 1.1, which answers it with status 0, or with
+status 1 while the left word domain is in reset.
+
+=======  ====================================================================
+Release  Added at the ports and registers
+=======  ====================================================================
+1.0      Every port, block and register of this specification that the
+         later rows do not name
+1.1      Link filter registers at ``0x5840+n`` and ``0x6840+n`` (channel mask
+         and energy threshold) and filtered-hit counters at ``0x5830+n`` and
+         ``0x6830+n``
+1.2      Release register at ``0x0005``. Filter settings kept through the
+         resets that the design makes itself. No command frame cut by a
+         reset while the command clock runs. Loss counts that include the
+         losses that a lost data block reported and the records of a lost
+         SRAM-reset status block. Epoch start flag after a joint SRAM and
+         bridge reset. Status 2 at once for an access to a domain whose
+         earlier access waits for its late answer
+=======  ====================================================================
 
 Block transmission
 ~~~~~~~~~~~~~~~~~~
@@ -211,9 +278,10 @@ and ``oe_n`` are high.
 A target domain accepts a request only after it has seen the request line low
 following its own reset. The hub raises a request only when the target domain
 has been out of reset, and the hub itself out of reset, for 255 bridge clock
-cycles. The 256-cycle timeout starts after that wait. The wait is long enough
-for any answer to an access that a reset cut off to come and go, so the
-answer is never taken for that of a new access.
+cycles. The 256-cycle timeout starts after that wait. The wait gives the
+target side time to see the request line low after its reset. An answer is
+never taken for that of a new access in any case, because each crossing
+carries one access at a time (Register crossings).
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -237,7 +305,11 @@ its domain's reset ends                         then is performed once
 Access in flight when its domain enters reset   Status 1, never performed again after
                                                 the reset
 Access in flight when the bridge is reset       No register block. The target can still
-                                                perform it
+                                                perform it. Its crossing discards the
+                                                answer, and an access to that domain
+                                                is answered with status 2 until then
+Access to a domain whose earlier access         Status 2 at once, never performed. The
+timed out and still waits for its answer        late answer is discarded when it comes
 Register block and finished data block waiting  Sent in turn, each block whole
 ==============================================  ============================================
 
@@ -255,12 +327,16 @@ Bridge reset to FIFO write side    Bridge to SRAM   ``reset_sync``             N
 SRAM reset to FIFO write side      SRAM reset       Two flops                  None
 Register request                   Bridge to each   Two flops, inverted        None
                                    domain
-Request fields, 46 bits            Bridge to each   Held while the request     One target clock
+Request fields, 45 bits            Bridge to each   Held while the request     One target clock
                                    domain           is high                    period
 Acknowledge                        Each domain to   Two flops (``sync_bits``)  None
-                                   bridge
-Answer fields, 35 bits             Each domain to   Held while the             10.0 ns
+                                   bridge           without reset
+Answer fields, 34 bits             Each domain to   Held while the             10.0 ns
                                    bridge           acknowledge is high
+Target side free                   Each domain to   Two flops (``sync_bits``)  None
+                                   bridge
+Target side reset                  Each domain      ``reset_sync`` in each     None
+                                   reset to bridge  crossing, set at once
 Reset and clock-loss status        Supervisor to    Two flops in the hub       None
                                    bridge
 =================================  ===============  =========================  ====================

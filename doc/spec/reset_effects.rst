@@ -3,9 +3,10 @@ Reset of one domain alone
 
 You can reset any domain but the supervisor's alone through the supervisor's
 domain-reset register. No port accepts a transfer while the logic behind it
-is in reset. Every crossing into or out of the domain, the ``bus_sync``
-handshakes of the time base included, is held in reset on both sides, and a
-register access to the domain is answered with status 1.
+is in reset. Every FIFO and ``bus_sync`` crossing into or out of the domain,
+the handshakes of the time base included, is held in reset on both sides.
+The register crossing of the domain lowers its request line, and a register
+access to the domain is answered with status 1.
 
 ===========  ================================================================
 Domain       Effect of its reset alone
@@ -52,7 +53,8 @@ Bridge       The output FIFO is emptied on both sides, the block being sent
              next data block, because the record totals of the output FIFO
              and the bridge have no reset (Registers, Resets and the bridge).
              This holds as well when the SRAM domain is reset together with
-             the bridge domain.
+             the bridge domain. A register access in flight is completed
+             by its crossing, which discards the answer.
 Oscillator   Only at configuration, which resets every other domain as
              well, so the supervisor is never reset alone. It then holds
              every other domain in reset and runs the power-up sequence.
@@ -78,7 +80,9 @@ stops and restarts:
 
 * The target side of the crossing is held in reset while the clock is
   stopped. Its reset is asserted without a clock edge, so the acknowledge
-  falls and the bridge side returns to idle although the target has no clock.
+  falls. The bridge side sees the reset through a synchronizer of its own,
+  lowers the request line and returns to idle although the target has no
+  clock.
 * An access that arrives while the domain is held is answered with status 1
   at once. An access in flight when the reference stops is answered with
   status 1 as soon as the hub sees the reference loss, which is within 32
