@@ -101,7 +101,11 @@ built the same way: one each for the output FIFO read side, the bridge and
 the register hub, and one for each of the six register crossings. All bridge
 units therefore leave reset on the same edge, one cycle after ``rst_bridge``.
 The record count reset of the bridge is not copied, so it is released one
-cycle before the bridge, while the bridge is still held in reset.
+cycle before the bridge, while the bridge is still held in reset. The bridge
+side of each register crossing keeps its request line, request fields and
+acknowledge synchronizer out of this reset, so that no handshake is cut, and
+it sees its target domain's reset through a ``reset_sync`` of its own on the
+bridge clock, set by the target side's reset.
 
 Each word reset reaches its side through a tree of the same kind, built from
 ``rst_word_left`` or ``rst_word_right``:

@@ -650,9 +650,12 @@ domain is in flight                            after the reset, but the target m
                                                with status 0
 Access in flight when the bridge domain is     No register block is sent. The target can
 reset                                          still perform the access. Its crossing waits
-                                               for the answer and discards it, and until
-                                               then an access to that domain is answered
-                                               with status 2 at once
+                                               for the answer and discards it. The next
+                                               access to that domain waits for the hub's
+                                               255-cycle settling time and is then
+                                               performed, or answered with status 2 at
+                                               once if a stopped target clock still holds
+                                               the answer back
 Access to a domain while an earlier access to  Status 2 and read data 0 within 8 bridge
 it that was answered with status 2 after its   clock cycles. The access never reaches the
 timeout still waits for its answer             domain. The late answer is discarded when

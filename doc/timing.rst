@@ -136,8 +136,8 @@ Gray pointer        ``*gray*`` into a synchronizer named    Shorter of the two c
                     ``*pointer_sync.stage`` or              periods, and the same for the
                     ``*count_sync.stage``                   spread over the bits of one
                                                             pointer
-Handshake data      A register named ``held*``,             One destination period
-                    ``answer_*`` or ``request_parity``, or
+Handshake data      A register named ``held*`` or           One destination period
+                    ``answer_*``, or
                     a register of ``link_receiver.sv``
                     into one of ``command_unit.sv``
 Level               Any other path into a synchronizer      One destination period
@@ -193,6 +193,10 @@ Register request and fields             Bridge to each      Level and handshake 
                                         domain
 Register acknowledge and answer         Each domain to      Level and handshake data
                                         bridge
+Register target free flag               Each domain to      ``sync_bits``, level
+                                        bridge
+Register target reset                   Each domain to      ``reset_sync`` in each crossing,
+                                        bridge              reset assertion
 Link filter settings                    Bridge to word      Part of the register request fields,
                                                             handshake data. The settings
                                                             registers are in the word domain

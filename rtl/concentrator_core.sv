@@ -621,7 +621,7 @@ module concentrator_core
   );
 
   logic [5:0]       target_request, target_abort, target_ready, target_done;
-  logic [5:0]       target_address_error, target_no_answer, target_in_reset, target_clock_lost;
+  logic [5:0]       target_address_error, target_no_answer, target_held, target_in_reset, target_clock_lost;
   logic             target_write;
   logic [11:0]      target_address;
   logic [31:0]      target_write_data;
@@ -633,7 +633,7 @@ module concentrator_core
     .access_done, .access_status, .access_read_data,
     .target_request, .target_abort, .target_write, .target_address, .target_write_data,
     .target_ready, .target_done, .target_read_data, .target_address_error, .target_no_answer,
-    .target_in_reset, .target_clock_lost,
+    .target_held, .target_in_reset, .target_clock_lost,
     .eye_read_address, .eye_left_read_data(eye_read_data[0]), .eye_right_read_data(eye_read_data[1])
   );
 
@@ -659,7 +659,7 @@ module concentrator_core
       .bridge_ready(target_ready[target]), .bridge_done(target_done[target]),
       .bridge_read_data(target_read_data[target]),
       .bridge_address_error(target_address_error[target]),
-      .bridge_no_answer(target_no_answer[target]),
+      .bridge_no_answer(target_no_answer[target]), .bridge_held(target_held[target]),
       .target_clk(target_clk[target]), .target_rst(target_rst[target]),
       .reg_request(domain_request[target]), .reg_write(domain_write[target]),
       .reg_address(domain_address[target]), .reg_write_data(domain_write_data[target]),

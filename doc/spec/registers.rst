@@ -64,7 +64,8 @@ taken for a later access, whatever the target clock does.
 When the hub gives up on an access with status 1 or 2, the crossing keeps
 the access open. It waits for the answer and discards it, and until then
 every access to that domain is answered with status 2 within 8 bridge clock
-cycles of reaching the hub and never reaches the domain. Status 1 takes precedence while the
+cycles of reaching the hub, or of the end of the hub's 255-cycle wait after a
+reset (Resets and the bridge), and never reaches the domain. Status 1 takes precedence while the
 domain is in reset or has lost its clock. The crossing is free again when
 one of these happens:
 
@@ -74,8 +75,10 @@ one of these happens:
 
 A reset of the bridge domain leaves an open access open as well, because the
 bridge side's request line, its request fields and its acknowledge
-synchronizer have no reset. Its answer is discarded in the same way. A
-domain whose clock stops without a clock-loss flag while an access is open
+synchronizer have no reset. Its answer is discarded in the same way. While
+the target clock runs, the answer comes back within the 255-cycle wait that
+follows the hub's reset, so the first access after the reset is performed
+normally. A domain whose clock stops without a clock-loss flag while an access is open
 stays busy until its clock runs again, or until you reset the domain through
 the supervisor's domain-reset register (``0x1004``).
 
@@ -306,8 +309,9 @@ Access in flight when its domain enters reset   Status 1, never performed again 
                                                 the reset
 Access in flight when the bridge is reset       No register block. The target can still
                                                 perform it. Its crossing discards the
-                                                answer, and an access to that domain
-                                                is answered with status 2 until then
+                                                answer. An access to that domain after
+                                                the 255-cycle wait is answered with
+                                                status 2 while the answer is missing
 Access to a domain whose earlier access         Status 2 at once, never performed. The
 timed out and still waits for its answer        late answer is discarded when it comes
 Register block and finished data block waiting  Sent in turn, each block whole

@@ -16,6 +16,7 @@ module register_crossing #(
   output logic [31:0] bridge_read_data,
   output logic        bridge_address_error,
   output logic        bridge_no_answer,
+  output logic        bridge_held,
 
   // target side, local register port of the domain
   input  logic        target_clk,
@@ -30,34 +31,42 @@ module register_crossing #(
 );
 
   // handshake lines and the buses they guard
-  logic        request;
-  logic        request_parity;
+  /* verilator lint_off PROCASSINIT */
+  logic        request = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        held_write;
   logic [11:0] held_address;
   logic [31:0] held_write_data;
 
   logic        acknowledge;
-  logic        answer_parity;
+  logic        target_free;
   logic [31:0] answer_read_data;
   logic        answer_address_error;
   logic        answer_no_answer;
 
   // bridge side
-  typedef enum logic [1:0] {
-    SIDE_IDLE,
-    SIDE_REQUEST,
-    SIDE_RELEASE,
-    SIDE_RETRY
-  } side_state_t;
+  logic acknowledge_seen;
+  logic free_seen;
+  logic target_reset_seen;
 
-  side_state_t side_state;
-  logic        acknowledge_seen;
-
+  // Keep the acknowledge synchronizer, the request line and the request
+  // fields out of the bridge reset. A handshake that a bridge reset would cut
+  // leaves the target answering an access that the bridge side no longer
+  // knows of, and that answer could meet the next request.
   sync_bits #(.WIDTH(1)) acknowledge_sync (
-    .clk(bridge_clk), .rst(bridge_rst), .in(acknowledge), .out(acknowledge_seen)
+    .clk(bridge_clk), .rst(1'b0), .in(acknowledge), .out(acknowledge_seen)
   );
 
-  assign bridge_ready = side_state == SIDE_IDLE;
+  sync_bits #(.WIDTH(1)) free_sync (
+    .clk(bridge_clk), .rst(bridge_rst), .in(target_free), .out(free_seen)
+  );
+
+  // The target's own reset sets this synchronizer without a bridge clock
+  // edge, so a target reset during a bridge reset or a stopped bridge clock
+  // is still seen.
+  reset_sync target_reset_sync (
+    .clk(bridge_clk), .rst_in(target_rst), .rst_out(target_reset_seen)
+  );
 
   // Register the hub's request and buses in every crossing, in the same
   // cycle, so that each long route from the hub ends at a register. The hub
@@ -86,56 +95,46 @@ module register_crossing #(
     end
   end
 
-  // An acknowledge whose parity differs belongs to an access that was
-  // aborted. Finish its handshake, then raise the request again.
+  // Take a request only when the last handshake has ended, the target side
+  // has seen the line low since its reset and is not in reset now. The
+  // reset term is taken unregistered, because a request raised while the
+  // target side leaves reset and dropped a cycle later could leave it a
+  // stale high sample to meet the next request's fields.
+  logic line_free;
+  logic accept;
+
+  assign accept = entry_request && line_free && !request && !target_reset_seen;
+
+  // Lower the request only on the answer or a target reset, never on an abort
+  always_ff @(posedge bridge_clk) begin
+    if (accept) begin
+      request         <= 1'b1;
+      held_write      <= entry_write;
+      held_address    <= entry_address;
+      held_write_data <= entry_write_data;
+    end else if (acknowledge_seen || target_reset_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  // An aborted access, or one that a bridge reset left open, keeps the
+  // crossing held until its handshake ends, and its answer is dropped.
+  logic draining;
+
   always_ff @(posedge bridge_clk or posedge bridge_rst) begin
     if (bridge_rst) begin
-      side_state           <= SIDE_IDLE;
-      request              <= 1'b0;
-      request_parity       <= 1'b0;
-      held_write           <= 1'b0;
-      held_address         <= '0;
-      held_write_data      <= '0;
-      bridge_done          <= 1'b0;
+      draining     <= 1'b1;
+      line_free    <= 1'b0;
+      bridge_done  <= 1'b0;
+      bridge_ready <= 1'b0;
+      bridge_held  <= 1'b0;
     end else begin
-      bridge_done <= 1'b0;
-      unique case (side_state)
-        SIDE_IDLE: begin
-          if (entry_request) begin
-            held_write      <= entry_write;
-            held_address    <= entry_address;
-            held_write_data <= entry_write_data;
-            request_parity  <= !request_parity;
-            request         <= 1'b1;
-            side_state      <= SIDE_REQUEST;
-          end
-        end
-        SIDE_REQUEST: begin
-          if (entry_abort) begin
-            request    <= 1'b0;
-            side_state <= SIDE_RELEASE;
-          end else if (acknowledge_seen) begin
-            request <= 1'b0;
-            if (answer_parity == request_parity) begin
-              bridge_done <= 1'b1;
-              side_state  <= SIDE_RELEASE;
-            end else begin
-              side_state <= SIDE_RETRY;
-            end
-          end
-        end
-        SIDE_RELEASE: begin
-          if (!acknowledge_seen) side_state <= SIDE_IDLE;
-        end
-        default: begin
-          if (entry_abort) begin
-            side_state <= SIDE_RELEASE;
-          end else if (!acknowledge_seen) begin
-            request    <= 1'b1;
-            side_state <= SIDE_REQUEST;
-          end
-        end
-      endcase
+      if (accept)           draining <= 1'b0;
+      else if (entry_abort) draining <= 1'b1;
+      line_free    <= !request && !acknowledge_seen && !target_reset_seen && free_seen;
+      bridge_done  <= request && acknowledge_seen && !draining;
+      bridge_ready <= line_free && !request;
+      bridge_held  <= draining && (request || acknowledge_seen);
     end
   end
 
@@ -164,6 +163,7 @@ module register_crossing #(
   always_ff @(posedge target_clk or posedge target_rst) begin
     if (target_rst) begin
       target_state   <= TARGET_WAIT_LOW;
+      target_free    <= 1'b0;
       acknowledge    <= 1'b0;
       answer_timer   <= '0;
       answer_late    <= 1'b0;
@@ -178,10 +178,14 @@ module register_crossing #(
       answer_load <= 1'b0;
       unique case (target_state)
         TARGET_WAIT_LOW: begin
-          if (request_low) target_state <= TARGET_IDLE;
+          if (request_low) begin
+            target_free  <= 1'b1;
+            target_state <= TARGET_IDLE;
+          end
         end
         TARGET_IDLE: begin
           if (!request_low) begin
+            target_free    <= 1'b0;
             reg_request    <= 1'b1;
             reg_write      <= held_write;
             reg_address    <= held_address;
@@ -205,6 +209,7 @@ module register_crossing #(
         default: begin
           if (request_low) begin
             acknowledge  <= 1'b0;
+            target_free  <= 1'b1;
             target_state <= TARGET_IDLE;
           end
         end
@@ -245,9 +250,6 @@ module register_crossing #(
   always_ff @(posedge target_clk) begin
     answer_stage       <= reg_read_data;
     answer_stage_error <= reg_address_error;
-    if (target_state == TARGET_IDLE && !request_low) begin
-      answer_parity <= request_parity;
-    end
     if (answer_load) begin
       answer_read_data     <= answer_stage;
       answer_address_error <= answer_given && answer_stage_error;

@@ -28,6 +28,7 @@ module register_hub
   input  logic [5:0][31:0]  target_read_data,
   input  logic [5:0]        target_address_error,
   input  logic [5:0]        target_no_answer,
+  input  logic [5:0]        target_held,
 
   // supervisor status of the same domains, asynchronous
   input  logic [5:0]        target_in_reset,
@@ -40,12 +41,14 @@ module register_hub
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'hAB1E_0001;
+  localparam logic [31:0] RELEASE        = 32'h0001_0002;
 
   localparam logic [11:0] REGISTER_IDENTIFICATION = 12'h000;
   localparam logic [11:0] REGISTER_SCRATCH        = 12'h001;
   localparam logic [11:0] REGISTER_DOMAIN_STATUS  = 12'h002;
   localparam logic [11:0] REGISTER_RESET_ERRORS   = 12'h003;
   localparam logic [11:0] REGISTER_TIMEOUTS       = 12'h004;
+  localparam logic [11:0] REGISTER_RELEASE        = 12'h005;
 
   // domain status on the bridge clock
   logic [5:0] in_reset;
@@ -58,10 +61,8 @@ module register_hub
   );
 
   // Raise a request only once a domain has been out of reset, and the hub
-  // itself out of reset, for 255 cycles. The target side has then seen the
-  // request line low since its reset, and any answer to an access cut off by
-  // a reset of this domain has come and gone, so it cannot be taken for the
-  // answer to a new access.
+  // itself out of reset, for 255 cycles, so that the target side has seen the
+  // request line low since its reset and the crossing is ready again.
   logic [5:0][7:0] settle_count;
   logic [5:0]      settled;
 
@@ -93,6 +94,7 @@ module register_hub
   logic [5:0][31:0] answer_read_data;
   logic [5:0]       answer_address_error;
   logic [5:0]       answer_no_answer;
+  logic [5:0]       answer_held;
   logic [5:0]       answer_failed;
   logic [7:0]       eye_left_data;
   logic [7:0]       eye_right_data;
@@ -104,6 +106,7 @@ module register_hub
       answer_read_data     <= '0;
       answer_address_error <= '0;
       answer_no_answer     <= '0;
+      answer_held          <= '0;
       answer_failed        <= '1;
       eye_left_data        <= '0;
       eye_right_data       <= '0;
@@ -113,6 +116,7 @@ module register_hub
       answer_read_data     <= target_read_data;
       answer_address_error <= target_address_error;
       answer_no_answer     <= target_no_answer;
+      answer_held          <= target_held;
       answer_failed        <= in_reset | clock_lost;
       eye_left_data        <= eye_left_read_data;
       eye_right_data       <= eye_right_read_data;
@@ -143,13 +147,16 @@ module register_hub
 
   // Select the addressed domain's answer into registers of its own, so the
   // response logic sees one set of flags. The selection is valid from the
-  // cycle after HUB_SELECT.
+  // cycle after HUB_SELECT. A crossing held by an earlier access refuses an
+  // access only after the settling wait, which is long enough for the answer
+  // to an access that a bridge reset left open to come back.
   logic        chosen_ready;
   logic        chosen_settled;
   logic        chosen_done;
   logic        chosen_failed;
   logic        chosen_address_error;
   logic        chosen_no_answer;
+  logic        chosen_held;
   logic [31:0] chosen_read_data;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -160,6 +167,7 @@ module register_hub
       chosen_failed        <= 1'b1;
       chosen_address_error <= 1'b0;
       chosen_no_answer     <= 1'b0;
+      chosen_held          <= 1'b0;
       chosen_read_data     <= '0;
     end else begin
       chosen_ready         <= 1'b0;
@@ -168,6 +176,7 @@ module register_hub
       chosen_failed        <= 1'b0;
       chosen_address_error <= 1'b0;
       chosen_no_answer     <= 1'b0;
+      chosen_held          <= 1'b0;
       chosen_read_data     <= '0;
       for (int d = 0; d < 6; d++) begin
         if (target == 3'(d)) begin
@@ -177,6 +186,7 @@ module register_hub
           chosen_failed        <= answer_failed[d];
           chosen_address_error <= answer_address_error[d];
           chosen_no_answer     <= answer_no_answer[d];
+          chosen_held          <= answer_held[d] && settled[d];
           chosen_read_data     <= answer_read_data[d];
         end
       end
@@ -196,12 +206,12 @@ module register_hub
   logic        request_immediate;
   logic        request_eye;
   logic        request_local;
-  logic [4:0]  request_register;
+  logic [5:0]  request_register;
 
   logic [3:0]  access_domain;
   logic        access_eye;
   logic        access_local;
-  logic [4:0]  access_register;
+  logic [5:0]  access_register;
 
   assign access_domain = access_address[15:12];
   assign access_eye    = access_domain == DOMAIN_EYE_LEFT || access_domain == DOMAIN_EYE_RIGHT;
@@ -215,6 +225,7 @@ module register_hub
       REGISTER_DOMAIN_STATUS:  access_register[2] = 1'b1;
       REGISTER_RESET_ERRORS:   access_register[3] = 1'b1;
       REGISTER_TIMEOUTS:       access_register[4] = 1'b1;
+      REGISTER_RELEASE:        access_register[5] = 1'b1;
       default: ;
     endcase
     access_local = access_domain == DOMAIN_BRIDGE && access_register != '0
@@ -259,6 +270,7 @@ module register_hub
     if (request_register[2]) local_read_data |= {17'd0, clock_lost, 2'd0, in_reset, 1'b0};
     if (request_register[3]) local_read_data |= reset_errors;
     if (request_register[4]) local_read_data |= timeouts;
+    if (request_register[5]) local_read_data |= RELEASE;
   end
 
   // response and error events
@@ -290,7 +302,7 @@ module register_hub
         if (target_failed) begin
           respond        = 1'b1;
           respond_status = RESPONSE_RESET;
-        end else if (timed_out) begin
+        end else if (chosen_held || timed_out) begin
           respond        = 1'b1;
           respond_status = RESPONSE_TIMEOUT;
         end
@@ -362,7 +374,7 @@ module register_hub
         HUB_SELECT: hub_state <= HUB_WAIT_READY;
         HUB_WAIT_READY: begin
           if (chosen_settled) timer <= timer + 1'b1;
-          if (give_up) begin
+          if (give_up || chosen_held) begin
             hub_state <= HUB_IDLE;
           end else if (chosen_ready && chosen_settled) begin
             target_request[target] <= 1'b1;

@@ -635,7 +635,7 @@ CROSSING_LIMITS = {
 
 # Names of the registers and nets that hold handshake fields
 HANDSHAKE_FIELDS = re.compile(r"(^|\.)(held|held_(address|write|write_data)"
-                              r"|answer_(address_error|no_answer|parity|read_data)|request_parity)(\[\d+\])*$")
+                              r"|answer_(address_error|no_answer|read_data))(\[\d+\])*$")
 GRAY_LAUNCH = re.compile(r"gray")
 GRAY_CAPTURE = re.compile(r"(pointer|count)_sync\.stage")
 START_SEQUENCER = re.compile(r"(^|\.)(deserializer_start\.deserializer_reset|link_side\[\d+\]\.phase_reset)$")

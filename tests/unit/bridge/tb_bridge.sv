@@ -195,6 +195,7 @@ module tb_bridge;
   logic [5:0][31:0] target_read_data;
   logic [5:0]       target_address_error;
   logic [5:0]       target_no_answer;
+  logic [5:0]       target_held;
   logic [10:0]      eye_read_address;
   logic [7:0]       eye_left_read_data;
   logic [7:0]       eye_right_read_data;
@@ -216,7 +217,7 @@ module tb_bridge;
     .access_valid, .access_write, .access_address, .access_write_data,
     .access_done, .access_status, .access_read_data,
     .target_request, .target_abort, .target_write, .target_address, .target_write_data,
-    .target_ready, .target_done, .target_read_data, .target_address_error, .target_no_answer,
+    .target_ready, .target_done, .target_read_data, .target_address_error, .target_no_answer, .target_held,
     .target_in_reset({1'b1, 1'b1, rst_sram, 1'b1, rst_command, 1'b1}), .target_clock_lost(6'b0),
     .eye_read_address, .eye_left_read_data, .eye_right_read_data
   );
@@ -268,6 +269,7 @@ module tb_bridge;
       .bridge_ready(target_ready[INDEX]), .bridge_done(target_done[INDEX]),
       .bridge_read_data(target_read_data[INDEX]),
       .bridge_address_error(target_address_error[INDEX]), .bridge_no_answer(target_no_answer[INDEX]),
+      .bridge_held(target_held[INDEX]),
       .target_clk, .target_rst,
       .reg_request(reg_request[k]), .reg_write(reg_write[k]), .reg_address(reg_address[k]),
       .reg_write_data(reg_write_data[k]), .reg_done(reg_done[k]), .reg_read_data(reg_read_data[k]),
@@ -288,6 +290,7 @@ module tb_bridge;
       assign target_read_data[d]     = '0;
       assign target_address_error[d] = 1'b0;
       assign target_no_answer[d]     = 1'b0;
+      assign target_held[d]          = 1'b0;
     end
   end
 

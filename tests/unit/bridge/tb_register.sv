@@ -58,6 +58,7 @@ module tb_register;
   logic [5:0][31:0] target_read_data;
   logic [5:0]       target_address_error;
   logic [5:0]       target_no_answer;
+  logic [5:0]       target_held;
 
   logic [10:0] eye_read_address;
   logic [7:0]  eye_left_read_data;
@@ -80,7 +81,7 @@ module tb_register;
     .access_valid, .access_write, .access_address, .access_write_data,
     .access_done, .access_status, .access_read_data,
     .target_request, .target_abort, .target_write, .target_address, .target_write_data,
-    .target_ready, .target_done, .target_read_data, .target_address_error, .target_no_answer,
+    .target_ready, .target_done, .target_read_data, .target_address_error, .target_no_answer, .target_held,
     .target_in_reset(rst_target), .target_clock_lost(clock_lost_flag),
     .eye_read_address, .eye_left_read_data, .eye_right_read_data
   );
@@ -101,6 +102,7 @@ module tb_register;
       .bridge_write(target_write), .bridge_address(target_address), .bridge_write_data(target_write_data),
       .bridge_ready(target_ready[d]), .bridge_done(target_done[d]), .bridge_read_data(target_read_data[d]),
       .bridge_address_error(target_address_error[d]), .bridge_no_answer(target_no_answer[d]),
+      .bridge_held(target_held[d]),
       .target_clk(clk_target[d]), .target_rst(rst_target[d]),
       .reg_request(reg_request[d]), .reg_write(reg_write[d]), .reg_address(reg_address[d]),
       .reg_write_data(reg_write_data[d]), .reg_done(reg_done[d]), .reg_read_data(reg_read_data[d]),
@@ -209,7 +211,9 @@ module tb_register;
     expect_access(0, 16'h0003, 0, RESPONSE_OK, 0);
     expect_access(0, 16'h0004, 0, RESPONSE_OK, 0);
     expect_access(1, 16'h0000, 5, RESPONSE_ADDRESS, 0);
-    expect_access(0, 16'h0005, 0, RESPONSE_ADDRESS, 0);
+    expect_access(0, 16'h0005, 0, RESPONSE_OK, 32'h0001_0002);
+    expect_access(1, 16'h0005, 7, RESPONSE_ADDRESS, 0);
+    expect_access(0, 16'h0006, 0, RESPONSE_ADDRESS, 0);
     expect_access(0, 16'h0800, 0, RESPONSE_ADDRESS, 0);
 
     // unknown domains and eye-scan windows
@@ -359,15 +363,21 @@ module tb_register;
     check(status == RESPONSE_TIMEOUT, $sformatf("stopped clock answers status 2, got %0d", status));
     check(access_cycles >= 256 && access_cycles < 300, $sformatf("timeout after %0d cycles", access_cycles));
     fork
-      expect_access(1, 16'h1000, 32'h0000_2222, RESPONSE_OK, 0);
+      begin
+        expect_access(1, 16'h1000, 32'h0000_2222, RESPONSE_TIMEOUT, 0);
+        check(access_cycles <= 8, $sformatf("held crossing answered after %0d cycles", access_cycles));
+      end
       begin
         bridge_cycles(100);
         clock_running[0] = 1'b1;
       end
     join
+    check(requests(1) == count_before + 1, "held crossing: the write never reached the target");
+    bridge_cycles(120);
+    expect_access(1, 16'h1000, 32'h0000_2222, RESPONSE_OK, 0);
     expect_access(0, 16'h1000, 0, RESPONSE_OK, 32'h0000_2222);
     check(requests(1) == count_before + 3, $sformatf("late answer: %0d requests, expected 3", requests(1) - count_before));
-    expect_access(0, 16'h0004, 0, RESPONSE_OK, 1);
+    expect_access(0, 16'h0004, 0, RESPONSE_OK, 2);
 
     // target that never answers
     $display("tb_register: target without answer");
