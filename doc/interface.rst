@@ -539,17 +539,36 @@ Type   Name        Payload
 
 The sequence number grows by one with every block of any type. It is 0 in the
 first block after a reset of the bridge domain and continues through a reset
-of the SRAM domain. A reset of the bridge domain alone cuts off the block
-being sent and loses the blocks that wait in the output FIFO. The first data
-block after it counts their records, and those of the cut block, in its loss
-count and sets its loss flag, so you can discard the cut block and still
-account for every record. Only a reset of the SRAM and bridge domains
-together, such as a loss of the bridge clock, loses blocks without a count. Register blocks are placed between other blocks and never
-inside one. The header fields and flags are given in the Blocks section, the
-block decisions and status events in the Buffering and readout section, the
-rules by which you check the delivered records in its Checking from outside
-subsection, and the transmission at the bridge in the Block transmission
-subsection.
+of the SRAM domain. Register blocks are placed between other blocks and never
+inside one.
+
+A reset of the bridge domain, alone or together with the SRAM domain (as on
+a loss of the bridge clock), cuts off the block being sent and loses the
+blocks that wait in the output FIFO. The first data block that you then
+receive whole counts what the lost blocks accounted for in its loss count
+and sets its loss flag, so you can discard the cut block and still account
+for every record. Add up the blocks that you receive whole as follows, and
+skip every block that fails its CRC:
+
+========  ========================================================
+Type      Count
+========  ========================================================
+Data      Its records and its loss count (word 2, bits 31:16)
+Status    Its event data (payload word 2), 0 for a reference loss
+Register  Nothing
+========  ========================================================
+
+While no loss count reads 65,535, the records and counts add up to the
+records that the merge handed to the burst writer. A loss count of 65,535
+can stand for more records. The first data block of each epoch that you
+receive carries the epoch start flag, after any reset.
+
+The header fields and flags are given in the Blocks section, which states in
+its Loss counts and Epoch start flag subsections which block carries each
+count and each flag, the block decisions and status events in the Buffering
+and readout section, the rules by which you check the delivered records in
+its Checking from outside subsection, and the transmission at the bridge in
+the Block transmission subsection.
 
 Where requests meet
 -------------------
@@ -648,9 +667,13 @@ Command waiting in the bridge's receive FIFO   Read in the first cycle out of re
 when the bridge domain leaves reset            answered once. An access to another domain
                                                waits until the hub has been out of reset
                                                for 255 bridge clock cycles
-Block being sent when the bridge domain is     Cut off. Its records and those of the blocks
-reset                                          waiting in the output FIFO are added to the
-                                               loss count of the next data block
+Block being sent when the bridge domain is     Cut off. What it and the blocks waiting in
+reset, alone or with the SRAM domain           the output FIFO account for (records, loss
+                                               counts, the event data of status blocks) is
+                                               added to the loss count of the next data
+                                               block received whole
+First data block of an epoch lost at a         The next data block of that epoch that is
+bridge reset, alone or with the SRAM domain    received whole carries the epoch start flag
 Domain reset written while an earlier one      Ignored, with status 0, until 255 oscillator
 runs                                           cycles after the accepted write
 Domain reset written that selects the bridge   The reset starts 32 oscillator cycles (about

@@ -182,8 +182,8 @@ Word    Contents
 ======  ===================================================================
 0       31:28 block type, 27:16 epoch number, 15:8 reserved (0), 7:0 flags
 1       Sequence number, incremented by one for every block of any type
-2       31:16 records lost since the previous block (saturating), 15:0 payload
-        length in words
+2       31:16 loss count of a data block (Loss counts), 0 in other blocks,
+        15:0 payload length in words
 3 ...   Payload
 last    CRC-32 of every earlier word of the block
 ======  ===================================================================
@@ -205,7 +205,7 @@ Type   Name        Payload
 Flag bit    Name                 Set when
 ==========  ===================  ============================================
 0           Epoch start          First data block of an epoch
-1           Loss                 Records were lost since the previous block
+1           Loss                 The loss count is not 0
 2           Reference lost       The reference clock is absent
 3           ECC fatal            A record of the block had an uncorrectable error
 4           ECC corrected        A record of the block was corrected
@@ -215,6 +215,56 @@ Flag bit    Name                 Set when
 
 A data block closes at 510 records, at an epoch boundary, or when records are
 waiting and the oldest has waited 100 us. The longest block is 1,024 words.
+
+A block is *delivered whole* when its CRC word has been written to the
+bridge, so you receive it with a good CRC. A reset of the bridge domain,
+alone or together with the SRAM domain, cuts off the block being sent and
+loses the blocks that wait in the output FIFO. A block that meets a full
+output FIFO is lost as well. These blocks are *lost at the bridge*. A block
+that an SRAM domain reset cuts off while the framer writes it never leaves
+the framer, and the next SRAM-reset status block counts its records.
+
+Loss counts
+~~~~~~~~~~~
+
+Every record that the merge hands to the burst writer is delivered in a data
+block or counted once, in the loss count of a data block or in the event
+data of an SRAM-reset status block. A data block's loss count is the sum of
+two parts:
+
+1. The records that the SRAM side lost just ahead of the block's first
+   record (Full buffer and losses). The framer writes this part into word 2.
+2. What the blocks lost at the bridge account for, which the bridge adds as
+   it sends the block. A lost data block accounts for its records and its
+   loss count, and a lost status block for its event data. Each lost block
+   is counted by the first data block after it that is delivered whole.
+
+The sum saturates at 65,535, and so does the first part on its own. What
+saturation removes is counted nowhere, so a loss count of 65,535 stands for
+65,535 records or more. Note that a lost SRAM-reset status block can account
+for more than 65,535 records and then saturates the loss count that takes
+it.
+
+To account for every record, ignore each block that fails its CRC, a block
+cut off by a bridge reset included. Add the loss count of every data block
+and the event data of every status block that you receive. While no loss
+count reads 65,535, this sum and the records delivered add up to the records
+that the merge handed to the burst writer. The records counted in a data
+block's loss count, and in the status blocks received since the previous
+data block that you received, lie after the last record of that previous
+block and ahead of the first record of this one.
+
+Epoch start flag
+~~~~~~~~~~~~~~~~
+
+The epoch start flag of a data block is set exactly when no data block has
+been delivered whole since configuration, or when the epoch number of the
+last data block delivered whole differs from that of this block. The first
+data block of each epoch that you receive therefore carries the flag, also
+when the first block that the framer built in that epoch was lost at the
+bridge, and after any reset of the SRAM domain, the bridge domain or both.
+The bridge keeps the epoch of the last data block that it delivered whole
+in registers without reset and sets the flag as it sends each block.
 
 .. include:: spec/buffering.rst
 

@@ -184,8 +184,8 @@ so the writer takes them through two synchronizer stages, which read as
 absent from the writer's own reset on. Because the flags arrive two cycles
 late, a few records can go to a FIFO that is already in reset. They count as
 written, so the SRAM side counts them as lost in the crossing at the next
-restart entry. The items in the writer's buffer at a merge domain reset are
-lost with the records in the merge tree and are not counted.
+restart entry. The records in the writer's buffer at a merge domain reset
+leave its held count, so its drop count covers them (Crossing).
 
 The writer testbench (``tests/unit/merge/writer.sh``) connects the writer to
 both FIFOs and reads them like the SRAM controller. It fills the burst FIFO
@@ -247,8 +247,9 @@ marks. While the queue is full, a record that would need a new mark is
 dropped and counted as dropped at a full buffer, and its loss joins the
 pending mark. The framer never builds a block across a mark. The data block
 that starts at a mark carries the mark's loss count in word 2 (saturating at
-65,535) and the loss flag. The records counted there lie immediately before
-the block's first record.
+65,535) and the loss flag. The records that the framer counts there lie
+immediately before the block's first record. The bridge can add the blocks
+lost at the bridge to that count (Loss counts).
 
 Blocks
 ~~~~~~
@@ -327,25 +328,30 @@ records that the controller had taken from the burst FIFO and that were not
 in a finished data block, together with the losses not yet reported in a
 finished data block header. The next data block's loss count then covers
 the records lost in the burst FIFO and those dropped while the SRAM side was
-absent.
+absent. A status block is finished when the output FIFO takes its last word.
+If it is then lost at the bridge, the next data block delivered whole counts
+its event data (Loss counts).
 
 Checking from outside
 ~~~~~~~~~~~~~~~~~~~~~
 
 You can check the readout against the items that the merge hands to the
-burst writer (``merge_valid`` and ``merge_ready`` both high) with these
-rules:
+burst writer (``merge_valid`` and ``merge_ready`` both high) with the rules
+below. They count only the blocks that you receive whole, and you ignore
+each block that fails its CRC.
 
-1. Every record handed over is counted exactly once: delivered in a data
-   block, in a data block's loss count, or in an SRAM-reset status block's
-   count. This is exact while no loss count saturates.
+1. Every record handed over is delivered in a data block or counted exactly
+   once, in the loss count of a data block or in the event data of an
+   SRAM-reset status block (Loss counts). This is exact while no loss count
+   reads 65,535.
 2. Delivered records keep the merge's order. The records missing between two
    delivered records are counted in the SRAM-reset status blocks that lie
    between them plus the loss count of the later record's block.
 3. A data block holds records of one epoch, the epoch of its header. The
-   epoch start flag is set exactly when the epoch differs from that of the
-   previous data block delivered whole, or on the first data block after
-   configuration.
+   epoch start flag is set exactly when no earlier data block was delivered
+   whole since configuration, or when the epoch differs from that of the
+   previous data block delivered whole (Epoch start flag). This holds
+   through every reset of the SRAM and bridge domains, alone or together.
 4. After a block with the boundary flag, the next record delivered belongs
    to another epoch.
 5. A data block holds 510 records unless it ends at a mark, was closed by the
@@ -366,7 +372,11 @@ The framer takes the epoch start flag from a pending flag that it clears when
 it decides a block. A reset of the SRAM domain can discard that block, so
 after every reset the framer sets the pending flag again when its epoch
 differs from that of the last data block that the output FIFO finished, or
-when no data block has been finished since configuration.
+when no data block has been finished since configuration. The framer flags
+only blocks that the bridge's rule flags too, and the bridge sets the flag
+on every other block that its rule requires, so a block of the framer's
+that is lost at the bridge takes no flag from the blocks after it (Epoch
+start flag).
 
 The framer's ``write_data`` has no reset and changes only at clock edges.
 The output FIFO samples it without reset, so an SRAM domain reset that

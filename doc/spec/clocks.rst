@@ -82,9 +82,9 @@ running with a lock that cannot be trusted. When the bridge clock stops, or the
 output PLL loses lock, the SRAM and bridge domains are held in reset. Acquisition continues, and the burst FIFO's write side drops and
 counts records while the SRAM side is absent. When the bridge clock has been
 present and the SRAM PLL locked for 1,024 oscillator cycles, both domains
-leave reset. The output FIFO is emptied, and the records of the blocks that
-waited in it are counted in the loss count of the next data block, because
-the output FIFO's and the bridge's record totals have no reset.
+leave reset. The output FIFO is emptied, and the blocks that waited in it
+are counted in the loss count of the next data block delivered whole (Loss
+counts).
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -21,9 +21,7 @@ Dual-clock block RAM           Eye-scan memory (word to bridge)
 ``sync_bits``                  Clock evidence and PLL locks (to oscillator),
                                start request and start done, reference loss
                                flag (to SRAM), domain status (to bridge)
-``reset_sync``                 Every domain reset, and the joint SRAM and
-                               bridge reset that clears the bridge's last
-                               delivered epoch
+``reset_sync``                 Every domain reset
 =============================  ==================================================
 
 A ``bus_sync`` holds both of its sides in reset while either domain is in

@@ -94,13 +94,14 @@ Block transmission
 The bridge sends a data or status block only when the output FIFO holds all
 of it. It writes the block word by word, replaces word 1 with the sequence
 number and appends the CRC word, which it computes over the words as they
-are sent. In a data block it also adds the records lost at the bridge (see
-Resets and the bridge) to the loss count of word 2 and sets the loss flag
-when there are any. It sets the epoch start flag of a data block whose epoch
-differs from that of the last data block it delivered whole, so the flag
-survives the loss of the block that the framer marked. The sequence number is 0 in the first block after a reset of the
-bridge domain and grows by one with every block of any type. A reset of the
-SRAM domain leaves it unchanged.
+are sent. In a data block it also adds the count of the blocks lost at the
+bridge (Resets and the bridge) to the loss count of word 2, saturating at
+65,535, and sets the loss flag when the sum is not 0. It sets the epoch
+start flag of a data block by the rule of the Blocks section, from the epoch
+of the last data block that it delivered whole, so the flag survives the
+loss of the block that the framer marked. The sequence number is 0 in the
+first block after a reset of the bridge domain and grows by one with every
+block of any type. A reset of the SRAM domain leaves it unchanged.
 
 Register blocks are made in the bridge domain and are placed between other
 blocks, never inside one. Word 0 of a register block is ``0x30000000``
@@ -139,9 +140,11 @@ each block as its three header words and its payload, without the CRC word,
 and marks the last word with ``block_end``. The FIFO keeps this mark with
 the word, in the spare bits of its block RAMs, and its read side ends each
 block on it. The FIFO stores word 1, the
-framer's zero placeholder, as the total of the records in every data block
-that the framer ended before this one (modulo 2^32), counting blocks that
-the FIFO discarded as well.
+framer's zero placeholder, as its running count of what every block that
+the framer ended before this one accounts for, counting blocks that the FIFO
+discarded as well. A data block adds its records and its loss count, and a
+status block its last word, the event data. The count is 32 bits wide,
+wraps at 2^32 and has no reset.
 
 ====================  =========  ==========================================
 Port                  Direction  Meaning
@@ -183,30 +186,36 @@ off, and the next block carries sequence number 0. Your host software must
 treat a cut block followed by sequence 0 as a restart and must not resend a
 command that was in flight, since the target can still perform it.
 
-The records lost in this way are counted. The bridge keeps a total of the
-records in the data blocks whose CRC word has left for the pins, together
-with the losses that their headers reported. At the start of each FIFO block
-it subtracts this total from the block's word 1. The difference is the
-number of records that the framer ended in blocks but the host never
-received whole, and the next data block adds it to its loss count
-(saturating at 65,535) and sets its loss flag. The records lost at a bridge
-reset are the cut block's, the waiting blocks' and those of the block that
-the framer was writing, so they lie immediately before the first record of
-that data block, as every loss count requires. A status block does not carry
-the count, which then goes to the next data block. The difference is 0
-whenever no block was lost. A block that meets a full output FIFO is counted
-in the same way.
+The blocks lost in this way are counted. The bridge keeps a running count
+of what the blocks that it delivered whole account for, in the same way as
+the output FIFO's count in word 1. A data block adds its records, the loss
+count that the framer wrote and the count that the bridge added to it before
+saturation, and a status block its event data. Both counts are 32 bits wide
+and wrap at 2^32. At the start of each block from the FIFO the bridge
+subtracts its count from the block's word 1. The difference is what the
+blocks lost at the bridge account for: the cut block, the blocks that
+waited in the output FIFO and the prefetch buffer, the block that the framer
+was writing, whose rest the FIFO dropped, and any block that met a full
+FIFO. It is 0 whenever no block was lost. A data block adds the difference
+to its loss count. A status block leaves it to the next data block, and so
+does a data block that is not delivered whole, because the bridge's count
+grows only with the blocks delivered whole. The difference is exact while
+the lost blocks account for fewer than 2^32 records.
 
-Both totals have no reset and start at 0 at configuration, so they survive
-every reset of the SRAM and bridge domains, alone or together. The two
-domains are reset together on a bridge clock loss and when one domain-reset
-write selects both. The records of the blocks lost in the output FIFO are
-then counted in the same way, and those of the block that the framer was
-writing are reported in its SRAM-reset status block. The joint reset clears
-only the bridge's epoch of the last data block that it delivered whole. A
-command word that the bridge read before the reset is lost, so you must send
-no command while the bridge is in reset. During the reset ``wr_n``, ``rd_n``
-and ``oe_n`` are high.
+The output FIFO's count reaches the bridge clock only as word 1 of a
+finished block, through the FIFO's block RAM (Clock crossings), so it needs
+no synchronizer of its own. The bridge samples its count and the epoch of
+the last data block delivered whole on the edge on which the I/O register
+takes the CRC word, so a reset that stops the CRC word also keeps the block
+out of both. The counts and that epoch have no reset. At configuration both
+counts start at 0 and the bridge starts with no data block delivered. They
+survive every reset of the SRAM and bridge domains, alone or together. The two domains are reset
+together on a bridge clock loss and when one domain-reset write selects
+both. The blocks lost in the output FIFO are then counted in the same way,
+and the block that the framer was writing is reported in its SRAM-reset
+status block. A command word that the bridge read before the reset is lost,
+so you must send no command while the bridge is in reset. During the reset
+``wr_n``, ``rd_n`` and ``oe_n`` are high.
 
 A target domain accepts a request only after it has seen the request line low
 following its own reset. The hub raises a request only when the target domain

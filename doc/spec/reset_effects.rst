@@ -48,11 +48,14 @@ SRAM         The records in the SRAM and the block being written are
              counted as in the Bridge row.
 Bridge       The output FIFO is emptied on both sides, the block being sent
              is cut off and the next block carries sequence number 0. The
-             records of the lost blocks are added to the loss count of the
-             next data block, because the record totals of the output FIFO
-             and the bridge have no reset (Registers, Resets and the bridge).
-             This holds as well when the SRAM domain is reset together with
-             the bridge domain.
+             records, loss counts and status counts of the lost blocks are
+             added to the loss count of the next data block delivered whole,
+             because the running counts of the output FIFO and the bridge
+             have no reset (Loss counts, Resets and the bridge). The next
+             data block delivered whole carries the epoch start flag when
+             its epoch differs from that of the last one delivered whole
+             before the reset (Epoch start flag). Both hold as well when the
+             SRAM domain is reset together with the bridge domain.
 Oscillator   Only at configuration, which resets every other domain as
              well, so the supervisor is never reset alone. It then holds
              every other domain in reset and runs the power-up sequence.
