@@ -68,8 +68,6 @@ Start sequencer         ``start_reset``           The whole acquisition side onl
 SRAM                    ``sram_reset``            Power-up, bridge clock or output PLL
                                                   loss, the domain-reset register
 Bridge                  ``bridge_reset``          As the SRAM domain
-Delivered epoch         ``record_count_reset``    SRAM and bridge reset together. The
-                                                  output record totals have no reset
 Supervisor              None                      Configuration only
 ======================  ========================  ========================================
 
@@ -100,8 +98,9 @@ The bridge reset reaches its units through nine copies of ``rst_bridge``
 built the same way: one each for the output FIFO read side, the bridge and
 the register hub, and one for each of the six register crossings. All bridge
 units therefore leave reset on the same edge, one cycle after ``rst_bridge``.
-The record count reset of the bridge is not copied, so it is released one
-cycle before the bridge, while the bridge is still held in reset.
+The running counts of the output FIFO and the bridge and the bridge's epoch
+of the last data block delivered have no reset, so they survive every reset
+of the SRAM and bridge domains.
 
 Each word reset reaches its side through a tree of the same kind, built from
 ``rst_word_left`` or ``rst_word_right``:

@@ -150,14 +150,6 @@ module concentrator_core
   logic rst_merge_burst;
   reset_sync merge_burst_reset (.clk(clk_merge), .rst_in(supervisor_merge), .rst_out(rst_merge_burst));
 
-  // Clear the bridge's last delivered epoch only when the SRAM and bridge
-  // domains are reset together. The supervisor never starts a single-domain
-  // reset while another runs, so the two registered requests never cross and
-  // the AND cannot glitch high.
-  logic rst_record_count;
-  reset_sync record_count_reset (.clk(clk_bridge), .rst_in(supervisor_sram && supervisor_bridge),
-                                 .rst_out(rst_record_count));
-
   // controlled deserializer start, timed from the reference phase, reset
   // only with the whole acquisition side
   logic start_request_command;
@@ -612,7 +604,7 @@ module concentrator_core
   logic [1:0]  access_status;
 
   bridge bridge (
-    .clk(clk_bridge), .rst(rst_bridge_copy[BRIDGE_RESET_BRIDGE]), .record_count_rst(rst_record_count),
+    .clk(clk_bridge), .rst(rst_bridge_copy[BRIDGE_RESET_BRIDGE]),
     .fifo_block_ready, .fifo_read_data, .fifo_read_last, .fifo_read_enable,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,

@@ -207,15 +207,18 @@ finished block, through the FIFO's block RAM (Clock crossings), so it needs
 no synchronizer of its own. The bridge samples its count and the epoch of
 the last data block delivered whole on the edge on which the I/O register
 takes the CRC word, so a reset that stops the CRC word also keeps the block
-out of both. The counts and that epoch have no reset. At configuration both
-counts start at 0 and the bridge starts with no data block delivered. They
-survive every reset of the SRAM and bridge domains, alone or together. The two domains are reset
-together on a bridge clock loss and when one domain-reset write selects
-both. The blocks lost in the output FIFO are then counted in the same way,
-and the block that the framer was writing is reported in its SRAM-reset
-status block. A command word that the bridge read before the reset is lost,
-so you must send no command while the bridge is in reset. During the reset
-``wr_n``, ``rd_n`` and ``oe_n`` are high.
+out of both. A bridge reset that asserts within the setup window of that
+edge can give the I/O register and the count different values of the write
+strobe, and what the block accounts for is then counted twice or not at all.
+The counts and that epoch have no reset. At configuration both counts start
+at 0 and the bridge starts with no data block delivered. They survive every
+reset of the SRAM and bridge domains, alone or together. The two domains are
+reset together on a bridge clock loss and when one domain-reset write
+selects both. The blocks lost in the output FIFO are then counted in the
+same way, and the block that the framer was writing is reported in its
+SRAM-reset status block. A command word that the bridge read before the
+reset is lost, so you must send no command while the bridge is in reset.
+During the reset ``wr_n``, ``rd_n`` and ``oe_n`` are high.
 
 A target domain accepts a request only after it has seen the request line low
 following its own reset. The hub raises a request only when the target domain

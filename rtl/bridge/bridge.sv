@@ -5,7 +5,6 @@ module bridge
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic        record_count_rst,
 
   // output FIFO read side
   input  logic        fifo_block_ready,
@@ -269,7 +268,7 @@ module bridge
   logic        out_is_crc;
   logic        block_is_data;
   logic [11:0] block_epoch;
-  logic [16:0] block_records;
+  logic [31:0] block_count;
   logic [15:0] bridge_loss;
   logic        epoch_changed;
 
@@ -282,37 +281,32 @@ module bridge
 
   crc32 block_crc (.crc_in(crc), .data(bridge_data_out), .crc_out(crc_next));
 
-  // Count the records of every data block whose CRC word is taken by the I/O
-  // register, with the losses that its header reports. The count samples on
-  // the same edge as the I/O register, so a bridge reset that stops the CRC
-  // word also keeps the block out of the count. Like the output FIFO's total
-  // of ended records, the count has no reset, so the blocks that a joint SRAM
-  // and bridge reset loses are counted too.
+  // Count what every block whose CRC word the I/O register takes accounts
+  // for, in the same way as the output FIFO counts the blocks that the framer
+  // ends. The count samples on the same edge as the I/O register, so a bridge
+  // reset that stops the CRC word also keeps the block out of the count. The
+  // count and the epoch of the last data block delivered have no reset, so
+  // the blocks that a joint SRAM and bridge reset loses are counted and the
+  // next block of their epoch is still flagged.
   /* verilator lint_off PROCASSINIT */
-  logic [31:0] records_delivered = '0;
+  logic [31:0] accounted_delivered   = '0;
+  logic [11:0] delivered_epoch       = '0;
+  logic        delivered_epoch_known = 1'b0;
   /* verilator lint_on PROCASSINIT */
-  logic [11:0] delivered_epoch;
-  logic        delivered_epoch_known;
 
   always_ff @(posedge clk) begin
-    if (!bridge_write_n && out_is_crc) records_delivered <= records_delivered + 32'(block_records);
-  end
-
-  always_ff @(posedge clk or posedge record_count_rst) begin
-    if (record_count_rst) begin
-      delivered_epoch       <= '0;
-      delivered_epoch_known <= 1'b0;
-    end else if (!bridge_write_n && out_is_crc && block_is_data) begin
+    if (!bridge_write_n && out_is_crc) accounted_delivered <= accounted_delivered + block_count;
+    if (!bridge_write_n && out_is_crc && block_is_data) begin
       delivered_epoch       <= block_epoch;
       delivered_epoch_known <= 1'b1;
     end
   end
 
-  // Word 1 of a FIFO block holds the records of every block the framer ended
-  // before it. What was not delivered since is lost, and a data block adds
-  // it to its loss count.
-  logic [31:0] records_missing;
-  assign records_missing = prefetch_data[1] - records_delivered;
+  // Word 1 of a FIFO block holds the count of every block that the framer
+  // ended before it. What was not delivered since is lost, and a data block
+  // adds it to its loss count.
+  logic [31:0] lost;
+  assign lost = prefetch_data[1] - accounted_delivered;
 
   // next word of the block
   logic [31:0] register_word;
@@ -384,7 +378,6 @@ module bridge
       out_is_crc          <= 1'b0;
       block_is_data       <= 1'b0;
       block_epoch         <= '0;
-      block_records       <= '0;
       bridge_loss         <= '0;
       epoch_changed       <= 1'b0;
       bridge_data_out     <= '0;
@@ -409,7 +402,6 @@ module bridge
           if (response_pending && (!block_waiting || !last_register_block)) begin
             last_register_block <= 1'b1;
             block_is_data       <= 1'b0;
-            block_records       <= '0;
           end else if (block_waiting) begin
             last_register_block <= 1'b0;
           end
@@ -422,17 +414,16 @@ module bridge
         TX_LOSS: begin
           block_is_data <= head[31:28] == BLOCK_DATA;
           block_epoch   <= head[27:16];
-          epoch_changed <= head[31:28] == BLOCK_DATA && delivered_epoch_known && head[27:16] != delivered_epoch;
-          if (head[31:28] != BLOCK_DATA)  bridge_loss <= '0;
-          else if (|records_missing[31:16]) bridge_loss <= 16'hFFFF;
-          else                             bridge_loss <= records_missing[15:0];
+          epoch_changed <= head[31:28] == BLOCK_DATA && (!delivered_epoch_known || head[27:16] != delivered_epoch);
+          if (head[31:28] != BLOCK_DATA) bridge_loss <= '0;
+          else if (|lost[31:16])         bridge_loss <= 16'hFFFF;
+          else                           bridge_loss <= lost[15:0];
         end
 
         TX_FIFO: begin
           if (take) begin
             if (header_index != 2'd3) header_index <= header_index + 2'd1;
             if (header_index == 2'd1) sequence_number <= sequence_number + 1'b1;
-            if (header_index == 2'd2) block_records <= block_is_data ? 17'(head[15:1]) + 17'(bridge_loss) : '0;
           end
         end
         TX_REGISTER: begin
@@ -446,6 +437,26 @@ module bridge
       endcase
       tx_state <= tx_state_next;
     end
+  end
+
+  // Count what the block accounts for in registers without reset, each
+  // loaded before it is used. A data block takes its records, its loss count
+  // as the framer wrote it and all that was lost before it, unsaturated, so
+  // what saturation removes is not carried to a later block. A status block
+  // takes its event data, its last word, and leaves the loss to the next
+  // data block.
+  logic [31:0] lost_count;
+  logic [16:0] own_count;
+
+  always_ff @(posedge clk) begin
+    if (tx_state == TX_LOSS) begin
+      lost_count <= lost;
+      own_count  <= 17'(prefetch_data[2][15:1]) + 17'(prefetch_data[2][31:16]);
+    end
+    if (tx_state == TX_IDLE) block_count <= '0;
+    if (tx_state == TX_FIFO && take && header_index == 2'd2)
+      block_count <= block_is_data ? lost_count + 32'(own_count) : '0;
+    if (tx_state == TX_FIFO && take && head_last && !block_is_data) block_count <= head;
   end
 
   // Hold off the next read for two cycles after a capture

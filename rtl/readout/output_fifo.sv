@@ -138,47 +138,50 @@ module output_fifo
   assign accept = in_enable && !restart && !drop_continuation && !overflow && word_fits;
   assign rewind = restart || (in_enable && !drop_continuation && (overflow || !word_fits) && in_end);
 
-  // Follow the framer's blocks and total the records of every block it ends,
-  // whether or not the block is kept. The total has no reset, like the
-  // bridge's count of delivered records, so the two stay in step through
-  // every SRAM and bridge reset, alone or together.
+  // Follow the framer's blocks and count what every block it ends accounts
+  // for, whether or not the block is kept: a data block its records and its
+  // loss count, a status block its last word, the event data. The count has
+  // no reset, like the bridge's count of delivered blocks, so the two stay
+  // in step through every SRAM and bridge reset, alone or together.
   logic [1:0]  framer_index;
   logic        framer_data_block;
-  logic [14:0] framer_records;
-  logic [14:0] block_records;
+  logic        framer_status_block;
+  logic [16:0] framer_accounted;
 
   /* verilator lint_off PROCASSINIT */
-  logic [31:0] records_ended = '0;
+  logic [31:0] accounted_ended = '0;
   /* verilator lint_on PROCASSINIT */
-
-  assign block_records = framer_index == 2'd2 ? in_data[15:1] : framer_records;
 
   always_ff @(posedge write_clk) begin
     if (restart) begin
       framer_index <= '0;
     end else if (in_enable) begin
-      if (framer_index == 2'd0) framer_data_block <= in_data[31:28] == BLOCK_DATA;
-      if (framer_index == 2'd2) framer_records    <= in_data[15:1];
-      if (in_end)                       framer_index <= '0;
+      if (framer_index == 2'd0) begin
+        framer_data_block   <= in_data[31:28] == BLOCK_DATA;
+        framer_status_block <= in_data[31:28] == BLOCK_STATUS;
+      end
+      if (framer_index == 2'd2) framer_accounted <= 17'(in_data[15:1]) + 17'(in_data[31:16]);
+      if (in_end)                    framer_index <= '0;
       else if (framer_index != 2'd3) framer_index <= framer_index + 2'd1;
     end
   end
 
-  // Add a block's records to the total a cycle after its end, so the wide
-  // total is enabled from one flip-flop. The next block's word 1 comes two
-  // cycles after the end at the earliest and already sees the new total.
-  logic        records_step;
-  logic [14:0] records_added;
+  // Add a block's count a cycle after its end, so the wide count is enabled
+  // from one flip-flop. The next block's word 1 comes two cycles after the
+  // end at the earliest and already sees the new count. A data block holds
+  // at least one record, so its count is registered before its end.
+  logic        accounted_step;
+  logic [31:0] accounted_added;
 
   always_ff @(posedge write_clk) begin
-    records_step  <= !restart && in_enable && in_end && framer_data_block;
-    records_added <= block_records;
-    if (records_step) records_ended <= records_ended + 32'(records_added);
+    accounted_step  <= !restart && in_enable && in_end && (framer_data_block || framer_status_block);
+    accounted_added <= framer_data_block ? 32'(framer_accounted) : in_data;
+    if (accounted_step) accounted_ended <= accounted_ended + accounted_added;
   end
 
-  // stamp the running total into word 1, which the bridge replaces
+  // stamp the running count into word 1, which the bridge replaces
   logic [31:0] stored_data;
-  assign stored_data = framer_index == 2'd1 ? records_ended : in_data;
+  assign stored_data = framer_index == 2'd1 ? accounted_ended : in_data;
 
   // A word that finds the memory full marks its block, which is then
   // dropped whole at its end so the read side never sees a short block.

@@ -39,9 +39,6 @@ module tb_bridge;
   reset_sync bridge_reset  (.clk(clk_bridge),  .rst_in(bridge_reset_request),  .rst_out(rst_bridge));
   reset_sync sram_reset    (.clk(clk_sram),    .rst_in(sram_reset_request),    .rst_out(rst_sram));
   reset_sync command_reset (.clk(clk_command), .rst_in(command_reset_request), .rst_out(rst_command));
-  logic rst_record_count;
-  reset_sync record_count_reset (.clk(clk_bridge), .rst_in(bridge_reset_request && sram_reset_request),
-                                 .rst_out(rst_record_count));
 
   // output FIFO
   logic        write_enable = 0;
@@ -82,7 +79,7 @@ module tb_bridge;
   logic [31:0] access_read_data;
 
   bridge dut (
-    .clk(clk_bridge), .rst(rst_bridge), .record_count_rst(rst_record_count),
+    .clk(clk_bridge), .rst(rst_bridge),
     .fifo_block_ready, .fifo_read_data, .fifo_read_last, .fifo_read_enable,
     .bridge_data_in, .bridge_data_out, .bridge_data_enable, .bridge_byte_enable_out,
     .bridge_txe_n, .bridge_rxf_n, .bridge_write_n, .bridge_read_n, .bridge_output_enable_n,
@@ -304,7 +301,7 @@ module tb_bridge;
     logic [31:0] words[$];
     int          reset_after = -1;
     bit          ignore_space = 0;
-    int          records_before = 0;
+    logic [31:0] accounted_before = '0;
   endclass
 
   class Command;
@@ -334,6 +331,16 @@ module tb_bridge;
     return block;
   endfunction
 
+  // What a block accounts for in word 1: a data block its records and its
+  // loss count, a status block its last word
+  function automatic logic [31:0] accounted(input Block block);
+    logic [3:0] block_type;
+    block_type = block.words[0][31:28];
+    if (block_type == BLOCK_DATA) return 32'(block.words[2][15:1]) + 32'(block.words[2][31:16]);
+    if (block_type == BLOCK_STATUS) return block.words[block.words.size() - 1];
+    return '0;
+  endfunction
+
   // words of the open block as the FIFO samples them
   int words_at_edge = 0;
 
@@ -344,7 +351,7 @@ module tb_bridge;
   // framer model on the SRAM clock
   event framer_reset_point;
   int   framer_discarded = -1;
-  int   records_ended = 0;
+  logic [31:0] accounted_ended = '0;
 
   initial begin
     forever begin
@@ -361,7 +368,7 @@ module tb_bridge;
         @(posedge clk_sram or posedge rst_sram);
       end
       aborted = rst_sram;
-      block.records_before = records_ended;
+      block.accounted_before = accounted_ended;
 
       // write it, with gaps
       written = 0;
@@ -381,7 +388,7 @@ module tb_bridge;
       end
       write_enable <= 1'b0;
       block_end    <= 1'b0;
-      if (!aborted && block.words[0][31:28] == BLOCK_DATA) records_ended += block.words[2][15:0] / 2;
+      if (!aborted) accounted_ended += accounted(block);
       if (aborted) begin
         framer_discarded = words_at_edge;
         write_enable = 1'b0;
@@ -407,11 +414,12 @@ module tb_bridge;
   bit          sequence_known = 0;
   bit          resync = 0;
   int          blocks_lost_at_reset = 0;
-  int          records_delivered = 0;
-  int          loss_after_reset = -1;
+  logic [31:0] accounted_delivered = '0;
+  longint      loss_after_reset = -1;
   logic [11:0] delivered_epoch;
   bit          delivered_epoch_known = 0;
-  int          loss_added = 0;
+  logic [31:0] loss_added = '0;
+  logic [7:0]  flags_after_reset = '0;
   int          host_file;
   bit          host_active = 0;
 
@@ -503,22 +511,26 @@ module tb_bridge;
       same    = 0;
       while (expected_blocks.size() > 0 && !same) begin
         logic [31:0] expected_word;
-        int          missing;
-        int          loss;
+        logic [31:0] missing;
+        longint      loss;
         block   = expected_blocks[0];
         same    = block.words.size() == length + 3;
-        missing = block.words[0][31:28] == BLOCK_DATA ? block.records_before - records_delivered : 0;
-        loss    = int'(block.words[2][31:16]) + missing;
+        missing = block.words[0][31:28] == BLOCK_DATA ? block.accounted_before - accounted_delivered : '0;
+        loss    = longint'(block.words[2][31:16]) + longint'(missing);
         for (int i = 0; same && i < length + 3; i++) begin
           expected_word = block.words[i];
           if (i == 0 && missing != 0) expected_word[FLAG_LOSS] = 1'b1;
-          if (i == 0 && block.words[0][31:28] == BLOCK_DATA && delivered_epoch_known
-              && block.words[0][27:16] != delivered_epoch) expected_word[FLAG_EPOCH_START] = 1'b1;
+          if (i == 0 && block.words[0][31:28] == BLOCK_DATA
+              && (!delivered_epoch_known || block.words[0][27:16] != delivered_epoch))
+            expected_word[FLAG_EPOCH_START] = 1'b1;
           if (i == 2) expected_word[31:16] = loss > 65535 ? 16'hFFFF : 16'(loss);
           if (i != 1 && expected_word != received[i]) same = 0;
         end
         if (same) loss_added = missing;
-        if (same && resync) loss_after_reset = missing;
+        if (same && resync) begin
+          loss_after_reset  = loss;
+          flags_after_reset = received[0][7:0];
+        end
         if (!same && resync) begin
           void'(expected_blocks.pop_front());
           skipped++;
@@ -528,9 +540,11 @@ module tb_bridge;
       end
       check(same, $sformatf("block %0d (type %0d, length %0d) matches the framer's block",
                             blocks_received, block_type, length));
-      if (same) void'(expected_blocks.pop_front());
+      if (same) begin
+        void'(expected_blocks.pop_front());
+        accounted_delivered += accounted(block) + loss_added;
+      end
       if (same && block_type == BLOCK_DATA) begin
-        records_delivered += length / 2 + loss_added;
         delivered_epoch       = received[0][27:16];
         delivered_epoch_known = 1;
       end
@@ -793,8 +807,52 @@ module tb_bridge;
       command_set(9);
       drain(1000, "bridge reset");
       check(blocks_lost_at_reset == 2, $sformatf("%0d blocks lost in the bridge reset, expected 2", blocks_lost_at_reset));
-      check(loss_after_reset == 800, $sformatf("first data block after the bridge reset reports %0d lost records, expected 800",
-                                               loss_after_reset));
+      check(loss_after_reset == 5780, $sformatf("first data block after the bridge reset reports %0d lost records, expected 5780",
+                                                loss_after_reset));
+    end
+
+    // SRAM and bridge domains reset together while a status block and the
+    // first data block of an epoch wait in the output FIFO
+    $display("tb_bridge: joint SRAM and bridge reset with a status block and the first block of an epoch waiting");
+    begin
+      Block status;
+      Block first_of_epoch;
+      Block next_of_epoch;
+      int   lost_before;
+      txe_mode = 2;
+      status = make_block(BLOCK_STATUS, 2);
+      status.words[4] = 32'd1234;
+      first_of_epoch = make_block(BLOCK_DATA, 2 * 77);
+      next_of_epoch  = make_block(BLOCK_DATA, 2 * 77);
+      planned.push_back(status);
+      planned.push_back(first_of_epoch);
+      bridge_cycles(2000);
+      check(planned.size() == 0 && expected_blocks.size() == 2,
+            $sformatf("status block and data block waiting, %0d planned, %0d written", planned.size(),
+                      expected_blocks.size()));
+      lost_before       = blocks_lost_at_reset;
+      loss_after_reset  = -1;
+      flags_after_reset = '0;
+      #1.9;
+      sram_reset_request   = 1;
+      bridge_reset_request = 1;
+      bridge_cycles(8);
+      received.delete();
+      sequence_known = 0;
+      resync = 1;
+      sram_reset_request   = 0;
+      bridge_reset_request = 0;
+      $fdisplay(host_file, "reset");
+      wait (!rst_sram && !rst_bridge);
+      bridge_cycles(20);
+      planned.push_back(next_of_epoch);
+      txe_mode = 1;
+      drain(1000, "joint reset");
+      check(blocks_lost_at_reset - lost_before == 2,
+            $sformatf("%0d blocks lost in the joint reset, expected 2", blocks_lost_at_reset - lost_before));
+      check(loss_after_reset == 2235, $sformatf("first data block after the joint reset reports %0d lost records, expected 2235",
+                                                loss_after_reset));
+      check(flags_after_reset[FLAG_EPOCH_START], "first data block of the epoch after the joint reset has its epoch start flag");
     end
 
     check(received.size() == 0, $sformatf("no words left over, %0d", received.size()));

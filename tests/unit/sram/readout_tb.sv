@@ -306,8 +306,13 @@ module readout_tb;
     .read_data(fifo_read_data), .read_last(fifo_read_last), .read_block_ready(fifo_block_ready)
   );
 
-  // track the block that the framer is writing
+  // track the block that the framer is writing, and count the finished
+  // status blocks and data blocks with a loss count
   int framer_words = 0;
+  int written_status_blocks = 0;
+  int written_loss_blocks = 0;
+  logic [3:0] written_type = '0;
+  bit         written_loss = 1'b0;
 
   always @(posedge clk_sram) begin
     if (rst_bridge) block_start_time.delete();
@@ -317,7 +322,11 @@ module readout_tb;
     end
     if (out_write_enable) begin
       if (framer_words == 0) block_start_time.push_back($realtime);
+      if (framer_words == 0) written_type = out_write_data[31:28];
+      if (framer_words == 2) written_loss = out_write_data[31:16] != 16'd0;
       framer_words++;
+      if (out_block_end && written_type == BLOCK_STATUS) written_status_blocks++;
+      if (out_block_end && written_type == BLOCK_DATA && written_loss) written_loss_blocks++;
       if (out_block_end) framer_words = 0;
     end else if (out_block_end) begin
       fail("block_end without a word");
@@ -387,11 +396,12 @@ module readout_tb;
     end
   endtask
 
-  // The output FIFO stamps the records of every data block that the framer
-  // ended before this one into word 1. Records that the host has not received
-  // from those blocks were lost in the output FIFO, which happens only at a
-  // bridge reset, and the next data block counts them as the bridge would.
-  logic [31:0] records_ended = '0;
+  // The output FIFO stamps into word 1 its count of what every block that
+  // the framer ended before this one accounts for: a data block its records
+  // and its loss count, a status block its event data. What the host has not
+  // received of it was lost in the output FIFO, which happens only at a
+  // bridge reset, and the next data block counts it as the bridge would.
+  logic [31:0] accounted_delivered = '0;
   bit          output_restarted = 1'b0;
   longint      output_lost_total = 0;
 
@@ -409,20 +419,22 @@ module readout_tb;
     epoch      = block[0][27:16];
     flags      = block[0][7:0];
     length     = int'(block[2][15:0]);
-    missing    = block[1] - records_ended;
+    missing    = block[1] - accounted_delivered;
     if (missing != 0 && !output_restarted)
-      fail($sformatf("word 1 holds %0d, not the %0d records of the earlier blocks", block[1], records_ended));
-    if (missing > 32'd2048)
-      fail($sformatf("word 1 holds %0d after a bridge reset, below the %0d records of the earlier blocks",
-                     block[1], records_ended));
+      fail($sformatf("word 1 holds %0d, not the %0d of the earlier blocks", block[1], accounted_delivered));
+    if (missing[31])
+      fail($sformatf("word 1 holds %0d after a bridge reset, below the %0d of the earlier blocks",
+                     block[1], accounted_delivered));
     if (block_type == BLOCK_DATA) begin
       if (missing != 0) begin
         $display("lost in the output FIFO: %0d records", missing);
         output_lost_total += longint'(missing);
         expected          += longint'(missing);
       end
-      output_restarted = 1'b0;
-      records_ended    = block[1] + block[2][15:1];
+      output_restarted    = 1'b0;
+      accounted_delivered = block[1] + block[2][15:1] + block[2][31:16];
+    end else if (block_type == BLOCK_STATUS) begin
+      accounted_delivered += block[2 + length];
     end
     if (block[0][15:8] != 8'd0 || flags[7]) fail("reserved header bits set");
 
@@ -904,6 +916,40 @@ module readout_tb;
         if (waiting == 0 || output_lost_total < longint'(waiting))
           fail("no records counted for the blocks lost in the output FIFO");
         if (discard_events != 2) fail($sformatf("%0d SRAM reset status blocks, expected 2", discard_events));
+        $display("discarded %0d, lost at the crossing %0d, lost in the output FIFO %0d",
+                 discarded_total, lost_total, output_lost_total);
+      end
+
+      "bridge_reset_losses": begin
+        int status_before;
+        int loss_before;
+        int waited;
+        $display("SRAM domain reset with the host held, then a bridge reset with its status block and a data block with a loss count waiting");
+        run_source(200000, 28.0 / 75.0);
+        repeat (20000) @(posedge clk_sram);
+        host_on = 1'b0;
+        status_before = written_status_blocks;
+        loss_before   = written_loss_blocks;
+        rst_sram <= 1'b1;
+        repeat (500) @(posedge clk_sram);
+        @(posedge clk_sram) rst_sram <= 1'b0;
+        waited = 0;
+        while (written_loss_blocks == loss_before && waited < 100000) begin
+          @(posedge clk_sram);
+          waited++;
+        end
+        if (written_status_blocks == status_before || written_loss_blocks == loss_before)
+          fail("no status block and data block with a loss count written while the host was held");
+        $display("resetting the bridge domain with %0d finished blocks waiting",
+                 int'(12'(out_fifo.block_count - out_fifo.blocks_read)));
+        @(posedge clk_bridge) rst_bridge <= 1'b1;
+        repeat (50) @(posedge clk_bridge);
+        @(posedge clk_bridge) rst_bridge <= 1'b0;
+        host_on = 1'b1;
+        wait_source();
+        wait_drained(20000000);
+        if (discard_events != 1) fail($sformatf("%0d SRAM reset status blocks received, expected 1", discard_events));
+        if (output_lost_total == 0) fail("nothing counted for the blocks lost in the output FIFO");
         $display("discarded %0d, lost at the crossing %0d, lost in the output FIFO %0d",
                  discarded_total, lost_total, output_lost_total);
       end

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/sram}
-scenarios=${*:-basic backlog timeout rate burst ecc merge_reset full sram_reset joint_reset}
+scenarios=${*:-basic backlog timeout rate burst ecc merge_reset full sram_reset joint_reset bridge_reset_losses}
 mkdir -p "$build"
 
 command -v verilator >/dev/null || { echo "FAIL: verilator not found"; exit 1; }
