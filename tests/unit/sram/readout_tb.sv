@@ -610,6 +610,23 @@ module readout_tb;
           @(posedge clk_sram) #1 release controller.position_write;
         end
 
+        // step the loss count during the fold after configuration
+        "fold_loss": begin
+          do @(negedge clk_sram); while (!framer_unit.fold_step[1]);
+          value = controller.loss_accounted + 32'd1;
+          force controller.loss_accounted = value;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.loss_accounted;
+        end
+
+        // end a block during the fold after configuration
+        "fold_block_end": begin
+          do @(negedge clk_sram); while (!framer_unit.fold_step[1]);
+          force framer_unit.block_end = 1'b1;
+          report_plant();
+          @(posedge clk_sram) #1 release framer_unit.block_end;
+        end
+
         // change the pending loss while a block fills
         "pending_loss": begin
           do @(negedge clk_sram); while (!(framer_unit.filling && framer_unit.cooldown == 3'd0));

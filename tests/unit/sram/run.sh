@@ -71,6 +71,8 @@ while read -r plant rule; do
   fi
 done <<EOF
 fold             framer: write_pointer, loss_total or block_end moved
+fold_loss        framer: write_pointer, loss_total or block_end moved
+fold_block_end   framer: write_pointer, loss_total or block_end moved
 pending_loss     framer: pending_loss changed without apply_mark or make_block
 decision_spacing sram_controller: decisions one cycle apart
 fill_step        sram_controller: fill stepped in consecutive cycles
