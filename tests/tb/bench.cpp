@@ -66,6 +66,7 @@ Bench::Bench(const BenchSettings& settings)
     : settings_(settings), training_(settings.dwell), acquisition_lock_time_(settings.pll_lock_time)
 {
     trace_frames_ = std::getenv("TB_TRACE_FRAMES") != nullptr;
+    trace_blocks_ = std::getenv("TB_TRACE_BLOCKS") != nullptr;
     context_ = std::make_unique<VerilatedContext>();
     // Start every flip-flop at 0, as the device's global set/reset leaves the
     // registers that have no reset, so that the supervisor's resets rise at
@@ -463,8 +464,41 @@ void Bench::watch_output_fifo()
     int read = root->concentrator_core__DOT__output_fifo__DOT__blocks_read;
     output_blocks_ = in_reset ? 0 : (finished - read) & 0xFFF;
 }
+
+// Keep every block that the framer ends, from the words it writes into the
+// output FIFO. A block that an SRAM domain reset cuts off never ends.
+void Bench::watch_framer()
+{
+    const auto* root = top_->rootp;
+    if (root->concentrator_core__DOT__rst_sram_copy != 0) {
+        framing_.clear();
+        return;
+    }
+    if (!root->concentrator_core__DOT__output_write_enable)
+        return;
+    framing_.push_back(root->concentrator_core__DOT__output_write_data);
+    if (!root->concentrator_core__DOT__output_block_end)
+        return;
+
+    size_t length = framing_.size() >= 3 ? framing_[2] & 0xFFFF : 0;
+    if (framing_.size() < 3 || framing_.size() != length + 3) {
+        console.miss("framer: block of %zu words ends, its header gives %zu payload words", framing_.size(), length);
+    } else {
+        Framed framed;
+        framed.type = int(framing_[0] >> 28);
+        framed.epoch = int(framing_[0] >> 16 & 0xFFF);
+        framed.loss = int(framing_[2] >> 16);
+        framed.payload.assign(framing_.begin() + 3, framing_.end());
+        if (trace_blocks_)
+            console.note("framer: block ends, type %d, epoch %d, flags 0x%02x, loss count %d, %zu words", framed.type,
+                         framed.epoch, framing_[0] & 0xFF, framed.loss, framing_.size());
+        framed_.push_back(std::move(framed));
+    }
+    framing_.clear();
+}
 #else
 bool Bench::probes() const { return false; }
+void Bench::watch_framer() {}
 bool Bench::bridge_in_reset() const { return false; }
 void Bench::watch_reset() {}
 void Bench::watch_bridge_edge() {}
@@ -631,6 +665,7 @@ void Bench::sram_edge()
     ports.advance_load = top_->sram_advance_load;
     ports.output_enable_n = top_->sram_output_enable_n;
     ports.clock_enable_n = top_->sram_clock_enable_n;
+    watch_framer();
     sram_pending_data_ = sram_.edge(ports, ports.output_enable_n, now_);
     sram_due_ = true;
 }
@@ -652,8 +687,76 @@ void Bench::bridge_edge()
     bridge_due_ = true;
 }
 
+// Find a received block among those that the framer ended. The blocks ahead
+// of it were lost at the bridge, and the first data block received whole after
+// them must count their records, their loss counts and their event data.
+void Bench::follow_block(const Block& received)
+{
+    auto same = [&](const Framed& framed) {
+        return framed.type == received.type && framed.epoch == received.epoch && framed.payload == received.payload;
+    };
+    auto found = std::find_if(framed_.begin(), framed_.end(), same);
+    if (found == framed_.end()) {
+        console.miss("host: block %u of type %d, epoch %d matches no block that the framer ended", received.sequence,
+                     received.type, received.epoch);
+        return;
+    }
+
+    // account for the lost blocks
+    for (auto lost = framed_.begin(); lost != found; ++lost) {
+        if (lost->type == 1) {
+            int records = int(lost->payload.size() / 2);
+            bool epoch_start = lost->epoch != last_data_epoch_;
+            lost_account_ += uint64_t(records) + uint64_t(lost->loss);
+            lost_loss_ += lost->loss > 0;
+            lost_epoch_start_ += epoch_start;
+            console.progress("bridge: data block of epoch %d lost, %d records, loss count %d%s", lost->epoch, records,
+                             lost->loss, epoch_start ? ", first of its epoch" : "");
+        } else {
+            uint32_t code = lost->payload.empty() ? 0 : lost->payload[0];
+            uint32_t data = lost->payload.size() > 1 ? lost->payload[1] : 0;
+            lost_account_ += data;
+            lost_status_ += code == 2 && data > 0;
+            console.progress("bridge: status block of epoch %d lost, event %u, data %u", lost->epoch, code, data);
+        }
+    }
+    int framer_loss = found->loss;
+    if (trace_blocks_)
+        console.note("host: block %u received whole, type %d, epoch %d, flags 0x%02x, loss count %d, %zu words",
+                     received.sequence, received.type, received.epoch, received.flags, received.loss,
+                     received.payload.size());
+    framed_.erase(framed_.begin(), found + 1);
+
+    // check the loss count of the block
+    if (received.type != 1) {
+        if (received.loss != 0)
+            console.miss("host: status block %u has loss count %d, expected 0", received.sequence, received.loss);
+        return;
+    }
+    uint64_t expected = std::min<uint64_t>(65535, uint64_t(framer_loss) + lost_account_);
+    if (uint64_t(received.loss) != expected)
+        console.miss("host: data block %u has loss count %d, expected %llu (%d from the framer, %llu for the blocks "
+                     "lost at the bridge)",
+                     received.sequence, received.loss, (unsigned long long)expected, framer_loss,
+                     (unsigned long long)lost_account_);
+    else if (lost_account_ > 0)
+        console.progress("host: data block %u counts %llu for the blocks lost at the bridge", received.sequence,
+                         (unsigned long long)lost_account_);
+    lost_account_ = 0;
+}
+
+int Bench::lost_at_bridge(const std::string& kind)
+{
+    int* count = kind == "loss" ? &lost_loss_ : kind == "status" ? &lost_status_ : &lost_epoch_start_;
+    int found = *count;
+    *count = 0;
+    return found;
+}
+
 void Bench::block(const Block& received)
 {
+    if (probes() && (received.type == 1 || received.type == 2))
+        follow_block(received);
     if (received.type == 2) {
         status_blocks_.push_back(received);
         uint32_t code = received.payload.empty() ? 0 : received.payload[0];

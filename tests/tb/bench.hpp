@@ -10,6 +10,7 @@
 #include "training_check.hpp"
 
 #include <array>
+#include <deque>
 #include <functional>
 #include <memory>
 #include <string>
@@ -143,6 +144,8 @@ public:
     uint64_t records_received() const { return records_received_; }
     int writer_buffer_at_reset() const { return writer_buffer_at_reset_; }
     int output_blocks_at_reset() const { return output_blocks_at_reset_; }
+    // blocks of a kind lost at the bridge since the last call: "loss", "status" or "epoch_start"
+    int lost_at_bridge(const std::string& kind);
     int data_blocks() const { return data_blocks_; }
     int shortest_block() const { return shortest_block_; }
     std::array<int, 511>& block_lengths() { return block_lengths_; }
@@ -167,6 +170,8 @@ private:
     void watch_bridge_edge();
     void watch_merge_edge(bool before_edge);
     void watch_output_fifo();
+    void watch_framer();
+    void follow_block(const Block& received);
 
     BenchSettings settings_;
     std::unique_ptr<VerilatedContext> context_;
@@ -221,6 +226,7 @@ private:
     Time time_step_at_ = -1;
     uint64_t time_step_units_ = 0;
     bool trace_frames_ = false;
+    bool trace_blocks_ = false;
 
     uint64_t records_written_ = 0;
     uint64_t records_received_ = 0;
@@ -247,6 +253,20 @@ private:
     Time short_received_ = 0;
     int shortest_block_ = 1000;
     std::array<int, 511> block_lengths_{};
+
+    // blocks that the framer ended and the host has not received whole
+    struct Framed {
+        int type;
+        int epoch;
+        int loss;
+        std::vector<uint32_t> payload;
+    };
+    std::vector<uint32_t> framing_;
+    std::deque<Framed> framed_;
+    uint64_t lost_account_ = 0;
+    int lost_loss_ = 0;
+    int lost_status_ = 0;
+    int lost_epoch_start_ = 0;
 };
 
 }  // namespace tb

@@ -16,3 +16,9 @@ public_flat_rd -module "burst_writer" -var "held"
 public_flat_rd -module "burst_writer" -var "local_reset"
 public_flat_rd -module "output_fifo" -var "block_count"
 public_flat_rd -module "output_fifo" -var "blocks_read"
+
+// Signals the testbench reads to follow every block from the framer to the host
+public_flat_rd -module "concentrator_core" -var "output_write_enable"
+public_flat_rd -module "concentrator_core" -var "output_write_data"
+public_flat_rd -module "concentrator_core" -var "output_block_end"
+public_flat_rd -module "concentrator_core" -var "rst_sram_copy"

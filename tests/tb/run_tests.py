@@ -9,12 +9,14 @@ import subprocess
 import sys
 import time
 
-# a planted fault counts as caught only when this miss appears in the log
+# A planted fault counts as caught only when each of its misses appears in
+# the log. The block that a flipped bit spoils is lost to the host but counted
+# by the bridge as delivered, so the next data block's loss count is short.
 PLANTED_MISS = {
-    "swap": r"MISS: reference: epoch \d+ record .* after ",
-    "drop": r"MISS: reference: hit of link .* never arrived",
-    "duplicate": r"MISS: reference: record .* delivered twice",
-    "bitflip": r"MISS: host: CRC ",
+    "swap": [r"MISS: reference: epoch \d+ record .* after "],
+    "drop": [r"MISS: reference: hit of link .* never arrived"],
+    "duplicate": [r"MISS: reference: record .* delivered twice"],
+    "bitflip": [r"MISS: host: CRC ", r"MISS: host: data block \d+ has loss count \d+, expected "],
 }
 
 
@@ -133,7 +135,8 @@ def main():
             verdict = verdict[-1] if verdict else "CRASH"
             if corrupt:
                 # judged once the clean run of the same scenario is known
-                caught = code == 1 and verdict == "FAIL" and re.search(PLANTED_MISS[corrupt], output)
+                misses = PLANTED_MISS[corrupt]
+                caught = code == 1 and verdict == "FAIL" and all(re.search(miss, output) for miss in misses)
                 planted_results.append((scenario, corrupt, bool(caught), name, seconds, log_path))
                 continue
             done += 1

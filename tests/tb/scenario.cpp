@@ -526,6 +526,18 @@ void Scenario::execute(const Statement& statement)
                 console.miss("%d %s at the last %s reset, the case needs at least %d", found,
                              writer ? "items in the burst writer's buffer" : "finished blocks in the output FIFO",
                              writer ? "merge" : "bridge", least);
+        } else if (what == "lost_at_bridge") {
+            if (!b.probes())
+                fail(statement, "'expect lost_at_bridge' needs the RTL bench, which follows the framer's blocks");
+            const std::string& kind = word(statement, 2);
+            if (kind != "loss" && kind != "status" && kind != "epoch_start")
+                fail(statement, "unknown kind of lost block '" + kind + "'");
+            int least = int(parse_number(word(statement, 3)));
+            int found = b.lost_at_bridge(kind);
+            console.progress("bridge: %d blocks of kind %s lost since the last check", found, kind.c_str());
+            if (found < least)
+                console.miss("%d blocks of kind %s lost at the bridge, the case needs at least %d", found, kind.c_str(),
+                             least);
         } else if (what == "peak_rate") {
             double wanted = parse_number(word(statement, 2));
             Time window = parse_time(word(statement, 3));
