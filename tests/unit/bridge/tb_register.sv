@@ -401,6 +401,76 @@ module tb_register;
     expect_access(0, 16'h1002, 0, RESPONSE_OK, 32'h0000_4444);
     check(requests(1) == count_before + 2, $sformatf("bridge reset: %0d requests, expected 2", requests(1) - count_before));
 
+    // Two accesses time out while the target clock is stopped, and the late
+    // answer to the first meets a third access. Its parity equals the
+    // third's, so only a crossing that carries one access at a time keeps
+    // the answer from being taken for the third. The third access goes to
+    // an address without a register, so its own answer is status 3 and the
+    // first access's answer is status 0 with the scratch value. The clock
+    // restarts at several offsets around the third access.
+    $display("tb_register: late answer after two timed-out accesses");
+    begin
+      int stale_count;
+      int busy_count;
+      stale_count = 0;
+      busy_count  = 0;
+      for (int offset = -60; offset <= 100; offset += 10) begin
+        logic [31:0] first_data;
+        first_data = 32'h5EED_0000 + 32'(offset + 60);
+        expect_access(1, 16'h1002, first_data, RESPONSE_OK, 0);
+        count_before = requests(1);
+
+        // first access, stopped in the target after its request
+        fork
+          access(0, 16'h1002, 0, status, read_data);
+          begin
+            @(posedge reg_request[0]);
+            target_cycles(1, 3);
+            clock_running[0] = 1'b0;
+          end
+        join
+        check(status == RESPONSE_TIMEOUT, $sformatf("offset %0d: first access status %0d, expected 2", offset, status));
+
+        // second access, with the clock still stopped
+        access(0, 16'h1000, 0, status, read_data);
+        check(status == RESPONSE_TIMEOUT && read_data == 0,
+              $sformatf("offset %0d: second access status %0d data %08x, expected 2 and 0", offset, status, read_data));
+
+        // third access, with the clock restarted around it
+        fork
+          begin
+            bridge_cycles(60 + offset);
+            clock_running[0] = 1'b1;
+          end
+          begin
+            bridge_cycles(60);
+            access(0, 16'h1123, 0, status, read_data);
+          end
+        join
+        if (status == RESPONSE_OK || read_data == first_data) begin
+          stale_count++;
+          check(0, $sformatf("offset %0d: third access took the first access's answer, status %0d data %08x",
+                             offset, status, read_data));
+        end else begin
+          if (status == RESPONSE_TIMEOUT) busy_count++;
+          check((status == RESPONSE_ADDRESS || status == RESPONSE_TIMEOUT) && read_data == 0,
+                $sformatf("offset %0d: third access status %0d data %08x, expected 3 or 2 and 0", offset, status,
+                          read_data));
+        end
+
+        // the domain answers normally once the late answer has come
+        target_cycles(1, 40);
+        bridge_cycles(20);
+        expect_access(0, 16'h1123, 0, RESPONSE_ADDRESS, 0);
+        expect_access(0, 16'h1002, 0, RESPONSE_OK, first_data);
+        check(requests(1) - count_before <= 4,
+              $sformatf("offset %0d: %0d requests for four accesses, the second never performed", offset,
+                        requests(1) - count_before));
+      end
+      $display("tb_register: third access answered with status 2 at %0d offsets, with the first access's answer at %0d",
+               busy_count, stale_count);
+    end
+
     $display("tb_register: %0d passed, %0d failed", passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
