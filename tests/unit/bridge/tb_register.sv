@@ -412,8 +412,10 @@ module tb_register;
     begin
       int stale_count;
       int busy_count;
+      int own_count;
       stale_count = 0;
       busy_count  = 0;
+      own_count   = 0;
       for (int offset = -60; offset <= 100; offset += 10) begin
         logic [31:0] first_data;
         first_data = 32'h5EED_0000 + 32'(offset + 60);
@@ -431,10 +433,13 @@ module tb_register;
         join
         check(status == RESPONSE_TIMEOUT, $sformatf("offset %0d: first access status %0d, expected 2", offset, status));
 
-        // second access, with the clock still stopped
+        // second access, with the clock still stopped, answered at once
         access(0, 16'h1000, 0, status, read_data);
         check(status == RESPONSE_TIMEOUT && read_data == 0,
               $sformatf("offset %0d: second access status %0d data %08x, expected 2 and 0", offset, status, read_data));
+        check(access_cycles <= 8, $sformatf("offset %0d: second access answered after %0d cycles, expected 8 at most",
+                                            offset, access_cycles));
+        check(requests(1) == count_before + 1, $sformatf("offset %0d: second access reached the target", offset));
 
         // third access, with the clock restarted around it
         fork
@@ -453,6 +458,7 @@ module tb_register;
                              offset, status, read_data));
         end else begin
           if (status == RESPONSE_TIMEOUT) busy_count++;
+          else                            own_count++;
           check((status == RESPONSE_ADDRESS || status == RESPONSE_TIMEOUT) && read_data == 0,
                 $sformatf("offset %0d: third access status %0d data %08x, expected 3 or 2 and 0", offset, status,
                           read_data));
@@ -463,12 +469,14 @@ module tb_register;
         bridge_cycles(20);
         expect_access(0, 16'h1123, 0, RESPONSE_ADDRESS, 0);
         expect_access(0, 16'h1002, 0, RESPONSE_OK, first_data);
-        check(requests(1) - count_before <= 4,
-              $sformatf("offset %0d: %0d requests for four accesses, the second never performed", offset,
+        check(requests(1) - count_before >= 3 && requests(1) - count_before <= 4,
+              $sformatf("offset %0d: %0d requests for five accesses, expected 3 or 4", offset,
                         requests(1) - count_before));
       end
-      $display("tb_register: third access answered with status 2 at %0d offsets, with the first access's answer at %0d",
-               busy_count, stale_count);
+      $display("tb_register: third access answered with status 2 at %0d offsets, with its own answer at %0d,",
+               busy_count, own_count);
+      $display("tb_register: with the first access's answer at %0d", stale_count);
+      check(busy_count > 0 && own_count > 0, "sweep covers the held crossing and the free one");
     end
 
     $display("tb_register: %0d passed, %0d failed", passed, failed);
