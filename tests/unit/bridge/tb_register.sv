@@ -402,12 +402,12 @@ module tb_register;
     check(requests(1) == count_before + 2, $sformatf("bridge reset: %0d requests, expected 2", requests(1) - count_before));
 
     // Two accesses time out while the target clock is stopped, and the late
-    // answer to the first meets a third access. Its parity equals the
-    // third's, so only a crossing that carries one access at a time keeps
-    // the answer from being taken for the third. The third access goes to
-    // an address without a register, so its own answer is status 3 and the
-    // first access's answer is status 0 with the scratch value. The clock
-    // restarts at several offsets around the third access.
+    // answer to the first meets a third access, which a one-bit parity
+    // cannot tell from its own. The third access goes to an address without
+    // a register, so its own answer is status 3, and the first access's
+    // answer is status 0 with the scratch value. The clock restarts at
+    // offsets around the third access, and until the late answer has come
+    // the crossing may answer status 2.
     $display("tb_register: late answer after two timed-out accesses");
     begin
       int stale_count;
