@@ -102,19 +102,32 @@ module register_crossing #(
   // stale high sample to meet the next request's fields.
   logic line_free;
   logic accept;
+  logic request_raise;
 
-  assign accept = entry_request && line_free && !request && !target_reset_seen;
+  assign accept = entry_request && line_free && !request && !request_raise && !target_reset_seen;
 
-  // Lower the request only on the answer or a target reset, never on an abort
+  // Load the fields at the accept edge and raise the request one edge later.
+  // A bridge reset asserts without a clock edge and can reach some inputs of
+  // accept before an edge and others after it, so the fields loaded at that
+  // edge may be mixed, but the reset then holds request_raise low and the
+  // request never rises on them.
   always_ff @(posedge bridge_clk) begin
     if (accept) begin
-      request         <= 1'b1;
       held_write      <= entry_write;
       held_address    <= entry_address;
       held_write_data <= entry_write_data;
-    end else if (acknowledge_seen || target_reset_seen) begin
-      request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge bridge_clk or posedge bridge_rst) begin
+    if (bridge_rst) request_raise <= 1'b0;
+    else            request_raise <= accept;
+  end
+
+  // Lower the request only on the answer or a target reset, never on an abort
+  always_ff @(posedge bridge_clk) begin
+    if (request_raise)                             request <= 1'b1;
+    else if (acknowledge_seen || target_reset_seen) request <= 1'b0;
   end
 
   // An aborted access, or one that a bridge reset left open, keeps the
@@ -133,7 +146,7 @@ module register_crossing #(
       else if (entry_abort) draining <= 1'b1;
       line_free    <= !request && !acknowledge_seen && !target_reset_seen && free_seen;
       bridge_done  <= request && acknowledge_seen && !draining;
-      bridge_ready <= line_free && !request;
+      bridge_ready <= line_free && !request && !request_raise;
       bridge_held  <= draining && (request || acknowledge_seen);
     end
   end
