@@ -13,21 +13,25 @@ from timing_check import TIMING_DATABASE, CheckError, Design, DelayModel, read_p
 
 
 def setup_times(model):
-    # Largest setup time of each input family, by cell kind
-    def setups(entries):
+    # Largest setup time of each input family, by cell kind. The database
+    # gives the fabric inputs a setup time of 0 ps and a hold time of up to
+    # 0.32 ns, which look exchanged, so a fabric input takes the larger of the
+    # two figures.
+    def setups(entries, larger):
         result = {}
         for entry in entries:
             if entry["type"] == "SetupHold" and isinstance(entry["pin"], str):
                 pin = re.sub(r"\d+$", "", entry["pin"])
-                result[pin] = max(entry["setup"][2], result.get(pin, 0))
+                value = max(entry["setup"][2], entry["hold"][2]) if larger else entry["setup"][2]
+                result[pin] = max(value, result.get(pin, 0))
         return result
 
-    slice_setup = setups(model.entries("SLOGICB"))
-    slice_setup.update(setups(model.entries("SDPRAME")))
+    slice_setup = setups(model.entries("SLOGICB"), True)
+    slice_setup.update(setups(model.entries("SDPRAME"), True))
     ram_setup = {}
     for name in model.cells:
         if name.startswith("DP16KD"):
-            for pin, value in setups(model.entries(name)).items():
+            for pin, value in setups(model.entries(name), False).items():
                 ram_setup[pin] = max(value, ram_setup.get(pin, 0))
     return slice_setup, ram_setup
 
@@ -89,6 +93,7 @@ def main():
         print(f"setup: FAIL: {error}")
         sys.exit(1)
     slice_setup, ram_setup = setup_times(model)
+    print("setup: fabric setup times " + ", ".join(f"{pin} {value} ps" for pin, value in sorted(slice_setup.items())), flush=True)
 
     # Order the combinational graph once
     indegree = defaultdict(int)
