@@ -41,7 +41,7 @@ $(TB_BUILD)/coverage/abiuret_tb: $(TB_FILELIST) $(shell cat $(TB_FILELIST) 2>/de
 $(TB_BUILD)/selftest: tests/tb/selftest.cpp $(TB_HARNESS) $(TB_HEADERS) $(TB_MODEL)
 	@mkdir -p $(TB_BUILD)
 	g++ -O2 -std=c++17 -Imodel/training -Itests/tb -o $@ tests/tb/selftest.cpp \
-	  $(filter-out tests/tb/main.cpp tests/tb/bench.cpp tests/tb/scenario.cpp,$(TB_HARNESS)) $(TB_MODEL)
+	  $(filter-out tests/tb/main.cpp tests/tb/bench.cpp tests/tb/scenario.cpp tests/tb/sweep.cpp,$(TB_HARNESS)) $(TB_MODEL)
 
 .PHONY: tb-build tb-short tb-full tb-coverage
 

@@ -125,7 +125,15 @@ Bench::Bench(const BenchSettings& settings)
         params.seed = settings.seed * 100 + uint64_t(link) + 17;
         lines_.push_back(std::make_unique<Line>(*chips_.back(), params));
         line_pointers_[link] = lines_.back().get();
-        chips_.back()->on_hit = [this](const Emitted& emitted) { reference_.hit(emitted); };
+        chips_.back()->on_hit = [this](const Emitted& emitted) {
+            reference_.hit(emitted);
+
+            // keep the words of the last 50 us for the latency check
+            auto& words = in_flight_[size_t(emitted.link)];
+            while (!words.empty() && words.front().second < emitted.sent - 50 * FS_PER_US)
+                words.pop_front();
+            words.emplace_back(emitted.word, emitted.sent);
+        };
 
         // a link carries nothing before its first training
         reference_.allow_loss(link, 0, INT64_MAX, UNTRAINED_REASON);
@@ -259,8 +267,8 @@ void Bench::step()
     if (reference_on_)
         top_->reference_toggle = uint8_t((now_ / REFERENCE_PERIOD) & 1);
     bool acquisition_locked = reference_on_ && now_ >= reference_since_ + acquisition_lock_time_;
-    top_->pll_left_lock = acquisition_locked;
-    top_->pll_right_lock = acquisition_locked;
+    top_->pll_left_lock = acquisition_locked && !(now_ >= unlock_from_[0] && now_ < unlock_to_[0]);
+    top_->pll_right_lock = acquisition_locked && !(now_ >= unlock_from_[1] && now_ < unlock_to_[1]);
     top_->pll_sram_lock = bridge_on_ && now_ >= bridge_since_ + settings_.pll_lock_time;
 
     for (int i = 0; i < CLOCKS; ++i)
@@ -269,6 +277,8 @@ void Bench::step()
     top_->eval();
     if (rising[MERGE])
         watch_merge_edge(false);
+    if (rising[OSCILLATOR])
+        watch_command_reset();
 
     // inputs for the cycle that starts here
     for (int side = 0; side < 2; ++side) {
@@ -463,8 +473,86 @@ void Bench::watch_output_fifo()
     int read = root->concentrator_core__DOT__output_fifo__DOT__blocks_read;
     output_blocks_ = in_reset ? 0 : (finished - read) & 0xFFF;
 }
+// The supervisor's command domain and start resets. Once either asserts,
+// the first frame that starts after the command unit has entered its reset
+// must be the startup SYNC.
+void Bench::watch_command_reset()
+{
+    const auto* root = top_->rootp;
+    bool level = root->concentrator_core__DOT__supervisor_command || root->concentrator_core__DOT__supervisor_start;
+    if (level == command_reset_)
+        return;
+    command_reset_ = level;
+    if (level) {
+        startup_due_ = true;
+        reset_edge_ = command_edges_;
+    }
+    if (on_command_reset)
+        on_command_reset(level, now_);
+}
+
+// Every receiver's request for a training frame, as the command unit sees it
+void Bench::watch_requests()
+{
+    const auto* root = top_->rootp;
+    uint32_t requests = root->concentrator_core__DOT__command_request;
+    const auto& opcodes = root->concentrator_core__DOT__command_opcode;
+    for (int link = 0; link < LINKS; ++link) {
+        int opcode = 0;
+        for (int bit = 0; bit < 3; ++bit) {
+            int index = link * 3 + bit;
+            opcode |= int(opcodes[size_t(index / 32)] >> (index % 32) & 1) << bit;
+        }
+        int previous = request_opcode_[size_t(link)];
+        request_opcode_[size_t(link)] = (requests >> link & 1) ? opcode : 0;
+        if (!(requests >> link & 1))
+            continue;
+        decoders_[size_t(link / 8)].requested(link % 8, opcode, now_);
+        if (previous != opcode && on_request)
+            on_request(link, opcode, now_);
+    }
+}
+
+// A hit word at a decoder's port is judged by the filter settings in the
+// next cycle, which ends one word clock period after this edge
+void Bench::watch_words(int side)
+{
+    const auto* root = top_->rootp;
+    uint32_t valid = side ? root->concentrator_core__DOT__link_side__BRA__1__KET____DOT__word_valid
+                          : root->concentrator_core__DOT__link_side__BRA__0__KET____DOT__word_valid;
+    if (!valid)
+        return;
+    const auto& words = side ? root->concentrator_core__DOT__link_side__BRA__1__KET____DOT__word
+                             : root->concentrator_core__DOT__link_side__BRA__0__KET____DOT__word;
+    Time decision = now_ + Time(clocks_[side == 0 ? WORD_LEFT : WORD_RIGHT].period);
+    for (int index = 0; index < LINKS_PER_SIDE; ++index) {
+        if (!(valid >> index & 1) || !(words[size_t(index)] >> 31))
+            continue;
+        int link = side * LINKS_PER_SIDE + index;
+        auto& queue = in_flight_[size_t(link)];
+        auto found = std::find_if(queue.begin(), queue.end(),
+                                  [&](const std::pair<uint32_t, Time>& item) { return item.first == words[size_t(index)]; });
+        if (found == queue.end())
+            continue;
+        Time latency = decision - found->second;
+        queue.erase(queue.begin(), found + 1);
+        ++latency_.count;
+        latency_.lowest = std::min(latency_.lowest, latency);
+        if (latency > latency_.highest) {
+            latency_.highest = latency;
+            latency_.highest_link = link;
+        }
+        if (latency > FILTER_DELIVERY && latency_misses_++ < 8)
+            console.miss("filter: hit word 0x%08x of link %d judged %.1f ns after it started on the line, the filter "
+                         "checks assume at most %.1f ns",
+                         words[size_t(index)], link, double(latency) / FS_PER_NS, double(FILTER_DELIVERY) / FS_PER_NS);
+    }
+}
 #else
 bool Bench::probes() const { return false; }
+void Bench::watch_command_reset() {}
+void Bench::watch_requests() {}
+void Bench::watch_words(int) {}
 bool Bench::bridge_in_reset() const { return false; }
 void Bench::watch_reset() {}
 void Bench::watch_bridge_edge() {}
@@ -493,6 +581,7 @@ void Bench::stop_word_clocks()
 
 void Bench::word_edge(int side)
 {
+    watch_words(side);
     uint64_t cycle = side_cycle_[side]++;
     int first = side * LINKS_PER_SIDE;
     if (cycle == 0) {
@@ -549,15 +638,52 @@ void Bench::command_edge()
         time_step_at_ = -1;
     }
 
+    ++command_edges_;
+    watch_requests();
     uint8_t bits = top_->command_out;
     std::array<FrameDecoder::Frame, BOARDS> frames;
     std::array<bool, BOARDS> complete{};
     int syncs = 0;
+    bool startup_seen = false;
     for (int board = 0; board < BOARDS; ++board) {
-        complete[board] = decoders_[board].bit(bits >> board & 1, now_, frames[board]);
+        FrameDecoder& decoder = decoders_[size_t(board)];
+        bool before = decoder.in_frame();
+        complete[board] = decoder.bit(bits >> board & 1, now_, command_edges_, frames[board]);
+        bool after = decoder.in_frame();
+        if (!before && after) {
+            frame_start_[board] = now_;
+            frame_start_edge_[board] = command_edges_;
+            last_launch_[board] = now_ - REFERENCE_PERIOD;
+            if (on_frame)
+                on_frame({board, false, false, last_launch_[board], 0, 0});
+        }
+        if (before && !after) {
+            const FrameDecoder::Frame& frame = frames[board];
+            bool sync = complete[board] && frame.opcode == OP_SYNC;
+
+            // Frames that start within two edges of a command domain reset
+            // go out whole; the next one must be the startup SYNC
+            if (startup_due_ && frame_start_edge_[board] > reset_edge_ + 3) {
+                if (sync)
+                    startup_seen = true;
+                else if (complete[board])
+                    console.miss("command: the first frame on board %d after the command domain reset is opcode %d "
+                                 "to chip %d, not the startup SYNC",
+                                 board, frame.opcode, frame.chip);
+                else
+                    console.miss("command: the first frame on board %d after the command domain reset is not a "
+                                 "whole startup SYNC",
+                                 board);
+            }
+            if (on_frame)
+                on_frame({board, true, complete[board], frame_start_[board] - REFERENCE_PERIOD,
+                          complete[board] ? frame.opcode : -1, complete[board] ? frame.chip : -1});
+        }
         if (complete[board] && frames[board].opcode == OP_SYNC)
             ++syncs;
     }
+    if (startup_seen)
+        startup_due_ = false;
     if (syncs > 0) {
         if (syncs != BOARDS)
             console.miss("command: SYNC on %d of the four outputs in one cycle", syncs);
@@ -767,8 +893,10 @@ void Bench::reference(bool on)
         // the merge domain reset loses what the link FIFOs and the tree hold, as a merge reset does
         for (int link = 0; link < LINKS; ++link) {
             reference_.allow_loss(link, now_ - 200 * FS_PER_US, now_ + 2 * WORD_PERIOD, "reference loss");
-            reference_.filter_reset(link, now_);
+            reference_.filter_counter_restart(link, now_);
         }
+        for (FrameDecoder& decoder : decoders_)
+            decoder.reference_lost(now_);
         clocks_[COMMAND].running = false;
         clocks_[MERGE].running = false;
         *clocks_[COMMAND].port = 0;
@@ -782,6 +910,48 @@ void Bench::reference(bool on)
         for (int link = 0; link < LINKS; ++link)
             reference_.allow_loss(link, now_, INT64_MAX, "reference return");
     }
+}
+
+// The supervisor holds the acquisition side in reset as for a reference loss,
+// with the reference and every clock running on. The settings of the link
+// filters stay, and their counters restart with the word domains.
+void Bench::lock_loss(int pll, Time from, Time duration)
+{
+    unlock_from_[size_t(pll)] = from;
+    unlock_to_[size_t(pll)] = from + duration;
+    console.progress("board: %s acquisition PLL loses lock at %.3f us for %.2f us", pll ? "right" : "left",
+                     to_us(from), to_us(duration));
+    restarts_.push_back(from);
+    for (int link = 0; link < LINKS; ++link) {
+        reference_.allow_loss(link, from - 200 * FS_PER_US, INT64_MAX, "lock loss");
+        reference_.filter_counter_restart(link, from);
+    }
+}
+
+std::vector<Time> Bench::oscillator_edges(int count) const
+{
+    std::vector<Time> edges;
+    Clock oscillator = clocks_[OSCILLATOR];
+    for (int i = 0; i < count; ++i) {
+        edges.push_back(oscillator.next);
+        oscillator.advance();
+    }
+    return edges;
+}
+
+Time Bench::command_edge_after(Time at) const
+{
+    const Clock& clock = clocks_[COMMAND];
+    if (at <= clock.origin)
+        return clock.origin;
+    double cycles = std::ceil(double(at - clock.origin) / clock.period);
+    return clock.origin + Time(std::llround(cycles * clock.period));
+}
+
+bool Bench::requesting(int link, int& opcode) const
+{
+    opcode = request_opcode_[size_t(link)];
+    return opcode != 0;
 }
 
 // Chips send no marker from the request until 1.5 us after the step, so that

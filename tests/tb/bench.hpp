@@ -10,6 +10,7 @@
 #include "training_check.hpp"
 
 #include <array>
+#include <deque>
 #include <functional>
 #include <memory>
 #include <string>
@@ -74,6 +75,9 @@ public:
 
     // board events
     void reference(bool on);
+    // The lock of one acquisition PLL (0 left, 1 right) falls at `from` for
+    // `duration`, and every clock runs on
+    void lock_loss(int pll, Time from, Time duration);
     void bridge_clock(bool on);
     void step_time(uint64_t units);
     bool time_step_pending() const { return time_step_at_ >= 0; }
@@ -137,6 +141,34 @@ public:
         bool read_started = false;   // bridge domain: the bridge reads in its first cycle
     };
     ResetWatch& watch() { return watch_; }
+
+    // Command frames and the resets around them, for cases that aim a loss
+    // of lock at a frame. Times are those of command clock edges.
+    struct FrameEvent {
+        int board;
+        bool complete;  // parity bit taken, else start bit
+        bool valid;     // good parity
+        Time launched;  // edge that drove the start bit
+        int opcode;
+        int chip;
+    };
+    std::function<void(const FrameEvent&)> on_frame;
+    std::function<void(int link, int opcode, Time seen)> on_request;
+    std::function<void(bool asserted, Time at)> on_command_reset;
+    bool requesting(int link, int& opcode) const;
+    bool board_in_frame(int board) const { return decoders_[size_t(board)].in_frame(); }
+    Time last_launch(int board) const { return last_launch_[size_t(board)]; }
+    std::vector<Time> oscillator_edges(int count) const;
+    Time command_edge_after(Time at) const;
+
+    // hit words from the start on the line to the decoder's filter decision
+    struct Latency {
+        uint64_t count = 0;
+        Time lowest = INT64_MAX;
+        Time highest = 0;
+        int highest_link = -1;
+    };
+    const Latency& filter_latency() const { return latency_; }
     std::vector<Block>& status_blocks() { return status_blocks_; }
     // records handed to the burst writer, and what the last resets found buffered, from the core probes
     uint64_t records_handed() const { return records_handed_; }
@@ -167,6 +199,9 @@ private:
     void watch_bridge_edge();
     void watch_merge_edge(bool before_edge);
     void watch_output_fifo();
+    void watch_command_reset();
+    void watch_requests();
+    void watch_words(int side);
 
     BenchSettings settings_;
     std::unique_ptr<VerilatedContext> context_;
@@ -198,6 +233,8 @@ private:
     Reference reference_;
     TrainingCheck training_;
     Time acquisition_lock_time_;
+    std::array<Time, 2> unlock_from_{{-1, -1}};
+    std::array<Time, 2> unlock_to_{{-1, -1}};
 
     int epoch_ = 0;
     int epoch_number_ = 0;
@@ -221,6 +258,21 @@ private:
     Time time_step_at_ = -1;
     uint64_t time_step_units_ = 0;
     bool trace_frames_ = false;
+
+    // command resets, requests and frame starts
+    uint64_t command_edges_ = 0;
+    bool command_reset_ = false;
+    bool startup_due_ = false;
+    uint64_t reset_edge_ = 0;
+    std::array<Time, BOARDS> last_launch_{};
+    std::array<Time, BOARDS> frame_start_{};
+    std::array<uint64_t, BOARDS> frame_start_edge_{};
+    std::array<int, LINKS> request_opcode_{};  // 0 while no request
+
+    // hit words on their way to the decoders
+    std::array<std::deque<std::pair<uint32_t, Time>>, LINKS> in_flight_;
+    Latency latency_;
+    int latency_misses_ = 0;
 
     uint64_t records_written_ = 0;
     uint64_t records_received_ = 0;

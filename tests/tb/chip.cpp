@@ -232,7 +232,55 @@ uint32_t Chip::word(uint64_t index)
     return word;
 }
 
-bool FrameDecoder::bit(int value, Time at, Frame& frame)
+uint16_t FrameDecoder::frame_bits(bool broadcast, int chip, int opcode)
+{
+    uint16_t head = uint16_t(1 << 7 | int(broadcast) << 6 | (chip & 7) << 3 | (opcode & 7));
+    return uint16_t(head << 1 | __builtin_parity(head & 0x7F));
+}
+
+namespace {
+
+std::string frame_name(uint16_t bits)
+{
+    int opcode = bits >> 1 & 7;
+    if (opcode == OP_SYNC)
+        return "SYNC";
+    return std::string(opcode == OP_TRAIN_ON ? "TRAIN_ON" : "TRAIN_OFF") + " to chip " + std::to_string(bits >> 4 & 7);
+}
+
+}  // namespace
+
+void FrameDecoder::requested(int chip, int opcode, Time at)
+{
+    if (!intent_) {
+        for (auto& times : requested_)
+            times[0] = times[1] = -REQUEST_SPAN - 1;
+        intent_ = true;
+    }
+    if (opcode == OP_TRAIN_ON || opcode == OP_TRAIN_OFF)
+        requested_[chip & 7][opcode - OP_TRAIN_ON] = at;
+}
+
+// The SYNC and every training frame requested shortly before the start bit
+void FrameDecoder::candidates(Time at)
+{
+    open_.assign(1, frame_bits(true, 0, OP_SYNC));
+    for (int chip = 0; chip < 8; ++chip)
+        for (int opcode : {OP_TRAIN_ON, OP_TRAIN_OFF})
+            if (at - requested_[chip][opcode - OP_TRAIN_ON] <= REQUEST_SPAN)
+                open_.push_back(frame_bits(false, chip, opcode));
+}
+
+std::string FrameDecoder::expected(int bit) const
+{
+    std::string names;
+    for (uint16_t bits : open_)
+        if (bits >> (8 - bit) & 1)
+            names += (names.empty() ? "" : " or ") + frame_name(bits);
+    return names.empty() ? "no frame started" : names;
+}
+
+bool FrameDecoder::bit(int value, Time at, uint64_t edge, Frame& frame)
 {
     // The outputs hold random values until the first reset reaches them, so
     // frames count only after the line has been idle for a while
@@ -250,10 +298,32 @@ bool FrameDecoder::bit(int value, Time at, Frame& frame)
             console.miss("board %d: frame starts after %d idle cycles, at least 4 are required", board_, idle_run_);
         position_ = 0;
         bits_[0] = 1;
+        start_ = at;
+        start_edge_ = edge;
+        broken_ = false;
+        if (intent_)
+            candidates(at);
         return false;
     }
 
+    // follow the frames that the bits so far allow
     bits_[++position_] = value;
+    if (intent_ && !broken_) {
+        std::vector<uint16_t> following;
+        for (uint16_t bits : open_)
+            if ((bits >> (8 - position_) & 1) == value)
+                following.push_back(bits);
+        if (following.empty()) {
+            broken_ = true;
+            ++cut_;
+            if (value == 0)
+                console.miss("board %d: frame cut, the line fell idle in bit %d of %s", board_, position_,
+                             expected(position_).c_str());
+            else
+                console.miss("board %d: bit %d high in a frame that follows no request", board_, position_);
+        }
+        open_.swap(following);
+    }
     if (position_ < 8)
         return false;
     position_ = -1;
@@ -269,8 +339,22 @@ bool FrameDecoder::bit(int value, Time at, Frame& frame)
     frame.broadcast = bits_[1] != 0;
     frame.chip = bits_[2] << 2 | bits_[3] << 1 | bits_[4];
     frame.opcode = bits_[5] << 2 | bits_[6] << 1 | bits_[7];
+    frame.start = start_;
+    frame.start_edge = start_edge_;
     frame.parity_time = at;
     return true;
+}
+
+// A chip's handling of a frame that its clock stop ended is not specified,
+// so the model drops it and waits for the line to start the next one
+void FrameDecoder::reference_lost(Time at)
+{
+    if (position_ >= 0)
+        console.note("board %d: frame under way at %.3f us ends with the reference after bit %d", board_,
+                     to_us(at), position_);
+    position_ = -1;
+    idle_run_ = 0;
+    broken_ = false;
 }
 
 }  // namespace tb

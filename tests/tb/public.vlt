@@ -16,3 +16,10 @@ public_flat_rd -module "burst_writer" -var "held"
 public_flat_rd -module "burst_writer" -var "local_reset"
 public_flat_rd -module "output_fifo" -var "block_count"
 public_flat_rd -module "output_fifo" -var "blocks_read"
+
+// Signals the testbench reads to check the command frames against the
+// receivers' requests, and the filter latency at the decoders' ports
+public_flat_rd -module "concentrator_core" -var "command_request"
+public_flat_rd -module "concentrator_core" -var "command_opcode"
+public_flat_rd -module "concentrator_core" -var "word_valid"
+public_flat_rd -module "concentrator_core" -var "word"

@@ -82,6 +82,12 @@ void Reference::filter_reset(int link, Time at)
     filter_changed();
 }
 
+void Reference::filter_counter_restart(int link, Time at)
+{
+    counter_start_[size_t(link)] = at;
+    counter_total_[size_t(link)] = 0;
+}
+
 // Every setting that can have judged the hit. A change whose register block
 // had arrived when the hit's word started is certain, one sent after the word
 // had reached the decoder is not yet in force, and one in flight may be.

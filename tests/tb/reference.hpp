@@ -37,9 +37,10 @@ inline const std::string UNTRAINED_REASON = "before the first training";
 // Link filter register: bits 15:0 channel mask, bits 22:16 energy threshold
 constexpr uint32_t FILTER_BITS = 0x7FFFFF;
 
-// The receiver delivers a hit word to its decoder, and the decoder drops it,
-// within this time of the word's start on the line
-constexpr Time FILTER_DELIVERY = FS_PER_US;
+// The decoder takes its filter decision on a hit within this time of the
+// word's start on the line (Channel filter, Decision latency). The RTL bench
+// measures every hit against it.
+constexpr Time FILTER_DELIVERY = 200 * FS_PER_NS;
 
 enum class Judged : uint8_t { Unknown, Kept, Dropped, Either };
 
@@ -98,8 +99,10 @@ public:
     // channel filter
     bool filter_drops(uint32_t setting, int channel, int energy) const;
     void filter_write(int link, Time sent, Time arrived, uint32_t value, bool applied);
-    // a word domain reset or controlled start: settings and counter back to 0
+    // a domain-reset write of the word domain: settings and counter back to 0
     void filter_reset(int link, Time at);
+    // a reset that the design starts by itself: the counter restarts, the settings stay
+    void filter_counter_restart(int link, Time at);
     uint32_t filter_setting(int link) const { return filter_now_[size_t(link)]; }
     Time filter_written(int link) const { return filter_written_[size_t(link)]; }
     Judged judged(size_t index) const;

@@ -410,7 +410,26 @@ void Scenario::execute(const Statement& statement)
             console.progress("reset of the %s domain alone", names.c_str());
         access(write, true);
     } else if (name == "reference") {
+        // stop the reference while a command frame is under way
+        if (word(statement, 1) == "off" && statement.words.size() > 2 && statement.words[2] == "in_frame") {
+            auto in_frame = [&] {
+                for (int board = 0; board < BOARDS; ++board)
+                    if (b.board_in_frame(board))
+                        return true;
+                return false;
+            };
+            if (!b.step_until(in_frame, 100 * FS_PER_US))
+                console.miss("reference: no command frame under way within 100 us");
+        }
         b.reference(word(statement, 1) == "on");
+    } else if (name == "lock_loss") {
+        const std::string& pll = word(statement, 1);
+        if (pll != "left" && pll != "right")
+            fail(statement, "'lock_loss' takes the left or right PLL");
+        Time duration = statement.words.size() > 2 ? parse_time(statement.words[2]) : FS_PER_US;
+        b.lock_loss(pll == "right", b.now(), duration);
+    } else if (name == "lock_sweep") {
+        lock_sweep(statement);
     } else if (name == "bridge_clock") {
         b.bridge_clock(word(statement, 1) == "on");
     } else if (name == "power_cycle") {
@@ -470,6 +489,24 @@ void Scenario::execute(const Statement& statement)
                 if (count > 0)
                     console.miss("filter: %llu hits of link %d after it came up were not judged by setting 0x%06x",
                                  (unsigned long long)count, link, b.reference_model().filter_setting(link));
+            }
+        } else if (what == "filter_latency") {
+            if (!b.probes())
+                fail(statement, "'expect filter_latency' needs the RTL bench, which reads the words at the decoders");
+            Time limit = parse_time(word(statement, 2));
+            const Bench::Latency& latency = b.filter_latency();
+            if (latency.count == 0) {
+                console.miss("filter latency: no hit word was seen at a decoder");
+            } else {
+                console.progress("filter latency: %llu hit words judged %.1f to %.1f ns after they started on the "
+                                 "line, longest on link %d, limit %.1f ns",
+                                 (unsigned long long)latency.count, double(latency.lowest) / FS_PER_NS,
+                                 double(latency.highest) / FS_PER_NS, latency.highest_link,
+                                 double(limit) / FS_PER_NS);
+                if (latency.highest > limit)
+                    console.miss("filter latency %.1f ns on link %d, limit %.1f ns",
+                                 double(latency.highest) / FS_PER_NS, latency.highest_link,
+                                 double(limit) / FS_PER_NS);
             }
         } else if (what == "status_block") {
             uint32_t code = uint32_t(parse_number(word(statement, 2)));

@@ -54,6 +54,7 @@ private:
     void check_training(const std::vector<int>& wanted);
     void check_eye(const std::vector<int>& wanted);
     void check_word_phase(const std::vector<int>& wanted);
+    void lock_sweep(const Statement& statement);
 
     std::string path_;
     std::string title_;

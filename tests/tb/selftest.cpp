@@ -354,6 +354,40 @@ bool sram_run(char* detail)
     return latency_ok && clean && flagged == 3;
 }
 
+// One board's frame receiver on a TRAIN_OFF to chip 1 that a reset cuts
+// after `last` bits, with the receiver's request given when `requested`, and
+// the next frame `gap` idle cycles after it; returns the misses
+int frame_run(int last, bool requested, int gap, char* detail)
+{
+    int before = console.misses();
+    FrameDecoder decoder(0);
+    Time now = 0;
+    uint64_t edge = 0;
+    int frames = 0, opcode = -1;
+    auto send = [&](int value) {
+        now += REFERENCE_PERIOD;
+        FrameDecoder::Frame frame;
+        if (requested)
+            decoder.requested(1, OP_TRAIN_OFF, now);
+        if (decoder.bit(value, now, ++edge, frame) && frames++ == 0)
+            opcode = frame.opcode;
+    };
+    for (int cycle = 0; cycle < 20; ++cycle)
+        send(0);
+    uint16_t bits = FrameDecoder::frame_bits(false, 1, OP_TRAIN_OFF);
+    for (int bit = 0; bit < 9; ++bit)
+        send(bit < last ? bits >> (8 - bit) & 1 : 0);
+    for (int cycle = 0; cycle < gap; ++cycle)
+        send(0);
+    for (int bit = 0; bit < 9; ++bit)
+        send(bits >> (8 - bit) & 1);
+    for (int cycle = 0; cycle < 8; ++cycle)
+        send(0);
+    std::snprintf(detail, 200, "%d frames taken, the first with opcode %d, %d misses", frames, opcode,
+                  console.misses() - before);
+    return console.misses() - before;
+}
+
 }  // namespace
 
 int main()
@@ -392,6 +426,14 @@ int main()
     result("filter checks catch a counter one high", filter_run("", "count") > 0);
     result("filter checks catch a reference that drops at the threshold", filter_run("filter_boundary", "") > 0);
     result("filter checks catch a reference counter one off", filter_run("filter_count", "") > 0);
+
+    // command frames: a TRAIN_OFF cut after bit 6 reads as a TRAIN_ON with good parity
+    std::printf("-- frame runs: misses printed below are expected on the planted faults\n");
+    result("frame receiver passes a whole TRAIN_OFF", frame_run(9, true, 4, detail) == 0, detail);
+    result("frame receiver catches a TRAIN_OFF cut after bit 6", frame_run(7, true, 8, detail) == 1, detail);
+    result("frame receiver catches a TRAIN_OFF cut after bit 2", frame_run(3, true, 8, detail) > 0, detail);
+    result("frame receiver catches a frame three cycles after the last", frame_run(9, true, 3, detail) == 1, detail);
+    result("without requests the cut TRAIN_OFF reads as a TRAIN_ON", frame_run(7, false, 8, detail) == 0, detail);
 
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
