@@ -576,6 +576,7 @@ void Bench::stop_word_clocks()
         clock.running = false;
         *clock.port = 0;
         side_stopped_[side] = true;
+        stopped_at_[side] = now_;
     }
 }
 
@@ -736,8 +737,14 @@ void Bench::command_edge()
                 ++train_offs_[link];
                 trained_[link] = true;
                 trained_at_[link] = now_;
-                if (side_stopped_[side])
+                // A frame that started before the start reset stopped the word clock, or on
+                // one of the two edges after it, goes out whole
+                if (side_stopped_[side] && frame.start - REFERENCE_PERIOD > stopped_at_[side] + REFERENCE_PERIOD)
                     console.miss("command: TRAIN_OFF to link %d while its word clock is stopped", link);
+                else if (side_stopped_[side])
+                    console.progress("command: TRAIN_OFF to link %d ends after its word clock stopped, the training "
+                                     "is not compared",
+                                     link);
                 else
                     training_.evaluate(link, line_pointers_, side_cycle_[side], true);
             }

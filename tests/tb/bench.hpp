@@ -215,6 +215,7 @@ private:
     Time merge_phase_ = 0;
     std::array<uint64_t, 2> side_cycle_{};
     std::array<bool, 2> side_stopped_{};
+    std::array<Time, 2> stopped_at_{};
     std::array<uint32_t, 4> pending_samples_{};
     std::array<bool, 2> samples_due_{};
 

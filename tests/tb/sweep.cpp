@@ -107,7 +107,7 @@ void Scenario::lock_sweep(const Statement& statement)
     auto try_aim = [&](Time launch, int board, int chip) {
         if (aim.active || recovering)
             return;
-        std::vector<Time> edges = b.oscillator_edges(16);
+        std::vector<Time> edges = b.oscillator_edges(48);
         for (size_t step = 0; step < order.size(); ++step) {
             int bit = order[(turn + step) % order.size()];
             if (covered.count(bit))
