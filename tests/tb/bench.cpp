@@ -899,7 +899,8 @@ void Bench::reference(bool on)
 
         // the merge domain reset loses what the link FIFOs and the tree hold, as a merge reset does
         for (int link = 0; link < LINKS; ++link) {
-            reference_.allow_loss(link, now_ - 200 * FS_PER_US, now_ + 2 * WORD_PERIOD, "reference loss");
+            reference_.allow_loss(link, now_ - 200 * FS_PER_US, now_, "reference loss");
+            reference_.allow_loss(link, now_, now_ + 2 * WORD_PERIOD, "reference stop");
             reference_.filter_counter_restart(link, now_);
         }
         for (FrameDecoder& decoder : decoders_)
