@@ -473,6 +473,7 @@ void Bench::watch_output_fifo()
     int read = root->concentrator_core__DOT__output_fifo__DOT__blocks_read;
     output_blocks_ = in_reset ? 0 : (finished - read) & 0xFFF;
 }
+
 // The supervisor's command domain and start resets. Once either asserts,
 // the first frame that starts after the command unit has entered its reset
 // must be the startup SYNC.
@@ -649,7 +650,7 @@ void Bench::command_edge()
     for (int board = 0; board < BOARDS; ++board) {
         FrameDecoder& decoder = decoders_[size_t(board)];
         bool before = decoder.in_frame();
-        complete[board] = decoder.bit(bits >> board & 1, now_, command_edges_, frames[board]);
+        complete[board] = decoder.bit(bits >> board & 1, now_, frames[board]);
         bool after = decoder.in_frame();
         if (!before && after) {
             frame_start_[board] = now_;

@@ -280,7 +280,7 @@ std::string FrameDecoder::expected(int bit) const
     return names.empty() ? "no frame started" : names;
 }
 
-bool FrameDecoder::bit(int value, Time at, uint64_t edge, Frame& frame)
+bool FrameDecoder::bit(int value, Time at, Frame& frame)
 {
     // The outputs hold random values until the first reset reaches them, so
     // frames count only after the line has been idle for a while
@@ -299,7 +299,6 @@ bool FrameDecoder::bit(int value, Time at, uint64_t edge, Frame& frame)
         position_ = 0;
         bits_[0] = 1;
         start_ = at;
-        start_edge_ = edge;
         broken_ = false;
         if (intent_)
             candidates(at);
@@ -315,7 +314,6 @@ bool FrameDecoder::bit(int value, Time at, uint64_t edge, Frame& frame)
                 following.push_back(bits);
         if (following.empty()) {
             broken_ = true;
-            ++cut_;
             if (value == 0)
                 console.miss("board %d: frame cut, the line fell idle in bit %d of %s", board_, position_,
                              expected(position_).c_str());
@@ -340,7 +338,6 @@ bool FrameDecoder::bit(int value, Time at, uint64_t edge, Frame& frame)
     frame.chip = bits_[2] << 2 | bits_[3] << 1 | bits_[4];
     frame.opcode = bits_[5] << 2 | bits_[6] << 1 | bits_[7];
     frame.start = start_;
-    frame.start_edge = start_edge_;
     frame.parity_time = at;
     return true;
 }

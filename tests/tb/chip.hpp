@@ -145,20 +145,18 @@ public:
         int chip;
         int opcode;
         Time start;         // edge that took the start bit
-        uint64_t start_edge;
         Time parity_time;
     };
 
     explicit FrameDecoder(int board) : board_(board) {}
     // returns true with a frame when the parity bit completes a good one
-    bool bit(int value, Time at, uint64_t edge, Frame& frame);
+    bool bit(int value, Time at, Frame& frame);
     // A receiver of the board holds a request for a training frame. Once
     // requests are given, a frame must follow one of them bit by bit.
     void requested(int chip, int opcode, Time at);
     // the chips' clock stops with the reference, so a frame under way ends there
     void reference_lost(Time at);
     int bad_frames() const { return bad_; }
-    int cut_frames() const { return cut_; }
     bool in_frame() const { return position_ >= 0; }
 
     // frames that may start: SYNC, and the training frames requested in this span
@@ -175,9 +173,7 @@ private:
     int idle_run_ = 0;
     bool armed_ = false;
     int bad_ = 0;
-    int cut_ = 0;
     Time start_ = 0;
-    uint64_t start_edge_ = 0;
 
     bool intent_ = false;
     Time requested_[8][2] = {};

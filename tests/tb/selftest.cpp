@@ -362,14 +362,13 @@ int frame_run(int last, bool requested, int gap, char* detail)
     int before = console.misses();
     FrameDecoder decoder(0);
     Time now = 0;
-    uint64_t edge = 0;
     int frames = 0, opcode = -1;
     auto send = [&](int value) {
         now += REFERENCE_PERIOD;
         FrameDecoder::Frame frame;
         if (requested)
             decoder.requested(1, OP_TRAIN_OFF, now);
-        if (decoder.bit(value, now, ++edge, frame) && frames++ == 0)
+        if (decoder.bit(value, now, frame) && frames++ == 0)
             opcode = frame.opcode;
     };
     for (int cycle = 0; cycle < 20; ++cycle)

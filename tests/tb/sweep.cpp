@@ -41,7 +41,6 @@ const char* kind_name(int opcode)
 struct Aim {
     bool active = false;
     Time launch = 0;   // predicted start bit
-    int bit = -1;
     Time edge = 0;     // oscillator edge predicted to assert the resets
     int board = 0;
     int chip = -1;     // -1 for a SYNC, which every board sends
@@ -76,10 +75,12 @@ void Scenario::lock_sweep(const Statement& statement)
         fail(statement, "'lock_sweep' takes the left or right PLL");
     int pll = pll_name == "right";
     const std::string& kind_text = word(statement, 2);
-    int kind = kind_text == "sync" ? OP_SYNC : kind_text == "train_on" ? OP_TRAIN_ON : kind_text == "train_off"
-                                                                                          ? OP_TRAIN_OFF
-                                                                                          : -1;
-    if (kind < 0)
+    int kind = OP_TRAIN_OFF;
+    if (kind_text == "sync")
+        kind = OP_SYNC;
+    else if (kind_text == "train_on")
+        kind = OP_TRAIN_ON;
+    else if (kind_text != "train_off")
         fail(statement, "'lock_sweep' aims at sync, train_on or train_off frames");
     std::set<int> wanted;
     for (uint8_t bit : values(word(statement, 3), 9))
@@ -120,7 +121,6 @@ void Scenario::lock_sweep(const Statement& statement)
                 aim = Aim{};
                 aim.active = true;
                 aim.launch = launch;
-                aim.bit = bit;
                 aim.edge = edges[i + RESET_EDGE];
                 aim.board = board;
                 aim.chip = chip;
