@@ -22,3 +22,9 @@ public_flat_rd -module "concentrator_core" -var "output_write_enable"
 public_flat_rd -module "concentrator_core" -var "output_write_data"
 public_flat_rd -module "concentrator_core" -var "output_block_end"
 public_flat_rd -module "concentrator_core" -var "rst_sram_copy"
+// Signals the testbench reads to check the command frames against the
+// receivers' requests, and the filter latency at the decoders' ports
+public_flat_rd -module "concentrator_core" -var "command_request"
+public_flat_rd -module "concentrator_core" -var "command_opcode"
+public_flat_rd -module "concentrator_core" -var "word_valid"
+public_flat_rd -module "concentrator_core" -var "word"
