@@ -931,10 +931,22 @@ module sram_controller
     end
   end
 
+  // Follow the peak with a registered flag in place of a wide compare. The
+  // fill level steps by at most one a cycle and the peak is reloaded from it,
+  // so the level is never more than one above the peak, and it is above
+  // exactly when it has just stepped up from the peak.
+  logic fill_above;
+  logic peak_load;
+  logic fill_up;
+
+  assign peak_load = read_strobe[2] || fill_above;
+  assign fill_up   = count_event[4] && !count_event[5];
+
   always_ff @(posedge clk or posedge rst_status) begin
     if (rst_status) begin
       dropped_full  <= '0;
       peak_fill     <= '0;
+      fill_above    <= 1'b0;
       write_words   <= '0;
       read_words    <= '0;
       demand_cycles <= '0;
@@ -943,8 +955,8 @@ module sram_controller
       write_words   <= flagged_count(write_words, count_event[1], read_strobe[3]);
       read_words    <= flagged_count(read_words, count_event[2], read_strobe[4]);
       demand_cycles <= flagged_count(demand_cycles, count_event[3], read_strobe[5]);
-      if (read_strobe[2])           peak_fill <= fill_seen;
-      else if (fill_seen > peak_fill) peak_fill <= fill_seen;
+      if (peak_load) peak_fill <= fill_seen;
+      fill_above <= fill_up && (peak_load || fill_seen == peak_fill);
     end
   end
 
@@ -974,6 +986,13 @@ module sram_controller
   always @(posedge clk) begin
     decided_before      <= decision;
     fill_stepped_before <= fill_write != fill_read;
+  end
+
+  // stop when the peak flag differs from the compare it replaces
+  always @(posedge clk) begin
+    if (fill_above != (fill_seen > peak_fill))
+      $fatal(1, "sram_controller: fill_above %0d with fill %0d and peak %0d, the level must step by one at most",
+             fill_above, fill_seen, peak_fill);
   end
 
   // stop on decisions one cycle apart

@@ -705,6 +705,14 @@ module readout_tb;
           @(posedge clk_sram) #1 release framer_unit.words_last;
         end
 
+        // drop the peak flag while the fill level steps above the peak
+        "fill_above": begin
+          do @(negedge clk_sram); while (!controller.fill_above);
+          force controller.fill_above = 1'b0;
+          report_plant();
+          @(posedge clk_sram) #1 release controller.fill_above;
+        end
+
         default: fail($sformatf("unknown plant %s", plant));
       endcase
     end

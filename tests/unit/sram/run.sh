@@ -81,6 +81,7 @@ side_match       sram_controller: side_match differs from records_seen
 restart_loss     sram_controller: restart_loss differs from the counts
 status_discard   framer: discarded or head_value moved
 words_last       framer: words_last
+fill_above       sram_controller: fill_above
 EOF
 if [ $missed -eq 0 ]; then
   echo "PASS planted runs failed as required"
