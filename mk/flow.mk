@@ -83,13 +83,15 @@ pack: synth
 # scripts/flow/route_seed.sh then places and routes the seed again without it, so that every
 # seed is still reported and checked.
 PNR_TIME_LIMIT ?= 55m
-# nextpnr takes the fabric flip-flops' setup time as 0 ps, where the timing
-# database gives up to 0.27 ns and the setup report adds it, so nextpnr treats
-# every path within that figure of its period as met and stops improving it.
-# nextpnr therefore times every clock 0.3 ns shorter than its target. The
-# targets themselves, the setup report and every routed check keep the
-# periods of $(FLOW_LPF).
-PNR_SETUP_MARGIN_NS ?= 0.3
+# nextpnr takes the listed setup time of the fabric inputs, 0 ps, and gives
+# every clock route zero delay. The setup report takes the larger of the
+# database's setup and hold figures (up to 0.27 ns on M and DI) and adds
+# 0.15 ns to a clock pin behind a branch, so a path that nextpnr meets by less
+# than 0.42 ns can fail there, and nextpnr stops improving a path once it
+# meets its period. nextpnr therefore times every clock 0.42 ns shorter than
+# its target. The targets themselves, the setup report and every routed check
+# keep the periods of $(FLOW_LPF).
+PNR_SETUP_MARGIN_NS ?= 0.42
 PNR_LPF = $(FLOW_DIR)/abiuret_pnr_seed$(SEED).lpf
 PNR_PLACER     ?= static
 PNR_ROUTER_OPTIONS ?= --tmg-ripup
