@@ -376,9 +376,9 @@ acknowledge or a FIFO reset, and the merge floor, and found no fault there.
      - Low
      - The section tells you to write the settings once the domain status
        shows the domain out of reset. Every link then trains for about
-       1.4 ms and takes no hit before it is up. No shadow copy is kept
-       outside the word domain, because it would double the settings
-       storage.
+       1.4 ms and takes no hit before it is up. Since release 1.2 the
+       settings are kept through every reset that the design starts by
+       itself (Release 1.2 fixes, row 4).
      - ``filter_word_reset`` in ``tb-short``, which rewrites the settings
        after the domain status clears and expects no masked hit.
    * - 7
@@ -441,3 +441,216 @@ reset in mid-access of a filter write, and found no fault in the logic.
      - The release edges of the flat and the tree FIFO (third and fourth
        read edge), traced in a bench kept outside the repository.
        ``make unit-readout`` builds both FIFOs with the tree.
+
+Release 1.2 fixes
+-----------------
+
+These rows cover the faults of release 1.1 that release 1.2 fixes, and the
+faults that the review of those fixes found. Each fix was written into the
+specification before its RTL. The review worked through resets of every
+domain at every point of an access and of a frame, clock stops with and
+without a flag, time-outs, back-to-back accesses, the first cycle after each
+reset, loss-count saturation and the epoch flag after every kind of reset.
+Every test named below fails on release 1.1 unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One acquisition PLL loses lock, with the reference present, during a
+       TRAIN_OFF. The start reset clears the serializer after bit 6, and the
+       chip reads a TRAIN_ON with good parity. The training mask is cleared
+       while the chips stay in training.
+     - High
+     - Only the command output reset, asserted at configuration and from a
+       reference loss until the command domain is released, clears the
+       serializers, the outputs and the mask. The command unit stops new
+       frames two edges after the command or start reset and finishes the
+       frame under way.
+     - ``lock_loss_frames`` in ``tb-short`` (both PLLs, four frame bits), and
+       ``lock_loss_sweep_left`` and ``lock_loss_sweep_right`` in ``tb-full``
+       (every bit of TRAIN_ON, SYNC and TRAIN_OFF)
+   * - 2
+     - The top-level chip model took a cut frame with good parity and a
+       known opcode for a whole one.
+     - Medium
+     - The bench checks every frame bit by bit against the SYNC and the
+       training frames that the receivers requested, requires the idle gap
+       and requires the startup SYNC first after a command or start reset.
+     - Self-test frames cut after bits 2 and 6 and a short gap, all caught,
+       and every ``tb-short`` scenario
+   * - 3
+     - The reference stops while a command bit is 1. The ``command_p`` I/O
+       register had no reset and could hold the 1 until the left PLL locked
+       again.
+     - Medium
+     - The I/O registers are cleared asynchronously by ``command_out_reset``
+       36 to 38 oscillator edges after the last reference edge.
+     - ``reference_loss_frames`` (release 1.1 passes it too, because its
+       chips lose the same reference), and ``make fourstate``, which watches
+       ``command_out_reset``. No bench simulates ``abiuret_top``.
+   * - 4
+     - A reference loss or a PLL loss of lock restarts a word domain, every
+       filter register returns to 0, and masked hits reach the host with no
+       mark in the stream.
+     - High
+     - A settings reset per side, asserted only at configuration and by a
+       host domain reset of the side. The controlled start keeps the
+       settings, and the filtered-hit counters restart at 0.
+     - ``filter_recovery`` in ``tb-short``, and ``link_filters_tb`` with its
+       planted run
+   * - 5
+     - A filter write whose load edge meets the asynchronous start of an
+       automatic reset can load only some of its bits, and the read-back copy
+       can differ from the settings that the decoder uses.
+     - Low
+     - The write is answered with status 1, and the specification tells you
+       to write it again after the return.
+     - None, because no simulation places a reset edge inside a setup window
+   * - 6
+     - A filter write during a reset of its word domain: the specification
+       did not say what the register holds afterwards.
+     - Low
+     - Status 1 and no change. A host domain reset clears the register, and
+       a loss of lock keeps it.
+     - ``filter_write_in_reset`` in ``tb-short``
+   * - 7
+     - The top-level filter checks assumed a receiver and decoder latency of
+       1 us that the specification did not state.
+     - Low
+     - The Channel filter section gives the decision latency, at most 200 ns
+       from the word's start on the line in the testbench.
+     - The latency check on every hit of every scenario, and
+       ``expect filter_latency 200ns`` in ``filter_recovery``. Release 1.1
+       passes it, because its latency is the same.
+   * - 8
+     - A host cannot tell release 1.2 from 1.1, because the identification
+       register reads ``0xAB1E0001`` in both.
+     - Low
+     - Release register at ``0x0005``, ``0x00010002``. Releases 1.0 and 1.1
+       answer it with status 3, and a read of ``0x5840`` tells 1.0 from 1.1.
+     - ``release_register`` in ``tb-short``, and the release read of
+       ``tb_register``
+   * - 9
+     - A target clock stops without a flag across two timed-out accesses.
+       The late answer to the first access carries the parity of the third
+       and is taken for it (status 0 with the first access's data).
+     - High
+     - One access at a time per crossing. The request is lowered only on the
+       answer or a target reset, and the hub answers an access to a held
+       crossing with status 2 at once.
+     - ``tb_register``, late answer after two timed-out accesses at 17
+       restart offsets, in ``make unit-bridge``
+   * - 10
+     - A bridge reset within two target cycles of a request clears the
+       request fields while the target's synchronizer holds a high sample,
+       so the target performs a read of ``0x000`` that was never sent, which
+       clears the counter at ``0x4000`` in the SRAM domain.
+     - High
+     - The request line, the fields and the acknowledge synchronizer are
+       kept out of the bridge reset, and the answer is discarded.
+     - ``tb_register``, bridge reset during an access
+   * - 11
+     - The fix of row 10 loaded the fields and raised the request on one
+       edge from registers that the bridge reset clears without a clock
+       edge. A reset that reaches some of them before the edge and others
+       after it can raise the request on mixed fields, for example a write
+       of ``0x00330F00`` to ``0x840`` in place of ``0x00330F0F`` to ``0x841``,
+       with no answer sent.
+     - Low
+     - The request rises one edge after the fields load, from a register
+       that the bridge reset clears, so a reset that meets the load edge
+       holds the request low.
+     - ``tb_register`` runs the crossing with the extra edge. No simulation
+       places a reset edge inside a setup window.
+   * - 12
+     - A bridge reset empties the output FIFO while a data block whose
+       header counts 80 records lost at an SRAM reset waits in it. The next
+       block counts the lost block's 510 records but not the 80.
+     - High
+     - The output FIFO and the bridge keep running counts of the records,
+       loss counts and status event data of every block, and the next data
+       block delivered whole counts their difference.
+     - ``lost_block_loss_count`` in ``tb-short``, ``tb_bridge`` and
+       ``bridge_reset_losses`` in ``make unit-readout``
+   * - 13
+     - A bridge reset loses an SRAM-reset status block that reports 413
+       discarded records, and no block counts them.
+     - High
+     - As row 12, with the status block's event data in both counts.
+     - ``lost_status_block`` in ``tb-short``, ``tb_bridge`` joint-reset case
+   * - 14
+     - A joint SRAM and bridge reset loses the first data block of an epoch
+       and clears the bridge's last delivered epoch, so the next block of
+       that epoch has no epoch start flag.
+     - Medium
+     - The bridge keeps the epoch of the last data block delivered whole
+       with no reset, and flags every data block whose epoch differs from it.
+     - ``lost_epoch_start`` in ``tb-short``, ``tb_bridge`` joint-reset case
+   * - 15
+     - A lost status block that reports 800,000 discarded records lands in a
+       16-bit loss count.
+     - Low
+     - None. The count saturates at 65,535, and the specification says that
+       the excess is counted nowhere.
+     - None
+   * - 16
+     - A bridge reset that asserts within the setup window of the edge on
+       which a CRC word leaves can make the bridge's count and the host
+       disagree about that block.
+     - Low
+     - None. The Resets and the bridge subsection states it.
+     - None
+   * - 17
+     - The half-period path from each bridge flag's falling-edge I/O
+       register to its fabric register was checked only on the I/O cells
+       alone. On seed 2 of ``b5c09a2`` the route of ``rxf_n`` goes round a
+       held wire and arrives at 1.567 ns against 1.40 ns.
+     - Medium
+     - ``make signoff-flags`` runs the check on every routed seed, as part of
+       ``make signoff`` and ``make signoff-seeds``. The routes are not bound.
+     - ``make signoff-seeds``, and the flag cases of ``make signoff-selftest``
+   * - 18
+     - The unit flag check read nextpnr's arrival, which includes 0.5 ns of
+       clock-to-output, and the timing document called it a route.
+     - Low
+     - The document gives both figures, and ``make unit-bridge`` requires the
+       arrival to equal the exported route plus 0.5 ns.
+     - ``make unit-bridge``
+   * - 19
+     - The truth tables of ``select4`` and the every-cycle comparisons of the
+       filter decoder and the merge tree were run from benches outside the
+       repository.
+     - Low
+     - ``make select-check`` in ``make test``, and
+       ``tests/unit/decoder/every_cycle/run.sh`` and
+       ``tests/unit/merge/every_cycle/run.sh``.
+     - ``runs/comparison-harnesses.md``, each with a planted difference
+   * - 20
+     - The ``loss_total`` and ``block_end`` parts of the framer's fold check
+       had never been seen to fail.
+     - Low
+     - Planted runs ``fold_loss`` and ``fold_block_end``.
+     - ``make unit-readout``
+   * - 21
+     - The comment on nextpnr's period margin took the database's hold
+       figure for a listed setup time, and the setup report used the listed
+       0 ps, so neither gave the bar's figure.
+     - Low
+     - The setup report takes the larger of the setup and hold figures for
+       every fabric input, and the margin is derived from that figure and the
+       report's clock branch delay (0.27 + 0.15 ns).
+     - The setup report's figures on seed 8 of ``b5c09a2`` (22 endpoints
+       below 0 ns where it found 14), ``runs/pnr-full-thirty-third.md``
+   * - 22
+     - The README and one row of the channel filter review still described
+       the release 1.1 behaviour of the fixed faults.
+     - Medium
+     - Both were brought up to date.
+     - Read against the specification

@@ -551,7 +551,7 @@ Block stream
 Everything the host receives is a sequence of whole blocks. A block is a
 header of three words, its payload and a CRC word. Header word 0 holds the
 type, the epoch and the flags, word 1 the sequence number and word 2 the
-records lost since the previous block and the payload length. The CRC word
+loss count of a data block (0 in other blocks) and the payload length. The CRC word
 equals ``zlib.crc32`` of every earlier word of the block packed
 little-endian, and the host checks it on every block.
 

@@ -155,8 +155,9 @@ Release  Added at the ports and registers
          resets that the design makes itself. No command frame cut by a
          reset while the command clock runs. Loss counts that include the
          losses that a lost data block reported and the records of a lost
-         SRAM-reset status block. Epoch start flag after a joint SRAM and
-         bridge reset. Status 2 at once for an access to a domain whose
+         SRAM-reset status block. Epoch start flag on the first data block
+         of an epoch delivered whole, whatever was lost before it. Status 2
+         at once for an access to a domain whose
          earlier access waits for its late answer
 =======  ====================================================================
 
