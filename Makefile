@@ -12,7 +12,7 @@ help:
 	@echo "make test      lint, unit tests, short top-level testbench, synthesis, pack, planted faults (CI)"
 	@echo "make release   full-size runs: four seeds, routed checks, bitstreams, full testbench, coverage,"
 	@echo "               netlist smoke test, four-state run, training statistics, Murphi models"
-	@echo "make model     Murphi models of the merge"
+	@echo "make model     Murphi models of the merge and the register crossing"
 
 CI_CHECKS := lint docs-check decoder-growth interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout select-check tb-short signoff-selftest floorplan-selftest kept-copies-selftest route-seed-selftest mutation
 
