@@ -89,6 +89,62 @@ low following its own reset, and it tells the bridge side through a
 synchronized flag when it has. The bridge side raises a request only while
 that flag is set, so no request waits at a target side that cannot take it.
 
+Crossing model
+~~~~~~~~~~~~~~
+
+These rules are checked by the Murphi model ``model/murphi/register_crossing.m``
+(``make model-register_crossing``). It steps the hub and the bridge side of
+one crossing register by register on the bridge clock, and the target side
+and its unit on the target clock, with the two clocks interleaved freely. The
+request, acknowledge, free flag and target reset cross through their
+synchronizers, whose first stage may resolve one edge late. New accesses,
+the hub giving up in any cycle of a wait, the target clock stopping and
+running again, and resets of the target domain and of the bridge domain
+happen at any point. The unit answers each access once after any delay. Each
+access carries one of three tags in its request and answer fields, and a new
+access takes the lowest tag of which no trace is left.
+
+The model fails when an answer is taken for another access, when the target
+performs an access that the hub did not send or performs one twice, when it
+reads request fields other than those of the request it sees, or reads them
+after that request has ended, and when a unit answer or a lowered request
+reaches a target state that does not expect it. More than one earlier access
+in flight is an error as well. Once no further reset, stop or give-up comes
+and the target clock runs, every state must be able to reach one in which
+the hub is idle and the crossing ready. The rules of this release pass with
+4,115,184 states in 68 s (``make model-register_crossing`` on commit
+``5df61b7``). ``make model-breaks`` plants five breaks in copies of the
+model, among them a request lowered on an abort and the bridge reset of
+release 1.1, and fails unless each of them fails.
+
+The model leaves out the following:
+
+* Timing. The 256-cycle time-out, the 255-cycle settling wait and the
+  acknowledge delays are free choices, so the bounds of 8 cycles for a held
+  crossing, of 40 target and 10 bridge cycles for a late answer and the
+  normal first access after a bridge reset are tested in the unit bench
+  only.
+* The reset and clock-loss status as inputs of their own. Their effect at
+  the crossing, an abort at any cycle, is the hub's free give-up, and the
+  hub may miss a short target reset and stay settled.
+* The unit's 32-cycle limit and status 3, a stopped bridge clock, more than
+  one crossing, and the width and routed delay of the request and answer
+  fields, which are read as one tag at the edge that takes them.
+* Long resets. A reset is one step between two clock edges, since a longer
+  one adds only cycles in which the hub waits.
+
+These rules were settled while writing the model. A first stage may be late
+by one edge only, because with no limit a free flag from before a short
+target reset outlived the reset, which no flop can do. Once the
+disturbances end, the hub still gives up on an access that the crossing
+refused or that a target reset ended, since its time-out does so in the
+design, and on no other, or a lost answer would pass. The request fields are
+undefined while the request is low, and the answer fields once the target
+side has seen the request low after its answer or its reset, so that any
+read outside those windows fails. The units of a
+domain are reset with its target side, as their reset copies assert
+together with it.
+
 Domains
 ~~~~~~~
 
