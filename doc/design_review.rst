@@ -546,7 +546,8 @@ Every test named below fails on release 1.1 unless the row says otherwise.
        answer or a target reset, and the hub answers an access to a held
        crossing with status 2 at once.
      - ``tb_register``, late answer after two timed-out accesses at 17
-       restart offsets, in ``make unit-bridge``
+       restart offsets, in ``make unit-bridge``, and
+       ``make model-register_crossing``
    * - 10
      - A bridge reset within two target cycles of a request clears the
        request fields while the target's synchronizer holds a high sample,
@@ -555,7 +556,10 @@ Every test named below fails on release 1.1 unless the row says otherwise.
      - High
      - The request line, the fields and the acknowledge synchronizer are
        kept out of the bridge reset, and the answer is discarded.
-     - ``tb_register``, bridge reset during an access
+     - ``make model-register_crossing`` (no error in 4,115,184 states) and
+       ``make model-breaks``, which plants the release 1.1 bridge reset and
+       sees the model fail. ``tb_register`` resets the bridge only after the
+       target has taken the fields, so it does not reach this window.
    * - 11
      - The fix of row 10 loaded the fields and raised the request on one
        edge from registers that the bridge reset clears without a clock
