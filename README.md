@@ -8,6 +8,38 @@ a 2M x 36 synchronous SRAM and sends it to a readout PC in CRC-checked blocks
 over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 (`read_slang`) and nextpnr-ecp5.
 
+## Since release 1.1
+
+Release 1.1 is the released image. The main line carries the changes of
+release 1.2, which fix six faults that a lab can meet with release 1.1:
+
+- no reset cuts a command frame while the command clock runs, and a loss of
+  lock keeps the training mask (specification, Command outputs through
+  resets);
+- the filter settings survive every reset that the design starts by itself,
+  and the specification gives the filter decision latency;
+- a Release register at `0x0005` reads `0x00010002` (specification,
+  Releases);
+- a block lost at the bridge is counted, with its loss count or status
+  event data, by the next data block delivered whole, and the epoch start
+  flag survives every reset;
+- a register crossing carries one access at a time, so no late answer is
+  taken for a later access, and a bridge reset never starts an access that
+  was not sent;
+- the bridge flag check runs on every routed seed.
+
+Each fix has a test that fails on release 1.1 (`doc/design_review.rst`,
+Release 1.2 fixes). The harnesses of the every-cycle comparisons, the
+four-way select's truth tables (`make select-check`) and a Murphi model of
+the register crossing are in the repository.
+
+The closing rule of release 1.2 is stricter than that of release 1.1: the
+setup report takes the larger of the database's setup and hold figures for
+the fabric inputs, and a seed passes only when nextpnr meets every clock and
+that report finds no endpoint below 0 ns. nextpnr times every clock 0.42 ns
+short to aim at it. `runs/pnr-full-thirty-third.md` records the first runs
+under the rule.
+
 ## Release 1.1
 
 Release 1.1 is commit `ced3200`. Its RTL is that of commit `b5c09a2`, its
@@ -108,20 +140,23 @@ target and ends with a `N passed, M failed` line.
 
 | Target | What it does |
 |---|---|
-| `make test` | Lint, document checks, decoder growth, pin plan check, unit benches, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
+| `make test` | Lint, document checks, decoder growth, pin plan check, unit benches, the four-way select's truth tables, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
 | `make decoder-growth` | The decoder and the per-side filter units against release 1.0's decoder, at most a tenth more LUT positions and flip-flops (`scripts/flow/decoder_growth.py`) |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
-| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed (8) with seeds 2 to 4 side by side. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
-| `make signoff-seeds` | Hold, clock-crossing and controlled-start checks on every routed seed |
+| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed with seeds 2 to 4 side by side. nextpnr times every clock `PNR_SETUP_MARGIN_NS` (0.42 ns) short, and a seed passes when nextpnr meets every target and `make setup-report` finds no endpoint below 0 ns. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
+| `make signoff-seeds` | Hold, clock-crossing, controlled-start and bridge flag checks on every routed seed |
 | `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
 | `make ooc UNIT=name UNIT_MHZ=f`, `make ooc-units` | One unit, or every timed unit, out of context a third above its clock |
-| `make model` | Murphi models of the merge (needs `rumur`) |
+| `make model`, `make model-breaks` | Murphi models of the merge and of the register crossing (needs `rumur`), and the crossing model against five planted breaks |
 | `make training-stats` | Sample-point statistics over 1,024 trainings at three tap steps |
 | `make tb-full`, `make tb-coverage` | Full-length testbench runs and line coverage |
 | `make fourstate`, `make netlist-smoke` | Four-state Icarus run of the core, and the top-level bench on the synthesized netlist |
 
+`tests/unit/decoder/every_cycle/run.sh` and `tests/unit/merge/every_cycle/run.sh`
+compare the link decoder, with random filter settings, and the merge tree
+with those of an earlier commit in every cycle (`runs/comparison-harnesses.md`).
 `tests/unit/decoder/lockstep/run.sh` runs the link decoder beside the decoder
 of an earlier commit (`--reference`, by default `cd4054a`) on random input
 and compares what both write and show. It needs the repository's history and
@@ -219,14 +254,18 @@ reported with its cause. The list is empty.
    met every clock on seeds 1 and 2 but failed the crossing check on seeds 3
    and 4, and that of `07ed95f` lost seed 4 on the left word clock at
    99.3 MHz (`runs/pnr-full-twenty-fourth.md`).
-3. **The setup report is stricter than nextpnr.** It takes the fabric
-   flip-flops' setup time from the timing database, which nextpnr takes as
-   0 ps, so it lists endpoints at up to -0.8 ns on seeds where nextpnr
-   meets the clock (`doc/timing.rst`). The pass rule of `make pnr-seeds` is
-   nextpnr's. On `b5c09a2` it finds 14 endpoints below zero on seed 8
-   (worst -0.152 ns, in the SRAM controller) and 3 on seed 4 (worst
-   -0.085 ns, the side FIFO's middle reset copies), and 31 to 62 on the
-   failing seeds (`runs/pnr-full-thirty-second.md`).
+3. **The setup report is stricter than nextpnr.** The database lists a
+   setup time of 0 ps and a hold time of up to 0.32 ns for the fabric
+   inputs, which look exchanged. nextpnr takes the 0 ps, while the setup
+   report takes the larger figure (0.27 ns on `M` and `DI`) and adds 0.15 ns
+   of clock branch delay (`doc/timing.rst`). Since release 1.2 `make
+   pnr-seeds` requires both: nextpnr meets every clock, and the setup report
+   finds no endpoint below 0 ns, on the committed seed and on one of the
+   other three (`scripts/flow/seed_verdict.py`). nextpnr times every clock
+   0.42 ns shorter than its target so that it works on the paths that the
+   report would fail (`PNR_SETUP_MARGIN_NS`). With the larger figure the
+   report finds 22 endpoints below 0 ns on seed 8 of `b5c09a2`, which
+   release 1.1 committed (`runs/pnr-full-thirty-third.md`).
 4. **Keeping the start copies in their boxes fails in tag mode.** Bound, they
    kept the static placer's strict legaliser busy for more than 12 minutes;
    moved by the repair step, five to seven copies a seed found no legal
@@ -251,18 +290,19 @@ reported with its cause. The list is empty.
    measured.
 8. **Interface budgets rest on assumed figures.** The SRAM, bridge, chip and
    clock network figures in `doc/timing.rst` are assumed, not taken from
-   data sheets of the parts on the board. Since release 1.0 the bridge flags
-   (`rxf_n`, `txe_n`) are taken on the falling edge in their I/O cells and
-   again by a fabric register placed beside each pin, with 4.52 ns of setup
-   and hold against the assumed figures. The synchronizer's MTBF of about
-   3,100 years rests on an assumed resolution constant of 50 ps and keeps
-   the timing document's 1,000-year bound only up to 51.4 ps. nextpnr times
-   every I/O register on the rising edge, so the half-period path from the
-   I/O register to the fabric register is bounded by the routed I/O-cell
-   check of `make unit-bridge` (1.34 ns against 1.40 ns on the I/O cells
-   alone), not by nextpnr, and that check has not been run on the full
-   design. In release 1.0 the flags kept 0.02 ns. The smallest SRAM margin
-   is the read hold at 1.22 ns.
+   data sheets of the parts on the board. The bridge flags (`rxf_n`,
+   `txe_n`) are taken on the falling edge in their I/O cells and again by a
+   fabric register placed beside each pin, with 4.52 ns of setup and hold
+   against the assumed figures. The synchronizer's MTBF of about 3,100
+   years rests on an assumed resolution constant of 50 ps and keeps the
+   timing document's 1,000-year bound only up to 51.4 ps. nextpnr times
+   every I/O register on the rising edge, so `make signoff-flags`, part of
+   `make signoff-seeds`, holds nextpnr's arrival at each flag's fabric
+   register (0.5 ns clock-to-output plus the route) to 1.40 ns on every
+   routed seed. Seeds 1, 3, 4 and 8 of `b5c09a2` give 1.317 and 1.342 ns,
+   and seed 2 fails at 1.567 ns on `rxf_n`, whose route goes round a held
+   wire (`doc/timing.rst`). The routes are not bound, so a seed can fail the
+   check. The smallest SRAM margin is the read hold at 1.22 ns.
 9. The 32-bit keys of the merge tree rely on two operating rules of the merge
    section: no record waits in the tree for more than 1.3 s, and the time
    base steps only while the tree is empty. If every link is silent for more
@@ -279,22 +319,42 @@ reported with its cause. The list is empty.
     the start release, because the chips' word framing is not tied to the
     reference. `word_phase_power_up` checks that the slip less 8 bits per
     release cycle is the same on every link at every power-up.
-13. Loss counts saturate at 65,535. Since release 1.0 every record lost to a
-    merge reset or to a joint SRAM and bridge reset is counted
-    (`merge_reset_losses`, `joint_reset_losses`), but the records that a
-    lost data block itself reported as lost in its header, and an SRAM-reset
-    status block lost in the output FIFO at a bridge reset, are not counted
-    again, and no test covers that case. A joint reset still clears the
-    bridge's last delivered epoch, so if an epoch's first block is lost
-    there, the next block may lack its epoch start flag; no run showed it.
-14. Since release 1.0 a command-domain reset never cuts a frame, and the
-    training mask keeps its value through it (`command_tb` sweeps the reset
-    across every bit of a TRAIN_ON and a SYNC frame). The start reset, at
-    power-up, reference loss or a PLL's loss of lock, still clears the
-    command outputs at once; if only one acquisition PLL loses lock, the
-    command clock keeps running and a frame can be cut. A cut frame that
-    keeps a good parity and a known opcode (a TRAIN_OFF cut after bit 6
-    reads as a TRAIN_ON) cannot be seen by the top-level chip model.
+13. Loss counts saturate at 65,535, and what saturation removes is counted
+    nowhere, so a lost SRAM-reset status block with a large count shows only
+    as 65,535. Every record that the merge hands to the burst writer is
+    delivered or counted once: a block lost at the bridge is counted, with
+    its records and loss count or its event data, by the first data block
+    delivered whole after it, and the bridge keeps the epoch of the last
+    data block delivered through every reset, so the first data block of an
+    epoch that you receive carries the epoch start flag (specification,
+    Blocks). `lost_block_loss_count`, `lost_status_block` and
+    `lost_epoch_start` in `tb-short`, and `tb_bridge` and
+    `bridge_reset_losses` in the unit benches, cover the three cases. The
+    top-level cases rely on windows a few microseconds wide and fail visibly
+    (`expect lost_at_bridge`) when a change moves a block out of them. No
+    case makes a loss count saturate at the bridge. A bridge reset that
+    asserts within the setup window of the edge on which a CRC word leaves
+    can make the bridge's count and the host disagree about that block.
+14. A command-domain reset, a PLL loss of lock and the controlled start never
+    cut a frame, and the training mask keeps its value through all three.
+    Only the command output reset, asserted at configuration and from a
+    reference loss until the command domain is released, clears the
+    serializers, the output registers (the `command_p` I/O registers
+    included) and the mask. The top-level bench checks every frame bit by
+    bit against the receivers' requests; `lock_loss_frames` in `tb-short`
+    aims a loss of lock of each PLL at four frame bits, and
+    `lock_loss_sweep_left` and `lock_loss_sweep_right` in `tb-full` at every
+    bit of TRAIN_ON, SYNC and TRAIN_OFF. A cut that leaves the bits
+    unchanged cannot be seen by any chip, raw command frames (`0x2001`) are
+    not checked against requests, and the netlist bench has no request data.
+    While the left PLL is unlocked, the rest of a frame is sent on a clock
+    that is not held in phase with the reference, and the bench does not
+    model the lost sampling margin. A reference loss cuts a frame under way
+    while the chips lose the same reference; what a chip does with that
+    frame is not specified, and a gap that ends before the 38th oscillator
+    edge lets the chips clock the held level for up to 0.16 us. No bench
+    simulates `abiuret_top`, so the asynchronous clear of the `command_p`
+    I/O registers is checked only by packing.
 15. The decoders accept half-swapped words as hits until errors take the
     link down. A word clock restarts only with its word domain in reset,
     which avoids the case, but the detection is unchanged.
@@ -319,9 +379,14 @@ reported with its cause. The list is empty.
 22. The filter added 1,444 LUT positions and 1,326 flip-flops to the whole
     design, 9.9 % and 9.2 % of the 32 release decoders. After the decoder
     trim the 32 decoders and both filter units are 5.6 % and 6.5 % above
-    release 1.0's decoders (`make decoder-growth`). After a word-domain reset
-    every filter register reads 0 and the host must write the settings
-    again; no copy is kept outside the word domain.
+    release 1.0's decoders (`make decoder-growth`). The settings are cleared
+    only at configuration and by a domain-reset write that selects their
+    word domain, and they are kept through the controlled start after a
+    reference or PLL loss (`filter_recovery`). The filtered-hit counters
+    restart at 0 with every word reset. The two settings reset synchronizers
+    (6 flip-flops) lie outside the counted units. A filter write cut off by
+    an automatic reset may load only some of its bits; it is answered with
+    status 1 and must be written again, and the bench avoids that case.
 23. `duplicates` shows the top level's start copies repeated in the signoff
     test case, the controller's eight reset copies written out block by
     block where the framer uses a generate loop, and the FIFO's per-group
@@ -339,9 +404,11 @@ reported with its cause. The list is empty.
     equivalence.
 24. Since release 1.0 the SRAM-side pipeline rules are simulation
     assertions in the framer and the SRAM controller, each shown failing on
-    a planted break in `make unit-readout`. Each assertion has one planted
-    break, so the `loss_total` and `block_end` parts of the first rule have
-    not been seen to fail. The registered flags added for timing in
+    a planted break in `make unit-readout`, and the `loss_total` and
+    `block_end` parts of the framer's fold rule have planted breaks of their
+    own (`fold_loss`, `fold_block_end`). The SRAM controller's peak flag
+    (`fill_above`), which replaces a 21-bit compare in release 1.2, is
+    compared with that compare in every cycle and has a planted run. The registered flags added for timing in
     `b5c09a2` are checked the same way: the framer's last-word flag (a
     planted run of `make unit-readout`), the sample point's length tests (a
     planted copy in the receiver unit test) and the filter unit's held
@@ -384,9 +451,11 @@ reported with its cause. The list is empty.
     crossing check's one-period limit (`runs/pnr-full-nineteenth.md`). It
     passes on every seed of the release. Each copy resets about 1,800
     registers, and on seed 3 of the thirty-first run one of its routes into
-    a decoder register took 9.4 ns. A copy per decoder was not taken into
-    release 1.1, because any change to the netlist draws new placements for
-    every seed.
+    a decoder register took 9.4 ns. With a copy per link the static placer's
+    strict legalisation did not finish on any of twelve seeds in two runs
+    (14 to 35 minutes each), while the same netlist with a copy per four
+    links legalised in minutes (`runs/pnr-full-thirty-third.md`), so the copy
+    per four links stays.
 31. **Rip-up stops by a rule of the flow's, and a stalled seed costs a second
     run.** nextpnr 0.11.1's rip-up goes on until no arc fails or gives up at
     iteration 1000, so `scripts/flow/route_seed.sh` stops it after 40
@@ -414,11 +483,13 @@ reported with its cause. The list is empty.
     repository's history and are not part of `make test`. The decoder
     comparison keeps words eight cycles apart, and a merge floor one cycle
     younger was caught only by `fifty_hours` and one other run.
-33. The top-level filter checks bound the receiver and decoder latency by
-    1 us when they decide which settings judged a hit sent before a write,
-    a figure that the specification does not state. A filter write answered
-    with status 1 during a reset, and the saturation of a filtered-hit
-    counter at top level, are not tested (the unit bench tests saturation).
+33. The Channel filter section gives the filter decision latency, at most
+    200 ns from the word's start on the line in the testbench, and the bench
+    checks it on every hit (112.6 to 189.7 ns in `tb-short` on the release
+    1.2 RTL). The bound leaves out the `IDDRX2F` delay, as the section says.
+    A filter write answered with status 1 during a reset is tested at top
+    level (`filter_write_in_reset`). The saturation of a filtered-hit
+    counter is tested only in the unit bench.
 34. The bridge reads at most one command word every eight cycles, where
     release 1.0 read one every six, because it waits two cycles after each
     read before it looks at `rxf_n` again. The top-level host model allows
@@ -450,11 +521,27 @@ reported with its cause. The list is empty.
     against 100 MHz after the floor copy is shared by two leaves, 1 to 3 MHz
     below the earlier netlist on average, and the shared copy drives both
     leaves' compares.
-38. A crossing tells a current answer from a stale one by a one-bit parity.
-    A very late answer could therefore be paired with a third access, which
-    needs a target clock that stops without a clock-loss flag across two
-    aborted accesses. No test covers it.
+38. Since release 1.2 a register crossing carries one access at a time.
+    After a time-out, or an access that a bridge reset left open, it waits
+    for the target's answer and discards it, and until that answer comes
+    back or the domain is reset the hub answers every access to that domain
+    with status 2 at once. A target clock that stops without a clock-loss
+    flag while an access is open therefore keeps that domain answering
+    status 2 until its clock runs again or you reset the domain. The
+    crossing still relies on every unit answering within 16 cycles of its
+    clock. `make model-register_crossing` checks the protocol in 4,115,184
+    states (`runs/register-crossing-model.md`); the model has no timing,
+    joins the clock-loss flag and the reset status into one abort, and
+    loads the fields and raises the request in one step, where the RTL
+    raises the request one edge after the fields load.
 39. The burst and side FIFOs take their read-side reset through a middle
     level of copies (`READ_RESET_TREE`) and leave reset one edge later than
     the other FIFOs. `make ooc` times `async_fifo` with its default
     parameters, so the middle level is timed only in the full runs.
+40. Hits in the link FIFOs and decoders when a word domain is reset, by the
+    host or in a controlled start, are lost without a count. The loss
+    accounting of the Blocks section starts at the merge output, and a
+    reference loss shows in the stream as a status block.
+41. The top-level bench checks the filter settings, the loss counts and the
+    command frames on the RTL only. `make netlist-smoke` runs one scenario
+    on the synthesized netlist.
