@@ -80,7 +80,12 @@ Note that the database lists a setup time of 0 ps and a hold time of 215 to
 block RAM registers have both. The fabric values look exchanged. The hold
 check uses the listed hold time, which is pessimistic if they are. nextpnr
 uses the listed setup time of 0 ps, so its setup slack on fabric paths is
-optimistic by up to 0.27 ns if they are.
+optimistic by up to 0.27 ns if they are. The setup report (``make
+setup-report``) therefore times every fabric input against the larger of
+the two figures: 0.27 ns on ``M`` and ``DI``, 0.13 ns on ``CE`` and up to
+0.32 ns on the distributed RAM's write inputs. Together with the 150 ps of
+clock branch delay above, a path that nextpnr meets by less than 0.42 ns
+can fail the report.
 
 Hold
 ----

@@ -133,7 +133,10 @@ pnr-seed-%: synth
 	  echo "pnr-seeds: seed $* finished with status $$status"; exit $$status
 
 # A seed passes when nextpnr meets every clock and the setup report, with the
-# database's setup time, finds no endpoint below 0 ns
+# larger of the database's setup and hold figures, finds no endpoint below
+# 0 ns. With PNR_SETUP_RULE=reported the setup report is run and printed but
+# does not decide.
+PNR_SETUP_RULE ?= required
 setup-seed-%:
 	@$(MAKE) --no-print-directory setup-report SEED=$* > $(FLOW_DIR)/make_setup_seed$*.txt 2>&1 || true
 
@@ -141,7 +144,8 @@ pnr-seeds: synth
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
 	@rm -f $(addprefix $(FLOW_DIR)/signoff_seed,$(addsuffix /setup.txt,$(SEED) $(FLOW_OTHER_SEEDS)))
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix setup-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
-	python3 scripts/flow/seed_verdict.py --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS)
+	python3 scripts/flow/seed_verdict.py --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS) \
+	  --setup-rule $(PNR_SETUP_RULE)
 
 # The seed wrapper against a stand-in for nextpnr
 .PHONY: route-seed-selftest

@@ -35,27 +35,31 @@ def main():
     parser.add_argument("--flow-dir", required=True, type=Path)
     parser.add_argument("--seed", required=True, help="the committed seed")
     parser.add_argument("--others", required=True, nargs="+")
+    parser.add_argument("--setup-rule", choices=("required", "reported"), default="required",
+                        help="whether a setup endpoint below 0 ns fails a seed, or is only reported")
     arguments = parser.parse_args()
 
     # Report every seed
     passed = {}
     for seed in [arguments.seed] + arguments.others:
         clocks, negative, last, setup = seed_result(arguments.flow_dir, seed)
-        passed[seed] = clocks and negative == 0
+        passed[seed] = clocks and (negative == 0 or (arguments.setup_rule == "reported" and negative is not None))
         print(f"pnr-seeds: seed {seed}: {last}")
         print(f"pnr-seeds: seed {seed}: setup report: {setup}")
         print(f"pnr-seeds: seed {seed}: {'PASS' if passed[seed] else 'FAIL'}")
 
-    # Both rules on the committed seed and on one other
+    # The rules on the committed seed and on one other
+    rule = "meets every clock with no setup endpoint below 0 ns"
+    if arguments.setup_rule == "reported":
+        rule = "meets every clock by nextpnr's figures, with its setup report read"
     others = sum(passed[seed] for seed in arguments.others)
     if not passed[arguments.seed]:
-        print(f"pnr-seeds: FAIL: committed seed {arguments.seed} misses a clock or has a setup endpoint below 0 ns")
+        print(f"pnr-seeds: FAIL: committed seed {arguments.seed} does not pass: a seed passes when it {rule}")
         sys.exit(1)
     if others == 0:
-        print(f"pnr-seeds: FAIL: none of seeds {' '.join(arguments.others)} meets every clock with no setup endpoint below 0 ns")
+        print(f"pnr-seeds: FAIL: none of seeds {' '.join(arguments.others)} {rule}")
         sys.exit(1)
-    print(f"pnr-seeds: committed seed and {others} of the other seeds meet every timed clock, "
-          f"with no setup endpoint below 0 ns")
+    print(f"pnr-seeds: committed seed and {others} of the other seeds pass: each {rule}")
 
 
 if __name__ == "__main__":

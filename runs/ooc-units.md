@@ -13,6 +13,33 @@ checked out of context.
 make -j4 ooc-units
 ```
 
+## Run on commit `34ee07b`
+
+Run with `make -j4 ooc-units` in the working tree of `34ee07b`, the RTL of
+release 1.2, while eight full place-and-route runs shared the machine.
+Every unit meets its target. Release 1.2 changes the filter unit (settings
+reset), the SRAM controller (registered peak flag), the output FIFO and the
+bridge (loss accounting) and the register hub (status 2 for a held
+crossing). The register crossing and the command unit are not in the list.
+`register_hub` is again the closest to its target.
+
+| Unit | Clock | Target (MHz) | Achieved (MHz) | On `b5c09a2` |
+|---|---|---|---|---|
+| `merge_tree` | merge | 100.0 | 121.8 | 121.8 |
+| `burst_writer` | merge | 100.0 | 184.9 | 184.9 |
+| `receiver_side` | word | 133.3 | 155.6 | 155.6 |
+| `receiver_side` | eye-scan read | 133.3 | 158.3 | 158.3 |
+| `link_decoder` | word | 133.3 | 211.1 | 211.1 |
+| `link_filters` | word | 133.3 | 175.0 | 176.4 |
+| `link_counters` | word | 133.3 | 185.9 | 185.9 |
+| `fifo_peaks` | word | 133.3 | 207.6 | 207.6 |
+| `sram_controller` | SRAM | 166.7 | 201.4 | 202.6 |
+| `framer` | SRAM | 166.7 | 199.6 | 199.6 |
+| `output_fifo` | SRAM / bridge | 166.7 / 133.3 | 284.7 / 165.7 | 251.7 / 167.1 |
+| `async_fifo` (2,048 x 36) | both sides at SRAM | 166.7 | 261.9 write, 226.8 read | 261.9, 226.8 |
+| `bridge` | bridge | 133.3 | 160.7 | 166.6 |
+| `register_hub` | bridge | 133.3 | 146.6 | 145.9 |
+
 ## Run on commit `b5c09a2`
 
 Run with `make -j3 ooc-units` in the working tree of `32bdcea`, whose RTL is
