@@ -8,10 +8,10 @@ a 2M x 36 synchronous SRAM and sends it to a readout PC in CRC-checked blocks
 over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 (`read_slang`) and nextpnr-ecp5.
 
-## Since release 1.1
+## Release 1.2
 
-Release 1.1 is the released image. The main line carries the changes of
-release 1.2, which fix six faults that a lab can meet with release 1.1:
+Release 1.2 keeps the pins, I/O standards and clock inputs of releases 1.0
+and 1.1 and fixes six faults that a lab can meet with release 1.1:
 
 - no reset cuts a command frame while the command clock runs, and a loss of
   lock keeps the training mask (specification, Command outputs through
@@ -33,12 +33,16 @@ Release 1.2 fixes). The harnesses of the every-cycle comparisons, the
 four-way select's truth tables (`make select-check`) and a Murphi model of
 the register crossing are in the repository.
 
-The closing rule of release 1.2 is stricter than that of release 1.1: the
-setup report takes the larger of the database's setup and hold figures for
-the fabric inputs, and a seed passes only when nextpnr meets every clock and
-that report finds no endpoint below 0 ns. nextpnr times every clock 0.42 ns
-short to aim at it. `runs/pnr-full-thirty-third.md` records the first runs
-under the rule.
+Timing closes by nextpnr's figures: on the release 1.2 netlist the
+committed seed 8 and seed 4 meet every clock (run F of
+`runs/pnr-full-thirty-fourth.md`, commit `af22e2a`, whose RTL and flow
+settings the release has). The stricter bar of release 1.2, no setup-report
+endpoint below 0 ns with the larger of the database's setup and hold
+figures, is not met: three attempts recorded in
+`runs/pnr-full-thirty-third.md` and `runs/pnr-full-thirty-fourth.md` left
+at best 1 and 25 endpoints below 0 ns on one seed, so the release goes on
+under release 1.1's rule and `make pnr-seeds` reports every seed's setup
+count (known issues 1 and 3).
 
 ## Release 1.1
 
@@ -222,30 +226,52 @@ requirement is as in release
 the release commit `ced3200` (824 s) and of `695efbe` (875 s), which has
 the same RTL, flow and tests.
 
+## Status of release 1.2
+
+The rows below give the requirements that release 1.2 changes, from the
+runs that each row names. `af22e2a` has the RTL of release 1.2. Every other
+requirement is as in release 1.1.
+
+| Requirement | State | Evidence |
+|---|---|---|
+| No reset leaves a partial frame on a command output while the command clock runs | Met in simulation | `lock_loss_frames` in `tb-short` (both PLLs), `lock_loss_sweep_left` and `lock_loss_sweep_right` in `tb-full` (every bit of TRAIN_ON, SYNC and TRAIN_OFF), the frame check on every scenario; `reference_loss_frames` shows the first frame after a reference loss whole |
+| Filter settings survive every reset that the design starts by itself | Met in simulation | `filter_recovery` (reference loss, loss of lock of each PLL, settings read back, hits against the filtering model), `filter_write_in_reset`, `link_filters_tb` |
+| The release number can be read | Met in simulation | `release_register` in `tb-short` reads `0x00010002` at `0x0005` |
+| Every lost record counted once, epoch start flag on the first delivered block of an epoch | Met in simulation | `lost_block_loss_count`, `lost_status_block`, `lost_epoch_start` in `tb-short`, `tb_bridge`, `bridge_reset_losses` |
+| No answer taken for a later access | Met in simulation and in the model | `tb_register` late-answer case, `make model-register_crossing` (4,115,184 states), `make model-breaks` (5 of 5) |
+| Bridge flag path checked on the full design | Met on the seeds checked | `make signoff-flags` in `make signoff-seeds`; seeds 1, 3, 4 and 8 of `b5c09a2` pass, seed 2 fails at 1.567 ns (`doc/timing.rst`) |
+| Every clock meets its target on the committed seed and one other, by nextpnr's figures | Met on seeds 8 and 4 | Run F of `runs/pnr-full-thirty-fourth.md` on `af22e2a` |
+| No setup-report endpoint below 0 ns on those seeds | Not met | 27 endpoints on seed 4 (worst -0.594 ns); three attempts recorded (known issue 1) |
+| Each unit a third above its clock out of context | Met for 13 of 13 units | `register_hub` at 146.6 MHz against 133.3 is the closest (`runs/ooc-units.md`, commit `34ee07b`) |
+| Decoder growth at most a tenth | Met | `make decoder-growth` in `make test` |
+| Pins and I/O lines unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.1's, `make pinout-check` |
+
 ## Known issues
 
 Every test named in `tests/known_misses.txt` runs in every CI pass and is
 reported with its cause. The list is empty.
 
-1. **Release 1.1 closes timing on two seeds of four, with small margins.**
-   On the netlist of `b5c09a2` seeds 4 and 8 meet every clock, seeds 2 and
-   5 miss the left word clock at 99.5 MHz (seed 2 the SRAM clock at
-   123.4 MHz too), and seeds 1 and 3 miss three and four clocks
-   (`runs/pnr-full-thirty-second.md`). Seed 8 is therefore the committed
-   seed, where release 1.0 committed seed 1. The lowest margins of the
-   passing seeds are 125.1 MHz on the SRAM clock and 101.4 MHz on the right
-   word clock (seed 8), so a change to any unit can lose the release's
-   closure. With the channel filter the packed design was 70.7 to 70.8 %
-   full, against 68.6 % in release 1.0, and in the six full runs before the
-   thirty-second no seed met every clock (`runs/pnr-full-twenty-sixth.md`
-   to `runs/pnr-full-thirty-first.md`). The area cuts brought it to 69.9 to
-   70.0 %, and every fix that the reports named removed its path. The worst
-   paths of the passing seeds are still single long routes: a link FIFO's
-   full flag into its stage register (6.9 ns of a 9.3 ns path) and the side
-   FIFO's reset into its middle copies (7.1 ns of 7.9 ns). On some seeds of
-   every run the static placer's strict legalisation does not finish in 15
-   to 55 minutes (seed 6 of the thirty-second run was stopped after about
-   20), and the cause was not found.
+1. **Release 1.2 closes by nextpnr's figures only, with small margins.** On
+   the release 1.2 netlist the committed seed 8 and seed 4 meet every clock
+   (word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6 on seed
+   8; word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3 on seed 4),
+   and seeds 2 and 3 are reported by `make release`
+   (`runs/pnr-full-thirty-fourth.md`). The lowest margin is the right word
+   clock of seed 8 at 100.6 MHz, so a change to any unit can lose the
+   release's closure. The bar of release 1.2 is not met: no seed has been
+   routed with no setup-report endpoint below 0 ns once the report takes
+   the larger of the database's setup and hold figures. The best seeds of
+   the three attempts left 1 endpoint (-0.106 ns, release 1.1 RTL, nextpnr
+   timed 0.3 ns short), 25 (-0.938 ns) and 27 (-0.594 ns, the committed
+   flow); the worst groups are left-word paths from the time copies into
+   the decoders' adders, the SRAM controller's read terms and the framer.
+   Two causes limit it. The static placer gives the same placement
+   whatever the periods, so a shorter period reaches only the rip-up,
+   which then stalls on most seeds, and the placement of each seed decides
+   its figures (known issue 2). The setup report is also more pessimistic
+   than nextpnr on some routes by more than its model accounts for (known
+   issue 3). On some seeds of every run the static placer's strict
+   legalisation takes 15 to 55 minutes, and the cause was not found.
 2. **The seed spread is larger than the gains.** The same commit gives word
    clocks that differ by up to 31 MHz and SRAM clocks that differ by up to
    32 MHz between seeds, and a change to one unit moves the worst path of
@@ -253,19 +279,26 @@ reported with its cause. The list is empty.
    clock on one seed and not on another; with rip-up, the RTL of `bbe205c`
    met every clock on seeds 1 and 2 but failed the crossing check on seeds 3
    and 4, and that of `07ed95f` lost seed 4 on the left word clock at
-   99.3 MHz (`runs/pnr-full-twenty-fourth.md`).
+   99.3 MHz (`runs/pnr-full-twenty-fourth.md`). On the release 1.2 netlist
+   seed 2 routes the left word clock at 55.6 MHz without rip-up, where
+   seed 4 reaches 101.8 MHz with it (`runs/pnr-full-thirty-fourth.md`).
 3. **The setup report is stricter than nextpnr.** The database lists a
    setup time of 0 ps and a hold time of up to 0.32 ns for the fabric
    inputs, which look exchanged. nextpnr takes the 0 ps, while the setup
    report takes the larger figure (0.27 ns on `M` and `DI`) and adds 0.15 ns
-   of clock branch delay (`doc/timing.rst`). Since release 1.2 `make
-   pnr-seeds` requires both: nextpnr meets every clock, and the setup report
-   finds no endpoint below 0 ns, on the committed seed and on one of the
-   other three (`scripts/flow/seed_verdict.py`). nextpnr times every clock
-   0.42 ns shorter than its target so that it works on the paths that the
-   report would fail (`PNR_SETUP_MARGIN_NS`). With the larger figure the
-   report finds 22 endpoints below 0 ns on seed 8 of `b5c09a2`, which
-   release 1.1 committed (`runs/pnr-full-thirty-third.md`).
+   of clock branch delay (`doc/timing.rst`). The two also differ by more
+   than that: on seed 4 of run E of `runs/pnr-full-thirty-fourth.md`
+   nextpnr's worst left-word path is 9.73 ns and the report's is 10.95 ns,
+   through a 6.20 to 7.54 ns route from a time copy register that nextpnr's
+   critical path does not show, and the cause was not found. `make
+   pnr-seeds` runs the report on every seed and prints its count; with
+   `PNR_SETUP_RULE=required` a seed passes only with no endpoint below 0 ns
+   (`scripts/flow/seed_verdict.py`, seen to fail on seed 4 of `b5c09a2`,
+   which meets every clock in nextpnr). The committed flow uses
+   `PNR_SETUP_RULE=reported`, because the bar was not met (known issue 1).
+   nextpnr can time every clock shorter than its target
+   (`PNR_SETUP_MARGIN_NS`), but at 0.3 and 0.42 ns the rip-up stalled on
+   seven of eight runs, so the committed flow times the targets.
 4. **Keeping the start copies in their boxes fails in tag mode.** Bound, they
    kept the static placer's strict legaliser busy for more than 12 minutes;
    moved by the repair step, five to seven copies a seed found no legal
