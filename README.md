@@ -10,7 +10,9 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 
 ## Release 1.2
 
-Release 1.2 keeps the pins, I/O standards and clock inputs of releases 1.0
+Release 1.2 is commit `1f3736e`. `runs/release-1.2.md` records its `make
+release` run from a clean checkout with an empty build folder and HOME,
+which passed every target in 119 minutes. Release 1.2 keeps the pins, I/O standards and clock inputs of releases 1.0
 and 1.1 and fixes six faults that a lab can meet with release 1.1:
 
 - no reset cuts a command frame while the command clock runs, and a loss of
@@ -240,11 +242,16 @@ requirement is as in release 1.1.
 | Every lost record counted once, epoch start flag on the first delivered block of an epoch | Met in simulation | `lost_block_loss_count`, `lost_status_block`, `lost_epoch_start` in `tb-short`, `tb_bridge`, `bridge_reset_losses` |
 | No answer taken for a later access | Met in simulation and in the model | `tb_register` late-answer case, `make model-register_crossing` (4,115,184 states), `make model-breaks` (5 of 5) |
 | Bridge flag path checked on the full design | Met on the seeds checked | `make signoff-flags` in `make signoff-seeds`; seeds 1, 3, 4 and 8 of `b5c09a2` pass, seed 2 fails at 1.567 ns (`doc/timing.rst`) |
-| Every clock meets its target on the committed seed and one other, by nextpnr's figures | Met on seeds 8 and 4 | Run F of `runs/pnr-full-thirty-fourth.md` on `af22e2a` |
-| No setup-report endpoint below 0 ns on those seeds | Not met | 27 endpoints on seed 4 (worst -0.594 ns); three attempts recorded (known issue 1) |
+| Every clock meets its target on the committed seed and one other, by nextpnr's figures | Met on seeds 8 and 4 | Seed 8: word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6, command 66.5. Seed 4: word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3. Seed 2 misses the left word (55.6) and bridge (89.1) clocks, and seed 3 did not route within the flow's 55-minute limit (`runs/release-1.2.md`, the same figures as run F of `runs/pnr-full-thirty-fourth.md`) |
+| No setup-report endpoint below 0 ns on those seeds | Not met | 25 endpoints on seed 8 (worst -0.453 ns) and 27 on seed 4 (worst -0.594 ns); three attempts recorded (known issue 1) |
+| Hold, crossings, controlled start and bridge flags on the routed seeds | Met on three routed seeds of three | Hold 0.383 ns, 1,976 crossing paths within their limits, start spread 1.795 to 3.036 ns against 5 ns, flags 1.317 and 1.342 ns against 1.40 ns (`runs/release-1.2.md`) |
+| Full-length runs, coverage, netlist smoke test, four-state run, training statistics, models | Met | `tb-full` 8 of 8, coverage 96.5 % (3,150 of 3,263 lines), netlist smoke test and four-state run with their planted faults caught, 98.3 % at 22 ps, three Murphi models (`runs/release-1.2.md`) |
 | Each unit a third above its clock out of context | Met for 13 of 13 units | `register_hub` at 146.6 MHz against 133.3 is the closest (`runs/ooc-units.md`, commit `34ee07b`) |
 | Decoder growth at most a tenth | Met | `make decoder-growth` in `make test` |
 | Pins and I/O lines unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.1's, `make pinout-check` |
+
+`make test` passes 20 of 20 checks with an empty HOME on a clean clone of
+the release commit `1f3736e` (1,019 s, with the release run beside it).
 
 ## Known issues
 
@@ -254,9 +261,9 @@ reported with its cause. The list is empty.
 1. **Release 1.2 closes by nextpnr's figures only, with small margins.** On
    the release 1.2 netlist the committed seed 8 and seed 4 meet every clock
    (word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6 on seed
-   8; word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3 on seed 4),
-   and seeds 2 and 3 are reported by `make release`
-   (`runs/pnr-full-thirty-fourth.md`). The lowest margin is the right word
+   8; word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3 on seed 4).
+   Seed 2 misses the left word clock at 55.6 MHz and the bridge clock at
+   89.1 MHz after its rip-up stalled, and seed 3 did not route within the flow's 55-minute limit, with and without rip-up (`runs/release-1.2.md`). The lowest margin is the right word
    clock of seed 8 at 100.6 MHz, so a change to any unit can lose the
    release's closure. The bar of release 1.2 is not met: no seed has been
    routed with no setup-report endpoint below 0 ns once the report takes
@@ -431,7 +438,12 @@ reported with its cause. The list is empty.
     reset copy blocks. The routed I/O-cell check of the bridge
     (`tests/unit/bridge/io_cells.py`) repeats most of that of the SRAM, and
     the new unit benches repeat the
-    clock and check tasks of the others. Since release 1.0 `merge_status`,
+    clock and check tasks of the others. In release 1.2 the every-cycle
+    harnesses repeat the build script and top level of the lockstep harness
+    (`tests/unit/decoder/every_cycle/` and `tests/unit/decoder/lockstep/`),
+    the two every-cycle harnesses share their comparison loop, and the new
+    planted runs of `readout_tb` and the cases of `tb_register` repeat the
+    shape of their neighbours. Since release 1.0 `merge_status`,
     `burst_writer` and `fifo_peaks` take their registered request from
     `status_request`, proved equal to the blocks they replace by yosys
     equivalence.

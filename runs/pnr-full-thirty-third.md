@@ -70,10 +70,12 @@ The one endpoint left is inside a decoder, whose first register routes
 
 Seeds 1 to 3 of run C placed with much lower estimates (SRAM 68 to 104 MHz
 before routing) and their rip-up went on past iteration 770 with 0 or 1
-overused wires and 8 to 93 failing arcs. The wrapper's stall rule did not
-stop them, although their logs held 690 iterations without overuse, and the
-cause was not found; they were stopped by hand at 05:56 UTC with no routed
-result. Seeds 1 to 3 are therefore not reported.
+overused wires and 8 to 93 failing arcs. Their wrappers
+(`scripts/flow/route_seed.sh`) had been stopped at 05:18 UTC together with
+run B, which was started from the same shell and shared their process
+group, so nothing applied the stall rule, although the log of seed 2 held
+690 iterations without overuse. They were stopped by hand at 05:56 UTC with
+no routed result, and seeds 1 to 3 are therefore not reported.
 
 With the larger figure, the setup report also fails release 1.1's
 committed seed 8 with 22 endpoints (worst -0.285 ns, the SRAM controller's
