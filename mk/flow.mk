@@ -149,7 +149,12 @@ pnr-seeds: synth
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix pnr-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
 	@rm -f $(addprefix $(FLOW_DIR)/signoff_seed,$(addsuffix /setup.txt,$(SEED) $(FLOW_OTHER_SEEDS)))
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix setup-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
-	python3 scripts/flow/seed_verdict.py --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS) \
+	@$(MAKE) --no-print-directory seeds-report
+
+# The report of pnr-seeds, from the files that it leaves
+.PHONY: seeds-report
+seeds-report:
+	python3 scripts/flow/seed_verdict.py pnr --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS) \
 	  --setup-rule $(PNR_SETUP_RULE)
 
 # The seed wrapper against a stand-in for nextpnr

@@ -6,7 +6,7 @@ SIGNOFF_EXPORT_FILE = $(FLOW_DIR)/export_seed$(SEED).json
 SIGNOFF_DIR = $(FLOW_DIR)/signoff_seed$(SEED)
 
 .PHONY: setup-report signoff signoff-export signoff-hold signoff-crossings signoff-start signoff-flags signoff-seeds \
-  signoff-selftest
+  seeds-verdict signoff-selftest
 
 # Routed export of one seed, written by the pnr run itself
 signoff-export:
@@ -51,29 +51,22 @@ signoff:
 	exit $$status
 
 # Every listed seed, whatever nextpnr said about its clock targets
-# The verdict follows pnr-seeds: the committed seed and one other must pass.
 signoff-seeds:
-	@passed=0; committed=0; \
-	for seed in $(SIGNOFF_SEEDS); do \
+	@for seed in $(SIGNOFF_SEEDS); do \
 	  echo "signoff-seeds: checking seed $$seed"; \
+	  mkdir -p $(FLOW_DIR)/signoff_seed$$seed; \
 	  rm -f $(FLOW_DIR)/signoff_seed$$seed/hold.txt $(FLOW_DIR)/signoff_seed$$seed/crossings.txt \
-	    $(FLOW_DIR)/signoff_seed$$seed/start.txt $(FLOW_DIR)/signoff_seed$$seed/flags.txt; \
-	  if $(MAKE) --no-print-directory signoff SEED=$$seed > $(FLOW_DIR)/signoff_seed$$seed.txt 2>&1; then \
-	    verdict=PASS; \
-	    if [ $$seed = $(SEED) ]; then committed=1; else passed=$$((passed + 1)); fi; \
-	  else \
-	    verdict=FAIL; \
-	  fi; \
-	  for check in hold crossings start flags; do \
-	    line=$$(grep -h "^$$check: \(PASS\|FAIL\)" $(FLOW_DIR)/signoff_seed$$seed/$$check.txt 2>/dev/null | tail -n 1 || true); \
-	    echo "signoff-seeds: seed $$seed $${line:-$$check: FAIL: no result}"; \
-	  done; \
-	  grep -h '^signoff: FAIL' $(FLOW_DIR)/signoff_seed$$seed.txt | sort -u | sed "s/^/signoff-seeds: seed $$seed /" || true; \
-	  echo "signoff-seeds: seed $$seed $$verdict"; \
-	done; \
-	[ $$committed -eq 1 ] || { echo "signoff-seeds: FAIL: committed seed $(SEED) fails or was not checked"; exit 1; }; \
-	[ $$passed -ge 1 ] || { echo "signoff-seeds: FAIL: no seed other than $(SEED) passes sign-off"; exit 1; }; \
-	echo "signoff-seeds: committed seed and $$passed of the other seeds pass sign-off"
+	    $(FLOW_DIR)/signoff_seed$$seed/start.txt $(FLOW_DIR)/signoff_seed$$seed/flags.txt \
+	    $(FLOW_DIR)/signoff_seed$$seed/status.txt; \
+	  status=0; $(MAKE) --no-print-directory signoff SEED=$$seed > $(FLOW_DIR)/signoff_seed$$seed.txt 2>&1 || status=$$?; \
+	  echo $$status > $(FLOW_DIR)/signoff_seed$$seed/status.txt; \
+	done
+	@$(MAKE) --no-print-directory seeds-verdict
+
+# The verdict of signoff-seeds, from the files that it leaves
+seeds-verdict:
+	python3 scripts/flow/seed_verdict.py signoff --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(filter-out $(SEED),$(SIGNOFF_SEEDS)) \
+	  --setup-rule $(PNR_SETUP_RULE)
 
 # Planted faults the checks must catch
 signoff-selftest:

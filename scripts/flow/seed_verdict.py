@@ -30,14 +30,56 @@ def seed_result(flow_dir, seed):
     return clocks, negative, last, setup
 
 
+CHECKS = ("hold", "crossings", "start", "flags")
+
+
+def signoff_result(flow_dir, seed):
+    # the exit status of make signoff and the last verdict line of each check
+    status_file = flow_dir / f"signoff_seed{seed}" / "status.txt"
+    status = status_file.read_text().strip() if status_file.is_file() else "no status"
+    lines = []
+    for check in CHECKS:
+        found = flow_dir / f"signoff_seed{seed}" / f"{check}.txt"
+        verdicts = [line for line in (found.read_text().splitlines() if found.is_file() else [])
+                    if re.match(rf"^{check}: (PASS|FAIL)", line)]
+        lines.append(verdicts[-1] if verdicts else f"{check}: FAIL: no result")
+    log = flow_dir / f"signoff_seed{seed}.txt"
+    failures = sorted({line for line in (log.read_text().splitlines() if log.is_file() else [])
+                       if line.startswith("signoff: FAIL")})
+    return status == "0", lines + failures
+
+
+def signoff(arguments):
+    # Report every seed and count those whose routed checks pass
+    passed = {}
+    for seed in [arguments.seed] + arguments.others:
+        passed[seed], lines = signoff_result(arguments.flow_dir, seed)
+        for line in lines:
+            print(f"signoff-seeds: seed {seed} {line}")
+        print(f"signoff-seeds: seed {seed} {'PASS' if passed[seed] else 'FAIL'}")
+    others = sum(passed[seed] for seed in arguments.others)
+    if not passed[arguments.seed]:
+        print(f"signoff-seeds: FAIL: committed seed {arguments.seed} fails or was not checked")
+        sys.exit(1)
+    if others == 0:
+        print(f"signoff-seeds: FAIL: no seed other than {arguments.seed} passes sign-off")
+        sys.exit(1)
+    print(f"signoff-seeds: committed seed and {others} of the other seeds pass sign-off")
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("stage", choices=("pnr", "signoff"),
+                        help="pnr: nextpnr's figures and the setup count; signoff: the routed checks")
     parser.add_argument("--flow-dir", required=True, type=Path)
     parser.add_argument("--seed", required=True, help="the committed seed")
     parser.add_argument("--others", required=True, nargs="+")
     parser.add_argument("--setup-rule", choices=("required", "reported"), default="required",
                         help="whether a setup endpoint below 0 ns fails a seed, or is only reported")
     arguments = parser.parse_args()
+    if arguments.stage == "signoff":
+        signoff(arguments)
+        return
 
     # Report every seed
     passed = {}
