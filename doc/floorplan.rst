@@ -232,8 +232,8 @@ rectangle. ``make floorplan-selftest`` runs the picture step on four small
 placed netlists in ``tests/cases/floorplan`` (one correct, one with a cell
 outside its region, one with an unplaced cell and one with no region
 attribute) and fails unless each gives its expected verdict. The pnr rule makes the picture and the bitstream after
-a run that misses timing too, and it still ends with an error, so
-``make pnr-seeds`` still fails.
+a run that misses timing too, and it still ends with an error, so the seed
+fails the seed verdict of ``make signoff-seeds``.
 
 You can try a subset of the regions without editing the script. The
 ``FLOORPLAN_ONLY`` environment variable lists the regions to constrain,

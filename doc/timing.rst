@@ -43,9 +43,13 @@ export. The checks refuse an export that is older than the synthesis netlist.
 ``make signoff-seeds`` runs the four checks on every seed in
 ``SIGNOFF_SEEDS`` (the committed seed and the three others by default),
 whether or not nextpnr met its clock targets on that seed, and prints the
-result of every check of every seed. Its verdict is separate from that of
-``make pnr-seeds`` but follows the same rule: the committed seed and at least
-one of the others must pass every check.
+result of every check of every seed. It then gives each seed one verdict
+(``scripts/flow/seed_verdict.py``). A seed passes when nextpnr meets every
+clock on it and all four checks pass on it, and the release needs the
+committed seed and at least one of the others to pass. ``make pnr-seeds``
+only reports nextpnr's figures and the setup count of each seed.
+``make gate-selftest`` runs both steps on stand-in results in
+``tests/cases/gate`` and fails unless each case gives its expected verdict.
 
 Every check fails when it cannot run. A missing or truncated export, netlist
 or timing database, a cell type or I/O register mode without a timing model, a

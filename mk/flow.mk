@@ -135,12 +135,11 @@ pnr-seed-%: synth
 	@status=0; $(MAKE) --no-print-directory pnr SEED=$* > $(FLOW_DIR)/make_seed$*.txt 2>&1 || status=$$?; \
 	  echo "pnr-seeds: seed $* finished with status $$status"; exit $$status
 
-# With PNR_SETUP_RULE=required a seed passes when nextpnr meets every clock
-# and the setup report, with the larger of the database's setup and hold
-# figures, finds no endpoint below 0 ns. Three attempts did not meet that
-# rule on the committed seed and one other (runs/pnr-full-thirty-third.md,
-# runs/pnr-full-thirty-fourth.md), so the committed flow decides by nextpnr's
-# figures alone, as release 1.1 did, and reports every seed's setup count.
+# With PNR_SETUP_RULE=required a seed also needs a setup report, with the
+# larger of the database's setup and hold figures, that finds no endpoint
+# below 0 ns. Three attempts did not meet that rule on the committed seed and
+# one other (runs/pnr-full-thirty-third.md, runs/pnr-full-thirty-fourth.md),
+# so the committed flow only reports every seed's setup count.
 PNR_SETUP_RULE ?= reported
 setup-seed-%:
 	@$(MAKE) --no-print-directory setup-report SEED=$* > $(FLOW_DIR)/make_setup_seed$*.txt 2>&1 || true
@@ -151,10 +150,10 @@ pnr-seeds: synth
 	-@$(MAKE) --no-print-directory -k -j4 $(addprefix setup-seed-,$(SEED) $(FLOW_OTHER_SEEDS))
 	@$(MAKE) --no-print-directory seeds-report
 
-# The report of pnr-seeds, from the files that it leaves
+# Report every seed without a verdict, which signoff-seeds gives
 .PHONY: seeds-report
 seeds-report:
-	python3 scripts/flow/seed_verdict.py pnr --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS) \
+	python3 scripts/flow/seed_verdict.py report --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(FLOW_OTHER_SEEDS) \
 	  --setup-rule $(PNR_SETUP_RULE)
 
 # The seed wrapper against a stand-in for nextpnr

@@ -50,7 +50,7 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: seed $(SEED) PASS"; else echo "signoff: seed $(SEED) FAIL"; fi; \
 	exit $$status
 
-# Every listed seed, whatever nextpnr said about its clock targets
+# Routed checks on every listed seed, whatever nextpnr said about its clock targets
 signoff-seeds:
 	@for seed in $(SIGNOFF_SEEDS); do \
 	  echo "signoff-seeds: checking seed $$seed"; \
@@ -63,9 +63,11 @@ signoff-seeds:
 	done
 	@$(MAKE) --no-print-directory seeds-verdict
 
-# The verdict of signoff-seeds, from the files that it leaves
+# Judge each seed on nextpnr's clocks and its routed checks together, from
+# the files of pnr-seeds and signoff-seeds, so that the committed seed and one
+# other seed must each pass both
 seeds-verdict:
-	python3 scripts/flow/seed_verdict.py signoff --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(filter-out $(SEED),$(SIGNOFF_SEEDS)) \
+	python3 scripts/flow/seed_verdict.py verdict --flow-dir $(FLOW_DIR) --seed $(SEED) --others $(filter-out $(SEED),$(SIGNOFF_SEEDS)) \
 	  --setup-rule $(PNR_SETUP_RULE)
 
 # Planted faults the checks must catch

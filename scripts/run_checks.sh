@@ -59,7 +59,7 @@ if [ -n "$lane" ]; then
   echo "checks: waiting for $lane"
   wait "$background"
   for target in $lane; do
-    grep -E "^(synth|pnr-seeds|signoff-seeds): " "$logs/$target.log" | tail -n 12
+    grep -E "^(synth|pnr-seeds|signoff-seeds): " "$logs/$target.log" | tail -n 40
     record "$target"
   done
 fi

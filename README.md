@@ -146,13 +146,13 @@ target and ends with a `N passed, M failed` line.
 
 | Target | What it does |
 |---|---|
-| `make test` | Lint, document checks, decoder growth, pin plan check, unit benches, the four-way select's truth tables, short top-level testbench, routed-check, floorplan, kept-copy and seed-wrapper self-tests, planted faults, synthesis, packing and the kept-copy check |
+| `make test` | Lint, document checks, decoder growth, pin plan check, unit benches, the four-way select's truth tables, short top-level testbench, routed-check, floorplan, kept-copy, seed-wrapper and release-gate self-tests, planted faults, synthesis, packing and the kept-copy check |
 | `make release` | Every full-size target from a clean checkout: synthesis, the four seeds with their bitstreams, the routed checks, `tb-full`, coverage, the netlist smoke test, the four-state run, the training statistics and the Murphi models. Run `scripts/install_tools.sh --full` first |
 | `make decoder-growth` | The decoder and the per-side filter units against release 1.0's decoder, at most a tenth more LUT positions and flip-flops (`scripts/flow/decoder_growth.py`) |
 | `make synth`, `make pack` | Whole design through `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --pack-only` |
 | `make kept-copies` | Every listed group of kept register copies has as many flip-flops after synthesis as it has loaded registers in the elaborated design |
-| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed with seeds 2 to 4 side by side. nextpnr times every clock `PNR_SETUP_MARGIN_NS` (0.42 ns) short, and a seed passes when nextpnr meets every target and `make setup-report` finds no endpoint below 0 ns. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
-| `make signoff-seeds` | Hold, clock-crossing, controlled-start and bridge flag checks on every routed seed |
+| `make pnr SEED=n`, `make pnr-seeds` | Full place and route with the placement picture and bitstream, and the committed seed with seeds 2 to 4 side by side. nextpnr times the clock targets of `constraints/abiuret.lpf` (`PNR_SETUP_MARGIN_NS` is 0). `make pnr-seeds` reports nextpnr's figures and the setup-report count of every seed without a verdict, and fails only when a seed leaves no summary. router2 runs with timing-driven rip-up (`PNR_ROUTER_OPTIONS`); a seed whose rip-up stalls or gives up is placed and routed again without it (`scripts/flow/route_seed.sh`, `doc/floorplan.rst`) |
+| `make signoff-seeds` | Hold, clock-crossing, controlled-start and bridge flag checks on every routed seed, then one verdict for each seed (`scripts/flow/seed_verdict.py`). A seed passes when nextpnr meets every clock on it and all four checks pass on it, and the committed seed and at least one of seeds 2 to 4 must pass. The setup-report count is only reported (`PNR_SETUP_RULE=reported`) |
 | `make setup-report SEED=n` | Every setup endpoint of a routed seed within `SETUP_MARGIN_NS` (1 ns) of failing, grouped by launching and capturing unit, with the worst paths of each group |
 | `make ooc UNIT=name UNIT_MHZ=f`, `make ooc-units` | One unit, or every timed unit, out of context a third above its clock |
 | `make model`, `make model-breaks` | Murphi models of the merge and of the register crossing (needs `rumur`), and the crossing model against five planted breaks |
