@@ -278,6 +278,8 @@ led[2]  At least one link is present in the merge
 led[3]  A finished block waits in the output FIFO
 ======  ===============================================
 
+An LED is lit while its pin is high.
+
 Registers
 ---------
 
@@ -346,10 +348,11 @@ Address  Name             Access  Reset         Contents
 0x0001   Scratch          RW      0             Any value
 0x0002   Domain status    RO      Live          Bit ``d`` (1 to 6) is set while domain ``d`` is
                                                 held in reset. Bit ``8 + d`` is set while domain
-                                                ``d`` has lost its clock. Bits 11 to 14 follow
-                                                the loss of the reference, and bits 9 and 10
-                                                read 0. Every bit follows the supervisor two to
-                                                three bridge clock cycles late
+                                                ``d`` has lost its clock. Bits 10, 11, 13 and
+                                                14 follow the loss of the reference, and bits
+                                                9 and 12 read 0. Every bit follows the
+                                                supervisor two to three bridge clock cycles
+                                                late
 0x0003   Reset errors     RC      0             Accesses answered with status 1
 0x0004   Timeouts         RC      0             Accesses answered with status 2
 0x0005   Release          RO      0x00010002    Release 1.2, bits 31:16 the major and bits
@@ -359,9 +362,6 @@ Address  Name             Access  Reset         Contents
 
 Supervisor
 ~~~~~~~~~~
-
-The supervisor ignores a write to its read-only registers and answers it with
-status 0.
 
 =======  ===============  ======  ============  ==============================================
 Address  Name             Access  Reset         Contents
@@ -676,9 +676,8 @@ Raw command written while one waits            Ignored, with status 0
 Raw and training frame waiting for one board   The raw frame starts first
 Host access to the SRAM domain, or any other   Status 1 and read data 0, answered at once.
 domain, while it is in reset                   Finished blocks and register blocks keep
-                                               flowing. While the reference is absent,
-                                               SRAM-domain accesses are also answered with
-                                               status 1
+                                               flowing. SRAM-domain accesses are answered
+                                               normally while the reference is absent
 Access that arrives in the first cycle after   Waits until the domain has been out of reset
 its domain's reset ends                        for 255 bridge clock cycles, then is
                                                performed once

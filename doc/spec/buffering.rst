@@ -319,8 +319,10 @@ While ``reference_lost`` is high, the framer sends every stored record in
 blocks without waiting for the timeout. When no record waits it sends one
 reference-lost status block and then no further block until
 ``reference_lost`` falls. The reference-lost flag is set in every block
-sent while ``reference_lost`` is high. ``reference_lost`` is an input of
-the framer and must be synchronized to the SRAM clock.
+that the framer writes while ``reference_lost``, synchronized to the SRAM
+clock, is high. A block that was already in the output FIFO is sent
+without it. ``reference_lost`` is an input of the framer and must be
+synchronized to the SRAM clock.
 
 After every SRAM domain reset, including the one at configuration, the
 framer's first block is an SRAM-reset status block. Its count covers the

@@ -26,7 +26,7 @@ Power-up and controlled start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After configuration every domain is held in reset. The supervisor watches the
-reference (through a divided toggle), the bridge clock (through a toggle in
+reference (through a toggle, the reference divided by two), the bridge clock (through a toggle in
 the bridge domain) and the three PLL locks. A clock is present when its
 toggle has changed within the last 32 oscillator cycles (0.83 us).
 

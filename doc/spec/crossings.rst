@@ -24,6 +24,17 @@ Dual-clock block RAM           Eye-scan memory (word to bridge)
 ``reset_sync``                 Every domain reset, and each register
                                crossing's view of its target domain's
                                reset on the bridge clock
+``pulse_sync``                 None. The cell is in the RTL file list, and no
+                               unit instantiates it. A source pulse flips a
+                               toggle, which reaches the target through two
+                               synchronizer stages. The target pulse lasts
+                               one target cycle and starts on the second or
+                               third target edge after the source edge. Source
+                               pulses must be at least three target cycles
+                               apart. Each side clears its registers on its
+                               own reset, so a reset of the source side alone
+                               while the toggle is high gives one false
+                               target pulse
 =============================  ==================================================
 
 A ``bus_sync`` holds both of its sides in reset while either domain is in
