@@ -28,7 +28,8 @@ place and route with ``make pnr`` or ``make pnr-seeds``, then run:
 Target                      Result
 ==========================  ====================================================
 ``make signoff SEED=n``     Hold, crossings, start and flag check of seed ``n``
-``make signoff-seeds``      The same for the committed seed and the three others
+``make signoff-seeds``      The same for the committed seed and the three others,
+                            then one verdict for each seed
 ``make signoff-selftest``   The checks on planted faults in
                             ``tests/cases/signoff``, where each must fail
 ==========================  ====================================================
