@@ -14,7 +14,7 @@ help:
 	@echo "               netlist smoke test, four-state run, training statistics, Murphi models"
 	@echo "make model     Murphi models of the merge and the register crossing"
 
-CI_CHECKS := lint docs-check decoder-growth interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout select-check tb-short signoff-selftest floorplan-selftest kept-copies-selftest route-seed-selftest mutation
+CI_CHECKS := lint docs-check decoder-growth interface-check pinout-check training-test unit-test unit-decoder unit-bridge unit-readout select-check tb-short signoff-selftest floorplan-selftest kept-copies-selftest route-seed-selftest gate-selftest mutation
 
 test:
 	scripts/run_checks.sh --lane "synth pack kept-copies" $(CI_CHECKS)
