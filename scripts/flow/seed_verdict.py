@@ -99,7 +99,7 @@ def verdict(arguments):
     if not others:
         print(f"signoff-seeds: FAIL: none of seeds {' '.join(arguments.others)} passes: a seed passes when it {rule}")
         sys.exit(1)
-    print(f"signoff-seeds: PASS: committed seed {arguments.seed} and seed {' '.join(others)} each {rule}")
+    print(f"signoff-seeds: PASS: committed seed {arguments.seed} and seed {' '.join(others)} pass: each {rule}")
 
 
 def main():
