@@ -10,10 +10,15 @@ over a 32-bit USB FIFO bridge. All RTL is SystemVerilog, built with yosys
 
 ## Release 1.2
 
-Release 1.2 is commit `1f3736e`. `runs/release-1.2.md` records its `make
-release` run from a clean checkout with an empty build folder and HOME,
-which passed every target in 119 minutes. Release 1.2 keeps the pins, I/O standards and clock inputs of releases 1.0
-and 1.1 and fixes six faults that a lab can meet with release 1.1:
+Release 1.2 is commit `7313fff`. `runs/release-1.2-gate.md` records its
+`make release` run from a clean checkout with an empty build folder and
+HOME, which passed every target in 119 minutes. Its RTL, constraints and
+netlist are those of `1f3736e` (`runs/release-1.2.md`), and its release
+gate gives each seed one verdict: a seed passes when nextpnr meets every
+clock on it and hold, crossings, start and flags all pass on it, and the
+committed seed and at least one other seed must pass. Release 1.2 keeps the
+pins, I/O standards and clock inputs of releases 1.0 and 1.1 and fixes six
+faults that a lab can meet with release 1.1:
 
 - no reset cuts a command frame while the command clock runs, and a loss of
   lock keeps the training mask (specification, Command outputs through
@@ -36,15 +41,14 @@ four-way select's truth tables (`make select-check`) and a Murphi model of
 the register crossing are in the repository.
 
 Timing closes by nextpnr's figures: on the release 1.2 netlist the
-committed seed 8 and seed 4 meet every clock (run F of
-`runs/pnr-full-thirty-fourth.md`, commit `af22e2a`, whose RTL and flow
-settings the release has). The stricter bar of release 1.2, no setup-report
+committed seed 8 and seed 4 meet every clock and pass every routed check
+(`runs/release-1.2-gate.md`). The stricter bar of release 1.2, no setup-report
 endpoint below 0 ns with the larger of the database's setup and hold
 figures, is not met: three attempts recorded in
 `runs/pnr-full-thirty-third.md` and `runs/pnr-full-thirty-fourth.md` left
-at best 1 and 25 endpoints below 0 ns on one seed, so the release goes on
-under release 1.1's rule and `make pnr-seeds` reports every seed's setup
-count (known issues 1 and 3).
+at best 1 and 25 endpoints below 0 ns on one seed, so the seed verdict
+decides by nextpnr's figures and the routed checks, and reports every
+seed's setup count (known issues 1 and 3).
 
 ## Release 1.1
 
@@ -231,8 +235,9 @@ the same RTL, flow and tests.
 ## Status of release 1.2
 
 The rows below give the requirements that release 1.2 changes, from the
-runs that each row names. `af22e2a` has the RTL of release 1.2. Every other
-requirement is as in release 1.1.
+runs that each row names. `af22e2a` and `1f3736e` have the RTL of release
+1.2, and `7313fff` its RTL and release gate. Every other requirement is as
+in release 1.1.
 
 | Requirement | State | Evidence |
 |---|---|---|
@@ -242,16 +247,17 @@ requirement is as in release 1.1.
 | Every lost record counted once, epoch start flag on the first delivered block of an epoch | Met in simulation | `lost_block_loss_count`, `lost_status_block`, `lost_epoch_start` in `tb-short`, `tb_bridge`, `bridge_reset_losses` |
 | No answer taken for a later access | Met in simulation and in the model | `tb_register` late-answer case, `make model-register_crossing` (4,115,184 states), `make model-breaks` (5 of 5) |
 | Bridge flag path checked on the full design | Met on the seeds checked | `make signoff-flags` in `make signoff-seeds`; seeds 1, 3, 4 and 8 of `b5c09a2` pass, seed 2 fails at 1.567 ns (`doc/timing.rst`) |
-| Every clock meets its target on the committed seed and one other, by nextpnr's figures | Met on seeds 8 and 4 | Seed 8: word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6, command 66.5. Seed 4: word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3. Seed 2 misses the left word (55.6) and bridge (89.1) clocks, and seed 3 did not route within the flow's 55-minute limit (`runs/release-1.2.md`, the same figures as run F of `runs/pnr-full-thirty-fourth.md`) |
+| Every clock meets its target, and hold, crossings, start and flags pass, on the committed seed and one other | Met on seeds 8 and 4 | Seed 8: word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6, command 66.5. Seed 4: word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3. Seed 2 misses the left word (55.6) and bridge (89.1) clocks and passes every routed check, so its verdict fails, and seed 3 did not route within the flow's 55-minute limit. All four are reported (`make release` on `7313fff`, `runs/release-1.2-gate.md`) |
 | No setup-report endpoint below 0 ns on those seeds | Not met | 25 endpoints on seed 8 (worst -0.453 ns) and 27 on seed 4 (worst -0.594 ns); three attempts recorded (known issue 1) |
-| Hold, crossings, controlled start and bridge flags on the routed seeds | Met on three routed seeds of three | Hold 0.383 ns, 1,976 crossing paths within their limits, start spread 1.795 to 3.036 ns against 5 ns, flags 1.317 and 1.342 ns against 1.40 ns (`runs/release-1.2.md`) |
-| Full-length runs, coverage, netlist smoke test, four-state run, training statistics, models | Met | `tb-full` 8 of 8, coverage 96.5 % (3,150 of 3,263 lines), netlist smoke test and four-state run with their planted faults caught, 98.3 % at 22 ps, three Murphi models (`runs/release-1.2.md`) |
+| Hold, crossings, controlled start and bridge flags on the routed seeds | Met on three routed seeds of three | Hold 0.383 ns, 1,976 crossing paths within their limits, start spread 1.795 to 3.036 ns against 5 ns, flags 1.317 and 1.342 ns against 1.40 ns (`runs/release-1.2-gate.md`) |
+| Full-length runs, coverage, netlist smoke test, four-state run, training statistics, models | Met | `tb-full` 8 of 8, coverage 96.5 % (3,150 of 3,263 lines), netlist smoke test and four-state run with their planted faults caught, 98.3 % at 22 ps, three Murphi models (`runs/release-1.2-gate.md`) |
 | Each unit a third above its clock out of context | Met for 13 of 13 units | `register_hub` at 146.6 MHz against 133.3 is the closest (`runs/ooc-units.md`, commit `34ee07b`) |
 | Decoder growth at most a tenth | Met | `make decoder-growth` in `make test` |
 | Pins and I/O lines unchanged | Met | The pin and I/O lines of `constraints/abiuret.lpf` equal release 1.1's, `make pinout-check` |
+| Release gate judges each seed on its clocks and routed checks together | Met | `make gate-selftest` in `make test`: seven sets of stand-in results give their expected verdicts, and three of them passed the gate of `ab5432a` (`runs/release-1.2-gate.md`) |
 
-`make test` passes 20 of 20 checks with an empty HOME on a clean clone of
-the release commit `1f3736e` (1,019 s, with the release run beside it).
+`make test` passes 21 of 21 checks with an empty HOME on a clean clone of
+the release commit `7313fff` (1,048 s, with the release run beside it).
 
 ## Known issues
 
@@ -263,7 +269,7 @@ reported with its cause. The list is empty.
    (word 102.3 and 100.6 MHz, merge 83.1, SRAM 129.4, bridge 112.6 on seed
    8; word 101.8 and 104.5, merge 83.4, SRAM 128.0, bridge 105.3 on seed 4).
    Seed 2 misses the left word clock at 55.6 MHz and the bridge clock at
-   89.1 MHz after its rip-up stalled, and seed 3 did not route within the flow's 55-minute limit, with and without rip-up (`runs/release-1.2.md`). The lowest margin is the right word
+   89.1 MHz after its rip-up stalled, and seed 3 did not route within the flow's 55-minute limit, with and without rip-up (`runs/release-1.2-gate.md`). The lowest margin is the right word
    clock of seed 8 at 100.6 MHz, so a change to any unit can lose the
    release's closure. The bar of release 1.2 is not met: no seed has been
    routed with no setup-report endpoint below 0 ns once the report takes
@@ -298,11 +304,14 @@ reported with its cause. The list is empty.
    nextpnr's worst left-word path is 9.73 ns and the report's is 10.95 ns,
    through a 6.20 to 7.54 ns route from a time copy register that nextpnr's
    critical path does not show, and the cause was not found. `make
-   pnr-seeds` runs the report on every seed and prints its count; with
-   `PNR_SETUP_RULE=required` a seed passes only with no endpoint below 0 ns
-   (`scripts/flow/seed_verdict.py`, seen to fail on seed 4 of `b5c09a2`,
-   which meets every clock in nextpnr). The committed flow uses
-   `PNR_SETUP_RULE=reported`, because the bar was not met (known issue 1).
+   pnr-seeds` runs the report on every seed and prints its count. With
+   `PNR_SETUP_RULE=required` the seed verdict of `make signoff-seeds` also
+   fails a seed with an endpoint below 0 ns (`scripts/flow/seed_verdict.py`).
+   On the stand-in results of `tests/cases/gate/two_seeds_pass` that rule
+   fails seeds 8 and 4, which meet every clock, for their 25 and 27
+   endpoints, and `make gate-selftest` runs only the committed rule. The
+   committed flow uses `PNR_SETUP_RULE=reported`, because the bar was not
+   met (known issue 1).
    nextpnr can time every clock shorter than its target
    (`PNR_SETUP_MARGIN_NS`), but at 0.3 and 0.42 ns the rip-up stalled on
    seven of eight runs, so the committed flow times the targets.
