@@ -599,3 +599,9 @@ reported with its cause. The list is empty.
 41. The top-level bench checks the filter settings, the loss counts and the
     command frames on the RTL only. `make netlist-smoke` runs one scenario
     on the synthesized netlist.
+42. The seed verdict of `make signoff-seeds` reads nextpnr's verdict from
+    each seed's summary, and only the routed export is checked against the
+    age of the netlist. The pnr rule writes the summary and the export of a
+    seed together, so they disagree only when a run is stopped between the
+    two. `make gate-selftest` runs the verdict on stand-in results and not
+    on a routed design, and `make pnr-seeds` alone gives no verdict.
